@@ -181,8 +181,11 @@ exist, which covers the credit round trip at one beat a cycle. It falls below
 In ingress stage I1 the beat's seq is looked up among the open entries of the
 table (entries announced and not yet complete).
 
-1. Not open: the beat is dropped. ``out_g`` falls by one (its credit is
-   returned), ``sts_drop`` pulses, ``sts_beat`` pulses.
+1. Not open: the beat is dropped. It counts as a general beat: ``out_g``
+   falls by one if it is above 0 (its credit is returned), ``sts_drop``
+   pulses, ``sts_beat`` pulses. A cluster that spent a reserved credit on
+   such a beat leaves ``out_r`` one high until reset; that cluster has
+   broken the link rules already.
 2. Open, and its class has no credit outstanding: dropped, ``sts_drop``.
 3. Otherwise ``out_g`` or ``out_r`` falls by one and the beat is written,
    unless the truncation rule discards it.
@@ -214,7 +217,11 @@ While H is truncated:
 - the EOB beat of H is written, into a free slot of H's tail block if the
   bank allows, else into the kept block; H is then complete and drains
   truncated, ending in its EOB beat;
-- the sticky error ``ERR_PART.trunc`` of the partition is set.
+- the sticky error ``ERR_PART.trunc`` of the partition is set by the first
+  discarded beat.
+
+Truncation lasts until the EOB beat of H arrives, even if ``avail`` rises
+again meanwhile.
 
 The block never hangs on a long batch.
 
@@ -257,7 +264,8 @@ blocks hold at least 2R beats, not 4R. A cluster that never interleaves fills
   255:128 in ``_hi``. A bank row is ``{block[6:0], slot[0]}``.
 - Each cycle the drain reads at most one bank and a write takes the other
   (DR-1). A write never waits for a bank. When the drain is idle, the write
-  takes the bank that keeps the tail block fullest.
+  takes the bank with fewer used slots in its batch's tail block, bank 0 on a
+  tie.
 - A write goes into a free slot of its batch's tail block in its bank. When
   that bank's two slots are used (or the batch has no block yet), the write
   opens a new block from the free list, and the old tail links to it.
@@ -323,7 +331,8 @@ address      name            kind  contents
 0x003        ERR_PART        W1C   bit 2p ``drop``, bit 2p+1 ``trunc`` of
                                    partition p
 0x008+p      CFG_RSV[p]      RW    bits 6:0, R of partition p; reset 32;
-                                   a write below 8 stores 8, above 96 stores 96
+                                   the whole 32-bit word is compared: a write below 8
+                                   stores 8, above 96 stores 96
 0x010+p      BEATS_IN[p]     RO    beats arrived at partition p (32 bits, wraps)
 0x018+p      BATCHES_OUT[p]  RO    batches of cluster p delivered (EOB on ras)
 0x020        BEATS_OUT       RO    beats delivered on ``ras_*``
