@@ -1,0 +1,264 @@
+// Drain: grant, pointer chase, read issue, sideband, output register.
+// Architecture, Partition units (pob_drain); specification, sections 6, 7.
+//
+// The drain reads the drain-head batch in write order, one beat a cycle,
+// once it is complete (base revision) and granted with its seq.
+//
+// Pointer chase in one cycle, no multicycle path: the address of the next
+// read is a register (rd_bank, rd_row), built in the cycle before from
+// registers alone. The link entry of the current block (cur_*) and of the
+// next one (nx_*) sit in registers; nx_* is prefetched through the link
+// table's read port from pf (the current block's next) while the current
+// block is read. A closed block holds at least 2 beats, so the prefetch has
+// landed before the chase leaves the block. The bank of a cycle's read
+// (rd_bank) is thus decided the cycle before, and the write stage steers by
+// it (DR-1).
+//
+// Preparation of a batch: IDLE (dh complete) -> P1 (read the head block's
+// link entry) -> P2 (read the next block's) -> ARM (wait for the grant) ->
+// ACT. A grant that arrives in ARM starts the read in the same cycle from the
+// grant's input register, so the first address is clocked into the SRAM at
+// E2 (architecture, Latency).
+//
+// Final revision (cut-through): the head batch streams while it is written.
+// ARM then starts before cmp, the chase stops at the written tail instead of
+// at the last beat, and the bypass from the write stage's W1 register enters
+// the output register's data mux (rd_data below) when the store holds none
+// of the batch.
+module pob_drain import pob_pkg::*; (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+  // grant and stop ports (registered here)
+  input  logic            gnt_vld,
+  input  logic [SEQW-1:0] gnt_seq,
+  input  logic            drn_stop,
+  // drain port (registered outputs)
+  output logic            drn_vld,
+  output logic [DW-1:0]   drn_data,
+  output logic [SBW-1:0]  drn_sb,
+  // drain head of the table
+  input  logic            dh_vld,
+  input  logic            dh_cmp,
+  input  logic [SEQW-1:0] dh_seq,
+  input  logic [BLKW-1:0] dh_head,
+  input  logic [BLKW-1:0] dh_tail,
+  output logic            dh_free,     // the batch's EOB beat is read
+  output logic            dh_granted,  // the drain head holds the grant
+  // link read port
+  output logic [BLKW-1:0] lr_idx,
+  input  logic [BLKW-1:0] lr_next,
+  input  logic [3:0]      lr_ob,
+  input  logic [1:0]      lr_cnt,
+  input  logic [3:0]      lr_eop,
+  // block release (registered)
+  output logic            rel_vld,
+  output logic [BLKW-1:0] rel_blk,
+  // store read port
+  output logic            rd_fire,
+  output logic            rd_bank,
+  output logic [7:0]      rd_row,
+  output logic            rp_bank,     // bank of the read in flight
+  input  logic [DW-1:0]   rd_data
+);
+
+  // ----------------------------------------------------------------- ports
+  logic            gnt_vld_r, stop_r;
+  logic [SEQW-1:0] gnt_seq_r;
+  always_ff @(posedge clk) begin
+    gnt_vld_r <= gnt_vld;
+    gnt_seq_r <= gnt_seq;
+    stop_r    <= drn_stop;
+  end
+  logic gnt;
+  assign gnt = gnt_vld_r & ~rst;
+
+  // ----------------------------------------------------------------- state
+  typedef enum logic [2:0] {IDLE, P1, P2, ARM, ACT} st_t;
+  st_t st_q;
+
+  logic            gv_q;           // a grant is held
+  logic [SEQW-1:0] gs_q;           // its seq
+  logic            dhg_q;
+
+  logic [SEQW-1:0] b_seq;          // batch being drained
+  logic [BLKW-1:0] b_tb;           // its tail block
+  logic [BLKW-1:0] pf;             // next block of the current one (prefetch index)
+  logic [BLKW-1:0] a_blk;          // block of the beat at rd_*
+  logic [1:0]      a_j;            // its position in the block
+  logic [3:0]      cur_ob, cur_eop;
+  logic [1:0]      cur_cnt;
+  logic            cur_tail;       // a_blk is the batch's tail block
+  logic [3:0]      nx_ob, nx_eop;
+  logic [1:0]      nx_cnt;
+  logic [BLKW-1:0] nx_next;
+  logic            rb_q;           // rd_bank
+  logic [7:0]      rr_q;           // rd_row
+  logic            eblk_q;         // the beat at rd_* ends its block
+  logic            last_q;         // and its batch
+  logic            eop_q;          // its EOP flag
+
+  // ---------------------------------------------------------------- control
+  logic start, fire, done, sw;
+  assign start = (st_q == ARM) & ~stop_r &
+                 ((gv_q & (gs_q == b_seq)) | (gnt & (gnt_seq_r == b_seq)));
+  assign fire  = ((st_q == ACT) & ~stop_r) | start;
+  assign done  = fire & last_q;
+  assign sw    = fire & eblk_q & ~last_q;
+
+  assign lr_idx = pf;
+
+  // Next position inside the block: j + 1, its bank, its slot (0 or 1: the
+  // number of earlier beats of the block in that bank), end of block, EOP.
+  logic [1:0] j1;
+  logic       ob1, slot1, eblk1, eop1;
+  always_comb begin
+    j1    = a_j + 2'd1;
+    ob1   = cur_ob[j1];
+    slot1 = 1'b0;
+    for (int i = 0; i < 3; i++)
+      if (2'(i) < j1 && cur_ob[i] == ob1) slot1 = 1'b1;
+    eblk1 = (j1 == cur_cnt);
+    eop1  = cur_eop[j1];
+  end
+
+  // The chase registers: one gate, open while a batch is prepared or read.
+  logic ch_en, ch_gclk;
+  assign ch_en = (st_q == IDLE) | (st_q == P1) | (st_q == P2) | fire;
+  pob_cg u_cg_ch (.clk(clk), .en(ch_en), .rst(rst), .scan_en(scan_en), .gclk(ch_gclk));
+  always_ff @(posedge ch_gclk) begin
+    if (rst) begin
+      st_q <= IDLE;
+    end else begin
+      case (st_q)
+        IDLE: if (dh_vld && dh_cmp) begin
+          b_seq <= dh_seq;
+          b_tb  <= dh_tail;
+          pf    <= dh_head;
+          st_q  <= P1;
+        end
+        P1: begin                      // lr = link entry of the head block
+          a_blk    <= pf;
+          a_j      <= 2'd0;
+          cur_ob   <= lr_ob;
+          cur_cnt  <= lr_cnt;
+          cur_eop  <= lr_eop;
+          cur_tail <= (pf == b_tb);
+          pf       <= lr_next;
+          rb_q     <= lr_ob[0];
+          rr_q     <= {pf, 1'b0};
+          eblk_q   <= (lr_cnt == 2'd0);
+          last_q   <= (pf == b_tb) & (lr_cnt == 2'd0);
+          eop_q    <= lr_eop[0];
+          st_q     <= P2;
+        end
+        P2: st_q <= ARM;               // nx lands (see below)
+        ARM, ACT: if (fire) begin
+          if (done) begin
+            st_q <= IDLE;
+          end else if (eblk_q) begin   // to the next block: from nx
+            a_blk    <= pf;
+            a_j      <= 2'd0;
+            cur_ob   <= nx_ob;
+            cur_cnt  <= nx_cnt;
+            cur_eop  <= nx_eop;
+            cur_tail <= (pf == b_tb);
+            pf       <= nx_next;
+            rb_q     <= nx_ob[0];
+            rr_q     <= {pf, 1'b0};
+            eblk_q   <= (nx_cnt == 2'd0);
+            last_q   <= (pf == b_tb) & (nx_cnt == 2'd0);
+            eop_q    <= nx_eop[0];
+            st_q     <= ACT;
+          end else begin               // within the block
+            a_j      <= j1;
+            rb_q     <= ob1;
+            rr_q     <= {a_blk, slot1};
+            eblk_q   <= eblk1;
+            last_q   <= cur_tail & eblk1;
+            eop_q    <= eop1;
+            st_q     <= ACT;
+          end
+        end
+        default: st_q <= IDLE;
+      endcase
+    end
+  end
+
+  // Prefetch: nx takes the link entry of pf every cycle of P2, ARM and ACT.
+  logic nx_en, nx_gclk;
+  assign nx_en = (st_q == P2) | (st_q == ARM) | (st_q == ACT);
+  pob_cg u_cg_nx (.clk(clk), .en(nx_en), .rst(rst), .scan_en(scan_en), .gclk(nx_gclk));
+  always_ff @(posedge nx_gclk) begin   // the gate is the load enable
+    nx_next <= lr_next;
+    nx_ob   <= lr_ob;
+    nx_cnt  <= lr_cnt;
+    nx_eop  <= lr_eop;
+  end
+
+  assign rd_fire = fire;
+  assign rd_bank = rb_q;
+  assign rd_row  = rr_q;
+  assign dh_free = done;
+
+  // ---------------------------------------------------------- grant holder
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gv_q  <= 1'b0;
+      dhg_q <= 1'b0;
+    end else begin
+      if (gnt)       gv_q <= 1'b1;
+      else if (done) gv_q <= 1'b0;
+      dhg_q <= gv_q & dh_vld & (gs_q == dh_seq) & ~done;
+    end
+  end
+  logic gs_gclk;
+  pob_cg u_cg_gs (.clk(clk), .en(gnt), .rst(rst), .scan_en(scan_en), .gclk(gs_gclk));
+  always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;   // the gate is the load enable
+  assign dh_granted = dhg_q;
+
+  // ------------------------------------------------ release and read in flight
+  logic            p_vld, p_bank;
+  logic [SBW-1:0]  p_sb;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_vld <= 1'b0;
+      p_vld   <= 1'b0;
+    end else begin
+      rel_vld <= fire & eblk_q;        // the beat read ends its block
+      p_vld   <= fire;
+    end
+  end
+  logic pr_gclk;
+  pob_cg u_cg_pr (.clk(clk), .en(fire), .rst(rst), .scan_en(scan_en), .gclk(pr_gclk));
+  always_ff @(posedge pr_gclk) begin   // the gate is the load enable
+    rel_blk <= a_blk;
+    p_bank  <= rb_q;
+    p_sb    <= {last_q, eop_q, b_seq};
+  end
+  assign rp_bank = p_bank;
+
+  // ------------------------------------------------------ output register
+  always_ff @(posedge clk) begin
+    if (rst) drn_vld <= 1'b0;
+    else     drn_vld <= p_vld;
+  end
+  logic o_gclk;
+  pob_cg u_cg_o (.clk(clk), .en(p_vld), .rst(rst), .scan_en(scan_en), .gclk(o_gclk));
+  always_ff @(posedge o_gclk) begin    // the gate is the load enable
+    drn_data <= rd_data;
+    drn_sb   <= p_sb;
+  end
+
+  // --------------------------------------------------------------- assertions
+  // They count from the first reset on (chk: set by reset, read by them alone).
+  logic chk;
+  always_ff @(posedge clk) if (rst) chk <= 1'b1;
+  a_chase_two_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
+    sw |-> (a_j != 2'd0))
+    else $error("pob_drain: a closed block of one beat; the prefetch has not landed");
+  a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
+    $fell(rst) |-> (st_q == IDLE))
+    else $error("pob_drain: reset did not reach the chase state");
+
+endmodule

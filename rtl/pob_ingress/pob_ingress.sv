@@ -1,0 +1,130 @@
+// Ingress: I0 port registers at the north edge, I1 seq lookup and class.
+// Architecture, Partition units (pob_ingress); specification, sections 5.3, 5.4.
+//
+// I1 looks the beat's seq up among the open entries (CAM over NB entries),
+// classes it (reserved if its entry is the oldest unfinished batch, general
+// otherwise), checks that its class has a credit outstanding, and decides:
+//   not open          dropped; out_g falls by one (credit returned)
+//   no credit         dropped
+//   truncated H, not EOB   discarded; out_r falls by one
+//   otherwise         out_g or out_r falls by one; written (to W0)
+// An accepted EOB beat sets fin of its entry; if the entry is the oldest
+// unfinished, ou moves on before the next beat is classed.
+module pob_ingress import pob_pkg::*; #(
+  parameter int IW = (NB > 1) ? $clog2(NB) : 1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  // cluster port
+  input  logic                     gc_vld,
+  input  logic [DW-1:0]            gc_data,
+  input  logic [SBW-1:0]           gc_sb,
+  // table view
+  input  logic [NB-1:0][SEQW-1:0]  tab_seq,
+  input  logic [NB-1:0]            tab_open,
+  input  logic [NB-1:0]            ou_oh,
+  // credit state
+  input  logic                     out_g_nz,
+  input  logic                     out_r_nz,
+  input  logic                     trunc,
+  output logic                     dec_g,
+  output logic                     dec_r,
+  // table updates
+  output logic                     fin_vld,
+  output logic [NB-1:0]            fin_oh,
+  output logic                     h_eob,
+  // to write stage W0
+  output logic                     w_vld,
+  output logic [IW-1:0]            w_idx,
+  output logic                     w_eob,
+  output logic                     w_eop,
+  output logic [DW-1:0]            w_data,
+  output logic                     i0_busy,   // a beat sits in I0
+  // status pulses (registered)
+  output logic                     sts_beat,
+  output logic                     sts_drop,
+  output logic                     sts_trunc
+);
+
+  // ----------------------------------------------------------------- I0
+  // The valid flop takes the port as it is. The beat register loads only
+  // while a credit is outstanding: a beat needs one, and a beat that comes
+  // without any is dropped whatever its sideband says.
+  logic           i0_vld_r;
+  logic [DW-1:0]  i0_data;
+  logic [SBW-1:0] i0_sb;
+  always_ff @(posedge clk) i0_vld_r <= gc_vld;
+
+  logic i0_en, i0_gclk;
+  assign i0_en = out_g_nz | out_r_nz;
+  pob_cg u_cg_i0 (.clk(clk), .en(i0_en), .rst(rst), .scan_en(scan_en), .gclk(i0_gclk));
+  always_ff @(posedge i0_gclk) begin
+    i0_data <= gc_data;
+    i0_sb   <= gc_sb;
+  end
+
+  logic v;
+  assign v       = i0_vld_r & ~rst;
+  assign i0_busy = v;
+
+  // ----------------------------------------------------------------- I1
+  logic [SEQW-1:0] seq;
+  logic            eob, eop;
+  assign seq = i0_sb[SEQW-1:0];
+  assign eop = i0_sb[SEQW];
+  assign eob = i0_sb[SEQW+1];
+
+  logic [NB-1:0] match;
+  logic          hit, is_h, ok, acc, disc, wr;
+  always_comb begin
+    for (int i = 0; i < NB; i++) match[i] = tab_open[i] & (tab_seq[i] == seq);
+  end
+  assign hit  = |match;
+  assign is_h = |(match & ou_oh);
+  assign ok   = is_h ? out_r_nz : out_g_nz;
+  assign acc  = v & hit & ok;
+  assign disc = acc & trunc & is_h & ~eob;
+  assign wr   = acc & ~disc;
+
+  // Credit returns: the class of an accepted beat; a beat that is not open
+  // returns a general credit (if one is outstanding).
+  assign dec_r = acc & is_h;
+  assign dec_g = (acc & ~is_h) | (v & ~hit & out_g_nz);
+
+  assign fin_vld = wr & eob;
+  assign fin_oh  = match;
+  assign h_eob   = wr & eob & is_h;
+
+  // Entry index of the match (one-hot to binary, OR tree).
+  always_comb begin
+    w_idx = '0;
+    for (int i = 0; i < NB; i++) if (match[i]) w_idx = w_idx | IW'(i);
+  end
+  assign w_vld  = wr;
+  assign w_eob  = eob;
+  assign w_eop  = eop;
+  assign w_data = i0_data;
+
+  // ----------------------------------------------------------------- status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sts_beat  <= 1'b0;
+      sts_drop  <= 1'b0;
+      sts_trunc <= 1'b0;
+    end else begin
+      sts_beat  <= v;
+      sts_drop  <= v & ~acc;
+      sts_trunc <= disc;
+    end
+  end
+
+  // --------------------------------------------------------------- assertions
+  // They count from the first reset on (chk: set by reset, read by them alone).
+  logic chk;
+  always_ff @(posedge clk) if (rst) chk <= 1'b1;
+  a_one_match: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
+    v |-> $onehot0(match))
+    else $error("pob_ingress: seq %0d open in two entries", seq);
+
+endmodule

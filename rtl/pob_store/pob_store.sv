@@ -1,0 +1,68 @@
+// Store ports: bank steering of the four SRAMs' pins and the read-data mux.
+// Architecture, Partition units (pob_store); specification, section 7; DR-1, DR-8.
+//
+// Two banks, beat-interleaved; a bank is two fakeram_256x128 side by side,
+// bits 127:0 in _lo and 255:128 in _hi. A bank row is {block, slot}. The
+// macros stand in pob_part as u_b0_lo, u_b0_hi, u_b1_lo, u_b1_hi, so that
+// the floorplan names them at the partition's top; this module drives their
+// pins. Each cycle the drain reads at most one bank and the write takes the
+// other. wd_in is one shared bus a bit half: u_b0_lo and u_b1_lo take the
+// same 128 bits, and only the written bank has we_in at 1. The address of a
+// bank is the read address if the drain reads it, else the write address
+// (a 2:1 mux that sits in the macros' pin channel).
+module pob_store import pob_pkg::*; (
+  input  logic          clk,
+  input  logic          rst,
+  // read (drain)
+  input  logic          rd_fire,
+  input  logic          rd_bank,
+  input  logic [7:0]    rd_row,
+  input  logic          rp_bank,     // bank of last cycle's read
+  output logic [DW-1:0] rd_data,
+  // write (write stage W1)
+  input  logic          wr_en,
+  input  logic          wr_bank,
+  input  logic [7:0]    wr_row,
+  input  logic [DW-1:0] wr_data,
+  // macro pins
+  output logic [7:0]    b0_addr,
+  output logic          b0_ce,
+  output logic          b0_we,
+  output logic [7:0]    b1_addr,
+  output logic          b1_ce,
+  output logic          b1_we,
+  output logic [127:0]  wd_lo,
+  output logic [127:0]  wd_hi,
+  input  logic [127:0]  b0_lo_rd,
+  input  logic [127:0]  b0_hi_rd,
+  input  logic [127:0]  b1_lo_rd,
+  input  logic [127:0]  b1_hi_rd
+);
+
+  logic r0, r1, w0, w1;
+  assign r0 = rd_fire & ~rd_bank;
+  assign r1 = rd_fire &  rd_bank;
+  assign w0 = wr_en & ~wr_bank;
+  assign w1 = wr_en &  wr_bank;
+
+  assign b0_ce   = r0 | w0;
+  assign b1_ce   = r1 | w1;
+  assign b0_we   = w0;
+  assign b1_we   = w1;
+  assign b0_addr = r0 ? rd_row : wr_row;
+  assign b1_addr = r1 ? rd_row : wr_row;
+  assign wd_lo   = wr_data[127:0];
+  assign wd_hi   = wr_data[255:128];
+
+  assign rd_data = rp_bank ? {b1_hi_rd, b1_lo_rd} : {b0_hi_rd, b0_lo_rd};
+
+  // --------------------------------------------------------------- assertions
+  // They count from the first reset on (chk: set by reset, read by them alone).
+  logic chk;
+  always_ff @(posedge clk) if (rst) chk <= 1'b1;
+  // DR-1: a bank serves one access a cycle.
+  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
+    !(r0 && w0) && !(r1 && w1))
+    else $error("pob_store: read and write in one bank in one cycle");
+
+endmodule
