@@ -1,0 +1,217 @@
+Thunersee-POB: implementation flow
+====================================
+
+This page states what each stage of the flow does and why. The flow runs to
+placement at both levels and to a first global route of the partition. It
+follows the block implementation specification (Targets), the architecture
+(Floorplan; Clocks, reset, scan, Vt; Budgets) and the project's
+specification.
+
+1. Driving it
+-------------
+
+``make`` drives the flow from the repository's root. Each stage is one Tcl
+file under ``flow/<level>/`` and saves its database under
+``build/<level>/base/``.
+
+=================  ============================================  ==========
+target             what it does                                  tool
+=================  ============================================  ==========
+``part-synth``     ``flow/pob_part/synth.tcl``                   gatesyn
+``part-floorplan`` ``flow/pob_part/floorplan.tcl``               laypnr
+``part-place``     ``flow/pob_part/place.tcl``                   laypnr
+``part-groute``    ``flow/pob_part/groute.tcl``                  laypnr
+``part-dr8``       ``flow/common/check_channels.tcl``            tclsh
+``part-views``     ``flow/pob_part/views.tcl``, once a corner    laypnr
+``part-images``    ``flow/common/image.tcl``,                    openroad,
+                   ``flow/common/congestion_map.tcl``            tclsh
+``part-sizing``    ``flow/common/sizing.tcl``                    gatesyn
+``top-synth``      ``flow/pob_top/synth.tcl``                    gatesyn
+``top-floorplan``  ``flow/pob_top/floorplan.tcl``                laypnr
+``top-place``      ``flow/pob_top/place.tcl``                    laypnr
+``top-images``     ``flow/common/image.tcl``                     openroad
+=================  ============================================  ==========
+
+- ``make part`` runs the partition to its views, pictures and the DR-8 check;
+  ``make top`` runs the top to placement. ``make all`` runs both.
+- A stage runs again only when its inputs change in content. Each stage has a
+  key file (``<stage>.key``): the hash of its input files and settings. The key
+  is rewritten only when the hash moves, so make's dates follow content. A
+  stage that finishes copies its key to ``<stage>.done``; the ``.done`` file is
+  the stage's build stamp.
+- A stage's inputs are the previous stage's database, the constraints, the
+  level's ``setup.tcl``, the stage's script and the common scripts it sources.
+  A new netlist with the same content restarts nothing downstream.
+- gatesyn and laypnr run with 8 threads, pinned (``THREADS``), so that runs
+  repeat.
+- The kit comes from ``$FLOW_HOME/platforms/asap7`` where it lies. No path of a
+  machine stands in the repository.
+- The constraints are ``flow/<level>/func.sdc``. Until they stand in the
+  repository the flow takes ``build/<level>/base/provisional/func.sdc``.
+
+2. Settings
+-----------
+
+- ``flow/common/env.tcl``: libraries, LEF, barred cells, scan twins, threads.
+- ``flow/common/laypnr.tcl``: reading the kit, corners, saving a stage.
+- ``flow/pob_part/setup.tcl`` and ``flow/pob_top/setup.tcl``: the level's
+  floorplan figures, pin plan and layers.
+
+Corners: ``ss`` is SS 0.63 V 100 C, for setup; ``ff`` is FF 0.77 V 0 C, for
+hold. ``fakeram_256x128`` has one view; it stands at both corners, and the
+constraints derate it by 10%.
+
+3. Synthesis (stage 1)
+----------------------
+
+- gatesyn at SS. The libraries are read RVT first, then LVT and SLVT, and
+  ``fakeram_256x128.lib`` last: the first file sets the time unit (ps), and the
+  SRAM's view is in ns. Flops and clock buffers therefore take RVT.
+- ``set_register_policy keep``, ``set_keep_registers`` and
+  ``set_design_rules -same_polarity``: registers keep their names and store
+  their source's value, so that signoff's checks pair them.
+- The clock gates are the RTL's own ``ICGx1_ASAP7_75t_R`` cells (``pob_cg``).
+  gatesyn infers none: ``ICG*`` is barred.
+- Barred cells: the platform's ``*x1p*`` and ``*xp*``; ``SDF*`` (scan comes in
+  by the swap); ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``, which have no
+  scan twin in the kit.
+- ``set_tie_cells -per_port``: each tied output has its own tie cell, which
+  the scan stitch removes from ``scan_out``.
+- pob_part is synthesized alone. pob_top is synthesized with pob_part as a
+  black box; the partition's views stand for it from the floorplan on.
+- ``synth_counts.txt`` records cells (standard cells only), flops, clock gates,
+  area, the Vt shares and ``ceil(1.1 x flops / 1500)``.
+
+4. Sizing
+---------
+
+``make part-sizing`` synthesizes pob_part on copies of the package in
+``build/pob_part/base/sizing/NB<n>/``, one for each NB of ``NB_LIST`` (16 to
+48 by 4). ``rtl/pob_pkg.sv`` stays as it is. ``summary.txt`` lists cells,
+flops, area and S for each NB, and names the NB nearest 21,000 cells.
+
+Scan ports: S = ceil(1.1 x partition flops / 1500). NT is the sum over the
+top's clock domains of ceil(1.1 x flops / 1500), one clock domain a chain.
+NC = 8 x S + NT. The top's placement stage records the flops of each domain
+and the chains they need (``top_chains_needed``).
+
+5. Partition floorplan (stage 3)
+--------------------------------
+
+- Outline: (final-revision area + macros) / 0.55, with the final revision's
+  logic taken as the base's x 1.08. Logic counts the standard cells and what
+  their scan twins add. The aspect is that of the first cut (146 x 118 um),
+  at most 1.25. Widths snap to 0.432 um and heights to 2.16 um, so that every
+  copy in the top, mirrored or not, stays on the tracks. Once frozen, the
+  outline is written into ``setup.tcl`` and no longer follows the netlist.
+- SRAMs: two pairs by bit half along the south edge (``u_b0_lo`` with
+  ``u_b1_lo``, ``u_b0_hi`` with ``u_b1_hi``). Each pair stands back to back
+  around a shared pin channel: fakeram's pins are all on its west edge (M4),
+  so the pair's west macro is mirrored (MY) and both pin edges face the
+  channel (DR-8).
+- The SRAM row stands at the west end of the south edge. The logic column east
+  of it carries the read data to the drain register and the drain pins on the
+  horizontal layers that the macros block. A first cut with the SRAMs at the
+  east end, 10 um from the drain edge, overflowed: 272 drain wires ran down a
+  10 um column to their pins.
+- The channel is 12 um. The drain's output register keeps its value when no
+  beat is read (a hold mux), so the mux in the channel reads the register's
+  own output as a third 128-bit bus: about 385 nets cross the worst cut, where
+  DR-8 counted 275. At 10 um global routing put 447 gcell edges of one channel
+  over capacity; at 12 um, 0 to 2 at the channel's mouth.
+- Taps every 25 um, 2 um off the macros.
+- Power: rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch) which are
+  the partition's supply pins; the SRAMs' M4 supply bars join the M5 straps.
+- Pins by edge: cluster port on the north edge (M5); drain, grant,
+  announcement, configuration and status on the east edge (M4), which faces
+  the centre for ``u_part0`` to ``u_part3``, and faces west on the mirrored
+  copies; scan, ``clk`` and ``rst_n`` on the south edge (M5), east of the
+  SRAMs, where wires can leave the edge.
+- ``reports/channels.box`` records each channel as placed, for the DR-8 check.
+
+6. Partition placement (stage 4)
+--------------------------------
+
+- Scan swap (``flow/common/scan.tcl``, by odb: ``scan_replace`` crashes on
+  asap7): each flop becomes its scan twin (DFFHQN to SDFH, DFFLQN to SDFL) of
+  the same Vt, under the same name. SE goes to ``scan_en``. Every flop becomes
+  a scan flop. The twins have QN only, so the chains invert.
+- Port registers: each port's register, found through repeaters, is held in a
+  band 8 um deep along its pin's edge during global placement (every port is
+  registered at the partition edge). Without the bands the drain's output
+  registers stayed by the read pins, and the drain port paths missed by
+  187 ps.
+- Bank muxes: each cell that reads both macros of a pair is held in that
+  pair's channel during global placement, so that one wire a bit leaves the
+  channel (DR-8).
+- Global placement is timing-driven, with a virtual clock tree, at a density
+  of 0.62. The bands and channel groups are then taken away.
+- Scan stitching by location: the flops of ``clk`` are cut into S groups of
+  equal count by x and each group is walked in a snake by rows; chains are
+  balanced to one flop. The stage stops if a chain passes 1,500 flops or the
+  chains differ by more than 10%. ``scan_out`` loses its tie cell and takes
+  the last flop. ``reports/scan_chains.txt`` walks each chain from its port.
+- Repair (``repair_design``, ``repair_timing -setup``), detailed placement,
+  one more setup repair for what legalisation moved, detailed placement.
+- Timing at SS and FF, functional mode, with scan flops, clock gates, OCV
+  derates and uncertainty as the constraints give them; clocks ideal.
+  ``reports/place_classes.txt`` gives the worst setup slack at SS and hold at
+  FF by class: pointer chase (to the SRAM address pins), drain read (from the
+  SRAM read data), grant wire, drain wire, and the other ports. The worst
+  path of each class stands in ``reports/place_path_<class>_ss.txt``.
+
+7. Partition global route (stage 5)
+-----------------------------------
+
+- Signals on M2 to M5 (M1 holds the rails and the cells' pins), clocks on M4
+  and M5, a quarter of each layer kept back for detailed routing (the
+  platform's adjustment).
+- ``reports/congestion.rpt`` lists the gcell edges over the adjusted
+  capacity. ``make part-dr8`` counts those that overlap an SRAM channel, from
+  ``reports/channels.box``, and fails on any (DR-8). The check also fails when
+  either input is missing or names no channel.
+- Timing on the global routes at SS and FF, by class, as after placement.
+- ``doc/img/pob_part_congestion.png`` is drawn from laypnr's own global routes
+  (``groute.segs``): in each bin of 2.16 um the wire length of each direction
+  over the tracks that its layers offer, less the adjustment and the macros'
+  obstructions; blue is empty, red full, white over. openroad cannot read
+  laypnr's routes. ``doc/img/pob_part_place.png`` is the placement, drawn by
+  openroad from the stage's DEF.
+
+8. Partition views (stage 6)
+----------------------------
+
+- A LEF abstract (``pob_part.lef``): pins, the M5 supply straps, and M1 to M5
+  obstructed over the outline.
+- Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_FF.lib``):
+  with several corners loaded every view takes the slow clock-to-output.
+- The views are written from the partition's constraints without
+  ``set_driving_cell``, which ``write_timing_model`` would count into every
+  arc.
+- The views come from the global route, with ideal clocks: they serve the
+  top's floorplan and placement, not its sign-off.
+
+9. Top
+------
+
+- Synthesis as for the partition, with pob_part a black box.
+- Floorplan: the die follows the partition's outline: west end 20 um, eight
+  partitions in one row with 8 um channels, east end 6 um, south band 16 um,
+  4 um to the north edge, on the partition's grid. ``u_part4`` to ``u_part7``
+  are mirrored (MY). Taps 1 um off the partitions.
+- Power: rails on M1 and M2 and straps on M5 for the top's own cells; M6
+  straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 10.8 um pitch)
+  over the whole strip, M7 as supply pins. Each partition's M5 straps join the
+  M6 straps that cross it; the M6 to M7 cuts stand 0.078 um apart.
+- Pins by edge: cluster N on the north edge over partition N; the assignment
+  link at the north centre; the raster output at the south centre; ``clk``,
+  ``rst_n`` and ``scan_en`` at the south centre; the register port on the west
+  edge; each partition's scan ports on the south edge under it, the top's own
+  under ``u_part3`` and ``u_part4``. Pins on M5 and M7 (north, south) and M4
+  and M6 (west).
+- Placement: scan swap of the top's own flops, timing-driven global placement
+  around the partitions, stitching by location with the top's chains shared
+  among its clock domains by flop count (one domain a chain, at least one
+  chain a domain), repair, detailed placement, timing at SS and FF with the
+  partitions' views. Classes: drain buses into the merge, grants and
+  announcements, other partition pins, ports.

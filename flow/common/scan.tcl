@@ -1,0 +1,176 @@
+# Scan by odb script (laypnr has no scan commands; scan_replace crashes on
+# asap7). Two steps:
+#   pob_scan_swap        each flop becomes its scan twin (SDFH/SDFL), SE on
+#                        scan_en, SI tied low until stitched
+#   pob_scan_stitch ...  after global placement, chains by location
+# Every flop becomes a scan flop (architecture, Clocks/reset/scan/Vt).
+
+proc pob_net_of_port {name} {
+  set bt [[ord::get_db_block] findBTerm $name]
+  if {$bt eq "NULL"} { error "scan: no port $name" }
+  return [$bt getNet]
+}
+
+# Replaces each flop by its twin under the same name, same place and Vt.
+# D, CLK and QN keep their nets; SE takes scan_en. SI is left open here and
+# joined by the stitch. A flop without a twin stops the run: synthesis bars
+# them, so one here is a fault upstream.
+proc pob_scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set se_net [pob_net_of_port scan_en]
+  array set twin $::POB(scan_twin)
+  set n 0
+  foreach inst [$block getInsts] {
+    set m [[$inst getMaster] getName]
+    if {![regexp {^(DFF\w+)_ASAP7_75t_(R|L|SL)$} $m -> stem vt]} { continue }
+    if {![info exists twin($stem)]} { error "scan: $m has no scan twin" }
+    set new [$db findMaster $twin($stem)_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set conn {}
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net ne "NULL"} { lappend conn [[$it getMTerm] getName] $net }
+    }
+    set loc [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set ni [odb::dbInst_create $block $new $name]
+    foreach {pin net} $conn {
+      set it [$ni findITerm $pin]
+      if {$it eq "NULL"} { error "scan: $twin($stem) has no pin $pin" }
+      $it connect $net
+    }
+    [$ni findITerm SE] connect $se_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $ni setLocation {*}$loc
+      $ni setOrient $orient
+      $ni setPlacementStatus $status
+    }
+    incr n
+  }
+  return $n
+}
+
+# Stitches every scan flop of one clock into chains, ordered by location:
+# the flops are cut into nchains groups of equal count by x, and each group is
+# walked in a snake by rows. Chains are balanced to one flop. chains is a list
+# of {scan_in_port scan_out_port}. clock_net names the domain's root net (the
+# flops whose clock traces to it through buffers and clock gates belong to it);
+# empty takes every scan flop.
+proc pob_scan_stitch {chains {domain_flops {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$domain_flops eq {}} {
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDF} [[$inst getMaster] getName]]} { lappend domain_flops $inst }
+    }
+  }
+  set nchains [llength $chains]
+  set nflops [llength $domain_flops]
+  if {$nflops == 0} { error "scan: no scan flop to stitch" }
+  # Sort by x, cut into equal groups.
+  set byx [lsort -command {apply {{a b} {
+    set xa [lindex [$a getLocation] 0]; set xb [lindex [$b getLocation] 0]
+    expr {$xa < $xb ? -1 : $xa > $xb ? 1 : 0}}}} $domain_flops]
+  set lengths {}
+  set row_h [expr {int($::POB(row_h) * $dbu)}]
+  for {set c 0} {$c < $nchains} {incr c} {
+    set lo [expr {($c * $nflops) / $nchains}]
+    set hi [expr {(($c + 1) * $nflops) / $nchains - 1}]
+    set group [lrange $byx $lo $hi]
+    # Snake: by row, alternate direction each row.
+    set keyed {}
+    foreach f $group {
+      lassign [$f getLocation] x y
+      set r [expr {$y / ($row_h * 4)}]
+      lappend keyed [list $r [expr {($r % 2) ? -$x : $x}] $f]
+    }
+    set order [lmap k [lsort -command {apply {{a b} {
+      if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
+      return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] ? 1 : 0}]}}} $keyed] {lindex $k 2}]
+    lassign [lindex $chains $c] sin sout
+    set prev [pob_net_of_port $sin]
+    foreach f $order {
+      set si [$f findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $prev
+      set qn [$f findITerm QN]
+      set prev [$qn getNet]
+      if {$prev eq "NULL"} {
+        # A flop whose output nothing reads still drives the chain.
+        set prev [odb::dbNet_create $block "scan_q_[$f getName]"]
+        $qn connect $prev
+      }
+    }
+    # The last flop drives scan_out: the RTL's tie cell on that port goes.
+    set out_bt [$block findBTerm $sout]
+    set out_net [$out_bt getNet]
+    foreach it [$out_net getITerms] {
+      if {[$it isOutputSignal]} {
+        set drv [$it getInst]
+        odb::dbInst_destroy $drv
+      }
+    }
+    # Join the last QN's net to the port: move the port onto that net.
+    $out_bt connect $prev
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} { odb::dbNet_destroy $out_net }
+    lappend lengths [llength $order]
+  }
+  return $lengths
+}
+
+# The clock port that reaches a flop, through buffers, inverters and clock
+# gates: a flop's domain for the rule of one clock domain a chain.
+proc pob_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hop 0} {$hop < 64} {incr hop} {
+    if {$net eq "NULL"} { return "" }
+    set bts [$net getBTerms]
+    if {[llength $bts]} { return [[lindex $bts 0] getName] }
+    set drv ""
+    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set drv [$it getInst]; break } }
+    if {$drv eq ""} { return "" }
+    set in [$drv findITerm CLK]
+    if {$in eq "NULL"} { set in [$drv findITerm A] }
+    if {$in eq "NULL"} { return "" }
+    set net [$in getNet]
+  }
+  return ""
+}
+
+# Scan flops by clock root: a dict root -> list of instances.
+proc pob_scan_domains {} {
+  set d [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} { dict lappend d [pob_clock_root $inst] $inst }
+  }
+  return $d
+}
+
+# Writes the chains as stitched: port, length, and the flops in order.
+proc pob_scan_report {file chains} {
+  set block [ord::get_db_block]
+  set o [open $file w]
+  foreach ch $chains {
+    lassign $ch sin sout
+    set net [pob_net_of_port $sin]
+    set n 0
+    set seen {}
+    while {1} {
+      set next {}
+      foreach it [$net getITerms] {
+        if {[[$it getMTerm] getName] eq "SI"} { set next [$it getInst]; break }
+      }
+      if {$next eq {} || [dict exists $seen [$next getName]]} { break }
+      dict set seen [$next getName] 1
+      incr n
+      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} { break }
+    }
+    set ends [expr {[$net getBTerms] ne {} && [[lindex [$net getBTerms] 0] getName] eq $sout}]
+    puts $o "$sin $sout length $n reaches_out $ends"
+  }
+  close $o
+}

@@ -1,0 +1,61 @@
+# Stage 4, partition placement: scan swap, global placement, scan stitching
+# by location, design repair, detailed placement, placed timing at SS and FF.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/scan.tcl
+source $here/../common/timing.tcl
+source $here/../common/regions.tcl
+
+pob_read_lefs
+pob_read_corners
+read_db $::DIR/floorplan.odb
+pob_constraints
+pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
+
+# Scan twins before placement, so that placement sees their size.
+set swapped [pob_scan_swap]
+
+# Port registers held in bands along their pins' edges.
+set port_regs [pob_port_regions $::LVL(port_edges) $::LVL(port_band)]
+# The bank muxes in the SRAM pin channels (DR-8).
+set f [open $::DIR/reports/channels.box]; set boxes [split [string trim [read $f]] "\n"]; close $f
+set chan_regs [pob_channel_regions $boxes]
+
+global_placement -timing_driven -virtual_cts -density $::LVL(density)
+
+# Chains by location: one chain a scan_in port, all flops on clk.
+set chains {}
+foreach p [lsort -dictionary [lmap b [[ord::get_db_block] getBTerms] {
+    expr {[string match {scan_in*} [$b getName]] ? [$b getName] : [continue]}}]] {
+  regexp {\[(\d+)\]} $p -> k
+  lappend chains [list $p "scan_out\[$k\]"]
+}
+set lengths [pob_scan_stitch $chains]
+pob_scan_report $::DIR/reports/scan_chains.txt $chains
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > 1500} { puts "ERROR: a chain of $longest flops, over 1,500"; exit 1 }
+if {$longest > 1.1 * $shortest} { puts "ERROR: chains of $shortest to $longest flops, not within 10%"; exit 1 }
+
+pob_drop_regions
+
+# Repair on the placed wires, legalise, and repair once more what the
+# legalisation moved.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+set pairs [list port_registers [join $port_regs ,] channel_muxes [join $chan_regs ,] scan_swapped $swapped scan_chains [llength $chains] scan_lengths [join $lengths ,]]
+lappend pairs {*}[pob_vt_share]
+lappend pairs {*}[pob_timing_report place [pob_part_classes]]
+report_design_area > $::DIR/reports/place_area.txt
+pob_save place 1
+write_verilog $::DIR/place.v
+pob_summary $::DIR/reports/place_summary.txt $pairs

@@ -1,0 +1,113 @@
+# Stage 3, top floorplan: the strip, partitions in one row along the north
+# edge as abstracts (u_part4..7 mirrored), taps, grid on M6 and M7 joined to
+# the partitions' M5 straps, pins by edge.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+
+set P $::env(POB_PART)
+pob_read_lefs [list $P/pob_part.lef]
+pob_read_corner SS [list $P/pob_part_SS.lib]
+read_verilog $::DIR/synth.v
+link_design pob_top
+pob_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set part [$db findMaster pob_part]
+set Wp [expr {[$part getWidth] / double($dbu)}]
+set Hp [expr {[$part getHeight] / double($dbu)}]
+
+proc snap_up {v g} { return [expr {ceil($v / $g - 1e-6) * $g}] }
+proc snap_near {v g} { return [expr {round($v / $g) * $g}] }
+set n [llength $::LVL(parts)]
+set x0 [snap_near $::LVL(west_end) $::LVL(snap_w)]
+set ch [snap_near $::LVL(channel) $::LVL(snap_w)]
+set y0 [snap_up $::LVL(south) $::LVL(snap_h)]
+set W [snap_up [expr {$x0 + $n * $Wp + ($n - 1) * $ch + $::LVL(east_end)}] $::LVL(snap_w)]
+set H [snap_up [expr {$y0 + $Hp + $::LVL(north_gap)}] $::LVL(snap_h)]
+
+initialize_floorplan -die_area "0 0 $W $H" -core_area "0 0 $W $H" -site $::POB(site)
+source $::POB(plat)/openRoad/make_tracks.tcl
+
+# ---- partitions ----------------------------------------------------------
+set xs {}
+set i 0
+foreach name $::LVL(parts) {
+  set x [expr {$x0 + $i * ($Wp + $ch)}]
+  lappend xs $x
+  set orient [expr {$name in $::LVL(mirrored) ? "MY" : "R0"}]
+  place_macro -macro_name $name -location "$x $y0" -orientation $orient
+  incr i
+}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM } }
+
+# ---- taps and power ------------------------------------------------------
+tapcell -distance 25 -tapcell_master [pob_tap_cell] -endcap_master [pob_tap_cell] \
+  -halo_width_x $::LVL(halo) -halo_width_y $::LVL(halo)
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+# Rails and M5 straps for the top's own cells (channels, south band); M6 and
+# M7 straps over the whole strip, M7 as supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 spacing: the deck wants the M6-M7 cuts apart (closing notes, Power).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Each partition's M5 straps join the M6 straps that cross it.
+define_pdn_grid -name part -macro -cells pob_part -voltage_domains CORE -halo "$::LVL(halo) $::LVL(halo) $::LVL(halo) $::LVL(halo)"
+add_pdn_connect -grid part -layers {M5 M6}
+pdngen
+
+# ---- pins ----------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach p $patterns { foreach port [get_ports -quiet $p] { lappend names [get_full_name $port] } }
+  return [lsort -unique $names]
+}
+set S [llength [lsearch -all [lmap m [$part getMTerms] {$m getName}] {scan_in*}]]
+set mid [expr {$W / 2.0}]
+# Cluster N over partition N.
+set i 0
+foreach x $xs {
+  set_io_pin_constraint -pin_names [port_names "gc${i}_*"] -region [format "top:%.3f-%.3f" $x [expr {$x + $Wp}]]
+  # Scan chains of partition i under it.
+  set sc {}
+  for {set k 0} {$k < $S} {incr k} { lappend sc "scan_in\[[expr {$i * $S + $k}]\]" "scan_out\[[expr {$i * $S + $k}]\]" }
+  set_io_pin_constraint -pin_names $sc -region [format "bottom:%.3f-%.3f" $x [expr {$x + $Wp}]]
+  incr i
+}
+# The top's own chains, under the centre partitions.
+set nc [llength [get_ports -quiet scan_in*]]
+set sc {}
+for {set k [expr {$n * $S}]} {$k < $nc} {incr k} { lappend sc "scan_in\[$k\]" "scan_out\[$k\]" }
+if {[llength $sc]} {
+  set_io_pin_constraint -pin_names $sc -region [format "bottom:%.3f-%.3f" [lindex $xs 3] [expr {[lindex $xs 4] + $Wp}]]
+}
+set_io_pin_constraint -pin_names [port_names $::LVL(asg_pins)] \
+  -region [format "top:%.3f-%.3f" [expr {$mid - $::LVL(centre_north)/2}] [expr {$mid + $::LVL(centre_north)/2}]]
+set_io_pin_constraint -pin_names [port_names $::LVL(ras_pins)] \
+  -region [format "bottom:%.3f-%.3f" [expr {$mid - $::LVL(centre_south)/2}] [expr {$mid + $::LVL(centre_south)/2}]]
+set_io_pin_constraint -pin_names [port_names $::LVL(root_pins)] \
+  -region [format "bottom:%.3f-%.3f" [expr {$mid - 5}] [expr {$mid + 5}]]
+set_io_pin_constraint -pin_names [port_names $::LVL(reg_pins)] -region left:*
+place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
+  -min_distance 2 -min_distance_in_tracks
+
+pob_save floorplan 1
+pob_summary $::DIR/reports/floorplan_summary.txt [list \
+  die_um "$W x $H" aspect [format %.2f [expr {$W / $H}]] partition_um "$Wp x $Hp" \
+  partition_y_um $y0 partition_x_um [join [lmap x $xs {format %.3f $x}] ,] channel_um $ch \
+  north_gap_um [format %.3f [expr {$H - $y0 - $Hp}]] south_band_um $y0 \
+  east_end_um [format %.3f [expr {$W - [lindex $xs end] - $Wp}]] scan_chains_per_partition $S]
+puts [exec cat $::DIR/reports/floorplan_summary.txt]
