@@ -1,0 +1,71 @@
+# Partition stages (included by the Makefile at the repository root).
+# ---------------------------------------------------------------- partition
+part-synth: $(PB)/synth.done
+part-floorplan: $(PB)/floorplan.done
+part-place: $(PB)/place.done
+part-groute: $(PB)/groute.done
+part-views: $(PB)/views.done
+part-images: $(PB)/images.done
+
+$(PB)/synth.key: FORCE
+	$(call key,$(PART_RTL) $(PART_SDC) $(PART_SETUP) flow/common/synth.tcl flow/pob_part/synth.tcl flow/common/synth_counts.tcl,threads=$(THREADS))
+$(PB)/synth.done: $(PB)/synth.key
+	@mkdir -p $(PB)/logs
+	POB_OUT=$(PB) POB_SDC=$(PART_SDC) POB_RTL="$(PART_RTL)" \
+	  $(GATESYN) flow/pob_part/synth.tcl > $(PB)/logs/synth.log 2>&1 || { tail -20 $(PB)/logs/synth.log; exit 1; }
+	tclsh flow/common/synth_counts.tcl $(PB)/synth_cells.txt $(PB)/synth_counts.txt
+	@grep -h "FLOW-040" $(PB)/logs/synth.log; cat $(PB)/synth_counts.txt
+	cp $< $@
+
+$(PB)/floorplan.key: $(PB)/synth.done FORCE
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/laypnr.tcl,)
+$(PB)/floorplan.done: $(PB)/floorplan.key
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
+	cp $< $@
+
+$(PB)/place.key: $(PB)/floorplan.done FORCE
+	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,)
+$(PB)/place.done: $(PB)/place.key
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
+	@cat $(PB)/reports/place_summary.txt
+	cp $< $@
+
+$(PB)/groute.key: $(PB)/place.done FORCE
+	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/groute.tcl flow/common/laypnr.tcl flow/common/timing.tcl,)
+$(PB)/groute.done: $(PB)/groute.key
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/groute.log flow/pob_part/groute.tcl > /dev/null
+	@cat $(PB)/reports/groute_summary.txt
+	cp $< $@
+
+# DR-8: no global-routing overflow in the SRAM pin channels. A check of its
+# own, so that a failing channel shows without holding back the views.
+part-dr8: $(PB)/groute.done
+	tclsh flow/common/check_channels.tcl $(PB)/reports/congestion.rpt $(PB)/reports/channels.box $(PB)/reports/channels.txt
+
+# Views for the top: a LEF abstract, and Liberty one corner a session, from
+# constraints without set_driving_cell (closing notes, asap7).
+$(PB)/views.key: $(PB)/groute.done FORCE
+	$(call key,$(PB)/groute.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
+$(PB)/views.done: $(PB)/views.key
+	grep -v set_driving_cell $(PART_SDC) > $(PB)/views.sdc
+	POB_DIR=$(PB) POB_SDC=$(PB)/views.sdc POB_CORNER=SS POB_LEF=1 $(LAYPNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PB)/views.sdc POB_CORNER=FF POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
+	cp $< $@
+
+$(PB)/images.key: $(PB)/groute.done FORCE
+	$(call key,$(PB)/place.def $(PB)/groute.segs $(PB)/reports/congestion_frame.txt flow/common/image.tcl flow/common/congestion_map.tcl,)
+$(PB)/images.done: $(PB)/images.key
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/place.def POB_PNG=doc/img/pob_part_place.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(PB)/logs/image.log 2>&1
+	tclsh flow/common/congestion_map.tcl $(PB)/groute.segs $(PB)/reports/congestion_frame.txt \
+	  doc/img/pob_part_congestion.png $(PB)/reports/congestion_map.tsv
+	cp $< $@
+
+# NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
+# package for each NB; rtl/pob_pkg.sv stays as it is.
+NB_LIST ?= 16 20 24 28 32 36 40 44 48
+part-sizing:
+	POB_DIR=$(PB)/sizing POB_SDC=$(PART_SDC) POB_RTL="$(PART_RTL)" POB_NB="$(NB_LIST)" \
+	  tclsh flow/common/sizing.tcl
+
