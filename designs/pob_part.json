@@ -36,7 +36,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=bank",
+      "+test=deadlock",
+      "+test=limits",
+      "+test=errors",
+      "+test=rsv",
+      "+test=reset",
+      "+test=review",
+      "+test=stalls +seed=2",
+      "+test=rsv +seed=3",
+      "+test=reset +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
