@@ -1,0 +1,91 @@
+# Thunersee-POB top (pob_top), as implemented. Limits: the locked
+# pob_top.limits.toml (block implementation specification).
+include = "signoff/pob_top.limits.toml"
+name = "pob_top-$variant"
+design = "designs/pob_top.json"
+
+[vars]
+variant = "base"                   # base or final (architecture, Levels and names)
+part_views = "build/pob_part/$variant"   # the partition's Liberty views (-D part_views=FOLDER for another set)
+
+[files]
+synth = "build/pob_top/$variant/synth.v"
+def = "build/pob_top/$variant/final.def"
+gds = "build/pob_top/$variant/final.gds"
+
+# One SDC serves both modes; signoff sets SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["flow/pob_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pob_top/func.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"           # inside each partition
+
+# The partition, hardened once and placed eight times (u_part0 to u_part7).
+# Its views come from the partition's own run of the same revision.
+[[macro]]
+name = "pob_part"
+lef = "build/pob_part/$variant/pob_part.lef"
+gds = "build/pob_part/$variant/final.gds"
+lib = { slow = "$part_views/pob_part_SS.lib", typical = "$part_views/pob_part_TT.lib", fast = "$part_views/pob_part_FF.lib" }
+
+# Port budgets that the requirements leave open (port budgets document): scan
+# ports in functional mode as the other south-edge ports, 500 ps; every port in
+# shift mode half the 10 ns period. They count from the mean clock arrival.
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Crossings (specification, 9.1 and 11; architecture, Top units: pob_regs).
+# rst_n is asynchronous at the pin: two flops synchronise it in each domain
+# (rs_c on clk, rs_r on reg_clk).
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "outside pin, asynchronous; two flops in each domain, rs_c on clk and rs_r on reg_clk"
+
+# Register port, reg_clk to clk: the request toggle through req_s1 and req_s2.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_tgl"]
+reason = "request toggle of the register port, into clk through two flops"
+
+# Register port, clk to reg_clk: the acknowledge toggle through ack_s1 and ack_s2.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_tgl"]
+reason = "acknowledge toggle of the register port, into reg_clk through two flops"
+
+# The request fields stay stable from before the toggle until the acknowledge;
+# clk reads them only on the access cycle that the synchronised toggle gives.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.f_wr", "u_regs.f_addr", "u_regs.f_wdata"]
+reason = "request fields held in reg_clk registers, read in clk only on the access cycle of the synchronised request toggle"
+
+# The read data is held in a clk register from the access on; reg_clk loads
+# reg_rdata from it only on the synchronised acknowledge toggle.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rd_hold"]
+reason = "read data held in a clk register, loaded into reg_rdata only on the synchronised acknowledge toggle"
+
+# Scan: flops are swapped and chains stitched in layout; the RTL has the ports,
+# outputs tied low (architecture, Clocks, reset, scan, Vt).
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; scan_en is 0 in functional mode"
