@@ -47,7 +47,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=stalls",
+      "+test=asg",
+      "+test=gap",
+      "+test=regs",
+      "+test=reset",
+      "+test=review",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",
