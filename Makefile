@@ -1,6 +1,7 @@
 # Thunersee-POB implementation flow, partition first, then the top.
 #
-#   make part-synth part-floorplan part-place part-groute part-views
+#   make part-synth part-floorplan part-place part-groute part-dr8
+#   make part-cts part-route part-views   (part-eco after a sign-off run)
 #   make top-synth top-floorplan top-place
 #   make part-sizing          NB sweep on copies of the package (build only)
 #   make part-images top-images
@@ -43,10 +44,10 @@ TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top.json)
 PART_SDC ?= $(firstword $(wildcard flow/pob_part/func.sdc) $(PB)/provisional/func.sdc)
 TOP_SDC  ?= $(firstword $(wildcard flow/pob_top/func.sdc) $(TB)/provisional/func.sdc)
 
-.PHONY: all part top part-synth part-floorplan part-place part-groute part-dr8 part-views \
+.PHONY: all part top part-synth part-floorplan part-place part-groute part-dr8 part-cts part-route part-eco part-views \
         part-images part-sizing top-synth top-floorplan top-place top-images FORCE
 all: part top
-part: part-groute part-views part-images part-dr8
+part: part-route part-views part-images part-dr8
 top: top-place top-images
 
 # ---------------------------------------------------------------- keys

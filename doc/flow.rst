@@ -1,8 +1,9 @@
 Thunersee-POB: implementation flow
 ====================================
 
-This page states what each stage of the flow does and why. The flow runs to
-placement at both levels and to a first global route of the partition. It
+This page states what each stage of the flow does and why. The flow runs the
+partition to a routed, signed-off layout and its views, and the top to
+placement. It
 follows the block implementation specification (Targets), the architecture
 (Floorplan; Clocks, reset, scan, Vt; Budgets) and the project's
 specification.
@@ -22,6 +23,9 @@ target             what it does                                  tool
 ``part-place``     ``flow/pob_part/place.tcl``                   laypnr
 ``part-groute``    ``flow/pob_part/groute.tcl``                  laypnr
 ``part-dr8``       ``flow/common/check_channels.tcl``            tclsh
+``part-cts``       ``flow/pob_part/cts.tcl``                     laypnr
+``part-route``     ``flow/pob_part/route.tcl``                   laypnr
+``part-eco``       ``flow/pob_part/eco.tcl``, after sign-off     laypnr
 ``part-views``     ``flow/pob_part/views.tcl``, once a corner    laypnr
 ``part-images``    ``flow/common/image.tcl``,                    openroad,
                    ``flow/common/congestion_map.tcl``            tclsh
@@ -32,7 +36,8 @@ target             what it does                                  tool
 ``top-images``     ``flow/common/image.tcl``                     openroad
 =================  ============================================  ==========
 
-- ``make part`` runs the partition to its views, pictures and the DR-8 check;
+- ``make part`` runs the partition to its routed layout, views, pictures and
+  the DR-8 check;
   ``make top`` runs the top to placement. ``make all`` runs both.
 - A stage runs again only when its inputs change in content. Each stage has a
   key file (``<stage>.key``): the hash of its input files and settings. The key
@@ -58,7 +63,8 @@ target             what it does                                  tool
   floorplan figures, pin plan and layers.
 
 Corners: ``ss`` is SS 0.63 V 100 C, for setup; ``ff`` is FF 0.77 V 0 C, for
-hold. ``fakeram_256x128`` has one view; it stands at both corners, and the
+hold, which is repaired at both (the constraints' 8 ps of hold uncertainty
+and 5% derates hold at every corner). ``TT`` serves the views alone. ``fakeram_256x128`` has one view; it stands at both corners, and the
 constraints derate it by 10%.
 
 3. Synthesis (stage 1)
@@ -114,11 +120,18 @@ and the chains they need (``top_chains_needed``).
   horizontal layers that the macros block. A first cut with the SRAMs at the
   east end, 10 um from the drain edge, overflowed: 272 drain wires ran down a
   10 um column to their pins.
-- The channel is 12 um. The drain's output register keeps its value when no
-  beat is read (a hold mux), so the mux in the channel reads the register's
-  own output as a third 128-bit bus: about 385 nets cross the worst cut, where
-  DR-8 counted 275. At 10 um global routing put 447 gcell edges of one channel
-  over capacity; at 12 um, 0 to 2 at the channel's mouth.
+- The channel is the architecture's 10 um. The drain's output register loads
+  through its clock gate, with no hold mux, so the mux in the channel reads
+  the two macros of its pair only (about 275 nets across the worst cut). An
+  earlier RTL held the register by a mux in the channel, a third 128-bit bus,
+  and needed 12 um.
+- A band 12 um deep above the SRAM row, overhanging it 10 um to the east,
+  holds placement to 40% density (a soft, partial blockage) during global
+  placement. The read data leaves the channels there and runs east over the
+  macros' north edge to the drain. Without the band, global routing put 1 to
+  3 gcell edges over capacity at the corner of ``u_b1_hi``, which the DR-8
+  check counts; with bands over the channels' mouths alone, 0 to 1, varying
+  from run to run. With the band: 0 in the channels and 5 elsewhere (NB=48).
 - Taps every 25 um, 2 um off the macros.
 - Power: rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch) which are
   the partition's supply pins; the SRAMs' M4 supply bars join the M5 straps.
@@ -145,10 +158,19 @@ and the chains they need (``top_chains_needed``).
   pair's channel during global placement, so that one wire a bit leaves the
   channel (DR-8).
 - Global placement is timing-driven, with a virtual clock tree, at a density
-  of 0.62. The bands and channel groups are then taken away.
+  of 0.62. The bands, channel groups and the band above the SRAMs are then
+  taken away (a DEF blockage that is both soft and partial stops openroad's
+  reader, DEFPARS-6543, and sign-off reads the DEF).
+- Every port gets a buffer (``buffer_ports``; sign-off's electrical check asks
+  for a buffer at each port that switches). ``scan_en``, held by the
+  functional constraints, gets its buffer by ``insert_buffer``; the clock
+  stage builds its tree.
 - Scan stitching by location: the flops of ``clk`` are cut into S groups of
-  equal count by x and each group is walked in a snake by rows; chains are
-  balanced to one flop. The stage stops if a chain passes 1,500 flops or the
+  equal count by x. Each group is walked in a U: its west half up the rows in
+  a snake, its east half down again, so that both ends of a chain lie at the
+  south edge by the scan ports (``scan_out`` is timed in functional mode with
+  the other ports' budget; a chain that ended at the north edge missed it by
+  18 ps). Chains are balanced to one flop. The stage stops if a chain passes 1,500 flops or the
   chains differ by more than 10%. ``scan_out`` loses its tie cell and takes
   the last flop. ``reports/scan_chains.txt`` walks each chain from its port.
 - Repair (``repair_design``, ``repair_timing -setup``), detailed placement,
@@ -160,8 +182,8 @@ and the chains they need (``top_chains_needed``).
   SRAM read data), grant wire, drain wire, and the other ports. The worst
   path of each class stands in ``reports/place_path_<class>_ss.txt``.
 
-7. Partition global route (stage 5)
------------------------------------
+7. Partition global route (stage 5): the DR-8 check
+----------------------------------------------------
 
 - Signals on M2 to M5 (M1 holds the rails and the cells' pins), clocks on M4
   and M5, a quarter of each layer kept back for detailed routing (the
@@ -171,6 +193,8 @@ and the chains they need (``top_chains_needed``).
   ``reports/channels.box``, and fails on any (DR-8). The check also fails when
   either input is missing or names no channel.
 - Timing on the global routes at SS and FF, by class, as after placement.
+- This route judges the channels only (DR-8); the clock stage starts again
+  from the placement.
 - ``doc/img/pob_part_congestion.png`` is drawn from laypnr's own global routes
   (``groute.segs``): in each bin of 2.16 um the wire length of each direction
   over the tracks that its layers offer, less the adjustment and the macros'
@@ -178,21 +202,114 @@ and the chains they need (``top_chains_needed``).
   laypnr's routes. ``doc/img/pob_part_place.png`` is the placement, drawn by
   openroad from the stage's DEF.
 
-8. Partition views (stage 6)
+8. Partition clock tree (stage 6)
+---------------------------------
+
+- From the placement. The constraints are read with ``scan_en`` free
+  (``POB_SCAN_EN_FREE``): hold repair then sees the shift paths (QN to SI)
+  and the registers behind the clock gates, whose SE the case analysis would
+  hold (closing notes: scan; asap7). The ``scan_en`` port's own paths are cut
+  in the flow only: sign-off holds ``scan_en`` constant in both modes.
+- Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), not at
+  the platform's 51 ohm/um.
+- The four SRAM clock pins come off the clock net before the tree, so that the
+  builder puts them on no macro tree of their own. After the tree each hangs,
+  through a ``BUFx4`` of its own beside its pin, on the nearest tree net that
+  drives clock gates or ungated registers (never a net behind a gate). At SS
+  the ``_lo`` pair is clocked 23 ps after the register mean (321 ps) and the
+  ``_hi`` pair 84 ps before it, whose nearest nets drive clock gates (NB=48,
+  clock stage). The early pair eases the SRAMs' 50 ps of hold; the pointer
+  chase keeps 105 ps of setup at SS on the final layout.
+- The tree: RVT buffers (``BUFx4`` to ``BUFx16f``, root ``BUFx16f``), skew
+  bounded to 20 ps so that the builder spends none on data paths, slew at the
+  register clock pins aimed at 48 ps at SS.
+- Then ``::clock_tree_built`` is 1 and the constraints are read again: the
+  port delays count from the mean clock arrival at the registers (signoff's
+  helper). Repair: limits (this builds the ``scan_en`` tree, 242 buffers,
+  fanout 49 at most), setup, hold at SS and FF together with 4 ps in hand,
+  detailed placement, setup and hold once more, detailed placement.
+- ``reports/cts_clock.txt`` gives, at each corner, the insertion at the
+  registers (least, mean, largest), the SRAM clock arrivals, the port
+  registers' largest offset from the mean, the clock slew and
+  ``report_clock_skew``.
+- Insertion misses the architecture's 200 ps inside a partition at SS: 312 ps
+  mean and 334 ps largest by sign-off (NB=48). The builder makes 8 to 9
+  levels whatever it is given: 5 buffers to the clock gates, the gate, 2
+  buffers after it, about 40 ps a stage at SS. Tried on the same placement:
+  RVT 308 to 347 ps mean over slew, skew, cluster, buffer-distance and effort
+  settings; clock gates cloned to 24, 48 or 64 registers each, 316 to 343 ps;
+  LVT buffers 260 ps, SLVT 240 ps. Each 100 ps of insertion costs about 10 ps
+  of every port path to the 5% derates on the two clock paths.
+
+9. Partition route (stage 7)
 ----------------------------
 
+- From the clock tree. Global route on the signal and clock layers of the
+  global-route stage, with no ``-allow_congestion``: an overflow stops the
+  stage. Then repair on the global routes (limits, setup, hold with 4 ps in
+  hand) inside an incremental global route.
+- Detailed route on M2 to M5; the router's own check must then find no
+  violation (``finish_route`` mends what is left, else the stage stops).
+- Fill: ``FILLER`` and ``FILLERxp5`` of every Vt (a gap beside an SLVT cell
+  needs an SLVT filler); no decap after routing.
+- ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` are written before
+  extraction (extraction drops the router's patches). The GDS is streamed with
+  the platform's layer map (its ``.lyt``), the kit's cells as instances, and
+  ``fakeram_256x128`` a black box. Pins stand on the pin datatype (``M4``
+  40/251, ``M5`` 50/251) with labels on datatype 2, and the drawn metal under
+  every pin shape on datatype 0: the asap7 counterpart of sky130's pin
+  datatype 16 over drawing 20. Measured on the NB=48 GDS: no pin area lies
+  off the drawn metal, on any layer.
+- ``synth.v``, sign-off's ``files.synth``, is the synthesis stage's netlist.
+- Timing on extracted wires (``rcx_patterns.rules``) at SS and FF, by class.
+
+10. Partition ECO (stage 8)
+---------------------------
+
+- ``make part-eco SO=build/so/<run>`` after a sign-off run: it reads the routed
+  database and sign-off's parasitics (``SS.spef`` for ss, ``FF.spef`` for ff)
+  and repairs on them.
+- First, a padding buffer comes off each setup path under 8 ps at SS whose
+  endpoint keeps at least 2 ps of hold slack over what the buffer gave (16 ps
+  at most at FF). On the routed wires hold at FF had more slack than the
+  repair saw on estimates, and each padding buffer costs about three times its
+  FF delay at SS. Then limits, setup with 2 ps in hand, and hold with a margin
+  just under 0 (laypnr pads ends that meet hold narrowly otherwise: 318
+  buffers in a trial).
+- Unchanged cells are locked around detailed placement. The wires of each net
+  whose pins changed or moved are destroyed, the global route is closed
+  incrementally, and detailed route, fill and the final files follow as in
+  the route stage.
+- On the NB=48 layout: 90 padding buffers off, 90 nets routed again, no
+  violation; sign-off setup at SS from -4.7 ps to +3.2 ps, hold at FF 7.3 ps.
+
+11. Partition views (stage 9)
+-----------------------------
+
+- From the final layout, on extracted wires, with the tree built (clocks
+  propagated, so the model carries the partition's clock latency).
 - A LEF abstract (``pob_part.lef``): pins, the M5 supply straps, and M1 to M5
   obstructed over the outline.
-- Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_FF.lib``):
-  with several corners loaded every view takes the slow clock-to-output.
-- The views are written from the partition's constraints without
-  ``set_driving_cell``, which ``write_timing_model`` would count into every
-  arc.
-- The views come from the global route, with ideal clocks: they serve the
-  top's floorplan and placement, not its sign-off.
+- Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_TT.lib``,
+  ``pob_part_FF.lib``): with several corners loaded every view takes the slow
+  clock-to-output.
+- The views are written from the partition's constraints with
+  ``POB_VIEWS = 1``, which leaves out ``set_driving_cell``: ``write_timing_model``
+  would count it into every arc.
+- ``doc/img/pob_part_route.png`` is the routed layout, drawn by openroad from
+  ``final.def``.
 
-9. Top
-------
+12. Partition sign-off
+----------------------
+
+- ``signoff run signoff/pob_part.toml --out build/so/pob_part_full``, one whole
+  run at a time (about 13 minutes at NB=48); between layouts
+  ``--only slack,electrical,clocks --out build/so/pob_part_timing``.
+- ``doc/reports/pob_part/`` holds short excerpts, each headed by the command
+  that made it: timing, clock, DR-8 channels and the sign-off verdict.
+
+13. Top
+-------
 
 - Synthesis as for the partition, with pob_part a black box.
 - Floorplan: the die follows the partition's outline: west end 20 um, eight

@@ -32,7 +32,7 @@ the base revision unless a rule names the final one.
 =============  ========  ==============================================
 name           value     meaning
 =============  ========  ==============================================
-``NB``         32        open batches per cluster (16 to 48; set from
+``NB``         48        open batches per cluster (16 to 48; set from
                          the first synthesis, see the README)
 ``SEQW``       14        sequence-number bits
 ``DW``         256       data bits a beat

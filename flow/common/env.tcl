@@ -6,7 +6,7 @@ set ::POB(plat) $::env(FLOW_HOME)/platforms/asap7
 set ::POB(libdir) $::POB(plat)/lib/NLDM
 set ::POB(lefdir) $::POB(plat)/lef
 
-# Threads are pinned so that runs repeat (brief: 8 for gatesyn and laypnr).
+# Threads are pinned so that runs repeat (8 for gatesyn and laypnr).
 set ::POB(threads) 8
 if {[info exists ::env(POB_THREADS)]} { set ::POB(threads) $::env(POB_THREADS) }
 
@@ -70,3 +70,9 @@ proc pob_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
+
+# Filler cells for the rows after routing, of every Vt (a gap beside an SLVT
+# cell takes an SLVT filler, DPL-0050); no decap (signoff: decap added after
+# routing can break spacing to wires).
+set ::POB(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -38,6 +38,24 @@ proc pob_constraints {} {
   set_dont_use [pob_dont_use]
 }
 
+# Constraints for the stages from the clock tree on. scan_en is left free
+# (the SDC's POB_SCAN_EN_FREE), so that hold repair sees the shift paths
+# (QN to SI) and the registers behind the clock gates, whose SE the case
+# analysis would hold (closing notes: scan, and asap7). The scan_en port's own
+# paths are cut in the flow only: sign-off holds scan_en constant in both
+# modes (0 in func, 1 in shift), so they are never timed there, and at the
+# functional period they would ask for setup and hold padding on every SE pin.
+# Once the tree stands (built = 1) the SDC's port delays count from the mean
+# clock arrival at the registers (signoff's helper).
+proc pob_flow_constraints {{built 0}} {
+  set ::clock_tree_built $built
+  set ::POB_SCAN_EN_FREE 1
+  read_sdc $::env(POB_SDC)
+  set_false_path -from [get_ports scan_en]
+  if {$built} { set_propagated_clock [all_clocks] }
+  set_dont_use [pob_dont_use]
+}
+
 # A stage ends by saving its database (the next stage restarts from it).
 proc pob_save {stage {def 0}} {
   write_db $::DIR/$stage.odb

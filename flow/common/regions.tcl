@@ -97,6 +97,15 @@ proc pob_drop_regions {} {
   foreach r [$block getRegions] { odb::dbRegion_destroy $r }
 }
 
+# Takes away the soft placement blockages (the partition's SRAM channel
+# mouths) once global placement has used them: a DEF blockage may not be both
+# soft and partial, and openroad's reader, which sign-off uses, refuses one
+# that is (DEFPARS-6543).
+proc pob_drop_blockages {} {
+  set block [ord::get_db_block]
+  foreach b [$block getBlockages] { if {[$b isSoft]} { odb::dbBlockage_destroy $b } }
+}
+
 # The bank mux in its pin channel (DR-8): a cell that reads the read data of
 # both macros of a pair goes into the channel between them, so that one wire
 # a bit, not two, leaves the channel. boxes: list of {name x0 y0 x1 y1} in um

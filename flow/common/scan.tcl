@@ -59,7 +59,12 @@ proc pob_scan_swap {} {
 # of {scan_in_port scan_out_port}. clock_net names the domain's root net (the
 # flops whose clock traces to it through buffers and clock gates belong to it);
 # empty takes every scan flop.
-proc pob_scan_stitch {chains {domain_flops {}}} {
+#
+# shape "u" walks the west half of each group up the rows and the east half
+# down again, so that a chain starts and ends at the south edge, where a
+# partition's scan ports stand (the scan_out path is timed in functional mode
+# with the other ports' budget).
+proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {$domain_flops eq {}} {
@@ -80,16 +85,13 @@ proc pob_scan_stitch {chains {domain_flops {}}} {
     set lo [expr {($c * $nflops) / $nchains}]
     set hi [expr {(($c + 1) * $nflops) / $nchains - 1}]
     set group [lrange $byx $lo $hi]
-    # Snake: by row, alternate direction each row.
-    set keyed {}
-    foreach f $group {
-      lassign [$f getLocation] x y
-      set r [expr {$y / ($row_h * 4)}]
-      lappend keyed [list $r [expr {($r % 2) ? -$x : $x}] $f]
+    if {$shape eq "u"} {
+      set half [expr {[llength $group] / 2}]
+      set order [concat [pob_scan_snake [lrange $group 0 [expr {$half - 1}]] $row_h 1] \
+                        [pob_scan_snake [lrange $group $half end] $row_h -1]]
+    } else {
+      set order [pob_scan_snake $group $row_h 1]
     }
-    set order [lmap k [lsort -command {apply {{a b} {
-      if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
-      return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] ? 1 : 0}]}}} $keyed] {lindex $k 2}]
     lassign [lindex $chains $c] sin sout
     set prev [pob_net_of_port $sin]
     foreach f $order {
@@ -119,6 +121,20 @@ proc pob_scan_stitch {chains {domain_flops {}}} {
     lappend lengths [llength $order]
   }
   return $lengths
+}
+
+# Snake by rows of four cell rows, alternating direction each row; dir 1
+# walks up (south to north), -1 down.
+proc pob_scan_snake {group row_h dir} {
+  set keyed {}
+  foreach f $group {
+    lassign [$f getLocation] x y
+    set r [expr {$dir * ($y / ($row_h * 4))}]
+    lappend keyed [list $r [expr {($r % 2) ? -$x : $x}] $f]
+  }
+  return [lmap k [lsort -command {apply {{a b} {
+    if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
+    return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] ? 1 : 0}]}}} $keyed] {lindex $k 2}]
 }
 
 # The clock port that reaches a flop, through buffers, inverters and clock

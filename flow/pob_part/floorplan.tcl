@@ -94,6 +94,19 @@ foreach pair $::LVL(sram_pairs) {
 }
 close $o
 
+# Above the SRAM row: a band where placement keeps its density low, so that
+# the channels' mux outputs and the SRAM address pins leave the row on free
+# tracks, and the read data runs east over the macros' north edge to the
+# drain (DR-8: global routing overflowed there by one to three tracks
+# without it). The band covers the row and overhangs it to the east.
+if {[llength $::LVL(mouth)]} {
+  lassign $::LVL(mouth) depth over density
+  set bl [odb::dbBlockage_create $block [expr {int($sram_x0 * $dbu)}] [expr {int($::POB(sram_h) * $dbu)}] \
+    [expr {int(($sram_x1 + $over) * $dbu)}] [expr {int(($::POB(sram_h) + $depth) * $dbu)}]]
+  $bl setMaxDensity $density
+  $bl setSoft
+}
+
 # ---- taps and power ------------------------------------------------------
 tapcell -distance 25 -tapcell_master [pob_tap_cell] -endcap_master [pob_tap_cell] \
   -halo_width_x $::LVL(halo) -halo_width_y $::LVL(halo)

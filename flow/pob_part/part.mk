@@ -4,6 +4,8 @@ part-synth: $(PB)/synth.done
 part-floorplan: $(PB)/floorplan.done
 part-place: $(PB)/place.done
 part-groute: $(PB)/groute.done
+part-cts: $(PB)/cts.done
+part-route: $(PB)/route.done
 part-views: $(PB)/views.done
 part-images: $(PB)/images.done
 
@@ -37,30 +39,58 @@ $(PB)/groute.done: $(PB)/groute.key
 	@cat $(PB)/reports/groute_summary.txt
 	cp $< $@
 
+# Clock tree and repair at SS and FF, from the placement.
+$(PB)/cts.key: $(PB)/place.done FORCE
+	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl,)
+$(PB)/cts.done: $(PB)/cts.key
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/cts.log flow/pob_part/cts.tcl > /dev/null
+	@cat $(PB)/reports/cts_summary.txt $(PB)/reports/cts_clock.txt
+	cp $< $@
+
+# Global and detailed route, fill, final database, DEF, netlist and GDS.
+$(PB)/route.key: $(PB)/cts.done FORCE
+	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/finish.tcl,)
+$(PB)/route.done: $(PB)/route.key
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
+	@cat $(PB)/reports/route_summary.txt
+	cp $< $@
+
 # DR-8: no global-routing overflow in the SRAM pin channels. A check of its
 # own, so that a failing channel shows without holding back the views.
 part-dr8: $(PB)/groute.done
 	tclsh flow/common/check_channels.tcl $(PB)/reports/congestion.rpt $(PB)/reports/channels.box $(PB)/reports/channels.txt
 
-# Views for the top: a LEF abstract, and Liberty one corner a session, from
-# constraints without set_driving_cell (closing notes, asap7).
-$(PB)/views.key: $(PB)/groute.done FORCE
-	$(call key,$(PB)/groute.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
+# Views for the top, from the final layout: a LEF abstract, and Liberty one
+# corner a session, from the constraints without set_driving_cell (POB_VIEWS;
+# closing notes, asap7).
+$(PB)/views.key: $(PB)/route.done FORCE
+	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
 $(PB)/views.done: $(PB)/views.key
-	grep -v set_driving_cell $(PART_SDC) > $(PB)/views.sdc
-	POB_DIR=$(PB) POB_SDC=$(PB)/views.sdc POB_CORNER=SS POB_LEF=1 $(LAYPNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
-	POB_DIR=$(PB) POB_SDC=$(PB)/views.sdc POB_CORNER=FF POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(LAYPNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=TT POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_tt.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=FF POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
 	cp $< $@
 
-$(PB)/images.key: $(PB)/groute.done FORCE
-	$(call key,$(PB)/place.def $(PB)/groute.segs $(PB)/reports/congestion_frame.txt flow/common/image.tcl flow/common/congestion_map.tcl,)
+$(PB)/images.key: $(PB)/groute.done $(PB)/route.done FORCE
+	$(call key,$(PB)/place.def $(PB)/final.def $(PB)/groute.segs $(PB)/reports/congestion_frame.txt flow/common/image.tcl flow/common/congestion_map.tcl,)
 $(PB)/images.done: $(PB)/images.key
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/place.def POB_PNG=doc/img/pob_part_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(PB)/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/final.def POB_PNG=doc/img/pob_part_route.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(PB)/logs/image_route.log 2>&1
 	tclsh flow/common/congestion_map.tcl $(PB)/groute.segs $(PB)/reports/congestion_frame.txt \
 	  doc/img/pob_part_congestion.png $(PB)/reports/congestion_map.tsv
 	cp $< $@
+
+# ECO on the routed database from sign-off's parasitics (closing notes,
+# ECOs): make part-eco SO=build/so/pob_part_full. It rewrites final.odb,
+# final.def, final.v and final.gds; the views follow their content.
+SO ?= build/so/pob_part_full
+PART_SPEF ?= ss $(SO)/parasitics/SS.spef ff $(SO)/parasitics/FF.spef
+part-eco: $(PB)/route.done
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(LAYPNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
+	@cat $(PB)/reports/eco_summary.txt
 
 # NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
 # package for each NB; rtl/pob_pkg.sv stays as it is.

@@ -31,7 +31,7 @@ foreach p [lsort -dictionary [lmap b [[ord::get_db_block] getBTerms] {
   regexp {\[(\d+)\]} $p -> k
   lappend chains [list $p "scan_out\[$k\]"]
 }
-set lengths [pob_scan_stitch $chains]
+set lengths [pob_scan_stitch $chains {} u]
 pob_scan_report $::DIR/reports/scan_chains.txt $chains
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -39,6 +39,14 @@ if {$longest > 1500} { puts "ERROR: a chain of $longest flops, over 1,500"; exit
 if {$longest > 1.1 * $shortest} { puts "ERROR: chains of $shortest to $longest flops, not within 10%"; exit 1 }
 
 pob_drop_regions
+pob_drop_blockages
+
+# Every port that switches has a buffer (signoff, electrical). buffer_ports
+# leaves out scan_en, which the functional constraints hold at 0: its buffer
+# goes in by hand, and the clock stage, with scan_en free, builds its tree.
+buffer_ports
+insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_en_port -net_name scan_en_port
 
 # Repair on the placed wires, legalise, and repair once more what the
 # legalisation moved.

@@ -25,12 +25,12 @@ set ::LVL(snap_h) 2.16
 # all on its west edge (M4): the pair's west macro is mirrored (MY) so that
 # both pin edges face the channel.
 set ::LVL(sram_pairs) {{u_b0_lo u_b1_lo} {u_b0_hi u_b1_hi}}
-# The channel is 12 um, not 10: the output register's hold mux (drn_data
-# keeps its value when p_vld is low) makes the channel's mux read a third
-# 128-bit bus, the register's own output, so about 385 nets cross the worst
-# cut where DR-8 counted 275. At 10 um global routing put 447 gcell edges of
-# the lo channel over capacity; at 12 um, 2 (first synthesis of the base RTL).
-set ::LVL(channel)    12.0   ;# pin channel of a pair, um
+# The channel is the architecture's 10 um (DR-8). The drain's output register
+# loads through its clock gate, with no hold mux, so the channel's mux reads
+# the two macros of its pair only: about 275 nets cross the worst cut. (An
+# earlier RTL held the register by a mux in the channel, a third 128-bit bus,
+# and needed 12 um.) The DR-8 check of the global route judges the width.
+set ::LVL(channel)    10.0   ;# pin channel of a pair, um
 set ::LVL(pair_gap)   2.16   ;# between the two pairs (backs, no pins), um
 # The SRAM row stands at the west end of the south edge, away from the drain
 # edge: the logic column east of it carries the read data to the drain
@@ -40,6 +40,9 @@ set ::LVL(pair_gap)   2.16   ;# between the two pairs (backs, no pins), um
 set ::LVL(sram_west)  0.0    ;# from the west edge to the first macro, um
 set ::LVL(east_min)   40.0   ;# least logic column east of the SRAMs, um
 set ::LVL(halo)       2.0    ;# rows kept off the macros, um
+# Band above the SRAM row, kept thin during global placement: {depth um,
+# overhang to the east um, most placement density %}; empty: none.
+set ::LVL(mouth)      {12.0 10.0 40}
 
 # Pins by edge. The partition is drawn as u_part0..3 (drain edge east, facing
 # the centre); u_part4..7 are MY copies, whose same edge faces west.
@@ -61,3 +64,28 @@ set ::LVL(density) 0.62
 # (drain, grant) edges hold the registers of their ports.
 set ::LVL(port_edges) {top right}
 set ::LVL(port_band) 8.0
+
+# Clock tree (architecture, Clocks/reset/scan/Vt): RVT buffers; skew bound
+# (ps) so that the builder spends none on data paths and the port registers
+# stay near the mean (DR-7: within 30 ps); slew at the register clock pins
+# (ps, at ss): the builder aims at 4/5 of it, and the sign-off bar is 60 ps at
+# the typical corner.
+set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ::LVL(cts_root) BUFx16f_ASAP7_75t_R
+set ::LVL(cts_max_skew) 20
+set ::LVL(cts_max_slew) 60
+# The SRAM clock pins hang on the register tree, each through a buffer of
+# its own (sram_clk_buf), from the ungated tree net of this level nearest the
+# pin: 0 the nets that drive clock gates and ungated registers, 1 a buffer
+# earlier.
+set ::LVL(sram_clk_level) 0
+set ::LVL(sram_clk_buf) BUFx4_ASAP7_75t_R
+# Hold slack kept in hand (ps): sign-off extracts the routed wires; the flow
+# read 7.9 ps where sign-off read 8.8 (first routed run), so a little serves,
+# and more pads the port paths that setup at SS needs.
+set ::LVL(hold_margin) 4
+# ECO stage (ps), on sign-off's parasitics: hold slack kept in hand where it
+# takes padding off, and the setup slack below which it does. The flow read
+# the first routed run's worst port path 3.6 ps better than sign-off did.
+set ::LVL(eco_margin) 2
+set ::LVL(eco_setup_target) 8

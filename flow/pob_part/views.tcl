@@ -1,9 +1,11 @@
-# Stage 6, partition views for the top: a LEF abstract and a Liberty model of
-# one corner. make runs it once a corner (POB_CORNER = SS, then FF), each in a
-# session of its own: with several corners loaded every view would take the
-# slow clock-to-output (closing notes, asap7). The constraints are the
-# partition's without set_driving_cell, which write_timing_model would count
-# into every arc.
+# Stage 8, partition views for the top, from the final layout: a LEF abstract
+# and a Liberty model of one corner. make runs it once a corner (POB_CORNER =
+# SS, TT, FF), each in a session of its own: with several corners loaded every
+# view would take the slow clock-to-output (closing notes, asap7). The SDC is
+# read with POB_VIEWS = 1, which leaves out set_driving_cell: write_timing_model
+# would count the clock port's driver into every arc (closing notes, asap7).
+# The tree is built, so the clocks are propagated and the model carries the
+# partition's clock latency.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
@@ -11,10 +13,13 @@ source $here/../common/laypnr.tcl
 set corner $::env(POB_CORNER)
 pob_read_lefs
 pob_read_corner $corner
-read_db $::DIR/groute.odb
+read_db $::DIR/final.odb
+set ::POB_VIEWS 1
+set ::clock_tree_built 1
 read_sdc $::env(POB_SDC)
+set_propagated_clock [all_clocks]
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
-estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_part_$corner -cell_name pob_part $::DIR/pob_part_$corner.lib
 if {$::env(POB_LEF)} {

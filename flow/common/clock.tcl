@@ -1,0 +1,202 @@
+# Clock tree procedures: the SRAMs' clock pins off and on the tree, the clock
+# report (insertion, skew, port registers against the mean, clock slew), and
+# the scan_en buffer tree. Needs regions.tcl (pob_port_flops) and the SDC read
+# (signoff's helper gives the register arrivals).
+source [file dirname [file normalize [info script]]]/regions.tcl
+
+# Takes each SRAM's clock pin off its net; returns {inst net} pairs.
+proc pob_sram_clock_off {} {
+  set off {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set it [$inst findITerm clk]
+    set net [$it getNet]
+    if {$net eq "NULL"} { error "clock: [$inst getName] has no clock net" }
+    lappend off [list $inst [$net getName]]
+    $it disconnect
+  }
+  if {![llength $off]} { error "clock: no SRAM clock pin found" }
+  return $off
+}
+
+# Nets of the register tree that no clock gate stops: from the clock port
+# through tree buffers only. Level 0 nets drive registers or clock gates;
+# level 1 nets drive the buffers of level 0 nets. Returns {net x y} with the
+# driver's place. (An SRAM behind a gate would lose its clock whenever the
+# gate is shut.)
+proc pob_tree_nets {level} {
+  set root [[[ord::get_db_block] findBTerm clk] getNet]
+  set parent [dict create]
+  set leaves {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set leaf 0
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      set inst [$it getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { dict set parent [$out getName] $net; lappend todo $out }
+      } else { set leaf 1 }
+    }
+    if {$leaf && $net ne $root} { lappend leaves $net }
+  }
+  set nets [dict create]
+  foreach n $leaves { dict set nets [$n getName] $n }
+  for {set l 0} {$l < $level} {incr l} {
+    set up [dict create]
+    dict for {name net} $nets {
+      if {[dict exists $parent $name] && [dict get $parent $name] ne $root} {
+        set p [dict get $parent $name]
+        dict set up [$p getName] $p
+      }
+    }
+    set nets $up
+  }
+  set out {}
+  dict for {name net} $nets {
+    set drv [pob_net_driver $net]
+    if {$drv eq ""} { continue }
+    lassign [$drv getLocation] x y
+    lappend out [list $net $x $y]
+  }
+  return $out
+}
+
+proc pob_net_driver {net} {
+  foreach it [$net getITerms] { if {[$it isOutputSignal]} { return [$it getInst] } }
+  return ""
+}
+
+# Hangs each SRAM's clock pin on the register tree (closing notes, asap7):
+# on the ungated tree net of the given level whose driver is nearest the pin,
+# through a buffer of its own beside the pin, so that the edge stays sharp.
+# The SRAM is then clocked a little before the registers behind the clock
+# gates, which eases its 50 ps of hold at the cost of setup on the pointer
+# chase (architecture, Clocks/reset/scan/Vt). Returns the nets taken.
+proc pob_sram_clock_on {off level buf} {
+  set cands [pob_tree_nets $level]
+  if {![llength $cands]} { error "clock: no tree net of level $level" }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set taken {}
+  foreach pair $off {
+    lassign $pair inst oldnet
+    set it [$inst findITerm clk]
+    set bb [$it getBBox]
+    set px [expr {([$bb xMin] + [$bb xMax]) / 2}]
+    set py [expr {([$bb yMin] + [$bb yMax]) / 2}]
+    set best ""; set bd 1e30
+    foreach c $cands {
+      lassign $c net x y
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$d < $bd} { set bd $d; set best $net }
+    }
+    $it connect $best
+    # The buffer stands just outside the macro's pin edge, in the channel.
+    set ib [$inst getBBox]
+    set bx [expr {$px < ([$ib xMin] + [$ib xMax]) / 2 ? [$ib xMin] - 3 * $dbu : [$ib xMax] + 3 * $dbu}]
+    set b [insert_buffer -buffer_cell $buf -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {double($bx) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name sram_clkbuf -net_name sram_clk]
+    lappend taken [$inst getName]:[$best getName]
+  }
+  return $taken
+}
+
+# Arrival of a pin's rising clock edge at a corner, midway between early and
+# late, in ps (as signoff's helper reads it).
+proc pob_pin_arrival {pin corner} {
+  set head "(clk ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0} { return "" }
+  if {[scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} { return "" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock report: insertion at the registers (min, mean, max) at each corner,
+# the SRAM clock pins, the port registers' largest offset from the mean, the
+# clock slew at the registers, and report_clock_skew. Writes FILE and returns
+# summary pairs prefixed with tag.
+proc pob_clock_report {file tag} {
+  set sinks {}
+  set srams [lmap c [get_cells -filter "ref_name == $::POB(sram)" *] {get_full_name $c}]
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    dict for {pin t} $pins {
+      if {[get_full_name [$pin instance]] in $srams} { continue }
+      dict set sinks $corner $pin $t
+    }
+  }
+  if {![dict size $sinks]} { error "clock: no register arrival (is the tree built?)" }
+  # Port registers: those that the partition's ports reach (regions.tcl).
+  set portregs {}
+  foreach bt [[ord::get_db_block] getBTerms] {
+    if {[$bt getName] in {clk scan_en} || [string match scan_* [$bt getName]]} { continue }
+    foreach f [pob_port_flops $bt] { lappend portregs "[$f getName]/CLK" }
+  }
+  set portregs [lsort -unique $portregs]
+  set o [open $file a]
+  puts $o "== $tag"
+  set pairs {}
+  dict for {corner pins} $sinks {
+    set vals [dict values $pins]
+    set mn [tcl::mathfunc::min {*}$vals]
+    set mx [tcl::mathfunc::max {*}$vals]
+    set mean [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
+    set pmax 0.0
+    dict for {pin t} $pins {
+      if {[get_full_name $pin] in $portregs} { set pmax [pob_max $pmax [expr {abs($t - $mean)}]] }
+    }
+    set srams {}
+    foreach inst [get_cells -filter "ref_name == $::POB(sram)" *] {
+      set a [pob_pin_arrival [get_pins [get_full_name $inst]/clk] $corner]
+      lappend srams [get_full_name $inst]=[expr {$a eq "" ? "none" : [format %.1f $a]}]
+    }
+    puts $o [format "%s registers %d insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps; port registers %d, largest offset from the mean %.1f ps" \
+      $corner [llength $vals] $mn $mean $mx [expr {$mx - $mn}] [llength $portregs] $pmax]
+    puts $o "$corner sram clock arrival ps: $srams"
+    lappend pairs ${tag}_${corner}_insertion_max_ps [format %.1f $mx] ${tag}_${corner}_insertion_mean_ps [format %.1f $mean] \
+      ${tag}_${corner}_spread_ps [format %.1f [expr {$mx - $mn}]] ${tag}_${corner}_port_offset_ps [format %.1f $pmax]
+  }
+  # Clock slew at the register clock pins (worst corner; the bar is 60 ps
+  # at the typical corner, which is faster than ss).
+  set smax 0.0; set sworst ""
+  foreach pin [dict keys [lindex [dict values $sinks] 0]] {
+    set s [get_property $pin slew_max]
+    if {$s > $smax} { set smax $s; set sworst [get_full_name $pin] }
+  }
+  puts $o [format "clock slew at registers, worst corner: %.1f ps at %s" $smax $sworst]
+  lappend pairs ${tag}_clock_slew_max_ps [format %.1f $smax]
+  close $o
+  foreach corner {ss ff} {
+    set f [open $file a]; puts $f "-- report_clock_skew -corner $corner"; close $f
+    report_clock_skew -corner $corner -digits 1 >> $file
+  }
+  return $pairs
+}
+
+proc pob_max {a b} { expr {$a > $b ? $a : $b} }
+
+# The scan_en tree: buffers from the port to the SE pins, the SE pins reached
+# and the largest fanout of one net.
+proc pob_scan_en_tree {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set todo [list $net]
+  set bufs 0; set se 0; set fo 0
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set n 0
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      incr n
+      set inst [$it getInst]
+      if {[pob_is_repeater $inst]} {
+        incr bufs
+        foreach o [$inst getITerms] { if {[$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] } }
+      } elseif {[[$it getMTerm] getName] eq "SE"} { incr se }
+    }
+    set fo [pob_max $fo $n]
+  }
+  return [list scan_en_buffers $bufs scan_en_se_pins $se scan_en_max_fanout $fo]
+}

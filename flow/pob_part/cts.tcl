@@ -1,0 +1,63 @@
+# Stage 6, partition clock tree: tree on the registers, SRAM clock pins hung
+# on it, constraints again on the built tree, setup and hold repair at SS and
+# FF, detailed placement. Targets (architecture, Clocks/reset/scan/Vt): at
+# most 200 ps of insertion inside the partition at SS, skew small, port
+# registers near the mean; clock slew at the registers at most 60 ps at the
+# typical corner (signoff, clocks).
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/timing.tcl
+source $here/../common/clock.tcl
+
+pob_read_lefs
+pob_read_corners
+read_db $::DIR/place.odb
+pob_flow_constraints 0
+pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M5 (19).
+# With the stock value the builder sizes for wires twice as slow as they are
+# (closing notes, asap7).
+set_wire_rc -clock -layer M5
+
+# The SRAMs' clock pins come off the clock net, so that the builder does not
+# put them on a macro tree of their own, ahead of the registers (closing
+# notes, asap7); they are hung on the register tree below.
+file delete -force $::DIR/reports/cts_clock.txt
+set sram_clk [pob_sram_clock_off]
+
+# RVT buffers (architecture: RVT for clock buffers). The skew bound keeps the
+# builder from spending skew on data paths: the port registers must stay
+# within 30 ps of the mean (DR-7).
+clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
+  -max_skew $::LVL(cts_max_skew) -max_sink_slew $::LVL(cts_max_slew) -apply_ndr none
+set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf)]
+
+# Port budgets now count from the mean arrival at the registers.
+pob_flow_constraints 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set pairs [pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
+
+# Limits first (scan_en and rst_n fan out to every flop), then setup, then
+# hold at both corners: the repair reads ss and ff together, and hold has
+# the SDC's 8 ps uncertainty and 5% derates (second review, case 4).
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::LVL(hold_margin)
+detailed_placement
+estimate_parasitics -placement
+# Legalisation moved cells: setup and hold once more.
+repair_timing -setup
+repair_timing -hold -hold_margin $::LVL(hold_margin)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+lappend pairs sram_clock_nets [join $sram_nets ,]
+lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts]
+lappend pairs {*}[pob_scan_en_tree]
+lappend pairs {*}[pob_vt_share]
+lappend pairs {*}[pob_timing_report cts [pob_part_classes]]
+pob_save cts 1
+pob_summary $::DIR/reports/cts_summary.txt $pairs
