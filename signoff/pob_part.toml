@@ -63,3 +63,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; scan_en is 0 in functional mode"
+
+# DR-10: each level is held to its share of the 2.5% static drop per rail
+# (architecture, Power): 1.5% inside the partition, 1.0% for the top's grid.
+# The locked limit stays 2.5%; this goal is the project's own bar.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
