@@ -223,6 +223,13 @@ While H is truncated:
 Truncation lasts until the EOB beat of H arrives, even if ``avail`` rises
 again meanwhile.
 
+In the base revision the EOB beat of a truncated batch always finds a slot in
+its tail block. Truncation starts only when ``avail`` stays at 0 after a beat
+of H has landed: a beat that lands in a tail slot returns its backing block
+and raises ``avail``, so the last beat before truncation opened a new block,
+and the drain is idle while H is unfinished. The kept block is a guard that
+the base revision never uses; the final revision's cut-through may.
+
 The block never hangs on a long batch.
 
 Guaranteed batch length: a batch is stored whole if it has at most 2R beats

@@ -169,6 +169,7 @@ module pob_part_tb;
   int  b_ann   [MAXB];   // cycle of its announcement, -1 before
   int  b_sent  [MAXB];   // beats the cluster has sent
   bit  b_hold  [MAXB];   // the cluster does not send it yet
+  int  b_cap   [MAXB];   // the cluster sends no more than this many of its beats yet
   bit  b_ghold [MAXB];   // the top does not grant it yet
   int  b_gnt   [MAXB];   // cycle of its grant, -1 before
   int  b_eobs  [MAXB];   // cycle its EOB beat was sent, -1 before
@@ -541,7 +542,7 @@ module pob_part_tb;
           if (b_sent[b] >= b_len[b]) continue;
           scanned++;
           if (pol == POL_SERIAL && b != nou) break;
-          if (b_hold[b] || b_ann[b] + DISPATCH > cyc) continue;
+          if (b_hold[b] || b_sent[b] >= b_cap[b] || b_ann[b] + DISPATCH > cyc) continue;
           want = 1'b1;
           if (b == nou ? (crd_r == 0) : (crd_g == 0)) continue;
           el[nel++] = b;
@@ -645,7 +646,7 @@ module pob_part_tb;
     b_len[b] = len;
     b_ann[b] = -1; b_sent[b] = 0; b_gnt[b] = -1; b_eobs[b] = -1; b_out[b] = 0;
     b_first[b] = -1; b_last[b] = -1; b_trunc[b] = 1'b0; b_rmin[b] = RSV_MAX;
-    b_hold[b] = hold; b_ghold[b] = ghold; b_exp[b] = ex; b_expn[b] = -1; b_stop[b] = -1000;
+    b_hold[b] = hold; b_cap[b] = 1 << 30; b_ghold[b] = ghold; b_exp[b] = ex; b_expn[b] = -1; b_stop[b] = -1000;
     nbt++;
     return b;
   endfunction
@@ -929,6 +930,46 @@ module pob_part_tb;
     quiet_check("deadlock");
   endtask
 
+  // The table's search for the next oldest unfinished batch wraps past its last entry
+  // (sections 5.1 and 6: entries in announcement order, the oldest unfinished batch spends
+  // reserved credits). The oldest unfinished batch H takes table entry h_ent (entries are
+  // taken in announcement order from 0 after reset, so the bench places H by the count of
+  // announcements). The younger batches take the entries after it, past the last entry and
+  // round to entry t_ent; all of them finish but the one in t_ent, which the cluster holds.
+  // H's EOB then makes that batch the oldest unfinished: its beats must spend reserved
+  // credits, and the pools must be whole afterwards (quiet_check).
+  task automatic ou_wrap_phase(input int h_ent, input int t_ent, input string what);
+    int h, t, ny, nf, t0;
+    wait_drained(10000, {what, ", before"});
+    nf = ((h_ent - (nbt - base)) % NB + NB) % NB;        // announcements since reset: nbt - base
+    for (int k = 0; k < nf; k++) begin int x; x = add_batch(1, EXP_WHOLE); end
+    if (nf > 0) wait_drained(5000, {what, ", filling the table up to the entry of H"});
+    ny = ((t_ent - h_ent) % NB + NB) % NB;
+    if (ny < 2 || ny >= NB) begin fail($sformatf("%s: %0d younger batches do not fit the table", what, ny)); return; end
+    h = add_batch(6, EXP_WHOLE);
+    b_cap[h] = 5;                                         // its EOB beat waits
+    for (int k = 1; k < ny; k++) begin int x; x = add_batch(1, EXP_WHOLE); end
+    t = add_batch(3, EXP_WHOLE, 1'b1);                    // entry t_ent: held, unfinished
+    pol = POL_RANDOM; win = NB;
+    t0 = cyc;
+    while (1) begin
+      int left;
+      left = 0;
+      for (int b = h + 1; b < t; b++) left += b_len[b] - b_sent[b];
+      if (left == 0 && b_sent[h] == 5) break;
+      @(posedge clk);
+      if (cyc - t0 > 3000) begin fail($sformatf("%s: the younger batches were not all sent", what)); finish_run(); end
+    end
+    if (nou != h) fail($sformatf("%s: batch %0d is not the oldest unfinished", what, h));
+    if (((nbt - base - 1) % NB) != t_ent) fail($sformatf("%s: the held batch is not in entry %0d", what, t_ent));
+    b_cap[h] = 1 << 30;                                   // H's EOB: the held batch becomes the oldest
+    wait_until_sent(h, 500, what);
+    wait_cyc(4);
+    b_hold[t] = 1'b0;
+    wait_drained(5000, what);
+    quiet_check(what);
+  endtask
+
   task automatic t_limits();
     int b, t0;
     seq_cur = 16370;      // wraps
@@ -950,6 +991,11 @@ module pob_part_tb;
     ggap_min = 1; ggap_max = 12;
     wait_drained(10000, "limits, NB open batches");
     $display("cycle %0d: limits: %0d open batches held", cyc, max_open);
+
+    // the search for the oldest unfinished batch wraps: NB - 1 and NB open batches
+    ou_wrap_phase(NB - 1, NB - 3, "limits, oldest unfinished wraps, H in the last entry");
+    ou_wrap_phase(NB - 2, NB - 3, "limits, oldest unfinished wraps, table full");
+    ou_wrap_phase(NB / 2, 2, "limits, oldest unfinished wraps to entry 2");
 
     // DR-3 case A: one batch at a time fills more than three quarters of the store
     pol = POL_SERIAL;

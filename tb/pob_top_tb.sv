@@ -157,6 +157,8 @@ module pob_top_tb;
   int b_pace [MAXB];               // least cycles between two beats (0: none)
   bit b_hold [MAXB];               // the cluster holds the EOB beat back
   int b_after [MAXB];              // not begun before this batch's EOB beat is sent (-1: none)
+  int b_after_n [MAXB];            // ... or, if not -1, before that batch has sent this many beats
+  int b_nout [MAXB];               // beats it had on ras_* (-1: not out yet)
   int b_acc [MAXB];                // cycle of acceptance on asg_*
   int b_sent [MAXB];               // beats sent by its cluster
   int b_last [MAXB];               // cycle of its last beat sent
@@ -182,7 +184,7 @@ module pob_top_tb;
     if (nb >= MAXB) fail("bench: too many batches");
     nb++;
     b_cl[b] = cl; b_seq[b] = seq & 16'h3FFF; b_len[b] = len; b_seed[b] = seed & 24'hFFFFFF;
-    b_dly[b] = dly; b_pace[b] = pace; b_hold[b] = hold; b_after[b] = -1;
+    b_dly[b] = dly; b_pace[b] = pace; b_hold[b] = hold; b_after[b] = -1; b_after_n[b] = -1; b_nout[b] = -1;
     b_acc[b] = -1; b_sent[b] = 0; b_last[b] = -1000; b_eobc[b] = -1; b_fsent[b] = -1;
     b_fout[b] = -1; b_lout[b] = -1; b_gbps[b] = -1.0;
     dl.push_back(b);
@@ -333,6 +335,7 @@ module pob_top_tb;
         drops[b_cl[b]] += b_len[b] - n;     // discarded beats count in DISCARDS
       end
       b_lout[b] = cyc;
+      b_nout[b] = n;
       // Figure stream_gbps: first to last beat, the batch stored, ras_rdy high.
       if (!rdy_low_in && b_eobc[b] >= 0 && b_eobc[b] + LEAD <= b_fout[b]) begin
         b_gbps[b] = 256.0 * n / ((cyc - b_fout[b] + 1) * period_ns);
@@ -444,7 +447,8 @@ module pob_top_tb;
             if (cyc < b_acc[k_b] + b_dly[k_b]) continue;
             if (b_hold[k_b] && b_sent[k_b] == b_len[k_b] - 1) continue;
             if (b_pace[k_b] > 0 && cyc < b_last[k_b] + b_pace[k_b]) continue;
-            if (b_after[k_b] >= 0 && b_eobc[b_after[k_b]] < 0) continue;
+            if (b_after[k_b] >= 0 && (b_after_n[k_b] < 0 ? b_eobc[b_after[k_b]] < 0
+                                                        : b_sent[b_after[k_b]] < b_after_n[k_b])) continue;
             k_want = 1'b1;
             // The oldest unfinished batch spends reserved credits, every other general.
             if (jj == 0 ? crd_r[c] == 0 : crd_g[c] == 0) continue;
@@ -838,32 +842,38 @@ module pob_top_tb;
       end
       // ----------------------------------------------------------------------
       "asg": begin
-        // DR-2: fill one cluster's table, then the FIFO, while the
+        // DR-2: fill each cluster's table in turn, then the FIFO, while the
         // distributor keeps writing; every first beat comes 16 cycles after
-        // its assignment and none may be dropped.
-        int h, late;
+        // its assignment and none may be dropped. Each cluster's count must
+        // reach NB-2 before asg_rdy falls (its own count, no other's).
+        int h, late, d0;
         p_cl_idle = 0; p_stick = 50; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
         enable();
         cycles(40);
-        h = mk(1, 8);
-        b_hold[h] = 1'b1;
-        // One-beat batches, so that cluster 5 sends each exactly 16 cycles
-        // after its assignment, the least the link allows.
-        for (int i = 0; i < NB + 10; i++) void'(mk(5, 1));
-        strict = 1'b1;
-        wait_accepted(1);
-        cycles(400);
-        late = 0;
-        for (int j = 0; j < acc.size(); j++)
-          if (b_cl[acc[j]] == 5 && b_fsent[acc[j]] != b_acc[acc[j]] + 16) late++;
-        if (late > 0) fail($sformatf("DR-2: %0d batches of cluster 5 were not sent 16 cycles after assignment", late));
-        if (max_open_c[5] < NB - 2)
-          fail($sformatf("DR-2: cluster 5 reached %0d open batches, asg_rdy fell before NB-2 (%0d)", max_open_c[5], NB - 2));
-        $display("NOTE DR-2: cluster 5 held %0d open batches (NB %0d), %0d of %0d assignments taken",
-                 max_open_c[5], NB, dpos, dl.size());
-        strict = 1'b0;
-        b_hold[h] = 1'b0;
-        wait_out();
+        for (int c0 = 0; c0 < 8; c0++) begin
+          automatic int c = (c0 + 5) % 8;          // cluster 5 first
+          h = mk((c + 2) % 8, 8);                  // the head, on another cluster, holds its EOB beat
+          b_hold[h] = 1'b1;
+          d0 = dl.size();
+          // One-beat batches, so that cluster c sends each exactly 16 cycles
+          // after its assignment, the least the link allows.
+          for (int i = 0; i < NB + 2; i++) void'(mk(c, 1));
+          for (int p = 0; p < 8; p++) max_open_c[p] = open_c[p];
+          strict = 1'b1;
+          wait_accepted(d0);
+          cycles(140);
+          late = 0;
+          for (int j = 0; j < acc.size(); j++)
+            if (acc[j] >= d0 && b_fsent[acc[j]] != b_acc[acc[j]] + 16) late++;
+          if (late > 0) fail($sformatf("DR-2: %0d batches of cluster %0d were not sent 16 cycles after assignment", late, c));
+          if (max_open_c[c] != NB - 2)
+            fail($sformatf("DR-2: cluster %0d reached %0d open batches; asg_rdy must fall at NB-2 (%0d)", c, max_open_c[c], NB - 2));
+          $display("NOTE DR-2: cluster %0d held %0d open batches (NB %0d), %0d of %0d assignments taken",
+                   c, max_open_c[c], NB, dpos, dl.size());
+          strict = 1'b0;
+          b_hold[h] = 1'b0;
+          wait_out();
+        end
         cycles(20);
         h = mk(2, 8);
         b_hold[h] = 1'b1;
@@ -1068,18 +1078,29 @@ module pob_top_tb;
       "errors": begin
         // Beats the block must drop (project specification, Errors).
         int a, done7, t;
+        int tl [8];
         p_cl_idle = 5; p_stick = 60; p_asg_idle = 2; dly_extra = 16; ras_mode = 0;
-        // Before CTRL.en: beat 0 of an assigned batch of cluster 2 comes with
-        // no credit of its class: dropped; the batch is then sent whole.
-        a = mk(2, 6);
-        wait_accepted(1);
+        // Before CTRL.en, on every cluster: beat 0 of its oldest batch
+        // (reserved class) and of a younger one (general class) come with no
+        // credit: both dropped; the batches are then sent whole.
+        for (int c = 0; c < 8; c++) begin
+          tl[c] = mk(c, 6);
+          void'(mk(c, 4));
+        end
+        wait_accepted(16);
         cycles(20);
-        inj_kind[2].push_back(1); inj_seq[2].push_back(b_seq[a]); inj_b[2].push_back(a); inj_eob[2].push_back(1'b0);
+        for (int c = 0; c < 8; c++)
+          for (int k = 0; k < 2; k++) begin
+            a = tl[c] + k;                         // the oldest, then the younger
+            inj_kind[c].push_back(1); inj_seq[c].push_back(b_seq[a]); inj_b[c].push_back(a); inj_eob[c].push_back(1'b0);
+          end
         wait_inj(40);
-        expect_reg(A_ERR_PART, 32'h1 << 4, "ERR_PART after a beat with no credit (drop of partition 2)");
-        expect_reg(A_DISCARDS + 2, 1, "DISCARDS[2]");
-        expect_reg(A_BEATS_IN + 2, 1, "BEATS_IN[2]");
-        wr(A_ERR_PART, 32'h1 << 4);
+        expect_reg(A_ERR_PART, 32'h5555, "ERR_PART after beats with no credit (drop of every partition)");
+        for (int c = 0; c < 8; c++) begin
+          expect_reg(A_DISCARDS + c, 2, $sformatf("DISCARDS[%0d] after two beats with no credit", c));
+          expect_reg(A_BEATS_IN + c, 2, $sformatf("BEATS_IN[%0d] after two beats with no credit", c));
+        end
+        wr(A_ERR_PART, 32'h5555);
         expect_reg(A_ERR_PART, 0, "ERR_PART after W1C");
         gen_traffic(110, 32);
         enable();
@@ -1102,18 +1123,39 @@ module pob_top_tb;
         // W1C: one bit cleared, the others kept.
         wr(A_ERR_PART, 32'h1 << 10);
         expect_reg(A_ERR_PART, (32'h1 << 0) | (32'h1 << 14), "ERR_PART after clearing bit 10");
-        // A head batch longer than the store (base revision): truncated,
-        // ending in its EOB beat, the rest discarded; nothing hangs.
+        // A head batch longer than the store (base revision), in every
+        // partition: truncated, ending in its EOB beat, the rest discarded;
+        // nothing hangs. A younger batch of 40 beats starts once the long one
+        // has sent 300 beats (75 blocks), when no general credit is issued
+        // any more (project specification, Credit accounting: the unbacked
+        // store is below R + 16); it spends the general credits that are
+        // out, and the long batch then takes the blocks that backed them:
+        // every block but the kept one is used, so every block's link entry
+        // and free-list bit is exercised. The younger batch finishes after
+        // the long one has drained.
         wait_out();
-        t = mk(2, 600);
-        e_n[e_n.size() - 1] = 0;
-        for (int i = 0; i < 20; i++) void'(mkr(24));
-        want_err_part = (32'h1 << 0) | (32'h1 << 14) | (32'h1 << 5);
+        for (int c = 0; c < 8; c++) begin
+          automatic int y;
+          tl[c] = mk(c, 510);
+          e_n[e_n.size() - 1] = 0;
+          y = mk(c, 40);
+          b_after[y] = tl[c];
+          b_after_n[y] = 300;
+        end
+        // Traffic after the truncations, begun once the last long batch has ended.
+        for (int i = 0; i < 20; i++) begin
+          automatic int x = mkr(24);
+          b_after[x] = tl[7];
+        end
+        want_err_part = (32'h1 << 0) | (32'h1 << 14) | 32'hAAAA;
         finish_checks();
-        $display("NOTE truncation: %0d of %0d beats of seq %0d came out", trunc_n, b_len[t], b_seq[t]);
-        if (trunc_n < 2 * RSV_DEF || trunc_n >= b_len[t])
-          fail($sformatf("truncation: %0d of %0d beats came out; expected fewer, and at least 2R = %0d",
-                         trunc_n, b_len[t], 2 * RSV_DEF));
+        for (int c = 0; c < 8; c++) begin
+          t = tl[c];
+          $display("NOTE truncation: %0d of %0d beats of seq %0d (cluster %0d) came out", b_nout[t], b_len[t], b_seq[t], c);
+          if (b_nout[t] < 2 * RSV_DEF || b_nout[t] >= b_len[t])
+            fail($sformatf("truncation: %0d of %0d beats of cluster %0d came out; expected fewer, and at least 2R = %0d",
+                           b_nout[t], b_len[t], c, 2 * RSV_DEF));
+        end
       end
       default: fail({"unknown test ", test});
     endcase
