@@ -62,5 +62,6 @@ endef
 
 include flow/pob_part/part.mk
 include flow/pob_top/top.mk
+include tests/scan/scan.mk
 
 FORCE:

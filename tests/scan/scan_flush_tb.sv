@@ -1,0 +1,139 @@
+// Chain flush of a stitched netlist, one level a build: pob_part, or pob_top
+// with +define+POB_TOP (architecture, Clocks, reset, scan, Vt: full scan;
+// project specification, section 3: scan_in[k] feeds the chain that leaves on
+// scan_out[k]).
+//
+// Shift mode: scan_en at 1, clk and reg_clk at 10 ns (architecture, Clocks).
+// The other inputs are left open: in shift every scan flop takes SI and every
+// clock gate is open (SE on scan_en), so their values do not reach a chain.
+//
+// Stimulus of chain k, one bit a cycle:
+//   cycles 0 to W-1        0 (flush; W = longest expected chain + 16)
+//   cycle  W + k % 16      1 (walking one; chains staggered so that a chain
+//                          fed from another chain's input comes out late)
+//   to cycle C2-1          0
+//   C2 to C2 + 2W - 1      0011 repeated, starting at phase k
+// Checks, each chain:
+//   - after the flush scan_out shows the parity p (1: the chain inverts);
+//   - the walking one comes out L cycles after it went in, L = the length
+//     that the flow reports (expectation file), p = the netlist's parity;
+//   - over the whole run from cycle L-1 on, scan_out equals scan_in of L-1
+//     cycles before, xor p: the pattern comes out intact, the one once.
+// The expectation file (+expect=FILE) holds "chain length parity" lines, as
+// tests/scan/trace_chains.tcl writes them. A missing chain fails.
+`timescale 1ns/1ps
+module scan_flush_tb;
+  import pob_pkg::*;
+`ifdef POB_TOP
+  localparam int N = NC;
+`else
+  localparam int N = S;
+`endif
+  localparam realtime HALF = 5.0ns;   // shift period 10 ns
+  localparam int MAXLEN = 5000;       // bounds the run (architecture: 1,500 a chain)
+
+  logic clk = 1'b0, reg_clk = 1'b0;
+  logic scan_en = 1'b1, rst_n = 1'b1;
+  logic [N-1:0] scan_in = '0;
+  wire  [N-1:0] scan_out;
+
+`ifdef POB_TOP
+  pob_top dut (.clk, .reg_clk, .rst_n, .scan_en, .scan_in, .scan_out);
+`else
+  pob_part dut (.clk, .rst_n, .scan_en, .scan_in, .scan_out);
+`endif
+
+  // Both clocks at the shift period, in phase: a chain holds one domain.
+  always #HALF clk = ~clk;
+  always #HALF reg_clk = ~reg_clk;
+
+  int exp_len [N];
+  int exp_par [N];
+  bit got [N];
+  bit [N-1:0] sin_h [];
+  bit [N-1:0] sout_h [];
+
+  function automatic bit stim(int k, int c, int w, int c2);
+    if (c < w) return 1'b0;
+    if (c < c2) return (c == w + k % 16);
+    return ((c + k) % 4) >= 2;          // 0011 repeated, phase k
+  endfunction
+
+  initial begin : run
+    string file, mark;
+    int fd, k, l, p, nerr, maxlen, w, c2, t, cin, cd, len, par, mism, first_bad;
+    nerr = 0;
+    if (!$value$plusargs("expect=%s", file)) $fatal(1, "no +expect=FILE");
+    fd = $fopen(file, "r");
+    if (fd == 0) $fatal(1, "cannot read %s", file);
+    while ($fscanf(fd, "%d %d %d", k, l, p) == 3) begin
+      if (k < 0 || k >= N) $fatal(1, "%s: chain %0d outside 0..%0d", file, k, N - 1);
+      exp_len[k] = l; exp_par[k] = p; got[k] = 1'b1;
+    end
+    $fclose(fd);
+    maxlen = 0;
+    for (int i = 0; i < N; i++) begin
+      if (!got[i] || exp_len[i] <= 0) begin
+        $display("FAIL chain %0d: no expected length in %s", i, file); nerr++;
+      end else if (exp_len[i] > maxlen) maxlen = exp_len[i];
+    end
+    if (maxlen == 0 || maxlen > MAXLEN) $fatal(1, "expected lengths out of range (longest %0d)", maxlen);
+    w  = maxlen + 16;
+    c2 = 2 * w + 32;
+    t  = c2 + 2 * w;
+    sin_h  = new[t];
+    sout_h = new[t];
+
+    // Shift: drive at the falling edge, sample after the rising edge.
+    for (int c = 0; c < t; c++) begin
+      for (int i = 0; i < N; i++) sin_h[c][i] = stim(i, c, w, c2);
+      scan_in = sin_h[c];
+      @(posedge clk);
+      @(negedge clk);
+      sout_h[c] = scan_out;
+    end
+
+    for (int i = 0; i < N; i++) begin
+      if (!got[i]) continue;
+      par = sout_h[w - 1][i];
+      cin = w + i % 16;
+      cd = -1;
+      for (int c = w; c < c2; c++) if (sout_h[c][i] != par) begin cd = c; break; end
+      if (cd < 0) begin
+        $display("FAIL chain %0d: the walking one never came out (chain cut, stuck or longer than %0d)",
+                 i, c2 - cin);
+        nerr++;
+        continue;
+      end
+      len = cd - cin + 1;
+      mism = 0; first_bad = -1;
+      if (len >= 1) for (int c = len - 1; c < t; c++)
+        if (sout_h[c][i] != (sin_h[c - len + 1][i] ^ par[0])) begin
+          mism++; if (first_bad < 0) first_bad = c;
+        end
+      mark = (len == exp_len[i] && par == exp_par[i] && mism == 0) ? "" : "  FAIL";
+      $display("CHAIN %0d length %0d (flow %0d) parity %0d (netlist %0d) mismatches %0d%s",
+               i, len, exp_len[i], par, exp_par[i], mism, mark);
+      if (len != exp_len[i]) begin
+        $display("FAIL chain %0d: %0d flops between scan_in and scan_out, the flow reports %0d", i, len, exp_len[i]);
+        nerr++;
+      end
+      if (par != exp_par[i]) begin
+        $display("FAIL chain %0d: parity %0d, the netlist gives %0d", i, par, exp_par[i]);
+        nerr++;
+      end
+      if (mism != 0) begin
+        $display("FAIL chain %0d: %0d cycles differ from the input %0d cycles before, first at cycle %0d",
+                 i, mism, len - 1, first_bad);
+        nerr++;
+      end
+    end
+    $display("FLUSH chains %0d cycles %0d shift_period_ns 10", N, t);
+    if (nerr != 0) begin
+      $display("BENCH FAIL: %0d faults", nerr);
+      $fatal(1, "scan flush failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+endmodule
