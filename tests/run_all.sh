@@ -24,8 +24,17 @@ step() {
 signoff_only() {  # signoff_only CONFIG GROUPS OUT: a partial sign-off run; its exit code is the verdict
   signoff run "$1" --only "$2" --out "$3"
 }
-step model        python3 model/run_tests.py
-step part_function signoff_only signoff/pob_part.toml design,bench build/ci/part_function
-step top_function  signoff_only signoff/pob_top.toml design,bench build/ci/top_function
+step model         python3 model/run_tests.py
+# Function: benches, coverage and mutants at both levels. The goals (stream_gbps,
+# handoff_cycles, the IR shares of DR-10) are judged in the whole sign-off runs.
+step part_verif    signoff_only signoff/pob_part.toml design,bench,coverage,mutants build/ci/part_verif
+step top_verif     signoff_only signoff/pob_top.toml design,bench,coverage,mutants build/ci/top_verif
+# The partition's flow from RTL to routed layout and views, then each level's
+# constraints against its limits on its synthesised netlist.
+step part_flow     make part
+step part_early    signoff run signoff/pob_part.toml --early build/pob_part/base/synth.v --out build/ci/part_early
+step top_synth     make top-synth
+step top_early     signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early
+step part_scan     bash tests/scan/run_flush.sh part
 echo "$passed passed, $failed failed"
 [ "$unlisted" = 0 ]
