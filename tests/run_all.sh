@@ -36,5 +36,7 @@ step part_early    signoff run signoff/pob_part.toml --early build/pob_part/base
 step top_synth     make top-synth
 step top_early     signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early
 step part_scan     bash tests/scan/run_flush.sh part
+# The whole partition sign-off, rebuilt from committed files: SIGNOFF PASS or fail.
+step part_signoff  make part-signoff
 echo "$passed passed, $failed failed"
 [ "$unlisted" = 0 ]

@@ -53,6 +53,7 @@ $(PB)/route.key: $(PB)/cts.done FORCE
 $(PB)/route.done: $(PB)/route.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
 	@cat $(PB)/reports/route_summary.txt
+	cp $(PB)/final.odb $(PB)/final.route.odb   # the routed database before any ECO
 	cp $< $@
 
 # DR-8: no global-routing overflow in the SRAM pin channels. A check of its
@@ -89,8 +90,20 @@ $(PB)/images.done: $(PB)/images.key
 SO ?= build/so/pob_part_full
 PART_SPEF ?= ss $(SO)/parasitics/SS.spef ff $(SO)/parasitics/FF.spef
 part-eco: $(PB)/route.done
+	@test -f $(PB)/final.route.odb || { echo "no final.route.odb: rerun the route stage first" >&2; exit 1; }
+	cp $(PB)/final.route.odb $(PB)/final.odb   # an ECO always starts from the routed database
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(LAYPNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
 	@cat $(PB)/reports/eco_summary.txt
+
+# The whole partition sign-off from committed files (README, Sign-off):
+# route, sign-off timing for its parasitics, the ECO, views, then every check.
+part-signoff: part
+	@# This run is for its parasitics: the routed layout misses setup by a few
+	@# ps before the ECO, so its verdict is not the gate; the last run is.
+	-signoff run signoff/pob_part.toml --only slack,electrical,clocks --out build/so/pob_part_timing
+	$(MAKE) part-eco SO=build/so/pob_part_timing
+	$(MAKE) part-views part-images
+	signoff run signoff/pob_part.toml
 
 # NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
 # package for each NB; rtl/pob_pkg.sv stays as it is.

@@ -251,9 +251,13 @@ module pob_drain import pob_pkg::*; (
   end
 
   // --------------------------------------------------------------- assertions
-  // They count from the first reset on (chk: set by reset, read by them alone).
-  logic chk;
-  always_ff @(posedge clk) if (rst) chk <= 1'b1;
+  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
+  // and is read by them alone (synthesis drops it). A pattern, not one bit,
+  // keeps a random or all-ones start state (gate-level runs of the top,
+  // where this block runs as RTL) from arming them before reset has acted.
+  logic [15:0] chk_q;
+  always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
+  wire chk = (chk_q == 16'hA5C3);
   a_chase_two_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     sw |-> (a_j != 2'd0))
     else $error("pob_drain: a closed block of one beat; the prefetch has not landed");
