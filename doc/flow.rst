@@ -33,7 +33,14 @@ target             what it does                                  tool
 ``top-synth``      ``flow/pob_top/synth.tcl``                    gatesyn
 ``top-floorplan``  ``flow/pob_top/floorplan.tcl``                laypnr
 ``top-place``      ``flow/pob_top/place.tcl``                    laypnr
-``top-images``     ``flow/common/image.tcl``                     openroad
+``top-cts``        ``flow/pob_top/cts.tcl``                      laypnr
+``top-route``      ``flow/pob_top/route.tcl``                    laypnr
+``top-eco``        ``flow/pob_top/eco.tcl``, after sign-off      laypnr
+``top-flat``       ``flow/pob_top/flat_sta.tcl``, after both     laypnr
+                   levels' sign-off runs
+``top-images``     ``flow/common/image.tcl``,                    openroad,
+                   ``flow/pob_top/congestion_map.tcl``           tclsh
+``top-excerpts``   ``doc/reports/pob_top/*.txt``                 make
 =================  ============================================  ==========
 
 - ``make part`` runs the partition to its routed layout, views, pictures and
@@ -311,24 +318,133 @@ and the chains they need (``top_chains_needed``).
 13. Top
 -------
 
-- Synthesis as for the partition, with pob_part a black box.
-- Floorplan: the die follows the partition's outline: west end 20 um, eight
-  partitions in one row with 8 um channels, east end 6 um, south band 16 um,
-  4 um to the north edge, on the partition's grid. ``u_part4`` to ``u_part7``
-  are mirrored (MY). Taps 1 um off the partitions.
+Figures below come from the runs of 23 to 24 December at NB=48, with the
+partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
+
+13.1 Synthesis, floorplan, placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis as for the partition, with pob_part a black box: 17,191 cells,
+  8,518 flops, 180 clock gates (``top-synth``).
+- The partition's abstract obstructs M1 to M5 over its whole outline, over
+  its own pins too. The top reads a copy (``flow/pob_top/abstract.tcl``,
+  ``build/pob_top/base/pob_part_top.lef``) whose M5 obstruction stands
+  0.3 um back from the north and south edges and whose M4 obstruction
+  stands 0.3 um back from the east and west edges, where those layers' pins
+  stand. With the partition's own abstract the gcN_* wires, 0.096 um apart,
+  could reach their pins only by vias from M6: 10,580 routing violations
+  along the partitions' north edges.
+- Die 1,216.944 x 142.56 um (aspect 8.54): west end 19.872 um, eight
+  partitions in one row with 8.208 um channels, east end 6.048 um, 4.32 um to
+  the north edge, on the partition's grid. ``u_part4`` to ``u_part7`` are
+  mirrored (MY). Taps 1 um off the partitions.
+- South band 23.76 um, not the first cut's 16 um. With 16 um the first
+  global route overflowed on 6,366 gcell edges, nearly all across the band
+  between x 400 and 800 um, where the drain buses, their repeaters and the
+  merge share the band's horizontal tracks
+  (``doc/img/pob_top_congestion_band16.png``). Over ``u_part3`` and
+  ``u_part4`` the buses found room on M6 and M7.
 - Power: rails on M1 and M2 and straps on M5 for the top's own cells; M6
   straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 10.8 um pitch)
   over the whole strip, M7 as supply pins. Each partition's M5 straps join the
   M6 straps that cross it; the M6 to M7 cuts stand 0.078 um apart.
-- Pins by edge: cluster N on the north edge over partition N; the assignment
-  link at the north centre; the raster output at the south centre; ``clk``,
-  ``rst_n`` and ``scan_en`` at the south centre; the register port on the west
-  edge; each partition's scan ports on the south edge under it, the top's own
-  under ``u_part3`` and ``u_part4``. Pins on M5 and M7 (north, south) and M4
-  and M6 (west).
-- Placement: scan swap of the top's own flops, timing-driven global placement
-  around the partitions, stitching by location with the top's chains shared
-  among its clock domains by flop count (one domain a chain, at least one
-  chain a domain), repair, detailed placement, timing at SS and FF with the
-  partitions' views. Classes: drain buses into the merge, grants and
-  announcements, other partition pins, ports.
+- Pins: each gcN_* pin stands on M5 right above its partition pin, so that
+  its wire runs straight down the north gap. The rest by edge: the
+  assignment link at the north centre; the raster output at the south
+  centre; ``clk``, ``rst_n`` and ``scan_en`` at the south centre; the
+  register port on the west edge; each partition's scan ports on the south
+  edge under it, the top's own under ``u_part3`` and ``u_part4``.
+- Input wires that run from a port straight to a partition pin keep no cell
+  at any stage (``set_dont_touch``; ``flow/pob_top/constraints.tcl``): hold
+  cells on 686 of them stood in the north gap and their wires did not route.
+- laypnr's noise cures are off at every stage of the top
+  (``set_signoff_parts -noise_cures 0``): at the global route they put
+  13,277 buffers on nets into and over the partitions, which no limit asks
+  for.
+- Placement: scan swap of the top's own flops, timing- and routability-driven
+  global placement around the partitions, stitching by location with the
+  top's chains shared among its clock domains by flop count (clk 7 chains of
+  1,205 flops, reg_clk 1 of 83), repair, detailed placement. Placed: 27,260
+  cells, SS setup WNS +93.4 ps with ideal clocks, SLVT 4.2%.
+
+13.2 Clock tree (``top-cts``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tree builder, given the partitions as sinks with their views' clock
+  tree path (about 340 ps at SS), balanced them inside the top's tree: 475 to
+  496 ps to the partition pins and 832 ps to the top's registers. So the
+  partitions' clock pins leave the builder's net (``flow/pob_top/spine.tcl``).
+  The builder's tree (RVT buffers, 30 ps skew bound) serves the top's
+  registers and clock gates, and the reg_clk tree.
+- The partitions take a spine of their own: a binary tree of buffers in the
+  south band, root beside the ``clk`` pin, equal in wire at each level, a
+  BUFx6f repeater every 50 um and a BUFx16f driving each pair of pins. The
+  spine scales from FF to SS as buffers do (0.53), like the top's tree and
+  the partition's (0.54 to 0.57); one of unrepeated wires was faster at SS
+  (376 ps) but scaled as wire (0.64), and the top balanced at FF then ran
+  94 ps late at SS.
+- Balance at FF: a chain of BUFx4 ahead of the top's root (10 stages) puts
+  the top's mean register 40 ps after the partitions' latest flop (the
+  view's max clock tree path at the pin's slew). The gcN_* inputs pass to
+  the partitions with a least delay of 0 from the top's mean, so they want
+  the top late; the drain buses want it early. The merge's eight input
+  register banks hang two buffers up the tree (useful skew, drain setup
+  slack about 100 ps).
+- The top's chains are stitched again in the order of the tree's leaves
+  (``flow/pob_top/restitch.tcl``): by location, 1,837 shift paths missed hold
+  at FF; by leaf, 80. Each synchroniser's first stage stands right before
+  its second, never at a chain's end.
+- Then the constraints again on the built tree (port delays from the mean
+  arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
+  delays are on clk), setup and hold repair at SS and FF. Hold repair may
+  take the kit's HB1xp67 to HB4xp67.
+- Figures (``reports/cts_clock.txt``): partition pins 443 to 448 ps at SS,
+  243 to 245 ps at FF; the top's registers 744 to 893 ps at SS (mean 849.3),
+  402 to 517 ps at FF; port registers within 30.8 ps of the mean at SS,
+  16.8 ps at FF; clock slew at the registers 37.6 ps at most. Over the top's
+  registers and the partitions' sinks (the views' min and max clock tree
+  paths, SRAM pins among them) 693 to 893 ps at SS, 380 to 517 ps at FF.
+  After repair: 31,394 cells, SS setup WNS +19.8 ps, FF hold +5.9 ps.
+
+13.3 Route (``top-route``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Signals on M2 to M7. Tracks kept back for detailed routing: 15% on M2 and
+  M3, 10% on M4 to M7. The first global route is kept with its overflow;
+  its segments and the frame feed ``doc/img/pob_top_congestion.png``. The
+  stage stops if an edge is over the layers' full capacity. 22 to 32 edges
+  stand a track over the adjusted capacity, with free tracks, in one column of
+  gcells at x 653 um in the merge, whatever the adjustment, padding or
+  routability-driven placement; they pass to the detailed router.
+- Repair on the global routes, detailed route, ``finish_route`` if needed,
+  fill with every Vt's filler, then ``final.odb``, ``final.def``,
+  ``final.v`` and ``final.gds``, the last with the partition's routed GDS
+  as the cell of each ``u_partN``.
+- Result: 0 routing violations, 0 wiring faults, 35,966 cells, SLVT 5.7%;
+  extracted, SS setup WNS +5.6 ps, hold +7.6 ps at SS and -9.7 ps at FF
+  (TNS -77.6 ps), left to the ECO.
+- The top's chains, traced through the final DEF: seven of 1,205 flops on
+  clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
+
+13.4 ECO and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make top-eco TOP_SO=build/so/pob_top_full``: the routed top repaired on
+  sign-off's parasitics (SS and FF), new and resized cells placed with the
+  rest locked, the touched nets' wires destroyed and routed again, fill, the
+  final files again.
+- ``make top-flat TOP_SO=... PART_SO=...``: the top's and the partition's
+  final netlists (each sign-off run's ``layout/final.v``) linked flat, each
+  level's SPEF read for SS and FF, the partition's at each ``u_partN``; setup
+  and hold at SS and FF, one session a mode (func, shift); clock arrival
+  over every register of the block. It exits 1 when a target misses or an
+  input is missing.
+
+13.5 Sign-off
+~~~~~~~~~~~~~
+
+- ``signoff run signoff/pob_top.toml --only timing,layout --out
+  build/so/pob_top_tl`` between layouts; a whole run into
+  ``build/so/pob_top_full``, one whole run on the machine at a time.
+- ``make top-excerpts`` writes ``doc/reports/pob_top/``: each file headed by
+  the command that made it.

@@ -6,7 +6,7 @@ source $here/setup.tcl
 source $here/../common/laypnr.tcl
 
 set P $::env(POB_PART)
-pob_read_lefs [list $P/pob_part.lef]
+pob_read_lefs [list $::env(POB_PART_LEF)]
 pob_read_corner SS [list $P/pob_part_SS.lib]
 read_verilog $::DIR/synth.v
 link_design pob_top
@@ -77,10 +77,26 @@ proc port_names {patterns} {
 }
 set S [llength [lsearch -all [lmap m [$part getMTerms] {$m getName}] {scan_in*}]]
 set mid [expr {$W / 2.0}]
-# Cluster N over partition N.
+# Cluster N over partition N: each gcN_* pin stands right above its
+# partition pin (M5, the partition's north edge), so that the wire runs
+# straight down the 4.3 um north gap. Placed by place_pins within the
+# partition's span, the pins came off their partition pins' tracks and the
+# jogs of 2,200 wires in the gap left 10,611 routing violations, nearly all
+# there (first run of the route stage).
+set i 0
+foreach name $::LVL(parts) {
+  set inst [$block findInst $name]
+  foreach it [$inst getITerms] {
+    set pin [[$it getMTerm] getName]
+    if {![regexp {^gc_(.*)$} $pin -> rest]} { continue }
+    set bb [$it getBBox]
+    set cx [expr {([$bb xMin] + [$bb xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name "gc${i}_$rest" -layer M5 -location [list $cx [expr {$H - 0.1}]] -force_to_die_boundary
+  }
+  incr i
+}
 set i 0
 foreach x $xs {
-  set_io_pin_constraint -pin_names [port_names "gc${i}_*"] -region [format "top:%.3f-%.3f" $x [expr {$x + $Wp}]]
   # Scan chains of partition i under it.
   set sc {}
   for {set k 0} {$k < $S} {incr k} { lappend sc "scan_in\[[expr {$i * $S + $k}]\]" "scan_out\[[expr {$i * $S + $k}]\]" }

@@ -7,16 +7,20 @@ source $here/setup.tcl
 source $here/../common/laypnr.tcl
 source $here/../common/scan.tcl
 source $here/../common/timing.tcl
+source $here/constraints.tcl
 
 set P $::env(POB_PART)
-pob_read_lefs [list $P/pob_part.lef]
+pob_read_lefs [list $::env(POB_PART_LEF)]
 pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/floorplan.odb
 pob_constraints
+pob_top_parts
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 
 set swapped [pob_scan_swap]
-global_placement -timing_driven -virtual_cts -density $::LVL(density)
+# Routability-driven as well: the merge's AND-OR packed one column of the
+# band over its horizontal tracks (route stage, global route).
+global_placement -timing_driven -routability_driven -virtual_cts -density $::LVL(density)
 
 # The top's own chains: the scan ports past the partitions' (specification,
 # section 3), shared among the clock domains by their flop counts, at least
@@ -65,6 +69,8 @@ pob_scan_report $::DIR/reports/scan_chains.txt $all_chains
 set need {}
 foreach r $roots { lappend need "$r:[expr {int(ceil(1.1 * [llength [dict get $domains $r]] / 1500.0))}]" }
 
+# Port wires straight to partition pins keep no cell (constraints.tcl).
+set kept [pob_top_keep_port_wires]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

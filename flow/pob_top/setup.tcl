@@ -4,13 +4,19 @@ source $here_setup/../common/env.tcl
 set ::LVL(name) pob_top
 
 # Strip (architecture, Floorplan): partitions in one row along the north
-# edge, 4 um below it; channels 8 um (10 um at most); south band 16 um; west
-# end 20 um; east end 6 um. The die follows the partition's outline, read
+# edge, 4 um below it; channels 8 um (10 um at most); west end 20 um; east
+# end 6 um. South band 23.76 um, not the first cut's 16 um: with 16 (17.28 on
+# the grid) the first global route overflowed on 6,366 gcell edges, nearly
+# all across the band at the merge (x 400 to 800 um), where the drain
+# buses, their repeaters and the merge share 17 um of horizontal tracks
+# (map: doc/img/pob_top_congestion_band16.png); with 21.6 um, on 85 edges,
+# all across the band at x 600 to 700 um (runs of the route stage). The die
+# is then 142.6 um tall, aspect 8.5. The die follows the partition's outline, read
 # from its abstract. Positions snap to the partition's grid (0.432 um across,
 # 2.16 um up) so that every copy, mirrored or not, stays on track.
 set ::LVL(north_gap) 4.0
 set ::LVL(channel)   8.0
-set ::LVL(south)     16.0
+set ::LVL(south)     23.76
 set ::LVL(west_end)  20.0
 set ::LVL(east_end)  6.0
 set ::LVL(snap_w)    0.432
@@ -38,3 +44,64 @@ set ::LVL(pin_h) {M4 M6}
 set ::LVL(pin_v) {M5 M7}
 
 set ::LVL(density) 0.55
+# Global routing: the share of each layer's tracks kept back for detailed
+# routing. The platform keeps a quarter on every layer; the band's crossing
+# needs more: M2 and M3 (pin access) keep 15%, M4 to M7 a tenth. Runs of the
+# route stage: on the 16 um band 6,366 edges over with a quarter, 1,364 with
+# a tenth above M3; on 23.76 um, 60 with that, 21 with M2 and M3 at 15%.
+# The last 15 to 22, each one track over and all with free tracks, stood in
+# one column of gcells at x 653 um, in the merge, whatever the adjustment
+# (10% to 25% on M2 and M3, 0 to 10% above), cell padding or routability-
+# driven placement (runs of the route stage): the route stage passes edges
+# with free tracks left to the detailed router.
+set ::LVL(grt_adjust) {M2-M3 0.15 M4-M7 0.10}
+# Clock tree (architecture, Clocks/reset/scan/Vt): RVT buffers; the builder
+# balances the top's registers to the partitions' flops, whose latency the
+# partition's view gives as its clock tree path. Skew bound (ps) so that the
+# port registers stay within 30 ps of the mean (DR-7); slew limit at the
+# register clock pins (ps, at ss; the sign-off bar is 60 ps at typical).
+set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ::LVL(cts_root) BUFx16f_ASAP7_75t_R
+set ::LVL(cts_max_skew) 30
+set ::LVL(cts_max_slew) 60
+# The spine runs along the strip on the upper layers: the builder estimates
+# clock wires with their values (M6 across, M7 up).
+set ::LVL(cts_wire_layers) {M6 M7}
+# Hold slack kept in hand (ps): sign-off extracts the routed wires.
+set ::LVL(hold_margin) 5
+# Synchronisers, first and second stage (specification, 9.1 and 11): in a
+# scan chain the first stands right before the second (restitch.tcl).
+set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
+  {u_regs.req_s1* u_regs.req_s2*} {u_regs.ack_s1* u_regs.ack_s2*}}
+# Partitions' clock spine (spine.tcl): height in the south band (um), cells
+# of its root, its repeaters and the four that drive the pins (strong: the
+# pins' slew counts into the partition's latency), repeater step (um), the
+# delay stage that
+# balances it, and the offset (ps, at FF) of the partitions' latest flops
+# before the top's mean register.
+# Step: the spine must scale from FF to SS as the top's tree and the
+# partition's do (buffers, FF/SS about 0.54), or a top balanced at FF runs
+# late at SS and the drain buses miss hold there. Links in one piece
+# (wires) gave 376 ps at SS and 240 at FF to the pins (0.64): balanced at
+# FF, the top ran 94 ps late at SS. BUFx6f every 50 um gives 454 and 241
+# (0.53), and the two corners stand 16 ps apart (runs of this stage). Either
+# misses the architecture's 250 ps.
+# Offset: the gcN_* inputs pass to the partitions with a least delay of 0 from
+# the top's mean, and the drain buses come back into the top's registers;
+# with the OCV derates on both clock paths the first want the top late, the
+# second early. Runs of this stage with the spine in one piece: at 10 ps, 165
+# gcN_* bits and 970 drain bits missed hold at FF; at -20 ps, all 2,184
+# gcN_* bits; at 25 ps none of them and 608 drain bits, but with the hold
+# margin 686 gcN_* wires took hold cells, which the north gap cannot route.
+# Those wires now keep no cell (constraints.tcl), and 40 ps spares them.
+set ::LVL(spine_y) 9.0
+set ::LVL(spine_bufs) {BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ::LVL(spine_step) 50.0
+set ::LVL(spine_dly_buf) BUFx4_ASAP7_75t_R
+set ::LVL(spine_offset_ff) 40.0
+# Clock gates of the merge's input registers taken this many buffers up the
+# tree (spine.tcl, pob_early_gates). Two levels left 553 drain bits short of
+# hold at FF; three left 280, but 1,734 paths out of those registers then
+# missed hold (runs of this stage).
+set ::LVL(early_gates) {u_merge.g_mi*u_cg.u_icg}
+set ::LVL(early_levels) 2

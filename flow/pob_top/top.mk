@@ -1,8 +1,13 @@
 # Top stages (included by the Makefile at the repository root).
 # ---------------------------------------------------------------- top
+#   make top-synth top-floorplan top-place top-cts top-route top-images
+#   make top-eco SO=build/so/pob_top_full     (after a whole sign-off run)
+#   make top-flat SO=... PART_SO=...           (flat timing over both levels)
 top-synth: $(TB)/synth.done
 top-floorplan: $(TB)/floorplan.done
 top-place: $(TB)/place.done
+top-cts: $(TB)/cts.done
+top-route: $(TB)/route.done
 top-images: $(TB)/images.done
 
 $(TB)/synth.key: FORCE
@@ -15,26 +20,103 @@ $(TB)/synth.done: $(TB)/synth.key
 	@grep -h "FLOW-040" $(TB)/logs/synth.log; cat $(TB)/synth_counts.txt
 	cp $< $@
 
-PART_VIEWS := $(PB)/pob_part.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
+# The partition's views are inputs by content only: they are the partition's
+# build, which the top never starts (its stamp views.done must stand).
+PART_VIEWS := $(TB)/pob_part_top.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
+PART_STAMP := $(PB)/views.done
+export POB_PART_LEF := $(TB)/pob_part_top.lef
 
-$(TB)/floorplan.key: $(TB)/synth.done $(PB)/views.done FORCE
-	$(call key,$(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/laypnr.tcl,)
+# The top's copy of the partition's abstract, its pins reachable
+# (flow/pob_top/abstract.tcl says why).
+$(TB)/pob_part_top.lef: $(PB)/pob_part.lef flow/pob_top/abstract.tcl
+	@mkdir -p $(@D)
+	tclsh flow/pob_top/abstract.tcl $< $@
+
+$(TB)/floorplan.key: $(TB)/synth.done $(TB)/pob_part_top.lef FORCE
+	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/laypnr.tcl,)
 $(TB)/floorplan.done: $(TB)/floorplan.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
+	@cat $(TB)/reports/floorplan_summary.txt
 	cp $< $@
 
 $(TB)/place.key: $(TB)/floorplan.done FORCE
-	$(call key,$(TB)/floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/place.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl,)
+	$(call key,$(TB)/floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/place.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl,)
 $(TB)/place.done: $(TB)/place.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/place.log flow/pob_top/place.tcl > /dev/null
 	@cat $(TB)/reports/place_summary.txt
 	cp $< $@
 
-$(TB)/images.key: $(TB)/place.done FORCE
-	$(call key,$(TB)/place.def $(PB)/pob_part.lef flow/common/image.tcl,)
+# Clock tree: root at the south centre, the top's registers balanced to the
+# partitions' flops, scan_en tree, repair at SS and FF.
+$(TB)/cts.key: $(TB)/place.done FORCE
+	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
+$(TB)/cts.done: $(TB)/cts.key
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/cts.log flow/pob_top/cts.tcl > /dev/null
+	@cat $(TB)/reports/cts_summary.txt
+	cp $< $@
+
+# Global route (no overflow; its segments feed the congestion map), detailed
+# route (no violation), fill, final database, DEF, netlist and GDS with the
+# partitions' layout merged. The partition's GDS is an input by content.
+$(TB)/route.key: $(TB)/cts.done FORCE
+	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/finish.tcl flow/common/timing.tcl,)
+$(TB)/route.done: $(TB)/route.key
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/route.log flow/pob_top/route.tcl > /dev/null
+	@cat $(TB)/reports/route_summary.txt
+	cp $< $@
+
+$(TB)/images.key: $(TB)/place.done $(TB)/route.done FORCE
+	$(call key,$(TB)/place.def $(TB)/final.def $(TB)/groute.segs $(TB)/reports/congestion_frame.txt $(PB)/pob_part.lef flow/common/image.tcl flow/pob_top/congestion_map.tcl,)
 $(TB)/images.done: $(TB)/images.key
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/place.def POB_PNG=doc/img/pob_top_place.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TB)/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/final.def POB_PNG=doc/img/pob_top_route.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TB)/logs/image_route.log 2>&1
+	tclsh flow/pob_top/congestion_map.tcl $(TB)/groute.segs $(TB)/reports/congestion_frame.txt \
+	  doc/img/pob_top_congestion.png $(TB)/reports/congestion_map.tsv
 	cp $< $@
 
+# ECO on the routed top from sign-off's parasitics (closing notes, ECOs):
+# make top-eco TOP_SO=build/so/pob_top_full. It rewrites final.odb, final.def,
+# final.v and final.gds.
+TOP_SO  ?= build/so/pob_top_full
+PART_SO ?= build/so/pob_part_full
+.PHONY: top-cts top-route top-eco top-flat
+top-eco: $(TB)/route.done
+	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) $(LAYPNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
+	@cat $(TB)/reports/eco_summary.txt
+
+# Flat timing across the hierarchy: the top's final netlist and the
+# partition's, each level's sign-off parasitics (the partition's at each
+# instance path), setup and hold at SS and FF in func and shift.
+top-flat:
+	@mkdir -p $(TB)/reports $(TB)/logs
+	for m in func shift; do \
+	  POB_DIR=$(TB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_PART_SO=$(PART_SO) POB_MODE=$$m \
+	    $(LAYPNR) -log $(TB)/logs/flat_$$m.log flow/pob_top/flat_sta.tcl > /dev/null || st=1; \
+	  cat $(TB)/reports/flat_$${m}_summary.txt 2>/dev/null || true; \
+	done; exit $${st:-0}
+
+# Short report excerpts for the documents: doc/reports/pob_top/STAGE.txt, each
+# headed by the command that made the report. The sign-off excerpt takes the
+# verdict and the failing items of the run in TOP_SO.
+TOP_DOC := doc/reports/pob_top
+.PHONY: top-excerpts
+top-excerpts:
+	@mkdir -p $(TOP_DOC)
+	for s in place cts route; do \
+	  { echo "# make top-$$s   ($(TB)/reports/$${s}_summary.txt, $(TB)/reports/$${s}_classes.txt)"; \
+	    cat $(TB)/reports/$${s}_summary.txt; echo; cat $(TB)/reports/$${s}_classes.txt; } > $(TOP_DOC)/$$s.txt; \
+	done
+	{ echo "# make top-cts   ($(TB)/reports/cts_clock.txt, hierarchy lines)"; \
+	  grep -E '^(== |ss |ff )' $(TB)/reports/cts_clock.txt | tail -24; } > $(TOP_DOC)/clock.txt
+	if [ -f $(TB)/reports/eco_summary.txt ]; then \
+	  { echo "# make top-eco TOP_SO=$(TOP_SO)   ($(TB)/reports/eco_summary.txt)"; cat $(TB)/reports/eco_summary.txt; } > $(TOP_DOC)/eco.txt; fi
+	for m in func shift; do if [ -f $(TB)/reports/flat_$${m}_summary.txt ]; then \
+	  { echo "# make top-flat TOP_SO=$(TOP_SO) PART_SO=$(PART_SO)   ($(TB)/reports/flat_$${m}_summary.txt)"; \
+	    cat $(TB)/reports/flat_$${m}_summary.txt; } > $(TOP_DOC)/flat_$$m.txt; fi; done
+	if [ -f $(TOP_SO).log ]; then \
+	  { echo "# signoff run signoff/pob_top.toml --out $(TOP_SO)   ($(TOP_SO).log: checks and failing items)"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail ' $(TOP_SO).log; } > $(TOP_DOC)/signoff.txt; fi

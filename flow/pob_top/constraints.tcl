@@ -1,0 +1,59 @@
+# The top's constraints in the flow, from the clock tree on: the common ones
+# (flow/common/laypnr.tcl: scan_en free, its own paths cut, clocks
+# propagated once the tree stands) and one cut of the flow's own.
+#
+# The SDC gives every scan port a delay on clk. The top's last chain is on
+# reg_clk (one clock domain a chain), so its scan_in and scan_out paths cross
+# between the clocks and take the crossing's bound of 1,111 ps after a port
+# delay of 500 ps (5,000 in shift): a miss of 511 ps that no repair mends
+# (first run of this stage), and a false one, since the chain shifts on
+# reg_clk alone. The flow cuts those ports' paths to and from reg_clk; the
+# SDC's fix (the reg_clk chain's ports on reg_clk) is the constraints'.
+proc pob_top_flow_constraints {built} {
+  pob_flow_constraints $built
+  pob_top_parts
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -to [get_ports scan_out*]
+}
+
+# Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars for pin access: one gives the delay of two to
+# four plain buffers, and the top's cells are bounded (30,000, the locked
+# limit; closing notes, asap7: hold buffers halved with them freed).
+# pob_hold_repair frees them for the call alone.
+proc pob_hold_repair {margin} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [pob_dont_use]
+}
+
+# The wires from an input port straight to a partition pin (gcN_vld, _data,
+# _sb over partition N) keep no cell: each runs straight down the 4.3 um
+# north gap, 0.096 um from the next. Hold cells that repair put on 686 of
+# them stood in the gap, and their wires left 6,387 routing violations at
+# the partitions' north edge (route stage). Their hold comes from the balance of the clock instead
+# (setup.tcl, spine_offset_ff), which leaves the credit outputs (gcN_crd,
+# out of the partitions' flops) short of hold: those keep their cells.
+# Returns the count.
+proc pob_top_keep_port_wires {} {
+  set n 0
+  foreach bt [[ord::get_db_block] getBTerms] {
+    set net [$bt getNet]
+    if {[$bt getIoType] ne "INPUT"} { continue }
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} { continue }
+    set only_blocks 1
+    foreach it [$net getITerms] { if {![[[$it getInst] getMaster] isBlock]} { set only_blocks 0; break } }
+    if {!$only_blocks || [llength [$net getITerms]] == 0} { continue }
+    set_dont_touch [get_nets [$net getName]]
+    incr n
+  }
+  return $n
+}
+
+# laypnr's repair buffers nets into and over hardened blocks for sharper
+# edges against crosstalk, which no limit of the project asks for: at the
+# global route it put 13,277 buffers on 11,601 nets of the top (route stage),
+# past the top's 30,000 cells. Off at every stage of the top.
+proc pob_top_parts {} {
+  set_signoff_parts -noise_cures 0
+}

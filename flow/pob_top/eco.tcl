@@ -1,0 +1,86 @@
+# Stage 7, top ECO on the routed database: the last setup, hold and slew
+# misses that sign-off finds, repaired on sign-off's own parasitics, then an
+# incremental route and the final files again (closing notes, ECOs).
+#   POB_SO    sign-off's out folder of the top: parasitics/SS.spef and FF.spef
+# A round: read the routed database and the SPEF of each corner, take the
+# fillers out, repair, place the new and resized cells (the others stay
+# locked), destroy the wires of each net whose pins changed or moved, route
+# again, fill.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/timing.tcl
+source $here/finish.tcl
+source $here/constraints.tcl
+
+set P $::env(POB_PART)
+pob_read_lefs [list $::env(POB_PART_LEF)]
+pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
+read_db $::DIR/final.odb
+pob_top_flow_constraints 1
+pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
+set_wire_rc -clock -layers $::LVL(cts_wire_layers)
+foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
+# Port wires straight to partition pins keep no cell (constraints.tcl).
+set kept [pob_top_keep_port_wires]
+
+foreach {corner name} {ss SS ff FF} {
+  set spef $::env(POB_SO)/parasitics/$name.spef
+  if {![file exists $spef]} { error "eco: no $spef (run sign-off first)" }
+  read_spef -corner $corner $spef
+}
+set pairs [pob_timing_report eco_in [pob_top_classes]]
+
+# Each net's pins and their places, to find the nets that the repair touches.
+proc pob_net_pins {} {
+  set d [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach it [$net getITerms] {
+      lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]@[[$it getInst] getLocation]"
+    }
+    dict set d [$net getName] [lsort $pins]
+  }
+  return $d
+}
+
+remove_fillers
+set before [pob_net_pins]
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked [$inst getName] }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup
+pob_hold_repair $::LVL(hold_margin)
+# Only new and resized cells move; the rest stays as routed.
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set after [pob_net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+lappend pairs eco_nets_rerouted $touched
+global_route -end_incremental -congestion_report_file $::DIR/reports/eco_congestion.rpt
+
+lassign [split $::LVL(sig_layers) -] lo hi
+detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
+  -output_drc $::DIR/reports/eco_drc.rpt -verbose 1
+set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
+if {$drc > 0} { set drc [finish_route] }
+lappend pairs route_violations $drc
+pob_fill
+lappend pairs {*}[pob_top_write_final $::DIR eco $P/final.gds]
+pob_summary $::DIR/reports/eco_summary.txt $pairs
+if {$drc > 0} { puts "ERROR: $drc routing violations remain"; exit 1 }

@@ -1,0 +1,104 @@
+# Flat timing across the hierarchy (architecture, Clocks/reset/scan/Vt: skew
+# measured flat by the project; signoff, levels: the top's sign-off times the
+# partitions by their views, so paths inside them and their flops' clocks are
+# left out there). One session a mode (POB_MODE = func or shift): the SDC's
+# port delays take a reference pin, which a session cannot replace.
+#   POB_SO       the top's sign-off out folder: layout/final.v, parasitics/
+#   POB_PART_SO  the partition's: layout/final.v, parasitics/
+#   POB_MODE     func or shift
+# The top's final netlist and the partition's are linked flat; each level's
+# parasitics are read for SS and FF, the partition's at each instance path.
+# Writes reports/flat_MODE.txt and flat_MODE_summary.txt, and exits 1 when a
+# target misses (setup at SS, hold at SS and FF, skew over all registers)
+# or when an input is missing.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/timing.tcl
+
+set mode $::env(POB_MODE)
+set so $::env(POB_SO)
+set pso $::env(POB_PART_SO)
+foreach f [list $so/layout/final.v $pso/layout/final.v $so/parasitics/SS.spef $so/parasitics/FF.spef \
+             $pso/parasitics/SS.spef $pso/parasitics/FF.spef] {
+  if {![file exists $f]} { puts "ERROR: flat timing: missing $f"; exit 1 }
+}
+
+pob_read_lefs
+pob_read_corners
+read_verilog $pso/layout/final.v
+read_verilog $so/layout/final.v
+# The partitions stay hierarchical: read_spef -path needs their ports.
+link_design -hier pob_top
+set parts {}
+foreach name $::LVL(parts) { if {[llength [get_cells -quiet $name]]} { lappend parts $name } }
+if {[llength $parts] != 8} { puts "ERROR: flat timing: [llength $parts] partitions linked"; exit 1 }
+
+foreach {corner name} {ss SS ff FF} {
+  read_spef -corner $corner $so/parasitics/$name.spef
+  foreach p $parts { read_spef -corner $corner -path $p $pso/parasitics/$name.spef }
+}
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(POB_SDC)
+set_propagated_clock [all_clocks]
+
+set out $::DIR/reports/flat_$mode.txt
+set o [open $out w]; puts $o "flat timing, mode $mode: top [file normalize $so], partitions [file normalize $pso]"; close $o
+set pairs [list mode $mode partitions [llength $parts]]
+foreach {corner delay} {ss max ss min ff min ff max} {
+  set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+  lappend pairs flat_${corner}_${kind}_wns_ps [format %.1f [worst_slack -$delay -corner $corner]]
+  lappend pairs flat_${corner}_${kind}_tns_ps [format %.1f [total_negative_slack -$delay -corner $corner]]
+  set f [open $out a]; puts $f "-- report_checks -path_delay $delay -corner $corner"; close $f
+  report_checks -path_delay $delay -corner $corner -group_path_count 3 -format full_clock_expanded -digits 1 >> $out
+}
+# Clock arrival over every register of the block, the partitions' flops
+# among them (SRAM clock pins left out: taken early on purpose).
+set sram [lmap c [get_cells -hierarchical -filter "ref_name == $::POB(sram)" *] {get_full_name $c}]
+foreach corner {ss ff} {
+  set vals {}; set pvals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [get_full_name [$pin instance]]
+    if {$inst in $sram} { continue }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0} { continue }
+    if {[scan [string range $text $at+10 end] %f:%f early late] != 2} { continue }
+    set t [expr {($early + $late) / 2.0}]
+    lappend vals $t
+    if {[string match u_part* $inst]} { lappend pvals $t }
+  }
+  set mn [tcl::mathfunc::min {*}$vals]; set mx [tcl::mathfunc::max {*}$vals]
+  set pin_max 0.0
+  foreach p $parts {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $p/clk]]
+    set at [string first "(clk ^) r " $text]
+    if {$at >= 0 && [scan [string range $text $at+10 end] %f:%f early late] == 2} {
+      set pin_max [expr {max($pin_max, ($early + $late) / 2.0)}]
+    }
+  }
+  lappend pairs flat_${corner}_registers [llength $vals] flat_${corner}_arrival_min_ps [format %.1f $mn] \
+    flat_${corner}_arrival_max_ps [format %.1f $mx] flat_${corner}_skew_ps [format %.1f [expr {$mx - $mn}]] \
+    flat_${corner}_partition_flops_min_ps [format %.1f [tcl::mathfunc::min {*}$pvals]] \
+    flat_${corner}_partition_flops_max_ps [format %.1f [tcl::mathfunc::max {*}$pvals]] \
+    flat_${corner}_partition_pin_max_ps [format %.1f $pin_max]
+  set f [open $out a]; puts $f "-- report_clock_skew -corner $corner"; close $f
+  report_clock_skew -corner $corner -digits 1 >> $out
+}
+pob_summary $::DIR/reports/flat_${mode}_summary.txt $pairs
+
+# Targets (block implementation specification, Targets; architecture,
+# Clocks/reset/scan/Vt): setup at SS, hold at SS and FF, skew at most 100 ps
+# over all registers at every corner, at most 250 ps to a partition pin at SS.
+set fig [dict create {*}$pairs]
+set miss {}
+if {[dict get $fig flat_ss_setup_wns_ps] < 0} { lappend miss "setup at SS" }
+if {[dict get $fig flat_ss_hold_wns_ps] < 0} { lappend miss "hold at SS" }
+if {[dict get $fig flat_ff_hold_wns_ps] < 0} { lappend miss "hold at FF" }
+foreach corner {ss ff} { if {[dict get $fig flat_${corner}_skew_ps] > 100} { lappend miss "skew at $corner" } }
+if {[dict get $fig flat_ss_partition_pin_max_ps] > 250} { lappend miss "insertion to a partition pin at SS" }
+set f [open $::DIR/reports/flat_${mode}_summary.txt a]
+puts $f "verdict [expr {[llength $miss] ? "MISS: [join $miss {, }]" : "MET"}]"
+close $f
+if {[llength $miss]} { puts "flat timing $mode: MISS [join $miss {, }]"; exit 1 }

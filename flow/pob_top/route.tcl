@@ -1,0 +1,84 @@
+# Stage 6, top route: global route (its segments and frame feed the
+# congestion map; overflow stops the stage), repair on the global routes,
+# detailed route with no violation, fill, and the final database, DEF,
+# netlist and GDS (the partitions' layout merged) that sign-off reads.
+# Signals on M2 to M7 (block implementation specification, Layers: top to
+# M7); over the partitions only M6 and M7 are free.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/timing.tcl
+source $here/finish.tcl
+source $here/constraints.tcl
+
+set P $::env(POB_PART)
+pob_read_lefs [list $::env(POB_PART_LEF)]
+pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
+read_db $::DIR/cts.odb
+pob_top_flow_constraints 1
+pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
+set_wire_rc -clock -layers $::LVL(cts_wire_layers)
+# Port wires straight to partition pins keep no cell (constraints.tcl).
+set kept [pob_top_keep_port_wires]
+
+# Tracks kept back for detailed routing, by layer (setup.tcl).
+foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
+
+# The first global route is kept whatever its overflow, so that the map
+# shows where the drain buses crowd (architecture, Floorplan: routing
+# check). Each gcell edge over the adjusted capacity is counted, and the
+# stage stops if one is over the layers' full capacity, the adjusted one
+# over (1 - the largest adjustment): then no free track is left for the
+# detailed router. Edges over the adjusted capacity alone go to the detailed
+# router, whose violations stop the stage (setup.tcl, grt_adjust: why).
+global_route -allow_congestion -congestion_report_file $::DIR/reports/congestion.rpt
+write_global_route_segments $::DIR/groute.segs
+set f [open $::DIR/reports/congestion_frame.txt w]; close $f
+pob_congestion_frame $::DIR/reports/congestion_frame.txt $::LVL(sig_layers) [lindex $::LVL(grt_adjust) end]
+set f [open $::DIR/reports/congestion_frame.txt a]
+puts $f "macro_layers M1 M2 M3 M4 M5"
+close $f
+set f [open $::DIR/reports/congestion.rpt]; set text [read $f]; close $f
+set amax [tcl::mathfunc::max {*}[lmap {l a} $::LVL(grt_adjust) {set a}]]
+set over 0; set full 0
+foreach {- cap use} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+  incr over
+  if {$use > int($cap / (1.0 - $amax))} { incr full }
+}
+set pairs [list groute_overflow_edges $over groute_edges_over_full_capacity $full]
+estimate_parasitics -global_routing
+lappend pairs {*}[pob_timing_report groute [pob_top_classes]]
+if {$full > 0} {
+  pob_save groute 1
+  pob_summary $::DIR/reports/route_summary.txt $pairs
+  puts "ERROR: global routing overflows the full capacity on $full gcell edges (reports/congestion.rpt)"
+  exit 1
+}
+
+# Repair on the global routes: what the wires moved since the placement
+# estimate. Changed nets are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+pob_hold_repair $::LVL(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::DIR/reports/route_congestion_incr.rpt
+estimate_parasitics -global_routing
+lappend pairs {*}[pob_timing_report grt [pob_top_classes]]
+
+lassign [split $::LVL(sig_layers) -] lo hi
+detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
+  -output_drc $::DIR/reports/route_drc.rpt -verbose 1
+set drc [pob_route_violations $::DIR/reports/route_drc_check.rpt]
+if {$drc > 0} {
+  # Mend the markers that are left (laypnr's finish_route).
+  set drc [finish_route]
+}
+lappend pairs route_violations $drc
+
+# Fill every row (signoff, decks: asap7), then the supply pins of the new
+# cells join the nets.
+pob_fill
+lappend pairs {*}[pob_top_write_final $::DIR route $P/final.gds]
+pob_summary $::DIR/reports/route_summary.txt $pairs
+if {$drc > 0} { puts "ERROR: $drc routing violations remain"; exit 1 }
