@@ -19,6 +19,8 @@ otherwise.
 | `doc/design_review.rst` | the review table: each design-review finding and second-review case, the test or run that answers it, its state |
 | `doc/budgets.rst` | port budgets of both levels, the partition's derivation, hold at SS and FF |
 | `doc/flow.rst` | the implementation flow, stage by stage |
+| `doc/outline.rst` | the proposed frozen outline with its arithmetic |
+| `doc/scan.rst` | the chain-flush test and the chain tables |
 | `tests/cases/README.md` | the case-file format and the data function |
 
 ## Tools
@@ -59,8 +61,11 @@ with the design's files from `designs/pob_part.json`, then
 
 ## Building the layout
 
-    make part        # pob_part: synthesis to routed layout, views, pictures
-    make top         # pob_top with the partition views
+    make part            # pob_part: synthesis to routed layout, views, pictures
+    make part-signoff    # then sign-off parasitics, the ECO, views, the whole sign-off
+    make top-route       # pob_top with the partition views, to routed layout
+    make top-flat        # flat timing across the hierarchy
+    make scan-flush      # chain flush of both levels' stitched netlists
 
 Results go to `build/`. `doc/flow.rst` lists every stage.
 
@@ -105,9 +110,14 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 
 | item | state |
 |---|---|
-| pob_top layout and sign-off | TOP_STATE |
+| pob_top sign-off | The top is placed, clocked and routed with 0 router violations (`make top-route`); hierarchical setup +5.6 ps at SS. The whole run (`signoff run signoff/pob_top.toml`) is **not signed off**; each failing item stands in `signoff/pending` with its reason: hold at FF (-11.6 ps on 15 drain-bus endpoints), slew on 8 hold-cell pins, 2,220 ports without a buffer (the gcN wires are kept cell-free so that the 4.3 um north gap routes), one LVS short (net1376 into u_part2 under the trimmed abstract), gate-level runs, and `levels`. The ECO stage (`make top-eco`) is written and not yet run. |
+| Flat timing across the hierarchy | `make top-flat` (`doc/reports/pob_top/flat_func.txt`): setup -66.8 ps and hold -57.5 ps at SS, hold -55.7 ps at FF, on port paths (gcN_crd, asg, scan). The flat mean arrival counts the partitions' flops, 40 to 90 ps ahead of the top's registers, to which the port budgets were balanced. |
+| Clock budgets across the hierarchy | Flat skew 186 ps at SS and 139 ps at FF against 100 ps; insertion 460 ps to partition clock pins against 250 ps; up to 920 ps to a register against 450 ps (`make top-flat`). The architecture's budgets do not fit a 490 um spine plus the partition's 313 ps tree at SS with RVT buffers. |
+| Scan chains of pob_top | `make scan-flush`: all 40 chains shift intact, but chain 39 (reg_clk) ends on the first stage of the reg_clk reset synchroniser after the clock stage's restitch (`doc/scan.rst`). |
+| IR drop sum (DR-10) | partition 0.39%; the top's figure comes with its whole run; the sum is not yet computed by a check of the project's own. |
+| Power and IR from the workload at the top | in the whole top run; not yet on record. |
 | Partition clock insertion | 313 ps at SS against the architecture's 200 ps inside a partition. The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps. Not a sign-off bar; it costs port paths about 10 ps a 100 ps through the derates. |
 | Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
 | Mutant survivor pob_top 20 | `u_part6` `at_gt[27]` compared against 11: reachable (cluster 6 idle with its table pointer at 26, then three batches with the first finishing early), not yet answered by a test. |
 | Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
-| RTL freeze | not declared. |
+| RTL freeze | not declared. The proposed frozen outline, with its arithmetic, is in `doc/outline.rst`. |
