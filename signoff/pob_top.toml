@@ -106,3 +106,10 @@ reason = "the chase registers' clock gate opens in ARM and ACT only when fire is
 module = "pob_alloc"
 text = ["else if (alloc) nf_vld_q <= 1'b0;"]
 reason = "an allocation that empties the free list: the credit rules keep one block unbacked outside truncation (specification, 5.2), and a truncated batch's EOB beat always finds a slot in its tail block, since truncation starts only after a beat of the batch opened that block and the drain is idle"
+
+# DR-10: each level is held to its share of the 2.5% static drop per rail
+# (architecture, Power): 1.5% inside the partition, 1.0% for the top's grid.
+# The locked limit stays 2.5%; this goal is the project's own bar.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

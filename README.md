@@ -8,8 +8,10 @@ four `fakeram_256x128` SRAMs each) in one row of a 9:1 strip under a top
 (`pob_top`).
 
 This README says what is closed and what is open. Every figure names the run
-that made it; figures come from commit `FIGCOMMIT` unless a row says
-otherwise.
+that made it. pob_part's figures come from commit `7e61376` (its whole
+sign-off, rebuilt by `make part-signoff` on a clean clone of `be898f8`);
+pob_top's layout figures come from commit `be898f8`; bench, coverage and
+mutant figures from commit `d56b7c7`, whose benches are unchanged since.
 
 ## Documents
 
@@ -93,6 +95,8 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 | pob_part cells placed | 21,158 | pob_part sign-off |
 | pob_part outline | 141.696 x 114.48 um, aspect 1.238 | `make part-floorplan` |
 | pob_part utilization | 53.4% base, 54.9% with the final revision's estimate (logic x 1.08) | `make part-floorplan` |
+| pob_part placed WNS, func, SS | +83.7 ps (scan flops, clock gates, OCV and uncertainty in; ideal clocks) | `make part-place` |
+| pob_top placed WNS, func, SS | +93.4 ps, with the partition views | `make top-place` |
 | pob_part setup slack, SS | +3.2 ps | pob_part sign-off |
 | pob_part hold slack, FF / SS | +7.3 ps / +27.7 ps | pob_part sign-off |
 | pob_part clock skew | 32 ps | pob_part sign-off |
@@ -110,7 +114,7 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 
 | item | state |
 |---|---|
-| pob_top sign-off | The top is placed, clocked and routed with 0 router violations (`make top-route`); hierarchical setup +5.6 ps at SS. The whole run (`signoff run signoff/pob_top.toml`) is **not signed off**; each failing item stands in `signoff/pending` with its reason: hold at FF (-11.6 ps on 15 drain-bus endpoints), slew on 8 hold-cell pins, 2,220 ports without a buffer (the gcN wires are kept cell-free so that the 4.3 um north gap routes), one LVS short (net1376 into u_part2 under the trimmed abstract), gate-level runs, and `levels`. The ECO stage (`make top-eco`) is written and not yet run. |
+| pob_top sign-off | The top is placed, clocked and routed with 0 router violations (`make top-route`); hierarchical setup +5.6 ps at SS. It is **not signed off**. The last whole run (`build/so/pob_top_full`) was stopped during drc, so it gave no verdict; of what it reached, lock, size, design, bench, coverage, mutants, structure, equiv, rtl, crossings, power, ir, parasitics, corners, placement, grid and macros passed. Its failures stand in `signoff/pending` with their reasons: hold at FF (-11.6 ps on 15 drain-bus endpoints), slew on 8 hold-cell pins, 2,220 ports without a buffer (the gcN wires are kept cell-free so that the 4.3 um north gap routes), and one LVS short (net1376 into u_part2 under the trimmed abstract). Gate-level runs pass on both netlists (`--only gatesim`, after the assertion fix). drc, routing, clocks, sdc, constrained, exceptions, levels and goals have no verdict on this layout. The ECO stage (`make top-eco`) is written and not yet run. |
 | Flat timing across the hierarchy | `make top-flat` (`doc/reports/pob_top/flat_func.txt`): setup -66.8 ps and hold -57.5 ps at SS, hold -55.7 ps at FF, on port paths (gcN_crd, asg, scan). The flat mean arrival counts the partitions' flops, 40 to 90 ps ahead of the top's registers, to which the port budgets were balanced. |
 | Clock budgets across the hierarchy | Flat skew 186 ps at SS and 139 ps at FF against 100 ps; insertion 460 ps to partition clock pins against 250 ps; up to 920 ps to a register against 450 ps (`make top-flat`). The architecture's budgets do not fit a 490 um spine plus the partition's 313 ps tree at SS with RVT buffers. |
 | Scan chains of pob_top | `make scan-flush`: all 40 chains shift intact, but chain 39 (reg_clk) ends on the first stage of the reg_clk reset synchroniser after the clock stage's restitch (`doc/scan.rst`). |
