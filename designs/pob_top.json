@@ -55,7 +55,8 @@
       "+test=regs",
       "+test=reset",
       "+test=review",
-      "+test=errors"
+      "+test=errors",
+      "+test=oldest"
     ]
   },
   "spec": "doc/specification.rst",

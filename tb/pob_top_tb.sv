@@ -6,8 +6,8 @@
 // assignment order and the shared data function of the case files.
 //
 // Runs (+test=NAME): workload, short, stalls, asg, gap, regs, reset, review,
-// errors; each says below what it plays. Each ends with BENCH PASS, or stops
-// at the first BENCH FAIL. workload and short play the model's cases
+// errors, oldest; each says below what it plays. Each ends with BENCH PASS,
+// or stops at the first BENCH FAIL. workload and short play the model's cases
 // (tests/cases/top_workload, top_short); every run first checks the data
 // function against tests/cases/datafn.vec.hex. A missing file fails.
 // +period_ns=X sets the clk period (default 1.111). +seed=N varies the
@@ -1156,6 +1156,70 @@ module pob_top_tb;
             fail($sformatf("truncation: %0d of %0d beats of cluster %0d came out; expected fewer, and at least 2R = %0d",
                            b_nout[t], b_len[t], c, 2 * RSV_DEF));
         end
+      end
+      // ----------------------------------------------------------------------
+      "oldest": begin
+        // The oldest unfinished batch after an idle cluster (project
+        // specification, Cluster link and credits): a beat of the cluster's
+        // oldest unfinished batch spends a reserved credit, and the partition
+        // judges the class the same way, from its table in announcement order.
+        // Each cluster goes idle (every EOB beat sent) with its partition's
+        // table pointer at one entry, then gets three one-beat batches A, B
+        // and C. A waits until C is announced; B goes after A's EOB beat, C
+        // after B's. B is then the oldest unfinished batch, with C open
+        // behind it. Every beat of the run spends a reserved credit: a
+        // partition that took C for the oldest would class B's beat as
+        // general and send a general credit back for it, which the credit
+        // counts catch (CRD_GEN held, and finish_checks at rest). A round
+        // moves the pointer by 3; when B's next entry has been tried, one
+        // batch alone moves it by 1, until B has stood in every entry.
+        int pa [8];                    // entry of the cluster's next batch (announcements since reset, mod NB)
+        int lb [8];                    // the cluster's last batch (-1: none yet)
+        int ra [8], rc [8];            // A, held, and C of its round (-1: none held)
+        bit cov [8][NB];               // entries in which a B has stood
+        int ncov [8], nrnd [8];
+        int xa, xb, xc;
+        bit busy;
+        p_cl_idle = 0; p_stick = 0; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
+        for (int c = 0; c < 8; c++) begin
+          pa[c] = 0; lb[c] = -1; ra[c] = -1; rc[c] = -1; ncov[c] = 0; nrnd[c] = 0;
+          for (int i = 0; i < NB; i++) cov[c][i] = 1'b0;
+        end
+        enable();
+        busy = 1'b1;
+        while (busy) begin
+          @(posedge clk);
+          busy = 1'b0;
+          for (int c = 0; c < 8; c++) begin
+            // A goes 8 cycles after C's acceptance: C is announced by then.
+            if (ra[c] >= 0 && b_acc[rc[c]] >= 0 && cyc >= b_acc[rc[c]] + 8) begin
+              b_hold[ra[c]] = 1'b0;
+              ra[c] = -1;
+            end
+            if (ncov[c] < NB || ra[c] >= 0) busy = 1'b1;
+            // Idle: the last EOB beat was sent 8 cycles ago, so it has
+            // reached the partition before the next announcement does.
+            if (ncov[c] == NB || (lb[c] >= 0 && (b_eobc[lb[c]] < 0 || cyc < b_eobc[lb[c]] + 8))) continue;
+            if (!cov[c][(pa[c] + 1) % NB]) begin
+              xa = mk(c, 1);
+              xb = mk(c, 1);
+              xc = mk(c, 1);
+              b_hold[xa] = 1'b1;
+              b_after[xb] = xa;
+              b_after[xc] = xb;
+              ra[c] = xa; rc[c] = xc; lb[c] = xc;
+              cov[c][(pa[c] + 1) % NB] = 1'b1;
+              ncov[c]++; nrnd[c]++;
+              pa[c] = (pa[c] + 3) % NB;
+            end else begin
+              lb[c] = mk(c, 1);
+              pa[c] = (pa[c] + 1) % NB;
+            end
+          end
+        end
+        finish_checks();
+        for (int c = 0; c < 8; c++)
+          $display("NOTE oldest: cluster %0d, %0d rounds, B in all %0d table entries", c, nrnd[c], NB);
       end
       default: fail({"unknown test ", test});
     endcase
