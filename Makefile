@@ -44,7 +44,7 @@ TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top.json)
 PART_SDC ?= $(firstword $(wildcard flow/pob_part/func.sdc) $(PB)/provisional/func.sdc)
 TOP_SDC  ?= $(firstword $(wildcard flow/pob_top/func.sdc) $(TB)/provisional/func.sdc)
 
-.PHONY: all part top part-signoff part-synth part-floorplan part-place part-groute part-dr8 part-cts part-route part-eco part-views \
+.PHONY: part-excerpts all part top part-signoff part-synth part-floorplan part-place part-groute part-dr8 part-cts part-route part-eco part-views \
         part-images part-sizing top-synth top-floorplan top-place top-images FORCE
 all: part top
 part: part-route part-views part-images part-dr8
@@ -63,5 +63,6 @@ endef
 include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
+include flow/block.mk
 
 FORCE:
