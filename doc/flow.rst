@@ -133,12 +133,14 @@ and the chains they need (``top_chains_needed``).
   earlier RTL held the register by a mux in the channel, a third 128-bit bus,
   and needed 12 um.
 - A band 12 um deep above the SRAM row, overhanging it 10 um to the east,
-  holds placement to 40% density (a soft, partial blockage) during global
+  holds placement to 20% density (a soft, partial blockage) during global
   placement. The read data leaves the channels there and runs east over the
   macros' north edge to the drain. Without the band, global routing put 1 to
   3 gcell edges over capacity at the corner of ``u_b1_hi``, which the DR-8
   check counts; with bands over the channels' mouths alone, 0 to 1, varying
-  from run to run. With the band: 0 in the channels and 5 elsewhere (NB=48).
+  from run to run. With the band at 40%: 0 in the channels and 5 elsewhere
+  (NB=48). With the north pins spread (below), 40% left three edges over at
+  the east channel's mouth and 30% one; 20% leaves none in the channels.
 - Taps every 25 um, 2 um off the macros.
 - Power: rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch) which are
   the partition's supply pins; the SRAMs' M4 supply bars join the M5 straps.
@@ -147,6 +149,14 @@ and the chains they need (``top_chains_needed``).
   the centre for ``u_part0`` to ``u_part3``, and faces west on the mirrored
   copies; scan, ``clk`` and ``rst_n`` on the south edge (M5), east of the
   SRAMs, where wires can leave the edge.
+- The 275 cluster pins are spread evenly along the north edge, on free M5
+  tracks 0.15 um clear of the straps, 0.432 um apart at least
+  (``north_pin_gap_um`` in the floorplan summary). Packed by the pin placer
+  they stood 0.096 um apart over 26 um, and the top could put no port buffer
+  between its pin and the partition's. North and south pins are 0.3 um deep
+  (``set_pin_length``), so that no other net of the partition runs on a
+  pin's track within 0.3 um of the edge; east and west pins keep the
+  placer's 0.084 um.
 - ``reports/channels.box`` records each channel as placed, for the DR-8 check.
 
 6. Partition placement (stage 4)
@@ -276,19 +286,33 @@ and the chains they need (``top_chains_needed``).
 - ``make part-eco SO=build/so/<run>`` after a sign-off run: it reads the routed
   database and sign-off's parasitics (``SS.spef`` for ss, ``FF.spef`` for ff)
   and repairs on them.
-- First, a padding buffer comes off each setup path under 8 ps at SS whose
+- Sign-off's parasitics are read before the constraints, so that the port
+  delays' reference registers come from the routed clock arrivals. Sign-off
+  times one corner a session and counts port delays from the register
+  nearest that corner's mean; the flow loads ss and ff together. In the flow
+  the SDC therefore takes the slow corner's register and gives the least
+  delays the fast corner's register's offset from it (``pob_port_refs``,
+  ``flow/common/laypnr.tcl``; sign-off never sets ``POB_CORNER_REFS``).
+  With one register for both corners the flow read the ingress port holds
+  at FF 4.5 ps better than sign-off; with these, 1.1 ps.
+- First, a padding buffer comes off each setup path under 16 ps at SS whose
   endpoint keeps at least 2 ps of hold slack over what the buffer gave (16 ps
   at most at FF). On the routed wires hold at FF had more slack than the
   repair saw on estimates, and each padding buffer costs about three times its
-  FF delay at SS. Then limits, setup with 2 ps in hand, and hold with a margin
-  just under 0 (laypnr pads ends that meet hold narrowly otherwise: 318
-  buffers in a trial).
+  FF delay at SS. Then limits, setup with 12 ps in hand (the flow read the
+  ingress port paths up to 8.3 ps better than sign-off), and hold with 2 ps
+  in hand.
 - Unchanged cells are locked around detailed placement. The wires of each net
   whose pins changed or moved are destroyed, the global route is closed
   incrementally, and detailed route, fill and the final files follow as in
   the route stage.
-- On the NB=48 layout: 90 padding buffers off, 90 nets routed again, no
-  violation; sign-off setup at SS from -4.7 ps to +3.2 ps, hold at FF 7.3 ps.
+- On the NB=48 layout with dense north pins: 90 padding buffers off, 90 nets
+  routed again, no violation; sign-off setup at SS from -4.7 ps to +3.2 ps,
+  hold at FF 7.3 ps.
+- The flow times the scan ports' paths in functional mode with scan_en free,
+  which sign-off never does (scan_en is held in both modes); its worst
+  setup and hold ends there (``scan_in[0]`` to the first flop of chain 0)
+  are the flow's own and are left as they read.
 
 11. Partition views (stage 9)
 -----------------------------
@@ -328,12 +352,17 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   8,518 flops, 180 clock gates (``top-synth``).
 - The partition's abstract obstructs M1 to M5 over its whole outline, over
   its own pins too. The top reads a copy (``flow/pob_top/abstract.tcl``,
-  ``build/pob_top/base/pob_part_top.lef``) whose M5 obstruction stands
-  0.3 um back from the north and south edges and whose M4 obstruction
-  stands 0.3 um back from the east and west edges, where those layers' pins
-  stand. With the partition's own abstract the gcN_* wires, 0.096 um apart,
-  could reach their pins only by vias from M6: 10,580 routing violations
-  along the partitions' north edges.
+  ``build/pob_top/base/pob_part_top.lef``). Its M5 obstruction has one notch
+  a north or south pin: the pin's 0.3 um depth, one track wide, open to the
+  outside. Its M4 obstruction stands 0.3 um back from the east and west
+  edges, where the dense M4 pins stand. With the partition's own abstract the
+  gcN_* wires could reach their pins only by vias from M6: 10,580 routing
+  violations along the partitions' north edges. An earlier copy pulled the
+  M5 obstruction back 0.3 um along the whole north and south edges; a reset
+  wire of the south band then ran in that band over u_part2's own metal
+  (sign-off, lvs: one short). Notches on M4 too left 1,107 spacing
+  violations against the obstruction (spaced as wide metal) and 669 shorts
+  by vias from the M4 pins into the M5 obstruction.
 - Die 1,216.944 x 142.56 um (aspect 8.54): west end 19.872 um, eight
   partitions in one row with 8.208 um channels, east end 6.048 um, 4.32 um to
   the north edge, on the partition's grid. ``u_part4`` to ``u_part7`` are
@@ -345,8 +374,11 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   (``doc/img/pob_top_congestion_band16.png``). Over ``u_part3`` and
   ``u_part4`` the buses found room on M6 and M7.
 - Power: rails on M1 and M2 and straps on M5 for the top's own cells; M6
-  straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 10.8 um pitch)
-  over the whole strip, M7 as supply pins. Each partition's M5 straps join the
+  straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 5.4 um pitch)
+  over the whole strip, M7 as supply pins. At a 10.8 um M7 pitch sign-off
+  read 1.18% of static drop on VDD, nearly all of it along the one M6 strap
+  of each partition that carries the partition's current (2.1 mA through
+  each M6-M7 via), against the top's DR-10 share of 1.0%. Each partition's M5 straps join the
   M6 straps that cross it; the M6 to M7 cuts stand 0.078 um apart.
 - Pins: each gcN_* pin stands on M5 right above its partition pin, so that
   its wire runs straight down the north gap. The rest by edge: the
@@ -354,9 +386,12 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   centre; ``clk``, ``rst_n`` and ``scan_en`` at the south centre; the
   register port on the west edge; each partition's scan ports on the south
   edge under it, the top's own under ``u_part3`` and ``u_part4``.
-- Input wires that run from a port straight to a partition pin keep no cell
-  at any stage (``set_dont_touch``; ``flow/pob_top/constraints.tcl``): hold
-  cells on 686 of them stood in the north gap and their wires did not route.
+- Every port that switches gets a buffer (``buffer_ports``, and ``scan_en``
+  by hand), the gcN_* ports too: each buffer stands in the north gap under
+  its port, since the partition's cluster pins now stand 0.432 um apart.
+  While those pins stood 0.096 um apart, the gcN_* wires kept no cell (hold
+  cells on 686 of them had not routed), and sign-off counted 2,220 ports
+  without a buffer.
 - laypnr's noise cures are off at every stage of the top
   (``set_signoff_parts -noise_cures 0``): at the global route they put
   13,277 buffers on nets into and over the partitions, which no limit asks

@@ -32,6 +32,12 @@ utilization, base                           53.4%
 - Pins: cluster port on the north edge; drain, grant, announcement,
   configuration and status on the edge that faces the centre; scan, clk and
   rst_n on the south edge. The mirrored copies u_part4 to u_part7 face west.
+- The 275 cluster pins (gc_vld, gc_sb[0:15], gc_data[0:255], gc_crd[0:1], in
+  that order from the west) stand on M5 tracks spread evenly between 2 um
+  from each corner, 0.15 um clear of the M5 straps, 0.432 um apart at
+  least; each is 0.3 um deep. The top's port buffers stand under them in
+  the north gap. The other pins are placed by the pin placer within their
+  edge and are kept as the base revision's ``pob_part.lef`` gives them.
 - Placed cells after the flow: 21,158 (pob_part sign-off), 57.4% of the
   outline with taps, fill aside.
 
@@ -43,17 +49,25 @@ quantity                value       arithmetic
 ======================  ==========  =========================================
 west end                19.872 um   register port
 partitions              8 x 141.696
-channels                7 x 8.208   at most 10 um (requirements, Outline)
+channels                6 x 8.208   at most 10 um (requirements, Outline)
+centre channel          9.936 um    u_part3 to u_part4: both drain buses
+                                    come down it; at 8.208 um, with M7
+                                    straps every 5.4 um, 2 global-route
+                                    edges were over full capacity
 east end                6.048 um
-die width               1,216.944   19.872 + 1,133.568 + 57.456 + 6.048
+die width               1,218.672   19.872 + 1,133.568 + 49.248 + 9.936
+                                    + 6.048
 north gap               4.32 um
 partition height        114.48 um
 south band              23.76 um    16 um overflowed at the merge (6,366
                                     global-route edges, ``make top-groute``)
 die height              142.56 um   4.32 + 114.48 + 23.76
-aspect                  8.54        the requirements' strip of about 9:1
+aspect                  8.55        the requirements' strip of about 9:1
 ======================  ==========  =========================================
 
 - The architecture's first cut was 1,250 x 140 um with a 16 um south band.
-  The proposal is 33 um shorter and 2.6 um taller.
+  The proposal is 31 um shorter and 2.6 um taller.
+- Power: M7 straps every 5.4 um over the whole strip (M7 is the top's supply
+  pin layer), M6 every 5.4 um; each partition's M5 straps join the M6 straps
+  that cross it.
 - Pins of the top by edge as the architecture's Floorplan gives them.

@@ -46,11 +46,14 @@ proc pob_constraints {} {
 # modes (0 in func, 1 in shift), so they are never timed there, and at the
 # functional period they would ask for setup and hold padding on every SE pin.
 # Once the tree stands (built = 1) the SDC's port delays count from the mean
-# clock arrival at the registers (signoff's helper).
+# clock arrival at the registers (signoff's helper), each corner's as
+# sign-off takes it (pob_port_refs).
 proc pob_flow_constraints {{built 0}} {
   set ::clock_tree_built $built
   set ::POB_SCAN_EN_FREE 1
+  set ::POB_CORNER_REFS $built
   read_sdc $::env(POB_SDC)
+  set ::POB_CORNER_REFS 0
   set_false_path -from [get_ports scan_en]
   if {$built} { set_propagated_clock [all_clocks] }
   set_dont_use [pob_dont_use]
@@ -96,4 +99,37 @@ proc pob_congestion_frame {file sig_layers adjust} {
     }
   }
   close $o
+}
+
+# Port delays' reference in a session with ss and ff loaded, as sign-off
+# takes it one corner a session: the register nearest the corner's mean
+# (signoff's helper, at_mean_arrival). Returns {{-clock C -reference_pin P}
+# dmin}: P is the slow corner's register (the larger mean), and dmin the fast
+# corner's register's arrival less P's at the fast corner, in the session's
+# time unit: an input's least delay from P, and an output's, negated. With
+# one corner, or before the tree, the helper's own words and 0.
+proc pob_port_refs {clock} {
+  # laypnr's own ::clock_arrival::sinks: corner -> {pin time}.
+  set sinks [::clock_arrival::sinks $clock]
+  if {[dict size $sinks] != 2} { return [list [at_mean_arrival $clock] 0] }
+  set means {}
+  dict for {corner pins} $sinks { dict set means $corner [::clock_arrival::mean $pins] }
+  lassign [lsort -real -stride 2 -index 1 $means] fast fmean slow smean
+  set best {}
+  foreach {corner mean} [list $slow $smean $fast $fmean] {
+    set ranked {}
+    dict for {pin time} [dict get $sinks $corner] {
+      lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { error "pob_port_refs: no register of $clock at $corner" }
+    dict set best $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  }
+  set ps [dict get $best $slow]
+  set pf [dict get $best $fast]
+  set fpins [dict get $sinks $fast]
+  set dmin [expr {[dict get $fpins $pf] - [dict get $fpins $ps]}]
+  # Seconds or the session's unit: a clock arrival is under a microsecond.
+  if {abs($fmean) < 1e-6} { set dmin [sta::time_sta_ui $dmin] }
+  set ::pob_port_refs_log($clock) [list slow $slow [get_full_name $ps] fast $fast [get_full_name $pf] dmin $dmin means $means]
+  return [list [list -clock $clock -reference_pin $ps] $dmin]
 }

@@ -34,9 +34,12 @@ clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
 set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf)]
 
 # Port budgets now count from the mean arrival at the registers.
-pob_flow_constraints 1
+# Wires estimated before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs).
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+pob_flow_constraints 1
 set pairs [pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
 
 # Limits first (scan_en and rst_n fan out to every flop), then setup, then

@@ -15,10 +15,13 @@ source $here/../common/finish.tcl
 pob_read_lefs
 pob_read_corners
 read_db $::DIR/final.odb
+# Sign-off's parasitics before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs); without wires they came 50 ps early at SS.
+foreach {corner spef} $::env(POB_SPEF) { read_spef -corner $corner $spef }
 pob_flow_constraints 1
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set_global_routing_layer_adjustment $::LVL(sig_layers) 0.25
-foreach {corner spef} $::env(POB_SPEF) { read_spef -corner $corner $spef }
 set pairs [pob_timing_report eco_in [pob_part_classes]]
 
 # Each net's pins and their places, to find the nets that the repair touches.
@@ -73,14 +76,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # On sign-off's own parasitics a small miss is worth the area: the price of
 # 1 % of period is raised (laypnr's default gives up, RSZ-9933), and the
-# margins are small (eco_margin): these wires are the ones sign-off reads.
+# margins are small (eco_margin, eco_setup_margin): these wires are the ones
+# sign-off reads, though the flow's timer reads them a few ps better.
 set_opt_config -area_per_period 30
 lappend pairs eco_unpadded [pob_unpad_setup $::LVL(eco_setup_target) $::LVL(eco_margin) 3]
 repair_design
-repair_timing -setup -setup_margin $::LVL(eco_margin)
-# Hold: only what misses; a margin just under 0 stops the padding of ends
-# that meet hold narrowly (laypnr pads those for coupling otherwise).
-repair_timing -hold -hold_margin -0.01
+repair_timing -setup -setup_margin $::LVL(eco_setup_margin)
+# Hold: what misses, with a small margin (eco_hold_margin): the flow read an
+# ingress port hold at FF 1.1 ps better than sign-off, with the same
+# reference register (-3.2 against -4.3 ps).
+# The scan inputs' holds stay as routed: on the same layout and parasitics
+# sign-off read scan_in[0] to its first flop's SI at +11.0 ps at FF, the flow
+# at -18.5 ps, and the flow's padding then broke that path's setup at SS by
+# 14.0 ps in sign-off (runs of this stage). Sign-off still times them.
+set_false_path -hold -from [get_ports scan_in*]
+repair_timing -hold -hold_margin $::LVL(eco_hold_margin)
 # Only new and resized cells move; the rest stays as routed.
 detailed_placement
 foreach name $locked {

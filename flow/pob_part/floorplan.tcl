@@ -139,8 +139,66 @@ set_io_pin_constraint -pin_names [port_names $::LVL(pins_east)] -region right:*
 # South pins stay east of the SRAMs, where wires can leave the edge.
 set_io_pin_constraint -pin_names [port_names $::LVL(pins_south)] \
   -region [format "bottom:%.3f-%.3f" [expr {$sram_x1 + 2.0}] [expr {$W - 2.0}]]
+# North and south pins (M5) 0.3 um deep (set_pin_length): the top's
+# abstract opens its M5 obstruction over each such pin alone
+# (flow/pob_top/abstract.tcl), and no other net of the partition can run on
+# the pin's track within 0.3 um of the edge, since the pin holds it. The
+# east and west pins (M4) keep the placer's length.
+set_pin_length -ver_length $::LVL(pin_depth)
 place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
+
+# The cluster port's pins spread evenly along the north edge. Packed by
+# place_pins, they stood 0.096 um apart over 26 um, and the top could put
+# no port buffer between its pin and the partition's (signoff, electrical:
+# a buffer at each port): at least 0.4 um apart, each top buffer stands in
+# the north gap under its own pin. The M5 straps keep their tracks.
+proc pob_spread_north {names W H dbu} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach sw [$net getSWires] {
+      foreach b [$sw getWires] {
+        if {[$b isVia] || [[$b getTechLayer] getName] ne "M5"} { continue }
+        lappend straps [list [expr {[$b xMin] / double($dbu)}] [expr {[$b xMax] / double($dbu)}]]
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+  # The M5 tracks of the block (make_tracks), 2 um clear of the corners.
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  set keep $::LVL(pin_strap_keep)
+  set tracks {}
+  foreach t [$grid getGridX] {
+    set x [expr {$t / double($dbu)}]
+    if {$x < 2.0 || $x > $W - 2.0} { continue }
+    set ok 1
+    foreach s $straps { if {$x > [lindex $s 0] - $keep && $x < [lindex $s 1] + $keep} { set ok 0; break } }
+    if {$ok} { lappend tracks $x }
+  }
+  set n [llength $names]
+  if {$n < 2 || [llength $tracks] < $n} { error "floorplan: [llength $tracks] free M5 tracks for $n north pins" }
+  set gap 1e9
+  set prev ""
+  for {set k 0} {$k < $n} {incr k} {
+    set x [lindex $tracks [expr {int(round(double($k) * ([llength $tracks] - 1) / ($n - 1)))}]]
+    place_pin -pin_name [lindex $names $k] -layer M5 -location [list $x [expr {$H - $::LVL(pin_depth) / 2.0}]] \
+      -pin_size [list $::LVL(pin_width_m5) $::LVL(pin_depth)]
+    if {$prev ne ""} { set gap [expr {min($gap, $x - $prev)}] }
+    set prev $x
+  }
+  return $gap
+}
+# Order: vld, sideband, data by index, credit: the ingress registers read
+# them in that order.
+set north {}
+foreach p {gc_vld gc_sb gc_data gc_crd} {
+  set ps [lmap q [get_ports -quiet $p*] {get_full_name $q}]
+  lappend north {*}[lsort -dictionary $ps]
+}
+set north_gap [pob_spread_north $north $W $H $dbu]
+if {$north_gap < $::LVL(pin_north_min)} { error "floorplan: north pins [format %.3f $north_gap] um apart, under $::LVL(pin_north_min)" }
 
 pob_save floorplan 1
 pob_summary $::DIR/reports/floorplan_summary.txt [list \
@@ -149,5 +207,6 @@ pob_summary $::DIR/reports/floorplan_summary.txt [list \
   logic_final_um2 [format %.1f $logic_final] macro_area_um2 [format %.1f $macro_area] \
   util_base_pct [format %.1f [expr {100.0 * ($std + $scan_delta + $macro_area) / ($W * $H)}]] \
   util_final_pct [format %.1f [expr {100.0 * ($logic_final + $macro_area) / ($W * $H)}]] \
-  sram_x_um "$sram_x0 $sram_x1" channels $channels]
+  sram_x_um "$sram_x0 $sram_x1" channels $channels \
+  north_pins [llength $north] north_pin_gap_um [format %.3f $north_gap]]
 puts [exec cat $::DIR/reports/floorplan_summary.txt]

@@ -70,12 +70,24 @@ set_load 5 [all_outputs]
 if {$mode eq "func"} { set outside 831 } else { set outside 7470 }
 
 source /opt/signoff/sdc.tcl
-set at [at_mean_arrival clk]
+# Sign-off times one corner a session and counts from the register nearest
+# that corner's mean. The flow loads ss and ff in one session, where
+# at_mean_arrival takes one register for both, and read the fast corner's
+# port holds up to 4.5 ps better than sign-off (partition ECO on the spread
+# north pins). In the flow (POB_CORNER_REFS), pob_port_refs gives the slow
+# corner's register, and the fast corner's register's offset from it, which
+# the least delays take. Sign-off never sets POB_CORNER_REFS.
+if {[info exists ::POB_CORNER_REFS] && $::POB_CORNER_REFS} {
+    lassign [pob_port_refs clk] at dmin
+} else {
+    set at [at_mean_arrival clk]
+    set dmin 0
+}
 
 set inputs [get_ports {rst_n scan_en scan_in* gc_vld gc_data* gc_sb* ann_vld ann_seq*
                        gnt_vld gnt_seq* drn_stop cfg_en cfg_rsv*}]
 set outputs [get_ports {scan_out* gc_crd* drn_vld drn_data* drn_sb* sts_beat sts_drop sts_trunc}]
 set_input_delay {*}$at -max $outside $inputs
-set_input_delay {*}$at -min 0 $inputs
+set_input_delay {*}$at -min $dmin $inputs
 set_output_delay {*}$at -max $outside $outputs
-set_output_delay {*}$at -min 0 $outputs
+set_output_delay {*}$at -min [expr {-$dmin}] $outputs

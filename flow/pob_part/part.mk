@@ -112,3 +112,14 @@ part-sizing:
 	POB_DIR=$(PB)/sizing POB_SDC=$(PART_SDC) POB_RTL="$(PART_RTL)" POB_NB="$(NB_LIST)" \
 	  tclsh flow/common/sizing.tcl
 
+
+# Short excerpts of the partition's last whole sign-off for the documents
+# (doc/reports/pob_part/), written by flow/common/so_excerpt.tcl.
+part-excerpts:
+	@mkdir -p doc/reports/pob_part
+	tclsh flow/common/so_excerpt.tcl build/signoff/pob_part-base/report.json \
+	  "signoff run signoff/pob_part.toml   (out: build/signoff/pob_part-base)" \
+	  doc/reports/pob_part/signoff.txt doc/reports/pob_part/timing.txt
+	{ echo '$$ make part-cts'; echo '# reports/cts_clock.txt, after repair; insertion at the registers, ps'; \
+	  grep -A4 '^== cts$$' $(PB)/reports/cts_clock.txt; } > doc/reports/pob_part/clock.txt
+	{ echo '$$ make part-dr8'; cat $(PB)/reports/channels.txt; } > doc/reports/pob_part/dr8_channels.txt

@@ -10,9 +10,13 @@ source $here/../common/finish.tcl
 pob_read_lefs
 pob_read_corners
 read_db $::DIR/cts.odb
-pob_flow_constraints 1
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set_wire_rc -clock -layer M5
+# Wires estimated before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs).
+estimate_parasitics -placement
+pob_flow_constraints 1
 # The platform's adjustment (fastroute.tcl): a quarter of each layer's tracks
 # kept back for detailed routing.
 set_global_routing_layer_adjustment $::LVL(sig_layers) 0.25

@@ -41,8 +41,11 @@ set ::LVL(sram_west)  0.0    ;# from the west edge to the first macro, um
 set ::LVL(east_min)   40.0   ;# least logic column east of the SRAMs, um
 set ::LVL(halo)       2.0    ;# rows kept off the macros, um
 # Band above the SRAM row, kept thin during global placement: {depth um,
-# overhang to the east um, most placement density %}; empty: none.
-set ::LVL(mouth)      {12.0 10.0 40}
+# overhang to the east um, most placement density %}; empty: none. At 40%
+# the run with the north pins spread overflowed by one or two tracks on
+# three gcell edges at the east channel's mouth (x 70 to 72 um, y 84 to
+# 86 um; DR-8 check of the global route); at 30%, on one of them, by one.
+set ::LVL(mouth)      {12.0 10.0 20}
 
 # Pins by edge. The partition is drawn as u_part0..3 (drain edge east, facing
 # the centre); u_part4..7 are MY copies, whose same edge faces west.
@@ -56,6 +59,12 @@ set ::LVL(sig_layers) M2-M5
 set ::LVL(clk_layers) M4-M5
 set ::LVL(pin_h) M4
 set ::LVL(pin_v) M5
+# M5 pin shapes 0.3 um deep; north pins on the M5 tracks, at least
+# 0.4 um apart, and 0.15 um clear of the M5 straps.
+set ::LVL(pin_depth)      0.3
+set ::LVL(pin_width_m5)   0.024
+set ::LVL(pin_strap_keep) 0.15
+set ::LVL(pin_north_min)  0.4
 
 # Global placement density: the utilization target leaves room for repair.
 set ::LVL(density) 0.62
@@ -85,7 +94,12 @@ set ::LVL(sram_clk_buf) BUFx4_ASAP7_75t_R
 # and more pads the port paths that setup at SS needs.
 set ::LVL(hold_margin) 4
 # ECO stage (ps), on sign-off's parasitics: hold slack kept in hand where it
-# takes padding off, and the setup slack below which it does. The flow read
-# the first routed run's worst port path 3.6 ps better than sign-off did.
+# takes padding off, the setup margin of its repair, and the setup slack
+# below which it takes padding off. The flow read the first routed run's
+# worst port path 3.6 ps better than sign-off did, and the run with the
+# spread north pins 8.3 ps better (+6.0 against -2.3 ps, gc_data input
+# paths).
 set ::LVL(eco_margin) 2
-set ::LVL(eco_setup_target) 8
+set ::LVL(eco_setup_margin) 12
+set ::LVL(eco_setup_target) 16
+set ::LVL(eco_hold_margin) 2

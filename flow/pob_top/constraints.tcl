@@ -27,29 +27,6 @@ proc pob_hold_repair {margin} {
   set_dont_use [pob_dont_use]
 }
 
-# The wires from an input port straight to a partition pin (gcN_vld, _data,
-# _sb over partition N) keep no cell: each runs straight down the 4.3 um
-# north gap, 0.096 um from the next. Hold cells that repair put on 686 of
-# them stood in the gap, and their wires left 6,387 routing violations at
-# the partitions' north edge (route stage). Their hold comes from the balance of the clock instead
-# (setup.tcl, spine_offset_ff), which leaves the credit outputs (gcN_crd,
-# out of the partitions' flops) short of hold: those keep their cells.
-# Returns the count.
-proc pob_top_keep_port_wires {} {
-  set n 0
-  foreach bt [[ord::get_db_block] getBTerms] {
-    set net [$bt getNet]
-    if {[$bt getIoType] ne "INPUT"} { continue }
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} { continue }
-    set only_blocks 1
-    foreach it [$net getITerms] { if {![[[$it getInst] getMaster] isBlock]} { set only_blocks 0; break } }
-    if {!$only_blocks || [llength [$net getITerms]] == 0} { continue }
-    set_dont_touch [get_nets [$net getName]]
-    incr n
-  }
-  return $n
-}
-
 # laypnr's repair buffers nets into and over hardened blocks for sharper
 # edges against crosstalk, which no limit of the project asks for: at the
 # global route it put 13,277 buffers on 11,601 nets of the top (route stage),

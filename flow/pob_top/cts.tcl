@@ -73,14 +73,15 @@ set nports [llength [lsearch -all [lmap b [$block getBTerms] {$b getName}] {scan
 lappend pairs {*}[pob_top_restitch [expr {$np * $S}] $nports]
 
 # Port budgets now count from the mean arrival at the registers.
-pob_top_flow_constraints 1
+# Wires estimated before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs).
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 estimate_parasitics -placement
+pob_top_flow_constraints 1
 lappend pairs {*}[pob_top_clock_report $::DIR/reports/cts_clock.txt cts_pre $libs]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
 
-# Port wires straight to partition pins keep no cell (constraints.tcl).
-set kept [pob_top_keep_port_wires]
 
 # Limits first (scan_en reaches every scan flop and each partition: its
 # buffer tree), then setup, then hold at both corners: the repair reads ss
@@ -99,7 +100,6 @@ estimate_parasitics -placement
 
 lappend pairs {*}[pob_top_clock_report $::DIR/reports/cts_clock.txt cts $libs]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts]
-lappend pairs port_wires_kept $kept
 lappend pairs {*}[pob_scan_en_tree]
 lappend pairs {*}[pob_vt_share]
 lappend pairs {*}[pob_timing_report cts [pob_top_classes]]

@@ -17,18 +17,19 @@ set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
 pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/final.odb
-pob_top_flow_constraints 1
-pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
-set_wire_rc -clock -layers $::LVL(cts_wire_layers)
-foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
-# Port wires straight to partition pins keep no cell (constraints.tcl).
-set kept [pob_top_keep_port_wires]
-
+# Sign-off's parasitics before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs).
 foreach {corner name} {ss SS ff FF} {
   set spef $::env(POB_SO)/parasitics/$name.spef
   if {![file exists $spef]} { error "eco: no $spef (run sign-off first)" }
   read_spef -corner $corner $spef
 }
+pob_top_flow_constraints 1
+pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
+set_wire_rc -clock -layers $::LVL(cts_wire_layers)
+foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
+
 set pairs [pob_timing_report eco_in [pob_top_classes]]
 
 # Each net's pins and their places, to find the nets that the repair touches.

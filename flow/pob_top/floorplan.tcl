@@ -25,7 +25,8 @@ set n [llength $::LVL(parts)]
 set x0 [snap_near $::LVL(west_end) $::LVL(snap_w)]
 set ch [snap_near $::LVL(channel) $::LVL(snap_w)]
 set y0 [snap_up $::LVL(south) $::LVL(snap_h)]
-set W [snap_up [expr {$x0 + $n * $Wp + ($n - 1) * $ch + $::LVL(east_end)}] $::LVL(snap_w)]
+set cc [snap_near $::LVL(centre_channel) $::LVL(snap_w)]
+set W [snap_up [expr {$x0 + $n * $Wp + ($n - 2) * $ch + $cc + $::LVL(east_end)}] $::LVL(snap_w)]
 set H [snap_up [expr {$y0 + $Hp + $::LVL(north_gap)}] $::LVL(snap_h)]
 
 initialize_floorplan -die_area "0 0 $W $H" -core_area "0 0 $W $H" -site $::POB(site)
@@ -35,7 +36,7 @@ source $::POB(plat)/openRoad/make_tracks.tcl
 set xs {}
 set i 0
 foreach name $::LVL(parts) {
-  set x [expr {$x0 + $i * ($Wp + $ch)}]
+  set x [expr {$x0 + $i * ($Wp + $ch) + ($i >= $n / 2 ? $cc - $ch : 0)}]
   lappend xs $x
   set orient [expr {$name in $::LVL(mirrored) ? "MY" : "R0"}]
   place_macro -macro_name $name -location "$x $y0" -orientation $orient
@@ -58,7 +59,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+# M7 every 5.4 um, as M6: at 10.8 um the static drop read 1.18% (VDD),
+# nearly all of it on the one M6 strap of each partition that carries the
+# partition's current, 2.1 mA through each M6-M7 via along it (sign-off, ir,
+# run before the port buffers), against the top's DR-10 share of 1.0%. Twice
+# the vias and half the M6 run between them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -123,7 +129,7 @@ place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance
 pob_save floorplan 1
 pob_summary $::DIR/reports/floorplan_summary.txt [list \
   die_um "$W x $H" aspect [format %.2f [expr {$W / $H}]] partition_um "$Wp x $Hp" \
-  partition_y_um $y0 partition_x_um [join [lmap x $xs {format %.3f $x}] ,] channel_um $ch \
+  partition_y_um $y0 partition_x_um [join [lmap x $xs {format %.3f $x}] ,] channel_um $ch centre_channel_um $cc \
   north_gap_um [format %.3f [expr {$H - $y0 - $Hp}]] south_band_um $y0 \
   east_end_um [format %.3f [expr {$W - [lindex $xs end] - $Wp}]] scan_chains_per_partition $S]
 puts [exec cat $::DIR/reports/floorplan_summary.txt]

@@ -64,8 +64,21 @@ set_load 5 [all_outputs]
 # Scan ports have no budget there: the port budgets document gives them 500 ps
 # in functional mode. In shift mode every port gets half the period, 5,000 ps.
 source /opt/signoff/sdc.tcl
-set at_clk [at_mean_arrival clk]
-set at_reg [at_mean_arrival reg_clk]
+# Sign-off times one corner a session and counts from the register nearest
+# that corner's mean. The flow loads ss and ff in one session, where
+# at_mean_arrival takes one register for both. In the flow
+# (POB_CORNER_REFS), pob_port_refs gives the slow corner's register, and the
+# fast corner's register's offset from it, which the least delays take.
+# Sign-off never sets POB_CORNER_REFS.
+if {[info exists ::POB_CORNER_REFS] && $::POB_CORNER_REFS} {
+    lassign [pob_port_refs clk] at_clk dmin_clk
+    lassign [pob_port_refs reg_clk] at_reg dmin_reg
+} else {
+    set at_clk [at_mean_arrival clk]
+    set at_reg [at_mean_arrival reg_clk]
+    set dmin_clk 0
+    set dmin_reg 0
+}
 
 set gc_in   [get_ports {gc*_vld gc*_data* gc*_sb*}]
 set gc_out  [get_ports {gc*_crd*}]
@@ -94,20 +107,20 @@ if {$mode eq "func"} {
 }
 foreach k {gc_in clk_in scan_in} {
     set_input_delay {*}$at_clk -max $d($k) [set $k]
-    set_input_delay {*}$at_clk -min 0 [set $k]
+    set_input_delay {*}$at_clk -min $dmin_clk [set $k]
 }
 foreach k {gc_out clk_out scan_out} {
     set_output_delay {*}$at_clk -max $d($k) [set $k]
-    set_output_delay {*}$at_clk -min 0 [set $k]
+    set_output_delay {*}$at_clk -min [expr {-$dmin_clk}] [set $k]
 }
 set_input_delay {*}$at_reg -max $d(reg_in) $reg_in
-set_input_delay {*}$at_reg -min 0 $reg_in
+set_input_delay {*}$at_reg -min $dmin_reg $reg_in
 set_output_delay {*}$at_reg -max $d(reg_out) $reg_out
-set_output_delay {*}$at_reg -min 0 $reg_out
+set_output_delay {*}$at_reg -min [expr {-$dmin_reg}] $reg_out
 set_input_delay {*}$at_reg -max $d(scan_in) $scan_in_reg
-set_input_delay {*}$at_reg -min 0 $scan_in_reg
+set_input_delay {*}$at_reg -min $dmin_reg $scan_in_reg
 set_output_delay {*}$at_reg -max $d(scan_out) $scan_out_reg
-set_output_delay {*}$at_reg -min 0 $scan_out_reg
+set_output_delay {*}$at_reg -min [expr {-$dmin_reg}] $scan_out_reg
 
 # Exceptions. Bound: one core cycle, 1111 ps, in both modes.
 set bound 1111

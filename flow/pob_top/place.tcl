@@ -69,8 +69,15 @@ pob_scan_report $::DIR/reports/scan_chains.txt $all_chains
 set need {}
 foreach r $roots { lappend need "$r:[expr {int(ceil(1.1 * [llength [dict get $domains $r]] / 1500.0))}]" }
 
-# Port wires straight to partition pins keep no cell (constraints.tcl).
-set kept [pob_top_keep_port_wires]
+# Every port that switches has a buffer (signoff, electrical), the cluster
+# ports' too: each partition's cluster pins stand 0.43 um apart along its
+# north edge (partition floorplan), and the buffer stands in the north gap
+# under its port. buffer_ports leaves out scan_en, which the functional
+# constraints hold at 0: its buffer goes in by hand, and the clock stage,
+# with scan_en free, builds its tree.
+buffer_ports
+insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_en_port -net_name scan_en_port
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -15,11 +15,13 @@ set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
 pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/cts.odb
-pob_top_flow_constraints 1
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
-# Port wires straight to partition pins keep no cell (constraints.tcl).
-set kept [pob_top_keep_port_wires]
+# Wires estimated before the constraints: the port delays' reference
+# registers are chosen on the clock arrivals that the SDC reads
+# (pob_port_refs).
+estimate_parasitics -placement
+pob_top_flow_constraints 1
 
 # Tracks kept back for detailed routing, by layer (setup.tcl).
 foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }

@@ -16,6 +16,11 @@ set ::LVL(name) pob_top
 # 2.16 um up) so that every copy, mirrored or not, stays on track.
 set ::LVL(north_gap) 4.0
 set ::LVL(channel)   8.0
+# The centre channel, between u_part3 and u_part4, carries both partitions'
+# drain buses down to the merge (2 x 272 wires): with M7 straps every 5.4 um
+# (floorplan.tcl), at 8.208 um its global route overflowed the full capacity
+# on 2 edges (route stage). 9.936 um, within the 10 um of the requirements.
+set ::LVL(centre_channel) 9.936
 set ::LVL(south)     23.76
 set ::LVL(west_end)  20.0
 set ::LVL(east_end)  6.0
@@ -92,13 +97,17 @@ set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
 # second early. Runs of this stage with the spine in one piece: at 10 ps, 165
 # gcN_* bits and 970 drain bits missed hold at FF; at -20 ps, all 2,184
 # gcN_* bits; at 25 ps none of them and 608 drain bits, but with the hold
-# margin 686 gcN_* wires took hold cells, which the north gap cannot route.
-# Those wires now keep no cell (constraints.tcl), and 40 ps spares them.
+# margin 686 gcN_* wires took hold cells, which the north gap could not
+# route while the partition's cluster pins stood 0.096 um apart. At 40 ps
+# sign-off found 15 drain bits 11.6 ps short of hold at FF (run before the
+# port buffers). Each gcN_* wire now passes a port buffer in the north gap
+# (place.tcl), about 15 ps at FF, so the offset gives that back to the
+# drain buses: 25 ps.
 set ::LVL(spine_y) 9.0
 set ::LVL(spine_bufs) {BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set ::LVL(spine_step) 50.0
 set ::LVL(spine_dly_buf) BUFx4_ASAP7_75t_R
-set ::LVL(spine_offset_ff) 40.0
+set ::LVL(spine_offset_ff) 25.0
 # Clock gates of the merge's input registers taken this many buffers up the
 # tree (spine.tcl, pob_early_gates). Two levels left 553 drain bits short of
 # hold at FF; three left 280, but 1,734 paths out of those registers then
