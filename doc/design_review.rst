@@ -35,9 +35,9 @@ DR-5    a gap in sequence numbers           pob_top_tb +test=gap; model: seq_gap
 DR-6    a synchronous reset misses flops    pob_part_tb +test=reset; pob_top_tb          passes
         behind closed clock gates           +test=reset; RTL assertion: each gate open
                                             in reset
-DR-7    port paths against clock insertion  SDC: at_mean_arrival on every top port;      open
-                                            first clock-tree run (later): insertion,
-                                            skew, port-register offsets
+DR-7    port paths against clock insertion  SDC: at_mean_arrival on every port; clock    fails
+                                            stages of both levels; ``make top-flat``:
+                                            insertion, skew, port-register offsets
 DR-8    the SRAM pin channel cannot carry   first partition global route and its         passes
         read and write buses                congestion map
 DR-9    sizing parameter and scan ports     first synthesis: cells and flops at NB,      passes
@@ -120,3 +120,69 @@ case      test or run                          resolution                      s
           pob_top_tb +test=review
 6         pob_top_tb +test=gap                 fixed in the specification      passes
 ========  ===================================  ==============================  ========
+
+3. Mutant survivors
+-------------------
+
+Sign-off's mutants check draws mutants of the RTL and runs the benches on
+them. Each survivor gets a better test, or a proof that no input tells it
+from the design. The proofs below are in words, not machine proofs; sign-off
+keeps listing those mutants as survivors. They assume the base revision with
+``scan_en`` at 0, which the configurations' ``[[inserted]]`` entries hold.
+Runs: ``signoff run signoff/pob_top.toml --only design,bench,coverage,mutants``
+and the same for ``pob_part``.
+
+==========  ====================================  =================================  ===========
+survivor    mutation                              answer                             state
+==========  ====================================  =================================  ===========
+top 20      pob_btab: ``at_gt[27]`` compares      ``pob_top_tb +test=oldest``        caught
+            against 11 (bit 4 of a constant)
+top 3       pob_credit: ``~trunc_q & h_vld``      proof (below)                      equivalent
+            stuck at 1 in ``t_start``
+top 22      pob_alloc: a released block's free    proof (below)                      equivalent
+            bit stuck at 0 after the release
+top 100     pob_alloc: block 101 never chosen     proof (below)                      equivalent
+            (``ffs_tree.a[101]`` stuck at 0)
+part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                      equivalent
+            inverted on its hold path
+==========  ====================================  =================================  ===========
+
+- ``+test=oldest``: each cluster goes idle with its partition's table pointer
+  at one entry, then gets three one-beat batches A, B, C; A waits until C is
+  announced, B follows A's EOB beat and C follows B's, so B is the oldest
+  unfinished batch with C open behind it. Every beat spends a reserved
+  credit; a partition that takes C for the oldest classes B's beat as
+  general and returns a general credit, which the bench's credit checks
+  catch. The pointer steps so that B stands in all 48 entries of every
+  cluster's table (1,168 batches). With the mutation in any of the eight
+  partitions the run fails and the other runs pass. It does not cover an
+  entry wrongly put into the search after the table wraps.
+- Top 3. ``t_start`` is read only by the update of ``trunc_q``. With
+  ``trunc_q`` at 1 the result differs only in a cycle with ``h_eob``, which
+  needs ``out_r`` not 0, so the mutant's ``t_start`` is 0 as the design's.
+  With ``trunc_q`` at 0 and ``h_vld`` at 0, the oldest-unfinished pointer
+  equals the announcement tail, and ``h_is_dh`` then means the table is empty
+  or full. A partition's open count never exceeds the top's count for its
+  cluster, which the registered ``asg_rdy`` keeps at NB - 2 at most; so the
+  table is empty, the previous cycle had no granted drain head, and
+  ``dh_granted`` is 0. Inside a partition alone a full table could reach
+  this state; the survivor is drawn at the top.
+- Top 22 and 100. Each loses at most one block for good while ``cnt_q``
+  still counts it; every block handed out is free, and which free block is
+  handed out is invisible at the outputs. The mutant differs at an output
+  only if an allocation finds the free list empty, which needs
+  ``cnt - alloc <= 1`` in the cycle before. Outside truncation, credits go
+  out only while at least one backed block stays spare (specification, 5.2);
+  during truncation the single reserved credit moves only ``out_r`` and
+  general credits need R + 18 free blocks; the truncated batch's EOB beat
+  lands in its tail block (specification, 5.4). So ``cnt - alloc >= 2`` at
+  every allocation, and the spare block absorbs the lost one. A mutant that
+  loses two blocks (partition draw 99) was caught by ``+test=workload``.
+  The final revision's cut-through may use the spare block, which would make
+  these mutants visible there.
+- Part 16. With ``scan_en`` at 0 the flops of block 109 clock only on a
+  write to that block or in reset. The drain reads ``ob[3]`` only when the
+  block's count is 3, a count written only by the append at position 3,
+  which also writes ``ob_r[3]``. The block then takes no write until it is
+  released and reopened, and reopening writes all four order bits; after a
+  reset no batch reads the block before it is reopened.

@@ -342,8 +342,9 @@ and the chains they need (``top_chains_needed``).
 13. Top
 -------
 
-Figures below come from the runs of 23 to 24 December at NB=48, with the
-partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
+Figures below come from the runs of 24 December at NB=48, with the
+partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um,
+cluster pins spread), unless a line names an earlier run.
 
 13.1 Synthesis, floorplan, placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,9 +364,12 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   (sign-off, lvs: one short). Notches on M4 too left 1,107 spacing
   violations against the obstruction (spaced as wide metal) and 669 shorts
   by vias from the M4 pins into the M5 obstruction.
-- Die 1,216.944 x 142.56 um (aspect 8.54): west end 19.872 um, eight
-  partitions in one row with 8.208 um channels, east end 6.048 um, 4.32 um to
-  the north edge, on the partition's grid. ``u_part4`` to ``u_part7`` are
+- Die 1,218.672 x 142.56 um (aspect 8.55): west end 19.872 um, eight
+  partitions in one row with 8.208 um channels and a 9.936 um centre
+  channel (``u_part3`` to ``u_part4``, both drain buses), east end 6.048 um,
+  4.32 um to the north edge, on the partition's grid. With M7 straps every
+  5.4 um an 8.208 um centre channel overflowed the full capacity on 2
+  global-route edges. ``u_part4`` to ``u_part7`` are
   mirrored (MY). Taps 1 um off the partitions.
 - South band 23.76 um, not the first cut's 16 um. With 16 um the first
   global route overflowed on 6,366 gcell edges, nearly all across the band
@@ -399,8 +403,8 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
 - Placement: scan swap of the top's own flops, timing- and routability-driven
   global placement around the partitions, stitching by location with the
   top's chains shared among its clock domains by flop count (clk 7 chains of
-  1,205 flops, reg_clk 1 of 83), repair, detailed placement. Placed: 27,260
-  cells, SS setup WNS +93.4 ps with ideal clocks, SLVT 4.2%.
+  1,205 flops, reg_clk 1 of 83), port buffers, repair, detailed placement.
+  Placed: 30,115 cells, SS setup WNS +99.5 ps with ideal clocks, SLVT 5.2%.
 
 13.2 Clock tree (``top-cts``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,13 +422,16 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   the partition's (0.54 to 0.57); one of unrepeated wires was faster at SS
   (376 ps) but scaled as wire (0.64), and the top balanced at FF then ran
   94 ps late at SS.
-- Balance at FF: a chain of BUFx4 ahead of the top's root (10 stages) puts
-  the top's mean register 40 ps after the partitions' latest flop (the
-  view's max clock tree path at the pin's slew). The gcN_* inputs pass to
-  the partitions with a least delay of 0 from the top's mean, so they want
-  the top late; the drain buses want it early. The merge's eight input
-  register banks hang two buffers up the tree (useful skew, drain setup
-  slack about 100 ps).
+- Balance at FF: a chain of BUFx4 ahead of the top's root (9 stages) puts
+  the top's mean register on the partitions' latest flop (the view's max
+  clock tree path at the pin's slew; offset 0). The gcN_* inputs pass to the
+  partitions with a least delay of 0 from the top's mean, so they want the
+  top late; the drain buses want it early. Before the port buffers the
+  offset was 40 ps and the merge's eight input register banks hung two
+  buffers up the tree; the top's registers then spread over 142 ps at SS.
+  With the port buffers neither is needed (route stage: setup +13.9 ps,
+  hold +9.4 ps at FF, against +5.0 and +5.7 ps with an offset of 25 ps and
+  the early banks).
 - The top's chains are stitched again in the order of the tree's leaves
   (``flow/pob_top/restitch.tcl``): by location, 1,837 shift paths missed hold
   at FF; by leaf, 80. Each synchroniser's first stage stands right before
@@ -433,13 +440,13 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
   delays are on clk), setup and hold repair at SS and FF. Hold repair may
   take the kit's HB1xp67 to HB4xp67.
-- Figures (``reports/cts_clock.txt``): partition pins 443 to 448 ps at SS,
-  243 to 245 ps at FF; the top's registers 744 to 893 ps at SS (mean 849.3),
-  402 to 517 ps at FF; port registers within 30.8 ps of the mean at SS,
-  16.8 ps at FF; clock slew at the registers 37.6 ps at most. Over the top's
-  registers and the partitions' sinks (the views' min and max clock tree
-  paths, SRAM pins among them) 693 to 893 ps at SS, 380 to 517 ps at FF.
-  After repair: 31,394 cells, SS setup WNS +19.8 ps, FF hold +5.9 ps.
+- Figures (``reports/cts_clock.txt``): partition pins 448 to 451 ps at SS,
+  247 to 249 ps at FF; the top's registers 774 to 801 ps at SS (mean 783.4),
+  416 to 455 ps at FF (mean 432.3); port registers within 8.2 ps of the mean
+  at SS, 16.8 ps at FF. Over the top's registers and the partitions' sinks
+  (the views' min and max clock tree paths, SRAM pins among them) 674 to
+  801 ps at SS, 374 to 455 ps at FF. After repair: 34,553 cells, SS setup
+  WNS +49.9 ps, FF hold +6.6 ps.
 
 13.3 Route (``top-route``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,9 +462,8 @@ partition's routed views (``build/pob_part/base``, 141.696 x 114.48 um).
   fill with every Vt's filler, then ``final.odb``, ``final.def``,
   ``final.v`` and ``final.gds``, the last with the partition's routed GDS
   as the cell of each ``u_partN``.
-- Result: 0 routing violations, 0 wiring faults, 35,966 cells, SLVT 5.7%;
-  extracted, SS setup WNS +5.6 ps, hold +7.6 ps at SS and -9.7 ps at FF
-  (TNS -77.6 ps), left to the ECO.
+- Result: 0 routing violations, 0 wiring faults, 41,512 cells, SLVT 6.2%;
+  extracted, SS setup WNS +13.9 ps, hold +17.5 ps at SS and +9.4 ps at FF.
 - The top's chains, traced through the final DEF: seven of 1,205 flops on
   clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
 

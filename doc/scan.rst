@@ -80,10 +80,12 @@ routed top). The structural traces take 4 s and 10 to 14 s; each flush runs
 2. Chains
 ---------
 
-From the run of 2026-12-24 00:46 (5 min 32 s): the partition's ``final.v``
-of 23:43 and the top's ``cts.def`` of 00:42. Parity 1: ``scan_out`` is the inverse of the bit that
-went in. Each SDFH flop inverts (``QN`` only); no inverter stands on any
-chain, so every chain's parity is its length's.
+From the run of 2026-12-24 06:25 (``make scan-flush``, 5 min 17 s): the
+partition's routed ``final.v`` of 05:10 and the top's routed and ECO'd
+``final.v`` of 06:15. Parity 1: ``scan_out`` is the inverse of the bit that
+went in. Each SDFH flop inverts (``QN`` only). Chains 34 and 38 of the top
+carry one more inversion (an inverter that repair left on the way), so
+their parity is 0; the bench takes each chain's parity from the netlist.
 
 pob_part (``final.v``, routed):
 
@@ -99,16 +101,16 @@ chain  port        length  flow    parity  domain
 - 5,428 scan flops, all on the four chains. Balance 1,357/1,357 (1.000).
 - Structure: pass. Flush: pass, no mismatch.
 
-pob_top (``cts.def``, clock stage, with eight copies of the partition's
-``final.v``). The routed ``final.v`` of 00:40 gave the same chain table and the
-same verdicts (``TOP_NETLIST`` run, 4 min 46 s):
+pob_top (``final.v``, routed, after the ECO stage), with eight copies of the
+partition's ``final.v``:
 
 =======  ==============  ======  ======  ======  ========================
 chains   ports           length  flow    parity  domain
 =======  ==============  ======  ======  ======  ========================
 0 - 31   scan_in[0:31]   1357    1357    1       clk (``u_part0`` to
                                                  ``u_part7``, 4 each)
-32 - 38  scan_in[32:38]  1205    1205    1       clk (top's own)
+32 - 38  scan_in[32:38]  1205    1205    1; 0    clk (top's own; parity 0
+                                                 on 34 and 38)
 39       scan_in[39]     83      83      1       reg_clk (top's own)
 =======  ==============  ======  ======  ======  ========================
 
@@ -118,12 +120,12 @@ chains   ports           length  flow    parity  domain
   The top's chains are shorter by the room that the port count leaves
   (implementation flow, section 4: ceil(1.1 x flops / 1,500) chains a
   domain). The shift time is the longest chain's, 1,357 cycles.
-- Flush: pass, all 40 chains, no mismatch.
-- Structure: fails. Chain 39 ends on ``rs_r[0]``, the first stage of the
-  ``reg_clk`` reset synchroniser (its ``QN`` drives ``scan_out[39]``). The
-  clock stage's stitch in the order of the tree's leaves puts it last; the
-  placement's stitch by location did not (``place.def`` of 00:35: chain 39
-  ended on ``u_regs.ack_seen``, and every check passed).
+- Structure: pass. Flush: pass, all 40 chains, no mismatch.
+- An earlier clock stage stitched the reg_clk chain with ``rs_r[0]``, the
+  first stage of the reg_clk reset synchroniser, last (run of 00:46). The
+  restitch now puts each synchroniser's second stage right after its first
+  and moves a cut that would end a chain on a first stage; chain 39 ends
+  on ``rs_r[1]``.
 
 Storage that is not a scan flop:
 
@@ -141,12 +143,12 @@ request and acknowledge toggles' first stages). ``pob_part`` has none: its
 reset flop is a retiming stage.
 
 =========================  =====  ===========  ========================  ======
-flop                       chain  position     drives                    end?
+flop                       chain  position     next on the chain         end?
 =========================  =====  ===========  ========================  ======
-``rs_c[0]``                34     955 of 1205  ``rs_c[1]``               no
-``rs_r[0]``                39     83 of 83     ``scan_out[39]``          yes
-``u_regs.req_s1``          32     4 of 1205    ``u_regs.ack_tgl``        no
-``u_regs.ack_s1``          39     50 of 83     ``u_regs.reg_rdata[0]``   no
+``rs_c[0]``                33     99 of 1205   ``rs_c[1]``               no
+``rs_r[0]``                39     82 of 83     ``rs_r[1]``               no
+``u_regs.req_s1``          32     8 of 1205    ``u_regs.req_s2``         no
+``u_regs.ack_s1``          39     41 of 83     ``u_regs.ack_s2``         no
 =========================  =====  ===========  ========================  ======
 
 3. The failing inputs

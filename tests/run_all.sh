@@ -38,5 +38,8 @@ step top_early     signoff run signoff/pob_top.toml --early build/pob_top/base/s
 step part_scan     bash tests/scan/run_flush.sh part
 # The whole partition sign-off, rebuilt from committed files: SIGNOFF PASS or fail.
 step part_signoff  make part-signoff
+# The block's own figures and the DR-10 IR sum: each failing case must fail;
+# the real inputs where they exist (the top's whole sign-off is not run here).
+step block_figures bash tests/block_figures_test.sh
 echo "$passed passed, $failed failed"
 [ "$unlisted" = 0 ]

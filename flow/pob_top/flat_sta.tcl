@@ -40,7 +40,12 @@ foreach {corner name} {ss SS ff FF} {
 }
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+# Port delays count from the register nearest each corner's mean, as
+# sign-off takes them one corner a session (pob_port_refs); here the mean
+# is over every register of the block, the partitions' flops among them.
+set ::POB_CORNER_REFS 1
 read_sdc $::env(POB_SDC)
+set ::POB_CORNER_REFS 0
 set_propagated_clock [all_clocks]
 
 set out $::DIR/reports/flat_$mode.txt

@@ -100,17 +100,21 @@ set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
 # margin 686 gcN_* wires took hold cells, which the north gap could not
 # route while the partition's cluster pins stood 0.096 um apart. At 40 ps
 # sign-off found 15 drain bits 11.6 ps short of hold at FF (run before the
-# port buffers). Each gcN_* wire now passes a port buffer in the north gap
-# (place.tcl), about 15 ps at FF, so the offset gives that back to the
-# drain buses: 25 ps.
+# port buffers). With a port buffer on each gcN_* wire (place.tcl) and the
+# flow's port references per corner (pob_port_refs), 0 ps and no early
+# gates (below) route with setup +13.9 ps at SS and hold +9.4 ps at FF, and
+# the top's registers stand within 27 ps at SS and 39 ps at FF of each
+# other; 25 ps with two early levels gave +5.0 ps and +5.7 ps, spreads of
+# 142 and 94 ps, and 300 more cells (runs of the route stage).
 set ::LVL(spine_y) 9.0
 set ::LVL(spine_bufs) {BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set ::LVL(spine_step) 50.0
 set ::LVL(spine_dly_buf) BUFx4_ASAP7_75t_R
-set ::LVL(spine_offset_ff) 25.0
+set ::LVL(spine_offset_ff) 0.0
 # Clock gates of the merge's input registers taken this many buffers up the
-# tree (spine.tcl, pob_early_gates). Two levels left 553 drain bits short of
-# hold at FF; three left 280, but 1,734 paths out of those registers then
-# missed hold (runs of this stage).
+# tree (spine.tcl, pob_early_gates). Before the port buffers: two levels
+# left 553 drain bits short of hold at FF; three left 280, but 1,734 paths
+# out of those registers then missed hold (runs of this stage). Now none:
+# the early levels spread the top's registers (DR-7; see the offset above).
 set ::LVL(early_gates) {u_merge.g_mi*u_cg.u_icg}
-set ::LVL(early_levels) 2
+set ::LVL(early_levels) 0

@@ -100,9 +100,12 @@ top-flat:
 	done; exit $${st:-0}
 
 # Short report excerpts for the documents: doc/reports/pob_top/STAGE.txt, each
-# headed by the command that made the report. The sign-off excerpt takes the
-# verdict and the failing items of the run in TOP_SO.
+# headed by the command that made the report. The sign-off excerpts come from
+# the whole run's report.json (flow/common/so_excerpt.tcl); the ECO excerpt
+# names the run whose parasitics it read (ECO_SO).
 TOP_DOC := doc/reports/pob_top
+TOP_WHOLE ?= build/signoff/pob_top-base
+ECO_SO ?= build/so/pob_top_timing
 .PHONY: top-excerpts
 top-excerpts:
 	@mkdir -p $(TOP_DOC)
@@ -112,11 +115,10 @@ top-excerpts:
 	done
 	{ echo "# make top-cts   ($(TB)/reports/cts_clock.txt, hierarchy lines)"; \
 	  grep -E '^(== |ss |ff )' $(TB)/reports/cts_clock.txt | tail -24; } > $(TOP_DOC)/clock.txt
-	if [ -f $(TB)/reports/eco_summary.txt ]; then \
-	  { echo "# make top-eco TOP_SO=$(TOP_SO)   ($(TB)/reports/eco_summary.txt)"; cat $(TB)/reports/eco_summary.txt; } > $(TOP_DOC)/eco.txt; fi
-	for m in func shift; do if [ -f $(TB)/reports/flat_$${m}_summary.txt ]; then \
-	  { echo "# make top-flat TOP_SO=$(TOP_SO) PART_SO=$(PART_SO)   ($(TB)/reports/flat_$${m}_summary.txt)"; \
-	    cat $(TB)/reports/flat_$${m}_summary.txt; } > $(TOP_DOC)/flat_$$m.txt; fi; done
-	if [ -f $(TOP_SO).log ]; then \
-	  { echo "# signoff run signoff/pob_top.toml --out $(TOP_SO)   ($(TOP_SO).log: checks and failing items)"; \
-	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +fail ' $(TOP_SO).log; } > $(TOP_DOC)/signoff.txt; fi
+	{ echo "# make top-eco TOP_SO=$(ECO_SO)   ($(TB)/reports/eco_summary.txt)"; cat $(TB)/reports/eco_summary.txt; } > $(TOP_DOC)/eco.txt
+	for m in func shift; do \
+	  { echo "# make top-flat TOP_SO=$(TOP_WHOLE) PART_SO=build/signoff/pob_part-base   ($(TB)/reports/flat_$${m}_summary.txt)"; \
+	    cat $(TB)/reports/flat_$${m}_summary.txt; } > $(TOP_DOC)/flat_$$m.txt; done
+	tclsh flow/common/so_excerpt.tcl $(TOP_WHOLE)/report.json \
+	  "signoff run signoff/pob_top.toml --record   (out: $(TOP_WHOLE))" \
+	  $(TOP_DOC)/signoff.txt $(TOP_DOC)/timing.txt
