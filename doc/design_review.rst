@@ -42,8 +42,8 @@ DR-8    the SRAM pin channel cannot carry   first partition global route and its
         read and write buses                congestion map
 DR-9    sizing parameter and scan ports     first synthesis: cells and flops at NB,      passes
         against the final revision          S and NC derived
-DR-10   IR drop gated only on the sum       first full pass (later): each level's drop   open
-                                            and the sum
+DR-10   IR drop gated only on the sum       both levels' whole sign-off (goals) and      fails
+                                            ``make block-figures`` (the sum)
 DR-11   output gap at batch handoffs        pob_top_tb +test=workload prints             passes
                                             stream_gbps, handoff_cycles and
                                             stream_total_gbps
@@ -58,19 +58,23 @@ Figures behind the states (runs named; README, State, names the commit):
   peak of 106 of 128 blocks (83%). ``pob_top_tb +test=errors``: a 600-beat
   head batch comes out as 438 beats ending in its EOB, ``ERR_PART.trunc`` set.
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
-  clock tree (``make part-cts``): insertion at SS 315.9 to 334.5 ps, mean
-  321.5 ps; port registers at most 5.2 ps from the mean. The architecture's
-  200 ps inside a partition is missed (README, State). The top's run is open.
-- DR-8: ``make part-dr8`` on the NB=48 partition: 0 overflowed edges in
-  either 10 um SRAM channel (5 elsewhere).
+  clock tree (``make part-cts``): insertion at SS 288.8 to 306.8 ps, mean
+  296.2 ps. The architecture's 200 ps inside a partition is missed.
+- DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
+  pins: 0 overflowed edges in either 10 um SRAM channel (7 elsewhere).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock
   gates; S = ceil(1.1 x 5,428 / 1,500) = 4. The top's own flops (8,518, of
   which 83 on reg_clk) give NT = 8 (7 chains on clk, 1 on reg_clk), NC = 40.
   NB=48, the largest accepted, leaves the partition 5,175 cells short of
   21,000 (``make part-sizing``).
-- DR-10: partition sign-off (``signoff run signoff/pob_part.toml``): 0.39%
-  static drop, against the project's goal of 1.5%. The top's figure and the
-  sum are open.
+- DR-10: partition sign-off: 0.37% static drop (goal 1.5%, met); top
+  sign-off: 1.24% on VDD (goal 1.0%, missed; a pending row); sum 1.61%
+  against the requirement's 2.5% (``make block-figures``).
+- DR-7 (runs): partition port registers within 8.0 ps of the mean at SS;
+  top port registers within 5.1 ps at SS and 6.3 ps at FF (``make
+  top-cts``); sign-off clocks passes at both levels. Flat (``make
+  top-flat``): spread 160.7 ps at SS and 120.0 ps at FF over all
+  registers, against 100 ps; port paths miss there (README, Open).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
 

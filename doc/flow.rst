@@ -364,14 +364,16 @@ cluster pins spread), unless a line names an earlier run.
   (sign-off, lvs: one short). Notches on M4 too left 1,107 spacing
   violations against the obstruction (spaced as wide metal) and 669 shorts
   by vias from the M4 pins into the M5 obstruction.
-- Die 1,218.672 x 142.56 um (aspect 8.55): west end 19.872 um, eight
+- Die 1,218.672 x 144.72 um (aspect 8.42): west end 19.872 um, eight
   partitions in one row with 8.208 um channels and a 9.936 um centre
   channel (``u_part3`` to ``u_part4``, both drain buses), east end 6.048 um,
   4.32 um to the north edge, on the partition's grid. With M7 straps every
   5.4 um an 8.208 um centre channel overflowed the full capacity on 2
   global-route edges. ``u_part4`` to ``u_part7`` are
   mirrored (MY). Taps 1 um off the partitions.
-- South band 23.76 um, not the first cut's 16 um. With 16 um the first
+- South band 25.92 um, not the first cut's 16 um. With 23.76 um and the
+  port buffers, one column of gcells at x 653 um overflowed the full
+  capacity on 3 edges in one run and on none in another. With 16 um the first
   global route overflowed on 6,366 gcell edges, nearly all across the band
   between x 400 and 800 um, where the drain buses, their repeaters and the
   merge share the band's horizontal tracks
@@ -404,7 +406,7 @@ cluster pins spread), unless a line names an earlier run.
   global placement around the partitions, stitching by location with the
   top's chains shared among its clock domains by flop count (clk 7 chains of
   1,205 flops, reg_clk 1 of 83), port buffers, repair, detailed placement.
-  Placed: 30,115 cells, SS setup WNS +99.5 ps with ideal clocks, SLVT 5.2%.
+  Placed: 30,209 cells, SS setup WNS +86.7 ps with ideal clocks, SLVT 3.3%.
 
 13.2 Clock tree (``top-cts``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,13 +442,13 @@ cluster pins spread), unless a line names an earlier run.
   arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
   delays are on clk), setup and hold repair at SS and FF. Hold repair may
   take the kit's HB1xp67 to HB4xp67.
-- Figures (``reports/cts_clock.txt``): partition pins 448 to 451 ps at SS,
-  247 to 249 ps at FF; the top's registers 774 to 801 ps at SS (mean 783.4),
-  416 to 455 ps at FF (mean 432.3); port registers within 8.2 ps of the mean
-  at SS, 16.8 ps at FF. Over the top's registers and the partitions' sinks
-  (the views' min and max clock tree paths, SRAM pins among them) 674 to
-  801 ps at SS, 374 to 455 ps at FF. After repair: 34,553 cells, SS setup
-  WNS +49.9 ps, FF hold +6.6 ps.
+- Figures (``reports/cts_clock.txt``): partition pins 461 to 464 ps at SS,
+  253 to 256 ps at FF; the top's registers 794 to 827 ps at SS (mean 808.5),
+  430 to 475 ps at FF (mean 444.7); port registers within 5.1 ps of the mean
+  at SS, 6.3 ps at FF. Over the top's registers and the partitions' sinks
+  (the views' min and max clock tree paths, SRAM pins among them) 688 to
+  827 ps at SS, 381 to 475 ps at FF. After repair: 33,573 cells, SS setup
+  WNS +37.6 ps, FF hold +7.9 ps.
 
 13.3 Route (``top-route``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,18 +464,30 @@ cluster pins spread), unless a line names an earlier run.
   fill with every Vt's filler, then ``final.odb``, ``final.def``,
   ``final.v`` and ``final.gds``, the last with the partition's routed GDS
   as the cell of each ``u_partN``.
-- Result: 0 routing violations, 0 wiring faults, 41,512 cells, SLVT 6.2%;
-  extracted, SS setup WNS +13.9 ps, hold +17.5 ps at SS and +9.4 ps at FF.
+- Result: 0 routing violations, 0 wiring faults, 38,567 cells, SLVT 5.6%;
+  extracted, SS setup WNS +21.5 ps, hold +13.9 ps at SS and -0.7 ps at FF,
+  left to the ECO.
+- The router works on the top's copy of the abstract; sign-off's routing
+  check reads the partition's own, whose obstructions cover its pins and
+  stand 0.023 um past its edges. A run on the 23.76 um band found 133
+  violations there (108 M4 spacing and 8 M4 shorts at the east and west
+  pin edges, 16 M5 shorts at the south pins, 1 end of line): top wires that
+  reach a pin through the copy's openings, or run beside the edge within
+  the own abstract's spacing.
 - The top's chains, traced through the final DEF: seven of 1,205 flops on
   clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
 
 13.4 ECO and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make top-eco TOP_SO=build/so/pob_top_full``: the routed top repaired on
-  sign-off's parasitics (SS and FF), new and resized cells placed with the
-  rest locked, the touched nets' wires destroyed and routed again, fill, the
-  final files again.
+- ``make top-eco TOP_SO=build/so/pob_top_timing``: the routed top repaired
+  on sign-off's parasitics (SS and FF), new and resized cells placed with
+  the rest locked, the touched nets' wires destroyed and routed again, fill,
+  the final files again. The ECO rewrites ``final.odb``: it runs once on a
+  routed layout. On the 25.92 um band sign-off read hold at FF -8.2 ps on 7
+  drain-bus ends, and 8 slew and 2 capacitance misses on hold cells, before
+  it; after it the flow reads setup +17.8 ps at SS and hold +16.6 ps at FF
+  (1,388 cells added, 2,032 nets routed again, 0 violations).
 - ``make top-flat TOP_SO=... PART_SO=...``: the top's and the partition's
   final netlists (each sign-off run's ``layout/final.v``) linked flat, each
   level's SPEF read for SS and FF, the partition's at each ``u_partN``; setup

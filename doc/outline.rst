@@ -59,14 +59,17 @@ die width               1,218.672   19.872 + 1,133.568 + 49.248 + 9.936
                                     + 6.048
 north gap               4.32 um
 partition height        114.48 um
-south band              23.76 um    16 um overflowed at the merge (6,366
-                                    global-route edges, ``make top-groute``)
-die height              142.56 um   4.32 + 114.48 + 23.76
-aspect                  8.55        the requirements' strip of about 9:1
+south band              25.92 um    16 um overflowed at the merge (6,366
+                                    global-route edges); 23.76 um with the
+                                    port buffers overflowed the full
+                                    capacity on 3 edges at x 653 um in one
+                                    run (route stage)
+die height              144.72 um   4.32 + 114.48 + 25.92
+aspect                  8.42        the requirements' strip of about 9:1
 ======================  ==========  =========================================
 
 - The architecture's first cut was 1,250 x 140 um with a 16 um south band.
-  The proposal is 31 um shorter and 2.6 um taller.
+  The proposal is 31 um shorter and 4.7 um taller.
 - Power: M7 straps every 5.4 um over the whole strip (M7 is the top's supply
   pin layer), M6 every 5.4 um; each partition's M5 straps join the M6 straps
   that cross it.

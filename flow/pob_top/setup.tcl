@@ -10,8 +10,12 @@ set ::LVL(name) pob_top
 # all across the band at the merge (x 400 to 800 um), where the drain
 # buses, their repeaters and the merge share 17 um of horizontal tracks
 # (map: doc/img/pob_top_congestion_band16.png); with 21.6 um, on 85 edges,
-# all across the band at x 600 to 700 um (runs of the route stage). The die
-# is then 142.6 um tall, aspect 8.5. The die follows the partition's outline, read
+# all across the band at x 600 to 700 um (runs of the route stage). With
+# 23.76 um and the port buffers, one column of gcells at x 653 um, where
+# the drain buses of u_part5 to u_part7 and the merge share the band's
+# horizontal tracks, overflowed the full capacity on 3 edges in one run of
+# the route stage and not in another; 25.92 um gives the band 45 more M4
+# tracks. The die is then 144.72 um tall, aspect 8.4. The die follows the partition's outline, read
 # from its abstract. Positions snap to the partition's grid (0.432 um across,
 # 2.16 um up) so that every copy, mirrored or not, stays on track.
 set ::LVL(north_gap) 4.0
@@ -21,7 +25,7 @@ set ::LVL(channel)   8.0
 # (floorplan.tcl), at 8.208 um its global route overflowed the full capacity
 # on 2 edges (route stage). 9.936 um, within the 10 um of the requirements.
 set ::LVL(centre_channel) 9.936
-set ::LVL(south)     23.76
+set ::LVL(south)     25.92
 set ::LVL(west_end)  20.0
 set ::LVL(east_end)  6.0
 set ::LVL(snap_w)    0.432

@@ -8,10 +8,10 @@ four `fakeram_256x128` SRAMs each) in one row of a 9:1 strip under a top
 (`pob_top`).
 
 This README says what is closed and what is open. Every figure names the run
-that made it. pob_part's figures come from commit `7e61376` (its whole
-sign-off, rebuilt by `make part-signoff` on a clean clone of `be898f8`);
-pob_top's layout figures come from commit `be898f8`; bench, coverage and
-mutant figures from commit `d56b7c7`, whose benches are unchanged since.
+that made it. The layouts and sign-off runs behind the figures were built
+from the files of the commit that last changed this README: `make part-signoff` for pob_part, and for pob_top
+the sequence under "Building the layout". Bench, coverage and mutant figures
+come from the same commit.
 
 ## Documents
 
@@ -42,9 +42,10 @@ The test command, which CI runs (`.ci/run`):
     bash tests/run_all.sh
 
 It runs the model's tests, the sign-off function checks of both levels, the
-partition's flow and the early constraint checks of both levels,
-and ends with `N passed, M failed`. A failing step passes the run only if
-`tests/misses.txt` lists it with its reason.
+partition's flow and the early constraint checks of both levels, the
+partition's chain flush, the partition's whole sign-off and the block
+figures' own test, and ends with `N passed, M failed`. A failing step passes
+the run only if `tests/misses.txt` lists it with its reason.
 
 | step | what it runs |
 |---|---|
@@ -56,6 +57,11 @@ and ends with `N passed, M failed`. A failing step passes the run only if
 | `top_synth` | `make top-synth` |
 | `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v`, with the partition views |
 | `part_scan` | `bash tests/scan/run_flush.sh part`: the partition's chains flushed |
+| `part_signoff` | `make part-signoff`: sign-off parasitics, the ECO, views, and the whole partition sign-off |
+| `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases and on the real inputs that exist |
+
+The top's layout and whole sign-off are not in CI: a whole top run takes
+about 50 minutes (`build/signoff/pob_top-base`).
 
 Simulation by hand: `poppy sim -f FILES.f --top pob_part_tb +test=workload`,
 with the design's files from `designs/pob_part.json`, then
@@ -66,8 +72,13 @@ with the design's files from `designs/pob_part.json`, then
     make part            # pob_part: synthesis to routed layout, views, pictures
     make part-signoff    # then sign-off parasitics, the ECO, views, the whole sign-off
     make top-route       # pob_top with the partition views, to routed layout
-    make top-flat        # flat timing across the hierarchy
+    signoff run signoff/pob_top.toml --only slack,electrical --out build/so/pob_top_timing
+    make top-eco TOP_SO=build/so/pob_top_timing   # ECO on sign-off's parasitics
+    signoff run signoff/pob_top.toml             # the whole top sign-off
+    make top-flat TOP_SO=build/signoff/pob_top-base PART_SO=build/signoff/pob_part-base
+    make block-figures   # Vt, clock gating, utilization, IR sum (DR-10)
     make scan-flush      # chain flush of both levels' stitched netlists
+    make part-excerpts top-excerpts   # report excerpts under doc/reports/
 
 Results go to `build/`. `doc/flow.rst` lists every stage.
 
@@ -80,48 +91,55 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 | Project specification, review table, port budgets | `doc/specification.rst`, `doc/design_review.rst`, `doc/budgets.rst` |
 | Transaction model | `python3 model/run_tests.py`: 19 passed, 0 failed; each test fails on a deliberately broken model (`--mutants`) |
 | RTL of both levels, base revision, full size | `rtl/`; NB = 48, S = 4, NT = 8, NC = 40 (`rtl/pob_pkg.sv`) |
-| Benches | `signoff --only design,bench`: pob_part 12 runs, pob_top 9 runs, all BENCH PASS |
+| **RTL freeze, base revision** | declared: `rtl/` as of commit `7e61376` (tree `a516d248`), unchanged since. The sign-off runs of both levels called for no RTL change. The final revision (cut-through) starts from it. |
+| Frozen outline, pins and SRAM placement | `doc/outline.rst`: partition 141.696 x 114.48 um at 55% with the final revision's logic; top 1,218.672 x 144.72 um; the partition's cluster pins spread along its north edge; SRAMs in two pairs by bit half along the south edge. Kept for the final revision. |
+| Benches | `signoff --only design,bench`: pob_part 12 runs, pob_top 10 runs, all BENCH PASS |
 | Coverage | 100% of lines and branches at both levels (`signoff --only coverage`) |
-| Mutants | pob_part 29/30 and 20/20 in control logic; pob_top 27/30 and 19/20 (`signoff --only mutants`) |
+| Mutants | pob_part 29/30 and 20/20 in control logic; pob_top 28/30 and 19/20 (`signoff --only mutants`). The survivors left (top 3, 22, 100; part 16) have proofs in words that no input tells them from the design (`doc/design_review.rst`, section 3); they are not machine proofs. |
 | Constraints | `signoff --early` passes lock, sdc, constrained and exceptions at both levels, func and shift |
-| pob_part-base sign-off | `signoff run signoff/pob_part.toml`: **SIGNOFF PASS**, 29 checks (`doc/reports/pob_part/signoff.txt`) |
-| Scan chains of pob_part | `make scan-flush`: 4 chains of 1,357 flops shift intact (`doc/scan.rst`) |
+| pob_part-base sign-off | `signoff run signoff/pob_part.toml`: **SIGNOFF PASS**, 29 checks, func and shift (`doc/reports/pob_part/signoff.txt`) |
+| Scan chains of both levels | `make scan-flush`: 4 partition chains of 1,357 flops and the top's 40 chains shift intact; no chain ends on a synchroniser's first stage (`doc/scan.rst`) |
+| DR-8 SRAM channels | `make part-dr8`: 0 overflowed edges in either 10 um channel |
 
 ### Figures
 
 | figure | value | run |
 |---|---|---|
 | pob_part cells at synthesis | 15,825 (5,428 flops, 410 clock gates) | `make part-synth`, NB = 48 |
-| pob_part cells placed | 21,158 | pob_part sign-off |
+| pob_part cells placed | 21,385 | pob_part sign-off |
 | pob_part outline | 141.696 x 114.48 um, aspect 1.238 | `make part-floorplan` |
-| pob_part utilization | 53.4% base, 54.9% with the final revision's estimate (logic x 1.08) | `make part-floorplan` |
-| pob_part placed WNS, func, SS | +83.7 ps (scan flops, clock gates, OCV and uncertainty in; ideal clocks) | `make part-place` |
-| pob_top placed WNS, func, SS | +93.4 ps, with the partition views | `make top-place` |
-| pob_part setup slack, SS | +3.2 ps | pob_part sign-off |
-| pob_part hold slack, FF / SS | +7.3 ps / +27.7 ps | pob_part sign-off |
-| pob_part clock skew | 32 ps | pob_part sign-off |
-| pob_part clock insertion, SS | 313 ps mean (316 to 335 ps at the registers) | pob_part sign-off; `make part-cts` |
-| pob_part SLVT share | 1.8% of cells | `make part-eco` |
-| pob_part power, TT | 28.0 mW (20.4 mW of it the SRAMs at 2.5 mW each) | pob_part sign-off |
-| pob_part static IR drop | 0.39% (project goal 1.5%, DR-10) | pob_part sign-off |
-| DR-8 SRAM channels | 0 overflowed edges in either 10 um channel | `make part-dr8` |
+| pob_part utilization | 53.4% base and 54.9% with the final revision's estimate (logic x 1.08), planned; 57.6% routed, with taps | `make part-floorplan`; pob_part sign-off |
+| pob_part setup slack, SS | +21.0 ps | pob_part sign-off |
+| pob_part hold slack, FF / SS | +5.9 ps / +29.2 ps | pob_part sign-off |
+| pob_part clock skew | 24 ps | pob_part sign-off |
+| pob_part clock insertion | 289 to 307 ps at SS (mean 296), 162 to 176 ps at FF | `make part-cts` |
+| pob_part power, TT | 28.1 mW, 20.3 mW of it the four SRAMs | pob_part sign-off, workload activity |
+| pob_part static IR drop | 0.37% (project goal 1.5%, DR-10) | pob_part sign-off |
+| pob_top own cells | 17,191 at synthesis (8,518 flops, 180 clock gates); 39,955 placed after the ECO | `make top-synth`; pob_top sign-off |
+| pob_top die | 1,218.672 x 144.72 um, aspect 8.42 | `make top-floorplan` |
+| pob_top setup slack, SS | +21.8 ps | pob_top sign-off |
+| pob_top hold slack, FF / SS | +16.4 ps / +39.3 ps | pob_top sign-off |
+| pob_top clock skew / port skew | 69 ps / 28 ps | pob_top sign-off |
+| pob_top clock, at the CTS stage | partition pins 461 to 464 ps at SS (architecture: 250 ps); top registers 794 to 827 ps at SS, 430 to 475 ps at FF | `make top-cts` |
+| pob_top power, TT | 230.9 mW with the eight partitions at their own run's power | pob_top sign-off, workload activity |
+| pob_top static IR drop | 1.24% on VDD (DR-10 share 1.0%: missed) | pob_top sign-off |
+| IR drop sum (DR-10) | 0.37% + 1.24% = 1.61% (requirement 2.5% per rail) | `make block-figures` |
+| SLVT share | 0.74% partition, 5.4% top, 1.63% over the block (211,035 cells; limit 28%) | `make block-figures` |
+| Flops behind a clock gate | 96.6% over the block (50,160 of 51,942) | `make block-figures` |
+| Flat timing, func | setup -58.8 ps at SS (scan_out and gcN_crd port paths), hold -39.9 ps at SS and -15.9 ps at FF (ras_rdy, scan_in, asg ports) | `make top-flat` (`doc/reports/pob_top/flat_func.txt`) |
+| Flat clock spread | 160.7 ps at SS, 120.0 ps at FF over all 51,859 registers (requirement 100 ps) | `make top-flat` |
 | stream_gbps | 230.42 Gb/s (target 230) | `pob_top_tb +test=workload` |
 | handoff_cycles | 5 (target at most 8) | `pob_top_tb +test=workload` |
 | stream_total_gbps | 182.18 Gb/s, for information (DR-11) | `pob_top_tb +test=workload` |
-| pob_top own cells at synthesis | 17,191 (8,518 flops) | `make top-synth` |
 
 ### Open
 
 | item | state |
 |---|---|
-| pob_top sign-off | The top is placed, clocked and routed with 0 router violations (`make top-route`); hierarchical setup +5.6 ps at SS. It is **not signed off**. The last whole run (`build/so/pob_top_full`) was stopped during drc, so it gave no verdict; of what it reached, lock, size, design, bench, coverage, mutants, structure, equiv, rtl, crossings, power, ir, parasitics, corners, placement, grid and macros passed. Its failures stand in `signoff/pending` with their reasons: hold at FF (-11.6 ps on 15 drain-bus endpoints), slew on 8 hold-cell pins, 2,220 ports without a buffer (the gcN wires are kept cell-free so that the 4.3 um north gap routes), and one LVS short (net1376 into u_part2 under the trimmed abstract). Gate-level runs pass on both netlists (`--only gatesim`, after the assertion fix). drc, routing, clocks, sdc, constrained, exceptions, levels and goals have no verdict on this layout. The ECO stage (`make top-eco`) is written and not yet run. |
-| Flat timing across the hierarchy | `make top-flat` (`doc/reports/pob_top/flat_func.txt`): setup -66.8 ps and hold -57.5 ps at SS, hold -55.7 ps at FF, on port paths (gcN_crd, asg, scan). The flat mean arrival counts the partitions' flops, 40 to 90 ps ahead of the top's registers, to which the port budgets were balanced. |
-| Clock budgets across the hierarchy | Flat skew 186 ps at SS and 139 ps at FF against 100 ps; insertion 460 ps to partition clock pins against 250 ps; up to 920 ps to a register against 450 ps (`make top-flat`). The architecture's budgets do not fit a 490 um spine plus the partition's 313 ps tree at SS with RVT buffers. |
-| Scan chains of pob_top | `make scan-flush`: all 40 chains shift intact, but chain 39 (reg_clk) ends on the first stage of the reg_clk reset synchroniser after the clock stage's restitch (`doc/scan.rst`). |
-| IR drop sum (DR-10) | partition 0.39%; the top's figure comes with its whole run; the sum is not yet computed by a check of the project's own. |
-| Power and IR from the workload at the top | in the whole top run; not yet on record. |
-| Partition clock insertion | 313 ps at SS against the architecture's 200 ps inside a partition. The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps. Not a sign-off bar; it costs port paths about 10 ps a 100 ps through the derates. |
+| pob_top sign-off | `signoff run signoff/pob_top.toml --record`, func and shift, every check: **SIGNOFF FAIL**, 27 passed; routing and goals failed (`doc/reports/pob_top/signoff.txt`). Both stand in `signoff/pending` with their reasons: 125 faults between top wires and the partition's own abstract at its pin edges (the top routes on its copy with the pins opened), and the top's IR drop of 1.24% against its DR-10 share of 1.0%. lvs, drc, slack, electrical, clocks and ir pass. |
+| Flat timing and skew across the hierarchy (DR-7) | misses: port paths fail in flat timing because the flat mean arrival counts the partitions' flops, up to 116 ps ahead of the top's registers at SS; clock spread 161 ps at SS against 100 ps; insertion to a partition pin 454 ps flat at SS against 250 ps. |
+| Partition clock insertion | 289 to 307 ps at SS against the architecture's 200 ps inside a partition. The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps in earlier trials. Not a sign-off bar. |
 | Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
-| Mutant survivor pob_top 20 | `u_part6` `at_gt[27]` compared against 11: reachable (cluster 6 idle with its table pointer at 26, then three batches with the first finishing early), not yet answered by a test. |
+| Mutant survivors | top 3, 22 and 100 and part 16 stand as survivors in sign-off; each has a proof in words only (`doc/design_review.rst`, section 3). |
 | Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
-| RTL freeze | not declared. The proposed frozen outline, with its arithmetic, is in `doc/outline.rst`. |
+| Partition outline in the flow | the outline is computed from the netlist; `flow/pob_part/setup.tcl` takes it as fixed once the final revision starts. |
