@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline 141.696 x 114.48 um: 55% utilization with the final revision (Targets: Partitions)
+min = 16221.3
+max = 16221.4

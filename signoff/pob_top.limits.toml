@@ -68,3 +68,8 @@ min = 230.0
 [[goal]]
 figure = "bench_max_handoff_cycles"   # FIGURE handoff_cycles: head-of-order advance to first beat
 max = 8
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline 1,218.672 x 144.72 um: the strip of about 9:1 (Targets: Outline)
+min = 176366.2
+max = 176366.3
