@@ -1,0 +1,28 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+part-sizing,2026-12-23,1581dda,pob_part,synth,,,,,,,runs/part-nb-sizing.rst
+part-place-nb32,2026-12-23,1581dda,pob_part,place,34.9,0.0,,,,,runs/part-nb-sizing.rst
+part-dr8-dense-pins,2026-12-23,f767596,pob_part,groute,,,,5,,16221.4,runs/part-north-pins.rst
+pob_part_timing-dense-pins,2026-12-23,f767596,pob_part,signoff,-4.7,-64.6,7.3,,,16221.4,runs/part-first-signoff.rst
+pob_part_timing2,2026-12-23,f767596,pob_part,signoff,3.2,0.0,7.3,,,16221.4,runs/part-first-signoff.rst
+pob_part_full,2026-12-23,f767596,pob_part,signoff,3.2,0.0,7.3,,0,16221.4,runs/part-first-signoff.rst
+pob_part_rec,2026-12-23,0853c94,pob_part,signoff,3.2,0.0,7.3,,0,16221.4,runs/part-first-signoff.rst
+pob_part-base-dense-pins,2026-12-24,e71559e,pob_part,signoff,3.2,0.0,7.3,,0,16221.4,runs/part-first-signoff.rst
+top-groute-band16,2026-12-24,be898f8,pob_top,groute,,,,6366,,,runs/top-south-band.rst
+top-route-own-abstract,2026-12-24,be898f8,pob_top,route,,,,,10580,,runs/top-notched-abstract.rst runs/part-north-pins.rst
+top-route-band23.76,2026-12-24,be898f8,pob_top,route,5.6,0.0,-9.7,,0,173487.5,runs/top-south-band.rst
+top-flat-first,2026-12-24,be898f8,block,flat,-66.8,-1501.5,-57.5,,,173487.5,runs/top-flat-timing.rst
+pob_top_full,2026-12-24,085bda4,pob_top,signoff,,,-11.6,,,173487.5,runs/top-first-whole-signoff.rst runs/top-port-buffers.rst runs/top-notched-abstract.rst runs/top-centre-channel.rst
+top-groute-centre8.208,2026-12-24,f287843,pob_top,groute,,,,2,,173487.5,runs/top-centre-channel.rst
+top-route-m4-notches,2026-12-24,f287843,pob_top,route,,,,,1776,,runs/top-notched-abstract.rst
+pob_part_timing-spread-pins,2026-12-24,f287843,pob_part,signoff,20.7,0.0,-4.3,,,16221.4,runs/part-north-pins.rst
+part-dr8-spread-pins,2026-12-24,f287843,pob_part,groute,,,,7,,16221.4,runs/part-north-pins.rst
+pob_part-base-spread-pins,2026-12-24,f287843,pob_part,signoff,4.6,0.0,6.0,,0,16221.4,runs/part-north-pins.rst
+top-route-centre9.936,2026-12-24,7eba424,pob_top,route,13.9,0.0,9.4,,0,173733.9,runs/top-centre-channel.rst runs/top-port-buffers.rst
+top-groute-band23.76-buffers,2026-12-24,93e0119,pob_top,groute,,,,3,,173733.9,runs/top-south-band.rst
+signoff-routing-band23.76,2026-12-24,93e0119,pob_top,signoff,,,,,133,173733.9,runs/top-notched-abstract.rst
+top-route-band25.92,2026-12-24,93e0119,pob_top,route,21.5,0.0,-0.7,25,0,176366.2,runs/top-south-band.rst
+pob_top_timing,2026-12-24,93e0119,pob_top,signoff,22.1,0.0,-8.2,,,176366.2,runs/top-first-whole-signoff.rst runs/top-port-buffers.rst
+top-eco-band25.92,2026-12-24,93e0119,pob_top,eco,17.8,0.0,16.6,,0,176366.2,runs/top-first-whole-signoff.rst
+pob_top-base,2026-12-24,93e0119,pob_top,signoff,21.8,0.0,16.4,,125,176366.2,runs/top-first-whole-signoff.rst runs/top-notched-abstract.rst
+pob_part-base,2026-12-24,93e0119,pob_part,signoff,21.0,0.0,5.9,,0,16221.4,runs/part-north-pins.rst
+top-flat-base,2026-12-24,93e0119,block,flat,-58.8,-979.2,-39.9,,,176366.2,runs/top-flat-timing.rst
