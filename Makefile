@@ -3,7 +3,6 @@
 #   make part-synth part-floorplan part-place part-groute part-dr8
 #   make part-cts part-route part-views   (part-eco after a sign-off run)
 #   make top-synth top-floorplan top-place
-#   make part-sizing          NB sweep on copies of the package (build only)
 #   make part-images top-images
 #
 # Each stage is one Tcl file under flow/<level>/ and saves its database in
@@ -35,7 +34,7 @@ COMMON := flow/common/env.tcl
 PART_SETUP := flow/pob_part/setup.tcl $(COMMON)
 TOP_SETUP  := flow/pob_top/setup.tcl $(COMMON)
 
-# RTL in design.json's order. The package may be replaced by a copy (sizing).
+# RTL in design.json's order.
 PART_RTL ?= $(shell tclsh flow/common/design_files.tcl designs/pob_part.json)
 TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top.json)
 
@@ -45,7 +44,7 @@ PART_SDC ?= $(firstword $(wildcard flow/pob_part/func.sdc) $(PB)/provisional/fun
 TOP_SDC  ?= $(firstword $(wildcard flow/pob_top/func.sdc) $(TB)/provisional/func.sdc)
 
 .PHONY: part-excerpts all part top part-signoff part-synth part-floorplan part-place part-groute part-dr8 part-cts part-route part-eco part-views \
-        part-images part-sizing top-synth top-floorplan top-place top-images FORCE
+        part-images top-synth top-floorplan top-place top-images FORCE
 all: part top
 part: part-route part-views part-images part-dr8
 top: top-place top-images

@@ -105,14 +105,6 @@ part-signoff: part
 	$(MAKE) part-views part-images
 	signoff run signoff/pob_part.toml
 
-# NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
-# package for each NB; rtl/pob_pkg.sv stays as it is.
-NB_LIST ?= 16 20 24 28 32 36 40 44 48
-part-sizing:
-	POB_DIR=$(PB)/sizing POB_SDC=$(PART_SDC) POB_RTL="$(PART_RTL)" POB_NB="$(NB_LIST)" \
-	  tclsh flow/common/sizing.tcl
-
-
 # Short excerpts of the partition's last whole sign-off for the documents
 # (doc/reports/pob_part/), written by flow/common/so_excerpt.tcl.
 part-excerpts:
