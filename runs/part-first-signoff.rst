@@ -14,9 +14,9 @@ The first sign-off timing run on the routed layout missed setup at SS by
 registers. Hold repair in the route stage had padded paths on estimated
 wires, and on the routed wires hold at FF had more slack than that repair
 saw. Each padding buffer costs about three times its FF delay at SS. The
-ECO stage (``make part-eco``) was written for this. It reads sign-off's
-parasitics, takes a padding buffer off each setup path under 8 ps at SS
-that keeps its hold, and repairs again. On this layout it took 90 buffers
+ECO stage (``make part-eco``) reads sign-off's parasitics, takes a padding
+buffer off each setup path under 8 ps at SS that keeps its hold, and
+repairs again. On this layout it took 90 buffers
 off and routed 90 nets again with no violation. Setup went to +3.2 ps and
 hold at FF stayed at +7.3 ps.
 

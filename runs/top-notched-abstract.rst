@@ -32,7 +32,8 @@ and 6,281 violations.
 
 The whole sign-off of ``93e0119`` has no short in lvs. Its routing check,
 which reads the partition's own abstract, fails on 125 faults at the pin
-edges, where the top's wires use the openings of the copy. The item stands
+edges. There the top's wires reach a pin through the copy's openings, or
+run beside the edge within the spacing that the own abstract asks for. The item stands
 in ``signoff/pending``.
 
 Reports

@@ -20,8 +20,8 @@ free tracks and passed to the detailed router.
 
 Once every port had its buffer (``top-port-buffers.rst``), one run on the
 23.76 um band overflowed the full capacity on 3 edges of that column and
-another run on none. The route stage stops on any edge over
-the full capacity, so the band was widened again to 25.92 um (commit
+another run on none. The route stage stops on any edge over the full
+capacity, so the band was widened again to 25.92 um (commit
 ``93e0119``), which raised the die from 142.56 to 144.72 um.
 
 Reports
@@ -48,8 +48,8 @@ The 25.92 um run, ``build/pob_top/base/reports/floorplan_summary.txt``::
 
     [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
 
-The summary counts the 25 markers of ``reports/congestion.rpt``, and the log
-counts 28 edges, so a marker can cover more than one edge.
+The summary's 25 equals the number of markers in ``reports/congestion.rpt``,
+while the log counts 28 edges. The two counts were not reconciled.
 
 Before and after
 ----------------
