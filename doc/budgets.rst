@@ -3,9 +3,9 @@ Thunersee-POB: port budgets
 
 This page states the timing budget of every port at both levels, the frame
 that the budgets count from, and how hold is checked. It follows the block
-implementation specification (Targets), the architecture (Clocks, reset, scan,
-Vt; Budgets; Top ports; Partition ports), the project's specification
-(sections 3 and 4) and the design review (DR-7). The constraints are
+implementation specification (Targets), the project specification (sections
+Ports of pob_top, Ports of pob_part, Clocking and Budgets) and the design
+review (DR-7). The constraints are
 ``flow/pob_top/func.sdc`` and ``flow/pob_part/func.sdc``; signoff holds them
 to the budgets below through ``signoff/pob_top.toml`` and
 ``signoff/pob_part.toml``.
@@ -29,7 +29,7 @@ are in ps and fF.
   ``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``): ``-clock`` alone
   before the clock tree, and a reference pin at the register nearest the mean
   after it.
-- Clock insertion at SS (architecture, Clocks, reset, scan, Vt): at most
+- Clock insertion at SS (project specification, section Clocking): at most
   250 ps from the root to each partition's clock pin, at most 200 ps inside a
   partition, at most 450 ps to any register. The top's own registers are
   balanced to the partitions' flops, so the mean at the top and the mean inside
@@ -83,8 +83,8 @@ the top's last chain            out                               reg_clk chain
 3. Partition ports
 ------------------
 
-Every partition port is registered at the partition edge (architecture,
-Partition ports; specification, section 4), so the partition needs little of
+Every partition port is registered at the partition edge (project
+specification, section Ports of pob_part), so the partition needs little of
 the cycle at a port and the top's wires own the rest. The partition owns
 250 ps at every port: from its pin to its port register's D (setup
 included), or from the port register's clock to its pin (clock-to-output

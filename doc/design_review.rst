@@ -1,9 +1,9 @@
 Thunersee-POB: review table
 ===========================
 
-Each finding of the design review (architecture review, findings DR-1 to
-DR-11) and each case of the second review of the plan has a row here. A row
-names the test or run that answers it and its state. States:
+Each finding of the design review (findings DR-1 to DR-11) and each case of
+the second review of the plan has a row here. A row names the test or run
+that answers it and its state. States:
 
 - open: no test or run yet;
 - written: the test exists, and has not passed on the design;
@@ -59,7 +59,8 @@ Figures behind the states (runs named; README, State, names the commit):
   head batch comes out as 438 beats ending in its EOB, ``ERR_PART.trunc`` set.
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
   clock tree (``make part-cts``): insertion at SS 288.8 to 306.8 ps, mean
-  296.2 ps. The architecture's 200 ps inside a partition is missed.
+  296.2 ps. The budget of 200 ps inside a partition (project specification,
+  section Clocking) is missed.
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
   pins: 0 overflowed edges in either 10 um SRAM channel (7 elsewhere).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock

@@ -3,8 +3,8 @@ Thunersee-POB: scan chains and the chain flush
 
 This page states how the project checks the scan chains that the flow
 stitches, the chains of both levels as last checked, and what the check
-leaves out. It follows the architecture (Clocks, reset, scan, Vt; Partition
-ports), the project's specification (sections 3 and 11) and the
+leaves out. It follows the project specification (sections Scan chains,
+Ports of pob_top, Ports of pob_part and 11) and the
 implementation flow (sections 4, 6 and 13). Sign-off does not trace scan
 chains, so the project flushes them itself.
 
@@ -139,7 +139,8 @@ cell                        part    top     why
 
 Synchroniser first stages (rtl/pob_top: ``rs_c``, ``rs_r``; pob_regs: the
 request and acknowledge toggles' first stages). ``pob_part`` has none: its
-``rst_n`` arrives synchronised (architecture, Partition ports), and its own
+``rst_n`` arrives synchronised (project specification, section Ports of
+pob_part), and its own
 reset flop is a retiming stage.
 
 =========================  =====  ===========  ========================  ======
@@ -206,12 +207,12 @@ traced only. The top's own netlist shows the synchroniser check failing
 5. Settled here
 ---------------
 
-- Balance: the architecture asks for chains balanced within 10%, one clock
-  domain a chain. The ``reg_clk`` domain holds 83 flops, so no chain of it can
-  be within 10% of a ``clk`` chain, and the top's clk chains are shorter than
-  the partitions' by the port count's 10% of room. The check therefore holds
-  each level's own chains within 10% in each domain, and prints the whole
-  block's spread for information.
+- Balance: the project specification (section Scan chains) asks for chains
+  within 10% of each other, one clock domain a chain. The ``reg_clk`` domain
+  holds 83 flops, so no chain of it can be within 10% of a ``clk`` chain, and
+  the top's clk chains are shorter than the partitions' by the port count's
+  10% of room. The check therefore holds each level's own chains within 10% in
+  each domain, and prints the whole block's spread for information.
 - Synchroniser first stages: ``rs_c[0]``, ``rs_r[0]``, ``u_regs.req_s1`` and
   ``u_regs.ack_s1`` at the top; none in the partition. A chain may pass a
   first stage; it may not end on one, because an output port then loads the

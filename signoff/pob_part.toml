@@ -6,7 +6,7 @@ name = "pob_part-$variant"
 design = "designs/pob_part.json"
 
 [vars]
-variant = "base"                   # base or final (architecture, Levels and names)
+variant = "base"                   # base or final (project specification, section Levels and names)
 
 [files]
 synth = "build/pob_part/$variant/synth.v"
@@ -57,7 +57,7 @@ modes = ["shift"]
 output_ns = [0.0, 7.47]
 
 # Scan: flops are swapped and chains stitched in layout; the RTL has the ports,
-# outputs tied low (architecture, Clocks, reset, scan, Vt).
+# outputs tied low (project specification, section Scan chains).
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -65,7 +65,8 @@ stage = "layout"
 reason = "scan flops and chains are added in layout; scan_en is 0 in functional mode"
 
 # DR-10: each level is held to its share of the 2.5% static drop per rail
-# (architecture, Power): 1.5% inside the partition, 1.0% for the top's grid.
+# (project specification, section Power and IR drop): 1.5% inside the
+# partition, 1.0% for the top's grid.
 # The locked limit stays 2.5%; this goal is the project's own bar.
 [[goal]]
 figure = "ir_drop_pct"

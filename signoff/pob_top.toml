@@ -5,7 +5,7 @@ name = "pob_top-$variant"
 design = "designs/pob_top.json"
 
 [vars]
-variant = "base"                   # base or final (architecture, Levels and names)
+variant = "base"                   # base or final (project specification, section Levels and names)
 part_views = "build/pob_part/$variant"   # the partition's Liberty views (-D part_views=FOLDER for another set)
 
 [files]
@@ -48,7 +48,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Crossings (specification, 9.1 and 11; architecture, Top units: pob_regs).
+# Crossings (project specification, sections 9.1, 11 and pob_regs).
 # rst_n is asynchronous at the pin: two flops synchronise it in each domain
 # (rs_c on clk, rs_r on reg_clk).
 [[crossing]]
@@ -83,7 +83,7 @@ from = ["u_regs.rd_hold"]
 reason = "read data held in a clk register, loaded into reg_rdata only on the synchronised acknowledge toggle"
 
 # Scan: flops are swapped and chains stitched in layout; the RTL has the ports,
-# outputs tied low (architecture, Clocks, reset, scan, Vt).
+# outputs tied low (project specification, section Scan chains).
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -108,7 +108,8 @@ text = ["else if (alloc) nf_vld_q <= 1'b0;"]
 reason = "an allocation that empties the free list: the credit rules keep one block unbacked outside truncation (specification, 5.2), and a truncated batch's EOB beat always finds a slot in its tail block, since truncation starts only after a beat of the batch opened that block and the drain is idle"
 
 # DR-10: each level is held to its share of the 2.5% static drop per rail
-# (architecture, Power): 1.5% inside the partition, 1.0% for the top's grid.
+# (project specification, section Power and IR drop): 1.5% inside the
+# partition, 1.0% for the top's grid.
 # The locked limit stays 2.5%; this goal is the project's own bar.
 [[goal]]
 figure = "ir_drop_pct"

@@ -17,7 +17,7 @@ come from the same commit.
 
 | document | what it holds |
 |---|---|
-| `doc/specification.rst` | the project's specification: ports, credits, reserve and truncation, ordering, store, register map, errors, figures |
+| `doc/specification.rst` | the project specification: levels and names, ports, credits, reserve and truncation, ordering, store, register map, errors, figures, the units, latency, floorplan, clocking, scan chains, budgets, power |
 | `doc/design_review.rst` | the review table: each design-review finding and second-review case, the test or run that answers it, its state |
 | `doc/budgets.rst` | port budgets of both levels, the partition's derivation, hold at SS and FF |
 | `doc/flow.rst` | the implementation flow, stage by stage |
@@ -120,7 +120,7 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 | pob_top setup slack, SS | +21.8 ps | pob_top sign-off |
 | pob_top hold slack, FF / SS | +16.4 ps / +39.3 ps | pob_top sign-off |
 | pob_top clock skew / port skew | 69 ps / 28 ps | pob_top sign-off |
-| pob_top clock, at the CTS stage | partition pins 461 to 464 ps at SS (architecture: 250 ps); top registers 794 to 827 ps at SS, 430 to 475 ps at FF | `make top-cts` |
+| pob_top clock, at the CTS stage | partition pins 461 to 464 ps at SS (budget 250 ps, project specification, section Clocking); top registers 794 to 827 ps at SS, 430 to 475 ps at FF | `make top-cts` |
 | pob_top power, TT | 230.9 mW with the eight partitions at their own run's power | pob_top sign-off, workload activity |
 | pob_top static IR drop | 1.24% on VDD (DR-10 share 1.0%: missed) | pob_top sign-off |
 | IR drop sum (DR-10) | 0.37% + 1.24% = 1.61% (requirement 2.5% per rail) | `make block-figures` |
@@ -138,7 +138,7 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 |---|---|
 | pob_top sign-off | `signoff run signoff/pob_top.toml --record`, func and shift, every check: **SIGNOFF FAIL**, 27 passed; routing and goals failed (`doc/reports/pob_top/signoff.txt`). Both stand in `signoff/pending` with their reasons: 125 faults between top wires and the partition's own abstract at its pin edges (the top routes on its copy with the pins opened), and the top's IR drop of 1.24% against its DR-10 share of 1.0%. lvs, drc, slack, electrical, clocks and ir pass. |
 | Flat timing and skew across the hierarchy (DR-7) | misses: port paths fail in flat timing because the flat mean arrival counts the partitions' flops, up to 116 ps ahead of the top's registers at SS; clock spread 161 ps at SS against 100 ps; insertion to a partition pin 454 ps flat at SS against 250 ps. |
-| Partition clock insertion | 289 to 307 ps at SS against the architecture's 200 ps inside a partition. The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps in earlier trials. Not a sign-off bar. |
+| Partition clock insertion | 289 to 307 ps at SS against the budget of 200 ps inside a partition (project specification, section Clocking). The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps in earlier trials. Not a sign-off bar. |
 | Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
 | Mutant survivors | top 3, 22 and 100 and part 16 stand as survivors in sign-off; each has a proof in words only (`doc/design_review.rst`, section 3). |
 | Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
