@@ -1,5 +1,5 @@
 // Allocator: free list of the 128 blocks and the link table, both in flops.
-// Architecture, Partition units (pob_alloc); specification, section 7.
+// Project specification, sections 7 and pob_alloc.
 //
 // Free list: a bitmap of free blocks with a registered next-free block (nf).
 // The bitmap leaves out the block held in nf. Each cycle one block may be
@@ -39,7 +39,7 @@ module pob_alloc import pob_pkg::*; (
   output logic [3:0]      lr_eop
 );
 
-  // ---------------------------------------------------------------- free list
+  // free list
   logic [NBLK-1:0] fmap_q;           // 1: free, not in nf
   logic [BLKW-1:0] nf_q;
   logic            nf_vld_q;
@@ -94,7 +94,7 @@ module pob_alloc import pob_pkg::*; (
   assign nf       = nf_q;
   assign free_cnt = cnt_q;
 
-  // --------------------------------------------------------------- link table
+  // link table
   logic [NBLK-1:0][BLKW-1:0] lt_next;
   logic [NBLK-1:0][3:0]      lt_ob;
   logic [NBLK-1:0][1:0]      lt_cnt;
@@ -139,7 +139,7 @@ module pob_alloc import pob_pkg::*; (
   assign lr_cnt  = lt_cnt[lr_idx];
   assign lr_eop  = lt_eop[lr_idx];
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

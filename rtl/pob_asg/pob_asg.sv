@@ -1,4 +1,4 @@
-// Assignment unit of the top (specification, section 6; architecture, Top units).
+// Assignment unit of the top (project specification, sections 6 and pob_asg).
 // - A skid buffer of two entries takes the assignment link; asg_rdy is registered.
 // - An assignment counts against the FIFO and its cluster as it enters the skid
 //   buffer. asg_rdy is 0 while the FIFO or any cluster has two or fewer free
@@ -41,7 +41,7 @@ module pob_asg
   localparam int FCW  = $clog2(FIFO_DEPTH + 1);     // FIFO counts, 0 to 128
   localparam int CCW  = $clog2(NB + 1);             // cluster counts, 0 to NB
 
-  // ---------------------------------------------------------------- skid buffer
+  // skid buffer
   logic          acc;                   // a transfer on the link
   logic [EW-1:0] sk_q [2];
   logic          sk_wp, sk_rp;
@@ -76,7 +76,7 @@ module pob_asg
     end
   end
 
-  // ---------------------------------------------------------------- FIFO
+  // FIFO
   logic [PW_L-1:0] wp, rp;
   logic [EW-1:0]   mem [FIFO_DEPTH];
 
@@ -103,7 +103,7 @@ module pob_asg
   assign {cand_seq, cand_cl} = mem[rd_sel];
   assign head_seq            = mem[rp][EW-1:CLW];
 
-  // ---------------------------------------------------------------- admission
+  // admission
   // fa_n counts skid and FIFO entries; cl_n[c] the open batches of cluster c.
   // The registered asg_rdy is computed from the counts after this cycle. The
   // link's late inputs only select between two results made from registers.
@@ -136,7 +136,7 @@ module pob_asg
     end
   end
 
-  // ---------------------------------------------------------------- seq check
+  // seq check
   logic [SEQW-1:0] exp_seq;
   logic            exp_vld;
   logic [SEQW-1:0] hd_seq;
@@ -157,7 +157,7 @@ module pob_asg
     end
   end
 
-  // ---------------------------------------------------------------- announcement
+  // announcement
   logic ann_gclk;
   pob_cg u_cg_ann (.clk, .en(sk_pop), .rst, .scan_en, .gclk(ann_gclk));
   always_ff @(posedge ann_gclk) ann_seq <= hd_seq;
@@ -167,7 +167,7 @@ module pob_asg
     else     ann_vld <= sk_pop ? (NPART'(1) << hd_cl) : '0;
   end
 
-  // ---------------------------------------------------------------- assertions
+  // assertions
   // The skid buffer never overflows.
   a_skid_ovf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(acc && sk_n == 2'd2 && !sk_pop))

@@ -1,5 +1,5 @@
 // Open-batch table: NB entries in announcement order.
-// Architecture, Partition units (pob_btab); specification, sections 5.3, 6, 7.
+// Project specification, sections 5.3, 6, 7 and pob_btab.
 //
 // An entry holds seq, the head and tail block of the batch, the slots used in
 // each bank of the tail block (u0, u1: 0 to 2) and the state bits
@@ -53,7 +53,7 @@ module pob_btab import pob_pkg::*; #(
   input  logic                     dh_free    // its EOB beat leaves the drain
 );
 
-  // ------------------------------------------------------- announcement port
+  // announcement port
   logic            ann_vld_r;
   logic [SEQW-1:0] ann_seq_r;
   always_ff @(posedge clk) begin
@@ -63,7 +63,7 @@ module pob_btab import pob_pkg::*; #(
   logic ann;
   assign ann = ann_vld_r & ~rst;
 
-  // ----------------------------------------------------------------- state
+  // state
   logic [NB-1:0]            vld_q, fin_q, cmp_q, has_q;
   logic [NB-1:0][SEQW-1:0]  seq_q;
   logic [NB-1:0][BLKW-1:0]  hd_q, tb_q;
@@ -198,7 +198,7 @@ module pob_btab import pob_pkg::*; #(
     assign u1_q[i]  = u1_r;
   end
 
-  // ----------------------------------------------------------------- views
+  // views
   assign tab_seq  = seq_q;
   assign tab_open = vld_q & ~fin_q;
   assign h_vld    = vld_q[ou_q] & ~fin_q[ou_q];
@@ -215,7 +215,7 @@ module pob_btab import pob_pkg::*; #(
   assign dh_head = hd_q[dh_q];
   assign dh_tail = tb_q[dh_q];
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

@@ -1,5 +1,5 @@
 // Credit manager: general and reserved credits, reserve floor, truncation.
-// Architecture, Cluster link and credits; specification, sections 5.2 to 5.4.
+// Project specification, sections 5.2 to 5.4 and pob_credit.
 //
 // avail = free - out_g - out_r - 1 - pend is the number of free blocks that
 // back no credit. pend counts the beats in the write stage (W0, W1), which
@@ -42,7 +42,7 @@ module pob_credit import pob_pkg::*; (
   output logic            trunc
 );
 
-  // ----------------------------------------------------------------- ports
+  // ports
   logic            en_r;
   logic [RSVW-1:0] rsv_r;
   always_ff @(posedge clk) begin
@@ -50,7 +50,7 @@ module pob_credit import pob_pkg::*; (
     rsv_r <= cfg_rsv;
   end
 
-  // ----------------------------------------------------------------- counts
+  // counts
   logic [4:0] out_g, out_r;
   logic       trunc_q, kept_q;
   logic [1:0] crd_q;
@@ -94,7 +94,7 @@ module pob_credit import pob_pkg::*; (
   assign out_r_nz = (out_r != 5'd0);
   assign trunc    = trunc_q;
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

@@ -1,5 +1,5 @@
 // Drain: grant, pointer chase, read issue, sideband, output register.
-// Architecture, Partition units (pob_drain); specification, sections 6, 7.
+// Project specification, sections 6, 7 and pob_drain.
 //
 // The drain reads the drain-head batch in write order, one beat a cycle,
 // once it is complete (base revision) and granted with its seq.
@@ -18,7 +18,7 @@
 // link entry) -> P2 (read the next block's) -> ARM (wait for the grant) ->
 // ACT. A grant that arrives in ARM starts the read in the same cycle from the
 // grant's input register, so the first address is clocked into the SRAM at
-// E2 (architecture, Latency).
+// E2 (project specification, section Latency and throughput).
 //
 // Final revision (cut-through): the head batch streams while it is written.
 // ARM then starts before cmp, the chase stops at the written tail instead of
@@ -62,7 +62,7 @@ module pob_drain import pob_pkg::*; (
   input  logic [DW-1:0]   rd_data
 );
 
-  // ----------------------------------------------------------------- ports
+  // ports
   logic            gnt_vld_r, stop_r;
   logic [SEQW-1:0] gnt_seq_r;
   always_ff @(posedge clk) begin
@@ -73,7 +73,7 @@ module pob_drain import pob_pkg::*; (
   logic gnt;
   assign gnt = gnt_vld_r & ~rst;
 
-  // ----------------------------------------------------------------- state
+  // state
   typedef enum logic [2:0] {IDLE, P1, P2, ARM, ACT} st_t;
   st_t st_q;
 
@@ -98,7 +98,7 @@ module pob_drain import pob_pkg::*; (
   logic            last_q;         // and its batch
   logic            eop_q;          // its EOP flag
 
-  // ---------------------------------------------------------------- control
+  // control
   logic start, fire, done, sw;
   assign start = (st_q == ARM) & ~stop_r &
                  ((gv_q & (gs_q == b_seq)) | (gnt & (gnt_seq_r == b_seq)));
@@ -201,7 +201,7 @@ module pob_drain import pob_pkg::*; (
   assign rd_row  = rr_q;
   assign dh_free = done;
 
-  // ---------------------------------------------------------- grant holder
+  // grant holder
   always_ff @(posedge clk) begin
     if (rst) begin
       gv_q  <= 1'b0;
@@ -217,7 +217,7 @@ module pob_drain import pob_pkg::*; (
   always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;   // the gate is the load enable
   assign dh_granted = dhg_q;
 
-  // ------------------------------------------------ release and read in flight
+  // release and read in flight
   logic            p_vld, p_bank;
   logic [SBW-1:0]  p_sb;
   always_ff @(posedge clk) begin
@@ -238,7 +238,7 @@ module pob_drain import pob_pkg::*; (
   end
   assign rp_bank = p_bank;
 
-  // ------------------------------------------------------ output register
+  // output register
   always_ff @(posedge clk) begin
     if (rst) drn_vld <= 1'b0;
     else     drn_vld <= p_vld;
@@ -250,7 +250,7 @@ module pob_drain import pob_pkg::*; (
     drn_sb   <= p_sb;
   end
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

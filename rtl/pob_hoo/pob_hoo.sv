@@ -1,5 +1,5 @@
-// Head-of-order pointer and grant (specification, sections 6 and 8;
-// architecture, Top units and Latency).
+// Head-of-order pointer and grant (project specification, sections 6, 8 and
+// pob_hoo, and section Latency and throughput).
 // - The head of order is the FIFO head. It is granted once: gnt_vld pulses one
 //   cycle to the owning partition, with the seq read from the FIFO.
 // - The head pops when its EOB beat is in the merge input register (mi_eob),
@@ -76,7 +76,7 @@ module pob_hoo
   pob_cg u_cg_seq (.clk, .en(gnt_now), .rst, .scan_en, .gclk);
   always_ff @(posedge gclk) gnt_seq <= cand_seq_q;
 
-  // ---------------------------------------------------------------- assertions
+  // assertions
   // The grant carries the seq of the FIFO head (second review, case 6).
   a_gnt_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (gnt_vld != '0) |-> (gnt_seq == head_seq))

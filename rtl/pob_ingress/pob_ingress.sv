@@ -1,5 +1,5 @@
 // Ingress: I0 port registers at the north edge, I1 seq lookup and class.
-// Architecture, Partition units (pob_ingress); specification, sections 5.3, 5.4.
+// Project specification, sections 5.3, 5.4 and pob_ingress.
 //
 // I1 looks the beat's seq up among the open entries (CAM over NB entries),
 // classes it (reserved if its entry is the oldest unfinished batch, general
@@ -47,7 +47,7 @@ module pob_ingress import pob_pkg::*; #(
   output logic                     sts_trunc
 );
 
-  // ----------------------------------------------------------------- I0
+  // I0
   // The valid flop takes the port as it is. The beat register loads only
   // while a credit is outstanding: a beat needs one, and a beat that comes
   // without any is dropped whatever its sideband says.
@@ -68,7 +68,7 @@ module pob_ingress import pob_pkg::*; #(
   assign v       = i0_vld_r & ~rst;
   assign i0_busy = v;
 
-  // ----------------------------------------------------------------- I1
+  // I1
   logic [SEQW-1:0] seq;
   logic            eob, eop;
   assign seq = i0_sb[SEQW-1:0];
@@ -106,7 +106,7 @@ module pob_ingress import pob_pkg::*; #(
   assign w_eop  = eop;
   assign w_data = i0_data;
 
-  // ----------------------------------------------------------------- status
+  // status
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_beat  <= 1'b0;
@@ -119,7 +119,7 @@ module pob_ingress import pob_pkg::*; #(
     end
   end
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

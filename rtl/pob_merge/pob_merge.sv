@@ -1,5 +1,5 @@
-// 8:1 merge of the drain buses and the raster output (specification, section 8;
-// architecture, Top units and Latency).
+// 8:1 merge of the drain buses and the raster output (project specification,
+// sections 8 and pob_merge, and section Latency and throughput).
 // - E4: each partition's drain bus lands in its own input register, loaded
 //   only with a beat (one clock gate a partition).
 // - The owner's register is selected one-hot by AND-OR. mi_eob tells the
@@ -49,7 +49,7 @@ module pob_merge
   localparam int BW  = BEATW + CLW;        // a beat and its cluster: 275 bits
   localparam int SCW = $clog2(SKID + 1);
 
-  // ---------------------------------------------------------------- E4 input registers
+  // E4 input registers
   logic [NPART-1:0]            mi_vld;
   logic [NPART-1:0][BEATW-1:0] mi_beat;
 
@@ -73,7 +73,7 @@ module pob_merge
     else     mi_vld <= drn_vld;
   end
 
-  // ---------------------------------------------------------------- one-hot AND-OR
+  // one-hot AND-OR
   logic [NPART-1:0] sel;
   logic [BEATW-1:0] m_beat;
   logic [CLW-1:0]   m_cl;
@@ -91,7 +91,7 @@ module pob_merge
   assign m_vld  = |sel;
   assign mi_eob = m_vld & m_beat[BEATW-1];   // sb[15]: end of batch
 
-  // ---------------------------------------------------------------- output skid buffer
+  // output skid buffer
   logic [BW-1:0]  sk_q [SKID];
   logic [SKID-1:0] sk_wp, sk_rp;           // one-hot pointers
   logic [BW-1:0]  sk_head;
@@ -133,7 +133,7 @@ module pob_merge
     for (int i = 0; i < SKID; i++) sk_head = sk_head | ({BW{sk_rp[i]}} & sk_q[i]);
   end
 
-  // ---------------------------------------------------------------- E5 ras_* registers
+  // E5 ras_* registers
   logic ras_gclk;
   pob_cg u_cg_ras (.clk, .en(ras_ld), .rst, .scan_en, .gclk(ras_gclk));
   always_ff @(posedge ras_gclk) begin
@@ -154,7 +154,7 @@ module pob_merge
     end
   end
 
-  // ---------------------------------------------------------------- assertions
+  // assertions
   // The output skid buffer never overflows (drn_stop round trip).
   a_skid_ovf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(sk_push && !sk_pop && sk_n == SCW'(SKID)))

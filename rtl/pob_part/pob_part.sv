@@ -1,5 +1,5 @@
 // Partition of Thunersee-POB: one cluster port, its store and its drain.
-// Architecture, Partition units; specification, sections 4, 5, 7 and 11.
+// Project specification, sections 4, 5, 7, 11 and Partition units.
 //
 // Units: pob_ingress (I0 port register, I1 lookup and class), pob_wstage
 // (W0, W1 staging and bank steering), pob_btab (open-batch table), pob_alloc
@@ -48,7 +48,7 @@ module pob_part import pob_pkg::*; (
   logic rst;
   always_ff @(posedge clk) rst <= ~rst_n;
 
-  // --------------------------------------------------------------- nets
+  // nets
   logic [NB-1:0][SEQW-1:0] tab_seq;
   logic [NB-1:0]           tab_open, ou_oh, fin_oh;
   logic                    h_vld, h_is_dh, fin_vld, h_eob;
@@ -77,7 +77,7 @@ module pob_part import pob_pkg::*; (
   logic                    b0_ce, b0_we, b1_ce, b1_we;
   logic [127:0]            wd_lo, wd_hi, b0_lo_rd, b0_hi_rd, b1_lo_rd, b1_hi_rd;
 
-  // --------------------------------------------------------------- units
+  // units
   pob_ingress #(.IW(IW)) u_ingress (
     .clk, .rst, .scan_en,
     .gc_vld, .gc_data, .gc_sb,
@@ -143,7 +143,7 @@ module pob_part import pob_pkg::*; (
     .b0_lo_rd, .b0_hi_rd, .b1_lo_rd, .b1_hi_rd
   );
 
-  // --------------------------------------------------------------- SRAMs
+  // SRAMs
   fakeram_256x128 u_b0_lo (.clk(clk), .ce_in(b0_ce), .we_in(b0_we), .addr_in(b0_addr),
                            .wd_in(wd_lo), .rd_out(b0_lo_rd));
   fakeram_256x128 u_b0_hi (.clk(clk), .ce_in(b0_ce), .we_in(b0_we), .addr_in(b0_addr),

@@ -1,4 +1,5 @@
-// Register station of the top's channels (architecture, Top units: pob_pipe).
+// Register station of the top's channels (project specification, section
+// pob_pipe).
 // DEPTH flops in a row carry a bundle W bits wide; DEPTH 0 is a plain wire, so a
 // stage can be added where a placed run shows that a wire needs one.
 // RST 1 clears the stages to RST_VAL on the synchronous reset (valid bits);

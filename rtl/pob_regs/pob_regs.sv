@@ -1,5 +1,5 @@
-// Register port and register block (specification, section 9; architecture,
-// Top units: pob_regs).
+// Register port and register block (project specification, sections 9 and
+// pob_regs).
 // reg_clk side: a request is taken while idle, its fields held in reg_clk
 // registers, and a request toggle sent. clk side: the toggle arrives through
 // two flops; the fields, stable since before the toggle, are then read
@@ -35,7 +35,7 @@ module pob_regs
 );
   localparam logic [31:0] ID_VAL = 32'h0B0B_0001;   // block id, base revision
 
-  // ================================================================ reg_clk side
+  // reg_clk side
   logic        busy;        // a request is out, its acknowledge not back
   logic        start;
   logic        req_tgl;
@@ -88,7 +88,7 @@ module pob_regs
     end
   end
 
-  // ================================================================ clk side
+  // clk side
   logic req_s1, req_s2, req_seen;
   logic acc;                 // the access happens this cycle
   logic wr;
@@ -110,7 +110,7 @@ module pob_regs
     end
   end
 
-  // ---------------------------------------------------------------- decode
+  // decode
   logic w_ctrl, w_err_top, w_err_part;
   logic [NPART-1:0] w_rsv;
   assign w_ctrl     = wr && (f_addr == 10'h000);
@@ -120,7 +120,7 @@ module pob_regs
     assign w_rsv[p] = wr && (f_addr == 10'(8 + p));
   end
 
-  // ---------------------------------------------------------------- CTRL, CFG_RSV
+  // CTRL, CFG_RSV
   // A write to CFG_RSV below 8 stores 8, above 96 stores 96 (the whole word
   // is compared).
   logic [RSVW-1:0] rsv_w;
@@ -139,7 +139,7 @@ module pob_regs
     end
   end
 
-  // ---------------------------------------------------------------- sticky errors (W1C)
+  // sticky errors (W1C)
   // Writing 1 clears a bit; an event in the same cycle wins.
   logic                 err_seq_gap;
   logic [2*NPART-1:0]   err_part, err_ev;
@@ -158,7 +158,7 @@ module pob_regs
     end
   end
 
-  // ---------------------------------------------------------------- counters
+  // counters
   // One clock gate a counter, open on its event (and in reset).
   logic [31:0] beats_in    [NPART];
   logic [31:0] batches_out [NPART];
@@ -185,7 +185,7 @@ module pob_regs
   always_ff @(posedge g_out)   beats_out    <= rst ? '0 : beats_out + 32'd1;
   always_ff @(posedge g_stall) stall_cycles <= rst ? '0 : stall_cycles + 32'd1;
 
-  // ---------------------------------------------------------------- read
+  // read
   // The read data is taken on the access cycle and held until the next access.
   logic [31:0] rd;
   always_comb begin

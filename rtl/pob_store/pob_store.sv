@@ -1,5 +1,5 @@
 // Store ports: bank steering of the four SRAMs' pins and the read-data mux.
-// Architecture, Partition units (pob_store); specification, section 7; DR-1, DR-8.
+// Project specification, sections 7 and pob_store; DR-1, DR-8.
 //
 // Two banks, beat-interleaved; a bank is two fakeram_256x128 side by side,
 // bits 127:0 in _lo and 255:128 in _hi. A bank row is {block, slot}. The
@@ -56,7 +56,7 @@ module pob_store import pob_pkg::*; (
 
   assign rd_data = rp_bank ? {b1_hi_rd, b1_lo_rd} : {b0_hi_rd, b0_lo_rd};
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,

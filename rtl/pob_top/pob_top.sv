@@ -1,10 +1,11 @@
-// Top of Thunersee-POB (specification, sections 3, 6, 8, 9, 10 and 11;
-// architecture, Top ports, Top units, Latency and Clocks/reset/scan/Vt).
+// Top of Thunersee-POB (project specification, sections 3, 6, 8, 9, 10, 11,
+// Top units and Clocking, and section Latency and throughput).
 // Eight partitions u_part0 to u_part7, west to east, each serving one cluster
 // port; the assignment FIFO (pob_asg), the head of order (pob_hoo), the merge
 // (pob_merge), the register block (pob_regs) and the channel stations (pob_pipe).
 //
-// Pipeline from a head advance (architecture, Latency):
+// Pipeline from a head advance (project specification, section Latency and
+// throughput):
 //   E0 grant register in pob_hoo, loaded at the end of the cycle in which the
 //      old head's EOB beat is in the merge input register;
 //   E1 grant in the partition's input register (a repeated wire, no station);
@@ -71,7 +72,7 @@ module pob_top
   input  logic [NC-1:0]   scan_in,
   output logic [NC-1:0]   scan_out
 );
-  // Stations in the channels (architecture, Top units: pob_pipe). The
+  // Stations in the channels (project specification, section pob_pipe). The
   // announcement takes ANN_DEPTH stations, so an assignment accepted in cycle t
   // is at the partition ports in cycle t + 2 + ANN_DEPTH (at most t + 4).
   localparam int ANN_DEPTH = 1;
@@ -81,7 +82,7 @@ module pob_top
   localparam int RST_DEPTH = 2;
   localparam int ANN_LAT   = 2 + ANN_DEPTH;
 
-  // ---------------------------------------------------------------- reset
+  // reset
   // Two flops a domain, no reset of their own (synchronous-reset design).
   logic [1:0] rs_c, rs_r;
   always_ff @(posedge clk)     rs_c <= {rs_c[0], rst_n};
@@ -100,7 +101,7 @@ module pob_top
     pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_st (.clk, .rst(1'b0), .d(rs_c[1]), .q(part_rst_n[p]));
   end
 
-  // ---------------------------------------------------------------- partition nets
+  // partition nets
   logic [NPART-1:0]            p_drn_vld;
   logic [NPART-1:0][DW-1:0]    p_drn_data;
   logic [NPART-1:0][SBW-1:0]   p_drn_sb;
@@ -112,7 +113,7 @@ module pob_top
   logic [NPART-1:0]            p_sts_beat, p_sts_drop, p_sts_trunc;
   logic [NPART-1:0][S-1:0]     p_scan_out;
 
-  // ---------------------------------------------------------------- assignment, head of order
+  // assignment, head of order
   logic [NPART-1:0]               ann_vld;
   logic [SEQW-1:0]                ann_seq;
   logic [$clog2(FIFO_DEPTH)-1:0]  rd_sel;
@@ -146,7 +147,7 @@ module pob_top
   pob_pipe #(.W(NPART + SEQW), .DEPTH(GNT_DEPTH), .RST(1'b1)) u_st_gnt (
     .clk, .rst, .d({gnt_vld, gnt_seq}), .q({p_gnt_vld, p_gnt_seq}));
 
-  // ---------------------------------------------------------------- merge and raster output
+  // merge and raster output
   logic             ev_beat_out, ev_stall;
   logic [NPART-1:0] ev_batch_out;
 
@@ -158,7 +159,7 @@ module pob_top
     .ev_beat_out, .ev_stall, .ev_batch_out
   );
 
-  // ---------------------------------------------------------------- registers
+  // registers
   logic                       cfg_en;
   logic [NPART-1:0][RSVW-1:0] cfg_rsv;
   logic [NPART-1:0]           ev_beat_in, ev_drop, ev_trunc;
@@ -179,14 +180,14 @@ module pob_top
       .q({ev_trunc[p], ev_drop[p], ev_beat_in[p]}));
   end
 
-  // ---------------------------------------------------------------- scan
+  // scan
   // scan_in[p*S + k] feeds chain k of partition p; scan_in[8*S + k] chain k of
   // the top's own flops. The top's chains are stitched in layout: tied low here.
   assign scan_out = {{NT{1'b0}}, p_scan_out};
   logic unused_scan;
   assign unused_scan = ^scan_in[NC-1:NPART*S];
 
-  // ---------------------------------------------------------------- partitions
+  // partitions
   // Ports of pob_part: specification, section 4. No parameter override.
   pob_part u_part0 (
     .clk, .rst_n(part_rst_n[0]), .scan_en,
@@ -277,7 +278,7 @@ module pob_top
     .sts_beat(p_sts_beat[7]), .sts_drop(p_sts_drop[7]), .sts_trunc(p_sts_trunc[7])
   );
 
-  // ---------------------------------------------------------------- assertions
+  // assertions
   // DR-2: every accepted assignment is at its partition's ports within 4
   // cycles. Announcements leave in accept order, so it is enough that the
   // count of announcements never falls behind the count of accepts 4 cycles

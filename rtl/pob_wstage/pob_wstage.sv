@@ -1,5 +1,5 @@
 // Write staging: two beats (W0, W1) between ingress and the store.
-// Architecture, Partition units (pob_wstage); specification, section 7; DR-1.
+// Project specification, sections 7 and pob_wstage; DR-1.
 //
 // W0 holds the beat while the tail of its batch is read from the table
 // (forwarded from W1 when W1 writes the same batch). W1 steers the beat:
@@ -61,7 +61,7 @@ module pob_wstage import pob_pkg::*; #(
   output logic [DW-1:0]   wr_data
 );
 
-  // ----------------------------------------------------------------- W0
+  // W0
   logic            w0_vld;
   logic [IW-1:0]   w0_idx;
   logic            w0_eob, w0_eop;
@@ -80,7 +80,7 @@ module pob_wstage import pob_pkg::*; #(
     w0_data <= i_data;
   end
 
-  // ----------------------------------------------------------------- W1
+  // W1
   logic            w1_vld;
   logic [IW-1:0]   w1_idx;
   logic            w1_eob, w1_eop;
@@ -158,7 +158,7 @@ module pob_wstage import pob_pkg::*; #(
 
   assign pend = {1'b0, w0_vld} + {1'b0, w1_vld};
 
-  // --------------------------------------------------------------- assertions
+  // assertions
   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
   // and is read by them alone (synthesis drops it). A pattern, not one bit,
   // keeps a random or all-ones start state (gate-level runs of the top,
