@@ -516,8 +516,8 @@ cmp        1     its EOB beat is stored (W1)
 has        1     it has a block
 =========  ====  ====================================================
 
-An entry is open while ``vld`` is 1 and ``fin`` is 0. Only the four state bits
-are reset. The other fields are written before they are read.
+An entry is open while ``vld`` is 1 and ``fin`` is 0. Only the state bits and
+the pointers are reset. The other fields are written before they are read.
 
 Three pointers run over the ring:
 
@@ -596,8 +596,8 @@ A read issued in cycle r is clocked into the SRAM at the end of r. In r+1 the
 read data and the rebuilt sideband go to the output register, and ``drn_vld``
 is 1 in r+2. The sideband takes seq from the table, eob on the batch's last
 beat and eop from the link table. A block is released in the cycle after its
-last beat is read. ``drn_stop`` stops new reads from the cycle after it is
-registered, and the reads already issued still leave.
+last beat is read. ``drn_stop`` stops new reads one cycle after it reaches the
+partition, and the reads already issued still leave.
 
 IDLE, P1 and P2 take three cycles after a batch's last read, so the next batch
 of the same partition is armed before its grant can arrive.
@@ -647,8 +647,8 @@ admission counts are the entries of the skid buffer and the FIFO together, and
 the open batches of each cluster. They rise as an assignment enters the skid
 buffer and fall when its batch's EOB beat enters the merge. ``asg_rdy`` comes
 from a register and is computed from the counts after the current cycle, so
-the FIFO holds 126 entries at most and a cluster NB - 2 open batches at most
-(DR-2).
+the skid buffer and the FIFO hold 126 entries at most together and a cluster
+holds NB - 2 open batches at most (DR-2).
 
 The skid buffer drains one entry a cycle into the FIFO. On the same edge the
 seq check runs on the entry and the announcement register is loaded
@@ -860,10 +860,9 @@ in the channels, and the worst cut carries about 275 nets (DR-8). A logic
 column of at least 40 um east of the SRAMs carries the read data to the
 drain's output register and the drain pins.
 
-The cluster port registers and the write stage lie along the north edge under
-the cluster pins. The table and the allocator lie above the SRAMs' address
-pins, and the drain's output register by the edge that faces the centre. The
-flow holds every port register within 8 um of its pin's edge.
+The flow holds the port registers of the north and east edges within 8 um of
+their pins, so the cluster port registers lie under the cluster pins and the
+drain's output register by the edge that faces the centre.
 
 =========================================================  ==============================  =====
 pob_part ports                                             edge                            layer
@@ -944,7 +943,7 @@ Scan chains
 
 Every flop is a scan flop. The RTL has the scan ports with their outputs tied
 low, and the flow swaps each flop for its scan twin in the kit and stitches
-the chains by location.
+the chains in layout.
 
 - A chain holds 1,500 flops at most, all of one clock domain.
 - The chains of one level and one domain differ in length by 10% at most.
