@@ -540,7 +540,8 @@ The free list is a bitmap of the 128 blocks with a registered next free block
 tree of seven levels over the bitmap register, so an allocation reads a
 register and the search starts from registers alone. One block can be
 allocated (by W1) and one released (by the drain) in every cycle. The free
-count includes ``nf``.
+count includes ``nf``. A released block can be handed out again two cycles
+after its release at the earliest.
 
 The link table holds one entry a block in flops: the next block (7 bits), the
 bank of each beat in write order (4 order bits), the number of beats less one
@@ -552,8 +553,9 @@ pob_credit
 ~~~~~~~~~~
 
 The credit manager registers ``cfg_en`` and ``cfg_rsv`` at the edge, counts
-``out_g`` and ``out_r``, and drives ``gc_crd`` from a register. It issues by
-the rules of section 5.2, which the RTL refines in two points:
+``out_g`` and ``out_r``, and drives ``gc_crd`` from a register, so a credit
+decided in one cycle is on ``gc_crd`` in the next. It issues by the rules of
+section 5.2, which the RTL refines in two points:
 
 - ``avail`` also subtracts the beats in W0 and W1. Each has returned its
   credit in I1 and can still open a block in W1.
@@ -720,7 +722,9 @@ held fields, writes the register or loads the read data into a clk register,
 and toggles an acknowledge flag, which returns through two flops. The reg_clk
 side then loads ``reg_rdata`` from the held read data and raises ``reg_ack``.
 The fields stay stable from before the request toggle until the acknowledge,
-so they cross as qualified data. Section 9 gives the protocol and the map.
+so they cross as qualified data. At the nominal clocks ``reg_ack`` rises about
+three reg_clk cycles after the request is taken. Section 9 gives the protocol
+and the map.
 
 pob_pipe
 ~~~~~~~~
@@ -747,9 +751,9 @@ Latency and throughput
 
 The latency from a head-of-order advance to the first beat of the new head on
 ``ras_*`` is 8 cycles at most without contention (block implementation
-specification, Known risks). The base
-revision takes 5 cycles. The 3 spare cycles are spent only where a placed run
-shows that a long wire needs a station (section pob_pipe).
+specification, Known risks). The base revision takes 5 cycles. The 3 spare
+cycles are spent only where a placed run shows that a long wire needs a
+station (section pob_pipe).
 
 =====  ====================================================================
 cycle  where the new head's grant or first beat is
