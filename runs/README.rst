@@ -4,18 +4,19 @@ Runs
 ``runs.csv`` holds one row for each run of the flow or of sign-off that
 decided something, failed runs included. Each row names its record, a short
 ``.rst`` file in this folder with the cause, the fix and the figures before
-and after. ``signoff.csv`` is written by ``signoff run --record`` and is not
+and after. A run that decides something gets its row and its record in the
+commit that acts on it. ``signoff.csv`` is written by ``signoff run --record`` and is not
 edited by hand.
 
 ============  ================================================================
 column        meaning
 ============  ================================================================
-run           the run's name, usually its output folder under ``build/so/``
-              or ``build/signoff/``, else the make target and what set the
-              run apart
+run           the run's output folder under ``build/so/`` or
+              ``build/signoff/``, with a suffix where a folder served twice,
+              else the make target and what set the run apart
 date          date (UTC) of the commit that records the run
-commit        the commit whose message, ``doc/flow.rst`` or ``doc/reports/``
-              records the run
+commit        the commit that records the run, in its message, under
+              ``doc/`` or in a comment of the flow
 level         ``pob_part``, ``pob_top``, or ``block`` for flat timing over both
 stage         the last stage reached: ``synth``, ``place``, ``groute``,
               ``route``, ``eco``, ``signoff`` (whole or ``--only``), ``flat``
