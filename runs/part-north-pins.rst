@@ -28,7 +28,8 @@ gcell edges over capacity at the east channel's mouth and 30% left one.
 
 The sign-off timing run that the build folder keeps from this work
 (``build/so/pob_part_timing``) missed hold by 4.3 ps at FF on an ingress
-port path, before the ECO. After the ECO the whole partition run passed.
+port path, before the ECO. No commit records that run, so it has no row in
+``runs.csv``. After the ECO the whole partition run passed.
 
 Reports
 -------

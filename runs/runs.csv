@@ -14,7 +14,6 @@ top-flat-first,2026-12-24,be898f8,block,flat,-66.8,-1501.5,-57.5,,,173487.5,runs
 pob_top_full,2026-12-24,085bda4,pob_top,signoff,,,-11.6,,,173487.5,runs/top-first-whole-signoff.rst runs/top-port-buffers.rst runs/top-notched-abstract.rst runs/top-centre-channel.rst
 top-groute-centre8.208,2026-12-24,f287843,pob_top,groute,,,,2,,173487.5,runs/top-centre-channel.rst
 top-route-m4-notches,2026-12-24,f287843,pob_top,route,,,,,1776,,runs/top-notched-abstract.rst
-pob_part_timing-spread-pins,2026-12-24,f287843,pob_part,signoff,20.7,0.0,-4.3,,,16221.4,runs/part-north-pins.rst
 part-dr8-spread-pins,2026-12-24,f287843,pob_part,groute,,,,7,,16221.4,runs/part-north-pins.rst
 pob_part-base-spread-pins,2026-12-24,f287843,pob_part,signoff,4.6,0.0,6.0,,0,16221.4,runs/part-north-pins.rst
 top-route-centre9.936,2026-12-24,7eba424,pob_top,route,13.9,0.0,9.4,,0,173733.9,runs/top-centre-channel.rst runs/top-port-buffers.rst
