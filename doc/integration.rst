@@ -1,0 +1,287 @@
+Thunersee-POB: chip integration
+===============================
+
+``pob_top`` is delivered to the chip as one hard block of 1,218.672 x
+144.72 um in ASAP7. It stands between the geometry crossbar to the north and
+the raster engine to the south, runs its core on ``clk`` at 900 MHz and its
+register port on ``reg_clk`` at 200 MHz, and holds eight copies of the
+hardened partition ``pob_part`` with the top's own logic in the channels and
+the south band (project specification, sections Levels and names, and
+Floorplan). The chip places ``pob_top`` alone and never sees ``pob_part``,
+whose views are handed off for flat timing of the block.
+
+The base and final revisions keep the same ports, outline, pins and SRAM
+placement, so this page holds for both. The figures are those of the base
+revision, the only one built so far.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of one revision from its layouts, and
+``make handoff VARIANT=final`` those of the final revision. It runs the
+partition's stages up to its views, then the top's up to its route, and
+writes the views into ``build/handoff/<variant>/pob_part`` and
+``build/handoff/<variant>/pob_top``. Nothing of it is committed.
+
+=============  ==================================  =============================================
+view           file (``pob_top`` shown)            made from
+=============  ==================================  =============================================
+database       ``pob_top.odb``                     the final layout, after any ECO, copied
+DEF            ``pob_top.def``                     the same layout
+GDS            ``pob_top.gds``                     the same layout, with the partition's GDS as
+                                                   the cell of each ``u_partN``
+netlist        ``pob_top.v``                       the final netlist, scan chains stitched
+LEF abstract   ``pob_top.lef``                     written from the final layout
+Liberty        ``pob_top_SS.lib``, ``_TT``,        written from the final layout, one corner a
+               ``_FF``                             session (section Timing models)
+SPEF           ``pob_top_SS.spef``, ``_TT``,       the sign-off run of this layout
+               ``_FF``
+SDC            ``pob_top_func_SS.sdc`` and so on,  the level's constraint file read in each mode
+               one a mode and corner               at each corner as sign-off reads it
+=============  ==================================  =============================================
+
+The partition's folder holds the same set, named ``pob_part``. Its LEF and
+Liberty are those of its own views stage. ``manifest.txt`` lists every view
+with its size and sha256, the commit it was built from and the sign-off runs
+whose parasitics were taken. The target fails if a view is missing or empty.
+
+The parasitics are sign-off's. They are taken from the level's whole sign-off
+run (``build/signoff/pob_top-base``) if its report gives the sha256 of the
+DEF that is handed off. Otherwise a run of the parasitics check alone is made
+into ``build/handoff/<variant>/signoff``.
+
+Each SDC is the constraint file of the level (``flow/pob_top/func.sdc``) read
+with ``SIGNOFF_MODE`` set to ``func`` or ``shift`` on the routed database,
+with the corner's SPEF and the clock tree taken as built, and written back with
+every value resolved. The port delays count from a register next to the
+corner's mean clock arrival, so each corner has a file of its own. Times are
+in ps and capacitances in fF, as in the kit's Liberty. The register named can
+differ from the one that sign-off names, because sign-off times the clock
+gates without their enable condition. Both stand next to the mean.
+
+The target's own checks were seen to fail on bad inputs. The manifest failed
+on an empty LEF and on a hand-off with one SDC removed. The match of a sign-off
+report failed when given the partition's netlist in place of its DEF, and when
+given a DEF that the report does not name.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.084 um deep. Positions are in um from the
+block's south-west corner, from the LEF abstract of ``make handoff``. The
+port list and budgets are those of the project specification, section 3.
+
+=================================  =====  =====  ======  ==========================
+port                               dir    edge   layer   position
+=================================  =====  =====  ======  ==========================
+``gcN_vld``, ``gcN_sb``,           in     north  M5      above ``u_partN``, table
+``gcN_data``                                             below
+``gcN_crd``                        out    north  M5      above ``u_partN``
+``asg_vld``, ``asg_seq``,          in     north  M5, M7  x 579.360 to 580.632
+``asg_cl``
+``asg_rdy``                        out    north  M5      x 579.648
+``ras_vld``                        out    south  M5      x 551.616
+``ras_rdy``                        in     south  M5      x 551.808
+``ras_data``                       out    south  M5, M7  x 568.320 to 646.304
+``ras_sb``                         out    south  M5, M7  x 519.936 to 643.512
+``clk``                            in     south  M5      x 609.312
+``rst_n``                          in     south  M5      x 604.416
+``scan_en``                        in     south  M7      x 604.544
+``scan_in``, ``scan_out``          in,    south  M5, M7  ``[4N]`` to ``[4N+3]``
+``[0:31]``                         out                   under ``u_partN``
+``scan_in[32:35]``                 in     south  M5, M7  x 469.632 to 469.760
+``scan_in[36:39]``                 in     south  M5, M7  x 762.144 to 762.432
+``scan_out[32:39]``                out    south  M5, M7  x 597.248 to 598.912
+``reg_clk``                        in     west   M4      y 92.256
+``reg_req``, ``reg_wr``            in     west   M4      y 92.448, 94.272
+``reg_addr``, ``reg_wdata``        in     west   M4, M6  y 91.520 to 96.696
+``reg_ack``                        out    west   M4      y 92.352
+``reg_rdata``                      out    west   M4, M6  y 23.520 to 90.360
+``VDD``, ``VSS``                   inout  over   M7      section Power and grid
+=================================  =====  =====  ======  ==========================
+
+Where a group has pins on two layers, the LEF gives the layer of each pin.
+The cluster pins of ``u_part4`` to ``u_part7`` run in the opposite order,
+because those partitions are mirrored copies.
+
+===  ====================  ====================================
+N    x of ``gcN_*``        order from the west
+===  ====================  ====================================
+0    22.032 to 159.576     ``vld``, ``sb``, ``data``, ``crd``
+1    171.792 to 309.480    the same
+2    321.696 to 459.480    the same
+3    471.600 to 609.288    the same
+4    623.232 to 760.920    ``crd``, ``data``, ``sb``, ``vld``
+5    773.136 to 910.824    the same as 4
+6    923.040 to 1060.728   the same as 4
+7    1072.944 to 1210.632  the same as 4
+===  ====================  ====================================
+
+The abstract obstructs M1 to M7 over the whole outline, the pins included,
+and its obstructions reach 0.023 um beyond the north and south edges. The
+top met the same kind of abstract at the partitions' edges and routes on a
+copy with the pins opened (implementation flow, section 13.1).
+
+Clocks
+------
+
+The periods, the modes and the crossing between the two clocks are given in
+the project specification, section Clocking. ``clk`` and ``reg_clk`` are
+asynchronous, and the block bounds its own crossings, so the chip times no
+path between the two clocks at this block.
+
+Every port budget counts from the mean clock arrival at the block's registers,
+not from the ``clk`` pin (project specification, section Clocking, and the
+port budgets document, section The frame). The Liberty model carries the
+insertion as its clock tree paths and in every port arc. Chip clock tree
+synthesis must take the model's clock tree path as the pin's insertion delay,
+so that the block's registers are balanced to the chip's.
+
+The clock trees of both levels are being rebuilt now. The table holds the
+figures of the base revision's last full pass and will be refreshed from the
+new runs. Figures are in ps.
+
+========================================  ==========  ==========  ==========  ==============
+quantity                                  SS          TT          FF          run
+========================================  ==========  ==========  ==========  ==============
+``clk`` to the top's registers, mean      839         600         463         top sign-off
+``clk`` to the partition clock pins       461 to 464              253 to 256  clock stage
+``clk`` to the partitions' flops, flat    711 to 756              387 to 416  flat timing
+spread over every register, flat          160.7                   120.0       flat timing
+``clk`` clock tree path of the model,     590 to 838  418 to 599  321 to 473  hand-off
+least to largest, at 0 ps input slew
+``reg_clk`` to its registers, mean        404         297         233         top sign-off
+``reg_clk`` clock tree path of the        346 to 381  259 to 280  206 to 226  hand-off
+model, at 0 ps input slew
+========================================  ==========  ==========  ==========  ==============
+
+The runs:
+
+- top sign-off: ``signoff run signoff/pob_top.toml --record``, into
+  ``build/signoff/pob_top-base``
+- clock stage: ``make top-cts``, its ``reports/cts_clock.txt``
+- flat timing: ``make top-flat TOP_SO=build/signoff/pob_top-base
+  PART_SO=build/signoff/pob_part-base``
+- hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
+  ``pob_top_TT.lib`` and ``pob_top_FF.lib``
+
+The base revision misses the insertion budgets and the spread of the project
+specification, section Clocking. The README (State) gives the state of each.
+
+Reset
+-----
+
+``rst_n`` is low active and asynchronous at the pin. It can be asserted and
+released at any time against either clock.
+
+- Two flops synchronise it into each domain, ``rs_c`` on ``clk`` and ``rs_r``
+  on ``reg_clk``. The core reset then passes two register stations to each
+  partition and as many to the top's core logic, so the whole core leaves
+  reset on one ``clk`` edge.
+- Every flop has a synchronous reset or none (project specification, section
+  11), so ``clk`` and ``reg_clk`` must run while ``rst_n`` is low.
+- The project specification gives no least length of ``rst_n``. The top's
+  testbench holds it low for 40 cycles of ``clk`` and, in traffic, for 20.
+- The block's constraints bound ``rst_n`` to its synchronisers at 1,111 ps,
+  clock latency left out, with no hold check.
+
+Power and grid
+--------------
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS``. They run over the
+full height of the block, 0.544 um wide, one of each net every 5.4 um: 226
+``VDD`` straps from x = 1.4 um and 226 ``VSS`` straps from x = 0.728 um.
+Under them lie M6 straps along the strip every 5.4 um, M5 straps in the
+channels and the south band, and rails on M1 and M2. The M5 straps of each
+partition, which are its supply pins, join the M6 straps that cross it, and
+the SRAMs' M4 supply bars join the partition's M5 straps (project
+specification, section Power and IR drop).
+
+The chip's grid must connect to every M7 strap of both nets along its length.
+Sign-off's static drop analysis feeds the block at all of its M7 straps, so
+the figures below hold only for such a connection. The drop of the chip's
+grid above M7 is not part of the block's 2.5%.
+
+=====================================  =====  ==============================  ==================
+part of the supply path                share  measured                        run
+=====================================  =====  ==============================  ==================
+the top's grid, down to the partition  1.0%   1.12% on ``VDD``, 1.24% on      top sign-off
+pins                                          ``VSS`` (missed)
+inside the partition                   1.5%   0.37%                           partition sign-off
+sum of the two                         2.5%   1.61%                           block figures
+=====================================  =====  ==============================  ==================
+
+The partition sign-off is ``signoff run signoff/pob_part.toml``, into
+``build/signoff/pob_part-base``, and the block figures are
+``make block-figures`` on both runs. The drops rest on 230.9 mW at TT with the
+activity of the testbench's workload, of which the eight partitions take
+225.0 mW at their own run's power (top sign-off).
+
+Scan chains
+-----------
+
+Every flop is a scan flop, and the block has 40 chains, one a
+``scan_in``/``scan_out`` pair. The lengths are those of the scan chains
+document, from ``make scan-flush`` on the routed netlists.
+
+============  ========================================  ======  =========
+ports         chains                                    length  clock
+============  ========================================  ======  =========
+``[0:31]``    chain ``k`` of ``u_partN`` on ``4N + k``  1,357   ``clk``
+``[32:38]``   the top's own                             1,205   ``clk``
+``[39]``      the top's own                             83      ``reg_clk``
+============  ========================================  ======  =========
+
+- The shift takes 1,357 cycles, the longest chain's. In the run that the
+  scan chains document records, ``scan_out`` is the inverse of the bit
+  shifted in, except on chains 34 and 38, which carry one more inverter.
+- Each chain holds one clock and one edge.
+- In shift mode ``scan_en`` is 1, which selects every flop's scan input and
+  opens every clock gate. Both clocks run at 10 ns, and every port's budget
+  is 5,000 ps from the mean arrival. In functional mode ``scan_en`` is 0, and
+  the scan ports have 500 ps (port budgets document).
+- The constraints hold ``scan_en`` constant in both modes, so no path from it
+  is timed. It must settle before the first clock edge after it changes, and
+  the layouts give no figure for its delay.
+- The flush proves the shift path only. Capture, fault coverage and a test of
+  the SRAMs are not covered (scan chains document, section What is not
+  checked).
+
+Timing models
+-------------
+
+Each level's Liberty is written from its final layout, in functional mode,
+one corner a session, because with several corners loaded every view takes
+the slow corner's clock-to-output. The corners are SS (0.63 V, 100 C), TT
+(0.7 V, 25 C) and FF (0.77 V, 0 C). The wires are extracted in the session
+with the kit's rules, and the clocks are propagated through the built tree.
+No input has a driving cell while the model is written, so that the clock
+port's driver is not counted into every arc. The partition's constraint file leaves out its
+drivers for the views, and the drivers of the top's file are dropped while it
+is read. The top's model holds the partitions as their own models.
+
+- The writer leaves out exceptions given with ``-through`` or ``-to``. Here
+  they are the bounds between ``clk`` and ``reg_clk``, which lie inside the
+  block.
+- There is no model of shift mode. Shift timing at the chip takes the
+  netlist, the SPEF and the shift SDC.
+- The top's sign-off times the partitions by their models. Flat timing of
+  the block across both levels misses in the base revision (README, State).
+
+Estimates
+---------
+
+These figures rest on estimates rather than on the layout alone.
+
+- ``fakeram_256x128`` has one Liberty view, taken as typical. It stands at
+  every corner with 10% of derate, so every SRAM path in the SS and FF
+  models, and the partition's hold into the SRAMs, rests on it.
+- Power and static drop take each SRAM as 2.5 mW, as if it were accessed in
+  every cycle (project specification, section Power and IR drop).
+- The LEF files are abstracts written by the flow. The top routes on its own
+  copy of the partition's abstract with the pin edges opened, while sign-off
+  reads the partition's, and that check fails (``signoff/pending``).
+- The GDS holds no layout of the SRAMs. ``fakeram_256x128`` is an empty cell
+  there.
+- ASAP7 has one set of extraction rules. The three SPEF files are the same,
+  and the corners of the models differ in their cells only.
