@@ -34,7 +34,7 @@ $(HANDOFF_STAMPS)/part_layout.done: $(HANDOFF_STAMPS)/part_layout.key
 	cp $(PB)/pob_part.lef $(foreach c,$(HANDOFF_CORNERS),$(PB)/pob_part_$(c).lib) $(HANDOFF_PART)/
 	cp $< $@
 
-# top layout; its GDS already holds the partitions' layout
+# top layout, whose GDS holds the partitions' layout already
 $(HANDOFF_STAMPS)/top_layout.key: $(TB)/route.done FORCE
 	$(call key,$(TB)/final.odb $(TB)/final.def $(TB)/final.gds $(TB)/final.v,)
 $(HANDOFF_STAMPS)/top_layout.done: $(HANDOFF_STAMPS)/top_layout.key
@@ -53,7 +53,7 @@ $(HANDOFF_STAMPS)/top_views.done: $(HANDOFF_STAMPS)/top_layout.done $(HANDOFF_ST
 	done
 	touch $@
 
-# sign-off parasitics of exactly the layout handed off; the stamp names the run
+# sign-off parasitics of the layout handed off (the stamp names their run)
 $(HANDOFF_STAMPS)/part_spef.done: $(HANDOFF_STAMPS)/part_layout.done flow/handoff/parasitics.sh flow/handoff/match_run.tcl
 	bash flow/handoff/parasitics.sh signoff/pob_part.toml $(VARIANT) $(PB)/final.def $(HANDOFF_PART)/pob_part.def \
 	  $(HANDOFF_PART_RUN) $(HANDOFF)/signoff/pob_part-$(VARIANT) $(HANDOFF_PART)/pob_part > $@

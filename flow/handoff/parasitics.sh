@@ -1,9 +1,6 @@
 #!/bin/bash
 # parasitics.sh CONFIG VARIANT DEF COPY WHOLE OWN PREFIX
-# Copies the sign-off parasitics of the layout handed off (COPY, a copy of
-# DEF) to PREFIX_<corner>.spef, and prints the run they come from. The whole
-# run WHOLE serves if its report gives DEF's sha256; else a parasitics-only
-# run is made into OWN, which must then match.
+# Prints the sign-off run whose SPEF went to PREFIX_<corner>.spef.
 set -eo pipefail
 
 config=$1 variant=$2 def=$3 copy=$4 whole=$5 own=$6 prefix=$7

@@ -1,8 +1,5 @@
-# A level's constraints in one mode and at one corner, read as sign-off reads
-# them (the routed database, the sign-off parasitics, the tree built, clocks
-# propagated) and written back with every value resolved. The port delays
-# count from the register nearest the corner's mean clock arrival, so each
-# corner gets a file of its own.
+# The port delays count from the register nearest the corner's mean clock
+# arrival, so each mode and corner takes a session and a file of its own.
 source [file dirname [file normalize [info script]]]/../common/env.tcl
 set_thread_count $::POB(threads)
 
@@ -11,7 +8,7 @@ foreach lib [concat [pob_libs $corner] [pob_env POB_EXTRA_LIBS {}]] { read_liber
 read_db $::env(POB_DB)
 read_spef $::env(POB_SPEF)
 
-# SIGNOFF_MODE comes in from make's environment
+# as sign-off reads it, SIGNOFF_MODE from the environment
 set ::clock_tree_built 1
 read_sdc $::env(POB_SDC)
 set_propagated_clock [all_clocks]

@@ -1,7 +1,5 @@
-# Timing view of pob_top at one corner, and its LEF abstract, from the final
-# layout. As for the partition, each corner is written in a session of its
-# own: with several corners loaded every view takes the slow corner's
-# clock-to-output.
+# One corner a session, as for the partition: with several corners loaded,
+# every view takes the slow corner's clock-to-output.
 source [file dirname [file normalize [info script]]]/../pob_top/setup.tcl
 set_thread_count $::POB(threads)
 
@@ -26,7 +24,7 @@ set_routing_layers -signal $::LVL(sig_layers) -clock $::LVL(clk_layers)
 extract_parasitics -for_timing -ext_model_file $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_top_$corner -cell_name pob_top $out/pob_top_$corner.lib
-# the abstract comes with the slow corner; supply pins are the M7 straps
+# abstract with the slow corner, supply pins on the M7 straps
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/pob_top.lef
 }
