@@ -23,6 +23,11 @@ partition's stages up to its views, then the top's up to its route, and
 writes the views into ``build/handoff/<variant>/pob_part`` and
 ``build/handoff/<variant>/pob_top``. Nothing of it is committed.
 
+The views are those of the layouts as they stand. After the sign-off
+sequence (README, Building the layout), whose ECOs rewrite the final layouts,
+they are the views of the signed-off layouts. From a clean checkout the
+target builds each level up to its routed layout only, before any ECO.
+
 =============  ==================================  =============================================
 view           file (``pob_top`` shown)            made from
 =============  ==================================  =============================================
