@@ -1,17 +1,12 @@
 # Thunersee-POB implementation flow, partition first, then the top.
 #
-#   make part-synth part-floorplan part-place part-groute part-dr8
-#   make part-cts part-route part-views   (part-eco after a sign-off run)
-#   make top-synth top-floorplan top-place
-#   make part-images top-images
-#
 # Each stage is one Tcl file under flow/<level>/ and saves its database in
 # build/<level>/base/. A stage runs again only when the hash of its inputs
 # (files and settings) changes: each stage has a key file that is rewritten
 # only when that hash differs, so make's dates follow content.
 #
-# Kit and tools come from the environment: FLOW_HOME, PDK_ROOT, gatesyn,
-# laypnr, openroad. Nothing here names a machine's path.
+# The kit comes from the environment (FLOW_HOME) and the tools from PATH, by
+# the commands of tools/tools.mk.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -20,12 +15,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= $(error FLOW_HOME is not set)
 export FLOW_HOME
 
-THREADS  ?= 8
-export POB_THREADS := $(THREADS)
-VARIANT  ?= base
-LAYPNR   := laypnr -threads $(THREADS) -no_splash -exit
-GATESYN  := gatesyn
-OPENROAD ?= openroad
+include tools/tools.mk
+
+VARIANT ?= base
 
 PB := build/pob_part/$(VARIANT)
 TB := build/pob_top/$(VARIANT)

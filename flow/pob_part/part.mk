@@ -10,32 +10,32 @@ part-views: $(PB)/views.done
 part-images: $(PB)/images.done
 
 $(PB)/synth.key: FORCE
-	$(call key,$(PART_RTL) $(PART_SDC) $(PART_SETUP) flow/common/synth.tcl flow/pob_part/synth.tcl flow/common/synth_counts.tcl,threads=$(THREADS))
+	$(call key,$(PART_RTL) $(PART_SDC) $(PART_SETUP) $(SYNTH_FILES),threads=$(THREADS))
 $(PB)/synth.done: $(PB)/synth.key
 	@mkdir -p $(PB)/logs
 	POB_OUT=$(PB) POB_SDC=$(PART_SDC) POB_RTL="$(PART_RTL)" \
-	  $(GATESYN) flow/pob_part/synth.tcl > $(PB)/logs/synth.log 2>&1 || { tail -20 $(PB)/logs/synth.log; exit 1; }
-	tclsh flow/common/synth_counts.tcl $(PB)/synth_cells.txt $(PB)/synth_counts.txt
-	@grep -h "FLOW-040" $(PB)/logs/synth.log; cat $(PB)/synth_counts.txt
+	  $(SYNTH) pob_part > $(PB)/logs/synth.log 2>&1 || { tail -20 $(PB)/logs/synth.log; exit 1; }
+	$(SYNTH_COUNTS) $(PB)/synth_cells.txt $(PB)/synth_counts.txt
+	@$(SYNTH_SUMMARY) $(PB)/logs/synth.log; cat $(PB)/synth_counts.txt
 	cp $< $@
 
 $(PB)/floorplan.key: $(PB)/synth.done FORCE
 	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/laypnr.tcl,)
 $(PB)/floorplan.done: $(PB)/floorplan.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
 	cp $< $@
 
 $(PB)/place.key: $(PB)/floorplan.done FORCE
 	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,)
 $(PB)/place.done: $(PB)/place.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
 	@cat $(PB)/reports/place_summary.txt
 	cp $< $@
 
 $(PB)/groute.key: $(PB)/place.done FORCE
 	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/groute.tcl flow/common/laypnr.tcl flow/common/timing.tcl,)
 $(PB)/groute.done: $(PB)/groute.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/groute.log flow/pob_part/groute.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/groute.log flow/pob_part/groute.tcl > /dev/null
 	@cat $(PB)/reports/groute_summary.txt
 	cp $< $@
 
@@ -43,7 +43,7 @@ $(PB)/groute.done: $(PB)/groute.key
 $(PB)/cts.key: $(PB)/place.done FORCE
 	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl,)
 $(PB)/cts.done: $(PB)/cts.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/cts.log flow/pob_part/cts.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/cts.log flow/pob_part/cts.tcl > /dev/null
 	@cat $(PB)/reports/cts_summary.txt $(PB)/reports/cts_clock.txt
 	cp $< $@
 
@@ -51,7 +51,7 @@ $(PB)/cts.done: $(PB)/cts.key
 $(PB)/route.key: $(PB)/cts.done FORCE
 	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/finish.tcl,)
 $(PB)/route.done: $(PB)/route.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(LAYPNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
 	@cat $(PB)/reports/route_summary.txt
 	cp $(PB)/final.odb $(PB)/final.route.odb   # the routed database before any ECO
 	cp $< $@
@@ -67,9 +67,9 @@ part-dr8: $(PB)/groute.done
 $(PB)/views.key: $(PB)/route.done FORCE
 	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
 $(PB)/views.done: $(PB)/views.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(LAYPNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=TT POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_tt.log flow/pob_part/views.tcl > /dev/null
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=FF POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(PNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=TT POB_LEF=0 $(PNR) -log $(PB)/logs/views_tt.log flow/pob_part/views.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=FF POB_LEF=0 $(PNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
 	cp $< $@
 
 $(PB)/images.key: $(PB)/groute.done $(PB)/route.done FORCE
@@ -92,7 +92,7 @@ PART_SPEF ?= ss $(SO)/parasitics/SS.spef ff $(SO)/parasitics/FF.spef
 part-eco: $(PB)/route.done
 	@test -f $(PB)/final.route.odb || { echo "no final.route.odb: rerun the route stage first" >&2; exit 1; }
 	cp $(PB)/final.route.odb $(PB)/final.odb   # an ECO always starts from the routed database
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(LAYPNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(PNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
 	@cat $(PB)/reports/eco_summary.txt
 
 # The whole partition sign-off from committed files (README, Sign-off):

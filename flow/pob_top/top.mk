@@ -11,13 +11,13 @@ top-route: $(TB)/route.done
 top-images: $(TB)/images.done
 
 $(TB)/synth.key: FORCE
-	$(call key,$(TOP_RTL) $(TOP_SDC) $(TOP_SETUP) flow/common/synth.tcl flow/pob_top/synth.tcl flow/common/synth_counts.tcl,threads=$(THREADS))
+	$(call key,$(TOP_RTL) $(TOP_SDC) $(TOP_SETUP) $(SYNTH_FILES),threads=$(THREADS))
 $(TB)/synth.done: $(TB)/synth.key
 	@mkdir -p $(TB)/logs
 	POB_OUT=$(TB) POB_SDC=$(TOP_SDC) POB_RTL="$(TOP_RTL)" \
-	  $(GATESYN) flow/pob_top/synth.tcl > $(TB)/logs/synth.log 2>&1 || { tail -20 $(TB)/logs/synth.log; exit 1; }
-	tclsh flow/common/synth_counts.tcl $(TB)/synth_cells.txt $(TB)/synth_counts.txt
-	@grep -h "FLOW-040" $(TB)/logs/synth.log; cat $(TB)/synth_counts.txt
+	  $(SYNTH) pob_top pob_part > $(TB)/logs/synth.log 2>&1 || { tail -20 $(TB)/logs/synth.log; exit 1; }
+	$(SYNTH_COUNTS) $(TB)/synth_cells.txt $(TB)/synth_counts.txt
+	@$(SYNTH_SUMMARY) $(TB)/logs/synth.log; cat $(TB)/synth_counts.txt
 	cp $< $@
 
 # The partition's views are inputs by content only: they are the partition's
@@ -35,14 +35,14 @@ $(TB)/pob_part_top.lef: $(PB)/pob_part.lef flow/pob_top/abstract.tcl
 $(TB)/floorplan.key: $(TB)/synth.done $(TB)/pob_part_top.lef FORCE
 	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/laypnr.tcl,)
 $(TB)/floorplan.done: $(TB)/floorplan.key
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
 	@cat $(TB)/reports/floorplan_summary.txt
 	cp $< $@
 
 $(TB)/place.key: $(TB)/floorplan.done FORCE
 	$(call key,$(TB)/floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/place.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl,)
 $(TB)/place.done: $(TB)/place.key
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/place.log flow/pob_top/place.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/place.log flow/pob_top/place.tcl > /dev/null
 	@cat $(TB)/reports/place_summary.txt
 	cp $< $@
 
@@ -51,7 +51,7 @@ $(TB)/place.done: $(TB)/place.key
 $(TB)/cts.key: $(TB)/place.done FORCE
 	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
 $(TB)/cts.done: $(TB)/cts.key
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/cts.log flow/pob_top/cts.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/cts.log flow/pob_top/cts.tcl > /dev/null
 	@cat $(TB)/reports/cts_summary.txt
 	cp $< $@
 
@@ -61,7 +61,7 @@ $(TB)/cts.done: $(TB)/cts.key
 $(TB)/route.key: $(TB)/cts.done FORCE
 	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/finish.tcl flow/common/timing.tcl,)
 $(TB)/route.done: $(TB)/route.key
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/route.log flow/pob_top/route.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/route.log flow/pob_top/route.tcl > /dev/null
 	@cat $(TB)/reports/route_summary.txt
 	cp $< $@
 
@@ -85,7 +85,7 @@ PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
 top-eco: $(TB)/route.done
 	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) $(LAYPNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) $(PNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
 	@cat $(TB)/reports/eco_summary.txt
 
 # Flat timing across the hierarchy: the top's final netlist and the
@@ -95,7 +95,7 @@ top-flat:
 	@mkdir -p $(TB)/reports $(TB)/logs
 	for m in func shift; do \
 	  POB_DIR=$(TB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_PART_SO=$(PART_SO) POB_MODE=$$m \
-	    $(LAYPNR) -log $(TB)/logs/flat_$$m.log flow/pob_top/flat_sta.tcl > /dev/null || st=1; \
+	    $(PNR) -log $(TB)/logs/flat_$$m.log flow/pob_top/flat_sta.tcl > /dev/null || st=1; \
 	  cat $(TB)/reports/flat_$${m}_summary.txt 2>/dev/null || true; \
 	done; exit $${st:-0}
 
