@@ -6,7 +6,7 @@
 # typical corner (signoff, clocks).
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/../common/clock.tcl
 

@@ -2,7 +2,7 @@
 # the south edge, taps, power grid M1 to M5, pins by edge.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 
 pob_read_lefs
 pob_read_corner SS

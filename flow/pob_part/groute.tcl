@@ -2,7 +2,7 @@
 # guides, and timing on the global routes at SS and FF.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 
 pob_read_lefs

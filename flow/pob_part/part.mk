@@ -20,20 +20,20 @@ $(PB)/synth.done: $(PB)/synth.key
 	cp $< $@
 
 $(PB)/floorplan.key: $(PB)/synth.done FORCE
-	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/laypnr.tcl,)
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
 	cp $< $@
 
 $(PB)/place.key: $(PB)/floorplan.done FORCE
-	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,)
+	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,)
 $(PB)/place.done: $(PB)/place.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
 	@cat $(PB)/reports/place_summary.txt
 	cp $< $@
 
 $(PB)/groute.key: $(PB)/place.done FORCE
-	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/groute.tcl flow/common/laypnr.tcl flow/common/timing.tcl,)
+	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/groute.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl,)
 $(PB)/groute.done: $(PB)/groute.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/groute.log flow/pob_part/groute.tcl > /dev/null
 	@cat $(PB)/reports/groute_summary.txt
@@ -41,7 +41,7 @@ $(PB)/groute.done: $(PB)/groute.key
 
 # Clock tree and repair at SS and FF, from the placement.
 $(PB)/cts.key: $(PB)/place.done FORCE
-	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl,)
+	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl,)
 $(PB)/cts.done: $(PB)/cts.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/cts.log flow/pob_part/cts.tcl > /dev/null
 	@cat $(PB)/reports/cts_summary.txt $(PB)/reports/cts_clock.txt
@@ -49,7 +49,7 @@ $(PB)/cts.done: $(PB)/cts.key
 
 # Global and detailed route, fill, final database, DEF, netlist and GDS.
 $(PB)/route.key: $(PB)/cts.done FORCE
-	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/finish.tcl,)
+	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/finish.tcl,)
 $(PB)/route.done: $(PB)/route.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
 	@cat $(PB)/reports/route_summary.txt
@@ -65,7 +65,7 @@ part-dr8: $(PB)/groute.done
 # corner a session, from the constraints without set_driving_cell (POB_VIEWS;
 # closing notes, asap7).
 $(PB)/views.key: $(PB)/route.done FORCE
-	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
+	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/stage.tcl $(PNR_FILES),)
 $(PB)/views.done: $(PB)/views.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(PNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=TT POB_LEF=0 $(PNR) -log $(PB)/logs/views_tt.log flow/pob_part/views.tcl > /dev/null

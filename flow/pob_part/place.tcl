@@ -2,7 +2,7 @@
 # by location, design repair, detailed placement, placed timing at SS and FF.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/scan.tcl
 source $here/../common/timing.tcl
 source $here/../common/regions.tcl

@@ -3,7 +3,7 @@
 # database, DEF and GDS that sign-off reads (files.def, files.gds).
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/../common/finish.tcl
 

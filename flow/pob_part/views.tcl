@@ -8,7 +8,7 @@
 # partition's clock latency.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 
 set corner $::env(POB_CORNER)
 pob_read_lefs

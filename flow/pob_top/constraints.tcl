@@ -1,5 +1,5 @@
 # The top's constraints in the flow, from the clock tree on: the common ones
-# (flow/common/laypnr.tcl: scan_en free, its own paths cut, clocks
+# (flow/common/stage.tcl: scan_en free, its own paths cut, clocks
 # propagated once the tree stands) and one cut of the flow's own.
 #
 # The SDC gives every scan port a delay on clk. The top's last chain is on

@@ -9,7 +9,7 @@
 # flops; port registers within 30 ps of the mean; 100 ps over the hierarchy.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/../common/clock.tcl
 source $here/report.tcl

@@ -8,7 +8,7 @@
 # again, fill.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/finish.tcl
 source $here/constraints.tcl

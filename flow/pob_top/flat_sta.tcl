@@ -13,7 +13,7 @@
 # or when an input is missing.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 
 set mode $::env(POB_MODE)

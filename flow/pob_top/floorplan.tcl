@@ -3,7 +3,7 @@
 # the partitions' M5 straps, pins by edge.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 
 set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]

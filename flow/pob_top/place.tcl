@@ -4,7 +4,7 @@
 # partitions' views.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/scan.tcl
 source $here/../common/timing.tcl
 source $here/constraints.tcl

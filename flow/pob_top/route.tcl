@@ -6,7 +6,7 @@
 # M7); over the partitions only M6 and M7 are free.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/finish.tcl
 source $here/constraints.tcl

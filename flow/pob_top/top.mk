@@ -33,14 +33,14 @@ $(TB)/pob_part_top.lef: $(PB)/pob_part.lef flow/pob_top/abstract.tcl
 	tclsh flow/pob_top/abstract.tcl $< $@
 
 $(TB)/floorplan.key: $(TB)/synth.done $(TB)/pob_part_top.lef FORCE
-	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/laypnr.tcl,)
+	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/stage.tcl $(PNR_FILES),)
 $(TB)/floorplan.done: $(TB)/floorplan.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
 	@cat $(TB)/reports/floorplan_summary.txt
 	cp $< $@
 
 $(TB)/place.key: $(TB)/floorplan.done FORCE
-	$(call key,$(TB)/floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/place.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/scan.tcl flow/common/timing.tcl,)
+	$(call key,$(TB)/floorplan.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/place.tcl flow/pob_top/constraints.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/scan.tcl flow/common/timing.tcl,)
 $(TB)/place.done: $(TB)/place.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/place.log flow/pob_top/place.tcl > /dev/null
 	@cat $(TB)/reports/place_summary.txt
@@ -49,7 +49,7 @@ $(TB)/place.done: $(TB)/place.key
 # Clock tree: root at the south centre, the top's registers balanced to the
 # partitions' flops, scan_en tree, repair at SS and FF.
 $(TB)/cts.key: $(TB)/place.done FORCE
-	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/laypnr.tcl flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
+	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
 $(TB)/cts.done: $(TB)/cts.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/cts.log flow/pob_top/cts.tcl > /dev/null
 	@cat $(TB)/reports/cts_summary.txt
@@ -59,7 +59,7 @@ $(TB)/cts.done: $(TB)/cts.key
 # route (no violation), fill, final database, DEF, netlist and GDS with the
 # partitions' layout merged. The partition's GDS is an input by content.
 $(TB)/route.key: $(TB)/cts.done FORCE
-	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/laypnr.tcl flow/common/finish.tcl flow/common/timing.tcl,)
+	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/finish.tcl flow/common/timing.tcl,)
 $(TB)/route.done: $(TB)/route.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/route.log flow/pob_top/route.tcl > /dev/null
 	@cat $(TB)/reports/route_summary.txt
