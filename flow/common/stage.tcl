@@ -7,6 +7,7 @@
 set ::DIR $::env(POB_DIR)
 file mkdir $::DIR/reports $::DIR/logs
 set_thread_count $::POB(threads)
+source [file dirname [file normalize [info script]]]/../../tools/pnr_hooks.tcl
 
 # Technology, cells of every Vt, the SRAM, and extra LEFs (partition abstract).
 proc pob_read_lefs {{extra {}}} {
