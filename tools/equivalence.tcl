@@ -25,7 +25,7 @@ set libs [pob_libs SS]
 
 # reference from the RTL, without the ports that the netlist drives
 # differently (scan outputs)
-set command [list gatesyn ref --top $opt(-top) -o $out/in/ref.v]
+set command [list gatesyn ref --top $opt(-top) -o $out/in/ref.v --findings $out/findings.txt]
 foreach lib $libs { lappend command --lib $lib }
 foreach box $opt(-blackbox) { lappend command --blackbox $box }
 foreach port $opt(-remove) { lappend command --remove-port $port }
@@ -51,6 +51,15 @@ foreach port $opt(-remove) {
 set f [open $out/in/netlist.v w]; puts -nonewline $f $text; close $f
 file copy $opt(-stages) $out/in/stages
 
+# An x that the RTL leaves open (a read past the end of a table) may take any
+# value in the netlist, which golden_x: free would refuse.
+set golden_x free
+set f [open $out/findings.txt]
+foreach line [split [read $f] "\n"] {
+  if {[lindex $line 0] in {x undriven full_case parallel_case}} { set golden_x dont_care }
+}
+close $f
+
 set quoted [lmap lib $libs {string cat ' $lib '}]
 set job [open $out/job.yaml w]
 puts $job "input_paths:"
@@ -60,7 +69,7 @@ puts $job "verilog_design1_top: '$opt(-top)'"
 puts $job "verilog_design2_top: '$opt(-top)'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \[[join $opt(-clock) {, }]\]"
 if {[llength $opt(-hold)]} {
