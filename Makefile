@@ -54,6 +54,7 @@ endef
 include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
+include tests/ci/ci.mk
 include flow/block.mk
 include flow/signoff.mk
 

@@ -1,0 +1,3 @@
+clear_global_connect
+set inst [lindex [[ord::get_db_block] getInsts] 100]
+[$inst findITerm VDD] disconnect
