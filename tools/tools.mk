@@ -24,3 +24,6 @@ SIM := poppy sim
 # equivalence of a netlist with the RTL: see tools/equivalence.tcl
 EQ       := tclsh tools/equivalence.tcl
 EQ_FILES := tools/equivalence.tcl
+
+# commands that come with the machine, which CI checks for
+MACHINE_TOOLS := gatesyn laypnr poppy eqcheck
