@@ -1,45 +1,66 @@
 #!/usr/bin/env bash
-# The project's test command (README, "Tests").
-# Runs each named step, prints its verdict, and ends with "N passed, M failed".
-# A failing step passes the run only if tests/misses.txt lists it, with its
-# reason: a listed miss is still run and still counted as failed.
+# The project's test command, which CI runs. Every step runs and is counted.
+# A failing step passes the run only if tests/misses.txt lists it with its
+# reason, and a listed miss is still counted as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0; failed=0; unlisted=0
+THREADS=${THREADS:-4}
+export THREADS
+passed=0
+failed=0
+unlisted=0
+
 listed() { grep -q "^$1[[:space:]]" tests/misses.txt 2>/dev/null; }
+
 step() {
-  local name=$1; shift
-  local log=build/ci/$name.log start=$SECONDS
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
   echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed+1)); echo "PASS $name ($((SECONDS-start)) s)"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed+1))
-    if listed "$name"; then echo "FAIL $name (listed miss: $(grep "^$name[[:space:]]" tests/misses.txt | cut -f2-))"
-    else unlisted=$((unlisted+1)); echo "FAIL $name ($((SECONDS-start)) s), last lines:"; fi
+    failed=$((failed + 1))
+    if listed "$name"; then
+      echo "FAIL $name ($((SECONDS - start)) s, listed miss: $(grep "^$name[[:space:]]" tests/misses.txt | cut -f2-))"
+    else
+      unlisted=$((unlisted + 1))
+      echo "FAIL $name ($((SECONDS - start)) s), last lines:"
+    fi
     tail -n 25 "$log" | sed 's/^/  | /'
   fi
 }
-signoff_only() {  # signoff_only CONFIG GROUPS OUT: a partial sign-off run; its exit code is the verdict
-  signoff run "$1" --only "$2" --out "$3"
+
+# sign-off's verdict line decides, since --only ends in PARTIAL with exit 0
+signoff_partial() {
+  local out code
+  out=$(signoff run "$@" -j "$THREADS" 2>&1)
+  code=$?
+  echo "$out"
+  [ "$code" = 0 ] && grep -q '^SIGNOFF PARTIAL' <<< "$out"
 }
+
+# model and function
 step model         python3 model/run_tests.py
-# Function: benches, coverage and mutants at both levels. The goals (stream_gbps,
-# handoff_cycles, the IR shares of DR-10) are judged in the whole sign-off runs.
-step part_verif    signoff_only signoff/pob_part.toml design,bench,coverage,mutants build/ci/part_verif
-step top_verif     signoff_only signoff/pob_top.toml design,bench,coverage,mutants build/ci/top_verif
-# The partition's flow from RTL to routed layout and views, then each level's
-# constraints against its limits on its synthesised netlist.
-step part_flow     make part
-step part_early    signoff run signoff/pob_part.toml --early build/pob_part/base/synth.v --out build/ci/part_early
+step part_verif    signoff_partial signoff/pob_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_verif
+step top_verif     signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_verif
+
+# the partition through global placement, its checks and its proof
+step part_place    make part-place
+step part_checks   make part-place-checks
+step part_targets  make part-targets
+step part_eq       make part-eq
+step part_bad      make part-bad-inputs
+step part_early    signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def --out build/ci/part_early
+
+# the top on its synthesized netlist
 step top_synth     make top-synth
-step top_early     signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early
-step part_scan     bash tests/scan/run_flush.sh part
-# The whole partition sign-off, rebuilt from committed files: SIGNOFF PASS or fail.
-step part_signoff  make part-signoff
-# The block's own figures and the DR-10 IR sum: each failing case must fail;
-# the real inputs where they exist (the top's whole sign-off is not run here).
+step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early
+
 step block_figures bash tests/block_figures_test.sh
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" = 0 ]

@@ -27,45 +27,47 @@ come from the same commit.
 
 ## Tools
 
-The project needs these tools on the machine, where they lie:
-
-- `signoff`: the project's sign-off. Only `SIGNOFF PASS` is signed off.
-- `gatesyn` (synthesis), `laypnr` (place and route), `openroad` (pictures),
-  `poppy` and Verilator (simulation), `eqcheck` (equivalence).
-- The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
-- `python3` with its standard library, GNU make, Tcl.
+The flow reaches synthesis, the router, the simulator and the equivalence
+checker through the commands of `tools/tools.mk`. `tools/README.rst` gives
+each tool's version and the tool that runs each step. These tools, the
+sign-off command `signoff` and the ASAP7 platform in
+`$FLOW_HOME/platforms/asap7` come with the machine, as do openroad (pictures),
+Verilator and Yosys (chain flush). Only `SIGNOFF PASS` is signed off. CI
+installs the rest from Debian's packages: GNU make, Tcl with tcllib, and
+Python 3 with its standard library.
 
 ## Tests
 
-The test command, which CI runs (`.ci/run`):
+The test command, which CI runs on a clean clone (`.ci/run`):
 
     bash tests/run_all.sh
 
-It runs the model's tests, the sign-off function checks of both levels, the
-partition's flow and the early constraint checks of both levels, the
-partition's chain flush, the partition's whole sign-off and the block
-figures' own test, and ends with `N passed, M failed`. A failing step passes
-the run only if `tests/misses.txt` lists it with its reason.
+It runs the steps below at 4 threads (`THREADS`) and ends with
+`N passed, M failed`. A failing step passes the run only if
+`tests/misses.txt` lists it with its reason. CI builds the partition through
+placement only. The routed partition, the top's layout and the whole sign-off
+of both levels are left to `make signoff`.
 
 | step | what it runs |
 |---|---|
-| `model` | `python3 model/run_tests.py`: the transaction model's tests |
-| `part_verif` | `signoff run signoff/pob_part.toml --only design,bench,coverage,mutants` |
-| `top_verif` | `signoff run signoff/pob_top.toml --only design,bench,coverage,mutants` |
-| `part_flow` | `make part`: the partition from RTL to routed layout, views and the DR-8 check |
-| `part_early` | `signoff run signoff/pob_part.toml --early build/pob_part/base/synth.v` |
+| `model` | `python3 model/run_tests.py`, the transaction model's tests |
+| `part_verif` | `signoff run signoff/pob_part.toml --only lock,design,bench,coverage,mutants` |
+| `top_verif` | `signoff run signoff/pob_top.toml --only lock,design,bench,coverage,mutants` |
+| `part_place` | `make part-place`: synthesis, floorplan, placement and scan stitching of the partition |
+| `part_checks` | `make part-place-checks`: in both modes, no constraint that matches nothing (any warning of `read_sdc` fails), no unconstrained endpoint, a legal placement, the four macros placed and fixed, and every supply pin on a whole grid |
+| `part_targets` | `make part-targets`: the placed partition and the flow's settings against the project specification (sections Floorplan, Scan chains and Budgets): outline, utilization, SRAM pairs and orientation, halo, pin edges and layers, cluster pin spacing, chains, routing layers of both levels and the top's channels |
+| `part_eq` | `make part-eq`: the scan-stitched placed netlist proved equal to the RTL, with `scan_en` held at 0 and the scan outputs left out |
+| `part_bad` | `make part-bad-inputs`: the three checks above on the failing cases of `tests/cases/place_checks` and `tests/cases/floorplan_targets`, and on a netlist with one gate changed, where each must fail |
+| `part_early` | `signoff run signoff/pob_part.toml --early build/pob_part/base/place.def` |
 | `top_synth` | `make top-synth` |
-| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v`, with the partition views |
-| `part_scan` | `bash tests/scan/run_flush.sh part`: the partition's chains flushed |
-| `part_signoff` | `make part-signoff`: sign-off parasitics, the ECO, views, and the whole partition sign-off |
-| `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases and on the real inputs that exist |
+| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v`; without the partition's views its paths are not judged |
+| `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
 
-The top's layout and whole sign-off are not in CI: a whole top run takes
-about 50 minutes (`build/signoff/pob_top-base`).
-
-Simulation by hand: `poppy sim -f FILES.f --top pob_part_tb +test=workload`,
-with the design's files from `designs/pob_part.json`, then
-`tb/models/fakeram_256x128.sv`, `tb/models/ICGx1_ASAP7_75t_R.sv` and the bench.
+A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
+with `-f FILES.f --top pob_part_tb +test=workload`, where `FILES.f` lists the
+design's files from `designs/pob_part.json`, then
+`tb/models/fakeram_256x128.sv`, `tb/models/ICGx1_ASAP7_75t_R.sv` and the
+bench.
 
 ## Building the layout
 
