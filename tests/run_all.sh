@@ -4,12 +4,14 @@
 # reason, and a listed miss is still counted as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+rm -rf build/ci/results
+mkdir -p build/ci/results
+
+# The sign-off runs of the testbenches take most of the time and leave cores
+# idle between their jobs, so the flow runs beside them on one thread of the
+# THREADS in hand.
 THREADS=${THREADS:-4}
-export THREADS
-passed=0
-failed=0
-unlisted=0
+VERIFY_JOBS=$(( THREADS > 1 ? THREADS - 1 : 1 ))
 
 listed() { grep -q "^$1[[:space:]]" tests/misses.txt 2>/dev/null; }
 
@@ -18,49 +20,71 @@ step() {
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
+  local verdict
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    verdict=PASS
+  elif listed "$name"; then
+    verdict=MISS
   else
-    failed=$((failed + 1))
-    if listed "$name"; then
-      echo "FAIL $name ($((SECONDS - start)) s, listed miss: $(grep "^$name[[:space:]]" tests/misses.txt | cut -f2-))"
-    else
-      unlisted=$((unlisted + 1))
-      echo "FAIL $name ($((SECONDS - start)) s), last lines:"
-    fi
-    tail -n 25 "$log" | sed 's/^/  | /'
+    verdict=FAIL
   fi
+  echo "$verdict $((SECONDS - start))" > build/ci/results/$name
+  echo "$verdict $name ($((SECONDS - start)) s): $*"
 }
 
 # sign-off's verdict line decides, since --only ends in PARTIAL with exit 0
 signoff_partial() {
   local out code
-  out=$(signoff run "$@" -j "$THREADS" 2>&1)
+  out=$(signoff run "$@" 2>&1)
   code=$?
   echo "$out"
   [ "$code" = 0 ] && grep -q '^SIGNOFF PARTIAL' <<< "$out"
 }
 
-# model and function
-step model         python3 model/run_tests.py
-step part_verif    signoff_partial signoff/pob_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_verif
-step top_verif     signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_verif
+verification() {
+  step part_verif  signoff_partial signoff/pob_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_verif -j $VERIFY_JOBS
+  step top_verif   signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_verif -j $VERIFY_JOBS
+}
 
-# the partition through global placement, its checks and its proof
-step part_place    make part-place
-step part_checks   make part-place-checks
-step part_targets  make part-targets
-step part_eq       make part-eq
-step part_bad      make part-bad-inputs
-step part_early    signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def --out build/ci/part_early
+flow() {
+  export THREADS=1
+  step model         python3 model/run_tests.py
+  step part_place    make part-place
+  step part_checks   make part-place-checks
+  step part_targets  make part-targets
+  step part_eq       make part-eq
+  step part_bad      make part-bad-inputs
+  step part_early    signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def --out build/ci/part_early -j 1
+  step top_synth     make top-synth
+  step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early -j 1
+  step block_figures bash tests/block_figures_test.sh
+}
 
-# the top on its synthesized netlist
-step top_synth     make top-synth
-step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early
+flow &
+verification
+wait
 
-step block_figures bash tests/block_figures_test.sh
-
+steps="model part_verif top_verif part_place part_checks part_targets part_eq part_bad part_early top_synth top_early block_figures"
+passed=0
+failed=0
+unlisted=0
+for name in $steps; do
+  read -r verdict seconds < build/ci/results/$name 2>/dev/null || { verdict=FAIL; seconds=0; }
+  case $verdict in
+    PASS)
+      passed=$((passed + 1))
+      continue
+      ;;
+    MISS)
+      echo "listed miss $name: $(grep "^$name[[:space:]]" tests/misses.txt | cut -f2-)"
+      ;;
+    *)
+      unlisted=$((unlisted + 1))
+      echo "failed $name after $seconds s, last lines of build/ci/$name.log:"
+      ;;
+  esac
+  failed=$((failed + 1))
+  tail -n 25 build/ci/$name.log 2>/dev/null | sed 's/^/  | /'
+done
 echo "$passed passed, $failed failed"
 [ "$unlisted" = 0 ]
