@@ -42,11 +42,15 @@ The test command, which CI runs on a clean clone (`.ci/run`):
 
     bash tests/run_all.sh
 
-It runs the steps below at 4 threads (`THREADS`) and ends with
-`N passed, M failed`. A failing step passes the run only if
-`tests/misses.txt` lists it with its reason. CI builds the partition through
-placement only. The routed partition, the top's layout and the whole sign-off
-of both levels are left to `make signoff`.
+It runs the steps below on 4 threads (`THREADS`) and ends with
+`N passed, M failed`. The two sign-off runs of the testbenches take three of
+them, and the other steps run beside them on the fourth. A failing step
+passes the run only if `tests/misses.txt` lists it with its reason. CI builds
+the partition through placement only. The routed partition, the top's layout
+and the whole sign-off of both levels are left to `make signoff`. On a clean
+clone (`CI=true HOME= bash .ci/run`, commit `dd3d0da`) the run took 30
+minutes, on a machine shared with other jobs. The top's testbench sign-off
+run took 25 of them.
 
 | step | what it runs |
 |---|---|
