@@ -49,8 +49,9 @@ passes the run only if `tests/misses.txt` lists it with its reason. CI builds
 the partition through placement only. The routed partition, the top's layout
 and the whole sign-off of both levels are left to `make signoff`. On a clean
 clone (`CI=true HOME= bash .ci/run`, commit `dd3d0da`) the run took 30
-minutes, on a machine shared with other jobs. The top's testbench sign-off
-run took 25 of them.
+minutes, on a machine shared with other jobs, against an aim of 20. The
+top's testbench sign-off run took 25 of them, 20 in the mutants check, where
+sign-off proves each mutant on its own and the benches ran for 3 minutes.
 
 | step | what it runs |
 |---|---|
