@@ -55,8 +55,10 @@ flow() {
   step part_eq       make part-eq
   step part_bad      make part-bad-inputs
   step part_early    signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def --out build/ci/part_early -j 1
+  step part_views    make part-placed-views
   step top_synth     make top-synth
-  step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v --out build/ci/top_early -j 1
+  step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v \
+                       -D part_views=build/pob_part/base/placed_views --out build/ci/top_early -j 1
   step block_figures bash tests/block_figures_test.sh
 }
 
@@ -64,7 +66,7 @@ flow &
 verification
 wait
 
-steps="model part_verif top_verif part_place part_checks part_targets part_eq part_bad part_early top_synth top_early block_figures"
+steps="model part_verif top_verif part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
 passed=0
 failed=0
 unlisted=0

@@ -1,6 +1,6 @@
 # Checks of the placed partition, for CI (included by the Makefile at the
 # root). Each needs make part-place.
-.PHONY: part-place-checks part-targets part-eq part-bad-inputs
+.PHONY: part-place-checks part-targets part-eq part-bad-inputs part-placed-views
 
 # constraints, placement, macros and supply, in both modes
 part-place-checks: $(PB)/place.done
@@ -25,3 +25,11 @@ part-eq: $(PB)/place.done
 # the failing cases of the checks above
 part-bad-inputs: $(PB)/place.done
 	PNR="$(PNR)" EQ="$(EQ)" POB_RTL="$(PART_RTL)" bash tests/ci/bad_inputs.sh
+
+# Liberty views of the placed partition, so that the top's early run judges
+# the paths into and out of the partitions
+part-placed-views: $(PB)/place.done
+	for corner in SS TT FF; do \
+	  POB_CORNER=$$corner POB_VIEWS_DIR=$(PB)/placed_views POB_DIR=$(PB) POB_SDC=$(PART_SDC) \
+	    $(PNR) -log $(PB)/logs/placed_views_$$corner.log tests/ci/placed_views.tcl > /dev/null; \
+	done

@@ -65,7 +65,8 @@ sign-off proves each mutant on its own and the benches ran for 3 minutes.
 | `part_bad` | `make part-bad-inputs`: the three checks above on the failing cases of `tests/cases/place_checks` and `tests/cases/floorplan_targets`, and on a netlist with one gate changed, where each must fail |
 | `part_early` | `signoff run signoff/pob_part.toml --early build/pob_part/base/place.def` |
 | `top_synth` | `make top-synth` |
-| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v`; without the partition's views its paths are not judged |
+| `part_views` | `make part-placed-views`: Liberty views of the placed partition at SS, TT and FF, with ideal clocks |
+| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v -D part_views=build/pob_part/base/placed_views` |
 | `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
 
 A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
