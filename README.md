@@ -48,10 +48,13 @@ them, and the other steps run beside them on the fourth. A failing step
 passes the run only if `tests/misses.txt` lists it with its reason. CI builds
 the partition through placement only. The routed partition, the top's layout
 and the whole sign-off of both levels are left to `make signoff`. On a clean
-clone (`CI=true HOME= bash .ci/run`, commit `dd3d0da`) the run took 30
+clone (`CI=true HOME= bash .ci/run`, commit `64a6ef5`) the run took 29
 minutes, on a machine shared with other jobs, against an aim of 20. The
-top's testbench sign-off run took 25 of them, 20 in the mutants check, where
+top's testbench sign-off run took 24 of them, 19 in the mutants check, where
 sign-off proves each mutant on its own and the benches ran for 3 minutes.
+The lock check compares the limits files with the locked copy that sign-off
+finds beside the checkout. That clone, under `/tmp`, had none, so sign-off
+reported lock as N/A and the limits files went unchecked there.
 
 | step | what it runs |
 |---|---|
