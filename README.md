@@ -42,11 +42,19 @@ The test command, which CI runs on a clean clone (`.ci/run`):
 
     bash tests/run_all.sh
 
-It runs the steps below at 4 threads (`THREADS`) and ends with
-`N passed, M failed`. A failing step passes the run only if
-`tests/misses.txt` lists it with its reason. CI builds the partition through
-placement only. The routed partition, the top's layout and the whole sign-off
-of both levels are left to `make signoff`.
+It runs the steps below on 4 threads (`THREADS`) and ends with
+`N passed, M failed`. The two sign-off runs of the testbenches take three of
+them, and the other steps run beside them on the fourth. A failing step
+passes the run only if `tests/misses.txt` lists it with its reason. CI builds
+the partition through placement only. The routed partition, the top's layout
+and the whole sign-off of both levels are left to `make signoff`. On a clean
+clone (`CI=true HOME= bash .ci/run`, commit `64a6ef5`) the run took 29
+minutes, on a machine shared with other jobs, against an aim of 20. The
+top's testbench sign-off run took 24 of them, 19 in the mutants check, where
+sign-off proves each mutant on its own and the benches ran for 3 minutes.
+The lock check compares the limits files with the locked copy that sign-off
+finds beside the checkout. That clone, under `/tmp`, had none, so sign-off
+reported lock as N/A and the limits files went unchecked there.
 
 | step | what it runs |
 |---|---|
@@ -60,7 +68,8 @@ of both levels are left to `make signoff`.
 | `part_bad` | `make part-bad-inputs`: the three checks above on the failing cases of `tests/cases/place_checks` and `tests/cases/floorplan_targets`, and on a netlist with one gate changed, where each must fail |
 | `part_early` | `signoff run signoff/pob_part.toml --early build/pob_part/base/place.def` |
 | `top_synth` | `make top-synth` |
-| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v`; without the partition's views its paths are not judged |
+| `part_views` | `make part-placed-views`: Liberty views of the placed partition at SS, TT and FF, with ideal clocks |
+| `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v -D part_views=build/pob_part/base/placed_views` |
 | `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
 
 A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
