@@ -7,11 +7,12 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci/results
 mkdir -p build/ci/results
 
-# The sign-off runs of the testbenches take most of the time and leave cores
-# idle between their jobs, so the flow runs beside them on one thread of the
-# THREADS in hand.
+# The sign-off runs of the testbenches take most of the time, so they get
+# every core but those of the flow, which runs beside them on one thread.
+# Their results do not depend on the job count; the flow's thread count is
+# pinned.
 THREADS=${THREADS:-4}
-VERIFY_JOBS=$(( THREADS > 1 ? THREADS - 1 : 1 ))
+VERIFY_JOBS=${VERIFY_JOBS:-$(( $(nproc) > 4 ? $(nproc) - 3 : 1 ))}
 
 listed() { grep -q "^$1[[:space:]]" tests/misses.txt 2>/dev/null; }
 
