@@ -1021,3 +1021,483 @@ supply pins, and the SRAMs' M4 supply bars join the M5 straps. The top's grid
 is on M6 and M7, with its supply pins on M7, and each partition's M5 straps
 join the top's M6 straps that cross them. The implementation flow gives the
 widths and pitches.
+
+Final revision: cut-through
+---------------------------
+
+In the final revision the head batch leaves its partition while its cluster is
+still writing it. The drain follows the writer through the store, one beat a
+cycle, and takes a beat straight from the write stage when it has read every
+stored beat of the batch. Blocks go back to the free list as they are read,
+so a batch of any length passes through a partition. Truncation is gone.
+
+The ports, pins, outline and SRAM placement of both levels are those of the
+base revision. The change lies in pob_drain, in the outputs of pob_wstage to
+it, in a second release port of pob_alloc and in pob_credit. Every rule of
+the sections above holds in the final revision unless this section replaces
+it. Register ``ID`` reads 0x0B0B_0002 in the final revision.
+
+Start of the head batch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain prepares the drain-head batch as soon as its entry is valid, and
+does not wait for its EOB beat. When the batch has a block, IDLE, P1 and P2
+load the link entries of its first two blocks as in the base revision (section
+pob_drain). When it has none, the drain goes from IDLE to ARM with an empty
+cursor. The grant is unchanged: the drain starts in ARM on a grant with the
+batch's seq, held from before or in the grant input register, and then stays
+in ACT until it has sent the batch's EOB beat.
+
+A started drain sends one beat in each cycle in which ``drn_stop`` is low and
+a beat of the batch is ready, either a stored beat that it has not read or the
+beat that W1 writes in that cycle. Otherwise ``drn_vld`` is 0 in the
+corresponding cycle, and the batch goes on when its cluster sends more.
+
+The latency from a head advance (E0) to the first beat on ``ras_*`` stays 5
+cycles (section Latency and throughput) when the new head has a stored beat,
+or has its first beat in W1, by E1.
+
+The cursor and the copies of the link entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain keeps a cursor on the next beat of its batch: a block (``a_blk``)
+and a position in it (``a_j``). It holds copies of two link entries in
+registers, ``cur`` for the cursor's block and ``nx`` for the block after it
+(``pf``), as the base revision does. In the final revision the batch's tail
+block still grows while the drain reads it, and the link table changes under
+the copies. Every write that W1 makes to the drain-head batch is therefore
+taken into the copies on the same edge on which it enters the link table:
+
+- a beat appended to the cursor's block adds its bank and EOP flag to ``cur``
+  and raises its beat count;
+- a beat that opens a new block after the cursor's block closes ``cur``, sets
+  ``pf`` to the new block, and loads ``nx`` from W1 (one beat, its bank);
+- a beat appended to ``pf`` is added to ``nx``.
+
+The copies are thus never older than the link table. ``nx`` is also reloaded
+from the link table at ``pf`` in every cycle, as in the base revision. A block
+is closed when the batch has a later block. Only a closed block is left by
+the cursor, and a closed block holds at least two beats (section pob_wstage),
+so the prefetch into ``nx`` has landed when the cursor leaves a block.
+
+``rv`` is 1 when the beat at the cursor is stored and not yet read. Its
+address is then in ``rd_bank`` and ``rd_row``. When ``rv`` is 0 the drain has
+read every stored beat of the batch, and the next beat that W1 writes for
+the batch is the next one to send.
+
+The drain's decision in a cycle uses registers alone: the state, ``rv``,
+``drn_stop``, the grant, and whether W1 holds a beat of the drain-head entry
+(a compare of W1's entry index with the drain head). ``rd_fire`` does not
+depend on W1, so the write stage steers by it as in the base revision.
+
+========================  ======================  ==============  ================================
+case                      condition               sent            next cursor and read address
+========================  ======================  ==============  ================================
+read within a block       ``rv``, beat not last,  SRAM read       next position, address from
+                          more beats in ``cur``                   ``cur``
+read, block closed        ``rv``, last beat of    SRAM read       first beat of ``pf``, address
+                          ``cur``, closed                         from ``nx``; block released
+read, W1 follows          ``rv``, last beat of    SRAM read       the beat in W1, address from W1
+                          ``cur``, open, W1                       (forwarded); block released if
+                          writes the batch                        W1 opens a new one
+read, writer caught       ``rv``, last beat of    SRAM read       past the last beat; ``rv`` 0
+                          ``cur``, open, no W1
+                          beat of the batch
+read of the EOB beat      ``rv``, EOB             SRAM read       batch done; block released;
+                                                                  entry freed
+bypass                    ``rv`` 0, W1 writes     W1's beat       past that beat; ``rv`` stays 0;
+                          the batch                               block released if W1 opens a
+                                                                  new one
+bypass of the EOB beat    ``rv`` 0, W1 writes     W1's beat       batch done; the cursor's block
+                          the batch's EOB                         and a block that the EOB opens
+                                                                  released; entry freed
+forward                   ``rv`` 0, not sending   nothing         the beat in W1, ``rv`` 1,
+                          (stop, or no grant),                    address from W1; block released
+                          W1 writes the batch                     if W1 opens a new one
+hold                      any other               nothing         unchanged; the copies take W1's
+                                                                  writes
+========================  ======================  ==============  ================================
+
+"Sending" means that the drain is in ACT, or in ARM with its grant, and
+``drn_stop`` is low. A beat is last in ``cur`` when its position is the
+block's beat count less one. The EOB beat is known by the drain from the
+table's ``cmp`` and tail when the batch was complete before it was loaded,
+and from W1's EOB flag otherwise.
+
+Write-to-read bypass
+~~~~~~~~~~~~~~~~~~~~
+
+When the store holds no unread beat of the head batch (``rv`` is 0), the drain
+is sending, and W1 writes a beat of that batch, the beat is sent from the
+write stage. W1's data register is copied into the bypass register
+(``byp_q``, 256 bits) on that edge. In the next cycle it takes the place of
+the SRAM read data at the output register's multiplexer, exactly where a
+read issued in the bypass cycle would arrive, so a bypassed beat and a read
+beat have the same timing behind the drain.
+
+The bypassed beat is written to the store as well, into the bank and slot
+that W1 chooses, and its block, link entry and table entry are updated as for
+any beat. The allocator, the link table and the credit backing are therefore
+those of the base revision. Because the bypass reads no SRAM, ``rd_fire`` is
+0 and W1 steers as it does with the drain idle.
+
+A 7-beat batch, granted and armed with an empty cursor, whose cluster sends
+beats 0 to 5 on ``gc_*`` in cycles t to t+5, pauses, and sends the EOB beat
+(6) in cycle t+9:
+
+=====  =======  =====  =====  ==============================  =====  =====
+cycle  ``gc``   I1     W0     W1 and drain                    drn    ras
+=====  =======  =====  =====  ==============================  =====  =====
+t      0
+t+1    1        0
+t+2    2        1      0
+t+3    3        2      1      0: opens block A, bank 0;
+                              bypass
+t+4    4        3      2      1: A bank 1; bypass
+t+5    5        4      3      2: A bank 0 slot 1; bypass      0
+t+6             5      4      3: A bank 1 slot 1; bypass      1
+t+7                    5      4: A is full, opens B, bank 0;  2      0
+                              bypass; A released
+t+8                           5: B bank 1; bypass             3      1
+t+9    6                                                      4      2
+t+10            6                                             5      3
+t+11                   6                                             4
+t+12                          6: B bank 0 slot 1; bypass of          5
+                              the EOB; B released
+t+13
+t+14                                                          6
+t+15
+t+16                                                                 6
+=====  =======  =====  =====  ==============================  =====  =====
+
+The raster engine sees ``ras_vld`` at 0 in cycles t+13 to t+15, inside the
+batch. Had ``drn_stop`` held the drain in cycles t+5 and t+6, beats 2 and 3
+would have been stored (a forward, then a hold) and read from the SRAM in
+t+7 and t+8, and beats 4 and 5 in t+9 and t+10, each two cycles later at the
+output than in the table. The drain would then be caught up again, and beat 6
+would go by the bypass.
+
+Pointer chase with the bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chase stays one cycle, with no multicycle exception. The read address of
+the next cycle is chosen among three sources, all ready early in the cycle:
+the ``cur`` copy (next position in the block), the ``nx`` copy (first beat of
+the next block), and W1's write address (forward). W1's bank comes from the
+base revision's steering (``rd_fire``, ``rd_bank`` and W1's used-slot
+registers), and its row from ``nf`` or W1's tail register. None of them passes
+through the link table's read port in the same cycle, so the longest path is
+the base revision's chase with one more 3:1 multiplexer before the
+``rd_bank`` and ``rd_row`` registers. The bypass data path runs from W1's
+data register to ``byp_q`` and from ``byp_q`` through the output multiplexer,
+both register to register.
+
+Block release
+~~~~~~~~~~~~~
+
+A block is released when the cursor leaves it, which happens only once the
+block is closed, or when the drain sends the batch's EOB beat. The tail block
+of a batch that is still being written is never released, even when every
+beat in it has been read, because W1 can still append to it or write its next
+pointer. A released block is thus never written again by its old batch.
+
+The bypass of an EOB beat that opens a new block releases two blocks in one
+cycle, the cursor's block and the new one. pob_alloc takes two releases a
+cycle in the final revision. Its free count can then rise by two while one
+block is allocated.
+
+Because each read block returns to the free list, a head batch occupies the
+blocks of its unread beats and one more, and its length is not bounded.
+
+Credits, reserve and truncation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit rules of section Credit accounting in a partition hold unchanged,
+with ``avail`` counting the kept block as before. R stays a floor for the
+general credits, with the same range.
+
+Truncation is removed. In the base revision it started only when the oldest
+unfinished batch was head of order, the drain head and granted, with no block
+left to back a credit. In the final revision that batch streams, and the
+blocks that it has been read from come back, so it needs no slot beyond the
+store. ``sts_trunc`` and ``ERR_PART.trunc`` stay 0, ``DISCARDS[p]`` counts
+dropped beats only, and the kept block is never used.
+
+Younger batches are stored, not drained, until they become head of order, as
+in the base revision. Their beats spend general credits, which never take the
+unbacked free store below R. A younger batch is not truncated either. When
+the store is full its cluster waits for credits, and once the batch is the
+oldest unfinished it has the reserved pool and streams when it becomes head.
+Every batch is therefore delivered whole, whatever its length, and the
+guaranteed length of 2R beats (section Reserve and truncation) applies to the
+base revision only.
+
+The head batch always gets a credit. A general credit goes out only when
+``avail`` stays at least R + 16 - ``out_r`` after it. From then on ``avail``
+falls only when a reserved credit goes out, and rises by one for each beat
+appended to a block and for each block released. While the head is caught
+up, every block that its beats opened has been released but its open tail.
+So when the head is caught up with no reserved credit out, ``avail`` is at
+least R + 13 (the pool of 16, less the open tail block and two beats in W0
+and W1), and a reserved credit goes out. With a reserve of 0 and a pool of
+one credit the head can wait for ever (section Findings, finding 1). The
+least R of 8 leaves ample margin. The store can still fill while
+``drn_stop`` or a late grant holds the drain, and the cluster then waits for
+the raster engine or the grant, not for a batch of its own.
+
+Reset in mid-stream
+~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the drain state as in the base revision. The new
+registers that have a reset are the second release's valid bit and the
+bypass qualifier of the read in flight. The cursor, the copies and ``byp_q``
+have none, because the drain writes them in IDLE or in a bypass before it
+reads them.
+
+A reset in mid-stream can cut a batch whose first beats have left on
+``ras_*`` while its cluster was still writing it. No EOB beat follows for
+that batch. The clusters, the distributor and the raster engine are reset
+with the block. After reset ``ras_vld`` is 0 until the first batch assigned
+after reset is granted, and the first beat that the raster engine sees is
+that batch's first.
+
+Figures under cut-through
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench measures the figures of section Figures and how the bench measures
+them on the final revision as follows.
+
+- ``stream_gbps`` is taken over batches whose cluster sends one beat a cycle
+  from the batch's first beat to its EOB, with ``ras_rdy`` high, whether the
+  batch is stored before its grant or streams while written. Such a batch
+  leaves one beat a cycle, so the figure must be at least 230. A batch whose
+  cluster pauses has gaps inside it and does not count.
+- ``handoff_cycles`` counts from a batch's EOB beat on ``ras_*`` to the next
+  batch's first beat, when that batch had a stored beat, or its first beat in
+  W1, in the cycle after the old head popped. It must be 8 at most, and is 5
+  in the base revision's timing.
+- ``stream_total_gbps`` is printed for information.
+
+New state and signals
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====  =====  =========================================
+register (pob_drain)   bits  reset  meaning
+=====================  ====  =====  =========================================
+``rv``                 1     no     the beat at the cursor is stored and
+                                    unread; ``rd_bank`` and ``rd_row`` hold
+                                    its address
+``cb``                 1     no     the cursor has a block
+``a_j``                3     no     position in the block, 0 to 4 (4: every
+                                    beat of a full open block has been read)
+``cur_n``              3     no     beats in the cursor's block, replacing
+                                    the base revision's count
+``cur_cl``, ``nx_cl``  2     no     the cursor's block, and the next block,
+                                    is closed
+``b_cmp``              1     no     the batch's EOB beat is written; ``b_tb``
+                                    then holds its block
+``byp_q``              256   no     bypass data, loaded from W1
+``p_byp``              1     yes    the beat in flight comes from ``byp_q``
+``rel2_vld``           1     yes    second release
+``rel2_blk``           7     no     its block
+=====================  ====  =====  =========================================
+
+========================  ==================  ==================================
+signal                    from, to            meaning
+========================  ==================  ==================================
+``w1_head``               pob_wstage, drain   W1 writes a beat of the drain-head
+                                              entry in this cycle
+``w1_bank``, ``w1_row``   pob_wstage, drain   bank and row of that beat (the
+                                              store write port's own)
+``w1_new``, ``w1_link``   pob_wstage, drain   it opens a new block, and whether
+                                              that block follows an earlier one
+``w1_pos``                pob_wstage, drain   its position in its block
+``w1_eob``, ``w1_eop``    pob_wstage, drain   its EOB and EOP flags
+``w1_data``               pob_wstage, drain   its data, for ``byp_q``
+``dh_idx``                pob_btab, wstage    index of the drain-head entry
+``dh_has``                pob_btab, drain     the drain-head batch has a block
+``rel2_vld``              pob_drain, alloc    second release, with ``rel2_blk``
+========================  ==================  ==================================
+
+pob_btab frees the drain-head entry when its EOB beat is sent. In the final
+revision that can be the cycle in which W1 writes the EOB beat and sets
+``cmp``, so the check that a freed entry is complete must accept a ``cmp``
+set on the same edge. pob_credit never starts truncation, and pob_ingress
+never discards.
+
+Cost
+~~~~
+
+An estimate against the base partition's 15,825 cells at synthesis (README,
+section Figures):
+
+=============================================  ======
+addition                                       cells
+=============================================  ======
+``byp_q`` and its clock gate                   260
+third input of the read-data multiplexer       256
+chase: copies' write merge, forward, cursor    320
+second release port of the free list           290
+W1 outputs, drain-head compare, table view     30
+total                                          1,156
+=============================================  ======
+
+That is 7.3% more logic, of which the pointer loop (chase, release and the
+W1 compare) is 640 cells and the bypass data path 516. The floorplan allows
+8% (section Floorplan).
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol. ``make model`` runs each for the base
+revision and for cut-through, runs each with a deliberately broken rule,
+which must fail, and fails on any other outcome or on a run over five
+minutes. The runs are outside CI, and their logs and counterexamples are
+written under ``build/model/murphi``.
+
+``model/murphi/link.m`` holds the messages between the distributor, the top,
+two partitions with their clusters, and the raster engine: assignment,
+announcement, credits of both classes, beats, grant and drain. One rule sends
+or takes one message. A message that its receiver does not expect in its
+state is an error: a beat of a batch that is not open, a beat whose class
+differs from the partition's, a beat with no credit of its class, a grant for
+a batch that is not the drain head, an announcement into a full table, and a
+drained beat from a partition that does not own the head.
+
+``model/murphi/pointer.m`` holds one partition cycle by cycle: I1, W0 with
+its forward from W1, W1 with bank steering, the allocator with its bitmap,
+``nf`` and link table, the open-batch table, the credit counts with the
+RTL's issue rules, truncation, the drain's states, cursor, copies, forward
+and bypass, the read in flight and the output register. One rule is one clock
+cycle, whose inputs (a beat of any open batch, an announcement, a grant,
+``drn_stop``) are chosen freely within the link rules.
+
+Both models check:
+
+- ownership: a block is on the free list, in a release register, or owned by
+  one batch, and only its owner writes, reads and releases it; every credit
+  has a block behind it, and the free count matches the free list;
+- data: every beat that leaves is the beat written (batch, index, EOB);
+- order: batches leave in assignment order, and beats in order within each;
+- deadlock: from every state, every batch can still be delivered.
+
+Each model also takes one reset in mid-stream, after which every field that
+has no reset is undefined. Reading an undefined field is an error, so the
+models show that no such field is read before it is written. Cover
+properties, which fail when they are never reached, show that the runs
+contain a bypass, a drain caught up at an open tail block, two releases in
+one cycle, W0 taking its tail from W1, a truncated batch (base revision), and
+a head batch drained while its cluster writes it.
+
+======================  ==================  ====================  ====================
+size                    link model          pointer model         pointer model, long
+                                                                  batches
+======================  ==================  ====================  ====================
+clusters, partitions    2, 2                1, 1                  1, 1
+batches, table entries  3, NB 2             3, NB 2               3, NB 2
+batch length            1 to 3 beats        1 to 3 beats          1 to 5 beats
+store                   3 blocks            5 blocks of 4 slots   4 blocks of 4 slots
+R, reserved, general    0, 1, 1             0, 2, 1               0 (base) or 1
+                                                                  (cut-through), 1, 1
+deadlock checked        yes                 yes                   no
+======================  ==================  ====================  ====================
+
+The long-batch runs reach the cases that need five beats (two releases in one
+cycle, truncation in the pointer pipeline), and leave out the deadlock check
+to stay under five minutes. Their reserve differs by revision because the
+base revision truncates only when the store is full, and because R = 0
+deadlocks under cut-through at that size (finding 1 below). The pointer model
+needs two reserved credits: with one in each pool, a batch never has two
+beats back to back, and the W0 forward and a drain that follows its writer
+at one beat a cycle were not reached. It needs a store of five blocks,
+because the RTL's general issue asks for R + 4 free blocks beyond the staged
+beats and the outstanding general credits.
+
+To write the models the following was decided, and is stated above: the
+bypassed beat is also written to the store; the drain's copies take W1's
+writes on the same edge; a beat that W1 writes while the drain is caught up
+and not sending has its address forwarded; a block is released only when the
+cursor leaves it closed or at EOB, with two releases a cycle; the read
+decision uses no signal of W1 but its entry index; the drain prepares a batch
+as soon as its entry is valid; a freed entry may have its ``cmp`` set on the
+same edge.
+
+What they leave out: the link model stores one beat a block and has no
+pipeline timing, and it takes the dispatch gap (section The link) as an
+order, so that a cluster sends a batch only after its announcement has
+landed. The pointer model has no EOP flags, lets the grant come at any time
+after the previous batch has left, returns credits to the cluster in the
+cycle of issue, and leaves the merge and its skid buffer out (``drn_stop`` is
+a free input). Neither covers the register port or a change of ``cfg_rsv``.
+
+Findings
+~~~~~~~~
+
+1. Under cut-through, with R = 0 and one reserved credit, the head batch can
+   wait for ever (pointer model, 4 blocks, batches of up to 4 beats). In the
+   counterexample, batch 1 is head of order and has read its first beat,
+   which sits alone in its open tail block. Batch 2, younger, is finished and
+   holds a block that it filled with a general credit. The cluster holds a
+   general credit that it has no batch to spend on. Of the two free blocks,
+   one is the kept block and one backs that credit, so ``avail`` is 0 and no
+   reserved credit goes out. The base revision leaves the same state by
+   truncating batch 1. Resolution: the bound in section Credits, reserve and
+   truncation, which the least R of 8 meets. The model passes at R = 1.
+2. Under cut-through, general credits that ignore the floor deadlock the
+   block (link model, broken rule): the younger batches fill the store, and
+   the head batch, granted and unfinished, has no block for its next beat.
+   The base revision ends it by truncation. The floor is therefore kept in
+   the final revision.
+3. While the models were written, the bypass of an EOB beat that opens a new
+   block was found to release two blocks in one cycle, and a bypassed EOB beat
+   to free its entry on the edge that sets ``cmp``. Both are stated above.
+
+The broken rules that each model must catch, and what it reports:
+
+=================================  ============================  ==========================================
+run                                broken rule                   the model's report
+=================================  ============================  ==========================================
+``link_base_class``                the partition classes a beat  beat class differs between cluster and
+                                   by its drain head             partition
+``link_cut_no_floor``              general credits ignore the    every batch can still be delivered:
+                                   floor (finding 2)             violated
+``pointer_base_no_forward``        W0 reads the table tail       beat out of order or lost: two back-to-back
+                                   without W1's forward          beats take the same slot
+``pointer_cut_bypass_first``       the bypass goes ahead of      bypassed beat is not the next one
+                                   stored unread beats
+``pointer_cut_rsv0``               R = 0 with one reserved       every batch can still be delivered:
+                                   credit (finding 1)            violated
+=================================  ============================  ==========================================
+
+Each finding is a test of the transaction model (``model/test_cut_through.py``)
+and a case for the benches (section Cases for the benches).
+
+Cases for the benches
+~~~~~~~~~~~~~~~~~~~~~
+
+The benches of both levels must cover these cases on the final revision, and
+keep every base case passing on the base revision:
+
+- a batch drained while written, with its first beat on ``ras_*`` before its
+  cluster sends the EOB beat, and ``stream_gbps`` over such batches;
+- the bypass at an empty store: a granted head batch whose every beat goes by
+  the bypass, 7 cycles from ``gc_*`` to ``ras_*``;
+- the cluster stalling mid-batch while its batch is head, with gaps on
+  ``ras_*`` inside the batch;
+- ``drn_stop`` while the drain is caught up, so that the next beats are
+  forwarded, stored and read, and the drain returns to the bypass;
+- two back-to-back beats of the head batch while the drain is caught up and
+  stopped (the W0 forward);
+- a 5-beat batch sent by the bypass, whose EOB beat opens a block: two
+  releases in one cycle;
+- a head batch longer than the store with ``ras_rdy`` low for long stretches:
+  no truncation, ``ERR_PART.trunc`` 0 (the base revision's truncation case,
+  run on the final revision);
+- finding 1 at full size: the cluster holds its general credits with no
+  younger batch to spend them on, younger finished batches fill the store to
+  the general floor, ``cfg_rsv`` is 8, and the head batch streams with
+  ``ras_rdy`` toggling;
+- finding 2 at full size: younger batches at the general floor while a long
+  head batch streams;
+- a reset in mid-stream while a head batch streams, then a new stream, with an
+  access in the first cycle after reset.
