@@ -1,7 +1,8 @@
 """Thunersee-POB transaction model.
 
 The executable form of the project's specification (sections 5, 6, 9, 10
-and 12): order, credits, reserve and errors of the base revision. The
+and 12, and Final revision: cut-through): order, credits, reserve and errors
+of the base revision, and of the final revision with rev="final". The
 partition is modelled a cycle at a time where the reserve rules need it; the
 pipeline delays of the RTL are not modelled, only the rules. Standard library
 only, Python 3.11.
@@ -28,6 +29,8 @@ ANN_LIMIT = 4              # cycles from skid-buffer entry to announcement (6)
 MASK32 = 0xFFFFFFFF
 END_WORD = 0xFFFFFFFFFFFFFFFF
 BLOCK_ID = 0x0B0B0001
+BLOCK_ID_FINAL = 0x0B0B0002
+REVISIONS = ("base", "final")
 
 
 class ModelError(Exception):
@@ -133,10 +136,13 @@ PartOut = namedtuple("PartOut",
 class Partition:
     """pob_part at the level of its rules, one call of step() a cycle."""
 
-    def __init__(self, pid=0, nb=NB, rsv=RSV_DEF):
+    def __init__(self, pid=0, nb=NB, rsv=RSV_DEF, rev="base"):
+        assert rev in REVISIONS
         self.pid = pid
         self.nb = nb
         self.rsv = rsv
+        self.rev = rev
+        self.cut = rev == "final"
         self.en = 0
         self.free = deque(range(NBLK))
         self.blocks = {}
@@ -154,6 +160,13 @@ class Partition:
         self.last_read_bank = None
         self.last_write_bank = None
         self.gen_issue_log = []  # (cycle, avail after, out_r after, rsv)
+        self.n_bypass = 0
+        self.write_log = {}      # (seq, idx) -> cycle written
+        self.drain_log = {}      # (seq, idx) -> cycle sent on the drain
+
+    def reset(self):
+        """Core reset: everything goes, including the drain's cursor."""
+        self.__init__(self.pid, self.nb, self.rsv, self.rev)
 
     # -- queries ------------------------------------------------------------
     def avail(self):
@@ -200,8 +213,20 @@ class Partition:
         return self.en == 1
 
     def may_drain(self, e):
-        """Base revision: granted with its seq, and complete (6)."""
+        """Base revision: granted with its seq, and complete (6). Final
+        revision: granted with its seq, complete or not."""
+        if self.cut:
+            return e.seq == self.gnt_seq
         return e.seq == self.gnt_seq and e.eob_in
+
+    def bypass_allowed(self):
+        """Final revision: a beat of the head batch written while the drain
+        has read every stored beat of it leaves in the same cycle."""
+        return True
+
+    def truncation_exists(self):
+        """The final revision has no truncation."""
+        return not self.cut
 
     def drop_not_open(self):
         """5.3 case 1: the beat's credit is returned to the general pool."""
@@ -251,11 +276,19 @@ class Partition:
         drn = None
         drain_bank = None
         release = None
+        releases = []
         if self.drain is None and self.table:
             e = self.table[0]
             if self.may_drain(e):
                 self.drain = [e, e.head, 0]
-        if self.drain is not None and not stop:
+        if self.cut:
+            if self.drain is not None:
+                releases += self._ct_advance()
+                if not stop and self._ct_ready():
+                    drn, drain_bank, rel = self._ct_read()
+                    releases += rel
+            self.last_read_bank = drain_bank
+        elif self.drain is not None and not stop:
             e, bid, pos = self.drain
             blk = self.blocks[bid]
             drn = blk.beats[pos]
@@ -279,6 +312,7 @@ class Partition:
 
         # Arrival of a beat (5.3).
         self.last_write_bank = None
+        written = None
         if beat is not None:
             sts_beat = 1
             self.n_beat += 1
@@ -302,18 +336,33 @@ class Partition:
                         e.discarded += 1
                     else:
                         self._write(e, beat, drain_bank)
+                        written = e
             if sts_drop:
                 self.n_drop += 1
             if sts_trunc:
                 self.n_trunc += 1
 
+        # Bypass: the beat just written is the next one of the head batch,
+        # and the drain has read every stored beat of it.
+        if self.cut and drn is None and not stop and written is not None \
+                and self.drain is not None and self.drain[0] is written \
+                and self.bypass_allowed():
+            releases += self._ct_advance()
+            if self._ct_ready():
+                drn, _, rel = self._ct_read()
+                releases += rel
+                self.n_bypass += 1
+
         if release is not None:
-            del self.blocks[release]
-            self.free.append(release)
+            releases.append(release)
+        for r in releases:
+            del self.blocks[r]
+            self.free.append(r)
 
         # Truncation rule (5.4).
         h = self.oldest_unfinished()
-        if h is not None and not h.trunc and self.may_truncate(h):
+        if h is not None and not h.trunc and self.truncation_exists() and \
+                self.may_truncate(h):
             h.trunc = True
 
         # Credit issue (5.2).
@@ -330,9 +379,58 @@ class Partition:
                 self.gen_issue_log.append(
                     (self.cycle, self.avail(), self.out_r, self.rsv))
         self.peak_used = max(self.peak_used, self.used_blocks())
+        if drn is not None:
+            self.drain_log[(drn.seq, drn.idx)] = self.cycle
         return PartOut(crd_g, crd_r, drn, sts_beat, sts_drop, sts_trunc)
 
+    # -- final revision: the drain follows the writer --------------------------
+    def _ct_advance(self):
+        """Moves the cursor onto the batch's first block once it has one,
+        and past every closed block that it has read whole. Returns the
+        blocks so left, which are released. The open tail block is kept,
+        because the writer can still append to it."""
+        e, bid, pos = self.drain
+        rel = []
+        if bid is None:
+            if e.head is None:
+                return rel
+            bid, pos = e.head, 0
+        while pos == len(self.blocks[bid].beats) and \
+                self.blocks[bid].nxt is not None:
+            rel.append(bid)
+            bid, pos = self.blocks[bid].nxt, 0
+        self.drain[1:] = [bid, pos]
+        return rel
+
+    def _ct_ready(self):
+        if self.drain is None:
+            return False
+        _, bid, pos = self.drain
+        return bid is not None and pos < len(self.blocks[bid].beats)
+
+    def _ct_read(self):
+        """Sends the beat at the cursor. Returns (beat, bank, releases)."""
+        e, bid, pos = self.drain
+        blk = self.blocks[bid]
+        beat = blk.beats[pos]
+        bank = blk.order[pos]
+        pos += 1
+        self.drain[1:] = [bid, pos]
+        rel = []
+        if beat.eob:
+            if blk.nxt is not None or pos != len(blk.beats):
+                raise ModelError("part %d: beats after EOB" % self.pid)
+            rel.append(bid)
+            self.table.pop(0)
+            self.drain = None
+        else:
+            rel += self._ct_advance()
+        return beat, bank, rel
+
     def _write(self, e, beat, drain_bank):
+        if e.tail is not None and e.tail not in self.blocks:
+            raise ModelError("part %d: write to released block %d"
+                             % (self.pid, e.tail))
         bank = self.write_bank(e, drain_bank)
         if drain_bank is not None and bank == drain_bank:
             self.bank_conflicts += 1
@@ -357,6 +455,7 @@ class Partition:
         t.used[bank] += 1
         t.beats.append(beat)
         e.count += 1
+        self.write_log[(beat.seq, beat.idx)] = self.cycle
         self.last_write_bank = bank
         if beat.eob:
             e.eob_in = True
@@ -443,7 +542,8 @@ class Cluster:
 # ---------------------------------------------------------------------------
 
 class Regs:
-    def __init__(self):
+    def __init__(self, rev="base"):
+        self.block_id = BLOCK_ID_FINAL if rev == "final" else BLOCK_ID
         self.ctrl_en = 0
         self.err_top = 0
         self.err_part = 0
@@ -463,7 +563,7 @@ class Regs:
         if addr == 0x000:
             return self.ctrl_en
         if addr == 0x001:
-            return BLOCK_ID
+            return self.block_id
         if addr == 0x002:
             return self.err_top
         if addr == 0x003:
@@ -514,11 +614,14 @@ class Top:
     model, not of the specification; the rules do not depend on them."""
 
     def __init__(self, nb=NB, ann_delay=2, gnt_delay=2, drn_delay=2,
-                 stop_level=4):
+                 stop_level=4, rev="base"):
         assert 0 <= ann_delay <= ANN_LIMIT
+        self._kw = dict(nb=nb, ann_delay=ann_delay, gnt_delay=gnt_delay,
+                        drn_delay=drn_delay, stop_level=stop_level, rev=rev)
         self.nb = nb
-        self.parts = [Partition(p, nb) for p in range(NPART)]
-        self.regs = Regs()
+        self.rev = rev
+        self.parts = [Partition(p, nb, rev=rev) for p in range(NPART)]
+        self.regs = Regs(rev)
         self.fifo = deque()
         self.exp_seq = None
         self.open_cnt = [0] * NPART
@@ -539,6 +642,14 @@ class Top:
         self.peak_queue = 0
         self.peak_fifo = 0
         self.peak_open = 0
+
+    def reset(self):
+        """Core reset of the block: the top's state and every partition."""
+        parts = self.parts
+        self.__init__(**self._kw)
+        for p in parts:
+            p.reset()
+        self.parts = parts
 
     # rules that the tests break one at a time
     def asg_rdy_next(self):
@@ -684,18 +795,13 @@ class System:
     def __init__(self, batches, seed=1, nb=NB, modes=None, p_send=1.0,
                  p_asg=1.0, p_ras=1.0, en_cycle=1, rsv=None, script=None,
                  beat_delay=2, crd_delay=3, stick=0.7, top_kw=None,
-                 ras_pattern=None, start=None):
+                 ras_pattern=None, start=None, rev="base"):
         self.rng = random.Random(seed)
-        self.top = Top(nb=nb, **(top_kw or {}))
+        self.seed = seed
+        self.top = Top(nb=nb, rev=rev, **(top_kw or {}))
         self.batches = list(batches)
-        self.clusters = []
-        for c in range(NPART):
-            mode = modes[c] if isinstance(modes, (list, tuple)) else \
-                (modes or "interleave")
-            ps = p_send[c] if isinstance(p_send, (list, tuple)) else p_send
-            st = start[c] if start else 0
-            self.clusters.append(Cluster(c, random.Random(seed * 131 + c),
-                                         mode, ps, stick, st))
+        self._cl_kw = (modes, p_send, stick, start)
+        self.clusters = self.make_clusters(0)
         self.p_asg = p_asg
         self.p_ras = p_ras
         self.ras_pattern = ras_pattern
@@ -704,7 +810,7 @@ class System:
             self.script.setdefault(en_cycle, []).append(("w", 0x000, 1))
         if rsv is not None:
             for p in range(NPART):
-                self.script.setdefault(0, []).append(("w", 0x008 + p, rsv))
+                self.script.setdefault(1, []).append(("w", 0x008 + p, rsv))
         for cyc, op in (script or []):
             self.script.setdefault(cyc, []).append(op)
         self.beat_delay = beat_delay
@@ -720,6 +826,38 @@ class System:
         self.pending_ops = deque()
         self.n_out_batches = 0
         self.stall_count = 0      # ras_vld at 1 and ras_rdy at 0
+        self.delivered_before_reset = []
+
+    def make_clusters(self, salt):
+        modes, p_send, stick, start = self._cl_kw
+        out = []
+        for c in range(NPART):
+            mode = modes[c] if isinstance(modes, (list, tuple)) else \
+                (modes or "interleave")
+            ps = p_send[c] if isinstance(p_send, (list, tuple)) else p_send
+            st = start[c] if start else 0
+            out.append(Cluster(c, random.Random(self.seed * 131 + c + salt),
+                               mode, ps, stick, st))
+        return out
+
+    def reset(self, batches):
+        """A core reset in mid-stream, with the clusters, the distributor and
+        the raster engine reset alike; `batches` is the stream after it.
+        CTRL.en is written again in the next cycle."""
+        self.delivered_before_reset += self.delivered
+        self.delivered = []
+        self.top.reset()
+        self.batches = list(batches)
+        self.clusters = self.make_clusters(1000)
+        for c in self.clusters:
+            c.start = self.cycle
+        self.beat_pipe = [deque() for _ in range(NPART)]
+        self.crd_pipe = [deque() for _ in range(NPART)]
+        self.next_asg = 0
+        self.n_out_batches = 0
+        self.pending_ops = deque()
+        self.script = {k: v for k, v in self.script.items() if k <= self.cycle}
+        self.script.setdefault(self.cycle + 1, []).append(("w", 0x000, 1))
 
     def done(self):
         return self.n_out_batches == len(self.batches) and not self.top.queue

@@ -181,6 +181,51 @@ def _mix32_typo():
     m.mix32 = mix32
 
 
+def _ct_wait_complete():
+    m.Partition.may_drain = lambda self, e: \
+        e.seq == self.gnt_seq and e.eob_in
+
+
+def _ct_no_bypass():
+    m.Partition.bypass_allowed = lambda self: False
+
+
+def _ct_release_open_tail():
+    # The drain gives back its block as soon as it has read every beat in
+    # it, even while the writer can still append to it.
+    orig = m.Partition._ct_advance
+
+    def advance(self):
+        rel = orig(self)
+        if self.drain is not None:
+            e, bid, pos = self.drain
+            if bid is not None and bid in self.blocks and \
+                    pos == len(self.blocks[bid].beats) and \
+                    bid not in self.free and bid not in rel:
+                rel.append(bid)
+        return rel
+    m.Partition._ct_advance = advance
+
+
+def _ct_truncates():
+    m.Partition.truncation_exists = lambda self: True
+
+
+def _ct_floor_off():
+    m.Partition.general_ok = lambda self, a, r: \
+        self.out_g < m.CRD_GEN and a >= m.CRD_RSV - r
+
+
+def _reset_keeps_drain():
+    orig = m.Partition.reset
+
+    def reset(self):
+        keep = self.drain
+        orig(self)
+        self.drain = keep
+    m.Partition.reset = reset
+
+
 MUTANTS = {
     "grant_by_counter": ("grant seq counted, not read from the FIFO",
                          _grant_by_counter,
@@ -224,6 +269,21 @@ MUTANTS = {
                             ["test_order_across_clusters"]),
     "mix32_typo": ("a constant of mix32 wrong", _mix32_typo,
                    ["test_data_function", "test_case_files"]),
+    "ct_wait_complete": ("final revision drains complete batches only",
+                         _ct_wait_complete,
+                         ["test_ct_drained_while_written"]),
+    "ct_no_bypass": ("no write-to-read bypass", _ct_no_bypass,
+                     ["test_ct_bypass_at_empty_store"]),
+    "ct_release_open_tail": ("open tail block released once read",
+                             _ct_release_open_tail,
+                             ["test_ct_cluster_stalls_mid_batch"]),
+    "ct_truncates": ("truncation left in the final revision",
+                     _ct_truncates, ["test_ct_reserve"]),
+    "ct_floor_off": ("general credits ignore R", _ct_floor_off,
+                     ["test_ct_reserve_holds_open_tail"]),
+    "reset_keeps_drain": ("reset leaves the drain's cursor",
+                          _reset_keeps_drain,
+                          ["test_ct_reset_mid_stream"]),
 }
 
 
