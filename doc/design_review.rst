@@ -191,3 +191,46 @@ part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                 
   which also writes ``ob_r[3]``. The block then takes no write until it is
   released and reopened, and reopening writes all four order bits; after a
   reset no batch reads the block before it is reopened.
+
+4. Cut-through (final revision)
+-------------------------------
+
+The rows below come from the protocol models and the transaction model of the
+cut-through change (project specification, section Final revision:
+cut-through). Rows of the design review of the change follow them, numbered
+from CT-R1, each with its failing case, severity, fix and test. Model runs
+are named ``make model`` with the run's name, bench cases by the
+specification's section Cases for the benches.
+
+======  ===============================  ========  ===========================  ==================================  ========
+id      failing case                     severity  fix                          test or run                         state
+======  ===============================  ========  ===========================  ==================================  ========
+CT-1    R = 0 and one reserved credit:   high at   none needed at full size:    model: ct_reserve_holds_open_tail;  passes
+        the head batch, caught up on     model     R >= 8 keeps ``avail`` at    ``make model`` pointer_cut_rsv0
+        its open tail block, waits for   size      R + 13 or more while the     (fails as it must); bench:
+        ever while a younger finished              head is caught up; the       finding 1 at full size (open)
+        batch and a held general                   bound is written down
+        credit use the rest
+CT-2    general credits that ignore the  high      the floor is kept in the     model: ct_reserve; ``make model``   passes
+        floor deadlock the final                   final revision               link_cut_no_floor (fails as it
+        revision (no truncation ends                                            must); bench: finding 2 (open)
+        it)
+CT-3    a bypassed EOB beat that opens   high      pob_alloc takes two          ``make model`` pointer_long_cut     passes
+        a block releases two blocks in             releases a cycle             (cover: two releases); bench:
+        one cycle                                                               5-beat bypass (open)
+CT-4    a bypassed EOB beat frees its    low       the table's check accepts    bench: bypass of an EOB beat        open
+        entry on the edge that sets                ``cmp`` set on that edge     (RTL not written)
+        ``cmp``
+CT-5    the open tail block, released    high      a block is released only     model: ct_cluster_stalls_mid_batch  passes
+        once read, is written again by             when the cursor leaves it    (mutant ct_release_open_tail
+        its batch                                  closed, or at EOB            caught); ``make model``
+                                                                                ownership invariant
+CT-6    with one credit in each pool a   medium    the pointer model takes two  ``make model``                      passes
+        batch never has two beats back   (model)   reserved credits; a cover    pointer_base_no_forward (fails
+        to back, so the pointer model              shows the forward reached    as it must)
+        never reached the W0 forward
+CT-7    the transaction model applied    medium    written in the first cycle;  ``python3 model/run_tests.py``      passes
+        ``cfg_rsv`` in cycle 0, which    (tests)   the base tests pass at R =   and ``--mutants``
+        never ran: base tests that name            8, 32 and 96
+        R = 8 or 96 ran at 32
+======  ===============================  ========  ===========================  ==================================  ========
