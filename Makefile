@@ -64,5 +64,6 @@ include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
 include flow/block.mk
+include model/model.mk
 
 FORCE:
