@@ -1171,7 +1171,10 @@ t+16                                                                 6
 =====  =======  =====  =====  ==============================  =====  =====
 
 The raster engine sees ``ras_vld`` at 0 in cycles t+13 to t+15, inside the
-batch. Had ``drn_stop`` held the drain in cycles t+5 and t+6, beats 2 and 3
+batch. A beat that goes by the bypass is on ``ras_*`` 7 cycles after it was
+on ``gc_*``, so the EOB beat ends the batch on ``ras_*`` in t+16, and the head
+of order advances a cycle earlier, when that beat is in the merge input
+register. Had ``drn_stop`` held the drain in cycles t+5 and t+6, beats 2 and 3
 would have been stored (a forward, then a hold) and read from the SRAM in
 t+7 and t+8, and beats 4 and 5 in t+9 and t+10, each two cycles later at the
 output than in the table. The drain would then be caught up again, and beat 6
@@ -1435,14 +1438,16 @@ Findings
 
 1. Under cut-through, with R = 0 and one reserved credit, the head batch can
    wait for ever (pointer model, 4 blocks, batches of up to 4 beats). In the
-   counterexample, batch 1 is head of order and has read its first beat,
-   which sits alone in its open tail block. Batch 2, younger, is finished and
-   holds a block that it filled with a general credit. The cluster holds a
-   general credit that it has no batch to spend on. Of the two free blocks,
-   one is the kept block and one backs that credit, so ``avail`` is 0 and no
-   reserved credit goes out. The base revision leaves the same state by
-   truncating batch 1. Resolution: the bound in section Credits, reserve and
-   truncation, which the least R of 8 meets. The model passes at R = 1.
+   counterexample, batch 0 is head of order and granted, with one beat
+   written, alone in its open tail block. Batch 1, younger, is finished and
+   fills a second block with general credits. The cluster holds a general
+   credit and has no batch to spend it on, because batch 2 cannot be
+   announced while the table is full. Of the two free blocks, one is the kept
+   block and one backs that credit, so ``avail`` is 0 and no reserved credit
+   goes out, before or after the drain has sent the beat. The base revision
+   leaves the same state by truncating batch 0. Resolution: the bound in
+   section Credits, reserve and truncation, which the least R of 8 meets. The
+   model passes at R = 1 (run ``pointer_cut_rsv1``).
 2. Under cut-through, general credits that ignore the floor deadlock the
    block (link model, broken rule): the younger batches fill the store, and
    the head batch, granted and unfinished, has no block for its next beat.
@@ -1451,6 +1456,30 @@ Findings
 3. While the models were written, the bypass of an EOB beat that opens a new
    block was found to release two blocks in one cycle, and a bypassed EOB beat
    to free its entry on the edge that sets ``cmp``. Both are stated above.
+
+``make model`` on this revision of the models (2 threads):
+
+=============================  ========================  ==========  =======  ================
+run                            revision, size            states      seconds  result
+=============================  ========================  ==========  =======  ================
+``link_base``                  base                      2,159,138   88       no error
+``link_cut``                   cut-through               1,674,678   57       no error
+``pointer_base``               base                      353,330     43       no error
+``pointer_cut``                cut-through               553,294     74       no error
+``pointer_long_base``          base, long batches        1,592,330   61       no error
+``pointer_long_cut``           cut-through, long         4,607,342   182      no error
+                               batches
+``pointer_cut_rsv1``           cut-through, finding 1    1,483,334   168      no error
+                               size, R = 1
+``link_cut_no_floor``          broken rule               1,727,062   77       fails as it must
+``link_base_class``            broken rule               19,148      0        fails as it must
+``pointer_cut_bypass_first``   broken rule               3,350       0        fails as it must
+``pointer_base_no_forward``    broken rule               13,760      0        fails as it must
+``pointer_cut_rsv0``           finding 1                 1,346,766   148      fails as it must
+=============================  ========================  ==========  =======  ================
+
+The seconds are those of the verifier alone. With the compilation of each
+verifier the whole target takes about 22 minutes.
 
 The broken rules that each model must catch, and what it reports:
 
