@@ -1231,9 +1231,9 @@ in the base revision. Their beats spend general credits, which never take the
 unbacked free store below R. A younger batch is not truncated either. When
 the store is full its cluster waits for credits, and once the batch is the
 oldest unfinished it has the reserved pool and streams when it becomes head.
-Every batch is therefore delivered whole, whatever its length, and the
-guaranteed length of 2R beats (section Reserve and truncation) applies to the
-base revision only.
+Every batch is therefore delivered whole, whatever its length. The
+guaranteed length of 2R beats applies to the base revision only (section
+Reserve and truncation (base revision)).
 
 The head batch always gets a credit. A general credit goes out only when
 ``avail`` stays at least R + 16 - ``out_r`` after it. From then on ``avail``
