@@ -1388,9 +1388,12 @@ Each model also takes one reset in mid-stream, after which every field that
 has no reset is undefined. Reading an undefined field is an error, so the
 models show that no such field is read before it is written. Cover
 properties, which fail when they are never reached, show that the runs
-contain a bypass, a drain caught up at an open tail block, two releases in
-one cycle, W0 taking its tail from W1, a truncated batch (base revision), and
-a head batch drained while its cluster writes it.
+contain every case of the drain's table (a read that leaves a closed block, a
+read followed by W1's beat, a read that catches the writer, a bypass, a
+forward, and a hold that takes W1's write into its copy), a drain caught up
+at an open tail block, two releases in one cycle, W0 taking its tail from W1,
+a truncated batch (base revision), and a head batch drained while its
+cluster writes it.
 
 ======================  ==================  ====================  ====================
 size                    link model          pointer model         pointer model, long
@@ -1462,24 +1465,26 @@ Findings
 =============================  ========================  ==========  =======  ================
 run                            revision, size            states      seconds  result
 =============================  ========================  ==========  =======  ================
-``link_base``                  base                      2,159,138   88       no error
-``link_cut``                   cut-through               1,674,678   57       no error
-``pointer_base``               base                      353,330     43       no error
-``pointer_cut``                cut-through               553,294     74       no error
-``pointer_long_base``          base, long batches        1,592,330   61       no error
-``pointer_long_cut``           cut-through, long         4,607,342   182      no error
+``link_base``                  base                      2,159,138   78       no error
+``link_cut``                   cut-through               1,674,678   63       no error
+``pointer_base``               base                      353,330     47       no error
+``pointer_cut``                cut-through               553,294     70       no error
+``pointer_long_base``          base, long batches        1,592,330   70       no error
+``pointer_long_cut``           cut-through, long         4,607,342   178      no error
                                batches
-``pointer_cut_rsv1``           cut-through, finding 1    1,483,334   168      no error
+``pointer_cut_rsv1``           cut-through, finding 1    1,483,334   175      no error
                                size, R = 1
-``link_cut_no_floor``          broken rule               1,727,062   77       fails as it must
-``link_base_class``            broken rule               19,148      0        fails as it must
-``pointer_cut_bypass_first``   broken rule               3,350       0        fails as it must
-``pointer_base_no_forward``    broken rule               13,760      0        fails as it must
-``pointer_cut_rsv0``           finding 1                 1,346,766   148      fails as it must
+``link_cut_no_floor``          broken rule               1,727,062   78       fails as it must
+``link_base_class``            broken rule               12,557      0        fails as it must
+``pointer_cut_bypass_first``   broken rule               3,448       0        fails as it must
+``pointer_base_no_forward``    broken rule               17,768      1        fails as it must
+``pointer_cut_rsv0``           finding 1                 1,346,766   157      fails as it must
 =============================  ========================  ==========  =======  ================
 
 The seconds are those of the verifier alone. With the compilation of each
-verifier the whole target takes about 22 minutes.
+verifier the whole target takes about 22 minutes. A run that fails stops at
+its first error, found by two threads, so its state count differs from run to
+run.
 
 The broken rules that each model must catch, and what it reports:
 

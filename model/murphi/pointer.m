@@ -261,7 +261,13 @@ var
   any : boolean;
   alloc : boolean;
   nrel : 0..2;
+  c_close, c_follow, c_catch, c_fwd, c_merge : boolean;
 begin
+  c_close := false;
+  c_follow := false;
+  c_catch := false;
+  c_fwd := false;
+  c_merge := false;
   N := P;
   N.rel1 := false;
   N.rel2 := false;
@@ -537,6 +543,7 @@ begin
             nx_for := P.nf;
           end;
         elsif P.cur_cl then
+          c_close := true;
           assert nx_for = P.pf "prefetch of the next block has not landed";
           own[P.a_blk] := NBAT;
           N.rel1 := true;
@@ -569,6 +576,7 @@ begin
           N.rv := true;
           N.last := P.b_cmp & P.pf = P.b_tb & P.nx.n = 1;
         elsif hw then
+          c_follow := true;
           if w_app then
             assert blk = P.a_blk & wpos = j1 "forwarded beat is not the next one";
             N.a_j := j1;
@@ -591,6 +599,7 @@ begin
           N.rv := true;
           N.last := P.w1_tag.e;
         else
+          c_catch := true;
           N.a_j := j1;
           N.rv := false;
         end;
@@ -645,6 +654,7 @@ begin
 
     elsif !P.rv & hw & P.st != P2 then
       -- caught up: the beat in W1 is the next to read
+      c_fwd := true;
       if !P.cb then
         N.cb := true;
         N.a_blk := blk;
@@ -674,6 +684,7 @@ begin
     else
       -- the cursor holds: W1 writes merge into the copy of its block
       if w_app & P.cb & blk = P.a_blk then
+        c_merge := true;
         N.cur.ob[wpos] := wb;
         N.cur.n := wpos + 1;
       end;
@@ -829,6 +840,13 @@ begin
   N.stop_r := s;
 
   if !N.gv then undefine N.gs; end;
+
+  cover "read, block closed" c_close;
+  cover "read, then W1's beat follows" !CUT | c_follow;
+  cover "read catches the writer" !CUT | c_catch;
+  cover "forward while the drain does not send" !CUT | c_fwd;
+  cover "a held cursor takes W1's write into its copy" !CUT | c_merge;
+
   P := N;
 end;
 
