@@ -1,5 +1,7 @@
 MURPHI := model/murphi
 RUN_MODEL := MODEL_OUT=build/model/murphi bash $(MURPHI)/run.sh
+# one thread searches breadth first, so the counterexample is a shortest one
+RUN_SHORTEST := MODEL_THREADS=1 $(RUN_MODEL)
 
 .PHONY: model model-link model-pointer model-broken
 model: model-link model-pointer model-broken
@@ -23,3 +25,6 @@ model-broken:
 	$(RUN_MODEL) pointer_cut_bypass_first $(MURPHI)/pointer.m "bypassed beat is not the next one" CUT=true BREAK=1
 	$(RUN_MODEL) pointer_base_no_forward $(MURPHI)/pointer.m "beat out of order or lost" BREAK=2
 	$(RUN_MODEL) pointer_cut_rsv0 $(MURPHI)/pointer.m "liveness property" CUT=true MAXLEN=4 NBLK=4 CRD_R=1 RSV=0
+	$(RUN_SHORTEST) pointer_cut_after_pf $(MURPHI)/pointer.m "bypassed beat is not the next one" CUT=true BREAK=3 NBAT=1 NE=1 MAXLEN=9
+	$(RUN_SHORTEST) pointer_cut_prep_w1 $(MURPHI)/pointer.m "bypassed first beat does not open the batch" CUT=true BREAK=4
+	$(RUN_SHORTEST) pointer_cut_roles $(MURPHI)/pointer.m "read of a slot that holds no beat" CUT=true BREAK=5 NBAT=1 NE=1 MAXLEN=9

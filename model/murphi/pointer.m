@@ -168,6 +168,23 @@ begin
   undefine l;
 end;
 
+-- the cursor moves into the block that W1 opens; BREAK 5 updates the copies
+-- by the roles before the edge, so cur keeps the block just left
+procedure leave_for(var Q : part_t; l : lnk_t);
+begin
+  if BREAK = 5 then
+    Q.cur_cl := true;
+    Q.cur.nxt := Q.nf;
+    Q.pf := Q.nf;
+    Q.nx := l;
+    Q.nx_cl := false;
+    nx_for := Q.nf;
+  else
+    Q.cur := l;
+    Q.cur_cl := false;
+  end;
+end;
+
 procedure reset_part(var Q : part_t);
 begin
   undefine Q;
@@ -262,8 +279,12 @@ var
   alloc : boolean;
   nrel : 0..2;
   c_close, c_follow, c_catch, c_fwd, c_merge : boolean;
+  after_pf, w_prep, enter_lnk : boolean;
+  c_enter : boolean;
 begin
   c_close := false;
+  c_enter := false;
+  enter_lnk := false;
   c_follow := false;
   c_catch := false;
   c_fwd := false;
@@ -350,6 +371,12 @@ begin
     w_lnk := w_new & P.w1_has;
   end;
 
+  -- BREAK 3 drops the copy rule for a block opened after pf, BREAK 4 leaves
+  -- W1 out of IDLE, P1 and P2
+  after_pf := BREAK != 3 & w_lnk & (P.st = P2 | P.st = ARM | P.st = ACT) &
+              P.cb & P.cur_cl & P.w1_tb = P.pf;
+  w_prep := hw & BREAK != 4;
+
   -- link copy of the block just opened by W1
   if P.w1_vld then
     undefine newl;
@@ -422,7 +449,7 @@ begin
   end;
 
   -- drain: EOB of the batch seen in W1
-  if hw & P.w1_tag.e & P.st != IDLE then
+  if hw & P.w1_tag.e & P.st != IDLE & (BREAK != 4 | P.st = ARM | P.st = ACT) then
     N.b_cmp := true;
     N.b_tb := blk;
   end;
@@ -435,8 +462,8 @@ begin
       l.n := wpos + 1;
     end;
     N.nx := l;
-    N.nx_cl := P.pf != P.ent[dh].tb | (w_lnk & P.w1_tb = P.pf);
-    if N.nx_cl & w_lnk & P.w1_tb = P.pf then N.nx.nxt := P.nf; end;
+    N.nx_cl := P.pf != P.ent[dh].tb | after_pf;
+    if after_pf then N.nx.nxt := P.nf; end;
     nx_for := P.pf;
   end;
 
@@ -450,7 +477,7 @@ begin
       N.b_bat := P.ent[dh].bat;
       N.b_cmp := P.ent[dh].cmp;
       if P.ent[dh].cmp then N.b_tb := P.ent[dh].tb; else undefine N.b_tb; end;
-      if hw & P.w1_tag.e then
+      if w_prep & P.w1_tag.e then
         N.b_cmp := true;
         N.b_tb := blk;
       end;
@@ -466,7 +493,7 @@ begin
         undefine N.cur;
         undefine N.cur_cl;
         undefine N.pf;
-        if hw then
+        if w_prep then
           N.cb := true;
           N.a_blk := blk;
           N.a_j := 0;
@@ -483,7 +510,7 @@ begin
 
   case P1:
     l := P.lnk[P.pf];
-    if w_app & blk = P.pf then
+    if w_app & blk = P.pf & BREAK != 4 then
       l.ob[wpos] := wb;
       l.n := wpos + 1;
     end;
@@ -491,8 +518,8 @@ begin
     N.a_blk := P.pf;
     N.a_j := 0;
     N.cur := l;
-    N.cur_cl := P.pf != P.ent[dh].tb | (w_lnk & P.w1_tb = P.pf);
-    if w_lnk & P.w1_tb = P.pf then
+    N.cur_cl := P.pf != P.ent[dh].tb | (w_prep & w_lnk & P.w1_tb = P.pf);
+    if w_prep & w_lnk & P.w1_tb = P.pf then
       N.cur.nxt := P.nf;
       N.pf := P.nf;
     elsif N.cur_cl then
@@ -514,8 +541,10 @@ begin
     if fire_s then
       assert own[P.rr_b] = P.b_bat "drain reads a block of another owner";
       assert P.rr_b = P.a_blk "read address off the cursor";
+      assert !isundefined(P.mem[P.rr_b][P.rb][P.rr_s].b) "read of a slot that holds no beat";
       N.p_vld := true;
       N.p_tag := P.mem[P.rr_b][P.rb][P.rr_s];
+      undefine N.mem[P.rr_b][P.rb][P.rr_s];
       if P.last then
         done := true;
         own[P.a_blk] := NBAT;
@@ -549,15 +578,17 @@ begin
           N.rel1 := true;
           N.rel1_b := P.a_blk;
           l := P.nx;
-          if w_app & blk = P.pf then
+          if w_app & blk = P.pf & BREAK != 5 then
             l.ob[wpos] := wb;
             l.n := wpos + 1;
           end;
+          enter_lnk := w_lnk & P.w1_tb = P.pf & BREAK != 3 & BREAK != 5;
+          c_enter := (w_app & blk = P.pf) | (w_lnk & P.w1_tb = P.pf);
           N.a_blk := P.pf;
           N.a_j := 0;
           N.cur := l;
-          N.cur_cl := P.nx_cl | (w_lnk & P.w1_tb = P.pf);
-          if w_lnk & P.w1_tb = P.pf then
+          N.cur_cl := P.nx_cl | enter_lnk;
+          if enter_lnk then
             N.cur.nxt := P.nf;
             N.pf := P.nf;
             N.nx := newl;
@@ -590,8 +621,7 @@ begin
             N.rel1_b := P.a_blk;
             N.a_blk := blk;
             N.a_j := 0;
-            N.cur := newl;
-            N.cur_cl := false;
+            leave_for(N, newl);
             N.rr_b := blk;
           end;
           N.rb := wb;
@@ -608,6 +638,7 @@ begin
     elsif fire_b then
       N.p_vld := true;
       N.p_tag := P.w1_tag;
+      undefine N.mem[blk][wb][wslot];
       if !P.cb then
         assert w_new & !P.w1_has "bypassed first beat does not open the batch";
         if P.w1_tag.e then
@@ -647,8 +678,7 @@ begin
         else
           N.a_blk := blk;
           N.a_j := 1;
-          N.cur := newl;
-          N.cur_cl := false;
+          leave_for(N, newl);
         end;
       end;
 
@@ -672,8 +702,7 @@ begin
         N.rel1_b := P.a_blk;
         N.a_blk := blk;
         N.a_j := 0;
-        N.cur := newl;
-        N.cur_cl := false;
+        leave_for(N, newl);
       end;
       N.rv := true;
       N.rb := wb;
@@ -683,12 +712,12 @@ begin
 
     else
       -- the cursor holds: W1 writes merge into the copy of its block
-      if w_app & P.cb & blk = P.a_blk then
+      if P.st = P2 & BREAK = 4 then
+      elsif w_app & P.cb & blk = P.a_blk then
         c_merge := true;
         N.cur.ob[wpos] := wb;
         N.cur.n := wpos + 1;
-      end;
-      if w_lnk & P.cb & P.w1_tb = P.a_blk then
+      elsif w_lnk & P.cb & P.w1_tb = P.a_blk then
         N.cur_cl := true;
         N.cur.nxt := P.nf;
         N.pf := P.nf;
@@ -813,7 +842,10 @@ begin
     N.i_rsv := cl_oldest() = snd;
     if N.i_rsv then cl_r := cl_r - 1; else cl_g := cl_g - 1; end;
     sent[snd] := sent[snd] + 1;
-    if eob then eob_s[snd] := true; end;
+    if eob then
+      eob_s[snd] := true;
+      sent[snd] := 0;
+    end;
   else
     N.i_vld := false;
     undefine N.i_tag;
@@ -841,11 +873,42 @@ begin
 
   if !N.gv then undefine N.gs; end;
 
+  -- idle fields
+  if N.st = P2 | N.st = ARM | N.st = ACT then
+    if !N.rv then
+      undefine N.rb;
+      undefine N.rr_b;
+      undefine N.rr_s;
+      undefine N.last;
+    end;
+    if !N.cb then
+      undefine N.a_blk;
+      undefine N.a_j;
+      undefine N.cur;
+      undefine N.cur_cl;
+    end;
+    if !N.cb then
+      undefine N.pf;
+      undefine N.nx;
+      undefine N.nx_cl;
+      nx_for := NBLK;
+    elsif !N.cur_cl then
+      undefine N.pf;
+      undefine N.nx;
+      undefine N.nx_cl;
+      nx_for := NBLK;
+    end;
+  end;
+
   cover "read, block closed" c_close;
   cover "read, then W1's beat follows" !CUT | c_follow;
   cover "read catches the writer" !CUT | c_catch;
   cover "forward while the drain does not send" !CUT | c_fwd;
   cover "a held cursor takes W1's write into its copy" !CUT | c_merge;
+  cover "W1 writes the batch that the drain prepares" !CUT | NBAT < 2 | (hw & (P.st = IDLE | P.st = P1 | P.st = P2));
+  cover "W1 writes the EOB beat while the drain prepares" !CUT | NBAT < 2 | (hw & P.w1_tag.e & (P.st = P1 | P.st = P2));
+  cover "W1 opens a block after pf" !CUT | MAXLEN < 8 | after_pf | (w_lnk & BREAK = 3);
+  cover "the cursor enters pf as W1 writes it" !CUT | MAXLEN < 8 | c_enter;
 
   P := N;
 end;

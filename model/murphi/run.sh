@@ -25,7 +25,7 @@ for arg in "$@"; do
 done
 
 # -mcx16: the verifier's seen set uses 16-byte compare-and-swap
-rumur --deadlock-detection off --threads 2 "$out/$name.m" -o "$out/$name.c"
+rumur --deadlock-detection off --threads ${MODEL_THREADS:-2} "$out/$name.m" -o "$out/$name.c"
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)
@@ -50,6 +50,9 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 if [ "$rc" != 0 ] && grep -q "$expect" "$out/$name.log"; then
+  case $src in
+    *pointer.m) python3 "$(dirname "$src")/trace.py" "$out/$name.log" > "$out/$name.trace" ;;
+  esac
   echo "model $name: fails as it must ($expect), $states states in $secs s"
   exit 0
 fi
