@@ -113,6 +113,16 @@ class Block:
         self.beats = []        # the beats, in write order
 
 
+class Copy:
+    """The drain's copy of one link entry (final revision): the bank of each
+    beat in write order, and the next block once the block is closed."""
+    __slots__ = ("order", "nxt")
+
+    def __init__(self, order, nxt=None):
+        self.order = list(order)
+        self.nxt = nxt
+
+
 class Entry:
     """One open-batch table entry."""
     __slots__ = ("seq", "head", "tail", "count", "eob_in", "trunc",
@@ -151,6 +161,13 @@ class Partition:
         self.out_r = 0
         self.gnt_seq = None
         self.drain = None        # [entry, block id, position]
+        # final revision: copies of the link entries at the cursor (cur)
+        # and of the next block (nx at pf), the batch's EOB seen, and the
+        # roles of the copies at the start of the cycle
+        self.cur = self.nx = self.pf = None
+        self.b_eob = False
+        self.prep = False
+        self.roles = None
         self.kept_taken = False  # a truncated EOB holds the kept block
         # statistics for the tests
         self.cycle = 0
@@ -219,6 +236,21 @@ class Partition:
             return e.seq == self.gnt_seq
         return e.seq == self.gnt_seq and e.eob_in
 
+    def copies_take_after_pf(self):
+        """A beat that opens a block after pf writes the next pointer of
+        the nx copy on the same edge."""
+        return True
+
+    def prep_takes_w1(self):
+        """W1's write in the cycle in which the drain loads its batch goes
+        into the loaded copies, and its EOB flag is kept."""
+        return True
+
+    def roles_after_edge(self):
+        """The copies take W1's write by the roles that they have after the
+        cursor's move on the same edge."""
+        return True
+
     def bypass_allowed(self):
         """Final revision: a beat of the head batch written while the drain
         has read every stored beat of it leaves in the same cycle."""
@@ -277,38 +309,41 @@ class Partition:
         drain_bank = None
         release = None
         releases = []
-        if self.drain is None and self.table:
-            e = self.table[0]
-            if self.may_drain(e):
-                self.drain = [e, e.head, 0]
         if self.cut:
-            if self.drain is not None:
+            self._ct_prepare()
+            if self.drain is not None and self.may_drain(self.drain[0]):
                 releases += self._ct_advance()
                 if not stop and self._ct_ready():
                     drn, drain_bank, rel = self._ct_read()
                     releases += rel
+            self._ct_reload()
             self.last_read_bank = drain_bank
-        elif self.drain is not None and not stop:
-            e, bid, pos = self.drain
-            blk = self.blocks[bid]
-            drn = blk.beats[pos]
-            drain_bank = blk.order[pos]
-            self.last_read_bank = drain_bank
-            pos += 1
-            if pos == len(blk.beats):
-                release = bid
-                bid = blk.nxt
-                pos = 0
-            self.drain[1:] = [bid, pos]
-            if drn.eob:
-                if bid is not None:
-                    raise ModelError("part %d: blocks after EOB" % self.pid)
-                self.table.pop(0)
-                if e.kept:
-                    self.kept_taken = False
-                self.drain = None
         else:
+            if self.drain is None and self.table:
+                e = self.table[0]
+                if self.may_drain(e):
+                    self.drain = [e, e.head, 0]
             self.last_read_bank = None
+            if self.drain is not None and not stop:
+                e, bid, pos = self.drain
+                blk = self.blocks[bid]
+                drn = blk.beats[pos]
+                drain_bank = blk.order[pos]
+                self.last_read_bank = drain_bank
+                pos += 1
+                if pos == len(blk.beats):
+                    release = bid
+                    bid = blk.nxt
+                    pos = 0
+                self.drain[1:] = [bid, pos]
+                if drn.eob:
+                    if bid is not None:
+                        raise ModelError("part %d: blocks after EOB"
+                                         % self.pid)
+                    self.table.pop(0)
+                    if e.kept:
+                        self.kept_taken = False
+                    self.drain = None
 
         # Arrival of a beat (5.3).
         self.last_write_bank = None
@@ -346,8 +381,8 @@ class Partition:
         # and the drain has read every stored beat of it.
         if self.cut and drn is None and not stop and written is not None \
                 and self.drain is not None and self.drain[0] is written \
-                and self.bypass_allowed():
-            releases += self._ct_advance()
+                and self.may_drain(written) and self.bypass_allowed():
+            releases += self._ct_advance(bypass=True)
             if self._ct_ready():
                 drn, _, rel = self._ct_read()
                 releases += rel
@@ -384,48 +419,128 @@ class Partition:
         return PartOut(crd_g, crd_r, drn, sts_beat, sts_drop, sts_trunc)
 
     # -- final revision: the drain follows the writer --------------------------
-    def _ct_advance(self):
-        """Moves the cursor onto the batch's first block once it has one,
-        and past every closed block that it has read whole. Returns the
-        blocks so left, which are released. The open tail block is kept,
-        because the writer can still append to it."""
+    def _copy(self, bid):
+        blk = self.blocks[bid]
+        return Copy(blk.order, blk.nxt)
+
+    def _ct_prepare(self):
+        """Loads the drain-head batch as soon as its entry is valid, grant or
+        not, with a copy of its first link entry. It reads the link table
+        before this cycle's write."""
+        self.prep = False
+        if self.drain is None and self.table:
+            e = self.table[0]
+            self.drain = [e, e.head, 0]
+            self.b_eob = e.eob_in
+            self.prep = True
+            self.cur = self.nx = self.pf = None
+            if e.head is not None:
+                self.cur = self._copy(e.head)
+                self.pf = self.cur.nxt
+        self.roles = None
+        if self.drain is not None:
+            self.roles = (self.drain[1], self.cur, self.pf, self.nx)
+
+    def _ct_reload(self):
+        """nx is reloaded from the link table at pf in every cycle in which
+        the cursor's block is closed. The value read is that of the link
+        table before this cycle's write, and the cursor moves on it in the
+        next cycle."""
+        if self.cur is not None and self.cur.nxt is not None:
+            self.pf = self.cur.nxt
+            self.nx = self._copy(self.pf)
+
+    def _ct_advance(self, bypass=False):
+        """Moves the cursor past its block once it has read every beat of
+        it and the block is closed, taking cur from nx. Returns the blocks
+        so left, which are released. The open tail block is kept, because
+        the writer can still append to it."""
         e, bid, pos = self.drain
         rel = []
-        if bid is None:
-            if e.head is None:
-                return rel
-            bid, pos = e.head, 0
-        while pos == len(self.blocks[bid].beats) and \
-                self.blocks[bid].nxt is not None:
+        while bid is not None and self.cur is not None and \
+                pos == len(self.cur.order) and self.cur.nxt is not None:
             rel.append(bid)
-            bid, pos = self.blocks[bid].nxt, 0
+            bid, pos = self.cur.nxt, 0
+            if bypass and not self.roles_after_edge():
+                continue
+            if self.nx is None:
+                raise ModelError("part %d: cursor left block %d before nx "
+                                 "was loaded" % (self.pid, rel[-1]))
+            self.cur = Copy(self.nx.order, self.nx.nxt)
+            self.pf = self.cur.nxt
+            self.nx = None
         self.drain[1:] = [bid, pos]
         return rel
 
     def _ct_ready(self):
-        if self.drain is None:
+        if self.drain is None or self.cur is None:
             return False
         _, bid, pos = self.drain
-        return bid is not None and pos < len(self.blocks[bid].beats)
+        return bid is not None and pos < len(self.cur.order)
+
+    def _stored(self, bid, bank, slot):
+        blk = self.blocks.get(bid)
+        if blk is not None:
+            for k, b in enumerate(blk.order):
+                if b == bank and blk.order[:k].count(bank) == slot:
+                    return blk.beats[k]
+        raise ModelError("part %d: read of an unwritten slot (block %s, "
+                         "bank %d, slot %d)" % (self.pid, bid, bank, slot))
 
     def _ct_read(self):
-        """Sends the beat at the cursor. Returns (beat, bank, releases)."""
+        """Sends the beat at the cursor, at the address that the copies
+        give. Returns (beat, bank, releases)."""
         e, bid, pos = self.drain
-        blk = self.blocks[bid]
-        beat = blk.beats[pos]
-        bank = blk.order[pos]
+        bank = self.cur.order[pos]
+        beat = self._stored(bid, bank, self.cur.order[:pos].count(bank))
         pos += 1
         self.drain[1:] = [bid, pos]
         rel = []
-        if beat.eob:
-            if blk.nxt is not None or pos != len(blk.beats):
-                raise ModelError("part %d: beats after EOB" % self.pid)
+        if self.b_eob and bid == e.tail and pos == len(self.cur.order):
+            if not beat.eob:
+                raise ModelError("part %d: beat %d of seq %d sent as the "
+                                 "EOB" % (self.pid, beat.idx, beat.seq))
             rel.append(bid)
             self.table.pop(0)
             self.drain = None
+            self.cur = self.nx = self.pf = None
         else:
             rel += self._ct_advance()
         return beat, bank, rel
+
+    def _ct_merge(self, e, bid, bank, prev, eob):
+        """W1's write of the drain-head batch goes into the copies on its
+        own edge: an append to the block that it is in, a new block to the
+        copy of the block before it, an empty cursor to the batch's first
+        beat."""
+        if self.drain is None or self.drain[0] is not e:
+            return
+        if self.prep and not self.prep_takes_w1():
+            return
+        if eob:
+            self.b_eob = True
+        at, cur, pf, nx = self.drain[1], self.cur, self.pf, self.nx
+        if not self.roles_after_edge():
+            at, old_cur, pf, old_nx = self.roles
+            if self.drain[1] != at:
+                cur = old_cur
+            if self.pf != pf:
+                nx = old_nx
+        if at is None:
+            blk = self.blocks[bid]
+            self.drain[1:] = [bid, len(blk.order) - 1]
+            self.cur = Copy(blk.order)
+        elif bid != prev and prev == at:
+            cur.nxt = bid
+            self.pf = bid
+            self.nx = Copy([bank])
+        elif bid != prev and prev == pf:
+            if nx is not None and self.copies_take_after_pf():
+                nx.nxt = bid
+        elif bid == at:
+            cur.order.append(bank)
+        elif bid == pf and nx is not None:
+            nx.order.append(bank)
 
     def _write(self, e, beat, drain_bank):
         if e.tail is not None and e.tail not in self.blocks:
@@ -434,6 +549,7 @@ class Partition:
         bank = self.write_bank(e, drain_bank)
         if drain_bank is not None and bank == drain_bank:
             self.bank_conflicts += 1
+        prev = e.tail
         t = self.blocks[e.tail] if e.tail is not None else None
         if t is None or t.used[bank] >= 2:
             if not self.free:
@@ -459,6 +575,8 @@ class Partition:
         self.last_write_bank = bank
         if beat.eob:
             e.eob_in = True
+        if self.cut:
+            self._ct_merge(e, e.tail, bank, prev, beat.eob)
 
 
 # ---------------------------------------------------------------------------

@@ -195,8 +195,8 @@ def _ct_release_open_tail():
     # it, even while the writer can still append to it.
     orig = m.Partition._ct_advance
 
-    def advance(self):
-        rel = orig(self)
+    def advance(self, *args, **kw):
+        rel = orig(self, *args, **kw)
         if self.drain is not None:
             e, bid, pos = self.drain
             if bid is not None and bid in self.blocks and \
@@ -214,6 +214,18 @@ def _ct_truncates():
 def _ct_floor_off():
     m.Partition.general_ok = lambda self, a, r: \
         self.out_g < m.CRD_GEN and a >= m.CRD_RSV - r
+
+
+def _ct_after_pf_missed():
+    m.Partition.copies_take_after_pf = lambda self: False
+
+
+def _ct_prep_ignores_w1():
+    m.Partition.prep_takes_w1 = lambda self: False
+
+
+def _ct_roles_before_edge():
+    m.Partition.roles_after_edge = lambda self: False
 
 
 def _reset_keeps_drain():
@@ -281,6 +293,15 @@ MUTANTS = {
                      _ct_truncates, ["test_ct_reserve"]),
     "ct_floor_off": ("general credits ignore R", _ct_floor_off,
                      ["test_ct_reserve_holds_open_tail"]),
+    "ct_after_pf_missed": ("copies miss a block opened after pf",
+                           _ct_after_pf_missed,
+                           ["test_ct_block_opened_after_pf"]),
+    "ct_prep_ignores_w1": ("W1's write lost while the drain loads",
+                           _ct_prep_ignores_w1,
+                           ["test_ct_back_to_back_batches"]),
+    "ct_roles_before_edge": ("copies take W1 by the roles before the edge",
+                             _ct_roles_before_edge,
+                             ["test_ct_cursor_moves_into_new_block"]),
     "reset_keeps_drain": ("reset leaves the drain's cursor",
                           _reset_keeps_drain,
                           ["test_ct_reset_mid_stream"]),

@@ -35,6 +35,42 @@ class Scaled:
         m.NBLK, m.CRD_RSV, m.CRD_GEN, m.RSV_MIN = self.save
 
 
+class Bench:
+    """One partition of the final revision driven cycle by cycle, with its
+    credit pools filled first."""
+
+    def __init__(self, test):
+        self.test = test
+        self.part = m.Partition(0, rev="final")
+        self.part.en = 1
+        self.sent = []
+        self.cycle = 0
+        for _ in range(40):
+            self.step()
+
+    def step(self, seq=None, idx=None, length=None, ann=None, gnt=None,
+             stop=False):
+        beat = None
+        if seq is not None:
+            beat = m.make_beat(seq, idx, length, 11 + seq)
+        try:
+            out = self.part.step(beat, ann, gnt, stop)
+        except m.ModelError as err:
+            self.test.fail("cycle %d: %s" % (self.cycle, err))
+        self.test.assertEqual(out.sts_drop, 0)
+        if out.drn is not None:
+            self.sent.append((out.drn.seq, out.drn.idx, self.cycle))
+        self.cycle += 1
+        return out
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def order(self):
+        return [(seq, idx) for seq, idx, _ in self.sent]
+
+
 class TestCutThrough(unittest.TestCase):
 
     def test_ct_drained_while_written(self):
@@ -179,6 +215,66 @@ class TestCutThrough(unittest.TestCase):
             self.assertEqual(rg.read(0x020), sum(x.length for x in b2))
             self.assertEqual(rg.read(0x001), 0x0B0B0002 if rev == "final"
                              else 0x0B0B0001)
+
+    def test_ct_block_opened_after_pf(self):
+        """The copies take a block that W1 opens after pf. Beats 0 to 5 are
+        stored before the grant (block A holds 0 to 3, block B 4 and 5), and
+        the cluster goes on at one beat a cycle from the grant. The reads of
+        A steer beats 6 to 8 so that beat 8 opens block C two cycles after
+        the grant, and the cursor leaves A in the next cycle on the nx copy.
+        Every beat of the 14 leaves once and in order."""
+        bench = Bench(self)
+        bench.step(ann=0)
+        for idx in range(6):
+            bench.step(0, idx, 14)
+        bench.step(0, 6, 14, gnt=0)
+        for idx in range(7, 14):
+            bench.step(0, idx, 14)
+        bench.idle(20)
+        self.assertEqual(bench.order(), [(0, k) for k in range(14)])
+        self.assertEqual(bench.part.table, [])
+        self.assertEqual(len(bench.part.free), m.NBLK)
+
+    def test_ct_back_to_back_batches(self):
+        """The drain loads the next batch in the cycle after the previous
+        one's EOB beat left by the bypass, and W1 writes that batch's first
+        beat in the same cycle. The write goes into the loaded copies, so the
+        stored first beat is sent first. With a one-beat batch the EOB flag
+        is kept as well, and the drain ends the batch."""
+        for length in (3, 1):
+            bench = Bench(self)
+            bench.step(ann=0)
+            bench.step(ann=1, gnt=0)
+            bench.step(0, 0, 1)
+            for idx in range(length):
+                bench.step(1, idx, length)
+            bench.idle(5)
+            bench.step(gnt=1)
+            bench.idle(10)
+            order = [(0, 0)] + [(1, k) for k in range(length)]
+            self.assertEqual(bench.order(), order, "length %d" % length)
+            self.assertEqual(bench.part.table, [])
+            self.assertEqual(bench.part.n_bypass, 1)
+
+    def test_ct_cursor_moves_into_new_block(self):
+        """The copies take W1's write by the roles after the cursor's move.
+        A granted batch goes by the bypass from an empty store. Beat 4 opens
+        block B, is bypassed, and the cursor moves into B on that edge. The
+        cluster then pauses, and the drain must wait for beat 5 instead of
+        reading B at the positions of A's copy."""
+        bench = Bench(self)
+        bench.step(ann=0, gnt=0)
+        for idx in range(5):
+            bench.step(0, idx, 8)
+        bench.idle(3)
+        bench.step(0, 5, 8)
+        bench.idle(2)
+        for idx in (6, 7):
+            bench.step(0, idx, 8)
+        bench.idle(5)
+        self.assertEqual(bench.order(), [(0, k) for k in range(8)])
+        self.assertEqual(bench.part.n_bypass, 8)
+        self.assertEqual(bench.part.table, [])
 
 
 if __name__ == "__main__":
