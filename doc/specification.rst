@@ -1373,14 +1373,18 @@ its forward from W1, W1 with bank steering, the allocator with its bitmap,
 RTL's issue rules, truncation, the drain's states, cursor, copies, forward
 and bypass, the read in flight and the output register. One rule is one clock
 cycle, whose inputs (a beat of any open batch, an announcement, a grant,
-``drn_stop``) are chosen freely within the link rules.
+``drn_stop``) are chosen freely within the link rules. The drain reads at the
+address that its copies give, so a copy that misses one of W1's writes shows
+as a lost, repeated or wrong beat.
 
 Both models check:
 
 - ownership: a block is on the free list, in a release register, or owned by
   one batch, and only its owner writes, reads and releases it; every credit
   has a block behind it, and the free count matches the free list;
-- data: every beat that leaves is the beat written (batch, index, EOB);
+- data: every beat that leaves is the beat written (batch, index, EOB), and
+  the drain never reads a slot that holds no beat (a slot is emptied when it
+  is read or its beat is bypassed);
 - order: batches leave in assignment order, and beats in order within each;
 - deadlock: from every state, every batch can still be delivered.
 
@@ -1393,31 +1397,51 @@ read followed by W1's beat, a read that catches the writer, a bypass, a
 forward, and a hold that takes W1's write into its copy), a drain caught up
 at an open tail block, two releases in one cycle, W0 taking its tail from W1,
 a truncated batch (base revision), and a head batch drained while its
-cluster writes it.
+cluster writes it. Further covers show the cases of the copies: W1 writing
+the drain-head batch while the drain is in IDLE, P1 or P2, its EOB beat in
+W1 during P1 or P2, a block opened after ``pf``, and the cursor moving into
+``pf`` on the edge on which W1 writes that block.
 
-======================  ==================  ====================  ====================
-size                    link model          pointer model         pointer model, long
-                                                                  batches
-======================  ==================  ====================  ====================
-clusters, partitions    2, 2                1, 1                  1, 1
-batches, table entries  3, NB 2             3, NB 2               3, NB 2
-batch length            1 to 3 beats        1 to 3 beats          1 to 5 beats
-store                   3 blocks            5 blocks of 4 slots   4 blocks of 4 slots
-R, reserved, general    0, 1, 1             0, 2, 1               0 (base) or 1
-                                                                  (cut-through), 1, 1
-deadlock checked        yes                 yes                   no
-======================  ==================  ====================  ====================
+The sizes of the runs follow. The link model has two clusters and two
+partitions, and one beat fills a block of it. The pointer model has one
+partition with blocks of four slots. Every run checks for deadlock.
+
+==============================  ========  =======  =====  ======  ===  ========
+run                             model     batches  beats  blocks  R    credits
+==============================  ========  =======  =====  ======  ===  ========
+``link_base``, ``link_cut``     link      3        1-3    3       0    1, 1
+``pointer_base``,               pointer   3        1-3    5       0    2, 1
+``pointer_cut``
+``pointer_long_base``           pointer   3        1-5    4       0    1, 1
+``pointer_long_cut``            pointer   3        1-5    4       1    1, 1
+``pointer_cut_rsv1``            pointer   3        1-4    4       1    1, 1
+``pointer_cut_stream``          pointer   1        1-12   5       0    2, 1
+``link_cut_no_floor``,          link      3        1-3    3       0    1, 1
+``link_base_class``
+``pointer_cut_bypass_first``,   pointer   3        1-3    5       0    2, 1
+``pointer_base_no_forward``,
+``pointer_cut_prep_w1``
+``pointer_cut_rsv0``            pointer   3        1-4    4       0    1, 1
+``pointer_cut_after_pf``,       pointer   1        1-9    5       0    2, 1
+``pointer_cut_roles``
+==============================  ========  =======  =====  ======  ===  ========
+
+The credits are those of the reserved and the general pool. The open-batch
+table has two entries (NB), or one in the runs with one batch.
 
 The long-batch runs reach the cases that need five beats (two releases in one
-cycle, truncation in the pointer pipeline), and leave out the deadlock check
-to stay under five minutes. Their reserve differs by revision because the
-base revision truncates only when the store is full, and because R = 0
-deadlocks under cut-through at that size (finding 1 below). The pointer model
-needs two reserved credits: with one in each pool, a batch never has two
-beats back to back, and the W0 forward and a drain that follows its writer
-at one beat a cycle were not reached. It needs a store of five blocks,
-because the RTL's general issue asks for R + 4 free blocks beyond the staged
-beats and the outstanding general credits.
+cycle, truncation in the pointer pipeline). Their reserve differs by revision
+because the base revision truncates only when the store is full, and because
+R = 0 deadlocks under cut-through at that size (finding 1 below). The stream
+run holds one batch that spans up to four blocks while the drain reads it.
+It reaches a block opened after ``pf`` and the cursor's move into a block on
+the edge on which W1 writes it, which need a batch of at least eight beats.
+Back-to-back batches with no cycle between them are reached at the default
+size. The pointer model needs two reserved credits, because with one in each
+pool a batch never has two beats back to back, and the W0 forward and a drain
+that follows its writer at one beat a cycle were not reached. It needs a
+store of five blocks, because the RTL's general issue asks for R + 4 free
+blocks beyond the staged beats and the outstanding general credits.
 
 To write the models the following was decided, and is stated above: the
 bypassed beat is also written to the store; the drain's copies take W1's
@@ -1440,17 +1464,17 @@ Findings
 ~~~~~~~~
 
 1. Under cut-through, with R = 0 and one reserved credit, the head batch can
-   wait for ever (pointer model, 4 blocks, batches of up to 4 beats). In the
-   counterexample, batch 0 is head of order and granted, with one beat
-   written, alone in its open tail block. Batch 1, younger, is finished and
-   fills a second block with general credits. The cluster holds a general
-   credit and has no batch to spend it on, because batch 2 cannot be
-   announced while the table is full. Of the two free blocks, one is the kept
-   block and one backs that credit, so ``avail`` is 0 and no reserved credit
-   goes out, before or after the drain has sent the beat. The base revision
-   leaves the same state by truncating batch 0. Resolution: the bound in
-   section Credits, reserve and truncation, which the least R of 8 meets. The
-   model passes at R = 1 (run ``pointer_cut_rsv1``).
+   wait for ever (run ``pointer_cut_rsv0``). In the counterexample, batch 0
+   is head of order and granted, with one beat written, alone in its open
+   tail block. Batch 1, younger, is finished and fills a second block with
+   general credits. The cluster holds a general credit and has no batch to
+   spend it on, because batch 2 cannot be announced while the table is full.
+   Of the two free blocks, one is the kept block and one backs that credit,
+   so ``avail`` is 0 and no reserved credit goes out, before or after the
+   drain has sent the beat. The base revision leaves the same state by
+   truncating batch 0. Resolution: the bound in section Credits, reserve and
+   truncation, which the least R of 8 meets. The model passes at R = 1 with
+   the deadlock check on (run ``pointer_cut_rsv1``).
 2. Under cut-through, general credits that ignore the floor deadlock the
    block (link model, broken rule): the younger batches fill the store, and
    the head batch, granted and unfinished, has no block for its next beat.
@@ -1459,31 +1483,67 @@ Findings
 3. While the models were written, the bypass of an EOB beat that opens a new
    block was found to release two blocks in one cycle, and a bypassed EOB beat
    to free its entry on the edge that sets ``cmp``. Both are stated above.
+4. The first rules for the drain's copies lose or misread beats in three
+   cases, which the first runs, with batches of at most five beats, did not
+   reach. The broken runs keep each of these rules and fail.
 
-``make model`` on this revision of the models (2 threads):
+   - A block opened after ``pf`` is not taken into ``nx`` (run
+     ``pointer_cut_after_pf``). Beats 0 to 3 fill block A and beat 4 opens
+     block B before the grant. The drain reads beats 0 to 2 and is stopped.
+     Beat 6 then finds bank 0 of B full and opens block C on the edge on
+     which the drain reads A's last beat. The cursor enters B with B's copy
+     open, reads beats 4 and 5, and takes beat 7, in C, as the next beat, so
+     beat 6 is lost.
+   - W1's write is not taken while the drain is in IDLE, P1 or P2 (run
+     ``pointer_cut_prep_w1``). Batch 0 has one beat and batch 1 follows it
+     with no cycle between them. Batch 0's EOB beat goes by the bypass and
+     frees its entry. In the next cycle W1 writes batch 1's first beat and
+     opens its first block, while the drain in IDLE sees no block and goes to
+     ARM with an empty cursor. On the grant the drain takes batch 1's second
+     beat as its first, so beat 0 is lost.
+   - The copies take W1's write by the roles that they had before the
+     cursor's move on the same edge (run ``pointer_cut_roles``). The drain
+     reads beats 0 to 3 of block A as they are written. With ``drn_stop``
+     high, beat 4 opens block B and is forwarded, and the cursor moves into
+     B, but ``cur`` keeps A's copy of four beats. The drain reads beat 4 and
+     then takes the next address from A's order bits, bank 1 slot 0 of B,
+     which holds no beat while beat 5 is still in W0.
 
-=============================  ========================  ==========  =======  ================
-run                            revision, size            states      seconds  result
-=============================  ========================  ==========  =======  ================
-``link_base``                  base                      2,159,138   78       no error
-``link_cut``                   cut-through               1,674,678   63       no error
-``pointer_base``               base                      353,330     47       no error
-``pointer_cut``                cut-through               553,294     70       no error
-``pointer_long_base``          base, long batches        1,592,330   70       no error
-``pointer_long_cut``           cut-through, long         4,607,342   178      no error
-                               batches
-``pointer_cut_rsv1``           cut-through, finding 1    1,483,334   175      no error
-                               size, R = 1
-``link_cut_no_floor``          broken rule               1,727,062   78       fails as it must
-``link_base_class``            broken rule               12,557      0        fails as it must
-``pointer_cut_bypass_first``   broken rule               3,448       0        fails as it must
-``pointer_base_no_forward``    broken rule               17,768      1        fails as it must
-``pointer_cut_rsv0``           finding 1                 1,346,766   157      fails as it must
-=============================  ========================  ==========  =======  ================
+   Resolution: the copy rules of section The cursor and the copies of the
+   link entries. With them the model passes at the default size, which
+   contains back-to-back batches, and in the stream run, which contains a
+   block opened after ``pf`` and the cursor's move into a block that W1
+   writes on the same edge. The counterexamples are kept cycle by cycle in
+   ``doc/reports/model/copies.txt``.
 
-The seconds are those of the verifier alone. With the compilation of each
-verifier the whole target takes about 22 minutes. A run that fails stops at
-its first error, found by two threads, so its state count differs from run to
+``make model`` on this revision of the models:
+
+=============================  ==========  =======  ================
+run                            states      seconds  result
+=============================  ==========  =======  ================
+``link_base``                  2,159,138   92       no error
+``link_cut``                   1,674,678   58       no error
+``pointer_base``               148,050     23       no error
+``pointer_cut``                215,458     30       no error
+``pointer_long_base``          498,162     61       no error
+``pointer_long_cut``           1,135,834   145      no error
+``pointer_cut_rsv1``           442,146     58       no error
+``pointer_cut_stream``         192,290     22       no error
+``link_cut_no_floor``          1,727,062   63       fails as it must
+``link_base_class``            30,471      1        fails as it must
+``pointer_cut_bypass_first``   1,166       0        fails as it must
+``pointer_base_no_forward``    3,932       0        fails as it must
+``pointer_cut_rsv0``           461,250     54       fails as it must
+``pointer_cut_after_pf``       34,314      2        fails as it must
+``pointer_cut_prep_w1``        17,710      1        fails as it must
+``pointer_cut_roles``          8,352       0        fails as it must
+=============================  ==========  =======  ================
+
+The seconds are those of the verifier alone, with two threads, or one in the
+last three runs. With the compilation of each verifier the whole target took
+1,114 seconds. A run that fails stops at its first error. With two threads
+its state count differs from run to run. With one thread the search is
+breadth first, so the counterexample is a shortest one and the same in every
 run.
 
 The broken rules that each model must catch, and what it reports:
@@ -1501,10 +1561,22 @@ run                                broken rule                   the model's rep
                                    stored unread beats
 ``pointer_cut_rsv0``               R = 0 with one reserved       every batch can still be delivered:
                                    credit (finding 1)            violated
+``pointer_cut_after_pf``           the copies miss a block       bypassed beat is not the next one
+                                   opened after ``pf``
+                                   (finding 4)
+``pointer_cut_prep_w1``            W1's write is not taken in    bypassed first beat does not open the
+                                   IDLE, P1 and P2 (finding 4)   batch
+``pointer_cut_roles``              the copies take W1's write    read of a slot that holds no beat
+                                   by the roles before the
+                                   cursor's move (finding 4)
 =================================  ============================  ==========================================
 
 Each finding is a test of the transaction model (``model/test_cut_through.py``)
-and a case for the benches (section Cases for the benches).
+and a case for the benches (section Cases for the benches). The three cases of
+finding 4 are the tests ``test_ct_block_opened_after_pf``,
+``test_ct_back_to_back_batches`` and ``test_ct_cursor_moves_into_new_block``,
+whose drain reads through the same copies. Each fails on a model that keeps
+the corresponding first rule (``run_tests.py --mutants``).
 
 Cases for the benches
 ~~~~~~~~~~~~~~~~~~~~~

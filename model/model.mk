@@ -10,14 +10,13 @@ model-link:
 	$(RUN_MODEL) link_base $(MURPHI)/link.m pass
 	$(RUN_MODEL) link_cut $(MURPHI)/link.m pass CUT=true
 
-# Short batches with deadlock checked; long batches (two blocks released in
-# one cycle, truncation) without it, to stay under five minutes.
 model-pointer:
 	$(RUN_MODEL) pointer_base $(MURPHI)/pointer.m pass
 	$(RUN_MODEL) pointer_cut $(MURPHI)/pointer.m pass CUT=true
-	$(RUN_MODEL) pointer_long_base $(MURPHI)/pointer.m pass MAXLEN=5 NBLK=4 CRD_R=1 RSV=0 nolive
-	$(RUN_MODEL) pointer_long_cut $(MURPHI)/pointer.m pass CUT=true MAXLEN=5 NBLK=4 CRD_R=1 RSV=1 nolive
+	$(RUN_MODEL) pointer_long_base $(MURPHI)/pointer.m pass MAXLEN=5 NBLK=4 CRD_R=1 RSV=0
+	$(RUN_MODEL) pointer_long_cut $(MURPHI)/pointer.m pass CUT=true MAXLEN=5 NBLK=4 CRD_R=1 RSV=1
 	$(RUN_MODEL) pointer_cut_rsv1 $(MURPHI)/pointer.m pass CUT=true MAXLEN=4 NBLK=4 CRD_R=1 RSV=1
+	$(RUN_MODEL) pointer_cut_stream $(MURPHI)/pointer.m pass CUT=true NBAT=1 NE=1 MAXLEN=12
 
 model-broken:
 	$(RUN_MODEL) link_cut_no_floor $(MURPHI)/link.m "liveness property" CUT=true BREAK=1

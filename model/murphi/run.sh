@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: run.sh NAME SOURCE EXPECT [CONST=VALUE ...] [nolive]
+# usage: run.sh NAME SOURCE EXPECT [CONST=VALUE ...]
 # EXPECT is "pass", or the text of the error that a broken rule must raise.
 set -eo pipefail
 
@@ -14,10 +14,6 @@ mkdir -p "$out"
 # variant of the model
 cp "$src" "$out/$name.m"
 for arg in "$@"; do
-  if [ "$arg" = nolive ]; then
-    sed -i '/^liveness/,$d' "$out/$name.m"
-    continue
-  fi
   key=${arg%%=*}
   val=${arg#*=}
   sed -i "s/^\(  $key *:\).*;/\1 $val;/" "$out/$name.m"

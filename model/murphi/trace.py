@@ -79,16 +79,23 @@ def main():
         pass
     rows = []
     rule = None
+    changed = 0
     error = ""
     for line in lines:
         if line.startswith("Startstate") or line.startswith("Rule "):
             rule = line
+            changed = 0
         elif line.startswith("----------") and rule is not None:
-            rows.append(row(state, rule))
+            cells = row(state, rule)
+            if not changed:
+                # the rule that raised the error has no state after it
+                cells = cells[:1] + ["error"] + [""] * (len(cells) - 2)
+            rows.append(cells)
             rule = None
         elif ":" in line and rule is not None and not line.startswith("\t"):
             key, _, value = line.partition(":")
             state[key.strip()] = value.strip()
+            changed += 1
         elif "Assertion failed" in line or "read of undefined" in line or "failed" in line:
             error = error or line.strip()
     rows = [[str(k)] + r for k, r in enumerate(rows)]
