@@ -58,5 +58,6 @@ include tests/ci/ci.mk
 include flow/block.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include model/model.mk
 
 FORCE:
