@@ -27,8 +27,8 @@ PART_SETUP := flow/pob_part/setup.tcl $(COMMON)
 TOP_SETUP  := flow/pob_top/setup.tcl $(COMMON)
 
 # RTL in design.json's order.
-PART_RTL ?= $(shell tclsh flow/common/design_files.tcl designs/pob_part.json)
-TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top.json)
+PART_RTL ?= $(shell tclsh flow/common/design_files.tcl designs/pob_part-$(VARIANT).json)
+TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top-$(VARIANT).json)
 
 # Constraints: the level's own func.sdc once it stands in the repository; until
 # then a provisional copy in the build folder (never committed).
@@ -58,5 +58,6 @@ include tests/ci/ci.mk
 include flow/block.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 FORCE:

@@ -3,7 +3,7 @@
 # below are the project's own (port budgets document).
 include = "signoff/pob_part.limits.toml"
 name = "pob_part-$variant"
-design = "designs/pob_part.json"
+design = "designs/pob_part-$variant.json"
 
 [vars]
 variant = "base"                   # base or final (project specification, section Levels and names)

@@ -2,7 +2,7 @@
 # pob_top.limits.toml (block implementation specification).
 include = "signoff/pob_top.limits.toml"
 name = "pob_top-$variant"
-design = "designs/pob_top.json"
+design = "designs/pob_top-$variant.json"
 
 [vars]
 variant = "base"                   # base or final (project specification, section Levels and names)

@@ -65,7 +65,7 @@ of both levels are left to `make signoff`.
 
 A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
 with `-f FILES.f --top pob_part_tb +test=workload`, where `FILES.f` lists the
-design's files from `designs/pob_part.json`, then
+design's files from `designs/pob_part-base.json`, then
 `tb/models/fakeram_256x128.sv`, `tb/models/ICGx1_ASAP7_75t_R.sv` and the
 bench.
 
