@@ -58,6 +58,7 @@ include tests/ci/ci.mk
 include flow/block.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include model/model.mk
 include eco/eco.mk
 
 FORCE:
