@@ -198,7 +198,7 @@ part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                 
 The rows below come from the protocol models and the transaction model of the
 cut-through change (project specification, section Final revision:
 cut-through). Rows of the design review of the change follow them, numbered
-from CT-R1, each with its failing case, severity, fix and test. Model runs
+from CR-1, each with its failing case, severity, fix and test. Model runs
 are named ``make model`` with the run's name, bench cases by the
 specification's section Cases for the benches.
 
@@ -233,4 +233,81 @@ CT-7    the transaction model applied    medium    written in the first cycle;  
         ``cfg_rsv`` in cycle 0, which    (tests)   the base tests pass at R =   and ``--mutants``
         never ran: base tests that name            8, 32 and 96
         R = 8 or 96 ran at 32
+CR-1    link-entry copies miss a block   high      W1's write to ``pf`` is      RTL assertion ``a_copy_next``;      open
+        opened after ``pf``: with the              merged into the ``nx``       bench: a block opened two blocks
+        cursor in A and ``pf`` B, W1               reload; a block is closed    ahead of the cursor
+        opens C; ``nx`` keeps a stale              when it is not ``b_tb``,     (``+test=ct_third_block``)
+        next pointer, beats 8 to 12 are            which takes every block
+        lost and C is never released,              that W1 opens
+        or the drain waits for ever
+CR-2    a W1 beat while the drain is in  high      IDLE puts the cursor on      RTL assertions ``a_first_opens``    open
+        IDLE, P1 or P2 is undefined:               W1's first beat when the     and ``a_eob_last``; bench:
+        the first beat of a                        entry has no block; P1       back-to-back batches with a
+        back-to-back batch is never                merges W1's write into the   0-cycle gap
+        sent, or the EOB beat in W1                head block's copy; ``b_tb``  (``+test=ct_back_to_back``), and
+        during P1 is lost and the top              and ``b_cmp`` follow W1 in   the EOB beat in W1 while the drain
+        never pops                                 every state                  is in P1 or P2
+                                                                                (``+test=ct_eob_in_prep``)
+CR-3    the copy rules name roles        high      the copies are written for   RTL assertion ``a_copy_cur``;       open
+        before the edge while the                  the roles after the edge:    bench: the cursor leaves a block
+        cursor moves on it: after beat             ``cur`` from the merged      on the edge on which W1 opens or
+        4 opens B and A is released,               ``nx`` or W1's new block,    appends to the next one,
+        ``cur`` stays A's, and with                ``pf`` from the merged next  ``drn_stop`` in the next cycle
+        ``drn_stop`` at t+8 an                     pointer; W1's write has      (``+test=ct_leave_on_open``)
+        unwritten slot is sent as beat             priority over the link read
+        6
+CR-4    the model runs could not show    medium    ``make model`` runs          ``make model``                      passes
+        finding 1 as specified: no                 ``pointer_cut_rsv0`` and     ``pointer_cut_rsv0`` (fails as it
+        listed size ran                            ``pointer_cut_rsv1`` at the  must) and ``pointer_cut_rsv1``
+        ``pointer_cut_rsv0`` with the              size of finding 1 with the
+        deadlock check on, and "passes             deadlock check on, and the
+        at R = 1" was not run                      specification lists each
+                                                   run's size
+CR-5    the utilization figures          medium    utilization defined once     ``make VARIANT=final part-synth``:  passes
+        disagree: the base's 53.4%                 (cells after the scan swap   2,823.7 um2 of cells
+        against the requirements' near             plus macros, over the
+        51%, and the estimate's margin             outline); final revision
+        to 55%                                     measured at synthesis:
+                                                   54.6%
+CR-6    the timing argument for the      medium    the path is named and        ``make VARIANT=final part-synth``:  open
+        address select is wrong: W1's              budgeted (section Pointer    clock met with 0 ps to spare,
+        address comes through the                  chase with the bypass), and  chase at most 26 cells deep, not
+        steering, about 13 levels, and             checked at synthesis         the latest path; layout not run
+        the ``nx`` reload runs through
+        the link read and the merge
+CR-7    the bound ``avail`` >= R + 13    low       bound restated as R + 12     bench: finding 1 at full size       open
+        is one too high: the block the
+        cursor has left stays in the
+        release register for a cycle
+CR-8    ``b_tb`` is missing from the     low       ``b_tb`` in the table; the   ``make VARIANT=final part-synth``:  passes
+        new-state table and from the               cost measured at synthesis   17,165 cells, 5,685 flops
+        cost
+CR-9    the change list leaves out the   low       pob_regs and pob_top in the  ``pob_top_tb +test=regs             open
+        top, although ``ID`` lives in              change list                  +rev=final``: ``ID`` reads
+        pob_regs                                                                0x0B0B_0002
 ======  ===============================  ========  ===========================  ==================================  ========
+
+Figures behind the CR rows:
+
+- CR-1 to CR-3: each fix has an RTL assertion, and each was seen to fail on a
+  copy of the final revision's RTL with that fix taken out, under a scratch
+  bench of streaming batches that is not kept: ``a_copy_next`` without the
+  merge of W1's open into ``nx``, ``a_copy_cur`` with ``cur`` taking ``nx``
+  unmerged, and ``a_first_opens`` with IDLE blind to a first beat in W1. The
+  other new assertions failed the same way on faults of their own:
+  ``a_sent_once`` (cursor not advanced after a bypass), ``a_leave_closed``
+  and ``a_write_owned`` (the open tail released once read), ``a_eob_last``
+  and pob_btab's ``a_free_done`` (``b_cmp`` set by an EOP flag),
+  ``a_no_double_free2`` (the cursor's block on the second release),
+  ``a_append_here`` (W1's position one high) and ``a_chase_two_beats``.
+  ``a_one_owner`` was not seen to fail, because other assertions caught every
+  fault tried for it first.
+- CR-5, CR-6 and CR-8: ``make VARIANT=base part-synth`` and, after
+  ``make rtl-final``, ``make VARIANT=final part-synth``; the specification's
+  section Final revision: cut-through gives the counts and depths.
+- The base benches on the final revision
+  (``signoff run signoff/pob_part.toml -D variant=final --only design,bench``,
+  and the same for pob_top) fail every run, as the specification expects: the
+  partition bench stops on batches drained before their EOB beat and on gaps
+  inside a batch, and the top bench on ``ID`` 0x0B0B_0002. The cut-through
+  cases of section Cases for the benches are not written yet.

@@ -1032,21 +1032,70 @@ stored beat of the batch. Blocks go back to the free list as they are read,
 so a batch of any length passes through a partition. Truncation is gone.
 
 The ports, pins, outline and SRAM placement of both levels are those of the
-base revision. The change lies in pob_drain, in the outputs of pob_wstage to
-it, in a second release port of pob_alloc and in pob_credit. Every rule of
-the sections above holds in the final revision unless this section replaces
-it. Register ``ID`` reads 0x0B0B_0002 in the final revision.
+base revision. Every rule of the sections above holds in the final revision
+unless this section replaces it. The change lies in these units:
+
+=============  ===============================================================
+unit           change
+=============  ===============================================================
+pob_drain      cursor, link-entry copies, bypass, second release
+pob_wstage     ``w1_head``, the compare of W1's entry index with the drain
+               head
+pob_btab       the drain head's index and ``has`` as outputs, and the check
+               on a freed entry (section New state and signals)
+pob_alloc      a second release port
+pob_credit     no truncation
+pob_part       the new nets, and the ingress's truncation input tied low
+pob_regs       ``ID`` reads 0x0B0B_0002, so pob_top changes as well
+=============  ===============================================================
+
+Source of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision is signed off, and its RTL, scripts and database must stay
+as they are, so that make rebuilds it exactly. The final revision's RTL is
+therefore a patch against ``rtl/`` (``eco/cut_through.patch``), and
+``make rtl-final`` applies it to a copy in ``build/rtl/final``. The copy is
+made again when the patch or a file under ``rtl/`` changes, and the patch must
+apply without fuzz. ``designs/pob_part-final.json`` and
+``designs/pob_top-final.json`` list the copy's files in the base revision's
+order and pass ``+rev=final`` to the benches. The sign-off configurations take
+the design description of their variant, so that
+``signoff run signoff/pob_part.toml -D variant=final`` judges the final
+revision. ``make eco-edit`` makes a copy to edit in ``build/rtl/edit``, and
+``make eco-patch`` writes the patch back from it.
 
 Start of the head batch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The drain prepares the drain-head batch as soon as its entry is valid, and
-does not wait for its EOB beat. When the batch has a block, IDLE, P1 and P2
-load the link entries of its first two blocks as in the base revision (section
-pob_drain). When it has none, the drain goes from IDLE to ARM with an empty
-cursor. The grant is unchanged: the drain starts in ARM on a grant with the
-batch's seq, held from before or in the grant input register, and then stays
-in ACT until it has sent the batch's EOB beat.
+does not wait for its EOB beat.
+
+=====  ===============================================================
+state  what happens
+=====  ===============================================================
+IDLE   waits for the drain-head entry to be valid, then takes its seq
+       (``b_seq``), head block (into ``pf``), tail block (``b_tb``) and
+       ``cmp`` (``b_cmp``). With ``has`` at 1 it goes to P1. With
+       ``has`` at 0 it goes to ARM with an empty cursor (``cb`` 0), or,
+       when W1 writes the batch's first beat in that cycle, with the
+       cursor on that beat (``cb`` 1, ``rv`` 1, address from W1)
+P1     ``cur`` takes the head block's link entry, merged with W1's write
+       to that block; the cursor is on the block's first beat (``rv``
+       1, address from the entry), and ``pf`` takes the entry's next
+       block
+P2     ``nx`` takes the link entry of ``pf``; the copies take W1's write
+ARM    waits for a grant with the batch's seq, held from before or in the
+       grant input register; from the grant's cycle on it sends as ACT
+ACT    sends until the batch's EOB beat has been sent, then goes to IDLE
+=====  ===============================================================
+
+W1 keeps writing the batch in every state. ``b_tb`` takes every block that W1
+opens for the batch, and ``b_cmp`` is set by the batch's EOB beat in W1, in
+IDLE together with the table's values and in every other state on its own. A
+write in IDLE reaches P1 through the link table, which P1 reads in the next
+cycle. From P1 on the copies take W1's writes as the next section gives. The
+first beat of a batch always opens a block, because the entry has none.
 
 A started drain sends one beat in each cycle in which ``drn_stop`` is low and
 a beat of the batch is ready, either a stored beat that it has not read or the
@@ -1060,69 +1109,98 @@ or has its first beat in W1, by E1.
 The cursor and the copies of the link entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain keeps a cursor on the next beat of its batch: a block (``a_blk``)
-and a position in it (``a_j``). It holds copies of two link entries in
-registers, ``cur`` for the cursor's block and ``nx`` for the block after it
-(``pf``), as the base revision does. In the final revision the batch's tail
-block still grows while the drain reads it, and the link table changes under
-the copies. Every write that W1 makes to the drain-head batch is therefore
-taken into the copies on the same edge on which it enters the link table:
-
-- a beat appended to the cursor's block adds its bank and EOP flag to ``cur``
-  and raises its beat count;
-- a beat that opens a new block after the cursor's block closes ``cur``, sets
-  ``pf`` to the new block, and loads ``nx`` from W1 (one beat, its bank);
-- a beat appended to ``pf`` is added to ``nx``.
-
-The copies are thus never older than the link table. ``nx`` is also reloaded
-from the link table at ``pf`` in every cycle, as in the base revision. A block
-is closed when the batch has a later block. Only a closed block is left by
-the cursor, and a closed block holds at least two beats (section pob_wstage),
-so the prefetch into ``nx`` has landed when the cursor leaves a block.
-
-``rv`` is 1 when the beat at the cursor is stored and not yet read. Its
-address is then in ``rd_bank`` and ``rd_row``. When ``rv`` is 0 the drain has
-read every stored beat of the batch, and the next beat that W1 writes for
+The drain keeps a cursor on the next beat of its batch to send: a block
+(``a_blk``) and a position in it (``a_j``). ``rv`` is 1 when that beat is
+stored, and its address is then in ``rd_bank`` and ``rd_row``. When ``rv`` is
+0 the drain has sent every stored beat of the batch, the cursor's block is the
+tail, ``a_j`` is one past its last beat, and the next beat that W1 writes for
 the batch is the next one to send.
 
-The drain's decision in a cycle uses registers alone: the state, ``rv``,
-``drn_stop``, the grant, and whether W1 holds a beat of the drain-head entry
-(a compare of W1's entry index with the drain head). ``rd_fire`` does not
-depend on W1, so the write stage steers by it as in the base revision.
+``cur`` is a copy of the link entry of the cursor's block (order bits, EOP
+flags and count), ``pf`` is that block's next block, and ``nx`` is a copy of
+the link entry of ``pf``. A block is closed when it is not the batch's tail
+(``a_blk`` differs from ``b_tb``), and only a closed block has a next block.
+W1 writes only the tail block of the batch, or opens a block after it, so the
+target of its write follows from registers alone:
 
-========================  ======================  ==============  ================================
-case                      condition               sent            next cursor and read address
-========================  ======================  ==============  ================================
-read within a block       ``rv``, beat not last,  SRAM read       next position, address from
-                          more beats in ``cur``                   ``cur``
-read, block closed        ``rv``, last beat of    SRAM read       first beat of ``pf``, address
-                          ``cur``, closed                         from ``nx``; block released
-read, W1 follows          ``rv``, last beat of    SRAM read       the beat in W1, address from W1
-                          ``cur``, open, W1                       (forwarded); block released if
-                          writes the batch                        W1 opens a new one
-read, writer caught       ``rv``, last beat of    SRAM read       past the last beat; ``rv`` 0
-                          ``cur``, open, no W1
-                          beat of the batch
-read of the EOB beat      ``rv``, EOB             SRAM read       batch done; block released;
-                                                                  entry freed
-bypass                    ``rv`` 0, W1 writes     W1's beat       past that beat; ``rv`` stays 0;
-                          the batch                               block released if W1 opens a
-                                                                  new one
-bypass of the EOB beat    ``rv`` 0, W1 writes     W1's beat       batch done; the cursor's block
-                          the batch's EOB                         and a block that the EOB opens
-                                                                  released; entry freed
-forward                   ``rv`` 0, not sending   nothing         the beat in W1, ``rv`` 1,
-                          (stop, or no grant),                    address from W1; block released
-                          W1 writes the batch                     if W1 opens a new one
-hold                      any other               nothing         unchanged; the copies take W1's
-                                                                  writes
-========================  ======================  ==============  ================================
+- the cursor's block, when the cursor has a block that is not closed;
+- ``pf``, when the cursor's block is closed and ``pf`` equals ``b_tb`` (in P1,
+  where ``pf`` is the head block, when ``pf`` equals ``b_tb``);
+- otherwise a block after ``pf``, which touches no copy and reaches ``nx``
+  through the link table once ``pf`` gets there.
+
+In every cycle the drain works out what the link table will hold after the
+edge for the cursor's block and for ``pf``, and the copies take it for the
+roles that the blocks have after the edge:
+
+1. The merge. An append of W1 writes its bank and EOP flag at W1's position
+   and sets the count to that position. An open of W1 from a block sets that
+   block's next pointer to the new block. The new block holds one beat, with
+   W1's bank and EOP flag in all four positions, as its link entry is written.
+2. ``cur`` takes the merged ``nx`` when the cursor moves into ``pf``, the new
+   block's entry when the cursor moves into the block that W1 opens, the
+   merged link read when P1 loads it, and the merged ``cur`` otherwise.
+3. ``pf`` takes the new block when W1 opens it from the block where the
+   cursor stands after the edge, the merged ``nx``'s next pointer when the
+   cursor moves into ``pf``, the merged link read's next pointer in P1, and
+   keeps its value otherwise.
+4. ``nx`` takes the new block's entry when ``pf`` becomes that block, and
+   otherwise the link table's entry at ``pf`` read in that cycle, merged with
+   W1's write to ``pf``.
+
+W1's write has priority over the link read because the read shows the table
+before the edge. When the cursor moves into ``pf`` and W1 does not open the
+next block from it, ``nx`` is read at the old ``pf`` on that edge and is right
+one cycle later. A closed block holds at least two beats (section pob_wstage),
+so the cursor reads at least twice in a block that it enters, and ``nx`` has
+landed when it leaves. An assertion holds this.
+
+Two cases show the rules. If the cursor is in block A, ``pf`` is B and W1
+opens C after B, the write goes to ``pf``. ``nx``'s next pointer becomes C
+and ``b_tb`` becomes C, so B is closed from then on, and the cursor later
+moves from B into C. If beat 4 of a batch opens block B on the edge on which
+the cursor leaves A, the cursor moves into B, ``cur`` takes B's entry with
+its one beat, and ``pf`` is not valid until W1 opens a block after B.
+
+The drain's decision in a cycle uses registers alone: the state, ``rv``,
+``drn_stop``, the grant, the cursor and ``cur``, and whether W1 holds a beat
+of the drain-head entry (a compare of W1's entry index with the drain head).
+Whether W1 opens a block or appends, and its address, select only what the
+registers take. ``rd_fire`` does not depend on W1, so the write stage steers
+by it as in the base revision.
 
 "Sending" means that the drain is in ACT, or in ARM with its grant, and
-``drn_stop`` is low. A beat is last in ``cur`` when its position is the
-block's beat count less one. The EOB beat is known by the drain from the
-table's ``cmp`` and tail when the batch was complete before it was loaded,
-and from W1's EOB flag otherwise.
+``drn_stop`` is low. The cursor is at the last beat of ``cur`` when ``a_j`` is
+its count less one. The rows are in order of priority.
+
+====================  ========================  ==========  ================================  ====================
+case                  condition                 sent        cursor after the edge             released
+====================  ========================  ==========  ================================  ====================
+read within a block   sending, ``rv``, not the  SRAM read   next position, address from       none
+                      last beat of ``cur``                  ``cur``
+read, block closed    sending, ``rv``, last     SRAM read   first beat of ``pf``, address     the cursor's block
+                      beat, closed                          from ``nx``
+read, W1 follows      sending, ``rv``, last     SRAM read   the beat in W1, ``rv`` 1,         the cursor's block
+                      beat, not closed, W1                  address from W1; in the new       if W1 opens one
+                      writes the batch                      block if W1 opens one
+read, writer caught   sending, ``rv``, last     SRAM read   one past the last beat, ``rv`` 0  none
+                      beat, not closed, no W1
+                      beat of the batch
+bypass                sending, ``rv`` 0, W1     W1's beat   one past that beat, ``rv`` 0; at  the cursor's block,
+                      writes the batch                      position 1 of the new block if    if any, when W1
+                                                            W1 opens one                      opens one
+forward               ARM or ACT, not sending,  nothing     the beat in W1, ``rv`` 1,         the cursor's block,
+                      ``rv`` 0, W1 writes the               address from W1; in the new       if any, when W1
+                      batch                                 block if W1 opens one             opens one
+hold                  any other                 nothing     unchanged; the copies take W1's   none
+                                                            write
+====================  ========================  ==========  ================================  ====================
+
+A read is of the batch's EOB beat when ``b_cmp`` is 1, the cursor's block is
+not closed and the cursor is at its last beat. A bypassed beat is the EOB beat
+when W1's EOB flag is 1. Either ends the batch: the entry is freed, the drain
+goes to IDLE, and the cursor's block is released with it. A bypassed EOB beat
+that opens a block releases that block too.
 
 Write-to-read bypass
 ~~~~~~~~~~~~~~~~~~~~
@@ -1184,16 +1262,47 @@ Pointer chase with the bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chase stays one cycle, with no multicycle exception. The read address of
-the next cycle is chosen among three sources, all ready early in the cycle:
-the ``cur`` copy (next position in the block), the ``nx`` copy (first beat of
-the next block), and W1's write address (forward). W1's bank comes from the
-base revision's steering (``rd_fire``, ``rd_bank`` and W1's used-slot
-registers), and its row from ``nf`` or W1's tail register. None of them passes
-through the link table's read port in the same cycle, so the longest path is
-the base revision's chase with one more 3:1 multiplexer before the
-``rd_bank`` and ``rd_row`` registers. The bypass data path runs from W1's
-data register to ``byp_q`` and from ``byp_q`` through the output multiplexer,
-both register to register.
+the next cycle is chosen among the ``cur`` copy (next position in the block),
+the ``nx`` copy (first beat of the next block), W1's write address (a read
+that W1 follows, a forward, and the first beat in IDLE) and, in P1, the link
+read of the head block. The two copies are registers. W1's address is not: its
+bank comes from the write stage's steering, which takes ``rd_fire``, and its
+row from ``nf`` or W1's tail register, as W1 opens a block or appends.
+``rd_fire`` takes the compare of the grant input register with ``b_seq`` in
+the cycle in which ARM starts. The same steering decides how W1's write merges
+into ``cur`` and ``nx``, and the ``nx`` reload also runs from ``pf`` through
+the link table's read port and the merge.
+
+The chase's longest path therefore runs from the grant input register through
+the grant compare, ``rd_fire``, the steering (bank, the used slots of that
+bank, full, new block) and the merge or the row select into ``cur``, ``nx``,
+``pf``, ``rd_bank`` and ``rd_row``. It must meet 1.111 ns at SS at synthesis,
+by synthesis's estimate of the layout, and then in layout. At synthesis of the
+final revision (``make rtl-final`` then ``make VARIANT=final part-synth``) the
+partition meets the clock with 0 ps to spare (6 ps in the base revision), and
+the latest path is the table's path from the ingress register into the oldest
+unfinished pointer, not the chase. The depth of each path in cells, counted by
+``python3 eco/logic_depth.py build/pob_part/VARIANT/synth.v`` with the
+register's name:
+
+====================================  ==========  ============
+path into                             base        final
+====================================  ==========  ============
+``rd_row`` (``rr_q``)                 11          20
+``rd_bank`` (``rb_q``)                15          20
+``cur`` order bits                    14          26
+``nx`` order bits                     12          25
+``pf``                                14          22
+oldest unfinished pointer (pob_btab)  21          25
+====================================  ==========  ============
+
+Every chase path of the final revision starts at the grant input register.
+Should layout find the chase too slow, ARM can start from the held grant
+alone, which takes the compare off the path and adds a cycle between the
+grant and the first read.
+
+The bypass data path runs from W1's data register to ``byp_q`` and from
+``byp_q`` through the output multiplexer, both register to register.
 
 Block release
 ~~~~~~~~~~~~~
@@ -1204,10 +1313,11 @@ of a batch that is still being written is never released, even when every
 beat in it has been read, because W1 can still append to it or write its next
 pointer. A released block is thus never written again by its old batch.
 
-The bypass of an EOB beat that opens a new block releases two blocks in one
-cycle, the cursor's block and the new one. pob_alloc takes two releases a
-cycle in the final revision. Its free count can then rise by two while one
-block is allocated.
+The cursor's block goes out on ``rel_vld`` and ``rel_blk`` in the cycle after
+the drain leaves it. The bypass of an EOB beat that opens a new block also
+releases the new block, on ``rel2_vld`` and ``rel2_blk`` in the same cycle.
+pob_alloc takes both, and its free count can then rise by two while one block
+is allocated.
 
 Because each read block returns to the free list, a head batch occupies the
 blocks of its unread beats and one more, and its length is not bounded.
@@ -1239,23 +1349,25 @@ The head batch always gets a credit. A general credit goes out only when
 ``avail`` stays at least R + 16 - ``out_r`` after it. From then on ``avail``
 falls only when a reserved credit goes out, and rises by one for each beat
 appended to a block and for each block released. While the head is caught
-up, every block that its beats opened has been released but its open tail.
-So when the head is caught up with no reserved credit out, ``avail`` is at
-least R + 13 (the pool of 16, less the open tail block and two beats in W0
-and W1), and a reserved credit goes out. With a reserve of 0 and a pool of
-one credit the head can wait for ever (section Findings, finding 1). The
-least R of 8 leaves ample margin. The store can still fill while
-``drn_stop`` or a late grant holds the drain, and the cluster then waits for
-the raster engine or the grant, not for a batch of its own.
+up, every block that its beats opened has been released but its open tail
+and the block that the cursor has just left, which stays in the release
+register for one cycle. So when the head is caught up with no reserved credit
+out, ``avail`` is at least R + 12 (the pool of 16, less the open tail block,
+the block in the release register and two beats in W0 and W1), and a
+reserved credit goes out. With a reserve of 0 and a pool of one credit the
+head can wait for ever (section Findings, finding 1). The least R of 8 leaves
+ample margin. The store can still fill while ``drn_stop`` or a late grant
+holds the drain, and the cluster then waits for the raster engine or the
+grant, not for a batch of its own.
 
 Reset in mid-stream
 ~~~~~~~~~~~~~~~~~~~
 
 A core reset clears the drain state as in the base revision. The new
 registers that have a reset are the second release's valid bit and the
-bypass qualifier of the read in flight. The cursor, the copies and ``byp_q``
-have none, because the drain writes them in IDLE or in a bypass before it
-reads them.
+bypass qualifier of the read in flight. The cursor, the copies, ``b_tb``,
+``b_cmp`` and ``byp_q`` have none, because the drain writes them in IDLE, in
+P1 or in a bypass before it reads them.
 
 A reset in mid-stream can cut a batch whose first beats have left on
 ``ras_*`` while its cluster was still writing it. No EOB beat follows for
@@ -1292,62 +1404,76 @@ register (pob_drain)   bits  reset  meaning
                                     its address
 ``cb``                 1     no     the cursor has a block
 ``a_j``                3     no     position in the block, 0 to 4 (4: every
-                                    beat of a full open block has been read)
-``cur_n``              3     no     beats in the cursor's block, replacing
-                                    the base revision's count
-``cur_cl``, ``nx_cl``  2     no     the cursor's block, and the next block,
-                                    is closed
-``b_cmp``              1     no     the batch's EOB beat is written; ``b_tb``
-                                    then holds its block
+                                    beat of a full tail block has been sent)
+``b_tb``               7     no     the batch's tail block, following W1
+``b_cmp``              1     no     the batch's EOB beat is written
 ``byp_q``              256   no     bypass data, loaded from W1
 ``p_byp``              1     yes    the beat in flight comes from ``byp_q``
 ``rel2_vld``           1     yes    second release
 ``rel2_blk``           7     no     its block
 =====================  ====  =====  =========================================
 
-========================  ==================  ==================================
-signal                    from, to            meaning
-========================  ==================  ==================================
-``w1_head``               pob_wstage, drain   W1 writes a beat of the drain-head
-                                              entry in this cycle
-``w1_bank``, ``w1_row``   pob_wstage, drain   bank and row of that beat (the
-                                              store write port's own)
-``w1_new``, ``w1_link``   pob_wstage, drain   it opens a new block, and whether
-                                              that block follows an earlier one
-``w1_pos``                pob_wstage, drain   its position in its block
-``w1_eob``, ``w1_eop``    pob_wstage, drain   its EOB and EOP flags
-``w1_data``               pob_wstage, drain   its data, for ``byp_q``
-``dh_idx``                pob_btab, wstage    index of the drain-head entry
-``dh_has``                pob_btab, drain     the drain-head batch has a block
-``rel2_vld``              pob_drain, alloc    second release, with ``rel2_blk``
-========================  ==================  ==================================
+The base revision's ``cur_tail``, ``eblk_q``, ``last_q``, ``eop_q`` and
+``dh_granted`` are gone. Whether a block is closed is a compare with ``b_tb``,
+and the EOB and EOP flags of a read come from ``cur`` in the cycle of the
+read. The copies ``cur`` and ``nx`` keep the base revision's fields.
+
+==========================  =====================  ===================================
+signal                      from, to               meaning
+==========================  =====================  ===================================
+``w1_head``                 pob_wstage, drain      W1 writes a beat of the drain-head
+                                                   entry in this cycle
+``wr_bank``, ``wr_row``,    pob_wstage, drain      W1's write: bank and row, a new
+``lk_new``, ``lk_pos``                             block, position of an append
+``tw_eob``, ``lk_eop``,     pob_wstage, drain      its EOB and EOP flags and its data,
+``wr_data``                                        for ``byp_q``
+``dh_idx``                  pob_btab, wstage       index of the drain-head entry
+``dh_has``                  pob_btab, drain        the drain-head batch has a block
+``rel2_vld``, ``rel2_blk``  pob_drain, alloc       second release
+==========================  =====================  ===================================
 
 pob_btab frees the drain-head entry when its EOB beat is sent. In the final
 revision that can be the cycle in which W1 writes the EOB beat and sets
-``cmp``, so the check that a freed entry is complete must accept a ``cmp``
-set on the same edge. pob_credit never starts truncation, and pob_ingress
-never discards.
+``cmp``, so the check that a freed entry is complete accepts a ``cmp`` set on
+the same edge. pob_credit has no truncation, and the ingress's truncation
+input is tied low, so pob_ingress never discards.
+
+The RTL holds these invariants by assertions: the copies equal the link
+table's entries of the cursor's block and of ``pf`` (a second read port of the
+link table serves the assertions alone, and synthesis removes it); a block
+that W1 opens is not one that the drain holds, and W1 writes no free block;
+the drain leaves only a closed block; each beat of a block is sent once, in
+order; W1 appends at the position that the copy expects; and a released block
+is not free and not released twice in one cycle.
 
 Cost
 ~~~~
 
-An estimate against the base partition's 15,825 cells at synthesis (README,
-section Figures):
+Both revisions synthesized by the same flow (``make VARIANT=base part-synth``
+and, after ``make rtl-final``, ``make VARIANT=final part-synth``):
 
-=============================================  ======
-addition                                       cells
-=============================================  ======
-``byp_q`` and its clock gate                   260
-third input of the read-data multiplexer       256
-chase: copies' write merge, forward, cursor    320
-second release port of the free list           290
-W1 outputs, drain-head compare, table view     30
-total                                          1,156
-=============================================  ======
+=====================  ==========  ==========  ===========
+figure                 base        final       growth
+=====================  ==========  ==========  ===========
+cells                  15,825      17,165      1,340, 8.5%
+flops                  5,428       5,685       257
+clock gates            410         411         1
+standard-cell area     2,652.8     2,823.7     170.9 um2,
+                       um2         um2         6.4%
+=====================  ==========  ==========  ===========
 
-That is 7.3% more logic, of which the pointer loop (chase, release and the
-W1 compare) is 640 cells and the bypass data path 516. The floorplan allows
-8% (section Floorplan).
+The area grows by less than the cell count because the additions are mostly
+small multiplexer and compare cells, besides the 256 flops of ``byp_q``.
+
+Utilization is the standard-cell area after the scan-flop swap plus the four
+macros (5,617.9 um2), over the partition outline (16,221.4 um2). The base
+revision lands at 53.4% (section Floorplan), which is above the near 51% that
+the requirements expect of it. The swap adds 395.7 um2 to the base revision's
+5,428 flops, and in proportion 414.4 um2 to the final revision's 5,685, so the
+final revision stands at (2,823.7 + 414.4 + 5,617.9) / 16,221.4 = 54.6%, under
+the 55% of the requirements. The floorplan allows 8% more cell area than the
+base revision (section Floorplan), and the final revision takes 6.2% after the
+swap.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1529,4 +1655,17 @@ keep every base case passing on the base revision:
 - finding 2 at full size: younger batches at the general floor while a long
   head batch streams;
 - a reset in mid-stream while a head batch streams, then a new stream, with an
-  access in the first cycle after reset.
+  access in the first cycle after reset;
+- a block opened two blocks ahead of the cursor: a head batch with blocks A
+  and B stored before its grant, ``drn_stop`` high after its first read while
+  the cluster sends on until block C opens, then low again, so that the drain
+  reads A, B and C in order and releases each (review table, CR-1);
+- back-to-back batches of one cluster with a 0-cycle gap, so that the next
+  batch's first beat is in W1 while the drain is in IDLE, both with and
+  without the next grant held (review table, CR-2);
+- the EOB beat of the drain-head batch in W1 while the drain is in P1 or P2,
+  with the batch's earlier beats stored before (review table, CR-2);
+- the cursor leaving a block on the edge on which W1 opens the next block or
+  appends to ``pf``, with ``drn_stop`` high in the next cycle (the 7-beat
+  example of section Write-to-read bypass with ``drn_stop`` at t+8, and the
+  same with a batch of 8 beats stored in two blocks) (review table, CR-3).
