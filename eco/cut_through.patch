@@ -274,24 +274,13 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 --- a/pob_drain/pob_drain.sv
 +++ b/pob_drain/pob_drain.sv
-@@ -1,30 +1,21 @@
+@@ -1,30 +1,6 @@
 -// Drain: grant, pointer chase, read issue, sideband, output register.
 -// Project specification, sections 6, 7 and pob_drain.
-+// Drain: grant, pointer chase, read issue, bypass, sideband, output register.
-+// Project specification, sections 6, 7, pob_drain and Final revision:
-+// cut-through.
- //
+-//
 -// The drain reads the drain-head batch in write order, one beat a cycle,
 -// once it is complete (base revision) and granted with its seq.
-+// The drain follows the drain-head batch while its cluster writes it. The
-+// cursor (a_blk, a_j) names the next beat to send; rv says that this beat is
-+// stored and that rd_bank and rd_row hold its address. cur_* copies the link
-+// entry of the cursor's block and nx_* that of the next block (pf). Every
-+// write that W1 makes to the batch enters the copies on the edge on which it
-+// enters the link table, and a block is closed when it is not the batch's
-+// tail (b_tb). With nothing stored left to read, the beat in W1 is sent from
-+// byp_q in place of a read.
- //
+-//
 -// Pointer chase in one cycle, no multicycle path: the address of the next
 -// read is a register (rd_bank, rd_row), built in the cycle before from
 -// registers alone. The link entry of the current block (cur_*) and of the
@@ -313,15 +302,13 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 -// at the last beat, and the bypass from the write stage's W1 register enters
 -// the output register's data mux (rd_data below) when the store holds none
 -// of the batch.
-+// Pointer chase in one cycle, no multicycle path: the next read address is
-+// chosen among cur, nx and W1's write address, all registers or the write
-+// stage's steering, and nx is prefetched through the link table's read port.
-+// A closed block holds at least 2 beats, so the prefetch has landed before
-+// the chase leaves the block.
++// Drain: grant, pointer chase, read issue, bypass, sideband, output register.
++// Project specification, sections 6, 7, pob_drain and Final revision:
++// cut-through.
  module pob_drain import pob_pkg::*; (
    input  logic            clk,
    input  logic            rst,
-@@ -40,20 +31,37 @@
+@@ -40,20 +16,37 @@
    // drain head of the table
    input  logic            dh_vld,
    input  logic            dh_cmp,
@@ -362,7 +349,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    // store read port
    output logic            rd_fire,
    output logic            rd_bank,
-@@ -79,124 +87,226 @@
+@@ -79,124 +72,228 @@
  
    logic            gv_q;           // a grant is held
    logic [SEQW-1:0] gs_q;           // its seq
@@ -649,7 +636,9 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +
 +  // Prefetch: nx takes the link entry of pf, merged with W1's write, in
 +  // every cycle from P1 on. When pf becomes the block that W1 opens, nx
-+  // takes W1's beat instead, because the link read is of the old pf.
++  // takes W1's beat instead, because the link read is of the old pf. After
++  // the cursor moves into pf, nx is right one cycle later, and a closed block
++  // holds at least 2 beats, so it has landed before the cursor leaves again.
    logic nx_en, nx_gclk;
 -  assign nx_en = (st_q == P2) | (st_q == ARM) | (st_q == ACT);
 +  assign nx_en = (st_q != IDLE);
@@ -670,7 +659,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    assign rd_bank = rb_q;
    assign rd_row  = rr_q;
    assign dh_free = done;
-@@ -204,40 +314,55 @@
+@@ -204,40 +301,55 @@
    // grant holder
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -741,7 +730,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    // output register
    always_ff @(posedge clk) begin
      if (rst) drn_vld <= 1'b0;
-@@ -246,7 +371,7 @@
+@@ -246,7 +358,7 @@
    logic o_gclk;
    pob_cg u_cg_o (.clk(clk), .en(p_vld), .rst(rst), .scan_en(scan_en), .gclk(o_gclk));
    always_ff @(posedge o_gclk) begin    // the gate is the load enable
@@ -750,7 +739,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
      drn_sb   <= p_sb;
    end
  
-@@ -258,11 +383,59 @@
+@@ -258,11 +370,59 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);

@@ -1,7 +1,7 @@
 # Thunersee-POB partition (pob_part), as implemented. Limits: the locked
 # pob_part.limits.toml (block implementation specification). The port budgets
 # below are the project's own (port budgets document).
-include = "signoff/pob_part.limits.toml"
+include = ["signoff/pob_part.limits.toml", "signoff/pob_part-$variant.toml"]
 name = "pob_part-$variant"
 design = "designs/pob_part-$variant.json"
 
@@ -78,13 +78,3 @@ max = 1.5
 module = "pob_drain"
 text = ["default: st_q <= IDLE;"]
 reason = "st_q holds one of five state codes from reset on; no input leads to the three unused codes"
-
-[[coverage.exclude]]
-module = "pob_drain"
-text = ["ARM, ACT: if (fire) begin"]
-reason = "the chase registers' clock gate opens in ARM and ACT only when fire is 1, so the block never runs there with fire at 0"
-
-[[coverage.exclude]]
-module = "pob_alloc"
-text = ["else if (alloc) nf_vld_q <= 1'b0;"]
-reason = "an allocation that empties the free list: the credit rules keep one block unbacked outside truncation (specification, 5.2), and a truncated batch's EOB beat always finds a slot in its tail block, since truncation starts only after a beat of the batch opened that block and the drain is idle"

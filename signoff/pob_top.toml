@@ -1,6 +1,6 @@
 # Thunersee-POB top (pob_top), as implemented. Limits: the locked
 # pob_top.limits.toml (block implementation specification).
-include = "signoff/pob_top.limits.toml"
+include = ["signoff/pob_top.limits.toml", "signoff/pob_top-$variant.toml"]
 name = "pob_top-$variant"
 design = "designs/pob_top-$variant.json"
 
@@ -96,16 +96,6 @@ reason = "scan flops and chains are added in layout; scan_en is 0 in functional 
 module = "pob_drain"
 text = ["default: st_q <= IDLE;"]
 reason = "st_q holds one of five state codes from reset on; no input leads to the three unused codes"
-
-[[coverage.exclude]]
-module = "pob_drain"
-text = ["ARM, ACT: if (fire) begin"]
-reason = "the chase registers' clock gate opens in ARM and ACT only when fire is 1, so the block never runs there with fire at 0"
-
-[[coverage.exclude]]
-module = "pob_alloc"
-text = ["else if (alloc) nf_vld_q <= 1'b0;"]
-reason = "an allocation that empties the free list: the credit rules keep one block unbacked outside truncation (specification, 5.2), and a truncated batch's EOB beat always finds a slot in its tail block, since truncation starts only after a beat of the batch opened that block and the drain is idle"
 
 # DR-10: each level is held to its share of the 2.5% static drop per rail
 # (project specification, section Power and IR drop): 1.5% inside the

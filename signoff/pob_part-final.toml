@@ -1,0 +1,7 @@
+# Entries of the final revision alone (pob_part.toml includes this file).
+# Coverage exclusions: code that no input can reach, by the reasons given.
+
+[[coverage.exclude]]
+module = "pob_alloc"
+text = ["else if (alloc) nf_vld_q <= 1'b0;"]
+reason = "an allocation that empties the free list: a beat in the write stage has a free block behind it and one more stays unbacked (specification, 5.2; assertion a_kept in pob_credit), so the free list holds two blocks or more when a beat allocates"
