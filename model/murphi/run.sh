@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: run.sh NAME SOURCE EXPECT [CONST=VALUE ...] [nolive]
+# usage: run.sh NAME SOURCE EXPECT [CONST=VALUE ...]
 # EXPECT is "pass", or the text of the error that a broken rule must raise.
 set -eo pipefail
 
@@ -14,10 +14,6 @@ mkdir -p "$out"
 # variant of the model
 cp "$src" "$out/$name.m"
 for arg in "$@"; do
-  if [ "$arg" = nolive ]; then
-    sed -i '/^liveness/,$d' "$out/$name.m"
-    continue
-  fi
   key=${arg%%=*}
   val=${arg#*=}
   sed -i "s/^\(  $key *:\).*;/\1 $val;/" "$out/$name.m"
@@ -25,7 +21,7 @@ for arg in "$@"; do
 done
 
 # -mcx16: the verifier's seen set uses 16-byte compare-and-swap
-rumur --deadlock-detection off --threads 2 "$out/$name.m" -o "$out/$name.c"
+rumur --deadlock-detection off --threads ${MODEL_THREADS:-2} "$out/$name.m" -o "$out/$name.c"
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)
@@ -50,6 +46,9 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 if [ "$rc" != 0 ] && grep -q "$expect" "$out/$name.log"; then
+  case $src in
+    *pointer.m) python3 "$(dirname "$src")/trace.py" "$out/$name.log" > "$out/$name.trace" ;;
+  esac
   echo "model $name: fails as it must ($expect), $states states in $secs s"
   exit 0
 fi
