@@ -233,29 +233,36 @@ CT-7    the transaction model applied    medium    written in the first cycle;  
         ``cfg_rsv`` in cycle 0, which    (tests)   the base tests pass at R =   and ``--mutants``
         never ran: base tests that name            8, 32 and 96
         R = 8 or 96 ran at 32
-CR-1    link-entry copies miss a block   high      W1's write to ``pf`` is      RTL assertion ``a_copy_next``;      open
-        opened after ``pf``: with the              merged into the ``nx``       bench: a block opened two blocks
-        cursor in A and ``pf`` B, W1               reload; a block is closed    ahead of the cursor
-        opens C; ``nx`` keeps a stale              when it is not ``b_tb``,     (``+test=ct_third_block``)
-        next pointer, beats 8 to 12 are            which takes every block
-        lost and C is never released,              that W1 opens
-        or the drain waits for ever
-CR-2    a W1 beat while the drain is in  high      IDLE puts the cursor on      RTL assertions ``a_first_opens``    open
-        IDLE, P1 or P2 is undefined:               W1's first beat when the     and ``a_eob_last``; bench:
-        the first beat of a                        entry has no block; P1       back-to-back batches with a
-        back-to-back batch is never                merges W1's write into the   0-cycle gap
-        sent, or the EOB beat in W1                head block's copy; ``b_tb``  (``+test=ct_back_to_back``), and
-        during P1 is lost and the top              and ``b_cmp`` follow W1 in   the EOB beat in W1 while the drain
-        never pops                                 every state                  is in P1 or P2
-                                                                                (``+test=ct_eob_in_prep``)
-CR-3    the copy rules name roles        high      the copies are written for   RTL assertion ``a_copy_cur``;       open
-        before the edge while the                  the roles after the edge:    bench: the cursor leaves a block
-        cursor moves on it: after beat             ``cur`` from the merged      on the edge on which W1 opens or
-        4 opens B and A is released,               ``nx`` or W1's new block,    appends to the next one,
-        ``cur`` stays A's, and with                ``pf`` from the merged next  ``drn_stop`` in the next cycle
-        ``drn_stop`` at t+8 an                     pointer; W1's write has      (``+test=ct_leave_on_open``)
-        unwritten slot is sent as beat             priority over the link read
-        6
+CR-1    link-entry copies miss a block   high      W1's write to ``pf`` is      RTL assertion ``a_copy_next``;      passes
+        opened after ``pf``: with the              merged into the ``nx``       model:
+        cursor in A and ``pf`` B, W1               reload; a block is closed    ct_block_opened_after_pf;
+        opens C; ``nx`` keeps a stale              when it is not ``b_tb``,     ``make model`` pointer_cut_stream,
+        next pointer, beats 8 to 12 are            which takes every block      pointer_cut_after_pf (fails as it
+        lost and C is never released,              that W1 opens                must); bench: a block opened two
+        or the drain waits for ever                                             blocks ahead of the cursor
+                                                                                (``+test=ct_third_block``, open)
+CR-2    a W1 beat while the drain is in  high      IDLE puts the cursor on      RTL assertions ``a_first_opens``    passes
+        IDLE, P1 or P2 is undefined:               W1's first beat when the     and ``a_eob_last``; model:
+        the first beat of a                        entry has no block; P1       ct_back_to_back_batches;
+        back-to-back batch is never                merges W1's write into the   ``make model`` pointer_cut,
+        sent, or the EOB beat in W1                head block's copy; ``b_tb``  pointer_cut_prep_w1 (fails as it
+        during P1 is lost and the top              and ``b_cmp`` follow W1 in   must); bench: back-to-back batches
+        never pops                                 every state                  with a 0-cycle gap
+                                                                                (``+test=ct_back_to_back``), the
+                                                                                EOB beat in W1 while the drain is
+                                                                                in P1 or P2
+                                                                                (``+test=ct_eob_in_prep``), both
+                                                                                open
+CR-3    the copy rules name roles        high      the copies are written for   RTL assertion ``a_copy_cur``;       passes
+        before the edge while the                  the roles after the edge:    model:
+        cursor moves on it: after beat             ``cur`` from the merged      ct_cursor_moves_into_new_block;
+        4 opens B and A is released,               ``nx`` or W1's new block,    ``make model`` pointer_cut_stream,
+        ``cur`` stays A's, and with                ``pf`` from the merged next  pointer_cut_roles (fails as it
+        ``drn_stop`` at t+8 an                     pointer; W1's write has      must); bench: the cursor leaves a
+        unwritten slot is sent as beat             priority over the link read  block on the edge on which W1
+        6                                                                       opens or appends to the next one,
+                                                                                ``drn_stop`` in the next cycle
+                                                                                (``+test=ct_leave_on_open``, open)
 CR-4    the model runs could not show    medium    ``make model`` runs          ``make model``                      passes
         finding 1 as specified: no                 ``pointer_cut_rsv0`` and     ``pointer_cut_rsv0`` (fails as it
         listed size ran                            ``pointer_cut_rsv1`` at the  must) and ``pointer_cut_rsv1``
