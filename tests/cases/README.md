@@ -1,6 +1,8 @@
 # Case files
 
-The transaction model writes these files: `python3 model/gen_cases.py`.
+The transaction model writes these files: `python3 model/gen_cases.py`, and
+the final revision's cases with `python3 model/gen_cases.py --cut-through`,
+which runs the model with `rev="final"`.
 Do not edit them by hand. The first line of each file is a `//` comment that
 names the generator, the case and its seed. `$readmemh` skips it.
 
@@ -20,7 +22,7 @@ names the generator, the case and its seed. `$readmemh` skips it.
 The expected stream is the assignment order. A batch comes out whole, so its
 beat count equals its length, unless it is truncated (project specification,
 Reserve and truncation). A truncated batch of length L delivers n beats:
-beats 0 to n-2, then beat L-1 with eob at 1. The three cases below truncate
+beats 0 to n-2, then beat L-1 with eob at 1. The base cases below truncate
 nothing.
 
 ## Data and sideband of a beat
@@ -43,6 +45,14 @@ Beat i (0-based) of a batch of length L with seed s:
 | part_workload | 0 only   | 150     | 1 to 64, mostly short      | 16300     |
 | top_workload  | 0 to 7   | 320     | 1 to 64; runs of 16-beat batches alternating two clusters (DR-11) | 16200 |
 | top_short     | 0 to 7   | 64      | 1 to 5                     | 0         |
+| part_ct_drain | 0 only   | 60      | 1 to 900; one in ten 520 to 900 | 16350 |
+| part_ct_long  | 0 only   | 30      | five heads of 600 to 1000, each followed by five of 8 to 60 | 4000 |
+| top_ct_long   | 0 to 7   | 40      | a head of 600 to 1000 on each cluster, then four of 4 to 60 | 16370 |
+
+The three `_ct_` cases hold batches longer than the store. Their expected
+stream is the final revision's, in which every batch comes out whole. On the
+base revision the benches run the same stimulus and judge truncation by the
+rules of the project specification, Reserve and truncation, instead of the expected counts.
 
 part_workload and top_workload start their seq near 16383, so both wrap to 0
 (project specification, Assignment and ordering). Every batch of
