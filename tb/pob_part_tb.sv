@@ -311,6 +311,7 @@ module pob_part_tb;
   task automatic send_beat(input int b);
     int i;
     i = b_sent[b];
+    ct_on_send(b, i);
     gc_vld  = 1'b1;
     gc_data = beat_data(b_seed[b], i);
     gc_sb   = beat_sb(b_seq[b], b_seed[b], i, b_len[b]);
@@ -342,7 +343,8 @@ module pob_part_tb;
       return;
     end
     if (b_gnt[b] < 0) fail($sformatf("batch %0d (seq %0d) drained without a grant", b, b_seq[b]));
-    if (b_eobs[b] < 0)
+    ct_on_drain(b, i);
+    if (b_eobs[b] < 0 && !ct_final())
       fail($sformatf("batch %0d (seq %0d) drained before its EOB beat was sent (base revision drains complete batches)",
                      b, b_seq[b]));
     ed = beat_data(b_seed[b], i);
@@ -383,7 +385,7 @@ module pob_part_tb;
       else gnt_ok = cyc + rng(r_gap, ggap_min, ggap_max);
       if (b_trunc[b]) begin
         disc_exp += L - b_out[b];
-        if (b_exp[b] == EXP_WHOLE)
+        if (b_exp[b] == EXP_WHOLE || ct_final())
           fail($sformatf("batch %0d (seq %0d, length %0d) truncated to %0d beats; it must come out whole",
                          b, b_seq[b], L, b_out[b]));
         else if (L <= 2 * b_rmin[b])
@@ -394,13 +396,13 @@ module pob_part_tb;
         else
           $display("cycle %0d: batch %0d (seq %0d) of %0d beats drained truncated to %0d beats",
                    cyc, b, b_seq[b], L, b_out[b]);
-      end else if (b_exp[b] == EXP_TRUNC) begin
+      end else if (b_exp[b] == EXP_TRUNC && !ct_final()) begin
         fail($sformatf("batch %0d (seq %0d, length %0d) came out whole; it must be truncated", b, b_seq[b], L));
       end
       if (b_expn[b] >= 0 && b_out[b] != b_expn[b])
         fail($sformatf("batch %0d (seq %0d): %0d beats out, the expected stream has %0d", b, b_seq[b], b_out[b], b_expn[b]));
       // stream_gbps (section 12): first to last beat of a stored batch, drn_stop low throughout
-      if (b_stop[b] < b_first[b] - STOPWIN) begin
+      if (b_stop[b] < b_first[b] - STOPWIN && ct_stream_ok(b)) begin
         real g;
         g = 256.0 * real'(b_out[b]) / (real'(cyc - b_first[b] + 1) * period_ns);
         if (g < gbps_min) gbps_min = g;
@@ -490,7 +492,7 @@ module pob_part_tb;
         if (stop_drv) b_stop[b] = cyc;
       end
       if (drn_vld) drain_beat();
-      else if (nd < na && b_out[nd] > 0 && stop_last_hi < cyc - STOPWIN)
+      else if (nd < na && b_out[nd] > 0 && stop_last_hi < cyc - STOPWIN && ct_gap_due(nd))
         fail($sformatf("batch %0d: drain gap after beat %0d with drn_stop low (one beat a cycle within a stored batch)",
                        nd, b_out[nd]));
 
@@ -852,7 +854,7 @@ module pob_part_tb;
   task automatic bank_phase(input int long_len, input int n_young, input int lmin, input int lmax,
                             input int w, input string what);
     int bl, b0, tot, t0;
-    bl = add_batch(long_len, EXP_WHOLE);
+    bl = add_batch(long_len, EXP_WHOLE, 1'b0, ct_final());
     b0 = nbt;
     tot = 0;
     for (int k = 0; k < n_young; k++) begin
@@ -862,6 +864,7 @@ module pob_part_tb;
     end
     pol = POL_SERIAL;
     wait_until_sent(bl, 5000, what);
+    b_ghold[bl] = 1'b0;
     // the younger batches are announced, dispatched and held
     t0 = cyc;
     while (na < nbt || b_ann[nbt - 1] + DISPATCH > cyc || b_first[bl] < 0) begin
@@ -1023,7 +1026,7 @@ module pob_part_tb;
     b = add_batch(700, EXP_TRUNC);
     for (int k = 0; k < 6; k++) begin int x; x = add_batch(rsc(1, 64), EXP_WHOLE); end
     wait_drained(10000, "limits, 700-beat batch");
-    if (n_trunc == 0) fail("limits: no sts_trunc pulse for the 700-beat batch");
+    if (n_trunc == 0 && !ct_final()) fail("limits: no sts_trunc pulse for the 700-beat batch");
     // again with younger batches interleaved
     pol = POL_RANDOM; win = 4;
     b = add_batch(600, EXP_TRUNC);
@@ -1261,6 +1264,8 @@ module pob_part_tb;
     quiet_check("review");
   endtask
 
+  `include "tb/pob_part_ct_cases.svh"
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -1292,6 +1297,12 @@ module pob_part_tb;
       "rsv":      t_rsv();
       "reset":    t_reset();
       "review":   t_review();
+      "ct_drain": t_ct_drain();
+      "ct_bypass": t_ct_bypass();
+      "ct_stall": t_ct_stall();
+      "ct_long":  t_ct_long();
+      "ct_reset": t_ct_reset();
+      "ct":       t_ct_all();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     if (nd != nbt) fail($sformatf("%0d batches defined, %0d drained", nbt - base, nd - base));

@@ -302,7 +302,7 @@ module pob_top_tb;
         fail($sformatf("seq %0d leaves before its EOB beat entered the block", b_seq[b]));
       // Figure handoff_cycles: from the last EOB on ras to this first beat,
       // with this batch stored and ras_rdy high throughout.
-      if (last_eob_cyc >= 0 && !rdy_low_eob && b_eobc[b] >= 0 && b_eobc[b] + LEAD <= last_eob_cyc) begin
+      if (last_eob_cyc >= 0 && !rdy_low_eob && ct_handoff_ok(b)) begin
         if (cyc - last_eob_cyc > max_handoff) max_handoff = cyc - last_eob_cyc;
         n_handoff++;
       end
@@ -324,6 +324,7 @@ module pob_top_tb;
       fail($sformatf("batch %0d (seq %0d) beat %0d: ras_sb %h, expected %h", k, e_seq[k], out_i, ras_sb, sb));
     if (ras_data !== d)
       fail($sformatf("batch %0d (seq %0d) beat %0d: ras_data %h, expected %h", k, e_seq[k], out_i, ras_data, d));
+    ct_on_ras(b, out_i);
     beats_out++;
     last_out_cyc = cyc;
     last_progress = cyc;
@@ -337,7 +338,7 @@ module pob_top_tb;
       b_lout[b] = cyc;
       b_nout[b] = n;
       // Figure stream_gbps: first to last beat, the batch stored, ras_rdy high.
-      if (!rdy_low_in && b_eobc[b] >= 0 && b_eobc[b] + LEAD <= b_fout[b]) begin
+      if (!rdy_low_in && ct_stream_ok(b)) begin
         b_gbps[b] = 256.0 * n / ((cyc - b_fout[b] + 1) * period_ns);
         if (b_gbps[b] < min_stream) min_stream = b_gbps[b];
         n_stream++;
@@ -466,6 +467,7 @@ module pob_top_tb;
             gc_data[c] <= beat_data(b_seed[k_b], k_i);
             gc_sb[c] <= {k_i == b_len[k_b] - 1, beat_eop(b_seed[k_b], k_i, b_len[k_b]), 14'(b_seq[k_b])};
             if (k_j == 0) crd_r[c]--; else crd_g[c]--;
+            ct_on_send(k_b, k_i);
             if (k_i == 0) b_fsent[k_b] = cyc;
             b_sent[k_b]++;
             b_last[k_b] = cyc;
@@ -603,7 +605,7 @@ module pob_top_tb;
   // Reset values of the register map.
   task automatic check_reset_regs(input bit all);
     bit [31:0] v;
-    expect_reg(A_ID, ID_BASE, "ID");
+    expect_reg(A_ID, ct_id(), "ID");
     expect_reg(A_CTRL, 0, "CTRL after reset");
     expect_reg(A_ERR_TOP, 0, "ERR_TOP after reset");
     expect_reg(A_ERR_PART, 0, "ERR_PART after reset");
@@ -769,6 +771,8 @@ module pob_top_tb;
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
+  `include "tb/pob_top_ct_cases.svh"
+
   initial begin : sequencer
     int seed;
     bit [31:0] v;
@@ -784,7 +788,8 @@ module pob_top_tb;
     check_datafn();
     do_reset(40);
     rd(A_ID, v);
-    if (v !== ID_BASE) fail($sformatf("ID reads %h, expected %h", v, ID_BASE));
+    if (v !== ct_id()) fail($sformatf("ID reads %h, expected %h", v, ct_id()));
+    base_rev = !ct_final();
 
     case (test)
       // ----------------------------------------------------------------------
@@ -810,7 +815,9 @@ module pob_top_tb;
         // The short batches begin when the long one is whole, so that they are
         // written while it drains; cluster 3 then sends whenever it may.
         dly_extra = 0; p_cl_idle = 0;
+        if (ct_final()) k = ct_head(5);
         bl = mk(3, 64);
+        if (ct_final()) ct_free_after(k, bl);
         for (int i = 0; i < 28; i++) begin
           automatic int s = mk(3, 1 + 2 * (i % 3));
           b_after[s] = bl;
@@ -944,7 +951,7 @@ module pob_top_tb;
         expect_reg(A_CTRL, 0, "CTRL after writes to unmapped addresses");
         // Read-only registers ignore writes.
         wr(A_ID, 32'h0);
-        expect_reg(A_ID, ID_BASE, "ID after a write");
+        expect_reg(A_ID, ct_id(), "ID after a write");
         wr(A_BEATS_OUT, 32'hFFFF_FFFF);
         wr(A_STALL, 32'h1234);
         wr(A_BEATS_IN + 2, 32'h77);
@@ -1147,12 +1154,15 @@ module pob_top_tb;
           automatic int x = mkr(24);
           b_after[x] = tl[7];
         end
-        want_err_part = (32'h1 << 0) | (32'h1 << 14) | 32'hAAAA;
+        want_err_part = (32'h1 << 0) | (32'h1 << 14) | (ct_final() ? 32'h0 : 32'hAAAA);
         finish_checks();
         for (int c = 0; c < 8; c++) begin
           t = tl[c];
           $display("NOTE truncation: %0d of %0d beats of seq %0d (cluster %0d) came out", b_nout[t], b_len[t], b_seq[t], c);
-          if (b_nout[t] < 2 * RSV_DEF || b_nout[t] >= b_len[t])
+          if (ct_final() && b_nout[t] != b_len[t])
+            fail($sformatf("truncation: %0d of %0d beats of cluster %0d came out; the final revision delivers the batch whole",
+                           b_nout[t], b_len[t], c));
+          if (!ct_final() && (b_nout[t] < 2 * RSV_DEF || b_nout[t] >= b_len[t]))
             fail($sformatf("truncation: %0d of %0d beats of cluster %0d came out; expected fewer, and at least 2R = %0d",
                            b_nout[t], b_len[t], c, 2 * RSV_DEF));
         end
@@ -1221,6 +1231,12 @@ module pob_top_tb;
         for (int c = 0; c < 8; c++)
           $display("NOTE oldest: cluster %0d, %0d rounds, B in all %0d table entries", c, nrnd[c], NB);
       end
+      "ct_stream": t_ct_stream();
+      "ct_bypass": t_ct_bypass();
+      "ct_long": t_ct_long();
+      "ct_reserve": t_ct_reserve();
+      "ct_reset": t_ct_reset();
+      "ct": t_ct_all();
       default: fail({"unknown test ", test});
     endcase
     if (!failed) $display("BENCH PASS");
