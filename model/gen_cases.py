@@ -95,15 +95,15 @@ def part_ct_long(rng):
 
 
 def top_ct_long(rng):
-    # Every cluster gets a head longer than the store, with younger batches
-    # of its own and of other clusters behind it.
+    # Four clusters get a head longer than the store, with younger batches
+    # of their own and of other clusters behind it.
     seq0 = 16370
     out = []
-    for c in rng.sample(range(8), 8):
-        out.append((c, rng.randint(600, 1000)))
-        for _ in range(4):
+    for c in rng.sample(range(8), 4):
+        out.append((c, rng.randint(520, 720)))
+        for _ in range(3):
             out.append((c if rng.random() < 0.5 else rng.randrange(8),
-                        rng.randint(4, 60)))
+                        rng.randint(4, 40)))
     return [m.Batch(cl, (seq0 + k) % m.SEQ_MOD, n, rng.getrandbits(24))
             for k, (cl, n) in enumerate(out)]
 

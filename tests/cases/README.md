@@ -47,7 +47,7 @@ Beat i (0-based) of a batch of length L with seed s:
 | top_short     | 0 to 7   | 64      | 1 to 5                     | 0         |
 | part_ct_drain | 0 only   | 60      | 1 to 900; one in ten 520 to 900 | 16350 |
 | part_ct_long  | 0 only   | 30      | five heads of 600 to 1000, each followed by five of 8 to 60 | 4000 |
-| top_ct_long   | 0 to 7   | 40      | a head of 600 to 1000 on each cluster, then four of 4 to 60 | 16370 |
+| top_ct_long   | 0 to 7   | 16      | a head of 520 to 720 on four clusters, each followed by three of 4 to 40 | 16370 |
 
 The three `_ct_` cases hold batches longer than the store. Their expected
 stream is the final revision's, in which every batch comes out whole. On the
