@@ -84,12 +84,13 @@ def part_ct_drain(rng):
 
 def part_ct_long(rng):
     # One cluster: heads longer than the store, each followed by younger
-    # batches that the cluster writes while the head streams.
+    # batches that the cluster writes while the head streams, enough of
+    # them to reach the general floor.
     seq0 = 4000
     out = []
-    for k in range(5):
+    for k in range(4):
         out.append(rng.randint(600, 1000))
-        out += [rng.randint(8, 60) for _ in range(5)]
+        out += [rng.randint(40, 80) for _ in range(8)]
     return [m.Batch(0, seq0 + k, n, rng.getrandbits(24))
             for k, n in enumerate(out)]
 

@@ -32,18 +32,20 @@
   int ct_tprev [MAXB];
   int ct_ngap [MAXB];
   int ct_lat [MAXB];              // latency of the batch's last drained beat
-  int ct_watch = -1;              // batch whose drain cycles are kept
+  int ct_watch = -1;              // batch whose send and drain cycles are kept
+  int ct_wsend [CT_KEY];
   int ct_wdrn [CT_KEY];
   int ct_early = 0;               // batches whose first beat left before their EOB beat was sent
   int ct_gapped = 0;              // batches with a cycle without a beat inside them
   int ct_n_byp = 0, ct_n_rd = 0;  // beats at the bypass latency and later
   int ct_pairs = 0;               // back-to-back beats sent while caught up and stopped
   int ct_last_send = -10;
-  int ct_used_max = 0;
+  int ct_starve = 0, ct_starve_max = 0;   // cycles in a row with younger beats to send and no general credit
 
   task automatic ct_on_send(input int b, input int i);
     ct_tsend[b * CT_KEY + i] = cyc;
     if (i == 0) ct_fsend[b] = cyc;
+    if (b == ct_watch && i < CT_KEY) ct_wsend[i] = cyc;
     if (i > 0 && ct_last_send == cyc - 1 && stop_drv && b == nd && b_out[b] >= i - 1) ct_pairs++;
     ct_last_send = cyc;
   endtask
@@ -90,16 +92,25 @@
   endfunction
 
   // no truncation in the final revision
-  always @(negedge clk) begin
+  always @(negedge clk)
     if (!rst_req && rst_cyc == 0 && ct_final() && sts_trunc === 1'b1)
       fail("sts_trunc pulsed; the final revision never truncates");
-    if (!rst_req && est_used() > ct_used_max) ct_used_max = est_used();
+
+  // the general floor, seen as younger beats waiting for a general credit
+  always @(posedge clk) begin
+    bit young;
+    young = 1'b0;
+    for (int b = nou + 1; b < na; b++)
+      if (b_sent[b] < b_len[b] && !b_hold[b] && b_ann[b] + DISPATCH <= cyc) young = 1'b1;
+    if (!rst_req && cl_run && young && crd_g == 0) ct_starve++;
+    else ct_starve = 0;
+    if (ct_starve > ct_starve_max) ct_starve_max = ct_starve;
   end
 
   task automatic ct_clear();
     ct_tsend.delete();
     ct_early = 0; ct_gapped = 0; ct_n_byp = 0; ct_n_rd = 0; ct_pairs = 0;
-    ct_used_max = 0; ct_watch = -1;
+    ct_starve_max = 0; ct_watch = -1;
     gbps_min = 1.0e9; gbps_n = 0;
   endtask
 
@@ -235,7 +246,7 @@
     if (ct_final()) begin
       for (int i = 0; i < 7; i++) begin
         int s;
-        s = (i < 6) ? ct_fsend[b] + i : b_eobs[b];
+        s = ct_wsend[i];
         if (i == 0) e = (s + CT_BYP > g + 3) ? s + CT_BYP : g + 3;
         else e = (s + CT_BYP > e + 1) ? s + CT_BYP : e + 1;
         if (ct_wdrn[i] != e)
@@ -365,11 +376,9 @@
     for (int b = b0; b < nbt; b++)
       if (b_len[b] > 4 * NBLK && !b_trunc[b])
         $display("ct_long: batch %0d of %0d beats passed whole", b, b_len[b]);
-    $display("cycle %0d: ct_long: %0d beats discarded", cyc, n_trunc);
-    if (ct_final()) begin
-      $display("ct_long: at least %0d blocks in use at the peak", ct_used_max);
-      if (ct_used_max < 90) fail($sformatf("ct_long: the store never filled (%0d blocks at most)", ct_used_max));
-    end
+    $display("cycle %0d: ct_long: %0d beats discarded; younger beats waited up to %0d cycles for a general credit",
+             cyc, n_trunc, ct_starve_max);
+    if (ct_starve_max < 100) fail("ct_long: the younger batches never reached the general floor");
     if (!ct_final() && n_trunc == 0) fail("ct_long: no truncation in the base revision");
     quiet_check("ct_long");
     space_chk = 1'b1;

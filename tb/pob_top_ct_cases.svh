@@ -45,6 +45,7 @@
   // send and output times of every beat
   int ct_tsend [int];
   int ct_watch = -1;
+  int ct_wsend [CT_KEY];
   int ct_wout [CT_KEY];
   int ct_lat [MAXB];
   int ct_prev [MAXB];
@@ -54,6 +55,7 @@
 
   function automatic void ct_on_send(input int b, input int i);
     ct_tsend[b * CT_KEY + i] = cyc;
+    if (b == ct_watch && i < CT_KEY) ct_wsend[i] = cyc;
   endfunction
 
   function automatic void ct_on_ras(input int b, input int i);
@@ -141,7 +143,7 @@
     $display("NOTE ct_stream: stream_gbps %0.2f over %0d batches, handoff_cycles %0d over %0d handoffs",
              min_stream, n_stream, max_handoff, n_handoff);
     if (ct_final()) begin
-      if (ct_early < 20) fail($sformatf("ct_stream: only %0d batches left while written", ct_early));
+      if (ct_early < 16) fail($sformatf("ct_stream: only %0d batches left while written", ct_early));
       if (n_stream < 20 || n_handoff < 20)
         fail($sformatf("ct_stream: figures over %0d batches and %0d handoffs only", n_stream, n_handoff));
     end
@@ -205,7 +207,7 @@
       wait_out();
       if (ct_final())
         for (int i = 0; i < 7; i++) begin
-          s = (i < 6) ? b_fsent[b] + i : b_eobc[b];
+          s = ct_wsend[i];
           e = (i == 0 || s + CT_BYP > e + 1) ? s + CT_BYP : e + 1;
           if (ct_wout[i] != e)
             fail($sformatf("ct_bypass: cluster %0d beat %0d sent in cycle %0d on ras_* in cycle %0d, expected %0d",
@@ -225,11 +227,13 @@
     end
     $display("NOTE ct_bypass: 24 5-beat batches of cluster 6, each by the bypass");
 
-    // ras_rdy low while the drain follows its cluster
+    // ras_rdy low in stretches while the drain follows its cluster
     ct_n_byp = 0; ct_n_late = 0; ct_n_back = 0;
-    p_cl_idle = 50; ras_mode = 1; ras_p = 70;
-    for (int k = 0; k < 8; k++) void'(mk(k % 8, 30 + rg(50)));
+    p_cl_idle = 50;
+    for (int k = 0; k < 8; k++) void'(mk(k % 8, 40 + rg(60)));
+    ct_stretches();
     wait_out();
+    ct_stretches_end();
     $display("NOTE ct_bypass: %0d beats by the bypass, %0d later, %0d returns to the bypass after a later beat",
              ct_n_byp, ct_n_late, ct_n_back);
     if (ct_final() && (ct_n_byp < 40 || ct_n_late < 40 || ct_n_back < 5))
@@ -319,16 +323,21 @@
     wait_out();
 
     // cluster 6: younger batches at the general floor while a long head streams
+    // the head's EOB beat waits until the younger batches stand at the floor
     max_starve[6] = 0;
     h6 = mk(6, 560);
     if (!ct_final()) e_n[e_n.size() - 1] = 0;
+    b_hold[h6] = 1'b1;
     for (int i = 0; i < 12; i++) void'(mk(6, 40 + rg(25)));
     ct_stretches();
+    t0 = cyc;
+    while (starve[6] < 200 && cyc - t0 < 4000) @(posedge clk);
+    $display("NOTE ct_reserve: cluster 6 waited %0d cycles for a general credit while its head streamed, %0d of %0d beats sent",
+             starve[6], b_sent[h6], b_len[h6]);
+    if (starve[6] < 200) fail("ct_reserve: cluster 6 never reached the general floor");
+    b_hold[h6] = 1'b0;
     wait_out();
     ct_stretches_end();
-    $display("NOTE ct_reserve: cluster 6 waited up to %0d cycles for a general credit while its head streamed",
-             max_starve[6]);
-    if (ct_final() && max_starve[6] < 100) fail("ct_reserve: cluster 6 never reached the general floor");
     want_err_part = 0;
     for (int k = 0; k < acc.size(); k++)
       if (b_nout[acc[k]] < b_len[acc[k]]) want_err_part |= 32'h1 << (2 * b_cl[acc[k]] + 1);

@@ -46,7 +46,7 @@ Beat i (0-based) of a batch of length L with seed s:
 | top_workload  | 0 to 7   | 320     | 1 to 64; runs of 16-beat batches alternating two clusters (DR-11) | 16200 |
 | top_short     | 0 to 7   | 64      | 1 to 5                     | 0         |
 | part_ct_drain | 0 only   | 60      | 1 to 900; one in ten 520 to 900 | 16350 |
-| part_ct_long  | 0 only   | 30      | five heads of 600 to 1000, each followed by five of 8 to 60 | 4000 |
+| part_ct_long  | 0 only   | 36      | four heads of 600 to 1000, each followed by eight of 40 to 80 | 4000 |
 | top_ct_long   | 0 to 7   | 16      | a head of 520 to 720 on four clusters, each followed by three of 4 to 40 | 16370 |
 
 The three `_ct_` cases hold batches longer than the store. Their expected
