@@ -389,9 +389,12 @@
     end
   endtask
 
-  // every case but the long ones in one run
+  // every case in one run; each ends at rest. ct_long goes first, because
+  // its case file starts a new sequence, which is a gap after other batches
   task automatic t_ct_all();
+    t_ct_long();
     t_ct_stream();
     t_ct_bypass();
+    t_ct_reserve();
     t_ct_reset();
   endtask
