@@ -128,15 +128,18 @@
     p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
     enable();
 
-    // each batch begins 12 beats before the one ahead of it ends
+    // each batch begins when the one ahead of it has 12 beats left to leave,
+    // so that it is head while its cluster writes it
     b0 = dl.size();
     for (int i = 0; i < 24; i++) begin
       int b;
       b = mk(i % 8, 20 + rg(61));
-      if (i > 0) begin
-        b_after[b] = b - 1;
-        b_after_n[b] = b_len[b - 1] - 12;
-      end
+      if (i > 0) b_dly[b] = 1 << 20;
+    end
+    for (int b = b0 + 1; b < b0 + 24; b++) begin
+      while (!(b_lout[b - 1] >= 0 || (acc.size() > out_k && acc[out_k] == b - 1 && out_i >= b_len[b - 1] - 12)))
+        @(posedge clk);
+      b_dly[b] = cyc - b_acc[b];
     end
     wait_out();
     $display("NOTE ct_stream: %0d of 24 batches on ras_* before their EOB beat was sent", ct_early);
@@ -230,9 +233,11 @@
     // ras_rdy low in stretches while the drain follows its cluster
     ct_n_byp = 0; ct_n_late = 0; ct_n_back = 0;
     p_cl_idle = 50;
-    for (int k = 0; k < 8; k++) void'(mk(k % 8, 40 + rg(60)));
-    ct_stretches();
-    wait_out();
+    ct_stretches(60, 20);
+    for (int k = 0; k < 8; k++) begin
+      void'(mk(k, 40 + rg(60)));
+      wait_out();
+    end
     ct_stretches_end();
     $display("NOTE ct_bypass: %0d beats by the bypass, %0d later, %0d returns to the bypass after a later beat",
              ct_n_byp, ct_n_late, ct_n_back);
@@ -243,16 +248,16 @@
     finish_checks();
   endtask
 
-  // ras_rdy high and mostly low in turns of 150 cycles, until stopped
+  // ras_rdy high for hi cycles and mostly low for lo cycles in turn, until stopped
   bit ct_stretch = 1'b0;
-  task automatic ct_stretches();
+  task automatic ct_stretches(input int hi, input int lo);
     ct_stretch = 1'b1;
     fork
       while (ct_stretch) begin
         ras_mode = 0;
-        cycles(150);
+        cycles(hi);
         ras_mode = 4;
-        cycles(150);
+        cycles(lo);
       end
     join_none
   endtask
@@ -273,7 +278,7 @@
     if (!ct_final())
       for (int k = 0; k < e_n.size(); k++)
         if (b_len[dl[k]] > 2 * RSV_DEF) e_n[k] = 0;
-    ct_stretches();
+    ct_stretches(150, 150);
     enable();
     wait_out();
     ct_stretches_end();
@@ -329,7 +334,7 @@
     if (!ct_final()) e_n[e_n.size() - 1] = 0;
     b_hold[h6] = 1'b1;
     for (int i = 0; i < 12; i++) void'(mk(6, 40 + rg(25)));
-    ct_stretches();
+    ct_stretches(150, 150);
     t0 = cyc;
     while (starve[6] < 200 && cyc - t0 < 4000) @(posedge clk);
     $display("NOTE ct_reserve: cluster 6 waited %0d cycles for a general credit while its head streamed, %0d of %0d beats sent",
