@@ -51,13 +51,24 @@
   endtask
 
   task automatic ct_on_drain(input int b, input int i);
-    int k, lat;
+    int k, lat, ts, due;
     k = drn_sb[SBW-1] ? b_len[b] - 1 : i;
     if (!ct_tsend.exists(b * CT_KEY + k)) begin
       fail($sformatf("batch %0d beat %0d left the drain, but it was never sent", b, k));
       return;
     end
-    lat = cyc - ct_tsend[b * CT_KEY + k];
+    ts = ct_tsend[b * CT_KEY + k];
+    lat = cyc - ts;
+
+    // first beat: 3 cycles after the grant once stored, else 5 after it was
+    // sent by the bypass, or 6 when it reaches W1 while the drain is in IDLE.
+    // drn_stop up to 3 cycles before that exempts it.
+    if (i == 0 && ct_final() && b_gnt[b] >= 0) begin
+      due = (b_gnt[b] + 3 > ts + 6) ? b_gnt[b] + 3 : ts + 6;
+      if (cyc > due && !ct_stop_in(((b_gnt[b] < ts) ? b_gnt[b] : ts) - STOPWIN, due - 3))
+        fail($sformatf("batch %0d: first beat sent in cycle %0d and granted in %0d left in cycle %0d, due by %0d",
+                       b, ts, b_gnt[b], cyc, due));
+    end
     ct_tsend.delete(b * CT_KEY + k);
     if (lat < CT_BYP)
       fail($sformatf("batch %0d beat %0d left %0d cycles after it was sent, before it could be written", b, k, lat));
@@ -89,6 +100,16 @@
   function automatic bit ct_stream_ok(input int b);
     if (!ct_final()) return 1'b1;
     return b_eobs[b] < b_first[b] || b_eobs[b] - ct_fsend[b] + 1 == b_len[b];
+  endfunction
+
+  // drn_stop of the last cycles
+  bit ct_stopped [4096];
+  always @(posedge clk) ct_stopped[cyc % 4096] = stop_drv;
+
+  function automatic bit ct_stop_in(input int from, input int to);
+    if (to - from >= 4000 || cyc - from >= 4000) return 1'b1;
+    for (int c = from; c <= to; c++) if (c >= 0 && ct_stopped[c % 4096]) return 1'b1;
+    return 1'b0;
   endfunction
 
   // no truncation in the final revision
@@ -426,6 +447,161 @@
     quiet_check("ct_reset");
   endtask
 
+  // timed controls: act on the engine's edge of cycle x
+  task automatic ct_at(input int x);
+    while (cyc < x - 1) @(posedge clk);
+  endtask
+
+  // drn_stop high in cycles x to x+n-1
+  task automatic ct_stop_pulse(input int x, input int n);
+    ct_at(x);
+    st_on_min = n; st_on_max = n; st_off_min = 1 << 20; st_off_max = 1 << 20;
+    st_cnt = 0;
+    stop_mode = 1;
+  endtask
+
+  task automatic ct_settle(input string what);
+    int t0;
+    t0 = cyc;
+    while (nd < nbt) begin
+      @(posedge clk);
+      if (cyc - t0 > 2000) begin fail($sformatf("%s: batch %0d did not drain", what, nd)); finish_run(); end
+    end
+    stop_mode = 0;
+    wait_cyc(4);
+  endtask
+
+  // at R 96 the general credits at rest are 15, so that one lost block shows
+  task automatic ct_start(input string what);
+    ct_clear();
+    rsv_v = RSV_MAX;
+    pol = POL_SERIAL; rate = 100; ggap_min = 1; ggap_max = 2;
+    enable_after(20, what);
+  endtask
+
+  // a block opened two blocks ahead of the cursor: pre beats stored in A and
+  // B, the grant, drn_stop from s cycles after it while the cluster opens C
+  task automatic t_ct_third_block();
+    int b, g;
+    ct_start("ct_third_block");
+    for (int pre = 5; pre <= 8; pre++)
+      for (int s = 0; s <= 3; s++) begin
+        b = add_batch(16, EXP_WHOLE, 1'b0, 1'b1);
+        b_cap[b] = pre;
+        while (b_sent[b] < pre) @(posedge clk);
+        g = cyc + 6;
+        ct_at(g);
+        b_ghold[b] = 1'b0;
+        ct_stop_pulse(g + s, 14);
+        b_cap[b] = 1 << 30;
+        ct_settle($sformatf("ct_third_block, %0d stored, drn_stop %0d after the grant", pre, s));
+        if (b_gnt[b] != g) fail($sformatf("ct_third_block: grant in cycle %0d, planned %0d", b_gnt[b], g));
+      end
+    quiet_check("ct_third_block");
+  endtask
+
+  // back-to-back batches with a 0-cycle gap: the EOB beat goes once every
+  // earlier beat has left (in the base revision once they are sent), and the
+  // next batch's first beat follows it
+  task automatic t_ct_back_to_back();
+    int b, t0;
+    ct_start("ct_back_to_back");
+    for (int ph = 0; ph < 3; ph++) begin
+      if (ph == 0) begin ggap_min = 1; ggap_max = 1; end
+      else if (ph == 1) begin ggap_min = 1; ggap_max = 4; end
+      else begin ggap_min = 8; ggap_max = 24; end
+      for (int k = 0; k < 16; k++) begin
+        b = add_batch(rsc(1, 6), EXP_WHOLE);
+        b_cap[b] = b_len[b] - 1;
+      end
+      for (b = nbt - 16; b < nbt; b++) begin
+        t0 = cyc;
+        while ((ct_final() && b_out[b] < b_cap[b]) || b_sent[b] < b_cap[b] || b != nou) begin
+          @(posedge clk);
+          if (cyc - t0 > 1000) begin fail($sformatf("ct_back_to_back: batch %0d stuck", b)); finish_run(); end
+        end
+        b_cap[b] = 1 << 30;
+      end
+      ct_settle("ct_back_to_back");
+    end
+    quiet_check("ct_back_to_back");
+  endtask
+
+  // the EOB beat of the drain-head batch in W1 while the drain prepares it:
+  // a stored batch of 10 beats drains, and the stored batch behind it gets
+  // its EOB beat d cycles around the last read
+  task automatic t_ct_eob_in_prep();
+    int k, k1, g;
+    ct_start("ct_eob_in_prep");
+    for (int rep = 0; rep < 2; rep++)
+      for (int d = -4; d <= 4; d++) begin
+        ggap_min = 1 + 8 * rep; ggap_max = 1 + 8 * rep;
+        k = add_batch(10, EXP_WHOLE, 1'b0, 1'b1);
+        k1 = add_batch(rsc(2, 9), EXP_WHOLE);
+        b_cap[k1] = b_len[k1] - 1;
+        while (b_sent[k1] < b_cap[k1]) @(posedge clk);
+        g = cyc + 4;
+        ct_at(g);
+        b_ghold[k] = 1'b0;
+        ct_at(g + 10 + d);
+        b_cap[k1] = 1 << 30;
+        ct_settle($sformatf("ct_eob_in_prep, EOB %0d cycles from the last read", d));
+      end
+    quiet_check("ct_eob_in_prep");
+  endtask
+
+  // the cursor leaves a block on the edge on which W1 opens the next block or
+  // appends to pf, with drn_stop right after
+  task automatic t_ct_leave_on_open();
+    int b, s0, g;
+    ct_start("ct_leave_on_open");
+
+    // the 7-beat table, drn_stop from t+e for n cycles
+    for (int e = 5; e <= 10; e++)
+      for (int n = 1; n <= 2; n++) begin
+        b = add_batch(7, EXP_WHOLE);
+        b_cap[b] = 6;
+        while (b_sent[b] < 1) @(posedge clk);
+        s0 = ct_fsend[b];
+        if (e < 9) begin
+          ct_stop_pulse(s0 + e, n);
+          ct_at(s0 + 9);
+          b_cap[b] = 7;
+        end else begin
+          ct_at(s0 + 9);
+          b_cap[b] = 7;
+          ct_stop_pulse(s0 + e, n);
+        end
+        ct_settle($sformatf("ct_leave_on_open, 7 beats, drn_stop at t+%0d", e));
+      end
+
+    // 8 beats stored in two blocks (the next beat opens C) and 6 (it appends
+    // to B); the next beats sent dx cycles after the grant, drn_stop from g+e
+    for (int pre = 6; pre <= 8; pre += 2)
+      for (int dx = -1; dx <= 4; dx++)
+        for (int e = 3; e <= 6; e++) begin
+          b = add_batch(pre + 6, EXP_WHOLE, 1'b0, 1'b1);
+          b_cap[b] = pre;
+          while (b_sent[b] < pre) @(posedge clk);
+          g = cyc + 6;
+          ct_at(g + ((dx < 0) ? dx : 0));
+          if (dx < 0) b_cap[b] = 1 << 30;
+          ct_at(g);
+          b_ghold[b] = 1'b0;
+          if (dx >= 0 && dx < e) begin
+            ct_at(g + dx);
+            b_cap[b] = 1 << 30;
+          end
+          ct_stop_pulse(g + e, 2);
+          if (dx >= e) begin
+            ct_at(g + dx);
+            b_cap[b] = 1 << 30;
+          end
+          ct_settle($sformatf("ct_leave_on_open, %0d stored, next beat %0d and drn_stop %0d after the grant", pre, dx, e));
+        end
+    quiet_check("ct_leave_on_open");
+  endtask
+
   // every case in one run
   task automatic t_ct_all();
     t_ct_drain();
@@ -441,4 +617,16 @@
     ct_controls();
     do_reset(8);
     t_ct_long();
+    ct_controls();
+    do_reset(8);
+    t_ct_third_block();
+    ct_controls();
+    do_reset(8);
+    t_ct_back_to_back();
+    ct_controls();
+    do_reset(8);
+    t_ct_eob_in_prep();
+    ct_controls();
+    do_reset(8);
+    t_ct_leave_on_open();
   endtask

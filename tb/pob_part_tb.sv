@@ -1302,6 +1302,10 @@ module pob_part_tb;
       "ct_stall": t_ct_stall();
       "ct_long":  t_ct_long();
       "ct_reset": t_ct_reset();
+      "ct_third_block": t_ct_third_block();
+      "ct_back_to_back": t_ct_back_to_back();
+      "ct_eob_in_prep": t_ct_eob_in_prep();
+      "ct_leave_on_open": t_ct_leave_on_open();
       "ct":       t_ct_all();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
