@@ -394,6 +394,33 @@
     end
   endtask
 
+  // back-to-back batches of one cluster with a 0-cycle gap, then of two
+  // clusters in turn; R 96 so that a lost block shows at rest
+  task automatic t_ct_back_to_back();
+    int b, prev;
+    ct_clear();
+    p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
+    wr_rsv(3, RSV_MAX);
+    wr_rsv(4, RSV_MAX);
+    enable();
+    prev = -1;
+    for (int k = 0; k < 40; k++) begin
+      b = mk(3, 1 + rg(6));
+      if (prev >= 0) b_after[b] = prev;
+      prev = b;
+    end
+    wait_out();
+    prev = -1;
+    for (int k = 0; k < 40; k++) begin
+      b = mk(3 + k % 2, 1 + rg(6));
+      if (prev >= 0) b_after[b] = prev;
+      prev = b;
+    end
+    wait_out();
+    $display("NOTE ct_back_to_back: 80 batches, %0d beats by the bypass, %0d later", ct_n_byp, ct_n_late);
+    finish_checks();
+  endtask
+
   // every case in one run; each ends at rest. ct_long goes first, because
   // its case file starts a new sequence, which is a gap after other batches
   task automatic t_ct_all();
@@ -401,5 +428,6 @@
     t_ct_stream();
     t_ct_bypass();
     t_ct_reserve();
+    t_ct_back_to_back();
     t_ct_reset();
   endtask

@@ -1236,6 +1236,7 @@ module pob_top_tb;
       "ct_long": t_ct_long();
       "ct_reserve": t_ct_reserve();
       "ct_reset": t_ct_reset();
+      "ct_back_to_back": t_ct_back_to_back();
       "ct": t_ct_all();
       default: fail({"unknown test ", test});
     endcase
