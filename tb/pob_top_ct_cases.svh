@@ -58,11 +58,32 @@
     if (b == ct_watch && i < CT_KEY) ct_wsend[i] = cyc;
   endfunction
 
+  // ras_rdy of the last cycles
+  bit ct_rdy_low [4096];
+  always @(posedge clk) ct_rdy_low[cyc % 4096] = !ras_rdy;
+
+  function automatic bit ct_low_in(input int from, input int to);
+    if (to - from >= 4000 || cyc - from >= 4000) return 1'b1;
+    for (int c = from; c <= to; c++) if (c >= 0 && ct_rdy_low[c % 4096]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void ct_on_ras(input int b, input int i);
-    int k, lat;
+    int k, lat, ts, due, from;
     k = (ras_sb[15] === 1'b1) ? b_len[b] - 1 : i;
     if (!ct_tsend.exists(b * CT_KEY + k)) fail($sformatf("seq %0d beat %0d on ras_*, but it was never sent", b_seq[b], k));
-    lat = cyc - ct_tsend[b * CT_KEY + k];
+    ts = ct_tsend[b * CT_KEY + k];
+    lat = cyc - ts;
+
+    // first beat: 5 cycles after the last EOB beat once stored, else by the
+    // bypass, a cycle later when it reaches W1 while the drain is in IDLE
+    if (i == 0 && ct_final()) begin
+      due = (last_eob_cyc + 5 > ts + CT_BYP + 1) ? last_eob_cyc + 5 : ts + CT_BYP + 1;
+      from = ((last_eob_cyc >= 0 && last_eob_cyc < ts) ? last_eob_cyc : ts) - 16;
+      if (cyc > due && !ct_low_in(from, due))
+        fail($sformatf("seq %0d: first beat sent in cycle %0d on ras_* in cycle %0d, due by %0d (last EOB beat in %0d)",
+                       b_seq[b], ts, cyc, due, last_eob_cyc));
+    end
     ct_tsend.delete(b * CT_KEY + k);
     if (lat < CT_BYP)
       fail($sformatf("seq %0d beat %0d on ras_* %0d cycles after it was sent, before it could be written", b_seq[b], k, lat));
