@@ -209,19 +209,19 @@ CT-1    R = 0 and one reserved credit:   high at   none needed at full size:    
         the head batch, caught up on     model     R >= 8 keeps ``avail`` at    ``make model`` pointer_cut_rsv0
         its open tail block, waits for   size      R + 13 or more while the     (fails as it must); bench:
         ever while a younger finished              head is caught up; the       ``pob_top_tb +test=ct_reserve``
-        batch and a held general                   bound is written down        (written)
+        batch and a held general                   bound is written down        (passes)
         credit use the rest
 CT-2    general credits that ignore the  high      the floor is kept in the     model: ct_reserve; ``make model``   passes
         floor deadlock the final                   final revision               link_cut_no_floor (fails as it
         revision (no truncation ends                                            must); bench:
         it)                                                                     ``pob_top_tb +test=ct_reserve``,
                                                                                 ``pob_part_tb +test=ct_long``
-                                                                                (written)
+                                                                                (passes)
 CT-3    a bypassed EOB beat that opens   high      pob_alloc takes two          ``make model`` pointer_long_cut     passes
         a block releases two blocks in             releases a cycle             (cover: two releases); bench:
         one cycle                                                               ``+test=ct_bypass`` at both levels
-                                                                                (written)
-CT-4    a bypassed EOB beat frees its    low       the table's check accepts    bench: ``+test=ct_bypass`` at both  written
+                                                                                (passes)
+CT-4    a bypassed EOB beat frees its    low       the table's check accepts    bench: ``+test=ct_bypass`` at both  passes
         entry on the edge that sets                ``cmp`` set on that edge     levels
         ``cmp``
 CT-5    the open tail block, released    high      a block is released only     model: ct_cluster_stalls_mid_batch  passes
@@ -242,63 +242,81 @@ Bench cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each case of the specification's section Cases for the benches is a run of
-its own at each level, ``+test=ct_*``. The plusarg ``+rev=final`` selects the
-final revision's expectations, and ``+rev=base`` or none the base
-revision's. A run checks every beat against the data function and the
-assignment order, every credit and every status pulse, as the base runs do.
-The runs ``part_ct_drain``, ``part_ct_long`` and ``top_ct_long`` play case
-files that the transaction model writes in its final mode (``python3
-model/gen_cases.py --cut-through``). On the base revision the same runs pass
-with the base revision's expectations: a batch leaves only once its EOB beat
-is stored, and a head batch longer than its space is truncated.
+its own, ``+test=ct_*``. The plusarg ``+rev=final`` selects the final
+revision's expectations, and ``+rev=base`` or none the base revision's. A run
+checks every beat against the data function and the assignment order, every
+credit and every status pulse, as the base runs do. ``part_ct_drain``,
+``part_ct_long`` and ``top_ct_long`` are case files that the transaction
+model writes in its final mode (``python3 model/gen_cases.py
+--cut-through``). On the base revision the same runs pass with the base
+revision's expectations: a batch leaves only once its EOB beat is stored, and
+a head batch longer than its space is truncated.
 
-In the final revision a beat sent on ``gc_*`` in cycle t can leave on
-``drn_*`` in t+5 at the earliest and on ``ras_*`` in t+7. A part run fails when
-a beat leaves earlier, and when ``drn_vld`` is 0 in a cycle in which the next
-beat of a started batch could have left that way and ``drn_stop`` has been
-low for 8 cycles. Beats then leave exactly as the bypass table of the
-specification gives, which ``+test=ct_bypass`` also checks cycle by cycle.
+With ``+rev=final`` the benches also hold the drain to its timing. A beat
+sent on ``gc_*`` in cycle t may leave on ``drn_*`` in t+5 at the earliest.
+Once a batch has started, ``drn_vld`` may be 0 only while its next beat could
+not yet have left that way or ``drn_stop`` was high in the 8 cycles before.
+A batch's first beat is due 3 cycles after its grant when stored, else 5
+cycles after it was sent, or 6 when it reaches W1 while the drain is in IDLE.
+At the top the same bounds are 7 cycles from ``gc_*`` to ``ras_*`` and 5
+cycles from the last EOB beat, unless ``ras_rdy`` fell in between. Under these
+rules the beats of the bypass table leave exactly in its cycles, which
+``+test=ct_bypass`` checks beat by beat at both levels.
 
-==========================================  =================================  ========  ========
-case                                        runs                               base      final
-==========================================  =================================  ========  ========
-batch drained while written, stream_gbps    ``pob_part_tb +test=ct_drain``,    passes    written
-over such batches, handoff_cycles           ``pob_top_tb +test=ct_stream``
-bypass at an empty store, 7 cycles from     ``+test=ct_bypass`` at both        passes    written
-``gc_*`` to ``ras_*``                       levels: the 7-beat table with the
-                                            grant from 6 cycles before to 5
-                                            after the first beat
-cluster stalling mid-batch at the head      ``pob_part_tb +test=ct_stall``,    passes    written
-                                            ``pob_top_tb +test=ct_stream``
-``drn_stop`` while caught up, back to the   ``pob_part_tb +test=ct_drain``,    passes    written
-bypass                                      ``+test=ct_bypass`` at both
-                                            levels
-two back-to-back beats at a stopped drain   ``pob_part_tb +test=ct_drain``,    passes    written
-(W0 forward)                                ``+test=ct_bypass``
-5-beat batches by the bypass, two releases  ``+test=ct_bypass`` at both        passes    written
-a cycle                                     levels, at R = 96
-head batch longer than the store, long      ``+test=ct_long`` at both levels;  passes    written
-stops, no truncation                        ``pob_part_tb +test=limits`` and
-                                            ``pob_top_tb +test=errors``
-finding 1 at full size                      ``pob_top_tb +test=ct_reserve``    passes    written
-finding 2 at full size                      ``pob_top_tb +test=ct_reserve``,   passes    written
-                                            ``pob_part_tb +test=ct_long``
-reset in mid-stream, then an access in the  ``+test=ct_reset`` at both levels  passes    written
+=============================================  ======================================  ========  ========
+case                                           runs                                    base      final
+=============================================  ======================================  ========  ========
+batch drained while written, stream_gbps over  ``pob_part_tb +test=ct_drain``,         passes    passes
+such batches, handoff_cycles                   ``pob_top_tb +test=ct_stream``
+bypass at an empty store, 7 cycles from        ``+test=ct_bypass`` at both levels:     passes    passes
+``gc_*`` to ``ras_*``                          the 7-beat table with the grant from 6
+                                               cycles before to 5 after beat 0
+cluster stalling mid-batch at the head         ``pob_part_tb +test=ct_stall``,         passes    passes
+                                               ``pob_top_tb +test=ct_stream``
+``drn_stop`` while caught up, back to the      ``pob_part_tb +test=ct_drain``,         passes    passes
+bypass                                         ``+test=ct_bypass`` at both levels
+two back-to-back beats at a stopped drain      ``pob_part_tb +test=ct_drain``,         passes    passes
+(W0 forward)                                   ``pob_part_tb +test=ct_bypass``
+5-beat batches by the bypass, two releases a   ``+test=ct_bypass`` at both levels, at  passes    passes
+cycle                                          R = 96
+head batch longer than the store, long stops,  ``+test=ct_long`` at both levels;       passes    passes
+no truncation                                  ``pob_part_tb +test=limits``,
+                                               ``pob_top_tb +test=errors``
+finding 1 at full size                         ``pob_top_tb +test=ct_reserve``         passes    passes
+finding 2 at full size                         ``pob_top_tb +test=ct_reserve``,        passes    passes
+                                               ``pob_part_tb +test=ct_long``
+reset in mid-stream, then an access in the     ``+test=ct_reset`` at both levels       passes    passes
 first cycle after reset
-==========================================  =================================  ========  ========
+a block opened two blocks ahead of the cursor  ``pob_part_tb +test=ct_third_block``    passes    passes
+(CR-1)
+back-to-back batches with a 0-cycle gap        ``+test=ct_back_to_back`` at both       passes    passes
+(CR-2)                                         levels
+the EOB beat in W1 while the drain is in P1    ``pob_part_tb +test=ct_eob_in_prep``    passes    passes
+or P2 (CR-2)
+the cursor leaving a block as W1 opens the     ``pob_part_tb +test=ct_leave_on_open``  passes    passes
+next one or appends to ``pf`` (CR-3)
+=============================================  ======================================  ========  ========
 
-``pob_part_tb +test=ct`` runs the five part cases one after the other, and
-``pob_top_tb +test=ct`` the top's ct_stream, ct_bypass and ct_reset.
+``+test=ct`` runs every ct case of its level one after the other. The CR
+cases are placed by the cycles of the specification's drain states and are
+swept over a range of offsets around them; the benches cannot see inside the
+design, so that they reach the state named is argued, not observed. The top
+covers CR-1 and CR-3 only through its other runs.
 
-The base runs of these cases, and every earlier run, passed in the simulator
-on the base revision. Each case was seen to fail once on a broken
-expectation: run with ``+rev=final`` on the base revision, where cut-through
-is absent, each part case fails, ct_drain, ct_stall and ct_long first on
-``sts_trunc``, ct_bypass on the first beat of the 7-beat table (left in cycle
-65, expected 52), and ct_reset because the head was sent whole before it
-left. The top cases need the ID check taken out for this, in a copy outside
-the tree. ct_stream then fails with no batch on ``ras_*`` before its EOB beat
-was sent, ct_bypass on the first beat of the table (cycle 242, expected 229),
-ct_long and ct_reserve on a truncated head, and ct_reset because the head was
-sent whole.
+Runs: every base and ct run of both levels in the simulator, on the base
+revision and, with ``+rev=final``, on the final revision (``eco/cut_through.patch``
+applied to a copy of ``rtl/``), and the same runs in sign-off's bench check
+(``signoff run CONFIG --only design,bench``) with design descriptions that
+list them. Every run passed.
 
+Each case was seen to fail once on a broken expectation, by a run with
+``+rev=final`` on the base revision, where cut-through is absent. The part
+cases fail on the first beat of a batch that was due and had not left
+(ct_drain, ct_bypass, ct_reset, ct_third_block, ct_eob_in_prep and
+ct_leave_on_open), on a stalled head with none of its beats out (ct_stall),
+on ``sts_trunc`` (ct_long), and on a batch whose EOB beat was never released
+because no earlier beat left (ct_back_to_back). The top cases need the ID
+check taken out for this, in a copy outside the tree. ct_stream and
+ct_back_to_back then fail on a late first beat, ct_bypass on the first beat
+of the table (cycle 242, expected 229), ct_long and ct_reserve on a truncated
+head, and ct_reset because the head was sent whole before it left.
