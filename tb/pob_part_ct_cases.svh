@@ -61,8 +61,8 @@
     lat = cyc - ts;
 
     // first beat: 3 cycles after the grant once stored, else 5 after it was
-    // sent by the bypass, or 6 when it reaches W1 while the drain is in IDLE.
-    // drn_stop up to 3 cycles before that exempts it.
+    // sent by the bypass, or 6 when it reaches W1 while the drain is in IDLE;
+    // drn_stop up to 3 cycles before that exempts it
     if (i == 0 && ct_final() && b_gnt[b] >= 0) begin
       due = (b_gnt[b] + 3 > ts + 6) ? b_gnt[b] + 3 : ts + 6;
       if (cyc > due && !ct_stop_in(((b_gnt[b] < ts) ? b_gnt[b] : ts) - STOPWIN, due - 3))
@@ -86,8 +86,8 @@
     ct_tprev[b] = cyc;
   endtask
 
-  // In the final revision a drain gap fails only once the next beat has been
-  // sent long enough ago to leave by the bypass.
+  // in the final revision a drain gap fails only once the next beat has been
+  // sent long enough ago to leave by the bypass
   function automatic bit ct_gap_due(input int b);
     int k;
     if (!ct_final()) return 1'b1;
@@ -288,10 +288,9 @@
     $display("cycle %0d: ct_bypass: 7-beat batches drained at the bypass table's cycles, grants from 6 before to 5 after beat 0",
              cyc);
 
-    // 5-beat batches whose EOB beat opens a block: two releases a cycle,
-    // repeated past the size of the store
-    // one batch at a time, so that each is granted before its first beat; at
-    // R 96 the general credits at rest are 15, so that one lost block shows
+    // 5-beat batches whose EOB beat opens a block, two releases a cycle, one
+    // at a time so that each is granted before its first beat. At R 96 the
+    // general credits at rest are 15, so that one lost block shows.
     rsv_v = RSV_MAX;
     wait_cyc(10);
     b0 = nbt;

@@ -348,8 +348,8 @@
     ras_mode = 2;
     wait_out();
 
-    // cluster 6: younger batches at the general floor while a long head streams
-    // the head's EOB beat waits until the younger batches stand at the floor
+    // cluster 6: younger batches at the general floor while a long head
+    // streams, its EOB beat held until they stand there
     max_starve[6] = 0;
     h6 = mk(6, 560);
     if (!ct_final()) e_n[e_n.size() - 1] = 0;
