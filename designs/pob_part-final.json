@@ -47,7 +47,7 @@
       "+test=review +rev=final",
       "+test=stalls +seed=2 +rev=final",
       "+test=rsv +seed=3 +rev=final",
-      "+test=reset +seed=4 +rev=final"
+      "+test=ct +rev=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,8 @@
       "+test=reset +rev=final",
       "+test=review +rev=final",
       "+test=errors +rev=final",
-      "+test=oldest +rev=final"
+      "+test=oldest +rev=final",
+      "+test=ct +rev=final"
     ]
   },
   "spec": "doc/specification.rst",
