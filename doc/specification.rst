@@ -1445,12 +1445,20 @@ blocks beyond the staged beats and the outstanding general credits.
 
 To write the models the following was decided, and is stated above: the
 bypassed beat is also written to the store; the drain's copies take W1's
-writes on the same edge; a beat that W1 writes while the drain is caught up
-and not sending has its address forwarded; a block is released only when the
-cursor leaves it closed or at EOB, with two releases a cycle; the read
-decision uses no signal of W1 but its entry index; the drain prepares a batch
-as soon as its entry is valid; a freed entry may have its ``cmp`` set on the
-same edge.
+writes on the same edge, for the roles that the blocks have after it; a beat
+that W1 writes while the drain is caught up and not sending has its address
+forwarded; a block is released only when the cursor leaves it closed or at
+EOB, with two releases a cycle; the read decision uses no signal of W1 but
+its entry index; the drain prepares a batch as soon as its entry is valid,
+and takes W1's writes and its EOB flag in IDLE, P1 and P2; a freed entry may
+have its ``cmp`` set on the same edge.
+
+The pointer model keeps whether the cursor's block and ``pf`` are closed in
+two registers (``cur_cl``, ``nx_cl``) and asserts in every cycle that they
+agree with the compare with ``b_tb``. The broken runs of the copy rules
+leave this assertion out, so that they end on the lost or wrong beat. Kept in
+``pointer_cut_after_pf``, it fails in the cycle in which the cursor enters
+``pf`` with its copy open (16,748 states).
 
 What they leave out: the link model stores one beat a block and has no
 pipeline timing, and it takes the dispatch gap (section The link) as an
@@ -1521,27 +1529,27 @@ Findings
 =============================  ==========  =======  ================
 run                            states      seconds  result
 =============================  ==========  =======  ================
-``link_base``                  2,159,138   92       no error
-``link_cut``                   1,674,678   58       no error
-``pointer_base``               148,050     23       no error
-``pointer_cut``                215,458     30       no error
-``pointer_long_base``          498,162     61       no error
-``pointer_long_cut``           1,135,834   145      no error
-``pointer_cut_rsv1``           442,146     58       no error
-``pointer_cut_stream``         192,290     22       no error
-``link_cut_no_floor``          1,727,062   63       fails as it must
-``link_base_class``            30,471      1        fails as it must
-``pointer_cut_bypass_first``   1,166       0        fails as it must
-``pointer_base_no_forward``    3,932       0        fails as it must
-``pointer_cut_rsv0``           461,250     54       fails as it must
+``link_base``                  2,159,138   98       no error
+``link_cut``                   1,674,678   63       no error
+``pointer_base``               148,050     24       no error
+``pointer_cut``                215,458     33       no error
+``pointer_long_base``          498,162     74       no error
+``pointer_long_cut``           1,135,834   160      no error
+``pointer_cut_rsv1``           442,146     57       no error
+``pointer_cut_stream``         192,290     20       no error
+``link_cut_no_floor``          1,727,062   78       fails as it must
+``link_base_class``            33,161      1        fails as it must
+``pointer_cut_bypass_first``   3,520       0        fails as it must
+``pointer_base_no_forward``    2,552       0        fails as it must
+``pointer_cut_rsv0``           461,250     61       fails as it must
 ``pointer_cut_after_pf``       34,314      2        fails as it must
-``pointer_cut_prep_w1``        17,710      1        fails as it must
+``pointer_cut_prep_w1``        17,710      2        fails as it must
 ``pointer_cut_roles``          8,352       0        fails as it must
 =============================  ==========  =======  ================
 
 The seconds are those of the verifier alone, with two threads, or one in the
 last three runs. With the compilation of each verifier the whole target took
-1,114 seconds. A run that fails stops at its first error. With two threads
+1,253 seconds. A run that fails stops at its first error. With two threads
 its state count differs from run to run. With one thread the search is
 breadth first, so the counterexample is a shortest one and the same in every
 run.

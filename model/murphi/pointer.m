@@ -448,10 +448,10 @@ begin
     undefine N.w1_has;
   end;
 
-  -- drain: EOB of the batch seen in W1
-  if hw & P.w1_tag.e & P.st != IDLE & (BREAK != 4 | P.st = ARM | P.st = ACT) then
-    N.b_cmp := true;
-    N.b_tb := blk;
+  -- drain: tail block and EOB of the batch from W1
+  if hw & P.st != IDLE & (BREAK != 4 | P.st = ARM | P.st = ACT) then
+    if need_new then N.b_tb := blk; end;
+    if P.w1_tag.e then N.b_cmp := true; end;
   end;
 
   -- drain: prefetch of the next block, every cycle while the current one is closed
@@ -476,11 +476,9 @@ begin
     if P.ent[dh].vld & (CUT | P.ent[dh].cmp) then
       N.b_bat := P.ent[dh].bat;
       N.b_cmp := P.ent[dh].cmp;
-      if P.ent[dh].cmp then N.b_tb := P.ent[dh].tb; else undefine N.b_tb; end;
-      if w_prep & P.w1_tag.e then
-        N.b_cmp := true;
-        N.b_tb := blk;
-      end;
+      if P.ent[dh].has then N.b_tb := P.ent[dh].tb; else undefine N.b_tb; end;
+      if w_prep & need_new then N.b_tb := blk; end;
+      if w_prep & P.w1_tag.e then N.b_cmp := true; end;
       if P.ent[dh].has then
         N.pf := P.ent[dh].hd;
         N.st := P1;
@@ -872,6 +870,17 @@ begin
   N.stop_r := s;
 
   if !N.gv then undefine N.gs; end;
+
+  -- closed blocks as the compare with the tail block b_tb. Off for the broken
+  -- copy rules, so that their runs end on the lost or wrong beat itself.
+  if BREAK < 3 & (N.st = P2 | N.st = ARM | N.st = ACT) then
+    if N.cb then
+      assert N.cur_cl = (N.a_blk != N.b_tb) "cur_cl differs from the compare with b_tb";
+      if N.cur_cl & nx_for = N.pf then
+        assert N.nx_cl = (N.pf != N.b_tb) "nx_cl differs from the compare with b_tb";
+      end;
+    end;
+  end;
 
   -- idle fields
   if N.st = P2 | N.st = ARM | N.st = ACT then
