@@ -278,14 +278,14 @@ CR-5    the utilization figures          medium    utilization defined once     
         51%, and the estimate's margin             outline); final revision
         to 55%                                     measured at synthesis:
                                                    54.6%
-CR-6    the timing argument for the      medium    the path is named and        ``make VARIANT=final part-synth``:  open
-        address select is wrong: W1's              budgeted (section Pointer    clock met with 0 ps to spare,
-        address comes through the                  chase with the bypass), and  chase at most 26 cells deep, not
-        steering, about 13 levels, and             checked at synthesis         the latest path; layout not run
-        the ``nx`` reload runs through
-        the link read and the merge
-CR-7    the bound ``avail`` >= R + 13    low       bound restated as R + 12     bench: finding 1 at full size       open
-        is one too high: the block the
+CR-6    the timing argument for the      medium    the path is named and        ``make VARIANT=final part-synth``:  passes
+        address select is wrong: W1's              budgeted (section Pointer    chase at most 26 cells deep;
+        address comes through the                  chase with the bypass), and  pob_part-final's classes report
+        steering, about 13 levels, and             checked at synthesis and     on sign-off's parasitics:
+        the ``nx`` reload runs through             on the routed layout         link read +120.3 ps,
+        the link read and the merge                                             SRAM address +130.3 ps at SS
+CR-7    the bound ``avail`` >= R + 13    low       bound restated as R + 12     bench: finding 1 at full size       passes
+        is one too high: the block the                                          (``pob_top_tb +test=ct_reserve``)
         cursor has left stays in the
         release register for a cycle
 CR-8    ``b_tb`` is missing from the     low       ``b_tb`` in the table; the   ``make VARIANT=final part-synth``:  passes
