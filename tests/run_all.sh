@@ -8,11 +8,12 @@ rm -rf build/ci/results
 mkdir -p build/ci/results
 
 # The sign-off runs of the testbenches take most of the time, so they get
-# every core but those of the flow, which runs beside them on one thread.
+# every core but those of the flow (one thread) and of the final revision's
+# benches (two), which run beside them.
 # Their results do not depend on the job count; the flow's thread count is
 # pinned.
 THREADS=${THREADS:-4}
-VERIFY_JOBS=${VERIFY_JOBS:-$(( $(nproc) > 4 ? $(nproc) - 3 : 1 ))}
+VERIFY_JOBS=${VERIFY_JOBS:-$(( $(nproc) > 6 ? $(nproc) - 5 : 1 ))}
 
 listed() { grep -q "^$1[[:space:]]" tests/misses.txt 2>/dev/null; }
 
@@ -63,11 +64,19 @@ flow() {
   step block_figures bash tests/block_figures_test.sh
 }
 
+# final revision: its RTL is the base's with eco/cut_through.patch applied
+final_revision() {
+  step rtl_final         make rtl-final
+  step part_final_bench  signoff_partial signoff/pob_part.toml -D variant=final --only design,bench --out build/ci/part_final -j 2
+  step top_final_bench   signoff_partial signoff/pob_top.toml -D variant=final --only design,bench --out build/ci/top_final -j 2
+}
+
 flow &
+final_revision &
 verification
 wait
 
-steps="model part_verif top_verif part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
+steps="model part_verif top_verif rtl_final part_final_bench top_final_bench part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
 passed=0
 failed=0
 unlisted=0
