@@ -63,6 +63,7 @@ endef
 include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
+include tests/fourstate/fourstate.mk
 include flow/block.mk
 
 FORCE:

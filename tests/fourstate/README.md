@@ -1,0 +1,46 @@
+# Four-state check
+
+Each level runs once in the simulator's four-state mode, with every register
+and memory starting at X. The benches `tb/pob_part_fourstate_tb.sv` and
+`tb/pob_top_fourstate_tb.sv` apply the shortest reset that the project
+specification allows (section Clocks, reset and scan), then send one batch
+through the block, read every register of the top, and fail on any control
+output that is X or Z after the reset.
+
+| level | reset | outputs checked every cycle |
+|---|---|---|
+| pob_part | `rst_n` low for 2 cycles; checked from the second edge after it rises | `gc_crd`, `drn_vld`, `sts_beat`, `sts_drop`, `sts_trunc`, `scan_out`, and `drn_sb` while `drn_vld` is 1 |
+| pob_top | `rst_n` low for 20 ns; checked from its rise | `gcN_crd`, `asg_rdy`, `ras_vld`, `scan_out`, `reg_ack`, `reg_rdata` (on `reg_clk`), `ras_sb` while `ras_vld` is 1, and `drn_vld` and `sts_*` of all eight partitions |
+
+The top's bench also reads every address from 0x000 to 0x02F and fails on a
+read word with an unknown bit. The run fails when the simulator exits with an
+error, which includes a failed RTL assertion.
+
+    make four-state SIM="..."         # both levels
+    make four-state-broken SIM="..."  # the failing-input demonstration
+
+`SIM` is the simulator's compile-and-run command, which the tools' make
+include defines. Results and logs go to `build/fourstate/`.
+
+## Failing input
+
+`make four-state-broken` copies `rtl/` into the build folder twice and takes
+one reset assignment out of a control register in each copy. Both copies must
+fail, and the target fails if either passes. The record of its run on the base
+revision:
+
+| copy | line removed | result |
+|---|---|---|
+| broken_part | `crd_q <= '0;` in `pob_credit` (the credit pulse register) | FAIL: `gc_crd bit 0` unknown at cycle 4 |
+| broken_top | `asg_rdy <= 1'b0;` in `pob_asg` | FAIL: `asg_rdy` unknown from cycle 19, the rise of `rst_n`, until the core leaves reset |
+
+    PASS broken_part: the check failed as it must
+      FOURSTATE unknown: gc_crd bit 0 at cycle 4 (3892)
+    PASS broken_top: the check failed as it must
+      FOURSTATE unknown: asg_rdy bit 0 at cycle 19 (20572)
+
+A reset of one cycle at the partition also fails, on the RTL as it is: the
+partition's assertions arm on the edge after the reset ends and read the
+state sampled before it, which is still unknown after a single reset edge
+(`pob_credit: credits over-commit the store`). The partition's shortest reset
+is therefore two cycles.
