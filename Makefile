@@ -64,6 +64,7 @@ include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
 include tests/fourstate/fourstate.mk
+include tests/reset/reset.mk
 include flow/block.mk
 
 FORCE:

@@ -34,6 +34,8 @@ module pob_top_tb;
   localparam int EN_LAG = 64;      // cycles from the acknowledge of CTRL.en = 0
                                    // to the last credit it lets out (cfg_* stations)
   localparam logic [31:0] ID_BASE = 32'h0B0B_0001;
+  localparam real RST_MIN_NS = 20.0;   // shortest rst_n low time (specification, reset)
+  localparam int  XFER_CYCLES = 48;    // clk cycles that a register write spans, and some
 
   // Register map (project specification, Register map)
   localparam int A_CTRL = 'h000, A_ID = 'h001, A_ERR_TOP = 'h002, A_ERR_PART = 'h003;
@@ -52,16 +54,23 @@ module pob_top_tb;
   // ---------------------------------------------------------------------------
   real   period_ns = 1.111;
   logic  clk = 1'b0, reg_clk = 1'b0, rst_n = 1'b0;
+  bit    clk_on = 1'b1, reg_clk_on = 1'b1;   // a stopped clock is held low
   int    cyc = 0;                  // clk cycles since time 0
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_on || clk) clk = ~clk;
+    end
   end
   // reg_clk: 5.0 ns, started off phase so that the two clocks drift.
   initial begin
     #0.37;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      #2.5;
+      if (reg_clk_on || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -227,9 +236,11 @@ module pob_top_tb;
   bit base_rev = 1'b1;             // ID says base revision: batches drain whole
 
   // Injected beats: kind 0 spends a general credit and carries seq inj_seq;
-  // kind 1 is beat 0 of batch inj_b, sent with no credit at all.
+  // kind 1 is beat 0 of batch inj_b, sent with no credit at all; kind 2
+  // carries seq inj_seq with no credit. None goes before cycle inj_from.
   int inj_kind [8][$], inj_seq [8][$], inj_b [8][$];
   bit inj_eob [8][$];
+  int inj_from = 0;
 
   // Counts that the registers must match.
   int beats_in [8], drops [8], batches_out [8];
@@ -424,7 +435,7 @@ module pob_top_tb;
         k_want = 1'b0;
         cand.delete();
         gc_vld[c] <= 1'b0;
-        if (inj_kind[c].size() > 0 && (inj_kind[c][0] == 1 || crd_g[c] > 0)) begin
+        if (inj_kind[c].size() > 0 && cyc >= inj_from && (inj_kind[c][0] != 0 || crd_g[c] > 0)) begin
           // An injected beat that the block must drop.
           k_kind = inj_kind[c].pop_front();
           k_s = inj_seq[c].pop_front();
@@ -434,6 +445,9 @@ module pob_top_tb;
           if (k_kind == 1) begin
             gc_data[c] <= beat_data(b_seed[k_ib], 0);
             gc_sb[c] <= {b_len[k_ib] == 1, beat_eop(b_seed[k_ib], 0, b_len[k_ib]), 14'(b_seq[k_ib])};
+          end else if (k_kind == 2) begin
+            gc_data[c] <= beat_data(32'h00BEEF, k_s);
+            gc_sb[c] <= {k_eb, 1'b0, 14'(k_s)};
           end else begin
             gc_data[c] <= beat_data(32'h00DEAD, k_s);
             gc_sb[c] <= {k_eb, 1'b0, 14'(k_s)};
@@ -519,6 +533,9 @@ module pob_top_tb;
   // ---------------------------------------------------------------------------
   bit ack_q = 1'b0;
   logic [31:0] rdata_q = '0;
+  int reg_count = 0;               // accesses acknowledged since time 0
+  real ack_at = 0.0;               // reg_ack rose at the pin
+  always @(posedge reg_ack) ack_at = $realtime;
   always @(posedge reg_clk) begin
     if (!rst_n) ack_q <= 1'b0;
     else begin
@@ -541,6 +558,7 @@ module pob_top_tb;
       if (++t > 200) fail($sformatf("register port: no reg_ack for address %h", addr));
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+    reg_count++;
     @(negedge reg_clk);
     reg_req = 1'b0;
     t = 0;
@@ -767,6 +785,81 @@ module pob_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reset as the logic sees it, modelled from the depths that the project
+  // specification gives (Clocks, reset and scan): two synchroniser flops and
+  // two stations to the top's core, one more flop in each partition, two
+  // synchroniser flops on reg_clk. Each count is the number of reset edges in
+  // a row up to this edge (0: out of reset).
+  // ---------------------------------------------------------------------------
+  logic [4:0] core_rs = '0;
+  logic [1:0] reg_rs = '0;
+  int core_rst_n = 1, part_rst_n = 1, reg_rst_n = 1;
+  bit rst_ports = 1'b0;            // hold the ports to the reset
+  int rst_grace = 1;               // reset edges let pass at the start of a reset
+
+  always @(posedge clk) begin
+    core_rst_n = core_rs[3] ? 0 : core_rst_n + 1;
+    part_rst_n = core_rs[4] ? 0 : part_rst_n + 1;
+    if (rst_ports && core_rst_n > rst_grace) begin
+      if (asg_rdy !== 1'b0) fail($sformatf("asg_rdy is %b at reset edge %0d of the core", asg_rdy, core_rst_n));
+      if (ras_vld !== 1'b0) fail($sformatf("ras_vld is %b at reset edge %0d of the core", ras_vld, core_rst_n));
+    end
+    if (rst_ports && part_rst_n > rst_grace)
+      for (int c = 0; c < 8; c++)
+        if (gc_crd[c] !== 2'b00)
+          fail($sformatf("gc%0d_crd is %b at reset edge %0d of the partition", c, gc_crd[c], part_rst_n));
+    core_rs <= {core_rs[3:0], rst_n};
+  end
+
+  // reg_ack may still show, at the first reset edge, an acknowledge loaded
+  // on the edge before it.
+  always @(posedge reg_clk) begin
+    reg_rst_n = reg_rs[1] ? 0 : reg_rst_n + 1;
+    if (rst_ports && reg_rst_n > 1 && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b at reset edge %0d of the register port", reg_ack, reg_rst_n));
+    reg_rs <= {reg_rs[0], rst_n};
+  end
+
+  // rst_n low for low_ns at the pin, at whatever phase of the clocks. With
+  // core set, the bench drops its clk-domain state as the core will.
+  real fall_at = 0.0, rise_at = 0.0;
+  int  rise_cyc = 0;
+  task automatic pin_reset(input real low_ns, input bit core);
+    rst_n = 1'b0;
+    fall_at = $realtime;
+    if (core) core_reset_state();
+    #(low_ns);
+    rst_n = 1'b1;
+    rise_at = $realtime;
+    rise_cyc = cyc;
+  endtask
+
+  function automatic void core_reset_state();
+    clear_state();
+    for (int p = 0; p < 8; p++) begin rsv_now[p] = RSV_DEF; g_exact[p] = 1'b1; end
+    want_err_top = 0;
+    want_err_part = 0;
+  endfunction
+
+  // Hold one clock low, or let it run again.
+  task automatic clock_stop(input bit reg_side);
+    if (reg_side) begin
+      wait (reg_clk == 1'b0);
+      reg_clk_on = 1'b0;
+    end else begin
+      wait (clk == 1'b0);
+      clk_on = 1'b0;
+    end
+  endtask
+
+  // Both domains out of reset, with a margin of a few edges.
+  task automatic wait_reset_done();
+    while (core_rst_n != 0 || part_rst_n != 0 || reg_rst_n != 0 || !rst_n) #1;
+    repeat (3) @(posedge reg_clk);
+    cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
   initial begin : sequencer
@@ -782,7 +875,13 @@ module pob_top_tb;
     $display("NOTE test %s, clk period %0.3f ns", test, period_ns);
 
     check_datafn();
-    do_reset(40);
+    if (test == "reset_min") begin
+      #0.3;
+      pin_reset(RST_MIN_NS, 1'b1);
+      wait_reset_done();
+    end else begin
+      do_reset(40);
+    end
     rd(A_ID, v);
     if (v !== ID_BASE) fail($sformatf("ID reads %h, expected %h", v, ID_BASE));
 
@@ -1220,6 +1319,223 @@ module pob_top_tb;
         finish_checks();
         for (int c = 0; c < 8; c++)
           $display("NOTE oldest: cluster %0d, %0d rounds, B in all %0d table entries", c, nrnd[c], NB);
+      end
+      // ----------------------------------------------------------------------
+      "reset_first": begin
+        // Both domains at the shortest reset in mid-traffic. The first reset
+        // has an assignment waiting at asg_*, two beats with no credit on
+        // cluster 5 (taken on the fourth and fifth clk edges after rst_n
+        // rises) and a register write raised while rst_n is low and held.
+        // The second has a read raised in the first reg_clk cycle after the
+        // register domain leaves reset.
+        int first;
+        bit [31:0] v;
+        p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
+        gen_traffic(60, 32);
+        enable();
+        cycles(400);
+        rst_ports = 1'b1;
+        inj_from = 1 << 30;
+        @(negedge clk);
+        fork
+          begin
+            pin_reset(RST_MIN_NS, 1'b1);
+            inj_from = rise_cyc + 3;
+          end
+          begin
+            #1.0;
+            gen_traffic(30, 16);
+            for (int i = 0; i < 2; i++) begin
+              inj_kind[5].push_back(2); inj_seq[5].push_back(3333); inj_b[5].push_back(0); inj_eob[5].push_back(1'b0);
+            end
+            #7.0;
+            wr_rsv(3, 50);
+          end
+        join
+        if (ack_at < rise_at) fail("register write held across the reset was acknowledged before the reset ended");
+        wait_reset_done();
+        cycles(10);
+        if (acc.size() == 0) fail("no assignment taken after the reset");
+        first = b_acc[acc[0]] - rise_cyc;
+        $display("NOTE first assignment after the reset taken on clk edge %0d after rst_n rose", first);
+        if (first != 6) fail($sformatf("first assignment taken on edge %0d after rst_n rose, expected 6", first));
+        // the beat on the fourth edge meets the partition in reset and is not counted
+        beats_in[5]--;
+        drops[5]--;
+        want_err_part = 32'h1 << 10;
+        expect_reg(A_CFG_RSV + 3, 50, "CFG_RSV[3] written across the reset");
+        expect_reg(A_BEATS_IN + 5, 1, "BEATS_IN[5]: one beat taken after the reset");
+        enable();
+        cycles(300);
+        @(negedge clk);
+        fork
+          pin_reset(RST_MIN_NS, 1'b1);
+          gen_traffic(30, 16);
+        join
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        rd(A_ID, v);
+        if (v !== ID_BASE) fail($sformatf("ID read in the first cycle after the reset: %h", v));
+        check_reset_regs(1'b1);
+        enable();
+        finish_checks();
+      end
+      // ----------------------------------------------------------------------
+      "reset_min": begin
+        // The shortest reset of both domains together (also the run's first,
+        // from whatever start state), its fall stepped through every clk
+        // cycle of a register write. The write takes effect when its
+        // acknowledge comes after the reset; an acknowledge before it means
+        // the reset has cleared it.
+        int n_after = 0, n_before = 0;
+        bit after;
+        bit [31:0] v;
+        rst_ports = 1'b1;
+        for (int k = 0; k < XFER_CYCLES; k++) begin
+          automatic int p = k % 8;
+          automatic int val = 9 + k;
+          if (k % 4 >= 2) rd(A_ID, v);
+          fork
+            wr(A_CFG_RSV + p, val);
+            begin
+              cycles(k);
+              #(0.1 * (k % 5));
+              pin_reset(RST_MIN_NS, 1'b1);
+            end
+          join
+          after = ack_at > rise_at;
+          wait_reset_done();
+          if (after) n_after++; else n_before++;
+          expect_reg(A_CTRL, 0, "CTRL after the reset");
+          expect_reg(A_CFG_RSV + p, after ? val : RSV_DEF,
+                     $sformatf("CFG_RSV[%0d] after a reset %0d cycles into a write of %0d", p, k, val));
+          expect_reg(A_CFG_RSV + (p + 7) % 8, RSV_DEF, "CFG_RSV written before the reset");
+        end
+        $display("NOTE %0d writes acknowledged after the reset, %0d before it", n_after, n_before);
+        if (n_after < 8 || n_before < 8) fail("the resets did not fall on both sides of the acknowledge");
+        p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 1; ras_p = 70;
+        gen_traffic(60, 32);
+        enable();
+        cycles(300);
+        @(negedge clk);
+        pin_reset(RST_MIN_NS, 1'b1);
+        wait_reset_done();
+        check_reset_regs(1'b0);
+        gen_traffic(60, 32);
+        enable();
+        finish_checks();
+      end
+      // ----------------------------------------------------------------------
+      "reset_core": begin
+        // The core's reset alone: reg_clk is held low while rst_n pulses, so
+        // the register domain keeps its state. First in mid-traffic, after an
+        // odd number of register accesses of which the last wrote CTRL.en;
+        // then with the pulse stepped through every cycle of a register
+        // write. The core's registers must read their reset values, and a
+        // write acknowledged after the reset must take effect.
+        bit [31:0] v;
+        bit after;
+        p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
+        rst_ports = 1'b1;
+        gen_traffic(60, 32);
+        if (reg_count % 2 == 1) rd(A_ID, v);
+        enable();
+        cycles(500);
+        clock_stop(1'b1);
+        @(negedge clk);
+        pin_reset(RST_MIN_NS, 1'b1);
+        cycles(20);
+        reg_clk_on = 1'b1;
+        cycles(100);
+        check_reset_regs(1'b1);
+        for (int k = 0; k < XFER_CYCLES; k++) begin
+          automatic int p = k % 8;
+          automatic int val = 9 + k;
+          if (k % 4 >= 2) rd(A_ID, v);
+          fork
+            wr(A_CFG_RSV + p, val);
+            begin
+              cycles(k);
+              clock_stop(1'b1);
+              @(negedge clk);
+              pin_reset(RST_MIN_NS, 1'b1);
+              cycles(20);
+              reg_clk_on = 1'b1;
+            end
+          join
+          after = ack_at > rise_at;
+          wait_reset_done();
+          expect_reg(A_CTRL, 0, "CTRL after the core's reset");
+          expect_reg(A_CFG_RSV + p, after ? val : RSV_DEF,
+                     $sformatf("CFG_RSV[%0d] after the core's reset %0d cycles into a write of %0d", p, k, val));
+          wr_rsv(p, RSV_DEF);
+        end
+        gen_traffic(60, 32);
+        enable();
+        finish_checks();
+      end
+      // ----------------------------------------------------------------------
+      "reset_reg": begin
+        // The register domain's reset alone: clk is held low while rst_n
+        // pulses, so the core keeps its state and its traffic goes on. First
+        // in mid-traffic with the host idle and its fields left at a write of
+        // 0 to CTRL, after an odd number of accesses; then with the pulse
+        // stepped through every cycle of a register write. No access may
+        // come of the reset, and the write must take effect.
+        bit [31:0] v;
+        p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
+        rst_ports = 1'b1;
+        gen_traffic(120, 32);
+        if (reg_count % 2 == 1) rd(A_ID, v);
+        enable();
+        cycles(500);
+        clock_stop(1'b0);
+        @(negedge reg_clk);
+        reg_wr = 1'b1; reg_addr = A_CTRL; reg_wdata = 0;
+        pin_reset(RST_MIN_NS, 1'b0);
+        repeat (3) @(posedge reg_clk);
+        clk_on = 1'b1;
+        cycles(50);
+        expect_reg(A_CTRL, 1, "CTRL after the register domain's reset alone");
+        for (int k = 0; k < XFER_CYCLES; k++) begin
+          automatic int p = k % 8;
+          automatic int val = 9 + k;
+          if (k % 4 >= 2) rd(A_ID, v);
+          fork
+            wr_rsv(p, val);
+            begin
+              cycles(k);
+              clock_stop(1'b0);
+              #0.3;
+              pin_reset(RST_MIN_NS, 1'b0);
+              repeat (3) @(posedge reg_clk);
+              clk_on = 1'b1;
+            end
+          join
+          expect_reg(A_CFG_RSV + p, val, $sformatf("CFG_RSV[%0d] after the register domain's reset %0d cycles into a write", p, k));
+        end
+        expect_reg(A_CTRL, 1, "CTRL after the register domain's resets");
+        finish_checks();
+      end
+      // ----------------------------------------------------------------------
+      "reset_ports": begin
+        // The ports against the reset from its first edge: while the logic
+        // behind a port is in reset, asg_rdy, gcN_crd and ras_vld must be 0.
+        // Six resets of both domains under full traffic, at different phases.
+        p_cl_idle = 0; p_stick = 30; p_asg_idle = 0; dly_extra = 16; ras_mode = 0;
+        rst_ports = 1'b1;
+        rst_grace = 0;
+        for (int i = 0; i < 6; i++) begin
+          gen_traffic(40, 24);
+          enable();
+          cycles(300 + 37 * i);
+          #(0.13 * i);
+          pin_reset(RST_MIN_NS, 1'b1);
+          wait_reset_done();
+        end
+        gen_traffic(40, 24);
+        enable();
+        finish_checks();
       end
       default: fail({"unknown test ", test});
     endcase
