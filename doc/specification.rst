@@ -411,6 +411,75 @@ space                                                        DISCARDS[p]
   behind a gate.
 - Scan ports stand in the RTL, outputs tied low; chains are stitched in layout.
 
+11.1 Reset
+~~~~~~~~~~
+
+``rst_n`` is one pin, low active and asynchronous. Two flops synchronise it
+into each domain (``rs_c`` on ``clk``, ``rs_r`` on ``reg_clk``). In ``clk``
+the synchronised reset passes two stations to the top's core logic and to
+each partition, which retimes it once more. Counting the rising edges of a
+domain's clock after a change of ``rst_n``, the logic is in reset on these
+edges:
+
+================  ========================  ==========================
+logic             first reset edge          last reset edge
+================  ========================  ==========================
+top core (clk)    5th after ``rst_n`` falls  4th after it rises
+partitions (clk)  6th after it falls        5th after it rises
+pob_regs reg_clk  3rd after it falls        2nd after it rises
+================  ========================  ==========================
+
+A reset clears every flop that has a reset, in both domains, and opens every
+clock gate. The store, the link table and the request fields are not cleared
+and are written before they are read.
+
+While the logic behind a port is in reset, the port accepts nothing:
+``asg_rdy``, ``ras_vld`` and ``gcN_crd`` are 0 at every reset edge of the
+logic that drives them, and a request on the register port is not taken.
+A beat that reaches a partition on one of its reset edges is ignored and not
+counted. After the reset, ``asg_rdy`` rises so that the first assignment is
+taken on the 6th ``clk`` edge after ``rst_n`` rises, a beat is taken from the
+5th edge on, and a request held on the register port is taken on the 3rd
+``reg_clk`` edge. Note that the base revision misses the rule at the first
+reset edge: ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value
+loaded on the edge before it (``pob_top_tb +test=reset_ports``).
+
+Register access and reset. The host holds ``reg_req`` until ``reg_ack``
+rises. If ``reg_ack`` rises before ``rst_n`` rises, the access took place
+before the reset, and a core reset then clears what it wrote. Otherwise the
+block takes the held request again after the reset, the access takes effect
+once the core has left reset, and ``reg_ack`` rises after the reset. A write
+may so be performed twice, which leaves the same value in every register.
+
+Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
+alone only while the other domain's clock is stopped. A reset of the core
+alone must clear the core's registers (``CTRL``, ``CFG_RSV``, counters,
+errors) and leave the register port's ``reg_clk`` side as it was. A reset of
+the register domain alone must leave every core register as it was. In
+neither case may the reset itself perform a register access or raise
+``reg_ack``. The base revision misses both rules: its request and
+acknowledge toggles are reset on one side only, so after an odd number of
+accesses the core repeats the last access (for example the write of
+``CTRL.en``) or ``reg_ack`` rises with ``reg_req`` low (``pob_top_tb
++test=reset_core`` and ``+test=reset_reg``).
+
+Minimum lengths. ``rst_n`` must be low for at least 20 ns (4 ``reg_clk``
+periods, 18 ``clk`` periods). The bound comes from the register port: the
+``reg_clk`` side must have cleared its request toggle before the ``clk`` side
+leaves reset and samples it again. The ``reg_clk`` side is in reset at the
+latest 4 periods (20 ns) after the fall, allowing one edge lost to
+metastability. The ``clk`` side samples the toggle first on the 5th edge
+after the rise, at least 4 periods (4.4 ns) later, of which one period is
+kept as margin for its synchroniser, so the low time must be at least
+20 - 3.3 = 16.7 ns. This length also gives every ``clk`` flop at least 14
+reset edges and every ``reg_clk`` flop at least 2, which covers the two
+stations to the partitions and the partition's own retiming flop. A
+partition's own ``rst_n`` must be low for at least 2 cycles, because its
+assertions read the state of the last reset edge. Testbenches:
+``pob_top_tb +test=reset_first`` and ``+test=reset_min``, the latter with
+the reset stepped through every ``clk`` cycle of a register write and from
+random start states (``make reset-tests``).
+
 12. Figures and how the bench measures them
 -------------------------------------------
 
