@@ -421,13 +421,13 @@ each partition, which retimes it once more. Counting the rising edges of a
 domain's clock after a change of ``rst_n``, the logic is in reset on these
 edges:
 
-================  ========================  ==========================
-logic             first reset edge          last reset edge
-================  ========================  ==========================
-top core (clk)    5th after ``rst_n`` falls  4th after it rises
-partitions (clk)  6th after it falls        5th after it rises
-pob_regs reg_clk  3rd after it falls        2nd after it rises
-================  ========================  ==========================
+==================  ===========================  ====================
+logic               first reset edge             last reset edge
+==================  ===========================  ====================
+top core (clk)      5th after ``rst_n`` falls    4th after it rises
+partitions (clk)    6th after it falls           5th after it rises
+pob_regs (reg_clk)  3rd after it falls           2nd after it rises
+==================  ===========================  ====================
 
 A reset clears every flop that has a reset, in both domains, and opens every
 clock gate. The store, the link table and the request fields are not cleared

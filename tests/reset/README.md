@@ -1,0 +1,22 @@
+# Reset runs
+
+`make reset-tests` and `make reset-faults` run the top bench's reset runs
+(project specification, section Reset) through Verilator from a start of
+zeros and through the simulator from X. `reset_min` also runs from three
+random start states in Verilator (`+verilator+rand+reset+2`). Those three
+runs are built without the RTL's assertions: the top's assertions are
+disabled only while `rst` is 1, so a random start with `rst` at 0 fires
+them on the first three `clk` edges, before the reset reaches the logic
+(`pob_asg`, `pob_hoo`, `pob_merge`, `pob_top`). The simulator's own
+random start shows the same. The bench's checks stay on in every run.
+
+| group | runs | base revision |
+|---|---|---|
+| pass | `reset_first`, `reset_min` | pass |
+| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` |
+
+Failures on the base revision:
+
+    reset_core:  BENCH FAIL: general credit to cluster 0 while CTRL.en is 0 (cycle 693)
+    reset_reg:   BENCH FAIL: reg_ack rose with reg_req low (cycle 678)
+    reset_ports: BENCH FAIL: asg_rdy is 1 at reset edge 1 of the core (cycle 437)
