@@ -1,0 +1,108 @@
+Thunersee-POB: interface of pob_top
+===================================
+
+This page gives what is seen at the ports and registers of ``pob_top``, in
+enough detail to verify the block from outside. The project specification
+holds the rules behind it (credits, truncation, ordering, register map,
+reset). Cycles are ``clk`` cycles unless ``reg_clk`` is named, and a
+transfer on a valid/ready pair happens at the rising edge at which both are
+1. The last column of each table names the top testbench run that checks
+the row (``pob_top_tb +test=NAME``).
+
+Ports
+-----
+
+=====================  ==========================================================  ======================
+port                   what is seen                                                checked by
+=====================  ==========================================================  ======================
+``gcN_vld/data/sb``    One beat a cycle at most. A beat is taken from the 5th      workload, errors,
+                       edge after ``rst_n`` rises; a beat sent without a credit    reset_first
+                       of its class, or with a seq that is not open, is dropped
+                       and counted (``ERR_PART.drop``, ``DISCARDS``).
+``gcN_crd[1:0]``       One-cycle pulses, each worth one beat; both may pulse in    all runs (credit
+                       one cycle. None while ``CTRL.en`` is 0. At most 16          counts), review,
+                       general and 16 reserved outstanding. At rest with the       reset_ports
+                       store empty, exactly 16 reserved and
+                       ``min(16, 111 - R)`` general are out.
+``asg_vld/seq/cl``     The distributor holds the three until the transfer.         asg, gap
+``asg_rdy``            Registered. 0 while the FIFO or any cluster has two or      asg, reset_first,
+                       fewer free entries; 0 in reset. The first assignment        reset_ports
+                       after a reset is taken on the 6th edge after ``rst_n``
+                       rises.
+``ras_vld/data/sb``    Batches in assignment order, each whole and ending in its   every run
+                       EOB beat, or truncated (its first beats, then its EOB
+                       beat). ``ras_*`` hold while ``ras_vld`` is 1 and
+                       ``ras_rdy`` 0. At 230 Gb/s or more while the owning
+                       partition holds data; at most 8 cycles from one batch's
+                       EOB beat to the next stored batch's first beat.
+``ras_rdy``            May change in any cycle.                                    stalls
+``reg_req/wr/addr/     Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
+wdata``                until ``reg_ack`` rises, and no request starts while        reset_min
+                       ``reg_ack`` is 1.
+``reg_ack``            Rises once for each request, falls after ``reg_req``        every run (host
+                       falls. Never rises with ``reg_req`` low.                    monitor)
+``reg_rdata``          Valid and stable while ``reg_ack`` is 1 after a read.       regs
+``scan_en/in/out``     ``scan_en`` is 0 in functional mode; ``scan_out`` is 0 in   four-state run
+                       the RTL.
+=====================  ==========================================================  ======================
+
+Registers
+---------
+
+Registers are read and written through the register port. A read returns the
+value at the core cycle of the access, a few ``clk`` cycles after the request
+is taken. Counters are 32 bits and wrap.
+
+==========  ==============  =============================================  ==================
+address     name            what is seen                                   checked by
+==========  ==============  =============================================  ==================
+0x000       CTRL            bit 0 ``en``, reads as written; reset 0        regs
+0x001       ID              0x0B0B_0001; writes are ignored                regs
+0x002       ERR_TOP         bit 0 set by a seq gap; write 1 clears         gap, regs
+0x003       ERR_PART        bit 2p drop, bit 2p+1 truncation; write 1      errors, regs
+                            clears
+0x008+p     CFG_RSV[p]      reads the written word clamped to 8..96;       regs
+                            reset 32
+0x010+p     BEATS_IN[p]     beats that reached partition p                 every run (end)
+0x018+p     BATCHES_OUT[p]  batches of cluster p whose EOB beat left       every run (end)
+0x020       BEATS_OUT       beats delivered on ``ras_*``                   every run (end)
+0x021       STALL_CYCLES    cycles with ``ras_vld`` 1 and ``ras_rdy`` 0    every run (end)
+0x028+p     DISCARDS[p]     beats dropped or discarded at partition p      errors, regs
+other       none            reads 0, writes are ignored                    regs
+==========  ==============  =============================================  ==================
+
+Where requests meet
+-------------------
+
+=========================================  ====================================================  ==============
+case                                       outcome                                               checked by
+=========================================  ====================================================  ==============
+A register written and read in one cycle   Cannot happen: the port carries one access at a       regs
+                                           time. Back-to-back accesses see each other in
+                                           order: a read after a write returns the written
+                                           value.
+A W1C write in the cycle of the event      The event wins: the bit stays set.                    not checked
+                                                                                                 (one cycle)
+A counter read in the cycle of its event   The read returns the value before or after the        regs (bounds)
+                                           event; the order is free.
+A beat and a credit in one cycle           Independent: the credit is counted from the next      all runs
+                                           cycle, and a beat never spends a credit that
+                                           arrives in the same cycle.
+``CFG_RSV`` written under traffic          Takes effect in the partition a few cycles after      regs, reset
+                                           the access. A rise stops general credits until the
+                                           store has room; a fall eases at once. Credits
+                                           already out stay valid.
+``CTRL.en`` cleared under traffic          Credits stop within 64 cycles; credits out stay       regs
+                                           valid and the stream completes.
+An assignment that repeats a seq, or       Sets ``ERR_TOP.seq_gap``; the expected seq becomes    gap
+skips one                                  ``asg_seq + 1``; the batch is kept and delivered
+                                           in assignment order. A wrap from 16383 to 0 is no
+                                           gap.
+A register access during reset             If ``reg_ack`` rises before ``rst_n`` rises, the      reset_first,
+                                           access happened before the reset, and a core reset    reset_min
+                                           clears what it wrote. Otherwise the held request is
+                                           taken again after the reset and takes effect then.
+A reset of one domain alone                Must leave the other domain as it was and perform     reset_core,
+                                           no access. The base revision misses this (project     reset_reg
+                                           specification, section Reset).
+=========================================  ====================================================  ==============
