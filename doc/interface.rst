@@ -36,8 +36,8 @@ port                   what is seen                                             
                        partition holds data; at most 8 cycles from one batch's
                        EOB beat to the next stored batch's first beat.
 ``ras_rdy``            May change in any cycle.                                    stalls
-``reg_req/wr/addr/     Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
-wdata``                until ``reg_ack`` rises, and no request starts while        reset_min
+``reg_req`` and the    Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
+request fields         until ``reg_ack`` rises, and no request starts while        reset_min
                        ``reg_ack`` is 1.
 ``reg_ack``            Rises once for each request, falls after ``reg_req``        every run (host
                        falls. Never rises with ``reg_req`` low.                    monitor)
