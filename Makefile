@@ -55,6 +55,8 @@ include flow/pob_part/part.mk
 include flow/pob_top/top.mk
 include tests/scan/scan.mk
 include tests/ci/ci.mk
+include tests/fourstate/fourstate.mk
+include tests/reset/reset.mk
 include flow/block.mk
 include flow/signoff.mk
 include flow/handoff.mk
