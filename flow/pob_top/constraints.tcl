@@ -34,3 +34,19 @@ proc pob_hold_repair {margin} {
 proc pob_top_parts {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Late less early clock arrival (ps) at the slow corner's port reference
+# register of a clock (pob_port_refs). The flow's timer takes that
+# register's early arrival for the setup check of an output, where sign-off
+# takes its late one, so the outputs' max delays in the flow are less by
+# this much (func.sdc).
+proc pob_ref_spread {clock} {
+  set pin [lindex $::pob_port_refs_log($clock) 2]
+  set corner [lindex $::pob_port_refs_log($clock) 1]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  set at [string first "($clock ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] != 2} {
+    error "constraints: no clock arrival at $pin"
+  }
+  return [expr {$late - $early}]
+}

@@ -30,41 +30,35 @@ pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 # times as slow as they are (closing notes, asap7).
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 
-# The partitions' clock pins leave the builder's net and get a spine of
-# their own (spine.tcl); the builder's tree serves the top's registers and
-# clock gates. The skew bound keeps it from spending skew on data paths.
-file delete -force $::DIR/reports/cts_clock.txt
+# The top's clock loads, clustered by place, get a root each, and the
+# builder's tree serves each cluster from its root down. The partitions'
+# clock pins are off the net meanwhile.
 set parts [pob_part_clock_off]
+set roots [pob_cluster_roots [pob_clusters $::LVL(clusters)] $::LVL(spine_buf)]
+set_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
 clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
   -max_skew $::LVL(cts_max_skew) -max_sink_slew $::LVL(cts_max_slew) -apply_ndr none
+unset_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
 set block [ord::get_db_block]
-set top_root ""
-foreach it [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$it isInputSignal]} { set top_root [[$it getInst] getName] }
-}
-if {$top_root eq ""} { error "cts: the clk port drives no tree" }
-lassign [pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_bufs) $::LVL(spine_step)] sp_insts sp_nets
-# The spine runs on M6 and M7.
-set_net_routing -layers M6-M7 [get_nets $sp_nets]
+set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_builder_root]]
 
-# Balance at FF, the hold corner: a delay chain ahead of the early side's
-# root, so that the top's registers arrive with the partitions' latest
-# flops plus an offset. Inputs that pass to the partitions (gcN_*) count
-# from the top's mean with a least delay of 0; the offset covers the OCV
-# derates of both clock paths, and spares a hold buffer on each of their
-# 2,184 bits (first run of this stage: 7,262 hold buffers).
+# spine, cluster trunk
+set taps [pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)]
+pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(spine_step)
+set_net_routing -layers $::LVL(spine_layers) [get_nets $::spine_nets]
+create_ndr -name $::LVL(trunk_ndr) -width $::LVL(trunk_width) -spacing $::LVL(trunk_spacing)
+foreach net $::spine_nets { assign_ndr -ndr $::LVL(trunk_ndr) -net $net }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 estimate_parasitics -placement
-lassign [pob_spine_balance [dict get $libs ff] ff $::LVL(spine_offset_ff) $::LVL(spine_dly_buf) $top_root] side stages gap0 gap1 dly
-set_dont_touch [get_cells [concat $sp_insts $dly]]
-set_dont_touch [get_nets $sp_nets]
+
+# cluster latency
+set balance [pob_cluster_balance $roots [dict get $libs ss] $::LVL(dly_buf)]
+foreach b $balance { lappend pairs [lindex $b 0]_stages [lindex $b 1] [lindex $b 0]_gap_ps [lindex $b 2] }
+set_dont_touch [get_cells $::spine_insts]
+set_dont_touch [get_nets $::spine_nets]
 detailed_placement
-set pairs [list spine_delay_side $side spine_delay_stages $stages spine_gap_before_ps $gap0 spine_gap_after_ps $gap1]
-# The merge's input registers a little earlier (spine.tcl, pob_early_gates).
-set early [pob_early_gates $::LVL(early_gates) $::LVL(early_levels)]
-lappend pairs early_gates [llength $early]
 
 # The top's chains again, in the order of the tree's leaves (restitch.tcl).
 set np [llength $::LVL(parts)]

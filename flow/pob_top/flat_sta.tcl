@@ -15,6 +15,7 @@ set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
 source $here/../common/timing.tcl
+source $here/constraints.tcl
 
 set mode $::env(POB_MODE)
 set so $::env(POB_SO)

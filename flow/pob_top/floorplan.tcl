@@ -70,9 +70,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # V6 spacing: the deck wants the M6-M7 cuts apart (closing notes, Power).
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-# Each partition's M5 straps join the M6 straps that cross it.
+# Over each partition the M6 straps come twice as dense, the core grid's
+# places and one midway, so that the partition's M5 straps meet M6 every
+# 2.7 um.
 define_pdn_grid -name part -macro -cells pob_part -voltage_domains CORE -halo "$::LVL(halo) $::LVL(halo) $::LVL(halo) $::LVL(halo)"
+add_pdn_stripe -grid part -layer M6 -width 0.288 -spacing 0.096 -pitch $::LVL(part_m6_pitch) -offset $::LVL(part_m6_offset)
 add_pdn_connect -grid part -layers {M5 M6}
+add_pdn_connect -grid part -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ---- pins ----------------------------------------------------------------
@@ -126,10 +130,43 @@ set_io_pin_constraint -pin_names [port_names $::LVL(reg_pins)] -region left:*
 place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
 
+# Routing blockages over the partitions on the layers they use. A band along
+# each edge where the partition has pins on that layer stays open for the
+# pin access; the partition's own abstract covers the rest of the band.
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set bb [$inst getBBox]
+  set edges [dict create]
+  foreach it [$inst getITerms] {
+    if {[[$it getMTerm] getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [[$it getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        set pb [$it getBBox]
+        if {[$pb yMax] >= [$bb yMax]} { dict set edges $layer,n 1 }
+        if {[$pb yMin] <= [$bb yMin]} { dict set edges $layer,s 1 }
+        if {[$pb xMin] <= [$bb xMin]} { dict set edges $layer,w 1 }
+        if {[$pb xMax] >= [$bb xMax]} { dict set edges $layer,e 1 }
+      }
+    }
+  }
+  set band [expr {int($::LVL(pin_band) * $dbu)}]
+  foreach layer $::LVL(part_layers) {
+    set x0 [$bb xMin]; set y0 [$bb yMin]; set x1 [$bb xMax]; set y1 [$bb yMax]
+    if {[dict exists $edges $layer,w]} { incr x0 $band }
+    if {[dict exists $edges $layer,e]} { incr x1 -$band }
+    if {[dict exists $edges $layer,s]} { incr y0 $band }
+    if {[dict exists $edges $layer,n]} { incr y1 -$band }
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    incr blocked
+  }
+}
+
 pob_save floorplan 1
 pob_summary $::DIR/reports/floorplan_summary.txt [list \
   die_um "$W x $H" aspect [format %.2f [expr {$W / $H}]] partition_um "$Wp x $Hp" \
   partition_y_um $y0 partition_x_um [join [lmap x $xs {format %.3f $x}] ,] channel_um $ch centre_channel_um $cc \
-  north_gap_um [format %.3f [expr {$H - $y0 - $Hp}]] south_band_um $y0 \
+  north_gap_um [format %.3f [expr {$H - $y0 - $Hp}]] south_band_um $y0 routing_blockages $blocked \
   east_end_um [format %.3f [expr {$W - [lindex $xs end] - $Wp}]] scan_chains_per_partition $S]
 puts [exec cat $::DIR/reports/floorplan_summary.txt]

@@ -70,14 +70,22 @@ source /opt/signoff/sdc.tcl
 # (POB_CORNER_REFS), pob_port_refs gives the slow corner's register, and the
 # fast corner's register's offset from it, which the least delays take.
 # Sign-off never sets POB_CORNER_REFS.
+# The flow's timer also takes the reference register's early arrival for an
+# output's setup check, where sign-off takes the late one: in the flow the
+# outputs' max delays are less by the gap (pob_ref_spread).
 if {[info exists ::POB_CORNER_REFS] && $::POB_CORNER_REFS} {
+    set_propagated_clock [all_clocks]
     lassign [pob_port_refs clk] at_clk dmin_clk
     lassign [pob_port_refs reg_clk] at_reg dmin_reg
+    set late_clk [pob_ref_spread clk]
+    set late_reg [pob_ref_spread reg_clk]
 } else {
     set at_clk [at_mean_arrival clk]
     set at_reg [at_mean_arrival reg_clk]
     set dmin_clk 0
     set dmin_reg 0
+    set late_clk 0
+    set late_reg 0
 }
 
 set gc_in   [get_ports {gc*_vld gc*_data* gc*_sb*}]
@@ -110,16 +118,16 @@ foreach k {gc_in clk_in scan_in} {
     set_input_delay {*}$at_clk -min $dmin_clk [set $k]
 }
 foreach k {gc_out clk_out scan_out} {
-    set_output_delay {*}$at_clk -max $d($k) [set $k]
+    set_output_delay {*}$at_clk -max [expr {$d($k) - $late_clk}] [set $k]
     set_output_delay {*}$at_clk -min [expr {-$dmin_clk}] [set $k]
 }
 set_input_delay {*}$at_reg -max $d(reg_in) $reg_in
 set_input_delay {*}$at_reg -min $dmin_reg $reg_in
-set_output_delay {*}$at_reg -max $d(reg_out) $reg_out
+set_output_delay {*}$at_reg -max [expr {$d(reg_out) - $late_reg}] $reg_out
 set_output_delay {*}$at_reg -min [expr {-$dmin_reg}] $reg_out
 set_input_delay {*}$at_reg -max $d(scan_in) $scan_in_reg
 set_input_delay {*}$at_reg -min $dmin_reg $scan_in_reg
-set_output_delay {*}$at_reg -max $d(scan_out) $scan_out_reg
+set_output_delay {*}$at_reg -max [expr {$d(scan_out) - $late_reg}] $scan_out_reg
 set_output_delay {*}$at_reg -min [expr {-$dmin_reg}] $scan_out_reg
 
 # Exceptions. Bound: one core cycle, 1111 ps, in both modes.

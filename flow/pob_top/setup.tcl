@@ -52,6 +52,14 @@ set ::LVL(clk_layers) M4-M7
 set ::LVL(pin_h) {M4 M6}
 set ::LVL(pin_v) {M5 M7}
 
+# Partitions' layers, blocked over them but for a band along each edge with
+# pins (um); pitch and offset of the M6 straps over them (um, from the
+# partition's south edge).
+set ::LVL(part_layers) {M1 M2 M3 M4 M5}
+set ::LVL(pin_band) 1.0
+set ::LVL(part_m6_pitch) 2.7
+set ::LVL(part_m6_offset) 1.593
+
 set ::LVL(density) 0.55
 # Global routing: the share of each layer's tracks kept back for detailed
 # routing. The platform keeps a quarter on every layer; the band's crossing
@@ -82,43 +90,16 @@ set ::LVL(hold_margin) 5
 # scan chain the first stands right before the second (restitch.tcl).
 set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
   {u_regs.req_s1* u_regs.req_s2*} {u_regs.ack_s1* u_regs.ack_s2*}}
-# Partitions' clock spine (spine.tcl): height in the south band (um), cells
-# of its root, its repeaters and the four that drive the pins (strong: the
-# pins' slew counts into the partition's latency), repeater step (um), the
-# delay stage that
-# balances it, and the offset (ps, at FF) of the partitions' latest flops
-# before the top's mean register.
-# Step: the spine must scale from FF to SS as the top's tree and the
-# partition's do (buffers, FF/SS about 0.54), or a top balanced at FF runs
-# late at SS and the drain buses miss hold there. Links in one piece
-# (wires) gave 376 ps at SS and 240 at FF to the pins (0.64): balanced at
-# FF, the top ran 94 ps late at SS. BUFx6f every 50 um gives 454 and 241
-# (0.53), and the two corners stand 16 ps apart (runs of this stage). Either
-# misses the architecture's 250 ps.
-# Offset: the gcN_* inputs pass to the partitions with a least delay of 0 from
-# the top's mean, and the drain buses come back into the top's registers;
-# with the OCV derates on both clock paths the first want the top late, the
-# second early. Runs of this stage with the spine in one piece: at 10 ps, 165
-# gcN_* bits and 970 drain bits missed hold at FF; at -20 ps, all 2,184
-# gcN_* bits; at 25 ps none of them and 608 drain bits, but with the hold
-# margin 686 gcN_* wires took hold cells, which the north gap could not
-# route while the partition's cluster pins stood 0.096 um apart. At 40 ps
-# sign-off found 15 drain bits 11.6 ps short of hold at FF (run before the
-# port buffers). With a port buffer on each gcN_* wire (place.tcl) and the
-# flow's port references per corner (pob_port_refs), 0 ps and no early
-# gates (below) route with setup +13.9 ps at SS and hold +9.4 ps at FF, and
-# the top's registers stand within 27 ps at SS and 39 ps at FF of each
-# other; 25 ps with two early levels gave +5.0 ps and +5.7 ps, spreads of
-# 142 and 94 ps, and 300 more cells (runs of the route stage).
+# Spine (spine.tcl): height in the south band (um), its cell, the longest
+# run between two of its cells (um), its layers and the trunk rule. Clusters
+# of the top's registers and the cell of their delay stages. The derivation
+# is in the flow document, section Top clock.
 set ::LVL(spine_y) 9.0
-set ::LVL(spine_bufs) {BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set ::LVL(spine_step) 50.0
-set ::LVL(spine_dly_buf) BUFx4_ASAP7_75t_R
-set ::LVL(spine_offset_ff) 0.0
-# Clock gates of the merge's input registers taken this many buffers up the
-# tree (spine.tcl, pob_early_gates). Before the port buffers: two levels
-# left 553 drain bits short of hold at FF; three left 280, but 1,734 paths
-# out of those registers then missed hold (runs of this stage). Now none:
-# the early levels spread the top's registers (DR-7; see the offset above).
-set ::LVL(early_gates) {u_merge.g_mi*u_cg.u_icg}
-set ::LVL(early_levels) 0
+set ::LVL(spine_buf) BUFx16f_ASAP7_75t_R
+set ::LVL(spine_step) 270.0
+set ::LVL(spine_layers) M6-M7
+set ::LVL(trunk_ndr) clk_trunk
+set ::LVL(trunk_width) {M6:M7 *2}
+set ::LVL(trunk_spacing) {M6:M7 *2}
+set ::LVL(clusters) 12
+set ::LVL(dly_buf) BUFx4_ASAP7_75t_R

@@ -1,16 +1,10 @@
-# The partitions' clock spine (architecture, Clocks/reset/scan/Vt: clock
-# root at the south centre, a low-latency spine along the strip, at most
-# 250 ps to each partition clock pin at SS).
-#
-# The tree builder, given the partitions as sinks with their own latency,
-# balanced them inside the top's register tree: the partition pins came 475
-# to 496 ps after the root and the top's registers 832 ps (first run of this
-# stage). So the partitions' clock pins leave the builder's net, and a binary
-# tree of buffers in the south band, equal in wire at each level, takes them
-# from a root beside the clk pin: root, two buffers between the pairs of
-# pairs, four between the pairs, eight pins. The top's registers keep the
-# builder's tree, and a delay chain at the root of whichever side is early
-# balances the top's registers to the partitions' flops.
+# The top's clock: a balanced spine from the root beside the clk pin out to
+# a tap buffer under each partition clock pin, and beside the root a trunk of
+# the same cells out to the top's register clusters. The builder's tree
+# serves each cluster from its root, and delay stages ahead of the root put
+# the cluster's registers in the middle of the partitions' flop window at
+# SS. Below the root both sides are cells on short wires, so they scale
+# alike from SS to FF.
 
 # Takes each partition's clock pin off its net; returns the instances.
 proc pob_part_clock_off {} {
@@ -26,62 +20,54 @@ proc pob_part_clock_off {} {
   return $parts
 }
 
-# Centre x (dbu) of an instance's clock pin.
 proc pob_clk_pin_x {inst} {
   set bb [[$inst findITerm clk] getBBox]
   return [expr {([$bb xMin] + [$bb xMax]) / 2}]
 }
 
 proc pob_spine_buf {name master x y} {
-  set block [ord::get_db_block]
   set m [[ord::get_db] findMaster $master]
   if {$m eq "NULL"} { error "spine: no cell $master" }
-  set inst [odb::dbInst_create $block $m $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $m $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  lappend ::spine_insts $name
   return $inst
 }
 
 proc pob_spine_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
+  lappend ::spine_nets $name
   return $net
 }
 
-# A link of the spine from net `from` at x0 to a buffer at x1 (dbu), with a
-# repeater every `step` dbu of the way. Returns the buffer at x1.
-proc pob_spine_link {from x0 x1 y name master step {end_master ""}} {
-  if {$end_master eq ""} { set end_master $master }
-  set n [expr {int(ceil(abs($x1 - $x0) / double($step))) - 1}]
+# Drives a new buffer at x1 from net `from` at x0, with repeaters spaced
+# evenly at most `step` apart; returns the output net of the buffer at x1.
+proc pob_spine_link {from x0 x1 y name master step} {
+  set n [expr {max(0, int(ceil(abs($x1 - $x0) / double($step))) - 1)}]
   set net $from
-  for {set i 1} {$i <= $n} {incr i} {
+  for {set i 1} {$i <= $n + 1} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / double($n + 1)}]
-    set r [pob_spine_buf ${name}_r$i $master $x $y]
-    [$r findITerm A] connect $net
-    set net [pob_spine_net ${name}_r${i}_n]
-    [$r findITerm Y] connect $net
-    lappend ::spine_insts ${name}_r$i; lappend ::spine_nets ${name}_r${i}_n
+    set bname [expr {$i <= $n ? "${name}_r$i" : $name}]
+    set b [pob_spine_buf $bname $master $x $y]
+    [$b findITerm A] connect $net
+    set net [pob_spine_net ${bname}_n]
+    [$b findITerm Y] connect $net
   }
-  set b [pob_spine_buf $name $end_master $x1 $y]
-  [$b findITerm A] connect $net
-  lappend ::spine_insts $name
-  return $b
+  return $net
 }
 
-# Builds the tree from the clk port's net to the partitions' clock pins,
-# sorted west to east, at height y_um in the south band: root, two buffers
-# midway between the pairs of each half, four midway between the pins of each
-# pair, with repeaters every step_um. bufs: {root other last}, last the
-# four buffers that drive the pins. Returns the new instances' and nets'
-# names.
-proc pob_spine_build {parts y_um bufs step_um} {
+# Root, two first-level buffers midway between the pairs of pairs, four
+# second-level buffers midway between the clock pins of each pair, and a tap
+# buffer under each clock pin. Returns the second level, {x_dbu net} each.
+proc pob_spine_build {parts y_um master step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set y [expr {$y_um * $dbu}]
   set step [expr {$step_um * $dbu}]
   set parts [lsort -command {apply {{a b} {expr {[pob_clk_pin_x $a] - [pob_clk_pin_x $b]}}}} $parts]
   set px [lmap p $parts {pob_clk_pin_x $p}]
-  lassign $bufs b0 b1 b2
   set l2 {}
   for {set k 0} {$k < 4} {incr k} {
     lappend l2 [expr {([lindex $px [expr {2*$k}]] + [lindex $px [expr {2*$k+1}]]) / 2.0}]
@@ -89,26 +75,172 @@ proc pob_spine_build {parts y_um bufs step_um} {
   set l1 [list [expr {([lindex $l2 0] + [lindex $l2 1]) / 2.0}] [expr {([lindex $l2 2] + [lindex $l2 3]) / 2.0}]]
   set x0 [expr {([lindex $l1 0] + [lindex $l1 1]) / 2.0}]
   set ::spine_insts {}; set ::spine_nets {}
-  set root [pob_spine_buf spine_root $b0 $x0 $y]
+
+  set root [pob_spine_buf spine_root $master $x0 $y]
   [$root findITerm A] connect [[$block findBTerm clk] getNet]
-  set n0 [pob_spine_net spine_n0]
+  set n0 [pob_spine_net spine_root_n]
   [$root findITerm Y] connect $n0
-  lappend ::spine_insts spine_root; lappend ::spine_nets spine_n0
+
+  set taps {}
   for {set h 0} {$h < 2} {incr h} {
-    set b [pob_spine_link $n0 $x0 [lindex $l1 $h] $y spine_l1_$h $b1 $step]
-    set n1 [pob_spine_net spine_n1_$h]
-    [$b findITerm Y] connect $n1
-    lappend ::spine_nets spine_n1_$h
+    set n1 [pob_spine_link $n0 $x0 [lindex $l1 $h] $y spine_l1_$h $master $step]
     for {set q 0} {$q < 2} {incr q} {
       set k [expr {2*$h + $q}]
-      set c [pob_spine_link $n1 [lindex $l1 $h] [lindex $l2 $k] $y spine_l2_$k $b1 $step $b2]
-      set n2 [pob_spine_net spine_n2_$k]
-      [$c findITerm Y] connect $n2
-      lappend ::spine_nets spine_n2_$k
-      foreach p [lrange $parts [expr {2*$k}] [expr {2*$k+1}]] { [$p findITerm clk] connect $n2 }
+      set xk [lindex $l2 $k]
+      set n2 [pob_spine_link $n1 [lindex $l1 $h] $xk $y spine_l2_$k $master $step]
+      foreach p [lrange $parts [expr {2*$k}] [expr {2*$k+1}]] {
+        set name spine_tap_[$p getName]
+        set tap [pob_spine_buf $name $master [pob_clk_pin_x $p] $y]
+        [$tap findITerm A] connect $n2
+        set n3 [pob_spine_net ${name}_n]
+        [$tap findITerm Y] connect $n3
+        [$p findITerm clk] connect $n3
+      }
+      lappend taps [list $xk $n2]
     }
   }
-  return [list $::spine_insts $::spine_nets]
+  return $taps
+}
+
+# Registers reached from a clock pin's net through clock gates and buffers.
+proc pob_sink_registers {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} { return [list [$inst getName]] }
+  set regs {}
+  foreach o [$inst getITerms] {
+    if {![$o isOutputSignal] || [$o getNet] eq "NULL"} { continue }
+    foreach it [[$o getNet] getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getSigType] ne "POWER"} { lappend regs {*}[pob_sink_registers $it] }
+    }
+  }
+  return $regs
+}
+
+# Splits the loads of the clk net into k clusters by place (k-means on the
+# load pins, each weighted by the registers behind it), seeded by equal
+# shares along the strip. Returns a list of {x y iterms registers}, x and y
+# the weighted centre in dbu.
+proc pob_clusters {k} {
+  set loads {}
+  foreach it [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    if {[$it isOutputSignal]} { continue }
+    lassign [[$it getInst] getLocation] x y
+    set regs [pob_sink_registers $it]
+    lappend loads [list $x $y [expr {max(1, [llength $regs])}] $it $regs]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set total 0
+  foreach l $loads { incr total [lindex $l 2] }
+  set centres {}
+  set acc 0; set sx 0.0; set sy 0.0; set sw 0
+  foreach l $loads {
+    lassign $l x y w
+    set sx [expr {$sx + $x * $w}]; set sy [expr {$sy + $y * $w}]; incr sw $w; incr acc $w
+    if {$acc >= $total * ([llength $centres] + 1) / double($k) && [llength $centres] < $k} {
+      lappend centres [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+      set sx 0.0; set sy 0.0; set sw 0
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach l $loads {
+      lassign $l x y
+      set best 0; set bd 1e30
+      for {set c 0} {$c < [llength $centres]} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set d [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$d < $bd} { set bd $d; set best $c }
+      }
+      lset members $best [concat [lindex $members $best] [list $l]]
+    }
+    set next {}
+    foreach m $members {
+      if {![llength $m]} { continue }
+      set sx 0.0; set sy 0.0; set sw 0
+      foreach l $m { lassign $l x y w; set sx [expr {$sx + $x * $w}]; set sy [expr {$sy + $y * $w}]; incr sw $w }
+      lappend next [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+    }
+    if {$next eq $centres} { break }
+    set centres $next
+  }
+  set out {}
+  foreach c $centres m $members {
+    if {![llength $m]} { continue }
+    set regs {}
+    foreach l $m { lappend regs {*}[lindex $l 4] }
+    lappend out [list {*}$c [lmap l $m {lindex $l 3}] $regs]
+  }
+  return $out
+}
+
+# A root buffer for each cluster at its centre, driving the cluster's loads.
+# Returns {name x registers} a cluster.
+proc pob_cluster_roots {clusters master} {
+  set roots {}
+  set i 0
+  foreach c $clusters {
+    lassign $c x y iterms regs
+    set b [pob_spine_buf top_clk_c$i $master $x $y]
+    [$b findITerm A] connect [[[ord::get_db_block] findBTerm clk] getNet]
+    set net [pob_spine_net top_clk_c${i}_n]
+    [$b findITerm Y] connect $net
+    foreach it $iterms { $it disconnect; $it connect $net }
+    lappend roots [list top_clk_c$i $x $regs]
+    incr i
+  }
+  return $roots
+}
+
+# Removes what the builder put between the clk port and the cluster roots.
+proc pob_cut_builder_root {} {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm clk] getNet]]
+  set dead {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      set inst [$it getInst]
+      if {[string match top_clk_c* [$inst getName]] || [string match spine_* [$inst getName]]} { continue }
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { error "spine: [$inst getName] on the clk net above the clusters" }
+      set out [[$inst findITerm Y] getNet]
+      lappend dead $inst
+      if {$out ne "NULL"} { lappend todo $out }
+    }
+  }
+  set nets {}
+  foreach inst $dead {
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} { lappend nets $out }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    # the cluster roots move to the spine below
+    foreach it [$net getITerms] { $it disconnect }
+    odb::dbNet_destroy $net
+  }
+  return [llength $dead]
+}
+
+# The clusters' own trunk: a buffer beside the spine's root, on the clk
+# port's net, and from it a run to each cluster, repeated as the spine is,
+# ending in a feed buffer under the cluster that drives its root.
+proc pob_cluster_feeds {roots master y_um step_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr {$y_um * $dbu}]
+  set x0 [lindex [[$block findInst spine_root] getLocation] 0]
+  set trunk [pob_spine_buf spine_ctrunk $master [expr {$x0 + 2 * $dbu}] $y]
+  [$trunk findITerm A] connect [[$block findBTerm clk] getNet]
+  set tnet [pob_spine_net spine_ctrunk_n]
+  [$trunk findITerm Y] connect $tnet
+  foreach r $roots {
+    lassign $r name x
+    set net [pob_spine_link $tnet $x0 $x $y ${name}_feed $master [expr {$step_um * $dbu}]]
+    set a [[$block findInst $name] findITerm A]
+    $a disconnect
+    $a connect $net
+  }
 }
 
 # Mean clock arrival (ps) at the partitions' clock pins at a corner.
@@ -122,86 +254,78 @@ proc pob_part_pin_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
 }
 
-# Mean arrival (ps) of the top's own registers at a corner.
-proc pob_top_reg_mean {corner} {
-  set vals [dict values [dict get [::clock_arrival::sinks clk] $corner]]
-  return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
-}
-
-# Gap (ps) at a corner between the partitions' latest flops (pin arrival and
-# the view's max clock tree path at the pin's slew) plus the offset and the
-# top's mean register: above 0 the top is early.
-proc pob_spine_gap {lib corner offset} {
+# Middle of the partitions' flop window (ps) at a corner: the pins' mean
+# arrival and the middle of the view's clock tree paths at the pins' slew.
+proc pob_part_window_mid {lib corner} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == pob_part" *] -filter "name == clk"]
   set slew [get_property [lindex $pins 0] slew_max]
   lassign [pob_part_internal $lib $slew] imin imax
-  return [expr {[pob_part_pin_mean $corner] + $imax + $offset - [pob_top_reg_mean $corner]}]
+  return [expr {[pob_part_pin_mean $corner] + ($imin + $imax) / 2.0}]
 }
 
-# One buffer ahead of the load pin inst/A, beside it; returns its name.
+# Mean arrival (ps) of each cluster's registers at a corner: name -> mean.
+proc pob_cluster_means {roots corner} {
+  set at [dict create]
+  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+    if {abs($t) < 1e-6 && $t != 0} { set t [expr {$t * 1e12}] }
+    dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
+  }
+  set means {}
+  foreach r $roots {
+    lassign $r name - regs
+    set sum 0.0; set n 0
+    foreach g $regs {
+      set g [string map {\\ ""} $g]
+      if {[dict exists $at $g]} { set sum [expr {$sum + [dict get $at $g]}]; incr n }
+    }
+    if {!$n} { error "spine: no arrival at the registers of $name" }
+    dict set means $name [expr {$sum / $n}]
+  }
+  return $means
+}
+
+# Delay stages ahead of each cluster root, so that its registers' mean
+# arrival at SS meets the middle of the partitions' flop window. The stage
+# delay is read off the first stage put in; three rounds mend what the
+# stages' own wires add. Returns {name stages gap_ps} a cluster, the gap as
+# left.
+proc pob_cluster_balance {roots lib master} {
+  set names [lmap r $roots {lindex $r 0}]
+  foreach name $names { set count($name) 0 }
+  set stage 0.0
+  for {set round 0} {$round < 3} {incr round} {
+    set target [pob_part_window_mid $lib ss]
+    set means [pob_cluster_means $roots ss]
+    foreach name $names {
+      set gap [expr {$target - [dict get $means $name]}]
+      if {$stage == 0.0} {
+        if {$gap <= 0} { continue }
+        pob_delay_stage $name $master
+        incr count($name)
+        estimate_parasitics -placement
+        set after [expr {[pob_part_window_mid $lib ss] - [dict get [pob_cluster_means $roots ss] $name]}]
+        set stage [expr {$gap - $after}]
+        if {$stage <= 0} { error "spine: a delay stage gained nothing on $name" }
+        set gap $after
+      }
+      set n [expr {int(floor($gap / $stage + 0.5))}]
+      for {set i 0} {$i < $n && $count($name) < 30} {incr i} {
+        pob_delay_stage $name $master
+        incr count($name)
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set target [pob_part_window_mid $lib ss]
+  set means [pob_cluster_means $roots ss]
+  return [lmap name $names {list $name $count($name) [format %.1f [expr {$target - [dict get $means $name]}]]}]
+}
+
+# One buffer ahead of inst/A, beside it.
 proc pob_delay_stage {inst_name master} {
   set b [insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/A] \
-    -buffer_name spine_dly -net_name spine_dly_n]
+    -buffer_name ${inst_name}_dly -net_name ${inst_name}_dly_n]
   if {[catch {$b getName} name]} { set name [get_full_name $b] }
+  lappend ::spine_insts $name
   return $name
-}
-
-# Balances the two sides at a corner: a chain of buffers ahead of the root of
-# the early side (the top's register tree or the spine). The first stage
-# gives the delay of one; the chain then takes as many as the gap holds, and
-# one more at a time while over half a stage is left. Returns {side stages
-# gap_before gap_after names}.
-proc pob_spine_balance {lib corner offset master top_root} {
-  set before [pob_spine_gap $lib $corner $offset]
-  set side [expr {$before > 0 ? "top" : "spine"}]
-  set sign [expr {$before > 0 ? 1 : -1}]
-  set head [expr {$side eq "top" ? $top_root : "spine_root"}]
-  set names {}
-  set head [pob_delay_stage $head $master]
-  lappend names $head
-  estimate_parasitics -placement
-  set gap [pob_spine_gap $lib $corner $offset]
-  set stage [expr {abs($before) - abs($gap)}]
-  if {$stage <= 0} { error "spine: a delay stage gained nothing ($before -> $gap ps)" }
-  set more [expr {int(round($sign * $gap / $stage))}]
-  for {set i 0} {$i < $more} {incr i} {
-    set head [pob_delay_stage $head $master]
-    lappend names $head
-  }
-  estimate_parasitics -placement
-  set gap [pob_spine_gap $lib $corner $offset]
-  while {$sign * $gap > $stage / 2.0 && [llength $names] < 40} {
-    set head [pob_delay_stage $head $master]
-    lappend names $head
-    estimate_parasitics -placement
-    set gap [pob_spine_gap $lib $corner $offset]
-  }
-  return [list $side [llength $names] [format %.1f $before] [format %.1f $gap] $names]
-}
-
-# Clock gates taken earlier on the tree (useful skew): each named gate's
-# clock pin moves up `levels` buffers of the builder's tree. The merge's input
-# registers capture the drain buses; with the spine's wires slower to scale
-# from FF to SS than the top's buffers, the top balanced at FF runs about
-# 80 ps late at SS, and the drain buses from the nearer partitions then
-# missed hold on 936 bits at SS, by up to 158 ps (run of this stage). Their
-# setup slack was about 100 ps. Returns the gates moved.
-proc pob_early_gates {pattern levels} {
-  set moved {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} { continue }
-    set ck [$inst findITerm CLK]
-    set net [$ck getNet]
-    for {set l 0} {$l < $levels} {incr l} {
-      set drv [pob_net_driver $net]
-      if {$drv eq "" || ![regexp {^BUF} [[$drv getMaster] getName]]} { break }
-      set net [[$drv findITerm A] getNet]
-    }
-    if {$net ne [$ck getNet]} {
-      $ck disconnect
-      $ck connect $net
-      lappend moved [$inst getName]
-    }
-  }
-  return $moved
 }

@@ -21,18 +21,13 @@ $(TB)/synth.done: $(TB)/synth.key
 	cp $< $@
 
 # The partition's views are inputs by content only: they are the partition's
-# build, which the top never starts (its stamp views.done must stand).
-PART_VIEWS := $(TB)/pob_part_top.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
+# build, which the top never starts (its stamp views.done must stand). The
+# top reads the partition's own abstract.
+PART_VIEWS := $(PB)/pob_part.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
 PART_STAMP := $(PB)/views.done
-export POB_PART_LEF := $(TB)/pob_part_top.lef
+export POB_PART_LEF := $(PB)/pob_part.lef
 
-# The top's copy of the partition's abstract, its pins reachable
-# (flow/pob_top/abstract.tcl says why).
-$(TB)/pob_part_top.lef: $(PB)/pob_part.lef flow/pob_top/abstract.tcl
-	@mkdir -p $(@D)
-	tclsh flow/pob_top/abstract.tcl $< $@
-
-$(TB)/floorplan.key: $(TB)/synth.done $(TB)/pob_part_top.lef FORCE
+$(TB)/floorplan.key: $(TB)/synth.done FORCE
 	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/laypnr.tcl,)
 $(TB)/floorplan.done: $(TB)/floorplan.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(LAYPNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
