@@ -200,3 +200,104 @@ proc pob_scan_en_tree {} {
   }
   return [list scan_en_buffers $bufs scan_en_se_pins $se scan_en_max_fanout $fo]
 }
+
+# Splits each clock gate that drives more than size registers into copies on
+# the same clock, enable and test enable, one for each cluster of its
+# registers (k-means on their places, with more clusters until none holds
+# more than size), each copy placed at its cluster's centre. Returns the
+# number of copies made.
+proc pob_clone_gates {size} {
+  set block [ord::get_db_block]
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} { continue }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set points {}
+    foreach it [$gclk getITerms] {
+      if {![$it isInputSignal]} { continue }
+      lassign [[$it getInst] getLocation] x y
+      lappend points [list $x $y $it]
+    }
+    set k [expr {int(ceil(double([llength $points]) / $size))}]
+    if {$k < 2} { continue }
+    while {1} {
+      lassign [pob_kmeans $points $k] centres groups
+      if {[tcl::mathfunc::max {*}[lmap g $groups {llength $g}]] <= $size} { break }
+      incr k
+    }
+    for {set i 0} {$i < $k} {incr i} {
+      set members [lindex $groups $i]
+      if {![llength $members]} { continue }
+      set copy $inst
+      if {$i > 0} {
+        set copy [odb::dbInst_create $block $master [$inst getName]_copy$i]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block [$gclk getName]_copy$i]
+        [$copy findITerm GCLK] connect $net
+        foreach m $members {
+          set it [lindex $m 2]
+          $it disconnect
+          $it connect $net
+        }
+        incr made
+      }
+      lassign [lindex $centres $i] cx cy
+      $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  return $made
+}
+
+proc pob_kmeans {points k} {
+  set points [lsort -integer -index 0 $points]
+  set n [llength $points]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend centres [lrange [lindex $points [expr {int(($i + 0.5) * $n / $k)}]] 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $k {}]
+    foreach p $points {
+      lassign $p x y
+      set best 0
+      set bd 1e18
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $bd} { set bd $d; set best $i }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $p]]
+    }
+    set next {}
+    foreach g $groups c $centres {
+      if {![llength $g]} { lappend next $c; continue }
+      set sx 0.0
+      set sy 0.0
+      foreach p $g { set sx [expr {$sx + [lindex $p 0]}]; set sy [expr {$sy + [lindex $p 1]}] }
+      lappend next [list [expr {$sx / [llength $g]}] [expr {$sy / [llength $g]}]]
+    }
+    set centres $next
+  }
+  return [list $centres $groups]
+}
+
+# Gives every clock gate the Vt vt, and the gates that drive at least
+# fanout registers the cell strong. Returns the count of strong gates.
+proc pob_gate_cells {vt strong fanout} {
+  set db [ord::get_db]
+  set n 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> stem]} { continue }
+    set loads 0
+    foreach it [[[$inst findITerm GCLK] getNet] getITerms] { if {[$it isInputSignal]} { incr loads } }
+    if {$loads >= $fanout} {
+      set stem $strong
+      incr n
+    }
+    $inst swapMaster [$db findMaster ${stem}_ASAP7_75t_$vt]
+  }
+  return $n
+}

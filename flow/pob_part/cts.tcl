@@ -1,9 +1,6 @@
-# Stage 6, partition clock tree: tree on the registers, SRAM clock pins hung
-# on it, constraints again on the built tree, setup and hold repair at SS and
-# FF, detailed placement. Targets (architecture, Clocks/reset/scan/Vt): at
-# most 200 ps of insertion inside the partition at SS, skew small, port
-# registers near the mean; clock slew at the registers at most 60 ps at the
-# typical corner (signoff, clocks).
+# Stage 6, partition clock tree: clock gates split by region, the tree on the
+# registers, SRAM clock pins hung on it, constraints again on the built tree,
+# setup and hold repair at SS and FF, detailed placement.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
@@ -20,17 +17,22 @@ pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 # (closing notes, asap7).
 set_wire_rc -clock -layer M5
 
+# The large clock gates (the ingress, write-stage and drain registers, up to
+# 276 registers over the whole north band) are copied, one copy for each
+# cluster of at most cts_gate_copy registers. A single gate there needed
+# three tree levels behind it, and every other branch was balanced to them.
+set copies [pob_clone_gates $::LVL(cts_gate_copy)]
+set strong [pob_gate_cells $::LVL(cts_gate_vt) $::LVL(cts_gate_strong) $::LVL(cts_gate_fanout)]
+detailed_placement
+
 # The SRAMs' clock pins come off the clock net, so that the builder does not
 # put them on a macro tree of their own, ahead of the registers (closing
 # notes, asap7); they are hung on the register tree below.
 file delete -force $::DIR/reports/cts_clock.txt
 set sram_clk [pob_sram_clock_off]
 
-# RVT buffers (architecture: RVT for clock buffers). The skew bound keeps the
-# builder from spending skew on data paths: the port registers must stay
-# within 30 ps of the mean (DR-7).
 clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
-  -max_skew $::LVL(cts_max_skew) -max_sink_slew $::LVL(cts_max_slew) -apply_ndr none
+  -max_skew $::LVL(cts_max_skew) -max_sink_slew $::LVL(cts_max_slew) -apply_ndr $::LVL(cts_ndr)
 set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf)]
 
 # Port budgets now count from the mean arrival at the registers.
@@ -57,7 +59,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-lappend pairs sram_clock_nets [join $sram_nets ,]
+lappend pairs gate_copies $copies strong_gates $strong sram_clock_nets [join $sram_nets ,]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts]
 lappend pairs {*}[pob_scan_en_tree]
 lappend pairs {*}[pob_vt_share]

@@ -10,10 +10,9 @@ set ::LVL(util)      0.55
 set ::LVL(growth)    1.08
 set ::LVL(aspect)    [expr {146.0 / 118.0}]
 set ::LVL(aspect_max) 1.25
-# Once frozen at RTL freeze, the outline is written here as {W H} in um and
-# no longer follows the netlist (block implementation specification, Final
-# drop). Empty: computed from the netlist.
-set ::LVL(outline) {}
+# The outline is frozen (block implementation specification, Final drop):
+# {W H} in um. Empty, it would follow the netlist.
+set ::LVL(outline) {141.696 114.48}
 # Grid of the outline: widths on 0.432 um (sites 0.054, M3 0.036, M5 0.048),
 # heights on 2.16 um (rows 0.27, M2 0.036, M4 0.048), so that a mirrored copy
 # stays on track in the top.
@@ -74,21 +73,30 @@ set ::LVL(density) 0.62
 set ::LVL(port_edges) {top right}
 set ::LVL(port_band) 8.0
 
-# Clock tree (architecture, Clocks/reset/scan/Vt): RVT buffers; skew bound
-# (ps) so that the builder spends none on data paths and the port registers
-# stay near the mean (DR-7: within 30 ps); slew at the register clock pins
-# (ps, at ss): the builder aims at 4/5 of it, and the sign-off bar is 60 ps at
-# the typical corner.
-set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set ::LVL(cts_root) BUFx16f_ASAP7_75t_R
-set ::LVL(cts_max_skew) 20
+# Clock tree. SLVT buffers and gates throughout: with RVT the tree took 289 to
+# 307 ps at SS, LVT 258 and SLVT 224, against 200 ps inside a partition
+# (project specification, Clocks). The skew bound keeps the builder from
+# spending skew on data paths, and the port registers within 30 ps of the
+# mean (DR-7). Slew at the register clock pins is in ps at SS; the builder
+# aims at 4/5 of it, and the sign-off bar is 60 ps at the typical corner.
+set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set ::LVL(cts_root) BUFx24_ASAP7_75t_SL
+set ::LVL(cts_max_skew) 10
 set ::LVL(cts_max_slew) 60
+set ::LVL(cts_ndr) root_only
+# Clock gates: copies of a gate each drive at most cts_gate_copy registers,
+# and a gate that drives cts_gate_fanout or more is ICGx4, which drives its
+# registers with no buffer behind it.
+set ::LVL(cts_gate_copy) 24
+set ::LVL(cts_gate_vt) SL
+set ::LVL(cts_gate_strong) ICGx4
+set ::LVL(cts_gate_fanout) 6
 # The SRAM clock pins hang on the register tree, each through a buffer of
 # its own (sram_clk_buf), from the ungated tree net of this level nearest the
 # pin: 0 the nets that drive clock gates and ungated registers, 1 a buffer
-# earlier.
-set ::LVL(sram_clk_level) 0
-set ::LVL(sram_clk_buf) BUFx4_ASAP7_75t_R
+# earlier. Level 2 clocks the SRAMs near the registers' mean at SS.
+set ::LVL(sram_clk_level) 2
+set ::LVL(sram_clk_buf) BUFx8_ASAP7_75t_SL
 # Hold slack kept in hand (ps): sign-off extracts the routed wires; the flow
 # read 7.9 ps where sign-off read 8.8 (first routed run), so a little serves,
 # and more pads the port paths that setup at SS needs.
