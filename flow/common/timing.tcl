@@ -21,17 +21,31 @@ proc pob_sram_pins {pattern} {
   return $pins
 }
 
+# Data pins of the registers of one unit (instance name prefix).
+proc pob_unit_data_pins {prefix} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[string match $prefix* [get_full_name [$pin instance]]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
 # Path classes of the partition (block implementation specification, Known
 # risks): the pointer chase ends at the SRAM address pins, the drain read
-# starts at the SRAM read data, the grant and drain wires are the ports that
-# carry them, and port paths are all the rest of the ports.
+# starts at the SRAM read data, the ingress and credit classes end at those
+# units' registers from other registers (the ingress through the batch
+# table's CAM), the grant and drain wires are the ports that carry them, and
+# port paths are all the rest of the ports.
 proc pob_part_classes {} {
   set addr [pob_sram_pins addr_in*]
   set rd [pob_sram_pins rd_out*]
+  set regs [all_registers -clock_pins]
   set ins [lsearch -all -inline -not -regexp [lmap p [all_inputs] {get_full_name $p}] {^clk$}]
   return [list \
     pointer_chase [list -to $addr] \
     drain_read    [list -through $rd] \
+    ingress_cam   [list -from $regs -to [pob_unit_data_pins u_ingress.]] \
+    credit        [list -from $regs -to [pob_unit_data_pins u_credit.]] \
     grant_wire    [list -from [get_ports {gnt_vld gnt_seq*}]] \
     drain_wire    [list -to [get_ports {drn_vld drn_data* drn_sb*}]] \
     port_in       [list -from [get_ports $ins]] \

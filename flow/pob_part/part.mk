@@ -58,16 +58,26 @@ $(PB)/route.done: $(PB)/route.key
 
 # DR-8: no global-routing overflow in the SRAM pin channels. A check of its
 # own, so that a failing channel shows without holding back the views.
+part-abstract-check:
+	tclsh flow/common/check_abstract.tcl $(PB)/pob_part.lef
+
+# The check itself, on a good and a bad abstract (tests/cases/abstract).
+part-abstract-test:
+	tclsh flow/common/check_abstract.tcl tests/cases/abstract/open.lef
+	! tclsh flow/common/check_abstract.tcl tests/cases/abstract/covered.lef
+
 part-dr8: $(PB)/groute.done
 	tclsh flow/common/check_channels.tcl $(PB)/reports/congestion.rpt $(PB)/reports/channels.box $(PB)/reports/channels.txt
 
-# Views for the top, from the final layout: a LEF abstract, and Liberty one
-# corner a session, from the constraints without set_driving_cell (POB_VIEWS;
-# closing notes, asap7).
+# Views for the top, from the final layout: the abstract that the top routes
+# on and signs off with, checked for open pins, and Liberty one corner a
+# session, from the constraints without set_driving_cell (POB_VIEWS; closing
+# notes, asap7).
 $(PB)/views.key: $(PB)/route.done FORCE
-	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/common/laypnr.tcl,)
+	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/pob_part/abstract.tcl flow/common/laypnr.tcl flow/common/check_abstract.tcl,)
 $(PB)/views.done: $(PB)/views.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(LAYPNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
+	tclsh flow/common/check_abstract.tcl $(PB)/pob_part.lef | tee $(PB)/reports/abstract_check.txt
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=TT POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_tt.log flow/pob_part/views.tcl > /dev/null
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=FF POB_LEF=0 $(LAYPNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
 	cp $< $@
@@ -87,13 +97,20 @@ $(PB)/images.done: $(PB)/images.key
 # ECO on the routed database from sign-off's parasitics (closing notes,
 # ECOs): make part-eco SO=build/so/pob_part_full. It rewrites final.odb,
 # final.def, final.v and final.gds; the views follow their content.
-SO ?= build/so/pob_part_full
+SO ?= build/signoff/pob_part-$(VARIANT)
 PART_SPEF ?= ss $(SO)/parasitics/SS.spef ff $(SO)/parasitics/FF.spef
 part-eco: $(PB)/route.done
 	@test -f $(PB)/final.route.odb || { echo "no final.route.odb: rerun the route stage first" >&2; exit 1; }
 	cp $(PB)/final.route.odb $(PB)/final.odb   # an ECO always starts from the routed database
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(LAYPNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
 	@cat $(PB)/reports/eco_summary.txt
+
+# The worst path of each class at SS and FF on a sign-off run's parasitics,
+# beside sign-off's slack at the same endpoint: make part-classes SO=FOLDER.
+.PHONY: part-classes part-abstract-check part-abstract-test
+part-classes: $(PB)/route.done
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SO=$(SO) $(LAYPNR) -log $(PB)/logs/classes.log flow/pob_part/classes.tcl > /dev/null
+	@cat $(PB)/reports/classes.txt
 
 # The whole partition sign-off from committed files (README, Sign-off):
 # route, sign-off timing for its parasitics, the ECO, views, then every check.
@@ -104,6 +121,7 @@ part-signoff: part
 	$(MAKE) part-eco SO=build/so/pob_part_timing
 	$(MAKE) part-views part-images
 	signoff run signoff/pob_part.toml
+	$(MAKE) part-classes SO=build/signoff/pob_part-$(VARIANT)
 
 # NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
 # package for each NB; rtl/pob_pkg.sv stays as it is.
@@ -123,3 +141,4 @@ part-excerpts:
 	{ echo '$$ make part-cts'; echo '# reports/cts_clock.txt, after repair; insertion at the registers, ps'; \
 	  grep -A4 '^== cts$$' $(PB)/reports/cts_clock.txt; } > doc/reports/pob_part/clock.txt
 	{ echo '$$ make part-dr8'; cat $(PB)/reports/channels.txt; } > doc/reports/pob_part/dr8_channels.txt
+	{ echo '$$ make part-classes SO=build/signoff/pob_part-$(VARIANT)'; cat $(PB)/reports/classes.txt; } > doc/reports/pob_part/classes.txt

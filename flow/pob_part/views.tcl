@@ -9,6 +9,7 @@
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
+source $here/abstract.tcl
 
 set corner $::env(POB_CORNER)
 pob_read_lefs
@@ -23,6 +24,7 @@ extract_parasitics -for_timing -ext_model_file $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_part_$corner -cell_name pob_part $::DIR/pob_part_$corner.lib
 if {$::env(POB_LEF)} {
-  # Pins and obstructions of M1 to M5; the supply pins are the M5 straps.
-  write_abstract_lef -bloat_occupied_layers $::DIR/pob_part.lef
+  write_abstract_lef -bloat_occupied_layers $::DIR/pob_part_stock.lef
+  lassign [pob_write_abstract $::DIR/pob_part_stock.lef $::DIR/pob_part.lef 0.024 0.072] slots rects
+  pob_summary $::DIR/reports/abstract_summary.txt [list pin_slots $slots obstruction_rects $rects]
 }

@@ -1,0 +1,78 @@
+# Worst setup (SS) and hold (FF) path of each class, on sign-off's own
+# parasitics, beside sign-off's slack at the same endpoint.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/laypnr.tcl
+source $here/../common/timing.tcl
+
+pob_read_lefs
+pob_read_corners
+read_db $::DIR/final.odb
+set so $::env(POB_SO)
+foreach {corner file} {ss SS ff FF} { read_spef -corner $corner $so/parasitics/$file.spef }
+report_parasitic_annotation
+
+# functional mode as sign-off reads it: scan_en held at 0
+set ::clock_tree_built 1
+set ::POB_CORNER_REFS 1
+read_sdc $::env(POB_SDC)
+set ::POB_CORNER_REFS 0
+set_propagated_clock [all_clocks]
+
+# sign-off's slack at each endpoint (ns), by check
+proc so_slacks {file} {
+  if {![file isfile $file]} { error "classes: no sign-off timing facts in $file" }
+  set f [open $file]
+  set d [dict create]
+  while {[gets $f line] >= 0} {
+    set cols [split $line "\t"]
+    if {[lindex $cols 0] ne "slack"} { continue }
+    lassign $cols - side check - slack end
+    set key $check,$end
+    if {![dict exists $d $key] || $slack < [dict get $d $key]} { dict set d $key $slack }
+  }
+  close $f
+  if {![dict size $d]} { error "classes: no slack rows in $file" }
+  return $d
+}
+set so_slack [dict create setup [so_slacks $so/timing/func/SS/sta.tsv] hold [so_slacks $so/timing/func/FF/sta.tsv]]
+
+set out [open $::DIR/reports/classes.txt w]
+set paths $::DIR/reports/classes_paths.txt
+file delete -force $paths
+puts $out "# sign-off parasitics: $so; slack in ps, func mode"
+puts $out [format "%-14s %-6s %8s %9s %7s  %s" class check flow signoff diff "startpoint -> endpoint"]
+foreach {name sel} [pob_part_classes] {
+  foreach {check corner delay} {setup ss max hold ff min} {
+    set ends [find_timing_paths {*}$sel -path_delay $delay -scenes $corner -group_path_count 1]
+    if {![llength $ends]} {
+      puts $out [format "%-14s %-6s %8s" $name $check none]
+      continue
+    }
+    set end [lindex $ends 0]
+    set pin [get_property $end endpoint]
+    set endname [get_full_name $pin]
+    set start [get_full_name [get_property $end startpoint]]
+    set flow [expr {[$end slack] * 1e12}]
+    # the endpoint's worst path from any start, as sign-off lists it
+    set worst [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    set flow_end [expr {[$worst slack] * 1e12}]
+    set key $check,$endname
+    if {[dict exists $so_slack $check $key]} {
+      set signoff [expr {[dict get $so_slack $check $key] * 1e3}]
+      set diff [format %+.1f [expr {$flow_end - $signoff}]]
+      set signoff [format %.1f $signoff]
+    } else {
+      set signoff none
+      set diff -
+    }
+    puts $out [format "%-14s %-6s %8.1f %9s %7s  %s -> %s" $name $check $flow $signoff $diff $start $endname]
+    set f [open $paths a]
+    puts $f "== $name $check ($corner)"
+    close $f
+    report_checks {*}$sel -path_delay $delay -corner $corner -fields {slew cap fanout} -digits 1 >> $paths
+  }
+}
+puts $out "# diff: the flow's worst slack at the endpoint less sign-off's"
+close $out
+puts [exec cat $::DIR/reports/classes.txt]
