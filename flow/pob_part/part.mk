@@ -112,15 +112,19 @@ part-classes: $(PB)/route.done
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SO=$(SO) $(LAYPNR) -log $(PB)/logs/classes.log flow/pob_part/classes.tcl > /dev/null
 	@cat $(PB)/reports/classes.txt
 
+# A machine that runs several sign-offs at once names a lock file here
+# (SIGNOFF_LOCK=FILE), so that one runs at a time.
+SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run
+
 # The whole partition sign-off from committed files (README, Sign-off):
 # route, sign-off timing for its parasitics, the ECO, views, then every check.
 part-signoff: part
 	@# This run is for its parasitics: the routed layout misses setup by a few
 	@# ps before the ECO, so its verdict is not the gate; the last run is.
-	-signoff run signoff/pob_part.toml --only slack,electrical,clocks --out build/so/pob_part_timing
+	-$(SIGNOFF_RUN) signoff/pob_part.toml --only slack,electrical,clocks --out build/so/pob_part_timing
 	$(MAKE) part-eco SO=build/so/pob_part_timing
 	$(MAKE) part-views part-images
-	signoff run signoff/pob_part.toml
+	$(SIGNOFF_RUN) signoff/pob_part.toml
 	$(MAKE) part-classes SO=build/signoff/pob_part-$(VARIANT)
 
 # NB sweep (specification, Parameters): synthesis of pob_part on a copy of the
