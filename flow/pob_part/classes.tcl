@@ -10,7 +10,15 @@ pob_read_corners
 read_db $::DIR/final.odb
 set so $::env(POB_SO)
 foreach {corner file} {ss SS ff FF} { read_spef -corner $corner $so/parasitics/$file.spef }
-report_parasitic_annotation
+
+# a SPEF of another layout leaves drivers unannotated; the report is then void
+with_output_to_variable text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated} $text -> none] || ![regexp {Found (\d+) partially} $text -> part]} {
+  error "classes: unreadable parasitic annotation report: $text"
+}
+if {$none + $part > 0} {
+  error "classes: $none drivers without and $part with partial parasitics: $so is not this layout's sign-off"
+}
 
 # functional mode as sign-off reads it: scan_en held at 0
 set ::clock_tree_built 1
@@ -28,7 +36,7 @@ proc so_slacks {file} {
     set cols [split $line "\t"]
     if {[lindex $cols 0] ne "slack"} { continue }
     lassign $cols - side check - slack end
-    set key $check,$end
+    set key [lindex $check end],$end
     if {![dict exists $d $key] || $slack < [dict get $d $key]} { dict set d $key $slack }
   }
   close $f
