@@ -1,10 +1,3 @@
-# Checks a block's abstract before the top routes on it:
-#   tclsh check_abstract.tcl BLOCK.lef [SPACING_UM]
-# It fails on an obstruction past the outline, a signal pin past the outline
-# or off every edge, and an obstruction on a pin's layer within SPACING
-# (default 0.024 um) of the pin's way in: the pin's shape from the edge to
-# its inner end, widened by SPACING on both sides and behind it.
-
 lassign $argv lef spacing
 if {$lef eq ""} { puts stderr "usage: tclsh check_abstract.tcl BLOCK.lef \[SPACING_UM\]"; exit 2 }
 if {$spacing eq ""} { set spacing 0.024 }
@@ -55,7 +48,8 @@ foreach o $obs {
 }
 if {$past > 5} { fault "[expr {$past - 5}] more obstructions past the outline" }
 
-# way in to each signal pin
+# the way in to a pin: its shape out to the edge, widened by the spacing on
+# both sides and behind it
 set blocked 0
 foreach p $pins {
   lassign $p name layer x0 y0 x1 y1

@@ -1,9 +1,8 @@
-# Worst setup (SS) and hold (FF) path of each class, on sign-off's own
-# parasitics, beside sign-off's slack at the same endpoint.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
 source $here/../common/timing.tcl
+source $here/../common/clock.tcl
 
 pob_read_lefs
 pob_read_corners
@@ -83,4 +82,8 @@ foreach {name sel} [pob_part_classes] {
 }
 puts $out "# diff: the flow's worst slack at the endpoint less sign-off's"
 close $out
+
+# insertion at the registers and SRAM clock pins on the same parasitics
+file delete -force $::DIR/reports/classes_clock.txt
+pob_clock_report $::DIR/reports/classes_clock.txt final
 puts [exec cat $::DIR/reports/classes.txt]

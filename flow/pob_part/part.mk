@@ -142,7 +142,8 @@ part-excerpts:
 	tclsh flow/common/so_excerpt.tcl build/signoff/pob_part-base/report.json \
 	  "signoff run signoff/pob_part.toml   (out: build/signoff/pob_part-base)" \
 	  doc/reports/pob_part/signoff.txt doc/reports/pob_part/timing.txt
-	{ echo '$$ make part-cts'; echo '# reports/cts_clock.txt, after repair; insertion at the registers, ps'; \
-	  grep -A4 '^== cts$$' $(PB)/reports/cts_clock.txt; } > doc/reports/pob_part/clock.txt
+	{ echo '$$ make part-classes SO=build/signoff/pob_part-$(VARIANT)'; \
+	  echo '# reports/classes_clock.txt: insertion on sign-off parasitics, ps'; \
+	  grep -A5 '^== final$$' $(PB)/reports/classes_clock.txt; } > doc/reports/pob_part/clock.txt
 	{ echo '$$ make part-dr8'; cat $(PB)/reports/channels.txt; } > doc/reports/pob_part/dr8_channels.txt
 	{ echo '$$ make part-classes SO=build/signoff/pob_part-$(VARIANT)'; cat $(PB)/reports/classes.txt; } > doc/reports/pob_part/classes.txt
