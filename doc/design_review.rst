@@ -58,20 +58,26 @@ Figures behind the states (runs named; README, State, names the commit):
   peak of 106 of 128 blocks (83%). ``pob_top_tb +test=errors``: a 600-beat
   head batch comes out as 438 beats ending in its EOB, ``ERR_PART.trunc`` set.
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
-  clock tree (``make part-cts``): insertion at SS 288.8 to 306.8 ps, mean
-  296.2 ps. The budget of 200 ps inside a partition (project specification,
-  section Clocking) is missed.
+  clock tree on sign-off's parasitics of the routed layout (``make
+  part-classes SO=build/signoff/pob_part-base``): insertion at the registers
+  178.7 to 198.6 ps at SS, mean 187.2 ps, and 116.5 to 133.5 ps at FF, mean
+  123.9 ps; the SRAM clock pins at 180.0 to 186.4 ps at SS. The budget of
+  200 ps inside a partition (project specification, section Clocking) is
+  met. The first pass's tree took 288.8 to 306.8 ps (``make part-cts``).
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
-  pins: 0 overflowed edges in either 10 um SRAM channel (7 elsewhere).
+  pins and the planned clock tree (``build/pob_part/base``): 0 overflowed
+  edges in either 10 um SRAM channel (7 elsewhere).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock
   gates; S = ceil(1.1 x 5,428 / 1,500) = 4. The top's own flops (8,518, of
   which 83 on reg_clk) give NT = 8 (7 chains on clk, 1 on reg_clk), NC = 40.
   NB=48, the largest accepted, leaves the partition 5,175 cells short of
   21,000 (``make part-sizing``).
-- DR-10: partition sign-off: 0.37% static drop (goal 1.5%, met); top
+- DR-10: partition sign-off (``make part-signoff``): 0.32% static drop
+  (goal 1.5%, met; 0.37% before the planned clock tree); top
   sign-off: 1.24% on VDD (goal 1.0%, missed; a pending row); sum 1.61%
   against the requirement's 2.5% (``make block-figures``).
-- DR-7 (runs): partition port registers within 8.0 ps of the mean at SS;
+- DR-7 (runs): partition port registers within 7.6 ps of the mean at SS
+  and 6.3 ps at FF, 19.9 ps of clock skew in sign-off;
   top port registers within 5.1 ps at SS and 6.3 ps at FF (``make
   top-cts``); sign-off clocks passes at both levels. Flat (``make
   top-flat``): spread 160.7 ps at SS and 120.0 ps at FF over all

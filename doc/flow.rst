@@ -15,33 +15,39 @@ specification.
 file under ``flow/<level>/`` and saves its database under
 ``build/<level>/base/``.
 
-=================  ============================================  ==========
-target             what it does                                  tool
-=================  ============================================  ==========
-``part-synth``     ``flow/pob_part/synth.tcl``                   gatesyn
-``part-floorplan`` ``flow/pob_part/floorplan.tcl``               laypnr
-``part-place``     ``flow/pob_part/place.tcl``                   laypnr
-``part-groute``    ``flow/pob_part/groute.tcl``                  laypnr
-``part-dr8``       ``flow/common/check_channels.tcl``            tclsh
-``part-cts``       ``flow/pob_part/cts.tcl``                     laypnr
-``part-route``     ``flow/pob_part/route.tcl``                   laypnr
-``part-eco``       ``flow/pob_part/eco.tcl``, after sign-off     laypnr
-``part-views``     ``flow/pob_part/views.tcl``, once a corner    laypnr
-``part-images``    ``flow/common/image.tcl``,                    openroad,
-                   ``flow/common/congestion_map.tcl``            tclsh
-``part-sizing``    ``flow/common/sizing.tcl``                    gatesyn
-``top-synth``      ``flow/pob_top/synth.tcl``                    gatesyn
-``top-floorplan``  ``flow/pob_top/floorplan.tcl``                laypnr
-``top-place``      ``flow/pob_top/place.tcl``                    laypnr
-``top-cts``        ``flow/pob_top/cts.tcl``                      laypnr
-``top-route``      ``flow/pob_top/route.tcl``                    laypnr
-``top-eco``        ``flow/pob_top/eco.tcl``, after sign-off      laypnr
-``top-flat``       ``flow/pob_top/flat_sta.tcl``, after both     laypnr
-                   levels' sign-off runs
-``top-images``     ``flow/common/image.tcl``,                    openroad,
-                   ``flow/pob_top/congestion_map.tcl``           tclsh
-``top-excerpts``   ``doc/reports/pob_top/*.txt``                 make
-=================  ============================================  ==========
+=======================  ===========================================  ============
+target                   what it does                                 tool
+=======================  ===========================================  ============
+``part-synth``           ``flow/pob_part/synth.tcl``                  gatesyn
+``part-floorplan``       ``flow/pob_part/floorplan.tcl``              laypnr
+``part-place``           ``flow/pob_part/place.tcl``                  laypnr
+``part-groute``          ``flow/pob_part/groute.tcl``                 laypnr
+``part-dr8``             ``flow/common/check_channels.tcl``           tclsh
+``part-cts``             ``flow/pob_part/cts.tcl``                    laypnr
+``part-route``           ``flow/pob_part/route.tcl``                  laypnr
+``part-eco``             ``flow/pob_part/eco.tcl``, after sign-off    laypnr
+``part-views``           ``flow/pob_part/views.tcl``, once a corner;  place and
+                         ``flow/common/check_abstract.tcl``           route, tclsh
+``part-classes``         ``flow/pob_part/classes.tcl``, after a       place and
+                         sign-off run                                 route
+``part-abstract-check``  ``flow/common/check_abstract.tcl`` on the    tclsh
+                         partition's abstract
+``part-abstract-test``   the same on ``tests/cases/abstract``         tclsh
+``part-images``          ``flow/common/image.tcl``,                   openroad,
+                         ``flow/common/congestion_map.tcl``           tclsh
+``part-sizing``          ``flow/common/sizing.tcl``                   gatesyn
+``top-synth``            ``flow/pob_top/synth.tcl``                   gatesyn
+``top-floorplan``        ``flow/pob_top/floorplan.tcl``               laypnr
+``top-place``            ``flow/pob_top/place.tcl``                   laypnr
+``top-cts``              ``flow/pob_top/cts.tcl``                     laypnr
+``top-route``            ``flow/pob_top/route.tcl``                   laypnr
+``top-eco``              ``flow/pob_top/eco.tcl``, after sign-off     laypnr
+``top-flat``             ``flow/pob_top/flat_sta.tcl``, after both    laypnr
+                         levels' sign-off runs
+``top-images``           ``flow/common/image.tcl``,                   openroad,
+                         ``flow/pob_top/congestion_map.tcl``          tclsh
+``top-excerpts``         ``doc/reports/pob_top/*.txt``                make
+=======================  ===========================================  ============
 
 - ``make part`` runs the partition to its routed layout, views, pictures and
   the DR-8 check;
@@ -196,8 +202,10 @@ and the chains they need (``top_chains_needed``).
   derates and uncertainty as the constraints give them; clocks ideal.
   ``reports/place_classes.txt`` gives the worst setup slack at SS and hold at
   FF by class: pointer chase (to the SRAM address pins), drain read (from the
-  SRAM read data), grant wire, drain wire, and the other ports. The worst
-  path of each class stands in ``reports/place_path_<class>_ss.txt``.
+  SRAM read data), ingress and CAM (register to the ingress registers),
+  credit (register to the credit registers), grant wire, drain wire, and the
+  other ports. The worst path of each class stands in
+  ``reports/place_path_<class>_ss.txt``.
 
 7. Partition global route (stage 5): the DR-8 check
 ----------------------------------------------------
@@ -229,34 +237,41 @@ and the chains they need (``top_chains_needed``).
   in the flow only: sign-off holds ``scan_en`` constant in both modes.
 - Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), not at
   the platform's 51 ohm/um.
+- Clock gates first. The ingress, write-stage and drain registers sit behind
+  one gate apiece, up to 276 registers spread over the whole north band. A
+  gate that drives more than 24 registers is copied, one copy for each
+  cluster of at most 24 of its registers (k-means on their places), on the
+  same clock, enable and test enable (``pob_clone_gates``,
+  ``flow/common/clock.tcl``): 83 copies, 493 gates. Every gate becomes SLVT,
+  and a gate that drives 6 or more registers becomes ``ICGx4``, which drives
+  them with no buffer behind it. Sign-off's equivalence check proves clock
+  gates as enables and accepts the copies.
 - The four SRAM clock pins come off the clock net before the tree, so that the
   builder puts them on no macro tree of their own. After the tree each hangs,
-  through a ``BUFx4`` of its own beside its pin, on the nearest tree net that
-  drives clock gates or ungated registers (never a net behind a gate). At SS
-  the ``_lo`` pair is clocked 23 ps after the register mean (321 ps) and the
-  ``_hi`` pair 84 ps before it, whose nearest nets drive clock gates (NB=48,
-  clock stage). The early pair eases the SRAMs' 50 ps of hold; the pointer
-  chase keeps 105 ps of setup at SS on the final layout.
-- The tree: RVT buffers (``BUFx4`` to ``BUFx16f``, root ``BUFx16f``), skew
-  bounded to 20 ps so that the builder spends none on data paths, slew at the
-  register clock pins aimed at 48 ps at SS.
+  through an SLVT ``BUFx8`` of its own beside its pin, on the ungated tree
+  net two levels above the gates nearest to it. At SS they are clocked
+  within 8 ps of the register mean.
+- The tree: SLVT buffers (``BUFx4`` to ``BUFx24``, root ``BUFx24``), a
+  non-default rule on the root nets, skew bounded to 10 ps so that the
+  builder spends none on data paths, slew at the register clock pins aimed
+  at 48 ps at SS.
 - Then ``::clock_tree_built`` is 1 and the constraints are read again: the
   port delays count from the mean clock arrival at the registers (signoff's
-  helper). Repair: limits (this builds the ``scan_en`` tree, 242 buffers,
-  fanout 49 at most), setup, hold at SS and FF together with 4 ps in hand,
+  helper). Repair: limits (this builds the ``scan_en`` tree, 260 buffers,
+  fanout 46 at most), setup, hold at SS and FF together with 4 ps in hand,
   detailed placement, setup and hold once more, detailed placement.
 - ``reports/cts_clock.txt`` gives, at each corner, the insertion at the
   registers (least, mean, largest), the SRAM clock arrivals, the port
   registers' largest offset from the mean, the clock slew and
   ``report_clock_skew``.
-- Insertion misses the architecture's 200 ps inside a partition at SS: 312 ps
-  mean and 334 ps largest by sign-off (NB=48). The builder makes 8 to 9
-  levels whatever it is given: 5 buffers to the clock gates, the gate, 2
-  buffers after it, about 40 ps a stage at SS. Tried on the same placement:
-  RVT 308 to 347 ps mean over slew, skew, cluster, buffer-distance and effort
-  settings; clock gates cloned to 24, 48 or 64 registers each, 316 to 343 ps;
-  LVT buffers 260 ps, SLVT 240 ps. Each 100 ps of insertion costs about 10 ps
-  of every port path to the 5% derates on the two clock paths.
+- Insertion at SS is 187.5 to 206.6 ps, mean 196.1 ps, and 122.1 to
+  137.8 ps at FF (``make part-cts``), against the 200 ps that the project
+  specification (section Clocking) allows inside a partition. With RVT
+  buffers and one gate for each register bank the builder made 8 to 9
+  levels, 289 to 307 ps: five buffers to the gates, the gate, two buffers
+  behind it, about 40 ps a stage at SS. LVT buffers gave 258 ps, SLVT
+  224 ps, and copied gates with RVT buffers 327 ps. The trials stand in
+  ``runs/part_cts_planned.rst``.
 
 9. Partition route (stage 7)
 ----------------------------
@@ -309,6 +324,10 @@ and the chains they need (``top_chains_needed``).
 - On the NB=48 layout with dense north pins: 90 padding buffers off, 90 nets
   routed again, no violation; sign-off setup at SS from -4.7 ps to +3.2 ps,
   hold at FF 7.3 ps.
+- On the layout with the planned clock tree (``make part-signoff``): sign-off
+  read one hold miss at FF before the ECO (``gc_data[250]``, -0.9 ps), no
+  padding came off, 199 nets were routed again, and sign-off then read
+  +59.0 ps of setup at SS and +6.3 ps of hold at FF.
 - The flow times the scan ports' paths in functional mode with scan_en free,
   which sign-off never does (scan_en is held in both modes); its worst
   setup and hold ends there (``scan_in[0]`` to the first flop of chain 0)
@@ -319,8 +338,23 @@ and the chains they need (``top_chains_needed``).
 
 - From the final layout, on extracted wires, with the tree built (clocks
   propagated, so the model carries the partition's clock latency).
-- A LEF abstract (``pob_part.lef``): pins, the M5 supply straps, and M1 to M5
-  obstructed over the outline.
+- A LEF abstract (``pob_part.lef``), the one that the top routes on and
+  signs off with: pins, the M5 supply straps, and each layer obstructed
+  inside the outline. At every signal pin a slot stays open on the pin's
+  layer from the edge inward, 0.072 um wider than the pin on each side and
+  0.072 um deeper, since the router spaces a wire from a large obstruction
+  as from wide metal. Slots closer than that merge, so each row of east M4
+  pins (0.096 um pitch) opens as one slot. The layout's metal inside a slot
+  is obstructed as drawn, except the pin's own net on its track
+  (``flow/pob_part/abstract.tcl``). The stock abstract covered every pin and
+  stood 0.023 um past the north and south edges.
+- ``flow/common/check_abstract.tcl`` then reads the abstract alone and fails
+  on an obstruction past the outline, a signal pin off the edges, or an
+  obstruction on a pin's layer within 0.024 um of the pin's way in from the
+  edge. ``make part-abstract-test`` runs it on a good and a bad case
+  (``tests/cases/abstract``). Note that the layout's own supply metal stands
+  up to 0.023 um past the north edge (the rail-to-strap via stacks) and
+  0.009 um past the south edge, and the abstract's supply pins 0.009 um.
 - Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_TT.lib``,
   ``pob_part_FF.lib``): with several corners loaded every view takes the slow
   clock-to-output.
@@ -333,11 +367,25 @@ and the chains they need (``top_chains_needed``).
 12. Partition sign-off
 ----------------------
 
-- ``signoff run signoff/pob_part.toml --out build/so/pob_part_full``, one whole
-  run at a time (about 13 minutes at NB=48); between layouts
-  ``--only slack,electrical,clocks --out build/so/pob_part_timing``.
+- ``make part-signoff`` rebuilds the partition from committed files, runs
+  sign-off's timing for its parasitics, the ECO on them, the views, the
+  whole sign-off (``build/signoff/pob_part-base``) and the class report. On
+  a machine that runs several sign-offs, ``SIGNOFF_LOCK=FILE`` makes each
+  sign-off run wait for the lock.
+- ``make part-classes SO=FOLDER`` reads the final database with that sign-off
+  run's parasitics and the functional constraints as sign-off reads them,
+  and writes ``reports/classes.txt``: for each class the worst setup path at
+  SS and hold path at FF, and beside each the flow's and sign-off's worst
+  slack at its endpoint. It stops when a driver has no parasitics, which
+  means that the run read another layout. Register paths and input ports
+  agree with sign-off within 4.5 ps. Output ports read 13 to 21 ps worse in
+  the flow: its timer takes the reference register's clock as a capture
+  clock (early arrival and reconvergence credit for setup, late for hold),
+  sign-off's the late arrival with no credit for setup and the early one for
+  hold (``runs/part_correlation.rst``). The flow is left pessimistic there.
 - ``doc/reports/pob_part/`` holds short excerpts, each headed by the command
-  that made it: timing, clock, DR-8 channels and the sign-off verdict.
+  that made it: timing, clock, classes, DR-8 channels and the sign-off
+  verdict.
 
 13. Top
 -------
