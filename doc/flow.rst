@@ -374,7 +374,9 @@ and the chains they need (``top_chains_needed``).
   sign-off run wait for the lock.
 - ``make part-classes SO=FOLDER`` reads the final database with that sign-off
   run's parasitics and the functional constraints as sign-off reads them,
-  and writes ``reports/classes.txt``: for each class the worst setup path at
+  and writes ``reports/classes.txt``: for each class (those of the
+  placement stage, and the link read from the link table's entries to the
+  drain, the first half of the pointer chase) the worst setup path at
   SS and hold path at FF, and beside each the flow's and sign-off's worst
   slack at its endpoint. It stops when a driver has no parasitics, which
   means that the run read another layout. Register paths and input ports

@@ -49,7 +49,15 @@ set paths $::DIR/reports/classes_paths.txt
 file delete -force $paths
 puts $out "# sign-off parasitics: $so; slack in ps, func mode"
 puts $out [format "%-14s %-6s %8s %9s %7s  %s" class check flow signoff diff "startpoint -> endpoint"]
-foreach {name sel} [pob_part_classes] {
+# the first half of the pointer chase: link table entries to the drain
+set links {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_alloc.g_lt*.nx_r* [get_full_name [$pin instance]]]} { lappend links $pin }
+}
+if {![llength $links]} { error "classes: no link table register (u_alloc.g_lt*.nx_r)" }
+set classes [linsert [pob_part_classes] 0 link_read [list -from $links -to [pob_unit_data_pins u_drain.]]]
+
+foreach {name sel} $classes {
   foreach {check corner delay} {setup ss max hold ff min} {
     set ends [find_timing_paths {*}$sel -path_delay $delay -scenes $corner -group_path_count 1]
     if {![llength $ends]} {
