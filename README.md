@@ -106,15 +106,15 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 | figure | value | run |
 |---|---|---|
 | pob_part cells at synthesis | 15,825 (5,428 flops, 410 clock gates) | `make part-synth`, NB = 48 |
-| pob_part cells placed | 21,385 | pob_part sign-off |
+| pob_part cells placed | 19,327 | pob_part sign-off |
 | pob_part outline | 141.696 x 114.48 um, aspect 1.238 | `make part-floorplan` |
-| pob_part utilization | 53.4% base and 54.9% with the final revision's estimate (logic x 1.08), planned; 57.6% routed, with taps | `make part-floorplan`; pob_part sign-off |
-| pob_part setup slack, SS | +21.0 ps | pob_part sign-off |
-| pob_part hold slack, FF / SS | +5.9 ps / +29.2 ps | pob_part sign-off |
-| pob_part clock skew | 24 ps | pob_part sign-off |
-| pob_part clock insertion | 289 to 307 ps at SS (mean 296), 162 to 176 ps at FF | `make part-cts` |
-| pob_part power, TT | 28.1 mW, 20.3 mW of it the four SRAMs | pob_part sign-off, workload activity |
-| pob_part static IR drop | 0.37% (project goal 1.5%, DR-10) | pob_part sign-off |
+| pob_part utilization | 53.4% base and 54.9% with the final revision's estimate (logic x 1.08), planned; 56.2% routed, with taps | `make part-floorplan`; pob_part sign-off |
+| pob_part setup slack, SS | +59.0 ps | pob_part sign-off |
+| pob_part hold slack, FF / SS | +6.3 ps / +23.5 ps | pob_part sign-off |
+| pob_part clock skew | 19.9 ps | pob_part sign-off |
+| pob_part clock insertion | 178.7 to 198.6 ps at SS (mean 187.2), 116.5 to 133.5 ps at FF (mean 123.9); SRAM clock pins 180.0 to 186.4 ps at SS | `make part-classes SO=build/signoff/pob_part-base` |
+| pob_part power, TT | 28.4 mW, 20.3 mW of it the four SRAMs | pob_part sign-off, workload activity |
+| pob_part static IR drop | 0.32% (project goal 1.5%, DR-10) | pob_part sign-off |
 | pob_top own cells | 17,191 at synthesis (8,518 flops, 180 clock gates); 39,955 placed after the ECO | `make top-synth`; pob_top sign-off |
 | pob_top die | 1,218.672 x 144.72 um, aspect 8.42 | `make top-floorplan` |
 | pob_top setup slack, SS | +21.8 ps | pob_top sign-off |
@@ -138,7 +138,6 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 |---|---|
 | pob_top sign-off | `signoff run signoff/pob_top.toml --record`, func and shift, every check: **SIGNOFF FAIL**, 27 passed; routing and goals failed (`doc/reports/pob_top/signoff.txt`). Both stand in `signoff/pending` with their reasons: 125 faults between top wires and the partition's own abstract at its pin edges (the top routes on its copy with the pins opened), and the top's IR drop of 1.24% against its DR-10 share of 1.0%. lvs, drc, slack, electrical, clocks and ir pass. |
 | Flat timing and skew across the hierarchy (DR-7) | misses: port paths fail in flat timing because the flat mean arrival counts the partitions' flops, up to 116 ps ahead of the top's registers at SS; clock spread 161 ps at SS against 100 ps; insertion to a partition pin 454 ps flat at SS against 250 ps. |
-| Partition clock insertion | 289 to 307 ps at SS against the budget of 200 ps inside a partition (project specification, section Clocking). The tree builder makes 8 to 9 RVT levels; LVT buffers gave 260 ps, SLVT 240 ps in earlier trials. Not a sign-off bar. |
 | Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
 | Mutant survivors | top 3, 22 and 100 and part 16 stand as survivors in sign-off; each has a proof in words only (`doc/design_review.rst`, section 3). |
 | Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
