@@ -64,7 +64,11 @@ new abstract, R0           stock abstract      156
 
 The last line is the top's failure in small: wires routed on one abstract
 and checked against another. With one abstract for both readers the faults
-go away, and with the new one every pin is reached on its own layer.
+go away. Note that the router's own count does not judge an abstract: it
+routed onto the stock abstract's covered pins with no marker, and also onto
+an abstract with an M5 obstruction added 0.5 um past the north edge, over
+the way in to every north pin. So the routing runs were not kept as a check,
+and ``check_abstract.tcl`` judges the geometry instead.
 
 Not checked: the top's own blockages over the partitions and its routing
 against this abstract, which are the top level's runs. The partition's own
