@@ -9,7 +9,7 @@ if {![file readable $def]} { puts stderr "cell_kinds: cannot read $def"; exit 2 
 set kinds {
   taps         {^(PHY_EDGE_ROW|TAP_)}
   fill         {^FILLER}
-  clock_tree   {^(clkbuf_|spine_|top_clk_c)}
+  clock_tree   {^(clkbuf_|clk_dly|spine_|top_clk_c)}
   hold_cells   {^hold[0-9]}
   port_buffers {^(input[0-9]|output[0-9]|scan_en_port)}
   repeaters    {^(rebuffer|load_slew|split|wire[0-9]|max_length|max_cap|buffer[0-9])}

@@ -1,12 +1,7 @@
-# Stage 5, top clock tree: root at the south centre (the clk pin), the
-# builder's tree for the top's registers and a spine of its own along the
-# strip to the eight partition clock pins (spine.tcl),
-# the reg_clk tree at the west end, the scan_en buffer tree; then the
-# constraints again on the built tree (port delays from the mean arrival),
-# setup and hold repair at SS and FF (second review, case 4).
-# Targets (architecture, Clocks/reset/scan/Vt; DR-7): at most 250 ps to each
-# partition clock pin at SS; the top's registers balanced to the partitions'
-# flops; port registers within 30 ps of the mean; 100 ps over the hierarchy.
+# Stage 5, top clock tree: the partitions' spine, the top's register
+# clusters on a trunk of their own (spine.tcl), the reg_clk tree, the scan_en
+# tree, then constraints on the built tree and setup and hold repair at SS
+# and FF. The plan is the proposed frozen outline's, section Top clock.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/laypnr.tcl
@@ -30,9 +25,7 @@ pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 # times as slow as they are (closing notes, asap7).
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 
-# The top's clock loads, clustered by place, get a root each, and the
-# builder's tree serves each cluster from its root down. The partitions'
-# clock pins are off the net meanwhile.
+# register clusters
 set parts [pob_part_clock_off]
 set roots [pob_cluster_roots [pob_clusters $::LVL(clusters)] $::LVL(spine_buf)]
 set_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
@@ -43,10 +36,10 @@ set block [ord::get_db_block]
 set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_builder_root]]
 
 # spine, cluster trunk
-set taps [pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)]
-pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(spine_step)
+pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)
+set roots [pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(spine_step)]
 set_net_routing -layers $::LVL(spine_layers) [get_nets $::spine_nets]
-create_ndr -name $::LVL(trunk_ndr) -width $::LVL(trunk_width) -spacing $::LVL(trunk_spacing)
+create_ndr -name $::LVL(trunk_ndr) -spacing $::LVL(trunk_spacing)
 foreach net $::spine_nets { assign_ndr -ndr $::LVL(trunk_ndr) -net $net }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -54,11 +47,12 @@ set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 estimate_parasitics -placement
 
 # cluster latency
-set balance [pob_cluster_balance $roots [dict get $libs ss] $::LVL(dly_buf)]
-foreach b $balance { lappend pairs [lindex $b 0]_stages [lindex $b 1] [lindex $b 0]_gap_ps [lindex $b 2] }
-set_dont_touch [get_cells $::spine_insts]
-set_dont_touch [get_nets $::spine_nets]
+foreach b [pob_cluster_balance $roots $libs $::LVL(dly_buf)] {
+  lassign $b name stages ss ff
+  lappend pairs ${name}_stages $stages ${name}_gap_ss_ps $ss ${name}_gap_ff_ps $ff
+}
 detailed_placement
+lappend pairs clock_cells_held [pob_hold_clock_tree]
 
 # The top's chains again, in the order of the tree's leaves (restitch.tcl).
 set np [llength $::LVL(parts)]

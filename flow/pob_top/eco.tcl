@@ -12,6 +12,9 @@ source $here/../common/laypnr.tcl
 source $here/../common/timing.tcl
 source $here/finish.tcl
 source $here/constraints.tcl
+source $here/../common/clock.tcl
+source $here/report.tcl
+source $here/spine.tcl
 
 set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
@@ -54,6 +57,16 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked [$inst getName] }
 }
 global_route -start_incremental
+
+# cluster delay stages on sign-off's wires
+set ::spine_insts {}
+pob_hold_clock_tree 0
+foreach b [pob_cluster_rebalance [dict create ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib] $::LVL(dly_buf)] {
+  lassign $b name stages ss ff
+  lappend pairs ${name}_stages_added $stages ${name}_gap_ss_ps $ss ${name}_gap_ff_ps $ff
+}
+pob_hold_clock_tree 1
+
 repair_design
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)

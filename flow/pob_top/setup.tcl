@@ -99,7 +99,6 @@ set ::LVL(spine_buf) BUFx16f_ASAP7_75t_R
 set ::LVL(spine_step) 270.0
 set ::LVL(spine_layers) M6-M7
 set ::LVL(trunk_ndr) clk_trunk
-set ::LVL(trunk_width) {M6:M7 *2}
 set ::LVL(trunk_spacing) {M6:M7 *2}
-set ::LVL(clusters) 12
+set ::LVL(clusters) 20
 set ::LVL(dly_buf) BUFx4_ASAP7_75t_R

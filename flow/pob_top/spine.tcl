@@ -6,7 +6,7 @@
 # SS. Below the root both sides are cells on short wires, so they scale
 # alike from SS to FF.
 
-# Takes each partition's clock pin off its net; returns the instances.
+# partitions' clock pins off the net
 proc pob_part_clock_off {} {
   set parts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -20,6 +20,7 @@ proc pob_part_clock_off {} {
   return $parts
 }
 
+# x of a partition's clock pin (dbu)
 proc pob_clk_pin_x {inst} {
   set bb [[$inst findITerm clk] getBBox]
   return [expr {([$bb xMin] + [$bb xMax]) / 2}]
@@ -42,8 +43,8 @@ proc pob_spine_net {name} {
   return $net
 }
 
-# Drives a new buffer at x1 from net `from` at x0, with repeaters spaced
-# evenly at most `step` apart; returns the output net of the buffer at x1.
+# A buffer at x1 fed from net `from` at x0, repeated at most `step` apart;
+# returns its output net.
 proc pob_spine_link {from x0 x1 y name master step} {
   set n [expr {max(0, int(ceil(abs($x1 - $x0) / double($step))) - 1)}]
   set net $from
@@ -58,9 +59,8 @@ proc pob_spine_link {from x0 x1 y name master step} {
   return $net
 }
 
-# Root, two first-level buffers midway between the pairs of pairs, four
-# second-level buffers midway between the clock pins of each pair, and a tap
-# buffer under each clock pin. Returns the second level, {x_dbu net} each.
+# Root, first level midway between the pairs of pairs, second level midway
+# between the pins of each pair, a tap under each pin.
 proc pob_spine_build {parts y_um master step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -81,7 +81,6 @@ proc pob_spine_build {parts y_um master step_um} {
   set n0 [pob_spine_net spine_root_n]
   [$root findITerm Y] connect $n0
 
-  set taps {}
   for {set h 0} {$h < 2} {incr h} {
     set n1 [pob_spine_link $n0 $x0 [lindex $l1 $h] $y spine_l1_$h $master $step]
     for {set q 0} {$q < 2} {incr q} {
@@ -96,13 +95,11 @@ proc pob_spine_build {parts y_um master step_um} {
         [$tap findITerm Y] connect $n3
         [$p findITerm clk] connect $n3
       }
-      lappend taps [list $xk $n2]
     }
   }
-  return $taps
 }
 
-# Registers reached from a clock pin's net through clock gates and buffers.
+# registers behind a clock load
 proc pob_sink_registers {iterm} {
   set inst [$iterm getInst]
   if {![regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} { return [list [$inst getName]] }
@@ -116,10 +113,9 @@ proc pob_sink_registers {iterm} {
   return $regs
 }
 
-# Splits the loads of the clk net into k clusters by place (k-means on the
-# load pins, each weighted by the registers behind it), seeded by equal
-# shares along the strip. Returns a list of {x y iterms registers}, x and y
-# the weighted centre in dbu.
+# Loads of the clk net in k clusters by place: k-means, each load weighted
+# by its registers, seeded by equal shares along the strip. Returns
+# {x y iterms registers} a cluster.
 proc pob_clusters {k} {
   set loads {}
   foreach it [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
@@ -173,8 +169,7 @@ proc pob_clusters {k} {
   return $out
 }
 
-# A root buffer for each cluster at its centre, driving the cluster's loads.
-# Returns {name x registers} a cluster.
+# a root buffer at each cluster's centre
 proc pob_cluster_roots {clusters master} {
   set roots {}
   set i 0
@@ -191,7 +186,7 @@ proc pob_cluster_roots {clusters master} {
   return $roots
 }
 
-# Removes what the builder put between the clk port and the cluster roots.
+# what the builder put above the cluster roots
 proc pob_cut_builder_root {} {
   set block [ord::get_db_block]
   set todo [list [[$block findBTerm clk] getNet]]
@@ -224,7 +219,8 @@ proc pob_cut_builder_root {} {
 
 # The clusters' own trunk: a buffer beside the spine's root, on the clk
 # port's net, and from it a run to each cluster, repeated as the spine is,
-# ending in a feed buffer under the cluster that drives its root.
+# ending in a feed buffer under the cluster, which takes the place of the
+# cluster's root. Returns {feed_net x registers loads} a cluster.
 proc pob_cluster_feeds {roots master y_um step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -234,16 +230,35 @@ proc pob_cluster_feeds {roots master y_um step_um} {
   [$trunk findITerm A] connect [[$block findBTerm clk] getNet]
   set tnet [pob_spine_net spine_ctrunk_n]
   [$trunk findITerm Y] connect $tnet
+  set out {}
   foreach r $roots {
-    lassign $r name x
+    lassign $r name x regs
     set net [pob_spine_link $tnet $x0 $x $y ${name}_feed $master [expr {$step_um * $dbu}]]
-    set a [[$block findInst $name] findITerm A]
-    $a disconnect
-    $a connect $net
+    # the feed takes over the root's loads: one buffer less on the way
+    set root [$block findInst $name]
+    set rnet [[$root findITerm Y] getNet]
+    set loads {}
+    foreach it [$rnet getITerms] {
+      if {[$it getInst] eq $root} { continue }
+      lappend loads [[$it getInst] getName]/[[$it getMTerm] getName]
+      $it disconnect
+      $it connect $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $rnet
+    lappend out [list [$net getName] $x $regs $loads]
   }
+  return $out
 }
 
-# Mean clock arrival (ps) at the partitions' clock pins at a corner.
+# arrival at a pin (ps), midway between early and late
+proc pob_arrival {pin corner} {
+  set a [pob_pin_arrival [get_pins $pin] $corner]
+  if {$a eq ""} { error "spine: no clock arrival at $pin" }
+  return $a
+}
+
+# mean arrival at the partition clock pins (ps)
 proc pob_part_pin_mean {corner} {
   set vals {}
   foreach c [get_cells -filter "ref_name == pob_part" *] {
@@ -263,7 +278,7 @@ proc pob_part_window_mid {lib corner} {
   return [expr {[pob_part_pin_mean $corner] + ($imin + $imax) / 2.0}]
 }
 
-# Mean arrival (ps) of each cluster's registers at a corner: name -> mean.
+# mean arrival of each cluster's registers (ps)
 proc pob_cluster_means {roots corner} {
   set at [dict create]
   dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
@@ -284,48 +299,183 @@ proc pob_cluster_means {roots corner} {
   return $means
 }
 
-# Delay stages ahead of each cluster root, so that its registers' mean
-# arrival at SS meets the middle of the partitions' flop window. The stage
-# delay is read off the first stage put in; three rounds mend what the
-# stages' own wires add. Returns {name stages gap_ps} a cluster, the gap as
-# left.
-proc pob_cluster_balance {roots lib master} {
+# Delay stages ahead of each cluster, so that its registers' mean arrival
+# comes nearest the middle of the partitions' window at SS and FF together
+# (the larger of the two misses is least). A cluster's first stage gives
+# its own stage delay at each corner; three more rounds add or take out
+# stages.
+proc pob_cluster_balance {roots libs master} {
+  foreach r $roots { lassign $r name - - loads($name); set stages($name) {} }
   set names [lmap r $roots {lindex $r 0}]
-  foreach name $names { set count($name) 0 }
-  set stage 0.0
-  for {set round 0} {$round < 3} {incr round} {
-    set target [pob_part_window_mid $lib ss]
-    set means [pob_cluster_means $roots ss]
+  set gaps [pob_cluster_gaps $roots $libs]
+  foreach name $names {
+    if {[dict get $gaps ss $name] > 0} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+  }
+  set before $gaps
+  set gaps [pob_cluster_gaps $roots $libs]
+  foreach corner {ss ff} {
+    set own {}
     foreach name $names {
-      set gap [expr {$target - [dict get $means $name]}]
-      if {$stage == 0.0} {
-        if {$gap <= 0} { continue }
-        pob_delay_stage $name $master
-        incr count($name)
-        estimate_parasitics -placement
-        set after [expr {[pob_part_window_mid $lib ss] - [dict get [pob_cluster_means $roots ss] $name]}]
-        set stage [expr {$gap - $after}]
-        if {$stage <= 0} { error "spine: a delay stage gained nothing on $name" }
-        set gap $after
+      if {[llength $stages($name)]} { lappend own [expr {[dict get $before $corner $name] - [dict get $gaps $corner $name]}] }
+    }
+    set typical [lindex [lsort -real $own] [expr {[llength $own] / 2}]]
+    foreach name $names {
+      set d [expr {[llength $stages($name)] ? [dict get $before $corner $name] - [dict get $gaps $corner $name] : $typical}]
+      set step($corner,$name) [expr {$d > 0.25 * $typical ? $d : $typical}]
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    foreach name $names {
+      set gs [dict get $gaps ss $name]; set gf [dict get $gaps ff $name]
+      set best 0; set bestv 1e30
+      for {set n [expr {-[llength $stages($name)]}]} {$n <= 30 - [llength $stages($name)]} {incr n} {
+        set v [expr {max(abs($gs - $n * $step(ss,$name)), abs($gf - $n * $step(ff,$name)))}]
+        if {$v < $bestv - 0.5} { set bestv $v; set best $n }
       }
-      set n [expr {int(floor($gap / $stage + 0.5))}]
-      for {set i 0} {$i < $n && $count($name) < 30} {incr i} {
-        pob_delay_stage $name $master
-        incr count($name)
+      for {set i 0} {$i < $best} {incr i} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+      for {set i 0} {$i < -$best} {incr i} {
+        pob_remove_stage [lindex $stages($name) end]
+        set stages($name) [lrange $stages($name) 0 end-1]
       }
     }
-    estimate_parasitics -placement
+    set gaps [pob_cluster_gaps $roots $libs]
   }
-  set target [pob_part_window_mid $lib ss]
-  set means [pob_cluster_means $roots ss]
-  return [lmap name $names {list $name $count($name) [format %.1f [expr {$target - [dict get $means $name]}]]}]
+  return [lmap name $names {list $name [llength $stages($name)] [format %.1f [dict get $gaps ss $name]] [format %.1f [dict get $gaps ff $name]]}]
 }
 
-# One buffer ahead of inst/A, beside it.
-proc pob_delay_stage {inst_name master} {
-  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/A] \
-    -buffer_name ${inst_name}_dly -net_name ${inst_name}_dly_n]
+# window middle less each cluster's mean (ps), corner -> name -> gap
+proc pob_cluster_gaps {roots libs} {
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner {ss ff} {
+    set target [pob_part_window_mid [dict get $libs $corner] $corner]
+    dict for {name mean} [pob_cluster_means $roots $corner] { dict set gaps $corner $name [expr {$target - $mean}] }
+  }
+  return $gaps
+}
+
+# Holds every cell and net of the clk tree as balanced: repair would
+# otherwise size the trees' buffers for data paths and move the clusters.
+proc pob_hold_clock_tree {{hold 1}} {
+  set todo [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  set cells {}; set nets {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    lappend nets [$net getName]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      set inst [$it getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} { continue }
+      lappend cells [$inst getName]
+      foreach o [$inst getITerms] { if {[$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] } }
+    }
+  }
+  set command [expr {$hold ? "set_dont_touch" : "unset_dont_touch"}]
+  $command [get_cells $cells]
+  $command [get_nets $nets]
+  return [llength $cells]
+}
+
+# a stage out: its loads back on its input net
+proc pob_remove_stage {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach it [$out getITerms] {
+    if {[$it getInst] eq $inst} { continue }
+    $it disconnect
+    $it connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  set ::spine_insts [lsearch -all -inline -not -exact $::spine_insts $name]
+}
+
+# one stage ahead of a cluster's tree roots
+proc pob_delay_stage {loads master} {
+  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+    -buffer_name clk_dly -net_name clk_dly_n]
   if {[catch {$b getName} name]} { set name [get_full_name $b] }
   lappend ::spine_insts $name
   return $name
+}
+
+# The clusters as the clock stage left them: {feed_net x registers loads},
+# the loads those of the last delay stage.
+proc pob_cluster_find {} {
+  set block [ord::get_db_block]
+  set out {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^top_clk_c\d+_feed$} [$inst getName]]} { continue }
+    set feed [[$inst findITerm Y] getNet]
+    set net $feed
+    while {1} {
+      set next ""
+      foreach it [$net getITerms] {
+        if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} {
+          set next [[[$it getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq ""} { break }
+      set net $next
+    }
+    set loads {}; set regs {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      lappend loads [[$it getInst] getName]/[[$it getMTerm] getName]
+      lappend regs {*}[pob_sink_registers $it]
+    }
+    lappend out [list [$feed getName] [lindex [$inst getLocation] 0] $regs $loads]
+  }
+  return $out
+}
+
+# Delay stages of each cluster added or taken out on the parasitics read
+# (ECO): one round at the stage delays that the layout's own stages show.
+proc pob_cluster_rebalance {libs master} {
+  set roots [pob_cluster_find]
+  set dly [get_cells -quiet clk_dly*]
+  if {![llength $roots] || ![llength $dly]} { error "spine: no cluster or delay stage found" }
+  foreach corner {ss ff} {
+    set d {}
+    foreach c $dly {
+      set name [get_full_name $c]
+      lappend d [expr {[pob_arrival $name/Y $corner] - [pob_arrival $name/A $corner]}]
+    }
+    set step($corner) [lindex [lsort -real $d] [expr {[llength $d] / 2}]]
+  }
+  set gaps {}
+  foreach corner {ss ff} {
+    set target [pob_part_window_mid [dict get $libs $corner] $corner]
+    dict for {name mean} [pob_cluster_means $roots $corner] { dict set gaps $corner $name [expr {$target - $mean}] }
+  }
+  set out {}
+  foreach r $roots {
+    lassign $r name - - loads
+    set chain {}
+    set net [[ord::get_db_block] findNet $name]
+    while {1} {
+      set next ""
+      foreach it [$net getITerms] {
+        if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} { set next [$it getInst] }
+      }
+      if {$next eq ""} { break }
+      lappend chain [$next getName]
+      set net [[$next findITerm Y] getNet]
+    }
+    set gs [dict get $gaps ss $name]; set gf [dict get $gaps ff $name]
+    set best 0; set bestv [expr {max(abs($gs), abs($gf))}]
+    for {set n [expr {-[llength $chain]}]} {$n <= 10} {incr n} {
+      set v [expr {max(abs($gs - $n * $step(ss)), abs($gf - $n * $step(ff)))}]
+      if {$v < $bestv - 2.0} { set bestv $v; set best $n }
+    }
+    for {set i 0} {$i < $best} {incr i} { pob_delay_stage $loads $master }
+    for {set i 0} {$i < -$best} {incr i} {
+      pob_remove_stage [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+    }
+    lappend out [list $name $best [format %.1f $gs] [format %.1f $gf]]
+  }
+  return $out
 }

@@ -94,6 +94,20 @@ top-flat:
 	  cat $(TB)/reports/flat_$${m}_summary.txt 2>/dev/null || true; \
 	done; exit $${st:-0}
 
+# Worst path of each class on a sign-off run (TOP_SO), both modes.
+.PHONY: top-margins top-cells
+top-margins:
+	@mkdir -p $(TB)/reports $(TB)/logs
+	for m in func shift; do \
+	  POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_MODE=$$m \
+	    $(LAYPNR) -log $(TB)/logs/margins_$$m.log flow/pob_top/margins.tcl > /dev/null; \
+	  head -10 $(TB)/reports/margins_$$m.txt; \
+	done
+
+# Placed cells of the final layout by kind.
+top-cells:
+	tclsh flow/pob_top/cell_kinds.tcl $(TB)/final.def $(TB)/reports/cell_kinds.txt
+
 # Short report excerpts for the documents: doc/reports/pob_top/STAGE.txt, each
 # headed by the command that made the report. The sign-off excerpts come from
 # the whole run's report.json (flow/common/so_excerpt.tcl); the ECO excerpt
@@ -114,6 +128,10 @@ top-excerpts:
 	for m in func shift; do \
 	  { echo "# make top-flat TOP_SO=$(TOP_WHOLE) PART_SO=build/signoff/pob_part-base   ($(TB)/reports/flat_$${m}_summary.txt)"; \
 	    cat $(TB)/reports/flat_$${m}_summary.txt; } > $(TOP_DOC)/flat_$$m.txt; done
+	for m in func shift; do \
+	  { echo "# make top-margins TOP_SO=$(TOP_WHOLE)   ($(TB)/reports/margins_$$m.txt, table)"; \
+	    sed -n '2,10p' $(TB)/reports/margins_$$m.txt; } > $(TOP_DOC)/margins_$$m.txt; done
+	{ echo "# make top-cells   ($(TB)/reports/cell_kinds.txt)"; cat $(TB)/reports/cell_kinds.txt; } > $(TOP_DOC)/cells.txt
 	tclsh flow/common/so_excerpt.tcl $(TOP_WHOLE)/report.json \
 	  "signoff run signoff/pob_top.toml --record   (out: $(TOP_WHOLE))" \
 	  $(TOP_DOC)/signoff.txt $(TOP_DOC)/timing.txt
