@@ -431,8 +431,45 @@ proc pob_cluster_find {} {
   return $out
 }
 
-# Delay stages of each cluster added or taken out on the parasitics read
-# (ECO): one round at the stage delays that the layout's own stages show.
+# Arrival span (ps) of each cluster's registers at a corner: name -> {min max}.
+proc pob_cluster_spans {roots corner} {
+  set at [dict create]
+  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+    dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
+  }
+  set spans {}
+  foreach r $roots {
+    lassign $r name - regs
+    set vals {}
+    foreach g $regs {
+      set g [string map {\\ ""} $g]
+      if {[dict exists $at $g]} { lappend vals [dict get $at $g] }
+    }
+    if {![llength $vals]} { error "spine: no arrival at the registers of $name" }
+    dict set spans $name [list [tcl::mathfunc::min {*}$vals] [tcl::mathfunc::max {*}$vals]]
+  }
+  return $spans
+}
+
+# Window of the partitions' flops (ps) at a corner: {min max} over the eight
+# pins, each pin's arrival plus the view's clock tree paths at its slew.
+proc pob_part_window {lib corner} {
+  set lo 1e9; set hi -1e9
+  foreach c [get_cells -filter "ref_name == pob_part" *] {
+    set pin [get_pins [get_full_name $c]/clk]
+    lassign [pob_part_internal $lib [get_property $pin slew_max]] imin imax
+    set a [pob_arrival [get_full_name $pin] $corner]
+    set lo [expr {min($lo, $a + $imin)}]; set hi [expr {max($hi, $a + $imax)}]
+  }
+  return [list $lo $hi]
+}
+
+# Delay stages set again on the parasitics read (ECO), to make the clock's
+# spread over every register least at SS and FF together: a number of
+# stages ahead of the spine's root moves all the partitions, and each
+# cluster gains or loses stages, all at the stage delay that the layout's
+# own stages show. Returns {spine_stages spread_ss spread_ff} and
+# {name stages} a cluster.
 proc pob_cluster_rebalance {libs master} {
   set roots [pob_cluster_find]
   set dly [get_cells -quiet clk_dly*]
@@ -444,16 +481,12 @@ proc pob_cluster_rebalance {libs master} {
       lappend d [expr {[pob_arrival $name/Y $corner] - [pob_arrival $name/A $corner]}]
     }
     set step($corner) [lindex [lsort -real $d] [expr {[llength $d] / 2}]]
+    set spans($corner) [pob_cluster_spans $roots $corner]
+    lassign [pob_part_window [dict get $libs $corner] $corner] plo($corner) phi($corner)
   }
-  set gaps {}
-  foreach corner {ss ff} {
-    set target [pob_part_window_mid [dict get $libs $corner] $corner]
-    dict for {name mean} [pob_cluster_means $roots $corner] { dict set gaps $corner $name [expr {$target - $mean}] }
-  }
-  set out {}
   foreach r $roots {
     lassign $r name - - loads
-    set chain {}
+    set chain($name) {}
     set net [[ord::get_db_block] findNet $name]
     while {1} {
       set next ""
@@ -461,21 +494,50 @@ proc pob_cluster_rebalance {libs master} {
         if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} { set next [$it getInst] }
       }
       if {$next eq ""} { break }
-      lappend chain [$next getName]
+      lappend chain($name) [$next getName]
       set net [[$next findITerm Y] getNet]
     }
-    set gs [dict get $gaps ss $name]; set gf [dict get $gaps ff $name]
-    set best 0; set bestv [expr {max(abs($gs), abs($gf))}]
-    for {set n [expr {-[llength $chain]}]} {$n <= 10} {incr n} {
-      set v [expr {max(abs($gs - $n * $step(ss)), abs($gf - $n * $step(ff)))}]
-      if {$v < $bestv - 2.0} { set bestv $v; set best $n }
+  }
+  set best ""
+  for {set p 0} {$p <= 8} {incr p} {
+    set pick {}
+    foreach r $roots {
+      set name [lindex $r 0]
+      set bn 0; set bv 1e30
+      for {set n [expr {-[llength $chain($name)]}]} {$n <= 12} {incr n} {
+        set v 0.0
+        foreach corner {ss ff} {
+          lassign [dict get $spans($corner) $name] lo hi
+          set shift [expr {$p * $step($corner)}]
+          set span [expr {max($hi + $n * $step($corner), $phi($corner) + $shift) - min($lo + $n * $step($corner), $plo($corner) + $shift)}]
+          set v [expr {max($v, $span)}]
+        }
+        if {$v < $bv - 0.5 || ($v < $bv + 0.5 && abs($n) < abs($bn))} { set bv $v; set bn $n }
+      }
+      dict set pick $name $bn
     }
-    for {set i 0} {$i < $best} {incr i} { pob_delay_stage $loads $master }
-    for {set i 0} {$i < -$best} {incr i} {
-      pob_remove_stage [lindex $chain end]
-      set chain [lrange $chain 0 end-1]
+    foreach corner {ss ff} {
+      set lo [expr {$plo($corner) + $p * $step($corner)}]; set hi [expr {$phi($corner) + $p * $step($corner)}]
+      dict for {name n} $pick {
+        lassign [dict get $spans($corner) $name] clo chi
+        set lo [expr {min($lo, $clo + $n * $step($corner))}]; set hi [expr {max($hi, $chi + $n * $step($corner))}]
+      }
+      set spread($corner) [expr {$hi - $lo}]
     }
-    lappend out [list $name $best [format %.1f $gs] [format %.1f $gf]]
+    set v [expr {max($spread(ss), $spread(ff))}]
+    if {$best eq "" || $v < [lindex $best 0] - 0.5} { set best [list $v $p $pick $spread(ss) $spread(ff)] }
+  }
+  lassign $best - p pick sss sff
+  for {set i 0} {$i < $p} {incr i} { pob_delay_stage [list spine_root/A] $master }
+  set out [list [list spine $p [format %.1f $sss] [format %.1f $sff]]]
+  dict for {name n} $pick {
+    set loads [lindex [lsearch -inline -index 0 $roots $name] 3]
+    for {set i 0} {$i < $n} {incr i} { pob_delay_stage $loads $master }
+    for {set i 0} {$i < -$n} {incr i} {
+      pob_remove_stage [lindex $chain($name) end]
+      set chain($name) [lrange $chain($name) 0 end-1]
+    }
+    lappend out [list $name $n]
   }
   return $out
 }
