@@ -35,6 +35,13 @@ foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $l
 
 set pairs [pob_timing_report eco_in [pob_top_classes]]
 
+# flops of one partition, from its synthesis counts
+proc pob_part_flops {file} {
+  set f [open $file]; set text [read $f]; close $f
+  if {![regexp -line {^flops (\d+)$} $text -> n]} { error "eco: no flop count in $file" }
+  return $n
+}
+
 # Each net's pins and their places, to find the nets that the repair touches.
 proc pob_net_pins {} {
   set d [dict create]
@@ -69,6 +76,29 @@ if {[pob_env POB_ECO_CLOCK 1]} {
   foreach b [lrange $balance 1 end] { lappend pairs [lindex $b 0]_stages_added [lindex $b 1] }
   pob_hold_clock_tree 1
 }
+
+# Stages added by hand to named clusters (POB_ECO_STAGES: feed net and
+# count), where the paths between two clusters want a skew that the
+# rebalance does not see.
+set extra [pob_env POB_ECO_STAGES {}]
+if {[llength $extra]} {
+  set ::spine_insts {}
+  pob_hold_clock_tree 0
+  set found [pob_cluster_find]
+  foreach {net n} $extra {
+    set r [lsearch -inline -index 0 $found $net]
+    if {$r eq ""} { error "eco: no cluster with feed net $net" }
+    for {set i 0} {$i < $n} {incr i} { pob_delay_stage [lindex $r 3] $::LVL(dly_buf) }
+    lappend pairs ${net}_stages_added_by_hand $n
+  }
+  pob_hold_clock_tree 1
+}
+
+# ports held to the flat mean as well
+set ::POB_FLAT_GAP [pob_flat_gap [dict create ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib] \
+  [pob_part_flops $P/synth_counts.txt]]
+lappend pairs eco_flat_gap_ps [join [lmap g $::POB_FLAT_GAP {format %.1f $g}] /]
+pob_top_flow_constraints 1
 
 repair_design
 repair_timing -setup

@@ -113,13 +113,18 @@ if {$mode eq "func"} {
 } else {
     foreach k {gc_in gc_out clk_in clk_out scan_in scan_out reg_in reg_out} { set d($k) 5000 }
 }
+# The ECO may also hold the clk ports to the block's flat mean, which the
+# partitions' flops pull away from the top's own (POB_FLAT_GAP: output max
+# and min, input max and min, ps, each only ever harder).
+lassign {0 0 0 0} out_max out_min in_max in_min
+if {[info exists ::POB_FLAT_GAP]} { lassign $::POB_FLAT_GAP out_max out_min in_max in_min }
 foreach k {gc_in clk_in scan_in} {
-    set_input_delay {*}$at_clk -max $d($k) [set $k]
-    set_input_delay {*}$at_clk -min $dmin_clk [set $k]
+    set_input_delay {*}$at_clk -max [expr {$d($k) + $in_max}] [set $k]
+    set_input_delay {*}$at_clk -min [expr {$dmin_clk - $in_min}] [set $k]
 }
 foreach k {gc_out clk_out scan_out} {
-    set_output_delay {*}$at_clk -max [expr {$d($k) - $late_clk}] [set $k]
-    set_output_delay {*}$at_clk -min [expr {-$dmin_clk}] [set $k]
+    set_output_delay {*}$at_clk -max [expr {$d($k) - $late_clk + $out_max}] [set $k]
+    set_output_delay {*}$at_clk -min [expr {-$dmin_clk - $out_min}] [set $k]
 }
 set_input_delay {*}$at_reg -max $d(reg_in) $reg_in
 set_input_delay {*}$at_reg -min $dmin_reg $reg_in

@@ -541,3 +541,21 @@ proc pob_cluster_rebalance {libs master} {
   }
   return $out
 }
+
+# Gaps (ps) between the block's flat mean arrival, which counts the
+# partitions' flops, and the top's own mean, as the clk ports' delays take
+# them (func.sdc, POB_FLAT_GAP): {output_max output_min input_max input_min}.
+proc pob_flat_gap {libs part_flops} {
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner {ss ff} {
+    set top [dict values [dict get $sinks $corner]]
+    set n [llength $top]
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / double($n)}]
+    set np [expr {$part_flops * [llength [get_cells -filter "ref_name == pob_part" *]]}]
+    set part [pob_part_window_mid [dict get $libs $corner] $corner]
+    set flat($corner) [expr {($np * $part + $n * $top_mean) / double($np + $n)}]
+    set gap($corner) [expr {$flat($corner) - $top_mean}]
+  }
+  return [list [expr {max(0.0, -$gap(ss))}] [expr {max(0.0, $gap(ff))}] \
+    [expr {max(0.0, $gap(ss))}] [expr {max(0.0, -$gap(ff))}]]
+}

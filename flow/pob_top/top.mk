@@ -77,11 +77,12 @@ $(TB)/images.done: $(TB)/images.key
 # final.v and final.gds.
 TOP_SO  ?= build/so/pob_top_full
 ECO_CLOCK ?= 1
+ECO_STAGES ?=
 PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
 top-eco: $(TB)/route.done
 	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_ECO_CLOCK=$(ECO_CLOCK) \
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_ECO_CLOCK=$(ECO_CLOCK) POB_ECO_STAGES="$(ECO_STAGES)" \
 	  $(LAYPNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
 	@cat $(TB)/reports/eco_summary.txt
 
