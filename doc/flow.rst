@@ -401,19 +401,15 @@ cluster pins spread), unless a line names an earlier run.
 
 - Synthesis as for the partition, with pob_part a black box: 17,191 cells,
   8,518 flops, 180 clock gates (``top-synth``).
-- The partition's abstract obstructs M1 to M5 over its whole outline, over
-  its own pins too. The top reads a copy (``flow/pob_top/abstract.tcl``,
-  ``build/pob_top/base/pob_part_top.lef``). Its M5 obstruction has one notch
-  a north or south pin: the pin's 0.3 um depth, one track wide, open to the
-  outside. Its M4 obstruction stands 0.3 um back from the east and west
-  edges, where the dense M4 pins stand. With the partition's own abstract the
-  gcN_* wires could reach their pins only by vias from M6: 10,580 routing
-  violations along the partitions' north edges. An earlier copy pulled the
-  M5 obstruction back 0.3 um along the whole north and south edges; a reset
-  wire of the south band then ran in that band over u_part2's own metal
-  (sign-off, lvs: one short). Notches on M4 too left 1,107 spacing
-  violations against the obstruction (spaced as wide metal) and 669 shorts
-  by vias from the M4 pins into the M5 obstruction.
+- The top reads the partition's own abstract (``build/pob_part/base/pob_part.lef``),
+  the one that sign-off reads. Over each partition the floorplan adds the
+  top's own routing blockages on M1 to M5, the partition's layers. Along
+  each edge where the partition has pins on a layer (M5 north and south, M4
+  east and west) a band of 1 um stays open on that layer, and the
+  partition's abstract with its pins opened covers the rest of the band. An
+  earlier copy of the abstract in the top flow, with the pins notched open,
+  let the router reach pins that sign-off's check, on the partition's own
+  abstract, found blocked (125 faults at the pin edges).
 - Die 1,218.672 x 144.72 um (aspect 8.42): west end 19.872 um, eight
   partitions in one row with 8.208 um channels and a 9.936 um centre
   channel (``u_part3`` to ``u_part4``, both drain buses), east end 6.048 um,
@@ -431,11 +427,11 @@ cluster pins spread), unless a line names an earlier run.
   ``u_part4`` the buses found room on M6 and M7.
 - Power: rails on M1 and M2 and straps on M5 for the top's own cells; M6
   straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 5.4 um pitch)
-  over the whole strip, M7 as supply pins. At a 10.8 um M7 pitch sign-off
-  read 1.18% of static drop on VDD, nearly all of it along the one M6 strap
-  of each partition that carries the partition's current (2.1 mA through
-  each M6-M7 via), against the top's DR-10 share of 1.0%. Each partition's M5 straps join the
-  M6 straps that cross it; the M6 to M7 cuts stand 0.078 um apart.
+  over the whole strip, M7 as supply pins; over each partition the M6
+  straps stand every 2.7 um (the partition's macro grid). The pitch, the
+  tracks it leaves for the drain buses and the reason are derived in the
+  proposed frozen outline, section Top power grid. The M6 to M7 cuts stand
+  0.078 um apart.
 - Pins: each gcN_* pin stands on M5 right above its partition pin, so that
   its wire runs straight down the north gap. The rest by edge: the
   assignment link at the north centre; the raster output at the south
@@ -461,29 +457,29 @@ cluster pins spread), unless a line names an earlier run.
 13.2 Clock tree (``top-cts``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- The clock plan (spine, taps, trunk rule, register clusters and their
+  latencies) is derived in the proposed frozen outline, section Top clock.
+  The stage builds it in this order (``flow/pob_top/spine.tcl``).
+- The partitions' clock pins come off the clock net. The loads of ``clk``
+  are split into 20 clusters by place, each with a root buffer at its
+  centre that is held while the tree builder makes each cluster's tree.
+  What the builder puts between the ``clk`` pin and the cluster roots is
+  then removed.
+- The spine: BUFx16f root, first and second levels and a tap under each
+  partition clock pin, on M6 and M7 under the rule ``clk_trunk``
+  (``create_ndr`` at twice the spacing, ``assign_ndr`` on each spine net).
+  The clusters' trunk: a BUFx16f beside the root and a feed buffer under
+  each cluster, which takes the place of the cluster's root.
+- Delay stages (BUFx4) ahead of each cluster's tree, in three rounds, for
+  the least of the larger SS or FF miss from the middle of the partitions'
+  window. Then every cell and net of the clock tree is held
+  (``set_dont_touch``): repair otherwise sized the trees' buffers for data
+  paths and moved a cluster by 54 ps.
 - The tree builder, given the partitions as sinks with their views' clock
-  tree path (about 340 ps at SS), balanced them inside the top's tree: 475 to
-  496 ps to the partition pins and 832 ps to the top's registers. So the
-  partitions' clock pins leave the builder's net (``flow/pob_top/spine.tcl``).
-  The builder's tree (RVT buffers, 30 ps skew bound) serves the top's
-  registers and clock gates, and the reg_clk tree.
-- The partitions take a spine of their own: a binary tree of buffers in the
-  south band, root beside the ``clk`` pin, equal in wire at each level, a
-  BUFx6f repeater every 50 um and a BUFx16f driving each pair of pins. The
-  spine scales from FF to SS as buffers do (0.53), like the top's tree and
-  the partition's (0.54 to 0.57); one of unrepeated wires was faster at SS
-  (376 ps) but scaled as wire (0.64), and the top balanced at FF then ran
-  94 ps late at SS.
-- Balance at FF: a chain of BUFx4 ahead of the top's root (9 stages) puts
-  the top's mean register on the partitions' latest flop (the view's max
-  clock tree path at the pin's slew; offset 0). The gcN_* inputs pass to the
-  partitions with a least delay of 0 from the top's mean, so they want the
-  top late; the drain buses want it early. Before the port buffers the
-  offset was 40 ps and the merge's eight input register banks hung two
-  buffers up the tree; the top's registers then spread over 142 ps at SS.
-  With the port buffers neither is needed (route stage: setup +13.9 ps,
-  hold +9.4 ps at FF, against +5.0 and +5.7 ps with an offset of 25 ps and
-  the early banks).
+  tree path, had balanced them inside one tree of the top: 475 to 496 ps to
+  the partition pins and 832 ps to the top's registers. A single tree over
+  the strip with a delay chain ahead of it, balanced at FF, later overshot
+  by about 75 ps at SS: 160.7 ps of flat spread at SS and 120.0 ps at FF.
 - The top's chains are stitched again in the order of the tree's leaves
   (``flow/pob_top/restitch.tcl``): by location, 1,837 shift paths missed hold
   at FF; by leaf, 80. Each synchroniser's first stage stands right before
@@ -492,13 +488,13 @@ cluster pins spread), unless a line names an earlier run.
   arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
   delays are on clk), setup and hold repair at SS and FF. Hold repair may
   take the kit's HB1xp67 to HB4xp67.
-- Figures (``reports/cts_clock.txt``): partition pins 461 to 464 ps at SS,
-  253 to 256 ps at FF; the top's registers 794 to 827 ps at SS (mean 808.5),
-  430 to 475 ps at FF (mean 444.7); port registers within 5.1 ps of the mean
-  at SS, 6.3 ps at FF. Over the top's registers and the partitions' sinks
-  (the views' min and max clock tree paths, SRAM pins among them) 688 to
-  827 ps at SS, 381 to 475 ps at FF. After repair: 33,573 cells, SS setup
-  WNS +37.6 ps, FF hold +7.9 ps.
+- Figures on estimated wires (``reports/cts_clock.txt``, planned-tree
+  partition): partition pins 364 to 366 ps at SS, 233 to 235 ps at FF; the
+  top's registers 515 to 609 ps at SS, 266 to 364 ps at FF; port registers
+  within 11.4 ps of the mean at SS, 12.5 ps at FF. After repair: 37,575
+  cells, SS setup WNS +17.8 ps, FF hold +9.3 ps. The estimates put the
+  pins 45 to 55 ps later and the clusters in the merge 40 to 110 ps earlier
+  than the routed wires do, so the clock stage's balance is only a start.
 
 13.3 Route (``top-route``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,16 +510,13 @@ cluster pins spread), unless a line names an earlier run.
   fill with every Vt's filler, then ``final.odb``, ``final.def``,
   ``final.v`` and ``final.gds``, the last with the partition's routed GDS
   as the cell of each ``u_partN``.
-- Result: 0 routing violations, 0 wiring faults, 38,567 cells, SLVT 5.6%;
-  extracted, SS setup WNS +21.5 ps, hold +13.9 ps at SS and -0.7 ps at FF,
-  left to the ECO.
-- The router works on the top's copy of the abstract; sign-off's routing
-  check reads the partition's own, whose obstructions cover its pins and
-  stand 0.023 um past its edges. A run on the 23.76 um band found 133
-  violations there (108 M4 spacing and 8 M4 shorts at the east and west
-  pin edges, 16 M5 shorts at the south pins, 1 end of line): top wires that
-  reach a pin through the copy's openings, or run beside the edge within
-  the own abstract's spacing.
+- Result on the planned-tree partition: 0 routing violations, 0 wiring
+  faults, 40,601 cells, SLVT 3.3%; extracted, SS setup WNS +29.0 ps, hold
+  -22.7 ps at SS and +3.2 ps at FF, left to the ECO. 25 edges over the
+  adjusted capacity, none over the full one. The rule ``clk_trunk`` routes
+  with 13 um of its wire tapered at pins.
+- The router works on the partition's own abstract and the top's
+  blockages, as sign-off's routing check does.
 - The top's chains, traced through the final DEF: seven of 1,205 flops on
   clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
 
@@ -531,13 +524,34 @@ cluster pins spread), unless a line names an earlier run.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make top-eco TOP_SO=build/so/pob_top_timing``: the routed top repaired
-  on sign-off's parasitics (SS and FF), new and resized cells placed with
-  the rest locked, the touched nets' wires destroyed and routed again, fill,
-  the final files again. The ECO rewrites ``final.odb``: it runs once on a
-  routed layout. On the 25.92 um band sign-off read hold at FF -8.2 ps on 7
-  drain-bus ends, and 8 slew and 2 capacitance misses on hold cells, before
-  it; after it the flow reads setup +17.8 ps at SS and hold +16.6 ps at FF
-  (1,388 cells added, 2,032 nets routed again, 0 violations).
+  on sign-off's parasitics (SS and FF). In the first round on a routed
+  layout the clock's delay stages are set again on those parasitics
+  (proposed frozen outline, section Top clock): stages ahead of the spine's
+  root and, for each cluster, stages added or taken out, for the least of
+  the larger SS or FF spread. ``ECO_CLOCK=0`` leaves them in later rounds,
+  and ``ECO_STAGES="FEED_NET N ..."`` adds stages to a named cluster, where
+  the paths between two clusters want a skew that the spread does not see.
+- The clk ports are then held to the block's flat mean as well as to the
+  top's own: the flat mean counts the partitions' flops (43,424 of 51,859
+  registers), which stand early of the top's registers at SS and late at
+  FF. The gap, estimated from the partition pins, the views' clock tree
+  paths and the flop counts, makes the outputs' setup at SS and their hold
+  at FF harder in the flow's constraints (``POB_FLAT_GAP``, which
+  sign-off never sets; 17.8 ps and 29.0 ps on the final layout).
+- Then limits, setup and hold repair, new and resized cells placed with the
+  rest locked, the touched nets' wires destroyed and routed again, fill,
+  the final files again. The ECO rewrites ``final.odb``.
+- On the planned-tree partition three rounds ran: the first on sign-off's
+  parasitics of the route (``build/so/pob_top_timing``): 1 stage ahead of
+  the root, 11 clusters a stage less, 1 a stage more, 6,213 nets routed
+  again; flat spread 83.8 ps at SS and 81.1 ps at FF, setup -3.5 ps
+  (``gc6_crd[1]``) and hold -6.9 ps at FF (``ras_data[112]``). The second
+  (``ECO_CLOCK=0``) on the parasitics of that layout
+  (``build/so/pob_top_eco1``) left 25 setup ends in ``u_asg`` at -15.9 ps,
+  launched 105 ps late of cluster ``top_clk_c3``; the third added 2 stages
+  to that cluster (``ECO_STAGES="top_clk_c3_feed_n 2"``), 426 nets routed
+  again, flow setup -2.8 ps at the ``gcN_crd[1]`` outputs with the flat
+  gap in, hold +15.2 ps at FF.
 - ``make top-flat TOP_SO=... PART_SO=...``: the top's and the partition's
   final netlists (each sign-off run's ``layout/final.v``) linked flat, each
   level's SPEF read for SS and FF, the partition's at each ``u_partN``; setup

@@ -74,3 +74,124 @@ aspect                  8.42        the requirements' strip of about 9:1
   pin layer), M6 every 5.4 um; each partition's M5 straps join the M6 straps
   that cross it.
 - Pins of the top by edge as the architecture's Floorplan gives them.
+
+3. Top power grid
+-----------------
+
+Each partition draws its current from the top through its own M5 straps
+(VDD and VSS, 0.12 um wide, every 5.4 um across its 141.696 um width, 27 of
+each). The top's M7 straps (0.544 um, every 5.4 um over the whole strip) are
+the supply pins. The top's M6 straps (0.288 um, VDD and VSS 0.384 um apart)
+join the two: every crossing of a partition M5 strap and a top M6 strap of
+the same net carries one M5 to M6 via of two cuts.
+
+The static drop of the top is set by those vias near the point where the
+partition's current enters. With M6 every 5.4 um the whole drop of a
+partition came to 1.24% (sign-off, ir), above the top's DR-10 share of
+1.0%, and 0.96 mA passed each via of the M6 straps nearest that point.
+Over the partitions the M6 straps therefore stand every 2.7 um: the core
+grid's places and one midway between them, drawn by the partition's macro
+grid. Every M5 strap of a partition then meets M6 of its net 42 times over
+the partition's height instead of 21, and each via carries half the
+current.
+
+=====================================  ==========  =============================
+quantity                               value       arithmetic
+=====================================  ==========  =============================
+M6 tracks over a partition             1,788       114.48 / 0.064
+tracks taken by one VDD/VSS pair       12          (0.288 + 0.096 + 0.288
+                                                   + 2 x 0.032) / 0.064, up
+pairs over a partition                 42          114.48 / 2.7
+tracks taken by the grid               504         42 x 12
+tracks left for signals                1,284       72% of the tracks
+widest demand, over u_part3            945         the centre-edge pins of
+                                                   u_part0 to u_part2, 3 x 315
+demand against the tracks left         74%         (82% with the router's
+                                                   10% kept back on M6)
+=====================================  ==========  =============================
+
+Over the partitions M1 to M5 belong to the partition, so M6 is the only
+layer that the drain buses, grants and announcements can take along the
+strip there (M7 runs across it). The 315 pins of each partition's
+centre-facing edge (drain data 256, sideband 16, grant and announcement 30,
+configuration, status and drain stop 13) are the widest demand, and it
+stands highest over u_part3 and u_part4, which the buses of three
+partitions cross.
+
+4. Top clock
+------------
+
+The clock enters at the ``clk`` pin at the south centre. The top carries it
+as one structure to the eight partition clock pins and to its own 8,435
+registers on ``clk``. The partitions' flops set the block's window, since
+they are 43,424 of the 51,859 registers; the top's registers are put in
+that window at SS and FF together.
+
+Spine
+~~~~~
+
+The spine is a binary tree of BUFx16f cells 9 um above the south edge: the
+root beside the ``clk`` pin, a first-level buffer midway between the clock
+pins of each half, a second-level buffer midway between the clock pins of
+each pair, and a tap buffer right under each partition clock pin. The runs
+are equal at each level, so the eight pins are matched by construction.
+
+=================================  ===========  ============================
+run                                length (um)  from
+=================================  ===========  ============================
+root to first level                259          pin x of u_part0 to u_part7
+first to second level              150          one partition pitch
+second level to tap                75           half a partition pitch
+tap to partition clock pin         17           spine height to the
+                                                partitions' south edge
+=================================  ===========  ============================
+
+The spine's nets, and the clusters' trunk below, run on M6 and M7 under the
+rule ``clk_trunk``: twice the layer's spacing at the layer's width. The
+kit's width table on M6 and M7 has 0.032, 0.16 and 0.288 um but no double
+width. A 0.064 um rule was written by the router at 0.032 um throughout,
+without its spacing, and a 0.16 um rule left 12 faults at its jogs and vias
+(try runs of the route stage). The doubled spacing takes most of the
+coupling off the 259 um runs, whose wire sets the spine's delay. Without
+repeaters on the runs, and with a tap under each pin, the pins see 15 ps of
+slew.
+
+Register clusters
+~~~~~~~~~~~~~~~~~
+
+The top's registers are split into 20 clusters by place (k-means over the
+clock pins and clock gates on ``clk``, each weighted by the registers
+behind it). The tree builder makes each cluster's tree from a root buffer
+at the cluster's centre (RVT buffers, 30 ps skew bound, 60 ps slew at the
+registers). The trees come out 90 to 440 ps deep at SS, as deep as the
+clock gates and their fanout make them. A cluster therefore takes the
+clock from a trunk of its own beside the spine's root: a BUFx16f on the
+``clk`` pin's net, and a feed buffer under each cluster that takes the
+place of the cluster's root. Hung on the spine's taps, the clusters came up
+to 150 ps late, and their load moved the pins from 310 to 394 ps (run of
+the clock stage).
+
+Delay stages (BUFx4) stand ahead of each cluster's tree. The clock stage
+chooses their number on estimated wires, so that the larger of the SS and
+FF misses from the middle of the partitions' window (the mean pin arrival
+and the middle of the view's clock tree paths at the pins' slew) is least.
+The ECO chooses again on sign-off's parasitics: a number of stages ahead of
+the spine's root, which moves all eight partitions, and stages added to or
+taken from each cluster, to make the larger of the SS and FF spreads over
+every register least. Routing adds 40 to 110 ps to the clusters' trees in
+the merge at SS, more than the estimates foretell, so only the ECO's
+choice holds.
+
+The two sides do not scale alike from SS to FF. The partitions' flops come
+through the spine, whose long runs are wire, and the partition's own tree,
+at 0.62 to 0.64 of their SS arrival at FF; the top's clusters are cells on
+short wires, at 0.55. No balance holds both corners; the ECO's choice
+leaves the top's registers late of the partitions at SS and early at FF by
+about the same amount.
+
+The clock plan leaves the architecture's insertion budget of 250 ps to a
+partition clock pin at SS: the pins see 309 to 320 ps after the route and
+341 to 352 ps once the ECO's stage ahead of the root stands (try layout on
+the partition of the planned tree). The four cells and the 259 um and
+150 um runs at the layer's width take that long; the spread over the block,
+which the requirements bound, is met.
