@@ -15,33 +15,39 @@ specification.
 file under ``flow/<level>/`` and saves its database under
 ``build/<level>/base/``.
 
-=================  ============================================  ==========
-target             what it does                                  tool
-=================  ============================================  ==========
-``part-synth``     ``flow/pob_part/synth.tcl``                   gatesyn
-``part-floorplan`` ``flow/pob_part/floorplan.tcl``               laypnr
-``part-place``     ``flow/pob_part/place.tcl``                   laypnr
-``part-groute``    ``flow/pob_part/groute.tcl``                  laypnr
-``part-dr8``       ``flow/common/check_channels.tcl``            tclsh
-``part-cts``       ``flow/pob_part/cts.tcl``                     laypnr
-``part-route``     ``flow/pob_part/route.tcl``                   laypnr
-``part-eco``       ``flow/pob_part/eco.tcl``, after sign-off     laypnr
-``part-views``     ``flow/pob_part/views.tcl``, once a corner    laypnr
-``part-images``    ``flow/common/image.tcl``,                    openroad,
-                   ``flow/common/congestion_map.tcl``            tclsh
-``part-sizing``    ``flow/common/sizing.tcl``                    gatesyn
-``top-synth``      ``flow/pob_top/synth.tcl``                    gatesyn
-``top-floorplan``  ``flow/pob_top/floorplan.tcl``                laypnr
-``top-place``      ``flow/pob_top/place.tcl``                    laypnr
-``top-cts``        ``flow/pob_top/cts.tcl``                      laypnr
-``top-route``      ``flow/pob_top/route.tcl``                    laypnr
-``top-eco``        ``flow/pob_top/eco.tcl``, after sign-off      laypnr
-``top-flat``       ``flow/pob_top/flat_sta.tcl``, after both     laypnr
-                   levels' sign-off runs
-``top-images``     ``flow/common/image.tcl``,                    openroad,
-                   ``flow/pob_top/congestion_map.tcl``           tclsh
-``top-excerpts``   ``doc/reports/pob_top/*.txt``                 make
-=================  ============================================  ==========
+=======================  ===========================================  ============
+target                   what it does                                 tool
+=======================  ===========================================  ============
+``part-synth``           ``flow/pob_part/synth.tcl``                  gatesyn
+``part-floorplan``       ``flow/pob_part/floorplan.tcl``              laypnr
+``part-place``           ``flow/pob_part/place.tcl``                  laypnr
+``part-groute``          ``flow/pob_part/groute.tcl``                 laypnr
+``part-dr8``             ``flow/common/check_channels.tcl``           tclsh
+``part-cts``             ``flow/pob_part/cts.tcl``                    laypnr
+``part-route``           ``flow/pob_part/route.tcl``                  laypnr
+``part-eco``             ``flow/pob_part/eco.tcl``, after sign-off    laypnr
+``part-views``           ``flow/pob_part/views.tcl``, once a corner;  place and
+                         ``flow/common/check_abstract.tcl``           route, tclsh
+``part-classes``         ``flow/pob_part/classes.tcl``, after a       place and
+                         sign-off run                                 route
+``part-abstract-check``  ``flow/common/check_abstract.tcl`` on the    tclsh
+                         partition's abstract
+``part-abstract-test``   the same on ``tests/cases/abstract``         tclsh
+``part-images``          ``flow/common/image.tcl``,                   openroad,
+                         ``flow/common/congestion_map.tcl``           tclsh
+``part-sizing``          ``flow/common/sizing.tcl``                   gatesyn
+``top-synth``            ``flow/pob_top/synth.tcl``                   gatesyn
+``top-floorplan``        ``flow/pob_top/floorplan.tcl``               laypnr
+``top-place``            ``flow/pob_top/place.tcl``                   laypnr
+``top-cts``              ``flow/pob_top/cts.tcl``                     laypnr
+``top-route``            ``flow/pob_top/route.tcl``                   laypnr
+``top-eco``              ``flow/pob_top/eco.tcl``, after sign-off     laypnr
+``top-flat``             ``flow/pob_top/flat_sta.tcl``, after both    laypnr
+                         levels' sign-off runs
+``top-images``           ``flow/common/image.tcl``,                   openroad,
+                         ``flow/pob_top/congestion_map.tcl``          tclsh
+``top-excerpts``         ``doc/reports/pob_top/*.txt``                make
+=======================  ===========================================  ============
 
 - ``make part`` runs the partition to its routed layout, views, pictures and
   the DR-8 check;
@@ -196,8 +202,10 @@ and the chains they need (``top_chains_needed``).
   derates and uncertainty as the constraints give them; clocks ideal.
   ``reports/place_classes.txt`` gives the worst setup slack at SS and hold at
   FF by class: pointer chase (to the SRAM address pins), drain read (from the
-  SRAM read data), grant wire, drain wire, and the other ports. The worst
-  path of each class stands in ``reports/place_path_<class>_ss.txt``.
+  SRAM read data), ingress and CAM (register to the ingress registers),
+  credit (register to the credit registers), grant wire, drain wire, and the
+  other ports. The worst path of each class stands in
+  ``reports/place_path_<class>_ss.txt``.
 
 7. Partition global route (stage 5): the DR-8 check
 ----------------------------------------------------
@@ -229,34 +237,41 @@ and the chains they need (``top_chains_needed``).
   in the flow only: sign-off holds ``scan_en`` constant in both modes.
 - Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), not at
   the platform's 51 ohm/um.
+- Clock gates first. The ingress, write-stage and drain registers sit behind
+  one gate apiece, up to 276 registers spread over the whole north band. A
+  gate that drives more than 24 registers is copied, one copy for each
+  cluster of at most 24 of its registers (k-means on their places), on the
+  same clock, enable and test enable (``pob_clone_gates``,
+  ``flow/common/clock.tcl``): 83 copies, 493 gates. Every gate becomes SLVT,
+  and a gate that drives 6 or more registers becomes ``ICGx4``, which drives
+  them with no buffer behind it. Sign-off's equivalence check proves clock
+  gates as enables and accepts the copies.
 - The four SRAM clock pins come off the clock net before the tree, so that the
   builder puts them on no macro tree of their own. After the tree each hangs,
-  through a ``BUFx4`` of its own beside its pin, on the nearest tree net that
-  drives clock gates or ungated registers (never a net behind a gate). At SS
-  the ``_lo`` pair is clocked 23 ps after the register mean (321 ps) and the
-  ``_hi`` pair 84 ps before it, whose nearest nets drive clock gates (NB=48,
-  clock stage). The early pair eases the SRAMs' 50 ps of hold; the pointer
-  chase keeps 105 ps of setup at SS on the final layout.
-- The tree: RVT buffers (``BUFx4`` to ``BUFx16f``, root ``BUFx16f``), skew
-  bounded to 20 ps so that the builder spends none on data paths, slew at the
-  register clock pins aimed at 48 ps at SS.
+  through an SLVT ``BUFx8`` of its own beside its pin, on the ungated tree
+  net two levels above the gates nearest to it. At SS they are clocked
+  within 8 ps of the register mean.
+- The tree: SLVT buffers (``BUFx4`` to ``BUFx24``, root ``BUFx24``), a
+  non-default rule on the root nets, skew bounded to 10 ps so that the
+  builder spends none on data paths, slew at the register clock pins aimed
+  at 48 ps at SS.
 - Then ``::clock_tree_built`` is 1 and the constraints are read again: the
   port delays count from the mean clock arrival at the registers (signoff's
-  helper). Repair: limits (this builds the ``scan_en`` tree, 242 buffers,
-  fanout 49 at most), setup, hold at SS and FF together with 4 ps in hand,
+  helper). Repair: limits (this builds the ``scan_en`` tree, 260 buffers,
+  fanout 46 at most), setup, hold at SS and FF together with 4 ps in hand,
   detailed placement, setup and hold once more, detailed placement.
 - ``reports/cts_clock.txt`` gives, at each corner, the insertion at the
   registers (least, mean, largest), the SRAM clock arrivals, the port
   registers' largest offset from the mean, the clock slew and
   ``report_clock_skew``.
-- Insertion misses the architecture's 200 ps inside a partition at SS: 312 ps
-  mean and 334 ps largest by sign-off (NB=48). The builder makes 8 to 9
-  levels whatever it is given: 5 buffers to the clock gates, the gate, 2
-  buffers after it, about 40 ps a stage at SS. Tried on the same placement:
-  RVT 308 to 347 ps mean over slew, skew, cluster, buffer-distance and effort
-  settings; clock gates cloned to 24, 48 or 64 registers each, 316 to 343 ps;
-  LVT buffers 260 ps, SLVT 240 ps. Each 100 ps of insertion costs about 10 ps
-  of every port path to the 5% derates on the two clock paths.
+- Insertion at SS is 187.5 to 206.6 ps, mean 196.1 ps, and 122.1 to
+  137.8 ps at FF (``make part-cts``), against the 200 ps that the project
+  specification (section Clocking) allows inside a partition. With RVT
+  buffers and one gate for each register bank the builder made 8 to 9
+  levels, 289 to 307 ps: five buffers to the gates, the gate, two buffers
+  behind it, about 40 ps a stage at SS. LVT buffers gave 258 ps, SLVT
+  224 ps, and copied gates with RVT buffers 327 ps. The trials stand in
+  ``runs/part_cts_planned.rst``.
 
 9. Partition route (stage 7)
 ----------------------------
@@ -309,6 +324,10 @@ and the chains they need (``top_chains_needed``).
 - On the NB=48 layout with dense north pins: 90 padding buffers off, 90 nets
   routed again, no violation; sign-off setup at SS from -4.7 ps to +3.2 ps,
   hold at FF 7.3 ps.
+- On the layout with the planned clock tree (``make part-signoff``): sign-off
+  read one hold miss at FF before the ECO (``gc_data[250]``, -0.9 ps), no
+  padding came off, 199 nets were routed again, and sign-off then read
+  +59.0 ps of setup at SS and +6.3 ps of hold at FF.
 - The flow times the scan ports' paths in functional mode with scan_en free,
   which sign-off never does (scan_en is held in both modes); its worst
   setup and hold ends there (``scan_in[0]`` to the first flop of chain 0)
@@ -319,8 +338,23 @@ and the chains they need (``top_chains_needed``).
 
 - From the final layout, on extracted wires, with the tree built (clocks
   propagated, so the model carries the partition's clock latency).
-- A LEF abstract (``pob_part.lef``): pins, the M5 supply straps, and M1 to M5
-  obstructed over the outline.
+- A LEF abstract (``pob_part.lef``), the one that the top routes on and
+  signs off with: pins, the M5 supply straps, and each layer obstructed
+  inside the outline. At every signal pin a slot stays open on the pin's
+  layer from the edge inward, 0.072 um wider than the pin on each side and
+  0.072 um deeper, since the router spaces a wire from a large obstruction
+  as from wide metal. Slots closer than that merge, so each row of east M4
+  pins (0.096 um pitch) opens as one slot. The layout's metal inside a slot
+  is obstructed as drawn, except the pin's own net on its track
+  (``flow/pob_part/abstract.tcl``). The stock abstract covered every pin and
+  stood 0.023 um past the north and south edges.
+- ``flow/common/check_abstract.tcl`` then reads the abstract alone and fails
+  on an obstruction past the outline, a signal pin off the edges, or an
+  obstruction on a pin's layer within 0.024 um of the pin's way in from the
+  edge. ``make part-abstract-test`` runs it on a good and a bad case
+  (``tests/cases/abstract``). Note that the layout's own supply metal stands
+  up to 0.023 um past the north edge (the rail-to-strap via stacks) and
+  0.009 um past the south edge, and the abstract's supply pins 0.009 um.
 - Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_TT.lib``,
   ``pob_part_FF.lib``): with several corners loaded every view takes the slow
   clock-to-output.
@@ -333,11 +367,27 @@ and the chains they need (``top_chains_needed``).
 12. Partition sign-off
 ----------------------
 
-- ``signoff run signoff/pob_part.toml --out build/so/pob_part_full``, one whole
-  run at a time (about 13 minutes at NB=48); between layouts
-  ``--only slack,electrical,clocks --out build/so/pob_part_timing``.
+- ``make part-signoff`` rebuilds the partition from committed files, runs
+  sign-off's timing for its parasitics, the ECO on them, the views, the
+  whole sign-off (``build/signoff/pob_part-base``) and the class report. On
+  a machine that runs several sign-offs, ``SIGNOFF_LOCK=FILE`` makes each
+  sign-off run wait for the lock.
+- ``make part-classes SO=FOLDER`` reads the final database with that sign-off
+  run's parasitics and the functional constraints as sign-off reads them,
+  and writes ``reports/classes.txt``: for each class (those of the
+  placement stage, and the link read from the link table's entries to the
+  drain, the first half of the pointer chase) the worst setup path at
+  SS and hold path at FF, and beside each the flow's and sign-off's worst
+  slack at its endpoint. It stops when a driver has no parasitics, which
+  means that the run read another layout. Register paths and input ports
+  agree with sign-off within 4.5 ps. Output ports read 13 to 21 ps worse in
+  the flow: its timer takes the reference register's clock as a capture
+  clock (early arrival and reconvergence credit for setup, late for hold),
+  sign-off's the late arrival with no credit for setup and the early one for
+  hold (``runs/part_correlation.rst``). The flow is left pessimistic there.
 - ``doc/reports/pob_part/`` holds short excerpts, each headed by the command
-  that made it: timing, clock, DR-8 channels and the sign-off verdict.
+  that made it: timing, clock, classes, DR-8 channels and the sign-off
+  verdict.
 
 13. Top
 -------
@@ -351,19 +401,15 @@ cluster pins spread), unless a line names an earlier run.
 
 - Synthesis as for the partition, with pob_part a black box: 17,191 cells,
   8,518 flops, 180 clock gates (``top-synth``).
-- The partition's abstract obstructs M1 to M5 over its whole outline, over
-  its own pins too. The top reads a copy (``flow/pob_top/abstract.tcl``,
-  ``build/pob_top/base/pob_part_top.lef``). Its M5 obstruction has one notch
-  a north or south pin: the pin's 0.3 um depth, one track wide, open to the
-  outside. Its M4 obstruction stands 0.3 um back from the east and west
-  edges, where the dense M4 pins stand. With the partition's own abstract the
-  gcN_* wires could reach their pins only by vias from M6: 10,580 routing
-  violations along the partitions' north edges. An earlier copy pulled the
-  M5 obstruction back 0.3 um along the whole north and south edges; a reset
-  wire of the south band then ran in that band over u_part2's own metal
-  (sign-off, lvs: one short). Notches on M4 too left 1,107 spacing
-  violations against the obstruction (spaced as wide metal) and 669 shorts
-  by vias from the M4 pins into the M5 obstruction.
+- The top reads the partition's own abstract (``build/pob_part/base/pob_part.lef``),
+  the one that sign-off reads. Over each partition the floorplan adds the
+  top's own routing blockages on M1 to M5, the partition's layers. Along
+  each edge where the partition has pins on a layer (M5 north and south, M4
+  east and west) a band of 1 um stays open on that layer, and the
+  partition's abstract with its pins opened covers the rest of the band. An
+  earlier copy of the abstract in the top flow, with the pins notched open,
+  let the router reach pins that sign-off's check, on the partition's own
+  abstract, found blocked (125 faults at the pin edges).
 - Die 1,218.672 x 144.72 um (aspect 8.42): west end 19.872 um, eight
   partitions in one row with 8.208 um channels and a 9.936 um centre
   channel (``u_part3`` to ``u_part4``, both drain buses), east end 6.048 um,
@@ -381,11 +427,11 @@ cluster pins spread), unless a line names an earlier run.
   ``u_part4`` the buses found room on M6 and M7.
 - Power: rails on M1 and M2 and straps on M5 for the top's own cells; M6
   straps (0.288 um, 5.4 um pitch) and M7 straps (0.544 um, 5.4 um pitch)
-  over the whole strip, M7 as supply pins. At a 10.8 um M7 pitch sign-off
-  read 1.18% of static drop on VDD, nearly all of it along the one M6 strap
-  of each partition that carries the partition's current (2.1 mA through
-  each M6-M7 via), against the top's DR-10 share of 1.0%. Each partition's M5 straps join the
-  M6 straps that cross it; the M6 to M7 cuts stand 0.078 um apart.
+  over the whole strip, M7 as supply pins; over each partition the M6
+  straps stand every 2.7 um (the partition's macro grid). The pitch, the
+  tracks it leaves for the drain buses and the reason are derived in the
+  proposed frozen outline, section Top power grid. The M6 to M7 cuts stand
+  0.078 um apart.
 - Pins: each gcN_* pin stands on M5 right above its partition pin, so that
   its wire runs straight down the north gap. The rest by edge: the
   assignment link at the north centre; the raster output at the south
@@ -411,29 +457,29 @@ cluster pins spread), unless a line names an earlier run.
 13.2 Clock tree (``top-cts``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- The clock plan (spine, taps, trunk rule, register clusters and their
+  latencies) is derived in the proposed frozen outline, section Top clock.
+  The stage builds it in this order (``flow/pob_top/spine.tcl``).
+- The partitions' clock pins come off the clock net. The loads of ``clk``
+  are split into 20 clusters by place, each with a root buffer at its
+  centre that is held while the tree builder makes each cluster's tree.
+  What the builder puts between the ``clk`` pin and the cluster roots is
+  then removed.
+- The spine: BUFx16f root, first and second levels and a tap under each
+  partition clock pin, on M6 and M7 under the rule ``clk_trunk``
+  (``create_ndr`` at twice the spacing, ``assign_ndr`` on each spine net).
+  The clusters' trunk: a BUFx16f beside the root and a feed buffer under
+  each cluster, which takes the place of the cluster's root.
+- Delay stages (BUFx4) ahead of each cluster's tree, in three rounds, for
+  the least of the larger SS or FF miss from the middle of the partitions'
+  window. Then every cell and net of the clock tree is held
+  (``set_dont_touch``): repair otherwise sized the trees' buffers for data
+  paths and moved a cluster by 54 ps.
 - The tree builder, given the partitions as sinks with their views' clock
-  tree path (about 340 ps at SS), balanced them inside the top's tree: 475 to
-  496 ps to the partition pins and 832 ps to the top's registers. So the
-  partitions' clock pins leave the builder's net (``flow/pob_top/spine.tcl``).
-  The builder's tree (RVT buffers, 30 ps skew bound) serves the top's
-  registers and clock gates, and the reg_clk tree.
-- The partitions take a spine of their own: a binary tree of buffers in the
-  south band, root beside the ``clk`` pin, equal in wire at each level, a
-  BUFx6f repeater every 50 um and a BUFx16f driving each pair of pins. The
-  spine scales from FF to SS as buffers do (0.53), like the top's tree and
-  the partition's (0.54 to 0.57); one of unrepeated wires was faster at SS
-  (376 ps) but scaled as wire (0.64), and the top balanced at FF then ran
-  94 ps late at SS.
-- Balance at FF: a chain of BUFx4 ahead of the top's root (9 stages) puts
-  the top's mean register on the partitions' latest flop (the view's max
-  clock tree path at the pin's slew; offset 0). The gcN_* inputs pass to the
-  partitions with a least delay of 0 from the top's mean, so they want the
-  top late; the drain buses want it early. Before the port buffers the
-  offset was 40 ps and the merge's eight input register banks hung two
-  buffers up the tree; the top's registers then spread over 142 ps at SS.
-  With the port buffers neither is needed (route stage: setup +13.9 ps,
-  hold +9.4 ps at FF, against +5.0 and +5.7 ps with an offset of 25 ps and
-  the early banks).
+  tree path, had balanced them inside one tree of the top: 475 to 496 ps to
+  the partition pins and 832 ps to the top's registers. A single tree over
+  the strip with a delay chain ahead of it, balanced at FF, later overshot
+  by about 75 ps at SS: 160.7 ps of flat spread at SS and 120.0 ps at FF.
 - The top's chains are stitched again in the order of the tree's leaves
   (``flow/pob_top/restitch.tcl``): by location, 1,837 shift paths missed hold
   at FF; by leaf, 80. Each synchroniser's first stage stands right before
@@ -442,13 +488,13 @@ cluster pins spread), unless a line names an earlier run.
   arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
   delays are on clk), setup and hold repair at SS and FF. Hold repair may
   take the kit's HB1xp67 to HB4xp67.
-- Figures (``reports/cts_clock.txt``): partition pins 461 to 464 ps at SS,
-  253 to 256 ps at FF; the top's registers 794 to 827 ps at SS (mean 808.5),
-  430 to 475 ps at FF (mean 444.7); port registers within 5.1 ps of the mean
-  at SS, 6.3 ps at FF. Over the top's registers and the partitions' sinks
-  (the views' min and max clock tree paths, SRAM pins among them) 688 to
-  827 ps at SS, 381 to 475 ps at FF. After repair: 33,573 cells, SS setup
-  WNS +37.6 ps, FF hold +7.9 ps.
+- Figures on estimated wires (``reports/cts_clock.txt``, planned-tree
+  partition): partition pins 364 to 366 ps at SS, 233 to 235 ps at FF; the
+  top's registers 515 to 609 ps at SS, 266 to 364 ps at FF; port registers
+  within 11.4 ps of the mean at SS, 12.5 ps at FF. After repair: 37,575
+  cells, SS setup WNS +17.8 ps, FF hold +9.3 ps. The estimates put the
+  pins 45 to 55 ps later and the clusters in the merge 40 to 110 ps earlier
+  than the routed wires do, so the clock stage's balance is only a start.
 
 13.3 Route (``top-route``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,16 +510,13 @@ cluster pins spread), unless a line names an earlier run.
   fill with every Vt's filler, then ``final.odb``, ``final.def``,
   ``final.v`` and ``final.gds``, the last with the partition's routed GDS
   as the cell of each ``u_partN``.
-- Result: 0 routing violations, 0 wiring faults, 38,567 cells, SLVT 5.6%;
-  extracted, SS setup WNS +21.5 ps, hold +13.9 ps at SS and -0.7 ps at FF,
-  left to the ECO.
-- The router works on the top's copy of the abstract; sign-off's routing
-  check reads the partition's own, whose obstructions cover its pins and
-  stand 0.023 um past its edges. A run on the 23.76 um band found 133
-  violations there (108 M4 spacing and 8 M4 shorts at the east and west
-  pin edges, 16 M5 shorts at the south pins, 1 end of line): top wires that
-  reach a pin through the copy's openings, or run beside the edge within
-  the own abstract's spacing.
+- Result on the planned-tree partition: 0 routing violations, 0 wiring
+  faults, 40,601 cells, SLVT 3.3%; extracted, SS setup WNS +29.0 ps, hold
+  -22.7 ps at SS and +3.2 ps at FF, left to the ECO. 25 edges over the
+  adjusted capacity, none over the full one. The rule ``clk_trunk`` routes
+  with 13 um of its wire tapered at pins.
+- The router works on the partition's own abstract and the top's
+  blockages, as sign-off's routing check does.
 - The top's chains, traced through the final DEF: seven of 1,205 flops on
   clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
 
@@ -481,13 +524,34 @@ cluster pins spread), unless a line names an earlier run.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make top-eco TOP_SO=build/so/pob_top_timing``: the routed top repaired
-  on sign-off's parasitics (SS and FF), new and resized cells placed with
-  the rest locked, the touched nets' wires destroyed and routed again, fill,
-  the final files again. The ECO rewrites ``final.odb``: it runs once on a
-  routed layout. On the 25.92 um band sign-off read hold at FF -8.2 ps on 7
-  drain-bus ends, and 8 slew and 2 capacitance misses on hold cells, before
-  it; after it the flow reads setup +17.8 ps at SS and hold +16.6 ps at FF
-  (1,388 cells added, 2,032 nets routed again, 0 violations).
+  on sign-off's parasitics (SS and FF). In the first round on a routed
+  layout the clock's delay stages are set again on those parasitics
+  (proposed frozen outline, section Top clock): stages ahead of the spine's
+  root and, for each cluster, stages added or taken out, for the least of
+  the larger SS or FF spread. ``ECO_CLOCK=0`` leaves them in later rounds,
+  and ``ECO_STAGES="FEED_NET N ..."`` adds stages to a named cluster, where
+  the paths between two clusters want a skew that the spread does not see.
+- The clk ports are then held to the block's flat mean as well as to the
+  top's own: the flat mean counts the partitions' flops (43,424 of 51,859
+  registers), which stand early of the top's registers at SS and late at
+  FF. The gap, estimated from the partition pins, the views' clock tree
+  paths and the flop counts, makes the outputs' setup at SS and their hold
+  at FF harder in the flow's constraints (``POB_FLAT_GAP``, which
+  sign-off never sets; 17.8 ps and 29.0 ps on the final layout).
+- Then limits, setup and hold repair, new and resized cells placed with the
+  rest locked, the touched nets' wires destroyed and routed again, fill,
+  the final files again. The ECO rewrites ``final.odb``.
+- On the planned-tree partition three rounds ran: the first on sign-off's
+  parasitics of the route (``build/so/pob_top_timing``): 1 stage ahead of
+  the root, 11 clusters a stage less, 1 a stage more, 6,213 nets routed
+  again; flat spread 83.8 ps at SS and 81.1 ps at FF, setup -3.5 ps
+  (``gc6_crd[1]``) and hold -6.9 ps at FF (``ras_data[112]``). The second
+  (``ECO_CLOCK=0``) on the parasitics of that layout
+  (``build/so/pob_top_eco1``) left 25 setup ends in ``u_asg`` at -15.9 ps,
+  launched 105 ps late of cluster ``top_clk_c3``; the third added 2 stages
+  to that cluster (``ECO_STAGES="top_clk_c3_feed_n 2"``), 426 nets routed
+  again, flow setup -2.8 ps at the ``gcN_crd[1]`` outputs with the flat
+  gap in, hold +15.2 ps at FF.
 - ``make top-flat TOP_SO=... PART_SO=...``: the top's and the partition's
   final netlists (each sign-off run's ``layout/final.v``) linked flat, each
   level's SPEF read for SS and FF, the partition's at each ``u_partN``; setup

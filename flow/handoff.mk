@@ -49,7 +49,7 @@ $(HANDOFF_STAMPS)/top_views.done: $(HANDOFF_STAMPS)/top_layout.done $(HANDOFF_ST
 	for c in $(HANDOFF_CORNERS); do \
 	  POB_DB=$(HANDOFF_TOP)/pob_top.odb POB_OUT=$(HANDOFF_TOP) POB_PART_VIEWS=$(HANDOFF_PART) POB_SDC=$(TOP_SDC) \
 	  POB_CORNER=$$c \
-	    $(LAYPNR) -log $(HANDOFF)/logs/pob_top_views_$$c.log flow/handoff/top_views.tcl > /dev/null; \
+	    $(PNR) -log $(HANDOFF)/logs/pob_top_views_$$c.log flow/handoff/top_views.tcl > /dev/null; \
 	done
 	touch $@
 
@@ -68,7 +68,7 @@ $(HANDOFF_STAMPS)/part_sdc.done: $(HANDOFF_STAMPS)/part_spef.done $(PART_SDC) fl
 	for m in $(HANDOFF_MODES); do for c in $(HANDOFF_CORNERS); do \
 	  SIGNOFF_MODE=$$m POB_CORNER=$$c POB_SDC=$(PART_SDC) POB_DB=$(HANDOFF_PART)/pob_part.odb \
 	  POB_SPEF=$(HANDOFF_PART)/pob_part_$$c.spef POB_OUT=$(HANDOFF_PART)/pob_part_$${m}_$$c.sdc \
-	    $(LAYPNR) -log $(HANDOFF)/logs/pob_part_sdc_$${m}_$$c.log flow/handoff/sdc.tcl > /dev/null; \
+	    $(PNR) -log $(HANDOFF)/logs/pob_part_sdc_$${m}_$$c.log flow/handoff/sdc.tcl > /dev/null; \
 	done; done
 	touch $@
 $(HANDOFF_STAMPS)/top_sdc.done: $(HANDOFF_STAMPS)/top_spef.done $(HANDOFF_STAMPS)/part_layout.done $(TOP_SDC) \
@@ -78,7 +78,7 @@ $(HANDOFF_STAMPS)/top_sdc.done: $(HANDOFF_STAMPS)/top_spef.done $(HANDOFF_STAMPS
 	  SIGNOFF_MODE=$$m POB_CORNER=$$c POB_SDC=$(TOP_SDC) POB_DB=$(HANDOFF_TOP)/pob_top.odb \
 	  POB_EXTRA_LIBS=$(HANDOFF_PART)/pob_part_$$c.lib \
 	  POB_SPEF=$(HANDOFF_TOP)/pob_top_$$c.spef POB_OUT=$(HANDOFF_TOP)/pob_top_$${m}_$$c.sdc \
-	    $(LAYPNR) -log $(HANDOFF)/logs/pob_top_sdc_$${m}_$$c.log flow/handoff/sdc.tcl > /dev/null; \
+	    $(PNR) -log $(HANDOFF)/logs/pob_top_sdc_$${m}_$$c.log flow/handoff/sdc.tcl > /dev/null; \
 	done; done
 	touch $@
 

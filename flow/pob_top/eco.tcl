@@ -12,6 +12,9 @@ source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/finish.tcl
 source $here/constraints.tcl
+source $here/../common/clock.tcl
+source $here/report.tcl
+source $here/spine.tcl
 
 set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
@@ -31,6 +34,13 @@ set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
 
 set pairs [pob_timing_report eco_in [pob_top_classes]]
+
+# flops of one partition, from its synthesis counts
+proc pob_part_flops {file} {
+  set f [open $file]; set text [read $f]; close $f
+  if {![regexp -line {^flops (\d+)$} $text -> n]} { error "eco: no flop count in $file" }
+  return $n
+}
 
 # Each net's pins and their places, to find the nets that the repair touches.
 proc pob_net_pins {} {
@@ -54,6 +64,42 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked [$inst getName] }
 }
 global_route -start_incremental
+
+# Clock delay stages on sign-off's wires, in the first round on a routed
+# layout (POB_ECO_CLOCK 1); a later round repairs timing alone.
+if {[pob_env POB_ECO_CLOCK 1]} {
+  set ::spine_insts {}
+  pob_hold_clock_tree 0
+  set balance [pob_cluster_rebalance [dict create ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib] $::LVL(dly_buf)]
+  lassign [lindex $balance 0] - spine_stages spread_ss spread_ff
+  lappend pairs eco_spine_stages $spine_stages eco_planned_spread_ss_ps $spread_ss eco_planned_spread_ff_ps $spread_ff
+  foreach b [lrange $balance 1 end] { lappend pairs [lindex $b 0]_stages_added [lindex $b 1] }
+  pob_hold_clock_tree 1
+}
+
+# Stages added by hand to named clusters (POB_ECO_STAGES: feed net and
+# count), where the paths between two clusters want a skew that the
+# rebalance does not see.
+set extra [pob_env POB_ECO_STAGES {}]
+if {[llength $extra]} {
+  set ::spine_insts {}
+  pob_hold_clock_tree 0
+  set found [pob_cluster_find]
+  foreach {net n} $extra {
+    set r [lsearch -inline -index 0 $found $net]
+    if {$r eq ""} { error "eco: no cluster with feed net $net" }
+    for {set i 0} {$i < $n} {incr i} { pob_delay_stage [lindex $r 3] $::LVL(dly_buf) }
+    lappend pairs ${net}_stages_added_by_hand $n
+  }
+  pob_hold_clock_tree 1
+}
+
+# ports held to the flat mean as well
+set ::POB_FLAT_GAP [pob_flat_gap [dict create ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib] \
+  [pob_part_flops $P/synth_counts.txt]]
+lappend pairs eco_flat_gap_ps [join [lmap g $::POB_FLAT_GAP {format %.1f $g}] /]
+pob_top_flow_constraints 1
+
 repair_design
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)

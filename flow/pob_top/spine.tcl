@@ -1,18 +1,12 @@
-# The partitions' clock spine (architecture, Clocks/reset/scan/Vt: clock
-# root at the south centre, a low-latency spine along the strip, at most
-# 250 ps to each partition clock pin at SS).
-#
-# The tree builder, given the partitions as sinks with their own latency,
-# balanced them inside the top's register tree: the partition pins came 475
-# to 496 ps after the root and the top's registers 832 ps (first run of this
-# stage). So the partitions' clock pins leave the builder's net, and a binary
-# tree of buffers in the south band, equal in wire at each level, takes them
-# from a root beside the clk pin: root, two buffers between the pairs of
-# pairs, four between the pairs, eight pins. The top's registers keep the
-# builder's tree, and a delay chain at the root of whichever side is early
-# balances the top's registers to the partitions' flops.
+# The top's clock: a balanced spine from the root beside the clk pin out to
+# a tap buffer under each partition clock pin, and beside the root a trunk of
+# the same cells out to the top's register clusters. The builder's tree
+# serves each cluster from its root, and delay stages ahead of the root put
+# the cluster's registers in the middle of the partitions' flop window at
+# SS. Below the root both sides are cells on short wires, so they scale
+# alike from SS to FF.
 
-# Takes each partition's clock pin off its net; returns the instances.
+# partitions' clock pins off the net
 proc pob_part_clock_off {} {
   set parts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -26,62 +20,54 @@ proc pob_part_clock_off {} {
   return $parts
 }
 
-# Centre x (dbu) of an instance's clock pin.
+# x of a partition's clock pin (dbu)
 proc pob_clk_pin_x {inst} {
   set bb [[$inst findITerm clk] getBBox]
   return [expr {([$bb xMin] + [$bb xMax]) / 2}]
 }
 
 proc pob_spine_buf {name master x y} {
-  set block [ord::get_db_block]
   set m [[ord::get_db] findMaster $master]
   if {$m eq "NULL"} { error "spine: no cell $master" }
-  set inst [odb::dbInst_create $block $m $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $m $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  lappend ::spine_insts $name
   return $inst
 }
 
 proc pob_spine_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
+  lappend ::spine_nets $name
   return $net
 }
 
-# A link of the spine from net `from` at x0 to a buffer at x1 (dbu), with a
-# repeater every `step` dbu of the way. Returns the buffer at x1.
-proc pob_spine_link {from x0 x1 y name master step {end_master ""}} {
-  if {$end_master eq ""} { set end_master $master }
-  set n [expr {int(ceil(abs($x1 - $x0) / double($step))) - 1}]
+# A buffer at x1 fed from net `from` at x0, repeated at most `step` apart;
+# returns its output net.
+proc pob_spine_link {from x0 x1 y name master step} {
+  set n [expr {max(0, int(ceil(abs($x1 - $x0) / double($step))) - 1)}]
   set net $from
-  for {set i 1} {$i <= $n} {incr i} {
+  for {set i 1} {$i <= $n + 1} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / double($n + 1)}]
-    set r [pob_spine_buf ${name}_r$i $master $x $y]
-    [$r findITerm A] connect $net
-    set net [pob_spine_net ${name}_r${i}_n]
-    [$r findITerm Y] connect $net
-    lappend ::spine_insts ${name}_r$i; lappend ::spine_nets ${name}_r${i}_n
+    set bname [expr {$i <= $n ? "${name}_r$i" : $name}]
+    set b [pob_spine_buf $bname $master $x $y]
+    [$b findITerm A] connect $net
+    set net [pob_spine_net ${bname}_n]
+    [$b findITerm Y] connect $net
   }
-  set b [pob_spine_buf $name $end_master $x1 $y]
-  [$b findITerm A] connect $net
-  lappend ::spine_insts $name
-  return $b
+  return $net
 }
 
-# Builds the tree from the clk port's net to the partitions' clock pins,
-# sorted west to east, at height y_um in the south band: root, two buffers
-# midway between the pairs of each half, four midway between the pins of each
-# pair, with repeaters every step_um. bufs: {root other last}, last the
-# four buffers that drive the pins. Returns the new instances' and nets'
-# names.
-proc pob_spine_build {parts y_um bufs step_um} {
+# Root, first level midway between the pairs of pairs, second level midway
+# between the pins of each pair, a tap under each pin.
+proc pob_spine_build {parts y_um master step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set y [expr {$y_um * $dbu}]
   set step [expr {$step_um * $dbu}]
   set parts [lsort -command {apply {{a b} {expr {[pob_clk_pin_x $a] - [pob_clk_pin_x $b]}}}} $parts]
   set px [lmap p $parts {pob_clk_pin_x $p}]
-  lassign $bufs b0 b1 b2
   set l2 {}
   for {set k 0} {$k < 4} {incr k} {
     lappend l2 [expr {([lindex $px [expr {2*$k}]] + [lindex $px [expr {2*$k+1}]]) / 2.0}]
@@ -89,29 +75,190 @@ proc pob_spine_build {parts y_um bufs step_um} {
   set l1 [list [expr {([lindex $l2 0] + [lindex $l2 1]) / 2.0}] [expr {([lindex $l2 2] + [lindex $l2 3]) / 2.0}]]
   set x0 [expr {([lindex $l1 0] + [lindex $l1 1]) / 2.0}]
   set ::spine_insts {}; set ::spine_nets {}
-  set root [pob_spine_buf spine_root $b0 $x0 $y]
+
+  set root [pob_spine_buf spine_root $master $x0 $y]
   [$root findITerm A] connect [[$block findBTerm clk] getNet]
-  set n0 [pob_spine_net spine_n0]
+  set n0 [pob_spine_net spine_root_n]
   [$root findITerm Y] connect $n0
-  lappend ::spine_insts spine_root; lappend ::spine_nets spine_n0
+
   for {set h 0} {$h < 2} {incr h} {
-    set b [pob_spine_link $n0 $x0 [lindex $l1 $h] $y spine_l1_$h $b1 $step]
-    set n1 [pob_spine_net spine_n1_$h]
-    [$b findITerm Y] connect $n1
-    lappend ::spine_nets spine_n1_$h
+    set n1 [pob_spine_link $n0 $x0 [lindex $l1 $h] $y spine_l1_$h $master $step]
     for {set q 0} {$q < 2} {incr q} {
       set k [expr {2*$h + $q}]
-      set c [pob_spine_link $n1 [lindex $l1 $h] [lindex $l2 $k] $y spine_l2_$k $b1 $step $b2]
-      set n2 [pob_spine_net spine_n2_$k]
-      [$c findITerm Y] connect $n2
-      lappend ::spine_nets spine_n2_$k
-      foreach p [lrange $parts [expr {2*$k}] [expr {2*$k+1}]] { [$p findITerm clk] connect $n2 }
+      set xk [lindex $l2 $k]
+      set n2 [pob_spine_link $n1 [lindex $l1 $h] $xk $y spine_l2_$k $master $step]
+      foreach p [lrange $parts [expr {2*$k}] [expr {2*$k+1}]] {
+        set name spine_tap_[$p getName]
+        set tap [pob_spine_buf $name $master [pob_clk_pin_x $p] $y]
+        [$tap findITerm A] connect $n2
+        set n3 [pob_spine_net ${name}_n]
+        [$tap findITerm Y] connect $n3
+        [$p findITerm clk] connect $n3
+      }
     }
   }
-  return [list $::spine_insts $::spine_nets]
 }
 
-# Mean clock arrival (ps) at the partitions' clock pins at a corner.
+# registers behind a clock load
+proc pob_sink_registers {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} { return [list [$inst getName]] }
+  set regs {}
+  foreach o [$inst getITerms] {
+    if {![$o isOutputSignal] || [$o getNet] eq "NULL"} { continue }
+    foreach it [[$o getNet] getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getSigType] ne "POWER"} { lappend regs {*}[pob_sink_registers $it] }
+    }
+  }
+  return $regs
+}
+
+# Loads of the clk net in k clusters by place: k-means, each load weighted
+# by its registers, seeded by equal shares along the strip. Returns
+# {x y iterms registers} a cluster.
+proc pob_clusters {k} {
+  set loads {}
+  foreach it [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    if {[$it isOutputSignal]} { continue }
+    lassign [[$it getInst] getLocation] x y
+    set regs [pob_sink_registers $it]
+    lappend loads [list $x $y [expr {max(1, [llength $regs])}] $it $regs]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set total 0
+  foreach l $loads { incr total [lindex $l 2] }
+  set centres {}
+  set acc 0; set sx 0.0; set sy 0.0; set sw 0
+  foreach l $loads {
+    lassign $l x y w
+    set sx [expr {$sx + $x * $w}]; set sy [expr {$sy + $y * $w}]; incr sw $w; incr acc $w
+    if {$acc >= $total * ([llength $centres] + 1) / double($k) && [llength $centres] < $k} {
+      lappend centres [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+      set sx 0.0; set sy 0.0; set sw 0
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach l $loads {
+      lassign $l x y
+      set best 0; set bd 1e30
+      for {set c 0} {$c < [llength $centres]} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set d [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$d < $bd} { set bd $d; set best $c }
+      }
+      lset members $best [concat [lindex $members $best] [list $l]]
+    }
+    set next {}
+    foreach m $members {
+      if {![llength $m]} { continue }
+      set sx 0.0; set sy 0.0; set sw 0
+      foreach l $m { lassign $l x y w; set sx [expr {$sx + $x * $w}]; set sy [expr {$sy + $y * $w}]; incr sw $w }
+      lappend next [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+    }
+    if {$next eq $centres} { break }
+    set centres $next
+  }
+  set out {}
+  foreach c $centres m $members {
+    if {![llength $m]} { continue }
+    set regs {}
+    foreach l $m { lappend regs {*}[lindex $l 4] }
+    lappend out [list {*}$c [lmap l $m {lindex $l 3}] $regs]
+  }
+  return $out
+}
+
+# a root buffer at each cluster's centre
+proc pob_cluster_roots {clusters master} {
+  set roots {}
+  set i 0
+  foreach c $clusters {
+    lassign $c x y iterms regs
+    set b [pob_spine_buf top_clk_c$i $master $x $y]
+    [$b findITerm A] connect [[[ord::get_db_block] findBTerm clk] getNet]
+    set net [pob_spine_net top_clk_c${i}_n]
+    [$b findITerm Y] connect $net
+    foreach it $iterms { $it disconnect; $it connect $net }
+    lappend roots [list top_clk_c$i $x $regs]
+    incr i
+  }
+  return $roots
+}
+
+# what the builder put above the cluster roots
+proc pob_cut_builder_root {} {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm clk] getNet]]
+  set dead {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      set inst [$it getInst]
+      if {[string match top_clk_c* [$inst getName]] || [string match spine_* [$inst getName]]} { continue }
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { error "spine: [$inst getName] on the clk net above the clusters" }
+      set out [[$inst findITerm Y] getNet]
+      lappend dead $inst
+      if {$out ne "NULL"} { lappend todo $out }
+    }
+  }
+  set nets {}
+  foreach inst $dead {
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} { lappend nets $out }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    # the cluster roots move to the spine below
+    foreach it [$net getITerms] { $it disconnect }
+    odb::dbNet_destroy $net
+  }
+  return [llength $dead]
+}
+
+# The clusters' own trunk: a buffer beside the spine's root, on the clk
+# port's net, and from it a run to each cluster, repeated as the spine is,
+# ending in a feed buffer under the cluster, which takes the place of the
+# cluster's root. Returns {feed_net x registers loads} a cluster.
+proc pob_cluster_feeds {roots master y_um step_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr {$y_um * $dbu}]
+  set x0 [lindex [[$block findInst spine_root] getLocation] 0]
+  set trunk [pob_spine_buf spine_ctrunk $master [expr {$x0 + 2 * $dbu}] $y]
+  [$trunk findITerm A] connect [[$block findBTerm clk] getNet]
+  set tnet [pob_spine_net spine_ctrunk_n]
+  [$trunk findITerm Y] connect $tnet
+  set out {}
+  foreach r $roots {
+    lassign $r name x regs
+    set net [pob_spine_link $tnet $x0 $x $y ${name}_feed $master [expr {$step_um * $dbu}]]
+    # the feed takes over the root's loads: one buffer less on the way
+    set root [$block findInst $name]
+    set rnet [[$root findITerm Y] getNet]
+    set loads {}
+    foreach it [$rnet getITerms] {
+      if {[$it getInst] eq $root} { continue }
+      lappend loads [[$it getInst] getName]/[[$it getMTerm] getName]
+      $it disconnect
+      $it connect $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $rnet
+    lappend out [list [$net getName] $x $regs $loads]
+  }
+  return $out
+}
+
+# arrival at a pin (ps), midway between early and late
+proc pob_arrival {pin corner} {
+  set a [pob_pin_arrival [get_pins $pin] $corner]
+  if {$a eq ""} { error "spine: no clock arrival at $pin" }
+  return $a
+}
+
+# mean arrival at the partition clock pins (ps)
 proc pob_part_pin_mean {corner} {
   set vals {}
   foreach c [get_cells -filter "ref_name == pob_part" *] {
@@ -122,86 +269,293 @@ proc pob_part_pin_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
 }
 
-# Mean arrival (ps) of the top's own registers at a corner.
-proc pob_top_reg_mean {corner} {
-  set vals [dict values [dict get [::clock_arrival::sinks clk] $corner]]
-  return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
-}
-
-# Gap (ps) at a corner between the partitions' latest flops (pin arrival and
-# the view's max clock tree path at the pin's slew) plus the offset and the
-# top's mean register: above 0 the top is early.
-proc pob_spine_gap {lib corner offset} {
+# Middle of the partitions' flop window (ps) at a corner: the pins' mean
+# arrival and the middle of the view's clock tree paths at the pins' slew.
+proc pob_part_window_mid {lib corner} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == pob_part" *] -filter "name == clk"]
   set slew [get_property [lindex $pins 0] slew_max]
   lassign [pob_part_internal $lib $slew] imin imax
-  return [expr {[pob_part_pin_mean $corner] + $imax + $offset - [pob_top_reg_mean $corner]}]
+  return [expr {[pob_part_pin_mean $corner] + ($imin + $imax) / 2.0}]
 }
 
-# One buffer ahead of the load pin inst/A, beside it; returns its name.
-proc pob_delay_stage {inst_name master} {
-  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/A] \
-    -buffer_name spine_dly -net_name spine_dly_n]
+# mean arrival of each cluster's registers (ps)
+proc pob_cluster_means {roots corner} {
+  set at [dict create]
+  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+    if {abs($t) < 1e-6 && $t != 0} { set t [expr {$t * 1e12}] }
+    dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
+  }
+  set means {}
+  foreach r $roots {
+    lassign $r name - regs
+    set sum 0.0; set n 0
+    foreach g $regs {
+      set g [string map {\\ ""} $g]
+      if {[dict exists $at $g]} { set sum [expr {$sum + [dict get $at $g]}]; incr n }
+    }
+    if {!$n} { error "spine: no arrival at the registers of $name" }
+    dict set means $name [expr {$sum / $n}]
+  }
+  return $means
+}
+
+# Delay stages ahead of each cluster, so that its registers' mean arrival
+# comes nearest the middle of the partitions' window at SS and FF together
+# (the larger of the two misses is least). A cluster's first stage gives
+# its own stage delay at each corner; three more rounds add or take out
+# stages.
+proc pob_cluster_balance {roots libs master} {
+  foreach r $roots { lassign $r name - - loads($name); set stages($name) {} }
+  set names [lmap r $roots {lindex $r 0}]
+  set gaps [pob_cluster_gaps $roots $libs]
+  foreach name $names {
+    if {[dict get $gaps ss $name] > 0} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+  }
+  set before $gaps
+  set gaps [pob_cluster_gaps $roots $libs]
+  foreach corner {ss ff} {
+    set own {}
+    foreach name $names {
+      if {[llength $stages($name)]} { lappend own [expr {[dict get $before $corner $name] - [dict get $gaps $corner $name]}] }
+    }
+    set typical [lindex [lsort -real $own] [expr {[llength $own] / 2}]]
+    foreach name $names {
+      set d [expr {[llength $stages($name)] ? [dict get $before $corner $name] - [dict get $gaps $corner $name] : $typical}]
+      set step($corner,$name) [expr {$d > 0.25 * $typical ? $d : $typical}]
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    foreach name $names {
+      set gs [dict get $gaps ss $name]; set gf [dict get $gaps ff $name]
+      set best 0; set bestv 1e30
+      for {set n [expr {-[llength $stages($name)]}]} {$n <= 30 - [llength $stages($name)]} {incr n} {
+        set v [expr {max(abs($gs - $n * $step(ss,$name)), abs($gf - $n * $step(ff,$name)))}]
+        if {$v < $bestv - 0.5} { set bestv $v; set best $n }
+      }
+      for {set i 0} {$i < $best} {incr i} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+      for {set i 0} {$i < -$best} {incr i} {
+        pob_remove_stage [lindex $stages($name) end]
+        set stages($name) [lrange $stages($name) 0 end-1]
+      }
+    }
+    set gaps [pob_cluster_gaps $roots $libs]
+  }
+  return [lmap name $names {list $name [llength $stages($name)] [format %.1f [dict get $gaps ss $name]] [format %.1f [dict get $gaps ff $name]]}]
+}
+
+# window middle less each cluster's mean (ps), corner -> name -> gap
+proc pob_cluster_gaps {roots libs} {
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner {ss ff} {
+    set target [pob_part_window_mid [dict get $libs $corner] $corner]
+    dict for {name mean} [pob_cluster_means $roots $corner] { dict set gaps $corner $name [expr {$target - $mean}] }
+  }
+  return $gaps
+}
+
+# Holds every cell and net of the clk tree as balanced: repair would
+# otherwise size the trees' buffers for data paths and move the clusters.
+proc pob_hold_clock_tree {{hold 1}} {
+  set todo [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  set cells {}; set nets {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    lappend nets [$net getName]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      set inst [$it getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} { continue }
+      lappend cells [$inst getName]
+      foreach o [$inst getITerms] { if {[$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] } }
+    }
+  }
+  set command [expr {$hold ? "set_dont_touch" : "unset_dont_touch"}]
+  $command [get_cells $cells]
+  $command [get_nets $nets]
+  return [llength $cells]
+}
+
+# a stage out: its loads back on its input net
+proc pob_remove_stage {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach it [$out getITerms] {
+    if {[$it getInst] eq $inst} { continue }
+    $it disconnect
+    $it connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  set ::spine_insts [lsearch -all -inline -not -exact $::spine_insts $name]
+}
+
+# one stage ahead of a cluster's tree roots
+proc pob_delay_stage {loads master} {
+  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+    -buffer_name clk_dly -net_name clk_dly_n]
   if {[catch {$b getName} name]} { set name [get_full_name $b] }
+  lappend ::spine_insts $name
   return $name
 }
 
-# Balances the two sides at a corner: a chain of buffers ahead of the root of
-# the early side (the top's register tree or the spine). The first stage
-# gives the delay of one; the chain then takes as many as the gap holds, and
-# one more at a time while over half a stage is left. Returns {side stages
-# gap_before gap_after names}.
-proc pob_spine_balance {lib corner offset master top_root} {
-  set before [pob_spine_gap $lib $corner $offset]
-  set side [expr {$before > 0 ? "top" : "spine"}]
-  set sign [expr {$before > 0 ? 1 : -1}]
-  set head [expr {$side eq "top" ? $top_root : "spine_root"}]
-  set names {}
-  set head [pob_delay_stage $head $master]
-  lappend names $head
-  estimate_parasitics -placement
-  set gap [pob_spine_gap $lib $corner $offset]
-  set stage [expr {abs($before) - abs($gap)}]
-  if {$stage <= 0} { error "spine: a delay stage gained nothing ($before -> $gap ps)" }
-  set more [expr {int(round($sign * $gap / $stage))}]
-  for {set i 0} {$i < $more} {incr i} {
-    set head [pob_delay_stage $head $master]
-    lappend names $head
+# The clusters as the clock stage left them: {feed_net x registers loads},
+# the loads those of the last delay stage.
+proc pob_cluster_find {} {
+  set block [ord::get_db_block]
+  set out {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^top_clk_c\d+_feed$} [$inst getName]]} { continue }
+    set feed [[$inst findITerm Y] getNet]
+    set net $feed
+    while {1} {
+      set next ""
+      foreach it [$net getITerms] {
+        if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} {
+          set next [[[$it getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq ""} { break }
+      set net $next
+    }
+    set loads {}; set regs {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { continue }
+      lappend loads [[$it getInst] getName]/[[$it getMTerm] getName]
+      lappend regs {*}[pob_sink_registers $it]
+    }
+    lappend out [list [$feed getName] [lindex [$inst getLocation] 0] $regs $loads]
   }
-  estimate_parasitics -placement
-  set gap [pob_spine_gap $lib $corner $offset]
-  while {$sign * $gap > $stage / 2.0 && [llength $names] < 40} {
-    set head [pob_delay_stage $head $master]
-    lappend names $head
-    estimate_parasitics -placement
-    set gap [pob_spine_gap $lib $corner $offset]
-  }
-  return [list $side [llength $names] [format %.1f $before] [format %.1f $gap] $names]
+  return $out
 }
 
-# Clock gates taken earlier on the tree (useful skew): each named gate's
-# clock pin moves up `levels` buffers of the builder's tree. The merge's input
-# registers capture the drain buses; with the spine's wires slower to scale
-# from FF to SS than the top's buffers, the top balanced at FF runs about
-# 80 ps late at SS, and the drain buses from the nearer partitions then
-# missed hold on 936 bits at SS, by up to 158 ps (run of this stage). Their
-# setup slack was about 100 ps. Returns the gates moved.
-proc pob_early_gates {pattern levels} {
-  set moved {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} { continue }
-    set ck [$inst findITerm CLK]
-    set net [$ck getNet]
-    for {set l 0} {$l < $levels} {incr l} {
-      set drv [pob_net_driver $net]
-      if {$drv eq "" || ![regexp {^BUF} [[$drv getMaster] getName]]} { break }
-      set net [[$drv findITerm A] getNet]
+# Arrival span (ps) of each cluster's registers at a corner: name -> {min max}.
+proc pob_cluster_spans {roots corner} {
+  set at [dict create]
+  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+    dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
+  }
+  set spans {}
+  foreach r $roots {
+    lassign $r name - regs
+    set vals {}
+    foreach g $regs {
+      set g [string map {\\ ""} $g]
+      if {[dict exists $at $g]} { lappend vals [dict get $at $g] }
     }
-    if {$net ne [$ck getNet]} {
-      $ck disconnect
-      $ck connect $net
-      lappend moved [$inst getName]
+    if {![llength $vals]} { error "spine: no arrival at the registers of $name" }
+    dict set spans $name [list [tcl::mathfunc::min {*}$vals] [tcl::mathfunc::max {*}$vals]]
+  }
+  return $spans
+}
+
+# Window of the partitions' flops (ps) at a corner: {min max} over the eight
+# pins, each pin's arrival plus the view's clock tree paths at its slew.
+proc pob_part_window {lib corner} {
+  set lo 1e9; set hi -1e9
+  foreach c [get_cells -filter "ref_name == pob_part" *] {
+    set pin [get_pins [get_full_name $c]/clk]
+    lassign [pob_part_internal $lib [get_property $pin slew_max]] imin imax
+    set a [pob_arrival [get_full_name $pin] $corner]
+    set lo [expr {min($lo, $a + $imin)}]; set hi [expr {max($hi, $a + $imax)}]
+  }
+  return [list $lo $hi]
+}
+
+# Delay stages set again on the parasitics read (ECO), to make the clock's
+# spread over every register least at SS and FF together: a number of
+# stages ahead of the spine's root moves all the partitions, and each
+# cluster gains or loses stages, all at the stage delay that the layout's
+# own stages show. Returns {spine_stages spread_ss spread_ff} and
+# {name stages} a cluster.
+proc pob_cluster_rebalance {libs master} {
+  set roots [pob_cluster_find]
+  set dly [get_cells -quiet clk_dly*]
+  if {![llength $roots] || ![llength $dly]} { error "spine: no cluster or delay stage found" }
+  foreach corner {ss ff} {
+    set d {}
+    foreach c $dly {
+      set name [get_full_name $c]
+      lappend d [expr {[pob_arrival $name/Y $corner] - [pob_arrival $name/A $corner]}]
+    }
+    set step($corner) [lindex [lsort -real $d] [expr {[llength $d] / 2}]]
+    set spans($corner) [pob_cluster_spans $roots $corner]
+    lassign [pob_part_window [dict get $libs $corner] $corner] plo($corner) phi($corner)
+  }
+  foreach r $roots {
+    lassign $r name - - loads
+    set chain($name) {}
+    set net [[ord::get_db_block] findNet $name]
+    while {1} {
+      set next ""
+      foreach it [$net getITerms] {
+        if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} { set next [$it getInst] }
+      }
+      if {$next eq ""} { break }
+      lappend chain($name) [$next getName]
+      set net [[$next findITerm Y] getNet]
     }
   }
-  return $moved
+  set best ""
+  for {set p 0} {$p <= 8} {incr p} {
+    set pick {}
+    foreach r $roots {
+      set name [lindex $r 0]
+      set bn 0; set bv 1e30
+      for {set n [expr {-[llength $chain($name)]}]} {$n <= 12} {incr n} {
+        set v 0.0
+        foreach corner {ss ff} {
+          lassign [dict get $spans($corner) $name] lo hi
+          set shift [expr {$p * $step($corner)}]
+          set span [expr {max($hi + $n * $step($corner), $phi($corner) + $shift) - min($lo + $n * $step($corner), $plo($corner) + $shift)}]
+          set v [expr {max($v, $span)}]
+        }
+        if {$v < $bv - 0.5 || ($v < $bv + 0.5 && abs($n) < abs($bn))} { set bv $v; set bn $n }
+      }
+      dict set pick $name $bn
+    }
+    foreach corner {ss ff} {
+      set lo [expr {$plo($corner) + $p * $step($corner)}]; set hi [expr {$phi($corner) + $p * $step($corner)}]
+      dict for {name n} $pick {
+        lassign [dict get $spans($corner) $name] clo chi
+        set lo [expr {min($lo, $clo + $n * $step($corner))}]; set hi [expr {max($hi, $chi + $n * $step($corner))}]
+      }
+      set spread($corner) [expr {$hi - $lo}]
+    }
+    set v [expr {max($spread(ss), $spread(ff))}]
+    if {$best eq "" || $v < [lindex $best 0] - 0.5} { set best [list $v $p $pick $spread(ss) $spread(ff)] }
+  }
+  lassign $best - p pick sss sff
+  for {set i 0} {$i < $p} {incr i} { pob_delay_stage [list spine_root/A] $master }
+  set out [list [list spine $p [format %.1f $sss] [format %.1f $sff]]]
+  dict for {name n} $pick {
+    set loads [lindex [lsearch -inline -index 0 $roots $name] 3]
+    for {set i 0} {$i < $n} {incr i} { pob_delay_stage $loads $master }
+    for {set i 0} {$i < -$n} {incr i} {
+      pob_remove_stage [lindex $chain($name) end]
+      set chain($name) [lrange $chain($name) 0 end-1]
+    }
+    lappend out [list $name $n]
+  }
+  return $out
+}
+
+# Gaps (ps) between the block's flat mean arrival, which counts the
+# partitions' flops, and the top's own mean, as the clk ports' delays take
+# them (func.sdc, POB_FLAT_GAP): {output_max output_min input_max input_min}.
+proc pob_flat_gap {libs part_flops} {
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner {ss ff} {
+    set top [dict values [dict get $sinks $corner]]
+    set n [llength $top]
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / double($n)}]
+    set np [expr {$part_flops * [llength [get_cells -filter "ref_name == pob_part" *]]}]
+    set part [pob_part_window_mid [dict get $libs $corner] $corner]
+    set flat($corner) [expr {($np * $part + $n * $top_mean) / double($np + $n)}]
+    set gap($corner) [expr {$flat($corner) - $top_mean}]
+  }
+  return [list [expr {max(0.0, -$gap(ss))}] [expr {max(0.0, $gap(ff))}] \
+    [expr {max(0.0, $gap(ss))}] [expr {max(0.0, -$gap(ff))}]]
 }

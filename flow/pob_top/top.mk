@@ -21,18 +21,13 @@ $(TB)/synth.done: $(TB)/synth.key
 	cp $< $@
 
 # The partition's views are inputs by content only: they are the partition's
-# build, which the top never starts (its stamp views.done must stand).
-PART_VIEWS := $(TB)/pob_part_top.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
+# build, which the top never starts (its stamp views.done must stand). The
+# top reads the partition's own abstract.
+PART_VIEWS := $(PB)/pob_part.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
 PART_STAMP := $(PB)/views.done
-export POB_PART_LEF := $(TB)/pob_part_top.lef
+export POB_PART_LEF := $(PB)/pob_part.lef
 
-# The top's copy of the partition's abstract, its pins reachable
-# (flow/pob_top/abstract.tcl says why).
-$(TB)/pob_part_top.lef: $(PB)/pob_part.lef flow/pob_top/abstract.tcl
-	@mkdir -p $(@D)
-	tclsh flow/pob_top/abstract.tcl $< $@
-
-$(TB)/floorplan.key: $(TB)/synth.done $(TB)/pob_part_top.lef FORCE
+$(TB)/floorplan.key: $(TB)/synth.done FORCE
 	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/stage.tcl $(PNR_FILES),)
 $(TB)/floorplan.done: $(TB)/floorplan.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
@@ -81,11 +76,14 @@ $(TB)/images.done: $(TB)/images.key
 # make top-eco TOP_SO=build/so/pob_top_full. It rewrites final.odb, final.def,
 # final.v and final.gds.
 TOP_SO  ?= build/so/pob_top_full
+ECO_CLOCK ?= 1
+ECO_STAGES ?=
 PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
 top-eco: $(TB)/route.done
 	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) $(PNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_ECO_CLOCK=$(ECO_CLOCK) POB_ECO_STAGES="$(ECO_STAGES)" \
+	  $(PNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
 	@cat $(TB)/reports/eco_summary.txt
 
 # Flat timing across the hierarchy: the top's final netlist and the
@@ -98,6 +96,20 @@ top-flat:
 	    $(PNR) -log $(TB)/logs/flat_$$m.log flow/pob_top/flat_sta.tcl > /dev/null || st=1; \
 	  cat $(TB)/reports/flat_$${m}_summary.txt 2>/dev/null || true; \
 	done; exit $${st:-0}
+
+# Worst path of each class on a sign-off run (TOP_SO), both modes.
+.PHONY: top-margins top-cells
+top-margins:
+	@mkdir -p $(TB)/reports $(TB)/logs
+	for m in func shift; do \
+	  POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_MODE=$$m \
+	    $(PNR) -log $(TB)/logs/margins_$$m.log flow/pob_top/margins.tcl > /dev/null; \
+	  head -10 $(TB)/reports/margins_$$m.txt; \
+	done
+
+# Placed cells of the final layout by kind.
+top-cells:
+	tclsh flow/pob_top/cell_kinds.tcl $(TB)/final.def $(TB)/reports/cell_kinds.txt
 
 # Short report excerpts for the documents: doc/reports/pob_top/STAGE.txt, each
 # headed by the command that made the report. The sign-off excerpts come from
@@ -119,6 +131,10 @@ top-excerpts:
 	for m in func shift; do \
 	  { echo "# make top-flat TOP_SO=$(TOP_WHOLE) PART_SO=build/signoff/pob_part-base   ($(TB)/reports/flat_$${m}_summary.txt)"; \
 	    cat $(TB)/reports/flat_$${m}_summary.txt; } > $(TOP_DOC)/flat_$$m.txt; done
+	for m in func shift; do \
+	  { echo "# make top-margins TOP_SO=$(TOP_WHOLE)   ($(TB)/reports/margins_$$m.txt, table)"; \
+	    sed -n '2,10p' $(TB)/reports/margins_$$m.txt; } > $(TOP_DOC)/margins_$$m.txt; done
+	{ echo "# make top-cells   ($(TB)/reports/cell_kinds.txt)"; cat $(TB)/reports/cell_kinds.txt; } > $(TOP_DOC)/cells.txt
 	tclsh flow/common/so_excerpt.tcl $(TOP_WHOLE)/report.json \
 	  "signoff run signoff/pob_top.toml --record   (out: $(TOP_WHOLE))" \
 	  $(TOP_DOC)/signoff.txt $(TOP_DOC)/timing.txt
