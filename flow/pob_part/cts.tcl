@@ -3,7 +3,7 @@
 # setup and hold repair at SS and FF, detailed placement.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/../common/clock.tcl
 

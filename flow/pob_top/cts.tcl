@@ -4,7 +4,7 @@
 # and FF. The plan is the proposed frozen outline's, section Top clock.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
-source $here/../common/laypnr.tcl
+source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/../common/clock.tcl
 source $here/report.tcl
