@@ -1021,3 +1021,651 @@ supply pins, and the SRAMs' M4 supply bars join the M5 straps. The top's grid
 is on M6 and M7, with its supply pins on M7, and each partition's M5 straps
 join the top's M6 straps that cross them. The implementation flow gives the
 widths and pitches.
+
+Final revision: cut-through
+---------------------------
+
+In the final revision the head batch leaves its partition while its cluster is
+still writing it. The drain follows the writer through the store, one beat a
+cycle, and takes a beat straight from the write stage when it has read every
+stored beat of the batch. Blocks go back to the free list as they are read,
+so a batch of any length passes through a partition. Truncation is gone.
+
+The ports, pins, outline and SRAM placement of both levels are those of the
+base revision. Every rule of the sections above holds in the final revision
+unless this section replaces it. The change lies in these units:
+
+=============  ===============================================================
+unit           change
+=============  ===============================================================
+pob_drain      cursor, link-entry copies, bypass, second release
+pob_wstage     ``w1_head``, the compare of W1's entry index with the drain
+               head
+pob_btab       the drain head's index and ``has`` as outputs, and the check
+               on a freed entry (section New state and signals)
+pob_alloc      a second release port
+pob_credit     no truncation
+pob_part       the new nets, and the ingress's truncation input tied low
+pob_regs       ``ID`` reads 0x0B0B_0002, so pob_top changes as well
+=============  ===============================================================
+
+Source of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision is signed off, and its RTL, scripts and database must stay
+as they are, so that make rebuilds it exactly. The final revision's RTL is
+therefore a patch against ``rtl/`` (``eco/cut_through.patch``), and
+``make rtl-final`` applies it to a copy in ``build/rtl/final``. The copy is
+made again when the patch or a file under ``rtl/`` changes, and the patch must
+apply without fuzz. ``designs/pob_part-final.json`` and
+``designs/pob_top-final.json`` list the copy's files in the base revision's
+order and pass ``+rev=final`` to the benches. The sign-off configurations take
+the design description of their variant, so that
+``signoff run signoff/pob_part.toml -D variant=final`` judges the final
+revision. ``make eco-edit`` makes a copy to edit in ``build/rtl/edit``, and
+``make eco-patch`` writes the patch back from it.
+
+Start of the head batch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain prepares the drain-head batch as soon as its entry is valid, and
+does not wait for its EOB beat.
+
+=====  ===============================================================
+state  what happens
+=====  ===============================================================
+IDLE   waits for the drain-head entry to be valid, then takes its seq
+       (``b_seq``), head block (into ``pf``), tail block (``b_tb``) and
+       ``cmp`` (``b_cmp``). With ``has`` at 1 it goes to P1. With
+       ``has`` at 0 it goes to ARM with an empty cursor (``cb`` 0), or,
+       when W1 writes the batch's first beat in that cycle, with the
+       cursor on that beat (``cb`` 1, ``rv`` 1, address from W1)
+P1     ``cur`` takes the head block's link entry, merged with W1's write
+       to that block; the cursor is on the block's first beat (``rv``
+       1, address from the entry), and ``pf`` takes the entry's next
+       block
+P2     ``nx`` takes the link entry of ``pf``; the copies take W1's write
+ARM    waits for a grant with the batch's seq, held from before or in the
+       grant input register; from the grant's cycle on it sends as ACT
+ACT    sends until the batch's EOB beat has been sent, then goes to IDLE
+=====  ===============================================================
+
+W1 keeps writing the batch in every state. ``b_tb`` takes every block that W1
+opens for the batch, and ``b_cmp`` is set by the batch's EOB beat in W1, in
+IDLE together with the table's values and in every other state on its own. A
+write in IDLE reaches P1 through the link table, which P1 reads in the next
+cycle. From P1 on the copies take W1's writes as the next section gives. The
+first beat of a batch always opens a block, because the entry has none.
+
+A started drain sends one beat in each cycle in which ``drn_stop`` is low and
+a beat of the batch is ready, either a stored beat that it has not read or the
+beat that W1 writes in that cycle. Otherwise ``drn_vld`` is 0 in the
+corresponding cycle, and the batch goes on when its cluster sends more.
+
+The latency from a head advance (E0) to the first beat on ``ras_*`` stays 5
+cycles (section Latency and throughput) when the new head has a stored beat,
+or has its first beat in W1, by E1.
+
+The cursor and the copies of the link entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain keeps a cursor on the next beat of its batch to send: a block
+(``a_blk``) and a position in it (``a_j``). ``rv`` is 1 when that beat is
+stored, and its address is then in ``rd_bank`` and ``rd_row``. When ``rv`` is
+0 the drain has sent every stored beat of the batch, the cursor's block is the
+tail, ``a_j`` is one past its last beat, and the next beat that W1 writes for
+the batch is the next one to send.
+
+``cur`` is a copy of the link entry of the cursor's block (order bits, EOP
+flags and count), ``pf`` is that block's next block, and ``nx`` is a copy of
+the link entry of ``pf``. A block is closed when it is not the batch's tail
+(``a_blk`` differs from ``b_tb``), and only a closed block has a next block.
+W1 writes only the tail block of the batch, or opens a block after it, so the
+target of its write follows from registers alone:
+
+- the cursor's block, when the cursor has a block that is not closed;
+- ``pf``, when the cursor's block is closed and ``pf`` equals ``b_tb`` (in P1,
+  where ``pf`` is the head block, when ``pf`` equals ``b_tb``);
+- otherwise a block after ``pf``, which touches no copy and reaches ``nx``
+  through the link table once ``pf`` gets there.
+
+In every cycle the drain works out what the link table will hold after the
+edge for the cursor's block and for ``pf``, and the copies take it for the
+roles that the blocks have after the edge:
+
+1. The merge. An append of W1 writes its bank and EOP flag at W1's position
+   and sets the count to that position. An open of W1 from a block sets that
+   block's next pointer to the new block. The new block holds one beat, with
+   W1's bank and EOP flag in all four positions, as its link entry is written.
+2. ``cur`` takes the merged ``nx`` when the cursor moves into ``pf``, the new
+   block's entry when the cursor moves into the block that W1 opens, the
+   merged link read when P1 loads it, and the merged ``cur`` otherwise.
+3. ``pf`` takes the new block when W1 opens it from the block where the
+   cursor stands after the edge, the merged ``nx``'s next pointer when the
+   cursor moves into ``pf``, the merged link read's next pointer in P1, and
+   keeps its value otherwise.
+4. ``nx`` takes the new block's entry when ``pf`` becomes that block, and
+   otherwise the link table's entry at ``pf`` read in that cycle, merged with
+   W1's write to ``pf``.
+
+W1's write has priority over the link read because the read shows the table
+before the edge. When the cursor moves into ``pf`` and W1 does not open the
+next block from it, ``nx`` is read at the old ``pf`` on that edge and is right
+one cycle later. A closed block holds at least two beats (section pob_wstage),
+so the cursor reads at least twice in a block that it enters, and ``nx`` has
+landed when it leaves. An assertion holds this.
+
+Two cases show the rules. If the cursor is in block A, ``pf`` is B and W1
+opens C after B, the write goes to ``pf``. ``nx``'s next pointer becomes C
+and ``b_tb`` becomes C, so B is closed from then on, and the cursor later
+moves from B into C. If beat 4 of a batch opens block B on the edge on which
+the cursor leaves A, the cursor moves into B, ``cur`` takes B's entry with
+its one beat, and ``pf`` is not valid until W1 opens a block after B.
+
+The drain's decision in a cycle uses registers alone: the state, ``rv``,
+``drn_stop``, the grant, the cursor and ``cur``, and whether W1 holds a beat
+of the drain-head entry (a compare of W1's entry index with the drain head).
+Whether W1 opens a block or appends, and its address, select only what the
+registers take. ``rd_fire`` does not depend on W1, so the write stage steers
+by it as in the base revision.
+
+"Sending" means that the drain is in ACT, or in ARM with its grant, and
+``drn_stop`` is low. The cursor is at the last beat of ``cur`` when ``a_j`` is
+its count less one. The rows are in order of priority.
+
+====================  ========================  ==========  ================================  ====================
+case                  condition                 sent        cursor after the edge             released
+====================  ========================  ==========  ================================  ====================
+read within a block   sending, ``rv``, not the  SRAM read   next position, address from       none
+                      last beat of ``cur``                  ``cur``
+read, block closed    sending, ``rv``, last     SRAM read   first beat of ``pf``, address     the cursor's block
+                      beat, closed                          from ``nx``
+read, W1 follows      sending, ``rv``, last     SRAM read   the beat in W1, ``rv`` 1,         the cursor's block
+                      beat, not closed, W1                  address from W1; in the new       if W1 opens one
+                      writes the batch                      block if W1 opens one
+read, writer caught   sending, ``rv``, last     SRAM read   one past the last beat, ``rv`` 0  none
+                      beat, not closed, no W1
+                      beat of the batch
+bypass                sending, ``rv`` 0, W1     W1's beat   one past that beat, ``rv`` 0; at  the cursor's block,
+                      writes the batch                      position 1 of the new block if    if any, when W1
+                                                            W1 opens one                      opens one
+forward               ARM or ACT, not sending,  nothing     the beat in W1, ``rv`` 1,         the cursor's block,
+                      ``rv`` 0, W1 writes the               address from W1; in the new       if any, when W1
+                      batch                                 block if W1 opens one             opens one
+hold                  any other                 nothing     unchanged; the copies take W1's   none
+                                                            write
+====================  ========================  ==========  ================================  ====================
+
+A read is of the batch's EOB beat when ``b_cmp`` is 1, the cursor's block is
+not closed and the cursor is at its last beat. A bypassed beat is the EOB beat
+when W1's EOB flag is 1. Either ends the batch: the entry is freed, the drain
+goes to IDLE, and the cursor's block is released with it. A bypassed EOB beat
+that opens a block releases that block too.
+
+Write-to-read bypass
+~~~~~~~~~~~~~~~~~~~~
+
+When the store holds no unread beat of the head batch (``rv`` is 0), the drain
+is sending, and W1 writes a beat of that batch, the beat is sent from the
+write stage. W1's data register is copied into the bypass register
+(``byp_q``, 256 bits) on that edge. In the next cycle it takes the place of
+the SRAM read data at the output register's multiplexer, exactly where a
+read issued in the bypass cycle would arrive, so a bypassed beat and a read
+beat have the same timing behind the drain.
+
+The bypassed beat is written to the store as well, into the bank and slot
+that W1 chooses, and its block, link entry and table entry are updated as for
+any beat. The allocator, the link table and the credit backing are therefore
+those of the base revision. Because the bypass reads no SRAM, ``rd_fire`` is
+0 and W1 steers as it does with the drain idle.
+
+A 7-beat batch, granted and armed with an empty cursor, whose cluster sends
+beats 0 to 5 on ``gc_*`` in cycles t to t+5, pauses, and sends the EOB beat
+(6) in cycle t+9:
+
+=====  =======  =====  =====  ==============================  =====  =====
+cycle  ``gc``   I1     W0     W1 and drain                    drn    ras
+=====  =======  =====  =====  ==============================  =====  =====
+t      0
+t+1    1        0
+t+2    2        1      0
+t+3    3        2      1      0: opens block A, bank 0;
+                              bypass
+t+4    4        3      2      1: A bank 1; bypass
+t+5    5        4      3      2: A bank 0 slot 1; bypass      0
+t+6             5      4      3: A bank 1 slot 1; bypass      1
+t+7                    5      4: A is full, opens B, bank 0;  2      0
+                              bypass; A released
+t+8                           5: B bank 1; bypass             3      1
+t+9    6                                                      4      2
+t+10            6                                             5      3
+t+11                   6                                             4
+t+12                          6: B bank 0 slot 1; bypass of          5
+                              the EOB; B released
+t+13
+t+14                                                          6
+t+15
+t+16                                                                 6
+=====  =======  =====  =====  ==============================  =====  =====
+
+The raster engine sees ``ras_vld`` at 0 in cycles t+13 to t+15, inside the
+batch. A beat that goes by the bypass is on ``ras_*`` 7 cycles after it was
+on ``gc_*``, so the EOB beat ends the batch on ``ras_*`` in t+16, and the head
+of order advances a cycle earlier, when that beat is in the merge input
+register. Had ``drn_stop`` held the drain in cycles t+5 and t+6, beats 2 and 3
+would have been stored (a forward, then a hold) and read from the SRAM in
+t+7 and t+8, and beats 4 and 5 in t+9 and t+10, each two cycles later at the
+output than in the table. The drain would then be caught up again, and beat 6
+would go by the bypass.
+
+Pointer chase with the bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chase stays one cycle, with no multicycle exception. The read address of
+the next cycle is chosen among the ``cur`` copy (next position in the block),
+the ``nx`` copy (first beat of the next block), W1's write address (a read
+that W1 follows, a forward, and the first beat in IDLE) and, in P1, the link
+read of the head block. The two copies are registers. W1's address is not: its
+bank comes from the write stage's steering, which takes ``rd_fire``, and its
+row from ``nf`` or W1's tail register, as W1 opens a block or appends.
+``rd_fire`` takes the compare of the grant input register with ``b_seq`` in
+the cycle in which ARM starts. The same steering decides how W1's write merges
+into ``cur`` and ``nx``, and the ``nx`` reload also runs from ``pf`` through
+the link table's read port and the merge.
+
+The chase's longest path therefore runs from the grant input register through
+the grant compare, ``rd_fire``, the steering (bank, the used slots of that
+bank, full, new block) and the merge or the row select into ``cur``, ``nx``,
+``pf``, ``rd_bank`` and ``rd_row``. It must meet 1.111 ns at SS at synthesis,
+by synthesis's estimate of the layout, and then in layout. At synthesis of the
+final revision (``make rtl-final`` then ``make VARIANT=final part-synth``) the
+partition meets the clock with 0 ps to spare (6 ps in the base revision), and
+the latest path is the table's path from the ingress register into the oldest
+unfinished pointer, not the chase. The depth of each path in cells, counted by
+``python3 eco/logic_depth.py build/pob_part/VARIANT/synth.v`` with the
+register's name:
+
+====================================  ==========  ============
+path into                             base        final
+====================================  ==========  ============
+``rd_row`` (``rr_q``)                 11          20
+``rd_bank`` (``rb_q``)                15          20
+``cur`` order bits                    14          26
+``nx`` order bits                     12          25
+``pf``                                14          22
+oldest unfinished pointer (pob_btab)  21          25
+====================================  ==========  ============
+
+Every chase path of the final revision starts at the grant input register.
+Should layout find the chase too slow, ARM can start from the held grant
+alone, which takes the compare off the path and adds a cycle between the
+grant and the first read.
+
+The bypass data path runs from W1's data register to ``byp_q`` and from
+``byp_q`` through the output multiplexer, both register to register.
+
+Block release
+~~~~~~~~~~~~~
+
+A block is released when the cursor leaves it, which happens only once the
+block is closed, or when the drain sends the batch's EOB beat. The tail block
+of a batch that is still being written is never released, even when every
+beat in it has been read, because W1 can still append to it or write its next
+pointer. A released block is thus never written again by its old batch.
+
+The cursor's block goes out on ``rel_vld`` and ``rel_blk`` in the cycle after
+the drain leaves it. The bypass of an EOB beat that opens a new block also
+releases the new block, on ``rel2_vld`` and ``rel2_blk`` in the same cycle.
+pob_alloc takes both, and its free count can then rise by two while one block
+is allocated.
+
+Because each read block returns to the free list, a head batch occupies the
+blocks of its unread beats and one more, and its length is not bounded.
+
+Credits, reserve and truncation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit rules of section Credit accounting in a partition hold unchanged,
+with ``avail`` counting the kept block as before. R stays a floor for the
+general credits, with the same range.
+
+Truncation is removed. In the base revision it started only when the oldest
+unfinished batch was head of order, the drain head and granted, with no block
+left to back a credit. In the final revision that batch streams, and the
+blocks that it has been read from come back, so it needs no slot beyond the
+store. ``sts_trunc`` and ``ERR_PART.trunc`` stay 0, ``DISCARDS[p]`` counts
+dropped beats only, and the kept block is never used.
+
+Younger batches are stored, not drained, until they become head of order, as
+in the base revision. Their beats spend general credits, which never take the
+unbacked free store below R. A younger batch is not truncated either. When
+the store is full its cluster waits for credits, and once the batch is the
+oldest unfinished it has the reserved pool and streams when it becomes head.
+Every batch is therefore delivered whole, whatever its length. The
+guaranteed length of 2R beats applies to the base revision only (section
+Reserve and truncation (base revision)).
+
+The head batch always gets a credit. A general credit goes out only when
+``avail`` stays at least R + 16 - ``out_r`` after it. From then on ``avail``
+falls only when a reserved credit goes out, and rises by one for each beat
+appended to a block and for each block released. While the head is caught
+up, every block that its beats opened has been released but its open tail
+and the block that the cursor has just left, which stays in the release
+register for one cycle. So when the head is caught up with no reserved credit
+out, ``avail`` is at least R + 12 (the pool of 16, less the open tail block,
+the block in the release register and two beats in W0 and W1), and a
+reserved credit goes out. With a reserve of 0 and a pool of one credit the
+head can wait for ever (section Findings, finding 1). The least R of 8 leaves
+ample margin. The store can still fill while ``drn_stop`` or a late grant
+holds the drain, and the cluster then waits for the raster engine or the
+grant, not for a batch of its own.
+
+Reset in mid-stream
+~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the drain state as in the base revision. The new
+registers that have a reset are the second release's valid bit and the
+bypass qualifier of the read in flight. The cursor, the copies, ``b_tb``,
+``b_cmp`` and ``byp_q`` have none, because the drain writes them in IDLE, in
+P1 or in a bypass before it reads them.
+
+A reset in mid-stream can cut a batch whose first beats have left on
+``ras_*`` while its cluster was still writing it. No EOB beat follows for
+that batch. The clusters, the distributor and the raster engine are reset
+with the block. After reset ``ras_vld`` is 0 until the first batch assigned
+after reset is granted, and the first beat that the raster engine sees is
+that batch's first.
+
+Figures under cut-through
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench measures the figures of section Figures and how the bench measures
+them on the final revision as follows.
+
+- ``stream_gbps`` is taken over batches whose cluster sends one beat a cycle
+  from the batch's first beat to its EOB, with ``ras_rdy`` high, whether the
+  batch is stored before its grant or streams while written. Such a batch
+  leaves one beat a cycle, so the figure must be at least 230. A batch whose
+  cluster pauses has gaps inside it and does not count.
+- ``handoff_cycles`` counts from a batch's EOB beat on ``ras_*`` to the next
+  batch's first beat, when that batch had a stored beat, or its first beat in
+  W1, in the cycle after the old head popped. It must be 8 at most, and is 5
+  in the base revision's timing.
+- ``stream_total_gbps`` is printed for information.
+
+New state and signals
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====  =====  =========================================
+register (pob_drain)   bits  reset  meaning
+=====================  ====  =====  =========================================
+``rv``                 1     no     the beat at the cursor is stored and
+                                    unread; ``rd_bank`` and ``rd_row`` hold
+                                    its address
+``cb``                 1     no     the cursor has a block
+``a_j``                3     no     position in the block, 0 to 4 (4: every
+                                    beat of a full tail block has been sent)
+``b_tb``               7     no     the batch's tail block, following W1
+``b_cmp``              1     no     the batch's EOB beat is written
+``byp_q``              256   no     bypass data, loaded from W1
+``p_byp``              1     yes    the beat in flight comes from ``byp_q``
+``rel2_vld``           1     yes    second release
+``rel2_blk``           7     no     its block
+=====================  ====  =====  =========================================
+
+The base revision's ``cur_tail``, ``eblk_q``, ``last_q``, ``eop_q`` and
+``dh_granted`` are gone. Whether a block is closed is a compare with ``b_tb``,
+and the EOB and EOP flags of a read come from ``cur`` in the cycle of the
+read. The copies ``cur`` and ``nx`` keep the base revision's fields.
+
+==========================  =====================  ===================================
+signal                      from, to               meaning
+==========================  =====================  ===================================
+``w1_head``                 pob_wstage, drain      W1 writes a beat of the drain-head
+                                                   entry in this cycle
+``wr_bank``, ``wr_row``,    pob_wstage, drain      W1's write: bank and row, a new
+``lk_new``, ``lk_pos``                             block, position of an append
+``tw_eob``, ``lk_eop``,     pob_wstage, drain      its EOB and EOP flags and its data,
+``wr_data``                                        for ``byp_q``
+``dh_idx``                  pob_btab, wstage       index of the drain-head entry
+``dh_has``                  pob_btab, drain        the drain-head batch has a block
+``rel2_vld``, ``rel2_blk``  pob_drain, alloc       second release
+==========================  =====================  ===================================
+
+pob_btab frees the drain-head entry when its EOB beat is sent. In the final
+revision that can be the cycle in which W1 writes the EOB beat and sets
+``cmp``, so the check that a freed entry is complete accepts a ``cmp`` set on
+the same edge. pob_credit has no truncation, and the ingress's truncation
+input is tied low, so pob_ingress never discards.
+
+The RTL holds these invariants by assertions: the copies equal the link
+table's entries of the cursor's block and of ``pf`` (a second read port of the
+link table serves the assertions alone, and synthesis removes it); a block
+that W1 opens is not one that the drain holds, and W1 writes no free block;
+the drain leaves only a closed block; each beat of a block is sent once, in
+order; W1 appends at the position that the copy expects; and a released block
+is not free and not released twice in one cycle.
+
+Cost
+~~~~
+
+Both revisions synthesized by the same flow (``make VARIANT=base part-synth``
+and, after ``make rtl-final``, ``make VARIANT=final part-synth``):
+
+=====================  ==========  ==========  ===========
+figure                 base        final       growth
+=====================  ==========  ==========  ===========
+cells                  15,825      17,165      1,340, 8.5%
+flops                  5,428       5,685       257
+clock gates            410         411         1
+standard-cell area     2,652.8     2,823.7     170.9 um2,
+                       um2         um2         6.4%
+=====================  ==========  ==========  ===========
+
+The area grows by less than the cell count because the additions are mostly
+small multiplexer and compare cells, besides the 256 flops of ``byp_q``.
+
+Utilization is the standard-cell area after the scan-flop swap plus the four
+macros (5,617.9 um2), over the partition outline (16,221.4 um2). The base
+revision lands at 53.4% (section Floorplan), which is above the near 51% that
+the requirements expect of it. The swap adds 395.7 um2 to the base revision's
+5,428 flops, and in proportion 414.4 um2 to the final revision's 5,685, so the
+final revision stands at (2,823.7 + 414.4 + 5,617.9) / 16,221.4 = 54.6%, under
+the 55% of the requirements. The floorplan allows 8% more cell area than the
+base revision (section Floorplan), and the final revision takes 6.2% after the
+swap.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol. ``make model`` runs each for the base
+revision and for cut-through, runs each with a deliberately broken rule,
+which must fail, and fails on any other outcome or on a run over five
+minutes. The runs are outside CI, and their logs and counterexamples are
+written under ``build/model/murphi``.
+
+``model/murphi/link.m`` holds the messages between the distributor, the top,
+two partitions with their clusters, and the raster engine: assignment,
+announcement, credits of both classes, beats, grant and drain. One rule sends
+or takes one message. A message that its receiver does not expect in its
+state is an error: a beat of a batch that is not open, a beat whose class
+differs from the partition's, a beat with no credit of its class, a grant for
+a batch that is not the drain head, an announcement into a full table, and a
+drained beat from a partition that does not own the head.
+
+``model/murphi/pointer.m`` holds one partition cycle by cycle: I1, W0 with
+its forward from W1, W1 with bank steering, the allocator with its bitmap,
+``nf`` and link table, the open-batch table, the credit counts with the
+RTL's issue rules, truncation, the drain's states, cursor, copies, forward
+and bypass, the read in flight and the output register. One rule is one clock
+cycle, whose inputs (a beat of any open batch, an announcement, a grant,
+``drn_stop``) are chosen freely within the link rules.
+
+Both models check:
+
+- ownership: a block is on the free list, in a release register, or owned by
+  one batch, and only its owner writes, reads and releases it; every credit
+  has a block behind it, and the free count matches the free list;
+- data: every beat that leaves is the beat written (batch, index, EOB);
+- order: batches leave in assignment order, and beats in order within each;
+- deadlock: from every state, every batch can still be delivered.
+
+Each model also takes one reset in mid-stream, after which every field that
+has no reset is undefined. Reading an undefined field is an error, so the
+models show that no such field is read before it is written. Cover
+properties, which fail when they are never reached, show that the runs
+contain a bypass, a drain caught up at an open tail block, two releases in
+one cycle, W0 taking its tail from W1, a truncated batch (base revision), and
+a head batch drained while its cluster writes it.
+
+======================  ==================  ====================  ====================
+size                    link model          pointer model         pointer model, long
+                                                                  batches
+======================  ==================  ====================  ====================
+clusters, partitions    2, 2                1, 1                  1, 1
+batches, table entries  3, NB 2             3, NB 2               3, NB 2
+batch length            1 to 3 beats        1 to 3 beats          1 to 5 beats
+store                   3 blocks            5 blocks of 4 slots   4 blocks of 4 slots
+R, reserved, general    0, 1, 1             0, 2, 1               0 (base) or 1
+                                                                  (cut-through), 1, 1
+deadlock checked        yes                 yes                   no
+======================  ==================  ====================  ====================
+
+The long-batch runs reach the cases that need five beats (two releases in one
+cycle, truncation in the pointer pipeline), and leave out the deadlock check
+to stay under five minutes. Their reserve differs by revision because the
+base revision truncates only when the store is full, and because R = 0
+deadlocks under cut-through at that size (finding 1 below). The pointer model
+needs two reserved credits: with one in each pool, a batch never has two
+beats back to back, and the W0 forward and a drain that follows its writer
+at one beat a cycle were not reached. It needs a store of five blocks,
+because the RTL's general issue asks for R + 4 free blocks beyond the staged
+beats and the outstanding general credits.
+
+To write the models the following was decided, and is stated above: the
+bypassed beat is also written to the store; the drain's copies take W1's
+writes on the same edge; a beat that W1 writes while the drain is caught up
+and not sending has its address forwarded; a block is released only when the
+cursor leaves it closed or at EOB, with two releases a cycle; the read
+decision uses no signal of W1 but its entry index; the drain prepares a batch
+as soon as its entry is valid; a freed entry may have its ``cmp`` set on the
+same edge.
+
+What they leave out: the link model stores one beat a block and has no
+pipeline timing, and it takes the dispatch gap (section The link) as an
+order, so that a cluster sends a batch only after its announcement has
+landed. The pointer model has no EOP flags, lets the grant come at any time
+after the previous batch has left, returns credits to the cluster in the
+cycle of issue, and leaves the merge and its skid buffer out (``drn_stop`` is
+a free input). Neither covers the register port or a change of ``cfg_rsv``.
+
+Findings
+~~~~~~~~
+
+1. Under cut-through, with R = 0 and one reserved credit, the head batch can
+   wait for ever (pointer model, 4 blocks, batches of up to 4 beats). In the
+   counterexample, batch 0 is head of order and granted, with one beat
+   written, alone in its open tail block. Batch 1, younger, is finished and
+   fills a second block with general credits. The cluster holds a general
+   credit and has no batch to spend it on, because batch 2 cannot be
+   announced while the table is full. Of the two free blocks, one is the kept
+   block and one backs that credit, so ``avail`` is 0 and no reserved credit
+   goes out, before or after the drain has sent the beat. The base revision
+   leaves the same state by truncating batch 0. Resolution: the bound in
+   section Credits, reserve and truncation, which the least R of 8 meets. The
+   model passes at R = 1 (run ``pointer_cut_rsv1``).
+2. Under cut-through, general credits that ignore the floor deadlock the
+   block (link model, broken rule): the younger batches fill the store, and
+   the head batch, granted and unfinished, has no block for its next beat.
+   The base revision ends it by truncation. The floor is therefore kept in
+   the final revision.
+3. While the models were written, the bypass of an EOB beat that opens a new
+   block was found to release two blocks in one cycle, and a bypassed EOB beat
+   to free its entry on the edge that sets ``cmp``. Both are stated above.
+
+``make model`` on this revision of the models (2 threads):
+
+=============================  ========================  ==========  =======  ================
+run                            revision, size            states      seconds  result
+=============================  ========================  ==========  =======  ================
+``link_base``                  base                      2,159,138   88       no error
+``link_cut``                   cut-through               1,674,678   57       no error
+``pointer_base``               base                      353,330     43       no error
+``pointer_cut``                cut-through               553,294     74       no error
+``pointer_long_base``          base, long batches        1,592,330   61       no error
+``pointer_long_cut``           cut-through, long         4,607,342   182      no error
+                               batches
+``pointer_cut_rsv1``           cut-through, finding 1    1,483,334   168      no error
+                               size, R = 1
+``link_cut_no_floor``          broken rule               1,727,062   77       fails as it must
+``link_base_class``            broken rule               19,148      0        fails as it must
+``pointer_cut_bypass_first``   broken rule               3,350       0        fails as it must
+``pointer_base_no_forward``    broken rule               13,760      0        fails as it must
+``pointer_cut_rsv0``           finding 1                 1,346,766   148      fails as it must
+=============================  ========================  ==========  =======  ================
+
+The seconds are those of the verifier alone. With the compilation of each
+verifier the whole target takes about 22 minutes.
+
+The broken rules that each model must catch, and what it reports:
+
+=================================  ============================  ==========================================
+run                                broken rule                   the model's report
+=================================  ============================  ==========================================
+``link_base_class``                the partition classes a beat  beat class differs between cluster and
+                                   by its drain head             partition
+``link_cut_no_floor``              general credits ignore the    every batch can still be delivered:
+                                   floor (finding 2)             violated
+``pointer_base_no_forward``        W0 reads the table tail       beat out of order or lost: two back-to-back
+                                   without W1's forward          beats take the same slot
+``pointer_cut_bypass_first``       the bypass goes ahead of      bypassed beat is not the next one
+                                   stored unread beats
+``pointer_cut_rsv0``               R = 0 with one reserved       every batch can still be delivered:
+                                   credit (finding 1)            violated
+=================================  ============================  ==========================================
+
+Each finding is a test of the transaction model (``model/test_cut_through.py``)
+and a case for the benches (section Cases for the benches).
+
+Cases for the benches
+~~~~~~~~~~~~~~~~~~~~~
+
+The benches of both levels must cover these cases on the final revision, and
+keep every base case passing on the base revision:
+
+- a batch drained while written, with its first beat on ``ras_*`` before its
+  cluster sends the EOB beat, and ``stream_gbps`` over such batches;
+- the bypass at an empty store: a granted head batch whose every beat goes by
+  the bypass, 7 cycles from ``gc_*`` to ``ras_*``;
+- the cluster stalling mid-batch while its batch is head, with gaps on
+  ``ras_*`` inside the batch;
+- ``drn_stop`` while the drain is caught up, so that the next beats are
+  forwarded, stored and read, and the drain returns to the bypass;
+- two back-to-back beats of the head batch while the drain is caught up and
+  stopped (the W0 forward);
+- a 5-beat batch sent by the bypass, whose EOB beat opens a block: two
+  releases in one cycle;
+- a head batch longer than the store with ``ras_rdy`` low for long stretches:
+  no truncation, ``ERR_PART.trunc`` 0 (the base revision's truncation case,
+  run on the final revision);
+- finding 1 at full size: the cluster holds its general credits with no
+  younger batch to spend them on, younger finished batches fill the store to
+  the general floor, ``cfg_rsv`` is 8, and the head batch streams with
+  ``ras_rdy`` toggling;
+- finding 2 at full size: younger batches at the general floor while a long
+  head batch streams;
+- a reset in mid-stream while a head batch streams, then a new stream, with an
+  access in the first cycle after reset;
+- a block opened two blocks ahead of the cursor: a head batch with blocks A
+  and B stored before its grant, ``drn_stop`` high after its first read while
+  the cluster sends on until block C opens, then low again, so that the drain
+  reads A, B and C in order and releases each (review table, CR-1);
+- back-to-back batches of one cluster with a 0-cycle gap, so that the next
+  batch's first beat is in W1 while the drain is in IDLE, both with and
+  without the next grant held (review table, CR-2);
+- the EOB beat of the drain-head batch in W1 while the drain is in P1 or P2,
+  with the batch's earlier beats stored before (review table, CR-2);
+- the cursor leaving a block on the edge on which W1 opens the next block or
+  appends to ``pf``, with ``drn_stop`` high in the next cycle (the 7-beat
+  example of section Write-to-read bypass with ``drn_stop`` at t+8, and the
+  same with a batch of 8 beats stored in two blocks) (review table, CR-3).
