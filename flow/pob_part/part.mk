@@ -19,10 +19,15 @@ $(PB)/synth.done: $(PB)/synth.key
 	@$(SYNTH_SUMMARY) $(PB)/logs/synth.log; cat $(PB)/synth_counts.txt
 	cp $< $@
 
+# The final revision splits the bypass term off its bank muxes after the
+# floorplan, to keep the bypass bus out of the SRAM channels.
+PART_BANK_MUX := $(if $(filter final,$(VARIANT)),flow/pob_part/bank_mux.tcl)
+
 $(PB)/floorplan.key: $(PB)/synth.done FORCE
-	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES),)
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_BANK_MUX),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
+	$(if $(PART_BANK_MUX),POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/bank_mux.log $(PART_BANK_MUX) > /dev/null)
 	cp $< $@
 
 $(PB)/place.key: $(PB)/floorplan.done FORCE
@@ -82,16 +87,19 @@ $(PB)/views.done: $(PB)/views.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=FF POB_LEF=0 $(PNR) -log $(PB)/logs/views_ff.log flow/pob_part/views.tcl > /dev/null
 	cp $< $@
 
+# The final revision's pictures carry its name, so that the base's stay.
+PART_IMG := doc/img/pob_part$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
+
 $(PB)/images.key: $(PB)/groute.done $(PB)/route.done FORCE
 	$(call key,$(PB)/place.def $(PB)/final.def $(PB)/groute.segs $(PB)/reports/congestion_frame.txt flow/common/image.tcl flow/common/congestion_map.tcl,)
 $(PB)/images.done: $(PB)/images.key
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/place.def POB_PNG=doc/img/pob_part_place.png \
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/place.def POB_PNG=$(PART_IMG)_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(PB)/logs/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/final.def POB_PNG=doc/img/pob_part_route.png \
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(PB)/final.def POB_PNG=$(PART_IMG)_route.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(PB)/logs/image_route.log 2>&1
 	tclsh flow/common/congestion_map.tcl $(PB)/groute.segs $(PB)/reports/congestion_frame.txt \
-	  doc/img/pob_part_congestion.png $(PB)/reports/congestion_map.tsv
+	  $(PART_IMG)_congestion.png $(PB)/reports/congestion_map.tsv
 	cp $< $@
 
 # ECO on the routed database from sign-off's parasitics (closing notes,

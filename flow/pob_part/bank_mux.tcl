@@ -1,0 +1,66 @@
+# Synthesis folds the final revision's bypass into the bank mux, one AO332 a
+# bit, and the channel regions would then pull the 128-bit bypass bus into
+# each SRAM pin channel (432 nets across a channel of 355 tracks). Each such
+# cell is split: an AO33 for the bank pair stays in the channel and an AO21
+# outside it adds the bypass.
+set here [file dirname [file normalize [info script]]]
+source $here/setup.tcl
+source $here/../common/stage.tcl
+
+pob_read_lefs
+pob_read_corners
+read_db $::DIR/floorplan.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set bank_master [$db findMaster AO33x2_ASAP7_75t_R]
+set join_master [$db findMaster AO21x1_ASAP7_75t_R]
+
+# read data nets, by macro
+set macro_of {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]]} { continue }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set macro_of [$net getName] [$inst getName] }
+  }
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "bank_mux: [$inst getName]/$pin unconnected" }
+  return $net
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "AO332x1_ASAP7_75t_R"} { continue }
+  set a [[pin_net $inst A1] getName]
+  set b [[pin_net $inst B1] getName]
+  if {![dict exists $macro_of $a] || ![dict exists $macro_of $b]} { continue }
+  if {[dict get $macro_of $a] eq [dict get $macro_of $b]} { continue }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {A1 A2 A3 B1 B2 B3 C1 C2 Y} { dict set nets $pin [pin_net $inst $pin] }
+  odb::dbInst_destroy $inst
+
+  set mid [odb::dbNet_create $block ${name}_bank]
+  set bank [odb::dbInst_create $block $bank_master ${name}_bank]
+  foreach pin {A1 A2 A3 B1 B2 B3} { [$bank findITerm $pin] connect [dict get $nets $pin] }
+  [$bank findITerm Y] connect $mid
+
+  set join [odb::dbInst_create $block $join_master $name]
+  [$join findITerm A1] connect [dict get $nets C1]
+  [$join findITerm A2] connect [dict get $nets C2]
+  [$join findITerm B] connect $mid
+  [$join findITerm Y] connect [dict get $nets Y]
+  incr split
+}
+
+# every bit of the drain register reads one of the two pairs
+if {$split != 256} { error "bank_mux: split $split cells, expected 256" }
+
+pob_save floorplan 1
+pob_summary $::DIR/reports/bank_mux.txt [list bank_mux_split $split]
