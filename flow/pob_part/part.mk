@@ -19,15 +19,15 @@ $(PB)/synth.done: $(PB)/synth.key
 	@$(SYNTH_SUMMARY) $(PB)/logs/synth.log; cat $(PB)/synth_counts.txt
 	cp $< $@
 
-# The final revision splits the bypass term off its bank muxes after the
-# floorplan, to keep the bypass bus out of the SRAM channels.
-PART_BANK_MUX := $(if $(filter final,$(VARIANT)),flow/pob_part/bank_mux.tcl)
+# The final revision changes the floorplan in a step of its own, so that the
+# base's stages keep their inputs.
+PART_FLOORPLAN_FINAL := $(if $(filter final,$(VARIANT)),flow/pob_part/floorplan_final.tcl)
 
 $(PB)/floorplan.key: $(PB)/synth.done FORCE
-	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_BANK_MUX),)
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
-	$(if $(PART_BANK_MUX),POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/bank_mux.log $(PART_BANK_MUX) > /dev/null)
+	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)
 	cp $< $@
 
 $(PB)/place.key: $(PB)/floorplan.done FORCE

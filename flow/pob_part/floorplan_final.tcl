@@ -1,8 +1,3 @@
-# Synthesis folds the final revision's bypass into the bank mux, one AO332 a
-# bit, and the channel regions would then pull the 128-bit bypass bus into
-# each SRAM pin channel (432 nets across a channel of 355 tracks). Each such
-# cell is split: an AO33 for the bank pair stays in the channel and an AO21
-# outside it adds the bypass.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -10,9 +5,28 @@ source $here/../common/stage.tcl
 pob_read_lefs
 pob_read_corners
 read_db $::DIR/floorplan.odb
-
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# mouth of the SRAM row
+# The final revision's logic fills the band above the SRAM row more, and at
+# the setup's 20% the global route overflowed one gcell edge at the east
+# channel's mouth (x 71.8 um, y 84.0 um) by one track; at 10% none.
+set mouth_density 10
+set mouths 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { continue }
+  $blockage setMaxDensity $mouth_density
+  incr mouths
+}
+if {$mouths != 1} { error "floorplan_final: $mouths soft blockages, expected the mouth alone" }
+
+# bank muxes
+# Synthesis folds the bypass into the bank mux, one AO332 a bit, and the
+# channel regions would then pull the 128-bit bypass bus into each SRAM pin
+# channel (432 nets across a channel of 355 tracks). Each such cell is split:
+# an AO33 for the bank pair stays in the channel and an AO21 outside it adds
+# the bypass.
 set bank_master [$db findMaster AO33x2_ASAP7_75t_R]
 set join_master [$db findMaster AO21x1_ASAP7_75t_R]
 
@@ -29,7 +43,7 @@ foreach inst [$block getInsts] {
 
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} { error "bank_mux: [$inst getName]/$pin unconnected" }
+  if {$net eq "NULL"} { error "floorplan_final: [$inst getName]/$pin unconnected" }
   return $net
 }
 
@@ -60,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 
 # every bit of the drain register reads one of the two pairs
-if {$split != 256} { error "bank_mux: split $split cells, expected 256" }
+if {$split != 256} { error "floorplan_final: split $split cells, expected 256" }
 
 pob_save floorplan 1
-pob_summary $::DIR/reports/bank_mux.txt [list bank_mux_split $split]
+pob_summary $::DIR/reports/floorplan_final.txt [list mouth_density $mouth_density bank_mux_split $split]
