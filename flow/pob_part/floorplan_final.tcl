@@ -9,17 +9,46 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # mouth of the SRAM row
-# The final revision's logic fills the band above the SRAM row more, and at
-# the setup's 20% the global route overflowed one gcell edge at the east
-# channel's mouth (x 71.8 um, y 84.0 um) by one track; at 10% none.
+# The final revision's logic crowds the band above the SRAM row: at the
+# setup's 12 um and 20% the global route overflowed the east channel's mouth
+# (x 71.8 um, y 84.0 um) by one track. 16 um at 10% leaves it clear.
+set mouth_depth 16.0
 set mouth_density 10
-set mouths 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} { continue }
-  $blockage setMaxDensity $mouth_density
-  incr mouths
+set dbu [$block getDbUnitsPerMicron]
+set mouths [lmap b [$block getBlockages] {expr {[$b isSoft] ? $b : [continue]}}]
+if {[llength $mouths] != 1} { error "floorplan_final: [llength $mouths] soft blockages, expected the mouth alone" }
+set box [[lindex $mouths 0] getBBox]
+set mouth [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] \
+  [expr {[$box yMin] + int($mouth_depth * $dbu)}]]
+$mouth setMaxDensity $mouth_density
+$mouth setSoft
+odb::dbBlockage_destroy [lindex $mouths 0]
+
+# pins of the base revision
+# The pin placer follows the netlist, so the final revision's own run puts
+# the east and south pins elsewhere. Every signal pin takes the base's
+# layer, shape and place from its floorplan, to keep the frozen pins.
+set base_def $::env(POB_BASE_DEF)
+set f [open $base_def]; set text [read $f]; close $f
+if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} { error "floorplan_final: no PINS in $base_def" }
+set tech [$db getTech]
+set moved 0
+foreach item [split [string map {" ;\n" "\x01"} $pins_text] "\x01"] {
+  if {![regexp {^\s*- (\S+) } $item -> name]} { continue }
+  if {[regexp {USE (POWER|GROUND)} $item]} { continue }
+  if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N} $item -> layer x0 y0 x1 y1 status x y]} {
+    error "floorplan_final: pin $name of $base_def not read"
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "floorplan_final: the base's pin $name is not a port" }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  incr moved
 }
-if {$mouths != 1} { error "floorplan_final: $mouths soft blockages, expected the mouth alone" }
+set signal_pins [llength [lmap b [$block getBTerms] {expr {[$b getSigType] in {POWER GROUND} ? [continue] : $b}}]]
+if {$moved != $signal_pins} { error "floorplan_final: $moved pins from the base for $signal_pins signal ports" }
 
 # bank muxes
 # Synthesis folds the bypass into the bank mux, one AO332 a bit, and the
@@ -77,4 +106,4 @@ foreach inst [$block getInsts] {
 if {$split != 256} { error "floorplan_final: split $split cells, expected 256" }
 
 pob_save floorplan 1
-pob_summary $::DIR/reports/floorplan_final.txt [list mouth_density $mouth_density bank_mux_split $split]
+pob_summary $::DIR/reports/floorplan_final.txt [list base_pins $moved mouth_depth $mouth_depth mouth_density $mouth_density bank_mux_split $split]

@@ -20,14 +20,19 @@ $(PB)/synth.done: $(PB)/synth.key
 	cp $< $@
 
 # The final revision changes the floorplan in a step of its own, so that the
-# base's stages keep their inputs.
-PART_FLOORPLAN_FINAL := $(if $(filter final,$(VARIANT)),flow/pob_part/floorplan_final.tcl)
+# base's stages keep their inputs. Its pins come from the base's floorplan.
+ifeq ($(VARIANT),final)
+PART_FLOORPLAN_FINAL := flow/pob_part/floorplan_final.tcl
+PART_BASE_DEF := build/pob_part/base/floorplan.def
+$(PART_BASE_DEF): FORCE
+	$(MAKE) VARIANT=base part-floorplan
+endif
 
-$(PB)/floorplan.key: $(PB)/synth.done FORCE
-	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL),)
+$(PB)/floorplan.key: $(PB)/synth.done $(PART_BASE_DEF) FORCE
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL) $(PART_BASE_DEF),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
-	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)
+	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_BASE_DEF=$(PART_BASE_DEF) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)
 	cp $< $@
 
 $(PB)/place.key: $(PB)/floorplan.done FORCE
