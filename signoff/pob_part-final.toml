@@ -5,3 +5,12 @@
 module = "pob_alloc"
 text = ["else if (alloc) nf_vld_q <= 1'b0;"]
 reason = "an allocation that empties the free list: a beat in the write stage has a free block behind it and one more stays unbacked (specification, 5.2; assertion a_kept in pob_credit), so the free list holds two blocks or more when a beat allocates"
+
+# The final revision keeps the base's outline, ports and pins (block
+# implementation specification, Final drop). The start is the base's routed
+# layout, which make part-route VARIANT=base rebuilds (make part-signoff
+# VARIANT=base for the signed-off one, whose pins and outline are the same).
+[frozen]
+start = "build/pob_part/base/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision is re-implemented in the base's outline and keeps its ports, pin shapes, pin order and outline for the top"
