@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
   foreach pin {A1 A2 A3 B1 B2 B3 C1 C2 Y} { dict set nets $pin [pin_net $inst $pin] }
   odb::dbInst_destroy $inst
 
-  set mid [odb::dbNet_create $block ${name}_bank]
+  set mid [odb::dbNet_create $block ${name}_pair]
   set bank [odb::dbInst_create $block $bank_master ${name}_bank]
   foreach pin {A1 A2 A3 B1 B2 B3} { [$bank findITerm $pin] connect [dict get $nets $pin] }
   [$bank findITerm Y] connect $mid
