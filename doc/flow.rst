@@ -164,6 +164,17 @@ and the chains they need (``top_chains_needed``).
   pin's track within 0.3 um of the edge; east and west pins keep the
   placer's 0.084 um.
 - ``reports/channels.box`` records each channel as placed, for the DR-8 check.
+- The final revision (``VARIANT=final``) adds a step of its own after the
+  floorplan (``flow/pob_part/floorplan_final.tcl``), so that the base's
+  stages keep their inputs. Every signal pin takes the layer, shape and place
+  of the base's floorplan, which make builds first, because the pin placer
+  follows the netlist and would move the east and south pins. The band above
+  the SRAM row is 16 um deep at 10%, since the final revision's logic
+  overflowed the east channel's mouth by one track at 12 um and 20%. Each
+  AO332 that synthesis makes of the bank mux and the bypass select is split
+  into an AO33 for the pair, which goes into the channel, and an AO21 outside
+  it. Otherwise the 128-bit bypass bus would cross into each channel
+  (432 nets against 355 tracks).
 
 6. Partition placement (stage 4)
 --------------------------------

@@ -30,3 +30,8 @@ part_try1_route,2026-12-24,1758399,pob_part,route (sign-off timing before the EC
 part_abstract_reach,2026-12-24,2e51bcd,pob_part,route (scratch top on the abstract),,,,0,0,,runs/part_abstract_open.rst
 part_classes_try1,2026-12-24,5a17282,pob_part,classes on sign-off parasitics,59.9,0.0,-0.4,,,,runs/part_correlation.rst
 part_base_signoff,2026-12-24,381c462,pob_part,signoff (whole),59.0,0.0,6.3,0,0,3425,runs/part_base_signoff.rst
+part_final_route1,2026-12-24,03aed91,pob_part,route (global route stopped),,,,,,16221.4,runs/part-final-first.rst
+part_final_dr8,2026-12-24,4ebe31f,pob_part,groute (DR-8 check failed),21.5,0.0,6.2,14,0,16221.4,runs/part-final-first.rst
+part_final_pins,2026-12-24,4927c13,pob_part,route (pins not the base's),5.5,0.0,6.3,4,0,16221.4,runs/part-final-first.rst
+pob_part_timing_final,2026-12-24,3899877,pob_part,signoff (--only slack and electrical before the ECO),55.8,0.0,-0.1,2,,16221.4,runs/part-final-first.rst
+pob_part-final,2026-12-24,3899877,pob_part,signoff (whole),55.9,0.0,5.0,2,0,16221.4,runs/part-final-first.rst
