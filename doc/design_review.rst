@@ -214,18 +214,21 @@ id      failing case                     severity  fix                          
 CT-1    R = 0 and one reserved credit:   high at   none needed at full size:    model: ct_reserve_holds_open_tail;  passes
         the head batch, caught up on     model     R >= 8 keeps ``avail`` at    ``make model`` pointer_cut_rsv0
         its open tail block, waits for   size      R + 13 or more while the     (fails as it must); bench:
-        ever while a younger finished              head is caught up; the       finding 1 at full size (open)
-        batch and a held general                   bound is written down
+        ever while a younger finished              head is caught up; the       ``pob_top_tb +test=ct_reserve``
+        batch and a held general                   bound is written down        (passes)
         credit use the rest
 CT-2    general credits that ignore the  high      the floor is kept in the     model: ct_reserve; ``make model``   passes
         floor deadlock the final                   final revision               link_cut_no_floor (fails as it
-        revision (no truncation ends                                            must); bench: finding 2 (open)
-        it)
+        revision (no truncation ends                                            must); bench:
+        it)                                                                     ``pob_top_tb +test=ct_reserve``,
+                                                                                ``pob_part_tb +test=ct_long``
+                                                                                (passes)
 CT-3    a bypassed EOB beat that opens   high      pob_alloc takes two          ``make model`` pointer_long_cut     passes
         a block releases two blocks in             releases a cycle             (cover: two releases); bench:
-        one cycle                                                               5-beat bypass (open)
-CT-4    a bypassed EOB beat frees its    low       the table's check accepts    bench: bypass of an EOB beat        open
-        entry on the edge that sets                ``cmp`` set on that edge     (RTL not written)
+        one cycle                                                               ``+test=ct_bypass`` at both levels
+                                                                                (passes)
+CT-4    a bypassed EOB beat frees its    low       the table's check accepts    bench: ``+test=ct_bypass`` at both  passes
+        entry on the edge that sets                ``cmp`` set on that edge     levels
         ``cmp``
 CT-5    the open tail block, released    high      a block is released only     model: ct_cluster_stalls_mid_batch  passes
         once read, is written again by             when the cursor leaves it    (mutant ct_release_open_tail
@@ -239,29 +242,35 @@ CT-7    the transaction model applied    medium    written in the first cycle;  
         ``cfg_rsv`` in cycle 0, which    (tests)   the base tests pass at R =   and ``--mutants``
         never ran: base tests that name            8, 32 and 96
         R = 8 or 96 ran at 32
-CR-1    link-entry copies miss a block   high      W1's write to ``pf`` is      RTL assertion ``a_copy_next``;      open
-        opened after ``pf``: with the              merged into the ``nx``       bench: a block opened two blocks
-        cursor in A and ``pf`` B, W1               reload; a block is closed    ahead of the cursor
-        opens C; ``nx`` keeps a stale              when it is not ``b_tb``,     (``+test=ct_third_block``)
-        next pointer, beats 8 to 12 are            which takes every block
-        lost and C is never released,              that W1 opens
-        or the drain waits for ever
-CR-2    a W1 beat while the drain is in  high      IDLE puts the cursor on      RTL assertions ``a_first_opens``    open
-        IDLE, P1 or P2 is undefined:               W1's first beat when the     and ``a_eob_last``; bench:
-        the first beat of a                        entry has no block; P1       back-to-back batches with a
-        back-to-back batch is never                merges W1's write into the   0-cycle gap
-        sent, or the EOB beat in W1                head block's copy; ``b_tb``  (``+test=ct_back_to_back``), and
-        during P1 is lost and the top              and ``b_cmp`` follow W1 in   the EOB beat in W1 while the drain
-        never pops                                 every state                  is in P1 or P2
+CR-1    link-entry copies miss a block   high      W1's write to ``pf`` is      RTL assertion ``a_copy_next``;      passes
+        opened after ``pf``: with the              merged into the ``nx``       model:
+        cursor in A and ``pf`` B, W1               reload; a block is closed    ct_block_opened_after_pf;
+        opens C; ``nx`` keeps a stale              when it is not ``b_tb``,     ``make model`` pointer_cut_stream,
+        next pointer, beats 8 to 12 are            which takes every block      pointer_cut_after_pf (fails as it
+        lost and C is never released,              that W1 opens                must); bench: a block opened two
+        or the drain waits for ever                                             blocks ahead of the cursor
+                                                                                (``+test=ct_third_block``)
+CR-2    a W1 beat while the drain is in  high      IDLE puts the cursor on      RTL assertions ``a_first_opens``    passes
+        IDLE, P1 or P2 is undefined:               W1's first beat when the     and ``a_eob_last``; model:
+        the first beat of a                        entry has no block; P1       ct_back_to_back_batches;
+        back-to-back batch is never                merges W1's write into the   ``make model`` pointer_cut,
+        sent, or the EOB beat in W1                head block's copy; ``b_tb``  pointer_cut_prep_w1 (fails as it
+        during P1 is lost and the top              and ``b_cmp`` follow W1 in   must); bench: back-to-back batches
+        never pops                                 every state                  with a 0-cycle gap
+                                                                                (``+test=ct_back_to_back``), the
+                                                                                EOB beat in W1 while the drain is
+                                                                                in P1 or P2
                                                                                 (``+test=ct_eob_in_prep``)
-CR-3    the copy rules name roles        high      the copies are written for   RTL assertion ``a_copy_cur``;       open
-        before the edge while the                  the roles after the edge:    bench: the cursor leaves a block
-        cursor moves on it: after beat             ``cur`` from the merged      on the edge on which W1 opens or
-        4 opens B and A is released,               ``nx`` or W1's new block,    appends to the next one,
-        ``cur`` stays A's, and with                ``pf`` from the merged next  ``drn_stop`` in the next cycle
-        ``drn_stop`` at t+8 an                     pointer; W1's write has      (``+test=ct_leave_on_open``)
-        unwritten slot is sent as beat             priority over the link read
-        6
+CR-3    the copy rules name roles        high      the copies are written for   RTL assertion ``a_copy_cur``;       passes
+        before the edge while the                  the roles after the edge:    model:
+        cursor moves on it: after beat             ``cur`` from the merged      ct_cursor_moves_into_new_block;
+        4 opens B and A is released,               ``nx`` or W1's new block,    ``make model`` pointer_cut_stream,
+        ``cur`` stays A's, and with                ``pf`` from the merged next  pointer_cut_roles (fails as it
+        ``drn_stop`` at t+8 an                     pointer; W1's write has      must); bench: the cursor leaves a
+        unwritten slot is sent as beat             priority over the link read  block on the edge on which W1
+        6                                                                       opens or appends to the next one,
+                                                                                ``drn_stop`` in the next cycle
+                                                                                (``+test=ct_leave_on_open``)
 CR-4    the model runs could not show    medium    ``make model`` runs          ``make model``                      passes
         finding 1 as specified: no                 ``pointer_cut_rsv0`` and     ``pointer_cut_rsv0`` (fails as it
         listed size ran                            ``pointer_cut_rsv1`` at the  must) and ``pointer_cut_rsv1``
@@ -311,9 +320,89 @@ Figures behind the CR rows:
 - CR-5, CR-6 and CR-8: ``make VARIANT=base part-synth`` and, after
   ``make rtl-final``, ``make VARIANT=final part-synth``; the specification's
   section Final revision: cut-through gives the counts and depths.
-- The base benches on the final revision
-  (``signoff run signoff/pob_part.toml -D variant=final --only design,bench``,
-  and the same for pob_top) fail every run, as the specification expects: the
-  partition bench stops on batches drained before their EOB beat and on gaps
-  inside a batch, and the top bench on ``ID`` 0x0B0B_0002. The cut-through
-  cases of section Cases for the benches are not written yet.
+- The base benches on the final revision pass with ``+rev=final``, which
+  selects the final revision's expectations (section Bench cases of the final
+  revision below).
+
+Bench cases of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case of the specification's section Cases for the benches is a run of
+its own, ``+test=ct_*``. The plusarg ``+rev=final`` selects the final
+revision's expectations, and ``+rev=base`` or none the base revision's. A run
+checks every beat against the data function and the assignment order, every
+credit and every status pulse, as the base runs do. ``part_ct_drain``,
+``part_ct_long`` and ``top_ct_long`` are case files that the transaction
+model writes in its final mode (``python3 model/gen_cases.py
+--cut-through``). On the base revision the same runs pass with the base
+revision's expectations: a batch leaves only once its EOB beat is stored, and
+a head batch longer than its space is truncated.
+
+With ``+rev=final`` the benches also hold the drain to its timing. A beat
+sent on ``gc_*`` in cycle t may leave on ``drn_*`` in t+5 at the earliest.
+Once a batch has started, ``drn_vld`` may be 0 only while its next beat could
+not yet have left that way or ``drn_stop`` was high in the 8 cycles before.
+A batch's first beat is due 3 cycles after its grant when stored, else 5
+cycles after it was sent, or 6 when it reaches W1 while the drain is in IDLE.
+At the top the same bounds are 7 cycles from ``gc_*`` to ``ras_*`` and 5
+cycles from the last EOB beat, unless ``ras_rdy`` fell in between. Under these
+rules the beats of the bypass table leave exactly in its cycles, which
+``+test=ct_bypass`` checks beat by beat at both levels.
+
+=============================================  ======================================  ========  ========
+case                                           runs                                    base      final
+=============================================  ======================================  ========  ========
+batch drained while written, stream_gbps over  ``pob_part_tb +test=ct_drain``,         passes    passes
+such batches, handoff_cycles                   ``pob_top_tb +test=ct_stream``
+bypass at an empty store, 7 cycles from        ``+test=ct_bypass`` at both levels:     passes    passes
+``gc_*`` to ``ras_*``                          the 7-beat table with the grant from 6
+                                               cycles before to 5 after beat 0
+cluster stalling mid-batch at the head         ``pob_part_tb +test=ct_stall``,         passes    passes
+                                               ``pob_top_tb +test=ct_stream``
+``drn_stop`` while caught up, back to the      ``pob_part_tb +test=ct_drain``,         passes    passes
+bypass                                         ``+test=ct_bypass`` at both levels
+two back-to-back beats at a stopped drain      ``pob_part_tb +test=ct_drain``,         passes    passes
+(W0 forward)                                   ``pob_part_tb +test=ct_bypass``
+5-beat batches by the bypass, two releases a   ``+test=ct_bypass`` at both levels, at  passes    passes
+cycle                                          R = 96
+head batch longer than the store, long stops,  ``+test=ct_long`` at both levels;       passes    passes
+no truncation                                  ``pob_part_tb +test=limits``,
+                                               ``pob_top_tb +test=errors``
+finding 1 at full size                         ``pob_top_tb +test=ct_reserve``         passes    passes
+finding 2 at full size                         ``pob_top_tb +test=ct_reserve``,        passes    passes
+                                               ``pob_part_tb +test=ct_long``
+reset in mid-stream, then an access in the     ``+test=ct_reset`` at both levels       passes    passes
+first cycle after reset
+a block opened two blocks ahead of the cursor  ``pob_part_tb +test=ct_third_block``    passes    passes
+(CR-1)
+back-to-back batches with a 0-cycle gap        ``+test=ct_back_to_back`` at both       passes    passes
+(CR-2)                                         levels
+the EOB beat in W1 while the drain is in P1    ``pob_part_tb +test=ct_eob_in_prep``    passes    passes
+or P2 (CR-2)
+the cursor leaving a block as W1 opens the     ``pob_part_tb +test=ct_leave_on_open``  passes    passes
+next one or appends to ``pf`` (CR-3)
+=============================================  ======================================  ========  ========
+
+``+test=ct`` runs every ct case of its level one after the other. The CR
+cases are placed by the cycles of the specification's drain states and are
+swept over a range of offsets around them; the benches cannot see inside the
+design, so that they reach the state named is argued, not observed. The top
+covers CR-1 and CR-3 only through its other runs.
+
+Runs: every base and ct run of both levels in the simulator, on the base
+revision and, with ``+rev=final``, on the final revision (``eco/cut_through.patch``
+applied to a copy of ``rtl/``), and the same runs in sign-off's bench check
+(``signoff run CONFIG --only design,bench``) with design descriptions that
+list them. Every run passed.
+
+Each case was seen to fail once on a broken expectation, by a run with
+``+rev=final`` on the base revision, where cut-through is absent. The part
+cases fail on the first beat of a batch that was due and had not left
+(ct_drain, ct_bypass, ct_reset, ct_third_block, ct_eob_in_prep and
+ct_leave_on_open), on a stalled head with none of its beats out (ct_stall),
+on ``sts_trunc`` (ct_long), and on a batch whose EOB beat was never released
+because no earlier beat left (ct_back_to_back). The top cases need the ID
+check taken out for this, in a copy outside the tree. ct_stream and
+ct_back_to_back then fail on a late first beat, ct_bypass on the first beat
+of the table (cycle 242, expected 229), ct_long and ct_reserve on a truncated
+head, and ct_reset because the head was sent whole before it left.
