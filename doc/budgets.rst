@@ -100,9 +100,9 @@ outside delay of every partition port is therefore
 In scan shift the partition owns 2,500 ps of the 10,000 ps period at every
 port: 10,000 - 30 - 2,500 = 7,470 ps outside.
 
-Why 250 ps. In gatesyn's synthesis of pob_part at SS
+Why 250 ps. In the synthesis of pob_part at SS
 (``build/sdc/part/synth.v``), the drain output register's clock-to-output and
-the inverter to its pin take 136 ps by gatesyn's estimate of the layout. With
+the inverter to its pin take 136 ps by the synthesis estimate of the layout. With
 an output buffer (about 25 ps), 20 ps of wire and the 30 ps offset from the
 mean, an output path takes about 210 ps. An input path (a buffer, a short wire
 and the scan flop's setup) takes about 100 ps.
@@ -245,7 +245,7 @@ setting                default   what it does
 
 Each level's constraints pass signoff's early run, which judges lock, sdc,
 constrained and exceptions in both modes at SS, TT and FF. The netlists are
-gatesyn's at SS (RVT, LVT and SLVT, ``fakeram_256x128.lib`` last, two threads)
+synthesized at SS (RVT, LVT and SLVT, ``fakeram_256x128.lib`` last, two threads)
 in ``build/sdc/``.
 
 - ``signoff run signoff/pob_part.toml --early build/sdc/part/synth.v --out

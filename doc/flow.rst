@@ -4,9 +4,8 @@ Thunersee-POB: implementation flow
 This page states what each stage of the flow does and why. The flow runs the
 partition to a routed, signed-off layout and its views, and the top to
 placement. It
-follows the block implementation specification (Targets), the architecture
-(Floorplan; Clocks, reset, scan, Vt; Budgets) and the project's
-specification.
+follows the block implementation specification (Targets) and the project
+specification (sections Floorplan, Clocking, Scan chains and Budgets).
 
 1. Driving it
 -------------
@@ -18,14 +17,14 @@ file under ``flow/<level>/`` and saves its database under
 =======================  ===========================================  ============
 target                   what it does                                 tool
 =======================  ===========================================  ============
-``part-synth``           ``flow/pob_part/synth.tcl``                  gatesyn
-``part-floorplan``       ``flow/pob_part/floorplan.tcl``              laypnr
-``part-place``           ``flow/pob_part/place.tcl``                  laypnr
-``part-groute``          ``flow/pob_part/groute.tcl``                 laypnr
+``part-synth``           ``tools/synth.tcl``                          synthesis
+``part-floorplan``       ``flow/pob_part/floorplan.tcl``              router
+``part-place``           ``flow/pob_part/place.tcl``                  router
+``part-groute``          ``flow/pob_part/groute.tcl``                 router
 ``part-dr8``             ``flow/common/check_channels.tcl``           tclsh
-``part-cts``             ``flow/pob_part/cts.tcl``                    laypnr
-``part-route``           ``flow/pob_part/route.tcl``                  laypnr
-``part-eco``             ``flow/pob_part/eco.tcl``, after sign-off    laypnr
+``part-cts``             ``flow/pob_part/cts.tcl``                    router
+``part-route``           ``flow/pob_part/route.tcl``                  router
+``part-eco``             ``flow/pob_part/eco.tcl``, after sign-off    router
 ``part-views``           ``flow/pob_part/views.tcl``, once a corner;  place and
                          ``flow/common/check_abstract.tcl``           route, tclsh
 ``part-classes``         ``flow/pob_part/classes.tcl``, after a       place and
@@ -35,14 +34,13 @@ target                   what it does                                 tool
 ``part-abstract-test``   the same on ``tests/cases/abstract``         tclsh
 ``part-images``          ``flow/common/image.tcl``,                   openroad,
                          ``flow/common/congestion_map.tcl``           tclsh
-``part-sizing``          ``flow/common/sizing.tcl``                   gatesyn
-``top-synth``            ``flow/pob_top/synth.tcl``                   gatesyn
-``top-floorplan``        ``flow/pob_top/floorplan.tcl``               laypnr
-``top-place``            ``flow/pob_top/place.tcl``                   laypnr
-``top-cts``              ``flow/pob_top/cts.tcl``                     laypnr
-``top-route``            ``flow/pob_top/route.tcl``                   laypnr
-``top-eco``              ``flow/pob_top/eco.tcl``, after sign-off     laypnr
-``top-flat``             ``flow/pob_top/flat_sta.tcl``, after both    laypnr
+``top-synth``            ``tools/synth.tcl``                          synthesis
+``top-floorplan``        ``flow/pob_top/floorplan.tcl``               router
+``top-place``            ``flow/pob_top/place.tcl``                   router
+``top-cts``              ``flow/pob_top/cts.tcl``                     router
+``top-route``            ``flow/pob_top/route.tcl``                   router
+``top-eco``              ``flow/pob_top/eco.tcl``, after sign-off     router
+``top-flat``             ``flow/pob_top/flat_sta.tcl``, after both    router
                          levels' sign-off runs
 ``top-images``           ``flow/common/image.tcl``,                   openroad,
                          ``flow/pob_top/congestion_map.tcl``          tclsh
@@ -60,7 +58,7 @@ target                   what it does                                 tool
 - A stage's inputs are the previous stage's database, the constraints, the
   level's ``setup.tcl``, the stage's script and the common scripts it sources.
   A new netlist with the same content restarts nothing downstream.
-- gatesyn and laypnr run with 8 threads, pinned (``THREADS``), so that runs
+- Synthesis and the router run with 8 threads, pinned (``THREADS``), so that runs
   repeat.
 - The kit comes from ``$FLOW_HOME/platforms/asap7`` where it lies. No path of a
   machine stands in the repository.
@@ -71,7 +69,7 @@ target                   what it does                                 tool
 -----------
 
 - ``flow/common/env.tcl``: libraries, LEF, barred cells, scan twins, threads.
-- ``flow/common/laypnr.tcl``: reading the kit, corners, saving a stage.
+- ``flow/common/stage.tcl``: reading the kit, corners, saving a stage.
 - ``flow/pob_part/setup.tcl`` and ``flow/pob_top/setup.tcl``: the level's
   floorplan figures, pin plan and layers.
 
@@ -83,19 +81,18 @@ constraints derate it by 10%.
 3. Synthesis (stage 1)
 ----------------------
 
-- gatesyn at SS. The libraries are read RVT first, then LVT and SLVT, and
+- Synthesis at SS (``tools/synth.tcl``). The libraries are read RVT first, then LVT and SLVT, and
   ``fakeram_256x128.lib`` last: the first file sets the time unit (ps), and the
   SRAM's view is in ns. Flops and clock buffers therefore take RVT.
-- ``set_register_policy keep``, ``set_keep_registers`` and
-  ``set_design_rules -same_polarity``: registers keep their names and store
-  their source's value, so that signoff's checks pair them.
+- Registers keep their names and store their source's value, so that
+  signoff's checks pair them (``tools/README.rst``).
 - The clock gates are the RTL's own ``ICGx1_ASAP7_75t_R`` cells (``pob_cg``).
-  gatesyn infers none: ``ICG*`` is barred.
+  synthesis infers none: ``ICG*`` is barred.
 - Barred cells: the platform's ``*x1p*`` and ``*xp*``; ``SDF*`` (scan comes in
   by the swap); ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``, which have no
   scan twin in the kit.
-- ``set_tie_cells -per_port``: each tied output has its own tie cell, which
-  the scan stitch removes from ``scan_out``.
+- Each tied output has its own tie cell, which the scan stitch removes from
+  ``scan_out``.
 - pob_part is synthesized alone. pob_top is synthesized with pob_part as a
   black box; the partition's views stand for it from the floorplan on.
 - ``synth_counts.txt`` records cells (standard cells only), flops, clock gates,
@@ -133,7 +130,7 @@ and the chains they need (``top_chains_needed``).
   horizontal layers that the macros block. A first cut with the SRAMs at the
   east end, 10 um from the drain edge, overflowed: 272 drain wires ran down a
   10 um column to their pins.
-- The channel is the architecture's 10 um. The drain's output register loads
+- The channel is 10 um wide (project specification, section Floorplan). The drain's output register loads
   through its clock gate, with no hold mux, so the mux in the channel reads
   the two macros of its pair only (about 275 nets across the worst cut). An
   earlier RTL held the register by a mux in the channel, a third 128-bit bus,
@@ -231,11 +228,11 @@ and the chains they need (``top_chains_needed``).
 - Timing on the global routes at SS and FF, by class, as after placement.
 - This route judges the channels only (DR-8); the clock stage starts again
   from the placement.
-- ``doc/img/pob_part_congestion.png`` is drawn from laypnr's own global routes
+- ``doc/img/pob_part_congestion.png`` is drawn from the router's own global routes
   (``groute.segs``): in each bin of 2.16 um the wire length of each direction
   over the tracks that its layers offer, less the adjustment and the macros'
   obstructions; blue is empty, red full, white over. openroad cannot read
-  laypnr's routes. ``doc/img/pob_part_place.png`` is the placement, drawn by
+  the router's routes. ``doc/img/pob_part_place.png`` is the placement, drawn by
   openroad from the stage's DEF.
 
 8. Partition clock tree (stage 6)
@@ -292,7 +289,7 @@ and the chains they need (``top_chains_needed``).
   stage. Then repair on the global routes (limits, setup, hold with 4 ps in
   hand) inside an incremental global route.
 - Detailed route on M2 to M5; the router's own check must then find no
-  violation (``finish_route`` mends what is left, else the stage stops).
+  violation (the router's own repair mends what is left, else the stage stops).
 - Fill: ``FILLER`` and ``FILLERxp5`` of every Vt (a gap beside an SLVT cell
   needs an SLVT filler); no decap after routing.
 - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` are written before
@@ -318,7 +315,7 @@ and the chains they need (``top_chains_needed``).
   nearest that corner's mean; the flow loads ss and ff together. In the flow
   the SDC therefore takes the slow corner's register and gives the least
   delays the fast corner's register's offset from it (``pob_port_refs``,
-  ``flow/common/laypnr.tcl``; sign-off never sets ``POB_CORNER_REFS``).
+  ``flow/common/stage.tcl``; sign-off never sets ``POB_CORNER_REFS``).
   With one register for both corners the flow read the ingress port holds
   at FF 4.5 ps better than sign-off; with these, 1.1 ps.
 - First, a padding buffer comes off each setup path under 16 ps at SS whose
@@ -455,8 +452,8 @@ cluster pins spread), unless a line names an earlier run.
   While those pins stood 0.096 um apart, the gcN_* wires kept no cell (hold
   cells on 686 of them had not routed), and sign-off counted 2,220 ports
   without a buffer.
-- laypnr's noise cures are off at every stage of the top
-  (``set_signoff_parts -noise_cures 0``): at the global route they put
+- The router's noise cures are off at every stage of the top
+  (``pnr_noise_repair_off``): at the global route they put
   13,277 buffers on nets into and over the partitions, which no limit asks
   for.
 - Placement: scan swap of the top's own flops, timing- and routability-driven
@@ -517,7 +514,7 @@ cluster pins spread), unless a line names an earlier run.
   stand a track over the adjusted capacity, with free tracks, in one column of
   gcells at x 653 um in the merge, whatever the adjustment, padding or
   routability-driven placement; they pass to the detailed router.
-- Repair on the global routes, detailed route, ``finish_route`` if needed,
+- Repair on the global routes, detailed route, the router's own repair if needed,
   fill with every Vt's filler, then ``final.odb``, ``final.def``,
   ``final.v`` and ``final.gds``, the last with the partition's routed GDS
   as the cell of each ``u_partN``.

@@ -2,7 +2,7 @@ Thunersee-POB: proposed frozen outline
 ======================================
 
 This page proposes the outline that the final revision keeps (block
-implementation specification, Final drop; architecture, Floorplan). It is a
+implementation specification, Final drop; project specification, section Floorplan). It is a
 proposal: RTL freeze is not declared yet (README, State). Figures come from
 the flow's floorplan reports of the base revision at NB = 48.
 
@@ -68,12 +68,13 @@ die height              144.72 um   4.32 + 114.48 + 25.92
 aspect                  8.42        the requirements' strip of about 9:1
 ======================  ==========  =========================================
 
-- The architecture's first cut was 1,250 x 140 um with a 16 um south band.
+- The first cut was 1,250 x 140 um with a 16 um south band.
   The proposal is 31 um shorter and 4.7 um taller.
 - Power: M7 straps every 5.4 um over the whole strip (M7 is the top's supply
   pin layer), M6 every 5.4 um; each partition's M5 straps join the M6 straps
   that cross it.
-- Pins of the top by edge as the architecture's Floorplan gives them.
+- Pins of the top by edge as the project specification gives them (section
+  Floorplan).
 
 3. Top power grid
 -----------------
@@ -189,7 +190,7 @@ short wires, at 0.55. No balance holds both corners; the ECO's choice
 leaves the top's registers late of the partitions at SS and early at FF by
 about the same amount.
 
-The clock plan leaves the architecture's insertion budget of 250 ps to a
+The clock plan leaves the insertion budget of 250 ps (project specification, section Clocking) to a
 partition clock pin at SS: the pins see 309 to 320 ps after the route and
 341 to 352 ps once the ECO's stage ahead of the root stands (try layout on
 the partition of the planned tree). The four cells and the 259 um and

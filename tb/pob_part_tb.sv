@@ -1,6 +1,6 @@
 // Self-checking bench of pob_part, written from the project's specification
-// (sections 4 to 7 and 12) and the architecture (Cluster link and credits,
-// Latency, Throughput, Verification). It plays the cluster and the top, and
+// (sections 4 to 7 and 12, and section Latency and
+// throughput). It plays the cluster and the top, and
 // checks every drained beat, every status pulse and every credit.
 //
 // Runs (+test=NAME): workload, stalls, bank, deadlock, limits, errors, rsv,
@@ -11,7 +11,7 @@
 // BENCH FAIL and $error.
 //
 // Random numbers come from the bench's own xorshift streams, drawn by
-// statements only, so Verilator and poppy run the same cycles.
+// statements only, so Verilator and the four-state simulator run the same cycles.
 //
 // Timing: the bench samples the outputs and drives the inputs at the falling
 // edge of clk, so the design sees stable inputs at every rising edge. The
@@ -31,7 +31,7 @@ module pob_part_tb;
   localparam int STOPWIN  = 8;      // drn_stop window: 8 cycles low lets the drain run, 8 high must stop it
   localparam int EN_GRACE = 4;      // cycles a credit may still come after cfg_en falls (registered cfg path)
   localparam int LAT_MAX  = 6;      // grant at the port to the first drained beat: 8 cycles of the top
-                                    // (architecture, Latency) less the merge input and ras_* registers
+                                    // (project specification, section Latency and throughput) less the merge input and ras_* registers
   localparam int SLACK    = 8;      // blocks: ingress staging and the drain's read pipeline that the bench
                                     // cannot see (credit backing checks, 5.2)
   localparam int STORE_BLK = NBLK - 1;          // blocks that can back credits (one kept block, 5.2)
@@ -130,7 +130,7 @@ module pob_part_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Random numbers: xorshift32, so that Verilator and poppy repeat a run
+  // Random numbers: xorshift32, so that both simulators repeat a run
   // ------------------------------------------------------------------
   int unsigned rs_e = 32'h1234_5678;   // engine stream (falling edge)
   int unsigned rs_s = 32'h9e37_79b9;   // scenario stream (rising edge)

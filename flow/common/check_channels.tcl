@@ -1,6 +1,6 @@
 # DR-8 check: no global-routing overflow in the SRAM pin channels.
 #   tclsh check_channels.tcl congestion.rpt channels.box OUT
-# congestion.rpt is laypnr's congestion report (gcell edges over the adjusted
+# congestion.rpt is the router's congestion report (gcell edges over the adjusted
 # capacity); channels.box holds one channel a line: name x0 y0 x1 y1 (um),
 # written by the floorplan from the placed macros. Exits 1 if any reported
 # edge touches a channel, or if either input is missing or has no channel.

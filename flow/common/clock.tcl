@@ -74,7 +74,7 @@ proc pob_net_driver {net} {
 # through a buffer of its own beside the pin, so that the edge stays sharp.
 # The SRAM is then clocked a little before the registers behind the clock
 # gates, which eases its 50 ps of hold at the cost of setup on the pointer
-# chase (architecture, Clocks/reset/scan/Vt). Returns the nets taken.
+# chase (project specification, section Clocking). Returns the nets taken.
 proc pob_sram_clock_on {off level buf} {
   set cands [pob_tree_nets $level]
   if {![llength $cands]} { error "clock: no tree net of level $level" }
@@ -122,7 +122,7 @@ proc pob_pin_arrival {pin corner} {
 proc pob_clock_report {file tag} {
   set sinks {}
   set srams [lmap c [get_cells -filter "ref_name == $::POB(sram)" *] {get_full_name $c}]
-  dict for {corner pins} [::clock_arrival::sinks clk] {
+  dict for {corner pins} [pnr_clock_sinks clk] {
     dict for {pin t} $pins {
       if {[get_full_name [$pin instance]] in $srams} { continue }
       dict set sinks $corner $pin $t

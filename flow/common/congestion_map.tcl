@@ -1,5 +1,5 @@
 # Congestion map of a global route (a picture; the judgement of overflow is
-# laypnr's report, flow/common/check_channels.tcl), drawn from laypnr's own routes (laypnr
+# the router's report, flow/common/check_channels.tcl), drawn from the router's own routes (it
 # draws no picture, and openroad cannot read its routes).
 #   tclsh congestion_map.tcl SEGMENTS FRAME PNG [TSV]
 # SEGMENTS: write_global_route_segments; FRAME: die, macros and layers as the

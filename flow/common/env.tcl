@@ -1,17 +1,17 @@
 # Kit paths, libraries and cell rules shared by every stage of both levels.
-# Plain Tcl: gatesyn, laypnr and openroad all source it.
+# Plain Tcl: synthesis, the router and openroad all source it.
 # The kit stays where it lies ($FLOW_HOME, $PDK_ROOT); nothing is copied.
 
 set ::POB(plat) $::env(FLOW_HOME)/platforms/asap7
 set ::POB(libdir) $::POB(plat)/lib/NLDM
 set ::POB(lefdir) $::POB(plat)/lef
 
-# Threads are pinned so that runs repeat (8 for gatesyn and laypnr).
+# Threads are pinned so that runs repeat (8 for synthesis and the router).
 set ::POB(threads) 8
 if {[info exists ::env(POB_THREADS)]} { set ::POB(threads) $::env(POB_THREADS) }
 
-# Vt order: RVT first, so that flops and clock buffers take RVT (architecture,
-# Clocks/reset/scan/Vt); LVT and SLVT follow for repair.
+# Vt order: RVT first, so that flops and clock buffers take RVT (project
+# specification, section Budgets); LVT and SLVT follow for repair.
 set ::POB(vts) {R L SL}
 
 # Liberty of one corner (SS or FF), every Vt, the SRAM's view last: the first

@@ -4,10 +4,7 @@
 # Violations of the routed design by the router's own checker; writes them to
 # FILE and returns the count.
 proc pob_route_violations {file} {
-  detailed_route -check_only -output_drc $file -verbose 0
-  if {![file exists $file]} { return 0 }
-  set f [open $file]; set n [regexp -all {violation type} [read $f]]; close $f
-  return $n
+  return [pnr_route_faults $file]
 }
 
 # Filler cells in every gap of the rows (signoff, decks: asap7 fills every
@@ -21,17 +18,15 @@ proc pob_fill {} {
 # and FF. The database and DEF come first: extraction drops the router's
 # patches (signoff, layout). Returns summary pairs.
 proc pob_write_final {dir stage} {
-  set pairs [list wiring_faults [check_wiring]]
+  set pairs [list wiring_faults [pnr_wiring_faults]]
   write_db $dir/final.odb
   write_def $dir/final.def
   write_verilog $dir/final.v
   # The platform's layer map (from its .lyt), the kit's cells as instances
   # (signoff, decks: asap7); fakeram has no layout and stays a black box.
   set plat $::POB(plat)
-  write_gds -tech $plat/KLayout/asap7.lyt \
-    -cells [lmap vt $::POB(vts) {string cat $plat/gds/asap7sc7p5t_28_ ${vt} _220121a.gds}] \
-    -allow_empty {fakeram.*} $dir/final.gds
-  extract_parasitics -for_timing -ext_model_file $plat/rcx_patterns.rules
+  pnr_write_gds $dir/final.gds $plat/KLayout/asap7.lyt [lmap vt $::POB(vts) {string cat $plat/gds/asap7sc7p5t_28_ ${vt} _220121a.gds}] {fakeram.*}
+  pnr_extract $plat/rcx_patterns.rules
   lappend pairs {*}[pob_vt_share]
   lappend pairs {*}[pob_timing_report $stage [pob_part_classes]]
   report_design_area > $dir/reports/${stage}_area.txt

@@ -1,5 +1,5 @@
-# Layout picture of a stage, in openroad (laypnr draws none and openroad can't
-# read laypnr's .odb: the stage's DEF carries it).
+# Layout picture of a stage, in openroad (the router draws none and openroad can't
+# read the router's .odb: the stage's DEF carries it).
 #   POB_DEF    the DEF       POB_PNG  the picture
 #   POB_EXTRA_LEF  more LEF (the partition's abstract, at the top)
 # Run with QT_QPA_PLATFORM=offscreen.

@@ -1,5 +1,6 @@
-# Port registers at their edge (architecture, Partition ports: every port is
-# registered at the partition edge, so the top's wires own most of the cycle).
+# Port registers at their edge (project specification, section Ports of
+# pob_part: every port is registered at the partition edge, so the top's
+# wires own most of the cycle).
 # Each port's register is found through buffers and inverters, and goes into
 # a band along the edge of the port's pin; placement keeps it there.
 

@@ -1,9 +1,9 @@
-# Scan by odb script (laypnr has no scan commands; scan_replace crashes on
+# Scan by odb script (the router has no scan commands; scan_replace crashes on
 # asap7). Two steps:
 #   pob_scan_swap        each flop becomes its scan twin (SDFH/SDFL), SE on
 #                        scan_en, SI tied low until stitched
 #   pob_scan_stitch ...  after global placement, chains by location
-# Every flop becomes a scan flop (architecture, Clocks/reset/scan/Vt).
+# Every flop becomes a scan flop (project specification, section Scan chains).
 
 proc pob_net_of_port {name} {
   set bt [[ord::get_db_block] findBTerm $name]

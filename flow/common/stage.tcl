@@ -1,4 +1,4 @@
-# laypnr helpers shared by the stages of both levels: reading the kit,
+# Helpers shared by the stages of both levels: reading the kit,
 # corners, saving a stage. Inputs from make:
 #   POB_DIR   the level's build folder (build/<level>/base)
 #   POB_SDC   functional constraints
@@ -110,11 +110,11 @@ proc pob_congestion_frame {file sig_layers adjust} {
 # time unit: an input's least delay from P, and an output's, negated. With
 # one corner, or before the tree, the helper's own words and 0.
 proc pob_port_refs {clock} {
-  # laypnr's own ::clock_arrival::sinks: corner -> {pin time}.
-  set sinks [::clock_arrival::sinks $clock]
+  # clock arrivals from the router: corner -> {pin time}
+  set sinks [pnr_clock_sinks $clock]
   if {[dict size $sinks] != 2} { return [list [at_mean_arrival $clock] 0] }
   set means {}
-  dict for {corner pins} $sinks { dict set means $corner [::clock_arrival::mean $pins] }
+  dict for {corner pins} $sinks { dict set means $corner [pnr_clock_mean $pins] }
   lassign [lsort -real -stride 2 -index 1 $means] fast fmean slow smean
   set best {}
   foreach {corner mean} [list $slow $smean $fast $fmean] {

@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 source $::POB(plat)/setRC.tcl
 set_routing_layers -signal $::LVL(sig_layers) -clock $::LVL(clk_layers)
-extract_parasitics -for_timing -ext_model_file $::POB(plat)/rcx_patterns.rules
+pnr_extract $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_top_$corner -cell_name pob_top $out/pob_top_$corner.lib
 # abstract with the slow corner, supply pins on the M7 straps

@@ -75,10 +75,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 # On sign-off's own parasitics a small miss is worth the area: the price of
-# 1 % of period is raised (laypnr's default gives up, RSZ-9933), and the
+# 1 % of period is raised (the router's default gives up), and the
 # margins are small (eco_margin, eco_setup_margin): these wires are the ones
 # sign-off reads, though the flow's timer reads them a few ps better.
-set_opt_config -area_per_period 30
+pnr_area_weight 30
 lappend pairs eco_unpadded [pob_unpad_setup $::LVL(eco_setup_target) $::LVL(eco_margin) 3]
 repair_design
 repair_timing -setup -setup_margin $::LVL(eco_setup_margin)
@@ -113,7 +113,7 @@ lassign [split $::LVL(sig_layers) -] lo hi
 detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/eco_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
-if {$drc > 0} { set drc [finish_route] }
+if {$drc > 0} { set drc [pnr_repair_route] }
 lappend pairs route_violations $drc
 pob_fill
 lappend pairs {*}[pob_write_final $::DIR eco]

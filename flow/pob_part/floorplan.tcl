@@ -116,7 +116,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, straps on M5 which are the partition's supply pins; the
-# top joins them from M6 (architecture, Floorplan: Layers).
+# top joins them from M6 (project specification, section Power and IR drop).
 define_pdn_grid -name core -voltage_domains CORE -pins {M5}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

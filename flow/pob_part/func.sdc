@@ -1,8 +1,8 @@
 # Timing constraints of the partition pob_part, in ps and fF (ASAP7).
 # One file serves both modes. The mode comes from SIGNOFF_MODE (a Tcl variable,
 # else the environment): func (the default) or shift. Port budgets: port budgets
-# document. Limits: block implementation specification, Targets; architecture,
-# Clocks, reset, scan, Vt and Partition ports.
+# document. Limits: block implementation specification, Targets; project
+# specification, sections Clocking and Ports of pob_part.
 #
 # Order as signoff's helper wants it: clocks, uncertainty and derates, case
 # analysis, drivers and loads, then the port delays counted from the mean clock
@@ -45,7 +45,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Mode (architecture, Clocks, reset, scan, Vt): scan_en selects the scan path of
+# Mode (project specification, section Clocking): scan_en selects the scan path of
 # every flop and opens every clock gate.
 if {!$scan_free && $mode eq "func"} {
     # Functional mode: scan_en is held at 0.

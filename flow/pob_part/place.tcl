@@ -22,7 +22,7 @@ set port_regs [pob_port_regions $::LVL(port_edges) $::LVL(port_band)]
 set f [open $::DIR/reports/channels.box]; set boxes [split [string trim [read $f]] "\n"]; close $f
 set chan_regs [pob_channel_regions $boxes]
 
-global_placement -timing_driven -virtual_cts -density $::LVL(density)
+global_placement -timing_driven {*}[pnr_place_options] -density $::LVL(density)
 
 # Chains by location: one chain a scan_in port, all flops on clk.
 set chains {}

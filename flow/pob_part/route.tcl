@@ -42,8 +42,8 @@ detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/route_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/route_drc_check.rpt]
 if {$drc > 0} {
-  # Mend the markers that are left (laypnr's finish_route).
-  set drc [finish_route]
+  # Mend the markers that are left (the router's own repair).
+  set drc [pnr_repair_route]
 }
 lappend pairs route_violations $drc
 

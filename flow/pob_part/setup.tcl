@@ -3,7 +3,7 @@ set here_setup [file dirname [file normalize [info script]]]
 source $here_setup/../common/env.tcl
 set ::LVL(name) pob_part
 
-# Outline (architecture, Floorplan): (final-revision cell area, taken as the
+# Outline (project specification, section Floorplan): (final-revision cell area, taken as the
 # base's logic x 1.08, + macros) / 0.55, aspect at most 1.25; first cut about
 # 146 x 118 um. Logic counts the scan twins that replace the flops.
 set ::LVL(util)      0.55
@@ -19,12 +19,12 @@ set ::LVL(outline) {141.696 114.48}
 set ::LVL(snap_w) 0.432
 set ::LVL(snap_h) 2.16
 
-# SRAMs (architecture, Floorplan; DR-8): two pairs by bit half along the south
+# SRAMs (project specification, section Floorplan; DR-8): two pairs by bit half along the south
 # edge, each pair back to back around a shared pin channel. fakeram's pins are
 # all on its west edge (M4): the pair's west macro is mirrored (MY) so that
 # both pin edges face the channel.
 set ::LVL(sram_pairs) {{u_b0_lo u_b1_lo} {u_b0_hi u_b1_hi}}
-# The channel is the architecture's 10 um (DR-8). The drain's output register
+# The channel is 10 um wide (project specification, section Floorplan; DR-8). The drain's output register
 # loads through its clock gate, with no hold mux, so the channel's mux reads
 # the two macros of its pair only: about 275 nets cross the worst cut. (An
 # earlier RTL held the register by a mux in the channel, a third 128-bit bus,

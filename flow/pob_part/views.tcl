@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 read_sdc $::env(POB_SDC)
 set_propagated_clock [all_clocks]
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
-extract_parasitics -for_timing -ext_model_file $::POB(plat)/rcx_patterns.rules
+pnr_extract $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_part_$corner -cell_name pob_part $::DIR/pob_part_$corner.lib
 if {$::env(POB_LEF)} {

@@ -1,8 +1,8 @@
 # Congestion map of a global route, the top's copy of flow/common/congestion_map.tcl
 # with the macros' obstructed layers read from the frame (a partition
 # abstract obstructs M1 to M5). A picture; the judgement of overflow is
-# laypnr's report.
-# Drawn from laypnr's own routes (laypnr
+# the router's report.
+# Drawn from the router's own routes (the router
 # draws no picture, and openroad cannot read its routes).
 #   tclsh congestion_map.tcl SEGMENTS FRAME PNG [TSV]
 # SEGMENTS: write_global_route_segments; FRAME: die, macros and layers as the

@@ -27,12 +27,12 @@ proc pob_hold_repair {margin} {
   set_dont_use [pob_dont_use]
 }
 
-# laypnr's repair buffers nets into and over hardened blocks for sharper
+# The router's repair buffers nets into and over hardened blocks for sharper
 # edges against crosstalk, which no limit of the project asks for: at the
 # global route it put 13,277 buffers on 11,601 nets of the top (route stage),
 # past the top's 30,000 cells. Off at every stage of the top.
 proc pob_top_parts {} {
-  set_signoff_parts -noise_cures 0
+  pnr_noise_repair_off
 }
 
 # Late less early clock arrival (ps) at the slow corner's port reference

@@ -30,7 +30,7 @@ set parts [pob_part_clock_off]
 set roots [pob_cluster_roots [pob_clusters $::LVL(clusters)] $::LVL(spine_buf)]
 set_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
 clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
-  -max_skew $::LVL(cts_max_skew) -max_sink_slew $::LVL(cts_max_slew) -apply_ndr none
+  {*}[pnr_cts_limits $::LVL(cts_max_skew) $::LVL(cts_max_slew)] -apply_ndr none
 unset_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
 set block [ord::get_db_block]
 set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_builder_root]]
@@ -38,7 +38,7 @@ set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_bu
 # spine, cluster trunk
 pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)
 set roots [pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(spine_step)]
-set_net_routing -layers $::LVL(spine_layers) [get_nets $::spine_nets]
+pnr_net_layers $::LVL(spine_layers) [get_nets $::spine_nets]
 create_ndr -name $::LVL(trunk_ndr) -spacing $::LVL(trunk_spacing)
 foreach net $::spine_nets { assign_ndr -ndr $::LVL(trunk_ndr) -net $net }
 set ::clock_tree_built 1

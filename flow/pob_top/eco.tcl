@@ -125,7 +125,7 @@ lassign [split $::LVL(sig_layers) -] lo hi
 detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/eco_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
-if {$drc > 0} { set drc [finish_route] }
+if {$drc > 0} { set drc [pnr_repair_route] }
 lappend pairs route_violations $drc
 pob_fill
 lappend pairs {*}[pob_top_write_final $::DIR eco $P/final.gds]

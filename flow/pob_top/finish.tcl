@@ -9,17 +9,15 @@ source [file dirname [file normalize [info script]]]/../common/finish.tcl
 # extraction drops the router's patches (signoff, layout). part_gds is the
 # partition's routed GDS, whose top cell pob_part stands for each u_partN.
 proc pob_top_write_final {dir stage part_gds} {
-  set pairs [list wiring_faults [check_wiring]]
+  set pairs [list wiring_faults [pnr_wiring_faults]]
   write_db $dir/final.odb
   write_def $dir/final.def
   write_verilog $dir/final.v
   # The platform's layer map, the kit's cells as instances (signoff, decks:
   # asap7), the partition's GDS; fakeram has no layout and stays a black box.
   set plat $::POB(plat)
-  write_gds -tech $plat/KLayout/asap7.lyt \
-    -cells [concat [lmap vt $::POB(vts) {string cat $plat/gds/asap7sc7p5t_28_ ${vt} _220121a.gds}] [list $part_gds]] \
-    -allow_empty {fakeram.*} $dir/final.gds
-  extract_parasitics -for_timing -ext_model_file $plat/rcx_patterns.rules
+  pnr_write_gds $dir/final.gds $plat/KLayout/asap7.lyt [concat [lmap vt $::POB(vts) {string cat $plat/gds/asap7sc7p5t_28_ ${vt} _220121a.gds}] [list $part_gds]] {fakeram.*}
+  pnr_extract $plat/rcx_patterns.rules
   lappend pairs {*}[pob_vt_share]
   lappend pairs {*}[pob_timing_report $stage [pob_top_classes]]
   report_design_area > $dir/reports/${stage}_area.txt

@@ -1,4 +1,4 @@
-# Flat timing across the hierarchy (architecture, Clocks/reset/scan/Vt: skew
+# Flat timing across the hierarchy (project specification, section Clocking: skew
 # measured flat by the project; signoff, levels: the top's sign-off times the
 # partitions by their views, so paths inside them and their flops' clocks are
 # left out there). One session a mode (POB_MODE = func or shift): the SDC's
@@ -94,8 +94,8 @@ foreach corner {ss ff} {
 }
 pob_summary $::DIR/reports/flat_${mode}_summary.txt $pairs
 
-# Targets (block implementation specification, Targets; architecture,
-# Clocks/reset/scan/Vt): setup at SS, hold at SS and FF, skew at most 100 ps
+# Targets (block implementation specification, Targets; project
+# specification, section Clocking): setup at SS, hold at SS and FF, skew at most 100 ps
 # over all registers at every corner, at most 250 ps to a partition pin at SS.
 set fig [dict create {*}$pairs]
 set miss {}

@@ -44,7 +44,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Mode (architecture, Clocks, reset, scan, Vt): scan_en selects the scan path of
+# Mode (project specification, section Clocking): scan_en selects the scan path of
 # every flop and opens every clock gate.
 if {!$scan_free && $mode eq "func"} {
     # Functional mode: scan_en is held at 0.

@@ -20,7 +20,7 @@ pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set swapped [pob_scan_swap]
 # Routability-driven as well: the merge's AND-OR packed one column of the
 # band over its horizontal tracks (route stage, global route).
-global_placement -timing_driven -routability_driven -virtual_cts -density $::LVL(density)
+global_placement -timing_driven -routability_driven {*}[pnr_place_options] -density $::LVL(density)
 
 # The top's own chains: the scan ports past the partitions' (specification,
 # section 3), shared among the clock domains by their flop counts, at least

@@ -1,5 +1,5 @@
-# Clock report of the top across the hierarchy (architecture, Clocks/reset/
-# scan/Vt; DR-7): insertion to each partition clock pin, the partition's flops
+# Clock report of the top across the hierarchy (project specification,
+# section Clocking; DR-7): insertion to each partition clock pin, the partition's flops
 # behind it (its view's clock tree path, min and max), the top's own
 # registers, and the spread over all of them, at each corner. The partition's
 # view carries its internal latency as min_ and max_clock_tree_path tables of
@@ -35,7 +35,7 @@ proc pob_interp {xs ys x} {
 # Writes FILE (appends) and returns summary pairs prefixed with tag. libs:
 # corner -> the partition's Liberty view of that corner.
 proc pob_top_clock_report {file tag libs} {
-  set own [::clock_arrival::sinks clk]
+  set own [pnr_clock_sinks clk]
   if {![dict size $own]} { error "report: no register arrival (is the tree built?)" }
   set o [open $file a]
   puts $o "== $tag: hierarchy"

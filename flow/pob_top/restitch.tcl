@@ -1,6 +1,6 @@
 # Scan chains of the top stitched again once the clock tree stands, in the
-# order of the tree's leaves (closing notes: scan; architecture, Clocks/reset/
-# scan/Vt: one clock domain a chain, balanced).
+# order of the tree's leaves (closing notes: scan; project specification,
+# section Scan chains: one clock domain a chain, balanced).
 #
 # The placement stage stitched the top's flops by location. After the tree,
 # neighbours by location often hang on different clock gates, whose branches
@@ -87,7 +87,7 @@ proc pob_leaf_order {flops} {
 # A flop's name without the netlist's escapes.
 proc pob_plain_name {inst} { return [string map {\\ ""} [$inst getName]] }
 
-# Synchronisers (architecture, Clocks/reset/scan/Vt; specification, 9.1):
+# Synchronisers (project specification, sections 9.1 and Scan chains):
 # the first stage must feed its second stage and nothing else (sign-off,
 # crossings), so in a chain it stands right before its second stage, never
 # at a chain's end. pairs: {first second} name patterns.

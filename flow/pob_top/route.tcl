@@ -27,8 +27,8 @@ pob_top_flow_constraints 1
 foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
 
 # The first global route is kept whatever its overflow, so that the map
-# shows where the drain buses crowd (architecture, Floorplan: routing
-# check). Each gcell edge over the adjusted capacity is counted, and the
+# shows where the drain buses crowd (project specification, section
+# Floorplan). Each gcell edge over the adjusted capacity is counted, and the
 # stage stops if one is over the layers' full capacity, the adjusted one
 # over (1 - the largest adjustment): then no free track is left for the
 # detailed router. Edges over the adjusted capacity alone go to the detailed
@@ -73,8 +73,8 @@ detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/route_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/route_drc_check.rpt]
 if {$drc > 0} {
-  # Mend the markers that are left (laypnr's finish_route).
-  set drc [finish_route]
+  # Mend the markers that are left (the router's own repair).
+  set drc [pnr_repair_route]
 }
 lappend pairs route_violations $drc
 

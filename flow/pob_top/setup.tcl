@@ -3,7 +3,7 @@ set here_setup [file dirname [file normalize [info script]]]
 source $here_setup/../common/env.tcl
 set ::LVL(name) pob_top
 
-# Strip (architecture, Floorplan): partitions in one row along the north
+# Strip (project specification, section Floorplan): partitions in one row along the north
 # edge, 4 um below it; channels 8 um (10 um at most); west end 20 um; east
 # end 6 um. South band 23.76 um, not the first cut's 16 um: with 16 (17.28 on
 # the grid) the first global route overflowed on 6,366 gcell edges, nearly
@@ -32,11 +32,11 @@ set ::LVL(snap_w)    0.432
 set ::LVL(snap_h)    2.16
 set ::LVL(parts)     {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 # u_part4 to u_part7 are mirrored copies (MY), so that each drain edge faces
-# the centre (architecture, Levels and names).
+# the centre (project specification, section Levels and names).
 set ::LVL(mirrored)  {u_part4 u_part5 u_part6 u_part7}
 set ::LVL(halo)      1.0
 
-# Pins by edge (architecture, Floorplan). Widths of the centre regions, um.
+# Pins by edge (project specification, section Floorplan). Widths of the centre regions, um.
 set ::LVL(asg_pins)  {asg_*}
 set ::LVL(ras_pins)  {ras_*}
 set ::LVL(reg_pins)  {reg_*}
@@ -72,7 +72,7 @@ set ::LVL(density) 0.55
 # driven placement (runs of the route stage): the route stage passes edges
 # with free tracks left to the detailed router.
 set ::LVL(grt_adjust) {M2-M3 0.15 M4-M7 0.10}
-# Clock tree (architecture, Clocks/reset/scan/Vt): RVT buffers; the builder
+# Clock tree (project specification, section Clocking): RVT buffers; the builder
 # balances the top's registers to the partitions' flops, whose latency the
 # partition's view gives as its clock tree path. Skew bound (ps) so that the
 # port registers stay within 30 ps of the mean (DR-7); slew limit at the

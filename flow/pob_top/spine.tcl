@@ -281,7 +281,7 @@ proc pob_part_window_mid {lib corner} {
 # mean arrival of each cluster's registers (ps)
 proc pob_cluster_means {roots corner} {
   set at [dict create]
-  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+  dict for {pin t} [dict get [pnr_clock_sinks clk] $corner] {
     if {abs($t) < 1e-6 && $t != 0} { set t [expr {$t * 1e12}] }
     dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
   }
@@ -434,7 +434,7 @@ proc pob_cluster_find {} {
 # Arrival span (ps) of each cluster's registers at a corner: name -> {min max}.
 proc pob_cluster_spans {roots corner} {
   set at [dict create]
-  dict for {pin t} [dict get [::clock_arrival::sinks clk] $corner] {
+  dict for {pin t} [dict get [pnr_clock_sinks clk] $corner] {
     dict set at [string map {\\ ""} [file dirname [get_full_name $pin]]] $t
   }
   set spans {}
@@ -546,7 +546,7 @@ proc pob_cluster_rebalance {libs master} {
 # partitions' flops, and the top's own mean, as the clk ports' delays take
 # them (func.sdc, POB_FLAT_GAP): {output_max output_min input_max input_min}.
 proc pob_flat_gap {libs part_flops} {
-  set sinks [::clock_arrival::sinks clk]
+  set sinks [pnr_clock_sinks clk]
   foreach corner {ss ff} {
     set top [dict values [dict get $sinks $corner]]
     set n [llength $top]

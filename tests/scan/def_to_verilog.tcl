@@ -1,5 +1,5 @@
 # Writes the Verilog netlist of a placed or clocked top from its DEF
-# (openroad; laypnr's .odb does not open in openroad), for the chain flush
+# (openroad, which cannot open the router's .odb), for the chain flush
 # while the top has no final.v yet.
 #   POB_DEF=build/pob_top/base/cts.def POB_PART_LEF=build/pob_part/base/pob_part.lef \
 #   POB_V=OUT.v openroad -no_init -no_splash -exit -threads 4 tests/scan/def_to_verilog.tcl

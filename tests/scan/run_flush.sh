@@ -26,7 +26,7 @@ TB=build/pob_top/base
 MODELS="$B/cells/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv"
 # Top synchroniser first stages (rtl/pob_top: rs_c, rs_r; rtl/pob_regs: the
 # request and acknowledge toggles' first stages). pob_part has none: its
-# rst_n arrives synchronised (architecture, Partition ports).
+# rst_n arrives synchronised (project specification, section Ports of pob_part).
 TOP_SYNC='rs_c[0] rs_r[0] u_regs.req_s1 u_regs.ack_s1'
 T0=$SECONDS
 status=0

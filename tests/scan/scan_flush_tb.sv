@@ -1,9 +1,9 @@
 // Chain flush of a stitched netlist, one level a build: pob_part, or pob_top
-// with +define+POB_TOP (architecture, Clocks, reset, scan, Vt: full scan;
-// project specification, section 3: scan_in[k] feeds the chain that leaves on
+// with +define+POB_TOP (project specification, section Scan chains: full scan;
+// section 3: scan_in[k] feeds the chain that leaves on
 // scan_out[k]).
 //
-// Shift mode: scan_en at 1, clk and reg_clk at 10 ns (architecture, Clocks).
+// Shift mode: scan_en at 1, clk and reg_clk at 10 ns (project specification, section Clocking).
 // The other inputs are left open: in shift every scan flop takes SI and every
 // clock gate is open (SE on scan_en), so their values do not reach a chain.
 //
@@ -30,7 +30,7 @@ module scan_flush_tb;
   localparam int N = S;
 `endif
   localparam realtime HALF = 5.0ns;   // shift period 10 ns
-  localparam int MAXLEN = 5000;       // bounds the run (architecture: 1,500 a chain)
+  localparam int MAXLEN = 5000;       // bounds the run (project specification: 1,500 a chain)
 
   logic clk = 1'b0, reg_clk = 1'b0;
   logic scan_en = 1'b1, rst_n = 1'b1;

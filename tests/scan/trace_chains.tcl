@@ -6,8 +6,7 @@
 # Each chain is walked back from its scan_out port: through buffers and
 # inverters, from each scan flop's QN to its SI, and at the top through a
 # partition's chain (from the partition's own trace), to a scan_in port.
-# The checks (architecture, Clocks, reset, scan, Vt; project specification,
-# section 3):
+# The checks (project specification, sections 3 and Scan chains):
 #   - each scan_out[k] reaches scan_in[k], through repeaters and scan flops only;
 #   - one clock domain a chain (the clock port and edge of every flop);
 #   - at most 1,500 flops a chain; chains of a domain balanced within 10%;
@@ -49,7 +48,7 @@ proc read_models {file} {
 }
 
 # ------------------------------------------------------------------ netlist
-# Structural Verilog as laypnr and openroad write it: one module, wires,
+# Structural Verilog as the router and openroad write it: one module, wires,
 # assigns and instances with named connections. Physical cells with no pins
 # are skipped. Nets are kept as bit names ("scan_in[3]", "_01234_").
 proc norm {s} {
@@ -354,7 +353,7 @@ foreach t $chains {
 }
 
 # Balance within each clock domain, among the chains that this level
-# stitches (architecture: balanced within 10%). The partitions' chains are
+# stitches (project specification, section Scan chains: within 10%). The partitions' chains are
 # judged at their own level; the whole block's spread by domain is printed
 # for information (the top's own chains are shorter by the room that the port
 # count leaves: flow, Sizing).
@@ -404,7 +403,7 @@ dict for {c l} $nonscan {
 
 # ------------------------------------------------------------------ synchronisers
 # No chain ends on a synchroniser's first stage. A name is the RTL register;
-# the netlist's flop is that name or that name followed by gatesyn's "$" suffix.
+# the netlist's flop is that name or that name followed by the synthesis "$" suffix.
 set sync_lines {}
 foreach reg [dict get $opt -sync] {
   set hits [lmap i $::insts($MOD) {expr {($i eq $reg || [string first "$reg\$" $i] == 0) ? $i : [continue]}}]
