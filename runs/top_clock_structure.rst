@@ -51,6 +51,10 @@ twice its spacing the rule routed clean (13 um tapered at pins), and the
 partition pins came 309 to 320 ps after the ``clk`` pin at SS, against 329
 to 355 ps with the tapered wires (laypnr's extraction of the try layout).
 
-Unchecked here: the figures above are the clock stage's, on estimated
-wires and the partition views of the first pass; the flat figures come from
-the routed top with sign-off's parasitics.
+Flat on the final layout (``make top-flat`` on ``build/signoff/pob_top-base``,
+after the ECO of runs/top_eco_clock.rst): spread 107.0 ps at SS and 94.1 ps
+at FF (160.7 and 120.0 ps in the first pass), setup -3.1 ps at SS, hold
++27.6 ps at SS and +6.2 ps at FF (-58.8, -39.9 and -15.9 ps).
+
+Unchecked here: the table's figures are the clock stage's, on estimated
+wires and the partition views of the first pass.
