@@ -73,15 +73,23 @@ Figures behind the states (runs named; README, State, names the commit):
   NB=48, the largest accepted, leaves the partition 5,175 cells short of
   21,000 (``make part-sizing``).
 - DR-10: partition sign-off (``make part-signoff``): 0.32% static drop
-  (goal 1.5%, met; 0.37% before the planned clock tree); top
-  sign-off: 1.24% on VDD (goal 1.0%, missed; a pending row); sum 1.61%
-  against the requirement's 2.5% (``make block-figures``).
+  (goal 1.5%, met; 0.37% before the planned clock tree); top:
+  0.81% on VDD with the M6 straps every 2.7 um over the partitions
+  (proposed frozen outline, section Top power grid; sign-off ir before the
+  ECO, ``build/so/pob_top_timing``), 1.24% before; the whole run's figure
+  over both rails is not yet read, so the row stays open.
 - DR-7 (runs): partition port registers within 7.6 ps of the mean at SS
   and 6.3 ps at FF, 19.9 ps of clock skew in sign-off;
-  top port registers within 5.1 ps at SS and 6.3 ps at FF (``make
-  top-cts``); sign-off clocks passes at both levels. Flat (``make
-  top-flat``): spread 160.7 ps at SS and 120.0 ps at FF over all
-  registers, against 100 ps; port paths miss there (README, Open).
+  top port registers within 11.4 ps at SS and 12.5 ps at FF (``make
+  top-cts``). The top's clock is a spine to a tap under each partition
+  pin and 20 register clusters on a trunk of their own, set again by the
+  ECO on sign-off's parasitics (proposed frozen outline, section Top
+  clock). Flat (``make top-flat`` on ``build/signoff/pob_top-base``):
+  spread 107.0 ps at SS and 94.1 ps at FF over all 51,859 registers
+  (160.7 and 120.0 ps before), setup -3.1 ps at SS, hold +27.6 ps at SS
+  and +6.2 ps at FF (-58.8, -39.9 and -15.9 ps before); 369.4 ps to a
+  partition pin at SS against 250 ps. The spread at SS, the setup and the
+  insertion stand in ``signoff/pending``.
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
 

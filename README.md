@@ -115,19 +115,19 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 | pob_part clock insertion | 178.7 to 198.6 ps at SS (mean 187.2), 116.5 to 133.5 ps at FF (mean 123.9); SRAM clock pins 180.0 to 186.4 ps at SS | `make part-classes SO=build/signoff/pob_part-base` |
 | pob_part power, TT | 28.4 mW, 20.3 mW of it the four SRAMs | pob_part sign-off, workload activity |
 | pob_part static IR drop | 0.32% (project goal 1.5%, DR-10) | pob_part sign-off |
-| pob_top own cells | 17,191 at synthesis (8,518 flops, 180 clock gates); 39,955 placed after the ECO | `make top-synth`; pob_top sign-off |
+| pob_top own cells | 17,191 at synthesis (8,518 flops, 180 clock gates); 45,480 placed after the ECO, taps aside: logic 17,244, hold cells 13,511, repeaters 10,871, port buffers 2,647, clock tree 1,207 (and 10,576 taps) | `make top-synth`; `make top-cells` (`doc/reports/pob_top/cells.txt`) |
 | pob_top die | 1,218.672 x 144.72 um, aspect 8.42 | `make top-floorplan` |
-| pob_top setup slack, SS | +21.8 ps | pob_top sign-off |
-| pob_top hold slack, FF / SS | +16.4 ps / +39.3 ps | pob_top sign-off |
+| pob_top setup slack, SS | -7.7 ps on one end (asg_vld to u_asg.asg_rdy; pending) | pob_top sign-off |
+| pob_top hold slack, FF / SS | met at both corners in both modes | pob_top sign-off |
 | pob_top clock skew / port skew | 69 ps / 28 ps | pob_top sign-off |
-| pob_top clock, at the CTS stage | partition pins 461 to 464 ps at SS (budget 250 ps, project specification, section Clocking); top registers 794 to 827 ps at SS, 430 to 475 ps at FF | `make top-cts` |
+| pob_top clock | partition pins 369.4 ps at SS, 231.4 ps at FF flat (budget 250 ps at SS, project specification, section Clocking: missed); top registers and partitions' flops 520.9 to 627.9 ps at SS, 282.2 to 376.2 ps at FF | `make top-flat` |
 | pob_top power, TT | 230.9 mW with the eight partitions at their own run's power | pob_top sign-off, workload activity |
-| pob_top static IR drop | 1.24% on VDD (DR-10 share 1.0%: missed) | pob_top sign-off |
-| IR drop sum (DR-10) | 0.37% + 1.24% = 1.61% (requirement 2.5% per rail) | `make block-figures` |
+| pob_top static IR drop | 0.81% on VDD before the ECO with M6 every 2.7 um over the partitions (1.24% before; DR-10 share 1.0%); VSS and the whole run's figure not yet read (`build/so/pob_top_timing`, ir) | pob_top sign-off |
+| IR drop sum (DR-10) | 0.32% + 0.81% on VDD = 1.13% (requirement 2.5% per rail); `make block-figures` not rerun on the final run | pob_top and pob_part sign-off |
 | SLVT share | 0.74% partition, 5.4% top, 1.63% over the block (211,035 cells; limit 28%) | `make block-figures` |
 | Flops behind a clock gate | 96.6% over the block (50,160 of 51,942) | `make block-figures` |
-| Flat timing, func | setup -58.8 ps at SS (scan_out and gcN_crd port paths), hold -39.9 ps at SS and -15.9 ps at FF (ras_rdy, scan_in, asg ports) | `make top-flat` (`doc/reports/pob_top/flat_func.txt`) |
-| Flat clock spread | 160.7 ps at SS, 120.0 ps at FF over all 51,859 registers (requirement 100 ps) | `make top-flat` |
+| Flat timing, func | setup -3.1 ps at SS (gc6_crd[1]), hold +27.6 ps at SS and +6.2 ps at FF; shift met (before: -58.8, -39.9, -15.9 ps) | `make top-flat` (`doc/reports/pob_top/flat_func.txt`) |
+| Flat clock spread | 107.0 ps at SS, 94.1 ps at FF over all 51,859 registers (requirement 100 ps; before 160.7 and 120.0 ps) | `make top-flat` |
 | stream_gbps | 230.42 Gb/s (target 230) | `pob_top_tb +test=workload` |
 | handoff_cycles | 5 (target at most 8) | `pob_top_tb +test=workload` |
 | stream_total_gbps | 182.18 Gb/s, for information (DR-11) | `pob_top_tb +test=workload` |
@@ -136,8 +136,8 @@ Results go to `build/`. `doc/flow.rst` lists every stage.
 
 | item | state |
 |---|---|
-| pob_top sign-off | `signoff run signoff/pob_top.toml --record`, func and shift, every check: **SIGNOFF FAIL**, 27 passed; routing and goals failed (`doc/reports/pob_top/signoff.txt`). Both stand in `signoff/pending` with their reasons: 125 faults between top wires and the partition's own abstract at its pin edges (the top routes on its copy with the pins opened), and the top's IR drop of 1.24% against its DR-10 share of 1.0%. lvs, drc, slack, electrical, clocks and ir pass. |
-| Flat timing and skew across the hierarchy (DR-7) | misses: port paths fail in flat timing because the flat mean arrival counts the partitions' flops, up to 116 ps ahead of the top's registers at SS; clock spread 161 ps at SS against 100 ps; insertion to a partition pin 454 ps flat at SS against 250 ps. |
+| pob_top sign-off | `signoff run signoff/pob_top.toml -j 6 --record` on the planned-tree partition, func and shift: **not signed off**: electrical (one hold cell over its slew and load limits) and slack (-7.7 ps on one end) fail, both in `signoff/pending`; lock, size, structure, design, equiv, rtl, bench, coverage, crossings, gatesim, placement, lvs, parasitics, corners, grid and power pass; routing, ir, drc, clocks and goals were still running at this commit (`build/signoff/pob_top-base`) |
+| Flat timing and skew across the hierarchy (DR-7) | misses by little: spread 107.0 ps at SS (94.1 ps at FF), setup -3.1 ps at SS on the gcN_crd outputs, 369.4 ps to a partition pin at SS against 250 ps; the clock plan and its corner scaling are in `doc/outline.rst`, section Top clock; each miss stands in `signoff/pending` |
 | Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
 | Mutant survivors | top 3, 22 and 100 and part 16 stand as survivors in sign-off; each has a proof in words only (`doc/design_review.rst`, section 3). |
 | Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
