@@ -35,3 +35,10 @@ part_final_dr8,2026-12-24,4ebe31f,pob_part,groute (DR-8 check failed),21.5,0.0,6
 part_final_pins,2026-12-24,4927c13,pob_part,route (pins not the base's),5.5,0.0,6.3,4,0,16221.4,runs/part-final-first.rst
 pob_part_timing_final,2026-12-24,3899877,pob_part,signoff (--only slack and electrical before the ECO),55.8,0.0,-0.1,2,,16221.4,runs/part-final-first.rst
 pob_part-final,2026-12-24,3899877,pob_part,signoff (whole),55.9,0.0,5.0,2,0,16221.4,runs/part-final-first.rst
+top_cts_taps,2026-12-24,a645ce9,pob_top,cts (clusters on the spine taps),,,,,,,runs/top_clock_structure.rst
+top_cts_trunk,2026-12-24,a645ce9,pob_top,cts (clusters on their own trunk),50.1,0.0,11.3,,,,runs/top_clock_structure.rst
+top_correlation,2026-12-24,a645ce9,pob_top,timing on sign-off parasitics (gc1_crd[0]),126.8,,,,,,runs/top_correlation.rst
+top_route_ndr_wide,2026-12-24,7878f25,pob_top,route (0.16 um trunk rule),,,,38,12,,runs/top_clock_structure.rst
+top_route_planned,2026-12-24,7878f25,pob_top,route (sign-off timing before the ECO),45.3,0.0,-13.0,25,0,,runs/top_eco_clock.rst
+top_eco1,2026-12-24,8ca1323,pob_top,eco round 1 (sign-off timing),-15.7,,13.5,,0,,runs/top_eco_clock.rst
+top_final_signoff,2026-12-24,3fd3107,pob_top,signoff (whole; ECO 3),-7.7,-7.7,,25,,,runs/top_eco_clock.rst
