@@ -49,7 +49,7 @@ as taper). At 0.16 um, the table's next width, 12 Rect Only faults stayed
 at jogs and vias of the spine and the feeds. At the layer's width with
 twice its spacing the rule routed clean (13 um tapered at pins), and the
 partition pins came 309 to 320 ps after the ``clk`` pin at SS, against 329
-to 355 ps with the tapered wires (laypnr's extraction of the try layout).
+to 355 ps with the tapered wires (the router's extraction of the try layout).
 
 Flat on the final layout (``make top-flat`` on ``build/signoff/pob_top-base``,
 after the ECO of runs/top_eco_clock.rst): spread 107.0 ps at SS and 94.1 ps
