@@ -2,28 +2,106 @@
 
 Thunersee-POB is the primitive order buffer that feeds one raster engine of a
 desktop GPU. Eight geometry clusters finish primitive batches out of API
-order; the block stores them and delivers them in order, one 256-bit beat a
-cycle. It is implemented in ASAP7 at 900 MHz: eight partitions (`pob_part`,
-four `fakeram_256x128` SRAMs each) in one row of a 9:1 strip under a top
-(`pob_top`).
+order, and the block stores them and delivers them in order, one 256-bit beat
+a cycle. It is implemented in ASAP7 at 900 MHz as eight partitions
+(`pob_part`, four `fakeram_256x128` SRAMs each) in one row of a 9:1 strip
+under a top (`pob_top`). The base revision drains a batch once it is
+complete. The final revision adds cut-through: the head batch streams while
+its cluster is still writing it.
 
-This README says what is closed and what is open. Every figure names the run
-that made it. The layouts and sign-off runs behind the figures were built
-from the files of the commit that last changed this README: `make part-signoff` for pob_part, and for pob_top
-the sequence under "Building the layout". Bench, coverage and mutant figures
-come from the same commit.
+![pob_top, base revision, routed](doc/img/pob_top_route.png)
 
-## Documents
+The picture is the routed top of the base revision. The final revision's top
+has not been laid out yet, so its picture is the partition's
+(`doc/img/pob_part-final_route.png`).
 
-| document | what it holds |
+**Not signed off.** pob_part-base signs off (SIGNOFF PASS). pob_top-base,
+pob_part-final and pob_top-final do not yet, and release 1.0 is not
+declared. Each miss stands in `signoff/pending` with its figure and cause.
+
+## Targets and results
+
+Figures come from the layouts built by the physical branch's commits
+`28ebf86` (pob_part-base), `3899877` (pob_part-final) and `427e78f`
+(pob_top-base), merged into this commit. The top's last two ECO rounds were
+run with the ECO script by hand, not through `make top-eco`. The commit that
+routes the router's own commands through `tools/` came after them, so a
+`make` run rebuilds every stage from synthesis. It has not been run since.
+
+| target (block implementation specification) | requirement | base revision | final revision | run |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps; top -7.7 ps on one end (pending); flat -3.1 ps at SS | part +55.9 ps; top not built | whole sign-off of each level; `make top-flat` |
+| hold at FF and SS | slack >= 0 | part +6.3 / +23.5 ps; top met; flat +6.2 / +27.6 ps | part +5.0 / +28.3 ps | same |
+| skew across the hierarchy | 100 ps | 107.0 ps at SS, 94.1 ps at FF over 51,859 registers | not built | `make top-flat` |
+| partition clock insertion | 200 ps (project specification, section Clocking) | 178.7 to 198.6 ps at SS | mean 215 ps, max 225.3 ps at SS | `make part-classes` on each sign-off run |
+| top insertion to a partition clock pin | 250 ps at SS | 369.4 ps (missed) | not built | `make top-flat` |
+| partition utilization | near 55% with the final drop | 56.2% routed with taps | 54.6% at synthesis, 57.7% routed with taps | `make part-synth`; sign-off |
+| static IR drop | 2.5% per rail (shares 1.5% partition, 1.0% top, DR-10) | part 0.32%; top 0.81% on VDD before the ECO (VSS and the final run not read) | not measured | sign-off ir; `make block-figures` not rerun |
+| SLVT share | at most 28% of cells | part 3.5% | part 3.8% | sign-off |
+| outline | frozen: part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | part held ([frozen] 4 of 4) | sign-off size and frozen |
+| output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s | `pob_top_tb +test=workload` |
+| head advance to first beat | at most 8 cycles | 5 | 5 | `pob_top_tb +test=workload` |
+| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,056 top with taps | 20,993 a partition | sign-off; `make top-cells` |
+| power at TT, workload | for information | part 28.4 mW; top not read from its last run | not measured | sign-off power |
+
+## State
+
+| level | verdict | out folder |
+|---|---|---|
+| pob_part-base | **SIGNOFF PASS**, 29 checks, func and shift (`doc/reports/pob_part/signoff.txt`) | `build/signoff/pob_part-base` |
+| pob_top-base | not signed off: electrical (one hold cell over its load and slew limits) and slack (-7.7 ps on one end) fail; the run was stopped before its routing, ir, drc, clocks and goals checks ended, so those are not read (`doc/reports/pob_top/signoff.txt`) | `build/signoff/pob_top-base` |
+| pob_part-final | first whole run: every layout, timing, equivalence and frozen check passes; bench, coverage, mutants and gatesim failed with the bench of that time, which applied the base revision's drain rule; power and ir then had no workload. The run with the final revision's bench was still waiting for the machine at this commit | `build/signoff/pob_part-final` |
+| pob_top-final | not laid out | |
+
+### Closed
+
+| item | evidence |
 |---|---|
-| `doc/specification.rst` | the project specification: levels and names, ports, credits, reserve and truncation, ordering, store, register map, errors, figures, the units, latency, floorplan, clocking, scan chains, budgets, power |
-| `doc/design_review.rst` | the review table: each design-review finding and second-review case, the test or run that answers it, its state |
-| `doc/budgets.rst` | port budgets of both levels, the partition's derivation, hold at SS and FF |
-| `doc/flow.rst` | the implementation flow, stage by stage |
-| `doc/outline.rst` | the proposed frozen outline with its arithmetic |
-| `doc/scan.rst` | the chain-flush test and the chain tables |
-| `tests/cases/README.md` | the case-file format and the data function |
+| Project specification with floorplan, clocking, units, budgets and the final revision | `doc/specification.rst` |
+| Interface: every port and register of pob_top, and the cases where requests meet | `doc/interface.rst` |
+| Review table: design review, second review, the cut-through change's model findings and its independent review (CR-1 to CR-9) | `doc/design_review.rst` |
+| Transaction model, both revisions | `python3 model/run_tests.py`: 28 passed; every test fails on its deliberately broken model (`--mutants`, 27 of 27) |
+| Protocol models (cluster link and credits, the partition's pointer pipeline), base and cut-through | `make model`: 16 runs as expected, the longest 160 s; the three faults of the cut-through review each have a counterexample run |
+| RTL, base revision | frozen: code unchanged since `7e61376`; comments only since |
+| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,165 cells at synthesis (+8.5%) |
+| Benches | both levels and both revisions pass `signoff --only design,bench` (base: part 15 of 15, top 14 of 14; final: part 15 of 15, top 15 of 15), with the cut-through runs `+test=ct_*` |
+| Coverage and mutants, base | 100% of lines and branches; mutants as in sign-off |
+| Four-state runs | `make four-state`: no control output unknown after reset at either level; `make four-state-broken` fails on copies without a reset |
+| Partition abstract | one abstract for the top and sign-off, every pin open; `make part-abstract-test` fails on a covered pin |
+| Top clock and grid structure | spine with matched taps, clusters by location, M6 every 2.7 um over the partitions (`doc/outline.rst`) |
+| Flow-to-sign-off correlation | within 4.5 ps on the partition's internal paths; the output-port gap explained and held (`runs/part_correlation.rst`, `runs/top_correlation.rst`) |
+| Scan chains | `make scan-flush` (`doc/scan.rst`) |
+
+### Open
+
+| item | state |
+|---|---|
+| pob_top-base sign-off | the items of `signoff/pending`: one hold cell over its limits and -7.7 ps on one end, both for one more ECO round on the last run's parasitics; routing, ir, drc, clocks and goals are to be read from a whole run that ends |
+| Skew across the hierarchy | 107.0 ps at SS against 100 ps: the top's clusters scale 0.55 from SS to FF, the partitions' flops 0.60 to 0.65 (`signoff/pending`, `runs/top_eco_clock.rst`) |
+| Flat setup | -3.1 ps at SS on gc6_crd[1] |
+| Insertion to a partition clock pin | 369.4 ps against 250 ps |
+| Insertion in the final partition | 225 ps at the latest flop against 200 ps; the tree is one to two levels deeper than the base's |
+| Reset faults of the base RTL | a reset of one clock domain alone makes the register port repeat its last access or acknowledge with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge: `make reset-faults` fails as listed in `tests/misses.txt`; the fix is described in the specification, section 11, and is not in the RTL |
+| Mutant survivors | top 3, 22 and 100 and part 16 stand on proofs in words (`doc/design_review.rst`, section 3) |
+| Final revision, top | not laid out; its partition's views and the final sign-off of both levels follow |
+| Coverage and mutants, final revision | not run outside the whole sign-off |
+| Block figures | `make block-figures` not rerun on these layouts |
+| Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, short of the 21,000 estimate |
+| Hand-off views | `make handoff` builds them; not run on these layouts |
+| Style | older files still open with summary comments |
+
+## Building
+
+    make signoff                  # both levels from empty folders to GDS with their ECOs, both whole sign-off runs,
+                                  # then flat timing, block figures, scan flush and the four-state check
+    make signoff VARIANT=final    # the final revision, after make rtl-final
+    make handoff                  # routed database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make model                    # the protocol models (outside CI)
+    make reset-tests reset-faults # the reset runs of the top bench
+
+The summary of `make signoff` is in `build/make-signoff/summary.txt`.
+`doc/flow.rst` lists every stage, and `runs/` holds the table of runs and a
+record of each run that decided something.
 
 ## Tools
 
@@ -42,19 +120,15 @@ The test command, which CI runs on a clean clone (`.ci/run`):
 
     bash tests/run_all.sh
 
-It runs the steps below on 4 threads (`THREADS`) and ends with
-`N passed, M failed`. The two sign-off runs of the testbenches take three of
-them, and the other steps run beside them on the fourth. A failing step
-passes the run only if `tests/misses.txt` lists it with its reason. CI builds
-the partition through placement only. The routed partition, the top's layout
-and the whole sign-off of both levels are left to `make signoff`. On a clean
-clone (`CI=true HOME= bash .ci/run`, commit `64a6ef5`) the run took 29
-minutes, on a machine shared with other jobs, against an aim of 20. The
-top's testbench sign-off run took 24 of them, 19 in the mutants check, where
-sign-off proves each mutant on its own and the benches ran for 3 minutes.
-The lock check compares the limits files with the locked copy that sign-off
-finds beside the checkout. That clone, under `/tmp`, had none, so sign-off
-reported lock as N/A and the limits files went unchecked there.
+It ends with `N passed, M failed`. Three lanes run side by side: the
+testbench sign-off runs of the base revision on every core but three, the
+partition's flow through placement and its checks on one thread (`THREADS`
+is pinned there), and the final revision's benches with the four-state and
+reset runs on two. A failing step passes the run only if `tests/misses.txt`
+lists it with its reason, and it is still counted as failed. CI builds the
+partition through placement only. The routed partition, the top's layout and
+the whole sign-off of both levels are left to `make signoff`.
+CI_TIME_PLACEHOLDER
 
 | step | what it runs |
 |---|---|
@@ -71,6 +145,13 @@ reported lock as N/A and the limits files went unchecked there.
 | `part_views` | `make part-placed-views`: Liberty views of the placed partition at SS, TT and FF, with ideal clocks |
 | `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v -D part_views=build/pob_part/base/placed_views` |
 | `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
+| `rtl_final` | `make rtl-final`: the final revision's RTL, `eco/cut_through.patch` applied to a copy of `rtl/` |
+| `part_final_bench` | `signoff run signoff/pob_part.toml -D variant=final --only design,bench` |
+| `top_final_bench` | `signoff run signoff/pob_top.toml -D variant=final --only design,bench` |
+| `four_state` | `make four-state`: no control output unknown after reset, both levels |
+| `four_state_broken` | `make four-state-broken`: the same check fails on copies without a reset |
+| `reset_tests` | `make reset-tests`: the shortest resets alone and together, in mid-traffic and in each cycle of a register write |
+| `reset_faults` | `make reset-faults`: the runs that show the base RTL's reset faults; a listed miss |
 
 A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
 with `-f FILES.f --top pob_part_tb +test=workload`, where `FILES.f` lists the
@@ -78,78 +159,19 @@ design's files from `designs/pob_part-base.json`, then
 `tb/models/fakeram_256x128.sv`, `tb/models/ICGx1_ASAP7_75t_R.sv` and the
 bench.
 
-## Building the layout
+## Documents
 
-    make part            # pob_part: synthesis to routed layout, views, pictures
-    make part-signoff    # then sign-off parasitics, the ECO, views, the whole sign-off
-    make top-route       # pob_top with the partition views, to routed layout
-    signoff run signoff/pob_top.toml --only slack,electrical --out build/so/pob_top_timing
-    make top-eco TOP_SO=build/so/pob_top_timing   # ECO on sign-off's parasitics
-    signoff run signoff/pob_top.toml             # the whole top sign-off
-    make top-flat TOP_SO=build/signoff/pob_top-base PART_SO=build/signoff/pob_part-base
-    make block-figures   # Vt, clock gating, utilization, IR sum (DR-10)
-    make scan-flush      # chain flush of both levels' stitched netlists
-    make part-excerpts top-excerpts   # report excerpts under doc/reports/
-
-Results go to `build/`. `doc/flow.rst` lists every stage.
-
-## State
-
-### Closed
-
-| item | evidence |
+| document | what it holds |
 |---|---|
-| Project specification, review table, port budgets | `doc/specification.rst`, `doc/design_review.rst`, `doc/budgets.rst` |
-| Transaction model | `python3 model/run_tests.py`: 19 passed, 0 failed; each test fails on a deliberately broken model (`--mutants`) |
-| RTL of both levels, base revision, full size | `rtl/`; NB = 48, S = 4, NT = 8, NC = 40 (`rtl/pob_pkg.sv`) |
-| **RTL freeze, base revision** | declared: `rtl/` as of commit `7e61376` (tree `a516d248`), unchanged since. The sign-off runs of both levels called for no RTL change. The final revision (cut-through) starts from it. |
-| Frozen outline, pins and SRAM placement | `doc/outline.rst`: partition 141.696 x 114.48 um at 55% with the final revision's logic; top 1,218.672 x 144.72 um; the partition's cluster pins spread along its north edge; SRAMs in two pairs by bit half along the south edge. Kept for the final revision. |
-| Benches | `signoff --only design,bench`: pob_part 12 runs, pob_top 10 runs, all BENCH PASS |
-| Coverage | 100% of lines and branches at both levels (`signoff --only coverage`) |
-| Mutants | pob_part 29/30 and 20/20 in control logic; pob_top 28/30 and 19/20 (`signoff --only mutants`). The survivors left (top 3, 22, 100; part 16) have proofs in words that no input tells them from the design (`doc/design_review.rst`, section 3); they are not machine proofs. |
-| Constraints | `signoff --early` passes lock, sdc, constrained and exceptions at both levels, func and shift |
-| pob_part-base sign-off | `signoff run signoff/pob_part.toml`: **SIGNOFF PASS**, 29 checks, func and shift (`doc/reports/pob_part/signoff.txt`) |
-| Scan chains of both levels | `make scan-flush`: 4 partition chains of 1,357 flops and the top's 40 chains shift intact; no chain ends on a synchroniser's first stage (`doc/scan.rst`) |
-| DR-8 SRAM channels | `make part-dr8`: 0 overflowed edges in either 10 um channel |
+| `doc/specification.rst` | the project specification: levels and names, ports, credits, reserve and truncation, ordering, store, register map, errors, figures, the units, latency, floorplan, clocking, scan chains, budgets, power |
+| `doc/design_review.rst` | the review table: each design-review finding and second-review case, the test or run that answers it, its state |
+| `doc/budgets.rst` | port budgets of both levels, the partition's derivation, hold at SS and FF |
+| `doc/flow.rst` | the implementation flow, stage by stage |
+| `doc/outline.rst` | the proposed frozen outline with its arithmetic |
+| `doc/scan.rst` | the chain-flush test and the chain tables |
+| `doc/interface.rst` | what is seen at every port and register of pob_top |
+| `doc/integration.rst` | what chip integration needs: pins, clocks, reset, supply, scan, timing models |
+| `runs/` | the table of runs and their records |
+| `tools/README.rst` | the tools, their versions and the step each runs |
+| `tests/cases/README.md` | the case-file format and the data function |
 
-### Figures
-
-| figure | value | run |
-|---|---|---|
-| pob_part cells at synthesis | 15,825 (5,428 flops, 410 clock gates) | `make part-synth`, NB = 48 |
-| pob_part cells placed | 19,327 | pob_part sign-off |
-| pob_part outline | 141.696 x 114.48 um, aspect 1.238 | `make part-floorplan` |
-| pob_part utilization | 53.4% base and 54.9% with the final revision's estimate (logic x 1.08), planned; 56.2% routed, with taps | `make part-floorplan`; pob_part sign-off |
-| pob_part setup slack, SS | +59.0 ps | pob_part sign-off |
-| pob_part hold slack, FF / SS | +6.3 ps / +23.5 ps | pob_part sign-off |
-| pob_part clock skew | 19.9 ps | pob_part sign-off |
-| pob_part clock insertion | 178.7 to 198.6 ps at SS (mean 187.2), 116.5 to 133.5 ps at FF (mean 123.9); SRAM clock pins 180.0 to 186.4 ps at SS | `make part-classes SO=build/signoff/pob_part-base` |
-| pob_part power, TT | 28.4 mW, 20.3 mW of it the four SRAMs | pob_part sign-off, workload activity |
-| pob_part static IR drop | 0.32% (project goal 1.5%, DR-10) | pob_part sign-off |
-| pob_top own cells | 17,191 at synthesis (8,518 flops, 180 clock gates); 45,480 placed after the ECO, taps aside: logic 17,244, hold cells 13,511, repeaters 10,871, port buffers 2,647, clock tree 1,207 (and 10,576 taps) | `make top-synth`; `make top-cells` (`doc/reports/pob_top/cells.txt`) |
-| pob_top die | 1,218.672 x 144.72 um, aspect 8.42 | `make top-floorplan` |
-| pob_top setup slack, SS | -7.7 ps on one end (asg_vld to u_asg.asg_rdy; pending) | pob_top sign-off |
-| pob_top hold slack, FF / SS | met at both corners in both modes | pob_top sign-off |
-| pob_top clock skew / port skew | 69 ps / 28 ps | pob_top sign-off |
-| pob_top clock | partition pins 369.4 ps at SS, 231.4 ps at FF flat (budget 250 ps at SS, project specification, section Clocking: missed); top registers and partitions' flops 520.9 to 627.9 ps at SS, 282.2 to 376.2 ps at FF | `make top-flat` |
-| pob_top power, TT | 230.9 mW with the eight partitions at their own run's power | pob_top sign-off, workload activity |
-| pob_top static IR drop | 0.81% on VDD before the ECO with M6 every 2.7 um over the partitions (1.24% before; DR-10 share 1.0%); VSS and the whole run's figure not yet read (`build/so/pob_top_timing`, ir) | pob_top sign-off |
-| IR drop sum (DR-10) | 0.32% + 0.81% on VDD = 1.13% (requirement 2.5% per rail); `make block-figures` not rerun on the final run | pob_top and pob_part sign-off |
-| SLVT share | 0.74% partition, 5.4% top, 1.63% over the block (211,035 cells; limit 28%) | `make block-figures` |
-| Flops behind a clock gate | 96.6% over the block (50,160 of 51,942) | `make block-figures` |
-| Flat timing, func | setup -3.1 ps at SS (gc6_crd[1]), hold +27.6 ps at SS and +6.2 ps at FF; shift met (before: -58.8, -39.9, -15.9 ps) | `make top-flat` (`doc/reports/pob_top/flat_func.txt`) |
-| Flat clock spread | 107.0 ps at SS, 94.1 ps at FF over all 51,859 registers (requirement 100 ps; before 160.7 and 120.0 ps) | `make top-flat` |
-| stream_gbps | 230.42 Gb/s (target 230) | `pob_top_tb +test=workload` |
-| handoff_cycles | 5 (target at most 8) | `pob_top_tb +test=workload` |
-| stream_total_gbps | 182.18 Gb/s, for information (DR-11) | `pob_top_tb +test=workload` |
-
-### Open
-
-| item | state |
-|---|---|
-| pob_top sign-off | `signoff run signoff/pob_top.toml -j 6 --record` on the planned-tree partition, func and shift: **not signed off**: electrical (one hold cell over its slew and load limits) and slack (-7.7 ps on one end) fail, both in `signoff/pending`; lock, size, structure, design, equiv, rtl, bench, coverage, crossings, gatesim, placement, lvs, parasitics, corners, grid and power pass; routing, ir, drc, clocks and goals were still running at this commit (`build/signoff/pob_top-base`) |
-| Flat timing and skew across the hierarchy (DR-7) | misses by little: spread 107.0 ps at SS (94.1 ps at FF), setup -3.1 ps at SS on the gcN_crd outputs, 369.4 ps to a partition pin at SS against 250 ps; the clock plan and its corner scaling are in `doc/outline.rst`, section Top clock; each miss stands in `signoff/pending` |
-| Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, 5,175 short of the 21,000 estimate. |
-| Mutant survivors | top 3, 22 and 100 and part 16 stand as survivors in sign-off; each has a proof in words only (`doc/design_review.rst`, section 3). |
-| Final revision (cut-through) | not built; room is marked in `pob_wstage` and `pob_drain`. |
-| Partition outline in the flow | the outline is computed from the netlist; `flow/pob_part/setup.tcl` takes it as fixed once the final revision starts. |
