@@ -71,25 +71,25 @@ nets with no violation. Base figures are from its whole sign-off
 (``build/signoff/pob_part-final``). The SLVT share is that of the flow's ECO
 summary for both.
 
-======================================  ===============  ===============
-figure                                  base             final
-======================================  ===============  ===============
-setup at SS, func (ps)                  +59.0            +55.9
-hold at FF, func (ps)                   +6.3             +5.0
-hold at SS, func (ps)                   +23.5            +28.3
-clock skew (ps)                         19.9             17.4
-port skew (ps)                          10.8             9.4
+======================================  =================  =================
+figure                                  base               final
+======================================  =================  =================
+setup at SS, func (ps)                  +59.0              +55.9
+hold at FF, func (ps)                   +6.3               +5.0
+hold at SS, func (ps)                   +23.5              +28.3
+clock skew (ps)                         19.9               17.4
+port skew (ps)                          10.8               9.4
 insertion at SS, min / mean / max (ps)  178.7/187.2/198.6  207.8/215.4/225.3
-insertion at FF, mean (ps)              123.9            144.8
-cells at synthesis                      15,825           17,165
-placed cells                            19,327           20,993
-SLVT share of cells (%)                 3.5              3.8
-cell area (um2)                         3,425.0          3,659.5
-utilization, routed (%)                 56.2             57.7
-wire length (um)                        192,908          220,615
-power at TT (mW)                        28.4             not measured
-static IR drop (%)                      0.32             not measured
-======================================  ===============  ===============
+insertion at FF, mean (ps)              123.9              144.8
+cells at synthesis                      15,825             17,165
+placed cells                            19,327             20,993
+SLVT share of cells (%)                 3.5                3.8
+cell area (um2)                         3,425.0            3,659.5
+utilization, routed (%)                 56.2               57.7
+wire length (um)                        192,908            220,615
+power at TT (mW)                        28.4               not measured
+static IR drop (%)                      0.32               not measured
+======================================  =================  =================
 
 The utilization at synthesis, logic with scan twins and macros over the die,
 is 54.6% (``floorplan_summary.txt``), near the 55% that the outline was
@@ -128,3 +128,33 @@ Open
   bound, tried on an earlier placement, gave 228 ps of mean insertion at CTS
   against 254 ps with 10 ps, and was not taken.
 - The top has not been built against these views.
+
+Second whole run, with the final revision's benches
+---------------------------------------------------
+
+The same layout was signed off again once the benches with the ``+rev=final``
+expectations and the ``+test=ct`` runs were merged (``signoff run
+signoff/pob_part.toml -D variant=final -j 6 --record``, out
+``build/signoff/pob_part-final``). The layout, parasitics and timing are those
+of the first run. Bench, coverage, mutants and gatesim now pass, and power and
+IR drop have their workload.
+
+::
+
+    PASS  coverage     5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS pob_part-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================  ===============  ===============
+figure                 base             final
+=====================  ===============  ===============
+setup at SS            +59.0 ps         +55.9 ps
+hold at FF / SS        +6.3 / +23.5 ps  +5.0 / +28.3 ps
+power at TT, workload  28.4 mW          29.2 mW
+static IR drop         0.32%            0.35%
+utilization, routed    56.2%            57.7%
+=====================  ===============  ===============
+
+The insertion miss of 25 ps at the latest register is not a sign-off bar and
+stays open.

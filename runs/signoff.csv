@@ -14,6 +14,9 @@ pob_part-base,setup_slack_ns,0.059003
 pob_part-base,synth_cells,15825
 pob_part-base,timed_endpoints,24200
 pob_part-base,wire_length_um,194179
+pob_part-final,bench_grant_to_drain_cycles,3
+pob_part-final,bench_part_stream_total_gbps,163.1
+pob_part-final,bench_stream_gbps,230.4
 pob_part-final,cell_area_um2,3659.54
 pob_part-final,core_area_um2,16221.4
 pob_part-final,die_area_um2,16221.4
@@ -21,6 +24,7 @@ pob_part-final,excepted_endpoints,0
 pob_part-final,exceptions,2
 pob_part-final,hold_slack_ns,0.005003
 pob_part-final,period_ns,1.111
+pob_part-final,power_mw,29.2278
 pob_part-final,setup_slack_ns,0.055857
 pob_part-final,synth_cells,17165
 pob_part-final,timed_endpoints,25436

@@ -15,9 +15,9 @@ The picture is the routed top of the base revision. The final revision's top
 has not been laid out yet, so its picture is the partition's
 (`doc/img/pob_part-final_route.png`).
 
-**Not signed off.** pob_part-base signs off (SIGNOFF PASS). pob_top-base,
-pob_part-final and pob_top-final do not yet, and release 1.0 is not
-declared. Each miss stands in `signoff/pending` with its figure and cause.
+**Not signed off.** pob_part-base and pob_part-final sign off (SIGNOFF
+PASS). pob_top-base and pob_top-final do not yet, so the block is not signed
+off and release 1.0 is not declared. Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -36,13 +36,13 @@ routes the router's own commands through `tools/` came after them, so a
 | partition clock insertion | 200 ps (project specification, section Clocking) | 178.7 to 198.6 ps at SS | mean 215 ps, max 225.3 ps at SS | `make part-classes` on each sign-off run |
 | top insertion to a partition clock pin | 250 ps at SS | 369.4 ps (missed) | not built | `make top-flat` |
 | partition utilization | near 55% with the final drop | 56.2% routed with taps | 54.6% at synthesis, 57.7% routed with taps | `make part-synth`; sign-off |
-| static IR drop | 2.5% per rail (shares 1.5% partition, 1.0% top, DR-10) | part 0.32%; top 0.81% on VDD before the ECO (VSS and the final run not read) | not measured | sign-off ir; `make block-figures` not rerun |
+| static IR drop | 2.5% per rail (shares 1.5% partition, 1.0% top, DR-10) | part 0.32%; top 0.81% on VDD before the ECO (VSS and the final run not read) | part 0.35% | sign-off ir; `make block-figures` not rerun |
 | SLVT share | at most 28% of cells | part 3.5% | part 3.8% | sign-off |
 | outline | frozen: part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | part held ([frozen] 4 of 4) | sign-off size and frozen |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s | `pob_top_tb +test=workload` |
 | head advance to first beat | at most 8 cycles | 5 | 5 | `pob_top_tb +test=workload` |
 | cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,056 top with taps | 20,993 a partition | sign-off; `make top-cells` |
-| power at TT, workload | for information | part 28.4 mW; top not read from its last run | not measured | sign-off power |
+| power at TT, workload | for information | part 28.4 mW; top not read from its last run | part 29.2 mW | sign-off power |
 
 ## State
 
@@ -50,7 +50,7 @@ routes the router's own commands through `tools/` came after them, so a
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 29 checks, func and shift (`doc/reports/pob_part/signoff.txt`) | `build/signoff/pob_part-base` |
 | pob_top-base | not signed off: electrical (one hold cell over its load and slew limits) and slack (-7.7 ps on one end) fail; the run was stopped before its routing, ir, drc, clocks and goals checks ended, so those are not read (`doc/reports/pob_top/signoff.txt`) | `build/signoff/pob_top-base` |
-| pob_part-final | first whole run: every layout, timing, equivalence and frozen check passes; bench, coverage, mutants and gatesim failed with the bench of that time, which applied the base revision's drain rule; power and ir then had no workload. The run with the final revision's bench was still waiting for the machine at this commit | `build/signoff/pob_part-final` |
+| pob_part-final | **SIGNOFF PASS**, 29 checks, func and shift, with the final revision's benches (`runs/part-final-first.rst`); the layout is the first run's, whose bench then still applied the base revision's drain rule | `build/signoff/pob_part-final` |
 | pob_top-final | not laid out | |
 
 ### Closed
