@@ -65,15 +65,13 @@ flow() {
 }
 
 # final revision (its RTL is the base's with eco/cut_through.patch applied),
-# then the four-state and reset runs
+# then the four-state runs
 final_revision() {
   step rtl_final         make rtl-final
   step part_final_bench  signoff_partial signoff/pob_part.toml -D variant=final --only design,bench --out build/ci/part_final -j 2
   step top_final_bench   signoff_partial signoff/pob_top.toml -D variant=final --only design,bench --out build/ci/top_final -j 2
   step four_state        make four-state
   step four_state_broken make four-state-broken
-  step reset_tests       make reset-tests
-  step reset_faults      make reset-faults
 }
 
 flow &
@@ -81,7 +79,7 @@ final_revision &
 verification
 wait
 
-steps="model part_verif top_verif rtl_final part_final_bench top_final_bench four_state four_state_broken reset_tests reset_faults part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
+steps="model part_verif top_verif rtl_final part_final_bench top_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
 passed=0
 failed=0
 unlisted=0

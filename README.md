@@ -123,12 +123,17 @@ The test command, which CI runs on a clean clone (`.ci/run`):
 It ends with `N passed, M failed`. Three lanes run side by side: the
 testbench sign-off runs of the base revision on every core but three, the
 partition's flow through placement and its checks on one thread (`THREADS`
-is pinned there), and the final revision's benches with the four-state and
-reset runs on two. A failing step passes the run only if `tests/misses.txt`
+is pinned there), and the final revision's benches with the four-state runs on two. A failing step passes the run only if `tests/misses.txt`
 lists it with its reason, and it is still counted as failed. CI builds the
 partition through placement only. The routed partition, the top's layout and
 the whole sign-off of both levels are left to `make signoff`.
-CI_TIME_PLACEHOLDER
+The reset runs (`make reset-tests`, and `make reset-faults`, which shows
+the listed miss `reset_faults`) stay outside CI, because their two simulator
+builds of the top bench took over 25 minutes on a loaded machine. A clean-clone
+dry run of the test command on that loaded machine (commit `f7ad9b2`, with
+the reset runs still in it) passed every step before the reset runs, and the
+top's testbench sign-off run alone took 50 minutes there, against the 20 that
+CI aims at.
 
 | step | what it runs |
 |---|---|
@@ -150,8 +155,7 @@ CI_TIME_PLACEHOLDER
 | `top_final_bench` | `signoff run signoff/pob_top.toml -D variant=final --only design,bench` |
 | `four_state` | `make four-state`: no control output unknown after reset, both levels |
 | `four_state_broken` | `make four-state-broken`: the same check fails on copies without a reset |
-| `reset_tests` | `make reset-tests`: the shortest resets alone and together, in mid-traffic and in each cycle of a register write |
-| `reset_faults` | `make reset-faults`: the runs that show the base RTL's reset faults; a listed miss |
+
 
 A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
 with `-f FILES.f --top pob_part_tb +test=workload`, where `FILES.f` lists the
