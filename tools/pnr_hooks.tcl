@@ -64,3 +64,9 @@ proc pnr_extract {rules} {
 proc pnr_write_gds {file layer_map cell_gds empty} {
   write_gds -tech $layer_map -cells $cell_gds -allow_empty $empty $file
 }
+
+# rounds of repair on the routed design's own extraction, each routed and
+# extracted again, until timing and limits are met or a round gains nothing
+proc pnr_repair_routed {rules hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
