@@ -44,9 +44,15 @@ foreach net $::spine_nets { assign_ndr -ndr $::LVL(trunk_ndr) -net $net }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
-estimate_parasitics -placement
 
-# cluster latency
+# Cluster latency and repair on global routes. On placement estimates the
+# clusters in the merge came out 40 to 110 ps early of the routed layout,
+# and the hold buffers placed for that clock then cost setup.
+foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::pob_grt 1
 foreach b [pob_cluster_balance $roots $libs $::LVL(dly_buf)] {
   lassign $b name stages ss ff
   lappend pairs ${name}_stages $stages ${name}_gap_ss_ps $ss ${name}_gap_ff_ps $ff
@@ -64,8 +70,7 @@ lappend pairs {*}[pob_top_restitch [expr {$np * $S}] $nports]
 # Wires estimated before the constraints: the port delays' reference
 # registers are chosen on the clock arrivals that the SDC reads
 # (pob_port_refs).
-set_wire_rc -clock -layers $::LVL(cts_wire_layers)
-estimate_parasitics -placement
+pob_grt_refresh
 pob_top_flow_constraints 1
 lappend pairs {*}[pob_top_clock_report $::DIR/reports/cts_clock.txt cts_pre $libs]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
@@ -77,14 +82,15 @@ lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
 repair_design
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)
-detailed_placement
-estimate_parasitics -placement
+pob_grt_refresh
 # Legalisation moved cells: setup and hold once more.
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)
 detailed_placement
+global_route -end_incremental
+set ::pob_grt 0
 check_placement
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 lappend pairs {*}[pob_top_clock_report $::DIR/reports/cts_clock.txt cts $libs]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts]

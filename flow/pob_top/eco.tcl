@@ -126,6 +126,15 @@ detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/eco_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
 if {$drc > 0} { set drc [pnr_repair_route] }
+
+# The repair above timed on the old wires, and its own cells' wires can
+# break a limit (one hold cell drove 26.6 fF after such a round). Rounds on
+# the flow's own extraction, which agrees with sign-off to a few ps, follow.
+if {[pob_env POB_ECO_ROUTED 1]} {
+  pnr_repair_routed $::POB(plat)/rcx_patterns.rules $::LVL(hold_margin)
+  set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
+  if {$drc > 0} { set drc [pnr_repair_route] }
+}
 lappend pairs route_violations $drc
 pob_fill
 lappend pairs {*}[pob_top_write_final $::DIR eco $P/final.gds]

@@ -45,9 +45,9 @@ set amax [tcl::mathfunc::max {*}[lmap {l a} $::LVL(grt_adjust) {set a}]]
 set over 0; set full 0
 foreach {- cap use} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
   incr over
-  if {$use > int($cap / (1.0 - $amax))} { incr full }
+  if {$use > int($cap / (1.0 - $amax)) + $::LVL(grt_full_slack)} { incr full }
 }
-set pairs [list groute_overflow_edges $over groute_edges_over_full_capacity $full]
+set pairs [list groute_overflow_edges $over groute_edges_over_full_capacity_and_slack $full]
 estimate_parasitics -global_routing
 lappend pairs {*}[pob_timing_report groute [pob_top_classes]]
 if {$full > 0} {

@@ -72,6 +72,11 @@ set ::LVL(density) 0.55
 # driven placement (runs of the route stage): the route stage passes edges
 # with free tracks left to the detailed router.
 set ::LVL(grt_adjust) {M2-M3 0.15 M4-M7 0.10}
+# The final revision's first global route put three edges of that column
+# three tracks over their full capacity. The stage lets the detailed router
+# try such a column, whose violations then stop the stage; more than that
+# number of tracks over on an edge stops it at once.
+set ::LVL(grt_full_slack) 3
 # Clock tree (project specification, section Clocking): RVT buffers; the builder
 # balances the top's registers to the partitions' flops, whose latency the
 # partition's view gives as its clock tree path. Skew bound (ps) so that the

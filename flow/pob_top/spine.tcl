@@ -345,13 +345,21 @@ proc pob_cluster_balance {roots libs master} {
 
 # window middle less each cluster's mean (ps), corner -> name -> gap
 proc pob_cluster_gaps {roots libs} {
-  estimate_parasitics -placement
+  if {[info exists ::pob_grt] && $::pob_grt} { pob_grt_refresh } else { estimate_parasitics -placement }
   set gaps {}
   foreach corner {ss ff} {
     set target [pob_part_window_mid [dict get $libs $corner] $corner]
     dict for {name mean} [pob_cluster_means $roots $corner] { dict set gaps $corner $name [expr {$target - $mean}] }
   }
   return $gaps
+}
+
+# new and moved cells legal, their nets routed again, wires from the routes
+proc pob_grt_refresh {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
 
 # Holds every cell and net of the clk tree as balanced: repair would
