@@ -1,18 +1,15 @@
 SIGNOFF_LOGS     := build/make-signoff
-PART_SIGNOFF_OUT := build/signoff/pob_part-$(VARIANT)
-TOP_SIGNOFF_OUT  := build/signoff/pob_top-$(VARIANT)
-PART_PARASITICS  := build/so/pob_part-$(VARIANT)-parasitics
-TOP_PARASITICS   := build/so/pob_top-$(VARIANT)-parasitics
+SIGNOFF_VARIANTS ?= base final
 PART_PARASITIC_CHECKS := slack,electrical,clocks
 TOP_PARASITIC_CHECKS  := slack,electrical
 
-SIGNOFF_STEPS := part-build part-parasitics part-eco part-whole \
-                 top-build top-parasitics top-eco top-whole \
-                 top-flat block-figures scan-flush four-state
-
-# a failed build step stops every step that needs its layout, while a failed
-# check is recorded and the steps after it still run
-SIGNOFF_BUILDS := part-build part-parasitics part-eco top-build top-parasitics top-eco
+# cores of each sign-off run, and steps run side by side (the partition's
+# whole run beside the top's build)
+SIGNOFF_CORES ?= 6
+SIGNOFF_JOBS  ?= 2
+SO_RUN = signoff run -j $(SIGNOFF_CORES)
+SO_RECORD ?= --record
+SIGNOFF_ECO_CLOCK ?= 0
 
 # the steps' own makes go through a variable of their own, because a recipe
 # line that names $(MAKE) runs even under make -n and would start the flow
@@ -31,70 +28,86 @@ define signoff_step
 	@echo == $(1): $(call quote,$(2))
 	@log=$(SIGNOFF_LOGS)/$(1).log; \
 	( $(2) ) 2>&1 | tee $$log && verdict=PASS || verdict=FAIL; \
-	{ printf '%-16s %s\n' $(1) $$verdict; \
+	{ printf '%-22s %s\n' $(1) $$verdict; \
 	  { $(if $(3),grep -E '$(3)' $$log,false) || { test $$verdict = FAIL && tail -n 3 $$log; }; } \
 	    | tail -n 8 | sed 's/^/    /' || true; \
 	} > $(SIGNOFF_LOGS)/$(1).verdict; \
-	test $$verdict = PASS $(if $(filter $(1),$(SIGNOFF_BUILDS)),,|| true)
+	test $$verdict = PASS $(if $(filter $(SIGNOFF_BUILDS),$(lastword $(subst -, ,$(1)))),,|| true)
 endef
 
-# the ECO stages edit final.odb in place, so a second pass over an old build
+# a failed build step stops every step that needs its layout, while a failed
+# check is recorded and the steps after it still run
+SIGNOFF_BUILDS := build parasitics eco
+STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-whole top-build top-parasitics \
+             top-eco top-whole top-flat block-figures scan-flush)
+SIGNOFF_STEPS := $(foreach v,$(SIGNOFF_VARIANTS),$(call STEPS_OF,$(v))) four-state
+
+# The final revision starts from the base's floorplan and its [frozen]
+# table reads the base's routed layout, so its partition waits for the
+# base's.
+define signoff_variant
+$(1)_PART_OUT := build/signoff/pob_part-$(1)
+$(1)_TOP_OUT  := build/signoff/pob_top-$(1)
+$(1)_PART_SO  := build/so/pob_part-$(1)-parasitics
+$(1)_TOP_SO   := build/so/pob_top-$(1)-parasitics
+$(1)_MAKE      = $$(STEP_MAKE) VARIANT=$(1)
+
+signoff-$(1)-part-build: $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-part-build))
+	$$(call signoff_step,$(1)-part-build,$$($(1)_MAKE) part)
+
+signoff-$(1)-part-parasitics: signoff-$(1)-part-build
+	$$(call signoff_step,$(1)-part-parasitics,$$(SO_RUN) signoff/pob_part.toml -D variant=$(1) --only $$(PART_PARASITIC_CHECKS) --out $$($(1)_PART_SO) || true; test -f $$($(1)_PART_SO)/parasitics/SS.spef && test -f $$($(1)_PART_SO)/parasitics/FF.spef,^SIGNOFF )
+
+signoff-$(1)-part-eco: signoff-$(1)-part-parasitics
+	$$(call signoff_step,$(1)-part-eco,$$($(1)_MAKE) part-eco SO=$$($(1)_PART_SO) && $$($(1)_MAKE) part-views part-images)
+
+signoff-$(1)-part-whole: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-part-eco))
+	$$(call signoff_step,$(1)-part-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_part.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
+
+signoff-$(1)-top-build: signoff-$(1)-part-eco
+	$$(call signoff_step,$(1)-top-build,$$($(1)_MAKE) top-route)
+
+signoff-$(1)-top-parasitics: signoff-$(1)-top-build
+	$$(call signoff_step,$(1)-top-parasitics,$$(SO_RUN) signoff/pob_top.toml -D variant=$(1) --only $$(TOP_PARASITIC_CHECKS) --out $$($(1)_TOP_SO) || true; test -f $$($(1)_TOP_SO)/parasitics/SS.spef && test -f $$($(1)_TOP_SO)/parasitics/FF.spef,^SIGNOFF )
+
+signoff-$(1)-top-eco: signoff-$(1)-top-parasitics
+	$$(call signoff_step,$(1)-top-eco,$$($(1)_MAKE) top-eco TOP_SO=$$($(1)_TOP_SO) ECO_CLOCK=$$(SIGNOFF_ECO_CLOCK) && $$($(1)_MAKE) top-images)
+
+signoff-$(1)-top-whole: signoff-$(1)-top-eco signoff-$(1)-part-whole
+	$$(call signoff_step,$(1)-top-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_top.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
+
+signoff-$(1)-top-flat: signoff-$(1)-part-whole signoff-$(1)-top-whole
+	$$(call signoff_step,$(1)-top-flat,$$($(1)_MAKE) top-flat TOP_SO=$$($(1)_TOP_OUT) PART_SO=$$($(1)_PART_OUT),^(mode|verdict|flat_(ss|ff)_skew_ps|flat_ss_partition_pin_max_ps))
+
+signoff-$(1)-block-figures: signoff-$(1)-part-whole signoff-$(1)-top-whole
+	$$(call signoff_step,$(1)-block-figures,$$($(1)_MAKE) block-figures BLOCK_PART_REPORT=$$($(1)_PART_OUT)/report.json BLOCK_TOP_REPORT=$$($(1)_TOP_OUT)/report.json BLOCK_FIGURES=build/reports/block_figures_$(1).txt,^(verdict|fail |ir_drop_sum_pct|(part|top)_ir_drop_pct|block_slvt_pct))
+
+signoff-$(1)-scan-flush: signoff-$(1)-part-eco signoff-$(1)-top-eco
+	$$(call signoff_step,$(1)-scan-flush,$$($(1)_MAKE) scan-flush,^(FAIL|scan-flush:))
+endef
+$(foreach v,$(SIGNOFF_VARIANTS),$(eval $(call signoff_variant,$(v))))
+
+signoff-four-state:
+	$(call signoff_step,four-state,$(STEP_MAKE) four-state,(PASS|FAIL|No rule|rror))
+
+# The ECO stages edit final.odb in place, so a second pass over an old build
 # would repair a repaired layout. Every level and every sign-off output starts
 # empty, and no step can read an older run's files.
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
-	rm -rf $(PB) $(TB) $(PART_PARASITICS) $(TOP_PARASITICS) $(PART_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(SIGNOFF_LOGS)
+	rm -rf $(foreach v,$(SIGNOFF_VARIANTS),build/pob_part/$(v) build/pob_top/$(v) $($(v)_PART_SO) $($(v)_TOP_SO) $($(v)_PART_OUT) $($(v)_TOP_OUT)) $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
 	tree=$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo modified || echo clean); \
 	echo "$$commit $$tree" > $(SIGNOFF_LOGS)/commit.txt
-	-$(MAKE) -k -j1 $(addprefix signoff-,$(SIGNOFF_STEPS))
+	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@read commit tree < $(SIGNOFF_LOGS)/commit.txt; \
-	{ echo "make signoff on $$commit (tree $$tree at the start), VARIANT=$(VARIANT)"; \
-	  printf '%-16s %s\n' step verdict; \
+	{ echo "make signoff on $$commit (tree $$tree at the start), variants $(SIGNOFF_VARIANTS)"; \
+	  printf '%-22s %s\n' step verdict; \
 	  for step in $(SIGNOFF_STEPS); do \
-	    cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || printf '%-16s %s\n' $$step 'FAIL (not run: a step that it needs failed)'; \
+	    cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || printf '%-22s %s\n' $$step 'FAIL (not run: a step that it needs failed)'; \
 	  done; } | tee $(SIGNOFF_LOGS)/summary.txt; \
 	failed=$$(grep -cE '^[a-z-]+ +FAIL' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "make signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed (logs in $(SIGNOFF_LOGS))" \
 	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	test $$failed = 0
-
-# partition
-signoff-part-build:
-	$(call signoff_step,part-build,$(STEP_MAKE) part)
-
-signoff-part-parasitics: signoff-part-build
-	$(call signoff_step,part-parasitics,signoff run signoff/pob_part.toml -D variant=$(VARIANT) --only $(PART_PARASITIC_CHECKS) --out $(PART_PARASITICS) || true; test -f $(PART_PARASITICS)/parasitics/SS.spef && test -f $(PART_PARASITICS)/parasitics/FF.spef,^SIGNOFF )
-
-signoff-part-eco: signoff-part-parasitics
-	$(call signoff_step,part-eco,$(STEP_MAKE) part-eco SO=$(PART_PARASITICS) && $(STEP_MAKE) part-views part-images)
-
-signoff-part-whole: signoff-part-eco
-	$(call signoff_step,part-whole,signoff run signoff/pob_part.toml -D variant=$(VARIANT) | $(signoff_pass),^SIGNOFF )
-
-# top, on the partition's views after its ECO
-signoff-top-build: signoff-part-eco
-	$(call signoff_step,top-build,$(STEP_MAKE) top-route)
-
-signoff-top-parasitics: signoff-top-build
-	$(call signoff_step,top-parasitics,signoff run signoff/pob_top.toml -D variant=$(VARIANT) --only $(TOP_PARASITIC_CHECKS) --out $(TOP_PARASITICS) || true; test -f $(TOP_PARASITICS)/parasitics/SS.spef && test -f $(TOP_PARASITICS)/parasitics/FF.spef,^SIGNOFF )
-
-signoff-top-eco: signoff-top-parasitics
-	$(call signoff_step,top-eco,$(STEP_MAKE) top-eco TOP_SO=$(TOP_PARASITICS) && $(STEP_MAKE) top-images)
-
-signoff-top-whole: signoff-top-eco signoff-part-whole
-	$(call signoff_step,top-whole,signoff run signoff/pob_top.toml -D variant=$(VARIANT) | $(signoff_pass),^SIGNOFF )
-
-# the project's own checks, on both whole runs
-signoff-top-flat: signoff-part-whole signoff-top-whole
-	$(call signoff_step,top-flat,$(STEP_MAKE) top-flat TOP_SO=$(TOP_SIGNOFF_OUT) PART_SO=$(PART_SIGNOFF_OUT),^(mode|verdict|flat_(ss|ff)_skew_ps|flat_ss_partition_pin_max_ps))
-
-signoff-block-figures: signoff-part-whole signoff-top-whole
-	$(call signoff_step,block-figures,$(STEP_MAKE) block-figures BLOCK_PART_REPORT=$(PART_SIGNOFF_OUT)/report.json BLOCK_TOP_REPORT=$(TOP_SIGNOFF_OUT)/report.json,^(verdict|fail |ir_drop_sum_pct|(part|top)_ir_drop_pct|block_slvt_pct))
-
-signoff-scan-flush: signoff-part-eco signoff-top-eco
-	$(call signoff_step,scan-flush,$(STEP_MAKE) scan-flush,^(FAIL|scan-flush:))
-
-signoff-four-state:
-	$(call signoff_step,four-state,$(STEP_MAKE) four-state,(PASS|FAIL|No rule|rror))

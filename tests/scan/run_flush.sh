@@ -19,10 +19,11 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 
-B=build/scan
+VARIANT=${VARIANT:-base}
+B=build/scan$([ "$VARIANT" = base ] || echo "-$VARIANT")
 THREADS=4
-PB=build/pob_part/base
-TB=build/pob_top/base
+PB=build/pob_part/$VARIANT
+TB=build/pob_top/$VARIANT
 MODELS="$B/cells/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv"
 # Top synchroniser first stages (rtl/pob_top: rs_c, rs_r; rtl/pob_regs: the
 # request and acknowledge toggles' first stages). pob_part has none: its

@@ -6,6 +6,6 @@
 #                            copies of the partition must each fail
 .PHONY: scan-flush scan-flush-broken
 scan-flush:
-	bash tests/scan/run_flush.sh part top
+	VARIANT=$(VARIANT) bash tests/scan/run_flush.sh part top
 scan-flush-broken:
 	bash tests/scan/run_flush.sh broken
