@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_JOBS  ?= 2
 SO_RUN = signoff run -j $(SIGNOFF_CORES)
 SO_RECORD ?= --record
-SIGNOFF_ECO_CLOCK ?= 0
+SIGNOFF_ECO_CLOCK ?= 1
 
 # the steps' own makes go through a variable of their own, because a recipe
 # line that names $(MAKE) runs even under make -n and would start the flow

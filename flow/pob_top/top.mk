@@ -76,7 +76,7 @@ $(TB)/images.done: $(TB)/images.key
 # make top-eco TOP_SO=build/so/pob_top_full. It rewrites final.odb, final.def,
 # final.v and final.gds.
 TOP_SO  ?= build/so/pob_top_full
-ECO_CLOCK ?= 0
+ECO_CLOCK ?= 1
 ECO_STAGES ?=
 PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
