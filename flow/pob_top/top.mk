@@ -60,16 +60,17 @@ $(TB)/route.done: $(TB)/route.key
 	@cat $(TB)/reports/route_summary.txt
 	cp $< $@
 
+TOP_IMG := doc/img/pob_top$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 $(TB)/images.key: $(TB)/place.done $(TB)/route.done FORCE
 	$(call key,$(TB)/place.def $(TB)/final.def $(TB)/groute.segs $(TB)/reports/congestion_frame.txt $(PB)/pob_part.lef flow/common/image.tcl flow/pob_top/congestion_map.tcl,)
 $(TB)/images.done: $(TB)/images.key
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/place.def POB_PNG=doc/img/pob_top_place.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/place.def POB_PNG=$(TOP_IMG)_place.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TB)/logs/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/final.def POB_PNG=doc/img/pob_top_route.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/final.def POB_PNG=$(TOP_IMG)_route.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TB)/logs/image_route.log 2>&1
 	tclsh flow/pob_top/congestion_map.tcl $(TB)/groute.segs $(TB)/reports/congestion_frame.txt \
-	  doc/img/pob_top_congestion.png $(TB)/reports/congestion_map.tsv
+	  $(TOP_IMG)_congestion.png $(TB)/reports/congestion_map.tsv
 	cp $< $@
 
 # ECO on the routed top from sign-off's parasitics (closing notes, ECOs):
