@@ -25,7 +25,7 @@ proc pob_rect_and {a b} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Signal pin shapes: {net layer edge x0 y0 x1 y1}, in database units.
+# signal pin shapes {net layer edge x0 y0 x1 y1}, dbu
 proc pob_pin_shapes {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -47,8 +47,7 @@ proc pob_pin_shapes {} {
   return $pins
 }
 
-# Metal of the routed layout within depth of the die edge: layer -> list of
-# {net x0 y0 x1 y1}, wires and vias of signal and supply nets.
+# edge metal by layer {net x0 y0 x1 y1}, wires and vias
 proc pob_edge_metal {depth} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -93,7 +92,7 @@ proc pob_edge_metal {depth} {
   return $found
 }
 
-# Slots of one layer: {x0 y0 x1 y1 nets}, merged where closer than gap.
+# pin slots {x0 y0 x1 y1 nets} by layer
 proc pob_pin_slots {pins layer gap W H} {
   set slots {}
   foreach edge {N S E W} {
@@ -128,12 +127,11 @@ proc pob_pin_slots {pins layer gap W H} {
   return $slots
 }
 
-# Writes OUT from the stock abstract RAW, keeping its header and pins. Each
-# layer is obstructed up to the die edge, with an open slot at every signal
-# pin. The router spaces a wire from a large obstruction as from wide metal
-# (gap, 0.072 um on M4 and M5), so a slot keeps that much room beside and
-# behind its pin. The layout's metal inside a slot is obstructed as drawn,
-# except a pin's own net on the pin's track. Returns {slots rects}.
+# Every layer is obstructed up to the die edge, with an open slot at each
+# signal pin. The router spaces a wire from a large obstruction as from wide
+# metal (gap, 0.072 um on M4 and M5), so a slot keeps that room beside and
+# behind its pin. Metal inside a slot stays obstructed as drawn, except the
+# pin's own net on the pin's track.
 proc pob_write_abstract {raw out spacing gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -191,8 +189,7 @@ proc pob_write_abstract {raw out spacing gap} {
   return [list $nslots $nrects]
 }
 
-# A shape of a pin's own net lies on the pin's track: within spacing of the
-# pin's sides, and no deeper than gap past its inner end.
+# own-net shape within the pin's track
 proc pob_on_own_track {pins layer net box s g} {
   lassign $box x0 y0 x1 y1
   foreach p $pins {

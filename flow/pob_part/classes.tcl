@@ -10,7 +10,7 @@ read_db $::DIR/final.odb
 set so $::env(POB_SO)
 foreach {corner file} {ss SS ff FF} { read_spef -corner $corner $so/parasitics/$file.spef }
 
-# a SPEF of another layout leaves drivers unannotated; the report is then void
+# reject a SPEF of another layout, which leaves drivers unannotated
 with_output_to_variable text { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated} $text -> none] || ![regexp {Found (\d+) partially} $text -> part]} {
   error "classes: unreadable parasitic annotation report: $text"
@@ -19,14 +19,14 @@ if {$none + $part > 0} {
   error "classes: $none drivers without and $part with partial parasitics: $so is not this layout's sign-off"
 }
 
-# functional mode as sign-off reads it: scan_en held at 0
+# functional mode, scan_en at 0
 set ::clock_tree_built 1
 set ::POB_CORNER_REFS 1
 read_sdc $::env(POB_SDC)
 set ::POB_CORNER_REFS 0
 set_propagated_clock [all_clocks]
 
-# sign-off's slack at each endpoint (ns), by check
+# sign-off slack by check and endpoint, ns
 proc so_slacks {file} {
   if {![file isfile $file]} { error "classes: no sign-off timing facts in $file" }
   set f [open $file]
@@ -49,7 +49,7 @@ set paths $::DIR/reports/classes_paths.txt
 file delete -force $paths
 puts $out "# sign-off parasitics: $so; slack in ps, func mode"
 puts $out [format "%-14s %-6s %8s %9s %7s  %s" class check flow signoff diff "startpoint -> endpoint"]
-# the first half of the pointer chase: link table entries to the drain
+# link table to the drain, first half of the pointer chase
 set links {}
 foreach pin [all_registers -clock_pins] {
   if {[string match u_alloc.g_lt*.nx_r* [get_full_name [$pin instance]]]} { lappend links $pin }
@@ -69,7 +69,7 @@ foreach {name sel} $classes {
     set endname [get_full_name $pin]
     set start [get_full_name [get_property $end startpoint]]
     set flow [expr {[$end slack] * 1e12}]
-    # the endpoint's worst path from any start, as sign-off lists it
+# worst path to the endpoint from any start
     set worst [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] 0]
     set flow_end [expr {[$worst slack] * 1e12}]
     set key $check,$endname
@@ -91,7 +91,7 @@ foreach {name sel} $classes {
 puts $out "# diff: the flow's worst slack at the endpoint less sign-off's"
 close $out
 
-# insertion at the registers and SRAM clock pins on the same parasitics
+# insertion on the same parasitics
 file delete -force $::DIR/reports/classes_clock.txt
 pob_clock_report $::DIR/reports/classes_clock.txt final
 puts [exec cat $::DIR/reports/classes.txt]

@@ -1,11 +1,3 @@
-# Stage 9, partition ECO on the routed database: the last setup, hold and slew
-# misses that sign-off finds, repaired on sign-off's own parasitics, then an
-# incremental route and the final files again (closing notes, ECOs).
-#   POB_SPEF  sign-off's parasitics, "corner file" pairs (ss and ff)
-# A round: read the routed database and the SPEF of each corner, take the
-# fillers out, repair, place the new and resized cells (the others stay
-# locked), destroy the wires of each net whose pins changed or moved, route
-# again, fill.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -15,16 +7,16 @@ source $here/../common/finish.tcl
 pob_read_lefs
 pob_read_corners
 read_db $::DIR/final.odb
-# Sign-off's parasitics before the constraints: the port delays' reference
-# registers are chosen on the clock arrivals that the SDC reads
-# (pob_port_refs); without wires they came 50 ps early at SS.
+# Sign-off's parasitics are read before the constraints, because the port
+# delays' reference registers are chosen on the clock arrivals
+# (pob_port_refs). Without wires they came 50 ps early at SS.
 foreach {corner spef} $::env(POB_SPEF) { read_spef -corner $corner $spef }
 pob_flow_constraints 1
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set_global_routing_layer_adjustment $::LVL(sig_layers) 0.25
 set pairs [pob_timing_report eco_in [pob_part_classes]]
 
-# Each net's pins and their places, to find the nets that the repair touches.
+# pins and places of every net
 proc pob_net_pins {} {
   set d [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -38,11 +30,10 @@ proc pob_net_pins {} {
   return $d
 }
 
-# Setup misses on port paths whose hold padding has grown past need: with the
-# routed wires, hold at FF often has more slack than the repair saw on
-# estimates, and each padding buffer costs three times its FF delay at SS.
-# One padding buffer goes off such a path while the endpoint's hold slack
-# keeps hold_keep ps over what the buffer gave; a few passes.
+# Padding buffers come off port paths that miss setup once hold has slack to
+# spare. On routed wires hold at FF often has more slack than the repair saw
+# on estimates, and each padding buffer costs three times its FF delay at SS.
+# A buffer is removed only while its endpoint keeps hold_keep ps of hold.
 proc pob_unpad_setup {target hold_keep passes} {
   set removed 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -54,7 +45,7 @@ proc pob_unpad_setup {target hold_keep passes} {
         set inst [[get_property $pt pin] instance]
         set name [get_full_name $inst]
         if {![string match hold* $name] || ![string match BUF* [get_property $inst ref_name]]} { continue }
-        # A padding buffer gives at most about 16 ps at FF (BUFx4).
+# A padding buffer gives at most about 16 ps at FF (BUFx4).
         if {$hold - 16.0 >= $hold_keep && $name ni $drop} { lappend drop $name }
         break
       }
@@ -74,24 +65,22 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked [$inst getName] }
 }
 global_route -start_incremental
-# On sign-off's own parasitics a small miss is worth the area: the price of
-# 1 % of period is raised (the router's default gives up), and the
-# margins are small (eco_margin, eco_setup_margin): these wires are the ones
-# sign-off reads, though the flow's timer reads them a few ps better.
+# The area price of 1% of period is raised, because on sign-off's parasitics
+# a small miss is worth the area and the default gives up. The margins are
+# small because these are the wires that sign-off reads.
 pnr_area_weight 30
 lappend pairs eco_unpadded [pob_unpad_setup $::LVL(eco_setup_target) $::LVL(eco_margin) 3]
 repair_design
 repair_timing -setup -setup_margin $::LVL(eco_setup_margin)
-# Hold: what misses, with a small margin (eco_hold_margin): the flow read an
-# ingress port hold at FF 1.1 ps better than sign-off, with the same
-# reference register (-3.2 against -4.3 ps).
-# The scan inputs' holds stay as routed: on the same layout and parasitics
-# sign-off read scan_in[0] to its first flop's SI at +11.0 ps at FF, the flow
-# at -18.5 ps, and the flow's padding then broke that path's setup at SS by
-# 14.0 ps in sign-off (runs of this stage). Sign-off still times them.
+# Hold is repaired with a small margin, because the flow read an ingress
+# port hold at FF 1.1 ps better than sign-off (-3.2 against -4.3 ps).
+# The scan inputs' hold is left as routed. Sign-off read scan_in[0] to its
+# first flop at +11.0 ps at FF where the flow read -18.5 ps, and the flow's
+# padding then broke that path's setup at SS by 14.0 ps. Sign-off still times
+# these paths.
 set_false_path -hold -from [get_ports scan_in*]
 repair_timing -hold -hold_margin $::LVL(eco_hold_margin)
-# Only new and resized cells move; the rest stays as routed.
+# only new and resized cells move
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]

@@ -1,5 +1,3 @@
-# Stage 3, partition floorplan: outline from the netlist's area, SRAMs along
-# the south edge, taps, power grid M1 to M5, pins by edge.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -10,8 +8,8 @@ read_verilog $::DIR/synth.v
 link_design pob_part
 pob_constraints
 
-# ---- outline -------------------------------------------------------------
-# Standard-cell area from the LEF sizes, plus what the scan twins add.
+# outline
+# standard-cell area with scan twins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set std 0.0
@@ -44,7 +42,7 @@ if {[llength $::LVL(outline)] == 2} {
   set W [expr {$H * $::LVL(aspect)}]
   set how computed
 }
-# The SRAM row and a logic column west of it must fit.
+# room for the SRAM row and the logic east of it
 set sram_row [expr {4 * $::POB(sram_w) + 2 * $::LVL(channel) + $::LVL(pair_gap)}]
 if {$W < $::LVL(sram_west) + $sram_row + $::LVL(east_min)} { set W [expr {$::LVL(sram_west) + $sram_row + $::LVL(east_min)}] }
 if {$H < $::POB(sram_h) + 20.0} { set H [expr {$::POB(sram_h) + 20.0}] }
@@ -59,8 +57,7 @@ if {$aspect > $::LVL(aspect_max)} {
 initialize_floorplan -die_area "0 0 $W $H" -core_area "0 0 $W $H" -site $::POB(site)
 source $::POB(plat)/openRoad/make_tracks.tcl
 
-# ---- SRAMs ---------------------------------------------------------------
-# Names may carry the store's instance path; match on the last part.
+# srams
 proc sram_named {short} {
   foreach i [[ord::get_db_block] getInsts] {
     if {[[$i getMaster] isBlock] && [regexp "(^|\[./\])${short}\$" [$i getName]]} { return [$i getName] }
@@ -73,7 +70,6 @@ set sram_x1 [expr {$x + $sram_row}]
 set channels {}
 foreach pair $::LVL(sram_pairs) {
   lassign $pair west east
-  # West macro mirrored: its pin edge faces east, into the channel.
   place_macro -macro_name [sram_named $west] -location "$x 0" -orientation MY
   set cx [expr {$x + $::POB(sram_w)}]
   lappend channels [list $cx 0 [expr {$cx + $::LVL(channel)}] $::POB(sram_h)]
@@ -82,7 +78,7 @@ foreach pair $::LVL(sram_pairs) {
   set x [expr {$x + $::POB(sram_w) + $::LVL(pair_gap)}]
 }
 foreach i [$block getInsts] { if {[[$i getMaster] isBlock]} { $i setPlacementStatus FIRM } }
-# The channels' boxes as placed (from the macros), for the congestion check.
+# channel boxes for the congestion check
 set o [open $::DIR/reports/channels.box w]
 foreach pair $::LVL(sram_pairs) {
   set w [$block findInst [sram_named [lindex $pair 0]]]
@@ -94,11 +90,9 @@ foreach pair $::LVL(sram_pairs) {
 }
 close $o
 
-# Above the SRAM row: a band where placement keeps its density low, so that
-# the channels' mux outputs and the SRAM address pins leave the row on free
-# tracks, and the read data runs east over the macros' north edge to the
-# drain (DR-8: global routing overflowed there by one to three tracks
-# without it). The band covers the row and overhangs it to the east.
+# Placement is kept thin in a band above the SRAM row, so that the channels'
+# mux outputs and the SRAM address pins leave the row on free tracks (DR-8).
+# Without it the global route overflowed there by one to three tracks.
 if {[llength $::LVL(mouth)]} {
   lassign $::LVL(mouth) depth over density
   set bl [odb::dbBlockage_create $block [expr {int($sram_x0 * $dbu)}] [expr {int($::POB(sram_h) * $dbu)}] \
@@ -107,7 +101,7 @@ if {[llength $::LVL(mouth)]} {
   $bl setSoft
 }
 
-# ---- taps and power ------------------------------------------------------
+# taps and power
 tapcell -distance 25 -tapcell_master [pob_tap_cell] -endcap_master [pob_tap_cell] \
   -halo_width_x $::LVL(halo) -halo_width_y $::LVL(halo)
 
@@ -115,20 +109,20 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-# Rails on M1 and M2, straps on M5 which are the partition's supply pins; the
-# top joins them from M6 (project specification, section Power and IR drop).
+# The M5 straps are the partition's supply pins, and the top joins them from
+# M6 (project specification, section Power and IR drop).
 define_pdn_grid -name core -voltage_domains CORE -pins {M5}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The SRAMs' supply pins are M4 bars: the M5 straps cross and join them.
+# sram supply bars (M4) joined by the M5 straps
 define_pdn_grid -name sram -macro -cells $::POB(sram) -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
-# ---- pins ----------------------------------------------------------------
+# pins
 proc port_names {patterns} {
   set names {}
   foreach p $patterns { foreach port [get_ports -quiet $p] { lappend names [get_full_name $port] } }
@@ -136,23 +130,19 @@ proc port_names {patterns} {
 }
 set_io_pin_constraint -pin_names [port_names $::LVL(pins_north)] -region top:*
 set_io_pin_constraint -pin_names [port_names $::LVL(pins_east)] -region right:*
-# South pins stay east of the SRAMs, where wires can leave the edge.
+# south pins east of the SRAMs
 set_io_pin_constraint -pin_names [port_names $::LVL(pins_south)] \
   -region [format "bottom:%.3f-%.3f" [expr {$sram_x1 + 2.0}] [expr {$W - 2.0}]]
-# North and south pins (M5) 0.3 um deep (set_pin_length): the top's
-# abstract opens its M5 obstruction over each such pin alone
-# (flow/pob_top/abstract.tcl), and no other net of the partition can run on
-# the pin's track within 0.3 um of the edge, since the pin holds it. The
-# east and west pins (M4) keep the placer's length.
+# The M5 pins (north and south) are 0.3 um deep. The abstract opens its M5
+# obstruction over each such pin alone (abstract.tcl), and the pin holds its
+# track, so no other net of the partition runs there near the edge.
 set_pin_length -ver_length $::LVL(pin_depth)
 place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
 
-# The cluster port's pins spread evenly along the north edge. Packed by
-# place_pins, they stood 0.096 um apart over 26 um, and the top could put
-# no port buffer between its pin and the partition's (signoff, electrical:
-# a buffer at each port): at least 0.4 um apart, each top buffer stands in
-# the north gap under its own pin. The M5 straps keep their tracks.
+# The cluster port's pins are spread evenly along the north edge, at least
+# 0.4 um apart, so that the top can place a port buffer under each pin
+# (signoff, electrical). Packed by place_pins they stood 0.096 um apart.
 proc pob_spread_north {names W H dbu} {
   set block [ord::get_db_block]
   set straps {}
@@ -166,7 +156,7 @@ proc pob_spread_north {names W H dbu} {
     }
   }
   set straps [lsort -unique $straps]
-  # The M5 tracks of the block (make_tracks), 2 um clear of the corners.
+# free M5 tracks, 2 um off the corners
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
   set keep $::LVL(pin_strap_keep)
   set tracks {}
@@ -190,8 +180,7 @@ proc pob_spread_north {names W H dbu} {
   }
   return $gap
 }
-# Order: vld, sideband, data by index, credit: the ingress registers read
-# them in that order.
+# in the ingress registers' order: vld, sideband, data, credit
 set north {}
 foreach p {gc_vld gc_sb gc_data gc_crd} {
   set ps [lmap q [get_ports -quiet $p*] {get_full_name $q}]

@@ -9,9 +9,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # mouth of the SRAM row
-# The final revision's logic crowds the band above the SRAM row: at the
+# The final revision's logic crowds the band above the SRAM row. At the
 # setup's 12 um and 20% the global route overflowed the east channel's mouth
-# (x 71.8 um, y 84.0 um) by one track. 16 um at 10% leaves it clear.
+# (x 71.8 um, y 84.0 um) by one track, and 16 um at 10% leaves it clear.
 set mouth_depth 16.0
 set mouth_density 10
 set dbu [$block getDbUnitsPerMicron]
@@ -53,9 +53,9 @@ if {$moved != $signal_pins} { error "floorplan_final: $moved pins from the base 
 # bank muxes
 # Synthesis folds the bypass into the bank mux, one AO332 a bit, and the
 # channel regions would then pull the 128-bit bypass bus into each SRAM pin
-# channel (432 nets across a channel of 355 tracks). Each such cell is split:
-# an AO33 for the bank pair stays in the channel and an AO21 outside it adds
-# the bypass.
+# channel (432 nets across a channel of 355 tracks). Each such cell is split
+# into an AO33 for the bank pair, which stays in the channel, and an AO21
+# outside it that adds the bypass.
 set bank_master [$db findMaster AO33x2_ASAP7_75t_R]
 set join_master [$db findMaster AO21x1_ASAP7_75t_R]
 

@@ -1,5 +1,3 @@
-# Stage 5, first partition global route (DR-8): congestion report, route
-# guides, and timing on the global routes at SS and FF.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -10,12 +8,11 @@ pob_read_corners
 read_db $::DIR/place.odb
 pob_constraints
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
-# The platform's adjustment (fastroute.tcl): a quarter of each layer's tracks
-# kept back for detailed routing.
+# platform's layer adjustment (fastroute.tcl)
 set_global_routing_layer_adjustment $::LVL(sig_layers) 0.25
 
-# Overflow is reported, not refused: the channel check after this stage
-# judges it (flow/common/check_channels.tcl).
+# Overflow is reported and not refused here. The channel check after this
+# stage judges it (check_channels.tcl).
 global_route -allow_congestion -congestion_report_file $::DIR/reports/congestion.rpt \
   -guide_file $::DIR/groute.guide
 write_global_route_segments $::DIR/groute.segs

@@ -1,5 +1,3 @@
-# Partition stages (included by the Makefile at the repository root).
-# ---------------------------------------------------------------- partition
 part-synth: $(PB)/synth.done
 part-floorplan: $(PB)/floorplan.done
 part-place: $(PB)/place.done
@@ -49,7 +47,7 @@ $(PB)/groute.done: $(PB)/groute.key
 	@cat $(PB)/reports/groute_summary.txt
 	cp $< $@
 
-# Clock tree and repair at SS and FF, from the placement.
+# clock tree from the placement
 $(PB)/cts.key: $(PB)/place.done FORCE
 	$(call key,$(PB)/place.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl,)
 $(PB)/cts.done: $(PB)/cts.key
@@ -57,7 +55,7 @@ $(PB)/cts.done: $(PB)/cts.key
 	@cat $(PB)/reports/cts_summary.txt $(PB)/reports/cts_clock.txt
 	cp $< $@
 
-# Global and detailed route, fill, final database, DEF, netlist and GDS.
+# route and final files
 $(PB)/route.key: $(PB)/cts.done FORCE
 	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/finish.tcl,)
 $(PB)/route.done: $(PB)/route.key
@@ -66,23 +64,21 @@ $(PB)/route.done: $(PB)/route.key
 	cp $(PB)/final.odb $(PB)/final.route.odb   # the routed database before any ECO
 	cp $< $@
 
-# DR-8: no global-routing overflow in the SRAM pin channels. A check of its
-# own, so that a failing channel shows without holding back the views.
+# open pins of the abstract
 part-abstract-check:
 	tclsh flow/common/check_abstract.tcl $(PB)/pob_part.lef
 
-# The check itself, on a good and a bad abstract (tests/cases/abstract).
+# abstract check on a good and a bad case
 part-abstract-test:
 	tclsh flow/common/check_abstract.tcl tests/cases/abstract/open.lef
 	! tclsh flow/common/check_abstract.tcl tests/cases/abstract/covered.lef
 
+# The DR-8 channel check stands apart, so that a failing channel does not
+# hold back the views.
 part-dr8: $(PB)/groute.done
 	tclsh flow/common/check_channels.tcl $(PB)/reports/congestion.rpt $(PB)/reports/channels.box $(PB)/reports/channels.txt
 
-# Views for the top, from the final layout: the abstract that the top routes
-# on and signs off with, checked for open pins, and Liberty one corner a
-# session, from the constraints without set_driving_cell (POB_VIEWS; closing
-# notes, asap7).
+# views for the top, Liberty one corner a session (closing notes, asap7)
 $(PB)/views.key: $(PB)/route.done FORCE
 	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/pob_part/abstract.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/check_abstract.tcl,)
 $(PB)/views.done: $(PB)/views.key
@@ -107,9 +103,8 @@ $(PB)/images.done: $(PB)/images.key
 	  $(PART_IMG)_congestion.png $(PB)/reports/congestion_map.tsv
 	cp $< $@
 
-# ECO on the routed database from sign-off's parasitics (closing notes,
-# ECOs): make part-eco SO=build/so/pob_part_full. It rewrites final.odb,
-# final.def, final.v and final.gds; the views follow their content.
+# ECO from sign-off's parasitics (closing notes, ECOs). It rewrites the final
+# files, and the views follow their content.
 SO ?= build/signoff/pob_part-$(VARIANT)
 PART_SPEF ?= ss $(SO)/parasitics/SS.spef ff $(SO)/parasitics/FF.spef
 part-eco: $(PB)/route.done
@@ -118,8 +113,7 @@ part-eco: $(PB)/route.done
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SPEF="$(PART_SPEF)" $(PNR) -log $(PB)/logs/eco.log flow/pob_part/eco.tcl > /dev/null
 	@cat $(PB)/reports/eco_summary.txt
 
-# The worst path of each class at SS and FF on a sign-off run's parasitics,
-# beside sign-off's slack at the same endpoint: make part-classes SO=FOLDER.
+# worst path by class beside sign-off's slack
 .PHONY: part-classes part-abstract-check part-abstract-test
 part-classes: $(PB)/route.done
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_SO=$(SO) $(PNR) -log $(PB)/logs/classes.log flow/pob_part/classes.tcl > /dev/null
@@ -129,19 +123,17 @@ part-classes: $(PB)/route.done
 # (SIGNOFF_LOCK=FILE), so that one runs at a time.
 SIGNOFF_RUN = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK) )signoff run
 
-# The whole partition sign-off from committed files (README, Sign-off):
-# route, sign-off timing for its parasitics, the ECO, views, then every check.
+# whole partition sign-off (README, Sign-off)
 part-signoff: part
-	@# This run is for its parasitics: the routed layout misses setup by a few
-	@# ps before the ECO, so its verdict is not the gate; the last run is.
+	@# This run is only for its parasitics. The routed layout misses setup by
+	@# a few ps before the ECO, so the last run is the gate.
 	-$(SIGNOFF_RUN) signoff/pob_part.toml --only slack,electrical,clocks --out build/so/pob_part_timing
 	$(MAKE) part-eco SO=build/so/pob_part_timing
 	$(MAKE) part-views part-images
 	$(SIGNOFF_RUN) signoff/pob_part.toml
 	$(MAKE) part-classes SO=build/signoff/pob_part-$(VARIANT)
 
-# Short excerpts of the partition's last whole sign-off for the documents
-# (doc/reports/pob_part/), written by flow/common/so_excerpt.tcl.
+# sign-off excerpts for the documents
 part-excerpts:
 	@mkdir -p doc/reports/pob_part
 	tclsh flow/common/so_excerpt.tcl build/signoff/pob_part-base/report.json \

@@ -1,5 +1,3 @@
-# Stage 4, partition placement: scan swap, global placement, scan stitching
-# by location, design repair, detailed placement, placed timing at SS and FF.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -13,18 +11,18 @@ read_db $::DIR/floorplan.odb
 pob_constraints
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 
-# Scan twins before placement, so that placement sees their size.
+# scan twins before placement
 set swapped [pob_scan_swap]
 
-# Port registers held in bands along their pins' edges.
+# port register bands
 set port_regs [pob_port_regions $::LVL(port_edges) $::LVL(port_band)]
-# The bank muxes in the SRAM pin channels (DR-8).
+# bank muxes in the pin channels (DR-8)
 set f [open $::DIR/reports/channels.box]; set boxes [split [string trim [read $f]] "\n"]; close $f
 set chan_regs [pob_channel_regions $boxes]
 
 global_placement -timing_driven {*}[pnr_place_options] -density $::LVL(density)
 
-# Chains by location: one chain a scan_in port, all flops on clk.
+# scan chains by location
 set chains {}
 foreach p [lsort -dictionary [lmap b [[ord::get_db_block] getBTerms] {
     expr {[string match {scan_in*} [$b getName]] ? [$b getName] : [continue]}}]] {
@@ -41,15 +39,14 @@ if {$longest > 1.1 * $shortest} { puts "ERROR: chains of $shortest to $longest f
 pob_drop_regions
 pob_drop_blockages
 
-# Every port that switches has a buffer (signoff, electrical). buffer_ports
-# leaves out scan_en, which the functional constraints hold at 0: its buffer
-# goes in by hand, and the clock stage, with scan_en free, builds its tree.
+# Every switching port gets a buffer (signoff, electrical). buffer_ports
+# leaves out scan_en, which the functional constraints hold at 0, so its
+# buffer is inserted here and the clock stage builds its tree.
 buffer_ports
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
   -buffer_name scan_en_port -net_name scan_en_port
 
-# Repair on the placed wires, legalise, and repair once more what the
-# legalisation moved.
+# repair, legalise and repair again
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,20 +1,17 @@
-# Stage 8, partition views for the top, from the final layout: a LEF abstract
-# and a Liberty model of one corner. make runs it once a corner (POB_CORNER =
-# SS, TT, FF), each in a session of its own: with several corners loaded every
-# view would take the slow clock-to-output (closing notes, asap7). The SDC is
-# read with POB_VIEWS = 1, which leaves out set_driving_cell: write_timing_model
-# would count the clock port's driver into every arc (closing notes, asap7).
-# The tree is built, so the clocks are propagated and the model carries the
-# partition's clock latency.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
 source $here/abstract.tcl
 
+# One corner a session, because with several corners loaded every view
+# takes the slow clock-to-output (closing notes, asap7).
 set corner $::env(POB_CORNER)
 pob_read_lefs
 pob_read_corner $corner
 read_db $::DIR/final.odb
+# POB_VIEWS leaves set_driving_cell out of the SDC, since write_timing_model
+# would count the clock port's driver into every arc (closing notes, asap7).
+# The tree is built, so the model carries the partition's clock latency.
 set ::POB_VIEWS 1
 set ::clock_tree_built 1
 read_sdc $::env(POB_SDC)
