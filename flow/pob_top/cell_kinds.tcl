@@ -1,11 +1,7 @@
-# Placed cells of a DEF by kind, from the instance names that each step of
-# the flow gives its cells.
-#   tclsh cell_kinds.tcl FINAL.def OUT.txt
-
 lassign $argv def out
 if {![file readable $def]} { puts stderr "cell_kinds: cannot read $def"; exit 2 }
 
-# kind, instance name pattern (first match wins)
+# kind and name pattern, first match wins
 set kinds {
   taps         {^(PHY_EDGE_ROW|TAP_)}
   fill         {^FILLER}

@@ -1,7 +1,3 @@
-# Stage 5, top clock tree: the partitions' spine, the top's register
-# clusters on a trunk of their own (spine.tcl), the reg_clk tree, the scan_en
-# tree, then constraints on the built tree and setup and hold repair at SS
-# and FF. The plan is the proposed frozen outline's, section Top clock.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -20,9 +16,9 @@ pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/place.odb
 pob_top_flow_constraints 0
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
-# The platform estimates clock wires at 51 ohm/um; the spine runs on M6 and
-# M7 (12 and 13). With the stock value the builder sizes for wires four
-# times as slow as they are (closing notes, asap7).
+# The platform estimates clock wires at 51 ohm/um, but the spine runs on M6
+# and M7 (12 and 13 ohm/um). With the stock value the builder sizes for wires
+# four times as slow as they are (closing notes, asap7).
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 
 # register clusters
@@ -35,7 +31,7 @@ unset_dont_touch [get_cells [lmap r $roots {lindex $r 0}]]
 set block [ord::get_db_block]
 set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_builder_root]]
 
-# spine, cluster trunk
+# spine and cluster trunk
 pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)
 set roots [pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(spine_step)]
 pnr_net_layers $::LVL(spine_layers) [get_nets $::spine_nets]
@@ -45,9 +41,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 
-# Cluster latency and repair on global routes. On placement estimates the
-# clusters in the merge came out 40 to 110 ps early of the routed layout,
-# and the hold buffers placed for that clock then cost setup.
+# Cluster latency is balanced and repaired on global routes. On placement
+# estimates the merge's clusters came out 40 to 110 ps early, and the hold
+# buffers placed for that clock then cost setup.
 foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -60,30 +56,27 @@ foreach b [pob_cluster_balance $roots $libs $::LVL(dly_buf)] {
 detailed_placement
 lappend pairs clock_cells_held [pob_hold_clock_tree]
 
-# The top's chains again, in the order of the tree's leaves (restitch.tcl).
+# top chains again in the order of the tree's leaves (restitch.tcl)
 set np [llength $::LVL(parts)]
 set S [llength [lsearch -all [lmap m [[[ord::get_db] findMaster pob_part] getMTerms] {$m getName}] {scan_in*}]]
 set nports [llength [lsearch -all [lmap b [$block getBTerms] {$b getName}] {scan_in*}]]
 lappend pairs {*}[pob_top_restitch [expr {$np * $S}] $nports]
 
-# Port budgets now count from the mean arrival at the registers.
-# Wires estimated before the constraints: the port delays' reference
-# registers are chosen on the clock arrivals that the SDC reads
-# (pob_port_refs).
+# Port budgets now count from the mean arrival at the registers. Wires are
+# estimated before the constraints are read, because the port delays'
+# reference registers are chosen on the clock arrivals (pob_port_refs).
 pob_grt_refresh
 pob_top_flow_constraints 1
 lappend pairs {*}[pob_top_clock_report $::DIR/reports/cts_clock.txt cts_pre $libs]
 lappend pairs {*}[pob_clock_report $::DIR/reports/cts_clock.txt cts_pre]
-
-
-# Limits first (scan_en reaches every scan flop and each partition: its
-# buffer tree), then setup, then hold at both corners: the repair reads ss
-# and ff together, with the SDC's 8 ps uncertainty and 5% derates.
+# Design limits come first, because scan_en reaches every scan flop and each
+# partition through its buffer tree. Hold is repaired at SS and FF together,
+# with the SDC's 8 ps uncertainty and 5% derates.
 repair_design
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)
 pob_grt_refresh
-# Legalisation moved cells: setup and hold once more.
+# repair again after legalisation
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)
 detailed_placement

@@ -1,11 +1,3 @@
-# Stage 7, top ECO on the routed database: the last setup, hold and slew
-# misses that sign-off finds, repaired on sign-off's own parasitics, then an
-# incremental route and the final files again (closing notes, ECOs).
-#   POB_SO    sign-off's out folder of the top: parasitics/SS.spef and FF.spef
-# A round: read the routed database and the SPEF of each corner, take the
-# fillers out, repair, place the new and resized cells (the others stay
-# locked), destroy the wires of each net whose pins changed or moved, route
-# again, fill.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -20,9 +12,8 @@ set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
 pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/final.odb
-# Sign-off's parasitics before the constraints: the port delays' reference
-# registers are chosen on the clock arrivals that the SDC reads
-# (pob_port_refs).
+# Sign-off's parasitics are read before the constraints, because the port
+# delays' reference registers are chosen on the clock arrivals (pob_port_refs).
 foreach {corner name} {ss SS ff FF} {
   set spef $::env(POB_SO)/parasitics/$name.spef
   if {![file exists $spef]} { error "eco: no $spef (run sign-off first)" }
@@ -42,7 +33,7 @@ proc pob_part_flops {file} {
   return $n
 }
 
-# Each net's pins and their places, to find the nets that the repair touches.
+# pins and places of every net
 proc pob_net_pins {} {
   set d [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -65,8 +56,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock delay stages on sign-off's wires, in the first round on a routed
-# layout (POB_ECO_CLOCK 1); a later round repairs timing alone.
+# Clock delay stages go in on sign-off's wires in the first round on a routed
+# layout (POB_ECO_CLOCK 1). A later round repairs timing alone.
 if {[pob_env POB_ECO_CLOCK 1]} {
   set ::spine_insts {}
   pob_hold_clock_tree 0
@@ -77,7 +68,7 @@ if {[pob_env POB_ECO_CLOCK 1]} {
   pob_hold_clock_tree 1
 }
 
-# Stages added by hand to named clusters (POB_ECO_STAGES: feed net and
+# Stages can be added by hand to named clusters (POB_ECO_STAGES, feed net and
 # count), where the paths between two clusters want a skew that the
 # rebalance does not see.
 set extra [pob_env POB_ECO_STAGES {}]
@@ -103,7 +94,7 @@ pob_top_flow_constraints 1
 repair_design
 repair_timing -setup
 pob_hold_repair $::LVL(hold_margin)
-# Only new and resized cells move; the rest stays as routed.
+# only new and resized cells move
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]
@@ -127,9 +118,9 @@ detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
 set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]
 if {$drc > 0} { set drc [pnr_repair_route] }
 
-# The repair above timed on the old wires, and its own cells' wires can
-# break a limit (one hold cell drove 26.6 fF after such a round). Rounds on
-# the flow's own extraction, which agrees with sign-off to a few ps, follow.
+# The repair above timed on the old wires, and its own cells' wires can break
+# a limit (one hold cell drove 26.6 fF after such a round). Rounds on the
+# flow's own extraction, which agrees with sign-off to a few ps, follow.
 if {[pob_env POB_ECO_ROUTED 1]} {
   pnr_repair_routed $::POB(plat)/rcx_patterns.rules $::LVL(hold_margin)
   set drc [pob_route_violations $::DIR/reports/eco_drc_check.rpt]

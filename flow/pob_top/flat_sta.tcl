@@ -1,22 +1,11 @@
-# Flat timing across the hierarchy (project specification, section Clocking: skew
-# measured flat by the project; signoff, levels: the top's sign-off times the
-# partitions by their views, so paths inside them and their flops' clocks are
-# left out there). One session a mode (POB_MODE = func or shift): the SDC's
-# port delays take a reference pin, which a session cannot replace.
-#   POB_SO       the top's sign-off out folder: layout/final.v, parasitics/
-#   POB_PART_SO  the partition's: layout/final.v, parasitics/
-#   POB_MODE     func or shift
-# The top's final netlist and the partition's are linked flat; each level's
-# parasitics are read for SS and FF, the partition's at each instance path.
-# Writes reports/flat_MODE.txt and flat_MODE_summary.txt, and exits 1 when a
-# target misses (setup at SS, hold at SS and FF, skew over all registers)
-# or when an input is missing.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
 source $here/../common/timing.tcl
 source $here/constraints.tcl
 
+# One session a mode, because the SDC's port delays take a reference pin
+# that a session cannot replace.
 set mode $::env(POB_MODE)
 set so $::env(POB_SO)
 set pso $::env(POB_PART_SO)
@@ -29,7 +18,7 @@ pob_read_lefs
 pob_read_corners
 read_verilog $pso/layout/final.v
 read_verilog $so/layout/final.v
-# The partitions stay hierarchical: read_spef -path needs their ports.
+# The partitions stay hierarchical, because read_spef -path needs their ports.
 link_design -hier pob_top
 set parts {}
 foreach name $::LVL(parts) { if {[llength [get_cells -quiet $name]]} { lappend parts $name } }
@@ -42,8 +31,8 @@ foreach {corner name} {ss SS ff FF} {
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 # Port delays count from the register nearest each corner's mean, as
-# sign-off takes them one corner a session (pob_port_refs); here the mean
-# is over every register of the block, the partitions' flops among them.
+# sign-off takes them one corner a session (pob_port_refs). Here the mean
+# covers every register of the block, the partitions' flops included.
 set ::POB_CORNER_REFS 1
 read_sdc $::env(POB_SDC)
 set ::POB_CORNER_REFS 0
@@ -59,8 +48,8 @@ foreach {corner delay} {ss max ss min ff min ff max} {
   set f [open $out a]; puts $f "-- report_checks -path_delay $delay -corner $corner"; close $f
   report_checks -path_delay $delay -corner $corner -group_path_count 3 -format full_clock_expanded -digits 1 >> $out
 }
-# Clock arrival over every register of the block, the partitions' flops
-# among them (SRAM clock pins left out: taken early on purpose).
+# clock arrival over every register
+# SRAM clock pins are left out, because they are clocked early on purpose.
 set sram [lmap c [get_cells -hierarchical -filter "ref_name == $::POB(sram)" *] {get_full_name $c}]
 foreach corner {ss ff} {
   set vals {}; set pvals {}
@@ -94,9 +83,8 @@ foreach corner {ss ff} {
 }
 pob_summary $::DIR/reports/flat_${mode}_summary.txt $pairs
 
-# Targets (block implementation specification, Targets; project
-# specification, section Clocking): setup at SS, hold at SS and FF, skew at most 100 ps
-# over all registers at every corner, at most 250 ps to a partition pin at SS.
+# targets (block implementation specification, Targets; project
+# specification, section Clocking)
 set fig [dict create {*}$pairs]
 set miss {}
 if {[dict get $fig flat_ss_setup_wns_ps] < 0} { lappend miss "setup at SS" }

@@ -1,6 +1,3 @@
-# Stage 3, top floorplan: the strip, partitions in one row along the north
-# edge as abstracts (u_part4..7 mirrored), taps, grid on M6 and M7 joined to
-# the partitions' M5 straps, pins by edge.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -32,7 +29,7 @@ set H [snap_up [expr {$y0 + $Hp + $::LVL(north_gap)}] $::LVL(snap_h)]
 initialize_floorplan -die_area "0 0 $W $H" -core_area "0 0 $W $H" -site $::POB(site)
 source $::POB(plat)/openRoad/make_tracks.tcl
 
-# ---- partitions ----------------------------------------------------------
+# partitions
 set xs {}
 set i 0
 foreach name $::LVL(parts) {
@@ -44,7 +41,7 @@ foreach name $::LVL(parts) {
 }
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM } }
 
-# ---- taps and power ------------------------------------------------------
+# taps and power
 tapcell -distance 25 -tapcell_master [pob_tap_cell] -endcap_master [pob_tap_cell] \
   -halo_width_x $::LVL(halo) -halo_width_y $::LVL(halo)
 
@@ -52,34 +49,31 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-# Rails and M5 straps for the top's own cells (channels, south band); M6 and
-# M7 straps over the whole strip, M7 as supply pins.
+# rails and M5 straps for the top's own cells, M6 and M7 over the strip
 define_pdn_grid -name core -voltage_domains CORE -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 every 5.4 um, as M6: at 10.8 um the static drop read 1.18% (VDD),
-# nearly all of it on the one M6 strap of each partition that carries the
-# partition's current, 2.1 mA through each M6-M7 via along it (sign-off, ir,
-# run before the port buffers), against the top's DR-10 share of 1.0%. Twice
-# the vias and half the M6 run between them.
+# M7 straps every 5.4 um like M6. At 10.8 um the static drop read 1.18% (VDD)
+# against the top's DR-10 share of 1.0%, nearly all of it on the one M6 strap
+# of each partition that carries its current, 2.1 mA through each M6-M7 via
+# (sign-off, ir). Twice the vias halve the M6 run between them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# V6 spacing: the deck wants the M6-M7 cuts apart (closing notes, Power).
+# V6 cuts apart for the deck (closing notes, Power)
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-# Over each partition the M6 straps come twice as dense, the core grid's
-# places and one midway, so that the partition's M5 straps meet M6 every
-# 2.7 um.
+# Over each partition the M6 straps are twice as dense, at the core grid's
+# places and midway, so that the partition's M5 straps meet M6 every 2.7 um.
 define_pdn_grid -name part -macro -cells pob_part -voltage_domains CORE -halo "$::LVL(halo) $::LVL(halo) $::LVL(halo) $::LVL(halo)"
 add_pdn_stripe -grid part -layer M6 -width 0.288 -spacing 0.096 -pitch $::LVL(part_m6_pitch) -offset $::LVL(part_m6_offset)
 add_pdn_connect -grid part -layers {M5 M6}
 add_pdn_connect -grid part -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
-# ---- pins ----------------------------------------------------------------
+# pins
 proc port_names {patterns} {
   set names {}
   foreach p $patterns { foreach port [get_ports -quiet $p] { lappend names [get_full_name $port] } }
@@ -87,12 +81,10 @@ proc port_names {patterns} {
 }
 set S [llength [lsearch -all [lmap m [$part getMTerms] {$m getName}] {scan_in*}]]
 set mid [expr {$W / 2.0}]
-# Cluster N over partition N: each gcN_* pin stands right above its
-# partition pin (M5, the partition's north edge), so that the wire runs
-# straight down the 4.3 um north gap. Placed by place_pins within the
-# partition's span, the pins came off their partition pins' tracks and the
-# jogs of 2,200 wires in the gap left 10,611 routing violations, nearly all
-# there (first run of the route stage).
+# Each gcN_* pin stands right above its partition pin (M5, north edge), so
+# that the wire runs straight down the 4.3 um north gap. Placed by place_pins
+# the pins came off their partition pins' tracks, and the jogs of 2,200 wires
+# in the gap left 10,611 routing violations.
 set i 0
 foreach name $::LVL(parts) {
   set inst [$block findInst $name]
@@ -107,13 +99,13 @@ foreach name $::LVL(parts) {
 }
 set i 0
 foreach x $xs {
-  # Scan chains of partition i under it.
+  # scan chains of partition i under it
   set sc {}
   for {set k 0} {$k < $S} {incr k} { lappend sc "scan_in\[[expr {$i * $S + $k}]\]" "scan_out\[[expr {$i * $S + $k}]\]" }
   set_io_pin_constraint -pin_names $sc -region [format "bottom:%.3f-%.3f" $x [expr {$x + $Wp}]]
   incr i
 }
-# The top's own chains, under the centre partitions.
+# top's own chains under the centre partitions
 set nc [llength [get_ports -quiet scan_in*]]
 set sc {}
 for {set k [expr {$n * $S}]} {$k < $nc} {incr k} { lappend sc "scan_in\[$k\]" "scan_out\[$k\]" }
@@ -130,9 +122,9 @@ set_io_pin_constraint -pin_names [port_names $::LVL(reg_pins)] -region left:*
 place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
 
-# Routing blockages over the partitions on the layers they use. A band along
-# each edge where the partition has pins on that layer stays open for the
-# pin access; the partition's own abstract covers the rest of the band.
+# routing blockages over the partitions
+# A band along each edge with pins on the layer stays open for pin access,
+# and the partition's abstract covers the rest of it.
 set blocked 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }

@@ -1,7 +1,3 @@
-# Worst setup and hold path of each class of the top's paths, on a sign-off
-# run's netlist and parasitics.
-#   POB_SO     the top's sign-off out folder: layout/final.v, parasitics/
-#   POB_MODE   func or shift
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl

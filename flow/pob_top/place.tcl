@@ -1,7 +1,3 @@
-# Stage 4, top placement: scan swap of the top's own flops, global placement
-# around the partition abstracts, chains by location (one clock domain a
-# chain), repair, detailed placement, placed timing at SS and FF with the
-# partitions' views.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -18,13 +14,13 @@ pob_top_parts
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 
 set swapped [pob_scan_swap]
-# Routability-driven as well: the merge's AND-OR packed one column of the
-# band over its horizontal tracks (route stage, global route).
+# Placement is routability-driven as well, because the merge's AND-OR packed
+# one column of the band over its horizontal tracks.
 global_placement -timing_driven -routability_driven {*}[pnr_place_options] -density $::LVL(density)
 
-# The top's own chains: the scan ports past the partitions' (specification,
-# section 3), shared among the clock domains by their flop counts, at least
-# one a domain; each domain's chains are balanced by the stitch.
+# top's own chains (specification, section 3)
+# The scan ports past the partitions' are shared among the clock domains by
+# flop count, at least one a domain, and the stitch balances each domain.
 set block [ord::get_db_block]
 set part [[ord::get_db] findMaster pob_part]
 set S [llength [lsearch -all [lmap m [$part getMTerms] {$m getName}] {scan_in*}]]
@@ -36,7 +32,7 @@ set total 0
 dict for {root flops} $domains { incr total [llength $flops] }
 set roots [lsort [dict keys $domains]]
 if {[llength $roots] > $nt} { puts "ERROR: [llength $roots] clock domains, $nt top chains"; exit 1 }
-# Largest remainder share, at least one chain a domain.
+# largest remainder share
 set share {}
 set left $nt
 foreach r $roots { dict set share $r 1; incr left -1 }
@@ -60,21 +56,20 @@ foreach r $roots {
   set l [pob_scan_stitch $chains [dict get $domains $r]]
   lappend lengths "$r:[join $l /]"
   lappend all_chains {*}$chains
-  # Over 1,500 flops a chain is recorded, not fatal: the port count is the
-  # package's (NT), and the summary says which count the flops need.
+  # A chain over 1,500 flops is recorded and not fatal, because the port
+  # count is the package's (NT). The summary gives the count the flops need.
   if {[tcl::mathfunc::max {*}$l] > 1500} { set over_limit 1 }
 }
 pob_scan_report $::DIR/reports/scan_chains.txt $all_chains
-# Chains that the top's flops need: ceil(1.1 x flops / 1500) a domain.
+# chains needed, ceil(1.1 x flops / 1500) a domain
 set need {}
 foreach r $roots { lappend need "$r:[expr {int(ceil(1.1 * [llength [dict get $domains $r]] / 1500.0))}]" }
 
-# Every port that switches has a buffer (signoff, electrical), the cluster
-# ports' too: each partition's cluster pins stand 0.43 um apart along its
-# north edge (partition floorplan), and the buffer stands in the north gap
-# under its port. buffer_ports leaves out scan_en, which the functional
-# constraints hold at 0: its buffer goes in by hand, and the clock stage,
-# with scan_en free, builds its tree.
+# Every switching port gets a buffer (signoff, electrical), the cluster ports
+# too. Each partition's cluster pins stand 0.43 um apart, so the buffer fits
+# in the north gap under its port. buffer_ports leaves out scan_en, which the
+# functional constraints hold at 0, so its buffer is inserted here and the
+# clock stage builds its tree.
 buffer_ports
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
   -buffer_name scan_en_port -net_name scan_en_port

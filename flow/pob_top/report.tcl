@@ -1,12 +1,6 @@
-# Clock report of the top across the hierarchy (project specification,
-# section Clocking; DR-7): insertion to each partition clock pin, the partition's flops
-# behind it (its view's clock tree path, min and max), the top's own
-# registers, and the spread over all of them, at each corner. The partition's
-# view carries its internal latency as min_ and max_clock_tree_path tables of
-# the clock pin's slew. Needs clock.tcl (pob_pin_arrival) and the SDC read.
-
-# {min max} internal latency of the partition's clock pin at a slew (ps), from
-# the view of one corner: the tables' rise values, linear between points.
+# internal latency {min max} of the partition at a clock pin slew, ps
+# The view carries it as min_ and max_clock_tree_path tables of the slew, and
+# their rise values are interpolated linearly.
 proc pob_part_internal {lib slew} {
   set f [open $lib]; set text [read $f]; close $f
   set out {}
@@ -32,8 +26,7 @@ proc pob_interp {xs ys x} {
   }
 }
 
-# Writes FILE (appends) and returns summary pairs prefixed with tag. libs:
-# corner -> the partition's Liberty view of that corner.
+# hierarchy clock report, appended to file, libs by corner
 proc pob_top_clock_report {file tag libs} {
   set own [pnr_clock_sinks clk]
   if {![dict size $own]} { error "report: no register arrival (is the tree built?)" }

@@ -1,20 +1,7 @@
-# Scan chains of the top stitched again once the clock tree stands, in the
-# order of the tree's leaves (closing notes: scan; project specification,
-# section Scan chains: one clock domain a chain, balanced).
-#
-# The placement stage stitched the top's flops by location. After the tree,
-# neighbours by location often hang on different clock gates, whose branches
-# part early in a tree of 800 ps at SS: with the OCV derates on both branches
-# nearly every shift path (QN to SI, no logic) missed hold, and hold repair
-# put a cell on 7,313 of them (run of this stage). In the order of the
-# leaves, consecutive flops share their leaf net, so the clock path that the
-# two do not share is one wire.
-
-# The net that clocks a flop.
+# clock net of a flop
 proc pob_leaf_net {inst} { return [[$inst findITerm CLK] getNet] }
 
-# The net that a scan_in port reaches its chain's first SI by, through the
-# buffers that repair put on the port (an SI load), and that first flop.
+# net from a scan_in port to its chain's first SI, and that flop
 proc pob_chain_head {sin} {
   set net [[[ord::get_db_block] findBTerm $sin] getNet]
   for {set hop 0} {$hop < 32} {incr hop} {
@@ -30,12 +17,11 @@ proc pob_chain_head {sin} {
   error "restitch: $sin reaches no flop"
 }
 
-# The pin that the chain's last QN drives toward a scan_out port: the port
-# itself (its BTerm), or the input of the first of the buffers that repair
-# put on it. The walk goes back through a buffer only while the buffer's
-# output feeds the way to the port alone: a buffer that also feeds logic
-# stays on its net (moving it took the logic with it, and 42 registers of
-# the merge then differed from the synthesised netlist: sign-off, equiv).
+# pin toward a scan_out port from the chain's last QN
+# The walk goes back through a buffer only while its output feeds the port
+# alone. Moving a buffer that also fed logic took the logic with it, and 42
+# registers of the merge then differed from the synthesised netlist
+# (sign-off, equiv).
 proc pob_chain_tail {sout} {
   set bt [[ord::get_db_block] findBTerm $sout]
   set net [$bt getNet]
@@ -52,8 +38,7 @@ proc pob_chain_tail {sout} {
   return $sink
 }
 
-# The top's chains as the placement stitched them: a dict domain -> list of
-# {scan_in scan_out} port pairs, found by walking each chain from its port.
+# top chains as placed, domain -> {scan_in scan_out} pairs
 proc pob_top_chains {first nports} {
   set d [dict create]
   for {set k $first} {$k < $nports} {incr k} {
@@ -63,8 +48,7 @@ proc pob_top_chains {first nports} {
   return $d
 }
 
-# Orders a domain's flops by leaf net: leaves by their driver's place (x,
-# then y), flops of one leaf by place.
+# flops by leaf net, leaves by their driver's place
 proc pob_leaf_order {flops} {
   set byleaf [dict create]
   foreach f $flops { dict lappend byleaf [[pob_leaf_net $f] getName] $f }
@@ -84,13 +68,12 @@ proc pob_leaf_order {flops} {
   return $order
 }
 
-# A flop's name without the netlist's escapes.
+# flop name without escapes
 proc pob_plain_name {inst} { return [string map {\\ ""} [$inst getName]] }
 
-# Synchronisers (project specification, sections 9.1 and Scan chains):
-# the first stage must feed its second stage and nothing else (sign-off,
-# crossings), so in a chain it stands right before its second stage, never
-# at a chain's end. pairs: {first second} name patterns.
+# A synchroniser's first stage must feed its second stage alone (sign-off,
+# crossings), so in a chain it stands right before the second and never at a
+# chain's end (project specification, sections 9.1 and Scan chains).
 proc pob_sync_order {order pairs} {
   foreach pair $pairs {
     lassign $pair p1 p2
@@ -114,22 +97,18 @@ proc pob_is_sync_first {inst pairs} {
   return 0
 }
 
-# Stitches the ordered flops into the chains (balanced to one flop): SI of
-# each takes the previous QN, the first the net that the scan_in port reaches
-# it by, and the pin toward the scan_out port moves onto the last QN.
-# Returns the lengths.
+# stitch the ordered flops into balanced chains
 proc pob_restitch {chains order {pairs {}}} {
   set block [ord::get_db_block]
   set n [llength $order]
   set nc [llength $chains]
-  # Ends first, while the old chains stand.
+  # ends first, while the old chains stand
   set ends {}
   foreach ch $chains {
     lassign $ch sin sout
     lappend ends [list [lindex [pob_chain_head $sin] 0] [pob_chain_tail $sout]]
   }
-  # Cuts between chains, each moved on by one where it would end a chain on
-  # a synchroniser's first stage.
+  # cuts between chains, off a synchroniser's first stage
   set cuts {0}
   for {set c 1} {$c < $nc} {incr c} {
     set k [expr {($c * $n) / $nc}]
@@ -163,8 +142,7 @@ proc pob_restitch {chains order {pairs {}}} {
   return $lengths
 }
 
-# Repeaters that drive nothing once the chains moved (repair had buffered
-# some shift wires) go, and their nets with them; returns the count.
+# repeaters left driving nothing
 proc pob_drop_dead_repeaters {} {
   set block [ord::get_db_block]
   set n 0
@@ -184,7 +162,11 @@ proc pob_drop_dead_repeaters {} {
   return $n
 }
 
-# All the top's chains again; returns summary pairs.
+# The top's chains are stitched again once the clock tree stands, in the
+# order of the tree's leaves, so that consecutive flops share their leaf net.
+# In placement order neighbours hung on gate branches that part early in the
+# tree, and with the OCV derates nearly every shift path missed hold (hold
+# repair put a cell on 7,313 of them).
 proc pob_top_restitch {first nports} {
   set chains [pob_top_chains $first $nports]
   set domains [pob_scan_domains]

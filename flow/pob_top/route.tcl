@@ -1,9 +1,3 @@
-# Stage 6, top route: global route (its segments and frame feed the
-# congestion map; overflow stops the stage), repair on the global routes,
-# detailed route with no violation, fill, and the final database, DEF,
-# netlist and GDS (the partitions' layout merged) that sign-off reads.
-# Signals on M2 to M7 (block implementation specification, Layers: top to
-# M7); over the partitions only M6 and M7 are free.
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
@@ -17,22 +11,19 @@ pob_read_corners [list ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib]
 read_db $::DIR/cts.odb
 pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
-# Wires estimated before the constraints: the port delays' reference
-# registers are chosen on the clock arrivals that the SDC reads
-# (pob_port_refs).
+# Wires are estimated before the constraints are read, because the port
+# delays' reference registers are chosen on the clock arrivals (pob_port_refs).
 estimate_parasitics -placement
 pob_top_flow_constraints 1
 
-# Tracks kept back for detailed routing, by layer (setup.tcl).
+# detailed routing reserve by layer
 foreach {layers adj} $::LVL(grt_adjust) { set_global_routing_layer_adjustment $layers $adj }
 
-# The first global route is kept whatever its overflow, so that the map
-# shows where the drain buses crowd (project specification, section
-# Floorplan). Each gcell edge over the adjusted capacity is counted, and the
-# stage stops if one is over the layers' full capacity, the adjusted one
-# over (1 - the largest adjustment): then no free track is left for the
-# detailed router. Edges over the adjusted capacity alone go to the detailed
-# router, whose violations stop the stage (setup.tcl, grt_adjust: why).
+# The first global route is kept whatever its overflow, so that the map shows
+# where the drain buses crowd. A gcell edge over the full capacity plus
+# grt_full_slack stops the stage, because the detailed router has no free
+# track left there. Edges over the adjusted capacity alone go on to the
+# detailed router, whose violations stop the stage.
 global_route -allow_congestion -congestion_report_file $::DIR/reports/congestion.rpt
 write_global_route_segments $::DIR/groute.segs
 set f [open $::DIR/reports/congestion_frame.txt w]; close $f
@@ -57,8 +48,7 @@ if {$full > 0} {
   exit 1
 }
 
-# Repair on the global routes: what the wires moved since the placement
-# estimate. Changed nets are routed again incrementally.
+# repair on the global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -73,13 +63,12 @@ detailed_route -bottom_routing_layer $lo -top_routing_layer $hi \
   -output_drc $::DIR/reports/route_drc.rpt -verbose 1
 set drc [pob_route_violations $::DIR/reports/route_drc_check.rpt]
 if {$drc > 0} {
-  # Mend the markers that are left (the router's own repair).
+  # router's own repair
   set drc [pnr_repair_route]
 }
 lappend pairs route_violations $drc
 
-# Fill every row (signoff, decks: asap7), then the supply pins of the new
-# cells join the nets.
+# fill every row (signoff, decks: asap7)
 pob_fill
 lappend pairs {*}[pob_top_write_final $::DIR route $P/final.gds]
 pob_summary $::DIR/reports/route_summary.txt $pairs

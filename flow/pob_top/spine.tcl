@@ -1,11 +1,3 @@
-# The top's clock: a balanced spine from the root beside the clk pin out to
-# a tap buffer under each partition clock pin, and beside the root a trunk of
-# the same cells out to the top's register clusters. The builder's tree
-# serves each cluster from its root, and delay stages ahead of the root put
-# the cluster's registers in the middle of the partitions' flop window at
-# SS. Below the root both sides are cells on short wires, so they scale
-# alike from SS to FF.
-
 # partitions' clock pins off the net
 proc pob_part_clock_off {} {
   set parts {}
@@ -43,8 +35,7 @@ proc pob_spine_net {name} {
   return $net
 }
 
-# A buffer at x1 fed from net `from` at x0, repeated at most `step` apart;
-# returns its output net.
+# buffer at x1 fed from x0, repeated at most step apart
 proc pob_spine_link {from x0 x1 y name master step} {
   set n [expr {max(0, int(ceil(abs($x1 - $x0) / double($step))) - 1)}]
   set net $from
@@ -59,8 +50,7 @@ proc pob_spine_link {from x0 x1 y name master step} {
   return $net
 }
 
-# Root, first level midway between the pairs of pairs, second level midway
-# between the pins of each pair, a tap under each pin.
+# root, two levels of midpoints, a tap under each pin
 proc pob_spine_build {parts y_um master step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -113,9 +103,7 @@ proc pob_sink_registers {iterm} {
   return $regs
 }
 
-# Loads of the clk net in k clusters by place: k-means, each load weighted
-# by its registers, seeded by equal shares along the strip. Returns
-# {x y iterms registers} a cluster.
+# k-means clusters of the clk loads, weighted by registers
 proc pob_clusters {k} {
   set loads {}
   foreach it [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
@@ -217,10 +205,7 @@ proc pob_cut_builder_root {} {
   return [llength $dead]
 }
 
-# The clusters' own trunk: a buffer beside the spine's root, on the clk
-# port's net, and from it a run to each cluster, repeated as the spine is,
-# ending in a feed buffer under the cluster, which takes the place of the
-# cluster's root. Returns {feed_net x registers loads} a cluster.
+# cluster trunk from beside the spine's root to a feed under each cluster
 proc pob_cluster_feeds {roots master y_um step_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -234,7 +219,7 @@ proc pob_cluster_feeds {roots master y_um step_um} {
   foreach r $roots {
     lassign $r name x regs
     set net [pob_spine_link $tnet $x0 $x $y ${name}_feed $master [expr {$step_um * $dbu}]]
-    # the feed takes over the root's loads: one buffer less on the way
+    # the feed takes the root's loads, one buffer less
     set root [$block findInst $name]
     set rnet [[$root findITerm Y] getNet]
     set loads {}
@@ -269,8 +254,7 @@ proc pob_part_pin_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
 }
 
-# Middle of the partitions' flop window (ps) at a corner: the pins' mean
-# arrival and the middle of the view's clock tree paths at the pins' slew.
+# middle of the partitions' flop window, ps
 proc pob_part_window_mid {lib corner} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == pob_part" *] -filter "name == clk"]
   set slew [get_property [lindex $pins 0] slew_max]
@@ -299,10 +283,9 @@ proc pob_cluster_means {roots corner} {
   return $means
 }
 
-# Delay stages ahead of each cluster, so that its registers' mean arrival
-# comes nearest the middle of the partitions' window at SS and FF together
-# (the larger of the two misses is least). A cluster's first stage gives
-# its own stage delay at each corner; three more rounds add or take out
+# Delay stages ahead of each cluster bring its registers' mean arrival
+# nearest the middle of the partitions' window, judged on the larger of the
+# SS and FF misses. Three rounds after the first stage add or take out
 # stages.
 proc pob_cluster_balance {roots libs master} {
   foreach r $roots { lassign $r name - - loads($name); set stages($name) {} }
@@ -362,8 +345,8 @@ proc pob_grt_refresh {} {
   global_route -start_incremental
 }
 
-# Holds every cell and net of the clk tree as balanced: repair would
-# otherwise size the trees' buffers for data paths and move the clusters.
+# The whole clk tree is held as balanced, because repair would otherwise size
+# its buffers for data paths and move the clusters.
 proc pob_hold_clock_tree {{hold 1}} {
   set todo [list [[[ord::get_db_block] findBTerm clk] getNet]]
   set cells {}; set nets {}
@@ -409,8 +392,7 @@ proc pob_delay_stage {loads master} {
   return $name
 }
 
-# The clusters as the clock stage left them: {feed_net x registers loads},
-# the loads those of the last delay stage.
+# clusters as the clock stage left them
 proc pob_cluster_find {} {
   set block [ord::get_db_block]
   set out {}
@@ -439,7 +421,7 @@ proc pob_cluster_find {} {
   return $out
 }
 
-# Arrival span (ps) of each cluster's registers at a corner: name -> {min max}.
+# arrival span of each cluster's registers, ps
 proc pob_cluster_spans {roots corner} {
   set at [dict create]
   dict for {pin t} [dict get [pnr_clock_sinks clk] $corner] {
@@ -459,8 +441,7 @@ proc pob_cluster_spans {roots corner} {
   return $spans
 }
 
-# Window of the partitions' flops (ps) at a corner: {min max} over the eight
-# pins, each pin's arrival plus the view's clock tree paths at its slew.
+# window of the partitions' flops, ps
 proc pob_part_window {lib corner} {
   set lo 1e9; set hi -1e9
   foreach c [get_cells -filter "ref_name == pob_part" *] {
@@ -472,12 +453,10 @@ proc pob_part_window {lib corner} {
   return [list $lo $hi]
 }
 
-# Delay stages set again on the parasitics read (ECO), to make the clock's
-# spread over every register least at SS and FF together: a number of
-# stages ahead of the spine's root moves all the partitions, and each
-# cluster gains or loses stages, all at the stage delay that the layout's
-# own stages show. Returns {spine_stages spread_ss spread_ff} and
-# {name stages} a cluster.
+# On the parasitics read by the ECO the delay stages are set again, so that
+# the clock's spread over every register is least at SS and FF together.
+# Stages ahead of the spine's root move all the partitions, and each cluster
+# gains or loses stages at the stage delay that the layout's own stages show.
 proc pob_cluster_rebalance {libs master} {
   set roots [pob_cluster_find]
   set dly [get_cells -quiet clk_dly*]
@@ -550,9 +529,7 @@ proc pob_cluster_rebalance {libs master} {
   return $out
 }
 
-# Gaps (ps) between the block's flat mean arrival, which counts the
-# partitions' flops, and the top's own mean, as the clk ports' delays take
-# them (func.sdc, POB_FLAT_GAP): {output_max output_min input_max input_min}.
+# flat less top mean arrival for the port delays, ps (func.sdc, POB_FLAT_GAP)
 proc pob_flat_gap {libs part_flops} {
   set sinks [pnr_clock_sinks clk]
   foreach corner {ss ff} {

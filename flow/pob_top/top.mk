@@ -1,8 +1,3 @@
-# Top stages (included by the Makefile at the repository root).
-# ---------------------------------------------------------------- top
-#   make top-synth top-floorplan top-place top-cts top-route top-images
-#   make top-eco SO=build/so/pob_top_full     (after a whole sign-off run)
-#   make top-flat SO=... PART_SO=...           (flat timing over both levels)
 top-synth: $(TB)/synth.done
 top-floorplan: $(TB)/floorplan.done
 top-place: $(TB)/place.done
@@ -20,9 +15,9 @@ $(TB)/synth.done: $(TB)/synth.key
 	@$(SYNTH_SUMMARY) $(TB)/logs/synth.log; cat $(TB)/synth_counts.txt
 	cp $< $@
 
-# The partition's views are inputs by content only: they are the partition's
-# build, which the top never starts (its stamp views.done must stand). The
-# top reads the partition's own abstract.
+# The partition's views are inputs by content only. They belong to the
+# partition's build, which the top never starts, so its views.done stamp must
+# stand.
 PART_VIEWS := $(PB)/pob_part.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
 PART_STAMP := $(PB)/views.done
 export POB_PART_LEF := $(PB)/pob_part.lef
@@ -41,8 +36,7 @@ $(TB)/place.done: $(TB)/place.key
 	@cat $(TB)/reports/place_summary.txt
 	cp $< $@
 
-# Clock tree: root at the south centre, the top's registers balanced to the
-# partitions' flops, scan_en tree, repair at SS and FF.
+# clock tree and repair at SS and FF
 $(TB)/cts.key: $(TB)/place.done FORCE
 	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
 $(TB)/cts.done: $(TB)/cts.key
@@ -50,9 +44,8 @@ $(TB)/cts.done: $(TB)/cts.key
 	@cat $(TB)/reports/cts_summary.txt
 	cp $< $@
 
-# Global route (no overflow; its segments feed the congestion map), detailed
-# route (no violation), fill, final database, DEF, netlist and GDS with the
-# partitions' layout merged. The partition's GDS is an input by content.
+# route and final files, partitions' layout merged
+# The partition's GDS is an input by content.
 $(TB)/route.key: $(TB)/cts.done FORCE
 	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/finish.tcl flow/common/timing.tcl,)
 $(TB)/route.done: $(TB)/route.key
@@ -73,9 +66,8 @@ $(TB)/images.done: $(TB)/images.key
 	  $(TOP_IMG)_congestion.png $(TB)/reports/congestion_map.tsv
 	cp $< $@
 
-# ECO on the routed top from sign-off's parasitics (closing notes, ECOs):
-# make top-eco TOP_SO=build/so/pob_top_full. It rewrites final.odb, final.def,
-# final.v and final.gds.
+# ECO from sign-off's parasitics (closing notes, ECOs), rewriting the final
+# files
 TOP_SO  ?= build/so/pob_top_full
 ECO_CLOCK ?= 1
 ECO_STAGES ?=
@@ -87,9 +79,7 @@ top-eco: $(TB)/route.done
 	  $(PNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
 	@cat $(TB)/reports/eco_summary.txt
 
-# Flat timing across the hierarchy: the top's final netlist and the
-# partition's, each level's sign-off parasitics (the partition's at each
-# instance path), setup and hold at SS and FF in func and shift.
+# flat timing across the hierarchy, both modes
 top-flat:
 	@mkdir -p $(TB)/reports $(TB)/logs
 	for m in func shift; do \
@@ -98,7 +88,7 @@ top-flat:
 	  cat $(TB)/reports/flat_$${m}_summary.txt 2>/dev/null || true; \
 	done; exit $${st:-0}
 
-# Worst path of each class on a sign-off run (TOP_SO), both modes.
+# worst path by class on a sign-off run, both modes
 .PHONY: top-margins top-cells
 top-margins:
 	@mkdir -p $(TB)/reports $(TB)/logs
@@ -108,14 +98,12 @@ top-margins:
 	  head -10 $(TB)/reports/margins_$$m.txt; \
 	done
 
-# Placed cells of the final layout by kind.
+# placed cells by kind
 top-cells:
 	tclsh flow/pob_top/cell_kinds.tcl $(TB)/final.def $(TB)/reports/cell_kinds.txt
 
-# Short report excerpts for the documents: doc/reports/pob_top/STAGE.txt, each
-# headed by the command that made the report. The sign-off excerpts come from
-# the whole run's report.json (flow/common/so_excerpt.tcl); the ECO excerpt
-# names the run whose parasitics it read (ECO_SO).
+# report excerpts for the documents, each headed by its command
+# The ECO excerpt names the run whose parasitics it read (ECO_SO).
 TOP_DOC := doc/reports/pob_top
 TOP_WHOLE ?= build/signoff/pob_top-base
 ECO_SO ?= build/so/pob_top_timing
