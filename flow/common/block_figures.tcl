@@ -1,42 +1,7 @@
-# The block's own figures and the IR drop sum (design review, DR-10).
-#   tclsh flow/common/block_figures.tcl ?-option value ...? OUT
-# Options (defaults in brackets):
-#   -part_report    the partition's sign-off report.json [build/signoff/pob_part-base/report.json]
-#   -top_report     the top's sign-off report.json [build/signoff/pob_top-base/report.json]
-#   -part_netlist   the partition's routed netlist [build/pob_part/base/final.v]
-#   -top_netlist    the top's routed netlist [build/pob_top/base/final.v]
-#   -part_floorplan the partition's floorplan summary [build/pob_part/base/reports/floorplan_summary.txt]
-#   -part_share     the partition's share of the static drop, % [1.5, DR-10]
-#   -top_share      the top's share of the static drop, % [1.0, DR-10]
-# The two shares add up to the 2.5% limit, so the sum check can fail alone
-# only with a share raised; the tests raise both to show it.
-#
-# Figures:
-# - Vt mix: standard cells by the suffix _ASAP7_75t_R, _L or _SL. Fillers,
-#   tap cells and decaps are physical only and stay out of the count; macros
-#   (fakeram) and the partitions (black boxes at the top) are counted apart.
-# - Clock gating: flops are DFF*, SDF* and ASYNC_DFF* cells. A flop is gated
-#   when its CLK net leads back, through buffers and inverters only, to the
-#   GCLK pin of an ICG cell.
-# - Block: eight partitions and the top's own cells. A partition counts all
-#   its flops as gated when the top drives its clk from an ICG.
-# - Clock buffers: BUF*, HB* and INV* cells, input A, output Y.
-# - IR drop: the sign-off figure ir_drop_pct of each level, the worse rail of
-#   the two (partition sign-off pob_part-base: VDD 0.388%, VSS 0.316%, figure
-#   0.388%). The sum of the worse rails bounds the sum on each rail.
-# - Partition utilization: the sign-off figure utilisation_pct, measured on
-#   the die, and the floorplan's planned figures; the die is compared with the
-#   floorplan's outline.
-# - Layout: whether the sign-off run read the final.def that lies beside the
-#   netlist (yes, no, unknown). A no means that the netlist is not the one
-#   that was signed off.
-#
-# Each line of OUT is "key value | source sha256:HASH ...". The run exits 1
-# when an input or a figure is missing or unparsable, when a level's drop
-# exceeds its share, when the sum exceeds the requirement's 2.5% per rail, or
-# when the block's SLVT share exceeds the requirement's 28% of cells.
 package require json
 
+# Each level's IR figure is the worse of its two rails, so the sum of the
+# two figures bounds the sum on either rail.
 set SUM_LIMIT   2.5   ;# block implementation specification, Targets: static IR drop per rail
 set SLVT_LIMIT  28.0  ;# block implementation specification, Targets: Vt mix
 set PARTS       8     ;# one partition per cluster port
@@ -50,6 +15,8 @@ array set opt {
   -part_share     1.5
   -top_share      1.0
 }
+# The two DR-10 shares add up to the 2.5% limit, so the sum check can fail
+# alone only with a share raised. The tests raise both to show it.
 if {[llength $argv] % 2 != 1} {
   puts stderr "usage: tclsh block_figures.tcl ?-option value ...? OUT"; exit 1
 }
@@ -80,8 +47,8 @@ proc put {key value args} {
   lappend ::lines "$key $value | [join $s { }]"
 }
 
-# ------------------------------------------------------------ sign-off reports
-# Figures sit in the report's top-level "figures" object.
+# sign-off reports
+# figures sit in the report's top-level figures object
 proc read_report {path level} {
   if {![file isfile $path]} { fail "missing input: $path"; return {} }
   set f [open $path]; set text [read $f]; close $f
@@ -100,8 +67,8 @@ proc figure {d path name} {
   return $v
 }
 
-# ------------------------------------------------------------ netlists
-# Cell kind by cell name; the answer is kept per name, since names repeat.
+# netlists
+# cell kind by name, cached since names repeat
 proc kind {cell} {
   if {[info exists ::kindof($cell)]} { return $::kindof($cell) }
   if {[regexp {^(\w+?)_ASAP7_75t_(R|L|SL)$} $cell -> base vt]} {
@@ -126,14 +93,14 @@ proc pins {body} {
   return $p
 }
 
-# Counts of one netlist with a single module. Every statement must be known:
-# a statement that is not a declaration, an assign or an instance fails the run.
+# Every statement of a netlist must be known. A statement that is not a
+# declaration, an assign or an instance fails the run.
 proc read_netlist {path module} {
   set n [dict create R 0 L 0 SL 0 cells 0 flops 0 gated 0 icg 0 filler 0 tap 0 decap 0 \
            macro 0 box 0 box_gated 0 roots {}]
   if {![file isfile $path]} { fail "missing input: $path"; return {} }
   set f [open $path]; set text [read $f]; close $f
-  # Comments would hide statements from the split below.
+  # comments would hide statements from the split
   if {[string first // $text] >= 0} { regsub -all {//[^\n]*} $text {} text }
   if {[string first /* $text] >= 0} { regsub -all {/\*.*?\*/} $text {} text }
   array set drv {}      ;# net -> {buf INPUT} or {icg}
@@ -144,7 +111,7 @@ proc read_netlist {path module} {
   foreach st [split $text ";"] {
     set st [string trim $st]
     if {$st eq ""} { continue }
-    # Fillers and taps are most of the statements: a quick path for them.
+    # quick path for fillers and taps, most of the statements
     if {[string match FILLER* $st] || [string match TAPCELL* $st]} {
       set k [lindex [kind [lindex [split $st " "] 0]] 0]
       if {$k in {filler tap}} { dict incr n $k; continue }
@@ -210,7 +177,9 @@ proc read_netlist {path module} {
   if {$modules != 1 || !$ended} { fail "$path: expected one module $module with its endmodule"; return {} }
   if {[dict get $n cells] == 0} { fail "$path: no standard cells"; return {} }
   if {[dict get $n flops] == 0} { fail "$path: no flops"; return {} }
-  # Trace each clock net back through buffers, inverters and assigns.
+  # Each clock net is traced back through buffers, inverters and assigns. A
+  # partition counts all its flops as gated when the top drives its clk from
+  # an ICG.
   set roots {}
   foreach net [lsort -unique [concat $flopclk $boxclk]] {
     set at $net; set hops 0
@@ -232,8 +201,7 @@ proc read_netlist {path module} {
   return $n
 }
 
-# Whether the sign-off run read the layout that the netlist was written with:
-# the report lists the final.def that it read with its sha256.
+# whether sign-off read the layout of this netlist (final.def sha256)
 proc signed_off {rep netlist} {
   set def [file join [file dirname $netlist] final.def]
   if {$rep eq "" || ![dict exists $rep inputs] || ![file isfile $def]} { return unknown }
@@ -247,7 +215,7 @@ proc signed_off {rep netlist} {
 
 proc pct {a b} { format %.2f [expr {100.0 * $a / $b}] }
 
-# ------------------------------------------------------------ the levels
+# levels
 set part_rep [read_report $opt(-part_report) pob_part]
 set top_rep  [read_report $opt(-top_report) pob_top]
 set part_ir   [figure $part_rep $opt(-part_report) ir_drop_pct]
@@ -258,7 +226,7 @@ set part_h    [figure $part_rep $opt(-part_report) die_height_um]
 set top_ir    [figure $top_rep $opt(-top_report) ir_drop_pct]
 set top_irmv  [figure $top_rep $opt(-top_report) ir_drop_mv]
 
-# The floorplan's summary: the outline and the planned utilization.
+# floorplan outline and planned utilization
 set fp $opt(-part_floorplan)
 array set plan {}
 if {![file isfile $fp]} { fail "missing input: $fp" } else {
@@ -279,7 +247,7 @@ if {$top ne "" && [dict get $top box] != $PARTS} {
   fail "$opt(-top_netlist): [dict get $top box] partitions, expected $PARTS"
 }
 
-# ------------------------------------------------------------ report
+# report
 foreach {lvl rep path} [list part $part_rep $opt(-part_report) top $top_rep $opt(-top_report)] {
   if {$rep eq ""} { continue }
   foreach k {name verdict} {

@@ -48,8 +48,7 @@ foreach o $obs {
 }
 if {$past > 5} { fault "[expr {$past - 5}] more obstructions past the outline" }
 
-# the way in to a pin: its shape out to the edge, widened by the spacing on
-# both sides and behind it
+# way in to each pin, widened by the spacing
 set blocked 0
 foreach p $pins {
   lassign $p name layer x0 y0 x1 y1

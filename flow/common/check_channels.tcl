@@ -1,9 +1,3 @@
-# DR-8 check: no global-routing overflow in the SRAM pin channels.
-#   tclsh check_channels.tcl congestion.rpt channels.box OUT
-# congestion.rpt is the router's congestion report (gcell edges over the adjusted
-# capacity); channels.box holds one channel a line: name x0 y0 x1 y1 (um),
-# written by the floorplan from the placed macros. Exits 1 if any reported
-# edge touches a channel, or if either input is missing or has no channel.
 lassign $argv rpt boxes out
 if {![file exists $rpt] || ![file exists $boxes]} { puts stderr "check_channels: missing input"; exit 2 }
 set chans {}
@@ -20,7 +14,7 @@ foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - 
   incr total
   foreach c $chans {
     lassign $c name cx0 cy0 cx1 cy1
-    # Overlap of open boxes: an edge that only abuts a channel is not in it.
+    # open boxes, so an edge that only abuts a channel is outside it
     if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { incr hits($name) }
   }
 }

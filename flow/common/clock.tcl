@@ -1,10 +1,6 @@
-# Clock tree procedures: the SRAMs' clock pins off and on the tree, the clock
-# report (insertion, skew, port registers against the mean, clock slew), and
-# the scan_en buffer tree. Needs regions.tcl (pob_port_flops) and the SDC read
-# (signoff's helper gives the register arrivals).
 source [file dirname [file normalize [info script]]]/regions.tcl
 
-# Takes each SRAM's clock pin off its net; returns {inst net} pairs.
+# SRAM clock pins off their nets
 proc pob_sram_clock_off {} {
   set off {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -19,11 +15,8 @@ proc pob_sram_clock_off {} {
   return $off
 }
 
-# Nets of the register tree that no clock gate stops: from the clock port
-# through tree buffers only. Level 0 nets drive registers or clock gates;
-# level 1 nets drive the buffers of level 0 nets. Returns {net x y} with the
-# driver's place. (An SRAM behind a gate would lose its clock whenever the
-# gate is shut.)
+# ungated register tree nets by level, {net x y} at the driver
+# An SRAM behind a clock gate would lose its clock whenever the gate is shut.
 proc pob_tree_nets {level} {
   set root [[[ord::get_db_block] findBTerm clk] getNet]
   set parent [dict create]
@@ -69,12 +62,11 @@ proc pob_net_driver {net} {
   return ""
 }
 
-# Hangs each SRAM's clock pin on the register tree (closing notes, asap7):
-# on the ungated tree net of the given level whose driver is nearest the pin,
-# through a buffer of its own beside the pin, so that the edge stays sharp.
-# The SRAM is then clocked a little before the registers behind the clock
-# gates, which eases its 50 ps of hold at the cost of setup on the pointer
-# chase (project specification, section Clocking). Returns the nets taken.
+# Each SRAM clock pin hangs on the ungated tree net of the given level whose
+# driver is nearest, through its own buffer beside the pin so that the edge
+# stays sharp (closing notes, asap7). The SRAM is then clocked a little before
+# the gated registers, which eases its 50 ps of hold at the cost of setup on
+# the pointer chase (project specification, section Clocking).
 proc pob_sram_clock_on {off level buf} {
   set cands [pob_tree_nets $level]
   if {![llength $cands]} { error "clock: no tree net of level $level" }
@@ -93,7 +85,7 @@ proc pob_sram_clock_on {off level buf} {
       if {$d < $bd} { set bd $d; set best $net }
     }
     $it connect $best
-    # The buffer stands just outside the macro's pin edge, in the channel.
+    # buffer just outside the macro's pin edge, in the channel
     set ib [$inst getBBox]
     set bx [expr {$px < ([$ib xMin] + [$ib xMax]) / 2 ? [$ib xMin] - 3 * $dbu : [$ib xMax] + 3 * $dbu}]
     set b [insert_buffer -buffer_cell $buf -load_pins [get_pins [$inst getName]/clk] \
@@ -104,8 +96,7 @@ proc pob_sram_clock_on {off level buf} {
   return $taken
 }
 
-# Arrival of a pin's rising clock edge at a corner, midway between early and
-# late, in ps (as signoff's helper reads it).
+# rising clock arrival at a pin, mean of early and late, ps
 proc pob_pin_arrival {pin corner} {
   set head "(clk ^) r "
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -115,10 +106,7 @@ proc pob_pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Clock report: insertion at the registers (min, mean, max) at each corner,
-# the SRAM clock pins, the port registers' largest offset from the mean, the
-# clock slew at the registers, and report_clock_skew. Writes FILE and returns
-# summary pairs prefixed with tag.
+# clock report, summary pairs prefixed with tag
 proc pob_clock_report {file tag} {
   set sinks {}
   set srams [lmap c [get_cells -filter "ref_name == $::POB(sram)" *] {get_full_name $c}]
@@ -129,7 +117,7 @@ proc pob_clock_report {file tag} {
     }
   }
   if {![dict size $sinks]} { error "clock: no register arrival (is the tree built?)" }
-  # Port registers: those that the partition's ports reach (regions.tcl).
+  # port registers (regions.tcl)
   set portregs {}
   foreach bt [[ord::get_db_block] getBTerms] {
     if {[$bt getName] in {clk scan_en} || [string match scan_* [$bt getName]]} { continue }
@@ -159,8 +147,7 @@ proc pob_clock_report {file tag} {
     lappend pairs ${tag}_${corner}_insertion_max_ps [format %.1f $mx] ${tag}_${corner}_insertion_mean_ps [format %.1f $mean] \
       ${tag}_${corner}_spread_ps [format %.1f [expr {$mx - $mn}]] ${tag}_${corner}_port_offset_ps [format %.1f $pmax]
   }
-  # Clock slew at the register clock pins (worst corner; the bar is 60 ps
-  # at the typical corner, which is faster than ss).
+  # clock slew at the worst corner, against a bar of 60 ps at typical
   set smax 0.0; set sworst ""
   foreach pin [dict keys [lindex [dict values $sinks] 0]] {
     set s [get_property $pin slew_max]
@@ -178,8 +165,7 @@ proc pob_clock_report {file tag} {
 
 proc pob_max {a b} { expr {$a > $b ? $a : $b} }
 
-# The scan_en tree: buffers from the port to the SE pins, the SE pins reached
-# and the largest fanout of one net.
+# scan_en tree, SE pins reached and largest fanout
 proc pob_scan_en_tree {} {
   set net [[[ord::get_db_block] findBTerm scan_en] getNet]
   set todo [list $net]
@@ -201,11 +187,7 @@ proc pob_scan_en_tree {} {
   return [list scan_en_buffers $bufs scan_en_se_pins $se scan_en_max_fanout $fo]
 }
 
-# Splits each clock gate that drives more than size registers into copies on
-# the same clock, enable and test enable, one for each cluster of its
-# registers (k-means on their places, with more clusters until none holds
-# more than size), each copy placed at its cluster's centre. Returns the
-# number of copies made.
+# gate copies, one per k-means cluster of at most size registers
 proc pob_clone_gates {size} {
   set block [ord::get_db_block]
   set made 0
@@ -284,8 +266,7 @@ proc pob_kmeans {points k} {
   return [list $centres $groups]
 }
 
-# Gives every clock gate the Vt vt, and the gates that drive at least
-# fanout registers the cell strong. Returns the count of strong gates.
+# gate Vt, and the strong cell for a large fanout
 proc pob_gate_cells {vt strong fanout} {
   set db [ord::get_db]
   set n 0

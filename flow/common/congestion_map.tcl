@@ -1,15 +1,6 @@
-# Congestion map of a global route (a picture; the judgement of overflow is
-# the router's report, flow/common/check_channels.tcl), drawn from the router's own routes (it
-# draws no picture, and openroad cannot read its routes).
-#   tclsh congestion_map.tcl SEGMENTS FRAME PNG [TSV]
-# SEGMENTS: write_global_route_segments; FRAME: die, macros and layers as the
-# stage wrote them (congestion_frame.txt). Each bin of BIN um gets the track
-# demand of the wires that cross it, by direction, over the tracks that its
-# layers offer there after the global router's adjustment; macros take the
-# layers that they obstruct. The colour is the larger of the two ratios:
-# blue (empty) through green and yellow to red (full) and white (over).
 lassign $argv segfile framefile png tsv
 
+# frame as the stage wrote it (congestion_frame.txt)
 set f [open $framefile]
 set layers {}
 set macros {}
@@ -30,7 +21,7 @@ set b [expr {int(round($bin * $dbu))}]
 set nx [expr {int(ceil(double($dx1 - $dx0) / $b))}]
 set ny [expr {int(ceil(double($dy1 - $dy0) / $b))}]
 
-# Tracks a bin offers, by direction, after adjustment and macro obstructions.
+# tracks a bin offers by direction
 proc blocked {layer x y} {
   foreach m $::macros {
     lassign $m name x0 y0 x1 y1
@@ -54,12 +45,14 @@ for {set j 0} {$j < $ny} {incr j} {
   }
 }
 
-# Demand: each wire adds, to every bin that it runs through, the share of
-# the bin's length that it covers (one track for a wire right across).
+# demand, each wire's share of the bins it crosses
 proc cover {lo hi i} {
   set a [expr {$::dx0 * 0 + $i * $::b}]
   return [expr {double(min($hi, $a + $::b) - max($lo, $a)) / $::b}]
 }
+# The map reads the router's own segments, because the router draws no
+# picture and OpenROAD cannot read its routes. Overflow is judged by the
+# router's report, not by this picture.
 set f [open $segfile]
 while {[gets $f line] >= 0} {
   if {[llength $line] != 6} { continue }
@@ -85,6 +78,7 @@ proc ratio {d i j} {
   if {$::cap($d,$i,$j) <= 0} { return [expr {$::use($d,$i,$j) > 0 ? 2.0 : 0.0}] }
   return [expr {$::use($d,$i,$j) / $::cap($d,$i,$j)}]
 }
+# blue empty through green and yellow to red full, white over
 proc colour {r} {
   if {$r > 1.0} { return {255 255 255} }
   set stops {{0.0 10 20 90} {0.4 20 160 60} {0.7 230 210 30} {1.0 220 30 20}}
@@ -99,7 +93,7 @@ proc colour {r} {
   return {220 30 20}
 }
 
-# Table of the bins, and the worst ratio inside each channel box.
+# bin table and worst ratio in each channel box
 if {$tsv ne ""} {
   set o [open $tsv w]
   puts $o "x_um\ty_um\th_use\th_cap\tv_use\tv_cap"
@@ -112,7 +106,7 @@ if {$tsv ne ""} {
   close $o
 }
 
-# Picture: PX pixels a bin, north up; macro outlines in grey.
+# picture, north up, macro outlines in grey
 set px 6
 set w [expr {$nx * $px}]; set h [expr {$ny * $px}]
 set raw ""

@@ -1,10 +1,4 @@
-# Port registers at their edge (project specification, section Ports of
-# pob_part: every port is registered at the partition edge, so the top's
-# wires own most of the cycle).
-# Each port's register is found through buffers and inverters, and goes into
-# a band along the edge of the port's pin; placement keeps it there.
-
-# Cells that only pass a signal on: one input pin A.
+# repeaters, one input pin A
 proc pob_is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -12,8 +6,7 @@ proc pob_is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# The flops that a port reaches (input) or that reach it (output), through
-# up to four repeaters.
+# flops that a port reaches or is reached from, through up to four repeaters
 proc pob_port_flops {bterm} {
   set found {}
   set nets [list [$bterm getNet] 0]
@@ -39,7 +32,7 @@ proc pob_port_flops {bterm} {
   return $found
 }
 
-# Edge of a placed pin: top, bottom, left or right.
+# edge of a placed pin
 proc pob_pin_edge {bterm} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -53,8 +46,8 @@ proc pob_pin_edge {bterm} {
   return ""
 }
 
-# Puts the port registers of the named edges into bands of depth um. Returns
-# edge -> count.
+# port registers in bands along their edges (project specification, section
+# Ports of pob_part)
 proc pob_port_regions {edges depth {skip {clk rst_n scan_*}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -90,27 +83,24 @@ proc pob_port_regions {edges depth {skip {clk rst_n scan_*}}} {
   return $counts
 }
 
-# Takes the bands away once global placement has drawn the registers to
-# their edges, so that repair buffers and legalisation are free around them.
+# The bands go once global placement has drawn the registers to their edges,
+# so that repair buffers and legalisation are free around them.
 proc pob_drop_regions {} {
   set block [ord::get_db_block]
   foreach g [$block getGroups] { odb::dbGroup_destroy $g }
   foreach r [$block getRegions] { odb::dbRegion_destroy $r }
 }
 
-# Takes away the soft placement blockages (the partition's SRAM channel
-# mouths) once global placement has used them: a DEF blockage may not be both
-# soft and partial, and openroad's reader, which sign-off uses, refuses one
-# that is (DEFPARS-6543).
+# Soft blockages (the SRAM channel mouths) go once global placement has used
+# them. A DEF blockage cannot be both soft and partial, and OpenROAD's
+# reader, which sign-off uses, refuses one that is (DEFPARS-6543).
 proc pob_drop_blockages {} {
   set block [ord::get_db_block]
   foreach b [$block getBlockages] { if {[$b isSoft]} { odb::dbBlockage_destroy $b } }
 }
 
-# The bank mux in its pin channel (DR-8): a cell that reads the read data of
-# both macros of a pair goes into the channel between them, so that one wire
-# a bit, not two, leaves the channel. boxes: list of {name x0 y0 x1 y1} in um
-# (the floorplan's channels.box), name "west+east" naming the pair.
+# A bank mux that reads both macros of a pair goes into the channel between
+# them, so that one wire a bit leaves the channel instead of two (DR-8).
 proc pob_channel_regions {boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -123,7 +113,7 @@ proc pob_channel_regions {boxes} {
         if {[[$i getMaster] isBlock] && [regexp "(^|\[./\])${short}\$" [$i getName]]} { lappend macros $i }
       }
     }
-    # Cells that read rd_out of each macro, by instance.
+    # readers of each macro's rd_out
     array unset readers
     foreach m $macros {
       foreach it [$m getITerms] {

@@ -1,20 +1,14 @@
-# Scan by odb script (the router has no scan commands; scan_replace crashes on
-# asap7). Two steps:
-#   pob_scan_swap        each flop becomes its scan twin (SDFH/SDFL), SE on
-#                        scan_en, SI tied low until stitched
-#   pob_scan_stitch ...  after global placement, chains by location
-# Every flop becomes a scan flop (project specification, section Scan chains).
-
 proc pob_net_of_port {name} {
   set bt [[ord::get_db_block] findBTerm $name]
   if {$bt eq "NULL"} { error "scan: no port $name" }
   return [$bt getNet]
 }
 
-# Replaces each flop by its twin under the same name, same place and Vt.
-# D, CLK and QN keep their nets; SE takes scan_en. SI is left open here and
-# joined by the stitch. A flop without a twin stops the run: synthesis bars
-# them, so one here is a fault upstream.
+# Scan is inserted by odb script, because the router has no scan commands and
+# scan_replace crashes on asap7. Every flop becomes its scan twin (project
+# specification, section Scan chains), with SE on scan_en and SI open until
+# the stitch. A flop without a twin is a fault upstream, since synthesis bars
+# them.
 proc pob_scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -53,17 +47,11 @@ proc pob_scan_swap {} {
   return $n
 }
 
-# Stitches every scan flop of one clock into chains, ordered by location:
-# the flops are cut into nchains groups of equal count by x, and each group is
-# walked in a snake by rows. Chains are balanced to one flop. chains is a list
-# of {scan_in_port scan_out_port}. clock_net names the domain's root net (the
-# flops whose clock traces to it through buffers and clock gates belong to it);
-# empty takes every scan flop.
-#
-# shape "u" walks the west half of each group up the rows and the east half
-# down again, so that a chain starts and ends at the south edge, where a
-# partition's scan ports stand (the scan_out path is timed in functional mode
-# with the other ports' budget).
+# chains by location, balanced to one flop
+# The flops are cut into equal groups by x, and each group is walked in a
+# snake by rows. Shape u walks the west half of a group up and the east half
+# down, so that a chain starts and ends at the south edge beside the scan
+# ports. The scan_out path is timed with the other ports' budget.
 proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -75,7 +63,7 @@ proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
   set nchains [llength $chains]
   set nflops [llength $domain_flops]
   if {$nflops == 0} { error "scan: no scan flop to stitch" }
-  # Sort by x, cut into equal groups.
+  # sort by x, cut into equal groups
   set byx [lsort -command {apply {{a b} {
     set xa [lindex [$a getLocation] 0]; set xb [lindex [$b getLocation] 0]
     expr {$xa < $xb ? -1 : $xa > $xb ? 1 : 0}}}} $domain_flops]
@@ -101,12 +89,12 @@ proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
       set qn [$f findITerm QN]
       set prev [$qn getNet]
       if {$prev eq "NULL"} {
-        # A flop whose output nothing reads still drives the chain.
+        # an unread flop output still drives the chain
         set prev [odb::dbNet_create $block "scan_q_[$f getName]"]
         $qn connect $prev
       }
     }
-    # The last flop drives scan_out: the RTL's tie cell on that port goes.
+    # last flop drives scan_out, the port's tie cell goes
     set out_bt [$block findBTerm $sout]
     set out_net [$out_bt getNet]
     foreach it [$out_net getITerms] {
@@ -115,7 +103,7 @@ proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
         odb::dbInst_destroy $drv
       }
     }
-    # Join the last QN's net to the port: move the port onto that net.
+    # port moves onto the last QN's net
     $out_bt connect $prev
     if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} { odb::dbNet_destroy $out_net }
     lappend lengths [llength $order]
@@ -123,8 +111,7 @@ proc pob_scan_stitch {chains {domain_flops {}} {shape snake}} {
   return $lengths
 }
 
-# Snake by rows of four cell rows, alternating direction each row; dir 1
-# walks up (south to north), -1 down.
+# snake by rows of four cell rows, dir 1 up and -1 down
 proc pob_scan_snake {group row_h dir} {
   set keyed {}
   foreach f $group {
@@ -137,8 +124,7 @@ proc pob_scan_snake {group row_h dir} {
     return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1] ? 1 : 0}]}}} $keyed] {lindex $k 2}]
 }
 
-# The clock port that reaches a flop, through buffers, inverters and clock
-# gates: a flop's domain for the rule of one clock domain a chain.
+# clock port that reaches a flop, its domain for the chain rule
 proc pob_clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set hop 0} {$hop < 64} {incr hop} {
@@ -156,7 +142,7 @@ proc pob_clock_root {inst} {
   return ""
 }
 
-# Scan flops by clock root: a dict root -> list of instances.
+# scan flops by clock root
 proc pob_scan_domains {} {
   set d [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -165,7 +151,7 @@ proc pob_scan_domains {} {
   return $d
 }
 
-# Writes the chains as stitched: port, length, and the flops in order.
+# chain report, lengths and flops in order
 proc pob_scan_report {file chains} {
   set block [ord::get_db_block]
   set o [open $file w]

@@ -1,10 +1,3 @@
-# Short excerpt of a sign-off run for the documents (doc/reports/LEVEL/).
-#   tclsh so_excerpt.tcl REPORT.json COMMAND OUT_SIGNOFF OUT_TIMING
-# OUT_SIGNOFF: the verdict, each check's state and, for a check that did not
-# pass, its failing items. OUT_TIMING: the slack of each mode and corner and
-# the main clock, power and IR figures. Each file is headed by the command
-# that made the run and says that this script wrote it. A missing report, a
-# report without verdict or checks, or a missing figure fails (exit 2).
 package require json
 lassign $argv rpt cmd out_so out_tim
 if {![file exists $rpt]} { puts stderr "so_excerpt: no $rpt"; exit 2 }

@@ -1,21 +1,14 @@
-# Helpers shared by the stages of both levels: reading the kit,
-# corners, saving a stage. Inputs from make:
-#   POB_DIR   the level's build folder (build/<level>/base)
-#   POB_SDC   functional constraints
-#   POB_PART  the partition's build folder (top level only: its views)
-
 set ::DIR $::env(POB_DIR)
 file mkdir $::DIR/reports $::DIR/logs
 set_thread_count $::POB(threads)
 source [file dirname [file normalize [info script]]]/../../tools/pnr_hooks.tcl
 
-# Technology, cells of every Vt, the SRAM, and extra LEFs (partition abstract).
+# technology, cells, SRAM and extra LEFs
 proc pob_read_lefs {{extra {}}} {
   foreach lef [concat [pob_lefs] $extra] { read_lef $lef }
 }
 
-# Two corners: ss (setup, SS 0.63 V 100 C) and ff (hold, FF 0.77 V 0 C).
-# Extra Liberty (the partition's views) go into the corner of their name.
+# corners ss (SS 0.63 V 100 C) and ff (FF 0.77 V 0 C), extra Liberty by name
 proc pob_read_corners {{extra {}}} {
   define_corners ss ff
   foreach lib [pob_libs SS] { read_liberty -corner ss $lib }
@@ -23,12 +16,12 @@ proc pob_read_corners {{extra {}}} {
   foreach {corner lib} $extra { read_liberty -corner $corner $lib }
 }
 
-# One corner only (timing views are written one corner a session).
+# one corner, for the timing views
 proc pob_read_corner {corner {extra {}}} {
   foreach lib [concat [pob_libs $corner] $extra] { read_liberty $lib }
 }
 
-# Wire values of the kit, and the routing layers of the level.
+# kit wire values and routing layers
 proc pob_wires {sig_layers clk_layers} {
   source $::POB(plat)/setRC.tcl
   set_routing_layers -signal $sig_layers -clock $clk_layers
@@ -39,16 +32,13 @@ proc pob_constraints {} {
   set_dont_use [pob_dont_use]
 }
 
-# Constraints for the stages from the clock tree on. scan_en is left free
-# (the SDC's POB_SCAN_EN_FREE), so that hold repair sees the shift paths
-# (QN to SI) and the registers behind the clock gates, whose SE the case
-# analysis would hold (closing notes: scan, and asap7). The scan_en port's own
-# paths are cut in the flow only: sign-off holds scan_en constant in both
-# modes (0 in func, 1 in shift), so they are never timed there, and at the
-# functional period they would ask for setup and hold padding on every SE pin.
-# Once the tree stands (built = 1) the SDC's port delays count from the mean
-# clock arrival at the registers (signoff's helper), each corner's as
-# sign-off takes it (pob_port_refs).
+# Stages from the clock tree on leave scan_en free (POB_SCAN_EN_FREE), so
+# that hold repair sees the shift paths (QN to SI) and the registers behind
+# the clock gates (closing notes: scan, and asap7). The scan_en port's own
+# paths are cut in the flow only. Sign-off holds scan_en constant in both
+# modes and never times them, and at the functional period they would ask
+# for padding on every SE pin. Once the tree stands (built = 1) the port
+# delays count from each corner's mean clock arrival, as sign-off takes them.
 proc pob_flow_constraints {{built 0}} {
   set ::clock_tree_built $built
   set ::POB_SCAN_EN_FREE 1
@@ -60,21 +50,20 @@ proc pob_flow_constraints {{built 0}} {
   set_dont_use [pob_dont_use]
 }
 
-# A stage ends by saving its database (the next stage restarts from it).
+# stage database, the next stage's start
 proc pob_save {stage {def 0}} {
   write_db $::DIR/$stage.odb
   if {$def} { write_def $::DIR/$stage.def }
 }
 
-# Key/value lines into a stage's summary.
+# summary key/value lines
 proc pob_summary {file pairs} {
   set o [open $file w]
   foreach {k v} $pairs { puts $o "$k $v" }
   close $o
 }
 
-# Die, macros and routing layers, for the congestion map (flow/common/
-# congestion_map.tcl): what the router had, in the units of the segments.
+# frame for the congestion map, in segment units
 proc pob_congestion_frame {file sig_layers adjust} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -102,15 +91,13 @@ proc pob_congestion_frame {file sig_layers adjust} {
   close $o
 }
 
-# Port delays' reference in a session with ss and ff loaded, as sign-off
-# takes it one corner a session: the register nearest the corner's mean
-# (signoff's helper, at_mean_arrival). Returns {{-clock C -reference_pin P}
-# dmin}: P is the slow corner's register (the larger mean), and dmin the fast
-# corner's register's arrival less P's at the fast corner, in the session's
-# time unit: an input's least delay from P, and an output's, negated. With
-# one corner, or before the tree, the helper's own words and 0.
+# Port delay reference with ss and ff in one session, as sign-off takes it one
+# corner a session (at_mean_arrival). The pin is the slow corner's register
+# nearest its mean, and dmin is the fast corner's register's arrival less
+# that pin's, which the least delays take. With one corner, or before the
+# tree, the helper's own reference and 0 are returned.
 proc pob_port_refs {clock} {
-  # clock arrivals from the router: corner -> {pin time}
+  # clock arrivals from the router, corner -> {pin time}
   set sinks [pnr_clock_sinks $clock]
   if {[dict size $sinks] != 2} { return [list [at_mean_arrival $clock] 0] }
   set means {}
@@ -129,7 +116,7 @@ proc pob_port_refs {clock} {
   set pf [dict get $best $fast]
   set fpins [dict get $sinks $fast]
   set dmin [expr {[dict get $fpins $pf] - [dict get $fpins $ps]}]
-  # Seconds or the session's unit: a clock arrival is under a microsecond.
+  # arrivals under 1e-6 are in seconds
   if {abs($fmean) < 1e-6} { set dmin [sta::time_sta_ui $dmin] }
   set ::pob_port_refs_log($clock) [list slow $slow [get_full_name $ps] fast $fast [get_full_name $pf] dmin $dmin means $means]
   return [list [list -clock $clock -reference_pin $ps] $dmin]

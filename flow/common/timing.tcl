@@ -1,13 +1,8 @@
-# Timing reports of a placed or routed stage, at SS (setup) and FF (hold),
-# with the constraints as read (uncertainty, OCV derates, scan flops, clock
-# gates). Clocks are ideal until the tree is built.
-
-# Worst slack of one class of paths, in ps; "none" if the class is empty.
-# args: -from/-through/-to lists as for report_checks.
+# worst slack of a path class in ps, or none
 proc pob_class_slack {corner delay args} {
   set paths [find_timing_paths {*}$args -path_delay $delay -scenes $corner -group_path_count 1]
   if {[llength $paths] == 0} { return none }
-  # PathEnd slacks are in seconds; reports in ps.
+  # PathEnd slacks are in seconds
   return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
 }
 
@@ -21,7 +16,7 @@ proc pob_sram_pins {pattern} {
   return $pins
 }
 
-# Data pins of the registers of one unit (instance name prefix).
+# register data pins of a unit, by name prefix
 proc pob_unit_data_pins {prefix} {
   set pins {}
   foreach pin [all_registers -data_pins] {
@@ -30,12 +25,7 @@ proc pob_unit_data_pins {prefix} {
   return $pins
 }
 
-# Path classes of the partition (block implementation specification, Known
-# risks): the pointer chase ends at the SRAM address pins, the drain read
-# starts at the SRAM read data, the ingress and credit classes end at those
-# units' registers from other registers (the ingress through the batch
-# table's CAM), the grant and drain wires are the ports that carry them, and
-# port paths are all the rest of the ports.
+# partition path classes (block implementation specification, Known risks)
 proc pob_part_classes {} {
   set addr [pob_sram_pins addr_in*]
   set rd [pob_sram_pins rd_out*]
@@ -53,8 +43,7 @@ proc pob_part_classes {} {
   ]
 }
 
-# Writes the class table and the worst path of each class; returns the pairs
-# for the stage's summary.
+# class table and worst paths, summary pairs
 proc pob_timing_report {stage classes} {
   set dir $::DIR/reports
   set pairs {}
@@ -81,7 +70,7 @@ proc pob_timing_report {stage classes} {
   return $pairs
 }
 
-# Cells by Vt (taps and fill left out), and the SLVT share.
+# cells by Vt, taps and fill left out
 proc pob_vt_share {} {
   array set n {R 0 L 0 SL 0}
   set total 0
@@ -94,9 +83,7 @@ proc pob_vt_share {} {
     vt_L_pct [format %.1f [expr {100.0*$n(L)/$total}]] vt_SL_pct [format %.1f [expr {100.0*$n(SL)/$total}]]]
 }
 
-# Path classes of the top: the drain buses from the partitions into the
-# merge, grants and announcements out to them, the other partition pins, and
-# the top's ports.
+# top path classes
 proc pob_top_classes {} {
   set pp {}
   foreach c [get_cells -quiet -filter "ref_name == pob_part" *] { lappend pp [get_full_name $c] }
