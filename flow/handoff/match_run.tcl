@@ -1,6 +1,3 @@
-# Fails unless a sign-off run was made from this DEF: its report.json must
-# give the DEF's sha256 under the path that the configuration names.
-#   tclsh match_run.tcl REPORT.json NAME_IN_REPORT DEF
 package require json
 
 lassign $argv report name def
@@ -8,6 +5,7 @@ set f [open $report]
 set run [json::json2dict [read $f]]
 close $f
 
+# the report must give the DEF's sha256 under the configuration's path
 set inputs [dict get $run inputs]
 if {![dict exists $inputs $name]} {
   puts stderr "$report: no input $name"

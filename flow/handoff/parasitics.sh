@@ -1,6 +1,4 @@
 #!/bin/bash
-# parasitics.sh CONFIG VARIANT DEF COPY WHOLE OWN PREFIX
-# Prints the sign-off run whose SPEF went to PREFIX_<corner>.spef.
 set -eo pipefail
 
 config=$1 variant=$2 def=$3 copy=$4 whole=$5 own=$6 prefix=$7
@@ -14,6 +12,7 @@ else
   run=$own
 fi
 
+# Only the run's folder goes to stdout, because make keeps it as the stamp.
 for corner in SS TT FF; do
   cp "$run/parasitics/$corner.spef" "${prefix}_$corner.spef"
 done

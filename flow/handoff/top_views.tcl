@@ -1,5 +1,5 @@
-# One corner a session, as for the partition: with several corners loaded,
-# every view takes the slow corner's clock-to-output.
+# One corner a session, as for the partition, because with several corners
+# loaded every view takes the slow corner's clock-to-output.
 source [file dirname [file normalize [info script]]]/../pob_top/setup.tcl
 set_thread_count $::POB(threads)
 
