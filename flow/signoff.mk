@@ -21,9 +21,8 @@ signoff_pass := awk '{ print } /^SIGNOFF / { verdict = $$2 } END { exit verdict 
 # step banners
 quote = '$(subst ','\'',$(1))'
 
-# $(call signoff_step,STEP,COMMAND,DETAIL) tees COMMAND's output to STEP.log
-# and writes STEP.verdict with the log lines that match DETAIL, or with the
-# last lines of a failed step's log
+# step log and verdict, with the log lines that match DETAIL or the tail of
+# a failed step's log
 define signoff_step
 	@echo == $(1): $(call quote,$(2))
 	@log=$(SIGNOFF_LOGS)/$(1).log; \

@@ -1,5 +1,4 @@
-# Entries of the base revision alone (pob_part.toml includes this file).
-# Coverage exclusions: code that no input can reach, by the reasons given.
+# coverage exclusions of the base revision
 
 [[coverage.exclude]]
 module = "pob_drain"

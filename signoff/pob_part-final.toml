@@ -1,5 +1,4 @@
-# Entries of the final revision alone (pob_part.toml includes this file).
-# Coverage exclusions: code that no input can reach, by the reasons given.
+# coverage exclusions of the final revision
 
 [[coverage.exclude]]
 module = "pob_alloc"
@@ -7,9 +6,9 @@ text = ["else if (alloc) nf_vld_q <= 1'b0;"]
 reason = "an allocation that empties the free list: a beat in the write stage has a free block behind it and one more stays unbacked (specification, 5.2; assertion a_kept in pob_credit), so the free list holds two blocks or more when a beat allocates"
 
 # The final revision keeps the base's outline, ports and pins (block
-# implementation specification, Final drop). The start is the base's routed
-# layout, which make part-route VARIANT=base rebuilds (make part-signoff
-# VARIANT=base for the signed-off one, whose pins and outline are the same).
+# implementation specification, Final drop). Its start is the base's routed
+# layout, which make part-route VARIANT=base rebuilds with the pins and
+# outline of the signed-off one.
 [frozen]
 start = "build/pob_part/base/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -1,6 +1,3 @@
-# Thunersee-POB partition (pob_part), as implemented. Limits: the locked
-# pob_part.limits.toml (block implementation specification). The port budgets
-# below are the project's own (port budgets document).
 include = ["signoff/pob_part.limits.toml", "signoff/pob_part-$variant.toml"]
 name = "pob_part-$variant"
 design = "designs/pob_part-$variant.json"
@@ -13,7 +10,7 @@ synth = "build/pob_part/$variant/synth.v"
 def = "build/pob_part/$variant/final.def"
 gds = "build/pob_part/$variant/final.gds"
 
-# One SDC serves both modes; signoff sets SIGNOFF_MODE.
+# one SDC for both modes, sign-off sets SIGNOFF_MODE
 [[mode]]
 name = "func"
 sdc = ["flow/pob_part/func.sdc"]
@@ -25,10 +22,9 @@ sdc = ["flow/pob_part/func.sdc"]
 [[macro]]
 name = "fakeram_256x128"           # u_b0_lo, u_b0_hi, u_b1_lo, u_b1_hi
 
-# Partition port budgets (port budgets document): every port is registered at
-# the edge, so the partition owns 250 ps of the cycle at each port in
-# functional mode and 2,500 ps in shift; the delay outside counts from the mean
-# clock arrival at its registers.
+# partition port budgets (port budgets document)
+# Every port is registered at the edge, so the partition owns 250 ps of the
+# cycle at each port (2,500 ps in shift), counted from the mean clock arrival.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -56,24 +52,24 @@ name = ["scan_out", "gc_crd", "drn_vld", "drn_data", "drn_sb", "sts_beat", "sts_
 modes = ["shift"]
 output_ns = [0.0, 7.47]
 
-# Scan: flops are swapped and chains stitched in layout; the RTL has the ports,
-# outputs tied low (project specification, section Scan chains).
+# Scan flops and chains are inserted in layout, and the RTL has the ports
+# with outputs tied low (project specification, section Scan chains).
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; scan_en is 0 in functional mode"
 
-# DR-10: each level is held to its share of the 2.5% static drop per rail
-# (project specification, section Power and IR drop): 1.5% inside the
-# partition, 1.0% for the top's grid.
-# The locked limit stays 2.5%; this goal is the project's own bar.
+# DR-10 (project specification, section Power and IR drop)
+# Each level is held to its share of the 2.5% static drop per rail, 1.5%
+# inside the partition and 1.0% for the top's grid. The locked limit stays
+# 2.5%.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
 
-# Coverage exclusions: code that no input can reach, by the reasons given
-# (the mutants check still draws from this logic).
+# coverage exclusions, unreachable code
+# The mutants check still draws from this logic.
 [[coverage.exclude]]
 module = "pob_drain"
 text = ["default: st_q <= IDLE;"]

@@ -1,5 +1,4 @@
-# Entries of the final revision alone (pob_top.toml includes this file).
-# Coverage exclusions: code that no input can reach, by the reasons given.
+# coverage exclusions of the final revision
 
 [[coverage.exclude]]
 module = "pob_alloc"

@@ -1,5 +1,3 @@
-# Thunersee-POB top (pob_top), as implemented. Limits: the locked
-# pob_top.limits.toml (block implementation specification).
 include = ["signoff/pob_top.limits.toml", "signoff/pob_top-$variant.toml"]
 name = "pob_top-$variant"
 design = "designs/pob_top-$variant.json"
@@ -13,7 +11,7 @@ synth = "build/pob_top/$variant/synth.v"
 def = "build/pob_top/$variant/final.def"
 gds = "build/pob_top/$variant/final.gds"
 
-# One SDC serves both modes; signoff sets SIGNOFF_MODE.
+# one SDC for both modes, sign-off sets SIGNOFF_MODE
 [[mode]]
 name = "func"
 sdc = ["flow/pob_top/func.sdc"]
@@ -25,17 +23,17 @@ sdc = ["flow/pob_top/func.sdc"]
 [[macro]]
 name = "fakeram_256x128"           # inside each partition
 
-# The partition, hardened once and placed eight times (u_part0 to u_part7).
-# Its views come from the partition's own run of the same revision.
+# The partition is hardened once and placed eight times (u_part0 to u_part7),
+# with views from its own run of the same revision.
 [[macro]]
 name = "pob_part"
 lef = "build/pob_part/$variant/pob_part.lef"
 gds = "build/pob_part/$variant/final.gds"
 lib = { slow = "$part_views/pob_part_SS.lib", typical = "$part_views/pob_part_TT.lib", fast = "$part_views/pob_part_FF.lib" }
 
-# Port budgets that the requirements leave open (port budgets document): scan
-# ports in functional mode as the other south-edge ports, 500 ps; every port in
-# shift mode half the 10 ns period. They count from the mean clock arrival.
+# port budgets that the requirements leave open (port budgets document)
+# Scan ports in functional mode get 500 ps like the other south-edge ports,
+# and every port in shift gets half the 10 ns period.
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func"]
@@ -48,59 +46,60 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Crossings (project specification, sections 9.1, 11 and pob_regs).
-# rst_n is asynchronous at the pin: two flops synchronise it in each domain
-# (rs_c on clk, rs_r on reg_clk).
+# crossings (project specification, sections 9.1, 11 and pob_regs)
+# rst_n is asynchronous at the pin, and two flops synchronise it in each
+# domain (rs_c on clk, rs_r on reg_clk).
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "outside pin, asynchronous; two flops in each domain, rs_c on clk and rs_r on reg_clk"
 
-# Register port, reg_clk to clk: the request toggle through req_s1 and req_s2.
+# request toggle, reg_clk to clk (req_s1, req_s2)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_tgl"]
 reason = "request toggle of the register port, into clk through two flops"
 
-# Register port, clk to reg_clk: the acknowledge toggle through ack_s1 and ack_s2.
+# acknowledge toggle, clk to reg_clk (ack_s1, ack_s2)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_tgl"]
 reason = "acknowledge toggle of the register port, into reg_clk through two flops"
 
-# The request fields stay stable from before the toggle until the acknowledge;
-# clk reads them only on the access cycle that the synchronised toggle gives.
+# The request fields stay stable from before the toggle until the
+# acknowledge, and clk reads them only on the access cycle that the
+# synchronised toggle gives.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.f_wr", "u_regs.f_addr", "u_regs.f_wdata"]
 reason = "request fields held in reg_clk registers, read in clk only on the access cycle of the synchronised request toggle"
 
-# The read data is held in a clk register from the access on; reg_clk loads
-# reg_rdata from it only on the synchronised acknowledge toggle.
+# The read data is held in a clk register from the access on, and reg_clk
+# loads reg_rdata from it only on the synchronised acknowledge toggle.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rd_hold"]
 reason = "read data held in a clk register, loaded into reg_rdata only on the synchronised acknowledge toggle"
 
-# Scan: flops are swapped and chains stitched in layout; the RTL has the ports,
-# outputs tied low (project specification, section Scan chains).
+# Scan flops and chains are inserted in layout, and the RTL has the ports
+# with outputs tied low (project specification, section Scan chains).
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; scan_en is 0 in functional mode"
 
-# Coverage exclusions: code that no input can reach, by the reasons given
-# (the mutants check still draws from this logic).
+# coverage exclusions, unreachable code
+# The mutants check still draws from this logic.
 [[coverage.exclude]]
 module = "pob_drain"
 text = ["default: st_q <= IDLE;"]
 reason = "st_q holds one of five state codes from reset on; no input leads to the three unused codes"
 
-# DR-10: each level is held to its share of the 2.5% static drop per rail
-# (project specification, section Power and IR drop): 1.5% inside the
-# partition, 1.0% for the top's grid.
-# The locked limit stays 2.5%; this goal is the project's own bar.
+# DR-10 (project specification, section Power and IR drop)
+# Each level is held to its share of the 2.5% static drop per rail, 1.5%
+# inside the partition and 1.0% for the top's grid. The locked limit stays
+# 2.5%.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
