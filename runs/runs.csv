@@ -42,3 +42,11 @@ top_route_ndr_wide,2026-12-24,7878f25,pob_top,route (0.16 um trunk rule),,,,38,1
 top_route_planned,2026-12-24,7878f25,pob_top,route (sign-off timing before the ECO),45.3,0.0,-13.0,25,0,,runs/top_eco_clock.rst
 top_eco1,2026-12-24,8ca1323,pob_top,eco round 1 (sign-off timing),-15.7,,13.5,,0,,runs/top_eco_clock.rst
 top_final_signoff,2026-12-24,3fd3107,pob_top,signoff (whole; ECO 3),-7.7,-7.7,,25,,,runs/top_eco_clock.rst
+top-base-p1,2026-12-24,b682ab2,pob_top,route (clusters balanced on global routes; sign-off timing),8.8,0.0,4.1,36,0,176366.2,runs/top_grt_balance.rst
+top-base-p2,2026-12-24,b682ab2,pob_top,eco (clock kept; sign-off timing),18.0,0.0,15.1,,0,176366.2,runs/top_grt_balance.rst
+top-base-p3,2026-12-24,b682ab2,pob_top,eco (clock balanced on sign-off wires; sign-off timing),33.4,0.0,15.1,,0,176366.2,runs/top_grt_balance.rst
+top-flat-base-p3,2026-12-24,b682ab2,block,flat (after the ECO with clock balance),59.0,0.0,7.4,,,176366.2,runs/top_grt_balance.rst
+top-final-p1,2026-12-24,b682ab2,pob_top,route (final revision; sign-off timing),13.3,0.0,10.8,75,0,176366.2,runs/top_grt_balance.rst
+top-flat-final-p1,2026-12-24,b682ab2,block,flat (final revision before its ECO),14.3,0.0,-14.5,,,176366.2,runs/top_grt_balance.rst
+top-final-p2,2026-12-24,b682ab2,pob_top,eco (final revision; clock balanced on sign-off wires; sign-off timing),17.6,0.0,13.2,,0,176366.2,runs/top_grt_balance.rst
+top-flat-final-p2,2026-12-24,b682ab2,block,flat (final revision after its ECO),17.7,0.0,8.0,,,176366.2,runs/top_grt_balance.rst
