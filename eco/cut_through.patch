@@ -1,17 +1,7 @@
 diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
 --- a/pob_alloc/pob_alloc.sv
 +++ b/pob_alloc/pob_alloc.sv
-@@ -12,6 +12,9 @@
- // Link table, one entry a block: next block (7), bank of each beat in write
- // order (4 order bits), beats - 1 (2), EOP flags (4). Two clock gates an
- // entry: one for next, one for the body.
-+//
-+// In the final revision the drain can release two blocks in one cycle, when
-+// a bypassed EOB beat opens a block.
- module pob_alloc import pob_pkg::*; (
-   input  logic            clk,
-   input  logic            rst,       // synchronised reset, high active
-@@ -23,6 +26,8 @@
+@@ -9,6 +9,8 @@
    // release by the drain (registered there)
    input  logic            rel_vld,
    input  logic [BLKW-1:0] rel_blk,
@@ -20,7 +10,7 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
    // link writes by the write stage (W1)
    input  logic            lk_new,    // open block nf with its first beat
    input  logic            lk_app,    // append a beat to block lk_tb at lk_pos
-@@ -36,7 +41,13 @@
+@@ -22,7 +24,13 @@
    output logic [BLKW-1:0] lr_next,
    output logic [3:0]      lr_ob,
    output logic [1:0]      lr_cnt,    // beats - 1
@@ -35,7 +25,7 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
  );
  
    // free list
-@@ -70,7 +81,7 @@
+@@ -57,7 +65,7 @@
    assign take = (~nf_vld_q | alloc) & ff_any;
  
    logic fl_en, fl_gclk;
@@ -44,7 +34,7 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
    pob_cg u_cg_fl (.clk(clk), .en(fl_en), .rst(rst), .scan_en(scan_en), .gclk(fl_gclk));
  
    always_ff @(posedge fl_gclk) begin
-@@ -81,13 +92,14 @@
+@@ -68,13 +76,14 @@
        cnt_q    <= 8'(NBLK);
      end else begin
        for (int b = 0; b < NBLK; b++) begin
@@ -62,7 +52,7 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
      end
    end
  
-@@ -139,6 +151,11 @@
+@@ -124,6 +133,11 @@
    assign lr_cnt  = lt_cnt[lr_idx];
    assign lr_eop  = lt_eop[lr_idx];
  
@@ -72,17 +62,15 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
 +  assign lc_eop  = lt_eop[lc_idx];
 +
    // assertions
-   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-   // and is read by them alone (synthesis drops it). A pattern, not one bit,
-@@ -155,6 +172,14 @@
+   // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+   // one flag bit can start at 1 in gate-level runs from a random state
+@@ -136,6 +150,12 @@
    a_no_double_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
      rel_vld |-> (!fmap_q[rel_blk] && !(nf_vld_q && nf_q == rel_blk)))
      else $error("pob_alloc: block %0d released while free", rel_blk);
 +  a_no_double_free2: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 +    rel2_vld |-> (!fmap_q[rel2_blk] && !(nf_vld_q && nf_q == rel2_blk) && !(rel_vld && rel_blk == rel2_blk)))
 +    else $error("pob_alloc: block %0d released while free or twice", rel2_blk);
-+  // Only the owner writes a block: an append or a link goes to a block that
-+  // is not free.
 +  a_write_owned: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 +    (lk_app || lk_lnk) |-> (!fmap_q[lk_tb] && !(nf_vld_q && nf_q == lk_tb)))
 +    else $error("pob_alloc: block %0d written while free", lk_tb);
@@ -92,7 +80,7 @@ diff -ruN a/pob_alloc/pob_alloc.sv b/pob_alloc/pob_alloc.sv
 diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
 --- a/pob_btab/pob_btab.sv
 +++ b/pob_btab/pob_btab.sv
-@@ -23,8 +23,6 @@
+@@ -11,8 +11,6 @@
    output logic [NB-1:0][SEQW-1:0]  tab_seq,
    output logic [NB-1:0]            tab_open,
    output logic [NB-1:0]            ou_oh,     // oldest unfinished, one-hot
@@ -101,7 +89,7 @@ diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
    // from ingress I1
    input  logic                     i1_vld,    // a beat is in ingress I1
    input  logic                     fin_vld,   // an EOB beat is accepted
-@@ -45,8 +43,10 @@
+@@ -33,8 +31,10 @@
    input  logic [BLKW-1:0]          tw_hd,     // head, taken when the entry has no block
    input  logic                     tw_eob,
    // drain head
@@ -112,7 +100,7 @@ diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
    output logic [SEQW-1:0]          dh_seq,
    output logic [BLKW-1:0]          dh_head,
    output logic [BLKW-1:0]          dh_tail,
-@@ -201,16 +201,16 @@
+@@ -186,16 +186,16 @@
    // views
    assign tab_seq  = seq_q;
    assign tab_open = vld_q & ~fin_q;
@@ -131,11 +119,11 @@ diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
    assign dh_seq  = seq_q[dh_q];
    assign dh_head = hd_q[dh_q];
    assign dh_tail = tb_q[dh_q];
-@@ -226,8 +226,9 @@
+@@ -209,8 +209,9 @@
    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
      ann |-> !vld_q[at_q])
      else $error("pob_btab: announcement into a full table");
-+  // A bypassed EOB beat frees its entry on the edge that sets cmp.
++  // a bypassed EOB beat frees its entry on the edge that sets cmp
    a_free_done: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 -    dh_free |-> (vld_q[dh_q] && cmp_q[dh_q]))
 +    dh_free |-> (vld_q[dh_q] && (cmp_q[dh_q] || (tw_vld && tw_idx == dh_q && tw_eob))))
@@ -145,33 +133,7 @@ diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
 diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 --- a/pob_credit/pob_credit.sv
 +++ b/pob_credit/pob_credit.sv
-@@ -1,5 +1,6 @@
--// Credit manager: general and reserved credits, reserve floor, truncation.
--// Project specification, sections 5.2 to 5.4 and pob_credit.
-+// Credit manager: general and reserved credits and the reserve floor.
-+// Project specification, sections 5.2, pob_credit and Final revision:
-+// cut-through.
- //
- // avail = free - out_g - out_r - 1 - pend is the number of free blocks that
- // back no credit. pend counts the beats in the write stage (W0, W1), which
-@@ -9,13 +10,9 @@
- //   general:  out_g < CRD_GEN and, after both pulses, avail >= R + CRD_RSV - out_r,
- //             which reduces to free - pend - out_g >= R + CRD_RSV + 2.
- // Counts are those at the start of the cycle; returns of the same cycle count
--// from the next (conservative).
--//
--// Truncation of the oldest unfinished batch H starts when H is the drain head
--// and holds the grant, avail <= 0, out_r = 0, and no beat is in I0, W0 or W1.
--// While it lasts, one reserved credit at a time goes out, backed by the kept
--// block; ingress discards H's beats but its EOB. H's EOB ends it; the kept
--// block may then be in use until H has drained (kept_q).
-+// from the next (conservative). The final revision has no truncation: the
-+// head batch streams and its blocks come back as they are read, so the kept
-+// block stays unused.
- module pob_credit import pob_pkg::*; (
-   input  logic            clk,
-   input  logic            rst,
-@@ -27,19 +24,11 @@
+@@ -9,19 +9,11 @@
    // store state
    input  logic [7:0]      free_cnt,
    input  logic [1:0]      pend,
@@ -192,16 +154,17 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
  );
  
    // ports
-@@ -52,47 +41,33 @@
+@@ -34,9 +26,7 @@
  
    // counts
    logic [4:0] out_g, out_r;
 -  logic       trunc_q, kept_q;
    logic [1:0] crd_q;
--  logic [1:0] done_d;   // dh_done, delayed until its block release counts in free
+-  logic [1:0] done_d;   // dh_done, delayed until its block counts in free
  
-   // free - pend - out_g, and minus out_r: 10-bit signed.
-   logic signed [9:0] fpg, fpgr;
+   // issue
+   // the counts are those at the start of the cycle, and a return counts from
+@@ -45,38 +35,26 @@
    assign fpg  = $signed({2'b0, free_cnt}) - $signed({8'b0, pend}) - $signed({5'b0, out_g});
    assign fpgr = fpg - $signed({5'b0, out_r});   // avail + 1
  
@@ -244,15 +207,13 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 -  assign trunc    = trunc_q;
  
    // assertions
-   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-@@ -102,21 +77,18 @@
+   // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+@@ -84,20 +62,17 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);
--  // Every outstanding credit and staged beat has a free block behind it; the
--  // kept block is the only slack that truncation may spend.
-+  // Every outstanding credit and staged beat has a free block behind it, and
-+  // the kept block is never spent.
+-  // only truncation may spend the kept block
++  // without truncation the kept block is never spent
    a_backed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
      fpgr >= 10'sd0)
      else $error("pob_credit: credits over-commit the store (free %0d, pend %0d, out_g %0d, out_r %0d)",
@@ -274,41 +235,7 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 --- a/pob_drain/pob_drain.sv
 +++ b/pob_drain/pob_drain.sv
-@@ -1,30 +1,6 @@
--// Drain: grant, pointer chase, read issue, sideband, output register.
--// Project specification, sections 6, 7 and pob_drain.
--//
--// The drain reads the drain-head batch in write order, one beat a cycle,
--// once it is complete (base revision) and granted with its seq.
--//
--// Pointer chase in one cycle, no multicycle path: the address of the next
--// read is a register (rd_bank, rd_row), built in the cycle before from
--// registers alone. The link entry of the current block (cur_*) and of the
--// next one (nx_*) sit in registers; nx_* is prefetched through the link
--// table's read port from pf (the current block's next) while the current
--// block is read. A closed block holds at least 2 beats, so the prefetch has
--// landed before the chase leaves the block. The bank of a cycle's read
--// (rd_bank) is thus decided the cycle before, and the write stage steers by
--// it (DR-1).
--//
--// Preparation of a batch: IDLE (dh complete) -> P1 (read the head block's
--// link entry) -> P2 (read the next block's) -> ARM (wait for the grant) ->
--// ACT. A grant that arrives in ARM starts the read in the same cycle from the
--// grant's input register, so the first address is clocked into the SRAM at
--// E2 (project specification, section Latency and throughput).
--//
--// Final revision (cut-through): the head batch streams while it is written.
--// ARM then starts before cmp, the chase stops at the written tail instead of
--// at the last beat, and the bypass from the write stage's W1 register enters
--// the output register's data mux (rd_data below) when the store holds none
--// of the batch.
-+// Drain: grant, pointer chase, read issue, bypass, sideband, output register.
-+// Project specification, sections 6, 7, pob_drain and Final revision:
-+// cut-through.
- module pob_drain import pob_pkg::*; (
-   input  logic            clk,
-   input  logic            rst,
-@@ -40,20 +16,37 @@
+@@ -13,20 +13,37 @@
    // drain head of the table
    input  logic            dh_vld,
    input  logic            dh_cmp,
@@ -349,7 +276,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    // store read port
    output logic            rd_fire,
    output logic            rd_bank,
-@@ -79,124 +72,228 @@
+@@ -52,129 +69,227 @@
  
    logic            gv_q;           // a grant is held
    logic [SEQW-1:0] gs_q;           // its seq
@@ -380,6 +307,8 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 -  logic            eop_q;          // its EOP flag
 -
 -  // control
+-  // a grant that arrives in ARM starts the read from the grant's input
+-  // register, to clock the first address into the SRAM at E2
 -  logic start, fire, done, sw;
 -  assign start = (st_q == ARM) & ~stop_r &
 -                 ((gv_q & (gs_q == b_seq)) | (gnt & (gnt_seq_r == b_seq)));
@@ -422,10 +351,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    assign lr_idx = pf;
 +  assign lc_idx = a_blk;
  
--  // Next position inside the block: j + 1, its bank, its slot (0 or 1: the
--  // number of earlier beats of the block in that bank), end of block, EOP.
-+  // Next position inside the block: j + 1, its bank and its slot (0 or 1:
-+  // the number of earlier beats of the block in that bank).
+   // next position in the block
    logic [1:0] j1;
 -  logic       ob1, slot1, eblk1, eop1;
 +  logic       ob1, slot1;
@@ -438,9 +364,8 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
        if (2'(i) < j1 && cur_ob[i] == ob1) slot1 = 1'b1;
 -    eblk1 = (j1 == cur_cnt);
 -    eop1  = cur_eop[j1];
-   end
- 
--  // The chase registers: one gate, open while a batch is prepared or read.
++  end
++
 +  // copies merged with W1's write of this cycle
 +  logic [3:0]      c_ob, c_eop, m_ob, m_eop, n_ob, n_eop, e_ob, e_eop;
 +  logic [1:0]      c_cnt, m_cnt, n_cnt;
@@ -476,10 +401,11 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +      m_next = w1_blk;
 +      n_next = w1_blk;
 +    end
-+  end
-+
-+  // The chase registers: one gate, open while a batch is prepared, while it
-+  // is sent and while W1 writes it.
+   end
+ 
+   // pointer chase
+   // the next address is built from registers alone in the cycle before, and
+   // the write stage steers by rd_bank (DR-1)
    logic ch_en, ch_gclk;
 -  assign ch_en = (st_q == IDLE) | (st_q == P1) | (st_q == P2) | fire;
 +  assign ch_en = ~run | send | w1_head;
@@ -510,7 +436,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 -          eop_q    <= lr_eop[0];
 -          st_q     <= P2;
 -        end
--        P2: st_q <= ARM;               // nx lands (see below)
+-        P2: st_q <= ARM;               // nx lands
 -        ARM, ACT: if (fire) begin
 -          if (done) begin
 -            st_q <= IDLE;
@@ -548,7 +474,6 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
      end
    end
  
--  // Prefetch: nx takes the link entry of pf every cycle of P2, ARM and ACT.
 +  // batch
 +  always_ff @(posedge ch_gclk) begin
 +    if (st_q == IDLE) begin
@@ -634,16 +559,17 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +    end
 +  end
 +
-+  // Prefetch: nx takes the link entry of pf, merged with W1's write, in
-+  // every cycle from P1 on. When pf becomes the block that W1 opens, nx
-+  // takes W1's beat instead, because the link read is of the old pf. After
-+  // the cursor moves into pf, nx is right one cycle later, and a closed block
-+  // holds at least 2 beats, so it has landed before the cursor leaves again.
+   // prefetch
+-  // a closed block holds at least 2 beats, which gives nx a cycle to land
+-  // before the chase leaves the block
++  // nx takes W1's beat when pf becomes the block that W1 opens, because the
++  // link read is still of the old pf. A closed block holds at least 2 beats,
++  // which gives nx a cycle to land before the cursor leaves the block.
    logic nx_en, nx_gclk;
 -  assign nx_en = (st_q == P2) | (st_q == ARM) | (st_q == ACT);
 +  assign nx_en = (st_q != IDLE);
    pob_cg u_cg_nx (.clk(clk), .en(nx_en), .rst(rst), .scan_en(scan_en), .gclk(nx_gclk));
-   always_ff @(posedge nx_gclk) begin   // the gate is the load enable
+   always_ff @(posedge nx_gclk) begin
 -    nx_next <= lr_next;
 -    nx_ob   <= lr_ob;
 -    nx_cnt  <= lr_cnt;
@@ -659,7 +585,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    assign rd_bank = rb_q;
    assign rd_row  = rr_q;
    assign dh_free = done;
-@@ -204,40 +301,55 @@
+@@ -182,40 +297,54 @@
    // grant holder
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -674,13 +600,12 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    end
    logic gs_gclk;
    pob_cg u_cg_gs (.clk(clk), .en(gnt), .rst(rst), .scan_en(scan_en), .gclk(gs_gclk));
-   always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;   // the gate is the load enable
+   always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;
 -  assign dh_granted = dhg_q;
  
 -  // release and read in flight
 -  logic            p_vld, p_bank;
-+  // releases: the cursor's block when the cursor leaves it or at EOB, and
-+  // the block that a bypassed EOB beat opens
++  // a bypassed EOB beat can open a block, which is released at once
 +  logic rel1, rel2;
 +  assign rel1 = cb & (r_pf | to_w1 | done);
 +  assign rel2 = byp & w1_eob & w1_new;
@@ -710,7 +635,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +  logic pr_en, pr_gclk;
 +  assign pr_en = rd_go | w1_head;
 +  pob_cg u_cg_pr (.clk(clk), .en(pr_en), .rst(rst), .scan_en(scan_en), .gclk(pr_gclk));
-   always_ff @(posedge pr_gclk) begin   // the gate is the load enable
+   always_ff @(posedge pr_gclk) begin
 -    rel_blk <= a_blk;
 -    p_bank  <= rb_q;
 -    p_sb    <= {last_q, eop_q, b_seq};
@@ -725,29 +650,28 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +  logic byp_gclk;
 +  logic [DW-1:0] byp_q;
 +  pob_cg u_cg_byp (.clk(clk), .en(byp), .rst(rst), .scan_en(scan_en), .gclk(byp_gclk));
-+  always_ff @(posedge byp_gclk) byp_q <= w1_data;   // the gate is the load enable
++  always_ff @(posedge byp_gclk) byp_q <= w1_data;
 +
    // output register
    always_ff @(posedge clk) begin
      if (rst) drn_vld <= 1'b0;
-@@ -246,7 +358,7 @@
+@@ -224,7 +353,7 @@
    logic o_gclk;
    pob_cg u_cg_o (.clk(clk), .en(p_vld), .rst(rst), .scan_en(scan_en), .gclk(o_gclk));
-   always_ff @(posedge o_gclk) begin    // the gate is the load enable
+   always_ff @(posedge o_gclk) begin
 -    drn_data <= rd_data;
 +    drn_data <= p_byp ? byp_q : rd_data;
      drn_sb   <= p_sb;
    end
  
-@@ -258,11 +370,59 @@
+@@ -234,11 +363,58 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);
 -  a_chase_two_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 -    sw |-> (a_j != 2'd0))
 +
-+  // Checker state: nx_ok_q, nx holds the link entry of pf; sent_q, the
-+  // beats of the cursor's block sent so far.
++  // checker state
 +  logic       nx_ok_q;
 +  logic [2:0] sent_q;
 +  always_ff @(posedge clk) begin
@@ -804,19 +728,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
 --- a/pob_part/pob_part.sv
 +++ b/pob_part/pob_part.sv
-@@ -3,8 +3,9 @@
- //
- // Units: pob_ingress (I0 port register, I1 lookup and class), pob_wstage
- // (W0, W1 staging and bank steering), pob_btab (open-batch table), pob_alloc
--// (free list and link table), pob_credit (credits, reserve, truncation),
--// pob_drain (grant, chase, output register), pob_store (SRAM pin steering).
-+// (free list and link table), pob_credit (credits and reserve),
-+// pob_drain (grant, chase, bypass, output register), pob_store (SRAM pin
-+// steering).
- // The four SRAMs stand here: u_b0_lo, u_b0_hi, u_b1_lo, u_b1_hi.
- //
- // Every input goes into a flop before any logic; every output comes from a
-@@ -51,8 +52,8 @@
+@@ -37,8 +37,8 @@
    // nets
    logic [NB-1:0][SEQW-1:0] tab_seq;
    logic [NB-1:0]           tab_open, ou_oh, fin_oh;
@@ -827,7 +739,7 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
    logic                    w_vld, w_eob, w_eop;
    logic [IW-1:0]           w_idx;
    logic [DW-1:0]           w_data;
-@@ -61,13 +62,17 @@
+@@ -47,13 +47,17 @@
    logic [BLKW-1:0]         tr_tb, tw_tb, tw_hd;
    logic [1:0]              tr_u0, tr_u1, tw_u0, tw_u1;
    logic                    tr_has, tw_vld, tw_eob;
@@ -848,11 +760,11 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
    logic [SEQW-1:0]         dh_seq;
    logic [BLKW-1:0]         dh_head, dh_tail;
    logic                    rd_fire, rd_bank, rp_bank, wr_en, wr_bank;
-@@ -78,11 +83,12 @@
+@@ -64,11 +68,12 @@
    logic [127:0]            wd_lo, wd_hi, b0_lo_rd, b0_hi_rd, b1_lo_rd, b1_hi_rd;
  
    // units
-+  // The final revision has no truncation, so ingress never discards.
++  // ingress never discards, because the final revision has no truncation
    pob_ingress #(.IW(IW)) u_ingress (
      .clk, .rst, .scan_en,
      .gc_vld, .gc_data, .gc_sb,
@@ -862,7 +774,7 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
      .fin_vld, .fin_oh, .h_eob,
      .w_vld, .w_idx, .w_eob, .w_eop, .w_data, .i0_busy,
      .sts_beat, .sts_drop, .sts_trunc
-@@ -96,42 +102,46 @@
+@@ -82,42 +87,46 @@
      .tw_vld, .tw_idx, .tw_tb, .tw_u0, .tw_u1, .tw_hd, .tw_eob,
      .nf, .alloc, .lk_new, .lk_app, .lk_lnk, .lk_tb, .lk_pos, .lk_bank, .lk_eop,
      .rd_fire, .rd_bank,
@@ -921,7 +833,7 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
 diff -ruN a/pob_regs/pob_regs.sv b/pob_regs/pob_regs.sv
 --- a/pob_regs/pob_regs.sv
 +++ b/pob_regs/pob_regs.sv
-@@ -33,7 +33,7 @@
+@@ -25,7 +25,7 @@
    input  logic                  ev_beat_out,
    input  logic                  ev_stall
  );
@@ -929,40 +841,26 @@ diff -ruN a/pob_regs/pob_regs.sv b/pob_regs/pob_regs.sv
 +  localparam logic [31:0] ID_VAL = 32'h0B0B_0002;   // block id, final revision
  
    // reg_clk side
-   logic        busy;        // a request is out, its acknowledge not back
+   // the request fields stay stable from before the toggle until the
 diff -ruN a/pob_wstage/pob_wstage.sv b/pob_wstage/pob_wstage.sv
 --- a/pob_wstage/pob_wstage.sv
 +++ b/pob_wstage/pob_wstage.sv
-@@ -10,10 +10,9 @@
- // new block when its batch has none or the tail block's two slots in its bank
- // are used. A write never waits.
- //
--// Final revision (cut-through): the write-to-read bypass of the head batch
--// leaves from here. It taps W1 (w1_data, with its batch and position) into
--// the drain's output register when the store holds none of the head batch;
--// the tap goes beside wr_data below.
-+// Final revision (cut-through): the drain follows the writes of the
-+// drain-head batch from W1. It takes the store write port and w1_head, a
-+// compare of W1's entry with the drain head, both registers.
- module pob_wstage import pob_pkg::*; #(
-   parameter int IW = (NB > 1) ? $clog2(NB) : 1
- ) (
-@@ -54,6 +53,9 @@
+@@ -38,6 +38,9 @@
    // drain's read this cycle
    input  logic            rd_fire,
    input  logic            rd_bank,
-+  // drain head, for the drain's view of W1
++  // drain head
 +  input  logic [IW-1:0]   dh_idx,
 +  output logic            w1_head,
    // store write port
    output logic            wr_en,
    output logic            wr_bank,
-@@ -158,6 +160,8 @@
+@@ -143,6 +146,8 @@
  
    assign pend = {1'b0, w0_vld} + {1'b0, w1_vld};
  
 +  assign w1_head = w1_vld & (w1_idx == dh_idx);
 +
    // assertions
-   // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-   // and is read by them alone (synthesis drops it). A pattern, not one bit,
+   // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+   // one flag bit can start at 1 in gate-level runs from a random state

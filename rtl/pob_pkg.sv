@@ -1,10 +1,8 @@
-// Thunersee-POB package: sizes and parameters shared by both levels.
-// Project specification, section 2. NB is set from the first synthesis.
 package pob_pkg;
-  parameter int NB      = 48;            // open batches per cluster (16 to 48): nearest 21,000 cells (README, Sizing)
+  parameter int NB      = 48;            // open batches per cluster (16 to 48)
   parameter int SEQW    = 14;            // sequence-number bits
   parameter int DW      = 256;           // data bits a beat
-  parameter int SBW     = 16;            // sideband bits: {eob, eop, seq}
+  parameter int SBW     = 16;            // sideband {eob, eop, seq}
   parameter int BEATW   = DW + SBW;      // 272
   parameter int NPART   = 8;             // partitions and clusters
   parameter int CLW     = 3;             // cluster-id bits
@@ -18,6 +16,6 @@ package pob_pkg;
   parameter int CRD_GEN = 16;            // most general credits outstanding
   parameter int FIFO_DEPTH = 128;        // assignment FIFO entries
   parameter int S       = 4;             // scan chains a partition (DR-9)
-  parameter int NT      = 8;             // scan chains of the top's own flops: 7 on clk, 1 on reg_clk
+  parameter int NT      = 8;             // top chains, 7 on clk and 1 on reg_clk
   parameter int NC      = NPART*S + NT;  // scan ports of the top
 endpackage

@@ -1,17 +1,3 @@
-// Allocator: free list of the 128 blocks and the link table, both in flops.
-// Project specification, sections 7 and pob_alloc.
-//
-// Free list: a bitmap of free blocks with a registered next-free block (nf).
-// The bitmap leaves out the block held in nf. Each cycle one block may be
-// allocated (nf is taken) and one released (its bit is set). nf is refilled
-// from the first set bit of the bitmap register, so the allocation path is a
-// register and the search runs from registers alone. Cost: 128 bitmap flops,
-// 8 flops of nf, and a 7-level find-first tree (a FIFO of block numbers would
-// take 896 flops).
-//
-// Link table, one entry a block: next block (7), bank of each beat in write
-// order (4 order bits), beats - 1 (2), EOP flags (4). Two clock gates an
-// entry: one for next, one for the body.
 module pob_alloc import pob_pkg::*; (
   input  logic            clk,
   input  logic            rst,       // synchronised reset, high active
@@ -45,7 +31,7 @@ module pob_alloc import pob_pkg::*; (
   logic            nf_vld_q;
   logic [7:0]      cnt_q;
 
-  // First set bit of the bitmap: a balanced tree, 7 levels of 2:1 choice.
+  // first free block
   logic [BLKW-1:0] ff;
   logic            ff_any;
   always_comb begin : ffs_tree
@@ -65,7 +51,8 @@ module pob_alloc import pob_pkg::*; (
     ff_any = a[0];
   end
 
-  // nf is refilled when empty or taken; the bitmap gives up that block.
+  // nf is refilled from the bitmap register, to keep the search off the
+  // allocation path
   logic take;
   assign take = (~nf_vld_q | alloc) & ff_any;
 
@@ -100,7 +87,7 @@ module pob_alloc import pob_pkg::*; (
   logic [NBLK-1:0][1:0]      lt_cnt;
   logic [NBLK-1:0][3:0]      lt_eop;
 
-  // Positions written: all on a new block (only position 0 counts), else one.
+  // a new block writes every position, of which only position 0 counts
   logic [3:0] posm;
   logic [1:0] cnt_new;
   assign posm    = lk_new ? 4'b1111 : (4'b0001 << lk_pos);
@@ -115,9 +102,7 @@ module pob_alloc import pob_pkg::*; (
     assign wr_bd = (lk_new & (nf_q == BLKW'(b))) | (lk_app & (lk_tb == BLKW'(b)));
     pob_cg u_cg_nx (.clk(clk), .en(wr_nx), .rst(rst), .scan_en(scan_en), .gclk(gclk_nx));
     pob_cg u_cg_bd (.clk(clk), .en(wr_bd), .rst(rst), .scan_en(scan_en), .gclk(gclk_bd));
-    // No reset: an entry is written before the drain reads it. In reset the
-    // gates are open and the enables low, so the entries hold.
-    // The gate is the load enable: these flops clock only when written.
+    // no reset, because every entry is written before the drain reads it
     always_ff @(posedge gclk_nx) nx_r <= nf_q;
     always_ff @(posedge gclk_bd) begin
       for (int i = 0; i < 4; i++) begin
@@ -140,15 +125,11 @@ module pob_alloc import pob_pkg::*; (
   assign lr_eop  = lt_eop[lr_idx];
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);
-  // The free list never runs dry under an allocation, never takes back a
-  // block that is free, and its count matches the bitmap.
   a_alloc_has_block: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     alloc |-> nf_vld_q)
     else $error("pob_alloc: allocation with no free block");
@@ -158,7 +139,7 @@ module pob_alloc import pob_pkg::*; (
   a_free_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     (32'(cnt_q) == 32'($countones(fmap_q)) + 32'(nf_vld_q)) && (cnt_q <= 8'(NBLK)))
     else $error("pob_alloc: free count %0d does not match the free list", cnt_q);
-  // DR-6: the gate of the free list is open in reset, so reset reaches it.
+  // reset through the free list's gate (DR-6)
   a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
     $fell(rst) |-> (fmap_q == '1 && !nf_vld_q && cnt_q == 8'(NBLK)))
     else $error("pob_alloc: reset did not reach the free list");

@@ -1,17 +1,3 @@
-// Assignment unit of the top (project specification, sections 6 and pob_asg).
-// - A skid buffer of two entries takes the assignment link; asg_rdy is registered.
-// - An assignment counts against the FIFO and its cluster as it enters the skid
-//   buffer. asg_rdy is 0 while the FIFO or any cluster has two or fewer free
-//   entries, counting the skid buffer (DR-2). asg_rdy is computed from the
-//   counts after this cycle, so a cluster holds at most NB - 2 open batches
-//   and the FIFO at most 126 entries.
-// - The skid buffer drains one entry a cycle into the FIFO of 128 {seq, cl}
-//   entries in flops, and the same edge loads the announcement register.
-// - The seq check runs at the skid head: the first assignment after reset sets
-//   the expected seq; a different seq later pulses seq_gap and re-bases (DR-5).
-// - The head-of-order unit reads the entry at rd_sel (the next grant) and pops
-//   the head; the grant therefore carries the seq of the FIFO (second review,
-//   case 6).
 module pob_asg
   import pob_pkg::*;
 (
@@ -52,8 +38,8 @@ module pob_asg
 
   assign acc     = asg_vld & asg_rdy;
   assign sk_head = sk_q[sk_rp];
-  // The FIFO never fills (the admission count holds it to 126), so the skid
-  // buffer drains every cycle; the test of fq_n keeps an error visible.
+  // the admission count holds the FIFO to 126 entries, and the test of fq_n
+  // is kept to make an overflow visible to the assertion below
   assign sk_pop  = (sk_n != 2'd0) && (fq_n != FCW'(FIFO_DEPTH));
 
   for (genvar i = 0; i < 2; i++) begin : g_sk
@@ -103,10 +89,9 @@ module pob_asg
   assign {cand_seq, cand_cl} = mem[rd_sel];
   assign head_seq            = mem[rp][EW-1:CLW];
 
-  // admission
-  // fa_n counts skid and FIFO entries; cl_n[c] the open batches of cluster c.
-  // The registered asg_rdy is computed from the counts after this cycle. The
-  // link's late inputs only select between two results made from registers.
+  // admission (DR-2)
+  // asg_rdy is computed from the counts after this cycle, and the link's late
+  // inputs only select between two results made from registers
   logic [FCW-1:0] fa_n, fa_b;
   logic [CCW-1:0] cl_n [NPART];
   logic           rdy_nx;
@@ -168,18 +153,15 @@ module pob_asg
   end
 
   // assertions
-  // The skid buffer never overflows.
   a_skid_ovf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(acc && sk_n == 2'd2 && !sk_pop))
     else $error("pob_asg: assignment skid buffer overflow");
-  // The FIFO never overflows and is never popped empty.
   a_fifo_ovf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(sk_pop && fq_n == FCW'(FIFO_DEPTH) && !pop))
     else $error("pob_asg: assignment FIFO overflow");
   a_fifo_udf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pop && fq_n == '0))
     else $error("pob_asg: pop of an empty assignment FIFO");
-  // The admission count holds at least two entries free.
   a_fa_lim: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fa_n <= FCW'(FIFO_DEPTH - 2))
     else $error("pob_asg: admission count above %0d", FIFO_DEPTH - 2);

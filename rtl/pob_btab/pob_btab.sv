@@ -1,15 +1,3 @@
-// Open-batch table: NB entries in announcement order.
-// Project specification, sections 5.3, 6, 7 and pob_btab.
-//
-// An entry holds seq, the head and tail block of the batch, the slots used in
-// each bank of the tail block (u0, u1: 0 to 2) and the state bits
-//   vld  announced and not yet drained,
-//   fin  its EOB beat has arrived (ingress I1),
-//   cmp  its EOB beat is stored (write stage W1),
-//   has  it has a block.
-// Entries between the drain head (dh) and the announcement tail (at) are
-// valid. ou is the oldest unfinished entry (the first valid entry without fin;
-// at when there is none). The CAM over seq for I1 reads tab_seq and tab_open.
 module pob_btab import pob_pkg::*; #(
   parameter int IW = (NB > 1) ? $clog2(NB) : 1
 ) (
@@ -76,7 +64,7 @@ module pob_btab import pob_pkg::*; #(
     return (p == IW'(NB - 1)) ? '0 : p + IW'(1);
   endfunction
 
-  // Inclusive prefix OR, log2(NB) levels: p[i] = |v[i:0].
+  // prefix OR, p[i] = |v[i:0]
   function automatic logic [NB-1:0] pre_or(input logic [NB-1:0] v);
     logic [NB-1:0] p;
     p = v;
@@ -84,7 +72,7 @@ module pob_btab import pob_pkg::*; #(
     return p;
   endfunction
 
-  // Decoders of the pointers and of the write index.
+  // decoders
   logic [NB-1:0] at_oh, dh_oh, tw_oh;
   always_comb begin
     for (int i = 0; i < NB; i++) begin
@@ -94,12 +82,10 @@ module pob_btab import pob_pkg::*; #(
     end
   end
 
-  // Next oldest unfinished after ou: the first valid entry without fin in
-  // circular order from ou + 1; at when there is none. It is taken when the
-  // EOB of ou arrives, so the next beat (back to back) is classed by it.
-  // ou is kept one-hot and as a thermometer, so the search is an AND, a
-  // prefix OR and a choice: the first set bit f of c is c & ~(p << 1), and
-  // the entries after f are p << 1, where p is the prefix OR of c.
+  // next oldest unfinished entry
+  // it is found ahead of the EOB of ou, because a back-to-back beat is classed
+  // by it on the next edge. ou is kept one-hot and as a thermometer to make
+  // the search an AND, a prefix OR and a choice.
   logic [NB-1:0] cand, c_hi, p_hi, p_all, at_gt, nx_oh, nx_gt;
   logic [IW-1:0] nx_bin;
   always_comb begin
@@ -123,7 +109,7 @@ module pob_btab import pob_pkg::*; #(
   end
   assign ou_oh = ou_oh_q;
 
-  // Pointers: not gated (3 x IW + 2 x NB flops).
+  // pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       at_q <= '0;
@@ -142,8 +128,8 @@ module pob_btab import pob_pkg::*; #(
     end
   end
 
-  // State bits: one gate for the bank, opened by any event. A beat in I1
-  // opens it (not its lookup), to keep the CAM off the gate's enable.
+  // state bits
+  // any beat in I1 opens the gate, not only a hit, to keep the CAM off the enable
   logic st_en, st_gclk;
   assign st_en = ann | i1_vld | tw_vld | dh_free;
   pob_cg u_cg_st (.clk(clk), .en(st_en), .rst(rst), .scan_en(scan_en), .gclk(st_gclk));
@@ -170,8 +156,8 @@ module pob_btab import pob_pkg::*; #(
     end
   end
 
-  // Entry fields: three gates an entry (seq, head, tail slots). No reset:
-  // has and vld tell which fields hold.
+  // entry fields
+  // no reset, because has and vld tell which fields hold
   for (genvar i = 0; i < NB; i++) begin : g_ent
     logic            en_sq, en_hd, en_tl, g_sq, g_hd, g_tl;
     logic [SEQW-1:0] sq_r;
@@ -183,7 +169,6 @@ module pob_btab import pob_pkg::*; #(
     pob_cg u_cg_sq (.clk(clk), .en(en_sq), .rst(rst), .scan_en(scan_en), .gclk(g_sq));
     pob_cg u_cg_hd (.clk(clk), .en(en_hd), .rst(rst), .scan_en(scan_en), .gclk(g_hd));
     pob_cg u_cg_tl (.clk(clk), .en(en_tl), .rst(rst), .scan_en(scan_en), .gclk(g_tl));
-    // The gates are the load enables: these flops clock only when written.
     always_ff @(posedge g_sq) sq_r <= ann_seq_r;
     always_ff @(posedge g_hd) hd_r <= tw_hd;
     always_ff @(posedge g_tl) begin
@@ -216,10 +201,8 @@ module pob_btab import pob_pkg::*; #(
   assign dh_tail = tb_q[dh_q];
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);

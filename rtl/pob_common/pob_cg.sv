@@ -1,7 +1,3 @@
-// Clock gate of one register bank: the kit's ICG cell, instantiated so that
-// synthesis keeps it. The enable is ORed with the domain's synchronised
-// reset (DR-6), so a synchronous reset reaches every flop behind the gate.
-// SE is the scan enable: in shift mode every gate is open.
 module pob_cg (
   input  logic clk,
   input  logic en,       // the bank's load enable
@@ -9,5 +5,7 @@ module pob_cg (
   input  logic scan_en,
   output logic gclk
 );
+  // the kit's ICG is instantiated to keep synthesis from removing the gate,
+  // and reset opens it to reach every flop behind it (DR-6)
   ICGx1_ASAP7_75t_R u_icg (.CLK(clk), .ENA(en | rst), .SE(scan_en), .GCLK(gclk));
 endmodule

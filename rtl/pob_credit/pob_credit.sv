@@ -1,21 +1,3 @@
-// Credit manager: general and reserved credits, reserve floor, truncation.
-// Project specification, sections 5.2 to 5.4 and pob_credit.
-//
-// avail = free - out_g - out_r - 1 - pend is the number of free blocks that
-// back no credit. pend counts the beats in the write stage (W0, W1), which
-// hold neither a credit nor yet a block; each may open one. Every cycle, with
-// cfg_en at 1:
-//   reserved: out_r < CRD_RSV and avail >= 1;
-//   general:  out_g < CRD_GEN and, after both pulses, avail >= R + CRD_RSV - out_r,
-//             which reduces to free - pend - out_g >= R + CRD_RSV + 2.
-// Counts are those at the start of the cycle; returns of the same cycle count
-// from the next (conservative).
-//
-// Truncation of the oldest unfinished batch H starts when H is the drain head
-// and holds the grant, avail <= 0, out_r = 0, and no beat is in I0, W0 or W1.
-// While it lasts, one reserved credit at a time goes out, backed by the kept
-// block; ingress discards H's beats but its EOB. H's EOB ends it; the kept
-// block may then be in use until H has drained (kept_q).
 module pob_credit import pob_pkg::*; (
   input  logic            clk,
   input  logic            rst,
@@ -54,9 +36,11 @@ module pob_credit import pob_pkg::*; (
   logic [4:0] out_g, out_r;
   logic       trunc_q, kept_q;
   logic [1:0] crd_q;
-  logic [1:0] done_d;   // dh_done, delayed until its block release counts in free
+  logic [1:0] done_d;   // dh_done, delayed until its block counts in free
 
-  // free - pend - out_g, and minus out_r: 10-bit signed.
+  // issue
+  // the counts are those at the start of the cycle, and a return counts from
+  // the next cycle, which errs on the safe side
   logic signed [9:0] fpg, fpgr;
   assign fpg  = $signed({2'b0, free_cnt}) - $signed({8'b0, pend}) - $signed({5'b0, out_g});
   assign fpgr = fpg - $signed({5'b0, out_r});   // avail + 1
@@ -95,15 +79,12 @@ module pob_credit import pob_pkg::*; (
   assign trunc    = trunc_q;
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);
-  // Every outstanding credit and staged beat has a free block behind it; the
-  // kept block is the only slack that truncation may spend.
+  // only truncation may spend the kept block
   a_backed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     fpgr >= 10'sd0)
     else $error("pob_credit: credits over-commit the store (free %0d, pend %0d, out_g %0d, out_r %0d)",

@@ -1,30 +1,3 @@
-// Drain: grant, pointer chase, read issue, sideband, output register.
-// Project specification, sections 6, 7 and pob_drain.
-//
-// The drain reads the drain-head batch in write order, one beat a cycle,
-// once it is complete (base revision) and granted with its seq.
-//
-// Pointer chase in one cycle, no multicycle path: the address of the next
-// read is a register (rd_bank, rd_row), built in the cycle before from
-// registers alone. The link entry of the current block (cur_*) and of the
-// next one (nx_*) sit in registers; nx_* is prefetched through the link
-// table's read port from pf (the current block's next) while the current
-// block is read. A closed block holds at least 2 beats, so the prefetch has
-// landed before the chase leaves the block. The bank of a cycle's read
-// (rd_bank) is thus decided the cycle before, and the write stage steers by
-// it (DR-1).
-//
-// Preparation of a batch: IDLE (dh complete) -> P1 (read the head block's
-// link entry) -> P2 (read the next block's) -> ARM (wait for the grant) ->
-// ACT. A grant that arrives in ARM starts the read in the same cycle from the
-// grant's input register, so the first address is clocked into the SRAM at
-// E2 (project specification, section Latency and throughput).
-//
-// Final revision (cut-through): the head batch streams while it is written.
-// ARM then starts before cmp, the chase stops at the written tail instead of
-// at the last beat, and the bypass from the write stage's W1 register enters
-// the output register's data mux (rd_data below) when the store holds none
-// of the batch.
 module pob_drain import pob_pkg::*; (
   input  logic            clk,
   input  logic            rst,
@@ -99,6 +72,8 @@ module pob_drain import pob_pkg::*; (
   logic            eop_q;          // its EOP flag
 
   // control
+  // a grant that arrives in ARM starts the read from the grant's input
+  // register, to clock the first address into the SRAM at E2
   logic start, fire, done, sw;
   assign start = (st_q == ARM) & ~stop_r &
                  ((gv_q & (gs_q == b_seq)) | (gnt & (gnt_seq_r == b_seq)));
@@ -108,8 +83,7 @@ module pob_drain import pob_pkg::*; (
 
   assign lr_idx = pf;
 
-  // Next position inside the block: j + 1, its bank, its slot (0 or 1: the
-  // number of earlier beats of the block in that bank), end of block, EOP.
+  // next position in the block
   logic [1:0] j1;
   logic       ob1, slot1, eblk1, eop1;
   always_comb begin
@@ -122,7 +96,9 @@ module pob_drain import pob_pkg::*; (
     eop1  = cur_eop[j1];
   end
 
-  // The chase registers: one gate, open while a batch is prepared or read.
+  // pointer chase
+  // the next address is built from registers alone in the cycle before, and
+  // the write stage steers by rd_bank (DR-1)
   logic ch_en, ch_gclk;
   assign ch_en = (st_q == IDLE) | (st_q == P1) | (st_q == P2) | fire;
   pob_cg u_cg_ch (.clk(clk), .en(ch_en), .rst(rst), .scan_en(scan_en), .gclk(ch_gclk));
@@ -152,7 +128,7 @@ module pob_drain import pob_pkg::*; (
           eop_q    <= lr_eop[0];
           st_q     <= P2;
         end
-        P2: st_q <= ARM;               // nx lands (see below)
+        P2: st_q <= ARM;               // nx lands
         ARM, ACT: if (fire) begin
           if (done) begin
             st_q <= IDLE;
@@ -185,11 +161,13 @@ module pob_drain import pob_pkg::*; (
     end
   end
 
-  // Prefetch: nx takes the link entry of pf every cycle of P2, ARM and ACT.
+  // prefetch
+  // a closed block holds at least 2 beats, which gives nx a cycle to land
+  // before the chase leaves the block
   logic nx_en, nx_gclk;
   assign nx_en = (st_q == P2) | (st_q == ARM) | (st_q == ACT);
   pob_cg u_cg_nx (.clk(clk), .en(nx_en), .rst(rst), .scan_en(scan_en), .gclk(nx_gclk));
-  always_ff @(posedge nx_gclk) begin   // the gate is the load enable
+  always_ff @(posedge nx_gclk) begin
     nx_next <= lr_next;
     nx_ob   <= lr_ob;
     nx_cnt  <= lr_cnt;
@@ -214,7 +192,7 @@ module pob_drain import pob_pkg::*; (
   end
   logic gs_gclk;
   pob_cg u_cg_gs (.clk(clk), .en(gnt), .rst(rst), .scan_en(scan_en), .gclk(gs_gclk));
-  always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;   // the gate is the load enable
+  always_ff @(posedge gs_gclk) gs_q <= gnt_seq_r;
   assign dh_granted = dhg_q;
 
   // release and read in flight
@@ -231,7 +209,7 @@ module pob_drain import pob_pkg::*; (
   end
   logic pr_gclk;
   pob_cg u_cg_pr (.clk(clk), .en(fire), .rst(rst), .scan_en(scan_en), .gclk(pr_gclk));
-  always_ff @(posedge pr_gclk) begin   // the gate is the load enable
+  always_ff @(posedge pr_gclk) begin
     rel_blk <= a_blk;
     p_bank  <= rb_q;
     p_sb    <= {last_q, eop_q, b_seq};
@@ -245,16 +223,14 @@ module pob_drain import pob_pkg::*; (
   end
   logic o_gclk;
   pob_cg u_cg_o (.clk(clk), .en(p_vld), .rst(rst), .scan_en(scan_en), .gclk(o_gclk));
-  always_ff @(posedge o_gclk) begin    // the gate is the load enable
+  always_ff @(posedge o_gclk) begin
     drn_data <= rd_data;
     drn_sb   <= p_sb;
   end
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);

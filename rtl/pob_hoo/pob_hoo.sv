@@ -1,19 +1,3 @@
-// Head-of-order pointer and grant (project specification, sections 6, 8 and
-// pob_hoo, and section Latency and throughput).
-// - The head of order is the FIFO head. It is granted once: gnt_vld pulses one
-//   cycle to the owning partition, with the seq read from the FIFO.
-// - The head pops when its EOB beat is in the merge input register (mi_eob),
-//   and the next head is granted on the same edge (E0 of the next batch).
-// - A FIFO entry is granted only after its announcement has reached the
-//   partition ports (ann_seen), so a grant never overtakes its announcement.
-// - rd_sel points at the entry that the next grant takes: the head while it is
-//   not granted, the entry after it while it is. The FIFO read of that entry
-//   (a 128:1 multiplexer) has a cycle of its own: it starts from rd_sel and
-//   ends in the candidate registers cand_seq_q and cand_cl_q, which the grant takes.
-//   They are fresh when rd_sel did not move in the cycle before (cand_new);
-//   a grant waits for it. Two grants are at least five cycles apart (a pop
-//   needs the granted batch's EOB at the merge), and an entry is visible only
-//   a cycle after it is written, so the wait never acts in normal operation.
 module pob_hoo
   import pob_pkg::*;
 (
@@ -44,8 +28,9 @@ module pob_hoo
 
   assign pop     = granted & mi_eob;
   assign pop_oh  = pop ? own_oh : '0;
-  // A grant takes the entry at rd_sel: the head if it is not granted, else the
-  // entry after the head when the head pops this cycle.
+  // the 128:1 read of the entry at rd_sel has a cycle of its own, and a grant
+  // waits for cand_new. Grants are at least five cycles apart, so the wait
+  // does not act in normal operation.
   assign gnt_now = cand_new && ((!granted && n_vis != '0) || (pop && n_vis > VW'(1)));
 
   always_ff @(posedge clk) begin
@@ -77,7 +62,6 @@ module pob_hoo
   always_ff @(posedge gclk) gnt_seq <= cand_seq_q;
 
   // assertions
-  // The grant carries the seq of the FIFO head (second review, case 6).
   a_gnt_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (gnt_vld != '0) |-> (gnt_seq == head_seq))
     else $error("pob_hoo: grant seq %0d is not the FIFO head seq %0d", gnt_seq, head_seq);

@@ -1,15 +1,3 @@
-// Ingress: I0 port registers at the north edge, I1 seq lookup and class.
-// Project specification, sections 5.3, 5.4 and pob_ingress.
-//
-// I1 looks the beat's seq up among the open entries (CAM over NB entries),
-// classes it (reserved if its entry is the oldest unfinished batch, general
-// otherwise), checks that its class has a credit outstanding, and decides:
-//   not open          dropped; out_g falls by one (credit returned)
-//   no credit         dropped
-//   truncated H, not EOB   discarded; out_r falls by one
-//   otherwise         out_g or out_r falls by one; written (to W0)
-// An accepted EOB beat sets fin of its entry; if the entry is the oldest
-// unfinished, ou moves on before the next beat is classed.
 module pob_ingress import pob_pkg::*; #(
   parameter int IW = (NB > 1) ? $clog2(NB) : 1
 ) (
@@ -48,9 +36,8 @@ module pob_ingress import pob_pkg::*; #(
 );
 
   // I0
-  // The valid flop takes the port as it is. The beat register loads only
-  // while a credit is outstanding: a beat needs one, and a beat that comes
-  // without any is dropped whatever its sideband says.
+  // the beat register loads only while a credit is outstanding, because a
+  // beat without one is dropped whatever its sideband says
   logic           i0_vld_r;
   logic [DW-1:0]  i0_data;
   logic [SBW-1:0] i0_sb;
@@ -87,8 +74,8 @@ module pob_ingress import pob_pkg::*; #(
   assign disc = acc & trunc & is_h & ~eob;
   assign wr   = acc & ~disc;
 
-  // Credit returns: the class of an accepted beat; a beat that is not open
-  // returns a general credit (if one is outstanding).
+  // credit returns
+  // a beat for no open entry still returns a general credit
   assign dec_r = acc & is_h;
   assign dec_g = (acc & ~is_h) | (v & ~hit & out_g_nz);
 
@@ -96,7 +83,7 @@ module pob_ingress import pob_pkg::*; #(
   assign fin_oh  = match;
   assign h_eob   = wr & eob & is_h;
 
-  // Entry index of the match (one-hot to binary, OR tree).
+  // entry index of the match
   always_comb begin
     w_idx = '0;
     for (int i = 0; i < NB; i++) if (match[i]) w_idx = w_idx | IW'(i);
@@ -120,10 +107,8 @@ module pob_ingress import pob_pkg::*; #(
   end
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);

@@ -1,25 +1,7 @@
-// 8:1 merge of the drain buses and the raster output (project specification,
-// sections 8 and pob_merge, and section Latency and throughput).
-// - E4: each partition's drain bus lands in its own input register, loaded
-//   only with a beat (one clock gate a partition).
-// - The owner's register is selected one-hot by AND-OR. mi_eob tells the
-//   head-of-order unit that the head batch's EOB beat is in the register.
-// - E5: the beat goes to the ras_* registers, or into the output skid buffer
-//   while ras_* hold (ras_vld 1, ras_rdy 0) or older beats wait there.
-// - drn_stop comes from a register: 1 while the skid buffer holds STOP_AT beats
-//   or more. The partition registers it at its edge and stops issuing reads
-//   a cycle later; the beats read by then still arrive: RT = 4 at most (those
-//   at the merge input, the drain output and the SRAM read, and the read
-//   issued that cycle). The buffer therefore fills to STOP_AT + RT at most,
-//   which is SKID; an assertion shows that it never overflows.
-// - When the stop falls, the next beat read reaches ras_* RT + 1 cycles later;
-//   the STOP_AT - 1 = RT beats still in the buffer and the beat in ras_* cover
-//   them, so the output keeps one beat a cycle after a stall (requirements,
-//   Function: one beat a cycle whenever the owning partition holds data).
-// - A station added on the drain buses or on drn_stop adds one to RT.
 module pob_merge
   import pob_pkg::*;
 #(
+  // a station added on the drain buses or on drn_stop adds one to RT
   parameter int RT      = 4,            // beats that still arrive after drn_stop rises
   parameter int STOP_AT = RT + 1,       // skid fill that raises drn_stop
   parameter int SKID    = STOP_AT + RT  // output skid buffer, beats
@@ -56,8 +38,7 @@ module pob_merge
   for (genvar p = 0; p < NPART; p++) begin : g_mi
     logic gclk;
     pob_cg u_cg (.clk, .en(drn_vld[p]), .rst, .scan_en, .gclk);
-    // The EOB bit has a reset: it steers the head of order, so it holds no
-    // unknown value after reset; the rest is data.
+    // the EOB bit alone has a reset, because it steers the head of order
     logic             e;
     logic [BEATW-2:0] q;
     always_ff @(posedge gclk) begin
@@ -92,6 +73,8 @@ module pob_merge
   assign mi_eob = m_vld & m_beat[BEATW-1];   // sb[15]: end of batch
 
   // output skid buffer
+  // after a stall, the STOP_AT - 1 beats left here and the one in ras_* cover
+  // the RT + 1 cycles that a new read takes to arrive
   logic [BW-1:0]  sk_q [SKID];
   logic [SKID-1:0] sk_wp, sk_rp;           // one-hot pointers
   logic [BW-1:0]  sk_head;
@@ -155,15 +138,12 @@ module pob_merge
   end
 
   // assertions
-  // The output skid buffer never overflows (drn_stop round trip).
   a_skid_ovf: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(sk_push && !sk_pop && sk_n == SCW'(SKID)))
     else $error("pob_merge: output skid buffer overflow");
-  // A partition drains only while it owns the head of order.
   a_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (mi_vld & ~own_oh) == '0)
     else $error("pob_merge: beat from partition(s) %b, owner %b", mi_vld, own_oh);
-  // The owner's beats carry the head batch's seq.
   a_seq: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     m_vld |-> (m_beat[DW +: SEQW] == own_seq))
     else $error("pob_merge: beat of seq %0d while the head is %0d", m_beat[DW +: SEQW], own_seq);

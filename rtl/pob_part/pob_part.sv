@@ -1,17 +1,3 @@
-// Partition of Thunersee-POB: one cluster port, its store and its drain.
-// Project specification, sections 4, 5, 7, 11 and Partition units.
-//
-// Units: pob_ingress (I0 port register, I1 lookup and class), pob_wstage
-// (W0, W1 staging and bank steering), pob_btab (open-batch table), pob_alloc
-// (free list and link table), pob_credit (credits, reserve, truncation),
-// pob_drain (grant, chase, output register), pob_store (SRAM pin steering).
-// The four SRAMs stand here: u_b0_lo, u_b0_hi, u_b1_lo, u_b1_hi.
-//
-// Every input goes into a flop before any logic; every output comes from a
-// flop (scan_out is tied low; chains are stitched in layout). rst_n is
-// synchronous and already synchronised; it is retimed once more here, and
-// its high-active copy rst resets every flop that has a reset and opens
-// every clock gate (DR-6).
 module pob_part import pob_pkg::*; (
   input  logic              clk,
   input  logic              rst_n,
@@ -39,12 +25,12 @@ module pob_part import pob_pkg::*; (
 
   localparam int IW = (NB > 1) ? $clog2(NB) : 1;
 
-  // Scan ports stand in the RTL; the chains are stitched in layout.
+  // scan chains are stitched in layout
   assign scan_out = '0;
   logic unused_scan;
   assign unused_scan = ^scan_in;
 
-  // Reset station: one flop, no reset of its own.
+  // reset station
   logic rst;
   always_ff @(posedge clk) rst <= ~rst_n;
 
@@ -144,6 +130,7 @@ module pob_part import pob_pkg::*; (
   );
 
   // SRAMs
+  // the macros are placed at this level, so that the floorplan finds them by name
   fakeram_256x128 u_b0_lo (.clk(clk), .ce_in(b0_ce), .we_in(b0_we), .addr_in(b0_addr),
                            .wd_in(wd_lo), .rd_out(b0_lo_rd));
   fakeram_256x128 u_b0_hi (.clk(clk), .ce_in(b0_ce), .we_in(b0_we), .addr_in(b0_addr),

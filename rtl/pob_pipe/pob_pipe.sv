@@ -1,9 +1,3 @@
-// Register station of the top's channels (project specification, section
-// pob_pipe).
-// DEPTH flops in a row carry a bundle W bits wide; DEPTH 0 is a plain wire, so a
-// stage can be added where a placed run shows that a wire needs one.
-// RST 1 clears the stages to RST_VAL on the synchronous reset (valid bits);
-// RST 0 leaves them without reset (data, and the reset station itself).
 module pob_pipe #(
   parameter int          W       = 1,
   parameter int          DEPTH   = 1,

@@ -1,11 +1,3 @@
-// Register port and register block (project specification, sections 9 and
-// pob_regs).
-// reg_clk side: a request is taken while idle, its fields held in reg_clk
-// registers, and a request toggle sent. clk side: the toggle arrives through
-// two flops; the fields, stable since before the toggle, are then read
-// (qualified); the access is done, the read data held in a clk register, and an
-// acknowledge toggle returns through two flops. The reg_clk side then loads
-// reg_rdata from the held read data and raises reg_ack.
 module pob_regs
   import pob_pkg::*;
 (
@@ -36,6 +28,8 @@ module pob_regs
   localparam logic [31:0] ID_VAL = 32'h0B0B_0001;   // block id, base revision
 
   // reg_clk side
+  // the request fields stay stable from before the toggle until the
+  // acknowledge, so the core reads them without a synchronizer
   logic        busy;        // a request is out, its acknowledge not back
   logic        start;
   logic        req_tgl;
@@ -121,8 +115,7 @@ module pob_regs
   end
 
   // CTRL, CFG_RSV
-  // A write to CFG_RSV below 8 stores 8, above 96 stores 96 (the whole word
-  // is compared).
+  // CFG_RSV is clamped to 8 to 96 on the whole written word
   logic [RSVW-1:0] rsv_w;
   assign rsv_w = (f_wdata < 32'(RSV_MIN)) ? RSVW'(RSV_MIN) :
                  (f_wdata > 32'(RSV_MAX)) ? RSVW'(RSV_MAX) : f_wdata[RSVW-1:0];
@@ -139,8 +132,8 @@ module pob_regs
     end
   end
 
-  // sticky errors (W1C)
-  // Writing 1 clears a bit; an event in the same cycle wins.
+  // sticky errors
+  // an event wins over a clear in the same cycle
   logic                 err_seq_gap;
   logic [2*NPART-1:0]   err_part, err_ev;
   for (genvar p = 0; p < NPART; p++) begin : g_errev
@@ -159,7 +152,6 @@ module pob_regs
   end
 
   // counters
-  // One clock gate a counter, open on its event (and in reset).
   logic [31:0] beats_in    [NPART];
   logic [31:0] batches_out [NPART];
   logic [31:0] discards    [NPART];
@@ -186,7 +178,6 @@ module pob_regs
   always_ff @(posedge g_stall) stall_cycles <= rst ? '0 : stall_cycles + 32'd1;
 
   // read
-  // The read data is taken on the access cycle and held until the next access.
   logic [31:0] rd;
   always_comb begin
     rd = '0;

@@ -1,15 +1,3 @@
-// Store ports: bank steering of the four SRAMs' pins and the read-data mux.
-// Project specification, sections 7 and pob_store; DR-1, DR-8.
-//
-// Two banks, beat-interleaved; a bank is two fakeram_256x128 side by side,
-// bits 127:0 in _lo and 255:128 in _hi. A bank row is {block, slot}. The
-// macros stand in pob_part as u_b0_lo, u_b0_hi, u_b1_lo, u_b1_hi, so that
-// the floorplan names them at the partition's top; this module drives their
-// pins. Each cycle the drain reads at most one bank and the write takes the
-// other. wd_in is one shared bus a bit half: u_b0_lo and u_b1_lo take the
-// same 128 bits, and only the written bank has we_in at 1. The address of a
-// bank is the read address if the drain reads it, else the write address
-// (a 2:1 mux that sits in the macros' pin channel).
 module pob_store import pob_pkg::*; (
   input  logic          clk,
   input  logic          rst,
@@ -51,20 +39,19 @@ module pob_store import pob_pkg::*; (
   assign b1_we   = w1;
   assign b0_addr = r0 ? rd_row : wr_row;
   assign b1_addr = r1 ? rd_row : wr_row;
+  // both banks share the write data, and only the written bank has we_in set
   assign wd_lo   = wr_data[127:0];
   assign wd_hi   = wr_data[255:128];
 
   assign rd_data = rp_bank ? {b1_hi_rd, b1_lo_rd} : {b0_hi_rd, b0_lo_rd};
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);
-  // DR-1: a bank serves one access a cycle.
+  // one access a bank (DR-1)
   a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     !(r0 && w0) && !(r1 && w1))
     else $error("pob_store: read and write in one bank in one cycle");

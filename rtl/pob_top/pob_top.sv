@@ -1,21 +1,3 @@
-// Top of Thunersee-POB (project specification, sections 3, 6, 8, 9, 10, 11,
-// Top units and Clocking, and section Latency and throughput).
-// Eight partitions u_part0 to u_part7, west to east, each serving one cluster
-// port; the assignment FIFO (pob_asg), the head of order (pob_hoo), the merge
-// (pob_merge), the register block (pob_regs) and the channel stations (pob_pipe).
-//
-// Pipeline from a head advance (project specification, section Latency and
-// throughput):
-//   E0 grant register in pob_hoo, loaded at the end of the cycle in which the
-//      old head's EOB beat is in the merge input register;
-//   E1 grant in the partition's input register (a repeated wire, no station);
-//   E2 first SRAM address; E3 drain output register;
-//   E4 merge input register (a repeated wire from the partition, no station);
-//   E5 ras_* registers, so ras_vld rises 5 cycles after the advance.
-//
-// Reset: rst_n is synchronised by two flops in each domain. The core reset
-// then passes RST_DEPTH stations to each partition's rst_n, and as many to
-// the top's own core logic, so that both leave reset on the same edge.
 module pob_top
   import pob_pkg::*;
 (
@@ -72,18 +54,17 @@ module pob_top
   input  logic [NC-1:0]   scan_in,
   output logic [NC-1:0]   scan_out
 );
-  // Stations in the channels (project specification, section pob_pipe). The
-  // announcement takes ANN_DEPTH stations, so an assignment accepted in cycle t
-  // is at the partition ports in cycle t + 2 + ANN_DEPTH (at most t + 4).
+  // channel stations
+  // the grant and drain buses have no station, to keep ras_vld within 5
+  // cycles of a head advance
   localparam int ANN_DEPTH = 1;
-  localparam int GNT_DEPTH = 0;   // E0 to E1 in one cycle
+  localparam int GNT_DEPTH = 0;
   localparam int CFG_DEPTH = 1;
   localparam int STS_DEPTH = 1;
   localparam int RST_DEPTH = 2;
   localparam int ANN_LAT   = 2 + ANN_DEPTH;
 
   // reset
-  // Two flops a domain, no reset of their own (synchronous-reset design).
   logic [1:0] rs_c, rs_r;
   always_ff @(posedge clk)     rs_c <= {rs_c[0], rst_n};
   always_ff @(posedge reg_clk) rs_r <= {rs_r[0], rst_n};
@@ -91,6 +72,8 @@ module pob_top
   logic rst_r;                    // reg_clk domain reset, high active
   assign rst_r = !rs_r[1];
 
+  // the top's core logic takes as many stations as the partitions, so that
+  // both leave reset on the same edge
   logic rst_n_top;
   logic rst;                      // the top's core reset, high active
   pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_rst_top (.clk, .rst(1'b0), .d(rs_c[1]), .q(rst_n_top));
@@ -181,14 +164,12 @@ module pob_top
   end
 
   // scan
-  // scan_in[p*S + k] feeds chain k of partition p; scan_in[8*S + k] chain k of
-  // the top's own flops. The top's chains are stitched in layout: tied low here.
+  // the top's own chains are stitched in layout
   assign scan_out = {{NT{1'b0}}, p_scan_out};
   logic unused_scan;
   assign unused_scan = ^scan_in[NC-1:NPART*S];
 
   // partitions
-  // Ports of pob_part: specification, section 4. No parameter override.
   pob_part u_part0 (
     .clk, .rst_n(part_rst_n[0]), .scan_en,
     .scan_in(scan_in[0*S +: S]), .scan_out(p_scan_out[0]),
@@ -279,10 +260,8 @@ module pob_top
   );
 
   // assertions
-  // DR-2: every accepted assignment is at its partition's ports within 4
-  // cycles. Announcements leave in accept order, so it is enough that the
-  // count of announcements never falls behind the count of accepts 4 cycles
-  // earlier; the second check holds each announcement to its assignment.
+  // announcements leave in accept order, which lets a count stand for the
+  // 4-cycle bound of DR-2
   logic [7:0] n_acc, n_ann;
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,7 +280,7 @@ module pob_top
       (p_ann_vld == (NPART'(1) << $past(asg_cl, ANN_LAT))) && (p_ann_seq == $past(asg_seq, ANN_LAT)))
     else $error("pob_top: announcement does not match the assignment accepted %0d cycles before", ANN_LAT);
 
-  // Announcements behind the accepts of 4 cycles before (8-bit counts wrap).
+  // the 8-bit counts wrap
   function automatic logic n_ann_late(logic [7:0] ann, logic [7:0] acc4);
     return (ann - acc4) >= 8'd128;
   endfunction

@@ -1,19 +1,3 @@
-// Write staging: two beats (W0, W1) between ingress and the store.
-// Project specification, sections 7 and pob_wstage; DR-1.
-//
-// W0 holds the beat while the tail of its batch is read from the table
-// (forwarded from W1 when W1 writes the same batch). W1 steers the beat:
-// it takes the bank that the drain leaves free this cycle. The drain's bank
-// comes from a register (rd_bank), so the steering stays off the pointer
-// chase; only rd_fire gates it. With the drain idle, the write takes the bank
-// with a free slot in the tail block, the emptier one first. A beat opens a
-// new block when its batch has none or the tail block's two slots in its bank
-// are used. A write never waits.
-//
-// Final revision (cut-through): the write-to-read bypass of the head batch
-// leaves from here. It taps W1 (w1_data, with its batch and position) into
-// the drain's output register when the store holds none of the head batch;
-// the tap goes beside wr_data below.
 module pob_wstage import pob_pkg::*; #(
   parameter int IW = (NB > 1) ? $clog2(NB) : 1
 ) (
@@ -89,7 +73,7 @@ module pob_wstage import pob_pkg::*; #(
   logic [1:0]      w1_u0, w1_u1;
   logic            w1_has;
 
-  // W1's results, forwarded to W0 for a beat of the same batch.
+  // forwarding from W1 to W0
   logic            wb, need_new, uw_lo;
   logic [1:0]      uw, n_u0, n_u1;
   logic [BLKW-1:0] blk;
@@ -122,8 +106,9 @@ module pob_wstage import pob_pkg::*; #(
     w1_has  <= t_has;
   end
 
-  // Steering. pref: the bank with a free slot in the tail block, the
-  // emptier first; bank 0 when there is no block or it is full.
+  // steering
+  // the drain's bank comes from a register, which keeps the steering off the
+  // pointer chase (DR-1)
   logic pref;
   assign pref     = w1_has & (w1_u0 > w1_u1);
   assign wb       = rd_fire ? ~rd_bank : pref;
@@ -159,14 +144,12 @@ module pob_wstage import pob_pkg::*; #(
   assign pend = {1'b0, w0_vld} + {1'b0, w1_vld};
 
   // assertions
-  // They count from the first reset on. chk_q takes a 16-bit pattern in reset
-  // and is read by them alone (synthesis drops it). A pattern, not one bit,
-  // keeps a random or all-ones start state (gate-level runs of the top,
-  // where this block runs as RTL) from arming them before reset has acted.
+  // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
+  // one flag bit can start at 1 in gate-level runs from a random state
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);
-  // DR-1: the write never takes the bank that the drain reads.
+  // write and read in separate banks (DR-1)
   a_bank_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
     (w1_vld && rd_fire) |-> (wb != rd_bank))
     else $error("pob_wstage: write and read in bank %0d", wb);
