@@ -2,9 +2,8 @@
 module pob_part_fourstate_tb;
   import pob_pkg::*;
 
-  // Two cycles is the shortest reset of the partition: its assertions read
-  // the state of the last reset edge. The partition retimes rst_n once, so
-  // the outputs are checked from the second edge after it rises.
+  // the outputs are checked from the second edge after reset, because the
+  // partition retimes rst_n once
   localparam int RST_CYCLES = 2;
   localparam int SEQ = 300, LEN = 9;
 

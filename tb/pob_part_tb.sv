@@ -1,40 +1,17 @@
-// Self-checking bench of pob_part, written from the project's specification
-// (sections 4 to 7 and 12, and section Latency and
-// throughput). It plays the cluster and the top, and
-// checks every drained beat, every status pulse and every credit.
-//
-// Runs (+test=NAME): workload, stalls, bank, deadlock, limits, errors, rsv,
-// reset, review. Other plusargs: +seed=N; +period_ns=X (default 1.111);
-// +cases=DIR, the folder of the case files (default tests/cases); +gen, a
-// workload generated in the bench instead of the model's case files; +trace,
-// a line for each drained batch. Every run ends with BENCH PASS, or with
-// BENCH FAIL and $error.
-//
-// Random numbers come from the bench's own xorshift streams, drawn by
-// statements only, so Verilator and the four-state simulator run the same cycles.
-//
-// Timing: the bench samples the outputs and drives the inputs at the falling
-// edge of clk, so the design sees stable inputs at every rising edge. The
-// scenario threads run on the rising edge and only set the bench's own
-// controls. A cycle (cyc) counts falling edges.
 `timescale 1ns/1ps
 module pob_part_tb;
   import pob_pkg::*;
 
-  // ------------------------------------------------------------------
-  // Bench constants
-  // ------------------------------------------------------------------
+  // bench constants
   localparam int MAXB     = 2048;   // batches a run
-  localparam int DISPATCH = 16;     // first beat at least 16 cycles after the announcement (5.1)
+  localparam int DISPATCH = 16;     // first beat at least 16 cycles after the announcement
   localparam int ANN_GAP  = 2;      // announcement into a freed table entry: cycles after its EOB left the drain
   localparam int GNT_AFTER_ANN = 2; // a grant comes at least 2 cycles after its announcement
   localparam int STOPWIN  = 8;      // drn_stop window: 8 cycles low lets the drain run, 8 high must stop it
   localparam int EN_GRACE = 4;      // cycles a credit may still come after cfg_en falls (registered cfg path)
-  localparam int LAT_MAX  = 6;      // grant at the port to the first drained beat: 8 cycles of the top
-                                    // (project specification, section Latency and throughput) less the merge input and ras_* registers
-  localparam int SLACK    = 8;      // blocks: ingress staging and the drain's read pipeline that the bench
-                                    // cannot see (credit backing checks, 5.2)
-  localparam int STORE_BLK = NBLK - 1;          // blocks that can back credits (one kept block, 5.2)
+  localparam int LAT_MAX  = 6;      // grant to first drained beat: the top's 8 cycles less the merge input and ras_*
+  localparam int SLACK    = 8;      // blocks in ingress staging and the read pipeline, unseen by the bench
+  localparam int STORE_BLK = NBLK - 1;          // blocks that can back credits (one kept block)
   localparam int MAXERR   = 10;
   localparam int WATCHDOG = 100000; // cycles: no run is longer
 
@@ -44,13 +21,11 @@ module pob_part_tb;
   localparam int POL_YOUNG  = 2;    // younger batches first, the oldest slow
 
   // what a batch may do at the drain
-  localparam int EXP_ANY   = 0;     // stored whole unless longer than 2R (5.4)
+  localparam int EXP_ANY   = 0;     // stored whole unless longer than 2R
   localparam int EXP_WHOLE = 1;     // must come out whole
   localparam int EXP_TRUNC = 2;     // must be truncated
 
-  // ------------------------------------------------------------------
-  // Clock, reset and the design
-  // ------------------------------------------------------------------
+  // clock, reset and the design
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
@@ -95,9 +70,7 @@ module pob_part_tb;
     end
   end
 
-  // ------------------------------------------------------------------
-  // Data function of the shared case format
-  // ------------------------------------------------------------------
+  // data function of the shared case format
   function automatic logic [31:0] mix32(input logic [31:0] xi);
     logic [31:0] x;
     x = xi;
@@ -129,9 +102,8 @@ module pob_part_tb;
     return {(i == len - 1), beat_eop(s, i, len), q};
   endfunction
 
-  // ------------------------------------------------------------------
-  // Random numbers: xorshift32, so that both simulators repeat a run
-  // ------------------------------------------------------------------
+  // random numbers
+  // draws are made by statements only, so that every simulator runs the same cycles
   int unsigned rs_e = 32'h1234_5678;   // engine stream (falling edge)
   int unsigned rs_s = 32'h9e37_79b9;   // scenario stream (rising edge)
   function automatic int unsigned xs_next(input int unsigned st);
@@ -160,9 +132,7 @@ module pob_part_tb;
   // the engine's draws of the current cycle
   int unsigned r_ann, r_rate, r_old, r_pick, r_glong, r_gap, r_stop;
 
-  // ------------------------------------------------------------------
-  // Batches of the run, in assignment order
-  // ------------------------------------------------------------------
+  // batches of the run, in assignment order
   logic [SEQW-1:0] b_seq [MAXB];
   logic [23:0] b_seed [MAXB];
   int  b_len   [MAXB];
@@ -190,9 +160,7 @@ module pob_part_tb;
   int nfree;   // batches whose table entry the top counts as freed
   int base;    // first batch after the last reset
 
-  // ------------------------------------------------------------------
-  // Controls, set by the scenario on the rising edge
-  // ------------------------------------------------------------------
+  // controls, set by the scenario on the rising edge
   bit  rst_req = 1'b1;
   bit  en_v = 1'b0;
   int  rsv_v = RSV_DEF;
@@ -215,9 +183,7 @@ module pob_part_tb;
   bit  inj_done = 1'b0;
   int  inj_res = 0;
 
-  // ------------------------------------------------------------------
-  // Bench state kept by the engine
-  // ------------------------------------------------------------------
+  // bench state kept by the engine
   int  cyc = 0;
   int  errors = 0;
   int  crd_g = 0, crd_r = 0;            // credits the cluster holds
@@ -256,9 +222,7 @@ module pob_part_tb;
   string cases;                         // +cases=DIR: folder of the case files (default tests/cases)
   bit  trace = 1'b0;                    // +trace: a line for each drained batch
 
-  // ------------------------------------------------------------------
-  // Failure reporting
-  // ------------------------------------------------------------------
+  // failure reporting
   task automatic fail(input string msg);
     errors++;
     $display("BENCH FAIL: cycle %0d: %s", cyc, msg);
@@ -274,9 +238,10 @@ module pob_part_tb;
     $finish;
   endtask
 
-  // ------------------------------------------------------------------
-  // Engine: one call every falling edge
-  // ------------------------------------------------------------------
+  // engine
+  // the bench samples the outputs and drives the inputs at the falling edge
+  // of clk, while the scenario threads run on the rising edge and only set
+  // the bench's own controls. A cycle (cyc) counts falling edges.
   function automatic int ceil4(input int x);
     return (x <= 0) ? 0 : (x + 3) / 4;
   endfunction
@@ -325,7 +290,7 @@ module pob_part_tb;
     end
   endtask
 
-  // drained beat checks (sections 6, 7 and 12)
+  // drained beat checks
   task automatic drain_beat();
     int b, i, L;
     logic [DW-1:0] ed;
@@ -362,7 +327,7 @@ module pob_part_tb;
       if (i == L - 1) done = 1'b1;
     end else if (i < L - 1 && drn_sb === beat_sb(b_seq[b], b_seed[b], L - 1, L) &&
                  drn_data === beat_data(b_seed[b], L - 1)) begin
-      // truncated: beats 0 to i-1, then beat L-1 with eob (5.4)
+      // truncated: beats 0 to i-1, then beat L-1 with eob
       b_trunc[b] = 1'b1;
       b_out[b] = i + 1;
       done = 1'b1;
@@ -401,7 +366,7 @@ module pob_part_tb;
       end
       if (b_expn[b] >= 0 && b_out[b] != b_expn[b])
         fail($sformatf("batch %0d (seq %0d): %0d beats out, the expected stream has %0d", b, b_seq[b], b_out[b], b_expn[b]));
-      // stream_gbps (section 12): first to last beat of a stored batch, drn_stop low throughout
+      // stream_gbps: first to last beat of a stored batch, drn_stop low throughout
       if (b_stop[b] < b_first[b] - STOPWIN && ct_stream_ok(b)) begin
         real g;
         g = 256.0 * real'(b_out[b]) / (real'(cyc - b_first[b] + 1) * period_ns);
@@ -424,7 +389,7 @@ module pob_part_tb;
     rsv_hist[0] = int'(cfg_rsv);
 
     if (rst_req) begin
-      // ---------------- reset: outputs quiet once the reset has acted
+      // reset: outputs quiet once the reset has acted
       rst_cyc++;
       if (rst_cyc > 3) begin
         if (gc_crd !== 2'b00) fail($sformatf("gc_crd %b in reset", gc_crd));
@@ -451,11 +416,11 @@ module pob_part_tb;
       rst_n = 1'b1;
       draw_e(r_ann); draw_e(r_rate); draw_e(r_old); draw_e(r_pick);
       draw_e(r_glong); draw_e(r_gap); draw_e(r_stop);
-      // ---------------- sample the outputs
+      // sample the outputs
       if ($isunknown(gc_crd) || $isunknown(drn_vld) || $isunknown({sts_beat, sts_drop, sts_trunc}))
         fail($sformatf("unknown control output: gc_crd %b drn_vld %b sts %b%b%b",
                        gc_crd, drn_vld, sts_beat, sts_drop, sts_trunc));
-      // credits (5.1, 5.2)
+      // credits
       if (gc_crd != 2'b00 && !en_drv && cyc - en_low_since > EN_GRACE)
         fail($sformatf("credit %b while cfg_en has been 0 since cycle %0d", gc_crd, en_low_since));
       if (gc_crd[0]) begin crd_g++; crd_seen_g++; end
@@ -474,7 +439,7 @@ module pob_part_tb;
           fail($sformatf("general credit below the reserve: %0d general held, %0d blocks in use at least, R %0d",
                          crd_g, u, rsv_min_recent()));
       end
-      // status pulses (section 4)
+      // status pulses
       if (sts_beat) n_beat++;
       if (sts_drop) n_drop++;
       if (sts_trunc) begin
@@ -484,7 +449,7 @@ module pob_part_tb;
       if (n_beat > sent_total) fail($sformatf("%0d sts_beat pulses for %0d beats sent", n_beat, sent_total));
       if (n_drop > drops_exp) fail($sformatf("%0d sts_drop pulses, %0d beats were meant to be dropped", n_drop, drops_exp));
       if (n_trunc > sent_total) fail("more sts_trunc pulses than beats");
-      // drain (sections 6, 7)
+      // drain
       if (stop_drv && stop_run_from >= 0 && cyc - stop_run_from > STOPWIN && drn_vld)
         fail($sformatf("a beat left the drain with drn_stop high since cycle %0d", stop_run_from));
       for (int b = nd; b < na; b++) begin
@@ -496,7 +461,7 @@ module pob_part_tb;
         fail($sformatf("batch %0d: drain gap after beat %0d with drn_stop low (one beat a cycle within a stored batch)",
                        nd, b_out[nd]));
 
-      // ---------------- the top: announcements, grants, drn_stop, configuration
+      // the top: announcements, grants, drn_stop, configuration
       drive_idle();
       while (nfree < nd && b_last[nfree] + ANN_GAP <= cyc) nfree++;
       if (na < nbt && na - nfree < NB && rng(r_ann, 0, 99) < ann_rate) begin
@@ -533,7 +498,7 @@ module pob_part_tb;
       end else stop_run_from = -1;
       drn_stop = stop_drv;
 
-      // ---------------- the cluster
+      // the cluster
       if (inj_kind != 0 && !inj_done) begin
         inject();
       end else if (cl_run && rng(r_rate, 0, 99) < rate) begin
@@ -577,7 +542,7 @@ module pob_part_tb;
     end
   end
 
-  // error injection (5.3, section 10)
+  // error injection
   task automatic inject();
     int b;
     inj_res = 0;
@@ -624,9 +589,7 @@ module pob_part_tb;
     inj_done = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
-  // Scenario helpers (rising edge)
-  // ------------------------------------------------------------------
+  // scenario helpers (rising edge)
   int seq_cur = 0;
   int seq_gap = 3;       // other clusters' batches between two of this cluster
 
@@ -698,7 +661,7 @@ module pob_part_tb;
     end
   endtask
 
-  // the store is empty and the link idle: counts and credit pools are exact (5.2, section 4)
+  // the store is empty and the link idle: counts and credit pools are exact
   task automatic quiet_check(input string what);
     int gmax;
     wait_cyc(80);
@@ -732,7 +695,7 @@ module pob_part_tb;
   endtask
 
   task automatic enable_after(input int n, input string what);
-    // no credit before cfg_en (5.1; second review, case 5)
+    // no credit before cfg_en (second review, case 5)
     int c0r, c0g;
     c0r = crd_seen_r; c0g = crd_seen_g;
     wait_cyc(n);
@@ -741,9 +704,7 @@ module pob_part_tb;
     en_v = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
-  // Tests
-  // ------------------------------------------------------------------
+  // tests
   task automatic t_datafn();
     // the bench's copy of the data function against the model's vectors
     logic [95:0] v [1024];
@@ -873,9 +834,9 @@ module pob_part_tb;
     end
     pol = POL_RANDOM; win = w;
     for (int b = b0; b < nbt; b++) b_hold[b] = 1'b0;
-    // The window: at most 96 cycles and 8 short of the long batch and of the younger beats. At R 8
+    // the window: at most 96 cycles and 8 short of the long batch and of the younger beats. At R 8
     // general credits flow while general use plus blocks in use stay within 127 - 16 - 8 = 103
-    // blocks (5.2). Worst case in the window: 96 beats, at most one block for each batch's first
+    // blocks. Worst case in the window: 96 beats, at most one block for each batch's first
     // beat and one for every two more (a block closes only with 2 beats in a bank), so at most 71
     // blocks for 47 batches, plus what is left of a long batch of 160 beats (40 blocks, 24 read).
     ing_cyc = 0; ing_sent = 0;
@@ -933,9 +894,8 @@ module pob_part_tb;
     quiet_check("deadlock");
   endtask
 
-  // The table's search for the next oldest unfinished batch wraps past its last entry
-  // (sections 5.1 and 6: entries in announcement order, the oldest unfinished batch spends
-  // reserved credits). The oldest unfinished batch H takes table entry h_ent (entries are
+  // the table's search for the next oldest unfinished batch wraps past its last entry.
+  // The oldest unfinished batch H takes table entry h_ent (entries are
   // taken in announcement order from 0 after reset, so the bench places H by the count of
   // announcements). The younger batches take the entries after it, past the last entry and
   // round to entry t_ent; all of them finish but the one in t_ent, which the cluster holds.
@@ -1188,7 +1148,7 @@ module pob_part_tb;
 
     // case 2: R 8; sixteen one-beat batches behind a batch Y that holds 120 blocks and waits for its
     // grant. Y takes 100 blocks; the cluster then spends its 16 general credits on a younger batch Z
-    // of 16 beats (4 blocks); with 104 blocks in use no general credit comes back (5.2), so Y takes
+    // of 16 beats (4 blocks); with 104 blocks in use no general credit comes back, so Y takes
     // 20 more on reserved credits. The one-beat batches then find 3 blocks: credits are withheld,
     // nothing is lost, and they go in once Y drains.
     rsv_v = 8;
@@ -1266,9 +1226,7 @@ module pob_part_tb;
 
   `include "tb/pob_part_ct_cases.svh"
 
-  // ------------------------------------------------------------------
-  // Main
-  // ------------------------------------------------------------------
+  // main
   int seed;
   initial begin
     for (int k = 0; k < STOPWIN; k++) rsv_hist[k] = RSV_DEF;

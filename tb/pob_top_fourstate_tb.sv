@@ -2,7 +2,7 @@
 module pob_top_fourstate_tb;
   import pob_pkg::*;
 
-  // the shortest reset that both domains must take (specification, reset)
+  // shortest reset of both domains
   localparam real RST_NS = 20.0;
 
   logic clk = 1'b0, reg_clk = 1'b0, rst_n = 1'b0;

@@ -1,30 +1,10 @@
-// Thunersee-POB top bench (pob_top_tb): self-checking, from the project's
-// specification. It plays the eight geometry clusters (project specification,
-// Cluster link and credits), the batch distributor (Assignment and ordering),
-// the raster engine (Top datapath) and the host on the register port
-// (Register port), and checks what comes out on ras_* against the
-// assignment order and the shared data function of the case files.
-//
-// Runs (+test=NAME): workload, short, stalls, asg, gap, regs, reset, review,
-// errors, oldest; each says below what it plays. Each ends with BENCH PASS,
-// or stops at the first BENCH FAIL. workload and short play the model's cases
-// (tests/cases/top_workload, top_short); every run first checks the data
-// function against tests/cases/datafn.vec.hex. A missing file fails.
-// +period_ns=X sets the clk period (default 1.111). +seed=N varies the
-// bench's own choices. +trace_cl=N prints cluster N's credits every cycle.
-//
-// The bench is for the base revision (ID 0x0B0B_0001): a batch leaves only
-// once its EOB beat has entered the block.
-//
-// Every check below is an explicit comparison that calls fail(): immediate
-// assertions are not checked by a Verilator build without --assert.
+// every check calls fail() from an explicit comparison, because a Verilator
+// build without --assert does not check immediate assertions
 `timescale 1ns/1ps
 module pob_top_tb;
   import pob_pkg::*;
 
-  // ---------------------------------------------------------------------------
-  // Bench constants
-  // ---------------------------------------------------------------------------
+  // bench constants
   localparam int MAXB  = 4096;     // batches a run can make
   localparam int LEAD  = 10;       // a batch counts as stored when its EOB beat
                                    // entered the block this many cycles before
@@ -37,11 +17,11 @@ module pob_top_tb;
   localparam real RST_MIN_NS = 20.0;   // shortest rst_n low time (specification, reset)
   localparam int  XFER_CYCLES = 48;    // clk cycles that a register write spans, and some
 
-  // Register map (project specification, Register map)
+  // register map (project specification, Register map)
   localparam int A_CTRL = 'h000, A_ID = 'h001, A_ERR_TOP = 'h002, A_ERR_PART = 'h003;
   localparam int A_CFG_RSV = 'h008, A_BEATS_IN = 'h010, A_BATCHES_OUT = 'h018;
   localparam int A_BEATS_OUT = 'h020, A_STALL = 'h021, A_DISCARDS = 'h028;
-  // Unmapped addresses, two of them aliases of mapped ones in fewer address bits.
+  // unmapped addresses, two of them aliases of mapped ones in fewer address bits.
   localparam int UNMAPPED [8] = '{'h004, 'h007, 'h022, 'h027, 'h030, 'h101, 'h208, 'h3FF};
   // CFG_RSV writes and what they read back (clamped to 8..96).
   localparam int RSV_WR [8] = '{0, 7, 8, 96, 97, 127, 50, 9};
@@ -49,9 +29,7 @@ module pob_top_tb;
   localparam int RSV_STEP [3] = '{8, 96, 8};              // DR-4: all partitions, under traffic
   localparam int RSV_END [8] = '{8, 96, 32, 20, 64, 8, 96, 32};
 
-  // ---------------------------------------------------------------------------
-  // Clocks and reset
-  // ---------------------------------------------------------------------------
+  // clocks and reset
   real   period_ns = 1.111;
   logic  clk = 1'b0, reg_clk = 1'b0, rst_n = 1'b0;
   bit    clk_on = 1'b1, reg_clk_on = 1'b1;   // a stopped clock is held low
@@ -73,9 +51,7 @@ module pob_top_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Ports of pob_top
-  // ---------------------------------------------------------------------------
+  // ports of pob_top
   logic [7:0]   gc_vld = '0;
   logic [255:0] gc_data [8];
   logic [15:0]  gc_sb   [8];
@@ -116,9 +92,7 @@ module pob_top_tb;
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
-  // ---------------------------------------------------------------------------
-  // Failure, random numbers, data function
-  // ---------------------------------------------------------------------------
+  // failure, random numbers, data function
   string test = "workload";
 
   bit failed = 1'b0;
@@ -128,7 +102,7 @@ module pob_top_tb;
     $finish;
   endfunction
 
-  // Two xorshift streams, one for what the sequencer makes, one for the
+  // two xorshift streams, one for what the sequencer makes, one for the
   // per-cycle choices, so that both simulators draw the same numbers.
   bit [31:0] rs_gen = 32'h1234_5679;
   bit [31:0] rs_run = 32'h9E37_79B9;
@@ -141,7 +115,7 @@ module pob_top_tb;
     return int'(rs_run % n);
   endfunction
 
-  // Shared data function of the case files.
+  // shared data function of the case files
   function automatic bit [31:0] mix32(input bit [31:0] x);
     x ^= x >> 16; x = x * 32'h7feb352d;
     x ^= x >> 15; x = x * 32'h846ca68b;
@@ -158,9 +132,7 @@ module pob_top_tb;
     return (mix32(seed ^ 32'hA5A5_0000 ^ i) & 32'd7) == 0;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Batches and the lists that the sequencer fills
-  // ---------------------------------------------------------------------------
+  // batches and the lists that the sequencer fills
   int b_cl [MAXB], b_seq [MAXB], b_len [MAXB], b_seed [MAXB];
   int b_dly [MAXB];                // cycles from acceptance to the first beat (>= 16)
   int b_pace [MAXB];               // least cycles between two beats (0: none)
@@ -180,13 +152,13 @@ module pob_top_tb;
   int dl [$];                      // batch ids in assignment order
   int dpos = 0;                    // next of dl to offer
   int dlimit = 1 << 30;            // the distributor offers dl[dpos] only while dpos < dlimit
-  // Expected output, one entry a batch in output order: from the case's
+  // expected output, one entry a batch in output order: from the case's
   // .exp.hex, or made with the batch in-bench.
   int e_cl [$], e_seq [$], e_n [$], e_seed [$];
 
   int next_seq = 100;
 
-  // A batch for the distributor; returns its id.
+  // a batch for the distributor; returns its id
   function automatic int add_batch(input int cl, input int seq, input int len, input int seed,
                                    input int dly, input int pace, input bit hold, input bit with_exp);
     int b = nb;
@@ -203,10 +175,10 @@ module pob_top_tb;
     return b;
   endfunction
 
-  // A batch with the next sequence number and a random seed.
+  // a batch with the next sequence number and a random seed.
   int dly_extra = 20;              // random extra dispatch delay, cycles
   function automatic int mk(input int cl, input int len);
-    // One draw a statement: the order of arguments is the simulator's.
+    // one draw a statement: the order of arguments is the simulator's.
     int seed = rg(1 << 24);
     int dly = 16 + rg(dly_extra + 1);
     int b = add_batch(cl, next_seq, len, seed, dly, 0, 1'b0, 1'b1);
@@ -214,16 +186,14 @@ module pob_top_tb;
     return b;
   endfunction
 
-  // A batch on a random cluster, 1 to maxlen beats.
+  // a batch on a random cluster, 1 to maxlen beats.
   function automatic int mkr(input int maxlen);
     int cl = rg(8);
     int len = 1 + rg(maxlen);
     return mk(cl, len);
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Bench state of the clk domain
-  // ---------------------------------------------------------------------------
+  // bench state of the clk domain
   int acc [$];                     // accepted batch ids, in order
   int cq [8][$];                   // per cluster: accepted ids whose EOB is not sent
   int crd_g [8], crd_r [8];        // credits held by each cluster
@@ -235,25 +205,25 @@ module pob_top_tb;
   bit en_ok = 1'b0;                // credits may come (CTRL.en set)
   bit base_rev = 1'b1;             // ID says base revision: batches drain whole
 
-  // Injected beats: kind 0 spends a general credit and carries seq inj_seq;
+  // injected beats: kind 0 spends a general credit and carries seq inj_seq;
   // kind 1 is beat 0 of batch inj_b, sent with no credit at all; kind 2
   // carries seq inj_seq with no credit. None goes before cycle inj_from.
   int inj_kind [8][$], inj_seq [8][$], inj_b [8][$];
   bit inj_eob [8][$];
   int inj_from = 0;
 
-  // Counts that the registers must match.
+  // counts that the registers must match
   int beats_in [8], drops [8], batches_out [8];
   int beats_out = 0, stall_cnt = 0;
 
-  // Per-cluster behaviour.
+  // per-cluster behaviour
   int p_cl_idle = 10;              // percent of cycles a cluster sends nothing
   int p_stick = 70;                // percent: stay on the batch sent last
   int p_asg_idle = 5;              // percent: distributor leaves a cycle out
   int ras_mode = 0;                // 0 high, 1 random, 2 toggling, 3 long stalls, 4 mostly low
   int ras_p = 50;                  // percent high in mode 1
 
-  // Output side.
+  // output side
   int out_k = 0, out_i = 0;        // batch index into acc and beat index
   bit prev_stall = 1'b0;
   logic [255:0] prev_data = '0;
@@ -283,11 +253,9 @@ module pob_top_tb;
     last_eob_cyc = -1; first_out_cyc = -1; last_out_cyc = -1;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // The clk domain: clusters, distributor, raster engine, scoreboard.
+  // the clk domain: clusters, distributor, raster engine, scoreboard.
   // All DUT inputs change by non-blocking assignment at the rising edge; all
   // DUT outputs are read as they stood before it.
-  // ---------------------------------------------------------------------------
   // One beat on ras_*: check it against the expected list and the data function.
   // Truncation (e_n 0 in the expected list): the batch may come out
   // truncated, ending in its EOB beat; trunc_n records how many beats left.
@@ -303,15 +271,15 @@ module pob_top_tb;
     b = acc[k];
     n = e_n[k];
     if (out_i == 0) begin
-      // The expected list must name the batch that was assigned k-th.
+      // the expected list must name the batch that was assigned k-th.
       if (e_seq[k] != b_seq[b] || e_cl[k] != b_cl[b] || e_seed[k] != b_seed[b])
         fail($sformatf("expected batch %0d is cl %0d seq %0d seed %h, but the %0d-th assignment was cl %0d seq %0d seed %h",
                        k, e_cl[k], e_seq[k], e_seed[k], k, b_cl[b], b_seq[b], b_seed[b]));
       if (n < 0 || n > b_len[b]) fail($sformatf("expected batch %0d: %0d beats out of %0d", k, n, b_len[b]));
-      // Base revision: a batch drains only when its EOB beat is stored.
+      // base revision: a batch drains only when its EOB beat is stored.
       if (base_rev && (b_eobc[b] < 0 || b_eobc[b] >= cyc))
         fail($sformatf("seq %0d leaves before its EOB beat entered the block", b_seq[b]));
-      // Figure handoff_cycles: from the last EOB on ras to this first beat,
+      // figure handoff_cycles: from the last EOB on ras to this first beat,
       // with this batch stored and ras_rdy high throughout.
       if (last_eob_cyc >= 0 && !rdy_low_eob && ct_handoff_ok(b)) begin
         if (cyc - last_eob_cyc > max_handoff) max_handoff = cyc - last_eob_cyc;
@@ -321,7 +289,7 @@ module pob_top_tb;
       rdy_low_in = 1'b0;
       if (first_out_cyc < 0) first_out_cyc = cyc;
     end
-    // Beat out_i of n; a truncated batch (n < length) keeps its first n-1
+    // beat out_i of n; a truncated batch (n < length) keeps its first n-1
     // beats and its EOB beat (project specification, Reserve and truncation).
     // With n unknown (0), the EOB beat on ras_* ends it.
     tr = (n == 0);
@@ -348,7 +316,7 @@ module pob_top_tb;
       end
       b_lout[b] = cyc;
       b_nout[b] = n;
-      // Figure stream_gbps: first to last beat, the batch stored, ras_rdy high.
+      // figure stream_gbps: first to last beat, the batch stored, ras_rdy high.
       if (!rdy_low_in && ct_stream_ok(b)) begin
         b_gbps[b] = 256.0 * n / ((cyc - b_fout[b] + 1) * period_ns);
         if (b_gbps[b] < min_stream) min_stream = b_gbps[b];
@@ -363,7 +331,7 @@ module pob_top_tb;
     end
   endfunction
 
-  // Variables of the clk process, assigned before each use.
+  // variables of the clk process, assigned before each use.
   int k_ab, k_kind, k_s, k_ib, k_b, k_i, k_j;
   bit k_eb, k_sent, k_want;
   int cand [$];
@@ -376,7 +344,7 @@ module pob_top_tb;
       asg_vld <= 1'b0;
       prev_stall = 1'b0;
     end else begin
-      // --- raster engine side -------------------------------------------------
+      // raster engine side
       if (prev_stall && (!ras_vld || ras_data !== prev_data || ras_sb !== prev_sb))
         fail($sformatf("ras_* changed while stalled: vld %b sb %h, held sb %h", ras_vld, ras_sb, prev_sb));
       if (ras_vld !== 1'b0 && ras_vld !== 1'b1) fail("ras_vld unknown");
@@ -387,7 +355,7 @@ module pob_top_tb;
       prev_sb = ras_sb;
       if (ras_vld && ras_rdy) take_beat();
 
-      // --- credits -----------------------------------------------------------
+      // credits
       for (int c = 0; c < 8; c++) begin
         if (gc_crd[c][0] === 1'b1) begin
           if (!en_ok) fail($sformatf("general credit to cluster %0d while CTRL.en is 0", c));
@@ -397,12 +365,12 @@ module pob_top_tb;
           if (!en_ok) fail($sformatf("reserved credit to cluster %0d while CTRL.en is 0", c));
           crd_r[c]++;
         end
-        // A cluster never holds more than the partition may have outstanding.
+        // a cluster never holds more than the partition may have outstanding.
         if (crd_g[c] > CRD_GEN) fail($sformatf("cluster %0d holds %0d general credits", c, crd_g[c]));
         if (crd_r[c] > CRD_RSV) fail($sformatf("cluster %0d holds %0d reserved credits", c, crd_r[c]));
       end
 
-      // --- distributor ---------------------------------------------------------
+      // distributor
       if (asg_vld && asg_rdy) begin
         k_ab = dl[dpos];
         b_acc[k_ab] = cyc;
@@ -430,14 +398,14 @@ module pob_top_tb;
       if (open_t > FIFO_DEPTH - 2 + (strict ? 0 : 16))
         fail($sformatf("%0d batches accepted and not delivered (FIFO %0d)", open_t, FIFO_DEPTH));
 
-      // --- clusters ------------------------------------------------------------
+      // clusters
       for (int c = 0; c < 8; c++) begin
         k_sent = 1'b0;
         k_want = 1'b0;
         cand.delete();
         gc_vld[c] <= 1'b0;
         if (inj_kind[c].size() > 0 && cyc >= inj_from && (inj_kind[c][0] != 0 || crd_g[c] > 0)) begin
-          // An injected beat that the block must drop.
+          // an injected beat that the block must drop
           k_kind = inj_kind[c].pop_front();
           k_s = inj_seq[c].pop_front();
           k_ib = inj_b[c].pop_front();
@@ -465,7 +433,7 @@ module pob_top_tb;
             if (b_after[k_b] >= 0 && (b_after_n[k_b] < 0 ? b_eobc[b_after[k_b]] < 0
                                                         : b_sent[b_after[k_b]] < b_after_n[k_b])) continue;
             k_want = 1'b1;
-            // The oldest unfinished batch spends reserved credits, every other general.
+            // the oldest unfinished batch spends reserved credits, every other general.
             if (jj == 0 ? crd_r[c] == 0 : crd_g[c] == 0) continue;
             cand.push_back(jj);
           end
@@ -500,7 +468,7 @@ module pob_top_tb;
                    cyc, c, crd_g[c], crd_r[c], cq[c].size(), k_want, k_sent, gc_crd[c]);
       end
 
-      // --- raster engine ready -------------------------------------------------
+      // raster engine ready
       case (ras_mode)
         0: ras_rdy <= 1'b1;
         1: ras_rdy <= rr(100) < ras_p;
@@ -508,7 +476,7 @@ module pob_top_tb;
         3: ras_rdy <= (cyc % 97) < 23;
         4: ras_rdy <= rr(100) < 10;
         default: begin
-          // All patterns in turn, 1,950 cycles a round.
+          // all patterns in turn, 1,950 cycles a round
           ras_ph = cyc % 1950;
           if (ras_ph < 500)       ras_rdy <= rr(100) < 50;
           else if (ras_ph < 800)  ras_rdy <= cyc[0];
@@ -519,7 +487,7 @@ module pob_top_tb;
         end
       endcase
 
-      // --- watchdogs -------------------------------------------------------------
+      // watchdogs
       if (out_k == acc.size() && dpos == dl.size()) last_progress = cyc;
       if (cyc - last_progress > STILL)
         fail($sformatf("watchdog: no output for %0d cycles; %0d of %0d batches out, %0d of %0d assigned",
@@ -528,11 +496,9 @@ module pob_top_tb;
     if (cyc > MAXC) fail("watchdog: run too long");
   end
 
-  // ---------------------------------------------------------------------------
-  // Register host (reg_clk): four-phase handshake of the project
+  // register host (reg_clk): four-phase handshake of the project
   // specification, Register port. Fields change at the falling edge, the
   // acknowledge is read at the rising edge.
-  // ---------------------------------------------------------------------------
   bit ack_q = 1'b0;
   logic [31:0] rdata_q = '0;
   int reg_count = 0;               // accesses acknowledged since time 0
@@ -582,19 +548,17 @@ module pob_top_tb;
     if (v !== want) fail($sformatf("register %h (%s) reads %h, expected %h", addr, what, v, want));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Sequencer helpers
-  // ---------------------------------------------------------------------------
+  // sequencer helpers
   task automatic cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
 
-  // Until every batch in dl is assigned and delivered.
+  // until every batch in dl is assigned and delivered.
   task automatic wait_out();
     while (!(dpos == dl.size() && out_k == acc.size() && out_k == dl.size())) @(posedge clk);
   endtask
 
-  // Until every injected beat has been sent, then n cycles for it to count.
+  // until every injected beat has been sent, then n cycles for it to count.
   task automatic wait_inj(input int n);
     bit busy = 1'b1;
     while (busy) begin
@@ -605,12 +569,12 @@ module pob_top_tb;
     cycles(n);
   endtask
 
-  // Until the distributor has offered and had accepted everything below n.
+  // until the distributor has offered and had accepted everything below n.
   task automatic wait_accepted(input int n);
     while (dpos < n) @(posedge clk);
   endtask
 
-  // Reset: rst_n low for n cycles, changed away from the clock edges.
+  // reset: rst_n low for n cycles, changed away from the clock edges.
   task automatic do_reset(input int n);
     @(negedge clk);
     rst_n = 1'b0;
@@ -620,7 +584,7 @@ module pob_top_tb;
     cycles(30);
   endtask
 
-  // Reset values of the register map.
+  // reset values of the register map
   task automatic check_reset_regs(input bit all);
     bit [31:0] v;
     expect_reg(A_ID, ct_id(), "ID");
@@ -644,19 +608,19 @@ module pob_top_tb;
     wr(A_CTRL, 1);
   endtask
 
-  // End of a run: everything out, credits back, counters and sticky bits.
+  // end of a run: everything out, credits back, counters and sticky bits.
   int rsv_now [8];                 // R of each partition as written (clamped)
   bit g_exact [8];                 // general credits at rest are known exactly
   int en_off_cyc = 0;              // cycle en_ok last fell
 
-  // Most general credits outstanding at rest with R (store empty, out_r = 16):
+  // most general credits outstanding at rest with R (store empty, out_r = 16):
   // avail after the pulse, NBLK - out_g - CRD_RSV - 1, stays >= R.
   function automatic int gen_cap(input int r);
     int g = NBLK - CRD_RSV - 1 - r;
     return g > CRD_GEN ? CRD_GEN : g;
   endfunction
 
-  // Note a write of R to partition p. Credits issued under a lower R stay out,
+  // note a write of R to partition p. Credits issued under a lower R stay out,
   // so the count at rest is exact only while none beyond the new cap is out:
   // the cap is CRD_GEN, or it did not fall, or CTRL.en has been 0 for a while
   // (nothing in flight) and the cluster holds no more than the new cap.
@@ -680,7 +644,7 @@ module pob_top_tb;
     for (int c = 0; c < 8; c++) begin
       int g = gen_cap(rsv_now[c]);
       if (cq[c].size() != 0 || inj_kind[c].size() != 0) fail($sformatf("cluster %0d still has beats to send", c));
-      // Store empty, so free = NBLK: 16 reserved credits, and general credits
+      // store empty, so free = NBLK: 16 reserved credits, and general credits
       // while avail = NBLK - out_g - out_r - 1 >= R (project specification, Credit accounting).
       if (crd_r[c] != CRD_RSV || crd_g[c] < g || (g_exact[c] && crd_g[c] != g))
         fail($sformatf("cluster %0d holds %0d general and %0d reserved credits at rest, expected %0d%s and %0d (R %0d)",
@@ -710,9 +674,7 @@ module pob_top_tb;
              256.0 * beats_out / ((last_out_cyc - first_out_cyc + 1) * period_ns));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Case files (tests/cases): stimulus and expected output of the model.
-  // ---------------------------------------------------------------------------
+  // case files (tests/cases): stimulus and expected output of the model.
   logic [63:0] f_stim [0:2047];
   logic [63:0] f_exp  [0:2047];
   function automatic bit file_there(input string name);
@@ -722,7 +684,7 @@ module pob_top_tb;
     return 1'b1;
   endfunction
 
-  // Loads tests/cases/NAME.stim.hex and .exp.hex into dl and the expected
+  // loads tests/cases/NAME.stim.hex and .exp.hex into dl and the expected
   // list; returns 0 when the files are not there.
   function automatic bit load_case(input string name);
     string fs = {"tests/cases/", name, ".stim.hex"};
@@ -752,7 +714,7 @@ module pob_top_tb;
     return 1'b1;
   endfunction
 
-  // Traffic made in the bench: nbat batches on random clusters, lengths
+  // traffic made in the bench: nbat batches on random clusters, lengths
   // 1..maxlen, three in four of them within a quarter of maxlen.
   function automatic void gen_traffic(input int nbat, input int maxlen);
     for (int i = 0; i < nbat; i++) begin
@@ -766,7 +728,7 @@ module pob_top_tb;
     if (!load_case(name)) fail($sformatf("tests/cases/%s.stim.hex or .exp.hex is missing", name));
   endfunction
 
-  // The bench's copy of the data function against the model's vectors
+  // the bench's copy of the data function against the model's vectors
   // (tests/cases/datafn.vec.hex: seed, beat, word, eop, length, word value).
   logic [95:0] f_vec [0:1023];
   function automatic void check_datafn();
@@ -786,13 +748,11 @@ module pob_top_tb;
     if (n < 16 || n == 1024) fail($sformatf("%s: %0d vectors, or no end word", fv, n));
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Reset as the logic sees it, modelled from the depths that the project
+  // reset as the logic sees it, modelled from the depths that the project
   // specification gives (Clocks, reset and scan): two synchroniser flops and
   // two stations to the top's core, one more flop in each partition, two
   // synchroniser flops on reg_clk. Each count is the number of reset edges in
   // a row up to this edge (0: out of reset).
-  // ---------------------------------------------------------------------------
   logic [4:0] core_rs = '0;
   logic [1:0] reg_rs = '0;
   int core_rst_n = 1, part_rst_n = 1, reg_rst_n = 1;
@@ -843,7 +803,7 @@ module pob_top_tb;
     want_err_part = 0;
   endfunction
 
-  // Hold one clock low, or let it run again.
+  // hold one clock low, or let it run again.
   task automatic clock_stop(input bit reg_side);
     if (reg_side) begin
       wait (reg_clk == 1'b0);
@@ -854,16 +814,14 @@ module pob_top_tb;
     end
   endtask
 
-  // Both domains out of reset, with a margin of a few edges.
+  // both domains out of reset, with a margin of a few edges.
   task automatic wait_reset_done();
     while (core_rst_n != 0 || part_rst_n != 0 || reg_rst_n != 0 || !rst_n) #1;
     repeat (3) @(posedge reg_clk);
     cycles(4);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------
+  // runs
   `include "tb/pob_top_ct_cases.svh"
 
   initial begin : sequencer
@@ -891,9 +849,8 @@ module pob_top_tb;
     base_rev = !ct_final();
 
     case (test)
-      // ----------------------------------------------------------------------
       "workload": begin
-        // All clusters, random interleave, ras_rdy high: the three figures.
+        // all clusters, random interleave, ras_rdy high: the three figures.
         check_reset_regs(1'b0);
         p_cl_idle = 5; p_stick = 70; p_asg_idle = 3; dly_extra = 24; ras_mode = 0;
         need_case("top_workload");
@@ -901,7 +858,6 @@ module pob_top_tb;
         finish_checks();
         print_figures();
       end
-      // ----------------------------------------------------------------------
       "short": begin
         // 1- to 5-beat batches on all clusters, then DR-1 at the top: a
         // 64-beat batch of cluster 3 drains while cluster 3 writes 1-, 3- and
@@ -911,7 +867,7 @@ module pob_top_tb;
         need_case("top_short");
         enable();
         wait_out();
-        // The short batches begin when the long one is whole, so that they are
+        // the short batches begin when the long one is whole, so that they are
         // written while it drains; cluster 3 then sends whenever it may.
         dly_extra = 0; p_cl_idle = 0;
         if (ct_final()) k = ct_head(5);
@@ -931,12 +887,11 @@ module pob_top_tb;
         $display("NOTE DR-1: the 64-beat batch, assigned in cycle %0d and whole in cycle %0d, left in cycles %0d..%0d at %0.2f Gb/s; cluster 3 wrote %0d beats then, %0d in cycles %0d..%0d in all",
                  b_acc[bl], b_eobc[bl], b_fout[bl], b_lout[bl], b_gbps[bl], k, rec_cyc.size(), rec_cyc[0], rec_cyc[rec_cyc.size() - 1]);
         if (b_gbps[bl] < 0.0) fail("DR-1: the long batch's stream could not be measured");
-        // Ingress one beat a cycle while the long batch drains (DR-1).
+        // ingress one beat a cycle while the long batch drains (DR-1).
         if (k < 60) fail($sformatf("DR-1: only %0d beats written in the 64 cycles of the drain", k));
         if (b_gbps[bl] < 230.0) fail($sformatf("DR-1: long batch streams at %0.2f Gb/s, below 230", b_gbps[bl]));
         print_figures();
       end
-      // ----------------------------------------------------------------------
       "stalls": begin
         // ras_rdy patterns in turn; ras_* must hold while stalled.
         p_cl_idle = 15; p_stick = 60; p_asg_idle = 5; dly_extra = 20;
@@ -946,7 +901,6 @@ module pob_top_tb;
         finish_checks();
         if (stall_cnt < 500) fail($sformatf("only %0d stall cycles: the patterns did not stall", stall_cnt));
       end
-      // ----------------------------------------------------------------------
       "asg": begin
         // DR-2: fill each cluster's table in turn, then the FIFO, while the
         // distributor keeps writing; every first beat comes 16 cycles after
@@ -961,7 +915,7 @@ module pob_top_tb;
           h = mk((c + 2) % 8, 8);                  // the head, on another cluster, holds its EOB beat
           b_hold[h] = 1'b1;
           d0 = dl.size();
-          // One-beat batches, so that cluster c sends each exactly 16 cycles
+          // one-beat batches, so that cluster c sends each exactly 16 cycles
           // after its assignment, the least the link allows.
           for (int i = 0; i < NB + 2; i++) void'(mk(c, 1));
           for (int p = 0; p < 8; p++) max_open_c[p] = open_c[p];
@@ -994,7 +948,6 @@ module pob_top_tb;
         b_hold[h] = 1'b0;
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "gap": begin
         // DR-5 and second review case 6: seq 10, 11, 15; then a jump to 16380
         // and the wrap from 16383 to 0, which is no gap.
@@ -1033,22 +986,21 @@ module pob_top_tb;
         want_err_top = 0;
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "regs": begin
-        // Register map, W1C, clamp, counters against the bench's counts, and
+        // register map, W1C, clamp, counters against the bench's counts, and
         // DR-4: cfg_rsv lowered and raised under full traffic.
         int h;
         int hx [8];
         bit [31:0] last_in [8], last_out;
         check_reset_regs(1'b1);
-        // Unmapped addresses read 0 and ignore writes; no aliasing of the map.
+        // unmapped addresses read 0 and ignore writes; no aliasing of the map.
         for (int i = 0; i < 8; i++) begin
           wr(UNMAPPED[i], 32'h0000_0055);
           expect_reg(UNMAPPED[i], 0, "unmapped address");
         end
         expect_reg(A_CFG_RSV, RSV_DEF, "CFG_RSV[0] after writes to 0x208");
         expect_reg(A_CTRL, 0, "CTRL after writes to unmapped addresses");
-        // Read-only registers ignore writes.
+        // read-only registers ignore writes
         wr(A_ID, 32'h0);
         expect_reg(A_ID, ct_id(), "ID after a write");
         wr(A_BEATS_OUT, 32'hFFFF_FFFF);
@@ -1066,7 +1018,7 @@ module pob_top_tb;
         // CTRL: RW bit 0; no credit before it is set (second review case 5).
         wr(A_CTRL, 0);
         expect_reg(A_CTRL, 0, "CTRL");
-        // Traffic of batches within 2R at the least R (16 beats), with the
+        // traffic of batches within 2R at the least R (16 beats), with the
         // head held a while so that the stores fill under the changes.
         p_cl_idle = 5; p_stick = 50; p_asg_idle = 2; dly_extra = 16; ras_mode = 1; ras_p = 80;
         h = mk(0, 16);
@@ -1078,7 +1030,7 @@ module pob_top_tb;
         enable();
         expect_reg(A_CTRL, 1, "CTRL after setting en");
         cycles(300);
-        // Sticky bits: set by a gap and by a beat of a seq never assigned;
+        // sticky bits: set by a gap and by a beat of a seq never assigned;
         // writing 0 keeps them, writing 1 clears them.
         inj_kind[4].push_back(0); inj_seq[4].push_back(12000); inj_b[4].push_back(0); inj_eob[4].push_back(1'b1);
         wait_inj(40);
@@ -1097,7 +1049,7 @@ module pob_top_tb;
         for (int round = 0; round < 3; round++) begin
           for (int p = 0; p < 8; p++) wr_rsv(p, RSV_STEP[round]);
           if (round == 1) b_hold[h] = 1'b0;
-          // Counters under traffic: they only grow, and never pass the bench's count.
+          // counters under traffic: they only grow, and never pass the bench's count.
           for (int p = 0; p < 8; p++) begin
             rd(A_BEATS_IN + p, v);
             if (v < last_in[p] || v > beats_in[p])
@@ -1109,7 +1061,7 @@ module pob_top_tb;
           last_out = v;
           cycles(250);
         end
-        // CTRL.en cleared under traffic: credits stop, then resume.
+        // CTRL.en cleared under traffic: credits stop, then resume
         wr(A_CTRL, 0);
         cycles(EN_LAG);
         en_ok = 1'b0; en_off_cyc = cyc;
@@ -1122,7 +1074,7 @@ module pob_top_tb;
         wr(A_CTRL, 0);
         cycles(EN_LAG);
         en_ok = 1'b0; en_off_cyc = cyc;
-        // Each cluster's oldest batch holds its EOB beat back, so that the
+        // each cluster's oldest batch holds its EOB beat back, so that the
         // 20-beat batch behind it spends general credits.
         for (int i = 0; i < 8; i++) begin hx[i] = mk(i, 2); b_hold[hx[i]] = 1'b1; void'(mk(i, 20)); end
         cycles(160);
@@ -1134,7 +1086,6 @@ module pob_top_tb;
         finish_checks();
         for (int p = 0; p < 8; p++) expect_reg(A_CFG_RSV + p, rsv_now[p], "CFG_RSV at the end");
       end
-      // ----------------------------------------------------------------------
       "reset": begin
         // DR-6: rst_n under traffic while cluster 6 has many open batches,
         // then the same sequence numbers again, to the end, with every check.
@@ -1161,9 +1112,8 @@ module pob_top_tb;
         enable();
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "review": begin
-        // Second review case 5: assignments taken, no credit before CTRL.en.
+        // second review case 5: assignments taken, no credit before CTRL.en.
         // Case 1: head batch on slow cluster 1 while cluster 0 fills its
         // store with younger batches; nothing discarded, all out in order.
         int h;
@@ -1180,13 +1130,12 @@ module pob_top_tb;
         if (max_starve[0] < 200)
           fail($sformatf("case 1: cluster 0 never waited for space (%0d cycles): the store did not fill", max_starve[0]));
       end
-      // ----------------------------------------------------------------------
       "errors": begin
-        // Beats the block must drop (project specification, Errors).
+        // beats the block must drop (project specification, Errors)
         int a, done7, t;
         int tl [8];
         p_cl_idle = 5; p_stick = 60; p_asg_idle = 2; dly_extra = 16; ras_mode = 0;
-        // Before CTRL.en, on every cluster: beat 0 of its oldest batch
+        // before CTRL.en, on every cluster: beat 0 of its oldest batch
         // (reserved class) and of a younger one (general class) come with no
         // credit: both dropped; the batches are then sent whole.
         for (int c = 0; c < 8; c++) begin
@@ -1211,7 +1160,7 @@ module pob_top_tb;
         gen_traffic(110, 32);
         enable();
         cycles(300);
-        // Beats with a seq not open in their partition: never assigned (0),
+        // beats with a seq not open in their partition: never assigned (0),
         // assigned to another cluster (5), already finished (7).
         inj_kind[0].push_back(0); inj_seq[0].push_back(9999); inj_b[0].push_back(0); inj_eob[0].push_back(1'b0);
         begin
@@ -1226,10 +1175,10 @@ module pob_top_tb;
         inj_kind[7].push_back(0); inj_seq[7].push_back(done7); inj_b[7].push_back(0); inj_eob[7].push_back(1'b0);
         wait_inj(40);
         expect_reg(A_ERR_PART, (32'h1 << 0) | (32'h1 << 10) | (32'h1 << 14), "ERR_PART after beats with seq not open");
-        // W1C: one bit cleared, the others kept.
+        // W1C: one bit cleared, the others kept
         wr(A_ERR_PART, 32'h1 << 10);
         expect_reg(A_ERR_PART, (32'h1 << 0) | (32'h1 << 14), "ERR_PART after clearing bit 10");
-        // A head batch longer than the store (base revision), in every
+        // a head batch longer than the store (base revision), in every
         // partition: truncated, ending in its EOB beat, the rest discarded;
         // nothing hangs. A younger batch of 40 beats starts once the long one
         // has sent 300 beats (75 blocks), when no general credit is issued
@@ -1248,7 +1197,7 @@ module pob_top_tb;
           b_after[y] = tl[c];
           b_after_n[y] = 300;
         end
-        // Traffic after the truncations, begun once the last long batch has ended.
+        // traffic after the truncations, begun once the last long batch has ended.
         for (int i = 0; i < 20; i++) begin
           automatic int x = mkr(24);
           b_after[x] = tl[7];
@@ -1266,9 +1215,8 @@ module pob_top_tb;
                            b_nout[t], b_len[t], c, 2 * RSV_DEF));
         end
       end
-      // ----------------------------------------------------------------------
       "oldest": begin
-        // The oldest unfinished batch after an idle cluster (project
+        // the oldest unfinished batch after an idle cluster (project
         // specification, Cluster link and credits): a beat of the cluster's
         // oldest unfinished batch spends a reserved credit, and the partition
         // judges the class the same way, from its table in announcement order.
@@ -1300,13 +1248,13 @@ module pob_top_tb;
           @(posedge clk);
           busy = 1'b0;
           for (int c = 0; c < 8; c++) begin
-            // A goes 8 cycles after C's acceptance: C is announced by then.
+            // a goes 8 cycles after C's acceptance: C is announced by then.
             if (ra[c] >= 0 && b_acc[rc[c]] >= 0 && cyc >= b_acc[rc[c]] + 8) begin
               b_hold[ra[c]] = 1'b0;
               ra[c] = -1;
             end
             if (ncov[c] < NB || ra[c] >= 0) busy = 1'b1;
-            // Idle: the last EOB beat was sent 8 cycles ago, so it has
+            // idle: the last EOB beat was sent 8 cycles ago, so it has
             // reached the partition before the next announcement does.
             if (ncov[c] == NB || (lb[c] >= 0 && (b_eobc[lb[c]] < 0 || cyc < b_eobc[lb[c]] + 8))) continue;
             if (!cov[c][(pa[c] + 1) % NB]) begin
@@ -1337,9 +1285,8 @@ module pob_top_tb;
       "ct_reset": t_ct_reset();
       "ct_back_to_back": t_ct_back_to_back();
       "ct": t_ct_all();
-      // ----------------------------------------------------------------------
       "reset_first": begin
-        // Both domains at the shortest reset in mid-traffic. The first reset
+        // both domains at the shortest reset in mid-traffic. The first reset
         // has an assignment waiting at asg_*, two beats with no credit on
         // cluster 5 (taken on the fourth and fifth clk edges after rst_n
         // rises) and a register write raised while rst_n is low and held.
@@ -1397,9 +1344,8 @@ module pob_top_tb;
         enable();
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "reset_min": begin
-        // The shortest reset of both domains together (also the run's first,
+        // the shortest reset of both domains together (also the run's first,
         // from whatever start state), its fall stepped through every clk
         // cycle of a register write. The write takes effect when its
         // acknowledge comes after the reset; an acknowledge before it means
@@ -1442,9 +1388,8 @@ module pob_top_tb;
         enable();
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "reset_core": begin
-        // The core's reset alone: reg_clk is held low while rst_n pulses, so
+        // the core's reset alone: reg_clk is held low while rst_n pulses, so
         // the register domain keeps its state. First in mid-traffic, after an
         // odd number of register accesses of which the last wrote CTRL.en;
         // then with the pulse stepped through every cycle of a register
@@ -1491,9 +1436,8 @@ module pob_top_tb;
         enable();
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "reset_reg": begin
-        // The register domain's reset alone: clk is held low while rst_n
+        // the register domain's reset alone: clk is held low while rst_n
         // pulses, so the core keeps its state and its traffic goes on. First
         // in mid-traffic with the host idle and its fields left at a write of
         // 0 to CTRL, after an odd number of accesses; then with the pulse
@@ -1534,9 +1478,8 @@ module pob_top_tb;
         expect_reg(A_CTRL, 1, "CTRL after the register domain's resets");
         finish_checks();
       end
-      // ----------------------------------------------------------------------
       "reset_ports": begin
-        // The ports against the reset from its first edge: while the logic
+        // the ports against the reset from its first edge: while the logic
         // behind a port is in reset, asg_rdy, gcN_crd and ras_vld must be 0.
         // Six resets of both domains under full traffic, at different phases.
         p_cl_idle = 0; p_stick = 30; p_asg_idle = 0; dly_extra = 16; ras_mode = 0;

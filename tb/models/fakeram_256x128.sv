@@ -1,8 +1,5 @@
-// Behavioural model of fakeram_256x128 for the project's simulations.
-// Same ports as the kit's macro. Single port: one read or one write a cycle.
-// A write replaces the word (the kit's model ORs it into the old word) and
-// rd_out shows the old word, as the kit's does. With ce_in at 0, rd_out holds
-// (the kit's model drives X; the RTL never reads rd_out after such a cycle).
+// unlike the kit's model, a write replaces the word instead of ORing into it,
+// and rd_out holds while ce_in is 0 instead of going to X
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,

@@ -1,11 +1,3 @@
-// Smoke bench of pob_part for RTL development (not the self-checking bench of
-// the partition). A cluster model sends batches under the credit rules of the
-// specification (section 5.1); a top model announces, grants in order and
-// checks every drained beat: seq, position, data, EOP and EOB.
-// Phases: sequential batches; interleaved batches; a long stored batch
-// drained while short batches are written (one beat a cycle each way);
-// random drn_stop; a batch longer than the store (truncation); reset under
-// traffic, then traffic again. Ends with BENCH PASS or BENCH FAIL.
 `timescale 1ns/1ps
 module pob_part_smoke_tb;
   import pob_pkg::*;
@@ -34,7 +26,7 @@ module pob_part_smoke_tb;
     .cfg_en, .cfg_rsv, .sts_beat, .sts_drop, .sts_trunc
   );
 
-  // ------------------------------------------------------------ data pattern
+  // data pattern
   function automatic logic [DW-1:0] pat(input int seq, input int idx);
     logic [DW-1:0] d;
     for (int w = 0; w < DW/32; w++)
@@ -45,7 +37,7 @@ module pob_part_smoke_tb;
     return (idx % 3 == 2) || (idx == len - 1);
   endfunction
 
-  // ------------------------------------------------------------ batches
+  // batches
   int  b_seq[$], b_len[$], b_sent[$], b_ready[$];   // cluster view, in order
   int  g_seq[$], g_len[$];                          // top view: order of grant
   bit  g_trunc_ok[$];
@@ -72,7 +64,7 @@ module pob_part_smoke_tb;
       cyc, dut.rst, gc_crd, cg, cr, gc_vld, gc_sb, ann_vld, drn_vld, dut.free_cnt,
       dut.u_credit.out_g, dut.u_credit.out_r, dut.pend, dut.u_credit.en_r);
 
-  // Announcements: one a cycle.
+  // announcements: one a cycle
   always @(posedge clk) begin
     ann_vld <= 1'b0;
     if (rst_n && ann_q.size() > 0) begin
@@ -81,7 +73,7 @@ module pob_part_smoke_tb;
     end
   end
 
-  // Cluster: counts credits, sends at most one beat a cycle. A beat of its
+  // cluster: counts credits, sends at most one beat a cycle. A beat of its
   // oldest unfinished batch spends a reserved credit, any other a general one.
   always @(posedge clk) begin
     int pick, k, idx;
@@ -120,7 +112,7 @@ module pob_part_smoke_tb;
     end
   end
 
-  // Top: grants the head of order once, waits for its EOB on the drain,
+  // top: grants the head of order once, waits for its EOB on the drain,
   // leaves 4 cycles (the merge and head-of-order pointer), grants the next.
   int last_batch_cycles = 0, last_batch_beats = 0;
   bit granted = 1'b0;
@@ -176,7 +168,7 @@ module pob_part_smoke_tb;
     n_trunc += int'(sts_trunc);
   end
 
-  // Cycles with a beat written into the store while the drain reads.
+  // cycles with a beat written into the store while the drain reads.
   int n_both = 0;
   always @(posedge clk)
     if (rst_n && dut.wr_en && dut.rd_fire) n_both++;
@@ -202,7 +194,7 @@ module pob_part_smoke_tb;
     do_reset(6);
     cfg_en = 1'b1;
 
-    // 1. Sequential batches, lengths 1 to 9.
+    // 1. Sequential batches, lengths 1 to 9
     policy = 0;
     for (int l = 1; l <= 9; l++) add_batch(l);
     run_until_empty(3000);
@@ -258,7 +250,7 @@ module pob_part_smoke_tb;
     end
     cfg_rsv = 7'd32;
 
-    // 5. Reset under traffic, then traffic again.
+    // 5. Reset under traffic, then traffic again
     policy = 1;
     for (int l = 1; l <= 12; l++) add_batch(l + 2);
     repeat (60) @(posedge clk);

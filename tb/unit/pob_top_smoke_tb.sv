@@ -1,9 +1,3 @@
-// Smoke bench of pob_top: assignments, grants, ordered output, the drn_stop
-// round trip, the register port across the crossing, a seq gap, the
-// admission limit of one cluster, and the figures handoff_cycles and
-// stream_gbps (specification, section 12). Clusters send one batch at a time,
-// so every beat belongs to the cluster's oldest unfinished batch and spends a
-// reserved credit (specification, section 5.1).
 `timescale 1ns/1ps
 module pob_top_smoke_tb;
   import pob_pkg::*;
@@ -51,7 +45,7 @@ module pob_top_smoke_tb;
   );
   assign scan_in = '0;
 
-  // ---------------------------------------------------------------- bookkeeping
+  // bookkeeping
   int unsigned cyc = 0;
   always @(posedge clk) cyc <= cyc + 1;
 
@@ -77,7 +71,7 @@ module pob_top_smoke_tb;
     return {1'(k == len - 1), 1'(k % 4 == 3 || k == len - 1), s};
   endfunction
 
-  // ---------------------------------------------------------------- distributor
+  // distributor
   int  pend [$];                  // batch indices to assign
   int  n_acc = 0;
   int  asg_gap_pct = 20;
@@ -106,7 +100,7 @@ module pob_top_smoke_tb;
     end
   end
 
-  // ---------------------------------------------------------------- clusters
+  // clusters
   bit [7:0] cl_hold = '0;         // a held cluster sends nothing
   int cl_sent [8];                // beats sent
   for (genvar c = 0; c < 8; c++) begin : g_cl
@@ -146,7 +140,7 @@ module pob_top_smoke_tb;
     end
   end
 
-  // ---------------------------------------------------------------- raster output
+  // raster output
   int  ras_mode = 0;              // 0: random ready, 1: held low, 2: held high
   int  n_out = 0;                 // batches delivered
   int  kout = 0;                  // next beat of the head batch
@@ -184,7 +178,7 @@ module pob_top_smoke_tb;
     end
   end
 
-  // ---------------------------------------------------------------- register port
+  // register port
   task automatic reg_acc(input bit wr, input int addr, input logic [31:0] wd, output logic [31:0] rd);
     int n;
     @(posedge reg_clk);
@@ -208,7 +202,7 @@ module pob_top_smoke_tb;
     else $display("SMOKE reg %03h = %08h (%s)", addr, d, what);
   endtask
 
-  // ---------------------------------------------------------------- stimulus helpers
+  // stimulus helpers
   logic [SEQW-1:0] next_seq = 14'd16300;     // runs across the wrap at 2^14
   task automatic add_batch(int cl, int len);
     b_seq[n_b] = next_seq; b_cl[n_b] = cl; b_len[n_b] = len;
@@ -223,7 +217,7 @@ module pob_top_smoke_tb;
     if (n_out < n) fail($sformatf("%s: %0d of %0d batches out after %0d cycles", what, n_out, n, limit));
   endtask
 
-  // ---------------------------------------------------------------- figures
+  // figures
   int  handoff_max = 0;
   real stream_min = 1.0e9;
   task automatic measure(int from, int to);
@@ -235,7 +229,7 @@ module pob_top_smoke_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- the run
+  // the run
   initial begin : main
     int seed, a0, b0, nb, sum;
     logic [31:0] d;
