@@ -1,11 +1,4 @@
 #!/usr/bin/env bash
-# Tests of flow/common/block_figures.tcl (the block's figures and the IR drop
-# sum of design review finding DR-10).
-# - Hand-made inputs (tests/cases/block_figures): the good set must pass with
-#   the figures counted by hand; each bad input must fail, for its own reason.
-# - Real inputs, where the build holds them: the partition's sign-off report
-#   and both routed netlists.
-# Ends with "N passed, M failed"; exits 1 if any case failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 C=tests/cases/block_figures
@@ -13,8 +6,7 @@ OUT=build/block_figures_test
 mkdir -p "$OUT"
 passed=0; failed=0
 
-# figures NAME ARGS...: runs the check with the hand-made inputs, ARGS after
-# them (a later option wins); the report goes to $OUT/NAME.txt.
+# hand-made inputs, ARGS after them so that a later option wins
 figures() {
   local name=$1; shift
   tclsh flow/common/block_figures.tcl \
@@ -26,7 +18,7 @@ verdict() {  # verdict NAME OK WHY
   if [ "$2" = 1 ]; then passed=$((passed+1)); echo "PASS $1"
   else failed=$((failed+1)); echo "FAIL $1: $3"; fi
 }
-# bad NAME MESSAGE ARGS...: the check must exit 1 and name MESSAGE.
+# the check must exit 1 and name MESSAGE
 bad() {
   local name=$1 msg=$2; shift 2
   figures "$name" "$@"; local rc=$?
@@ -37,7 +29,7 @@ bad() {
   fi
 }
 
-# ------------------------------------------------------------ good set
+# good set
 # Counted by hand from part_small.v and top_small.v: 8 partition cells (1
 # SLVT), 3 flops (2 gated); top 4 cells, 1 flop (gated); u_part7 behind a top
 # clock gate. Block: 8 x 8 + 4 = 68 cells, 8 SLVT; 8 x 3 + 1 = 25 flops,
@@ -75,7 +67,7 @@ miss=$(cut -d'|' -f1 "$OUT/good.txt" | sed 's/ *$//' | grep -vxF -f - <(echo "$w
 if [ "$rc" = 0 ] && [ -z "$miss" ]; then verdict good 1
 else verdict good 0 "exit $rc; lines not found: $(echo $miss)"; cat "$OUT/good.err"; fi
 
-# ------------------------------------------------------------ bad inputs
+# bad inputs
 bad top_ir_2p0      "top IR drop 2.0% exceeds its share 1.0%" -top_report $C/top_ir_2p0.json
 bad part_ir_1p4_top_ir_1p2_sum "IR drop sum 2.600% exceeds 2.5%" \
     -part_report $C/part_ir_1p4.json -top_report $C/top_ir_1p2.json -part_share 2.5 -top_share 2.5
@@ -90,7 +82,7 @@ bad part_absent     "missing input: $C/absent.v" -part_netlist $C/absent.v
 bad top_seven       "7 partitions, expected 8" -top_netlist $C/top_seven.v
 bad floorplan_absent "missing input: $C/absent.txt" -part_floorplan $C/absent.txt
 
-# ------------------------------------------------------------ real inputs
+# real inputs
 PR=build/signoff/pob_part-base/report.json
 TR=build/signoff/pob_top-base/report.json
 PV=build/pob_part/base/final.v
@@ -107,7 +99,7 @@ if [ -f "$PR" ] && [ -f "$PV" ] && [ -f "$TV" ]; then
   else
     echo "skip real: $TR is absent (the top's sign-off has not run); the partition's report with a hand-made top report instead"
     real real_part -top_report $C/top_ok.json
-    # Without the top's report the check must fail.
+    # without the top's report the check must fail
     tclsh flow/common/block_figures.tcl "$OUT/real_no_top.txt" 2>"$OUT/real_no_top.err"; rc=$?
     if [ "$rc" = 1 ] && grep -qF "missing input: $TR" "$OUT/real_no_top.err"; then verdict real_no_top 1
     else verdict real_no_top 0 "exit $rc, expected 1 with 'missing input: $TR'"; fi

@@ -1,17 +1,11 @@
 #!/usr/bin/env bash
-# The project's test command, which CI runs. Every step runs and is counted.
-# A failing step passes the run only if tests/misses.txt lists it with its
-# reason, and a listed miss is still counted as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 rm -rf build/ci/results
 mkdir -p build/ci/results
 
-# The sign-off runs of the testbenches take most of the time, so they get
-# every core but those of the flow (one thread) and of the final revision's
-# benches (two), which run beside them.
-# Their results do not depend on the job count; the flow's thread count is
-# pinned.
+# the bench runs get every core but the flow's one thread and the final
+# revision's two, because they take most of the time
 THREADS=${THREADS:-4}
 VERIFY_JOBS=${VERIFY_JOBS:-$(( $(nproc) > 6 ? $(nproc) - 5 : 1 ))}
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The placed partition's checks on the failing cases of tests/cases. Each case
-# must fail, and on the check that it breaks. Needs the placed partition and
-# the router command in PNR (make part-bad-inputs).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 PB=build/pob_part/base

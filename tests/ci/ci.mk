@@ -1,5 +1,3 @@
-# Checks of the placed partition, for CI (included by the Makefile at the
-# root). Each needs make part-place.
 .PHONY: part-place-checks part-targets part-eq part-bad-inputs part-placed-views
 
 # constraints, placement, macros and supply, in both modes

@@ -1,8 +1,3 @@
-# The placed partition and the flow's settings held to the floorplan and scan
-# targets of the project specification (sections Floorplan, Scan chains and
-# Budgets). Run by the router from the repository's root. POB_CHECK_EDIT names
-# a script that breaks the loaded design or the settings, for the failing
-# cases under tests/cases/floorplan_targets.
 source flow/pob_part/setup.tcl
 source flow/common/stage.tcl
 
@@ -17,6 +12,7 @@ interp delete $top_interp
 
 pob_read_lefs
 read_db $::DIR/place.odb
+# failing cases break the design or the settings here
 if {[pob_env POB_CHECK_EDIT ""] ne ""} { source $::env(POB_CHECK_EDIT) }
 
 set block [ord::get_db_block]
@@ -58,7 +54,7 @@ set planned [dict get [dict create {*}[read $f]] util_final_pct]
 close $f
 lappend figures utilization_pct [format %.1f $utilization] final_planned_pct $planned \
   final_from_placement_pct [format %.1f $final]
-# The outline is sized for 55% with the final revision's logic at synthesis.
+# the outline is sized for 55% with the final revision's logic at synthesis.
 # The placed base, with its port and repair buffers, must stay within that.
 if {abs($planned - 55.0) > 1.0} { fault utilization "final revision planned at $planned%, not near 55%" }
 if {$utilization > 55.0} { fault utilization [format "base placed at %.1f%%, over 55%%" $utilization] }
@@ -176,7 +172,7 @@ lappend figures cluster_pins [llength $north] cluster_pin_gap_um [format %.3f $l
 if {[llength $north] != 275} { fault pins "[llength $north] cluster pins, not 275" }
 if {$least < 0.432 - 1e-6} { fault pins "cluster pins [format %.3f $least] um apart, under 0.432 um" }
 
-# Scan chains: every flop a scan flop, S chains from scan_in[k] to
+# scan chains: every flop a scan flop, S chains from scan_in[k] to
 # scan_out[k] through buffers, each of 1,500 flops at most and within 10% of
 # the others.
 set f [open rtl/pob_pkg.sv]
@@ -192,7 +188,7 @@ foreach inst [$block getInsts] {
 }
 if {$plain_flops} { fault chains "$plain_flops flops without scan" }
 
-# The next scan input or chain end behind a net, through buffers and
+# the next scan input or chain end behind a net, through buffers and
 # inverters. Repair may put a buffer tree on a flop's output that also feeds
 # logic, so every branch is searched.
 proc chain_next {net} {

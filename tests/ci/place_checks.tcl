@@ -1,8 +1,3 @@
-# The placed partition's own checks: constraints that match nothing,
-# unconstrained endpoints, placement, macros and supply connections.
-# Run by the router from the repository's root, one mode a session
-# (SIGNOFF_MODE func or shift). POB_CHECK_EDIT names a script that breaks the
-# loaded design, for the failing cases under tests/cases/place_checks.
 source flow/pob_part/setup.tcl
 source flow/common/stage.tcl
 
@@ -13,6 +8,7 @@ file delete $report
 pob_read_lefs
 pob_read_corners
 read_db $::DIR/place.odb
+# failing cases break the design here
 if {[pob_env POB_CHECK_EDIT ""] ne ""} { source $::env(POB_CHECK_EDIT) }
 
 set block [ord::get_db_block]
@@ -48,7 +44,7 @@ if {[catch {check_placement -verbose -report_file_name $placement_report} messag
 }
 lappend faults placement $placement_faults
 
-# Macros must be placed and fixed, inside the die, on the manufacturing
+# macros must be placed and fixed, inside the die, on the manufacturing
 # grid and clear of each other.
 set die [$block getDieArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
@@ -85,7 +81,7 @@ if {[llength $macros] != 4} {
 }
 lappend faults macros $macro_faults
 
-# Every supply pin of every instance must be on a supply net of its own
+# every supply pin of every instance must be on a supply net of its own
 # kind, and both nets must form one grid.
 global_connect
 set supply_faults 0

@@ -1,6 +1,3 @@
-# Liberty views of the placed partition for the top's early sign-off run,
-# one corner a session (POB_CORNER), written to POB_VIEWS_DIR. The clocks
-# are ideal and the wires estimated from the placement, as in the early run.
 source flow/pob_part/setup.tcl
 source flow/common/stage.tcl
 

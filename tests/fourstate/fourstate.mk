@@ -1,4 +1,3 @@
-# Four-state runs of both levels; SIM comes from the tools' make include.
 .PHONY: four-state four-state-broken
 four-state:
 	SIM="$(SIM)" bash tests/fourstate/run.sh part top

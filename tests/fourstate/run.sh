@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Four-state run of each level from an unknown start: no control output may
-# be X or Z after reset. "broken" runs copies with a reset removed from a
-# control register, each of which must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM is not set: the simulator command that compiles and runs (tools/ make include)}"

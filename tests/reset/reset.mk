@@ -1,4 +1,3 @@
-# Reset runs of the top bench; SIM comes from the tools' make include.
 .PHONY: reset-tests reset-faults
 reset-tests:
 	SIM="$(SIM)" bash tests/reset/run.sh pass

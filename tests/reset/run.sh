@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Reset runs of the top bench. "pass" holds the runs that the base revision
-# passes, "faults" those that show its listed misses (tests/misses.txt).
-# Each run goes through Verilator from a start of zeros and through the
-# simulator from X; reset_min also through Verilator from three random
-# starts, built without the RTL's assertions (see tests/reset/README.md).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM is not set: the simulator command that compiles and runs (tools/ make include)}"
@@ -46,6 +41,7 @@ for t in $tests; do
   verdict "$t simulator" $out/$t.sim.log $?
 done
 
+# random starts run without the RTL's assertions, which a random state can trip
 if [[ " $tests " == *" reset_min "* ]]; then
   build obj_noassert --no-assert
   for seed in 1 2 3; do

@@ -1,17 +1,8 @@
-# A broken copy of a netlist, to show that the scan checks fail on it.
-#   tclsh tests/scan/break_netlist.tcl IN.v OUT.v cut FLOP
-#       FLOP's SI is tied to 0: the chain is cut before FLOP.
-#   tclsh tests/scan/break_netlist.tcl IN.v OUT.v swap FLOP_A FLOP_B
-#       the SI connections of FLOP_A and FLOP_B are exchanged.
-#   tclsh tests/scan/break_netlist.tcl IN.v OUT.v pin INST PIN EXPR
-#       INST's PIN takes EXPR (a net, a constant or a concatenation).
-#   tclsh tests/scan/break_netlist.tcl IN.v OUT.v plain FLOP
-#       FLOP becomes the plain flop DFFHQNx1 (SE and SI dropped).
-# Instance names as the netlist writes them, without the escape.
+# usage: IN.v OUT.v cut FLOP | swap FLOP_A FLOP_B | pin INST PIN EXPR | plain FLOP
 lassign $argv in out mode a b c
 set f [open $in]; set text [read $f]; close $f
 
-# Index of INST's statement: from its cell name to its ';'.
+# INST's statement
 proc inst_range {text inst} {
   set at [string first " \\$inst " $text]
   if {$at < 0} { set at [string first " $inst (" $text] }
@@ -19,7 +10,7 @@ proc inst_range {text inst} {
   set lo [expr {[string last "\n" $text $at] + 1}]
   return [list $lo [string first ";" $text $at]]
 }
-# Index range of the expression inside INST's .PIN( ... ).
+# expression inside INST's .PIN( ... )
 proc pin_range {text inst pin} {
   lassign [inst_range $text $inst] ilo end
   set p [string first ".$pin\(" $text $ilo]
@@ -41,7 +32,7 @@ switch $mode {
     set na [string range $text $alo $ahi]
     set nb [string range $text $blo $bhi]
     puts "swap: $a SI $na <-> $b SI $nb"
-    # The later range first, so that the earlier one's indices stand.
+    # the later range first, so that the earlier one's indices stand.
     if {$alo > $blo} {
       set text [string replace $text $alo $ahi $nb]
       set text [string replace $text $blo $bhi $na]

@@ -1,20 +1,4 @@
 #!/usr/bin/env bash
-# Chain flush of the stitched netlists (doc/scan.rst).
-#   tests/scan/run_flush.sh              both levels: part, then top
-#   tests/scan/run_flush.sh part         one level (part or top)
-#   tests/scan/run_flush.sh broken       the failing-input demonstration
-# Stages, each level:
-#   1. cell models from the kit's Liberty (yosys read_liberty), the clock gate
-#      and SRAM models of tb/models;
-#   2. the netlist: pob_part's final.v; pob_top's newest of final.v, cts.def
-#      and place.def, a DEF written as Verilog (def_to_verilog.tcl); or the
-#      file that TOP_NETLIST names;
-#      physical cells with no pins (fillers, taps) are left out;
-#   3. trace_chains.tcl: each chain by structure, against the flow's report;
-#   4. scan_flush_tb.sv in Verilator (--binary --timing): every chain shifted.
-# Everything goes to build/scan/. At most 4 threads, pinned, so that runs
-# repeat. Exit 0 only if every check of every level passed (for "broken":
-# only if every broken copy failed).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${FLOW_HOME:?FLOW_HOME is not set}"
@@ -24,9 +8,7 @@ THREADS=4
 PB=build/pob_part/base
 TB=build/pob_top/base
 MODELS="$B/cells/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv"
-# Top synchroniser first stages (rtl/pob_top: rs_c, rs_r; rtl/pob_regs: the
-# request and acknowledge toggles' first stages). pob_part has none: its
-# rst_n arrives synchronised (project specification, section Ports of pob_part).
+# synchroniser first stages, which no chain may end on
 TOP_SYNC='rs_c[0] rs_r[0] u_regs.req_s1 u_regs.ack_s1'
 T0=$SECONDS
 status=0
@@ -51,10 +33,10 @@ cells() {
     || die "cell models: yosys failed ($B/cells/yosys.log)"
 }
 
-# Leaves out instances with no connection (fillers, taps, decaps).
+# leaves out instances with no connection (fillers, taps, decaps).
 strip_phys() { grep -v -E '^ [A-Za-z0-9_]+ [^ ]+ \(\);$' "$1" > "$2"; }
 
-# 2. Netlists.
+# 2. Netlists
 part_netlist() {
   mkdir -p $B/part
   [ -f $PB/final.v ] || die "no $PB/final.v"
@@ -82,7 +64,7 @@ top_netlist() {
       strip_phys $B/top/from_def.v $B/top/netlist.v ;;
   esac
   echo "$src $(date -r $src '+%F %T')" > $B/top/source.txt
-  # The flow's lengths: the clock stage stitches the top's chains again
+  # the flow's lengths: the clock stage stitches the top's chains again
   # (flow/pob_top/restitch.tcl); before it, the placement's stitch stands.
   case $src in
     *place.def) TOP_REPORT=$TB/reports/place_summary.txt ;;
@@ -90,14 +72,14 @@ top_netlist() {
   esac
 }
 
-# 3. Structure.
+# 3. Structure
 trace() {  # trace LEVEL DIR NETLIST [extra args]
   local lvl=$1 dir=$2 nl=$3; shift 3
   tclsh tests/scan/trace_chains.tcl -level $lvl -netlist $nl -models "$MODELS" -out $dir "$@" \
     > $dir/trace.log 2>&1
 }
 
-# 4. The bench: build, then run.
+# 4. The bench: build, then run
 build() {  # build DIR NETLISTS DEFINES JOBS
   local dir=$1 nl=$2 def=$3 jobs=$4
   verilator --binary --timing -j $jobs --build-jobs $jobs --timescale 1ns/1ps \
@@ -133,7 +115,7 @@ if [[ " $levels " == *" part "* || " $levels " == *" top "* || " $levels " == *"
 fi
 
 if [ "$levels" = broken ]; then
-  # Two broken copies of the partition, each traced and flushed: chain 1 cut
+  # two broken copies of the partition, each traced and flushed: chain 1 cut
   # before its 500th flop; the SI of chain 2's 300th and 900th flops
   # exchanged. Each must fail both the trace and the flush. Four more copies
   # are traced only (seconds each): a plain flop in chain 0, a scan flop's SE
@@ -156,7 +138,7 @@ if [ "$levels" = broken ]; then
     grep -E '^(FAIL|checks)' $d/trace.log
     [ $tr != 0 ]; verdict "broken_$kind: structural trace fails" $? $d/trace.log
     case $kind in cut|swap) ;; *) continue ;; esac
-    # The bench runs on the flow's lengths and the intact netlist's parity:
+    # the bench runs on the flow's lengths and the intact netlist's parity:
     # the broken copy is judged against what the layout should be.
     cp $B/part/expect.txt $d/expect.txt
     say "broken_$kind: build"
@@ -165,7 +147,7 @@ if [ "$levels" = broken ]; then
     grep -E '^(CHAIN|FAIL|BENCH)' $d/flush.log
     [ $fl != 0 ] && grep -q '^BENCH FAIL' $d/flush.log; verdict "broken_$kind: flush fails" $? $d/flush.log
   done
-  # The intact top first: a broken copy must add faults to what it has.
+  # the intact top first: a broken copy must add faults to what it has.
   top_netlist
   trace pob_top $B/top $B/top/netlist.v -report $TOP_REPORT -part $B/part/netlist.v \
     -part_chains $B/part -part_report $PART_REPORT -sync "$TOP_SYNC"
@@ -200,7 +182,7 @@ if [[ " $levels " == *" top "* ]]; then
   fi
 fi
 
-# Builds side by side, the threads shared (four in all).
+# builds side by side, the threads shared (four in all).
 say "Verilator builds"
 jobs=$((THREADS / $(echo $levels | wc -w)))
 pids=()

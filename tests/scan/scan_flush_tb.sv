@@ -1,26 +1,3 @@
-// Chain flush of a stitched netlist, one level a build: pob_part, or pob_top
-// with +define+POB_TOP (project specification, section Scan chains: full scan;
-// section 3: scan_in[k] feeds the chain that leaves on
-// scan_out[k]).
-//
-// Shift mode: scan_en at 1, clk and reg_clk at 10 ns (project specification, section Clocking).
-// The other inputs are left open: in shift every scan flop takes SI and every
-// clock gate is open (SE on scan_en), so their values do not reach a chain.
-//
-// Stimulus of chain k, one bit a cycle:
-//   cycles 0 to W-1        0 (flush; W = longest expected chain + 16)
-//   cycle  W + k % 16      1 (walking one; chains staggered so that a chain
-//                          fed from another chain's input comes out late)
-//   to cycle C2-1          0
-//   C2 to C2 + 2W - 1      0011 repeated, starting at phase k
-// Checks, each chain:
-//   - after the flush scan_out shows the parity p (1: the chain inverts);
-//   - the walking one comes out L cycles after it went in, L = the length
-//     that the flow reports (expectation file), p = the netlist's parity;
-//   - over the whole run from cycle L-1 on, scan_out equals scan_in of L-1
-//     cycles before, xor p: the pattern comes out intact, the one once.
-// The expectation file (+expect=FILE) holds "chain length parity" lines, as
-// tests/scan/trace_chains.tcl writes them. A missing chain fails.
 `timescale 1ns/1ps
 module scan_flush_tb;
   import pob_pkg::*;
@@ -30,7 +7,7 @@ module scan_flush_tb;
   localparam int N = S;
 `endif
   localparam realtime HALF = 5.0ns;   // shift period 10 ns
-  localparam int MAXLEN = 5000;       // bounds the run (project specification: 1,500 a chain)
+  localparam int MAXLEN = 5000;       // bounds the run
 
   logic clk = 1'b0, reg_clk = 1'b0;
   logic scan_en = 1'b1, rst_n = 1'b1;
@@ -43,7 +20,9 @@ module scan_flush_tb;
   pob_part dut (.clk, .rst_n, .scan_en, .scan_in, .scan_out);
 `endif
 
-  // Both clocks at the shift period, in phase: a chain holds one domain.
+  // shift clocks
+  // the functional inputs are left open, because in shift every flop takes SI
+  // and every clock gate is open
   always #HALF clk = ~clk;
   always #HALF reg_clk = ~reg_clk;
 
@@ -53,6 +32,8 @@ module scan_flush_tb;
   bit [N-1:0] sin_h [];
   bit [N-1:0] sout_h [];
 
+  // flush, then a walking one staggered by chain, so that a chain fed from
+  // another chain's input comes out late, then 0011 from phase k
   function automatic bit stim(int k, int c, int w, int c2);
     if (c < w) return 1'b0;
     if (c < c2) return (c == w + k % 16);
@@ -84,7 +65,7 @@ module scan_flush_tb;
     sin_h  = new[t];
     sout_h = new[t];
 
-    // Shift: drive at the falling edge, sample after the rising edge.
+    // shift
     for (int c = 0; c < t; c++) begin
       for (int i = 0; i < N; i++) sin_h[c][i] = stim(i, c, w, c2);
       scan_in = sin_h[c];

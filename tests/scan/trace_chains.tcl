@@ -1,25 +1,3 @@
-# Scan chains of a stitched netlist, traced by structure (tclsh).
-#
-#   tclsh tests/scan/trace_chains.tcl -level pob_part -netlist N.v -models "CELLS.v ..." \
-#         -report FLOW_REPORT -out DIR [-part P.v -part_chains DIR] [-sync "reg ..."]
-#
-# Each chain is walked back from its scan_out port: through buffers and
-# inverters, from each scan flop's QN to its SI, and at the top through a
-# partition's chain (from the partition's own trace), to a scan_in port.
-# The checks (project specification, sections 3 and Scan chains):
-#   - each scan_out[k] reaches scan_in[k], through repeaters and scan flops only;
-#   - one clock domain a chain (the clock port and edge of every flop);
-#   - at most 1,500 flops a chain; chains of a domain balanced within 10%;
-#   - the length equals the flow's report of the stage that stitched it;
-#   - every flop is a scan flop, every scan flop is on a chain, and SE of every
-#     scan flop and clock gate comes from scan_en through repeaters;
-#   - no chain ends on a synchroniser's first stage (signoff, closing notes:
-#     scan; its crossings check fails such a chain after layout).
-# It writes DIR/chains.txt (the table), DIR/expect.txt (chain, flow length,
-# parity: the bench's expectation) and DIR/chain_map.txt (the partition's
-# chains, for the top) and DIR/chain_flops.txt (each chain's flops in order).
-# Exit 1 on any failed check.
-
 set opt [dict create -sync {} -part {} -part_chains {} -part_report {} -report {}]
 foreach {k v} $argv { dict set opt $k $v }
 foreach k {-level -netlist -models -out} {
@@ -31,7 +9,7 @@ file mkdir $OUT
 set fails {}
 proc fail {msg} { lappend ::fails $msg; puts "FAIL $msg" }
 
-# ------------------------------------------------------------------ models
+# models
 # Pin directions and widths of every cell, and which cells hold state (a
 # model with an always block: flops, latches, clock gates, SRAMs).
 proc read_models {file} {
@@ -47,7 +25,7 @@ proc read_models {file} {
   }
 }
 
-# ------------------------------------------------------------------ netlist
+# netlist
 # Structural Verilog as the router and openroad write it: one module, wires,
 # assigns and instances with named connections. Physical cells with no pins
 # are skipped. Nets are kept as bit names ("scan_in[3]", "_01234_").
@@ -57,7 +35,7 @@ proc norm {s} {
   return [string trim $s]
 }
 
-# Expands a connection expression into bit nets, MSB first.
+# expands a connection expression into bit nets, MSB first.
 proc expand {mod expr} {
   set expr [string trim $expr]
   if {$expr eq ""} { return {} }
@@ -138,7 +116,7 @@ proc is_buf {cell} { regexp {^(BUF|HB)[^_]*_ASAP7} $cell }
 proc is_inv {cell} { regexp {^(INV|CKINV)[^_]*_ASAP7} $cell }
 proc is_scan {cell} { regexp {^SDF[HL]} $cell }
 
-# Driver of a net, through assigns.
+# driver of a net, through assigns
 proc driver {mod net} {
   for {set hop 0} {$hop < 16} {incr hop} {
     if {[string match CONST* $net]} { return [list CONST $net] }
@@ -150,7 +128,7 @@ proc driver {mod net} {
   return [list NONE $net]
 }
 
-# The port and edge that clock a net: back through repeaters, inverters and
+# the port and edge that clock a net: back through repeaters, inverters and
 # clock gates (GCLK from CLK). A partition's clock pin takes the top's net.
 proc clock_root {mod net} {
   set key "$mod|$net"
@@ -178,7 +156,7 @@ proc clock_root {mod net} {
   return $::clkcache($key)
 }
 
-# Where a net's value comes from through repeaters: the port, or what stops it.
+# where a net's value comes from through repeaters: the port, or what stops it.
 proc source_of {mod net} {
   set inv 0
   for {set hop 0} {$hop < 100} {incr hop} {
@@ -193,7 +171,7 @@ proc source_of {mod net} {
   return [list LOOP $inv]
 }
 
-# Walks one chain back from a scan_out bit. Returns a dict: start (the
+# walks one chain back from a scan_out bit. Returns a dict: start (the
 # scan_in bit reached), len, parity (1: scan_out is the inverse of what
 # entered), flops (instance names, scan_in end first), segs (partition
 # chains passed), domains, err.
@@ -224,7 +202,7 @@ proc trace_chain {mod sout} {
       if {[is_inv $c]} { set par [expr {!$par}] }
       set net $::pin($mod|$inst|A)
     } elseif {[info exists ::sub($c)] && [regexp {^scan_out\[(\d+)\]$} $pb -> j]} {
-      # A partition's chain: its own trace gives length, parity, domain.
+      # a partition's chain: its own trace gives length, parity, domain.
       lassign [dict get $::sub($c) $j] jin sl sp sdom
       incr len $sl; set par [expr {$par ^ $sp}]
       set segs [linsert $segs 0 "$inst:$j"]
@@ -235,12 +213,12 @@ proc trace_chain {mod sout} {
   return [dict create start $start len $len parity $par flops $flops segs $segs domains $doms err $err]
 }
 
-# ------------------------------------------------------------------ read
+# read
 set ::modules {}
 foreach m [dict get $opt -models] { read_models $m }
 set PART_MOD ""
 if {[dict get $opt -part] ne ""} {
-  # The partition's netlist gives its pins' directions; its chains come from
+  # the partition's netlist gives its pins' directions; its chains come from
   # its own trace (chain_map.txt: chain, scan_in bit, length, parity, clock pin).
   read_netlist [dict get $opt -part]
   set PART_MOD [lindex $::modules 0]
@@ -257,7 +235,7 @@ read_netlist [dict get $opt -netlist]
 set MOD [lindex $::modules $before]
 if {$MOD ne $LEVEL} { puts stderr "trace_chains: netlist holds $MOD, not $LEVEL"; exit 2 }
 
-# ------------------------------------------------------------------ chains
+# chains
 set outs [lsort -dictionary [expand $MOD scan_out]]
 if {![llength $outs]} { fail "no scan_out port"; }
 set chains {}
@@ -274,7 +252,7 @@ foreach so $outs {
   if {[dict get $t start] ne "scan_in\[$k\]" && [dict get $t err] eq ""} {
     fail "chain $k: scan_out\[$k\] reaches [dict get $t start], not scan_in\[$k\]"
   }
-  # At the top, scan_in[p*S + k] feeds chain k of partition p (specification, section 3).
+  # at the top, scan_in[p*S + k] feeds chain k of partition p (project specification, Ports of pob_top)
   foreach s [dict get $t segs] {
     lassign [split $s :] inst j
     set nS [dict size $::sub($PART_MOD)]
@@ -292,7 +270,7 @@ foreach so $outs {
   lappend chains $t
 }
 
-# ------------------------------------------------------------------ flow's lengths
+# flow's lengths
 # The flow's report of the stage that stitched the chains: the walk of each
 # chain (scan_chains.txt, where it reached scan_out), or the stage summary's
 # lengths by domain (scan_lengths, restitch_<clock>, top_chain_lengths), which
@@ -352,7 +330,7 @@ foreach t $chains {
   }
 }
 
-# Balance within each clock domain, among the chains that this level
+# balance within each clock domain, among the chains that this level
 # stitches (project specification, section Scan chains: within 10%). The partitions' chains are
 # judged at their own level; the whole block's spread by domain is printed
 # for information (the top's own chains are shorter by the room that the port
@@ -372,7 +350,7 @@ foreach {what d} [list balance $own block_spread $all] {
   }
 }
 
-# ------------------------------------------------------------------ every flop
+# every flop
 set nscan 0; set nonscan [dict create]; set lost {}
 foreach inst $::insts($MOD) {
   set c $::cell($MOD|$inst)
@@ -401,7 +379,7 @@ dict for {c l} $nonscan {
   lappend nonscan_lines [format "nonscan %s %d %s" $c [llength $l] $why]
 }
 
-# ------------------------------------------------------------------ synchronisers
+# synchronisers
 # No chain ends on a synchroniser's first stage. A name is the RTL register;
 # the netlist's flop is that name or that name followed by the synthesis "$" suffix.
 set sync_lines {}
@@ -415,14 +393,14 @@ foreach reg [dict get $opt -sync] {
     set pos [lsearch -exact [dict get $t flops] $i]
     set n [llength [dict get $t flops]]
     set last [expr {$pos == $n - 1 && ![llength [dict get $t segs]]}]
-    # What its QN drives in the chain.
+    # what its QN drives in the chain
     if {$pos < $n - 1} { set next [lindex [dict get $t flops] [expr {$pos + 1}]] } else { set next "scan_out\[$k\]" }
     lappend sync_lines [format "sync %s chain %d position %d of %d next %s" $i $k [expr {$pos + 1}] $n $next]
     if {$last} { fail "chain $k ends on synchroniser first stage $i" }
   }
 }
 
-# ------------------------------------------------------------------ write
+# write
 set o [open [file join $OUT chains.txt] w]
 puts $o "# $LEVEL: [dict get $opt -netlist]"
 puts $o "# chain scan_in length flow_length parity domain first_flop last_flop"
@@ -448,7 +426,7 @@ foreach t $chains {
   puts $o "$k [expr {[dict exists $flow $k] ? [dict get $flow $k] : -1}] [dict get $t parity]"
 }
 close $o
-# For the level above: chain, scan_in bit, length, parity, clock pin.
+# for the level above: chain, scan_in bit, length, parity, clock pin.
 set o [open [file join $OUT chain_map.txt] w]
 foreach t $chains {
   regexp {\[(\d+)\]} [dict get $t start] -> jin
@@ -457,7 +435,7 @@ foreach t $chains {
 }
 close $o
 
-# Every chain's flops, scan_in end first: chain, position, instance.
+# every chain's flops, scan_in end first: chain, position, instance.
 set o [open [file join $OUT chain_flops.txt] w]
 foreach t $chains {
   set n 0
