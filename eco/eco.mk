@@ -1,5 +1,5 @@
-# Final revision: a copy of rtl/ with the cut-through patch applied. rtl/
-# stays as signed off, so the base revision rebuilds exactly.
+# final revision
+# the patch goes to a copy, to keep rtl/ as signed off for the base revision
 RTL_FINAL := build/rtl/final
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 
@@ -9,7 +9,7 @@ rtl-final: $(RTL_FINAL)/patch.done
 build/rtl/final.key: FORCE
 	$(call key,eco/cut_through.patch $(RTL_SOURCES),)
 
-# The patch must apply without fuzz, so that a change to rtl/ under it fails
+# the patch must apply without fuzz, so that a change to rtl/ under it fails
 # here instead of landing in a shifted place.
 $(RTL_FINAL)/patch.done: build/rtl/final.key
 	rm -rf $(RTL_FINAL)
@@ -22,8 +22,7 @@ ifeq ($(VARIANT),final)
 $(PB)/synth.key $(TB)/synth.key: $(RTL_FINAL)/patch.done
 endif
 
-# Editing: eco-edit makes build/rtl/edit from rtl/ and the patch, and
-# eco-patch writes the patch back from it.
+# editing the patch
 eco-edit: $(RTL_FINAL)/patch.done
 	test ! -e build/rtl/edit || { echo "build/rtl/edit exists" >&2; exit 1; }
 	cp -r $(RTL_FINAL) build/rtl/edit

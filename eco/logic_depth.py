@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Deepest chain of cells into the flops of a netlist whose names start with
-a given prefix, counted in cells from any flop, macro or port.
-
-    python3 eco/logic_depth.py NETLIST PREFIX...
-
-Prints one line for each prefix: the depth, the flop at its end and the flop
-or port where it starts. Buffers that synthesis leaves to layout are not in
-the netlist and do not count.
-"""
+"""usage: python3 eco/logic_depth.py NETLIST PREFIX..."""
 import re
 import sys
 from collections import defaultdict
@@ -20,6 +12,8 @@ pin_re = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
 assign_re = re.compile(r"assign\s+(\S+)\s*=\s*(\S+?)\s*;")
 
 
+# counted in cells from any flop, macro or port; buffers that synthesis leaves
+# to layout are not in the netlist and do not count
 def main(argv):
     if len(argv) < 3:
         sys.exit(__doc__)
@@ -41,7 +35,7 @@ def main(argv):
     if not state:
         sys.exit(f"{argv[1]}: no flops found")
 
-    # Depth of the cone behind a net, and where its deepest chain starts.
+    # depth of the cone behind a net, and where its deepest chain starts
     sys.setrecursionlimit(200000)
     memo = {}
 
