@@ -1,13 +1,3 @@
-# Thunersee-POB implementation flow, partition first, then the top.
-#
-# Each stage is one Tcl file under flow/<level>/ and saves its database in
-# build/<level>/base/. A stage runs again only when the hash of its inputs
-# (files and settings) changes: each stage has a key file that is rewritten
-# only when that hash differs, so make's dates follow content.
-#
-# The kit comes from the environment (FLOW_HOME) and the tools from PATH, by
-# the commands of tools/tools.mk.
-
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -26,12 +16,11 @@ COMMON := flow/common/env.tcl
 PART_SETUP := flow/pob_part/setup.tcl $(COMMON)
 TOP_SETUP  := flow/pob_top/setup.tcl $(COMMON)
 
-# RTL in design.json's order.
+# RTL in design.json's order
 PART_RTL ?= $(shell tclsh flow/common/design_files.tcl designs/pob_part-$(VARIANT).json)
 TOP_RTL  ?= $(shell tclsh flow/common/design_files.tcl designs/pob_top-$(VARIANT).json)
 
-# Constraints: the level's own func.sdc once it stands in the repository; until
-# then a provisional copy in the build folder (never committed).
+# constraints, from a provisional copy in the build folder until func.sdc is committed
 PART_SDC ?= $(firstword $(wildcard flow/pob_part/func.sdc) $(PB)/provisional/func.sdc)
 TOP_SDC  ?= $(firstword $(wildcard flow/pob_top/func.sdc) $(TB)/provisional/func.sdc)
 
@@ -41,9 +30,9 @@ all: part top
 part: part-route part-views part-images part-dr8
 top: top-place top-images
 
-# ---------------------------------------------------------------- keys
-# $(call key,FILES,SETTINGS): hash the files' contents and the settings into
-# the target; rewrite it only if the hash moved.
+# stage keys
+# a stage's key file is rewritten only when the hash of its inputs and settings
+# moves, so that make's dates follow content
 define key
 	@mkdir -p $(@D)
 	@for f in $(1); do test -f $$f || { echo "missing input: $$f" >&2; exit 1; }; done

@@ -1,13 +1,10 @@
-# Hand-off views of both levels, for the Makefile at the repository's root.
-#   make handoff [VARIANT=final]   ->  build/handoff/<variant>/
-
 HANDOFF := build/handoff/$(VARIANT)
 HANDOFF_PART := $(HANDOFF)/pob_part
 HANDOFF_TOP := $(HANDOFF)/pob_top
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-# Parasitics come from the level's whole sign-off run if it was made on the
+# parasitics come from the level's whole sign-off run if it was made on the
 # layout handed off, else from a parasitics-only run of the hand-off's own.
 HANDOFF_PART_RUN ?= build/signoff/pob_part-$(VARIANT)
 HANDOFF_TOP_RUN ?= build/signoff/pob_top-$(VARIANT)
@@ -18,7 +15,7 @@ handoff_views = $(foreach s,odb def gds v lef,$(2)/$(1).$(s)) \
   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(2)/$(1)_$(m)_$(c).sdc))
 
 .PHONY: handoff
-# The levels are built in turn: the top's stages read the partition's views
+# the levels are built in turn: the top's stages read the partition's views
 # but never start its build.
 handoff:
 	$(MAKE) part-views
@@ -42,7 +39,7 @@ $(HANDOFF_STAMPS)/top_layout.done: $(HANDOFF_STAMPS)/top_layout.key
 	for s in odb def gds v; do cp $(TB)/final.$$s $(HANDOFF_TOP)/pob_top.$$s; done
 	cp $< $@
 
-# Top views, one corner a session, against the partition's handed-off Liberty.
+# top views, one corner a session, against the partition's handed-off Liberty.
 $(HANDOFF_STAMPS)/top_views.done: $(HANDOFF_STAMPS)/top_layout.done $(HANDOFF_STAMPS)/part_layout.done \
                                   $(TOP_SDC) $(TOP_SETUP) flow/handoff/top_views.tcl
 	@mkdir -p $(HANDOFF)/logs
@@ -62,7 +59,7 @@ $(HANDOFF_STAMPS)/top_spef.done: $(HANDOFF_STAMPS)/top_layout.done $(HANDOFF_STA
 	bash flow/handoff/parasitics.sh signoff/pob_top.toml $(VARIANT) $(TB)/final.def $(HANDOFF_TOP)/pob_top.def \
 	  $(HANDOFF_TOP_RUN) $(HANDOFF)/signoff/pob_top-$(VARIANT) $(HANDOFF_TOP)/pob_top > $@
 
-# Constraints of each mode as sign-off reads them, one mode and corner a session.
+# constraints of each mode as sign-off reads them, one mode and corner a session.
 $(HANDOFF_STAMPS)/part_sdc.done: $(HANDOFF_STAMPS)/part_spef.done $(PART_SDC) flow/common/env.tcl flow/handoff/sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
 	for m in $(HANDOFF_MODES); do for c in $(HANDOFF_CORNERS); do \
@@ -82,7 +79,7 @@ $(HANDOFF_STAMPS)/top_sdc.done: $(HANDOFF_STAMPS)/top_spef.done $(HANDOFF_STAMPS
 	done; done
 	touch $@
 
-# Rewritten on every call, so that a view lost since fails the target.
+# rewritten on every call, so that a view lost since fails the target.
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF_STAMPS)/,part_layout.done part_spef.done part_sdc.done \
                          top_layout.done top_views.done top_spef.done top_sdc.done) flow/handoff/manifest.sh FORCE
 	bash flow/handoff/manifest.sh $@ \

@@ -1,7 +1,5 @@
 #!/bin/bash
-# manifest.sh OUT SOURCE... -- VIEW...
-# Lists each view with its size and sha256, relative to OUT's folder, under
-# the commit it was built from. Fails on a missing or empty view.
+# usage: manifest.sh OUT SOURCE... -- VIEW...
 set -eo pipefail
 
 out=$1

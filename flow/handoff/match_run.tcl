@@ -1,6 +1,4 @@
-# Fails unless a sign-off run was made from this DEF: its report.json must
-# give the DEF's sha256 under the path that the configuration names.
-#   tclsh match_run.tcl REPORT.json NAME_IN_REPORT DEF
+# usage: tclsh match_run.tcl REPORT.json NAME_IN_REPORT DEF
 package require json
 
 lassign $argv report name def

@@ -1,6 +1,5 @@
 #!/bin/bash
-# parasitics.sh CONFIG VARIANT DEF COPY WHOLE OWN PREFIX
-# Prints the sign-off run whose SPEF went to PREFIX_<corner>.spef.
+# usage: parasitics.sh CONFIG VARIANT DEF COPY WHOLE OWN PREFIX
 set -eo pipefail
 
 config=$1 variant=$2 def=$3 copy=$4 whole=$5 own=$6 prefix=$7

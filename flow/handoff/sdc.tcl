@@ -1,4 +1,4 @@
-# The port delays count from the register nearest the corner's mean clock
+# the port delays count from the register nearest the corner's mean clock
 # arrival, so each mode and corner takes a session and a file of its own.
 source [file dirname [file normalize [info script]]]/../common/env.tcl
 set_thread_count $::POB(threads)

@@ -1,4 +1,4 @@
-# One corner a session, as for the partition: with several corners loaded,
+# one corner a session, as for the partition: with several corners loaded,
 # every view takes the slow corner's clock-to-output.
 source [file dirname [file normalize [info script]]]/../pob_top/setup.tcl
 set_thread_count $::POB(threads)
@@ -8,7 +8,7 @@ set out $::env(POB_OUT)
 foreach lib [concat [pob_libs $corner] $::env(POB_PART_VIEWS)/pob_part_$corner.lib] { read_liberty $lib }
 read_db $::env(POB_DB)
 
-# The top's SDC sets a driver on every input, clocks too, and
+# the top's SDC sets a driver on every input, clocks too, and
 # write_timing_model would count the clock driver into every arc. The drivers
 # are dropped while the SDC is read, as POB_VIEWS does in the partition's SDC.
 rename set_driving_cell pob_set_driving_cell
