@@ -1,8 +1,5 @@
-# tclsh tools/equivalence.tcl -top T -netlist N -stages DIR -out DIR
-#   [-clock C]... [-hold PORT=0|1]... [-remove PORT]... [-blackbox M]...
-# The RTL comes from POB_RTL. The check runs in the real path of -out, with
-# every input copied one folder below it, because the checker refuses paths
-# through a symbolic link and inputs in its own working folder.
+# usage: tclsh tools/equivalence.tcl -top T -netlist N -stages DIR -out DIR
+#   [-clock C]... [-hold PORT=0|1]... [-remove PORT]... [-blackbox M]..., with POB_RTL set
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common/env.tcl
 
@@ -18,6 +15,9 @@ foreach path [list $opt(-netlist) $opt(-stages)/hints.lec] {
   if {![file exists $path]} { puts stderr "equivalence: missing $path"; exit 4 }
 }
 
+# the check runs in the real path of -out with every input one folder below,
+# because the checker refuses paths through a symbolic link and inputs in its
+# own working folder
 set out [file normalize $opt(-out)]
 file delete -force $out
 file mkdir $out/in
@@ -51,8 +51,8 @@ foreach port $opt(-remove) {
 set f [open $out/in/netlist.v w]; puts -nonewline $f $text; close $f
 file copy $opt(-stages) $out/in/stages
 
-# An x that the RTL leaves open (a read past the end of a table) may take any
-# value in the netlist, which golden_x: free would refuse.
+# an x that the RTL leaves open (a read past the end of a table) may take any
+# value in the netlist, which golden_x: free would refuse
 set golden_x free
 set f [open $out/findings.txt]
 foreach line [split [read $f] "\n"] {
@@ -84,7 +84,7 @@ puts $job "budget_wall_s: 1200"
 puts $job "threads: $::POB(threads)"
 close $job
 
-# Only exit 0 is a proof: 1 is a difference and 2 no answer.
+# only exit 0 is a proof, 1 is a difference and 2 no answer
 cd $out
 set status [catch {exec eqcheck --config job.yaml > run.log 2>@1} result options]
 set code 0

@@ -1,5 +1,4 @@
-# Commands of the router that OpenROAD lacks, under names that the layout
-# scripts call. A router without one of them gets its own body here.
+# the layout scripts call these names, so that another router needs only new bodies
 
 # clock tree limits: skew and slew at the register pins, in ps
 proc pnr_cts_limits {skew slew} {

@@ -1,6 +1,4 @@
-# gatesyn tools/synth.tcl LEVEL [BLACKBOX ...]
-# make passes the RTL (POB_RTL, in the design file's order), the functional
-# constraints (POB_SDC) and the stage folder (POB_OUT).
+# usage: gatesyn tools/synth.tcl LEVEL [BLACKBOX ...], with POB_RTL, POB_SDC and POB_OUT set
 lassign $argv level
 set blackboxes [lrange $argv 1 end]
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -15,13 +13,13 @@ foreach lib [pob_libs SS] { read_liberty $lib }
 set_dont_use [pob_dont_use]
 read_lef [pob_lefs]
 
-# Registers keep their names and polarity, because sign-off pairs them with
-# the RTL by name and the equivalence check pairs them one to one.
+# registers keep their names and polarity, because sign-off pairs them with
+# the RTL by name and the equivalence check pairs them one to one
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# One tie cell per constant output, so that the scan stitch can remove the
-# tie on each scan_out port alone.
+# one tie cell per constant output, so that the scan stitch can remove the
+# tie on each scan_out port alone
 set_tie_cells -per_port
 
 set rtl_options [list -top $level]

@@ -1,6 +1,4 @@
-# tclsh tools/synth_counts.tcl synth_cells.txt OUT
-# Reads the flat cell usage of a synthesis run. Macros (fakeram) and black
-# boxes (pob_part in the top) are counted apart from the standard cells.
+# usage: tclsh tools/synth_counts.tcl synth_cells.txt OUT
 lassign $argv in out
 set f [open $in]; set text [read $f]; close $f
 array set n {cells 0 flops 0 icg 0 macros 0 boxes 0 R 0 L 0 SL 0}
@@ -10,6 +8,7 @@ foreach line [split $text "\n"] {
   if {![regexp {^\s+(\d+)\s+([\d.]+)?\s*(\S+)$} $line -> count cell_area cell]} { continue }
   if {$cell eq "cells"} { continue }
   set seen 1
+  # macros and black boxes apart from the standard cells
   if {[regexp {^fakeram} $cell]} { incr n(macros) $count; continue }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $cell -> vt]} { incr n(boxes) $count; continue }
   incr n(cells) $count

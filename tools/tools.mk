@@ -1,6 +1,3 @@
-# Commands of each step, included by the Makefile at the root. The flow's
-# recipes call these names only.
-
 # threads, pinned so that runs repeat
 THREADS ?= 8
 export POB_THREADS := $(THREADS)
