@@ -1,14 +1,3 @@
-"""Writes the shared case files into tests/cases/ (format: tests/cases/README.md).
-
-Each case is a list of batches in assignment order. The transaction model
-runs it; the expected stream is what the model delivers, and the case is
-written only if that stream passes the model's own stream check.
-Usage: python3 model/gen_cases.py [--out DIR] [--cut-through]
-
---cut-through writes the cases of the final revision instead, with the
-model's rev="final": every batch comes out whole, whatever its length.
-"""
-
 import argparse
 import os
 import random
@@ -31,7 +20,7 @@ def skewed_len(rng, hi):
 
 
 def part_workload(rng):
-    # One cluster, 150 batches, every batch within 2R = 64 beats (5.4), the
+    # one cluster, 150 batches, every batch within 2R = 64 beats, the
     # seq starting near the top of its range so that it wraps at 2^14.
     seq0 = 16300
     out = []
@@ -42,7 +31,7 @@ def part_workload(rng):
 
 
 def top_workload(rng):
-    # Eight clusters in random order, 1..64 beats, with runs of 16-beat
+    # eight clusters in random order, 1..64 beats, with runs of 16-beat
     # batches alternating between two partitions (DR-11); the seq wraps.
     seq0 = 16200
     out = []
@@ -67,7 +56,7 @@ def top_short(rng):
 
 
 def part_ct_drain(rng):
-    # One cluster: batches long enough to be drained while written, some
+    # one cluster: batches long enough to be drained while written, some
     # longer than the store, with one-beat batches between them.
     seq0 = 16350
     out = []
@@ -83,7 +72,7 @@ def part_ct_drain(rng):
 
 
 def part_ct_long(rng):
-    # One cluster: heads longer than the store, each followed by younger
+    # one cluster: heads longer than the store, each followed by younger
     # batches that the cluster writes while the head streams, enough of
     # them to reach the general floor.
     seq0 = 4000
@@ -96,7 +85,7 @@ def part_ct_long(rng):
 
 
 def top_ct_long(rng):
-    # Four clusters get a head longer than the store, with younger batches
+    # four clusters get a head longer than the store, with younger batches
     # of their own and of other clusters behind it.
     seq0 = 16370
     out = []

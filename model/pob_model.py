@@ -1,17 +1,9 @@
-"""Thunersee-POB transaction model.
-
-The executable form of the project's specification (sections 5, 6, 9, 10
-and 12, and Final revision: cut-through): order, credits, reserve and errors
-of the base revision, and of the final revision with rev="final". The
-partition is modelled a cycle at a time where the reserve rules need it; the
-pipeline delays of the RTL are not modelled, only the rules. Standard library
-only, Python 3.11.
-"""
+# the RTL's pipeline delays are not modelled, only its rules
 
 import random
 from collections import deque, namedtuple
 
-# Parameters (specification, Parameters).
+# parameters
 NB = 32
 SEQW = 14
 SEQ_MOD = 1 << SEQW
@@ -23,8 +15,8 @@ RSV_MAX = 96
 CRD_RSV = 16
 CRD_GEN = 16
 FIFO_DEPTH = 128
-DISPATCH_GAP = 16          # cycles from dispatch to a batch's first beat (5.1)
-ANN_LIMIT = 4              # cycles from skid-buffer entry to announcement (6)
+DISPATCH_GAP = 16          # cycles from dispatch to a batch's first beat
+ANN_LIMIT = 4              # cycles from skid-buffer entry to announcement
 
 MASK32 = 0xFFFFFFFF
 END_WORD = 0xFFFFFFFFFFFFFFFF
@@ -38,9 +30,7 @@ class ModelError(Exception):
     a beat from a partition that does not own the output, and so on)."""
 
 
-# ---------------------------------------------------------------------------
-# Data function and eop rule of the shared case format.
-# ---------------------------------------------------------------------------
+# data function and eop rule of the case files
 
 def mix32(x):
     x &= MASK32
@@ -85,7 +75,7 @@ def unpack_word(w):
         w & 0xFFFFFF
 
 
-# A beat as the cluster sends it. Data is a function of (seed, idx), so the
+# a beat as the cluster sends it. Data is a function of (seed, idx), so the
 # model carries the seed and index, not the 256 bits.
 Beat = namedtuple("Beat", "seq idx length seed eop eob")
 
@@ -98,9 +88,7 @@ def make_beat(seq, idx, length, seed):
 Batch = namedtuple("Batch", "cl seq length seed")
 
 
-# ---------------------------------------------------------------------------
-# Partition (specification, sections 5 and 7).
-# ---------------------------------------------------------------------------
+# partition
 
 class Block:
     """One 4-slot block: 2 slots in each bank, beats in write order."""
@@ -134,7 +122,7 @@ class Entry:
         self.tail = None
         self.count = 0         # beats stored
         self.eob_in = False    # EOB beat stored: the batch is complete
-        self.trunc = False     # truncation rule in force (5.4)
+        self.trunc = False     # truncation rule in force
         self.discarded = 0
         self.kept = False      # its EOB beat took the kept block
 
@@ -185,9 +173,9 @@ class Partition:
         """Core reset: everything goes, including the drain's cursor."""
         self.__init__(self.pid, self.nb, self.rsv, self.rev)
 
-    # -- queries ------------------------------------------------------------
+    # queries
     def avail(self):
-        """Free blocks that back no credit (5.2)."""
+        """Free blocks that back no credit."""
         return len(self.free) - self.out_g - self.out_r - 1
 
     def oldest_unfinished(self):
@@ -216,7 +204,7 @@ class Partition:
             return self.out_g + max(self.out_r, 1)
         return self.out_g + self.out_r + 1
 
-    # -- rules that the tests break one at a time -----------------------------
+    # rules that the tests break one at a time
     def reserved_ok(self, avail, h):
         if h is not None and h.trunc:
             return self.out_r == 0          # one at a time, the kept block
@@ -230,7 +218,7 @@ class Partition:
         return self.en == 1
 
     def may_drain(self, e):
-        """Base revision: granted with its seq, and complete (6). Final
+        """Base revision: granted with its seq, and complete. Final
         revision: granted with its seq, complete or not."""
         if self.cut:
             return e.seq == self.gnt_seq
@@ -261,7 +249,7 @@ class Partition:
         return not self.cut
 
     def drop_not_open(self):
-        """5.3 case 1: the beat's credit is returned to the general pool."""
+        """A beat that is not open returns its credit to the general pool."""
         if self.out_g > 0:
             self.out_g -= 1
 
@@ -285,7 +273,7 @@ class Partition:
             return 1
         return 0
 
-    # -- one cycle -------------------------------------------------------------
+    # one cycle
     def step(self, beat=None, ann=None, gnt=None, stop=False):
         """One cycle, in this order: announcement, grant, drain read (which
         fixes the bank the write may not take), arrival of a beat, release
@@ -304,7 +292,7 @@ class Partition:
         if gnt is not None:
             self.gnt_seq = gnt
 
-        # Drain: one read a cycle from the granted, complete drain head.
+        # drain: one read a cycle from the granted, complete drain head.
         drn = None
         drain_bank = None
         release = None
@@ -345,7 +333,7 @@ class Partition:
                         self.kept_taken = False
                     self.drain = None
 
-        # Arrival of a beat (5.3).
+        # arrival of a beat
         self.last_write_bank = None
         written = None
         if beat is not None:
@@ -377,7 +365,7 @@ class Partition:
             if sts_trunc:
                 self.n_trunc += 1
 
-        # Bypass: the beat just written is the next one of the head batch,
+        # bypass: the beat just written is the next one of the head batch,
         # and the drain has read every stored beat of it.
         if self.cut and drn is None and not stop and written is not None \
                 and self.drain is not None and self.drain[0] is written \
@@ -394,13 +382,13 @@ class Partition:
             del self.blocks[r]
             self.free.append(r)
 
-        # Truncation rule (5.4).
+        # truncation rule
         h = self.oldest_unfinished()
         if h is not None and not h.trunc and self.truncation_exists() and \
                 self.may_truncate(h):
             h.trunc = True
 
-        # Credit issue (5.2).
+        # credit issue
         crd_g = crd_r = 0
         if self.credit_enabled():
             avail = self.avail()
@@ -418,7 +406,7 @@ class Partition:
             self.drain_log[(drn.seq, drn.idx)] = self.cycle
         return PartOut(crd_g, crd_r, drn, sts_beat, sts_drop, sts_trunc)
 
-    # -- final revision: the drain follows the writer --------------------------
+    # final revision: the drain follows the writer
     def _copy(self, bid):
         blk = self.blocks[bid]
         return Copy(blk.order, blk.nxt)
@@ -579,9 +567,7 @@ class Partition:
             self._ct_merge(e, e.tail, bank, prev, beat.eob)
 
 
-# ---------------------------------------------------------------------------
-# Cluster (5.1).
-# ---------------------------------------------------------------------------
+# cluster
 
 class Cluster:
     """A geometry cluster: zero credits at reset, reserved credits only on
@@ -655,9 +641,7 @@ class Cluster:
         return beat, rsv
 
 
-# ---------------------------------------------------------------------------
-# Register map (9.2).
-# ---------------------------------------------------------------------------
+# register map
 
 class Regs:
     def __init__(self, rev="base"):
@@ -674,7 +658,7 @@ class Regs:
 
     @staticmethod
     def clamp_rsv(v):
-        # The whole written word is compared: a write of 200 stores 96.
+        # the whole written word is compared: a write of 200 stores 96.
         return min(max(v, RSV_MIN), RSV_MAX)
 
     def read(self, addr):
@@ -720,9 +704,7 @@ class Regs:
             lst[p] = (lst[p] + n) & MASK32
 
 
-# ---------------------------------------------------------------------------
-# Top (section 6, 8, 9).
-# ---------------------------------------------------------------------------
+# top
 
 TopOut = namedtuple("TopOut", "asg_rdy crd ras_vld ras rdata")
 
@@ -791,7 +773,7 @@ class Top:
 
     def merge_take(self, p, b):
         """A beat enters the merge: it must come from the head of order.
-        Its EOB pops the FIFO and advances the head (6, 8)."""
+        Its EOB pops the FIFO and advances the head."""
         if not self.fifo or self.fifo[0][1] != p or self.fifo[0][0] != b.seq:
             raise ModelError("merge: beat of seq %d from part %d, not the "
                              "head of order" % (b.seq, p))
@@ -817,7 +799,7 @@ class Top:
         ev_top = 0
         ev_part = 0
 
-        # Assignment link: a transfer when asg_vld and asg_rdy are both 1.
+        # assignment link: a transfer when asg_vld and asg_rdy are both 1.
         rdy = self.asg_rdy
         if asg is not None and rdy:
             seq, cl = asg
@@ -833,7 +815,7 @@ class Top:
             self.peak_fifo = max(self.peak_fifo, len(self.fifo))
             self.peak_open = max(self.peak_open, self.open_cnt[cl])
 
-        # Head of order: grant the FIFO head's partition once.
+        # head of order: grant the FIFO head's partition once.
         if self.fifo and not self.granted:
             hseq = self.grant_seq()
             self.gnt_pipe.append((cyc + self.gnt_delay, self.fifo[0][1], hseq))
@@ -852,7 +834,7 @@ class Top:
             _, p, seq = self.gnt_pipe.popleft()
             gnts[p] = seq
 
-        # Partitions.
+        # partitions
         outs = []
         for p, part in enumerate(self.parts):
             part.en = rg.ctrl_en
@@ -871,7 +853,7 @@ class Top:
             if o.drn is not None:
                 self.drn_pipe[p].append((cyc + self.drn_delay, o.drn))
 
-        # Merge input registers: only the owner drives its bus.
+        # merge input registers: only the owner drives its bus.
         for p in range(NPART):
             dp = self.drn_pipe[p]
             while dp and dp[0][0] <= cyc:
@@ -879,7 +861,7 @@ class Top:
                 self.merge_take(p, b)
         self.peak_queue = max(self.peak_queue, len(self.queue))
 
-        # Raster output.
+        # raster output
         ras = None
         ras_vld = 1 if self.queue else 0
         if self.queue:
@@ -900,9 +882,7 @@ class Top:
         return TopOut(rdy, crd, ras_vld, ras, rdata)
 
 
-# ---------------------------------------------------------------------------
-# A whole system: distributor, eight clusters, links, top and raster engine.
-# ---------------------------------------------------------------------------
+# system: distributor, clusters, links, top and raster engine
 
 class System:
     """Runs a list of batches (assignment order) through the top.
@@ -1039,7 +1019,7 @@ class System:
             self.step()
         return self.done()
 
-    # -- checks used by the tests and the case generator -----------------
+    # checks used by the tests and the case generator
     def credit_balance(self, p):
         """(partition out_g - held - in flight, same for out_r): zero when
         no credit is lost or made up."""

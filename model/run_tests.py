@@ -1,16 +1,3 @@
-"""Runs the model's tests; the last line reads `N passed, M failed`.
-
-  python3 model/run_tests.py                 all tests; exit 1 on any failure
-  python3 model/run_tests.py --mutant NAME   the same on a broken model
-  python3 model/run_tests.py --mutants       each broken model against its
-                                             target tests: a mutant passes
-                                             when a target test fails on it
-  python3 model/run_tests.py --list          the mutants and their targets
-
-A test that cannot fail proves nothing, so each test has a mutant: one rule
-of the model broken on purpose, which that test must catch.
-"""
-
 import argparse
 import os
 import subprocess
@@ -23,12 +10,10 @@ sys.path.insert(0, HERE)
 import pob_model as m  # noqa: E402
 
 
-# ---------------------------------------------------------------------------
-# Mutants: name -> (what is broken, patch, target tests)
-# ---------------------------------------------------------------------------
+# mutants: name -> (what is broken, patch, target tests)
 
 def _grant_by_counter():
-    # The FIFO holds clusters only; the grant's seq is counted (DR-5).
+    # the FIFO holds clusters only; the grant's seq is counted (DR-5).
     def grant_seq(self):
         if not hasattr(self, "_ctr"):
             self._ctr = self.fifo[0][0]
@@ -39,7 +24,7 @@ def _grant_by_counter():
 
 
 def _backing_slots():
-    # A credit backed by a slot, not by a whole block (second review, 2).
+    # a credit backed by a slot, not by a whole block (second review, 2).
     m.Partition.avail = lambda self: \
         4 * len(self.free) - self.out_g - self.out_r - 4
 
@@ -118,7 +103,7 @@ def _drop_no_return():
 
 
 def _w1c_wins():
-    # The W1C write lands after the events of its cycle.
+    # the W1C write lands after the events of its cycle.
     orig = m.Top.step
 
     def step(self, asg=None, beats=None, ras_rdy=1, reg=None):
@@ -135,7 +120,7 @@ def _no_clamp():
 
 
 def _count_at_announce():
-    # DR-2: an assignment counts only when announced.
+    # DR-2: an assignment counts only when announced
     orig = m.Top.asg_rdy_next
 
     def asg_rdy_next(self):
@@ -153,7 +138,7 @@ def _count_at_announce():
 
 
 def _drain_without_grant():
-    # Partitions drain complete batches ungranted; the merge takes them as
+    # partitions drain complete batches ungranted; the merge takes them as
     # they come and retires their FIFO entries wherever they stand.
     m.Partition.may_drain = lambda self, e: e.eob_in
 
@@ -191,7 +176,7 @@ def _ct_no_bypass():
 
 
 def _ct_release_open_tail():
-    # The drain gives back its block as soon as it has read every beat in
+    # the drain gives back its block as soon as it has read every beat in
     # it, even while the writer can still append to it.
     orig = m.Partition._ct_advance
 
@@ -308,9 +293,7 @@ MUTANTS = {
 }
 
 
-# ---------------------------------------------------------------------------
-# Running
-# ---------------------------------------------------------------------------
+# running
 
 def all_tests():
     suite = unittest.defaultTestLoader.discover(HERE, pattern="test_*.py")

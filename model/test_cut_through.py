@@ -1,10 +1,3 @@
-"""Tests of the final revision (cut-through) in the transaction model.
-
-Each test names the rule of the specification's section Final revision:
-cut-through that it answers. run_tests.py --mutants shows each of them
-failing on a deliberately broken model.
-"""
-
 import os
 import random
 import sys

@@ -1,10 +1,3 @@
-"""Tests of the transaction model against the project's specification.
-
-Run: python3 -m unittest discover -s model -v   (or python3 model/run_tests.py)
-Every test names the rule or review case it answers. run_tests.py --mutants
-shows each of them failing on a deliberately broken model.
-"""
-
 import os
 import random
 import shutil
@@ -23,9 +16,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.path.join(ROOT, "build", "model")
 
 
-# ---------------------------------------------------------------------------
-# Test support
-# ---------------------------------------------------------------------------
+# test support
 
 class Watch:
     """Per-cycle checks on a running system: every outstanding credit backed
@@ -94,7 +85,7 @@ class AltCluster(m.Cluster):
     oldest unfinished batch (even cycles, reserved credits) and a younger one
     (odd cycles, general credits). While an older batch drains, the bank
     steering then sends every beat of the oldest batch into one bank, and
-    each of its blocks closes after 2 beats (5.4)."""
+    each of its blocks closes after 2 beats."""
 
     def __init__(self, cid, first_seq):
         super().__init__(cid, random.Random(cid))
@@ -142,9 +133,7 @@ def alt_run(rsv, length, interleave=True, older=400, young=40, ylen=40):
     return b, s, w, ok
 
 
-# ---------------------------------------------------------------------------
-# Data function and case files
-# ---------------------------------------------------------------------------
+# data function and case files
 
 def mix32_ref(x):
     """Second, independent writing of mix32 (shared case format)."""
@@ -247,9 +236,7 @@ class TestDataAndCases(unittest.TestCase):
             self.assertEqual(eop, want)
 
 
-# ---------------------------------------------------------------------------
-# Order (section 6)
-# ---------------------------------------------------------------------------
+# order
 
 class TestOrder(unittest.TestCase):
 
@@ -271,9 +258,7 @@ class TestOrder(unittest.TestCase):
                                  sum(1 for x in b if x.cl == c))
 
 
-# ---------------------------------------------------------------------------
-# Credits (5.1, 5.2, 5.3)
-# ---------------------------------------------------------------------------
+# credits
 
 class TestCredits(unittest.TestCase):
 
@@ -301,7 +286,7 @@ class TestCredits(unittest.TestCase):
 
     def test_r_floor(self):
         """General credits never take the unbacked free store below R plus
-        what the reserved pool lacks of 16 (5.2), and a reserved credit goes
+        what the reserved pool lacks of 16, and a reserved credit goes
         out every cycle that the pool is below 16 and a block backs it."""
         for rsv in (8, 32, 96):
             rng = random.Random(rsv)
@@ -379,9 +364,7 @@ class TestCredits(unittest.TestCase):
         self.assertEqual(top.regs.read(0x010 + 2), 1)
 
 
-# ---------------------------------------------------------------------------
-# Reserve and truncation (5.4), design review DR-1, DR-3, DR-4
-# ---------------------------------------------------------------------------
+# reserve and truncation, DR-1, DR-3, DR-4
 
 class TestReserve(unittest.TestCase):
 
@@ -560,9 +543,7 @@ class TestReserve(unittest.TestCase):
         self.assertGreater(rises, 0)
 
 
-# ---------------------------------------------------------------------------
-# Assignment, head of order and registers (sections 6 and 9), DR-2, DR-5
-# ---------------------------------------------------------------------------
+# assignment, head of order and registers, DR-2, DR-5
 
 class TestTop(unittest.TestCase):
 

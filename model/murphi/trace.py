@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Prints a pointer-model error trace one cycle a line.
-
-usage: trace.py LOG
-"""
+# usage: trace.py LOG
 
 import re
 import sys
