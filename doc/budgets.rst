@@ -1,13 +1,13 @@
 Thunersee-POB: port budgets
 ===========================
 
-This page states the timing budget of every port at both levels, the frame
-that the budgets count from, and how hold is checked. It follows the block
-implementation specification (Targets), the project specification (sections
-Ports of pob_top, Ports of pob_part, Clocking and Budgets) and the design
-review (DR-7). The constraints are
-``flow/pob_top/func.sdc`` and ``flow/pob_part/func.sdc``; signoff holds them
-to the budgets below through ``signoff/pob_top.toml`` and
+Every port of both levels is timed against the mean clock arrival at the
+block's registers (DR-7), and each level owns a fixed share of the cycle at
+its ports. The outside delays of the top are the targets of the block
+implementation specification, and the shares inside follow the project
+specification, sections Clocking and Budgets. The constraints are
+``flow/pob_top/func.sdc`` and ``flow/pob_part/func.sdc``, and sign-off holds
+them to the budgets below through ``signoff/pob_top.toml`` and
 ``signoff/pob_part.toml``.
 
 All times are at SS 0.63 V 100 C unless a row names another corner. The SDCs
@@ -71,7 +71,7 @@ ports                           dir    clock    outside  inside   where the regi
 ``scan_out``                    out    clk      500      581      last flop of a chain
 ``scan_in``, ``scan_out`` of    in,    reg_clk  500      4,470    first and last flop of the top's
 the top's last chain            out                               reg_clk chain
-``rst_n``                       in     async    -        1,111    the two synchronisers (section 5)
+``rst_n``                       in     async    -        1,111    the two synchronisers (Exceptions)
 ==============================  =====  =======  =======  =======  ====================================
 
 - One clock domain a chain: the top's last chain (the highest ``scan_in`` and
@@ -81,7 +81,7 @@ the top's last chain            out                               reg_clk chain
   south-edge ports have 500 ps. The SI pins of the kit's scan flops keep their
   setup and hold checks with ``scan_en`` at 0, so the chains are timed in
   functional mode too. ``scan_en`` itself is held at 0 by case analysis at
-  sign-off; its delay serves the flow's runs with it free (section 6).
+  sign-off; its delay serves the flow's runs with it free (Settings for the flow).
 - Scan shift: every port has 5,000 ps outside (half the period) and 0 least.
   The requirements give no shift budgets; these are the project's.
 
@@ -175,7 +175,7 @@ uncertainty, at both levels and in both modes.
   checks as functional mode on the same tree. What differs is case analysis:
   with ``scan_en`` at 1 every clock gate is open, and the scan flops' SI
   checks take the data.
-- The least delay of every port is 0 at both levels (section 1). A partition's
+- The least delay of every port is 0 at both levels (The frame). A partition's
   inputs need about 20 ps of hold buffering each against that: in sta on
   ``build/sdc/part/synth.v`` with ideal clocks, ``u_btab.ann_seq_r[0]`` misses
   hold by 20.3 ps at SS from its pin.
@@ -183,7 +183,7 @@ uncertainty, at both levels and in both modes.
   run (signoff's closing notes, asap7). The partition's hold repair keeps that
   margin.
 - The flow repairs hold at SS and at FF, in both modes, at both levels, with
-  the settings of section 6.
+  the settings under Settings for the flow.
 
 5. Exceptions
 -------------
@@ -198,7 +198,7 @@ The partition has none but the case analysis on ``scan_en``. The top has:
   ``set_max_delay -ignore_clock_latency 1111`` each way and
   ``set_false_path -hold`` each way. The register port crosses only by the
   request and acknowledge toggles (two-flop synchronisers) and by fields held
-  stable until the toggle is seen (specification, 9.1). One core cycle bounds
+  stable until the toggle is seen (project specification, section Protocol). One core cycle bounds
   the held fields' skew against the toggle.
 
 The bound is one core cycle in both modes. ``signoff/pob_top.toml`` lists the

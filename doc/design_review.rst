@@ -1,9 +1,9 @@
 Thunersee-POB: review table
 ===========================
 
-Each finding of the design review (findings DR-1 to DR-11) and each case of
-the second review of the plan has a row here. A row names the test or run
-that answers it and its state. States:
+The design review of the plan found DR-1 to DR-11, and the second review of
+the plan six more cases. Each is answered by a test or run, named in its row
+with its state:
 
 - open: no test or run yet;
 - written: the test exists, and has not passed on the design;
@@ -99,16 +99,18 @@ Figures behind the states (runs named; README, State, names the commit):
 Case 1. The base revision's truncation rule discarded a legal batch when the
 store was full of finished batches waiting for an older head in another
 partition. The rule now truncates only the head batch with nothing older in
-its partition (project specification, 5.4). Test: ``pob_part_tb +test=review``,
+its partition (project specification, section Reserve and truncation). Test: ``pob_part_tb +test=review``,
 ``pob_top_tb +test=review``, model: ``case1_wait_not_discard``.
 
 Case 2. Sixteen reserved credits were not backed when batches are one beat
 long. Every outstanding credit is now backed by one whole free block
-(specification, 5.2). Test: ``pob_part_tb +test=review``, model:
+(project specification, section Credit accounting in a partition). Test:
+``pob_part_tb +test=review``, model:
 ``case2_one_beat_batches``.
 
 Case 3. Bank steering can close a block after two beats, so R blocks hold 2R
-beats, not 4R. The guaranteed batch length is 2R beats (specification, 5.4).
+beats, not 4R. The guaranteed batch length is 2R beats (project
+specification, section Reserve and truncation).
 Test: ``pob_part_tb +test=limits``, model: ``case3_guaranteed_length``.
 
 Case 4. Hold was budgeted at FF only; the requirements ask it at SS too.
@@ -117,13 +119,13 @@ uncertainty, at both levels and in both modes (port budgets document). Run:
 placed timing at SS and FF; sign-off timing at every corner.
 
 Case 5. The credit state at reset was undefined. Clusters leave reset with no
-credits, and the block sends none while ``CTRL.en`` is 0 (specification,
-5.1). Test: ``pob_part_tb +test=review``, ``pob_top_tb +test=review``, model:
+credits, and the block sends none while ``CTRL.en`` is 0 (project
+specification, section The link). Test: ``pob_part_tb +test=review``, ``pob_top_tb +test=review``, model:
 ``case5_no_credit_before_enable``.
 
 Case 6. The assignment FIFO was specified with and without the sequence
 number. It holds 17-bit entries ``{seq, cl}``, and the grant carries the seq at
-its head (specification, 6). Test: ``pob_top_tb +test=gap``, model:
+its head (project specification, section Assignment and ordering). Test: ``pob_top_tb +test=gap``, model:
 ``case6_grant_from_fifo``.
 
 ========  ===================================  ==============================  ========
@@ -191,10 +193,12 @@ part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                 
   handed out is invisible at the outputs. The mutant differs at an output
   only if an allocation finds the free list empty, which needs
   ``cnt - alloc <= 1`` in the cycle before. Outside truncation, credits go
-  out only while at least one backed block stays spare (specification, 5.2);
+  out only while at least one backed block stays spare (project
+  specification, section Credit accounting in a partition);
   during truncation the single reserved credit moves only ``out_r`` and
   general credits need R + 18 free blocks; the truncated batch's EOB beat
-  lands in its tail block (specification, 5.4). So ``cnt - alloc >= 2`` at
+  lands in its tail block (project specification, section Reserve and
+  truncation). So ``cnt - alloc >= 2`` at
   every allocation, and the spare block absorbs the lost one. A mutant that
   loses two blocks (partition draw 99) was caught by ``+test=workload``.
   The final revision's cut-through may use the spare block, which would make

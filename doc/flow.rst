@@ -1,11 +1,11 @@
 Thunersee-POB: implementation flow
 ====================================
 
-This page states what each stage of the flow does and why. The flow runs the
-partition to a routed, signed-off layout and its views, and the top to
-placement. It
-follows the block implementation specification (Targets) and the project
-specification (sections Floorplan, Clocking, Scan chains and Budgets).
+The flow takes the partition from its RTL to a routed, signed-off layout and
+its views, and the top from its RTL and the partition's views to its own
+layout. Each stage is one script run by make, and its settings follow the
+targets of the block implementation specification and the project
+specification, sections Floorplan, Clocking, Scan chains and Budgets.
 
 1. Driving it
 -------------
@@ -87,7 +87,7 @@ constraints derate it by 10%.
 - Registers keep their names and store their source's value, so that
   signoff's checks pair them (``tools/README.rst``).
 - The clock gates are the RTL's own ``ICGx1_ASAP7_75t_R`` cells (``pob_cg``).
-  synthesis infers none: ``ICG*`` is barred.
+  Synthesis infers none, because ``ICG*`` is barred.
 - Barred cells: the platform's ``*x1p*`` and ``*xp*``; ``SDF*`` (scan comes in
   by the swap); ``DFFHQx4``, ``DFFLQx4`` and ``DFFASRHQNx1``, which have no
   scan twin in the kit.

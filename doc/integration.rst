@@ -74,7 +74,8 @@ Pins
 
 Signal pins are 0.024 um wide and 0.084 um deep. Positions are in um from the
 block's south-west corner, from the LEF abstract of ``make handoff``. The
-port list and budgets are those of the project specification, section 3.
+port list and budgets are those of the project specification, section Ports
+of pob_top.
 
 =================================  =====  =====  ======  ==========================
 port                               dir    edge   layer   position
@@ -125,7 +126,8 @@ N    x of ``gcN_*``        order from the west
 The abstract obstructs M1 to M7 over the whole outline, the pins included,
 and its obstructions reach 0.023 um beyond the north and south edges. The
 top met the same kind of abstract at the partitions' edges and routes on a
-copy with the pins opened (implementation flow, section 13.1).
+copy with the pins opened (implementation flow, section Synthesis,
+floorplan, placement).
 
 Clocks
 ------

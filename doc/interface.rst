@@ -1,10 +1,12 @@
 Thunersee-POB: interface of pob_top
 ===================================
 
-This page gives what is seen at the ports and registers of ``pob_top``, in
-enough detail to verify the block from outside. The project specification
-holds the rules behind it (credits, truncation, ordering, register map,
-reset). Cycles are ``clk`` cycles unless ``reg_clk`` is named, and a
+``pob_top`` takes beats from eight geometry clusters over credit links and
+the assignment order from the batch distributor, and delivers the batches in
+that order on the raster output. Configuration and counters sit behind a
+register port on ``reg_clk``. What is seen at the ports and registers is
+given here fully enough to verify the block from outside, and the project
+specification holds the rules behind it. Cycles are ``clk`` cycles unless ``reg_clk`` is named, and a
 transfer on a valid/ready pair happens at the rising edge at which both are
 1. The last column of each table names the top testbench run that checks
 the row (``pob_top_tb +test=NAME``).

@@ -1,10 +1,11 @@
 Thunersee-POB: proposed frozen outline
 ======================================
 
-This page proposes the outline that the final revision keeps (block
-implementation specification, Final drop; project specification, section Floorplan). It is a
-proposal: RTL freeze is not declared yet (README, State). Figures come from
-the flow's floorplan reports of the base revision at NB = 48.
+The outline below is proposed for freezing, so that the final revision
+keeps it (block implementation specification, Final drop, and project
+specification, section Floorplan). RTL freeze has not been declared, so it
+is not frozen yet. Figures come from the flow's floorplan reports of the base
+revision at NB = 48.
 
 1. Partition
 ------------
@@ -44,29 +45,29 @@ utilization, base                           53.4%
 2. Top
 ------
 
-======================  ==========  =========================================
-quantity                value       arithmetic
-======================  ==========  =========================================
-west end                19.872 um   register port
+======================  ============  =========================================
+quantity                value         arithmetic
+======================  ============  =========================================
+west end                19.872 um     register port
 partitions              8 x 141.696
-channels                6 x 8.208   at most 10 um (requirements, Outline)
-centre channel          9.936 um    u_part3 to u_part4: both drain buses
-                                    come down it; at 8.208 um, with M7
-                                    straps every 5.4 um, 2 global-route
-                                    edges were over full capacity
+channels                6 x 8.208     at most 10 um (requirements, Outline)
+centre channel          9.936 um      u_part3 to u_part4: both drain buses
+                                      come down it; at 8.208 um, with M7
+                                      straps every 5.4 um, 2 global-route
+                                      edges were over full capacity
 east end                6.048 um
-die width               1,218.672   19.872 + 1,133.568 + 49.248 + 9.936
-                                    + 6.048
+die width               1,218.672     19.872 + 1,133.568 + 49.248 + 9.936
+                                      + 6.048
 north gap               4.32 um
 partition height        114.48 um
-south band              25.92 um    16 um overflowed at the merge (6,366
-                                    global-route edges); 23.76 um with the
-                                    port buffers overflowed the full
-                                    capacity on 3 edges at x 653 um in one
-                                    run (route stage)
-die height              144.72 um   4.32 + 114.48 + 25.92
-aspect                  8.42        the requirements' strip of about 9:1
-======================  ==========  =========================================
+south band              25.92 um      16 um overflowed at the merge (6,366
+                                      global-route edges); 23.76 um with the
+                                      port buffers overflowed the full
+                                      capacity on 3 edges at x 653 um in one
+                                      run (route stage)
+die height              144.72 um     4.32 + 114.48 + 25.92
+aspect                  8.42          the requirements' strip of about 9:1
+======================  ============  =========================================
 
 - The first cut was 1,250 x 140 um with a 16 um south band.
   The proposal is 31 um shorter and 4.7 um taller.

@@ -1,12 +1,11 @@
 Thunersee-POB: scan chains and the chain flush
 ==============================================
 
-This page states how the project checks the scan chains that the flow
-stitches, the chains of both levels as last checked, and what the check
-leaves out. It follows the project specification (sections Scan chains,
-Ports of pob_top, Ports of pob_part and 11) and the
-implementation flow (sections 4, 6 and 13). Sign-off does not trace scan
-chains, so the project flushes them itself.
+Every flop of both levels is a scan flop on a chain that the flow stitches,
+four chains in each partition and eight of the top's own, one clock domain a
+chain (project specification, sections Scan chains and Clocks, reset and
+scan). Sign-off does not trace scan chains, so each chain is traced through
+the netlist and flushed in simulation by the project's own check.
 
 1. What is run
 --------------
@@ -34,7 +33,7 @@ Stages, each one file:
 
   - ``scan_out[k]`` reaches ``scan_in[k]`` through repeaters and scan flops
     only; at the top, chain ``k`` of ``u_partp`` lies on port ``p*S + k``
-    (specification, section 3);
+    (project specification, section Ports of pob_top);
   - every flop of a chain has one clock port and edge (one clock domain a
     chain);
   - no chain holds more than 1,500 flops;
@@ -118,8 +117,8 @@ chains   ports           length  flow    parity  domain
   top's own chains: clk 1,205/1,205, reg_clk one chain.
 - Over the whole block the clk chains run from 1,205 to 1,357 flops (1.126).
   The top's chains are shorter by the room that the port count leaves
-  (implementation flow, section 4: ceil(1.1 x flops / 1,500) chains a
-  domain). The shift time is the longest chain's, 1,357 cycles.
+  (implementation flow, section Sizing, with ceil(1.1 x flops / 1,500)
+  chains a domain). The shift time is the longest chain's, 1,357 cycles.
 - Structure: pass. Flush: pass, all 40 chains, no mismatch.
 - An earlier clock stage stitched the reg_clk chain with ``rs_r[0]``, the
   first stage of the reg_clk reset synchroniser, last (run of 00:46). The
@@ -184,7 +183,7 @@ copy             change                         what fails
 
 The ``cut`` and ``swap`` copies are traced and flushed; the other four are
 traced only. The top's own netlist shows the synchroniser check failing
-(section 2).
+(Chains, above).
 
 4. What is not checked
 ----------------------

@@ -34,7 +34,7 @@ pob_part   u_part0 to u_part7   pob_ingress, pob_wstage, pob_btab, pob_alloc,
 =========  ===================  ==============================================
 
 Each unit has a folder of its own under ``rtl/``, and the package ``pob_pkg``
-holds the parameters of section 2. The clock gate (``pob_cg``) and the
+holds the parameters (section Parameters). The clock gate (``pob_cg``) and the
 register station (``pob_pipe``) are shared wrappers. The sections Partition
 units and Top units describe every unit.
 
@@ -395,7 +395,7 @@ beat with seq not open        drops it, returns its credit   ERR_PART.drop,
                                                              DISCARDS[p]
 beat without credit of its    drops it                       ERR_PART.drop,
 class                                                        DISCARDS[p]
-head batch longer than its    truncates it (5.4)             ERR_PART.trunc,
+head batch longer than its    truncates it                   ERR_PART.trunc,
 space                                                        DISCARDS[p]
 ============================  =============================  =================
 
@@ -624,14 +624,15 @@ pob_credit
 The credit manager registers ``cfg_en`` and ``cfg_rsv`` at the edge, counts
 ``out_g`` and ``out_r``, and drives ``gc_crd`` from a register, so a credit
 decided in one cycle is on ``gc_crd`` in the next. It issues by the rules of
-section 5.2, which the RTL refines in two points:
+section Credit accounting in a partition, which the RTL refines in two
+points:
 
 - ``avail`` also subtracts the beats in W0 and W1. Each has returned its
   credit in I1 and can still open a block in W1.
 - An issue reads the counts at the start of the cycle. A return in the same
   cycle counts from the next cycle, which errs on the safe side.
 
-Truncation (section 5.4) also waits until no beat is in I0, W0 or W1. The kept
+Truncation (section Reserve and truncation) also waits until no beat is in I0, W0 or W1. The kept
 block stays held from the EOB beat of the truncated batch until that batch has
 drained and its last block release is counted. Assertions hold every
 outstanding credit and staged beat to a free block, and the kept block to
@@ -708,7 +709,7 @@ pob_pipe     u_st_ann, u_st_gnt,          stations in the channels
 ===========  ===========================  ======================================
 
 The reset synchronisers (``rs_c`` on clk, ``rs_r`` on reg_clk) stand in
-pob_top itself (section 11).
+pob_top itself (section Clocks, reset and scan).
 
 pob_asg
 ~~~~~~~
@@ -778,7 +779,7 @@ When the stop falls, the beats left in the buffer cover the RT + 1 cycles until
 new reads arrive, so the output keeps one beat a cycle after a stall. A station
 on the drain buses or on ``drn_stop`` adds one to RT. An assertion shows that
 the skid buffer never overflows. The merge also registers the events for the
-counters of section 9.2.
+counters of the register map (section Register map).
 
 pob_regs
 ~~~~~~~~
@@ -811,7 +812,7 @@ grant (``gnt_*``)                              0      a repeated wire, E0 to E1 
                                                       cycle
 configuration (``cfg_en``, ``cfg_rsv``)        1      reset to 0 and 32
 status (``sts_*``)                             1
-core reset, to each partition and to the top   2      section 11
+core reset, to each partition and to the top   2      section Reset
 drain buses, ``drn_stop``                      none   repeaters only
 =============================================  =====  ===================================
 
@@ -844,7 +845,7 @@ document, section Partition ports).
 
 The old head pops in the cycle in which its EOB beat is in the merge input
 register, so that beat is on ``ras_*`` in E0 and the new head's first beat
-follows in E5. The bench figure handoff_cycles (section 12) is therefore 5
+follows in E5. The bench figure handoff_cycles (section Figures) is therefore 5
 against a limit of 8, and the output idles for 4 cycles at each handoff
 (DR-11).
 
@@ -970,7 +971,7 @@ reg_clk    5.0 ns      10 ns  the port side of pob_regs and its reset
                               synchroniser
 =========  ==========  =====  ===============================================
 
-The two clocks are asynchronous in both modes and cross only as section 9.1
+The two clocks are asynchronous in both modes and cross only as section Protocol
 gives. ``scan_en`` is 0 in functional mode and 1 in shift mode. Each level has
 one constraint file for both modes.
 
