@@ -894,13 +894,10 @@ module pob_part_tb;
     quiet_check("deadlock");
   endtask
 
-  // the table's search for the next oldest unfinished batch wraps past its last entry.
-  // The oldest unfinished batch H takes table entry h_ent (entries are
-  // taken in announcement order from 0 after reset, so the bench places H by the count of
-  // announcements). The younger batches take the entries after it, past the last entry and
-  // round to entry t_ent; all of them finish but the one in t_ent, which the cluster holds.
-  // H's EOB then makes that batch the oldest unfinished: its beats must spend reserved
-  // credits, and the pools must be whole afterwards (quiet_check).
+  // the search for the next oldest unfinished batch wraps past the last entry
+  // entries are taken in announcement order from 0 after reset, so the bench
+  // places H in h_ent by counting announcements. H's EOB then makes the held
+  // batch in t_ent the oldest unfinished, and its beats must spend reserved credits.
   task automatic ou_wrap_phase(input int h_ent, input int t_ent, input string what);
     int h, t, ny, nf, t0;
     wait_drained(10000, {what, ", before"});

@@ -205,9 +205,8 @@ module pob_top_tb;
   bit en_ok = 1'b0;                // credits may come (CTRL.en set)
   bit base_rev = 1'b1;             // ID says base revision: batches drain whole
 
-  // injected beats: kind 0 spends a general credit and carries seq inj_seq;
-  // kind 1 is beat 0 of batch inj_b, sent with no credit at all; kind 2
-  // carries seq inj_seq with no credit. None goes before cycle inj_from.
+  // injected beats: 0 on a general credit with seq inj_seq, 1 beat 0 of
+  // inj_b without credit, 2 seq inj_seq without credit
   int inj_kind [8][$], inj_seq [8][$], inj_b [8][$];
   bit inj_eob [8][$];
   int inj_from = 0;
@@ -253,12 +252,9 @@ module pob_top_tb;
     last_eob_cyc = -1; first_out_cyc = -1; last_out_cyc = -1;
   endfunction
 
-  // the clk domain: clusters, distributor, raster engine, scoreboard.
-  // All DUT inputs change by non-blocking assignment at the rising edge; all
-  // DUT outputs are read as they stood before it.
-  // One beat on ras_*: check it against the expected list and the data function.
-  // Truncation (e_n 0 in the expected list): the batch may come out
-  // truncated, ending in its EOB beat; trunc_n records how many beats left.
+  // clk domain: clusters, distributor, raster engine, scoreboard
+  // inputs change by non-blocking assignment at the rising edge, and outputs
+  // are read as they stood before it
   int trunc_n = -1;
   function automatic void take_beat();
     int b, n, src, k;
@@ -385,10 +381,9 @@ module pob_top_tb;
       end else if (!asg_vld && dpos < dl.size() && dpos < dlimit && rr(100) >= p_asg_idle) begin
         asg_vld <= 1'b1; asg_seq <= b_seq[dl[dpos]]; asg_cl <= b_cl[dl[dpos]];
       end
-      // DR-2 at the ports: asg_rdy is 0 while a cluster's table or the FIFO
-      // has two or fewer free entries, so neither ever holds more than its
-      // size less two. While the head is held nothing leaves, so the bench's
-      // count is the top's; otherwise EOB beats in the merge lag it.
+      // DR-2 at the ports
+      // the bench's count equals the top's only while the head is held, because
+      // EOB beats in the merge lag it otherwise
       for (int c = 0; c < 8; c++) begin
         if (open_c[c] > max_open_c[c]) max_open_c[c] = open_c[c];
         if (open_c[c] > NB - 2 + (strict ? 0 : 16))
@@ -620,10 +615,8 @@ module pob_top_tb;
     return g > CRD_GEN ? CRD_GEN : g;
   endfunction
 
-  // note a write of R to partition p. Credits issued under a lower R stay out,
-  // so the count at rest is exact only while none beyond the new cap is out:
-  // the cap is CRD_GEN, or it did not fall, or CTRL.en has been 0 for a while
-  // (nothing in flight) and the cluster holds no more than the new cap.
+  // credits issued under a lower R stay out, so the count at rest is exact
+  // only while none beyond the new cap is out
   function automatic void set_rsv(input int p, input int r);
     bit quiet = !en_ok && cyc - en_off_cyc >= 100 && crd_g[p] <= gen_cap(r);
     if (gen_cap(r) == CRD_GEN || quiet) g_exact[p] = 1'b1;
@@ -748,11 +741,8 @@ module pob_top_tb;
     if (n < 16 || n == 1024) fail($sformatf("%s: %0d vectors, or no end word", fv, n));
   endfunction
 
-  // reset as the logic sees it, modelled from the depths that the project
-  // specification gives (Clocks, reset and scan): two synchroniser flops and
-  // two stations to the top's core, one more flop in each partition, two
-  // synchroniser flops on reg_clk. Each count is the number of reset edges in
-  // a row up to this edge (0: out of reset).
+  // reset as the logic sees it, from the synchroniser and station depths
+  // each count is the number of reset edges in a row up to this edge
   logic [4:0] core_rs = '0;
   logic [1:0] reg_rs = '0;
   int core_rst_n = 1, part_rst_n = 1, reg_rst_n = 1;
@@ -859,9 +849,7 @@ module pob_top_tb;
         print_figures();
       end
       "short": begin
-        // 1- to 5-beat batches on all clusters, then DR-1 at the top: a
-        // 64-beat batch of cluster 3 drains while cluster 3 writes 1-, 3- and
-        // 5-beat batches, interleaved, into the same partition.
+        // short batches, then DR-1 at the top on cluster 3
         int bl, k;
         p_cl_idle = 5; p_stick = 40; p_asg_idle = 0; dly_extra = 8; ras_mode = 0;
         need_case("top_short");
@@ -902,10 +890,7 @@ module pob_top_tb;
         if (stall_cnt < 500) fail($sformatf("only %0d stall cycles: the patterns did not stall", stall_cnt));
       end
       "asg": begin
-        // DR-2: fill each cluster's table in turn, then the FIFO, while the
-        // distributor keeps writing; every first beat comes 16 cycles after
-        // its assignment and none may be dropped. Each cluster's count must
-        // reach NB-2 before asg_rdy falls (its own count, no other's).
+        // DR-2: each cluster's table in turn, then the FIFO
         int h, late, d0;
         p_cl_idle = 0; p_stick = 50; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
         enable();
@@ -1068,9 +1053,7 @@ module pob_top_tb;
         cycles(200);
         enable();
         wait_out();
-        // R raised with no general credit out: with CTRL.en at 0, clusters 1
-        // and 6 spend all they hold on 20-beat batches; then R is set, and at
-        // rest each partition holds exactly gen_cap(R) general credits out.
+        // R raised with no general credit out
         wr(A_CTRL, 0);
         cycles(EN_LAG);
         en_ok = 1'b0; en_off_cyc = cyc;
@@ -1113,9 +1096,7 @@ module pob_top_tb;
         finish_checks();
       end
       "review": begin
-        // second review case 5: assignments taken, no credit before CTRL.en.
-        // Case 1: head batch on slow cluster 1 while cluster 0 fills its
-        // store with younger batches; nothing discarded, all out in order.
+        // second review, cases 5 and 1
         int h;
         p_cl_idle = 0; p_stick = 20; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
         h = mk(1, 64);
@@ -1135,9 +1116,7 @@ module pob_top_tb;
         int a, done7, t;
         int tl [8];
         p_cl_idle = 5; p_stick = 60; p_asg_idle = 2; dly_extra = 16; ras_mode = 0;
-        // before CTRL.en, on every cluster: beat 0 of its oldest batch
-        // (reserved class) and of a younger one (general class) come with no
-        // credit: both dropped; the batches are then sent whole.
+        // beats without credit before CTRL.en, in both classes
         for (int c = 0; c < 8; c++) begin
           tl[c] = mk(c, 6);
           void'(mk(c, 4));
@@ -1178,16 +1157,11 @@ module pob_top_tb;
         // W1C: one bit cleared, the others kept
         wr(A_ERR_PART, 32'h1 << 10);
         expect_reg(A_ERR_PART, (32'h1 << 0) | (32'h1 << 14), "ERR_PART after clearing bit 10");
-        // a head batch longer than the store (base revision), in every
-        // partition: truncated, ending in its EOB beat, the rest discarded;
-        // nothing hangs. A younger batch of 40 beats starts once the long one
-        // has sent 300 beats (75 blocks), when no general credit is issued
-        // any more (project specification, Credit accounting: the unbacked
-        // store is below R + 16); it spends the general credits that are
-        // out, and the long batch then takes the blocks that backed them:
-        // every block but the kept one is used, so every block's link entry
-        // and free-list bit is exercised. The younger batch finishes after
-        // the long one has drained.
+        // a head batch longer than the store in every partition
+        // a younger batch of 40 beats starts after 300 beats of the long one,
+        // when general credits have stopped, and spends those still out. The
+        // long batch then takes the blocks that backed them, which uses every
+        // block but the kept one.
         wait_out();
         for (int c = 0; c < 8; c++) begin
           automatic int y;
@@ -1216,20 +1190,11 @@ module pob_top_tb;
         end
       end
       "oldest": begin
-        // the oldest unfinished batch after an idle cluster (project
-        // specification, Cluster link and credits): a beat of the cluster's
-        // oldest unfinished batch spends a reserved credit, and the partition
-        // judges the class the same way, from its table in announcement order.
-        // Each cluster goes idle (every EOB beat sent) with its partition's
-        // table pointer at one entry, then gets three one-beat batches A, B
-        // and C. A waits until C is announced; B goes after A's EOB beat, C
-        // after B's. B is then the oldest unfinished batch, with C open
-        // behind it. Every beat of the run spends a reserved credit: a
-        // partition that took C for the oldest would class B's beat as
-        // general and send a general credit back for it, which the credit
-        // counts catch (CRD_GEN held, and finish_checks at rest). A round
-        // moves the pointer by 3; when B's next entry has been tried, one
-        // batch alone moves it by 1, until B has stood in every entry.
+        // the oldest unfinished batch after an idle cluster
+        // one-beat batches A, B and C leave B the oldest unfinished with C open
+        // behind it. A partition that took C for the oldest would return a
+        // general credit for B's beat, which the credit counts catch. The
+        // rounds step B through every table entry.
         int pa [8];                    // entry of the cluster's next batch (announcements since reset, mod NB)
         int lb [8];                    // the cluster's last batch (-1: none yet)
         int ra [8], rc [8];            // A, held, and C of its round (-1: none held)
@@ -1286,12 +1251,9 @@ module pob_top_tb;
       "ct_back_to_back": t_ct_back_to_back();
       "ct": t_ct_all();
       "reset_first": begin
-        // both domains at the shortest reset in mid-traffic. The first reset
-        // has an assignment waiting at asg_*, two beats with no credit on
-        // cluster 5 (taken on the fourth and fifth clk edges after rst_n
-        // rises) and a register write raised while rst_n is low and held.
-        // The second has a read raised in the first reg_clk cycle after the
-        // register domain leaves reset.
+        // both domains at the shortest reset in mid-traffic
+        // the beats without credit on cluster 5 are taken on the fourth and
+        // fifth clk edges after rst_n rises
         int first;
         bit [31:0] v;
         p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
@@ -1345,11 +1307,9 @@ module pob_top_tb;
         finish_checks();
       end
       "reset_min": begin
-        // the shortest reset of both domains together (also the run's first,
-        // from whatever start state), its fall stepped through every clk
-        // cycle of a register write. The write takes effect when its
-        // acknowledge comes after the reset; an acknowledge before it means
-        // the reset has cleared it.
+        // shortest reset of both domains, stepped through a register write
+        // the write takes effect when its acknowledge comes after the reset,
+        // and an acknowledge before it means the reset has cleared it
         int n_after = 0, n_before = 0;
         bit after;
         bit [31:0] v;
@@ -1389,12 +1349,10 @@ module pob_top_tb;
         finish_checks();
       end
       "reset_core": begin
-        // the core's reset alone: reg_clk is held low while rst_n pulses, so
-        // the register domain keeps its state. First in mid-traffic, after an
-        // odd number of register accesses of which the last wrote CTRL.en;
-        // then with the pulse stepped through every cycle of a register
-        // write. The core's registers must read their reset values, and a
-        // write acknowledged after the reset must take effect.
+        // the core's reset alone
+        // reg_clk is held low while rst_n pulses, so that the register domain
+        // keeps its state. An odd number of accesses goes first, to leave the
+        // request toggle at 1.
         bit [31:0] v;
         bit after;
         p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
@@ -1437,12 +1395,9 @@ module pob_top_tb;
         finish_checks();
       end
       "reset_reg": begin
-        // the register domain's reset alone: clk is held low while rst_n
-        // pulses, so the core keeps its state and its traffic goes on. First
-        // in mid-traffic with the host idle and its fields left at a write of
-        // 0 to CTRL, after an odd number of accesses; then with the pulse
-        // stepped through every cycle of a register write. No access may
-        // come of the reset, and the write must take effect.
+        // the register domain's reset alone
+        // clk is held low while rst_n pulses, so that the core keeps its state,
+        // with the host's fields left at a write of 0 to CTRL
         bit [31:0] v;
         p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
         rst_ports = 1'b1;
@@ -1479,9 +1434,7 @@ module pob_top_tb;
         finish_checks();
       end
       "reset_ports": begin
-        // the ports against the reset from its first edge: while the logic
-        // behind a port is in reset, asg_rdy, gcN_crd and ras_vld must be 0.
-        // Six resets of both domains under full traffic, at different phases.
+        // ports against the reset from its first edge, six resets at different phases
         p_cl_idle = 0; p_stick = 30; p_asg_idle = 0; dly_extra = 16; ras_mode = 0;
         rst_ports = 1'b1;
         rst_grace = 0;
