@@ -1,5 +1,3 @@
-// Hand-made partition netlist: part_small.v with an instance that has lost
-// its parentheses.
 module pob_part (clk,
     en,
     d,

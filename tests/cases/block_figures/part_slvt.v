@@ -1,5 +1,3 @@
-// Hand-made partition netlist: part_small.v with 5 of its 8 standard cells
-// SLVT, so the block is over the 28% bar.
 module pob_part (clk,
     en,
     d,

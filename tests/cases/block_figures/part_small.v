@@ -1,6 +1,3 @@
-// Hand-made partition netlist: 8 standard cells (6 RVT, 1 LVT, 1 SLVT),
-// 3 flops, 2 of them behind the clock gate (r0 on GCLK, r1 through a buffer
-// and two inverters); r2 runs on an AND of clk, which is no clock gate.
 module pob_part (clk,
     en,
     d,

@@ -1,4 +1,3 @@
-// Hand-made top netlist: top_small.v with seven partitions only.
 module pob_top (clk,
     en,
     d,

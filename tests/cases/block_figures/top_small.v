@@ -1,6 +1,3 @@
-// Hand-made top netlist: 4 standard cells (all RVT), one flop behind a
-// clock gate, and eight partitions u_part0 to u_part7; u_part7's clk comes
-// from a clock gate, the others' through a buffer from the port.
 module pob_top (clk,
     en,
     d,

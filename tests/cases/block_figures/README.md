@@ -8,7 +8,7 @@ Hand-made inputs of `flow/common/block_figures.tcl`, run by
 | `part_ok.json` | partition report: IR drop 0.39%, utilization 57.4%, die 141.696 x 114.48 um | passes |
 | `top_ok.json` | top report: IR drop 0.80% | passes |
 | `floorplan_summary.txt` | outline 141.696 x 114.48 um, planned utilization 53.4% and 54.9% | passes |
-| `part_small.v` | pob_part: 8 cells (1 SLVT), 3 flops, 2 behind the clock gate, 2 fillers, 1 tap, 1 macro | passes |
+| `part_small.v` | pob_part: 8 cells (1 SLVT), 3 flops, 2 behind the clock gate and one on an AND of clk, 2 fillers, 1 tap, 1 macro | passes |
 | `top_small.v` | pob_top: 4 cells, 1 gated flop, 8 partitions, u_part7 on a clock gate | passes |
 | `top_ir_2p0.json` | top IR drop 2.0% | fails: over the top's 1.0% share |
 | `part_ir_1p4.json`, `top_ir_1p2.json` | 1.4% and 1.2% | fail the 2.5% sum with both shares raised to 2.5% |
