@@ -16,13 +16,13 @@ are in ps and fF.
 1. The frame
 ------------
 
-- Clocks: ``clk`` 1,111 ps and ``reg_clk`` 5,000 ps in functional mode; both
+- Clocks: ``clk`` 1,111 ps and ``reg_clk`` 5,000 ps in functional mode, and both
   10,000 ps in scan shift. ``reg_clk`` is asynchronous to ``clk`` in both
   modes.
 - Uncertainty: 30 ps setup and 8 ps hold on both clocks, at every corner and
   in both modes.
 - OCV: 5% early and 5% late on cells and nets, at every corner.
-  ``fakeram_256x128`` has one view for all corners; signoff takes it as
+  ``fakeram_256x128`` has one view for all corners. Sign-off takes it as
   typical, and its cells are derated by 10%.
 - Every port delay counts from the mean clock arrival at the registers, not
   from the clock pin (DR-7). Each SDC takes the frame from
@@ -76,14 +76,14 @@ the top's last chain            out                               reg_clk chain
 
 - One clock domain a chain: the top's last chain (the highest ``scan_in`` and
   ``scan_out`` bit) shifts on ``reg_clk``, so its ports count from
-  ``reg_clk``; every other scan port counts from ``clk``.
+  ``reg_clk``. Every other scan port counts from ``clk``.
 - The scan ports' 500 ps in functional mode is the project's: the other
   south-edge ports have 500 ps. The SI pins of the kit's scan flops keep their
   setup and hold checks with ``scan_en`` at 0, so the chains are timed in
   functional mode too. ``scan_en`` itself is held at 0 by case analysis at
-  sign-off; its delay serves the flow's runs with it free (Settings for the flow).
+  sign-off, and its delay serves the flow's runs with it free (Settings for the flow).
 - Scan shift: every port has 5,000 ps outside (half the period) and 0 least.
-  The requirements give no shift budgets; these are the project's.
+  The requirements give no shift budgets, so these are the project's.
 
 3. Partition ports
 ------------------
@@ -144,10 +144,10 @@ partition pin to the capturing register's setup for outputs. For ``gc_*`` and
 The long wires. The drain buses, the grant and ``drn_stop`` run up to 620 um
 between u_part0 or u_part7 and the centre, on M6 and M7 over the partitions.
 Repeaters stand only in the 8 um channels, so a stage is at most one partition
-pitch, about 154 um: four stages to the centre. An sta run of four
+pitch, about 154 um, and four stages reach the centre. An sta run of four
 BUFx4_ASAP7_75t_R, each driving 154 um of M6 (11.9 ohm/um and 0.176 fF/um by
-the platform's RC: 27 fF) lumped at its output, gives 109 ps a stage at SS;
-the wire's own RC (0.38 RC, about 19 ps) brings a stage to about 128 ps and
+the platform's RC: 27 fF) lumped at its output, gives 109 ps a stage at SS.
+The wire's own RC (0.38 RC, about 19 ps) brings a stage to about 128 ps and
 four stages to about 510 ps, 535 ps with the 5% late derate. The top's
 831 ps covers that, with a launching register's clock-to-output of about
 60 ps, by about 230 ps. Larger repeaters shorten it. The eight drain buses
@@ -226,8 +226,8 @@ setting                default   what it does
 - Hold repair in shift mode needs ``scan_en`` free. OpenSTA passes no rising
   edge through an ICG whose SE is held at 1, so the registers behind the clock
   gates go untimed. In sta on ``build/sdc/part/synth.v``: shift mode with
-  ``scan_en`` held leaves 1,327 endpoints unconstrained; with
-  ``POB_SCAN_EN_FREE=1``, none, and the worst hold and its total equal
+  ``scan_en`` held leaves 1,327 endpoints unconstrained. With
+  ``POB_SCAN_EN_FREE=1`` it leaves none, and the worst hold and its total equal
   functional mode's (-20.3 ps, -6,272 ps, ideal clocks).
 - Sign-off holds ``scan_en`` by case analysis and times the gated registers
   itself.
@@ -235,7 +235,7 @@ setting                default   what it does
   built, with ``::clock_tree_built`` at 1, before timing repair.
 - The partition's views are written without ``set_driving_cell``, one corner
   a session: the clock port's driver would otherwise count into every arc of
-  the view. ``POB_VIEWS=1`` leaves it out; so does removing its line.
+  the view. ``POB_VIEWS=1`` leaves it out, and so does removing its line.
 - The top is signed off at SS, TT and FF, so the partition's views are needed
   at all three corners: ``pob_part_SS.lib``, ``pob_part_TT.lib`` and
   ``pob_part_FF.lib`` beside ``pob_part.lef``.
@@ -250,10 +250,10 @@ in ``build/sdc/``.
 
 - ``signoff run signoff/pob_part.toml --early build/sdc/part/synth.v --out
   build/sdc/part_early``: lock, exceptions (2 exceptions, the case analysis),
-  constrained (19 items) and sdc (20 items) pass; SIGNOFF PARTIAL.
+  constrained (19 items) and sdc (20 items) pass, with SIGNOFF PARTIAL.
 - ``signoff run signoff/pob_top.toml --early build/sdc/top/synth.v --out
   build/sdc/top_early``: lock, exceptions (8 exceptions), constrained
-  (19 items) and sdc (21 items) pass; SIGNOFF PARTIAL. pob_part stands as a
+  (19 items) and sdc (21 items) pass, with SIGNOFF PARTIAL. pob_part stands as a
   black box in the netlist, and the partition's views of the flow
   (``build/pob_part/base/pob_part_{SS,TT,FF}.lib``, from its global route)
   give its pins' arcs, so paths through the partitions are judged too.
@@ -261,9 +261,9 @@ in ``build/sdc/``.
   (``--only crossings``, 9 of 9 items): ``rst_n`` 2 crossings,
   ``u_regs.req_tgl`` 1, ``u_regs.ack_tgl`` 1, ``u_regs.f_wr`` (with
   ``f_addr`` and ``f_wdata``) 2,803, ``u_regs.rd_hold`` 32, none unlisted.
-- The checks fail on bad constraints: a partition budget of 800 ps outside
-  (281 ps inside) fails sdc at every data port, and the fakeram cells at 5% fail
-  the derate; a top without the ``rst_n`` bound fails constrained (``rst_n``
-  has no input delay, ``rs_c[0]`` and ``rs_r[0]`` unconstrained); credits at
-  550 ps fail sdc; the clock crossing's exceptions without comments fail
-  exceptions.
+- The checks fail on bad constraints. A partition budget of 800 ps outside
+  (281 ps inside) fails sdc at every data port, and the fakeram cells at 5%
+  fail the derate. A top without the ``rst_n`` bound fails constrained
+  (``rst_n`` has no input delay, ``rs_c[0]`` and ``rs_r[0]`` are
+  unconstrained), credits at 550 ps fail sdc, and the clock crossing's
+  exceptions without comments fail exceptions.

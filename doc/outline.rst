@@ -30,13 +30,13 @@ utilization, base                           53.4%
 - SRAMs along the south edge, in two pairs by bit half (u_b0_lo with
   u_b1_lo, u_b0_hi with u_b1_hi), each pair around a 10 um pin channel
   (DR-8: 0 overflowed edges in either channel).
-- Pins: cluster port on the north edge; drain, grant, announcement,
-  configuration and status on the edge that faces the centre; scan, clk and
-  rst_n on the south edge. The mirrored copies u_part4 to u_part7 face west.
+- Pins: the cluster port is on the north edge, drain, grant, announcement,
+  configuration and status on the edge that faces the centre, and scan, clk
+  and rst_n on the south edge. The mirrored copies u_part4 to u_part7 face west.
 - The 275 cluster pins (gc_vld, gc_sb[0:15], gc_data[0:255], gc_crd[0:1], in
   that order from the west) stand on M5 tracks spread evenly between 2 um
   from each corner, 0.15 um clear of the M5 straps, 0.432 um apart at
-  least; each is 0.3 um deep. The top's port buffers stand under them in
+  least, and each is 0.3 um deep. The top's port buffers stand under them in
   the north gap. The other pins are placed by the pin placer within their
   edge and are kept as the base revision's ``pob_part.lef`` gives them.
 - Placed cells after the flow: 21,158 (pob_part sign-off), 57.4% of the
@@ -72,7 +72,7 @@ aspect                  8.42          the requirements' strip of about 9:1
 - The first cut was 1,250 x 140 um with a 16 um south band.
   The proposal is 31 um shorter and 4.7 um taller.
 - Power: M7 straps every 5.4 um over the whole strip (M7 is the top's supply
-  pin layer), M6 every 5.4 um; each partition's M5 straps join the M6 straps
+  pin layer), M6 every 5.4 um. Each partition's M5 straps join the M6 straps
   that cross it.
 - Pins of the top by edge as the project specification gives them (section
   Floorplan).
@@ -126,7 +126,7 @@ partitions cross.
 The clock enters at the ``clk`` pin at the south centre. The top carries it
 as one structure to the eight partition clock pins and to its own 8,435
 registers on ``clk``. The partitions' flops set the block's window, since
-they are 43,424 of the 51,859 registers; the top's registers are put in
+they are 43,424 of the 51,859 registers. The top's registers are put in
 that window at SS and FF together.
 
 Spine
@@ -186,8 +186,8 @@ choice holds.
 
 The two sides do not scale alike from SS to FF. The partitions' flops come
 through the spine, whose long runs are wire, and the partition's own tree,
-at 0.62 to 0.64 of their SS arrival at FF; the top's clusters are cells on
-short wires, at 0.55. No balance holds both corners; the ECO's choice
+at 0.62 to 0.64 of their SS arrival at FF. The top's clusters are cells on
+short wires, at 0.55. No balance holds both corners, and the ECO's choice
 leaves the top's registers late of the partitions at SS and early at FF by
 about the same amount.
 
@@ -195,5 +195,5 @@ The clock plan leaves the insertion budget of 250 ps (project specification, sec
 partition clock pin at SS: the pins see 309 to 320 ps after the route and
 341 to 352 ps once the ECO's stage ahead of the root stands (try layout on
 the partition of the planned tree). The four cells and the 259 um and
-150 um runs at the layer's width take that long; the spread over the block,
+150 um runs at the layer's width take that long. The spread over the block,
 which the requirements bound, is met.

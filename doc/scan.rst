@@ -28,7 +28,7 @@ Stages, each one file:
   ``TOP_NETLIST=FILE`` names another.
 - Structure (``tests/scan/trace_chains.tcl``, tclsh): each chain is walked
   back from ``scan_out[k]``, through buffers and inverters, from each scan
-  flop's ``QN`` to its ``SI``; at the top, through the partition's own chain.
+  flop's ``QN`` to its ``SI``, and at the top through the partition's own chain.
   It fails unless:
 
   - ``scan_out[k]`` reaches ``scan_in[k]`` through repeaters and scan flops
@@ -61,8 +61,8 @@ Stages, each one file:
 The flow's report: for ``pob_part``, ``reports/scan_chains.txt`` of the
 placement stage. For ``pob_top``, the clock stage's summary
 (``restitch_clk``, ``restitch_reg_clk`` in ``reports/cts_summary.txt``),
-since that stage stitches the top's chains again; before it, the placement
-summary's ``top_chain_lengths``. A domain's lengths go to its chains in port
+since that stage stitches the top's chains again. Before it, the placement
+summary's ``top_chain_lengths`` is used. A domain's lengths go to its chains in port
 order. The top's ``reports/scan_chains.txt`` is not used: its walk stops at
 the buffers that repair puts on the scan ports, and it reads length 0 or
 ``reaches_out 0`` for all eight of the top's chains (clock stage of
@@ -72,7 +72,7 @@ Time: 4 min 14 s to 5 min 32 s for both levels over four runs of
 2026-12-24 on the same machine, shared with other jobs. The two Verilator
 builds run side by side with 2 threads each; the top's, with eight
 partitions, takes 4 to 5 min of it (4 min 24 s alone with 4 threads, on the
-routed top). The structural traces take 4 s and 10 to 14 s; each flush runs
+routed top). The structural traces take 4 s and 10 to 14 s, and each flush runs
 5,524 shift cycles in under a second. ``make scan-flush-broken`` takes
 3 min.
 
@@ -84,7 +84,7 @@ partition's routed ``final.v`` of 05:10 and the top's routed and ECO'd
 ``final.v`` of 06:15. Parity 1: ``scan_out`` is the inverse of the bit that
 went in. Each SDFH flop inverts (``QN`` only). Chains 34 and 38 of the top
 carry one more inversion (an inverter that repair left on the way), so
-their parity is 0; the bench takes each chain's parity from the netlist.
+their parity is 0. The bench takes each chain's parity from the netlist.
 
 pob_part (``final.v``, routed):
 
@@ -123,7 +123,7 @@ chains   ports           length  flow    parity  domain
 - An earlier clock stage stitched the reg_clk chain with ``rs_r[0]``, the
   first stage of the reg_clk reset synchroniser, last (run of 00:46). The
   restitch now puts each synchroniser's second stage right after its first
-  and moves a cut that would end a chain on a first stage; chain 39 ends
+  and moves a cut that would end a chain on a first stage. Chain 39 ends
   on ``rs_r[1]``.
 
 Storage that is not a scan flop:
@@ -157,7 +157,7 @@ flop                       chain  position     next on the chain         end?
 ``make scan-flush-broken`` (``run_flush.sh broken``) makes broken copies of
 the partition's netlist and two of the top's
 (``tests/scan/break_netlist.tcl``) under ``build/scan/broken_*``. It passes
-only if each copy fails; a top copy must add faults to those of the intact
+only if each copy fails, and a top copy must add faults to those of the intact
 top. Run of 2026-12-24, on the partition's ``final.v`` of 23:43 and the
 top's ``cts.def`` of 00:28: 2 min 56 s, every copy failed.
 
@@ -181,7 +181,7 @@ copy             change                         what fails
                  and ``scan_in[1]`` exchanged   ``scan_in[1]`` and the reverse
 ===============  =============================  ==================================
 
-The ``cut`` and ``swap`` copies are traced and flushed; the other four are
+The ``cut`` and ``swap`` copies are traced and flushed, and the other four are
 traced only. The top's own netlist shows the synchroniser check failing
 (Chains, above).
 
@@ -193,15 +193,15 @@ traced only. The top's own netlist shows the synchroniser check failing
 - Timing: the flush is zero-delay, from the cells' Liberty functions.
   Setup and hold of the shift paths belong to sign-off's shift mode.
 - The clock gate is the project's model (``tb/models``), a latch that holds
-  ``ENA | SE``; the kit's cell is taken to behave so.
+  ``ENA | SE``, and the kit's cell is taken to behave so.
 - Values from the chains into the functional logic, and from functional
   inputs into the chains, beyond the ``SE`` trace: with ``scan_en`` at 1
   every scan flop takes ``SI``.
 - The SRAMs' contents. There is no memory test.
 - The top is checked on its clock-stage DEF until its routed ``final.v`` is
-  newer; the route stage does not stitch again.
+  newer, because the route stage does not stitch again.
 - Lockup latches: none is needed, since each chain holds one clock and one
-  edge; the trace fails a chain that mixes them.
+  edge, and the trace fails a chain that mixes them.
 
 5. Settled here
 ---------------
@@ -213,6 +213,6 @@ traced only. The top's own netlist shows the synchroniser check failing
   10% of room. The check therefore holds each level's own chains within 10% in
   each domain, and prints the whole block's spread for information.
 - Synchroniser first stages: ``rs_c[0]``, ``rs_r[0]``, ``u_regs.req_s1`` and
-  ``u_regs.ack_s1`` at the top; none in the partition. A chain may pass a
-  first stage; it may not end on one, because an output port then loads the
+  ``u_regs.ack_s1`` at the top, and none in the partition. A chain may pass a
+  first stage but may not end on one, because an output port then loads the
   first stage.
