@@ -48,13 +48,12 @@ target                   what it does                                 tool
 =======================  ===========================================  ============
 
 - ``make part`` runs the partition to its routed layout, views, pictures and
-  the DR-8 check;
-  ``make top`` runs the top to placement. ``make all`` runs both.
+  the DR-8 check, and ``make top`` runs the top to placement. ``make all`` runs both.
 - A stage runs again only when its inputs change in content. Each stage has a
   key file (``<stage>.key``): the hash of its input files and settings. The key
   is rewritten only when the hash moves, so make's dates follow content. A
-  stage that finishes copies its key to ``<stage>.done``; the ``.done`` file is
-  the stage's build stamp.
+  stage that finishes copies its key to ``<stage>.done``, which is the
+  stage's build stamp.
 - A stage's inputs are the previous stage's database, the constraints, the
   level's ``setup.tcl``, the stage's script and the common scripts it sources.
   A new netlist with the same content restarts nothing downstream.
@@ -73,9 +72,10 @@ target                   what it does                                 tool
 - ``flow/pob_part/setup.tcl`` and ``flow/pob_top/setup.tcl``: the level's
   floorplan figures, pin plan and layers.
 
-Corners: ``ss`` is SS 0.63 V 100 C, for setup; ``ff`` is FF 0.77 V 0 C, for
+Corners: ``ss`` is SS 0.63 V 100 C, for setup, and ``ff`` is FF 0.77 V 0 C, for
 hold, which is repaired at both (the constraints' 8 ps of hold uncertainty
-and 5% derates hold at every corner). ``TT`` serves the views alone. ``fakeram_256x128`` has one view; it stands at both corners, and the
+and 5% derates hold at every corner). ``TT`` serves the views alone.
+``fakeram_256x128`` has one view, which stands at both corners, and the
 constraints derate it by 10%.
 
 3. Synthesis (stage 1)
@@ -94,7 +94,7 @@ constraints derate it by 10%.
 - Each tied output has its own tie cell, which the scan stitch removes from
   ``scan_out``.
 - pob_part is synthesized alone. pob_top is synthesized with pob_part as a
-  black box; the partition's views stand for it from the floorplan on.
+  black box, and the partition's views stand for it from the floorplan on.
 - ``synth_counts.txt`` records cells (standard cells only), flops, clock gates,
   area, the Vt shares and ``ceil(1.1 x flops / 1500)``.
 
@@ -140,17 +140,17 @@ and the chains they need (``top_chains_needed``).
   placement. The read data leaves the channels there and runs east over the
   macros' north edge to the drain. Without the band, global routing put 1 to
   3 gcell edges over capacity at the corner of ``u_b1_hi``, which the DR-8
-  check counts; with bands over the channels' mouths alone, 0 to 1, varying
+  check counts. With bands over the channels' mouths alone there were 0 to 1, varying
   from run to run. With the band at 40%: 0 in the channels and 5 elsewhere
   (NB=48). With the north pins spread (below), 40% left three edges over at
-  the east channel's mouth and 30% one; 20% leaves none in the channels.
+  the east channel's mouth and 30% one, while 20% leaves none in the channels.
 - Taps every 25 um, 2 um off the macros.
 - Power: rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch) which are
-  the partition's supply pins; the SRAMs' M4 supply bars join the M5 straps.
-- Pins by edge: cluster port on the north edge (M5); drain, grant,
+  the partition's supply pins. The SRAMs' M4 supply bars join the M5 straps.
+- Pins by edge: the cluster port on the north edge (M5), drain, grant,
   announcement, configuration and status on the east edge (M4), which faces
   the centre for ``u_part0`` to ``u_part3``, and faces west on the mirrored
-  copies; scan, ``clk`` and ``rst_n`` on the south edge (M5), east of the
+  copies, and scan, ``clk`` and ``rst_n`` on the south edge (M5), east of the
   SRAMs, where wires can leave the edge.
 - The 275 cluster pins are spread evenly along the north edge, on free M5
   tracks 0.15 um clear of the straps, 0.432 um apart at least
@@ -158,7 +158,7 @@ and the chains they need (``top_chains_needed``).
   they stood 0.096 um apart over 26 um, and the top could put no port buffer
   between its pin and the partition's. North and south pins are 0.3 um deep
   (``set_pin_length``), so that no other net of the partition runs on a
-  pin's track within 0.3 um of the edge; east and west pins keep the
+  pin's track within 0.3 um of the edge. East and west pins keep the
   placer's 0.084 um.
 - ``reports/channels.box`` records each channel as placed, for the DR-8 check.
 - The final revision (``VARIANT=final``) adds a step of its own after the
@@ -194,7 +194,7 @@ and the chains they need (``top_chains_needed``).
   reader, DEFPARS-6543, and sign-off reads the DEF).
 - Every port gets a buffer (``buffer_ports``; sign-off's electrical check asks
   for a buffer at each port that switches). ``scan_en``, held by the
-  functional constraints, gets its buffer by ``insert_buffer``; the clock
+  functional constraints, gets its buffer by ``insert_buffer``, and the clock
   stage builds its tree.
 - Scan stitching by location: the flops of ``clk`` are cut into S groups of
   equal count by x. Each group is walked in a U: its west half up the rows in
@@ -207,7 +207,7 @@ and the chains they need (``top_chains_needed``).
 - Repair (``repair_design``, ``repair_timing -setup``), detailed placement,
   one more setup repair for what legalisation moved, detailed placement.
 - Timing at SS and FF, functional mode, with scan flops, clock gates, OCV
-  derates and uncertainty as the constraints give them; clocks ideal.
+  derates and uncertainty as the constraints give them, with ideal clocks.
   ``reports/place_classes.txt`` gives the worst setup slack at SS and hold at
   FF by class: pointer chase (to the SRAM address pins), drain read (from the
   SRAM read data), ingress and CAM (register to the ingress registers),
@@ -226,12 +226,12 @@ and the chains they need (``top_chains_needed``).
   ``reports/channels.box``, and fails on any (DR-8). The check also fails when
   either input is missing or names no channel.
 - Timing on the global routes at SS and FF, by class, as after placement.
-- This route judges the channels only (DR-8); the clock stage starts again
+- This route judges the channels only (DR-8), and the clock stage starts again
   from the placement.
 - ``doc/img/pob_part_congestion.png`` is drawn from the router's own global routes
   (``groute.segs``): in each bin of 2.16 um the wire length of each direction
   over the tracks that its layers offer, less the adjustment and the macros'
-  obstructions; blue is empty, red full, white over. openroad cannot read
+  obstructions. Blue is empty, red full and white over. openroad cannot read
   the router's routes. ``doc/img/pob_part_place.png`` is the placement, drawn by
   openroad from the stage's DEF.
 
@@ -288,10 +288,10 @@ and the chains they need (``top_chains_needed``).
   global-route stage, with no ``-allow_congestion``: an overflow stops the
   stage. Then repair on the global routes (limits, setup, hold with 4 ps in
   hand) inside an incremental global route.
-- Detailed route on M2 to M5; the router's own check must then find no
+- Detailed route on M2 to M5, after which the router's own check must find no
   violation (the router's own repair mends what is left, else the stage stops).
 - Fill: ``FILLER`` and ``FILLERxp5`` of every Vt (a gap beside an SLVT cell
-  needs an SLVT filler); no decap after routing.
+  needs an SLVT filler). No decap is added after routing.
 - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` are written before
   extraction (extraction drops the router's patches). The GDS is streamed with
   the platform's layer map (its ``.lyt``), the kit's cells as instances, and
@@ -312,12 +312,12 @@ and the chains they need (``top_chains_needed``).
 - Sign-off's parasitics are read before the constraints, so that the port
   delays' reference registers come from the routed clock arrivals. Sign-off
   times one corner a session and counts port delays from the register
-  nearest that corner's mean; the flow loads ss and ff together. In the flow
+  nearest that corner's mean, while the flow loads ss and ff together. In the flow
   the SDC therefore takes the slow corner's register and gives the least
   delays the fast corner's register's offset from it (``pob_port_refs``,
   ``flow/common/stage.tcl``; sign-off never sets ``POB_CORNER_REFS``).
   With one register for both corners the flow read the ingress port holds
-  at FF 4.5 ps better than sign-off; with these, 1.1 ps.
+  at FF 4.5 ps better than sign-off, and with these 1.1 ps better.
 - First, a padding buffer comes off each setup path under 16 ps at SS whose
   endpoint keeps at least 2 ps of hold slack over what the buffer gave (16 ps
   at most at FF). On the routed wires hold at FF had more slack than the
@@ -330,14 +330,14 @@ and the chains they need (``top_chains_needed``).
   incrementally, and detailed route, fill and the final files follow as in
   the route stage.
 - On the NB=48 layout with dense north pins: 90 padding buffers off, 90 nets
-  routed again, no violation; sign-off setup at SS from -4.7 ps to +3.2 ps,
-  hold at FF 7.3 ps.
+  routed again, no violation. Sign-off setup at SS went from -4.7 ps to +3.2 ps,
+  and hold at FF read 7.3 ps.
 - On the layout with the planned clock tree (``make part-signoff``): sign-off
   read one hold miss at FF before the ECO (``gc_data[250]``, -0.9 ps), no
   padding came off, 199 nets were routed again, and sign-off then read
   +59.0 ps of setup at SS and +6.3 ps of hold at FF.
 - The flow times the scan ports' paths in functional mode with scan_en free,
-  which sign-off never does (scan_en is held in both modes); its worst
+  which sign-off never does (scan_en is held in both modes). Its worst
   setup and hold ends there (``scan_in[0]`` to the first flop of chain 0)
   are the flow's own and are left as they read.
 
