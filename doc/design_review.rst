@@ -147,7 +147,7 @@ case      test or run                          resolution                      s
 
 Sign-off's mutants check draws mutants of the RTL and runs the benches on
 them. Each survivor gets a better test, or a proof that no input tells it
-from the design. The proofs below are in words, not machine proofs; sign-off
+from the design. The proofs below are in words, not machine proofs. Sign-off
 keeps listing those mutants as survivors. They assume the base revision with
 ``scan_en`` at 0, which the configurations' ``[[inserted]]`` entries hold.
 Runs: ``signoff run signoff/pob_top.toml --only design,bench,coverage,mutants``
@@ -330,7 +330,7 @@ Figures behind the CR rows:
   ``a_one_owner`` was not seen to fail, because other assertions caught every
   fault tried for it first.
 - CR-5, CR-6 and CR-8: ``make VARIANT=base part-synth`` and, after
-  ``make rtl-final``, ``make VARIANT=final part-synth``; the specification's
+  ``make rtl-final``, ``make VARIANT=final part-synth``. The specification's
   section Final revision: cut-through gives the counts and depths.
 - The base benches on the final revision pass with ``+rev=final``, which
   selects the final revision's expectations (section Bench cases of the final
