@@ -202,7 +202,7 @@ In each cycle, with ``cfg_en`` at 1:
   pool lacks of 16.
 
 When ``cfg_rsv`` rises, no general credit goes out until the condition holds
-again. When it falls, the condition eases at once; no credit is ever issued
+again. When it falls, the condition eases at once. No credit is ever issued
 without a block behind it.
 
 The reserved pool holds 16 credits outstanding while 16 unbacked blocks
@@ -262,7 +262,7 @@ its tail block. Truncation starts only when ``avail`` stays at 0 after a beat
 of H has landed: a beat that lands in a tail slot returns its backing block
 and raises ``avail``, so the last beat before truncation opened a new block,
 and the drain is idle while H is unfinished. The kept block is a guard that
-the base revision never uses; the final revision's cut-through may.
+the base revision never uses, and the final revision's cut-through may use it.
 
 The block never hangs on a long batch.
 
@@ -353,8 +353,8 @@ Four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``; the block then lowers ``reg_ack``.
 4. The host starts no request while ``reg_ack`` is 1.
 
-Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser;
-the request fields are held in ``reg_clk`` registers and read in ``clk`` only
+Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
+The request fields are held in ``reg_clk`` registers and read in ``clk`` only
 after the toggle arrives (qualified). The read data is held in a ``clk``
 register, and an acknowledge toggle returns the same way.
 
@@ -1508,13 +1508,17 @@ revision that can be the cycle in which W1 writes the EOB beat and sets
 the same edge. pob_credit has no truncation, and the ingress's truncation
 input is tied low, so pob_ingress never discards.
 
-The RTL holds these invariants by assertions: the copies equal the link
-table's entries of the cursor's block and of ``pf`` (a second read port of the
-link table serves the assertions alone, and synthesis removes it); a block
-that W1 opens is not one that the drain holds, and W1 writes no free block;
-the drain leaves only a closed block; each beat of a block is sent once, in
-order; W1 appends at the position that the copy expects; and a released block
-is not free and not released twice in one cycle.
+The RTL holds these invariants by assertions:
+
+- the copies equal the link table's entries of the cursor's block and of
+  ``pf`` (a second read port of the link table serves the assertions alone,
+  and synthesis removes it);
+- a block that W1 opens is not one that the drain holds, and W1 writes no
+  free block;
+- the drain leaves only a closed block;
+- each beat of a block is sent once, in order;
+- W1 appends at the position that the copy expects;
+- a released block is not free and not released twice in one cycle.
 
 Cost
 ~~~~
@@ -1639,15 +1643,19 @@ that follows its writer at one beat a cycle were not reached. It needs a
 store of five blocks, because the RTL's general issue asks for R + 4 free
 blocks beyond the staged beats and the outstanding general credits.
 
-To write the models the following was decided, and is stated above: the
-bypassed beat is also written to the store; the drain's copies take W1's
-writes on the same edge, for the roles that the blocks have after it; a beat
-that W1 writes while the drain is caught up and not sending has its address
-forwarded; a block is released only when the cursor leaves it closed or at
-EOB, with two releases a cycle; the read decision uses no signal of W1 but
-its entry index; the drain prepares a batch as soon as its entry is valid,
-and takes W1's writes and its EOB flag in IDLE, P1 and P2; a freed entry may
-have its ``cmp`` set on the same edge.
+To write the models the following was decided, and is stated above:
+
+- the bypassed beat is also written to the store;
+- the drain's copies take W1's writes on the same edge, for the roles that
+  the blocks have after it;
+- a beat that W1 writes while the drain is caught up and not sending has its
+  address forwarded;
+- a block is released only when the cursor leaves it closed or at EOB, with
+  two releases a cycle;
+- the read decision uses no signal of W1 but its entry index;
+- the drain prepares a batch as soon as its entry is valid, and takes W1's
+  writes and its EOB flag in IDLE, P1 and P2;
+- a freed entry may have its ``cmp`` set on the same edge.
 
 The pointer model keeps whether the cursor's block and ``pf`` are closed in
 two registers (``cur_cl``, ``nx_cl``) and asserts in every cycle that they
