@@ -99,8 +99,9 @@ Figures behind the states (runs named; README, State, names the commit):
 Case 1. The base revision's truncation rule discarded a legal batch when the
 store was full of finished batches waiting for an older head in another
 partition. The rule now truncates only the head batch with nothing older in
-its partition (project specification, section Reserve and truncation). Test: ``pob_part_tb +test=review``,
-``pob_top_tb +test=review``, model: ``case1_wait_not_discard``.
+its partition (project specification, section Reserve and truncation).
+Test: ``pob_part_tb +test=review``, ``pob_top_tb +test=review``, model:
+``case1_wait_not_discard``.
 
 Case 2. Sixteen reserved credits were not backed when batches are one beat
 long. Every outstanding credit is now backed by one whole free block
@@ -120,13 +121,13 @@ placed timing at SS and FF; sign-off timing at every corner.
 
 Case 5. The credit state at reset was undefined. Clusters leave reset with no
 credits, and the block sends none while ``CTRL.en`` is 0 (project
-specification, section The link). Test: ``pob_part_tb +test=review``, ``pob_top_tb +test=review``, model:
-``case5_no_credit_before_enable``.
+specification, section The link). Test: ``pob_part_tb +test=review``,
+``pob_top_tb +test=review``, model: ``case5_no_credit_before_enable``.
 
 Case 6. The assignment FIFO was specified with and without the sequence
 number. It holds 17-bit entries ``{seq, cl}``, and the grant carries the seq at
-its head (project specification, section Assignment and ordering). Test: ``pob_top_tb +test=gap``, model:
-``case6_grant_from_fifo``.
+its head (project specification, section Assignment and ordering). Test:
+``pob_top_tb +test=gap``, model: ``case6_grant_from_fifo``.
 
 ========  ===================================  ==============================  ========
 case      test or run                          resolution                      state

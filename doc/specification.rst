@@ -632,8 +632,8 @@ points:
 - An issue reads the counts at the start of the cycle. A return in the same
   cycle counts from the next cycle, which errs on the safe side.
 
-Truncation (section Reserve and truncation) also waits until no beat is in I0, W0 or W1. The kept
-block stays held from the EOB beat of the truncated batch until that batch has
+Truncation (section Reserve and truncation) also waits until no beat is in
+I0, W0 or W1. The kept block stays held from the EOB beat of the truncated batch until that batch has
 drained and its last block release is counted. Assertions hold every
 outstanding credit and staged beat to a free block, and the kept block to
 truncation.
