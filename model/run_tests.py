@@ -24,7 +24,7 @@ def _grant_by_counter():
 
 
 def _backing_slots():
-    # a credit backed by a slot, not by a whole block (second review, 2).
+    # a credit backed by a slot, not by a whole block (second review, case 2)
     m.Partition.avail = lambda self: \
         4 * len(self.free) - self.out_g - self.out_r - 4
 
