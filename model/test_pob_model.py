@@ -331,8 +331,9 @@ class TestCredits(unittest.TestCase):
         self.assertEqual(m.check_stream(b, s.output_batches()), [])
 
     def test_drop_rules(self):
-        """5.3 and 10: a beat whose seq is not open is dropped and returns
-        its general credit; a beat whose class has no credit is dropped."""
+        """Arrival of a beat, Errors: a beat whose seq is not open is dropped
+        and returns its general credit, and a beat whose class has no credit
+        is dropped."""
         part = m.Partition(0)
         part.en = 1
         part.step(ann=5)
@@ -603,7 +604,7 @@ class TestTop(unittest.TestCase):
                 self.assertLessEqual(t1 - t0, m.ANN_LIMIT)
 
     def test_registers(self):
-        """9.2: ID, CTRL, CFG_RSV clamp, W1C with the event winning,
+        """Register map: ID, CTRL, CFG_RSV clamp, W1C with the event winning,
         unmapped addresses, and the counters."""
         rg = m.Regs()
         self.assertEqual(rg.read(0x001), 0x0B0B0001)
