@@ -34,7 +34,7 @@ pob_part   u_part0 to u_part7   pob_ingress, pob_wstage, pob_btab, pob_alloc,
 =========  ===================  ==============================================
 
 Each unit has a folder of its own under ``rtl/``, and the package ``pob_pkg``
-holds the parameters of section 2. The clock gate (``pob_cg``) and the
+holds the parameters (section Parameters). The clock gate (``pob_cg``) and the
 register station (``pob_pipe``) are shared wrappers. The sections Partition
 units and Top units describe every unit.
 
@@ -202,7 +202,7 @@ In each cycle, with ``cfg_en`` at 1:
   pool lacks of 16.
 
 When ``cfg_rsv`` rises, no general credit goes out until the condition holds
-again. When it falls, the condition eases at once; no credit is ever issued
+again. When it falls, the condition eases at once. No credit is ever issued
 without a block behind it.
 
 The reserved pool holds 16 credits outstanding while 16 unbacked blocks
@@ -262,7 +262,7 @@ its tail block. Truncation starts only when ``avail`` stays at 0 after a beat
 of H has landed: a beat that lands in a tail slot returns its backing block
 and raises ``avail``, so the last beat before truncation opened a new block,
 and the drain is idle while H is unfinished. The kept block is a guard that
-the base revision never uses; the final revision's cut-through may.
+the base revision never uses, and the final revision's cut-through may use it.
 
 The block never hangs on a long batch.
 
@@ -353,8 +353,8 @@ Four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``; the block then lowers ``reg_ack``.
 4. The host starts no request while ``reg_ack`` is 1.
 
-Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser;
-the request fields are held in ``reg_clk`` registers and read in ``clk`` only
+Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
+The request fields are held in ``reg_clk`` registers and read in ``clk`` only
 after the toggle arrives (qualified). The read data is held in a ``clk``
 register, and an acknowledge toggle returns the same way.
 
@@ -395,7 +395,7 @@ beat with seq not open        drops it, returns its credit   ERR_PART.drop,
                                                              DISCARDS[p]
 beat without credit of its    drops it                       ERR_PART.drop,
 class                                                        DISCARDS[p]
-head batch longer than its    truncates it (5.4)             ERR_PART.trunc,
+head batch longer than its    truncates it                   ERR_PART.trunc,
 space                                                        DISCARDS[p]
 ============================  =============================  =================
 
@@ -624,15 +624,16 @@ pob_credit
 The credit manager registers ``cfg_en`` and ``cfg_rsv`` at the edge, counts
 ``out_g`` and ``out_r``, and drives ``gc_crd`` from a register, so a credit
 decided in one cycle is on ``gc_crd`` in the next. It issues by the rules of
-section 5.2, which the RTL refines in two points:
+section Credit accounting in a partition, which the RTL refines in two
+points:
 
 - ``avail`` also subtracts the beats in W0 and W1. Each has returned its
   credit in I1 and can still open a block in W1.
 - An issue reads the counts at the start of the cycle. A return in the same
   cycle counts from the next cycle, which errs on the safe side.
 
-Truncation (section 5.4) also waits until no beat is in I0, W0 or W1. The kept
-block stays held from the EOB beat of the truncated batch until that batch has
+Truncation (section Reserve and truncation) also waits until no beat is in
+I0, W0 or W1. The kept block stays held from the EOB beat of the truncated batch until that batch has
 drained and its last block release is counted. Assertions hold every
 outstanding credit and staged beat to a free block, and the kept block to
 truncation.
@@ -708,7 +709,7 @@ pob_pipe     u_st_ann, u_st_gnt,          stations in the channels
 ===========  ===========================  ======================================
 
 The reset synchronisers (``rs_c`` on clk, ``rs_r`` on reg_clk) stand in
-pob_top itself (section 11).
+pob_top itself (section Clocks, reset and scan).
 
 pob_asg
 ~~~~~~~
@@ -778,7 +779,7 @@ When the stop falls, the beats left in the buffer cover the RT + 1 cycles until
 new reads arrive, so the output keeps one beat a cycle after a stall. A station
 on the drain buses or on ``drn_stop`` adds one to RT. An assertion shows that
 the skid buffer never overflows. The merge also registers the events for the
-counters of section 9.2.
+counters of the register map (section Register map).
 
 pob_regs
 ~~~~~~~~
@@ -811,7 +812,7 @@ grant (``gnt_*``)                              0      a repeated wire, E0 to E1 
                                                       cycle
 configuration (``cfg_en``, ``cfg_rsv``)        1      reset to 0 and 32
 status (``sts_*``)                             1
-core reset, to each partition and to the top   2      section 11
+core reset, to each partition and to the top   2      section Reset
 drain buses, ``drn_stop``                      none   repeaters only
 =============================================  =====  ===================================
 
@@ -844,7 +845,7 @@ document, section Partition ports).
 
 The old head pops in the cycle in which its EOB beat is in the merge input
 register, so that beat is on ``ras_*`` in E0 and the new head's first beat
-follows in E5. The bench figure handoff_cycles (section 12) is therefore 5
+follows in E5. The bench figure handoff_cycles (section Figures) is therefore 5
 against a limit of 8, and the output idles for 4 cycles at each handoff
 (DR-11).
 
@@ -970,7 +971,7 @@ reg_clk    5.0 ns      10 ns  the port side of pob_regs and its reset
                               synchroniser
 =========  ==========  =====  ===============================================
 
-The two clocks are asynchronous in both modes and cross only as section 9.1
+The two clocks are asynchronous in both modes and cross only as section Protocol
 gives. ``scan_en`` is 0 in functional mode and 1 in shift mode. Each level has
 one constraint file for both modes.
 
@@ -1507,13 +1508,17 @@ revision that can be the cycle in which W1 writes the EOB beat and sets
 the same edge. pob_credit has no truncation, and the ingress's truncation
 input is tied low, so pob_ingress never discards.
 
-The RTL holds these invariants by assertions: the copies equal the link
-table's entries of the cursor's block and of ``pf`` (a second read port of the
-link table serves the assertions alone, and synthesis removes it); a block
-that W1 opens is not one that the drain holds, and W1 writes no free block;
-the drain leaves only a closed block; each beat of a block is sent once, in
-order; W1 appends at the position that the copy expects; and a released block
-is not free and not released twice in one cycle.
+The RTL holds these invariants by assertions:
+
+- the copies equal the link table's entries of the cursor's block and of
+  ``pf`` (a second read port of the link table serves the assertions alone,
+  and synthesis removes it);
+- a block that W1 opens is not one that the drain holds, and W1 writes no
+  free block;
+- the drain leaves only a closed block;
+- each beat of a block is sent once, in order;
+- W1 appends at the position that the copy expects;
+- a released block is not free and not released twice in one cycle.
 
 Cost
 ~~~~
@@ -1638,15 +1643,19 @@ that follows its writer at one beat a cycle were not reached. It needs a
 store of five blocks, because the RTL's general issue asks for R + 4 free
 blocks beyond the staged beats and the outstanding general credits.
 
-To write the models the following was decided, and is stated above: the
-bypassed beat is also written to the store; the drain's copies take W1's
-writes on the same edge, for the roles that the blocks have after it; a beat
-that W1 writes while the drain is caught up and not sending has its address
-forwarded; a block is released only when the cursor leaves it closed or at
-EOB, with two releases a cycle; the read decision uses no signal of W1 but
-its entry index; the drain prepares a batch as soon as its entry is valid,
-and takes W1's writes and its EOB flag in IDLE, P1 and P2; a freed entry may
-have its ``cmp`` set on the same edge.
+To write the models the following was decided, and is stated above:
+
+- the bypassed beat is also written to the store;
+- the drain's copies take W1's writes on the same edge, for the roles that
+  the blocks have after it;
+- a beat that W1 writes while the drain is caught up and not sending has its
+  address forwarded;
+- a block is released only when the cursor leaves it closed or at EOB, with
+  two releases a cycle;
+- the read decision uses no signal of W1 but its entry index;
+- the drain prepares a batch as soon as its entry is valid, and takes W1's
+  writes and its EOB flag in IDLE, P1 and P2;
+- a freed entry may have its ``cmp`` set on the same edge.
 
 The pointer model keeps whether the cursor's block and ``pf`` are closed in
 two registers (``cur_cl``, ``nx_cl``) and asserts in every cycle that they

@@ -1,10 +1,3 @@
-"""Tests of the transaction model against the project's specification.
-
-Run: python3 -m unittest discover -s model -v   (or python3 model/run_tests.py)
-Every test names the rule or review case it answers. run_tests.py --mutants
-shows each of them failing on a deliberately broken model.
-"""
-
 import os
 import random
 import shutil
@@ -23,9 +16,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.path.join(ROOT, "build", "model")
 
 
-# ---------------------------------------------------------------------------
-# Test support
-# ---------------------------------------------------------------------------
+# test support
 
 class Watch:
     """Per-cycle checks on a running system: every outstanding credit backed
@@ -94,7 +85,7 @@ class AltCluster(m.Cluster):
     oldest unfinished batch (even cycles, reserved credits) and a younger one
     (odd cycles, general credits). While an older batch drains, the bank
     steering then sends every beat of the oldest batch into one bank, and
-    each of its blocks closes after 2 beats (5.4)."""
+    each of its blocks closes after 2 beats."""
 
     def __init__(self, cid, first_seq):
         super().__init__(cid, random.Random(cid))
@@ -142,9 +133,7 @@ def alt_run(rsv, length, interleave=True, older=400, young=40, ylen=40):
     return b, s, w, ok
 
 
-# ---------------------------------------------------------------------------
-# Data function and case files
-# ---------------------------------------------------------------------------
+# data function and case files
 
 def mix32_ref(x):
     """Second, independent writing of mix32 (shared case format)."""
@@ -247,9 +236,7 @@ class TestDataAndCases(unittest.TestCase):
             self.assertEqual(eop, want)
 
 
-# ---------------------------------------------------------------------------
-# Order (section 6)
-# ---------------------------------------------------------------------------
+# order
 
 class TestOrder(unittest.TestCase):
 
@@ -271,9 +258,7 @@ class TestOrder(unittest.TestCase):
                                  sum(1 for x in b if x.cl == c))
 
 
-# ---------------------------------------------------------------------------
-# Credits (5.1, 5.2, 5.3)
-# ---------------------------------------------------------------------------
+# credits
 
 class TestCredits(unittest.TestCase):
 
@@ -301,7 +286,7 @@ class TestCredits(unittest.TestCase):
 
     def test_r_floor(self):
         """General credits never take the unbacked free store below R plus
-        what the reserved pool lacks of 16 (5.2), and a reserved credit goes
+        what the reserved pool lacks of 16, and a reserved credit goes
         out every cycle that the pool is below 16 and a block backs it."""
         for rsv in (8, 32, 96):
             rng = random.Random(rsv)
@@ -346,8 +331,9 @@ class TestCredits(unittest.TestCase):
         self.assertEqual(m.check_stream(b, s.output_batches()), [])
 
     def test_drop_rules(self):
-        """5.3 and 10: a beat whose seq is not open is dropped and returns
-        its general credit; a beat whose class has no credit is dropped."""
+        """Arrival of a beat, Errors: a beat whose seq is not open is dropped
+        and returns its general credit, and a beat whose class has no credit
+        is dropped."""
         part = m.Partition(0)
         part.en = 1
         part.step(ann=5)
@@ -379,9 +365,7 @@ class TestCredits(unittest.TestCase):
         self.assertEqual(top.regs.read(0x010 + 2), 1)
 
 
-# ---------------------------------------------------------------------------
-# Reserve and truncation (5.4), design review DR-1, DR-3, DR-4
-# ---------------------------------------------------------------------------
+# reserve and truncation, DR-1, DR-3, DR-4
 
 class TestReserve(unittest.TestCase):
 
@@ -560,9 +544,7 @@ class TestReserve(unittest.TestCase):
         self.assertGreater(rises, 0)
 
 
-# ---------------------------------------------------------------------------
-# Assignment, head of order and registers (sections 6 and 9), DR-2, DR-5
-# ---------------------------------------------------------------------------
+# assignment, head of order and registers, DR-2, DR-5
 
 class TestTop(unittest.TestCase):
 
@@ -622,7 +604,7 @@ class TestTop(unittest.TestCase):
                 self.assertLessEqual(t1 - t0, m.ANN_LIMIT)
 
     def test_registers(self):
-        """9.2: ID, CTRL, CFG_RSV clamp, W1C with the event winning,
+        """Register map: ID, CTRL, CFG_RSV clamp, W1C with the event winning,
         unmapped addresses, and the counters."""
         rg = m.Regs()
         self.assertEqual(rg.read(0x001), 0x0B0B0001)
