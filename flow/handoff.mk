@@ -14,7 +14,12 @@ handoff_views = $(foreach s,odb def gds v lef,$(2)/$(1).$(s)) \
   $(foreach c,$(HANDOFF_CORNERS),$(2)/$(1)_$(c).lib $(2)/$(1)_$(c).spef) \
   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(2)/$(1)_$(m)_$(c).sdc))
 
-.PHONY: handoff
+.PHONY: handoff handoff-all
+# both revisions, after make signoff has built and signed off their layouts
+handoff-all:
+	$(MAKE) handoff VARIANT=base
+	$(MAKE) handoff VARIANT=final
+
 # the levels are built in turn: the top's stages read the partition's views
 # but never start its build.
 handoff:
