@@ -8,7 +8,7 @@ B=build/scan$([ "$VARIANT" = base ] || echo "-$VARIANT")
 THREADS=4
 PB=build/pob_part/$VARIANT
 TB=build/pob_top/$VARIANT
-MODELS="$B/cells/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv"
+MODELS="$B/cells/cells.v $B/cells/icg.v tb/models/fakeram_256x128.sv"
 # synchroniser first stages, which no chain may end on
 TOP_SYNC='rs_c[0] rs_r[0] u_regs.req_s1 u_regs.ack_s1'
 T0=$SECONDS
@@ -32,6 +32,14 @@ cells() {
   done
   yosys -q -p "$cmd write_verilog -noattr $B/cells/cells.v" > $B/cells/yosys.log 2>&1 \
     || die "cell models: yosys failed ($B/cells/yosys.log)"
+  # every clock gate of the kit under the bench model's body; the clock
+  # tree copies gates at other sizes and Vts (ICGx4 SLVT in the partition)
+  : > $B/cells/icg.v
+  for name in $(for f in $lib/asap7sc7p5t_SEQ_*VT_TT_nldm_2*.lib*; do zcat -f $f; done \
+      | grep -o 'cell *( *"\?ICG[A-Za-z0-9_]*' | grep -o 'ICG[A-Za-z0-9_]*' | sort -u); do
+    sed "s/^module ICGx1_ASAP7_75t_R /module $name /" tb/models/ICGx1_ASAP7_75t_R.sv >> $B/cells/icg.v
+  done
+  grep -q '^module ICGx1_ASAP7_75t_R ' $B/cells/icg.v || die "cell models: no clock gate in the kit's Liberty"
 }
 
 # leaves out instances with no connection (fillers, taps, decaps).
