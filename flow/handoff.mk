@@ -46,13 +46,14 @@ $(HANDOFF_STAMPS)/top_layout.done: $(HANDOFF_STAMPS)/top_layout.key
 
 # top views, one corner a session, against the partition's handed-off Liberty.
 $(HANDOFF_STAMPS)/top_views.done: $(HANDOFF_STAMPS)/top_layout.done $(HANDOFF_STAMPS)/part_layout.done \
-                                  $(TOP_SDC) $(TOP_SETUP) flow/handoff/top_views.tcl
+                                  $(TOP_SDC) $(TOP_SETUP) flow/handoff/top_views.tcl flow/pob_part/abstract.tcl flow/common/check_abstract.tcl $(PNR_FILES)
 	@mkdir -p $(HANDOFF)/logs
 	for c in $(HANDOFF_CORNERS); do \
 	  POB_DB=$(HANDOFF_TOP)/pob_top.odb POB_OUT=$(HANDOFF_TOP) POB_PART_VIEWS=$(HANDOFF_PART) POB_SDC=$(TOP_SDC) \
 	  POB_CORNER=$$c \
 	    $(PNR) -log $(HANDOFF)/logs/pob_top_views_$$c.log flow/handoff/top_views.tcl > /dev/null; \
 	done
+	tclsh flow/common/check_abstract.tcl $(HANDOFF_TOP)/pob_top.lef | tee $(HANDOFF)/logs/pob_top_abstract_check.txt
 	touch $@
 
 # sign-off parasitics of the layout handed off (the stamp names their run)

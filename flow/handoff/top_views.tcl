@@ -1,6 +1,7 @@
 # One corner a session, as for the partition, because with several corners
 # loaded every view takes the slow corner's clock-to-output.
 source [file dirname [file normalize [info script]]]/../pob_top/setup.tcl
+source [file dirname [file normalize [info script]]]/../../tools/pnr_hooks.tcl
 set_thread_count $::POB(threads)
 
 set corner $::env(POB_CORNER)
@@ -24,7 +25,13 @@ set_routing_layers -signal $::LVL(sig_layers) -clock $::LVL(clk_layers)
 pnr_extract $::POB(plat)/rcx_patterns.rules
 
 write_timing_model -library_name pob_top_$corner -cell_name pob_top $out/pob_top_$corner.lib
-# abstract with the slow corner, supply pins on the M7 straps
+# Abstract with the slow corner, supply pins on the M7 straps. The stock
+# abstract obstructs every layer over the pins too, so each signal pin gets
+# an open slot as in the partition's abstract.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/pob_top.lef
+  source [file dirname [file normalize [info script]]]/../pob_part/abstract.tcl
+  write_abstract_lef -bloat_occupied_layers $out/pob_top_stock.lef
+  lassign [pob_write_abstract $out/pob_top_stock.lef $out/pob_top.lef 0.024 0.072] slots rects
+  file delete $out/pob_top_stock.lef
+  puts "abstract: $slots pin slots, $rects obstruction rectangles"
 }

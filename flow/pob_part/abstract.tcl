@@ -145,7 +145,7 @@ proc pob_write_abstract {raw out spacing gap} {
   set text [read $f]
   close $f
   set at [string first "\n  OBS\n" $text]
-  set end [string first "\nEND pob_part" $text]
+  set end [string first "\nEND [$block getName]" $text]
   if {$at < 0 || $end < 0} { error "abstract: no OBS section in $raw" }
   set layers {}
   foreach line [split [string range $text $at $end] "\n"] {
