@@ -7,13 +7,17 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci/results
 mkdir -p build/ci/results
 
-# The sign-off runs of the testbenches take most of the time, so they get
-# every core but those of the flow (one thread) and of the final revision's
-# benches (two), which run beside them.
-# Their results do not depend on the job count; the flow's thread count is
-# pinned.
-THREADS=${THREADS:-4}
-VERIFY_JOBS=${VERIFY_JOBS:-$(( $(nproc) > 6 ? $(nproc) - 5 : 1 ))}
+# job slots of the sign-off runs
+# Sign-off builds the top's bench three times (bench, coverage, mutants). Each
+# build holds four slots while a single compiler process does most of its
+# work, so the top's run gets twelve slots whatever the core count, and the
+# three builds run side by side. Results do not depend on the slot count.
+TOP_JOBS=${TOP_JOBS:-12}
+PART_JOBS=${PART_JOBS:-4}
+EARLY_JOBS=${EARLY_JOBS:-2}
+
+# the flow's thread count is pinned, so that its results repeat
+export THREADS=1
 
 listed() { grep -q "^$1[[:space:]]" tests/misses.txt 2>/dev/null; }
 
@@ -31,7 +35,7 @@ step() {
     verdict=FAIL
   fi
   echo "$verdict $((SECONDS - start))" > build/ci/results/$name
-  echo "$verdict $name ($((SECONDS - start)) s): $*"
+  echo "$verdict $name ($((SECONDS - start)) s, done at $SECONDS s): $*"
 }
 
 # sign-off's verdict line decides, since --only ends in PARTIAL with exit 0
@@ -43,43 +47,66 @@ signoff_partial() {
   [ "$code" = 0 ] && grep -q '^SIGNOFF PARTIAL' <<< "$out"
 }
 
-verification() {
-  step part_verif  signoff_partial signoff/pob_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_verif -j $VERIFY_JOBS
-  step top_verif   signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_verif -j $VERIFY_JOBS
+# after STEP COMMAND...: COMMAND runs only once STEP has passed, so that no
+# step reads what an earlier run left in build/
+after() {
+  local verdict
+  read -r verdict _ < build/ci/results/$1 2> /dev/null
+  [ "${verdict:-}" = PASS ] || { echo "not run: step $1 did not pass"; return 1; }
+  shift
+  "$@"
+}
+
+# The checks of the placed partition run side by side. Each of their makes
+# takes place.done as it stands after part_place, so that none of them
+# rewrites the flow's key files while another one reads them.
+placed() { after part_place make -o build/pob_part/base/place.done "$@"; }
+
+top_verification() {
+  step top_verif signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/top_verif -j $TOP_JOBS
 }
 
 flow() {
-  export THREADS=1
-  step model         python3 model/run_tests.py
-  step part_place    make part-place
-  step part_checks   make part-place-checks
-  step part_targets  make part-targets
-  step part_eq       make part-eq
-  step part_bad      make part-bad-inputs
-  step part_early    signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def --out build/ci/part_early -j 1
-  step part_views    make part-placed-views
-  step top_synth     make top-synth
-  step top_early     signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v \
-                       -D part_views=build/pob_part/base/placed_views --out build/ci/top_early -j 1
+  step top_synth make top-synth &
+  local synth=$!
+  step part_place make part-place
+  step part_checks placed part-place-checks &
+  step part_targets placed part-targets &
+  step part_eq placed part-eq &
+  step part_bad placed part-bad-inputs &
+  step part_early after part_place signoff_partial signoff/pob_part.toml --early build/pob_part/base/place.def \
+    --out build/ci/part_early -j $EARLY_JOBS &
+  step part_views placed part-placed-views
+  wait $synth
+  step top_early after top_synth after part_views signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v \
+    -D part_views=build/pob_part/base/placed_views --out build/ci/top_early -j $EARLY_JOBS
+  wait
+}
+
+# The final revision's top bench is left to make signoff VARIANT=final, whose
+# whole sign-off runs it: its own build of the top's bench takes as long as
+# the base's. The partition's bench on the final revision stays, since it
+# builds in a minute or two.
+partition() {
+  step part_verif signoff_partial signoff/pob_part.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/part_verif -j $PART_JOBS
+  step model python3 model/run_tests.py
+  step rtl_final make rtl-final
+  step part_final_bench after rtl_final signoff_partial signoff/pob_part.toml -D variant=final --only design,bench \
+    --out build/ci/part_final -j $PART_JOBS
+  step four_state make four-state
+  step four_state_broken make four-state-broken
   step block_figures bash tests/block_figures_test.sh
 }
 
-# final revision (its RTL is the base's with eco/cut_through.patch applied),
-# then the four-state runs
-final_revision() {
-  step rtl_final         make rtl-final
-  step part_final_bench  signoff_partial signoff/pob_part.toml -D variant=final --only design,bench --out build/ci/part_final -j 2
-  step top_final_bench   signoff_partial signoff/pob_top.toml -D variant=final --only design,bench --out build/ci/top_final -j 2
-  step four_state        make four-state
-  step four_state_broken make four-state-broken
-}
-
+top_verification &
 flow &
-final_revision &
-verification
+partition
 wait
+echo "all steps done at $SECONDS s"
 
-steps="model part_verif top_verif rtl_final part_final_bench top_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
+steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
 passed=0
 failed=0
 unlisted=0
