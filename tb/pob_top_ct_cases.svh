@@ -123,14 +123,22 @@
     return h;
   endfunction
 
+  int ct_free_h [$];
+  int ct_free_b [$];
   task automatic ct_free_after(input int h, input int b);
-    fork
-      begin
-        while (b_eobc[b] < 0) @(posedge clk);
-        b_hold[h] = 1'b0;
-      end
-    join_none
+    if (b_eobc[b] >= 0) b_hold[h] = 1'b0;
+    else begin
+      ct_free_h.push_back(h);
+      ct_free_b.push_back(b);
+    end
   endtask
+  always @(posedge clk)
+    for (int i = ct_free_h.size() - 1; i >= 0; i--)
+      if (b_eobc[ct_free_b[i]] >= 0) begin
+        b_hold[ct_free_h[i]] = 1'b0;
+        ct_free_h.delete(i);
+        ct_free_b.delete(i);
+      end
 
   task automatic ct_wait(input string what, input int limit, input int b, input int n);
     int t0;
@@ -271,17 +279,23 @@
 
   // ras_rdy high for hi cycles and mostly low for lo cycles in turn, until stopped
   bit ct_stretch = 1'b0;
+  int ct_hi, ct_lo;
+  event ct_go;
   task automatic ct_stretches(input int hi, input int lo);
+    ct_hi = hi;
+    ct_lo = lo;
     ct_stretch = 1'b1;
-    fork
-      while (ct_stretch) begin
-        ras_mode = 0;
-        cycles(hi);
-        ras_mode = 4;
-        cycles(lo);
-      end
-    join_none
+    -> ct_go;
   endtask
+  initial forever begin
+    @(ct_go);
+    while (ct_stretch) begin
+      ras_mode = 0;
+      cycles(ct_hi);
+      ras_mode = 4;
+      cycles(ct_lo);
+    end
+  end
 
   task automatic ct_stretches_end();
     ct_stretch = 1'b0;

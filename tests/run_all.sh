@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The project's test command, which CI runs. Every step runs and is counted.
-# A failing step passes the run only if tests/misses.txt lists it with its
-# reason, and a listed miss is still counted as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 rm -rf build/ci/results
