@@ -4,7 +4,7 @@
 // checks every drained beat, every status pulse and every credit.
 //
 // Runs (+test=NAME): workload, stalls, bank, deadlock, limits, errors, rsv,
-// reset, review. Other plusargs: +seed=N; +period_ns=X (default 1.111);
+// reset, review, full_table. Other plusargs: +seed=N; +period_ns=X (default 1.111);
 // +cases=DIR, the folder of the case files (default tests/cases); +gen, a
 // workload generated in the bench instead of the model's case files; +trace,
 // a line for each drained batch. Every run ends with BENCH PASS, or with
@@ -1149,6 +1149,58 @@ module pob_part_tb;
     quiet_check("reset");
   endtask
 
+  // Every table entry holds a finished batch and the store is used up to the
+  // kept block when the head is granted. No batch is unfinished, so nothing
+  // may be truncated, and the batches announced after the head has drained
+  // come out whole. The head H goes last and one beat at a time; its EOB
+  // beat opens a block of its own with the last reserved credit, so no
+  // reserved credit is left out and none comes back.
+  task automatic t_full_table();
+    int h, t0;
+    seq_cur = rsc(0, 16383);
+    rsv_v = RSV_MIN;
+    enable_after(20, "full table");
+    gnt_hold = 1'b1;
+    pol = POL_RANDOM; win = NB;
+    h = add_batch(4 * NBLK, EXP_WHOLE, 1'b1);
+    for (int k = 1; k < NB; k++) begin int x; x = add_batch(1, EXP_WHOLE); end
+    t0 = cyc;
+    while (nou != h || b_sent[nbt - 1] == 0) begin
+      @(posedge clk);
+      if (cyc - t0 > 3000) begin fail("full table: the one-beat batches were not all sent"); finish_run(); end
+    end
+
+    // H alone, a beat each 16 cycles so that the credit count has settled.
+    // With the drain idle each block takes four beats, so beat k opens a
+    // block when k is a multiple of 4.
+    b_cap[h] = 0;
+    b_hold[h] = 1'b0;
+    t0 = cyc;
+    while (!(b_sent[h] > 0 && b_sent[h] % 4 == 0 && crd_r == 1)) begin
+      b_cap[h] = b_sent[h] + 1;
+      wait_cyc(16);
+      if (b_sent[h] >= b_len[h] - 1 || cyc - t0 > 20000) begin
+        fail($sformatf("full table: the reserved credits never fell to one (%0d beats of H sent, %0d held)",
+                       b_sent[h], crd_r));
+        finish_run();
+      end
+    end
+    b_len[h] = b_sent[h] + 1;
+    b_cap[h] = b_len[h];
+    wait_until_sent(h, 200, "full table, EOB of H");
+    wait_cyc(30);
+    if (na - nfree != NB) fail($sformatf("full table: %0d open batches, NB is %0d", na - nfree, NB));
+    if (crd_r != 0) fail($sformatf("full table: the cluster holds %0d reserved credits with the store full", crd_r));
+    $display("cycle %0d: full table: %0d batches finished, H of %0d beats, %0d general credits held",
+             cyc, NB, b_len[h], crd_g);
+
+    // the grant, and batches that a truncation would cut
+    for (int k = 0; k < 12; k++) begin int x; x = add_batch(rsc(2, 12), EXP_WHOLE); end
+    gnt_hold = 1'b0;
+    wait_drained(10000, "full table");
+    quiet_check("full table");
+  endtask
+
   task automatic t_review();
     int b, t0, sent0, crd0;
     seq_cur = rsc(0, 16383);
@@ -1297,6 +1349,7 @@ module pob_part_tb;
       "rsv":      t_rsv();
       "reset":    t_reset();
       "review":   t_review();
+      "full_table": t_full_table();
       "ct_drain": t_ct_drain();
       "ct_bypass": t_ct_bypass();
       "ct_stall": t_ct_stall();
