@@ -25,5 +25,10 @@ SIM := poppy sim
 EQ       := tclsh tools/equivalence.tcl
 EQ_FILES := tools/equivalence.tcl
 
+# equivalence of a mutated copy of the RTL with the design, from the reset:
+# see tools/mutant_equivalence.tcl
+EQ_MUT       := tclsh tools/mutant_equivalence.tcl
+EQ_MUT_FILES := tools/mutant_equivalence.tcl
+
 # commands that come with the machine, which CI checks for
 MACHINE_TOOLS := gatesyn laypnr poppy eqcheck
