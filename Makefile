@@ -62,5 +62,6 @@ include flow/signoff.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include tests/mutants/mutants.mk
 
 FORCE:
