@@ -145,26 +145,52 @@ case      test or run                          resolution                      s
 
 Sign-off's mutants check draws mutants of the RTL and runs the benches on
 them. Each survivor gets a better test, or a proof that no input tells it
-from the design. The proofs below are in words, not machine proofs; sign-off
-keeps listing those mutants as survivors. They assume the base revision with
-``scan_en`` at 0, which the configurations' ``[[inserted]]`` entries hold.
-Runs: ``signoff run signoff/pob_top.toml --only design,bench,coverage,mutants``
-and the same for ``pob_part``.
+from the design. The draws are those of
+``signoff run signoff/pob_top.toml --only design,bench,coverage,mutants`` and
+the same for ``pob_part`` (base revision, the check's own seed), whose
+``mutants/mutants.csv`` names each mutant. On the top the benches catch 28
+of the 30 mutants drawn over all modules and 19 of the 20 in control logic,
+besides three that the check set aside or proved equivalent itself and
+replaced; on the partition 29 of 30 and 20 of 20. ``tests/mutants/mutate.py`` writes each
+survivor as a copy of the RTL under ``build/mutants/``, with the mutation in
+every partition, which the checks below take one partition at a time.
+
+``make mutant-proofs`` runs the machine proof, the bench cases and the bench
+runs with the invariant checks below, each beside the input on which it must
+fail. It takes over an hour at 4 threads, most of it the build of the top
+bench, so it is not in CI. ``make mutant-eq`` runs the equivalence checker
+on each survivor at the partition's ports, from the reset with ``scan_en``
+at 0, and fails while it leaves one unproved; a copy with ``sts_beat``
+inverted must end in a difference, and does in 15 s.
 
 ==========  ====================================  =================================  ===========
 survivor    mutation                              answer                             state
 ==========  ====================================  =================================  ===========
 top 20      pob_btab: ``at_gt[27]`` compares      ``pob_top_tb +test=oldest``        caught
             against 11 (bit 4 of a constant)
-top 3       pob_credit: ``~trunc_q & h_vld``      proof (below)                      equivalent
-            stuck at 1 in ``t_start``
-top 22      pob_alloc: a released block's free    proof (below)                      equivalent
-            bit stuck at 0 after the release
-top 100     pob_alloc: block 101 never chosen     proof (below)                      equivalent
-            (``ffs_tree.a[101]`` stuck at 0)
-part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                      equivalent
-            inverted on its hold path
+top 3       pob_credit of ``u_part0``:            ``pob_part_tb +test=full_table``   open at the
+            ``~trunc_q & h_vld`` stuck at 1 in    kills it in the partition; at the  top: no
+            ``t_start``                           top, proof in words and the        machine
+                                                  table check                        proof
+top 22      pob_alloc of ``u_part7``: the hold    proof in words and the spare       open: no
+            value of ``fmap_q[53]`` stuck at 0    check                              machine
+                                                                                     proof
+top 100     pob_alloc of ``u_part7``:             proof in words and the spare       open: no
+            ``ffs_tree.a[101]`` stuck at 0 in     check                              machine
+            ``a[2*k] | a[2*k+1]``                                                    proof
+part 16     pob_alloc: ``ob_r[3]`` of block 109   ``make mutant-proofs``, proof of   proved
+            inverted on its hold path             the miter by induction             equivalent
 ==========  ====================================  =================================  ===========
+
+The equivalence checker proves none of the four: each job ends with no
+answer after its 600 s budget (exit code 2, ``tools/logs/eq_mutants.txt``).
+In part 16 and tops 22 and 100 a register differs from the design's in
+reachable states without ever showing at the ports, and the checker, which
+pairs the registers of the two designs by name or behaviour, finds no
+relation between them. Top 3 differs at the partition's ports, but only
+after some 4,000 cycles, beyond its search. The open formal tool
+(SymbiYosys, by k-induction) stands in for part 16; for the others the
+proof stays in words, beside the checks of the invariants that it rests on.
 
 - ``+test=oldest``: each cluster goes idle with its partition's table pointer
   at one entry, then gets three one-beat batches A, B, C; A waits until C is
@@ -176,35 +202,77 @@ part 16     pob_alloc: ``ob_r[3]`` of block 109   proof (below)                 
   cluster's table (1,168 batches). With the mutation in any of the eight
   partitions the run fails and the other runs pass. It does not cover an
   entry wrongly put into the search after the table wraps.
-- Top 3. ``t_start`` is read only by the update of ``trunc_q``. With
-  ``trunc_q`` at 1 the result differs only in a cycle with ``h_eob``, which
-  needs ``out_r`` not 0, so the mutant's ``t_start`` is 0 as the design's.
-  With ``trunc_q`` at 0 and ``h_vld`` at 0, the oldest-unfinished pointer
-  equals the announcement tail, and ``h_is_dh`` then means the table is empty
-  or full. A partition's open count never exceeds the top's count for its
-  cluster, which the registered ``asg_rdy`` keeps at NB - 2 at most; so the
-  table is empty, the previous cycle had no granted drain head, and
-  ``dh_granted`` is 0. Inside a partition alone a full table could reach
-  this state; the survivor is drawn at the top.
-- Top 22 and 100. Each loses at most one block for good while ``cnt_q``
-  still counts it; every block handed out is free, and which free block is
-  handed out is invisible at the outputs. The mutant differs at an output
-  only if an allocation finds the free list empty, which needs
-  ``cnt - alloc <= 1`` in the cycle before. Outside truncation, credits go
-  out only while at least one backed block stays spare (specification, 5.2);
-  during truncation the single reserved credit moves only ``out_r`` and
-  general credits need R + 18 free blocks; the truncated batch's EOB beat
-  lands in its tail block (specification, 5.4). So ``cnt - alloc >= 2`` at
-  every allocation, and the spare block absorbs the lost one. A mutant that
-  loses two blocks (partition draw 99) was caught by ``+test=workload``.
-  The final revision's cut-through may use the spare block, which would make
-  these mutants visible there.
-- Part 16. With ``scan_en`` at 0 the flops of block 109 clock only on a
-  write to that block or in reset. The drain reads ``ob[3]`` only when the
-  block's count is 3, a count written only by the append at position 3,
-  which also writes ``ob_r[3]``. The block then takes no write until it is
-  released and reopened, and reopening writes all four order bits; after a
-  reset no batch reads the block before it is reopened.
+- Top 3. ``t_start`` is read only by the update of ``trunc_q``, and the
+  mutant sets ``trunc_q`` where the design does not in two cases. With
+  ``trunc_q`` at 1 the design clears it on ``h_eob``; ``h_eob`` needs a beat
+  in I1, which ``t_start`` excludes, so that case never arises. With
+  ``trunc_q`` and ``h_vld`` at 0 the mutant starts a truncation where
+  ``h_is_dh`` and ``dh_granted`` hold with the store used up: no batch is
+  unfinished, so the pointer of the oldest unfinished batch stands at the
+  announcement tail, and it meets the drain head only in an empty or a full
+  table; the drain head holds its grant only in a full one.
+  ``pob_part_tb +test=full_table`` builds that state: 48 finished batches,
+  the head one of 253 beats whose EOB beat spends the last reserved credit,
+  the store used up to the kept block, then the grant. On the partition's
+  copy of the mutant the next batch is truncated to one beat and the run
+  fails; on the design it passes. The case runs in ``make mutant-proofs``,
+  because the partition's sign-off list already holds the twelve runs that
+  a bench may have. At the top the admission keeps each
+  cluster at NB - 2 open batches (DR-2). A table entry lives from the
+  announcement to the drain of the batch's EOB beat, inside the top's count
+  from acceptance to the EOB beat's entry into the merge, so no table fills
+  at the top and the mutant cannot show there. The table check asserts in
+  every top bench run that no table holds more than NB - 2 open batches.
+- Top 22 and 100. Both lose one block of ``u_part7`` for good while
+  ``cnt_q`` still counts it. In top 22 the hold value of ``fmap_q[53]`` is
+  0, so block 53 leaves the free list at the first load of the bitmap after
+  reset, before the search reaches it; in top 100 block 101 never takes the
+  search. Which free block is handed out does not show at the ports, because
+  a block is an SRAM address that is read where it was written. The mutant
+  therefore differs only if an allocation finds the free list empty, which
+  needs an allocation with ``free_cnt`` at 1. The design never makes one:
+  outside truncation every outstanding credit and staged beat has a free
+  block behind it and one is kept (project specification, Credit accounting
+  in a partition), and the EOB beat of a truncated batch lands in its tail
+  block (project specification, Reserve and truncation (base revision)), so
+  the kept block is never handed out. A block freed while ``free_cnt`` is 1
+  is in ``nf`` two cycles later, before any credit that it backs returns as
+  a beat. The spare check asserts ``free_cnt >= 2`` at every allocation in
+  every bench run of both levels. A mutant that loses two blocks (partition draw 99) was caught by
+  ``+test=workload``. The final revision's cut-through may use the kept
+  block, which would make these mutants visible there.
+- Part 16. The miter ``tests/mutants/part16_miter.sv`` holds pob_alloc and
+  pob_drain of the design beside the mutant's pob_alloc with the same
+  pob_drain. Every input, the clock among them, is free in every step,
+  ``scan_en`` is held at 0, and every register starts at 0 in both. Every
+  output of the pair must agree in every step; the partition takes these
+  outputs, so it cannot tell the two apart either. Induction at depth 6
+  proves it in about 10 minutes, with helper properties that are proved as
+  well: every register agrees but order bit 3 of block 109 and its copies in
+  the drain (``cur_ob[3]``, ``nx_ob[3]``), which agree wherever the count
+  beside them is 3, and the drain's position never passes the count of its
+  block. The same miter with bit 0 inverted instead, its helper properties
+  left out, fails on an output in 3 steps. The start from zeros is the one
+  case that the proof leaves open; the free inputs reach any content of the
+  link table from there.
+
+The invariant checks come from ``tests/mutants/invariants.sv``, which
+``make mutant-proofs`` binds into the design for its own builds of both
+benches (Verilator with ``--assert``, so the RTL's own assertions hold in the
+same runs). The sign-off benches cannot reach inside the design.
+
+============  ==========================================  ===================================
+check         asserts                                     fails on
+============  ==========================================  ===================================
+spare check   ``free_cnt >= 2`` at every allocation, in   ``pob_part_tb +test=review`` with a
+              every pob_alloc, in every run of both       copy of pob_credit whose reserved
+              benches                                     credits reach the kept block (its
+                                                          own assertions removed, since their
+                                                          check of the kept block fires first)
+table check   at most NB - 2 open batches in each         ``pob_part_tb +test=limits`` with
+              partition's table, in every top run         the check bound into the partition
+                                                          alone, whose table may fill
+============  ==========================================  ===================================
 
 4. Cut-through (final revision)
 -------------------------------

@@ -21,9 +21,9 @@ endmodule
 
 bind pob_alloc pob_spare_check u_spare_check (.clk, .rst, .alloc, .free_cnt(cnt_q));
 
-`ifdef POB_TOP_CHECKS
 // At the top no partition's table holds more than NB - 2 open batches, so a
-// table is never full (top mutant 3).
+// table is never full (top mutant 3). The partition alone may fill its
+// table, which its bench does: bound there, the check must fail.
 module pob_table_check import pob_pkg::*; (
   input logic                       clk,
   input logic                       rst,
@@ -38,8 +38,13 @@ module pob_table_check import pob_pkg::*; (
           else $error("table check: partition %0d holds %0d open batches", p, $countones(vld[p]));
 endmodule
 
+`ifdef POB_TOP_CHECKS
 bind pob_top pob_table_check u_table_check (
   .clk, .rst(u_part0.rst),
   .vld({u_part7.u_btab.vld_q, u_part6.u_btab.vld_q, u_part5.u_btab.vld_q, u_part4.u_btab.vld_q,
         u_part3.u_btab.vld_q, u_part2.u_btab.vld_q, u_part1.u_btab.vld_q, u_part0.u_btab.vld_q}));
+`endif
+
+`ifdef POB_PART_TABLE_CHECK
+bind pob_part pob_table_check u_table_check (.clk, .rst, .vld({{(NPART - 1) * NB{1'b0}}, u_btab.vld_q}));
 `endif

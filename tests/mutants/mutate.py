@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Write a copy of rtl/ with one of the surviving mutants of sign-off's draw.
+"""Write a copy of rtl/ with one of the surviving mutants of sign-off's draw,
+or with one of the changes on which a check of theirs must fail.
 
-usage: mutate.py NAME OUT      (NAME: top3, top22, top100, part16, or 'list')
+usage: mutate.py NAME OUT, or mutate.py list
 
-Each edit stands for exactly the drawn change (mutants/mutants.csv of the
-run) and must match its text once, or the copy is refused. A mutant drawn in
-one partition of the top is placed in that partition alone: the edited unit
-and pob_part are copied under new module names, and only that instance of
-pob_top takes them. The copy for the partition (OUT/part) has the edit in
-pob_part itself, and OUT/unit holds the edited unit alone under the name
-UNIT_mut, for a check of the unit against the design's own.
+Each edit of a survivor stands for exactly the drawn change
+(mutants/mutants.csv of the run), and every edit must match its text once,
+or the copy is refused. OUT/part holds the whole RTL with the edit in place;
+for a mutant drawn in one partition of the top it serves the checks at the
+partition. OUT/unit holds the edited unit alone under the name UNIT_mut, for
+a check beside the design's own.
 """
 import pathlib
 import re
@@ -21,14 +21,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 MUTANTS = {
     # pob_credit.sv:69, '~trunc_q & h_vld' stuck at 1 in t_start, u_part0
     "top3": dict(
-        partition=0,
         unit="pob_credit",
         edits=[("rtl/pob_credit/pob_credit.sv",
                 "assign t_start = ~trunc_q & h_vld & h_is_dh & dh_granted &",
                 "assign t_start = 1'b1 & h_is_dh & dh_granted &")]),
     # pob_alloc.sv:84, fmap_q[53]: the value of the else-if branch stuck at 0, u_part7
     "top22": dict(
-        partition=7,
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;",
@@ -36,14 +34,12 @@ MUTANTS = {
                 "        else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;")]),
     # pob_alloc.sv:60, ffs_tree.a[101] stuck at 0 in 'a[2*k] | a[2*k+1]', u_part7
     "top100": dict(
-        partition=7,
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "a[k]  = a[2*k] | a[2*k+1];",
                 "a[k]  = a[2*k] | ((l == 0 && k == 50) ? 1'b0 : a[2*k+1]);")]),
     # pob_alloc.sv:124, g_lt[109].ob_r[3] inverted on the hold path of 'if (posm[i])'
     "part16": dict(
-        partition=None,
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "          eop_r[i] <= lk_eop;\n        end\n",
@@ -52,28 +48,28 @@ MUTANTS = {
     # not drawn: bit 0 of the same entry inverted on its hold path, which
     # the drain reads in every block, so the miter of part 16 must fail on it
     "part16_bit0": dict(
-        partition=None,
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "          eop_r[i] <= lk_eop;\n        end\n",
                 "          eop_r[i] <= lk_eop;\n        end else if (b == 109 && i == 0) begin\n"
                 "          ob_r[i]  <= ~ob_r[i];\n        end\n")]),
     # not drawn: the reserved credits' floor one block lower, so that the kept
-    # block is handed out; the spare check of the bench runs must fail on it
+    # block is handed out; the spare check of the bench runs must fail on it.
+    # The unit's own assertions go, or its check of the kept block stops the
+    # run first.
     "spare_floor": dict(
-        partition=None,
         unit="pob_credit",
+        strip=True,
         edits=[("rtl/pob_credit/pob_credit.sv",
                 "(trunc_q ? (out_r == 5'd0) : (fpgr >= 10'sd2));",
                 "(trunc_q ? (out_r == 5'd0) : (fpgr >= 10'sd1));")]),
-    # not drawn: the top admits NB open batches to a cluster, not NB - 2;
-    # the table check of the top's bench runs must fail on it
-    "table_full": dict(
-        partition=None,
-        unit="pob_asg",
-        edits=[("rtl/pob_asg/pob_asg.sv",
-                "? (b < CCW'(NB - 3)) : (b < CCW'(NB - 2));",
-                "? (b < CCW'(NB - 1)) : (b < CCW'(NB));")]),
+    # not drawn: sts_beat inverted, which shows at the port in the first
+    # cycle after reset; the equivalence check must find the difference
+    "sts_beat": dict(
+        unit="pob_ingress",
+        edits=[("rtl/pob_ingress/pob_ingress.sv",
+                "      sts_beat  <= v;",
+                "      sts_beat  <= ~v;")]),
 }
 
 
@@ -101,7 +97,10 @@ def write_copy(name, out):
     shutil.copytree(ROOT / "rtl", part / "rtl")
     for path, old, new in spec["edits"]:
         target = part / path
-        target.write_text(replace_once(target.read_text(), old, new, path))
+        text = replace_once(target.read_text(), old, new, path)
+        if spec.get("strip"):
+            text = re.sub(r"\n  // assertions\n.*?(?=\nendmodule)", "\n", text, flags=re.S)
+        target.write_text(text)
 
     # the edited unit alone, under a new name, beside the design's own
     unit = spec["unit"]
@@ -109,22 +108,6 @@ def write_copy(name, out):
     text = rename(text, unit)
     (out / "unit").mkdir()
     (out / "unit" / f"{unit}_mut.sv").write_text(text)
-
-    # top level: the edited unit and the partition under new names, in one instance
-    top = out / "top"
-    shutil.copytree(ROOT / "rtl", top / "rtl")
-    if spec["partition"] is None:
-        shutil.copytree(part / "rtl", top / "rtl", dirs_exist_ok=True)
-        return
-    (top / "rtl" / unit / f"{unit}_mut.sv").write_text(text)
-    text = (ROOT / "rtl/pob_part/pob_part.sv").read_text()
-    text = rename(text, "pob_part")
-    text = replace_once(text, f"  {unit} u_", f"  {unit}_mut u_", "pob_part")
-    (top / "rtl/pob_part/pob_part_mut.sv").write_text(text)
-    top_file = top / "rtl/pob_top/pob_top.sv"
-    index = spec["partition"]
-    top_file.write_text(replace_once(top_file.read_text(), f"  pob_part u_part{index} (",
-                                     f"  pob_part_mut u_part{index} (", "pob_top"))
 
 
 if __name__ == "__main__":

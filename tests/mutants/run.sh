@@ -4,9 +4,11 @@
 #   run.sh proofs    the formal proof of part 16 and its failing input
 #   run.sh benches   bench cases on the design and on the mutants they kill
 #   run.sh invariants  every bench run with the invariants of invariants.sv
-#                    bound in, and the inputs on which they must fail
+#                    bound in, then the faults
+#   run.sh faults    the inputs on which those invariant checks must fail
 #   run.sh eq        the equivalence checker on each mutant of the partition
-#                    (EQ_MUT and PART_RTL from make); passes only if it proves all
+#                    (EQ_MUT and PART_RTL from make); passes only if it proves
+#                    all, and finds the difference of a copy that must fail
 set -euo pipefail
 
 out=build/mutants
@@ -68,12 +70,14 @@ build_bench() {
   mkdir -p "$dir"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$dir/obj" --top-module "${level}_tb" -o bench -I. -Itb \
     "$@" tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv $files "tb/${level}_tb.sv" \
     > "$dir/build.log" 2>&1 || { echo "FAIL  bench build $3 (log $dir/build.log)"; fails=$((fails + 1)); return 1; }
 }
 
-# run_case NAME PLUSARGS EXPECTED: one run; EXPECTED is pass or fail
+# run_case NAME PLUSARGS EXPECTED [REASON]: one run; EXPECTED is pass or
+# fail, and a failing run must name REASON where one is given
 run_case() {
   local dir=$out/bench/$1 log got
   log="$dir/$(echo "$2" | tr -d '+' | tr ' =' '_-').log"
@@ -84,8 +88,11 @@ run_case() {
   else
     got=fail
   fi
-  if [[ $got == "$3" ]]; then
-    echo "ok    $1 $2: $got as expected"
+  if [[ $got == fail && -n ${4:-} ]] && ! grep -q -e "$4" "$log"; then
+    echo "FAIL  $1 $2: failed, but not by the $4 (log $log)"
+    fails=$((fails + 1))
+  elif [[ $got == "$3" ]]; then
+    echo "ok    $1 $2: $got${4:+ by the $4} as expected"
   else
     echo "FAIL  $1 $2: $got, expected $3 (log $log)"
     fails=$((fails + 1))
@@ -116,6 +123,18 @@ eq() {
       fails=$((fails + 1))
     fi
   done
+
+  # a copy with sts_beat inverted must end in a difference
+  files=$(echo "$PART_RTL" | sed "s#\\(^\\| \\)rtl/#\\1$out/sts_beat/part/rtl/#g")
+  code=0
+  $EQ_MUT -top pob_part -design "$PART_RTL" -mutant "$files" -out "$out/eq/sts_beat" \
+    -hold scan_en=0 -remove scan_out -budget 600 > "$out/eq/sts_beat.log" 2>&1 || code=$?
+  if ((code == 1)); then
+    echo "ok    sts_beat: a difference (exit 1), as expected"
+  else
+    echo "FAIL  sts_beat: equivalence checker exit $code, expected 1 (a difference)"
+    fails=$((fails + 1))
+  fi
 }
 
 # The plusargs of a level's runs, as design.json lists them.
@@ -123,26 +142,34 @@ plusargs() {
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "designs/$1-base.json"
 }
 
+# the bench runs with the invariants bound in, on the design
 invariants() {
   local args
   build_bench pob_part rtl part_inv --assert tests/mutants/invariants.sv || return 0
   while read -r args; do run_case part_inv "$args" pass; done < <(plusargs pob_part)
   run_case part_inv +test=full_table pass
-  build_bench pob_part "$out/spare_floor/part/rtl" part_inv_floor --assert tests/mutants/invariants.sv &&
-    run_case part_inv_floor +test=review fail
   build_bench pob_top rtl top_inv --assert -DPOB_TOP_CHECKS tests/mutants/invariants.sv || return 0
   while read -r args; do run_case top_inv "$args" pass; done < <(plusargs pob_top)
-  build_bench pob_top "$out/table_full/part/rtl" top_inv_table --assert -DPOB_TOP_CHECKS tests/mutants/invariants.sv &&
-    run_case top_inv_table +test=asg fail
+}
+
+# the same checks on the inputs on which they must fail: the spare check on
+# a copy whose reserved credits reach the kept block, the table check bound
+# into the partition alone, whose +test=limits fills the table
+faults() {
+  build_bench pob_part "$out/spare_floor/part/rtl" part_inv_floor --assert tests/mutants/invariants.sv &&
+    run_case part_inv_floor +test=review fail "spare check"
+  build_bench pob_part rtl part_inv_table --assert -DPOB_PART_TABLE_CHECK tests/mutants/invariants.sv &&
+    run_case part_inv_table +test=limits fail "table check"
 }
 
 case "${1:-}" in
   proofs) stage; proofs ;;
   benches) stage; benches ;;
-  invariants) stage; invariants ;;
-  all) stage; proofs; benches; invariants ;;
+  invariants) stage; invariants; faults ;;
+  faults) stage; faults ;;
+  all) stage; proofs; benches; invariants; faults ;;
   eq) stage; mkdir -p "$out/eq"; eq ;;
-  *) echo "usage: $0 proofs|benches|invariants|all|eq" >&2; exit 2 ;;
+  *) echo "usage: $0 proofs|benches|invariants|faults|all|eq" >&2; exit 2 ;;
 esac
 
 if ((fails)); then echo "mutant checks: $fails failed"; exit 1; fi
