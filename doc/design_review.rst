@@ -151,9 +151,10 @@ the same for ``pob_part`` (base revision, the check's own seed), whose
 ``mutants/mutants.csv`` names each mutant. On the top the benches catch 28
 of the 30 mutants drawn over all modules and 19 of the 20 in control logic,
 besides three that the check set aside or proved equivalent itself and
-replaced; on the partition 29 of 30 and 20 of 20. ``tests/mutants/mutate.py`` writes each
-survivor as a copy of the RTL under ``build/mutants/``, with the mutation in
-every partition, which the checks below take one partition at a time.
+replaced; on the partition 29 of 30 and 20 of 20.
+``tests/mutants/mutate.py`` writes each survivor as a copy of the RTL under
+``build/mutants/``, the change made in the unit's source, and the checks
+below take it at the partition.
 
 ``make mutant-proofs`` runs the machine proof, the bench cases and the bench
 runs with the invariant checks below, each beside the input on which it must
@@ -188,7 +189,8 @@ In part 16 and tops 22 and 100 a register differs from the design's in
 reachable states without ever showing at the ports, and the checker, which
 pairs the registers of the two designs by name or behaviour, finds no
 relation between them. Top 3 differs at the partition's ports, but only
-after some 4,000 cycles, beyond its search. The open formal tool
+once a full table and a full store have been built, hundreds of cycles
+from the reset and beyond its search. The open formal tool
 (SymbiYosys, by k-induction) stands in for part 16; for the others the
 proof stays in words, beside the checks of the invariants that it rests on.
 
@@ -210,37 +212,37 @@ proof stays in words, beside the checks of the invariants that it rests on.
   ``h_is_dh`` and ``dh_granted`` hold with the store used up: no batch is
   unfinished, so the pointer of the oldest unfinished batch stands at the
   announcement tail, and it meets the drain head only in an empty or a full
-  table; the drain head holds its grant only in a full one.
-  ``pob_part_tb +test=full_table`` builds that state: 48 finished batches,
-  the head one of 253 beats whose EOB beat spends the last reserved credit,
-  the store used up to the kept block, then the grant. On the partition's
-  copy of the mutant the next batch is truncated to one beat and the run
-  fails; on the design it passes. The case runs in ``make mutant-proofs``,
-  because the partition's sign-off list already holds the twelve runs that
-  a bench may have. At the top the admission keeps each
-  cluster at NB - 2 open batches (DR-2). A table entry lives from the
-  announcement to the drain of the batch's EOB beat, inside the top's count
-  from acceptance to the EOB beat's entry into the merge, so no table fills
-  at the top and the mutant cannot show there. The table check asserts in
-  every top bench run that no table holds more than NB - 2 open batches.
-- Top 22 and 100. Both lose one block of ``u_part7`` for good while
-  ``cnt_q`` still counts it. In top 22 the hold value of ``fmap_q[53]`` is
-  0, so block 53 leaves the free list at the first load of the bitmap after
-  reset, before the search reaches it; in top 100 block 101 never takes the
-  search. Which free block is handed out does not show at the ports, because
-  a block is an SRAM address that is read where it was written. The mutant
-  therefore differs only if an allocation finds the free list empty, which
-  needs an allocation with ``free_cnt`` at 1. The design never makes one:
-  outside truncation every outstanding credit and staged beat has a free
-  block behind it and one is kept (project specification, Credit accounting
-  in a partition), and the EOB beat of a truncated batch lands in its tail
-  block (project specification, Reserve and truncation (base revision)), so
-  the kept block is never handed out. A block freed while ``free_cnt`` is 1
-  is in ``nf`` two cycles later, before any credit that it backs returns as
-  a beat. The spare check asserts ``free_cnt >= 2`` at every allocation in
-  every bench run of both levels. A mutant that loses two blocks (partition draw 99) was caught by
-  ``+test=workload``. The final revision's cut-through may use the kept
-  block, which would make these mutants visible there.
+  table; the drain head holds its grant only in a full one. ``pob_part_tb
+  +test=full_table`` builds that state: 48 finished batches, the head one of
+  253 beats whose EOB beat spends the last reserved credit, the store used up
+  to the kept block, then the grant. On the partition's copy of the mutant
+  the next batch is truncated to one beat and the run fails; on the design it
+  passes. The case runs in ``make mutant-proofs``, because the partition's
+  sign-off list already holds the twelve runs that a bench may have. At the
+  top the admission keeps each cluster at NB - 2 open batches (DR-2). A table
+  entry lives from the announcement to the drain of the batch's EOB beat,
+  inside the top's count from acceptance to the EOB beat's entry into the
+  merge, so no table fills at the top and the mutant cannot show there. The
+  table check asserts in every top bench run that no table holds more than NB
+  - 2 open batches.
+- Top 22 and 100. Both lose one block of ``u_part7`` for good while ``cnt_q``
+  still counts it. In top 22 the hold value of ``fmap_q[53]`` is 0, so block
+  53 leaves the free list at the first load of the bitmap after reset, before
+  the search reaches it; in top 100 block 101 never takes the search. Which
+  free block is handed out does not show at the ports, because a block is an
+  SRAM address that is read where it was written. The mutant therefore
+  differs only if an allocation finds the free list empty, which needs an
+  allocation with ``free_cnt`` at 1. The design never makes one: outside
+  truncation every outstanding credit and staged beat has a free block behind
+  it and one is kept (project specification, Credit accounting in a
+  partition), and the EOB beat of a truncated batch lands in its tail block
+  (project specification, Reserve and truncation (base revision)), so the
+  kept block is never handed out. A block freed while ``free_cnt`` is 1 is in
+  ``nf`` two cycles later, before any credit that it backs returns as a beat.
+  The spare check asserts ``free_cnt >= 2`` at every allocation in every
+  bench run of both levels. A mutant that loses two blocks (partition draw
+  99) was caught by ``+test=workload``. The final revision's cut-through may
+  use the kept block, which would make these mutants visible there.
 - Part 16. The miter ``tests/mutants/part16_miter.sv`` holds pob_alloc and
   pob_drain of the design beside the mutant's pob_alloc with the same
   pob_drain. Every input, the clock among them, is free in every step,
