@@ -159,7 +159,10 @@ below take it at the partition.
 ``make mutant-proofs`` runs the machine proof, the bench cases and the bench
 runs with the invariant checks below, each beside the input on which it must
 fail. It takes over an hour at 4 threads, most of it the build of the top
-bench, so it is not in CI. ``make mutant-eq`` runs the equivalence checker
+bench, so it is not in CI; ``MUTANT_REUSE=1`` keeps the benches already
+built. Registers start at 0 in these runs, as in sign-off's: the top's own
+assertions in pob_asg and pob_top are armed by ``rst`` alone and fire on a
+start of ones before the reset has acted. ``make mutant-eq`` runs the equivalence checker
 on each survivor at the partition's ports, from the reset with ``scan_en``
 at 0, and fails while it leaves one unproved; a copy with ``sts_beat``
 inverted must end in a difference, and does in 15 s.

@@ -61,10 +61,15 @@ proofs() {
 }
 
 # build_bench LEVEL RTL NAME [OPTIONS]: the level's bench in Verilator, on
-# the RTL folder given, as sign-off builds it
+# the RTL folder given, as sign-off builds it. With MUTANT_REUSE=1 a bench
+# that is already built stays (the top's takes about 40 minutes).
 build_bench() {
-  local level=$1 rtl=$2 dir=$out/bench/$3 files
+  local level=$1 rtl=$2 name=$3 dir=$out/bench/$3 files
   shift 3
+  if [[ ${MUTANT_REUSE:-0} == 1 && -x $dir/obj/bench ]]; then
+    echo "      $name: built bench reused"
+    return 0
+  fi
   files=$(tclsh flow/common/design_files.tcl "designs/$level-base.json" | sed "s#\(^\| \)rtl/#\1$rtl/#g")
   rm -rf "$dir"
   mkdir -p "$dir"
@@ -73,15 +78,18 @@ build_bench() {
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --Mdir "$dir/obj" --top-module "${level}_tb" -o bench -I. -Itb \
     "$@" tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv $files "tb/${level}_tb.sv" \
-    > "$dir/build.log" 2>&1 || { echo "FAIL  bench build $3 (log $dir/build.log)"; fails=$((fails + 1)); return 1; }
+    > "$dir/build.log" 2>&1 || { echo "FAIL  bench build $name (log $dir/build.log)"; fails=$((fails + 1)); return 1; }
 }
 
 # run_case NAME PLUSARGS EXPECTED [REASON]: one run; EXPECTED is pass or
-# fail, and a failing run must name REASON where one is given
+# fail, and a failing run must name REASON where one is given. Registers
+# start at 0, as in sign-off's bench runs: the top's own assertions in
+# pob_asg and pob_top are armed by rst alone, and a start of ones trips them
+# before the reset has acted.
 run_case() {
   local dir=$out/bench/$1 log got
   log="$dir/$(echo "$2" | tr -d '+' | tr ' =' '_-').log"
-  timeout 600 "$dir/obj/bench" +verilator+seed+1 +verilator+rand+reset+1 $2 +period_ns=1.111 > "$log" 2>&1 || true
+  timeout 600 "$dir/obj/bench" +verilator+seed+1 +verilator+rand+reset+0 $2 +period_ns=1.111 > "$log" 2>&1 || true
   if [[ $(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1) == "BENCH PASS" ]] &&
      ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     got=pass
