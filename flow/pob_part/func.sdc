@@ -42,11 +42,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # mode (project specification, section Clocking)
 if {!$scan_free && $mode eq "func"} {
-    # functional
+    # functional mode holds scan_en at 0
     set_case_analysis 0 [get_ports scan_en]
 }
 if {!$scan_free && $mode eq "shift"} {
-    # scan shift
+    # scan shift holds scan_en at 1
     set_case_analysis 1 [get_ports scan_en]
 }
 

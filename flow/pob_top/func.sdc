@@ -39,11 +39,11 @@ set_timing_derate -late -net_delay 1.05
 
 # mode (project specification, section Clocking)
 if {!$scan_free && $mode eq "func"} {
-    # functional
+    # functional mode holds scan_en at 0
     set_case_analysis 0 [get_ports scan_en]
 }
 if {!$scan_free && $mode eq "shift"} {
-    # scan shift
+    # scan shift holds scan_en at 1
     set_case_analysis 1 [get_ports scan_en]
 }
 
