@@ -381,7 +381,7 @@ CR-7    the bound ``avail`` >= R + 13    low       bound restated as R + 12     
 CR-8    ``b_tb`` is missing from the     low       ``b_tb`` in the table; the   ``make VARIANT=final part-synth``:  passes
         new-state table and from the               cost measured at synthesis   17,165 cells, 5,685 flops
         cost
-CR-9    the change list leaves out the   low       pob_regs and pob_top in the  ``pob_top_tb +test=regs             open
+CR-9    the change list leaves out the   low       pob_regs and pob_top in the  ``pob_top_tb +test=regs             passes
         top, although ``ID`` lives in              change list                  +rev=final``: ``ID`` reads
         pob_regs                                                                0x0B0B_0002
 ======  ===============================  ========  ===========================  ==================================  ========

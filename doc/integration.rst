@@ -11,22 +11,20 @@ Floorplan). The chip places ``pob_top`` alone and never sees ``pob_part``,
 whose views are handed off for flat timing of the block.
 
 The base and final revisions keep the same ports, outline, pins and SRAM
-placement, so this page holds for both. The figures are those of the base
-revision, the only one built so far.
+placement, so this page holds for both. Where a figure differs, both are
+given. They come from the ``make signoff`` run that the README names.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of one revision from its layouts, and
-``make handoff VARIANT=final`` those of the final revision. It runs the
-partition's stages up to its views, then the top's up to its route, and
-writes the views into ``build/handoff/<variant>/pob_part`` and
-``build/handoff/<variant>/pob_top``. Nothing of it is committed.
-
-The views are those of the layouts as they stand. After the sign-off
-sequence (README, Building the layout), whose ECOs rewrite the final layouts,
-they are the views of the signed-off layouts. From a clean checkout the
-target builds each level up to its routed layout only, before any ECO.
+``make handoff-all`` builds the views of both revisions, and ``make
+handoff VARIANT=final`` those of one. The target is run after ``make
+signoff``, whose ECOs rewrite the final layouts, so that the views are those
+of the signed-off layouts. It writes them into
+``build/handoff/<variant>/pob_part`` and ``build/handoff/<variant>/pob_top``.
+Nothing of it is committed. Run on a clean checkout without ``make
+signoff``, it builds each level up to its routed layout only, before any
+ECO.
 
 =============  ==================================  =============================================
 view           file (``pob_top`` shown)            made from
@@ -123,11 +121,11 @@ N    x of ``gcN_*``        order from the west
 7    1072.944 to 1210.632  the same as 4
 ===  ====================  ====================================
 
-The abstract obstructs M1 to M7 over the whole outline, the pins included,
-and its obstructions reach 0.023 um beyond the north and south edges. The
-top met the same kind of abstract at the partitions' edges and routes on a
-copy with the pins opened (implementation flow, section Synthesis,
-floorplan, placement).
+The abstract obstructs M1 to M7 over the whole outline, except a slot at
+each signal pin that keeps 0.072 um of room beside and behind the pin, so
+that a router reaches every pin from outside. ``check_abstract.tcl`` fails
+the hand-off if any pin shape is covered. The partitions' abstract is built
+the same way, and the top routes on it.
 
 Clocks
 ------
@@ -144,36 +142,37 @@ insertion as its clock tree paths and in every port arc. Chip clock tree
 synthesis must take the model's clock tree path as the pin's insertion delay,
 so that the block's registers are balanced to the chip's.
 
-The clock trees of both levels are being rebuilt now. The table holds the
-figures of the base revision's last full pass and will be refreshed from the
-new runs. Figures are in ps.
+Figures are in ps, base revision first and the final revision after the
+slash where they differ.
 
-========================================  ==========  ==========  ==========  ==============
-quantity                                  SS          TT          FF          run
-========================================  ==========  ==========  ==========  ==============
-``clk`` to the top's registers, mean      839         600         463         top sign-off
-``clk`` to the partition clock pins       461 to 464              253 to 256  clock stage
-``clk`` to the partitions' flops, flat    711 to 756              387 to 416  flat timing
-spread over every register, flat          160.7                   120.0       flat timing
-``clk`` clock tree path of the model,     590 to 838  418 to 599  321 to 473  hand-off
-least to largest, at 0 ps input slew
-``reg_clk`` to its registers, mean        404         297         233         top sign-off
-``reg_clk`` clock tree path of the        346 to 381  259 to 280  206 to 226  hand-off
-model, at 0 ps input slew
-========================================  ==========  ==========  ==========  ==============
+==================================  ============  ============  ============  ===========
+quantity                            SS            TT            FF            run
+==================================  ============  ============  ============  ===========
+``clk`` to the last partition pin   374 / 358                   235 / 229     flat timing
+``clk`` to the partitions' flops    524-567 /                   332-367 /     flat timing
+                                    530-576                     345-382
+``clk`` to every register           514-605 /                   281-367 /     flat timing
+                                    502-601                     291-382
+spread over every register          90.7 / 99.3                 85.3 / 90.3   flat timing
+model's ``clk`` tree path           468-646       350-443       264-361       hand-off
+model's ``reg_clk`` tree path       379-456       282-330       225-266       hand-off
+==================================  ============  ============  ============  ===========
+
+The model's clock tree paths are its least and largest at 0 ps of input
+slew.
 
 The runs:
 
-- top sign-off: ``signoff run signoff/pob_top.toml --record``, into
-  ``build/signoff/pob_top-base``
-- clock stage: ``make top-cts``, its ``reports/cts_clock.txt``
-- flat timing: ``make top-flat TOP_SO=build/signoff/pob_top-base
-  PART_SO=build/signoff/pob_part-base``
+- flat timing: ``make top-flat`` on each top's sign-off parasitics and the
+  partition's whole sign-off run (runs/top_grt_balance.rst, the base after its
+  ECO with the clock balance, the final after its ECO)
 - hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
-  ``pob_top_TT.lib`` and ``pob_top_FF.lib``
+  ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision
 
-The base revision misses the insertion budgets and the spread of the project
-specification, section Clocking. The README (State) gives the state of each.
+The spread meets the 100 ps of the project specification, section Clocking,
+in both revisions. The insertion from ``clk`` to a partition clock pin misses
+its 250 ps budget in both, and the final revision's partition misses its own
+200 ps from pin to flop (``signoff/pending``).
 
 Reset
 -----
@@ -182,13 +181,16 @@ Reset
 released at any time against either clock.
 
 - Two flops synchronise it into each domain, ``rs_c`` on ``clk`` and ``rs_r``
-  on ``reg_clk``. The core reset then passes two register stations to each
-  partition and as many to the top's core logic, so the whole core leaves
-  reset on one ``clk`` edge.
+  on ``reg_clk``. The core reset then passes two register stations to the
+  top's core logic and to each partition, which retimes it once more, so
+  the top's core leaves reset on the 4th ``clk`` edge after ``rst_n`` rises
+  and the partitions on the 5th (project specification, section Reset).
 - Every flop has a synchronous reset or none (project specification, section
   11), so ``clk`` and ``reg_clk`` must run while ``rst_n`` is low.
-- The project specification gives no least length of ``rst_n``. The top's
-  testbench holds it low for 40 cycles of ``clk`` and, in traffic, for 20.
+- ``rst_n`` must be low for at least 20 ns (project specification, section
+  Reset). The base revision's RTL misses the specification's rules for a
+  reset of one clock domain alone and for the ports at the first reset edge
+  (listed in ``tests/misses.txt``).
 - The block's constraints bound ``rst_n`` to its synchronisers at 1,111 ps,
   clock latency left out, with no hold check.
 
@@ -273,7 +275,8 @@ is read. The top's model holds the partitions as their own models.
 - There is no model of shift mode. Shift timing at the chip takes the
   netlist, the SPEF and the shift SDC.
 - The top's sign-off times the partitions by their models. Flat timing of
-  the block across both levels misses in the base revision (README, State).
+  the block across both levels (``make top-flat``) meets setup and hold in
+  both modes at SS and FF in both revisions.
 
 Estimates
 ---------
@@ -285,9 +288,8 @@ These figures rest on estimates rather than on the layout alone.
   models, and the partition's hold into the SRAMs, rests on it.
 - Power and static drop take each SRAM as 2.5 mW, as if it were accessed in
   every cycle (project specification, section Power and IR drop).
-- The LEF files are abstracts written by the flow. The top routes on its own
-  copy of the partition's abstract with the pin edges opened, while sign-off
-  reads the partition's, and that check fails (``signoff/pending``).
+- The LEF files are abstracts written by the flow, with every layer
+  obstructed over the outline apart from the slots at the signal pins.
 - The GDS holds no layout of the SRAMs. ``fakeram_256x128`` is an empty cell
   there.
 - ASAP7 has one set of extraction rules. The three SPEF files are the same,

@@ -50,3 +50,7 @@ top-final-p1,2026-12-24,b682ab2,pob_top,route (final revision; sign-off timing),
 top-flat-final-p1,2026-12-24,b682ab2,block,flat (final revision before its ECO),14.3,0.0,-14.5,,,176366.2,runs/top_grt_balance.rst
 top-final-p2,2026-12-24,b682ab2,pob_top,eco (final revision; clock balanced on sign-off wires; sign-off timing),17.6,0.0,13.2,,0,176366.2,runs/top_grt_balance.rst
 top-flat-final-p2,2026-12-24,b682ab2,block,flat (final revision after its ECO),17.7,0.0,8.0,,,176366.2,runs/top_grt_balance.rst
+make-signoff/pob_part-base,2026-12-24,a8b7c91,pob_part,signoff (whole; make signoff),59.0,0.0,6.3,,0,16221.4,runs/make-signoff-a8b7c91.rst
+make-signoff/pob_part-final,2026-12-24,a8b7c91,pob_part,signoff (whole; make signoff),55.9,0.0,5.0,,0,16221.4,runs/make-signoff-a8b7c91.rst
+make-signoff/pob_top-base,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
+make-signoff/pob_top-final,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
