@@ -211,20 +211,19 @@ Sign-off's static drop analysis feeds the block at all of its M7 straps, so
 the figures below hold only for such a connection. The drop of the chip's
 grid above M7 is not part of the block's 2.5%.
 
-=====================================  =====  ==============================  ==================
-part of the supply path                share  measured                        run
-=====================================  =====  ==============================  ==================
-the top's grid, down to the partition  1.0%   1.12% on ``VDD``, 1.24% on      top sign-off
-pins                                          ``VSS`` (missed)
-inside the partition                   1.5%   0.37%                           partition sign-off
-sum of the two                         2.5%   1.61%                           block figures
-=====================================  =====  ==============================  ==================
+=====================================  =====  =================================  ==================
+part of the supply path                share  measured, base / final             run
+=====================================  =====  =================================  ==================
+the top's grid, down to the partition  1.0%   not measured on these layouts      top sign-off
+inside the partition                   1.5%   0.321% / 0.349%                    partition sign-off
+sum of the two                         2.5%   not computed                       block figures
+=====================================  =====  =================================  ==================
 
-The partition sign-off is ``signoff run signoff/pob_part.toml``, into
-``build/signoff/pob_part-base``, and the block figures are
-``make block-figures`` on both runs. The drops rest on 230.9 mW at TT with the
-activity of the testbench's workload, of which the eight partitions take
-225.0 mW at their own run's power (top sign-off).
+The partition figures are the whole sign-off runs of ``make signoff`` (README,
+Targets and results). No whole run of either top has ended, so the top's
+share and the sum are open. On the previous top layout, with the same M6
+straps every 2.7 um over the partitions, the top's grid dropped 0.81% on
+``VDD`` before its ECO (``VSS`` not read; runs/top_ir_straps.rst).
 
 Scan chains
 -----------

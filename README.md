@@ -9,99 +9,119 @@ under a top (`pob_top`). The base revision drains a batch once it is
 complete. The final revision adds cut-through: the head batch streams while
 its cluster is still writing it.
 
-![pob_top, base revision, routed](doc/img/pob_top_route.png)
+![pob_top, final revision, routed](doc/img/pob_top-final_route.png)
 
-The picture is the routed top of the base revision. The final revision's top
-has not been laid out yet, so its picture is the partition's
-(`doc/img/pob_part-final_route.png`).
+The picture is the routed top of the final revision after its ECO
+(`doc/img/pob_top_route.png` is the base revision's).
 
-**Not signed off.** pob_part-base and pob_part-final sign off (SIGNOFF
-PASS). pob_top-base and pob_top-final do not yet, so the block is not signed
-off and release 1.0 is not declared. Each miss stands in `signoff/pending` with its figure and cause.
+**Not signed off.** pob_part-base and pob_part-final sign off (SIGNOFF PASS)
+in one `make signoff` run from a clean checkout. pob_top-base and
+pob_top-final meet sign-off's slack and electrical checks, flat timing and the
+100 ps spread across the hierarchy on their final layouts, but neither has a
+whole sign-off run that ended: the top's drc alone takes hours, both tops'
+runs in `make signoff` were stopped by hand, and a later run of the base top
+ended on a full disk. Release 1.0 is not declared. The misses that are known stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the layouts built by the physical branch's commits
-`28ebf86` (pob_part-base), `3899877` (pob_part-final) and `427e78f`
-(pob_top-base), merged into this commit. The top's last two ECO rounds were
-run with the ECO script by hand, not through `make top-eco`. The commit that
-routes the router's own commands through `tools/` came after them, so a
-`make` run rebuilds every stage from synthesis. It has not been run since.
+The layouts are those of one `make signoff` run from a clean checkout of
+commit `a8b7c91`, which built and repaired both revisions at both levels
+(`build/make-signoff/summary.txt`, excerpt in `doc/reports/make_signoff.txt`).
+Partition figures are its whole sign-off runs. Top figures are sign-off's
+slack and electrical runs on the same layouts, which the flow had built byte
+for byte before (`runs/top_grt_balance.rst`), and flat timing is `make
+top-flat` on those parasitics. The commits after `a8b7c91` change comments,
+documents, tests, the chain-flush and hand-off scripts; the Style merges
+rebuilt both levels' netlists and layouts byte for byte.
 
-| target (block implementation specification) | requirement | base revision | final revision | run |
-|---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps; top -7.7 ps on one end (pending); flat -3.1 ps at SS | part +55.9 ps; top not built | whole sign-off of each level; `make top-flat` |
-| hold at FF and SS | slack >= 0 | part +6.3 / +23.5 ps; top met; flat +6.2 / +27.6 ps | part +5.0 / +28.3 ps | same |
-| skew across the hierarchy | 100 ps | 107.0 ps at SS, 94.1 ps at FF over 51,859 registers | not built | `make top-flat` |
-| partition clock insertion | 200 ps (project specification, section Clocking) | 178.7 to 198.6 ps at SS | mean 215 ps, max 225.3 ps at SS | `make part-classes` on each sign-off run |
-| top insertion to a partition clock pin | 250 ps at SS | 369.4 ps (missed) | not built | `make top-flat` |
-| partition utilization | near 55% with the final drop | 56.2% routed with taps | 54.6% at synthesis, 57.7% routed with taps | `make part-synth`; sign-off |
-| static IR drop | 2.5% per rail (shares 1.5% partition, 1.0% top, DR-10) | part 0.32%; top 0.81% on VDD before the ECO (VSS and the final run not read) | part 0.35% | sign-off ir; `make block-figures` not rerun |
-| SLVT share | at most 28% of cells | part 3.5% | part 3.8% | sign-off |
-| outline | frozen: part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | part held ([frozen] 4 of 4) | sign-off size and frozen |
-| output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s | `pob_top_tb +test=workload` |
-| head advance to first beat | at most 8 cycles | 5 | 5 | `pob_top_tb +test=workload` |
-| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,056 top with taps | 20,993 a partition | sign-off; `make top-cells` |
-| power at TT, workload | for information | part 28.4 mW; top not read from its last run | part 29.2 mW | sign-off power |
+| target (block implementation specification) | requirement | base revision | final revision |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +17.6 ps, flat +17.7 ps |
+| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +13.2 / +32.8 ps, flat +8.0 / +28.3 ps |
+| skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 99.3 ps at SS, 90.3 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 357.7 ps (missed) |
+| partition utilization | near 55% | 56.2% routed with taps | 57.7% routed with taps, 54.6% at synthesis |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%; top not measured on these layouts (0.81% on VDD on the previous top before its ECO) | part 0.349%; top not measured |
+| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 5.9%, block 4.28% |
+| outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at the partition) |
+| output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
+| head advance to first beat | at most 8 cycles | 5 | 5 |
+| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 60,403 top, 228,347 in all |
+| power at TT, workload | for information | part 28.4 mW, top not measured | part 29.2 mW, top not measured |
+
+The final revision's partition is 1,340 cells (+8.5%) larger at synthesis,
+its clock tree one to two levels deeper, and its top needs 4,039 more hold
+cells (17,895 against 13,856), because the later partition flops pull the
+top's clusters later. The run record `runs/make-signoff-a8b7c91.rst` gives the
+comparison with each figure's source.
+
+The top's 56,303 placed cells (base) are 10,576 taps, 17,204 cells of logic,
+13,856 hold cells, 10,816 repeaters, 2,647 port buffers and 1,204 clock-tree
+cells (`make top-cells`).
 
 ## State
 
-| level | verdict | out folder |
+| level | verdict | run |
 |---|---|---|
-| pob_part-base | **SIGNOFF PASS**, 29 checks, func and shift (`doc/reports/pob_part/signoff.txt`) | `build/signoff/pob_part-base` |
-| pob_top-base | not signed off: electrical (one hold cell over its load and slew limits) and slack (-7.7 ps on one end) fail; the run was stopped before its routing, ir, drc, clocks and goals checks ended, so those are not read (`doc/reports/pob_top/signoff.txt`) | `build/signoff/pob_top-base` |
-| pob_part-final | **SIGNOFF PASS**, 29 checks, func and shift, with the final revision's benches (`runs/part-final-first.rst`); the layout is the first run's, whose bench then still applied the base revision's drain rule | `build/signoff/pob_part-final` |
-| pob_top-final | not laid out | |
+| pob_part-base | **SIGNOFF PASS**, 27 checks (lock N/A in a clean clone) | `make signoff` on `a8b7c91` |
+| pob_part-final | **SIGNOFF PASS**, 28 checks | `make signoff` on `a8b7c91` |
+| pob_top-base | not signed off: sign-off's slack and electrical checks pass on its parasitics (setup +33.4 ps, hold +15.1 ps), and every check that its whole runs finished passed (lock, size, design, structure, equiv, crossings, rtl, bench, coverage, gatesim, lvs); no whole run has ended (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91`; a whole run on `6a01f46` |
+| pob_top-final | not signed off: sign-off's slack and electrical checks pass on its parasitics (setup +17.6 ps, hold +13.2 ps), flat timing passes, and its whole run was stopped in `make signoff` before its drc ended (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91` |
+
+`make signoff` on `a8b7c91` ended with 15 of 23 steps passed. The failed
+steps are both tops' whole runs, stopped by hand because the top's drc alone
+takes over three hours at that run's job counts, the steps that read them
+(flat timing of the final top, block figures), and the chain flush, which had
+no model for the SLVT clock gates of the planned partition tree and passes
+since `9a31e9a` on both revisions' layouts (`runs/make-signoff-a8b7c91.rst`).
 
 ### Closed
 
 | item | evidence |
 |---|---|
-| Project specification with floorplan, clocking, units, budgets and the final revision | `doc/specification.rst` |
+| Project specification with floorplan, clocking, units, budgets, reset and the final revision | `doc/specification.rst` |
 | Interface: every port and register of pob_top, and the cases where requests meet | `doc/interface.rst` |
-| Review table: design review, second review, the cut-through change's model findings and its independent review (CR-1 to CR-9) | `doc/design_review.rst` |
+| Review table: design review, second review, mutant survivors, the cut-through change's model findings and its independent review (CR-1 to CR-9) | `doc/design_review.rst` |
 | Transaction model, both revisions | `python3 model/run_tests.py`: 28 passed; every test fails on its deliberately broken model (`--mutants`, 27 of 27) |
-| Protocol models (cluster link and credits, the partition's pointer pipeline), base and cut-through | `make model`: 16 runs as expected, the longest 160 s; the three faults of the cut-through review each have a counterexample run |
-| RTL, base revision | frozen: code unchanged since `7e61376`; comments only since |
-| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,165 cells at synthesis (+8.5%) |
-| Benches | both levels and both revisions pass `signoff --only design,bench` (base: part 15 of 15, top 14 of 14; final: part 15 of 15, top 15 of 15), with the cut-through runs `+test=ct_*` |
-| Coverage and mutants, base | 100% of lines and branches; mutants as in sign-off |
-| Four-state runs | `make four-state`: no control output unknown after reset at either level; `make four-state-broken` fails on copies without a reset |
-| Partition abstract | one abstract for the top and sign-off, every pin open; `make part-abstract-test` fails on a covered pin |
-| Top clock and grid structure | spine with matched taps, clusters by location, M6 every 2.7 um over the partitions (`doc/outline.rst`) |
-| Flow-to-sign-off correlation | within 4.5 ps on the partition's internal paths; the output-port gap explained and held (`runs/part_correlation.rst`, `runs/top_correlation.rst`) |
-| Scan chains | `make scan-flush` (`doc/scan.rst`) |
+| Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s |
+| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,165 cells at synthesis |
+| Benches, coverage and mutants | passed in both partitions' whole runs of `make signoff`; the base top's whole run on `6a01f46` passed bench, coverage and gatesim before it ended; the final top's bench passes 15 of 15 (`signoff --only design,bench`) |
+| Four-state runs | `make four-state` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
+| Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
+| Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
+| Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
+| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`) |
 
 ### Open
 
 | item | state |
 |---|---|
-| pob_top-base sign-off | the items of `signoff/pending`: one hold cell over its limits and -7.7 ps on one end, both for one more ECO round on the last run's parasitics; routing, ir, drc, clocks and goals are to be read from a whole run that ends |
-| Skew across the hierarchy | 107.0 ps at SS against 100 ps: the top's clusters scale 0.55 from SS to FF, the partitions' flops 0.60 to 0.65 (`signoff/pending`, `runs/top_eco_clock.rst`) |
-| Flat setup | -3.1 ps at SS on gc6_crd[1] |
-| Insertion to a partition clock pin | 369.4 ps against 250 ps |
-| Insertion in the final partition | 225 ps at the latest flop against 200 ps; the tree is one to two levels deeper than the base's |
-| Reset faults of the base RTL | a reset of one clock domain alone makes the register port repeat its last access or acknowledge with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge: `make reset-faults` fails as listed in `tests/misses.txt`; the fix is described in the specification, section 11, and is not in the RTL |
-| Mutant survivors | top 3, 22 and 100 and part 16 stand on proofs in words (`doc/design_review.rst`, section 3) |
-| Final revision, top | not laid out; its partition's views and the final sign-off of both levels follow |
-| Coverage and mutants, final revision | not run outside the whole sign-off |
-| Block figures | `make block-figures` not rerun on these layouts |
-| Partition size | NB = 48, the largest accepted, gives 15,825 cells at synthesis, short of the 21,000 estimate |
-| Hand-off views | `make handoff` builds them; not run on these layouts |
-| Style | older files still open with summary comments |
+| pob_top-final sign-off | the whole run has not ended; all else of its sign-off that ran passes |
+| Release 1.0 | not declared: `make signoff` has not passed at all four names in one run |
+| Insertion to a partition clock pin | 374.4 ps (base) and 357.7 ps (final) at SS against 250 ps (`signoff/pending`) |
+| Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
+| Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
+| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| CI time | about 21 minutes on five loaded cores with the bench change, against the 20 aimed at; the commit has not had a CI run yet |
+| SRAM power | sign-off reads 20.3 mW for the four SRAMs of a partition, against the 2.5 mW each that the specification's power section and `doc/integration.rst` take |
 
 ## Building
 
-    make signoff                  # both levels from empty folders to GDS with their ECOs, both whole sign-off runs,
-                                  # then flat timing, block figures, scan flush and the four-state check
-    make signoff VARIANT=final    # the final revision, after make rtl-final
-    make handoff                  # routed database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-    make model                    # the protocol models (outside CI)
-    make reset-tests reset-faults # the reset runs of the top bench
+    make signoff          # both revisions and levels from empty folders: layouts with their ECOs,
+                          # whole sign-off runs, flat timing, block figures, chain flush, four-state runs
+    make handoff-all      # after make signoff: database, GDS, LEF, Liberty, netlist, SPEF and SDC of
+                          # both levels and revisions, into build/handoff/
+    make model            # the protocol models (outside CI)
+    make reset-tests reset-faults   # the reset runs of the top bench
 
-The summary of `make signoff` is in `build/make-signoff/summary.txt`.
-`doc/flow.rst` lists every stage, and `runs/` holds the table of runs and a
-record of each run that decided something.
+`make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
+cores for each sign-off run and `THREADS` for the layout. It reached the tops'
+whole runs in about an hour on 15 cores; the top's drc alone then takes over
+three hours at five cores. Its summary is `build/make-signoff/summary.txt`. `doc/flow.rst` lists every stage, and
+`runs/` holds the table of runs and a record of each run that decided
+something.
 
 ## Tools
 
@@ -120,20 +140,28 @@ The test command, which CI runs on a clean clone (`.ci/run`):
 
     bash tests/run_all.sh
 
-It ends with `N passed, M failed`. Three lanes run side by side: the
-testbench sign-off runs of the base revision on every core but three, the
-partition's flow through placement and its checks on one thread (`THREADS`
-is pinned there), and the final revision's benches with the four-state runs on two. A failing step passes the run only if `tests/misses.txt`
-lists it with its reason, and it is still counted as failed. CI builds the
-partition through placement only. The routed partition, the top's layout and
-the whole sign-off of both levels are left to `make signoff`.
-The reset runs (`make reset-tests`, and `make reset-faults`, which shows
-the listed miss `reset_faults`) stay outside CI, because their two simulator
-builds of the top bench took over 25 minutes on a loaded machine. A clean-clone
-dry run of the test command on that loaded machine (commit `f7ad9b2`, with
-the reset runs still in it) passed every step before the reset runs, and the
-top's testbench sign-off run alone took 50 minutes there, against the 20 that
-CI aims at.
+It ends with `N passed, M failed`. Three lanes run side by side. The top's
+testbench sign-off run starts at once with twelve job slots (`TOP_JOBS`),
+because sign-off builds the top's bench three times (bench, coverage,
+mutants) and each build holds four slots. The partition lane runs the
+partition's testbench sign-off run, the transaction model's tests, the final
+revision's partition bench, the four-state runs and the block-figures test.
+The flow lane synthesizes the top beside the partition's placement, then runs
+the placed partition's checks and both early runs side by side, one thread
+each (`THREADS` is pinned). A step whose input step failed fails without
+running. A failing step passes the run only if `tests/misses.txt` lists it
+with its reason, and it is still counted as failed. CI builds the partition
+through placement only. The routed partition, the top's layout, the whole
+sign-off of both levels and the final revision's top bench are left to
+`make signoff`. The reset runs (`make reset-tests`, `make reset-faults`)
+stay outside CI.
+
+A clean-clone run of the test command on five cores of a loaded machine took
+1,275 s, with the top's bench built as a root-module bench (its three builds
+took 9 to 11 minutes each); before that change the same run took 3,749 s,
+almost all of it the top's bench builds. Both runs passed 17 of 17 steps. The
+1,275 s run was made on the lanes of this commit with the bench change applied
+to a scratch copy; the commit itself has not had a CI run yet.
 
 | step | what it runs |
 |---|---|
@@ -141,10 +169,10 @@ CI aims at.
 | `part_verif` | `signoff run signoff/pob_part.toml --only lock,design,bench,coverage,mutants` |
 | `top_verif` | `signoff run signoff/pob_top.toml --only lock,design,bench,coverage,mutants` |
 | `part_place` | `make part-place`: synthesis, floorplan, placement and scan stitching of the partition |
-| `part_checks` | `make part-place-checks`: in both modes, no constraint that matches nothing (any warning of `read_sdc` fails), no unconstrained endpoint, a legal placement, the four macros placed and fixed, and every supply pin on a whole grid |
-| `part_targets` | `make part-targets`: the placed partition and the flow's settings against the project specification (sections Floorplan, Scan chains and Budgets): outline, utilization, SRAM pairs and orientation, halo, pin edges and layers, cluster pin spacing, chains, routing layers of both levels and the top's channels |
-| `part_eq` | `make part-eq`: the scan-stitched placed netlist proved equal to the RTL, with `scan_en` held at 0 and the scan outputs left out |
-| `part_bad` | `make part-bad-inputs`: the three checks above on the failing cases of `tests/cases/place_checks` and `tests/cases/floorplan_targets`, and on a netlist with one gate changed, where each must fail |
+| `part_checks` | `make part-place-checks`: in both modes, no constraint that matches nothing, no unconstrained endpoint, a legal placement, the four macros placed and fixed, and every supply pin on a whole grid |
+| `part_targets` | `make part-targets`: the placed partition and the flow's settings against the project specification (sections Floorplan, Scan chains and Budgets) |
+| `part_eq` | `make part-eq`: the scan-stitched placed netlist proved equal to the RTL, with `scan_en` held at 0 |
+| `part_bad` | `make part-bad-inputs`: the three checks above on their failing cases, where each must fail |
 | `part_early` | `signoff run signoff/pob_part.toml --early build/pob_part/base/place.def` |
 | `top_synth` | `make top-synth` |
 | `part_views` | `make part-placed-views`: Liberty views of the placed partition at SS, TT and FF, with ideal clocks |
@@ -152,30 +180,21 @@ CI aims at.
 | `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
 | `rtl_final` | `make rtl-final`: the final revision's RTL, `eco/cut_through.patch` applied to a copy of `rtl/` |
 | `part_final_bench` | `signoff run signoff/pob_part.toml -D variant=final --only design,bench` |
-| `top_final_bench` | `signoff run signoff/pob_top.toml -D variant=final --only design,bench` |
 | `four_state` | `make four-state`: no control output unknown after reset, both levels |
 | `four_state_broken` | `make four-state-broken`: the same check fails on copies without a reset |
-
-
-A simulation by hand runs the simulator command of `tools/tools.mk` (`SIM`)
-with `-f FILES.f --top pob_part_tb +test=workload`, where `FILES.f` lists the
-design's files from `designs/pob_part-base.json`, then
-`tb/models/fakeram_256x128.sv`, `tb/models/ICGx1_ASAP7_75t_R.sv` and the
-bench.
 
 ## Documents
 
 | document | what it holds |
 |---|---|
-| `doc/specification.rst` | the project specification: levels and names, ports, credits, reserve and truncation, ordering, store, register map, errors, figures, the units, latency, floorplan, clocking, scan chains, budgets, power |
-| `doc/design_review.rst` | the review table: each design-review finding and second-review case, the test or run that answers it, its state |
+| `doc/specification.rst` | the project specification: levels and names, ports, credits, reserve and truncation, ordering, store, register map, errors, reset, figures, units, latency, floorplan, clocking, scan chains, budgets, power, the final revision |
+| `doc/design_review.rst` | the review table: each finding and case, the test or run that answers it, its state |
 | `doc/budgets.rst` | port budgets of both levels, the partition's derivation, hold at SS and FF |
 | `doc/flow.rst` | the implementation flow, stage by stage |
-| `doc/outline.rst` | the proposed frozen outline with its arithmetic |
+| `doc/outline.rst` | the frozen outline with its arithmetic |
 | `doc/scan.rst` | the chain-flush test and the chain tables |
 | `doc/interface.rst` | what is seen at every port and register of pob_top |
 | `doc/integration.rst` | what chip integration needs: pins, clocks, reset, supply, scan, timing models |
 | `runs/` | the table of runs and their records |
 | `tools/README.rst` | the tools, their versions and the step each runs |
 | `tests/cases/README.md` | the case-file format and the data function |
-
