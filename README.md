@@ -104,7 +104,7 @@ since `9a31e9a` on both revisions' layouts (`runs/make-signoff-a8b7c91.rst`).
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
-| CI time | about 21 minutes on five loaded cores with the bench change, against the 20 aimed at; the commit has not had a CI run yet |
+| CI time | 20 minutes in a clean-clone run on a loaded machine, at the aim; the top's testbench run is the whole critical path |
 | SRAM power | sign-off reads 20.3 mW for the four SRAMs of a partition, against the 2.5 mW each that the specification's power section and `doc/integration.rst` take |
 
 ## Building
@@ -156,12 +156,10 @@ sign-off of both levels and the final revision's top bench are left to
 `make signoff`. The reset runs (`make reset-tests`, `make reset-faults`)
 stay outside CI.
 
-A clean-clone run of the test command on five cores of a loaded machine took
-1,275 s, with the top's bench built as a root-module bench (its three builds
-took 9 to 11 minutes each); before that change the same run took 3,749 s,
-almost all of it the top's bench builds. Both runs passed 17 of 17 steps. The
-1,275 s run was made on the lanes of this commit with the bench change applied
-to a scratch copy; the commit itself has not had a CI run yet.
+A clean-clone run of `.ci/run` on commit `74f94a4`, with an empty HOME, took
+1,211 s (20 min) on a machine loaded with two sign-off runs and passed 17 of
+17 steps; the top's testbench run took 1,205 s of it, its three bench builds
+side by side, and every other step had ended after 710 s.
 
 | step | what it runs |
 |---|---|
