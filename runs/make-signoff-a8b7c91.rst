@@ -121,13 +121,14 @@ worktree's build folder so that the lock is compared too.
   ``2 of 2 exceptions have no reason (a comment of three words or more right
   above or after it)``. The Style pass had cut the comments above the two
   ``set_case_analysis`` lines of each level's constraints to one word.
-  ``6a01f46`` gives them their reasons again.
+  ``6a01f46`` gives them their reasons again, and the partition's whole run
+  on it gives ``SIGNOFF PASS pob_part-base: 28 passed``, the lock compared.
 - pob_top-base on ``6a01f46``, with ``-j 11``: lock, size, design, structure,
   equiv, crossings, rtl, bench, coverage and gatesim passed (the bench builds
   took minutes since ``275d767``). The run then ended with a Python traceback
   when the machine's disk filled with drc windows and other runs' files, as
-  did the partition's and the final revision's runs beside it. They were
-  started again on the same commit; what they gave is not in this record.
+  did the partition's and the final revision's runs beside it. The base
+  partition's and top's runs were started again on the same commit.
 
 Commits after a8b7c91
 ---------------------

@@ -54,3 +54,4 @@ make-signoff/pob_part-base,2026-12-24,a8b7c91,pob_part,signoff (whole; make sign
 make-signoff/pob_part-final,2026-12-24,a8b7c91,pob_part,signoff (whole; make signoff),55.9,0.0,5.0,,0,16221.4,runs/make-signoff-a8b7c91.rst
 make-signoff/pob_top-base,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
 make-signoff/pob_top-final,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
+verify-part-base,2026-12-25,6a01f46,pob_part,signoff (whole; make signoff's layout),59.0,0.0,6.3,,0,16221.4,runs/make-signoff-a8b7c91.rst
