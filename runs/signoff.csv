@@ -9,11 +9,11 @@ pob_part-base,excepted_endpoints,0
 pob_part-base,exceptions,2
 pob_part-base,hold_slack_ns,0.006322
 pob_part-base,period_ns,1.111
-pob_part-base,power_mw,28.0475
+pob_part-base,power_mw,28.434
 pob_part-base,setup_slack_ns,0.059003
 pob_part-base,synth_cells,15825
-pob_part-base,timed_endpoints,24200
-pob_part-base,wire_length_um,194179
+pob_part-base,timed_endpoints,24366
+pob_part-base,wire_length_um,192908
 pob_part-final,bench_grant_to_drain_cycles,3
 pob_part-final,bench_part_stream_total_gbps,163.1
 pob_part-final,bench_stream_gbps,230.4
