@@ -128,7 +128,13 @@ worktree's build folder so that the lock is compared too.
   took minutes since ``275d767``). The run then ended with a Python traceback
   when the machine's disk filled with drc windows and other runs' files, as
   did the partition's and the final revision's runs beside it. The base
-  partition's and top's runs were started again on the same commit.
+  partition's and top's runs were started again on the same commit. The
+  top's second run passed 19 checks in 2,589 s (lock, size, design,
+  structure, equiv, rtl, crossings, placement, bench, gatesim, coverage,
+  mutants, parasitics, electrical, slack, corners, lvs, power, grid) and had
+  finished 133 of its 366 drc windows when it was stopped at the end of the
+  working time; ir, clocks, sdc, constrained, exceptions, routing, levels and
+  goals had not reported.
 
 Commits after a8b7c91
 ---------------------
