@@ -67,7 +67,7 @@ cells (`make top-cells`).
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 27 checks in `make signoff` (lock N/A in a clean clone); again 28 checks with the lock on `6a01f46` | `make signoff` on `a8b7c91`; `signoff run signoff/pob_part.toml --record` on `6a01f46` |
 | pob_part-final | **SIGNOFF PASS**, 28 checks | `make signoff` on `a8b7c91` |
-| pob_top-base | not signed off: its whole run on `6a01f46` had passed 19 checks (lock, size, design, structure, equiv, rtl, crossings, placement, bench, gatesim, coverage, mutants, parasitics, electrical, slack at +33.4 ps setup and +15.1 ps hold, corners, lvs, power, grid) when the session ended it, with drc at 133 of 366 windows and ir, clocks, sdc, constrained, exceptions, routing, levels and goals still running (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91`; `signoff run signoff/pob_top.toml --record -j 12` on `6a01f46` |
+| pob_top-base | not signed off: its whole run on `6a01f46` had passed 19 checks (lock, size, design, structure, equiv, rtl, crossings, placement, bench, gatesim, coverage, mutants, parasitics, electrical, slack at +33.4 ps setup and +15.1 ps hold, corners, lvs, power, grid) when it was stopped, with drc at 133 of 366 windows and ir, clocks, sdc, constrained, exceptions, routing, levels and goals still running (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91`; `signoff run signoff/pob_top.toml --record -j 12` on `6a01f46` |
 | pob_top-final | not signed off: sign-off's slack and electrical checks pass on its parasitics (setup +17.6 ps, hold +13.2 ps), flat timing passes, and its whole run was stopped in `make signoff` before its drc ended (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91` |
 
 `make signoff` on `a8b7c91` ended with 15 of 23 steps passed. The failed
