@@ -42,8 +42,9 @@ STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-whole top-
 SIGNOFF_STEPS := $(foreach v,$(SIGNOFF_VARIANTS),$(call STEPS_OF,$(v))) four-state
 
 # The final revision starts from the base's floorplan and its [frozen]
-# table reads the base's routed layout, so its partition waits for the
-# base's.
+# tables read the base's routed layouts, so its partition waits for the
+# base's, its top's build for the base's top (whose pins it takes), and its
+# top's whole run for the base's ECO.
 define signoff_variant
 $(1)_PART_OUT := build/signoff/pob_part-$(1)
 $(1)_TOP_OUT  := build/signoff/pob_top-$(1)
@@ -63,7 +64,7 @@ signoff-$(1)-part-eco: signoff-$(1)-part-parasitics
 signoff-$(1)-part-whole: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-part-eco))
 	$$(call signoff_step,$(1)-part-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_part.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
 
-signoff-$(1)-top-build: signoff-$(1)-part-eco
+signoff-$(1)-top-build: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-top-build))
 	$$(call signoff_step,$(1)-top-build,$$($(1)_MAKE) top-route)
 
 signoff-$(1)-top-parasitics: signoff-$(1)-top-build
@@ -72,7 +73,7 @@ signoff-$(1)-top-parasitics: signoff-$(1)-top-build
 signoff-$(1)-top-eco: signoff-$(1)-top-parasitics
 	$$(call signoff_step,$(1)-top-eco,$$($(1)_MAKE) top-eco TOP_SO=$$($(1)_TOP_SO) ECO_CLOCK=$$(SIGNOFF_ECO_CLOCK) && $$($(1)_MAKE) top-images)
 
-signoff-$(1)-top-whole: signoff-$(1)-top-eco signoff-$(1)-part-whole
+signoff-$(1)-top-whole: signoff-$(1)-top-eco signoff-$(1)-part-whole $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-top-eco))
 	$$(call signoff_step,$(1)-top-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_top.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
 
 signoff-$(1)-top-flat: signoff-$(1)-part-whole signoff-$(1)-top-whole

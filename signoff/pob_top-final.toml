@@ -1,3 +1,11 @@
+# The final revision keeps the base's outline, ports and pins (block
+# implementation specification, Final drop). Its start is the base's routed
+# top, which make top-route VARIANT=base rebuilds.
+[frozen]
+start = "build/pob_top/base/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision is laid out in the base's outline and keeps its ports, pin shapes, pin order and outline for the chip"
+
 # coverage exclusions of the final revision
 
 [[coverage.exclude]]

@@ -1,6 +1,7 @@
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
+source $here/../common/frozen_pins.tcl
 
 pob_read_lefs
 pob_read_corners
@@ -26,29 +27,8 @@ odb::dbBlockage_destroy [lindex $mouths 0]
 
 # pins of the base revision
 # The pin placer follows the netlist, so the final revision's own run puts
-# the east and south pins elsewhere. Every signal pin takes the base's
-# layer, shape and place from its floorplan, to keep the frozen pins.
-set base_def $::env(POB_BASE_DEF)
-set f [open $base_def]; set text [read $f]; close $f
-if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} { error "floorplan_final: no PINS in $base_def" }
-set tech [$db getTech]
-set moved 0
-foreach item [split [string map {" ;\n" "\x01"} $pins_text] "\x01"] {
-  if {![regexp {^\s*- (\S+) } $item -> name]} { continue }
-  if {[regexp {USE (POWER|GROUND)} $item]} { continue }
-  if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N} $item -> layer x0 y0 x1 y1 status x y]} {
-    error "floorplan_final: pin $name of $base_def not read"
-  }
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "floorplan_final: the base's pin $name is not a port" }
-  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
-  incr moved
-}
-set signal_pins [llength [lmap b [$block getBTerms] {expr {[$b getSigType] in {POWER GROUND} ? [continue] : $b}}]]
-if {$moved != $signal_pins} { error "floorplan_final: $moved pins from the base for $signal_pins signal ports" }
+# the east and south pins elsewhere: every signal pin keeps the base's.
+set moved [pob_frozen_pins $block $::env(POB_BASE_DEF)]
 
 # bank muxes
 # Synthesis folds the bypass into the bank mux, one AO332 a bit, and the

@@ -27,7 +27,7 @@ $(PART_BASE_DEF): FORCE
 endif
 
 $(PB)/floorplan.key: $(PB)/synth.done $(PART_BASE_DEF) FORCE
-	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL) $(PART_BASE_DEF),)
+	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL) $(if $(PART_FLOORPLAN_FINAL),flow/common/frozen_pins.tcl) $(PART_BASE_DEF),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
 	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_BASE_DEF=$(PART_BASE_DEF) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)

@@ -1,6 +1,7 @@
 set here [file dirname [file normalize [info script]]]
 source $here/setup.tcl
 source $here/../common/stage.tcl
+source $here/../common/frozen_pins.tcl
 
 set P $::env(POB_PART)
 pob_read_lefs [list $::env(POB_PART_LEF)]
@@ -121,6 +122,13 @@ set_io_pin_constraint -pin_names [port_names $::LVL(root_pins)] \
 set_io_pin_constraint -pin_names [port_names $::LVL(reg_pins)] -region left:*
 place_pins -hor_layers $::LVL(pin_h) -ver_layers $::LVL(pin_v) -corner_avoidance 2 \
   -min_distance 2 -min_distance_in_tracks
+# The final revision keeps the base's pins (block implementation
+# specification, Final drop), which the pin placer would move with the
+# netlist.
+set frozen_pins 0
+if {[info exists ::env(POB_BASE_DEF)] && $::env(POB_BASE_DEF) ne ""} {
+  set frozen_pins [pob_frozen_pins $block $::env(POB_BASE_DEF)]
+}
 
 # routing blockages over the partitions
 # A band along each edge with pins on the layer stays open for pin access,
@@ -160,5 +168,6 @@ pob_summary $::DIR/reports/floorplan_summary.txt [list \
   die_um "$W x $H" aspect [format %.2f [expr {$W / $H}]] partition_um "$Wp x $Hp" \
   partition_y_um $y0 partition_x_um [join [lmap x $xs {format %.3f $x}] ,] channel_um $ch centre_channel_um $cc \
   north_gap_um [format %.3f [expr {$H - $y0 - $Hp}]] south_band_um $y0 routing_blockages $blocked \
-  east_end_um [format %.3f [expr {$W - [lindex $xs end] - $Wp}]] scan_chains_per_partition $S]
+  east_end_um [format %.3f [expr {$W - [lindex $xs end] - $Wp}]] scan_chains_per_partition $S \
+  frozen_pins $frozen_pins]
 puts [exec cat $::DIR/reports/floorplan_summary.txt]

@@ -22,10 +22,17 @@ PART_VIEWS := $(PB)/pob_part.lef $(PB)/pob_part_SS.lib $(PB)/pob_part_FF.lib
 PART_STAMP := $(PB)/views.done
 export POB_PART_LEF := $(PB)/pob_part.lef
 
-$(TB)/floorplan.key: $(TB)/synth.done FORCE
-	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/stage.tcl $(PNR_FILES),)
+# The final revision's pins come from the base's floorplan.
+ifeq ($(VARIANT),final)
+TOP_BASE_DEF := build/pob_top/base/floorplan.def
+$(TOP_BASE_DEF): FORCE
+	$(MAKE) VARIANT=base top-floorplan
+endif
+
+$(TB)/floorplan.key: $(TB)/synth.done $(TOP_BASE_DEF) FORCE
+	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/frozen_pins.tcl flow/common/stage.tcl $(PNR_FILES) $(TOP_BASE_DEF),)
 $(TB)/floorplan.done: $(TB)/floorplan.key
-	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
+	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_BASE_DEF=$(TOP_BASE_DEF) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
 	@cat $(TB)/reports/floorplan_summary.txt
 	cp $< $@
 
