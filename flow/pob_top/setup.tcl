@@ -83,6 +83,11 @@ set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
 set ::LVL(spine_y) 9.0
 set ::LVL(spine_buf) BUFx16f_ASAP7_75t_R
 set ::LVL(spine_step) 270.0
+# a cluster feed's trunk, um between repeaters: the feed 270 um from the
+# cluster trunk's driver, on one net with 18 other feeds, read 320.4 ps of
+# slew at SS (sign-off's limit 320); the base's direct feeds stand within
+# 182 um and its one far feed (320 um) has a repeater at either step
+set ::LVL(feed_step) 200.0
 set ::LVL(spine_layers) M6-M7
 set ::LVL(trunk_ndr) clk_trunk
 set ::LVL(trunk_spacing) {M6:M7 *2}
