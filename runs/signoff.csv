@@ -32,16 +32,16 @@ pob_part-final,wire_length_um,220615
 pob_top-base,bench_handoff_cycles,5
 pob_top-base,bench_stream_gbps,230.42
 pob_top-base,bench_stream_total_gbps,182.18
-pob_top-base,cell_area_um2,6056.11
+pob_top-base,cell_area_um2,6440.7
 pob_top-base,core_area_um2,176366
 pob_top-base,die_area_um2,176366
 pob_top-base,excepted_endpoints,572
 pob_top-base,exceptions,8
-pob_top-base,hold_slack_ns,0.016398
+pob_top-base,hold_slack_ns,0.015108
 pob_top-base,max_delays_ns,1.111
 pob_top-base,period_ns,1.111
-pob_top-base,power_mw,230.941
-pob_top-base,setup_slack_ns,0.021757
+pob_top-base,power_mw,234.127
+pob_top-base,setup_slack_ns,0.033371
 pob_top-base,synth_cells,17191
 pob_top-base,timed_endpoints,40230
-pob_top-base,wire_length_um,955787
+pob_top-base,wire_length_um,973314
