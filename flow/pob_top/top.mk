@@ -80,11 +80,21 @@ ECO_CLOCK ?= 1
 ECO_STAGES ?=
 PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
+# Registers that leave their leaf clock buffer after the ECO (leaf_bypass.tcl).
+# In the final revision the head of chain 32, a reset station beside
+# partition 0, had its clock 57.5 ps after the port registers' mean at FF,
+# over sign-off's 55.6 ps (runs/top-final-pins-feeds.rst).
+ifeq ($(VARIANT),final)
+LEAF_BYPASS ?= g_rst[0].u_st.g_reg.st[0]$$_DFF_P_ g_rst[0].u_st.g_reg.st[1]$$_DFF_P_
+endif
+
 top-eco: $(TB)/route.done
 	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_SO=$(TOP_SO) POB_ECO_CLOCK=$(ECO_CLOCK) POB_ECO_STAGES="$(ECO_STAGES)" \
 	  $(PNR) -log $(TB)/logs/eco.log flow/pob_top/eco.tcl > /dev/null
 	@cat $(TB)/reports/eco_summary.txt
+	$(if $(strip $(LEAF_BYPASS)),POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_LEAF_BYPASS='$(LEAF_BYPASS)' \
+	  $(PNR) -log $(TB)/logs/leaf_bypass.log flow/pob_top/leaf_bypass.tcl > /dev/null && cat $(TB)/reports/bypass_summary.txt)
 
 # flat timing across the hierarchy, both modes
 top-flat:
