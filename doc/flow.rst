@@ -477,7 +477,8 @@ cluster pins spread), unless a line names an earlier run.
   partition clock pin, on M6 and M7 under the rule ``clk_trunk``
   (``create_ndr`` at twice the spacing, ``assign_ndr`` on each spine net).
   The clusters' trunk: a BUFx16f beside the root and a feed buffer under
-  each cluster, which takes the place of the cluster's root.
+  each cluster, which takes the place of the cluster's root, with a
+  repeater every 200 um of a feed's trunk (``feed_step``).
 - Delay stages (BUFx4) ahead of each cluster's tree, in three rounds, for
   the least of the larger SS or FF miss from the middle of the partitions'
   window. Then every cell and net of the clock tree is held
@@ -549,6 +550,10 @@ cluster pins spread), unless a line names an earlier run.
 - Then limits, setup and hold repair, new and resized cells placed with the
   rest locked, the touched nets' wires destroyed and routed again, fill,
   the final files again. The ECO rewrites ``final.odb``.
+- Registers named in ``LEAF_BYPASS`` (the final revision names the two of
+  one leaf) then leave their leaf clock buffer for the net that feeds it,
+  and the emptied buffer goes, with only the touched nets routed again
+  (``flow/pob_top/leaf_bypass.tcl``, runs/top-final-pins-feeds.rst).
 - On the planned-tree partition three rounds ran: the first on sign-off's
   parasitics of the route (``build/so/pob_top_timing``): 1 stage ahead of
   the root, 11 clusters a stage less, 1 a stage more, 6,213 nets routed
