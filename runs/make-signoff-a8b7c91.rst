@@ -136,6 +136,33 @@ worktree's build folder so that the lock is compared too.
   working time; ir, clocks, sdc, constrained, exceptions, routing, levels and
   goals had not reported.
 
+Whole runs on 9a90993
+---------------------
+
+The same layouts of both partitions and of the base top were judged again on
+``9a90993``, from a worktree so that the lock is compared, each run with
+``--record``; ``pob_part-final`` ran with ``-j 3`` and ``pob_top-base`` with
+``-j 6``, side by side:
+
+- ``SIGNOFF PASS pob_part-final: 29 passed``, lock and frozen included
+  (frozen 4 of 4 against the base partition's routed layout).
+- ``SIGNOFF PASS pob_top-base: 29 passed``, in 8,975 s. Its drc passed all
+  366 windows (the last check to end), ir 0.814% of the supply (5.70 mV),
+  routing 6 of 6, clocks 16 of 16, levels 1 of 1 and goals 5 of 5; setup
+  +33.4 ps and hold +15.1 ps as before. ``doc/reports/pob_top/signoff.txt``
+  and ``timing.txt`` are excerpts of its report.
+
+On this run's parasitics, ``make top-flat`` gives the figures of the
+parasitics-only run again (setup +59.0 ps, hold +27.6 ps at SS and +7.4 ps
+at FF, spread 90.7 ps at SS and 85.3 ps at FF), with the insertion to a
+partition clock pin the only miss (374.4 ps, ``signoff/pending``); ``make
+block-figures`` on both base reports passes: IR sum 1.135% (partition
+0.321%, top 0.814%, against 1.5%, 1.0% and 2.5%), block SLVT 4.22%.
+
+The final top of this ``make signoff`` was not judged again: its pins were
+found to differ from the base's (runs/top-final-pins-feeds.rst), and it was
+rebuilt.
+
 Commits after a8b7c91
 ---------------------
 
@@ -144,5 +171,5 @@ the same netlists, DEFs and summaries byte for byte. The other commits change
 the top bench's process structure (compile time), the chain-flush script, the
 hand-off scripts, tests, documents and records.
 
-Unchecked: the drc, ir, clocks, power, goals and mutants checks of both
-tops; no whole top run has ended.
+The whole runs above cover every check of the base top; the final top of
+this run had no whole run that ended.

@@ -55,3 +55,14 @@ make-signoff/pob_part-final,2026-12-24,a8b7c91,pob_part,signoff (whole; make sig
 make-signoff/pob_top-base,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
 make-signoff/pob_top-final,2026-12-24,a8b7c91,pob_top,signoff (whole; stopped while drc ran),,,,,,176366.2,runs/make-signoff-a8b7c91.rst
 verify-part-base,2026-12-25,6a01f46,pob_part,signoff (whole; make signoff's layout),59.0,0.0,6.3,,0,16221.4,runs/make-signoff-a8b7c91.rst
+verify-part-final,2026-12-25,9a90993,pob_part,signoff (whole; make signoff's layout),55.9,0.0,5.0,,0,16221.4,runs/make-signoff-a8b7c91.rst
+verify-top-base,2026-12-25,9a90993,pob_top,signoff (whole; make signoff's layout),33.4,0.0,15.1,,0,176366.2,runs/make-signoff-a8b7c91.rst
+verify-top-base/flat,2026-12-25,9a90993,block,flat,59.0,0.0,7.4,,,,runs/make-signoff-a8b7c91.rst
+so/top-final-frozen,2026-12-25,9a90993,pob_top,signoff (--only frozen; make signoff's final top of a8b7c91),,,,,,176366.2,runs/top-final-pins-feeds.rst
+top-route VARIANT=final (base pins),2026-12-25,b21441e,pob_top,route,10.6,0.0,10.4,29,0,176366.2,runs/top-final-pins-feeds.rst
+so/pob_top-final-parasitics-1,2026-12-25,b21441e,pob_top,signoff (--only slack+electrical; electrical failed),,,,,,176366.2,runs/top-final-pins-feeds.rst
+signoff/pob_top-final-3,2026-12-25,b21441e,pob_top,signoff (whole; stopped after electrical failed),,,,,,176366.2,runs/top-final-pins-feeds.rst
+signoff/pob_top-final-4,2026-12-25,b21441e,pob_top,signoff (whole; BUFx24 trunk driver; stopped after electrical failed),,,,,,176366.2,runs/top-final-pins-feeds.rst
+top-route VARIANT=final (feed step 200 um),2026-12-25,b21441e,pob_top,route,-8.6,-132.2,-11.7,24,0,176366.2,runs/top-final-pins-feeds.rst
+so/pob_top-final-parasitics-3,2026-12-25,b21441e,pob_top,signoff (--only slack+electrical),22.0,0.0,4.4,,,176366.2,runs/top-final-pins-feeds.rst
+top-eco VARIANT=final (feed step 200 um),2026-12-25,b21441e,pob_top,eco,0.7,0.0,11.7,,0,176366.2,runs/top-final-pins-feeds.rst
