@@ -148,12 +148,12 @@ slash where they differ.
 ==================================  ============  ============  ============  ===========
 quantity                            SS            TT            FF            run
 ==================================  ============  ============  ============  ===========
-``clk`` to the last partition pin   374 / 358                   235 / 229     flat timing
+``clk`` to the last partition pin   374 / 380                   235 / 239     flat timing
 ``clk`` to the partitions' flops    524-567 /                   332-367 /     flat timing
-                                    530-576                     345-382
+                                    559-599                     357-391
 ``clk`` to every register           514-605 /                   281-367 /     flat timing
-                                    502-601                     291-382
-spread over every register          90.7 / 99.3                 85.3 / 90.3   flat timing
+                                    546-626                     293-391
+spread over every register          90.7 / 80.1                 85.3 / 97.7   flat timing
 model's ``clk`` tree path           468-646       350-443       264-361       hand-off
 model's ``reg_clk`` tree path       379-456       282-330       225-266       hand-off
 ==================================  ============  ============  ============  ===========
@@ -163,9 +163,10 @@ slew.
 
 The runs:
 
-- flat timing: ``make top-flat`` on each top's sign-off parasitics and the
-  partition's whole sign-off run (runs/top_grt_balance.rst, the base after its
-  ECO with the clock balance, the final after its ECO)
+- flat timing: ``make top-flat`` on each top's and partition's whole
+  sign-off runs (runs/make-signoff-a8b7c91.rst for the base,
+  runs/top-final-pins-feeds.rst for the final top built with the base's
+  pins)
 - hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
   ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision
 
@@ -214,16 +215,17 @@ grid above M7 is not part of the block's 2.5%.
 =====================================  =====  =================================  ==================
 part of the supply path                share  measured, base / final             run
 =====================================  =====  =================================  ==================
-the top's grid, down to the partition  1.0%   not measured on these layouts      top sign-off
+the top's grid, down to the partition  1.0%   0.814% / 0.837%                    top sign-off
 inside the partition                   1.5%   0.321% / 0.349%                    partition sign-off
-sum of the two                         2.5%   not computed                       block figures
+sum of the two                         2.5%   1.135% / 1.185%                    block figures
 =====================================  =====  =================================  ==================
 
-The partition figures are the whole sign-off runs of ``make signoff`` (README,
-Targets and results). No whole run of either top has ended, so the top's
-share and the sum are open. On the previous top layout, with the same M6
-straps every 2.7 um over the partitions, the top's grid dropped 0.81% on
-``VDD`` before its ECO (``VSS`` not read; runs/top_ir_straps.rst).
+The figures are the whole sign-off runs of each level (README, Targets and
+results; the final top's from its run on ``b21441e``, before the leaf bypass) and ``make block-figures`` on their reports. The top's figure is
+sign-off's static drop of the top's grid at the workload's power of the
+whole block (234.1 mW base, 240.5 mW final, at TT), in which each partition
+draws what its Liberty view states; sign-off notes that this makes the
+top's power and drop estimates.
 
 Scan chains
 -----------

@@ -14,68 +14,69 @@ its cluster is still writing it.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Not signed off.** pob_part-base and pob_part-final sign off (SIGNOFF PASS)
-in one `make signoff` run from a clean checkout. pob_top-base and
-pob_top-final meet sign-off's slack and electrical checks, flat timing and the
-100 ps spread across the hierarchy on their final layouts, but neither has a
-whole sign-off run that ended: the top's drc alone takes hours, both tops'
-runs in `make signoff` were stopped by hand, and a later run of the base top
-ended on a full disk. Release 1.0 is not declared. The misses that are known stand in
-`signoff/pending`.
+**Signed off: pob_part-base, pob_part-final and pob_top-base** (SIGNOFF
+PASS, each in a whole sign-off run with the lock compared, on the layouts of
+one `make signoff` run from a clean checkout of `a8b7c91`). pob_top-final is
+**not signed off**: its last whole run had not ended when these figures were
+written (see State). The misses that are known stand in `signoff/pending`.
 
 ## Targets and results
 
-The layouts are those of one `make signoff` run from a clean checkout of
-commit `a8b7c91`, which built and repaired both revisions at both levels
-(`build/make-signoff/summary.txt`, excerpt in `doc/reports/make_signoff.txt`).
-Partition figures are its whole sign-off runs. Top figures are sign-off's
-slack and electrical runs on the same layouts, which the flow had built byte
-for byte before (`runs/top_grt_balance.rst`), and flat timing is `make
-top-flat` on those parasitics. The commits after `a8b7c91` change comments,
-documents, tests, the chain-flush and hand-off scripts; the Style merges
-rebuilt both levels' netlists and layouts byte for byte.
+Both partitions and the base top are the layouts of one `make signoff` run
+from a clean checkout of `a8b7c91`, which built and repaired both revisions
+at both levels (`doc/reports/make_signoff.txt`); their whole sign-off runs
+on `9a90993` give their figures (`runs/make-signoff-a8b7c91.rst`). The final
+top of that run kept pins of its own, not the base's, so it was built again
+on `b21441e` with the base's pins and a repeater in its farthest cluster
+feed, by the same stages as `make signoff` (route, sign-off parasitics, ECO);
+its figures are its whole sign-off run on `b21441e`, before the leaf bypass
+of `a91668a` (`runs/top-final-pins-feeds.rst`).
+Flat timing is `make top-flat` and the IR sum and block SLVT share are `make
+block-figures`, each on the whole runs' parasitics and reports.
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +17.6 ps, flat +17.7 ps |
-| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +13.2 / +32.8 ps, flat +8.0 / +28.3 ps |
-| skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 99.3 ps at SS, 90.3 ps at FF |
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +11.4 ps, flat +17.5 ps |
+| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
+| skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF |
 | partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 357.7 ps (missed) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed) |
 | partition utilization | near 55% | 56.2% routed with taps | 57.7% routed with taps, 54.6% at synthesis |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%; top not measured on these layouts (0.81% on VDD on the previous top before its ECO) | part 0.349%; top not measured |
-| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 5.9%, block 4.28% |
-| outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at the partition) |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%, top 0.814%, sum 1.135% | part 0.349%, top 0.837%, sum 1.185% (top run on `b21441e`) |
+| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 4.6%, block 3.97% (top run on `b21441e`) |
+| outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 60,403 top, 228,347 in all |
-| power at TT, workload | for information | part 28.4 mW, top not measured | part 29.2 mW, top not measured |
+| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 55,500 top, 223,444 in all |
+| power at TT, workload | for information | part 28.4 mW, top 234.1 mW | part 29.2 mW, top 240.5 mW |
 
-The final revision's partition is 1,340 cells (+8.5%) larger at synthesis,
-its clock tree one to two levels deeper, and its top needs 4,039 more hold
-cells (17,895 against 13,856), because the later partition flops pull the
-top's clusters later. The run record `runs/make-signoff-a8b7c91.rst` gives the
-comparison with each figure's source.
+The final revision's partition is 1,340 cells (+8.5%) larger at synthesis
+and its clock tree one to two levels deeper. Its top needs fewer hold cells
+than the base's (12,853 against 13,856) with the base's pins and the feed
+repeater, and keeps 2.3 ps of the block's spread at FF. The top's power is
+almost all the partitions' (227.5 mW of the base top's 234.1 mW are the
+eight partitions' Liberty power on the top's workload).
 
 The top's 56,303 placed cells (base) are 10,576 taps, 17,204 cells of logic,
 13,856 hold cells, 10,816 repeaters, 2,647 port buffers and 1,204 clock-tree
-cells (`make top-cells`).
+cells; the final top's 55,500 are 10,576 taps, 17,364 logic, 12,853 hold
+cells, 10,903 repeaters, 2,634 port buffers and 1,170 clock-tree cells
+(`make top-cells`).
 
 ## State
 
 | level | verdict | run |
 |---|---|---|
-| pob_part-base | **SIGNOFF PASS**, 27 checks in `make signoff` (lock N/A in a clean clone); again 28 checks with the lock on `6a01f46` | `make signoff` on `a8b7c91`; `signoff run signoff/pob_part.toml --record` on `6a01f46` |
-| pob_part-final | **SIGNOFF PASS**, 28 checks | `make signoff` on `a8b7c91` |
-| pob_top-base | not signed off: its whole run on `6a01f46` had passed 19 checks (lock, size, design, structure, equiv, rtl, crossings, placement, bench, gatesim, coverage, mutants, parasitics, electrical, slack at +33.4 ps setup and +15.1 ps hold, corners, lvs, power, grid) when it was stopped, with drc at 133 of 366 windows and ir, clocks, sdc, constrained, exceptions, routing, levels and goals still running (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91`; `signoff run signoff/pob_top.toml --record -j 12` on `6a01f46` |
-| pob_top-final | not signed off: sign-off's slack and electrical checks pass on its parasitics (setup +17.6 ps, hold +13.2 ps), flat timing passes, and its whole run was stopped in `make signoff` before its drc ended (`runs/make-signoff-a8b7c91.rst`) | `make signoff` on `a8b7c91` |
+| pob_part-base | **SIGNOFF PASS**, 28 checks with the lock (27 in `make signoff`, where a clean clone has no lock to compare) | `signoff run signoff/pob_part.toml --record` on `6a01f46`; `make signoff` on `a8b7c91` |
+| pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run signoff/pob_part.toml -D variant=final --record -j 3` on `9a90993`; `make signoff` on `a8b7c91` |
+| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run signoff/pob_top.toml --record -j 6` on `9a90993`, layout of `make signoff` on `a8b7c91` |
+| pob_top-final | not signed off: the whole run on `b21441e` passed 29 checks and failed clocks (port skew 57.5 ps against 55.6 ps at FF on one register); `a91668a` moves that register's leaf, and the whole run on the moved layout had passed 25 checks with drc over all 366 windows, lock, frozen, electrical and slack among them, when this was written, with clocks, exceptions, constrained, sdc, ir, routing, levels and goals still running (`runs/top-final-pins-feeds.rst`) | `signoff run signoff/pob_top.toml -D variant=final --record -j 14` on `b21441e`; `-j 15` on `a91668a` |
 
-`make signoff` on `a8b7c91` ended with 15 of 23 steps passed. The failed
-steps are both tops' whole runs, stopped by hand because the top's drc alone
-takes over three hours at that run's job counts, the steps that read them
-(flat timing of the final top, block figures), and the chain flush, which had
-no model for the SLVT clock gates of the planned partition tree and passes
-since `9a31e9a` on both revisions' layouts (`runs/make-signoff-a8b7c91.rst`).
+`make signoff` on `a8b7c91` ended with 15 of 23 steps passed: both tops'
+whole runs were stopped by hand, the steps that read them failed with them,
+and the chain flush had no model for the SLVT clock gates (passes since
+`9a31e9a`). The whole runs above judged its layouts afterwards. No single
+`make signoff` run has passed at all four names.
 
 ### Closed
 
@@ -87,20 +88,20 @@ since `9a31e9a` on both revisions' layouts (`runs/make-signoff-a8b7c91.rst`).
 | Transaction model, both revisions | `python3 model/run_tests.py`: 28 passed; every test fails on its deliberately broken model (`--mutants`, 27 of 27) |
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s |
 | RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,165 cells at synthesis |
-| Benches, coverage and mutants | passed in both partitions' whole runs of `make signoff`; the base top's whole run on `6a01f46` passed bench, coverage and gatesim before it ended; the final top's bench passes 15 of 15 (`signoff --only design,bench`) |
+| Benches, coverage and mutants | passed in the whole runs of both partitions and both tops |
 | Four-state runs | `make four-state` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
 | Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
-| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`) |
+| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built for the layouts of `make signoff` on `a8b7c91`, not yet for the rebuilt final top |
 
 ### Open
 
 | item | state |
 |---|---|
-| pob_top-final sign-off | the whole run has not ended; all else of its sign-off that ran passes |
-| Release 1.0 | not declared: `make signoff` has not passed at all four names in one run |
-| Insertion to a partition clock pin | 374.4 ps (base) and 357.7 ps (final) at SS against 250 ps (`signoff/pending`) |
+| pob_top-final sign-off | a whole run on the moved layout of `a91668a` to end with SIGNOFF PASS; then its hand-off views and block figures |
+| Release 1.0 | not declared: no single `make signoff` run from a clean checkout has passed at all four names |
+| Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
