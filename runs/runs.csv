@@ -69,3 +69,4 @@ top-eco VARIANT=final (feed step 200 um),2026-12-25,b21441e,pob_top,eco,0.7,0.0,
 signoff/pob_top-final-5,2026-12-25,a91668a,pob_top,signoff (whole; clocks failed: port skew at FF),11.4,0.0,11.5,,0,176366.2,runs/top-final-pins-feeds.rst
 signoff/pob_top-final-5/flat,2026-12-25,a91668a,block,flat,17.5,0.0,8.0,,,,runs/top-final-pins-feeds.rst
 top-eco VARIANT=final (leaf bypass),2026-12-25,a91668a,pob_top,eco,0.7,0.0,11.7,,0,176366.2,runs/top-final-pins-feeds.rst
+signoff/pob_top-final-6,2026-12-25,a91668a,pob_top,signoff (whole; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/top-final-pins-feeds.rst

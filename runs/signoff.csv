@@ -45,3 +45,19 @@ pob_top-base,setup_slack_ns,0.033371
 pob_top-base,synth_cells,17191
 pob_top-base,timed_endpoints,40230
 pob_top-base,wire_length_um,973314
+pob_top-final,bench_handoff_cycles,5
+pob_top-final,bench_stream_gbps,230.42
+pob_top-final,bench_stream_total_gbps,182.18
+pob_top-final,cell_area_um2,6410.53
+pob_top-final,core_area_um2,176366
+pob_top-final,die_area_um2,176366
+pob_top-final,excepted_endpoints,572
+pob_top-final,exceptions,8
+pob_top-final,hold_slack_ns,0.011549
+pob_top-final,max_delays_ns,1.111
+pob_top-final,period_ns,1.111
+pob_top-final,power_mw,240.491
+pob_top-final,setup_slack_ns,0.010197
+pob_top-final,synth_cells,17376
+pob_top-final,timed_endpoints,40230
+pob_top-final,wire_length_um,975578

@@ -98,3 +98,11 @@ move, the hold slack from the head to its successor in the chain was
 28.5 ps at FF and to ``u_part0/rst_n`` 43.5 ps; moving both registers keeps
 the first. The stage took 19 s, routed with no violation and left the
 flow's setup (+0.7 ps) and hold (+11.7 ps at FF) as they were.
+
+The whole run on ``a91668a`` (``-j 15``, 4,486 s to its last check) gave::
+
+  SIGNOFF PASS pob_top-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +10.2 ps, hold +11.5 ps at FF and +29.5 ps at SS, port skew
+33.8 ps and clock skew 85.3 ps at FF, IR 0.837%, and drc over all 366
+windows.

@@ -14,11 +14,11 @@ its cluster is still writing it.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Signed off: pob_part-base, pob_part-final and pob_top-base** (SIGNOFF
-PASS, each in a whole sign-off run with the lock compared, on the layouts of
-one `make signoff` run from a clean checkout of `a8b7c91`). pob_top-final is
-**not signed off**: its last whole run had not ended when these figures were
-written (see State). The misses that are known stand in `signoff/pending`.
+**Signed off: all four names, each in a whole sign-off run of its own**
+(SIGNOFF PASS, lock compared): pob_part-base, pob_part-final and pob_top-base
+on the layouts of one `make signoff` run from a clean checkout of `a8b7c91`,
+pob_top-final on its layout rebuilt on `a91668a` (see State). No single `make
+signoff` run has yet passed at all four names, so release 1.0 is not declared. The misses that are known stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,14 +29,15 @@ on `9a90993` give their figures (`runs/make-signoff-a8b7c91.rst`). The final
 top of that run kept pins of its own, not the base's, so it was built again
 on `b21441e` with the base's pins and a repeater in its farthest cluster
 feed, by the same stages as `make signoff` (route, sign-off parasitics, ECO);
-its figures are its whole sign-off run on `b21441e`, before the leaf bypass
-of `a91668a` (`runs/top-final-pins-feeds.rst`).
+its sign-off figures are its whole run on `a91668a` (setup, hold, verdict) and
+on `b21441e`, before the leaf bypass, for IR, power and flat timing
+(`runs/top-final-pins-feeds.rst`).
 Flat timing is `make top-flat` and the IR sum and block SLVT share are `make
 block-figures`, each on the whole runs' parasitics and reports.
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +11.4 ps, flat +17.5 ps |
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +10.2 ps, flat +17.5 ps |
 | hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
 | skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF |
 | partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) |
@@ -70,7 +71,7 @@ cells, 10,903 repeaters, 2,634 port buffers and 1,170 clock-tree cells
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock (27 in `make signoff`, where a clean clone has no lock to compare) | `signoff run signoff/pob_part.toml --record` on `6a01f46`; `make signoff` on `a8b7c91` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run signoff/pob_part.toml -D variant=final --record -j 3` on `9a90993`; `make signoff` on `a8b7c91` |
 | pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run signoff/pob_top.toml --record -j 6` on `9a90993`, layout of `make signoff` on `a8b7c91` |
-| pob_top-final | not signed off: the whole run on `b21441e` passed 29 checks and failed clocks (port skew 57.5 ps against 55.6 ps at FF on one register); `a91668a` moves that register's leaf, and the whole run on the moved layout had passed 25 checks with drc over all 366 windows, lock, frozen, electrical and slack among them, when this was written, with clocks, exceptions, constrained, sdc, ir, routing, levels and goals still running (`runs/top-final-pins-feeds.rst`) | `signoff run signoff/pob_top.toml -D variant=final --record -j 14` on `b21441e`; `-j 15` on `a91668a` |
+| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows; port skew 33.8 ps at FF after the leaf bypass (the run on `b21441e` had failed clocks at 57.5 ps) | `signoff run signoff/pob_top.toml -D variant=final --record -j 15` on `a91668a` |
 
 `make signoff` on `a8b7c91` ended with 15 of 23 steps passed: both tops'
 whole runs were stopped by hand, the steps that read them failed with them,
@@ -99,7 +100,7 @@ and the chain flush had no model for the SLVT clock gates (passes since
 
 | item | state |
 |---|---|
-| pob_top-final sign-off | a whole run on the moved layout of `a91668a` to end with SIGNOFF PASS; then its hand-off views and block figures |
+| Final top hand-off | hand-off views and block figures of the rebuilt final top after its leaf bypass |
 | Release 1.0 | not declared: no single `make signoff` run from a clean checkout has passed at all four names |
 | Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
