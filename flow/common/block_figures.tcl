@@ -205,8 +205,11 @@ proc read_netlist {path module} {
 proc signed_off {rep netlist} {
   set def [file join [file dirname $netlist] final.def]
   if {$rep eq "" || ![dict exists $rep inputs] || ![file isfile $def]} { return unknown }
+  # a final revision's report also lists the base's layout, read by its
+  # frozen table, so the level's own layout is found by its path
+  set own [file normalize $def]
   dict for {p h} [dict get $rep inputs] {
-    if {[file tail $p] eq "final.def"} {
+    if {[file normalize $p] eq $own} {
       return [expr {$h eq [lindex [split [src $def] :] end] ? "yes" : "no"}]
     }
   }
