@@ -1009,8 +1009,10 @@ The port budgets document
 The SRAM clock pins may be clocked early to ease the macros' 50 ps of hold, as
 long as the pointer chase keeps its setup margin.
 
-The layouts of the base revision miss the insertion budgets and the spread.
-The README (State) gives the figures and the implementation flow the causes.
+The layouts of both revisions meet the spread and miss the insertion budgets
+(to the partition clock pins, to any register, and in the final partition).
+The README (Targets and results) gives the figures, and the pending list of
+sign-off the causes and the attempts.
 
 Scan chains
 -----------

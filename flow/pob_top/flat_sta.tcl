@@ -92,6 +92,7 @@ if {[dict get $fig flat_ss_hold_wns_ps] < 0} { lappend miss "hold at SS" }
 if {[dict get $fig flat_ff_hold_wns_ps] < 0} { lappend miss "hold at FF" }
 foreach corner {ss ff} { if {[dict get $fig flat_${corner}_skew_ps] > 100} { lappend miss "skew at $corner" } }
 if {[dict get $fig flat_ss_partition_pin_max_ps] > 250} { lappend miss "insertion to a partition pin at SS" }
+if {[dict get $fig flat_ss_arrival_max_ps] > 450} { lappend miss "insertion to a register at SS" }
 set f [open $::DIR/reports/flat_${mode}_summary.txt a]
 puts $f "verdict [expr {[llength $miss] ? "MISS: [join $miss {, }]" : "MET"}]"
 close $f
