@@ -287,8 +287,11 @@ These figures rest on estimates rather than on the layout alone.
 - ``fakeram_256x128`` has one Liberty view, taken as typical. It stands at
   every corner with 10% of derate, so every SRAM path in the SS and FF
   models, and the partition's hold into the SRAMs, rests on it.
-- Power and static drop take each SRAM as 2.5 mW, as if it were accessed in
-  every cycle (project specification, section Power and IR drop).
+- Power and static drop take each SRAM as the power of its Liberty view on
+  the workload (2.58 mW at TT, of which 2.43 mW internal) with 2.5 mW added,
+  as if it were accessed in every cycle (project specification, section Power
+  and IR drop): 5.08 mW an SRAM, 20.3 mW a partition, where the estimate
+  alone would give 10 mW.
 - The LEF files are abstracts written by the flow, with every layer
   obstructed over the outline apart from the slots at the signal pins.
 - The GDS holds no layout of the SRAMs. ``fakeram_256x128`` is an empty cell

@@ -107,7 +107,7 @@ and the chain flush had no model for the SLVT clock gates (passes since
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 | CI time | 20 minutes in a clean-clone run on a loaded machine, at the aim; the top's testbench run is the whole critical path |
-| SRAM power | sign-off reads 20.3 mW for the four SRAMs of a partition, against the 2.5 mW each that the specification's power section and `doc/integration.rst` take |
+| SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power and IR drop are therefore about 10 mW a partition above the estimate (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
 ## Building
 
