@@ -82,6 +82,27 @@ bad part_absent     "missing input: $C/absent.v" -part_netlist $C/absent.v
 bad top_seven       "7 partitions, expected 8" -top_netlist $C/top_seven.v
 bad floorplan_absent "missing input: $C/absent.txt" -part_floorplan $C/absent.txt
 
+# whether sign-off read the level's own layout: a final revision's report
+# lists the base's layout first, for its frozen table
+L=$OUT/layouts
+mkdir -p "$L/base" "$L/final"
+echo "base layout" > "$L/base/final.def"
+echo "final layout" > "$L/final/final.def"
+cp $C/part_small.v "$L/final/final.v"
+sha() { sha256sum "$1" | cut -d' ' -f1; }
+report() {  # report FILE HASH_OF_OWN_LAYOUT
+  printf '{"name": "pob_part-handmade", "top": "pob_part", "verdict": "HANDMADE",\n "figures": {"ir_drop_pct": 0.39, "ir_drop_mv": 2.7, "utilisation_pct": 57.4, "die_width_um": 141.696, "die_height_um": 114.48},\n "inputs": {"%s": "%s", "%s": "%s"}}\n' \
+    "$L/base/final.def" "$(sha "$L/base/final.def")" "$L/final/final.def" "$2" > "$1"
+}
+layout() {  # layout NAME HASH WANT
+  report "$OUT/$1.json" "$2"
+  figures "$1" -part_report "$OUT/$1.json" -part_netlist "$L/final/final.v"
+  local got; got=$(awk '$1 == "part_layout_signed_off" { print $2 }' "$OUT/$1.txt")
+  if [ "$got" = "$3" ]; then verdict "$1" 1; else verdict "$1" 0 "part_layout_signed_off '$got', expected '$3'"; fi
+}
+layout layout_own "$(sha "$L/final/final.def")" yes
+layout layout_other "$(sha "$L/base/final.def")" no
+
 # real inputs
 PR=build/signoff/pob_part-base/report.json
 TR=build/signoff/pob_top-base/report.json
