@@ -70,3 +70,9 @@ signoff/pob_top-final-5,2026-12-25,a91668a,pob_top,signoff (whole; clocks failed
 signoff/pob_top-final-5/flat,2026-12-25,a91668a,block,flat,17.5,0.0,8.0,,,,runs/top-final-pins-feeds.rst
 top-eco VARIANT=final (leaf bypass),2026-12-25,a91668a,pob_top,eco,0.7,0.0,11.7,,0,176366.2,runs/top-final-pins-feeds.rst
 signoff/pob_top-final-6,2026-12-25,a91668a,pob_top,signoff (whole; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/top-final-pins-feeds.rst
+make-signoff-7cf03fa/pob_part-base,2026-12-25,7cf03fa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),59.0,0.0,6.3,,0,16221.4,runs/make-signoff-7cf03fa.rst
+make-signoff-7cf03fa/pob_part-final,2026-12-25,7cf03fa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),55.9,0.0,5.0,,0,16221.4,runs/make-signoff-7cf03fa.rst
+make-signoff-7cf03fa/pob_top-base,2026-12-25,7cf03fa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),33.4,0.0,15.1,,0,176366.2,runs/make-signoff-7cf03fa.rst
+make-signoff-7cf03fa/pob_top-final,2026-12-25,7cf03fa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/make-signoff-7cf03fa.rst
+make-signoff-7cf03fa/base-flat,2026-12-25,7cf03fa,block,flat (insertion missed),59.0,0.0,7.4,,,,runs/make-signoff-7cf03fa.rst
+make-signoff-7cf03fa/final-flat,2026-12-25,7cf03fa,block,flat (insertion missed),17.5,0.0,8.0,,,,runs/make-signoff-7cf03fa.rst
