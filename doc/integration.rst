@@ -164,16 +164,16 @@ slew.
 The runs:
 
 - flat timing: ``make top-flat`` on each top's and partition's whole
-  sign-off runs (runs/make-signoff-a8b7c91.rst for the base,
-  runs/top-final-pins-feeds.rst for the final top built with the base's
-  pins)
+  sign-off runs of ``make signoff`` on ``7cf03fa``
+  (runs/make-signoff-7cf03fa.rst)
 - hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
   ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision
 
 The spread meets the 100 ps of the project specification, section Clocking,
 in both revisions. The insertion from ``clk`` to a partition clock pin misses
-its 250 ps budget in both, and the final revision's partition misses its own
-200 ps from pin to flop (``signoff/pending``).
+its 250 ps budget in both, the insertion to the latest register misses its
+450 ps with it, and the final revision's partition misses its own 200 ps
+from pin to flop (``signoff/pending``).
 
 Reset
 -----
@@ -221,7 +221,8 @@ sum of the two                         2.5%   1.135% / 1.185%                   
 =====================================  =====  =================================  ==================
 
 The figures are the whole sign-off runs of each level (README, Targets and
-results; the final top's from its run on ``b21441e``, before the leaf bypass) and ``make block-figures`` on their reports. The top's figure is
+results, ``make signoff`` on ``7cf03fa``) and ``make block-figures`` on
+their reports. The top's figure is
 sign-off's static drop of the top's grid at the workload's power of the
 whole block (234.1 mW base, 240.5 mW final, at TT), in which each partition
 draws what its Liberty view states; sign-off notes that this makes the

@@ -14,26 +14,28 @@ its cluster is still writing it.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Signed off: all four names, each in a whole sign-off run of its own**
-(SIGNOFF PASS, lock compared): pob_part-base, pob_part-final and pob_top-base
-on the layouts of one `make signoff` run from a clean checkout of `a8b7c91`,
-pob_top-final on its layout rebuilt on `a91668a` (see State). No single `make
-signoff` run has yet passed at all four names, so release 1.0 is not declared. The misses that are known stand in `signoff/pending`.
+**Release 1.0: commit `7cf03fa`.** One `make signoff` run from a clean
+checkout of `7cf03fa` gave SIGNOFF PASS at all four names, pob_part-base,
+pob_part-final, pob_top-base and pob_top-final, with the locked limits
+compared (`runs/make-signoff-7cf03fa.rst`). The design is not signed off in
+full: the project's flat timing, one of the scripts that sign-off needs
+beside the command, misses the clock insertion budgets of the project
+specification (to the partition clock pins, to the latest register, and in
+the final partition) while it meets setup, hold and the 100 ps spread. These
+misses stand in `signoff/pending` with their figures, causes and attempts.
+Later commits change documents and the flat and block-figures scripts only.
 
 ## Targets and results
 
-Both partitions and the base top are the layouts of one `make signoff` run
-from a clean checkout of `a8b7c91`, which built and repaired both revisions
-at both levels (`doc/reports/make_signoff.txt`); their whole sign-off runs
-on `9a90993` give their figures (`runs/make-signoff-a8b7c91.rst`). The final
-top of that run kept pins of its own, not the base's, so it was built again
-on `b21441e` with the base's pins and a repeater in its farthest cluster
-feed, by the same stages as `make signoff` (route, sign-off parasitics, ECO);
-its sign-off figures are its whole run on `a91668a` (setup, hold, verdict) and
-on `b21441e`, before the leaf bypass, for IR, power and flat timing
-(`runs/top-final-pins-feeds.rst`).
-Flat timing is `make top-flat` and the IR sum and block SLVT share are `make
-block-figures`, each on the whole runs' parasitics and reports.
+Every figure comes from the `make signoff` run on `7cf03fa`, which built
+both revisions at both levels from a clean checkout
+(`doc/reports/make_signoff.txt`, `runs/make-signoff-7cf03fa.rst`): part and
+top figures from the four whole sign-off runs, flat timing from `make
+top-flat` and the IR sum and block SLVT share from `make block-figures` on
+their parasitics and reports. The insertion to the latest register was read
+from that run's flat summaries. Cell counts with taps are `make top-cells`,
+and the partitions' clock insertion `make part-classes`, on the same
+layouts and parasitics.
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
@@ -41,14 +43,15 @@ block-figures`, each on the whole runs' parasitics and reports.
 | hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
 | skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF |
 | partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed, `signoff/pending`) |
+| insertion to any register (same section) | 450 ps at SS | 604.7 ps (missed, `signoff/pending`) | 625.9 ps (missed, `signoff/pending`) |
 | partition utilization | near 55% | 56.2% routed with taps | 57.7% routed with taps, 54.6% at synthesis |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%, top 0.814%, sum 1.135% | part 0.349%, top 0.837%, sum 1.185% (top run on `b21441e`) |
-| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 4.6%, block 3.97% (top run on `b21441e`) |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%, top 0.814%, sum 1.135% | part 0.349%, top 0.837%, sum 1.185% |
+| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 4.6%, block 3.97% |
 | outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 55,500 top, 223,444 in all |
+| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 55,499 top, 223,443 in all |
 | power at TT, workload | for information | part 28.4 mW, top 234.1 mW | part 29.2 mW, top 240.5 mW |
 
 The final revision's partition is 1,340 cells (+8.5%) larger at synthesis
@@ -60,24 +63,26 @@ eight partitions' Liberty power on the top's workload).
 
 The top's 56,303 placed cells (base) are 10,576 taps, 17,204 cells of logic,
 13,856 hold cells, 10,816 repeaters, 2,647 port buffers and 1,204 clock-tree
-cells; the final top's 55,500 are 10,576 taps, 17,364 logic, 12,853 hold
-cells, 10,903 repeaters, 2,634 port buffers and 1,170 clock-tree cells
-(`make top-cells`).
+cells; the final top's 55,499 are 10,576 taps, 17,364 logic, 12,853 hold
+cells, 10,903 repeaters, 2,634 port buffers and 1,169 clock-tree cells
+(`make top-cells`; the leaf bypass of the final top's ECO removed one
+clock-tree cell).
 
 ## State
 
-| level | verdict | run |
+| level | verdict in `make signoff` on `7cf03fa` | whole run |
 |---|---|---|
-| pob_part-base | **SIGNOFF PASS**, 28 checks with the lock (27 in `make signoff`, where a clean clone has no lock to compare) | `signoff run signoff/pob_part.toml --record` on `6a01f46`; `make signoff` on `a8b7c91` |
-| pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run signoff/pob_part.toml -D variant=final --record -j 3` on `9a90993`; `make signoff` on `a8b7c91` |
-| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run signoff/pob_top.toml --record -j 6` on `9a90993`, layout of `make signoff` on `a8b7c91` |
-| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows; port skew 33.8 ps at FF after the leaf bypass (the run on `b21441e` had failed clocks at 57.5 ps) | `signoff run signoff/pob_top.toml -D variant=final --record -j 15` on `a91668a` |
+| pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
+| pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
+| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
+| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
 
-`make signoff` on `a8b7c91` ended with 15 of 23 steps passed: both tops'
-whole runs were stopped by hand, the steps that read them failed with them,
-and the chain flush had no model for the SLVT clock gates (passes since
-`9a31e9a`). The whole runs above judged its layouts afterwards. No single
-`make signoff` run has passed at all four names.
+The run passed 21 of its 23 steps; the two flat-timing steps failed on the
+insertion budgets alone. It rebuilt byte for byte the layouts that had been
+signed off one by one before (`runs/make-signoff-a8b7c91.rst`,
+`runs/top-final-pins-feeds.rst`). Report excerpts of the four whole runs and
+of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
+(`*_final.txt` for the final revision).
 
 ### Closed
 
@@ -94,20 +99,21 @@ and the chain flush had no model for the SLVT clock gates (passes since
 | Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
-| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built for the layouts of `make signoff` on `a8b7c91`, not yet for the rebuilt final top |
+| Release 1.0 | `make signoff` on `7cf03fa`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-7cf03fa.rst`) |
+| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built from the run on `7cf03fa`, 34 views for each revision |
 
 ### Open
 
 | item | state |
 |---|---|
-| Final top hand-off | hand-off views and block figures of the rebuilt final top after its leaf bypass |
-| Release 1.0 | not declared: no single `make signoff` run from a clean checkout has passed at all four names |
+| Full sign-off | the flat-timing steps of `make signoff` fail on the insertion budgets below, so the design is not signed off in full |
 | Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
+| Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 | CI time | 20 minutes in a clean-clone run on a loaded machine, at the aim; the top's testbench run is the whole critical path |
-| SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power and IR drop are therefore about 10 mW a partition above the estimate (the partitions' whole runs of the State table, `power/instances.tsv`) |
+| SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power is therefore about 10 mW a partition above the estimate, and the IR drop above it with it (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
 ## Building
 
@@ -119,9 +125,11 @@ and the chain flush had no model for the SLVT clock gates (passes since
     make reset-tests reset-faults   # the reset runs of the top bench
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
-cores for each sign-off run and `THREADS` for the layout. It reached the tops'
-whole runs in about an hour on 15 cores; the top's drc alone then takes over
-three hours at five cores. Its summary is `build/make-signoff/summary.txt`. `doc/flow.rst` lists every stage, and
+cores for each sign-off run and `THREADS` for the layout. With
+`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 3 h 29 min on 15 cores;
+the two tops' whole runs, side by side, took over two hours of it, most of
+that their drc. `THREADS` enters the stages' keys, so `make handoff-all`
+needs the same value as the `make signoff` before it. Its summary is `build/make-signoff/summary.txt`. `doc/flow.rst` lists every stage, and
 `runs/` holds the table of runs and a record of each run that decided
 something.
 
