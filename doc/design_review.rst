@@ -42,7 +42,7 @@ DR-8    the SRAM pin channel cannot carry   first partition global route and its
         read and write buses                congestion map
 DR-9    sizing parameter and scan ports     first synthesis: cells and flops at NB,      passes
         against the final revision          S and NC derived
-DR-10   IR drop gated only on the sum       both levels' whole sign-off (goals) and      fails
+DR-10   IR drop gated only on the sum       both levels' whole sign-off (goals) and      passes
                                             ``make block-figures`` (the sum)
 DR-11   output gap at batch handoffs        pob_top_tb +test=workload prints             passes
                                             stream_gbps, handoff_cycles and
@@ -72,24 +72,27 @@ Figures behind the states (runs named; README, State, names the commit):
   which 83 on reg_clk) give NT = 8 (7 chains on clk, 1 on reg_clk), NC = 40.
   NB=48, the largest accepted, leaves the partition 5,175 cells short of
   21,000 (``make part-sizing``).
-- DR-10: partition sign-off (``make part-signoff``): 0.32% static drop
-  (goal 1.5%, met; 0.37% before the planned clock tree); top:
-  0.81% on VDD with the M6 straps every 2.7 um over the partitions
-  (proposed frozen outline, section Top power grid; sign-off ir before the
-  ECO, ``build/so/pob_top_timing``), 1.24% before; the whole run's figure
-  over both rails is not yet read, so the row stays open.
+- DR-10: whole sign-off runs of ``make signoff`` on ``7cf03fa``: static
+  drop 0.321% in the partition (goal 1.5%) and 0.814% in the top (goal
+  1.0%), 1.135% summed by ``make block-figures`` (limit 2.5% per rail); the
+  final revision 0.349%, 0.837% and 1.185%. The top's drop was 1.24% before
+  the M6 straps every 2.7 um over the partitions (proposed frozen outline,
+  section Top power grid), the partition's 0.37% before the planned clock
+  tree.
 - DR-7 (runs): partition port registers within 7.6 ps of the mean at SS
   and 6.3 ps at FF, 19.9 ps of clock skew in sign-off;
   top port registers within 11.4 ps at SS and 12.5 ps at FF (``make
   top-cts``). The top's clock is a spine to a tap under each partition
   pin and 20 register clusters on a trunk of their own, set again by the
   ECO on sign-off's parasitics (proposed frozen outline, section Top
-  clock). Flat (``make top-flat`` on ``build/signoff/pob_top-base``):
-  spread 107.0 ps at SS and 94.1 ps at FF over all 51,859 registers
-  (160.7 and 120.0 ps before), setup -3.1 ps at SS, hold +27.6 ps at SS
-  and +6.2 ps at FF (-58.8, -39.9 and -15.9 ps before); 369.4 ps to a
-  partition pin at SS against 250 ps. The spread at SS, the setup and the
-  insertion stand in ``signoff/pending``.
+  clock). Flat (``make top-flat`` on the whole runs of ``make signoff`` on
+  ``7cf03fa``): spread 90.7 ps at SS and 85.3 ps at FF over all 51,859
+  registers (160.7 and 120.0 ps in the first pass), setup +59.0 ps at SS,
+  hold +27.6 ps at SS and +7.4 ps at FF (-58.8, -39.9 and -15.9 ps in the
+  first pass). The insertion misses: 374.4 ps to a partition pin at SS
+  against 250 ps, and 604.7 ps to the latest register against 450 ps; both
+  stand in ``signoff/pending``, so the row fails. Sign-off's port skew at
+  the top is 50.6 ps (base) and 33.8 ps (final).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
 
