@@ -99,6 +99,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
+| CI time | 11 minutes in a clean-clone run on an idle machine, 20 on a loaded one, at the aim (section Tests); the top's testbench run is the whole critical path |
 | Release 1.0 | `make signoff` on `7cf03fa`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-7cf03fa.rst`) |
 | Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built from the run on `7cf03fa`, 34 views for each revision |
 
@@ -112,7 +113,6 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
-| CI time | 20 minutes in a clean-clone run on a loaded machine, at the aim; the top's testbench run is the whole critical path |
 | SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power is therefore about 10 mW a partition above the estimate, and the IR drop above it with it (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
 ## Building
@@ -166,10 +166,11 @@ sign-off of both levels and the final revision's top bench are left to
 `make signoff`. The reset runs (`make reset-tests`, `make reset-faults`)
 stay outside CI.
 
-A clean-clone run of `.ci/run` on commit `74f94a4`, with an empty HOME, took
-1,211 s (20 min) on a machine loaded with two sign-off runs and passed 17 of
-17 steps; the top's testbench run took 1,205 s of it, its three bench builds
-side by side, and every other step had ended after 710 s.
+A clean-clone run of `.ci/run` on commit `eca105b`, with an empty HOME, took
+639 s (11 min) on an otherwise idle machine and passed 17 of 17 steps; the
+top's testbench run took 635 s of it, its three bench builds side by side,
+and every other step had ended after 347 s. On `74f94a4`, on a machine
+loaded with two sign-off runs, it took 1,211 s.
 
 | step | what it runs |
 |---|---|
