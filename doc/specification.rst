@@ -1073,9 +1073,11 @@ Power and IR drop
 
 Power is estimated at the typical corner with the activity of the bench's
 workload, and each SRAM is taken as 2.5 mW, as if accessed in every cycle.
-Sign-off adds the 2.5 mW to the power that the SRAM's Liberty view gives on
-the workload (2.58 mW at TT), so each SRAM counts about 5.1 mW in the
-figures of power and static drop.
+Sign-off adds the locked 2.5 mW to the power that the SRAM's Liberty view
+gives on the workload (2.58 mW at TT), so each SRAM counts about 5.1 mW in
+the figures of power and static drop, twice the estimate. The limit is kept
+as locked. Power and static drop are therefore conservative by about 10 mW
+a partition, and every drop figure in this project carries that margin.
 Static IR drop is 2.5% per rail at most over the hierarchy. The drops of the
 two levels add, so the budget is shared between them (DR-10).
 

@@ -101,6 +101,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 11 minutes in a clean-clone run on an idle machine, 20 on a loaded one, at the aim (section Tests); the top's testbench run is the whole critical path |
 | Release 1.0 | `make signoff` on `7cf03fa`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-7cf03fa.rst`) |
+| SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 | Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built from the run on `7cf03fa`, 34 views for each revision |
 
 ### Open
@@ -113,7 +114,6 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
-| SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power is therefore about 10 mW a partition above the estimate, and the IR drop above it with it (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
 ## Building
 
