@@ -1,5 +1,8 @@
+# REV is base, final or eco1; the later revisions' RTL is patched first
+REV ?= base
+
 .PHONY: reset-tests reset-faults
-reset-tests:
-	SIM="$(SIM)" bash tests/reset/run.sh pass
-reset-faults:
-	SIM="$(SIM)" bash tests/reset/run.sh faults
+reset-tests: $(if $(filter-out base,$(REV)),rtl-$(REV))
+	SIM="$(SIM)" REV=$(REV) bash tests/reset/run.sh pass
+reset-faults: $(if $(filter-out base,$(REV)),rtl-$(REV))
+	SIM="$(SIM)" REV=$(REV) bash tests/reset/run.sh faults

@@ -3,15 +3,25 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM is not set: the simulator command that compiles and runs (tools/ make include)}"
 
-case ${1:-pass} in
+group=${1:-pass}
+case $group in
   pass)   tests="reset_first reset_min" ;;
   faults) tests="reset_core reset_reg reset_ports" ;;
   *)      echo "usage: $0 pass|faults"; exit 2 ;;
 esac
 
-out=build/reset
+# the revision's RTL from its design file, and +rev as its bench list passes it
+rev=${REV:-base}
+[ -f designs/pob_top-$rev.json ] || { echo "FAIL: no design file for revision $rev"; exit 2; }
+plusrev=
+[ $rev = base ] || plusrev=+rev=$rev
+
+out=build/reset/$rev/$group
 mkdir -p $out
-files="tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv $(tclsh flow/common/design_files.tcl designs/pob_top-base.json) tb/pob_top_tb.sv"
+files="tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv $(tclsh flow/common/design_files.tcl designs/pob_top-$rev.json) tb/pob_top_tb.sv"
+for f in $files; do
+  [ -f $f ] || { echo "FAIL: $f is missing (make rtl-$rev)"; exit 1; }
+done
 
 build() {
   local obj=$out/$1; shift
@@ -35,9 +45,9 @@ verdict() {
 
 build obj
 for t in $tests; do
-  timeout 300 $out/obj/bench +test=$t > $out/$t.verilator.log 2>&1
+  timeout 300 $out/obj/bench +test=$t $plusrev > $out/$t.verilator.log 2>&1
   verdict "$t verilator" $out/$t.verilator.log $?
-  timeout 600 $SIM -f <(echo $files | tr ' ' '\n') --top pob_top_tb +test=$t > $out/$t.sim.log 2>&1
+  timeout 600 $SIM -f <(echo $files | tr ' ' '\n') --top pob_top_tb +test=$t $plusrev > $out/$t.sim.log 2>&1
   verdict "$t simulator" $out/$t.sim.log $?
 done
 
@@ -45,7 +55,7 @@ done
 if [[ " $tests " == *" reset_min "* ]]; then
   build obj_noassert --no-assert
   for seed in 1 2 3; do
-    timeout 300 $out/obj_noassert/bench +verilator+rand+reset+2 +verilator+seed+$seed +test=reset_min \
+    timeout 300 $out/obj_noassert/bench +verilator+rand+reset+2 +verilator+seed+$seed +test=reset_min $plusrev \
       > $out/reset_min.random$seed.log 2>&1
     verdict "reset_min verilator random start $seed" $out/reset_min.random$seed.log $?
   done

@@ -10,12 +10,21 @@ them on the first three `clk` edges, before the reset reaches the logic
 (`pob_asg`, `pob_hoo`, `pob_merge`, `pob_top`). The simulator's own
 random start shows the same. The bench's checks stay on in every run.
 
-| group | runs | base revision |
-|---|---|---|
-| pass | `reset_first`, `reset_min` | pass |
-| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` |
+`REV` picks the revision: `base` (the default) or `final`. The runs
+read `designs/pob_top-REV.json` and pass `+rev=REV` for the later revisions,
+as their bench lists do, and the make targets first apply the revision's
+patches. Logs go to `build/reset/REV/`.
 
-Failures on the base revision:
+    make reset-tests REV=final
+    make reset-faults REV=final
+
+| group | runs | base | final |
+|---|---|---|---|
+| pass | `reset_first`, `reset_min` | pass | pass |
+| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` | fail, listed in `tests/misses.txt` (`runs/reset-final.rst`) |
+
+Failures on the base and final revisions, the same check at the same cycle
+in both:
 
     reset_core:  BENCH FAIL: general credit to cluster 0 while CTRL.en is 0 (cycle 693)
     reset_reg:   BENCH FAIL: reg_ack rose with reg_req low (cycle 678)
