@@ -3,7 +3,7 @@ name = "pob_part-$variant"
 design = "designs/pob_part-$variant.json"
 
 [vars]
-variant = "base"                   # base or final (project specification, section Levels and names)
+variant = "base"                   # base, final or eco1 (project specification, section Levels and names)
 
 [files]
 synth = "build/pob_part/$variant/synth.v"

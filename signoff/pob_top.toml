@@ -3,7 +3,7 @@ name = "pob_top-$variant"
 design = "designs/pob_top-$variant.json"
 
 [vars]
-variant = "base"                   # base or final (project specification, section Levels and names)
+variant = "base"                   # base, final or eco1 (project specification, section Levels and names)
 part_views = "build/pob_part/$variant"   # the partition's Liberty views (-D part_views=FOLDER for another set)
 
 [files]
@@ -54,32 +54,8 @@ scheme = "synchroniser"
 from = ["rst_n"]
 reason = "outside pin, asynchronous; two flops in each domain, rs_c on clk and rs_r on reg_clk"
 
-# request toggle, reg_clk to clk (req_s1, req_s2)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.req_tgl"]
-reason = "request toggle of the register port, into clk through two flops"
-
-# acknowledge toggle, clk to reg_clk (ack_s1, ack_s2)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack_tgl"]
-reason = "acknowledge toggle of the register port, into reg_clk through two flops"
-
-# The request fields stay stable from before the toggle until the
-# acknowledge, and clk reads them only on the access cycle that the
-# synchronised toggle gives.
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.f_wr", "u_regs.f_addr", "u_regs.f_wdata"]
-reason = "request fields held in reg_clk registers, read in clk only on the access cycle of the synchronised request toggle"
-
-# The read data is held in a clk register from the access on, and reg_clk
-# loads reg_rdata from it only on the synchronised acknowledge toggle.
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rd_hold"]
-reason = "read data held in a clk register, loaded into reg_rdata only on the synchronised acknowledge toggle"
+# The register port's crossings follow the revision's handshake, and stand
+# in its own file.
 
 # Scan flops and chains are inserted in layout, and the RTL has the ports
 # with outputs tied low (project specification, section Scan chains).

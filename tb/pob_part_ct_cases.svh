@@ -1,4 +1,5 @@
-  // revision, from +rev=base or +rev=final
+  // revision, from +rev=base, +rev=final or +rev=eco1 (final with the reset
+  // fix, whose rules here are the final's)
   localparam int CT_BYP = 5;      // gc_* to drn_* by the bypass, in bench cycles
   localparam int CT_KEY = 1024;   // beats a batch in the send-time keys
 
@@ -10,7 +11,7 @@
     if (!ct_rev_known) begin
       r = "base";
       void'($value$plusargs("rev=%s", r));
-      ct_rev_fin = (r == "final");
+      ct_rev_fin = (r == "final" || r == "eco1");
       ct_rev_known = 1'b1;
     end
     return ct_rev_fin;
@@ -18,8 +19,8 @@
 
   initial begin
     string r;
-    if ($value$plusargs("rev=%s", r) && r != "base" && r != "final")
-      fail($sformatf("+rev=%s: the revision is base or final", r));
+    if ($value$plusargs("rev=%s", r) && r != "base" && r != "final" && r != "eco1")
+      fail($sformatf("+rev=%s: the revision is base, final or eco1", r));
     if (ct_final())
       $display("revision final: batches drain while written and are never truncated; the truncation, drain-gap and stream_gbps checks follow the final revision");
     else

@@ -1,4 +1,5 @@
-  // revision, from +rev=base or +rev=final
+  // revision, from +rev=base, +rev=final or +rev=eco1 (final with the reset
+  // fix, whose rules here are the final's)
   localparam logic [31:0] CT_ID_FINAL = 32'h0B0B_0002;
   localparam int CT_BYP = 8;      // gc_* to ras_* by the bypass, in bench cycles
   localparam int CT_KEY = 1024;   // beats a batch in the send-time keys
@@ -11,8 +12,8 @@
     if (!ct_rev_known) begin
       r = "base";
       void'($value$plusargs("rev=%s", r));
-      if (r != "base" && r != "final") fail({"+rev=", r, ": the revision is base or final"});
-      ct_rev_fin = (r == "final");
+      if (r != "base" && r != "final" && r != "eco1") fail({"+rev=", r, ": the revision is base, final or eco1"});
+      ct_rev_fin = (r == "final" || r == "eco1");
       ct_rev_known = 1'b1;
     end
     return ct_rev_fin;
