@@ -44,7 +44,7 @@
       "+test=errors",
       "+test=rsv",
       "+test=reset",
-      "+test=review",
+      "+test=review,full_table",
       "+test=stalls +seed=2",
       "+test=rsv +seed=3",
       "+test=reset +seed=4"

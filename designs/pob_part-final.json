@@ -44,7 +44,7 @@
       "+test=errors +rev=final",
       "+test=rsv +rev=final",
       "+test=reset +rev=final",
-      "+test=review +rev=final",
+      "+test=review,full_table +rev=final",
       "+test=stalls +seed=2 +rev=final",
       "+test=rsv +seed=3 +rev=final",
       "+test=ct +rev=final"

@@ -1275,26 +1275,9 @@ module pob_part_tb;
 
   `include "tb/pob_part_ct_cases.svh"
 
-  // main
-  int seed;
-  initial begin
-    for (int k = 0; k < STOPWIN; k++) rsv_hist[k] = RSV_DEF;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
-    rs_e = 32'h1234_5678 ^ (seed * 32'h9e3779b1);
-    rs_s = 32'h9e37_79b9 ^ (seed * 32'h85ebca6b);
-    if (rs_e == 0) rs_e = 1;
-    if (rs_s == 0) rs_s = 1;
-    nbt = 0; na = 0; nou = 0; ng = 0; nd = 0; nfree = 0; base = 0;
-    $display("pob_part_tb: test %s, seed %0d, period %0.3f ns, NB %0d", test_name, seed, period_ns, NB);
-    t_datafn();
-    rst_req = 1'b1;
-    wait_cyc(10);
-    rst_req = 1'b0;
-    wait_cyc(1);
-    case (test_name)
+  // one test of a +test=A,B list
+  task automatic run_test(input string name);
+    case (name)
       "workload": t_workload();
       "stalls":   t_stalls();
       "bank":     t_bank();
@@ -1315,9 +1298,50 @@ module pob_part_tb;
       "ct_eob_in_prep": t_ct_eob_in_prep();
       "ct_leave_on_open": t_ct_leave_on_open();
       "ct":       t_ct_all();
-      default:    fail($sformatf("unknown test %s", test_name));
+      default:    fail($sformatf("unknown test %s", name));
     endcase
-    if (nd != nbt) fail($sformatf("%0d batches defined, %0d drained", nbt - base, nd - base));
+    if (nd != nbt) fail($sformatf("%s: %0d batches defined, %0d drained", name, nbt - base, nd - base));
+  endtask
+
+  // main
+  int seed;
+  string rest;
+  bit first;
+  initial begin
+    for (int k = 0; k < STOPWIN; k++) rsv_hist[k] = RSV_DEF;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    rs_e = 32'h1234_5678 ^ (seed * 32'h9e3779b1);
+    rs_s = 32'h9e37_79b9 ^ (seed * 32'h85ebca6b);
+    if (rs_e == 0) rs_e = 1;
+    if (rs_s == 0) rs_s = 1;
+    nbt = 0; na = 0; nou = 0; ng = 0; nd = 0; nfree = 0; base = 0;
+    $display("pob_part_tb: test %s, seed %0d, period %0.3f ns, NB %0d", test_name, seed, period_ns, NB);
+    t_datafn();
+    rst_req = 1'b1;
+    wait_cyc(10);
+    rst_req = 1'b0;
+    wait_cyc(1);
+    // A list runs its tests in turn, each after a reset with the default
+    // controls, because sign-off takes twelve runs of a bench at most.
+    rest = test_name;
+    first = 1'b1;
+    do begin
+      int cut;
+      string name;
+      cut = rest.len();
+      for (int k = 0; k < rest.len(); k++) if (rest[k] == ",") begin cut = k; break; end
+      name = rest.substr(0, cut - 1);
+      rest = (cut < rest.len()) ? rest.substr(cut + 1, rest.len() - 1) : "";
+      if (!first) begin
+        ct_controls();
+        do_reset(8);
+      end
+      first = 1'b0;
+      run_test(name);
+    end while (rest.len() > 0);
     $display("test %s: %0d batches, %0d cycles", test_name, nbt, cyc);
     finish_run();
   end

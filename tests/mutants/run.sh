@@ -155,7 +155,6 @@ invariants() {
   local args
   build_bench pob_part rtl part_inv --assert tests/mutants/invariants.sv || return 0
   while read -r args; do run_case part_inv "$args" pass; done < <(plusargs pob_part)
-  run_case part_inv +test=full_table pass
   build_bench pob_top rtl top_inv --assert -DPOB_TOP_CHECKS tests/mutants/invariants.sv || return 0
   while read -r args; do run_case top_inv "$args" pass; done < <(plusargs pob_top)
 }
