@@ -44,7 +44,7 @@
       "+test=errors +rev=eco1",
       "+test=rsv +rev=eco1",
       "+test=reset +rev=eco1",
-      "+test=review +rev=eco1",
+      "+test=review,full_table +rev=eco1",
       "+test=stalls +seed=2 +rev=eco1",
       "+test=rsv +seed=3 +rev=eco1",
       "+test=ct +rev=eco1"
