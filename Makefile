@@ -8,6 +8,8 @@ export FLOW_HOME
 include tools/tools.mk
 
 VARIANT ?= base
+# revisions made by a functional ECO on the final revision's layouts
+ECO_VARIANTS := eco1
 
 PB := build/pob_part/$(VARIANT)
 TB := build/pob_top/$(VARIANT)
@@ -51,6 +53,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include flow/eco_cones.mk
 include tests/mutants/mutants.mk
 
 FORCE:

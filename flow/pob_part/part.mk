@@ -78,8 +78,11 @@ part-abstract-test:
 part-dr8: $(PB)/groute.done
 	tclsh flow/common/check_channels.tcl $(PB)/reports/congestion.rpt $(PB)/reports/channels.box $(PB)/reports/channels.txt
 
+# An ECO revision's layout comes from its ECO stage (flow/eco_cones.mk).
+PART_LAYOUT := $(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(PB)/eco.done,$(PB)/route.done)
+
 # views for the top, Liberty one corner a session (closing notes, asap7)
-$(PB)/views.key: $(PB)/route.done FORCE
+$(PB)/views.key: $(PART_LAYOUT) FORCE
 	$(call key,$(PB)/final.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/views.tcl flow/pob_part/abstract.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/check_abstract.tcl,)
 $(PB)/views.done: $(PB)/views.key
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_CORNER=SS POB_LEF=1 $(PNR) -log $(PB)/logs/views_ss.log flow/pob_part/views.tcl > /dev/null
@@ -91,6 +94,7 @@ $(PB)/views.done: $(PB)/views.key
 # The final revision's pictures carry its name, so that the base's stay.
 PART_IMG := doc/img/pob_part$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
+ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(PB)/images.key: $(PB)/groute.done $(PB)/route.done FORCE
 	$(call key,$(PB)/place.def $(PB)/final.def $(PB)/groute.segs $(PB)/reports/congestion_frame.txt flow/common/image.tcl flow/common/congestion_map.tcl,)
 $(PB)/images.done: $(PB)/images.key
@@ -102,6 +106,7 @@ $(PB)/images.done: $(PB)/images.key
 	tclsh flow/common/congestion_map.tcl $(PB)/groute.segs $(PB)/reports/congestion_frame.txt \
 	  $(PART_IMG)_congestion.png $(PB)/reports/congestion_map.tsv
 	cp $< $@
+endif
 
 # ECO from sign-off's parasitics (closing notes, ECOs). It rewrites the final
 # files, and the views follow their content.
