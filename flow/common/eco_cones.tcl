@@ -11,7 +11,7 @@ proc eco_kind {inst} {
     {^ICG}               { return gate }
     {^TIE}               { return tie }
     {^(FILLER|TAPCELL|DECAP)} { return phys }
-    {^BUF}               { return buf }
+    {^(BUF|HB)}          { return buf }
     {^INV}               { return inv }
   }
   return comb
@@ -310,8 +310,13 @@ proc eco_cones_write {reference file report} {
   foreach name $removed { puts $f "removed $name" }
   foreach cell $cells { puts $f "cone_cell [lindex $cell 0] [lindex $cell 1]" }
   close $f
+  set leaves {}
+  foreach cell $cells {
+    foreach {pin ref} [lindex $cell 2] { if {[lindex $ref 0] ne "new"} { lappend leaves $ref } }
+  }
   return [list eco_endpoints_changed [llength $changed] eco_registers_added [llength $added] \
-            eco_registers_removed [llength $removed] eco_cone_cells [llength $cells]]
+            eco_registers_removed [llength $removed] eco_cone_cells [llength $cells] \
+            eco_cone_leaves [llength [lsort -unique $leaves]]]
 }
 
 # Clock gates and clock nets are not to be touched in the database. A pin
@@ -558,6 +563,25 @@ proc eco_cones_apply {file prefix} {
     lappend added $inst
   }
 
+  # the old cones in the database, which bound what the sweep may remove
+  set cone [dict create]
+  foreach end $eco_ends {
+    lassign $end kind name pin ref
+    set inst [expr {$kind eq "reg" ? [dict get $::eco_regs $name] : [$block findInst $name]}]
+    if {$inst in $added} { continue }
+    set stack [list [[$inst findITerm $pin] getNet]]
+    while {[llength $stack]} {
+      set stack [lassign $stack net]
+      if {$net eq "NULL"} { continue }
+      set drv [eco_driver $net]
+      if {[lindex $drv 0] ne "iterm"} { continue }
+      set d [[lindex $drv 1] getInst]
+      if {[eco_kind $d] ni {comb buf inv} || [dict exists $cone [$d getName]]} { continue }
+      dict set cone [$d getName] 1
+      foreach it [$d getITerms] { if {[$it isInputSignal]} { lappend stack [$it getNet] } }
+    }
+  }
+
   # endpoints onto their new cones
   set old {}
   set rewired {}
@@ -632,7 +656,7 @@ proc eco_cones_apply {file prefix} {
       eco_connect [$inst findITerm CLK] [[$best findITerm CLK] getNet]
     }
   }
-  return [dict create added [lmap i $added {$i getName}] removed $removed \
+  return [dict create added [lmap i $added {$i getName}] removed $removed old_cone [dict keys $cone] \
             flops [lmap p $flops {[lindex $p 0] getName}] rewired $rewired unstitched $unstitched]
 }
 

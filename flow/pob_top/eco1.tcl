@@ -44,7 +44,7 @@ set pins [eco_net_pins]
 set locked [eco_lock]
 global_route -start_incremental
 set change [eco_cones_apply $::env(POB_ECO_CONES) eco1_]
-foreach key {added removed flops rewired unstitched} {
+foreach key {added removed old_cone flops rewired unstitched} {
   lappend pairs eco1_$key [llength [dict get $change $key]]
 }
 set f [open $::DIR/reports/eco1_flops.txt w]
