@@ -1,5 +1,12 @@
 SIGNOFF_LOGS     := build/make-signoff
-SIGNOFF_VARIANTS ?= base final
+SIGNOFF_VARIANTS ?= base final eco1
+
+# The final revision starts from the base's layouts and an ECO revision from
+# the final's, so a list without them still builds them, with no sign-off
+# run of their own.
+SIGNOFF_ECOS    := $(filter $(ECO_VARIANTS),$(SIGNOFF_VARIANTS))
+SIGNOFF_LAYOUTS := $(filter-out $(ECO_VARIANTS),$(SIGNOFF_VARIANTS))
+SIGNOFF_STARTS  := $(filter-out $(SIGNOFF_VARIANTS),$(if $(SIGNOFF_ECOS),base final,$(if $(filter final,$(SIGNOFF_LAYOUTS)),base)))
 PART_PARASITIC_CHECKS := slack,electrical,clocks
 TOP_PARASITIC_CHECKS  := slack,electrical
 
@@ -39,7 +46,15 @@ endef
 SIGNOFF_BUILDS := build parasitics eco
 STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-whole top-build top-parasitics \
              top-eco top-whole top-flat block-figures scan-flush)
-SIGNOFF_STEPS := $(foreach v,$(SIGNOFF_VARIANTS),$(call STEPS_OF,$(v))) four-state
+ECO_STEPS_OF = $(addprefix $(1)-,part-build part-whole top-build top-whole top-flat block-figures scan-flush \
+                 equivalence reset-runs four-state)
+# a start revision without a sign-off of its own: the layouts and their ECOs
+START_STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco top-build \
+                   $(if $(filter final,$(1)),top-parasitics top-eco))
+SIGNOFF_STEPS := $(foreach v,$(SIGNOFF_STARTS),$(call START_STEPS_OF,$(v))) \
+                 $(foreach v,$(SIGNOFF_LAYOUTS),$(call STEPS_OF,$(v))) \
+                 $(foreach v,$(SIGNOFF_ECOS),$(call ECO_STEPS_OF,$(v))) four-state
+SIGNOFF_BUILT := $(SIGNOFF_STARTS) $(SIGNOFF_VARIANTS)
 
 # The final revision starts from the base's floorplan and its [frozen]
 # tables read the base's routed layouts, so its partition waits for the
@@ -52,7 +67,7 @@ $(1)_PART_SO  := build/so/pob_part-$(1)-parasitics
 $(1)_TOP_SO   := build/so/pob_top-$(1)-parasitics
 $(1)_MAKE      = $$(STEP_MAKE) VARIANT=$(1)
 
-signoff-$(1)-part-build: $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-part-build))
+signoff-$(1)-part-build: $(if $(filter-out base,$(1)),signoff-base-part-build)
 	$$(call signoff_step,$(1)-part-build,$$($(1)_MAKE) part)
 
 signoff-$(1)-part-parasitics: signoff-$(1)-part-build
@@ -64,7 +79,7 @@ signoff-$(1)-part-eco: signoff-$(1)-part-parasitics
 signoff-$(1)-part-whole: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-part-eco))
 	$$(call signoff_step,$(1)-part-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_part.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
 
-signoff-$(1)-top-build: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-top-build))
+signoff-$(1)-top-build: signoff-$(1)-part-eco $(if $(filter-out base,$(1)),signoff-base-top-build)
 	$$(call signoff_step,$(1)-top-build,$$($(1)_MAKE) top-route)
 
 signoff-$(1)-top-parasitics: signoff-$(1)-top-build
@@ -85,7 +100,47 @@ signoff-$(1)-block-figures: signoff-$(1)-part-whole signoff-$(1)-top-whole
 signoff-$(1)-scan-flush: signoff-$(1)-part-eco signoff-$(1)-top-eco
 	$$(call signoff_step,$(1)-scan-flush,$$($(1)_MAKE) scan-flush,^(FAIL|scan-flush:))
 endef
-$(foreach v,$(SIGNOFF_VARIANTS),$(eval $(call signoff_variant,$(v))))
+$(foreach v,base final,$(eval $(call signoff_variant,$(v))))
+
+# An ECO revision's layouts come from its ECO stage on the final's signed-off
+# databases, so it waits for the final's ECOs. Its ECO netlist is proved
+# equal to its RTL, and its own reset runs and four-state runs take its RTL.
+define signoff_eco
+$(1)_PART_OUT := build/signoff/pob_part-$(1)
+$(1)_TOP_OUT  := build/signoff/pob_top-$(1)
+$(1)_MAKE      = $$(STEP_MAKE) VARIANT=$(1)
+
+signoff-$(1)-part-build: signoff-final-part-eco
+	$$(call signoff_step,$(1)-part-build,$$($(1)_MAKE) part-eco-cones part-views part-images part-eco-except)
+
+signoff-$(1)-part-whole: signoff-$(1)-part-build
+	$$(call signoff_step,$(1)-part-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_part.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
+
+signoff-$(1)-top-build: signoff-$(1)-part-build signoff-final-top-eco
+	$$(call signoff_step,$(1)-top-build,$$($(1)_MAKE) top-eco-cones top-images top-eco-except)
+
+signoff-$(1)-top-whole: signoff-$(1)-top-build signoff-$(1)-part-whole
+	$$(call signoff_step,$(1)-top-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_top.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )
+
+signoff-$(1)-top-flat: signoff-$(1)-part-whole signoff-$(1)-top-whole
+	$$(call signoff_step,$(1)-top-flat,$$($(1)_MAKE) top-flat TOP_SO=$$($(1)_TOP_OUT) PART_SO=$$($(1)_PART_OUT),^(mode|verdict|flat_(ss|ff)_skew_ps|flat_ss_partition_pin_max_ps))
+
+signoff-$(1)-block-figures: signoff-$(1)-part-whole signoff-$(1)-top-whole
+	$$(call signoff_step,$(1)-block-figures,$$($(1)_MAKE) block-figures BLOCK_PART_REPORT=$$($(1)_PART_OUT)/report.json BLOCK_TOP_REPORT=$$($(1)_TOP_OUT)/report.json BLOCK_FIGURES=build/reports/block_figures_$(1).txt BLOCK_PART_FLOORPLAN=build/pob_part/final/reports/floorplan_summary.txt,^(verdict|fail |ir_drop_sum_pct|(part|top)_ir_drop_pct|block_slvt_pct))
+
+signoff-$(1)-scan-flush: signoff-$(1)-part-build signoff-$(1)-top-build
+	$$(call signoff_step,$(1)-scan-flush,$$($(1)_MAKE) scan-flush,^(FAIL|scan-flush:))
+
+signoff-$(1)-equivalence: signoff-$(1)-part-build signoff-$(1)-top-build
+	$$(call signoff_step,$(1)-equivalence,$$($(1)_MAKE) part-eco-eq top-eco-eq,(PASS|FAIL|rror))
+
+signoff-$(1)-reset-runs:
+	$$(call signoff_step,$(1)-reset-runs,$$(STEP_MAKE) reset-tests reset-faults REV=$(1),^(PASS|FAIL))
+
+signoff-$(1)-four-state:
+	$$(call signoff_step,$(1)-four-state,$$(STEP_MAKE) four-state REV=$(1),(PASS|FAIL|No rule|rror))
+endef
+$(foreach v,$(ECO_VARIANTS),$(eval $(call signoff_eco,$(v))))
 
 signoff-four-state:
 	$(call signoff_step,four-state,$(STEP_MAKE) four-state,(PASS|FAIL|No rule|rror))
@@ -95,14 +150,14 @@ signoff-four-state:
 # empty, and no step can read an older run's files.
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
-	rm -rf $(foreach v,$(SIGNOFF_VARIANTS),build/pob_part/$(v) build/pob_top/$(v) $($(v)_PART_SO) $($(v)_TOP_SO) $($(v)_PART_OUT) $($(v)_TOP_OUT)) $(SIGNOFF_LOGS)
+	rm -rf $(foreach v,$(SIGNOFF_BUILT),build/pob_part/$(v) build/pob_top/$(v) $($(v)_PART_SO) $($(v)_TOP_SO) $($(v)_PART_OUT) $($(v)_TOP_OUT)) $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
 	tree=$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo modified || echo clean); \
 	echo "$$commit $$tree" > $(SIGNOFF_LOGS)/commit.txt
 	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@read commit tree < $(SIGNOFF_LOGS)/commit.txt; \
-	{ echo "make signoff on $$commit (tree $$tree at the start), variants $(SIGNOFF_VARIANTS)"; \
+	{ echo "make signoff on $$commit (tree $$tree at the start), variants $(SIGNOFF_VARIANTS)$(if $(SIGNOFF_STARTS), (layouts of $(SIGNOFF_STARTS) built as their start))"; \
 	  printf '%-22s %s\n' step verdict; \
 	  for step in $(SIGNOFF_STEPS); do \
 	    cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || printf '%-22s %s\n' $$step 'FAIL (not run: a step that it needs failed)'; \
