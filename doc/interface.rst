@@ -9,7 +9,9 @@ given here fully enough to verify the block from outside, and the project
 specification holds the rules behind it. Cycles are ``clk`` cycles unless ``reg_clk`` is named, and a
 transfer on a valid/ready pair happens at the rising edge at which both are
 1. The last column of each table names the top testbench run that checks
-the row (``pob_top_tb +test=NAME``).
+the row (``pob_top_tb +test=NAME``). The tables state the eco1 revision
+(project specification, section Levels and names). The base and final
+revisions differ only where a row says so.
 
 Ports
 -----
@@ -25,24 +27,30 @@ port                   what is seen                                             
                        one cycle. None while ``CTRL.en`` is 0. At most 16          counts), review,
                        general and 16 reserved outstanding. At rest with the       reset_ports
                        store empty, exactly 16 reserved and
-                       ``min(16, 111 - R)`` general are out.
+                       ``min(16, 111 - R)`` general are out. 0 from the 6th
+                       edge after ``rst_n`` falls (base and final: from the
+                       7th).
 ``asg_vld/seq/cl``     The distributor holds the three until the transfer.         asg, gap
 ``asg_rdy``            Registered. 0 while the FIFO or any cluster has two or      asg, reset_first,
-                       fewer free entries; 0 in reset. The first assignment        reset_ports
-                       after a reset is taken on the 6th edge after ``rst_n``
-                       rises.
+                       fewer free entries. 0 from the 4th edge after ``rst_n``     reset_ports
+                       falls (base and final: from the 6th). The first
+                       assignment after a reset is taken on the 6th edge after
+                       ``rst_n`` rises.
 ``ras_vld/data/sb``    Batches in assignment order, each whole and ending in its   every run
                        EOB beat, or truncated (its first beats, then its EOB
                        beat). ``ras_*`` hold while ``ras_vld`` is 1 and
                        ``ras_rdy`` 0. At 230 Gb/s or more while the owning
                        partition holds data; at most 8 cycles from one batch's
                        EOB beat to the next stored batch's first beat.
+                       ``ras_vld`` is 0 from the 4th edge after ``rst_n`` falls
+                       (base and final: from the 6th).
 ``ras_rdy``            May change in any cycle.                                    stalls
 ``reg_req`` and the    Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
 request fields         until ``reg_ack`` rises, and no request starts while        reset_min
                        ``reg_ack`` is 1.
 ``reg_ack``            Rises once for each request, falls after ``reg_req``        every run (host
-                       falls. Never rises with ``reg_req`` low.                    monitor)
+                       falls. Never rises with ``reg_req`` low (base and final:    monitor), reset_reg
+                       it can after a reset of ``reg_clk``'s domain alone).
 ``reg_rdata``          Valid and stable while ``reg_ack`` is 1 after a read.       regs
 ``scan_en/in/out``     ``scan_en`` is 0 in functional mode; ``scan_out`` is 0 in   four-state run
                        the RTL.
@@ -104,7 +112,12 @@ A register access during reset             If ``reg_ack`` rises before ``rst_n``
                                            access happened before the reset, and a core reset    reset_min
                                            clears what it wrote. Otherwise the held request is
                                            taken again after the reset and takes effect then.
-A reset of one domain alone                Must leave the other domain as it was and perform     reset_core,
-                                           no access. The base revision misses this (project     reset_reg
-                                           specification, section Reset).
+A reset of one domain alone                Leaves the other domain as it was and performs no     reset_core,
+                                           access by itself. A request that the host holds       reset_reg
+                                           across it is served after it, and a write may then
+                                           be performed twice. An access acknowledged before a
+                                           core reset is cleared by it. The base and final
+                                           revisions repeat the last access or raise
+                                           ``reg_ack`` with no request (project specification,
+                                           section Reset).
 =========================================  ====================================================  ==============

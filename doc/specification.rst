@@ -38,11 +38,32 @@ holds the parameters (section Parameters). The clock gate (``pob_cg``) and the
 register station (``pob_pipe``) are shared wrappers. The sections Partition
 units and Top units describe every unit.
 
-There are two revisions, base and final, and each is a sign-off variant
-(``pob_part-base``, ``pob_top-final`` and so on). The base revision is built.
-The final revision adds cut-through, in which the head batch streams while its
-cluster is still writing it. Both revisions have the same ports, outline, pins
-and SRAM placement.
+There are three revisions, base, final and eco1, and each is a sign-off
+variant (``pob_part-base``, ``pob_top-final`` and so on). The base revision
+is built. The final revision adds cut-through, in which the head batch
+streams while its cluster is still writing it. The eco1 revision is the final
+revision with the reset fix of section Reset, and is laid out by a functional
+ECO on the final revision's signed-off layouts. All three have the same
+ports, outline, pins and SRAM placement, and eco1 keeps the final's ``ID``.
+
+The eco1 revision's RTL is a second patch (``eco/reset.patch``), which
+``make rtl-eco1`` applies without fuzz after the cut-through patch to a copy
+in ``build/rtl/eco1``. ``designs/pob_part-eco1.json`` and
+``designs/pob_top-eco1.json`` list that copy and pass ``+rev=eco1``, under
+which the benches apply the final revision's rules. The patch changes these
+registers and no port of either level:
+
+=============  ===============================================================
+unit           change
+=============  ===============================================================
+pob_asg        ``asg_rdy`` also cleared from ``rs_c[1]`` (input ``rst_early``)
+pob_merge      ``ras_vld`` also cleared from ``rs_c[1]`` (input ``rst_early``)
+pob_credit     ``crd_q`` also cleared while the partition's ``rst_n`` is low
+pob_regs       four-phase level handshake: ``busy`` and ``req_seen`` cross as
+               the request and acknowledge, ``req_tgl``, ``ack_tgl`` and
+               ``ack_seen`` are removed, and the four synchroniser flops lose
+               their reset
+=============  ===============================================================
 
 1. Terms
 --------
@@ -356,7 +377,9 @@ Four-phase handshake on ``reg_clk``:
 Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
 The request fields are held in ``reg_clk`` registers and read in ``clk`` only
 after the toggle arrives (qualified). The read data is held in a ``clk``
-register, and an acknowledge toggle returns the same way.
+register, and an acknowledge toggle returns the same way. In the eco1
+revision the request and the acknowledge are levels of a four-phase
+handshake instead (section pob_regs).
 
 9.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -429,56 +452,100 @@ partitions (clk)    6th after it falls           5th after it rises
 pob_regs (reg_clk)  3rd after it falls           2nd after it rises
 ==================  ===========================  ====================
 
-A reset clears every flop that has a reset, in both domains, and opens every
-clock gate. The store, the link table and the request fields are not cleared
-and are written before they are read.
+This section states the eco1 revision. The base and final revisions keep
+the behaviour noted at the end of each rule, and miss the rule where it says
+so (``tests/misses.txt``, ``reset_faults``).
 
-While the logic behind a port is in reset, the port accepts nothing:
+A reset clears every flop that has a reset and opens every clock gate. In
+``clk`` it clears the core's registers (``CTRL``, ``CFG_RSV``, counters and
+errors), every partition and the register port's acknowledge level
+``req_seen``. In ``reg_clk`` it clears the request level ``busy``,
+``reg_ack`` and ``reg_rdata``. The store, the link table and the request
+fields are not cleared and are written before they are read. The four
+synchroniser flops of the register port have no reset, so that each keeps
+following the other domain while its own domain is in reset.
+
+Ports. While the logic behind a port is in reset, the port accepts nothing:
 ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` are 0 at every reset edge of the
 logic that drives them, and a request on the register port is not taken.
-A beat that reaches a partition on one of its reset edges is ignored and not
-counted. After the reset, ``asg_rdy`` rises so that the first assignment is
-taken on the 6th ``clk`` edge after ``rst_n`` rises, a beat is taken from the
-5th edge on, and a request held on the register port is taken on the 3rd
-``reg_clk`` edge. Note that the base revision misses the rule at the first
-reset edge: ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value
-loaded on the edge before it (``pob_top_tb +test=reset_ports``).
+``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, two edges
+ahead of the top's core reset, so they are 0 from the 4th ``clk`` edge after
+``rst_n`` falls. ``gcN_crd`` is also cleared while the partition's ``rst_n``
+input is low, one edge ahead of its retimed reset. A beat that reaches a
+partition on one of its reset edges is ignored and not counted. After the
+reset, ``asg_rdy`` rises so that the first assignment is taken on the 6th
+``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th edge on,
+and a request held on the register port is taken on the 3rd ``reg_clk``
+edge. The base and final revisions miss the rule at the first reset edge,
+where ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value loaded on
+the edge before it (``pob_top_tb +test=reset_ports``).
 
-Register access and reset. The host holds ``reg_req`` until ``reg_ack``
-rises. If ``reg_ack`` rises before ``rst_n`` rises, the access took place
-before the reset, and a core reset then clears what it wrote. Otherwise the
-block takes the held request again after the reset, the access takes effect
-once the core has left reset, and ``reg_ack`` rises after the reset. A write
-may so be performed twice, which leaves the same value in every register.
+Register access across a reset of both domains. The host holds ``reg_req``
+until ``reg_ack`` rises. If ``reg_ack`` rises before ``rst_n`` rises, the
+access took place before the reset, and the core's reset then clears what it
+wrote. Otherwise the block takes the held request again after the reset, the
+access takes effect once the core has left reset, and ``reg_ack`` rises
+after the reset. A write may so be performed twice, which leaves the same
+value in every register. This rule holds in every revision.
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
-alone only while the other domain's clock is stopped. A reset of the core
-alone must clear the core's registers (``CTRL``, ``CFG_RSV``, counters,
-errors) and leave the register port's ``reg_clk`` side as it was. A reset of
-the register domain alone must leave every core register as it was. In
-neither case may the reset itself perform a register access or raise
-``reg_ack``. The base revision misses both rules: its request and
-acknowledge toggles are reset on one side only, so after an odd number of
-accesses the core repeats the last access (for example the write of
-``CTRL.en``) or ``reg_ack`` rises with ``reg_req`` low (``pob_top_tb
-+test=reset_core`` and ``+test=reset_reg``).
+alone only while the other domain's clock is stopped. That clock stops
+before ``rst_n`` falls and runs again no earlier than ``rst_n`` rises. A
+reset of the core alone clears the core's registers and leaves the register
+port's ``reg_clk`` side as it was. A reset of the register domain alone
+leaves every core register as it was. Neither reset performs an access or
+raises ``reg_ack`` by itself, and a request that the host still holds is
+served after the reset. By the phase of the transfer at which the reset
+comes:
+
+==============================  ===============================  ===============================
+phase                           core reset alone                 register reset alone
+==============================  ===============================  ===============================
+``busy`` 1, no access yet       the access is made once after    the request starts again after
+                                the reset                        the reset, and the access is
+                                                                 made once or twice
+access made, ``reg_ack`` not    the reset clears what the        the access stands, and is made
+yet risen                       access wrote, and the access is  again once the core has dropped
+                                made again after the reset       its acknowledge
+``reg_ack`` 1                   the access took place before     ``reg_ack`` falls, and a
+                                the reset and is cleared by it   request still held is made again
+``reg_ack`` fallen, the         nothing                          nothing
+acknowledge not yet fallen
+==============================  ===============================  ===============================
+
+In each case ``reg_ack`` rises once, after the reset, for a request that the
+host holds across it. A new request waits until the acknowledge of the last
+one has fallen in ``reg_clk``. The base and final revisions miss both rules:
+their request and acknowledge toggles are reset on one side only, so after an
+odd number of accesses the core repeats the last access (for example the
+write of ``CTRL.en``) or ``reg_ack`` rises with ``reg_req`` low
+(``pob_top_tb +test=reset_core`` and ``+test=reset_reg``).
 
 Minimum lengths. ``rst_n`` must be low for at least 20 ns (4 ``reg_clk``
-periods, 18 ``clk`` periods). The bound comes from the register port: the
-``reg_clk`` side must have cleared its request toggle before the ``clk`` side
-leaves reset and samples it again. The ``reg_clk`` side is in reset at the
-latest 4 periods (20 ns) after the fall, allowing one edge lost to
-metastability. The ``clk`` side samples the toggle first on the 5th edge
-after the rise, at least 4 periods (4.4 ns) later, of which one period is
-kept as margin for its synchroniser, so the low time must be at least
-20 - 3.3 = 16.7 ns. This length also gives every ``clk`` flop at least 14
-reset edges and every ``reg_clk`` flop at least 2, which covers the two
-stations to the partitions and the partition's own retiming flop. A
-partition's own ``rst_n`` must be low for at least 2 cycles, because its
-assertions read the state of the last reset edge. Testbenches:
-``pob_top_tb +test=reset_first`` and ``+test=reset_min``, the latter with
-the reset stepped through every ``clk`` cycle of a register write and from
-random start states (``make reset-tests``).
+periods, 18 ``clk`` periods). The bound comes from the register port. The
+``reg_clk`` side must have cleared ``busy``, and ``req_s2`` must show it,
+before the ``clk`` side leaves reset, or a random start state could be
+taken for a request. The ``reg_clk`` side is in reset at the latest 4
+periods (20 ns) after the fall, allowing one edge lost to metastability.
+``req_s2`` follows within 3 ``clk`` periods (3.3 ns), two stages and one
+period of margin. The ``clk`` side makes its first access at the earliest
+on the 5th edge after the rise, at least 4 periods (4.4 ns) later, so the
+low time must be at least 20 + 3.3 - 4.4 = 18.9 ns. The acknowledge in the
+other direction needs less, because ``req_seen`` is cleared on the core's
+first reset edge, 6 ``clk`` periods after the fall at the latest, and the
+``reg_clk`` side leaves reset at least 2 periods after the rise. This length
+also gives every ``clk`` flop at least 14 reset edges and every ``reg_clk``
+flop at least 2, which covers the two stations to the partitions and the
+partition's own retiming flop. A partition's own ``rst_n`` must be low for
+at least 2 cycles, because its assertions read the state of the last reset
+edge. In the base and final revisions the bound comes from the request
+toggle, which the ``reg_clk`` side must have cleared before the ``clk`` side
+samples it again (20 - 3.3 = 16.7 ns). Testbenches: ``pob_top_tb
++test=reset_first`` and ``+test=reset_min``, the latter with the reset
+stepped through every ``clk`` cycle of a register write and from random
+start states (``make reset-tests``), and ``+test=reset_core``,
+``+test=reset_reg`` and ``+test=reset_ports`` (``make reset-faults``), with
+``REV`` naming the revision.
 
 12. Figures and how the bench measures them
 -------------------------------------------
@@ -795,6 +862,15 @@ The fields stay stable from before the request toggle until the acknowledge,
 so they cross as qualified data. At the nominal clocks ``reg_ack`` rises about
 three reg_clk cycles after the request is taken. Section 9 gives the protocol
 and the map.
+
+In the eco1 revision the crossing is a four-phase handshake of levels. The
+reg_clk side raises ``busy`` with the held fields and keeps it until the
+synchronised acknowledge (``ack_s2``) is 1, then drops it, loads
+``reg_rdata`` and raises ``reg_ack``. The clk side makes the access once, in
+the cycle in which the synchronised request (``req_s2``) is 1 and its
+acknowledge ``req_seen`` still 0, and ``req_seen`` then follows ``req_s2``.
+The reg_clk side starts a new request only while ``ack_s2`` is 0. Section
+Reset gives what each domain's reset does to the handshake.
 
 pob_pipe
 ~~~~~~~~
