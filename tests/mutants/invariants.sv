@@ -61,9 +61,12 @@ endmodule
 
 // With two blocks lost the list runs dry at an allocation with free_cnt at
 // 2, which +test=workload makes (it caught partition mutant 99, which loses
-// two blocks): bound so, the check must fail.
+// two blocks): bound so, the check must fail. POB_NO_LOST_BLOCK leaves it out
+// of the spare check's failing run, where it fails at the same allocation
+// and would stop the run first.
 `ifdef POB_LOST_TWO
 bind pob_alloc pob_lost_block_check #(.LOST(2)) u_lost_block_check (.clk, .rst, .alloc, .rel_vld);
+`elsif POB_NO_LOST_BLOCK
 `else
 bind pob_alloc pob_lost_block_check u_lost_block_check (.clk, .rst, .alloc, .rel_vld);
 `endif

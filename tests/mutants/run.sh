@@ -160,11 +160,12 @@ invariants() {
 }
 
 # the same checks on the inputs on which they must fail: the spare check on
-# a copy whose reserved credits reach the kept block, the table check bound
-# into the partition alone, whose +test=limits fills the table, and the
-# lost-block check with two blocks lost
+# a copy whose reserved credits reach the kept block (the lost-block check,
+# which fails at the same allocation and stops the run, left out), the
+# table check bound into the partition alone, whose +test=limits fills the
+# table, and the lost-block check with two blocks lost
 faults() {
-  build_bench pob_part "$out/spare_floor/part/rtl" part_inv_floor --assert tests/mutants/invariants.sv &&
+  build_bench pob_part "$out/spare_floor/part/rtl" part_inv_floor --assert -DPOB_NO_LOST_BLOCK tests/mutants/invariants.sv &&
     run_case part_inv_floor +test=review fail "spare check"
   build_bench pob_part rtl part_inv_table --assert -DPOB_PART_TABLE_CHECK tests/mutants/invariants.sv &&
     run_case part_inv_table +test=limits fail "table check"
