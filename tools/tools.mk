@@ -22,6 +22,11 @@ SIM := poppy sim
 EQ       := tclsh tools/equivalence.tcl
 EQ_FILES := tools/equivalence.tcl
 
+# points at which one netlist differs from another, registers paired by
+# name: see tools/netlist_diff.tcl
+EQ_DIFF       := tclsh tools/netlist_diff.tcl
+EQ_DIFF_FILES := tools/netlist_diff.tcl
+
 # equivalence of a mutated copy of the RTL with the design, from the reset:
 # see tools/mutant_equivalence.tcl
 EQ_MUT       := tclsh tools/mutant_equivalence.tcl
