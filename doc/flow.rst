@@ -580,3 +580,127 @@ cluster pins spread), unless a line names an earlier run.
   ``build/so/pob_top_full``, one whole run on the machine at a time.
 - ``make top-excerpts`` writes ``doc/reports/pob_top/``: each file headed by
   the command that made it.
+
+14. Functional ECO (revision eco1)
+----------------------------------
+
+Revision eco1 is the final revision with the reset fix (``eco/reset.patch``,
+applied by make after the cut-through patch to a copy in
+``build/rtl/eco1``). It is not laid out again: the change goes into the
+final revision's signed-off databases as a scripted ECO, and the final's
+stages and their inputs stay as they are, so make still rebuilds release
+1.0. Each level has three steps, all in ``flow/eco_cones.mk``.
+
+===========================  ============================================  ============
+target (``VARIANT=eco1``)    what it does                                  tool
+===========================  ============================================  ============
+``part-synth``, ``top-synth``  ``tools/synth.tcl`` on ``build/rtl/eco1``   synthesis
+``part-eco-eq``,             that netlist against the patched RTL,         equivalence
+``top-eco-eq``               ``scan_en`` at 0                              checker
+``part-eco-cones``           ``flow/common/eco_netlist.tcl`` twice, then   router
+                             ``flow/pob_part/eco1.tcl`` on a copy of
+                             ``build/pob_part/final/final.odb``
+``part-views``,              views and the routed picture of the ECO       router,
+``part-images``              layout                                        openroad
+``top-eco-cones``            the same with ``flow/pob_top/eco1.tcl`` on    router
+                             ``build/pob_top/final/final.odb`` and the
+                             eco1 partition's views
+``part-eco-except``,         the ``[frozen]`` except list of the sign-off  tclsh
+``top-eco-except``           configuration against the run's
+                             (``ECO_EXCEPT=write`` copies it there)
+===========================  ============================================  ============
+
+14.1 Changed registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed registers are found by comparing the two synthesized netlists,
+the final revision's and eco1's. The equivalence checker compares them
+register by register, with registers paired by name and ``scan_en`` at 0,
+and lists every point at which they differ, each register's data and each
+clock gate's enable (``tools/netlist_diff.tcl``, ``$(EQ_DIFF)``; the list is
+``eco_diff.txt``). A point that it leaves undecided, or a list shorter than
+its count, stops the stage. A register found in eco1 alone is added, one
+found in the final alone is removed, and a kept register or clock gate
+whose clock source moved stops the stage. Sign-off's equiv check compares
+the ECO layout with the eco1 netlist (``files.synth``), so a register that
+the list missed fails there.
+
+Registers are matched on their RTL name. Synthesis appends the cell it
+inferred (``$_DFF_P_``, ``$_SDFF_PP0_``), which moves when a register gains
+a clear, so the suffix is dropped on both sides. Gate and net names are
+not matched.
+
+=========  ======================================  ===========================
+level      changed points                          registers
+=========  ======================================  ===========================
+pob_part   ``u_credit.crd_q[1:0]``                 none added or removed
+pob_top    ``asg_rdy``, ``ras_vld``, 80 registers  ``req_tgl``, ``ack_tgl``,
+           of ``u_regs`` and the enables of its    ``ack_seen`` removed
+           clock gates ``u_cg_cfg``, ``u_cg_f``,
+           ``u_cg_r``, ``u_cg_hold``
+=========  ======================================  ===========================
+
+The top's 80 ``u_regs`` registers are the handshake's own and every
+register that the register port writes (``cfg_en``, ``cfg_rsv``,
+``err_part``, ``err_seq_gap``), whose write strobe now comes from the new
+access condition.
+
+14.2 Copying the cones
+~~~~~~~~~~~~~~~~~~~~~~
+
+A changed endpoint's cone is its fan-in in the eco1 netlist down to
+registers, input ports, macros and clock gates. Buffers inside it are left
+out, since the repair buffers the layout as it needs. Each net of the cone
+gets a signature: its values under 1,024 patterns, with every register
+output, input port and macro output drawn from its name so that every
+session draws the same, and its support (the registers, ports and macro
+pins that it reads). A cone net whose signature a net of the database
+carries is taken from the database, and only the gates behind the other
+nets are added. Nets whose values are nearly constant are never taken,
+because two nets that differ on a rare event (a write decode) look alike
+there. The database session then does the following, with the fill
+removed and every placed cell locked:
+
+- The missing gates are created under new names (``eco1_c<N>``) on new
+  nets. A register output in the cone takes the register's net in the
+  database, or the output of its repair buffer where that buffer is the
+  net's only load. Synthesis and the scan swap both leave QN-only flops
+  (DFFHQN, SDFH), so the pin has the same polarity in both. An input port
+  is read behind its port buffer, so that every port keeps one load.
+- Each changed endpoint moves to its new cone. Gates left with no load are
+  removed, back to the registers, except registers, macros, clock gates,
+  clock-tree cells, ties, port buffers and cells that are not to be
+  touched.
+- A removed register leaves its scan chain (the next SI pin, or the port
+  buffer of ``scan_out``, that its QN reached through buffers takes its SI
+  net) and goes. Its output must be left with no load.
+- An added register is placed beside its cone and clocked from the leaf net
+  of the nearest register with the same clock gate or port. Added
+  registers are not stitched into a chain.
+- New cells start at the mean of their neighbours and are legalized with
+  the rest locked.
+
+14.3 Repair and route
+~~~~~~~~~~~~~~~~~~~~~
+
+Timing is read on sign-off's parasitics of the final revision
+(``build/so/pob_*-final-parasitics``, one ``read_spef -corner`` a corner).
+Those were taken before the final's own timing ECO, so the nets that ECO
+added have none, and on them the flow read hold misses that sign-off had
+passed. The repair (``repair_design``, setup and hold with the flow's ECO
+margins) is therefore held to the new cells, their nets and the gates that
+drive those nets: every other cell and net is not to be touched for the
+call. The clock tree is left alone. After the detailed route, rounds of
+repair on the flow's own extraction of the routed wires follow, held the
+same way, because the first repair read estimates on the new nets. The nets whose pins changed or moved lose their wires and are
+routed again by the incremental global route and the detailed route (a
+DRT-1231 stop clears the named cells' nets and routes again), then the
+fill goes back and the final files are written (``pob_write_final``).
+
+The stage writes ``reports/eco1_summary.txt`` (cells added, removed and
+resized, nets routed again, timing before and after),
+``reports/eco1_except_cells.txt`` with every such cell by name, and
+``reports/eco1_except.txt``, the ``[frozen]`` except list. That list names
+the removed and resized cells and the added flops, which are the changes
+that ``placement`` and ``clock_tree`` count. Added gates are left out,
+because sign-off fails a listed name that matches no change.

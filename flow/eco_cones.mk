@@ -6,7 +6,7 @@ ECO_PART     := build/pob_part/$(ECO_FROM)
 ECO_TOP      := build/pob_top/$(ECO_FROM)
 ECO_PART_SO  ?= build/so/pob_part-$(ECO_FROM)-parasitics
 ECO_TOP_SO   ?= build/so/pob_top-$(ECO_FROM)-parasitics
-ECO_FILES    := flow/common/eco_netlist.tcl flow/common/eco_cones.tcl flow/common/stage.tcl flow/common/timing.tcl $(PNR_FILES)
+ECO_FILES    := flow/common/eco_netlist.tcl flow/common/eco_cones.tcl flow/common/stage.tcl flow/common/timing.tcl $(PNR_FILES) $(EQ_DIFF_FILES)
 
 .PHONY: part-eco-cones top-eco-cones part-eco-except top-eco-except part-eco-eq top-eco-eq
 part-eco-cones: $(PB)/eco.done
@@ -14,12 +14,18 @@ top-eco-cones: $(TB)/eco.done
 
 ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 
-# cones of the changed registers: the final revision's netlist gives the
-# reference endpoints, the new one its cones
+# cones of the changed registers: the equivalence checker lists the points
+# at which the new netlist differs from the final revision's, whose
+# registers and clocks the first session writes, and the second writes the
+# cones from the new netlist
+ECO_DIFF_pob_part := -clock clk -hold scan_en=0
+ECO_DIFF_pob_top  := -clock clk -clock reg_clk -hold scan_en=0 -lib $(PB)/pob_part_SS.lib
 define eco_cones
+	$(EQ_DIFF) -top $(1) -golden $(3)/synth.v -candidate $(2)/synth.v -out $(2)/eco_diff -list $(2)/eco_diff.txt $(ECO_DIFF_$(1))
 	POB_LEVEL=$(1) POB_DIR=$(2) POB_PART=$(PB) POB_NETLIST=$(3)/synth.v POB_ECO_OUT=$(2)/eco_reference.txt \
 	  $(PNR) -log $(2)/logs/eco_reference.log flow/common/eco_netlist.tcl > /dev/null
-	POB_LEVEL=$(1) POB_DIR=$(2) POB_PART=$(PB) POB_NETLIST=$(2)/synth.v POB_ECO_REFERENCE=$(2)/eco_reference.txt POB_ECO_OUT=$(2)/eco_cones.tcl \
+	POB_LEVEL=$(1) POB_DIR=$(2) POB_PART=$(PB) POB_NETLIST=$(2)/synth.v POB_ECO_REFERENCE=$(2)/eco_reference.txt \
+	  POB_ECO_DIFF=$(2)/eco_diff.txt POB_ECO_OUT=$(2)/eco_cones.tcl \
 	  $(PNR) -log $(2)/logs/eco_cones.log flow/common/eco_netlist.tcl > /dev/null
 	@cat $(2)/reports/$(VARIANT)_cones_summary.txt
 endef

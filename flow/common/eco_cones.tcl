@@ -74,12 +74,26 @@ proc eco_value {net} {
   return $value
 }
 
-# 64 pattern bits of a bound, the same in every session
-# (splitmix64 on the name's checksums, since a CRC alone is linear and gave
-# patterns that hid a change)
+# 64 pattern bits of a bound, the same in every session (splitmix64 on the
+# name's checksums, since a CRC alone is linear and gave patterns that hid a
+# change). Every fourth round is uniform, the others lean to 0 (1 in 4 and
+# 1 in 8) or to 1 (3 in 4), so that compares against mostly-zero or
+# mostly-one constants are reached too.
 proc eco_pattern {name} {
+  set draws {}
+  for {set k 0} {$k < 3} {incr k} { lappend draws [eco_draw $name [expr {$::eco_round * 3 + $k}]] }
+  lassign $draws a b c
+  switch [expr {$::eco_round % 4}] {
+    0 { return $a }
+    1 { return [expr {$a & $b}] }
+    2 { return [expr {$a & $b & $c}] }
+    3 { return [expr {$a | $b}] }
+  }
+}
+
+proc eco_draw {name index} {
   set m 0xffffffffffffffff
-  set z [expr {(([zlib crc32 $name] << 32) | [zlib adler32 $name]) + ($::eco_round + 1) * 0x9e3779b97f4a7c15}]
+  set z [expr {((([zlib crc32 $name] << 32) | [zlib adler32 $name]) + ($index + 1) * 0x9e3779b97f4a7c15) & $m}]
   set z [expr {(($z ^ ($z >> 30)) * 0xbf58476d1ce4e5b9) & $m}]
   set z [expr {(($z ^ ($z >> 27)) * 0x94d049bb133111eb) & $m}]
   return [expr {$z ^ ($z >> 31)}]
@@ -117,36 +131,33 @@ proc eco_clock_source {inst} {
   return undriven
 }
 
-# endpoints of the netlist and their signatures: register data and clock,
-# clock gate enables, macro inputs and output ports
-proc eco_endpoints {{rounds 16}} {
-  set block [ord::get_db_block]
-  set values [dict create]
-  for {set ::eco_round 0} {$::eco_round < $rounds} {incr ::eco_round} {
-    array unset ::eco_values
-    foreach {key net} [eco_endpoint_nets] {
-      dict lappend values $key [format %016llx [eco_value $net]]
-    }
-  }
+# registers and clock gates of the netlist with their clock sources
+proc eco_endpoints {} {
   set ends {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set kind [eco_kind $inst]
     if {$kind ni {reg gate}} { continue }
     set name [expr {$kind eq "reg" ? [eco_reg_name [$inst getName]] : [$inst getName]}]
     lappend ends [list $kind $name CLK] [eco_clock_source $inst]
   }
-  array unset ::eco_support
-  foreach {key net} [eco_endpoint_nets] {
-    set support [eco_support $net]
-    dict lappend values $key [format %08x%08x [zlib crc32 $support] [zlib adler32 $support]]
-  }
-  dict for {key v} $values { lappend ends $key [join $v -] }
   return $ends
 }
 
-# Registers, ports and macro pins that a net depends on. Random patterns
-# rarely reach logic behind a wide compare (an address decode), so an
-# endpoint whose support moved counts as changed as well.
+proc eco_write_endpoints {file ends} {
+  set f [open $file w]
+  foreach {key sig} $ends { puts $f [list $key $sig] }
+  close $f
+}
+
+proc eco_read_endpoints {file} {
+  set ends [dict create]
+  set f [open $file]
+  while {[gets $f line] >= 0} { dict set ends [lindex $line 0] [lindex $line 1] }
+  close $f
+  return $ends
+}
+
+# registers, ports and macro pins that a net depends on
 proc eco_support {net} {
   if {[info exists ::eco_support($net)]} { return $::eco_support($net) }
   set ::eco_support($net) {}
@@ -171,35 +182,30 @@ proc eco_support {net} {
   return $support
 }
 
-proc eco_endpoint_nets {} {
-  set block [ord::get_db_block]
-  set ends {}
-  foreach inst [$block getInsts] {
-    set kind [eco_kind $inst]
-    if {$kind ni {reg gate macro}} { continue }
-    set name [expr {$kind eq "reg" ? [eco_reg_name [$inst getName]] : [$inst getName]}]
-    foreach {pin it} [eco_inputs $inst] {
-      if {$pin ne "CLK" && [[$it getNet] getSigType] ne "CLOCK"} { lappend ends [list $kind $name $pin] [$it getNet] }
-    }
+# Values of NETS over the rounds, with their support, as one string a net
+proc eco_signatures {nets {rounds 16}} {
+  set values [dict create]
+  for {set ::eco_round 0} {$::eco_round < $rounds} {incr ::eco_round} {
+    array unset ::eco_values
+    foreach net $nets { dict lappend values $net [format %016llx [eco_value $net]] }
   }
-  foreach bt [$block getBTerms] {
-    if {[$bt getIoType] eq "OUTPUT"} { lappend ends [list port [$bt getName] {}] [$bt getNet] }
+  set sigs [dict create]
+  dict for {net v} $values {
+    set support [eco_support $net]
+    dict set sigs $net "[join $v -]/[format %08x%08x [zlib crc32 $support] [zlib adler32 $support]]"
   }
-  return $ends
+  return $sigs
 }
 
-proc eco_write_endpoints {file ends} {
-  set f [open $file w]
-  foreach {key sig} $ends { puts $f [list $key $sig] }
-  close $f
-}
-
-proc eco_read_endpoints {file} {
-  set ends [dict create]
-  set f [open $file]
-  while {[gets $f line] >= 0} { dict set ends [lindex $line 0] [lindex $line 1] }
-  close $f
-  return $ends
+# A signature is matched to a database net only where its values are
+# neither constant nor rare. Two nets that differ on a rare event (a write
+# decode) would otherwise look alike.
+proc eco_matchable {sig} {
+  set ones 0
+  set values [split [lindex [split $sig /] 0] -]
+  foreach v $values { incr ones [regexp -all 1 [format %llb 0x$v]] }
+  set bits [expr {64 * [llength $values]}]
+  return [expr {$ones >= $bits / 32 && $ones <= $bits - $bits / 32}]
 }
 
 # Cone copy. A net becomes a reference that the database session resolves:
@@ -221,6 +227,7 @@ proc eco_cone_net {net} {
     default {
       set ref [list new [incr ::eco_net_count]]
       set ::eco_refs($net) $ref
+      set ::eco_ref_nets([lindex $ref 1]) $net
       set name [$inst getName]
       if {![info exists ::eco_cell_pins($name)]} {
         set ::eco_cell_pins($name) {}
@@ -237,42 +244,51 @@ proc eco_cone_net {net} {
   return $ref
 }
 
-# Compares the netlist in the session with the endpoints of the revision's
-# own netlist (REFERENCE), and writes the changed endpoints' cones to FILE.
-# Returns the summary pairs.
-proc eco_cones_write {reference file report} {
+# The changed endpoints are the points that the equivalence checker lists
+# between the revision's own netlist and the new one (DIFFERENCES, one
+# "NAME data" or "NAME input" a line), with registers paired by name.
+# Registers of one netlist alone are added or removed, and the clock of a
+# kept register or gate must not move. The cones of the changed endpoints
+# are written to FILE. Returns the summary pairs.
+proc eco_cones_write {reference differences file report} {
   set block [ord::get_db_block]
   set new_ends [eco_endpoints]
   set old_ends [eco_read_endpoints $reference]
   set changed {}
   set added {}
   set removed {}
-  set new_regs [dict create]
-  foreach {key sig} $new_ends {
-    lassign $key kind name pin
-    if {$kind eq "reg"} { dict set new_regs $name 1 }
+  foreach {key source} $new_ends {
+    lassign $key kind name
     if {![dict exists $old_ends $key]} {
-      if {$kind eq "reg" && $pin eq "CLK"} { lappend added $name; continue }
-      if {$kind ne "reg"} { error "eco: new endpoint $key has no counterpart in the revision's netlist" }
-    } elseif {[dict get $old_ends $key] eq $sig} {
-      continue
-    }
-    if {$pin eq "CLK"} { error "eco: the clock of $name changed ($sig)" }
-    if {$kind eq "port"} { error "eco: output port $name changed; ports are driven by registers or buffers only" }
-    lappend changed $key
-  }
-  dict for {key sig} $old_ends {
-    lassign $key kind name pin
-    if {$kind eq "reg" && $pin eq "CLK" && ![dict exists $new_regs $name]} { lappend removed $name }
-    if {$kind in {gate macro port} && [lsearch -exact $new_ends $key] < 0} {
-      error "eco: endpoint $key is gone from the new netlist"
+      if {$kind ne "reg"} { error "eco: clock gate $name has no counterpart in the revision's netlist" }
+      lappend added $name
+      lappend changed [list reg $name D]
+    } elseif {[dict get $old_ends $key] ne $source} {
+      error "eco: the clock of $name moved from [dict get $old_ends $key] to $source"
     }
   }
+  dict for {key source} $old_ends {
+    lassign $key kind name
+    if {[lsearch -exact $new_ends $key] >= 0} { continue }
+    if {$kind ne "reg"} { error "eco: clock gate $name is gone from the new netlist" }
+    lappend removed $name
+  }
+  set f [open $differences]
+  while {[gets $f line] >= 0} {
+    lassign $line name point
+    # the database escapes the brackets of a flattened name
+    set name [string map {[ \\[ ] \\]} $name]
+    set key [list [expr {$point eq "data" ? "reg" : "gate"}] $name CLK]
+    if {[lsearch -exact $new_ends $key] < 0} { error "eco: no [lindex $key 0] $name for the point $line" }
+    lappend changed [list [lindex $key 0] $name [expr {$point eq "data" ? "D" : "ENA"}]]
+  }
+  close $f
 
   # cones and added registers
   set ::eco_net_count 0
   set ::eco_cell_order {}
   array unset ::eco_refs
+  array unset ::eco_ref_nets
   array unset ::eco_cell_pins
   set ends {}
   set regs [dict create]
@@ -297,8 +313,14 @@ proc eco_cones_write {reference file report} {
   }
   set cells [lmap name $::eco_cell_order {list $name $::eco_cell_master($name) $::eco_cell_pins($name)}]
 
+  set sigs {}
+  set nets [lmap n [lsort -integer [array names ::eco_ref_nets]] {set ::eco_ref_nets($n)}]
+  set by_net [eco_signatures $nets]
+  foreach n [lsort -integer [array names ::eco_ref_nets]] { lappend sigs $n [dict get $by_net $::eco_ref_nets($n)] }
+
   set f [open $file w]
   puts $f [list set eco_ends $ends]
+  puts $f [list set eco_sigs $sigs]
   puts $f [list set eco_cells $cells]
   puts $f [list set eco_added $new_regs]
   puts $f [list set eco_removed $removed]
@@ -332,6 +354,17 @@ proc eco_connect {it net} {
   foreach {object flag} $flags { $object setDoNotTouch $flag }
 }
 
+proc eco_destroy {inst} {
+  set held {}
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} { $net setDoNotTouch 0; lappend held $net }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  foreach net $held { $net setDoNotTouch 1 }
+}
+
 # loads of a net: input pins and output ports
 proc eco_loads {net} {
   set n 0
@@ -353,7 +386,16 @@ proc eco_resolve {ref} {
   lassign $ref kind name pin
   set block [ord::get_db_block]
   switch $kind {
-    new { return [dict get $::eco_nets $name] }
+    new {
+      if {![dict exists $::eco_nets $name]} {
+        if {[dict exists $::eco_matches $name]} {
+          dict set ::eco_used $name 1
+          return [$block findNet [dict get $::eco_matches $name]]
+        }
+        eco_add_cell [dict get $::eco_drivers $name]
+      }
+      return [dict get $::eco_nets $name]
+    }
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [lmap it [$net getITerms] { if {[$it isInputSignal]} { set it } else { continue } }]
@@ -395,6 +437,58 @@ proc eco_resolve {ref} {
   return $net
 }
 
+# one cone cell, its outputs on new nets and its inputs resolved
+proc eco_add_cell {cell} {
+  lassign $cell from master pins
+  set m [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create [ord::get_db_block] $m "${::eco_prefix}c[incr ::eco_cell_index]"]
+  if {$inst eq "NULL"} { error "eco: cannot add $master for $from" }
+  lappend ::eco_new_cells $inst
+  foreach {pin ref} $pins {
+    if {[[$m findMTerm $pin] getIoType] ne "OUTPUT"} { continue }
+    set net [eco_new_net "${::eco_prefix}n[lindex $ref 1]"]
+    dict set ::eco_nets [lindex $ref 1] $net
+    eco_connect [$inst findITerm $pin] $net
+  }
+  foreach {pin ref} $pins {
+    if {[[$m findMTerm $pin] getIoType] eq "OUTPUT"} { continue }
+    eco_connect [$inst findITerm $pin] [eco_resolve $ref]
+  }
+}
+
+# database nets for the signatures of the cone nets: values first over
+# every signal net, support only where the values agree
+proc eco_db_matches {sigs} {
+  set wanted [dict create]
+  dict for {n sig} $sigs {
+    if {[eco_matchable $sig]} { dict lappend wanted [lindex [split $sig /] 0] $n }
+  }
+  set matches [dict create]
+  if {![dict size $wanted]} { return $matches }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [lindex [eco_driver $net] 0] eq "iterm"} { lappend nets $net }
+  }
+  array unset ::eco_support
+  set values [dict create]
+  for {set ::eco_round 0} {$::eco_round < 16} {incr ::eco_round} {
+    array unset ::eco_values
+    foreach net $nets { dict lappend values $net [format %016llx [eco_value $net]] }
+  }
+  dict for {net v} $values {
+    set key [join $v -]
+    if {![dict exists $wanted $key]} { continue }
+    set support [eco_support $net]
+    set hash [format %08x%08x [zlib crc32 $support] [zlib adler32 $support]]
+    foreach n [dict get $wanted $key] {
+      if {![dict exists $matches $n] && [lindex [split [dict get $sigs $n] /] 1] eq $hash} {
+        dict set matches $n [$net getName]
+      }
+    }
+  }
+  return $matches
+}
+
 # Removes the cells left with no load, from NETS backwards. Registers,
 # macros, clock gates, clock-tree cells, ties, port buffers and cells that
 # are not to be touched stay. Returns the removed cells' names.
@@ -423,7 +517,7 @@ proc eco_sweep {names} {
       if {[$it isOutputSignal] && [$it getNet] ne "NULL"} { [$it getNet] getName } else { continue }
     }]
     lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
+    eco_destroy $inst
     foreach o $outputs {
       set n [$block findNet $o]
       if {$n ne "NULL" && ![llength [$n getITerms]] && ![llength [$n getBTerms]]} { odb::dbNet_destroy $n }
@@ -433,25 +527,29 @@ proc eco_sweep {names} {
   return $removed
 }
 
-# A removed register leaves its scan chain: whatever its QN fed on the chain
-# (the next SI, a buffer towards it or scan_out) takes its SI net.
+# A removed register leaves its scan chain: the next SI pin (or the port
+# buffer of scan_out) that its QN reaches through buffers takes its SI net.
+# Returns that net's name and the nets passed on the way, for the sweep.
 proc eco_unstitch {inst} {
   set si [[$inst findITerm SI] getNet]
-  set qn [[$inst findITerm QN] getNet]
-  set moved {}
-  if {$qn ne "NULL"} {
-    foreach it [$qn getITerms] {
+  set stack [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    if {$net eq "NULL" || [$net getName] in $seen} { continue }
+    lappend seen [$net getName]
+    foreach it [$net getITerms] {
       if {![$it isInputSignal]} { continue }
-      set pin [[$it getMTerm] getName]
-      if {$pin eq "SI" || [eco_kind [$it getInst]] eq "buf"} {
+      set load [$it getInst]
+      set out [expr {[eco_kind $load] eq "buf" ? [[$load findITerm Y] getNet] : "NULL"}]
+      if {[[$it getMTerm] getName] eq "SI" || ($out ne "NULL" && [llength [$out getBTerms]])} {
         eco_connect $it $si
-        lappend moved [$it getInst]
+      } elseif {$out ne "NULL"} {
+        lappend stack $out
       }
     }
-    foreach bt [$qn getBTerms] { error "eco: removed register [$inst getName] drives port [$bt getName]" }
-    if {[eco_loads $qn] > 0} { error "eco: removed register [$inst getName] still has loads on [$qn getName]" }
   }
-  return $moved
+  return [list [$si getName] $seen]
 }
 
 # centre of an instance
@@ -545,24 +643,6 @@ proc eco_cones_apply {file prefix} {
     lappend flops [list $inst $source]
   }
 
-  # cone nets and cells
-  set ::eco_nets [dict create]
-  set refs {}
-  foreach cell $eco_cells {
-    foreach {pin ref} [lindex $cell 2] { if {[lindex $ref 0] eq "new"} { lappend refs [lindex $ref 1] } }
-  }
-  foreach n [lsort -integer -unique $refs] { dict set ::eco_nets $n [eco_new_net "${prefix}n$n"] }
-  set index 0
-  set cell_insts [dict create]
-  foreach cell $eco_cells {
-    lassign $cell from master pins
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}c[incr index]"]
-    if {$inst eq "NULL"} { error "eco: cannot add $master for $from" }
-    foreach {pin ref} $pins { eco_connect [$inst findITerm $pin] [eco_resolve $ref] }
-    dict set cell_insts $from $inst
-    lappend added $inst
-  }
-
   # the old cones in the database, which bound what the sweep may remove
   set cone [dict create]
   foreach end $eco_ends {
@@ -582,6 +662,24 @@ proc eco_cones_apply {file prefix} {
     }
   }
 
+  # Cone nets that the database already carries (the same values and
+  # support) are taken as they are, and only the cells behind the others
+  # are added, as the endpoints ask for them.
+  set ::eco_matches [eco_db_matches $eco_sigs]
+  set ::eco_used [dict create]
+  set ::eco_nets [dict create]
+  set ::eco_drivers [dict create]
+  set ::eco_new_cells {}
+  set ::eco_cell_index 0
+  foreach cell $eco_cells {
+    set master [[ord::get_db] findMaster [lindex $cell 1]]
+    foreach {pin ref} [lindex $cell 2] {
+      if {[lindex $ref 0] eq "new" && [[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+        dict set ::eco_drivers [lindex $ref 1] $cell
+      }
+    }
+  }
+
   # endpoints onto their new cones
   set old {}
   set rewired {}
@@ -594,6 +692,7 @@ proc eco_cones_apply {file prefix} {
     eco_connect $it [eco_resolve $ref]
     lappend rewired [$inst getName]
   }
+  lappend added {*}$::eco_new_cells
 
   # starts: each new cell at the first endpoint that reaches it
   foreach end $eco_ends {
@@ -620,18 +719,33 @@ proc eco_cones_apply {file prefix} {
     if {![dict exists $starts $inst]} { dict set starts $inst $middle }
   }
 
-  # removed registers leave their chain, then the cells that only fed them
-  set removed [eco_sweep $old]
+  # Removed registers leave their chain and go, then the cells that only fed
+  # them or the old endpoints. A removed register's output must be left with
+  # no load, or the cones missed one of its readers.
   set unstitched {}
+  set outputs {}
+  set removed {}
   foreach name $eco_removed {
     set inst [dict get $::eco_regs $name]
+    lassign [eco_unstitch $inst] si passed
+    lappend unstitched $si
+    lappend old {*}$passed
     set d [[$inst findITerm D] getNet]
-    lappend unstitched {*}[lmap i [eco_unstitch $inst] {$i getName}]
-    set qn [[$inst findITerm QN] getNet]
+    if {$d ne "NULL"} { lappend old [$d getName] }
+    lappend outputs [list $name [[[$inst findITerm QN] getNet] getName]]
     lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    if {$qn ne "NULL" && ![llength [$qn getITerms]] && ![llength [$qn getBTerms]]} { odb::dbNet_destroy $qn }
-    if {$d ne "NULL"} { lappend removed {*}[eco_sweep [list [$d getName]]] }
+    eco_destroy $inst
+  }
+  lappend removed {*}[eco_sweep $old]
+  foreach pair $outputs {
+    lassign $pair name qn
+    set net [$block findNet $qn]
+    if {$net eq "NULL"} { continue }
+    if {[eco_loads $net] > 0} {
+      set pins [lmap it [$net getITerms] {string cat [[$it getInst] getName]/[[$it getMTerm] getName]}]
+      error "eco: removed register $name still has loads on $qn: [join $pins {, }]"
+    }
+    odb::dbNet_destroy $net
   }
 
   # places, then the added registers' clocks from the nearest register of
@@ -657,6 +771,7 @@ proc eco_cones_apply {file prefix} {
     }
   }
   return [dict create added [lmap i $added {$i getName}] removed $removed old_cone [dict keys $cone] \
+            reused [dict keys $::eco_used] \
             flops [lmap p $flops {[lindex $p 0] getName}] rewired $rewired unstitched $unstitched]
 }
 
@@ -704,10 +819,12 @@ proc eco_unlock {locked} {
 # Cells and nets that the change did not reach are kept from the repair,
 # because the final revision's parasitics predate its own timing ECO, and on
 # the nets that this ECO added the repair read hold misses that sign-off
-# had passed. Nets of the new cells stay free. Returns what was held.
-proc eco_hold_unchanged {added} {
+# had passed. Nets of the new cells and the scan nets spliced over a
+# removed register stay free. Returns what was held.
+proc eco_hold_unchanged {added nets} {
   set block [ord::get_db_block]
   set free [dict create]
+  foreach name $nets { dict set free $name 1 }
   set new [dict create]
   foreach name $added {
     set inst [$block findInst $name]
@@ -715,6 +832,17 @@ proc eco_hold_unchanged {added} {
     dict set new $name 1
     foreach it [$inst getITerms] {
       if {[$it getNet] ne "NULL"} { dict set free [[$it getNet] getName] 1 }
+    }
+  }
+  # The gates that drive a free net may be resized, because the new loads
+  # can be more than the old driver was sized for.
+  dict for {name -} $free {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set drv [eco_driver $net]
+    if {[lindex $drv 0] eq "iterm" && [eco_kind [[lindex $drv 1] getInst]] in {comb buf inv}
+        && [$net getSigType] ne "CLOCK"} {
+      dict set new [[[lindex $drv 1] getInst] getName] 1
     }
   }
   set held {}

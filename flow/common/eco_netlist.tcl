@@ -14,11 +14,11 @@ if {$::LVL(name) eq "pob_top"} {
 read_verilog $::env(POB_NETLIST)
 link_design $::LVL(name)
 
-# The revision's own netlist gives the endpoints only. The new one is
-# compared with them, and its changed endpoints' cones are written.
+# The revision's own netlist gives its registers and their clocks. The new
+# one is compared with them, and its changed endpoints' cones are written.
 set out $::env(POB_ECO_OUT)
 if {[info exists ::env(POB_ECO_REFERENCE)]} {
-  set pairs [eco_cones_write $::env(POB_ECO_REFERENCE) $out $::DIR/reports/eco1_changes.txt]
+  set pairs [eco_cones_write $::env(POB_ECO_REFERENCE) $::env(POB_ECO_DIFF) $out $::DIR/reports/eco1_changes.txt]
   pob_summary $::DIR/reports/eco1_cones_summary.txt $pairs
 } else {
   eco_write_endpoints $out [eco_endpoints]
