@@ -12,10 +12,10 @@ record, on ``5d86656``::
   make reset-faults REV=final
 
 Each run is built once in Verilator from a start of zeros and compiled
-again by the simulator from X. The three runs of ``reset_min`` from random
-start states in Verilator, which need a second build without the RTL's
-assertions, had not finished when this record was written and are not in
-the table.
+again by the simulator from X. ``reset_min`` also runs from three random
+start states in Verilator, built a second time without the RTL's
+assertions. Those three runs finished after the record was first committed,
+and passed.
 
 Results
 -------
@@ -24,8 +24,9 @@ Results
 run                base          final
 =================  ============  =========================================
 ``reset_first``    pass          pass in both simulators
-``reset_min``      pass          pass in both simulators; 48 resets
-                                 stepped through a write
+``reset_min``      pass          pass in both simulators and from the
+                                 three random starts; 48 resets stepped
+                                 through a write
 ``reset_core``     fail          fail in both simulators, cycle 693
 ``reset_reg``      fail          fail in both simulators, cycle 678
 ``reset_ports``    fail          fail in both simulators, cycle 437 (438
@@ -56,5 +57,7 @@ edge before the core's first reset edge.
 The fix is the eco1 revision (``eco/reset.patch``). The base and the final
 revision keep these misses (``tests/misses.txt``, ``reset_faults``).
 
-The Verilator build of the top bench took 2,366 s of a 2,440 s run, almost
-all of it in one C++ compile of the bench, at ``-Os``.
+The Verilator build of the top bench took 2,366 s, almost all of it in one
+C++ compile of the bench at ``-Os``, and each group built it once with
+assertions and the pass group once more without. The reset script has since
+built the bench at ``-O0``, in about 3 minutes.

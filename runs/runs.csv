@@ -76,3 +76,5 @@ make-signoff-7cf03fa/pob_top-base,2026-12-25,7cf03fa,pob_top,signoff (whole; mak
 make-signoff-7cf03fa/pob_top-final,2026-12-25,7cf03fa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/make-signoff-7cf03fa.rst
 make-signoff-7cf03fa/base-flat,2026-12-25,7cf03fa,block,flat (insertion missed),59.0,0.0,7.4,,,,runs/make-signoff-7cf03fa.rst
 make-signoff-7cf03fa/final-flat,2026-12-25,7cf03fa,block,flat (insertion missed),17.5,0.0,8.0,,,,runs/make-signoff-7cf03fa.rst
+so/top-eco1-function,2026-12-25,a42892e,pob_top,signoff (--only lock+design+bench+coverage+mutants; SIGNOFF PARTIAL),,,,,,,runs/eco1-function.rst
+so/part-eco1-function,2026-12-25,a42892e,pob_part,signoff (--only lock+design+bench+coverage+mutants; SIGNOFF PARTIAL),,,,,,,runs/eco1-function.rst

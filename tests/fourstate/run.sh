@@ -3,7 +3,14 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM is not set: the simulator command that compiles and runs (tools/ make include)}"
 
+# REV picks the RTL: rtl/ for the base, the patched copy for final or eco1
+rev=${REV:-base}
+src=rtl
+[ $rev = base ] || src=build/rtl/$rev
+[ -d $src ] || { echo "FAIL: $src is missing (make rtl-$rev)"; exit 1; }
+
 out=build/fourstate
+[ $rev = base ] || out=build/fourstate/$rev
 mkdir -p $out
 
 run() {
@@ -38,7 +45,7 @@ for arg in "${@:-part top}"; do
   for what in $arg; do
     case $what in
       part|top)
-        run $what $what rtl || status=1 ;;
+        run $what $what $src || status=1 ;;
       broken)
         broken_copy broken_part pob_credit/pob_credit.sv "crd_q   <= '0;" || status=1
         broken_copy broken_top pob_asg/pob_asg.sv "asg_rdy <= 1'b0;" || status=1

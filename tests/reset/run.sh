@@ -23,10 +23,14 @@ for f in $files; do
   [ -f $f ] || { echo "FAIL: $f is missing (make rtl-$rev)"; exit 1; }
 done
 
+# The bench's C++ is compiled without optimisation: at -Os one of its files
+# took 38 minutes, against about 3 for the whole build at -O0, and a run
+# takes a few seconds either way.
 build() {
   local obj=$out/$1; shift
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 3 \
+    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
     --top-module pob_top_tb -o bench --Mdir $obj "$@" $files > $obj.log 2>&1 \
     || { echo "FAIL build $obj ($obj.log)"; tail -5 $obj.log; exit 1; }
 }

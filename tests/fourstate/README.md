@@ -17,10 +17,14 @@ read word with an unknown bit. The run fails when the simulator exits with an
 error, which includes a failed RTL assertion.
 
     make four-state SIM="..."         # both levels
+    make four-state REV=eco1          # both levels of another revision
     make four-state-broken SIM="..."  # the failing-input demonstration
 
 `SIM` is the simulator's compile-and-run command, which the tools' make
-include defines. Results and logs go to `build/fourstate/`.
+include defines. `REV` is `base` (the default), `final` or `eco1`, and the
+later revisions run on their patched copy under `build/rtl/`. Results and
+logs go to `build/fourstate/`, and to `build/fourstate/REV/` for the later
+revisions.
 
 ## Failing input
 

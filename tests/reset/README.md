@@ -10,7 +10,7 @@ them on the first three `clk` edges, before the reset reaches the logic
 (`pob_asg`, `pob_hoo`, `pob_merge`, `pob_top`). The simulator's own
 random start shows the same. The bench's checks stay on in every run.
 
-`REV` picks the revision: `base` (the default) or `final`. The runs
+`REV` picks the revision: `base` (the default), `final` or `eco1`. The runs
 read `designs/pob_top-REV.json` and pass `+rev=REV` for the later revisions,
 as their bench lists do, and the make targets first apply the revision's
 patches. Logs go to `build/reset/REV/`.
@@ -18,10 +18,10 @@ patches. Logs go to `build/reset/REV/`.
     make reset-tests REV=final
     make reset-faults REV=final
 
-| group | runs | base | final |
-|---|---|---|---|
-| pass | `reset_first`, `reset_min` | pass | pass |
-| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` | fail, listed in `tests/misses.txt` (`runs/reset-final.rst`) |
+| group | runs | base | final | eco1 |
+|---|---|---|---|---|
+| pass | `reset_first`, `reset_min` | pass | pass | pass |
+| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` | fail, listed in `tests/misses.txt` (`runs/reset-final.rst`) | pass |
 
 Failures on the base and final revisions, the same check at the same cycle
 in both:
