@@ -490,7 +490,9 @@ value in every register. This rule holds in every revision.
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
 alone only while the other domain's clock is stopped. That clock stops
-before ``rst_n`` falls and runs again no earlier than ``rst_n`` rises. A
+before ``rst_n`` falls and runs again only after the last reset edge of the
+domain in reset (table above). Otherwise a read held across a core reset
+could load ``reg_rdata`` while the core reloads its read data. A
 reset of the core alone clears the core's registers and leaves the register
 port's ``reg_clk`` side as it was. A reset of the register domain alone
 leaves every core register as it was. Neither reset performs an access or

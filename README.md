@@ -94,6 +94,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Transaction model, both revisions | `python3 model/run_tests.py`: 28 passed; every test fails on its deliberately broken model (`--mutants`, 27 of 27) |
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s |
 | RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,165 cells at synthesis |
+| RTL, eco1 revision (reset fix) | `eco/reset.patch` after the cut-through patch, applied by `make rtl-eco1`; every reset run, both bench lists, the four-state runs and sign-off's function checks pass (`runs/eco1-function.rst`) |
 | Benches, coverage and mutants | passed in the whole runs of both partitions and both tops |
 | Four-state runs | `make four-state` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
 | Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
@@ -111,7 +112,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
 | Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
-| Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
+| Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen, and the eco1 revision, which fixes them, still needs its layout ECO on the final's signed-off layouts |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 | SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power is therefore about 10 mW a partition above the estimate, and the IR drop above it with it (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
@@ -163,8 +164,8 @@ running. A failing step passes the run only if `tests/misses.txt` lists it
 with its reason, and it is still counted as failed. CI builds the partition
 through placement only. The routed partition, the top's layout, the whole
 sign-off of both levels and the final revision's top bench are left to
-`make signoff`. The reset runs (`make reset-tests`, `make reset-faults`)
-stay outside CI.
+`make signoff`. The reset runs (`make reset-tests`, `make reset-faults`,
+with `REV=final` or `REV=eco1` for the later revisions) stay outside CI.
 
 A clean-clone run of `.ci/run` on commit `eca105b`, with an empty HOME, took
 639 s (11 min) on an otherwise idle machine and passed 17 of 17 steps; the
