@@ -471,12 +471,14 @@ logic that drives them, and a request on the register port is not taken.
 ``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, two edges
 ahead of the top's core reset, so they are 0 from the 4th ``clk`` edge after
 ``rst_n`` falls. ``gcN_crd`` is also cleared while the partition's ``rst_n``
-input is low, one edge ahead of its retimed reset. A beat that reaches a
-partition on one of its reset edges is ignored and not counted. After the
-reset, ``asg_rdy`` rises so that the first assignment is taken on the 6th
-``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th edge on,
-and a request held on the register port is taken on the 3rd ``reg_clk``
-edge. The base and final revisions miss the rule at the first reset edge,
+input is low, one edge ahead of its retimed reset. That input so reaches
+``crd_q`` through one gate besides the retiming flop, and the path must fit
+the 250 ps that the input budget leaves inside the partition. A beat that
+reaches a partition on one of its reset edges is ignored and not counted.
+After the reset, ``asg_rdy`` rises so that the first assignment is taken on
+the 6th ``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th
+edge on, and a request held on the register port is taken on the 3rd
+``reg_clk`` edge. The base and final revisions miss the rule at the first reset edge,
 where ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value loaded on
 the edge before it (``pob_top_tb +test=reset_ports``).
 
