@@ -65,6 +65,38 @@ The survivors, none of them on a line that the patch changes::
   part survivor 16 (all): pob_alloc.sv:118: u_alloc.g_lt[109].ob_r[3] inverted in 'if (posm[i]) begin'
   part survivor 96 (control): pob_drain.sv:154: bit 0 of 'c_ob[w1_pos] = w1_bank' stuck at 0, in u_drain.c_ob
 
+Registers that the patch touches
+--------------------------------
+
+Synthesis of both revisions at both levels (``make part-synth top-synth
+VARIANT=final THREADS=4``, then ``VARIANT=eco1``) and a comparison of their
+``synth_registers.tsv`` give the registers that the layout ECO must change:
+
+=========  ==============================================================
+level      registers
+=========  ==============================================================
+pob_top    removed: ``u_regs.req_tgl``, ``u_regs.ack_tgl``,
+           ``u_regs.ack_seen``. Reset taken off: ``u_regs.req_s1``,
+           ``u_regs.req_s2``, ``u_regs.ack_s1``, ``u_regs.ack_s2``. New
+           fan-in, same kind: ``u_regs.busy``, ``u_regs.reg_ack``,
+           ``u_asg.asg_rdy``, ``u_merge.ras_vld``. ``u_regs.req_seen`` and
+           ``rs_c[1]`` are unchanged and gain loads. The enables of the
+           clock gates ``u_regs.u_cg_f`` and ``u_regs.u_cg_r`` change, and
+           the access strobe ``acc`` becomes ``req_s2 && !req_seen``
+           instead of an XOR, one gate ahead of the write decode and
+           ``u_regs.u_cg_hold``.
+pob_part   ``u_credit.crd_q[0]`` and ``crd_q[1]``, which gain a clear from
+           the ``rst_n`` input
+=========  ==============================================================
+
+Flops went from 8,518 to 8,515 at the top and stayed at 5,685 in the
+partition. The cell counts moved by more than the change (top 17,376 to
+17,156, partition 17,165 to 17,100), because synthesis maps the whole
+netlist afresh. Both estimates meet the clock (5 ps and 0 ps to spare, as
+the final's 11 ps and 0 ps). A new synthesis is therefore no guide to the
+size of the layout ECO, which copies the cones above into the final's
+layouts.
+
 Not checked here
 ----------------
 
