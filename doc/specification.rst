@@ -471,12 +471,14 @@ logic that drives them, and a request on the register port is not taken.
 ``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, two edges
 ahead of the top's core reset, so they are 0 from the 4th ``clk`` edge after
 ``rst_n`` falls. ``gcN_crd`` is also cleared while the partition's ``rst_n``
-input is low, one edge ahead of its retimed reset. A beat that reaches a
-partition on one of its reset edges is ignored and not counted. After the
-reset, ``asg_rdy`` rises so that the first assignment is taken on the 6th
-``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th edge on,
-and a request held on the register port is taken on the 3rd ``reg_clk``
-edge. The base and final revisions miss the rule at the first reset edge,
+input is low, one edge ahead of its retimed reset. That input so reaches
+``crd_q`` through one gate besides the retiming flop, and the path must fit
+the 250 ps that the input budget leaves inside the partition. A beat that
+reaches a partition on one of its reset edges is ignored and not counted.
+After the reset, ``asg_rdy`` rises so that the first assignment is taken on
+the 6th ``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th
+edge on, and a request held on the register port is taken on the 3rd
+``reg_clk`` edge. The base and final revisions miss the rule at the first reset edge,
 where ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value loaded on
 the edge before it (``pob_top_tb +test=reset_ports``).
 
@@ -490,7 +492,9 @@ value in every register. This rule holds in every revision.
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
 alone only while the other domain's clock is stopped. That clock stops
-before ``rst_n`` falls and runs again no earlier than ``rst_n`` rises. A
+before ``rst_n`` falls and runs again only after the last reset edge of the
+domain in reset (table above). Otherwise a read held across a core reset
+could load ``reg_rdata`` while the core reloads its read data. A
 reset of the core alone clears the core's registers and leaves the register
 port's ``reg_clk`` side as it was. A reset of the register domain alone
 leaves every core register as it was. Neither reset performs an access or
