@@ -97,13 +97,22 @@ partition() {
   step block_figures bash tests/block_figures_test.sh
 }
 
+# The eco1 revision's reset runs (project specification, section Reset), in
+# both simulators, beside the rest. The base and final fail the three fault
+# runs and are left to make reset-faults (tests/misses.txt, reset_faults).
+eco1_resets() {
+  step eco1_reset_faults make reset-faults REV=eco1
+  step eco1_reset_tests make reset-tests REV=eco1
+}
+
 top_verification &
 flow &
+eco1_resets &
 partition
 wait
 echo "all steps done at $SECONDS s"
 
-steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures"
+steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures eco1_reset_faults eco1_reset_tests"
 passed=0
 failed=0
 unlisted=0
