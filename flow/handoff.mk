@@ -15,16 +15,21 @@ handoff_views = $(foreach s,odb def gds v lef,$(2)/$(1).$(s)) \
   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(2)/$(1)_$(m)_$(c).sdc))
 
 .PHONY: handoff handoff-all
-# both revisions, after make signoff has built and signed off their layouts
+# every revision, after make signoff has built and signed off their layouts
 handoff-all:
 	$(MAKE) handoff VARIANT=base
 	$(MAKE) handoff VARIANT=final
+	for v in $(ECO_VARIANTS); do $(MAKE) handoff VARIANT=$$v || exit 1; done
+
+# An ECO revision's top layout comes from its ECO stage.
+TOP_LAYOUT := $(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(TB)/eco.done,$(TB)/route.done)
+TOP_LAYOUT_GOAL := $(if $(filter $(VARIANT),$(ECO_VARIANTS)),top-eco-cones,top-route)
 
 # the levels are built in turn: the top's stages read the partition's views
 # but never start its build.
 handoff:
 	$(MAKE) part-views
-	$(MAKE) top-route
+	$(MAKE) $(TOP_LAYOUT_GOAL)
 	$(MAKE) $(HANDOFF)/manifest.txt
 
 # partition layout, with the LEF and Liberty of its views stage
@@ -37,7 +42,7 @@ $(HANDOFF_STAMPS)/part_layout.done: $(HANDOFF_STAMPS)/part_layout.key
 	cp $< $@
 
 # top layout, whose GDS holds the partitions' layout already
-$(HANDOFF_STAMPS)/top_layout.key: $(TB)/route.done FORCE
+$(HANDOFF_STAMPS)/top_layout.key: $(TOP_LAYOUT) FORCE
 	$(call key,$(TB)/final.odb $(TB)/final.def $(TB)/final.gds $(TB)/final.v,)
 $(HANDOFF_STAMPS)/top_layout.done: $(HANDOFF_STAMPS)/top_layout.key
 	@mkdir -p $(HANDOFF_TOP)
