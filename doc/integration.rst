@@ -10,9 +10,9 @@ the south band (project specification, sections Levels and names, and
 Floorplan). The chip places ``pob_top`` alone and never sees ``pob_part``,
 whose views are handed off for flat timing of the block.
 
-The base and final revisions keep the same ports, outline, pins and SRAM
-placement, so this page holds for both. Where a figure differs, both are
-given. They come from the ``make signoff`` run that the README names.
+The base, final and eco1 revisions keep the same ports, outline, pins and
+SRAM placement, so this page holds for all three. Where a figure differs,
+each is given. They come from the runs that the README names.
 
 Hand-off views
 --------------
@@ -189,11 +189,45 @@ released at any time against either clock.
 - Every flop has a synchronous reset or none (project specification, section
   11), so ``clk`` and ``reg_clk`` must run while ``rst_n`` is low.
 - ``rst_n`` must be low for at least 20 ns (project specification, section
-  Reset). The base revision's RTL misses the specification's rules for a
+  Reset). The base and final revisions miss the specification's rules for a
   reset of one clock domain alone and for the ports at the first reset edge
-  (listed in ``tests/misses.txt``).
+  (listed in ``tests/misses.txt``). The eco1 revision meets them.
 - The block's constraints bound ``rst_n`` to its synchronisers at 1,111 ps,
   clock latency left out, with no hold check.
+
+Changes in the eco1 revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eco1 revision is the final revision with a reset fix, put into its
+signed-off layouts by a functional ECO. Ports, pins, outline, placement and
+clock tree are the final's. What the chip sees at the ports changes in three
+ways (project specification, section Reset; interface description).
+
+==================  ====================================  ====================================
+port                final revision                        eco1
+==================  ====================================  ====================================
+``asg_rdy``         keeps its value on the core's first   0 from the 4th ``clk`` edge after
+                    reset edge (5th after the fall)       the fall; first assignment still
+                                                          taken on the 6th edge after the rise
+``ras_vld``         keeps its value on the core's first   0 from the 4th edge after the fall;
+                    reset edge                            a beat held with ``ras_rdy`` low is
+                                                          withdrawn on the 3rd
+``gcN_crd``         keeps its value on the partition's    0 from the partition's first reset
+                    first reset edge (6th after the       edge
+                    fall)
+``reg_req``,        toggle handshake inside; a reset of   four-phase level handshake inside; a
+``reg_ack``         one domain alone can repeat the last  reset of one domain alone performs no
+                    access or raise ``reg_ack`` with no   access and raises no ``reg_ack``
+                    request
+==================  ====================================  ====================================
+
+The register port's change adds one rule for the system. A reset of one
+domain alone is made with the other domain's clock stopped at least one of
+its periods before ``rst_n`` falls, and started again no earlier than 20 ns
+after ``rst_n`` rises. Once ``reg_ack`` has risen, the host lowers ``reg_req``
+before ``rst_n`` falls. A request still held when the port leaves reset is
+taken as a new one, so software writes ``CTRL.en`` after the clusters have
+left reset and reads the error registers after a reset.
 
 Power and grid
 --------------
