@@ -589,26 +589,28 @@ applied by make after the cut-through patch to a copy in
 ``build/rtl/eco1``). It is not laid out again: the change goes into the
 final revision's signed-off databases as a scripted ECO, and the final's
 stages and their inputs stay as they are, so make still rebuilds release
-1.0. Each level has three steps, all in ``flow/eco_cones.mk``.
+1.0. The targets are in ``flow/eco_cones.mk``.
 
-===========================  ============================================  ============
-target (``VARIANT=eco1``)    what it does                                  tool
-===========================  ============================================  ============
-``part-synth``, ``top-synth``  ``tools/synth.tcl`` on ``build/rtl/eco1``   synthesis
-``part-eco-eq``,             that netlist against the patched RTL,         equivalence
-``top-eco-eq``               ``scan_en`` at 0                              checker
-``part-eco-cones``           ``flow/common/eco_netlist.tcl`` twice, then   router
-                             ``flow/pob_part/eco1.tcl`` on a copy of
-                             ``build/pob_part/final/final.odb``
-``part-views``,              views and the routed picture of the ECO       router,
-``part-images``              layout                                        openroad
-``top-eco-cones``            the same with ``flow/pob_top/eco1.tcl`` on    router
-                             ``build/pob_top/final/final.odb`` and the
-                             eco1 partition's views
-``part-eco-except``,         the ``[frozen]`` except list of the sign-off  tclsh
-``top-eco-except``           configuration against the run's
-                             (``ECO_EXCEPT=write`` copies it there)
-===========================  ============================================  ============
+========================================  ==================================================  ====================
+target (``VARIANT=eco1``)                 what it does                                        tool
+========================================  ==================================================  ====================
+``part-synth``                            ``tools/synth.tcl`` on ``build/rtl/eco1``           synthesis
+``part-eco-eq``                           that netlist against the patched RTL, ``scan_en``   equivalence checker
+                                          at 0
+``part-eco-cones``                        ``tools/netlist_diff.tcl``,                         equivalence checker,
+                                          ``flow/common/eco_netlist.tcl`` twice, then         router
+                                          ``flow/pob_part/eco1.tcl`` on a copy of
+                                          ``build/pob_part/final/final.odb``
+``part-views``, ``part-images``           views and the routed picture of the ECO layout      router, openroad
+``top-synth``, ``top-eco-eq``             the same for the top                                synthesis,
+                                                                                              equivalence checker
+``top-eco-cones``                         the same with ``flow/pob_top/eco1.tcl`` on          equivalence checker,
+                                          ``build/pob_top/final/final.odb`` and the eco1      router
+                                          partition's views
+``part-eco-except``, ``top-eco-except``   the ``[frozen]`` except list of the sign-off        tclsh
+                                          configuration against the run's
+                                          (``ECO_EXCEPT=write`` copies it there)
+========================================  ==================================================  ====================
 
 14.1 Changed registers
 ~~~~~~~~~~~~~~~~~~~~~~
