@@ -152,12 +152,14 @@ case      test or run                          resolution                      s
 Sign-off's mutants check draws mutants of the RTL and runs the benches on
 them. Each survivor gets a better test, or a proof that no input tells it
 from the design. The draws are those of
-``signoff run signoff/pob_top.toml --only design,bench,coverage,mutants`` and
-the same for ``pob_part`` (base revision, the check's own seed), whose
-``mutants/mutants.csv`` names each mutant. On the top the benches catch 28
-of the 30 mutants drawn over all modules and 19 of the 20 in control logic,
-besides three that the check set aside or proved equivalent itself and
-replaced; on the partition 29 of 30 and 20 of 20.
+``signoff run signoff/pob_top.toml --only lock,design,bench,coverage,mutants``
+on ``5d86656`` and of the same command for ``pob_part`` on ``025cb8c`` (base
+revision, the check's own seed, ``-j 3``), whose ``mutants/mutants.csv``
+names each mutant. The top's inputs are the same on both commits. On the top
+the benches catch 28 of the 30 mutants drawn over all modules and 19 of the
+20 in control logic, besides three that the check set aside (12 and 93) or
+proved equivalent itself (92) and replaced; on the partition 29 of 30 and 20
+of 20. The survivors are top 3, 22 and 100 and part 16.
 ``tests/mutants/mutate.py`` writes each survivor as a copy of the RTL under
 ``build/mutants/``, the change made in the unit's source, and the checks
 below take it at the partition.
@@ -166,7 +168,8 @@ below take it at the partition.
 runs with the invariant checks below, each beside the input on which it must
 fail. It takes over an hour at 4 threads, most of it the build of the top
 bench, so it is not in CI; ``MUTANT_REUSE=1`` keeps the benches already
-built. Registers start at 0 in these runs, as in sign-off's: the top's own
+built. On ``b682648`` every check ended as expected in 75 minutes, 8 of
+them the proof of part 16 and its failing variant. Registers start at 0 in these runs, as in sign-off's: the top's own
 assertions in pob_asg and pob_top are armed by ``rst`` alone and fire on a
 start of ones before the reset has acted. ``make mutant-eq`` runs the equivalence checker
 on each survivor at the partition's ports, from the reset with ``scan_en``
@@ -178,15 +181,17 @@ survivor    mutation                              answer                        
 ==========  ====================================  =================================  ===========
 top 20      pob_btab: ``at_gt[27]`` compares      ``pob_top_tb +test=oldest``        caught
             against 11 (bit 4 of a constant)
-top 3       pob_credit of ``u_part0``:            ``pob_part_tb +test=full_table``   open at the
-            ``~trunc_q & h_vld`` stuck at 1 in    kills it in the partition; at the  top: no
-            ``t_start``                           top, proof in words and the        machine
-                                                  table check                        proof
-top 22      pob_alloc of ``u_part7``: the hold    proof in words and the spare       open: no
-            value of ``fmap_q[53]`` stuck at 0    check                              machine
+top 3       pob_credit of ``u_part0``:            ``pob_part_tb                      open at the
+            ``~trunc_q & h_vld`` stuck at 1 in    +test=review,full_table``, in the  top: no
+            ``t_start``                           partition's sign-off list, kills   machine
+                                                  it in the partition; at the top,   proof
+                                                  proof in words and the table
+                                                  check
+top 22      pob_alloc of ``u_part7``: the hold    proof in words, the spare check    open: no
+            value of ``fmap_q[53]`` stuck at 0    and the lost-block check           machine
                                                                                      proof
-top 100     pob_alloc of ``u_part7``:             proof in words and the spare       open: no
-            ``ffs_tree.a[101]`` stuck at 0 in     check                              machine
+top 100     pob_alloc of ``u_part7``:             proof in words, the spare check    open: no
+            ``ffs_tree.a[101]`` stuck at 0 in     and the lost-block check           machine
             ``a[2*k] | a[2*k+1]``                                                    proof
 part 16     pob_alloc: ``ob_r[3]`` of block 109   ``make mutant-proofs``, proof of   proved
             inverted on its hold path             the miter by induction             equivalent
@@ -202,6 +207,15 @@ once a full table and a full store have been built, hundreds of cycles
 from the reset and beyond its search. The open formal tool
 (SymbiYosys, by k-induction) stands in for part 16; for the others the
 proof stays in words, beside the checks of the invariants that it rests on.
+
+No bench test can kill top 22 or 100, because no input tells them from the
+design at the partition's ports and sign-off's benches may not look inside
+the design. The miter of part 16 does not carry over to them either. There
+the registers of the two copies agree but for one bit, while these mutants
+store the same beats in other blocks than the design does. An induction
+would have to carry a map between the two copies' block numbers, which
+changes with every allocation, through the free list, the link table, the
+batch table, the drain and the four SRAMs of each copy.
 
 - ``+test=oldest``: each cluster goes idle with its partition's table pointer
   at one entry, then gets three one-beat batches A, B, C; A waits until C is
@@ -226,12 +240,14 @@ proof stays in words, beside the checks of the invariants that it rests on.
   253 beats whose EOB beat spends the last reserved credit, the store used up
   to the kept block, then the grant. On the partition's copy of the mutant
   the next batch is truncated to one beat and the run fails; on the design it
-  passes. The case runs in ``make mutant-proofs``, because the partition's
-  sign-off list already holds the twelve runs that a bench may have. At the
-  top the admission keeps each cluster at NB - 2 open batches (DR-2). A table
-  entry lives from the announcement to the drain of the batch's EOB beat,
-  inside the top's count from acceptance to the EOB beat's entry into the
-  merge, so no table fills at the top and the mutant cannot show there. The
+  passes. The partition's sign-off list runs the case after the review
+  cases, as ``+test=review,full_table``, because a bench may have twelve
+  runs; ``make mutant-proofs`` runs it alone on the design and on the
+  mutant. At the top the admission keeps each cluster at NB - 2 open
+  batches (DR-2). A table entry lives from the announcement to the drain of
+  the batch's EOB beat, inside the top's count from acceptance to the EOB
+  beat's entry into the merge, so no table fills at the top and the mutant
+  cannot show there. The
   table check asserts in every top bench run that no table holds more than NB
   - 2 open batches.
 - Top 22 and 100. Both lose one block of ``u_part7`` for good while ``cnt_q``
@@ -240,8 +256,10 @@ proof stays in words, beside the checks of the invariants that it rests on.
   the search reaches it; in top 100 block 101 never takes the search. Which
   free block is handed out does not show at the ports, because a block is an
   SRAM address that is read where it was written. The mutant therefore
-  differs only if an allocation finds the free list empty, which needs an
-  allocation with ``free_cnt`` at 1. The design never makes one: outside
+  differs only if an allocation finds its ``nf`` empty. That needs an
+  allocation with ``free_cnt`` at 1, or at 2 in the cycle after a release at
+  1, because the mutant refills ``nf`` one cycle after a release into an
+  empty list. The design never makes the first: outside
   truncation every outstanding credit and staged beat has a free block behind
   it and one is kept (project specification, Credit accounting in a
   partition), and the EOB beat of a truncated batch lands in its tail block
@@ -249,8 +267,12 @@ proof stays in words, beside the checks of the invariants that it rests on.
   kept block is never handed out. A block freed while ``free_cnt`` is 1 is in
   ``nf`` two cycles later, before any credit that it backs returns as a beat.
   The spare check asserts ``free_cnt >= 2`` at every allocation in every
-  bench run of both levels. A mutant that loses two blocks (partition draw
-  99) was caught by ``+test=workload``. The final revision's cut-through may
+  bench run of both levels. The lost-block check covers the second case as
+  well: a copy of the mutants' free list that keeps counts alone follows
+  the design's allocations and releases, and must hold a block in ``nf`` at
+  every allocation. A mutant that loses two blocks (partition draw 99) was
+  caught by ``+test=workload``, and the lost-block check with two blocks lost
+  fails on the same run. The final revision's cut-through may
   use the kept block, which would make these mutants visible there.
 - Part 16. The miter ``tests/mutants/part16_miter.sv`` holds pob_alloc and
   pob_drain of the design beside the mutant's pob_alloc with the same
@@ -283,6 +305,10 @@ spare check   ``free_cnt >= 2`` at every allocation, in   ``pob_part_tb +test=re
 table check   at most NB - 2 open batches in each         ``pob_part_tb +test=limits`` with
               partition's table, in every top run         the check bound into the partition
                                                           alone, whose table may fill
+lost-block    a block in ``nf`` at every allocation, in   ``pob_part_tb +test=workload`` with
+check         a count-only copy of the free list that     two blocks lost (``POB_LOST_TWO``)
+              lacks one block, beside every pob_alloc,
+              in every run of both benches
 ============  ==========================================  ===================================
 
 4. Cut-through (final revision)

@@ -112,7 +112,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`); the base RTL is frozen |
-| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; top 22 and 100 rest on a proof in words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 | SRAM power | sign-off counts 20.3 mW for the four SRAMs of a partition: the locked limits add 2.5 mW to each SRAM on top of its Liberty view's 2.58 mW on the workload, where the specification's power section takes 2.5 mW in all; power is therefore about 10 mW a partition above the estimate, and the IR drop above it with it (the partitions' whole runs of the State table, `power/instances.tsv`) |
 
 ## Building
