@@ -114,7 +114,7 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen, and the eco1 revision, which fixes them, still needs its layout ECO on the final's signed-off layouts |
-| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by `+test=full_table`, which is not in sign-off's run list; top 22 and 100 rest on a proof in words and the invariant checks; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; top 22 and 100 rest on a proof in words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 
 ## Building
 
