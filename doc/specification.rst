@@ -352,7 +352,9 @@ blocks hold at least 2R beats, not 4R. A cluster that never interleaves fills
 - pob_merge registers the eight drain buses, selects the owner's one-hot by
   AND-OR, and feeds an output skid buffer and the ``ras_*`` registers.
   ``ras_*`` follow valid/ready: a beat moves when ``ras_vld`` and ``ras_rdy``
-  are both 1, and ``ras_*`` hold while ``ras_vld`` is 1 and ``ras_rdy`` 0.
+  are both 1, and ``ras_*`` hold while ``ras_vld`` is 1 and ``ras_rdy`` 0,
+  except from the 3rd ``clk`` edge after ``rst_n`` falls, on which a reset
+  clears ``ras_vld`` (section Reset).
 - The merge's skid buffer is deep enough for the ``drn_stop`` round trip; a
   bench assertion shows that it never overflows.
 - Latency from a head advance (E0) to ``ras_vld`` of that batch's first beat
@@ -373,6 +375,9 @@ Four-phase handshake on ``reg_clk``:
    For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
 3. The host lowers ``reg_req``; the block then lowers ``reg_ack``.
 4. The host starts no request while ``reg_ack`` is 1.
+
+The host keeps to these steps across a reset too, and once ``reg_ack`` has
+risen it lowers ``reg_req`` before ``rst_n`` falls (section Reset).
 
 Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
 The request fields are held in ``reg_clk`` registers and read in ``clk`` only
@@ -452,74 +457,128 @@ partitions (clk)    6th after it falls           5th after it rises
 pob_regs (reg_clk)  3rd after it falls           2nd after it rises
 ==================  ===========================  ====================
 
+A synchroniser flop that samples ``rst_n`` as it changes can take the change
+one edge later, and every edge count in this section is then one higher. The
+bounds in time stay, because only an edge that comes as ``rst_n`` changes can
+be lost, so the kth counted edge still comes at most k periods after the
+change.
+
 This section states the eco1 revision. The base and final revisions keep
 the behaviour noted at the end of each rule, and miss the rule where it says
 so (``tests/misses.txt``, ``reset_faults``).
 
 A reset clears every flop that has a reset and opens every clock gate. In
 ``clk`` it clears the core's registers (``CTRL``, ``CFG_RSV``, counters and
-errors), every partition and the register port's acknowledge level
-``req_seen``. In ``reg_clk`` it clears the request level ``busy``,
-``reg_ack`` and ``reg_rdata``. The store, the link table and the request
-fields are not cleared and are written before they are read. The four
-synchroniser flops of the register port have no reset, so that each keeps
-following the other domain while its own domain is in reset.
+errors), every partition, and the register port's acknowledge level
+``req_seen`` and read-data register ``rd_hold``. ``rd_hold`` is loaded at
+every access, and the ``reg_clk`` side copies it into ``reg_rdata`` only on
+the acknowledge of that access. In ``reg_clk`` the reset clears the request
+level ``busy``, ``reg_ack`` and ``reg_rdata``. The store, the link table and
+the request fields are not cleared and are written before they are read. The
+reset opens the request fields' clock gate, so they load from the port on
+every ``reg_clk`` reset edge. The four synchroniser flops of the register
+port have no reset, so that each keeps following the other domain while its
+own domain is in reset.
 
 Ports. While the logic behind a port is in reset, the port accepts nothing:
 ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` are 0 at every reset edge of the
 logic that drives them, and a request on the register port is not taken.
-``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, two edges
-ahead of the top's core reset, so they are 0 from the 4th ``clk`` edge after
-``rst_n`` falls. ``gcN_crd`` is also cleared while the partition's ``rst_n``
-input is low, one edge ahead of its retimed reset. A beat that reaches a
-partition on one of its reset edges is ignored and not counted. After the
-reset, ``asg_rdy`` rises so that the first assignment is taken on the 6th
-``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th edge on,
-and a request held on the register port is taken on the 3rd ``reg_clk``
-edge. The base and final revisions miss the rule at the first reset edge,
-where ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value loaded on
-the edge before it (``pob_top_tb +test=reset_ports``).
+``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, on the 3rd
+``clk`` edge after ``rst_n`` falls, two edges ahead of the top's core reset,
+so they are 0 from the 4th edge. ``ras_vld`` is cleared on that edge whatever
+``ras_rdy`` is, and a stalled beat is withdrawn without a transfer.
+``gcN_crd`` is also
+cleared while the partition's ``rst_n`` input is low, one edge ahead of its
+retimed reset. The three registers (``asg_rdy``, ``ras_vld`` and the
+partition's ``crd_q``) are clocked by ``clk`` itself, behind no clock gate,
+so the early clear acts on them before the core's reset opens the gates. The
+partition's input register samples ``gcN_vld`` one edge before the
+partition's logic acts on the beat. A beat that reaches a partition on the
+5th edge after ``rst_n`` falls, or on a later edge up to the 4th after it
+rises, is therefore ignored and not counted, and a beat is taken from the 5th
+edge after ``rst_n`` rises on. ``asg_rdy`` rises so that the first assignment
+is taken on the 6th ``clk`` edge after ``rst_n`` rises. The base and final
+revisions miss the rule at the first reset edge, where ``asg_rdy``,
+``ras_vld`` and ``gcN_crd`` still show the value loaded on the edge before it
+(``pob_top_tb +test=reset_ports``).
 
 Register access across a reset of both domains. The host holds ``reg_req``
-until ``reg_ack`` rises. If ``reg_ack`` rises before ``rst_n`` rises, the
-access took place before the reset, and the core's reset then clears what it
-wrote. Otherwise the block takes the held request again after the reset, the
-access takes effect once the core has left reset, and ``reg_ack`` rises
-after the reset. A write may so be performed twice, which leaves the same
-value in every register. This rule holds in every revision.
+and the request fields until ``reg_ack`` rises (section Register port), and
+once ``reg_ack`` has risen it lowers ``reg_req`` before ``rst_n`` falls. If
+``reg_ack`` rises before the reset, the access took place before it, and the
+core's reset then clears what it wrote. The reset clears ``reg_ack``, even
+while ``reg_req`` is still 1. A request that is still held when the register
+port leaves reset is taken as a new one on the 3rd ``reg_clk`` edge after
+``rst_n`` rises. The access takes effect once the core has left reset, and
+``reg_ack`` rises after the reset. This holds for a request whose ``reg_ack``
+had not risen. It holds as well for one whose ``reg_ack`` had risen but whose
+``reg_req`` was still 1, and that access is made and acknowledged twice. This
+rule holds in every revision.
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
-alone only while the other domain's clock is stopped. That clock stops
-before ``rst_n`` falls and runs again no earlier than ``rst_n`` rises. A
-reset of the core alone clears the core's registers and leaves the register
-port's ``reg_clk`` side as it was. A reset of the register domain alone
-leaves every core register as it was. Neither reset performs an access or
-raises ``reg_ack`` by itself, and a request that the host still holds is
-served after the reset. By the phase of the transfer at which the reset
-comes:
+alone only while the other domain's clock is stopped. The last rising edge of
+the stopped clock comes at least one of its periods before ``rst_n`` falls
+(5 ns for ``reg_clk``, 1.111 ns for ``clk``), and its next rising edge no
+earlier than 20 ns after ``rst_n`` rises. The stopped domain's synchronisers
+then never sample ``rst_n`` as it changes, and the domain that was reset
+finishes its side of the handshake before the other runs again. After a core
+reset the core makes a held access at most 5.6 ns after ``rst_n`` rises (5
+``clk`` periods), and after a register reset the port takes a held request at
+most 15 ns after it (3 ``reg_clk`` periods). A reset of the core alone clears
+the core's registers and leaves the register port's ``reg_clk`` side as it
+was. A reset of the register domain alone leaves every core register as it
+was. Neither reset performs an access or raises ``reg_ack`` by itself, and a
+request that the host still holds is served after the reset. By the phase of
+the transfer at which the reset comes:
 
 ==============================  ===============================  ===============================
 phase                           core reset alone                 register reset alone
 ==============================  ===============================  ===============================
-``busy`` 1, no access yet       the access is made once after    the request starts again after
-                                the reset                        the reset, and the access is
-                                                                 made once or twice
+``busy`` 1, no access yet       not reached, because the core    the port takes the held request
+                                makes the access before its      again on the 3rd ``reg_clk``
+                                first reset edge                 edge after ``rst_n`` rises,
+                                                                 before ``clk`` runs again, and
+                                                                 the access is made once
 access made, ``reg_ack`` not    the reset clears what the        the access stands, and is made
-yet risen                       access wrote, and the access is  again once the core has dropped
-                                made again after the reset       its acknowledge
-``reg_ack`` 1                   the access took place before     ``reg_ack`` falls, and a
-                                the reset and is cleared by it   request still held is made again
+yet risen                       access wrote, and the access is  again once ``clk`` runs and the
+                                made again after the reset,      core has dropped its
+                                before ``reg_clk`` runs again,   acknowledge
+                                so that ``reg_ack`` returns its
+                                read data
+``reg_ack`` 1                   the access took place before     ``reg_ack`` is cleared, and a
+                                the reset and is cleared by it   request still held when the
+                                                                 port leaves reset is made again
+                                                                 and acknowledged a second time
 ``reg_ack`` fallen, the         nothing                          nothing
 acknowledge not yet fallen
 ==============================  ===============================  ===============================
 
 In each case ``reg_ack`` rises once, after the reset, for a request that the
-host holds across it. A new request waits until the acknowledge of the last
-one has fallen in ``reg_clk``. The base and final revisions miss both rules:
-their request and acknowledge toggles are reset on one side only, so after an
-odd number of accesses the core repeats the last access (for example the
-write of ``CTRL.en``) or ``reg_ack`` rises with ``reg_req`` low
-(``pob_top_tb +test=reset_core`` and ``+test=reset_reg``).
+host holds across it and whose ``reg_ack`` had not risen before it. A new
+request waits until the acknowledge of the last one has fallen in
+``reg_clk``. A host that drops its request during a reset of the register
+domain alone breaks the rule of section Register port. If the request had
+reached the core's synchroniser and was not yet made, the core makes an
+access once ``clk`` runs again, with the fields that the port holds at that
+time. Without a new request these are the fields loaded on the port's last
+reset edge, and no ``reg_ack`` follows. A new request taken after the reset
+loads its own fields before ``clk`` runs, and that access serves it. The
+base and final revisions miss both rules: their request and acknowledge
+toggles are reset on one side only, so after an odd number of accesses the
+core repeats the last access (for example the write of ``CTRL.en``) or
+``reg_ack`` rises with ``reg_req`` low (``pob_top_tb +test=reset_core`` and
+``+test=reset_reg``).
+
+Writes held across a reset. A request that the host holds across a reset is
+made after it, and it is made twice when the core had made it before the
+reset as well. Most registers are then left as one write leaves them, with
+two exceptions. A write of 1 to ``CTRL.en`` held across a reset of the core
+sets it again once the core has left reset, whether or not the clusters have
+left theirs. A write of 1 to a bit of ``ERR_TOP`` or ``ERR_PART`` that is
+made twice clears an event logged between the two writes. Software that
+resets the block therefore writes ``CTRL.en`` after the clusters have left
+reset (section The link), and reads the error registers after a reset
+instead of relying on a clear written across it.
 
 Minimum lengths. ``rst_n`` must be low for at least 20 ns (4 ``reg_clk``
 periods, 18 ``clk`` periods). The bound comes from the register port. The
@@ -869,8 +928,12 @@ synchronised acknowledge (``ack_s2``) is 1, then drops it, loads
 ``reg_rdata`` and raises ``reg_ack``. The clk side makes the access once, in
 the cycle in which the synchronised request (``req_s2``) is 1 and its
 acknowledge ``req_seen`` still 0, and ``req_seen`` then follows ``req_s2``.
-The reg_clk side starts a new request only while ``ack_s2`` is 0. Section
-Reset gives what each domain's reset does to the handshake.
+The reg_clk side takes a request on an edge at which ``reg_req`` is 1 and
+``busy``, ``reg_ack`` and ``ack_s2`` are all 0. A new request therefore waits
+until the acknowledge of the last one has fallen in reg_clk, and a host that
+keeps ``reg_req`` high after ``reg_ack`` has risen starts nothing, because
+``reg_ack`` stays 1 until ``reg_req`` falls. Section Reset gives what each
+domain's reset does to the handshake.
 
 pob_pipe
 ~~~~~~~~
@@ -1230,9 +1293,10 @@ state  what happens
 IDLE   waits for the drain-head entry to be valid, then takes its seq
        (``b_seq``), head block (into ``pf``), tail block (``b_tb``) and
        ``cmp`` (``b_cmp``). With ``has`` at 1 it goes to P1. With
-       ``has`` at 0 it goes to ARM with an empty cursor (``cb`` 0), or,
-       when W1 writes the batch's first beat in that cycle, with the
-       cursor on that beat (``cb`` 1, ``rv`` 1, address from W1)
+       ``has`` at 0 it goes to ARM with an empty cursor (``cb`` 0,
+       ``rv`` 0), or, when W1 writes the batch's first beat in that
+       cycle, with the cursor on that beat (``cb`` 1, ``rv`` 1, address
+       from W1). Either way ``a_j`` is 0
 P1     ``cur`` takes the head block's link entry, merged with W1's write
        to that block; the cursor is on the block's first beat (``rv``
        1, address from the entry), and ``pf`` takes the entry's next
@@ -1518,9 +1582,13 @@ Reset in mid-stream
 
 A core reset clears the drain state as in the base revision. The new
 registers that have a reset are the second release's valid bit and the
-bypass qualifier of the read in flight. The cursor, the copies, ``b_tb``,
+bypass qualifier of the read in flight. The cursor (``cb``, ``rv``,
+``a_blk``, ``a_j``, ``rd_bank`` and ``rd_row``), the copies, ``b_tb``,
 ``b_cmp`` and ``byp_q`` have none, because the drain writes them in IDLE, in
-P1 or in a bypass before it reads them.
+P1 or in a bypass before it reads them. IDLE writes the cursor, ``cur``,
+``pf``, ``b_tb`` and ``b_cmp`` in every cycle, so the drain leaves reset with
+an empty cursor (``cb`` 0, ``rv`` 0) whatever the cursor held when the reset
+came.
 
 A reset in mid-stream can cut a batch whose first beats have left on
 ``ras_*`` while its cluster was still writing it. No EOB beat follows for
