@@ -19,9 +19,11 @@ Ports
 =====================  ==========================================================  ======================
 port                   what is seen                                                checked by
 =====================  ==========================================================  ======================
-``gcN_vld/data/sb``    One beat a cycle at most. A beat is taken from the 5th      workload, errors,
-                       edge after ``rst_n`` rises; a beat sent without a credit    reset_first
-                       of its class, or with a seq that is not open, is dropped
+``gcN_vld/data/sb``    One beat a cycle at most. A beat sent from the 5th edge     workload, errors,
+                       after ``rst_n`` falls up to the 4th edge after it rises     reset_first (the
+                       is ignored and not counted, and one is taken from the 5th   rise)
+                       edge after the rise on. A beat sent without a credit of
+                       its class, or with a seq that is not open, is dropped
                        and counted (``ERR_PART.drop``, ``DISCARDS``).
 ``gcN_crd[1:0]``       One-cycle pulses, each worth one beat; both may pulse in    all runs (credit
                        one cycle. None while ``CTRL.en`` is 0. At most 16          counts), review,
@@ -36,21 +38,32 @@ port                   what is seen                                             
                        falls (base and final: from the 6th). The first
                        assignment after a reset is taken on the 6th edge after
                        ``rst_n`` rises.
-``ras_vld/data/sb``    Batches in assignment order, each whole and ending in its   every run
-                       EOB beat, or truncated (its first beats, then its EOB
-                       beat). ``ras_*`` hold while ``ras_vld`` is 1 and
+``ras_vld/data/sb``    Batches in assignment order, each whole and ending in its   every run,
+                       EOB beat, or truncated (its first beats, then its EOB       reset_ports (the
+                       beat). ``ras_*`` hold while ``ras_vld`` is 1 and            reset edges)
                        ``ras_rdy`` 0. At 230 Gb/s or more while the owning
                        partition holds data; at most 8 cycles from one batch's
-                       EOB beat to the next stored batch's first beat.
-                       ``ras_vld`` is 0 from the 4th edge after ``rst_n`` falls
-                       (base and final: from the 6th).
+                       EOB beat to the next stored batch's first beat. A reset
+                       clears ``ras_vld`` on the 3rd edge after ``rst_n``
+                       falls whatever ``ras_rdy`` is, so the hold ends there,
+                       and ``ras_vld`` is 0 from the 4th edge (base and final:
+                       from the 6th).
 ``ras_rdy``            May change in any cycle.                                    stalls
 ``reg_req`` and the    Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
-request fields         until ``reg_ack`` rises, and no request starts while        reset_min
-                       ``reg_ack`` is 1.
+request fields         until ``reg_ack`` rises, and no request starts while        reset_min; the
+                       ``reg_ack`` is 1. A request held high after ``reg_ack``     second take is
+                       has risen starts nothing, because ``reg_ack`` stays 1       not checked
+                       until ``reg_req`` falls. Once ``reg_ack`` has risen, the
+                       host lowers ``reg_req`` before ``rst_n`` falls. A request
+                       still held when the port leaves a reset counts as a new
+                       one, and the access is made again after the reset with
+                       a second ``reg_ack``.
 ``reg_ack``            Rises once for each request, falls after ``reg_req``        every run (host
                        falls. Never rises with ``reg_req`` low (base and final:    monitor), reset_reg
-                       it can after a reset of ``reg_clk``'s domain alone).
+                       it can after a reset of ``reg_clk``'s domain alone). A
+                       reset of ``reg_clk``'s domain clears it from the 3rd
+                       ``reg_clk`` edge after ``rst_n`` falls, even while
+                       ``reg_req`` is 1.
 ``reg_rdata``          Valid and stable while ``reg_ack`` is 1 after a read.       regs
 ``scan_en/in/out``     ``scan_en`` is 0 in functional mode; ``scan_out`` is 0 in   four-state run
                        the RTL.
@@ -108,16 +121,32 @@ An assignment that repeats a seq, or       Sets ``ERR_TOP.seq_gap``; the expecte
 skips one                                  ``asg_seq + 1``; the batch is kept and delivered
                                            in assignment order. A wrap from 16383 to 0 is no
                                            gap.
-A register access during reset             If ``reg_ack`` rises before ``rst_n`` rises, the      reset_first,
-                                           access happened before the reset, and a core reset    reset_min
-                                           clears what it wrote. Otherwise the held request is
-                                           taken again after the reset and takes effect then.
-A reset of one domain alone                Leaves the other domain as it was and performs no     reset_core,
-                                           access by itself. A request that the host holds       reset_reg
-                                           across it is served after it, and a write may then
-                                           be performed twice. An access acknowledged before a
-                                           core reset is cleared by it. The base and final
-                                           revisions repeat the last access or raise
-                                           ``reg_ack`` with no request (project specification,
-                                           section Reset).
+A register access during reset             If ``reg_ack`` rises before the reset, the access     reset_first,
+                                           happened before it, and a core reset clears what it   reset_min; the
+                                           wrote. A request still held when the register port    second
+                                           leaves reset is taken again as a new one, takes       acknowledge is
+                                           effect after the reset and has its ``reg_ack`` after  not checked
+                                           it. A request whose ``reg_ack`` rose before the
+                                           reset is so made and acknowledged twice, unless the
+                                           host lowered ``reg_req`` before ``rst_n`` fell.
+A write held across a reset                Made after the reset, and twice if the core had       reset_min,
+                                           made it before the reset as well. Most registers      reset_core,
+                                           keep the value of one write. A write of 1 to          reset_reg
+                                           ``CTRL.en`` sets it again once the core has left      (``CFG_RSV``);
+                                           reset, whether or not the clusters have, so software  ``CTRL`` and the
+                                           writes ``CTRL.en`` after the clusters have left       W1C registers
+                                           reset. A repeated write of 1 to ``ERR_TOP`` or        not checked
+                                           ``ERR_PART`` clears an event logged between the two
+                                           writes, so software reads the error registers after
+                                           a reset.
+A reset of one domain alone                Takes place while the other domain's clock is         reset_core,
+                                           stopped, its last edge at least one of its periods    reset_reg (their
+                                           before ``rst_n`` falls and its next no earlier than   clocks stop
+                                           20 ns after ``rst_n`` rises. Leaves the other domain  shorter than
+                                           as it was and performs no access by itself. A         the rule)
+                                           request that the host holds across it is served
+                                           after it. An access acknowledged before a core reset
+                                           is cleared by it. The base and final revisions
+                                           repeat the last access or raise ``reg_ack`` with no
+                                           request (project specification, section Reset).
 =========================================  ====================================================  ==============
