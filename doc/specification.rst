@@ -487,17 +487,16 @@ logic that drives them, and a request on the register port is not taken.
 ``clk`` edge after ``rst_n`` falls, two edges ahead of the top's core reset,
 so they are 0 from the 4th edge. ``ras_vld`` is cleared on that edge whatever
 ``ras_rdy`` is, and a stalled beat is withdrawn without a transfer.
-``gcN_crd`` is also
-cleared while the partition's ``rst_n`` input is low, one edge ahead of its
-retimed reset. The three registers (``asg_rdy``, ``ras_vld`` and the
-partition's ``crd_q``) are clocked by ``clk`` itself, behind no clock gate,
-so the early clear acts on them before the core's reset opens the gates. The
-partition's input register samples ``gcN_vld`` one edge before the
-partition's logic acts on the beat. A beat that reaches a partition on the
-5th edge after ``rst_n`` falls, or on a later edge up to the 4th after it
-rises, is therefore ignored and not counted, and a beat is taken from the 5th
-edge after ``rst_n`` rises on. ``asg_rdy`` rises so that the first assignment
-is taken on the 6th ``clk`` edge after ``rst_n`` rises. The base and final
+``gcN_crd`` is also cleared while the partition's ``rst_n`` input is low, one
+edge ahead of its retimed reset. The three registers (``asg_rdy``, ``ras_vld``
+and the partition's ``crd_q``) are clocked by ``clk`` itself, behind no clock
+gate, so the early clear acts on them before the core's reset opens the gates.
+The partition's input register samples ``gcN_vld`` one edge before the
+partition's logic acts on the beat. A beat that reaches a partition on the 5th
+edge after ``rst_n`` falls, or on a later edge up to the 4th after it rises,
+is therefore ignored and not counted, and a beat is taken from the 5th edge
+after ``rst_n`` rises on. ``asg_rdy`` rises so that the first assignment is
+taken on the 6th ``clk`` edge after ``rst_n`` rises. The base and final
 revisions miss the rule at the first reset edge, where ``asg_rdy``,
 ``ras_vld`` and ``gcN_crd`` still show the value loaded on the edge before it
 (``pob_top_tb +test=reset_ports``).
