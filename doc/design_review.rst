@@ -493,3 +493,128 @@ check taken out for this, in a copy outside the tree. ct_stream and
 ct_back_to_back then fail on a late first beat, ct_bypass on the first beat
 of the table (cycle 242, expected 229), ct_long and ct_reserve on a truncated
 head, and ct_reset because the head was sent whole before it left.
+
+5. Reset fix (revision eco1)
+----------------------------
+
+The reset fix of revision eco1 (project specification, section Reset) was
+reviewed from the changed specification alone, by a reviewer who had no part
+in the change. The review worked each domain's reset alone at each phase of a
+register transfer, the first and last reset edge at ``asg_rdy``, ``ras_vld``
+and every ``gcN_crd`` with a transfer offered, a reset in mid cut-through
+stream, ``rst_n`` at the minimum length and one cycle less, and power-up.
+The cases that showed no fault were the edge table, the port edges, the
+minimum length (18.9 ns needed, 20 ns given) and power-up. Each finding below
+is fixed in the specification and the interface, and none changes the RTL. A
+row whose case no run reaches is open.
+
+======  ===============================  ========  =============================  ========================================  ========
+id      failing case                     severity  fix                            test or run                               state
+======  ===============================  ========  =============================  ========================================  ========
+ER-1    A core reset alone freezes       medium    specification: the stopped     ``make reset-faults REV=eco1``,           passes
+        ``reg_clk`` with ``busy`` and              clock's last edge comes at     ``pob_top_tb +test=reset_core``. Its 48
+        ``ack_s2`` at 1. Run again soon            least one period before        core resets stepped through a write
+        after the rise, ``reg_clk``                ``rst_n`` falls, and its next  freeze ``reg_clk`` with the access made
+        drops ``busy`` before the core             no earlier than 20 ns after    or with ``reg_ack`` at 1, five of them
+        repeats the write, which is                ``rst_n`` rises. ``rd_hold``   with ``busy`` and ``ack_s2`` at 1, and
+        lost although ``reg_ack`` rises            is listed. None in the RTL     the write holds after the reset. Its
+        after the reset. ``rd_hold`` is                                           clock stops are shorter than the rule
+        not listed                                                                (below), and no read crosses a core
+                                                                                  reset
+ER-2    A register reset alone while     medium    specification: the clock rule  No test covers it, because dropping a     open
+        the core has seen a request                of ER-1, under which a held    request breaks a rule of the host, which
+        that the host then drops. The              request is taken again before  the bench's host keeps.
+        core makes the access with the             ``clk`` runs. The outcome of   ``pob_top_tb +test=reset_reg`` holds its
+        fields loaded in reset, and no             a dropped request is stated.   request through eight resets in this
+        ``reg_ack`` follows. A new                 None in the RTL                phase, but runs ``clk`` again 10 to 15.6
+        request right after the reset                                             ns after the rise, earlier than the
+        races that access for the                                                 clock-stop rule
+        fields
+ER-3    A reset of the register domain   medium    specification: once            No test covers it, because it is a rule   open
+        with ``reg_ack`` at 1 and                  ``reg_ack`` has risen, the     of the host. The bench's host lowers
+        ``reg_req`` not yet lowered                host lowers ``reg_req``        ``reg_req`` half a ``reg_clk`` cycle
+        clears ``reg_ack``. The request            before ``rst_n`` falls, or     after it sees ``reg_ack``. In ten resets
+        still held after the reset is              the access counts as a new     of ``reset_min`` and ``reset_reg`` the
+        taken again, with a second                 request, made again with a     reset clears ``reg_ack`` with
+        access and a second ``reg_ack``            second ``reg_ack`` (section    ``reg_req`` at 1, and ``reg_req`` is low
+                                                   Reset, interface's register    before the port leaves reset
+                                                   port rows). None in the RTL
+ER-4    A write of ``CTRL.en`` held      medium    specification: the repeat is   No test covers it, because it is a rule   open
+        across a reset of the core is              stated, and software writes    of the software. Every run writes
+        made again after it and sets               ``CTRL.en`` after the          ``CTRL.en`` after a reset has ended, and
+        ``CTRL.en`` while a cluster may            clusters have left reset       the writes held across a reset are to
+        still be in reset. That                    (section Reset, interface).    ``CFG_RSV``
+        cluster's credits are lost, and            None in the RTL
+        its oldest batch never drains
+ER-5    A write of 1 to ``ERR_TOP`` or   medium    specification: stated as the   No test covers it, because it is a rule   open
+        ``ERR_PART`` held across a                 exception to a repeated        of the software. No run writes an error
+        reset is made twice and clears             write, and software reads the  register across a reset
+        an event logged between the two            error registers after a reset
+        writes                                     (section Reset, interface).
+                                                   None in the RTL
+ER-6    Edge counts after the reset. A   low       specification: a beat is       ``make reset-tests REV=eco1``,            passes
+        beat on the 5th edge after the             taken from the 5th edge, as    ``pob_top_tb +test=reset_first``: the
+        rise is taken, yet that edge is            in the RTL, because the        first assignment on the 6th edge after
+        a partition reset edge. The 3rd            partition's input register     the rise, and a beat on the 5th edge
+        ``reg_clk`` edge holds only                samples ``gcN_vld`` one edge   counted, one on the 4th not. The held
+        while the core's acknowledge is            ahead of its logic, so beats   requests of ``reset_first`` and
+        0. A late synchroniser adds one            from the 5th edge after the    ``reset_min`` are taken on the 3rd
+        edge to each count                         fall to the 4th after the      ``reg_clk`` edge, which the bench does
+                                                   rise are ignored. The 3rd      not check. No run reaches a late
+                                                   ``reg_clk`` edge is given for  synchroniser
+                                                   a reset of both domains, and
+                                                   for one domain by phase. Each
+                                                   count may be one higher. None
+                                                   in the RTL
+ER-7    A host that keeps ``reg_req``    low       specification: the take        No test covers it. The bench's host       open
+        high for cycles after                      condition as in the RTL,       lowers ``reg_req`` half a ``reg_clk``
+        ``reg_ack``. Under the text's              ``reg_req`` at 1 with          cycle after it sees ``reg_ack``, and no
+        condition (``ack_s2`` at 0) the            ``busy``, ``reg_ack`` and      run keeps it high longer
+        port would take the request                ``ack_s2`` at 0 (section
+        again                                      pob_regs). None in the RTL
+ER-8    IDLE's empty cursor does not     low       specification: IDLE writes     ``pob_part_tb +test=reset +rev=eco1``:    passes
+        name ``rv``. A stale ``rv`` of             ``rv`` (0 for an empty         two of its three resets while draining
+        1 after a reset in mid-stream              cursor) and ``a_j`` with the   come with ``rv`` at 1, and the next
+        would send an old beat as the              cursor (sections Start of the  batch starts with no block. A copy of
+        first beat of the next batch               head batch, Reset in           the drain whose IDLE keeps ``rv`` at 1
+                                                   mid-stream). None in the RTL   fails it, with a stale beat as the first
+                                                                                  of the next batch. The ``ct_reset`` runs
+                                                                                  reset with ``rv`` at 0
+ER-9    If the banks of ``asg_rdy`` and  low       specification: ``asg_rdy``,    ``make reset-faults REV=eco1``,           passes
+        ``ras_vld`` were gated, their              ``ras_vld`` and ``crd_q`` are  ``pob_top_tb +test=reset_ports``: the
+        gates would be closed on the               clocked by ``clk`` itself,     three ports are 0 on every reset edge of
+        3rd and 4th edges after the                behind no clock gate (section  six resets in mid-traffic, three of them
+        fall, the early clear would not            Reset). None in the RTL        with ``ras_vld`` at 1 on the 3rd edge
+        act, and a stalled beat would                                             after the fall. ``ras_rdy`` is 1 there,
+        move on the core's first reset                                            so the stalled case is not reached
+        edge
+ER-10   The ``ras_*`` hold rule has no   low       specification and interface:   No test covers it. ``ras_rdy`` is 1 in    open
+        reset exception, yet the early             the hold ends on the 3rd       every reset of the top bench's runs, and
+        clear withdraws a stalled beat             ``clk`` edge after ``rst_n``   the bench's hold check is off while
+        on the 3rd edge after the fall             falls. None in the RTL         ``rst_n`` is low
+======  ===============================  ========  =============================  ========================================  ========
+
+The runs used the RTL and testbenches of commit ``8473bb7``, with the eco1 RTL
+from ``make rtl-eco1``, which these fixes leave as it is.
+``make reset-tests REV=eco1`` and ``make reset-faults REV=eco1`` ran the five
+reset runs of the top testbench in Verilator and in the simulator, with
+``reset_min`` also from three random start states, and
+``pob_part_tb +test=reset +rev=eco1`` ran in the simulator. Every run passed.
+What each run reaches was read from the bench and seen with a monitor of the
+register port's and the drain's registers, added to the simulator's run and
+not kept. The copy of the drain for ER-8 was also made outside the tree and is
+not kept.
+
+The bench's resets of one domain alone do not keep the clock-stop rule.
+``reset_core`` holds ``reg_clk`` low from its next falling edge and drops
+``rst_n`` on the next falling ``clk`` edge, so the last rising ``reg_clk``
+edge comes 2.5 to 6.1 ns before ``rst_n`` falls, where the rule asks for at
+least 5 ns. It runs ``reg_clk`` again 21.1 to 24.7 ns after ``rst_n`` rises,
+which keeps the rule. ``reset_reg`` holds ``clk`` low from its next falling
+edge and drops ``rst_n`` 0.3 ns later, so in its stepped resets the last
+rising ``clk`` edge comes 0.86 to 1.41 ns before the fall, where the rule asks
+for at least 1.111 ns. It runs ``clk`` again on the 3rd ``reg_clk`` edge after
+the rise, 10 to 15.6 ns after it, where the rule asks for at least 20 ns.
+Every outcome held in these runs, although the last edge of the stopped clock
+comes closer to the fall than the rule allows, and ``reset_reg`` also runs
+``clk`` again sooner.
