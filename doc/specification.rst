@@ -483,27 +483,14 @@ own domain is in reset.
 Ports. While the logic behind a port is in reset, the port accepts nothing:
 ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` are 0 at every reset edge of the
 logic that drives them, and a request on the register port is not taken.
-<<<<<<< HEAD
-``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, two edges
-ahead of the top's core reset, so they are 0 from the 4th ``clk`` edge after
-``rst_n`` falls. ``gcN_crd`` is also cleared while the partition's ``rst_n``
-input is low, one edge ahead of its retimed reset. That input so reaches
-``crd_q`` through one gate besides the retiming flop, and the path must fit
-the 250 ps that the input budget leaves inside the partition. A beat that
-reaches a partition on one of its reset edges is ignored and not counted.
-After the reset, ``asg_rdy`` rises so that the first assignment is taken on
-the 6th ``clk`` edge after ``rst_n`` rises, a beat is taken from the 5th
-edge on, and a request held on the register port is taken on the 3rd
-``reg_clk`` edge. The base and final revisions miss the rule at the first reset edge,
-where ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` still show the value loaded on
-the edge before it (``pob_top_tb +test=reset_ports``).
-=======
 ``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, on the 3rd
 ``clk`` edge after ``rst_n`` falls, two edges ahead of the top's core reset,
 so they are 0 from the 4th edge. ``ras_vld`` is cleared on that edge whatever
 ``ras_rdy`` is, and a stalled beat is withdrawn without a transfer.
 ``gcN_crd`` is also cleared while the partition's ``rst_n`` input is low, one
-edge ahead of its retimed reset. The three registers (``asg_rdy``, ``ras_vld``
+edge ahead of its retimed reset. That input so reaches ``crd_q`` through one
+gate besides the retiming flop, and the path must fit the 250 ps that the
+input budget leaves inside the partition. The three registers (``asg_rdy``, ``ras_vld``
 and the partition's ``crd_q``) are clocked by ``clk`` itself, behind no clock
 gate, so the early clear acts on them before the core's reset opens the gates.
 The partition's input register samples ``gcN_vld`` one edge before the
@@ -515,7 +502,6 @@ taken on the 6th ``clk`` edge after ``rst_n`` rises. The base and final
 revisions miss the rule at the first reset edge, where ``asg_rdy``,
 ``ras_vld`` and ``gcN_crd`` still show the value loaded on the edge before it
 (``pob_top_tb +test=reset_ports``).
->>>>>>> rev
 
 Register access across a reset of both domains. The host holds ``reg_req``
 and the request fields until ``reg_ack`` rises (section Register port), and
@@ -531,18 +517,6 @@ had not risen. It holds as well for one whose ``reg_ack`` had risen but whose
 rule holds in every revision.
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
-<<<<<<< HEAD
-alone only while the other domain's clock is stopped. That clock stops
-before ``rst_n`` falls and runs again only after the last reset edge of the
-domain in reset (table above). Otherwise a read held across a core reset
-could load ``reg_rdata`` while the core reloads its read data. A
-reset of the core alone clears the core's registers and leaves the register
-port's ``reg_clk`` side as it was. A reset of the register domain alone
-leaves every core register as it was. Neither reset performs an access or
-raises ``reg_ack`` by itself, and a request that the host still holds is
-served after the reset. By the phase of the transfer at which the reset
-comes:
-=======
 alone only while the other domain's clock is stopped. The last rising edge of
 the stopped clock comes at least one of its periods before ``rst_n`` falls
 (5 ns for ``reg_clk``, 1.111 ns for ``clk``), and its next rising edge no
@@ -557,7 +531,6 @@ was. A reset of the register domain alone leaves every core register as it
 was. Neither reset performs an access or raises ``reg_ack`` by itself, and a
 request that the host still holds is served after the reset. By the phase of
 the transfer at which the reset comes:
->>>>>>> rev
 
 ==============================  ===============================  ===============================
 phase                           core reset alone                 register reset alone
