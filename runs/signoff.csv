@@ -14,6 +14,21 @@ pob_part-base,setup_slack_ns,0.059003
 pob_part-base,synth_cells,15825
 pob_part-base,timed_endpoints,24366
 pob_part-base,wire_length_um,192908
+pob_part-eco1,bench_grant_to_drain_cycles,3
+pob_part-eco1,bench_part_stream_total_gbps,163.1
+pob_part-eco1,bench_stream_gbps,230.4
+pob_part-eco1,cell_area_um2,3659.57
+pob_part-eco1,core_area_um2,16221.4
+pob_part-eco1,die_area_um2,16221.4
+pob_part-eco1,excepted_endpoints,0
+pob_part-eco1,exceptions,2
+pob_part-eco1,hold_slack_ns,0.005005
+pob_part-eco1,period_ns,1.111
+pob_part-eco1,power_mw,29.2281
+pob_part-eco1,setup_slack_ns,0.022759
+pob_part-eco1,synth_cells,17100
+pob_part-eco1,timed_endpoints,25436
+pob_part-eco1,wire_length_um,220690
 pob_part-final,bench_grant_to_drain_cycles,3
 pob_part-final,bench_part_stream_total_gbps,163.1
 pob_part-final,bench_stream_gbps,230.4

@@ -316,11 +316,23 @@ proc eco_cones_write {reference differences file report} {
   set sigs {}
   set nets [lmap n [lsort -integer [array names ::eco_ref_nets]] {set ::eco_ref_nets($n)}]
   set by_net [eco_signatures $nets]
+  # inputs of each cone net's gate, for the reuse rule of eco_reusable
+  set inputs [dict create]
+  foreach name $::eco_cell_order {
+    set in {}
+    set out {}
+    foreach {pin ref} $::eco_cell_pins($name) {
+      if {[lindex $ref 0] ne "new"} { continue }
+      if {[[[$block findInst $name] findITerm $pin] isOutputSignal]} { lappend out [lindex $ref 1] } else { lappend in [lindex $ref 1] }
+    }
+    foreach n $out { dict set inputs $n $in }
+  }
   foreach n [lsort -integer [array names ::eco_ref_nets]] { lappend sigs $n [dict get $by_net $::eco_ref_nets($n)] }
 
   set f [open $file w]
   puts $f [list set eco_ends $ends]
   puts $f [list set eco_sigs $sigs]
+  puts $f [list set eco_inputs $inputs]
   puts $f [list set eco_cells $cells]
   puts $f [list set eco_added $new_regs]
   puts $f [list set eco_removed $removed]
@@ -388,7 +400,7 @@ proc eco_resolve {ref} {
   switch $kind {
     new {
       if {![dict exists $::eco_nets $name]} {
-        if {[dict exists $::eco_matches $name]} {
+        if {[eco_reusable $name]} {
           dict set ::eco_used $name 1
           return [$block findNet [dict get $::eco_matches $name]]
         }
@@ -437,6 +449,39 @@ proc eco_resolve {ref} {
   return $net
 }
 
+# A cone net is taken from the database where a net there has its
+# signature and its values are neither constant nor rare. A rare net (a
+# write decode) behind it looks the same in both netlists whatever feeds
+# it, so every net behind such a rare net must have a counterpart too: at
+# the top an old net behind the register port's decode agreed with the new
+# one on every pattern, and 17 err_part registers came out unequal.
+proc eco_reusable {n} {
+  if {![eco_matchable [dict get $::eco_sig_of $n]] || ![dict exists $::eco_matches $n]} { return 0 }
+  return [eco_safe $n]
+}
+
+proc eco_safe {n} {
+  if {[info exists ::eco_safe($n)]} { return $::eco_safe($n) }
+  set safe [expr {[eco_matchable [dict get $::eco_sig_of $n]] || [eco_known $n]}]
+  foreach i [dict get $::eco_inputs_of $n] {
+    if {!$safe} { break }
+    set safe [eco_safe $i]
+  }
+  set ::eco_safe($n) $safe
+  return $safe
+}
+
+proc eco_known {n} {
+  if {[info exists ::eco_known($n)]} { return $::eco_known($n) }
+  set known [dict exists $::eco_matches $n]
+  foreach i [dict get $::eco_inputs_of $n] {
+    if {!$known} { break }
+    set known [eco_known $i]
+  }
+  set ::eco_known($n) $known
+  return $known
+}
+
 # one cone cell, its outputs on new nets and its inputs resolved
 proc eco_add_cell {cell} {
   lassign $cell from master pins
@@ -460,9 +505,7 @@ proc eco_add_cell {cell} {
 # every signal net, support only where the values agree
 proc eco_db_matches {sigs} {
   set wanted [dict create]
-  dict for {n sig} $sigs {
-    if {[eco_matchable $sig]} { dict lappend wanted [lindex [split $sig /] 0] $n }
-  }
+  dict for {n sig} $sigs { dict lappend wanted [lindex [split $sig /] 0] $n }
   set matches [dict create]
   if {![dict size $wanted]} { return $matches }
   set nets {}
@@ -666,6 +709,10 @@ proc eco_cones_apply {file prefix} {
   # support) are taken as they are, and only the cells behind the others
   # are added, as the endpoints ask for them.
   set ::eco_matches [eco_db_matches $eco_sigs]
+  set ::eco_sig_of $eco_sigs
+  set ::eco_inputs_of $eco_inputs
+  array unset ::eco_known
+  array unset ::eco_safe
   set ::eco_used [dict create]
   set ::eco_nets [dict create]
   set ::eco_drivers [dict create]
