@@ -658,9 +658,11 @@ output, input port and macro output drawn from its name so that every
 session draws the same, and its support (the registers, ports and macro
 pins that it reads). A cone net whose signature a net of the database
 carries is taken from the database, and only the gates behind the other
-nets are added. Nets whose values are nearly constant are never taken,
-because two nets that differ on a rare event (a write decode) look alike
-there. The database session then does the following, with the fill
+nets are added. Nets whose values are nearly constant (rare) are never
+taken, because two nets that differ on a rare event (a write decode) look
+alike there. For the same reason a net with a rare net behind it is taken
+only where every net behind that rare net has a counterpart in the
+database as well. The database session then does the following, with the fill
 removed and every placed cell locked:
 
 - The missing gates are created under new names (``eco1_c<N>``) on new

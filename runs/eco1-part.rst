@@ -73,7 +73,8 @@ Figures
 -------
 
 Sign-off figures of the final revision are those of ``make signoff`` on
-``7cf03fa`` (runs/signoff.csv), those of eco1 come from the first whole run.
+``7cf03fa`` (runs/signoff.csv), those of eco1 from the whole runs, which
+gave the same figures.
 
 ======================  ================  ================
 figure                  final             eco1

@@ -76,3 +76,6 @@ make-signoff-7cf03fa/pob_top-base,2026-12-25,7cf03fa,pob_top,signoff (whole; mak
 make-signoff-7cf03fa/pob_top-final,2026-12-25,7cf03fa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/make-signoff-7cf03fa.rst
 make-signoff-7cf03fa/base-flat,2026-12-25,7cf03fa,block,flat (insertion missed),59.0,0.0,7.4,,,,runs/make-signoff-7cf03fa.rst
 make-signoff-7cf03fa/final-flat,2026-12-25,7cf03fa,block,flat (insertion missed),17.5,0.0,8.0,,,,runs/make-signoff-7cf03fa.rst
+pob_part-eco1 (ECO stage),2026-12-25,9fcc3f1,pob_part,eco,19.5,0.0,6.8,,0,16221.4,runs/eco1-part.rst
+pob_part-eco1,2026-12-25,ff09670,pob_part,signoff (whole; SIGNOFF FAIL on record alone),22.8,0.0,5.0,,0,16221.4,runs/eco1-part.rst
+pob_part-eco1-2,2026-12-25,ff09670,pob_part,signoff (whole; --record; SIGNOFF PASS),22.8,0.0,5.0,,0,16221.4,runs/eco1-part.rst
