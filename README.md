@@ -118,12 +118,13 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 
 ## Building
 
-    make signoff          # both revisions and levels from empty folders: layouts with their ECOs,
+    make signoff          # every revision and level from empty folders: layouts with their ECOs,
                           # whole sign-off runs, flat timing, block figures, chain flush, four-state runs
+    make signoff SIGNOFF_VARIANTS="final eco1"   # some revisions; the layouts they start from are built too
     make handoff-all      # after make signoff: database, GDS, LEF, Liberty, netlist, SPEF and SDC of
-                          # both levels and revisions, into build/handoff/
+                          # both levels and every revision, into build/handoff/
     make model            # the protocol models (outside CI)
-    make reset-tests reset-faults   # the reset runs of the top bench
+    make reset-tests reset-faults REV=eco1   # the reset runs of the top bench (REV=base, final or eco1)
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
 cores for each sign-off run and `THREADS` for the layout. With
@@ -164,14 +165,16 @@ running. A failing step passes the run only if `tests/misses.txt` lists it
 with its reason, and it is still counted as failed. CI builds the partition
 through placement only. The routed partition, the top's layout, the whole
 sign-off of both levels and the final revision's top bench are left to
-`make signoff`. The reset runs (`make reset-tests`, `make reset-faults`,
-with `REV=final` or `REV=eco1` for the later revisions) stay outside CI.
+`make signoff`. A fourth lane runs the eco1 revision's five reset runs in
+both simulators (`make reset-faults` and `make reset-tests` with
+`REV=eco1`). The base and final revisions fail three of them
+(`tests/misses.txt`, `reset_faults`), so their reset runs stay outside CI.
 
-A clean-clone run of `.ci/run` on commit `eca105b`, with an empty HOME, took
-639 s (11 min) on an otherwise idle machine and passed 17 of 17 steps; the
-top's testbench run took 635 s of it, its three bench builds side by side,
-and every other step had ended after 347 s. On `74f94a4`, on a machine
-loaded with two sign-off runs, it took 1,211 s.
+A clean-clone run of `.ci/run` on commit `bb4a411`, with an empty HOME,
+took 833 s (13 min 53 s) on a machine that was also running a whole sign-off
+of the top, and passed 19 of 19 steps; the top's testbench run took 827 s of
+it. On `eca105b`, before the eco1 lane, it took 639 s on an otherwise idle
+machine.
 
 | step | what it runs |
 |---|---|
@@ -192,6 +195,8 @@ loaded with two sign-off runs, it took 1,211 s.
 | `part_final_bench` | `signoff run signoff/pob_part.toml -D variant=final --only design,bench` |
 | `four_state` | `make four-state`: no control output unknown after reset, both levels |
 | `four_state_broken` | `make four-state-broken`: the same check fails on copies without a reset |
+| `eco1_reset_faults` | `make reset-faults REV=eco1`: `reset_core`, `reset_reg` and `reset_ports` on the eco1 revision, in Verilator and the simulator |
+| `eco1_reset_tests` | `make reset-tests REV=eco1`: `reset_first` and `reset_min`, the latter also from three random start states |
 
 ## Documents
 
