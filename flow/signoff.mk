@@ -128,7 +128,8 @@ signoff-$(1)-top-flat: signoff-$(1)-part-whole signoff-$(1)-top-whole
 signoff-$(1)-block-figures: signoff-$(1)-part-whole signoff-$(1)-top-whole
 	$$(call signoff_step,$(1)-block-figures,$$($(1)_MAKE) block-figures BLOCK_PART_REPORT=$$($(1)_PART_OUT)/report.json BLOCK_TOP_REPORT=$$($(1)_TOP_OUT)/report.json BLOCK_FIGURES=build/reports/block_figures_$(1).txt BLOCK_PART_FLOORPLAN=build/pob_part/final/reports/floorplan_summary.txt,^(verdict|fail |ir_drop_sum_pct|(part|top)_ir_drop_pct|block_slvt_pct))
 
-signoff-$(1)-scan-flush: signoff-$(1)-part-build signoff-$(1)-top-build
+# the chain report of an ECO revision starts from the final's traced chains
+signoff-$(1)-scan-flush: signoff-$(1)-part-build signoff-$(1)-top-build signoff-final-scan-flush
 	$$(call signoff_step,$(1)-scan-flush,$$($(1)_MAKE) scan-flush,^(FAIL|scan-flush:))
 
 signoff-$(1)-equivalence: signoff-$(1)-part-build signoff-$(1)-top-build

@@ -52,6 +52,16 @@ part_netlist() {
   strip_phys $PB/final.v $B/part/netlist.v
   echo "$PB/final.v $(date -r $PB/final.v '+%F %T')" > $B/part/source.txt
   PART_REPORT=$PB/reports/scan_chains.txt
+  if [ -n "${ECO_FROM:-}" ]; then eco_report part $PB; PART_REPORT=$B/part/eco_chains.txt; fi
+}
+
+# An ECO revision's chains are its start revision's, traced by the start's
+# flush, less the registers that the ECO removed (flow/common/eco_chains.tcl).
+eco_report() {  # eco_report LEVEL LAYOUT_DIR, into $B/LEVEL/eco_chains.txt
+  local start=build/scan-$ECO_FROM/$1 out=$B/$1/eco_chains.txt
+  [ -f $start/chain_flops.txt ] || die "no trace of the $ECO_FROM revision in $start: run its flush first"
+  tclsh flow/common/eco_chains.tcl $start $2/reports/${VARIANT}_changes.txt $out > $B/$1/eco_chains.log 2>&1 \
+    || die "$1: chain report of the ECO ($B/$1/eco_chains.log)"
 }
 
 top_netlist() {
@@ -79,6 +89,7 @@ top_netlist() {
     *place.def) TOP_REPORT=$TB/reports/place_summary.txt ;;
     *) TOP_REPORT=$TB/reports/cts_summary.txt ;;
   esac
+  if [ -n "${ECO_FROM:-}" ]; then eco_report top $TB; TOP_REPORT=$B/top/eco_chains.txt; fi
 }
 
 # 3. Structure
