@@ -81,3 +81,4 @@ so/part-eco1-function,2026-12-25,a42892e,pob_part,signoff (--only lock+design+be
 pob_part-eco1 (ECO stage),2026-12-25,9fcc3f1,pob_part,eco,19.5,0.0,6.8,,0,16221.4,runs/eco1-part.rst
 pob_part-eco1,2026-12-25,ff09670,pob_part,signoff (whole; SIGNOFF FAIL on record alone),22.8,0.0,5.0,,0,16221.4,runs/eco1-part.rst
 pob_part-eco1-2,2026-12-25,ff09670,pob_part,signoff (whole; --record; SIGNOFF PASS),22.8,0.0,5.0,,0,16221.4,runs/eco1-part.rst
+eco1-flat,2026-12-25,ae32b3b,block,flat (insertion missed),19.8,0.0,8.0,,,,runs/eco1-flat-scan.rst
