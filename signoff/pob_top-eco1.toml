@@ -48,6 +48,7 @@ reason = "the reset fix goes into the final revision's signed-off layout as an E
 # (reports/eco1_except.txt); make top-eco-except VARIANT=eco1 checks that
 # this block is that list
 except = [
+  '_19603_',
   '_19758_',
   '_19759_',
   '_19761_',
@@ -58,6 +59,7 @@ except = [
   '_19769_',
   '_19770_',
   '_19771_',
+  '_19773_',
   '_19775_',
   '_19776_',
   '_19778_',
@@ -70,11 +72,13 @@ except = [
   '_19785_',
   '_19788_',
   '_19789_',
+  '_19957_',
   '_19961_',
   '_19962_',
   '_19963_',
   '_19964_',
   '_19967_',
+  '_21051_',
   '_21073_',
   '_21074_',
   '_21077_',
@@ -179,9 +183,9 @@ except = [
   '_21443_',
   '_21444_',
   '_21481_',
-  '_21488_',
-  '_21489_',
-  '_21490_',
+  '_21485_',
+  '_21509_',
+  '_21666_',
   '_22032_',
   '_22033_',
   '_22034_',
@@ -204,31 +208,85 @@ except = [
   '_22060_',
   '_22062_',
   '_22064_',
-  '_24551_',
+  '_24684_',
+  '_27426_',
   '_27427_',
+  '_27428_',
   '_27459_',
+  '_27460_',
+  '_27469_',
+  '_27471_',
+  '_27472_',
   '_27475_',
-  '_27486_',
-  '_27493_',
-  '_27496_',
-  '_27529_',
+  '_27476_',
+  '_27508_',
+  '_27509_',
+  '_27513_',
+  '_27514_',
+  '_27515_',
+  '_27516_',
+  '_27520_',
+  '_27522_',
+  '_27531_',
+  '_27533_',
+  '_27538_',
+  '_27541_',
+  '_27542_',
+  '_27545_',
+  '_27548_',
+  '_27549_',
+  '_27558_',
   '_27560_',
+  '_27561_',
   '_27562_',
+  '_27563_',
+  '_27564_',
+  '_27565_',
+  '_27567_',
+  '_27568_',
+  '_27571_',
   '_27588_',
-  '_27625_',
-  '_27633_',
+  '_27595_',
+  '_27628_',
+  '_27637_',
   '_27640_',
+  '_27641_',
+  '_27643_',
+  '_27644_',
   '_27645_',
+  '_27646_',
+  '_27648_',
   '_27649_',
-  '_27658_',
+  '_27650_',
+  '_27651_',
+  '_27652_',
+  '_27653_',
+  '_27654_',
+  '_27655_',
+  '_27659_',
   '_27666_',
-  '_27791_',
+  '_27789_',
+  '_27790_',
+  '_27794_',
   '_27795_',
-  '_27796_',
+  '_27797_',
+  '_27798_',
+  '_27799_',
+  '_27800_',
+  '_27804_',
+  '_27807_',
+  '_27820_',
+  '_27823_',
+  '_27824_',
+  '_27825_',
+  '_27826_',
+  '_27827_',
+  '_27828_',
+  '_27829_',
+  '_27850_',
   '_27885_',
   '_27886_',
   '_27887_',
-  '_27888_',
   '_27889_',
   '_27900_',
   '_27909_',
@@ -257,10 +315,114 @@ except = [
   '_27964_',
   '_27965_',
   '_27967_',
+  'hold21728',
+  'hold21741',
+  'hold21792',
+  'hold22338',
+  'hold22485',
+  'hold22554',
+  'hold22603',
+  'hold22729',
+  'hold22916',
+  'hold22988',
+  'hold23018',
+  'hold23068',
   'hold23128',
+  'hold23457',
+  'hold26268',
+  'hold26501',
+  'hold26502',
+  'hold26507',
+  'hold26595',
+  'hold26596',
+  'hold26609',
+  'hold26610',
+  'hold26653',
+  'hold26654',
+  'hold26723',
+  'hold26791',
+  'hold26829',
+  'hold26830',
+  'hold26867',
+  'hold27211',
+  'hold27265',
+  'hold27266',
+  'hold27376',
+  'hold28122',
+  'hold28208',
   'hold29057',
+  'hold29070',
   'hold29153',
-  'hold29400',
+  'hold29229',
+  'hold29406',
+  'hold29543',
+  'hold29717',
+  'hold29774',
+  'hold30019',
+  'hold30382',
+  'hold31108',
+  'hold31710',
+  'hold31734',
+  'hold31813',
+  'hold32097',
+  'hold32652',
+  'hold33112',
+  'hold33139',
+  'hold33317',
+  'hold33323',
+  'hold33359',
+  'hold33406',
+  'hold33423',
+  'hold33431',
+  'hold33552',
+  'hold33562',
+  'hold33678',
+  'hold33697',
+  'hold33915',
+  'hold33928',
+  'hold33947',
+  'hold34005',
+  'hold35917',
+  'hold36117',
+  'hold36507',
+  'hold36942',
+  'hold37398',
+  'hold37800',
+  'hold38013',
+  'hold38014',
+  'hold38180',
+  'input13775',
+  'input13776',
+  'input13784',
+  'input13785',
+  'input13787',
+  'input13788',
+  'input13791',
+  'input14716',
+  'input14717',
+  'input14718',
+  'input14723',
+  'input14724',
+  'input14725',
+  'input14726',
+  'input14727',
+  'input14839',
+  'input14843',
+  'input14845',
+  'input14846',
+  'input14848',
+  'input14849',
+  'input14850',
+  'input14851',
+  'input14852',
+  'input14853',
+  'input14854',
+  'input14856',
+  'input14857',
+  'input14860',
+  'input14861',
+  'input14862',
+  'input14863',
   'load_slew16974',
   'load_slew16975',
   'load_slew16977',
@@ -269,7 +431,15 @@ except = [
   'load_slew17973',
   'load_slew18285',
   'load_slew18286',
+  'load_slew20986',
+  'load_slew20991',
+  'load_slew20992',
   'load_slew20998',
+  'load_slew21016',
+  'load_slew21075',
+  'load_slew21077',
+  'load_slew21086',
+  'load_slew21087',
   'load_slew34111',
   'rebuffer1001',
   'rebuffer1002',
@@ -277,6 +447,7 @@ except = [
   'rebuffer11062',
   'rebuffer11064',
   'rebuffer11065',
+  'rebuffer11070',
   'rebuffer11206',
   'rebuffer11208',
   'rebuffer11210',
@@ -313,6 +484,7 @@ except = [
   'rebuffer1485',
   'rebuffer1487',
   'rebuffer1488',
+  'rebuffer18470',
   'rebuffer19158',
   'rebuffer19160',
   'rebuffer19163',
@@ -321,7 +493,6 @@ except = [
   'rebuffer19167',
   'rebuffer19170',
   'rebuffer19565',
-  'rebuffer19614',
   'rebuffer19620',
   'rebuffer19621',
   'rebuffer19914',
@@ -338,6 +509,7 @@ except = [
   'rebuffer20004',
   'rebuffer20005',
   'rebuffer20143',
+  'rebuffer6015',
   'rebuffer6281',
   'rebuffer6292',
   'rebuffer6293',
@@ -367,6 +539,7 @@ except = [
   'rebuffer6357',
   'rebuffer6358',
   'rebuffer6359',
+  'rebuffer6385',
   'rebuffer6392',
   'rebuffer7792',
   'rebuffer7793',
@@ -385,13 +558,18 @@ except = [
   'rebuffer9332',
   'rebuffer9334',
   'rebuffer9335',
+  'rebuffer9722',
+  'rebuffer9736',
   'remap21638',
   'remap21639',
+  'remap34439',
   'remap34442',
   'remap34443',
   'remap34444',
   'remap34445',
   'remap34446',
+  'u_asg.cl_n\[1\]\[5\]$_SDFF_PP0_',
+  'u_asg.fa_n\[2\]$_SDFF_PP0_',
   'u_regs.ack_seen$_SDFF_PP0_',
   'u_regs.ack_tgl$_SDFFE_PP0P_',
   'u_regs.req_tgl$_DFFE_PP_',

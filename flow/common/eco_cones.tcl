@@ -822,13 +822,13 @@ proc eco_cones_apply {file prefix} {
             flops [lmap p $flops {[lindex $p 0] getName}] rewired $rewired unstitched $unstitched]
 }
 
-# cells and their masters, taps and fill left out
+# cells with their masters and places, taps and fill left out
 proc eco_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(FILLER|TAPCELL)} $master]} { continue }
-    dict set cells [$inst getName] $master
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
@@ -956,26 +956,31 @@ proc eco_detailed_route {layers report} {
   }
 }
 
-# Cells added, removed and resized against the start. The [frozen] except
-# list (one TOML string a line) names the removed and resized cells and the
-# added flops, the changes that placement and clock_tree count; sign-off
-# fails a name that matches no change, so added gates are left out.
+# Cells added, removed, resized and moved against the start. The [frozen]
+# except list (one TOML string a line) names the removed and moved cells
+# and the added flops, the changes that placement and clock_tree count; a
+# cell resized in place is no change there, and sign-off fails a name that
+# matches no change.
 proc eco_changes {before flops file} {
   set after [eco_cells]
-  set added {}; set removed {}; set resized {}
-  dict for {name master} $after {
-    if {![dict exists $before $name]} { lappend added $name } elseif {[dict get $before $name] ne $master} { lappend resized $name }
+  set added {}; set removed {}; set resized {}; set moved {}
+  dict for {name cell} $after {
+    if {![dict exists $before $name]} { lappend added $name; continue }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $cell 0]} { lappend resized $name }
+    if {[lrange $old 1 end] ne [lrange $cell 1 end]} { lappend moved $name }
   }
-  dict for {name master} $before {
+  dict for {name cell} $before {
     if {![dict exists $after $name]} { lappend removed $name }
   }
   set f [open $file w]
-  foreach name [lsort [concat $removed $resized $flops]] { puts $f "  '$name'," }
+  foreach name [lsort [concat $removed $moved $flops]] { puts $f "  '$name'," }
   close $f
   set f [open [file rootname $file]_cells.txt w]
-  foreach name $added { puts $f "added $name [dict get $after $name]" }
-  foreach name $removed { puts $f "removed $name [dict get $before $name]" }
-  foreach name $resized { puts $f "resized $name [dict get $before $name] [dict get $after $name]" }
+  foreach name $added { puts $f "added $name [lindex [dict get $after $name] 0]" }
+  foreach name $removed { puts $f "removed $name [lindex [dict get $before $name] 0]" }
+  foreach name $resized { puts $f "resized $name [lindex [dict get $before $name] 0] [lindex [dict get $after $name] 0]" }
+  foreach name $moved { puts $f "moved $name [dict get $before $name] [dict get $after $name]" }
   close $f
-  return [list added $added removed $removed resized $resized]
+  return [list added $added removed $removed resized $resized moved $moved]
 }

@@ -60,7 +60,7 @@ lappend pairs route_violations $drc
 
 pob_fill
 set diff [eco_changes $cells [dict get $change flops] $::DIR/reports/eco1_except.txt]
-foreach key {added removed resized} { lappend pairs eco1_cells_$key [llength [dict get $diff $key]] }
+foreach key {added removed resized moved} { lappend pairs eco1_cells_$key [llength [dict get $diff $key]] }
 lappend pairs {*}[pob_write_final $::DIR eco1]
 pob_summary $::DIR/reports/eco1_summary.txt $pairs
 if {$drc > 0} { puts "ERROR: $drc routing violations remain"; exit 1 }
