@@ -84,6 +84,19 @@ signed off one by one before (`runs/make-signoff-a8b7c91.rst`,
 of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 (`*_final.txt` for the final revision).
 
+### Revision eco1
+
+Revision eco1 is the final revision with the reset fix (`eco/reset.patch`),
+put into the final's signed-off layouts as a scripted ECO at both levels
+(`make VARIANT=eco1 part-eco-cones`, `top-eco-cones`; `doc/flow.rst`,
+section Functional ECO). Each level's sign-off configuration has a
+`[frozen]` table on the final's routed layout and ECO goals.
+
+| level | verdict | whole run |
+|---|---|---|
+| pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen and the ECO goals, on the final's layout with the reset fix as an ECO (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
+| pob_top-eco1 | not signed off: the whole run failed frozen on the except list, which then passed alone on the same layout; setup +11.9 ps and hold +11.5 ps (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
+
 ### Closed
 
 | item | evidence |
