@@ -33,7 +33,7 @@ partition bench list in the simulator (12 runs)        not run here             
 =====================================================  ===========================  ===========================
 
 The bench lists are those of ``designs/pob_top-eco1.json`` and
-``designs/pob_part-eco1.json``, run one by one with ``poppy sim --threads 1``
+``designs/pob_part-eco1.json``, run one by one in the simulator on one thread (``$(SIM)`` of the make include in tools/)
 and the listed plusargs. Verilator runs the same lists in the sign-off bench
 check below. On eco1 ``reset_first`` takes the first assignment on the 6th
 ``clk`` edge after ``rst_n`` rises, as on the base, and ``reset_min`` sees
