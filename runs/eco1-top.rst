@@ -81,7 +81,8 @@ final's, with three sinks fewer.
 
 At the time of this record the whole run had passed lock, size,
 structure, design, equiv, rtl, crossings, bench, placement, coverage,
-gatesim, lvs, parasitics, electrical, slack and corners, and failed frozen
-on the except list above; clocks, drc over the 366 windows, ir, power,
-routing, mutants, goals and levels were still running, and flat timing
-(``make top-flat``) was not run.
+gatesim, lvs, parasitics, electrical, slack, corners, exceptions, clocks,
+constrained, sdc, grid, macros, power, routing and ir, and failed frozen
+on the except list above. drc had checked 168 of the 366 windows, and
+mutants, goals and levels were still running. Flat timing (``make
+top-flat``) was not run.

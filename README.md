@@ -95,7 +95,7 @@ section Functional ECO). Each level's sign-off configuration has a
 | level | verdict | whole run |
 |---|---|---|
 | pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen and the ECO goals, on the final's layout with the reset fix as an ECO (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
-| pob_top-eco1 | not signed off: the whole run failed frozen on the except list, which then passed alone on the same layout; setup +11.9 ps and hold +11.5 ps (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
+| pob_top-eco1 | not signed off: the whole run passed 25 checks (slack with setup +11.9 ps and hold +11.5 ps, clocks, ir, equiv, rtl) and failed frozen on the except list, which then passed alone on the same layout; drc, mutants, goals and levels unfinished at the record (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
 
 ### Closed
 
