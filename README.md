@@ -7,7 +7,9 @@ a cycle. It is implemented in ASAP7 at 900 MHz as eight partitions
 (`pob_part`, four `fakeram_256x128` SRAMs each) in one row of a 9:1 strip
 under a top (`pob_top`). The base revision drains a batch once it is
 complete. The final revision adds cut-through: the head batch streams while
-its cluster is still writing it.
+its cluster is still writing it. The eco1 revision is the final revision
+with a reset fix (`eco/reset.patch`), put into the final's signed-off
+layouts by a functional ECO (`doc/flow.rst`, section Functional ECO).
 
 ![pob_top, final revision, routed](doc/img/pob_top-final_route.png)
 
@@ -24,6 +26,17 @@ specification (to the partition clock pins, to the latest register, and in
 the final partition) while it meets setup, hold and the 100 ps spread. These
 misses stand in `signoff/pending` with their figures, causes and attempts.
 Later commits change documents and the flat and block-figures scripts only.
+Make still rebuilds release 1.0's layouts from the same inputs: on `74696bd`
+the 27 stage keys of base and final, from synthesis to the top's route, equal
+those of that run's build.
+
+**Release 1.1 (eco1): not declared yet.** pob_part-eco1 gave SIGNOFF PASS one
+by one on its ECO layout (`runs/eco1-part.rst`). pob_top-eco1 is not signed
+off: its whole run passed every check that it finished but failed frozen on
+the except list that the ECO stage then wrote, which passed in a run of that
+check alone on the same layout (`runs/eco1-top.rst`).
+The release needs one `make signoff SIGNOFF_VARIANTS="final eco1"` from a
+clean checkout, which has not been run.
 
 ## Targets and results
 
@@ -68,14 +81,70 @@ cells, 10,903 repeaters, 2,634 port buffers and 1,169 clock-tree cells
 (`make top-cells`; the leaf bypass of the final top's ECO removed one
 clock-tree cell).
 
+## The eco1 revision
+
+The reset runs of the top bench (project specification, section Reset;
+`make reset-tests reset-faults REV=...`), in Verilator and the simulator:
+
+| run | base | final | eco1 |
+|---|---|---|---|
+| `reset_first` | pass | pass | pass |
+| `reset_min`, with three random starts | pass | pass | pass |
+| `reset_core` | fail (repeats the last access) | fail | pass |
+| `reset_reg` | fail (`reg_ack` with no request) | fail | pass |
+| `reset_ports` | fail (`asg_rdy` at the first reset edge) | fail | pass |
+
+Base and final were run on `5d86656` (`runs/reset-final.rst`), eco1 in CI on
+`bb4a411` and in its sign-off records (`runs/eco1-function.rst`). The fix
+is a patch of four units: `asg_rdy` and `ras_vld` also cleared from
+`rs_c[1]`, `gc_crd` from the partition's `rst_n` input, and the register
+port's handshake made four-phase (three registers removed). An independent
+review of the changed specification found ten faults of the text, ER-1 to
+ER-10, fixed in the specification and the interface with no RTL change
+(`doc/design_review.rst`, section 5).
+
+The ECO stage (`make VARIANT=eco1 part-eco-cones top-eco-cones`) takes the
+changed points from the equivalence checker's comparison of the final and
+eco1 netlists, copies only the gates behind new functions into the final's
+signed-off databases, and reroutes only the nets it touched, with the
+unchanged cells locked while new cells are placed and both clock trees kept.
+At the top the repair on the routed wires shifted 212 unchanged cells by at
+most 0.54 um, which the `[frozen]` table lists:
+
+| level | changed points | cells added | removed | resized | nets rerouted (sign-off) |
+|---|---|---|---|---|---|
+| pob_part | 2 (`crd_q`) | 2 | 2 | 0 | 9 |
+| pob_top | 86 | 378 | 313 | 34 | 1,392 |
+
+Against the final revision:
+
+| figure | final | eco1 |
+|---|---|---|
+| setup at SS, part / top / flat | +55.9 / +10.2 / +17.5 ps | +22.8 / +11.9 / +19.8 ps |
+| hold at FF, part / top / flat | +5.0 / +11.5 / +8.0 ps | +5.0 / +11.5 / +8.0 ps |
+| hold at SS, part / top / flat | +28.3 / +29.5 / +28.3 ps | +28.3 / +29.5 / +28.3 ps |
+| spread at SS / FF (flat) | 80.1 / 97.7 ps | 80.0 / 97.8 ps |
+| insertion to a partition pin / any register at SS | 380.3 / 625.9 ps | 380.4 / 625.8 ps (missed, `signoff/pending`) |
+| IR drop, part / top | 0.349% / 0.837% | 0.349% / 0.84% |
+| SLVT share, part / top | 3.8% / 4.6% | 3.8% / 4.6% (ECO stage's count) |
+| power at TT, part / top | 29.2 / 240.5 mW | 29.2 / 241 mW |
+| chain flush | 4 of 4 | 4 of 4 |
+
+Final figures come from `make signoff` on `7cf03fa`; eco1's from the whole
+runs `pob_part-eco1` and `pob_top-eco1` (`runs/eco1-part.rst`,
+`runs/eco1-top.rst`; the top's IR drop and power from that run's reports),
+flat timing and the chain flush from `runs/eco1-flat-scan.rst`.
+
 ## State
 
-| level | verdict in `make signoff` on `7cf03fa` | whole run |
+| level | verdict (base and final in `make signoff` on `7cf03fa`, eco1 run one by one) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
 | pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
 | pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
+| pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, one by one on the ECO layout (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
+| pob_top-eco1 | not signed off: the whole run failed frozen on the except list (fixed since, `--only frozen` passed 7 of 7 on the same layout) and passed the rest that it finished (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
 
 The run passed 21 of its 23 steps; the two flat-timing steps failed on the
 insertion budgets alone. It rebuilt byte for byte the layouts that had been
@@ -83,19 +152,6 @@ signed off one by one before (`runs/make-signoff-a8b7c91.rst`,
 `runs/top-final-pins-feeds.rst`). Report excerpts of the four whole runs and
 of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 (`*_final.txt` for the final revision).
-
-### Revision eco1
-
-Revision eco1 is the final revision with the reset fix (`eco/reset.patch`),
-put into the final's signed-off layouts as a scripted ECO at both levels
-(`make VARIANT=eco1 part-eco-cones`, `top-eco-cones`; `doc/flow.rst`,
-section Functional ECO). Each level's sign-off configuration has a
-`[frozen]` table on the final's routed layout and ECO goals.
-
-| level | verdict | whole run |
-|---|---|---|
-| pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen and the ECO goals, on the final's layout with the reset fix as an ECO (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
-| pob_top-eco1 | not signed off: the whole run passed 25 checks (slack with setup +11.9 ps and hold +11.5 ps, clocks, ir, equiv, rtl) and failed frozen on the except list, which then passed alone on the same layout; drc, mutants, goals and levels unfinished at the record (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
 
 ### Closed
 
@@ -126,7 +182,8 @@ section Functional ECO). Each level's sign-off configuration has a
 | Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
 | Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
-| Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen, and the eco1 revision, which fixes them, still needs its layout ECO on the final's signed-off layouts |
+| Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen; the eco1 revision passes every reset run |
+| Release 1.1 | the `make signoff` run over final and eco1 from a clean checkout, and the hand-off views of eco1 (`make handoff-all`), have not been run |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; top 22 and 100 rest on a proof in words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 
 ## Building
