@@ -33,8 +33,8 @@ those of that run's build.
 **Release 1.1 (eco1): not declared yet.** pob_part-eco1 gave SIGNOFF PASS one
 by one on its ECO layout (`runs/eco1-part.rst`). pob_top-eco1 is not signed
 off: its whole run passed every check that it finished but failed frozen on
-the except list that the ECO stage then wrote, which passed in a run of that
-check alone on the same layout (`runs/eco1-top.rst`).
+the except list of an earlier version of the ECO stage; the corrected list
+passed a run of that check alone on the same layout (`runs/eco1-top.rst`).
 The release needs one `make signoff SIGNOFF_VARIANTS="final eco1"` from a
 clean checkout, which has not been run.
 
