@@ -216,3 +216,11 @@ traced only. The top's own netlist shows the synchroniser check failing
   ``u_regs.ack_s1`` at the top, and none in the partition. A chain may pass a
   first stage but may not end on one, because an output port then loads the
   first stage.
+- ECO revisions: a functional ECO keeps the final revision's chains and may
+  splice registers out of them. ``make scan-flush VARIANT=eco1`` therefore
+  takes as the flow's lengths the final revision's traced chains, from that
+  revision's own flush, less the registers that the ECO stage removed
+  (``flow/common/eco_chains.tcl``). eco1 removes three registers of the
+  register port, so its chain 32 holds 1,204 flops and chain 39 holds 81
+  (``runs/eco1-flat-scan.rst``). An ECO that adds a register to no chain
+  stops this step, since no report places it.
