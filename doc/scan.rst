@@ -222,5 +222,5 @@ traced only. The top's own netlist shows the synchroniser check failing
   revision's own flush, less the registers that the ECO stage removed
   (``flow/common/eco_chains.tcl``). eco1 removes three registers of the
   register port, so its chain 32 holds 1,204 flops and chain 39 holds 81
-  (``runs/eco1-flat-scan.rst``). An ECO that adds a register to no chain
-  stops this step, since no report places it.
+  (``runs/eco1-flat-scan.rst``). An ECO that adds a register stops this step,
+  since no report places the new register in a chain.
