@@ -86,3 +86,23 @@ constrained, sdc, grid, macros, power, routing and ir, and failed frozen
 on the except list above. drc had checked 168 of the 366 windows, and
 mutants, goals and levels were still running. Flat timing (``make
 top-flat``) was not run.
+
+Second whole run
+----------------
+
+With the corrected except list the whole run was made again on the same
+layout, from a checkout of ``3b3ac89``, with 14 slots on an otherwise quiet
+machine (70 minutes, drc 3,507 s)::
+
+  signoff run signoff/pob_top.toml -D variant=eco1 -j 14 --record --out build/signoff/pob_top-eco1-2
+
+  PASS  frozen       7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 3507 s
+  PASS  sdc          21 of 21 items passed, 3755 s
+  SIGNOFF PASS pob_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +11.9 ps at SS and hold +11.5 ps at FF and +29.5 ps at SS; the
+top's IR drop is 0.837% and its power 240.5 mW at TT, as the final's.
+``make block-figures`` on this run's and ``pob_part-eco1``'s reports
+passed with an IR sum of 1.186% and a block SLVT share of 3.98%
+(part 3.81%, top 4.61%). The run wrote its row of ``runs/signoff.csv``.

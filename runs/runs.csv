@@ -86,3 +86,4 @@ pob_top-eco1 (ECO stage),2026-12-25,36566f5,pob_top,eco,1.7,0.0,11.7,,0,176366.2
 pob_top-eco1 (first whole run),2026-12-25,ff09670,pob_top,signoff (whole; stopped after equiv failed on 17 registers),,,,,,176366.2,runs/eco1-top.rst
 pob_top-eco1-frozen2,2026-12-25,36566f5,pob_top,signoff (--only frozen; 7 of 7),,,,,,176366.2,runs/eco1-top.rst
 pob_top-eco1,2026-12-25,b52b6aa,pob_top,signoff (whole; frozen failed on the except list; drc running at the record),11.9,0.0,11.5,,,176366.2,runs/eco1-top.rst
+pob_top-eco1-2,2026-12-25,3b3ac89,pob_top,signoff (whole; --record; SIGNOFF PASS),11.9,0.0,11.5,,0,176366.2,runs/eco1-top.rst

@@ -60,6 +60,22 @@ pob_top-base,setup_slack_ns,0.033371
 pob_top-base,synth_cells,17191
 pob_top-base,timed_endpoints,40230
 pob_top-base,wire_length_um,973314
+pob_top-eco1,bench_handoff_cycles,5
+pob_top-eco1,bench_stream_gbps,230.42
+pob_top-eco1,bench_stream_total_gbps,182.18
+pob_top-eco1,cell_area_um2,6414.11
+pob_top-eco1,core_area_um2,176366
+pob_top-eco1,die_area_um2,176366
+pob_top-eco1,excepted_endpoints,572
+pob_top-eco1,exceptions,8
+pob_top-eco1,hold_slack_ns,0.011548
+pob_top-eco1,max_delays_ns,1.111
+pob_top-eco1,period_ns,1.111
+pob_top-eco1,power_mw,240.503
+pob_top-eco1,setup_slack_ns,0.011891
+pob_top-eco1,synth_cells,17156
+pob_top-eco1,timed_endpoints,40218
+pob_top-eco1,wire_length_um,985887
 pob_top-final,bench_handoff_cycles,5
 pob_top-final,bench_stream_gbps,230.42
 pob_top-final,bench_stream_total_gbps,182.18

@@ -30,13 +30,12 @@ Make still rebuilds release 1.0's layouts from the same inputs: on `74696bd`
 the 27 stage keys of base and final, from synthesis to the top's route, equal
 those of that run's build.
 
-**Release 1.1 (eco1): not declared yet.** pob_part-eco1 gave SIGNOFF PASS one
-by one on its ECO layout (`runs/eco1-part.rst`). pob_top-eco1 is not signed
-off: its whole run passed every check that it finished but failed frozen on
-the except list of an earlier version of the ECO stage; the corrected list
-passed a run of that check alone on the same layout (`runs/eco1-top.rst`).
-The release needs one `make signoff SIGNOFF_VARIANTS="final eco1"` from a
-clean checkout, which has not been run.
+**Release 1.1 (eco1): not declared yet.** pob_part-eco1 and pob_top-eco1
+gave SIGNOFF PASS one by one on their ECO layouts, with their [frozen]
+tables on the final's routed layouts and the ECO goals (29 and 30 checks,
+`runs/eco1-part.rst`, `runs/eco1-top.rst`). The release needs one `make
+signoff SIGNOFF_VARIANTS="final eco1"` from a clean checkout, which has not
+been run.
 
 ## Targets and results
 
@@ -125,15 +124,16 @@ Against the final revision:
 | hold at SS, part / top / flat | +28.3 / +29.5 / +28.3 ps | +28.3 / +29.5 / +28.3 ps |
 | spread at SS / FF (flat) | 80.1 / 97.7 ps | 80.0 / 97.8 ps |
 | insertion to a partition pin / any register at SS | 380.3 / 625.9 ps | 380.4 / 625.8 ps (missed, `signoff/pending`) |
-| IR drop, part / top | 0.349% / 0.837% | 0.349% / 0.84% |
-| SLVT share, part / top | 3.8% / 4.6% | 3.8% / 4.6% (ECO stage's count) |
-| power at TT, part / top | 29.2 / 240.5 mW | 29.2 / 241 mW |
+| IR drop, part / top / sum | 0.349% / 0.837% / 1.185% | 0.349% / 0.837% / 1.186% |
+| SLVT share, part / top / block | 3.8% / 4.6% / 3.97% | 3.8% / 4.6% / 3.98% |
+| power at TT, part / top | 29.2 / 240.5 mW | 29.2 / 240.5 mW |
 | chain flush | 4 of 4 | 4 of 4 |
 
 Final figures come from `make signoff` on `7cf03fa`; eco1's from the whole
 runs `pob_part-eco1` and `pob_top-eco1` (`runs/eco1-part.rst`,
-`runs/eco1-top.rst`; the top's IR drop and power from that run's reports),
-flat timing and the chain flush from `runs/eco1-flat-scan.rst`.
+`runs/eco1-top.rst`), the IR sum and block SLVT share from `make block-
+figures` on their reports, flat timing and the chain flush from
+`runs/eco1-flat-scan.rst`.
 
 ## State
 
@@ -144,7 +144,7 @@ flat timing and the chain flush from `runs/eco1-flat-scan.rst`.
 | pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
 | pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
 | pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, one by one on the ECO layout (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
-| pob_top-eco1 | not signed off: the whole run failed frozen on the except list (fixed since, `--only frozen` passed 7 of 7 on the same layout) and passed the rest that it finished (`runs/eco1-top.rst`) | `signoff run -j 6 --record signoff/pob_top.toml -D variant=eco1` |
+| pob_top-eco1 | **SIGNOFF PASS**, 30 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, drc over all 366 windows, one by one on the ECO layout (`runs/eco1-top.rst`) | `signoff run -j 14 --record signoff/pob_top.toml -D variant=eco1` |
 
 The run passed 21 of its 23 steps; the two flat-timing steps failed on the
 insertion budgets alone. It rebuilt byte for byte the layouts that had been
