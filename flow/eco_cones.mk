@@ -60,6 +60,14 @@ $(TB)/eco.done: $(TB)/eco.key
 	@cat $(TB)/reports/$(VARIANT)_summary.txt
 	cp $< $@
 
+$(TB)/images.key: $(TB)/eco.done FORCE
+	$(call key,$(TB)/final.def $(PB)/pob_part.lef flow/common/image.tcl,)
+$(TB)/images.done: $(TB)/images.key
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen POB_DEF=$(TB)/final.def POB_PNG=$(TOP_IMG)_route.png POB_EXTRA_LEF=$(PB)/pob_part.lef \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TB)/logs/image_route.log 2>&1
+	cp $< $@
+
 # The [frozen] except list in the sign-off configuration must be the one
 # that the ECO stage wrote (ECO_EXCEPT=write copies it there).
 ECO_EXCEPT ?= check

@@ -61,6 +61,10 @@ $(TB)/route.done: $(TB)/route.key
 	cp $< $@
 
 TOP_IMG := doc/img/pob_top$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
+
+# An ECO revision's pictures come from its ECO stage (flow/eco_cones.mk),
+# because these prerequisites would lay the top out anew over its final.def.
+ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(TB)/images.key: $(TB)/place.done $(TB)/route.done FORCE
 	$(call key,$(TB)/place.def $(TB)/final.def $(TB)/groute.segs $(TB)/reports/congestion_frame.txt $(PB)/pob_part.lef flow/common/image.tcl flow/pob_top/congestion_map.tcl,)
 $(TB)/images.done: $(TB)/images.key
@@ -72,6 +76,7 @@ $(TB)/images.done: $(TB)/images.key
 	tclsh flow/pob_top/congestion_map.tcl $(TB)/groute.segs $(TB)/reports/congestion_frame.txt \
 	  $(TOP_IMG)_congestion.png $(TB)/reports/congestion_map.tsv
 	cp $< $@
+endif
 
 # ECO from sign-off's parasitics (closing notes, ECOs), rewriting the final
 # files
