@@ -607,10 +607,15 @@ target (``VARIANT=eco1``)                 what it does                          
 ``top-eco-cones``                         the same with ``flow/pob_top/eco1.tcl`` on          equivalence checker,
                                           ``build/pob_top/final/final.odb`` and the eco1      router
                                           partition's views
+``top-images``                            the routed picture of the top's ECO layout          openroad
 ``part-eco-except``, ``top-eco-except``   the ``[frozen]`` except list of the sign-off        tclsh
                                           configuration against the run's
                                           (``ECO_EXCEPT=write`` copies it there)
 ========================================  ==================================================  ====================
+
+An ECO revision must not run the floorplan, placement, clock or route stages of
+its own, because they would lay the level out anew over the ECO's
+``final.def``. Its pictures are therefore the routed layout alone.
 
 14.1 Changed registers
 ~~~~~~~~~~~~~~~~~~~~~~
