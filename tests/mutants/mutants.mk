@@ -1,10 +1,11 @@
 # Checks of sign-off's surviving mutants (design review, Mutant survivors),
 # for the Makefile at the root to include. Results go to build/mutants/, at 4
 # threads at most. Both take over 2 minutes, so neither is in CI.
-#   make mutant-proofs   the formal proof of part 16, the bench case of top 3,
-#                        and every bench run with the invariant checks, each
-#                        beside the input on which it must fail (over an hour;
-#                        MUTANT_REUSE=1 keeps the benches already built)
+#   make mutant-proofs   the formal proofs of part 16 and of top 22 and 100,
+#                        the bench case of top 3, and every bench run with the
+#                        invariant checks, each beside the input on which it
+#                        must fail (about two hours; MUTANT_REUSE=1 keeps the
+#                        benches already built)
 #   make mutant-eq       the equivalence checker on each mutant, and on a copy
 #                        whose difference it must find; fails while it leaves
 #                        any mutant unproved (about 40 minutes)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks of sign-off's surviving mutants (doc/design_review.rst, Mutant
 # survivors). Run from the repository's root; results go to build/mutants/.
-#   run.sh proofs    the formal proof of part 16 and its failing input
+#   run.sh proofs    the formal proofs of part 16 and of the lost block, each
+#                    beside its failing input
 #   run.sh benches   bench cases on the design and on the mutants they kill
 #   run.sh invariants  every bench run with the invariants of invariants.sv
 #                    bound in, then the faults
@@ -41,15 +42,20 @@ verdict() {
 }
 
 proofs() {
-  local fv=$out/fv
+  local fv=$out/fv task
   rm -rf "$fv"
   mkdir -p "$fv/src"
-  cp rtl/pob_pkg.sv rtl/pob_common/pob_cg.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/mutants/part16_miter.sv "$fv/src/"
-  strip_assertions rtl/pob_alloc/pob_alloc.sv "$fv/src/pob_alloc.sv"
-  strip_assertions rtl/pob_drain/pob_drain.sv "$fv/src/pob_drain.sv"
+  cp rtl/pob_pkg.sv rtl/pob_common/pob_cg.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/mutants/part16_miter.sv \
+    tests/mutants/lost_block.sv "$fv/src/"
+  for unit in pob_alloc pob_drain pob_ingress pob_wstage pob_credit; do
+    strip_assertions "rtl/$unit/$unit.sv" "$fv/src/$unit.sv"
+  done
   strip_assertions "$out/part16/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut.sv"
   strip_assertions "$out/part16_bit0/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut_bit0.sv"
-  cp tests/mutants/part16.sby "$fv/"
+  for name in top22 top100 lost2; do
+    strip_assertions "$out/$name/unit/pob_alloc_mut.sv" "$fv/src/$name.sv"
+  done
+  cp tests/mutants/part16.sby tests/mutants/lost_block.sby "$fv/"
 
   # part 16 against the design must be proved; with bit 0 inverted instead
   # of bit 3, the same miter must fail
@@ -58,6 +64,18 @@ proofs() {
   done
   verdict "part 16, proof of equivalence" PASS "$fv/prove.log"
   verdict "part 16, bit 0 instead of bit 3" FAIL "$fv/bit0.log"
+
+  # top 22 and 100 and the design's spare block must be proved; with two
+  # blocks lost, or top 22 without the tail-block rule, an allocation must
+  # find nf empty
+  for task in top22 top100 spare lost2 no_tail; do
+    (cd "$fv" && timeout 1800 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) || true
+  done
+  verdict "top 22, lost block" PASS "$fv/lost_block_top22.log"
+  verdict "top 100, lost block" PASS "$fv/lost_block_top100.log"
+  verdict "design, spare block" PASS "$fv/lost_block_spare.log"
+  verdict "two blocks lost" FAIL "$fv/lost_block_lost2.log"
+  verdict "top 22 without the tail-block rule" FAIL "$fv/lost_block_no_tail.log"
 }
 
 # build_bench LEVEL RTL NAME [OPTIONS]: the level's bench in Verilator, on
