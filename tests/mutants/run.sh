@@ -68,9 +68,14 @@ proofs() {
   # top 22 and 100 and the design's spare block must be proved; with two
   # blocks lost, or top 22 without the tail-block rule, an allocation must
   # find nf empty
-  for task in top22 top100 spare lost2 no_tail; do
+  for task in top22 top100 spare; do
     (cd "$fv" && timeout 1800 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) || true
   done
+  # the bounded runs take half an hour or more each, so they run side by side
+  for task in lost2 no_tail; do
+    (cd "$fv" && timeout 3600 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) &
+  done
+  wait
   verdict "top 22, lost block" PASS "$fv/lost_block_top22.log"
   verdict "top 100, lost block" PASS "$fv/lost_block_top100.log"
   verdict "design, spare block" PASS "$fv/lost_block_spare.log"
