@@ -4,7 +4,7 @@
 #   make mutant-proofs   the formal proofs of part 16 and of top 22 and 100,
 #                        the bench case of top 3, and every bench run with the
 #                        invariant checks, each beside the input on which it
-#                        must fail (about two hours; MUTANT_REUSE=1 keeps the
+#                        must fail (well over an hour; MUTANT_REUSE=1 keeps the
 #                        benches already built)
 #   make mutant-eq       the equivalence checker on each mutant, and on a copy
 #                        whose difference it must find; fails while it leaves
