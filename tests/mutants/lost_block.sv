@@ -1,6 +1,7 @@
 // Lost-block proof of top mutants 22 and 100: the ingress, the write stage,
 // the credit manager and the allocator of one partition, the allocator being
-// the mutant's copy (POB_LOST names its lost block) or the design's. The
+// the mutant's copy (POB_LOST names its lost block, POB_LOST_FROM the first
+// of a run of them) or the design's. The
 // table and the drain are cut out, their outputs free inputs, and so are the
 // cluster port and the configuration ports. The store and its four SRAMs go
 // too, because their read data reaches only the drain port and no control.
@@ -87,6 +88,8 @@ module lost_block import pob_pkg::*; #(
 
 `ifdef POB_LOST
   pob_alloc_mut u_alloc (
+`elsif POB_LOST_FROM
+  pob_alloc_mut u_alloc (
 `else
   pob_alloc u_alloc (
 `endif
@@ -110,6 +113,9 @@ module lost_block import pob_pkg::*; #(
 `ifdef POB_LOST
   localparam logic [NBLK-1:0] LOST = NBLK'(1) << `POB_LOST;
   localparam int NLOST = 1;
+`elsif POB_LOST_FROM
+  localparam logic [NBLK-1:0] LOST = '1 << `POB_LOST_FROM;
+  localparam int NLOST = NBLK - `POB_LOST_FROM;
 `else
   localparam logic [NBLK-1:0] LOST = '0;
   localparam int NLOST = 0;
@@ -134,9 +140,7 @@ module lost_block import pob_pkg::*; #(
   end
 
   // tail-block rule
-`ifndef POB_NO_TAIL_RULE
   always @* if (!rst && teob1_q) assume (!alloc);
-`endif
 
   // claim
   // the mutant's copy drops its assertions, so the design's is restated

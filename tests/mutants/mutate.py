@@ -53,17 +53,15 @@ MUTANTS = {
                 "          eop_r[i] <= lk_eop;\n        end\n",
                 "          eop_r[i] <= lk_eop;\n        end else if (b == 109 && i == 0) begin\n"
                 "          ob_r[i]  <= ~ob_r[i];\n        end\n")]),
-    # not drawn: the edits of top 22 and top 100 together, which lose two
-    # blocks; the lost-block proof must fail on it
-    "lost2": dict(
+    # not drawn: top 22's edit for every block from 2 up, which leaves two
+    # blocks to hand out; the lost-block proof must fail on it within a few
+    # allocations
+    "lost126": dict(
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;",
-                "else if (b == 53)                   fmap_q[b] <= 1'b0;\n"
-                "        else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;"),
-               ("rtl/pob_alloc/pob_alloc.sv",
-                "a[k]  = a[2*k] | a[2*k+1];",
-                "a[k]  = a[2*k] | ((l == 0 && k == 50) ? 1'b0 : a[2*k+1]);")]),
+                "else if (b >= 2)                    fmap_q[b] <= 1'b0;\n"
+                "        else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;")]),
     # not drawn: the reserved credits' floor one block lower, so that the kept
     # block is handed out; the spare check of the bench runs must fail on it.
     # The unit's own assertions go, or its check of the kept block stops the

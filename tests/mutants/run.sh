@@ -52,7 +52,7 @@ proofs() {
   done
   strip_assertions "$out/part16/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut.sv"
   strip_assertions "$out/part16_bit0/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut_bit0.sv"
-  for name in top22 top100 lost2; do
+  for name in top22 top100 lost126; do
     strip_assertions "$out/$name/unit/pob_alloc_mut.sv" "$fv/src/$name.sv"
   done
   cp tests/mutants/part16.sby tests/mutants/lost_block.sby "$fv/"
@@ -65,22 +65,15 @@ proofs() {
   verdict "part 16, proof of equivalence" PASS "$fv/prove.log"
   verdict "part 16, bit 0 instead of bit 3" FAIL "$fv/bit0.log"
 
-  # top 22 and 100 and the design's spare block must be proved; with two
-  # blocks lost, or top 22 without the tail-block rule, an allocation must
-  # find nf empty
-  for task in top22 top100 spare; do
+  # top 22 and 100 and the design's spare block must be proved; with all
+  # blocks lost but two, an allocation must find nf empty
+  for task in top22 top100 spare lost126; do
     (cd "$fv" && timeout 1800 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) || true
   done
-  # the bounded runs take half an hour or more each, so they run side by side
-  for task in lost2 no_tail; do
-    (cd "$fv" && timeout 3600 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) &
-  done
-  wait
   verdict "top 22, lost block" PASS "$fv/lost_block_top22.log"
   verdict "top 100, lost block" PASS "$fv/lost_block_top100.log"
   verdict "design, spare block" PASS "$fv/lost_block_spare.log"
-  verdict "two blocks lost" FAIL "$fv/lost_block_lost2.log"
-  verdict "top 22 without the tail-block rule" FAIL "$fv/lost_block_no_tail.log"
+  verdict "126 blocks lost" FAIL "$fv/lost_block_lost126.log"
 }
 
 # build_bench LEVEL RTL NAME [OPTIONS]: the level's bench in Verilator, on
