@@ -164,12 +164,14 @@ of 20. The survivors are top 3, 22 and 100 and part 16.
 ``build/mutants/``, the change made in the unit's source, and the checks
 below take it at the partition.
 
-``make mutant-proofs`` runs the machine proof, the bench cases and the bench
+``make mutant-proofs`` runs the machine proofs, the bench cases and the bench
 runs with the invariant checks below, each beside the input on which it must
 fail. It takes over an hour at 4 threads, most of it the build of the top
 bench, so it is not in CI; ``MUTANT_REUSE=1`` keeps the benches already
 built. On ``b682648`` every check ended as expected in 75 minutes, 8 of
-them the proof of part 16 and its failing variant. Registers start at 0 in these runs, as in sign-off's: the top's own
+them the proof of part 16 and its failing variant. The proofs of top 22 and
+100 came later and add about a minute (below). Registers start at 0 in these
+runs, as in sign-off's: the top's own
 assertions in pob_asg and pob_top are armed by ``rst`` alone and fire on a
 start of ones before the reset has acted. ``make mutant-eq`` runs the equivalence checker
 on each survivor at the partition's ports, from the reset with ``scan_en``
@@ -187,12 +189,14 @@ top 3       pob_credit of ``u_part0``:            ``pob_part_tb                 
                                                   it in the partition; at the top,   proof
                                                   proof in words and the table
                                                   check
-top 22      pob_alloc of ``u_part7``: the hold    proof in words, the spare check    open: no
-            value of ``fmap_q[53]`` stuck at 0    and the lost-block check           machine
-                                                                                     proof
-top 100     pob_alloc of ``u_part7``:             proof in words, the spare check    open: no
-            ``ffs_tree.a[101]`` stuck at 0 in     and the lost-block check           machine
-            ``a[2*k] | a[2*k+1]``                                                    proof
+top 22      pob_alloc of ``u_part7``: the hold    ``make mutant-proofs``: no         claim
+            value of ``fmap_q[53]`` stuck at 0    allocation finds ``nf`` empty, by  proved, two
+                                                  induction at the partition's       rules and
+                                                  write path; the spare check and    the ports
+                                                  the lost-block check               in words
+top 100     pob_alloc of ``u_part7``:             as top 22                          as top 22
+            ``ffs_tree.a[101]`` stuck at 0 in
+            ``a[2*k] | a[2*k+1]``
 part 16     pob_alloc: ``ob_r[3]`` of block 109   ``make mutant-proofs``, proof of   proved
             inverted on its hold path             the miter by induction             equivalent
 ==========  ====================================  =================================  ===========
@@ -205,8 +209,9 @@ pairs the registers of the two designs by name or behaviour, finds no
 relation between them. Top 3 differs at the partition's ports, but only
 once a full table and a full store have been built, hundreds of cycles
 from the reset and beyond its search. The open formal tool
-(SymbiYosys, by k-induction) stands in for part 16; for the others the
-proof stays in words, beside the checks of the invariants that it rests on.
+(SymbiYosys, by k-induction) stands in for part 16. For top 22 and 100 it
+proves the step on which their proof rests, and the rest stays in words,
+beside the checks of the invariants that it rests on.
 
 No bench test can kill top 22 or 100, because no input tells them from the
 design at the partition's ports and sign-off's benches may not look inside
@@ -215,7 +220,8 @@ the registers of the two copies agree but for one bit, while these mutants
 store the same beats in other blocks than the design does. An induction
 would have to carry a map between the two copies' block numbers, which
 changes with every allocation, through the free list, the link table, the
-batch table, the drain and the four SRAMs of each copy.
+batch table, the drain and the four SRAMs of each copy. Their proof takes
+each mutant alone instead.
 
 - ``+test=oldest``: each cluster goes idle with its partition's table pointer
   at one entry, then gets three one-beat batches A, B, C; A waits until C is
@@ -256,24 +262,83 @@ batch table, the drain and the four SRAMs of each copy.
   the search reaches it; in top 100 block 101 never takes the search. Which
   free block is handed out does not show at the ports, because a block is an
   SRAM address that is read where it was written. The mutant therefore
-  differs only if an allocation finds its ``nf`` empty. That needs an
-  allocation with ``free_cnt`` at 1, or at 2 in the cycle after a release at
-  1, because the mutant refills ``nf`` one cycle after a release into an
-  empty list. The design never makes the first: outside
-  truncation every outstanding credit and staged beat has a free block behind
-  it and one is kept (project specification, Credit accounting in a
-  partition), and the EOB beat of a truncated batch lands in its tail block
-  (project specification, Reserve and truncation (base revision)), so the
-  kept block is never handed out. A block freed while ``free_cnt`` is 1 is in
-  ``nf`` two cycles later, before any credit that it backs returns as a beat.
-  The spare check asserts ``free_cnt >= 2`` at every allocation in every
-  bench run of both levels. The lost-block check covers the second case as
-  well: a copy of the mutants' free list that keeps counts alone follows
-  the design's allocations and releases, and must hold a block in ``nf`` at
-  every allocation. A mutant that loses two blocks (partition draw 99) was
-  caught by ``+test=workload``, and the lost-block check with two blocks lost
-  fails on the same run. The final revision's cut-through may
+  differs only if an allocation finds its ``nf`` empty, which hands out a
+  block in use. That needs an allocation with ``free_cnt`` at 1, or at 2 in
+  the cycle after a release at 1, because the mutant refills ``nf`` one
+  cycle after a release into an empty list. The design never makes either:
+  outside truncation every outstanding credit and staged beat has a free
+  block behind it and one is kept (project specification, Credit accounting
+  in a partition), and the EOB beat of a truncated batch lands in its tail
+  block (project specification, Reserve and truncation (base revision)), so
+  the kept block is never handed out. The final revision's cut-through may
   use the kept block, which would make these mutants visible there.
+
+  The formal tool proves this step. ``tests/mutants/lost_block.sv`` holds
+  the ingress, the write stage and the credit manager of the partition
+  beside the mutant's allocator as ``mutate.py`` writes it. The table, the
+  drain, the store and its four SRAMs are cut out. Their outputs into these
+  units, the cluster port, the configuration ports and the clock are free
+  in every step, and the partition starts in reset. The SRAMs can go
+  because their read data reaches only the drain port. No rule of the
+  cluster link is needed, because a beat is written only against the
+  partition's own count of outstanding credits of its class. Two rules of
+  the units cut out are assumed instead:
+
+  * the drain releases only a block that was handed out and not released
+    since, so never a free block, ``nf`` or the lost block (project
+    specification, Store, allocator and drain);
+  * the EOB beat that ends a truncation opens no block (project
+    specification, Reserve and truncation (base revision)).
+
+  Induction at depth 2 proves that every allocation of the mutant finds a
+  block in ``nf``, with helper properties that are proved as well:
+
+  * ``out_g`` and ``out_r`` stay within 16, and ``out_r`` within 1 during a
+    truncation;
+  * ``free_cnt - pend - out_g - out_r`` is never negative, and is at least 1
+    except while the kept block backs the one reserved credit of a
+    truncation or the EOB beat that ended it is in W0 or W1;
+  * ``free_cnt`` equals the blocks in the bitmap, the lost one counted, plus
+    ``nf``; ``nf`` is neither in the bitmap nor the lost block;
+  * ``nf`` is empty only after reset, or when the search found nothing and
+    one block at most has been released since, and then W1 holds no beat
+    that allocates.
+
+  The count of the bitmap is carried by a tree of counters over ranges of
+  8 to 128 blocks, which the solver proves one node at a time. The same
+  harness with the design's allocator proves the spare check
+  (``free_cnt >= 2`` at every allocation). The harness must fail, and does,
+  with a copy of the allocator that loses every block from 2 up as top 22
+  loses block 53: a bounded run from reset finds an allocation with ``nf``
+  empty after 11 steps of the free clock. On ``b6562de``,
+  ``bash tests/mutants/run.sh proofs`` took 24 s for top 22, 14 s for
+  top 100, 20 s for the spare check and 5 s for the failing run.
+
+  No failing run shows either rule at work. Such a run needs the list
+  emptied first, which takes 126 allocations from reset. On ``c42e6ea`` the
+  same command ran two of them as bounded runs (ABC's bmc3): the edits of
+  both mutants in one allocator, which loses two blocks, and top 22 without
+  the tail-block rule. They reached 258 and 260 steps of the free clock,
+  about 130 cycles, with no failure and no answer in 36 minutes, and are
+  not part of ``make mutant-proofs``.
+
+  The proof leaves three things in words: the two rules above, the data
+  independence of the first paragraph, and a start without a reset. It does
+  not prove the mutants equivalent at the partition's ports. The release
+  rule rests on the ownership of blocks by the table and the drain: a block
+  enters a batch's chain only from ``nf``, and the drain releases it once,
+  after its last beat. The tail-block rule rests on the credit counts. The
+  credit manager issues a reserved credit whenever ``cfg_en`` is 1,
+  ``out_r`` is 0 and ``free_cnt - pend - out_g - out_r`` is 2 or more, and
+  only an issue lowers that sum. Truncation starts at 1 with ``out_r`` and
+  ``pend`` at 0, so the last reserved beat opened a block and left a free
+  slot in each bank of its batch's tail. A beat that lands in a slot raises the sum to 2, and a
+  batch that becomes the oldest unfinished one becomes the drain head only
+  after the batch before it has drained and released at least one block.
+  The drain is idle while its head batch is unfinished, so the EOB beat
+  takes the bank with the free slot. The spare check and the lost-block
+  check below still watch the claim itself in every bench run, and
+  ``a_no_double_free`` in pob_alloc watches that no free block is released.
 - Part 16. The miter ``tests/mutants/part16_miter.sv`` holds pob_alloc and
   pob_drain of the design beside the mutant's pob_alloc with the same
   pob_drain. Every input, the clock among them, is free in every step,
