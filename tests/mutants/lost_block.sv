@@ -1,10 +1,10 @@
 // Lost-block proof of top mutants 22 and 100: the ingress, the write stage,
 // the credit manager and the allocator of one partition, the allocator being
 // the mutant's copy (POB_LOST names its lost block, POB_LOST_FROM the first
-// of a run of them) or the design's. The
-// table and the drain are cut out, their outputs free inputs, and so are the
-// cluster port and the configuration ports. The store and its four SRAMs go
-// too, because their read data reaches only the drain port and no control.
+// of a run of them) or the design's. The table and the drain are cut out,
+// their outputs free inputs, and so are the cluster port and the
+// configuration ports. The store and its four SRAMs go too, because their
+// read data reaches only the drain port and no control.
 //
 // Two rules of the cut-out units are assumed, and stay in words:
 // - the drain releases only a block that was handed out and not released
@@ -145,7 +145,9 @@ module lost_block import pob_pkg::*; #(
   // claim
   // the mutant's copy drops its assertions, so the design's is restated
   always @* if (seen_q && !rst) a_alloc_has_block: assert (!alloc || u_alloc.nf_vld_q);
-`ifndef POB_LOST
+`ifdef POB_LOST
+`elsif POB_LOST_FROM
+`else
   always @* if (seen_q && !rst) a_spare: assert (!alloc || free_cnt >= 8'd2);
 `endif
 
