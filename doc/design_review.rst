@@ -310,9 +310,10 @@ each mutant alone instead.
   (``free_cnt >= 2`` at every allocation). The harness must fail, and does,
   with a copy of the allocator that loses every block from 2 up as top 22
   loses block 53: a bounded run from reset finds an allocation with ``nf``
-  empty after 11 steps of the free clock. On ``b6562de``,
-  ``bash tests/mutants/run.sh proofs`` took 24 s for top 22, 14 s for
-  top 100, 20 s for the spare check and 5 s for the failing run.
+  empty after 11 steps of the free clock. On ``50295cc``,
+  ``bash tests/mutants/run.sh proofs`` took 16 s for top 22, 12 s for
+  top 100, 14 s for the spare check and 4 s for the failing run, and 9
+  minutes with part 16.
 
   No failing run shows either rule at work. Such a run needs the list
   emptied first, which takes 126 allocations from reset. On ``c42e6ea`` the
