@@ -53,6 +53,15 @@ MUTANTS = {
                 "          eop_r[i] <= lk_eop;\n        end\n",
                 "          eop_r[i] <= lk_eop;\n        end else if (b == 109 && i == 0) begin\n"
                 "          ob_r[i]  <= ~ob_r[i];\n        end\n")]),
+    # not drawn: top 22's edit for every block from 2 up, which leaves two
+    # blocks to hand out; the lost-block proof must fail on it within a few
+    # allocations
+    "lost126": dict(
+        unit="pob_alloc",
+        edits=[("rtl/pob_alloc/pob_alloc.sv",
+                "else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;",
+                "else if (b >= 2)                    fmap_q[b] <= 1'b0;\n"
+                "        else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;")]),
     # not drawn: the reserved credits' floor one block lower, so that the kept
     # block is handed out; the spare check of the bench runs must fail on it.
     # The unit's own assertions go, or its check of the kept block stops the
