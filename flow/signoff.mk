@@ -163,7 +163,7 @@ signoff:
 	  for step in $(SIGNOFF_STEPS); do \
 	    cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || printf '%-22s %s\n' $$step 'FAIL (not run: a step that it needs failed)'; \
 	  done; } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	failed=$$(grep -cE '^[a-z-]+ +FAIL' $(SIGNOFF_LOGS)/summary.txt || true); \
+	failed=$$(grep -cE '^[a-z0-9-]+ +FAIL' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "make signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed (logs in $(SIGNOFF_LOGS))" \
 	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	test $$failed = 0
