@@ -87,3 +87,10 @@ pob_top-eco1 (first whole run),2026-12-25,ff09670,pob_top,signoff (whole; stoppe
 pob_top-eco1-frozen2,2026-12-25,36566f5,pob_top,signoff (--only frozen; 7 of 7),,,,,,176366.2,runs/eco1-top.rst
 pob_top-eco1,2026-12-25,b52b6aa,pob_top,signoff (whole; frozen failed on the except list; drc running at the record),11.9,0.0,11.5,,,176366.2,runs/eco1-top.rst
 pob_top-eco1-2,2026-12-25,3b3ac89,pob_top,signoff (whole; --record; SIGNOFF PASS),11.9,0.0,11.5,,0,176366.2,runs/eco1-top.rst
+make-signoff-8e2d24f,2026-12-25,8e2d24f,block,make signoff final eco1 (stopped: eco1 top laid out anew over the ECO layout by the picture rule),,,,,,,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/pob_part-final,2026-12-26,8892e4d,pob_part,signoff (whole; make signoff; SIGNOFF PASS),55.9,0.0,5.0,,0,16221.4,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/pob_top-final,2026-12-26,8892e4d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),10.2,0.0,11.5,,0,176366.2,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/pob_part-eco1,2026-12-26,8892e4d,pob_part,signoff (whole; make signoff; SIGNOFF PASS),22.8,0.0,5.0,,0,16221.4,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/pob_top-eco1,2026-12-26,8892e4d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),11.9,0.0,11.5,,0,176366.2,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/final-flat,2026-12-26,8892e4d,block,flat (insertion missed),17.5,0.0,8.0,,,,runs/make-signoff-8892e4d.rst
+make-signoff-8892e4d/eco1-flat,2026-12-26,8892e4d,block,flat (insertion missed),19.8,0.0,8.0,,,,runs/make-signoff-8892e4d.rst

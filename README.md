@@ -14,7 +14,8 @@ layouts by a functional ECO (`doc/flow.rst`, section Functional ECO).
 ![pob_top, final revision, routed](doc/img/pob_top-final_route.png)
 
 The picture is the routed top of the final revision after its ECO
-(`doc/img/pob_top_route.png` is the base revision's).
+(`doc/img/pob_top_route.png` is the base revision's, and
+`doc/img/pob_top-eco1_route.png` eco1's after the functional ECO).
 
 **Release 1.0: commit `7cf03fa`.** One `make signoff` run from a clean
 checkout of `7cf03fa` gave SIGNOFF PASS at all four names, pob_part-base,
@@ -30,41 +31,46 @@ Make still rebuilds release 1.0's layouts from the same inputs: on `74696bd`
 the 27 stage keys of base and final, from synthesis to the top's route, equal
 those of that run's build.
 
-**Release 1.1 (eco1): not declared yet.** pob_part-eco1 and pob_top-eco1
-gave SIGNOFF PASS one by one on their ECO layouts, with their [frozen]
-tables on the final's routed layouts and the ECO goals (29 and 30 checks,
-`runs/eco1-part.rst`, `runs/eco1-top.rst`). The release needs one `make
-signoff SIGNOFF_VARIANTS="final eco1"` from a clean checkout, which has not
-been run.
+**Release 1.1 (eco1): commit `8892e4d`.** One `make signoff
+SIGNOFF_VARIANTS="final eco1"` run from a clean checkout of `8892e4d` rebuilt
+the base's layouts as the start, the final's and eco1's, and gave SIGNOFF
+PASS at pob_part-final, pob_top-final, pob_part-eco1 and pob_top-eco1, with
+the locked limits compared and eco1's [frozen] tables on the final's routed
+layouts (`runs/make-signoff-8892e4d.rst`). The base's names were signed off
+by release 1.0 and were not run again. The same insertion misses stand, so
+the design is still not signed off in full. Later commits change documents,
+records, the mutant checks and the run summary's tally only.
 
 ## Targets and results
 
-Every figure comes from the `make signoff` run on `7cf03fa`, which built
-both revisions at both levels from a clean checkout
-(`doc/reports/make_signoff.txt`, `runs/make-signoff-7cf03fa.rst`): part and
-top figures from the four whole sign-off runs, flat timing from `make
+Base and final figures come from the `make signoff` run on `7cf03fa`, which
+built both revisions at both levels from a clean checkout
+(`doc/reports/make_signoff.txt`, `runs/make-signoff-7cf03fa.rst`), and
+eco1's from the `make signoff` run on `8892e4d` (`doc/reports/make_signoff_1.1.txt`,
+`runs/make-signoff-8892e4d.rst`), which gave the final's figures again: part and
+top figures from the whole sign-off runs, flat timing from `make
 top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. The insertion to the latest register was read
 from that run's flat summaries. Cell counts with taps are `make top-cells`,
 and the partitions' clock insertion `make part-classes`, on the same
 layouts and parasitics.
 
-| target (block implementation specification) | requirement | base revision | final revision |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +10.2 ps, flat +17.5 ps |
-| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
-| skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF |
-| partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed, `signoff/pending`) |
-| insertion to any register (same section) | 450 ps at SS | 604.7 ps (missed, `signoff/pending`) | 625.9 ps (missed, `signoff/pending`) |
-| partition utilization | near 55% | 56.2% routed with taps | 57.7% routed with taps, 54.6% at synthesis |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%, top 0.814%, sum 1.135% | part 0.349%, top 0.837%, sum 1.185% |
-| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 4.6%, block 3.97% |
-| outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
-| output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
-| head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 55,499 top, 223,443 in all |
-| power at TT, workload | for information | part 28.4 mW, top 234.1 mW | part 29.2 mW, top 240.5 mW |
+| target (block implementation specification) | requirement | base revision | final revision | eco1 revision |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +10.2 ps, flat +17.5 ps | part +22.8 ps, top +11.9 ps, flat +19.8 ps |
+| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
+| skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF | 80.0 ps at SS, 97.8 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) | the final's tree, which the ECO keeps (missed, `signoff/pending`) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed, `signoff/pending`) | 380.4 ps (missed, `signoff/pending`) |
+| insertion to any register (same section) | 450 ps at SS | 604.7 ps (missed, `signoff/pending`) | 625.9 ps (missed, `signoff/pending`) | 625.8 ps (missed, `signoff/pending`) |
+| partition utilization | near 55% | 56.2% routed with taps | 57.7% routed with taps, 54.6% at synthesis | 57.7% routed with taps |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.321%, top 0.814%, sum 1.135% | part 0.349%, top 0.837%, sum 1.185% | part 0.349%, top 0.837%, sum 1.186% |
+| SLVT share | at most 28% of cells | part 3.5%, top 6.7%, block 4.22% | part 3.8%, top 4.6%, block 3.97% | part 3.8%, top 4.6%, block 3.98% |
+| outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) | held ([frozen] 7 of 7 at both levels) |
+| output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
+| head advance to first beat | at most 8 cycles | 5 | 5 | 5 |
+| cells | about 183,000 and 32 SRAMs | 19,327 a partition, 56,303 top, 210,919 in all with taps | 20,993 a partition, 55,499 top, 223,443 in all | 20,993 a partition, 55,564 top (sign-off's 44,988 and the final's 10,576 taps), 223,508 in all |
+| power at TT, workload | for information | part 28.4 mW, top 234.1 mW | part 29.2 mW, top 240.5 mW | part 29.2 mW, top 240.5 mW |
 
 The final revision's partition is 1,340 cells (+8.5%) larger at synthesis
 and its clock tree one to two levels deeper. Its top needs fewer hold cells
@@ -129,29 +135,29 @@ Against the final revision:
 | power at TT, part / top | 29.2 / 240.5 mW | 29.2 / 240.5 mW |
 | chain flush | 4 of 4 | 4 of 4 |
 
-Final figures come from `make signoff` on `7cf03fa`; eco1's from the whole
-runs `pob_part-eco1` and `pob_top-eco1` (`runs/eco1-part.rst`,
-`runs/eco1-top.rst`), the IR sum and block SLVT share from `make block-
-figures` on their reports, flat timing and the chain flush from
-`runs/eco1-flat-scan.rst`.
+Both columns come from the `make signoff` run on `8892e4d`
+(`runs/make-signoff-8892e4d.rst`), whose final figures equal release 1.0's.
+The one-by-one runs of eco1 before it gave the same figures
+(`runs/eco1-part.rst`, `runs/eco1-top.rst`, `runs/eco1-flat-scan.rst`).
 
 ## State
 
-| level | verdict (base and final in `make signoff` on `7cf03fa`, eco1 run one by one) | whole run |
+| level | verdict (base in `make signoff` on `7cf03fa`, final and eco1 in `make signoff` on `8892e4d`) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
 | pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
 | pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
-| pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, one by one on the ECO layout (`runs/eco1-part.rst`) | `signoff run -j 3 --record signoff/pob_part.toml -D variant=eco1` |
-| pob_top-eco1 | **SIGNOFF PASS**, 30 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, drc over all 366 windows, one by one on the ECO layout (`runs/eco1-top.rst`) | `signoff run -j 14 --record signoff/pob_top.toml -D variant=eco1` |
+| pob_part-eco1 | **SIGNOFF PASS**, 29 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals | `signoff run -j 7 --record signoff/pob_part.toml -D variant=eco1` |
+| pob_top-eco1 | **SIGNOFF PASS**, 30 checks with the lock, frozen (placement and clock tree kept) and the ECO's goals, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=eco1` |
 
-The run passed 21 of its 23 steps; the two flat-timing steps failed on the
-insertion budgets alone. It rebuilt byte for byte the layouts that had been
-signed off one by one before (`runs/make-signoff-a8b7c91.rst`,
-`runs/top-final-pins-feeds.rst`). Report excerpts of the four whole runs and
-of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
-(`*_final.txt` for the final revision).
+Release 1.0's run passed 21 of its 23 steps and release 1.1's 24 of its 26;
+in both the flat-timing steps failed on the insertion budgets alone. Each
+rebuilt byte for byte the layouts that had been signed off one by one before
+(`runs/make-signoff-a8b7c91.rst`, `runs/top-final-pins-feeds.rst`,
+`runs/make-signoff-8892e4d.rst`). Report excerpts of the whole runs and of
+flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
+(`*_final.txt` and `*_eco1.txt` for those revisions).
 
 ### Closed
 
@@ -171,19 +177,19 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 11 minutes in a clean-clone run on an idle machine, 20 on a loaded one, at the aim (section Tests); the top's testbench run is the whole critical path |
 | Release 1.0 | `make signoff` on `7cf03fa`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-7cf03fa.rst`) |
+| Release 1.1 | `make signoff SIGNOFF_VARIANTS="final eco1"` on `8892e4d`: SIGNOFF PASS at the final's and eco1's four names in one run, with the ECO netlists proved equal to the patched RTL and every eco1 reset run passing (`runs/make-signoff-8892e4d.rst`) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
-| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); built from the run on `7cf03fa`, 34 views for each revision |
+| Hand-off views | `make handoff-all` after `make signoff` (`doc/integration.rst`); base and final built from the run on `7cf03fa`, eco1 and the final again from the run on `8892e4d` (`make handoff VARIANT=...`), 34 views for each revision |
 
 ### Open
 
 | item | state |
 |---|---|
 | Full sign-off | the flat-timing steps of `make signoff` fail on the insertion budgets below, so the design is not signed off in full |
-| Insertion to a partition clock pin | 374.4 ps (base) and 380.3 ps (final) at SS against 250 ps (`signoff/pending`) |
-| Insertion to any register | 604.7 ps (base) and 625.9 ps (final) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
-| Insertion in the final partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
+| Insertion to a partition clock pin | 374.4 ps (base), 380.3 ps (final) and 380.4 ps (eco1) at SS against 250 ps (`signoff/pending`) |
+| Insertion to any register | 604.7 ps (base), 625.9 ps (final) and 625.8 ps (eco1) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
+| Insertion in the final and eco1 partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen; the eco1 revision passes every reset run |
-| Release 1.1 | the `make signoff` run over final and eco1 from a clean checkout, and the hand-off views of eco1 (`make handoff-all`), have not been run |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 22 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 
 ## Building
@@ -198,9 +204,9 @@ of flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
 cores for each sign-off run and `THREADS` for the layout. With
-`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 3 h 29 min on 15 cores;
-the two tops' whole runs, side by side, took over two hours of it, most of
-that their drc. `THREADS` enters the stages' keys, so `make handoff-all`
+`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 3 h 29 min on 15 cores
+for base and final, and 2 h 35 min for final and eco1; the two tops' whole
+runs, side by side, took most of it, mostly their drc. `THREADS` enters the stages' keys, so `make handoff-all`
 needs the same value as the `make signoff` before it. Its summary is `build/make-signoff/summary.txt`. `doc/flow.rst` lists every stage, and
 `runs/` holds the table of runs and a record of each run that decided
 something.
