@@ -58,7 +58,9 @@ is byte for byte that of release 1.0 (partition ``3d3f9bd8...``, top
 ``6c05af5e...``). The ECO stage wrote eco1's byte for byte as in the runs that
 signed off pob_part-eco1 and pob_top-eco1 one by one (partition
 ``670c93f2...``, top ``7d8fb9e7...``), and ``make top-eco-except`` found the
-525 names of the top's except list.
+525 names of the top's except list. The base's partition layout
+(``035544a8...``) and the base top's floorplan, placement and clock-stage
+DEFs, built as the start, equal release 1.0's as well.
 
 Whole runs
 ----------
