@@ -615,7 +615,9 @@ target (``VARIANT=eco1``)                 what it does                          
 
 An ECO revision must not run the floorplan, placement, clock or route stages of
 its own, because they would lay the level out anew over the ECO's
-``final.def``. Its pictures are therefore the routed layout alone.
+``final.def``. Make stops with an error where its floorplan or route stage
+would start (``make VARIANT=eco1 part-floorplan`` shows it), and its
+pictures are the routed layout alone.
 
 14.1 Changed registers
 ~~~~~~~~~~~~~~~~~~~~~~

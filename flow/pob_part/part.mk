@@ -29,6 +29,7 @@ endif
 $(PB)/floorplan.key: $(PB)/synth.done $(PART_BASE_DEF) FORCE
 	$(call key,$(PB)/synth.v $(PART_SDC) $(PART_SETUP) flow/pob_part/floorplan.tcl flow/common/stage.tcl $(PNR_FILES) $(PART_FLOORPLAN_FINAL) $(if $(PART_FLOORPLAN_FINAL),flow/common/frozen_pins.tcl) $(PART_BASE_DEF),)
 $(PB)/floorplan.done: $(PB)/floorplan.key
+	$(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(error VARIANT=$(VARIANT) is an ECO revision, whose layout comes from its ECO stage alone))
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/floorplan.log flow/pob_part/floorplan.tcl > /dev/null
 	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_BASE_DEF=$(PART_BASE_DEF) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)
 	cp $< $@
@@ -59,6 +60,7 @@ $(PB)/cts.done: $(PB)/cts.key
 $(PB)/route.key: $(PB)/cts.done FORCE
 	$(call key,$(PB)/cts.odb $(PART_SDC) $(PART_SETUP) flow/pob_part/route.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/finish.tcl,)
 $(PB)/route.done: $(PB)/route.key
+	$(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(error VARIANT=$(VARIANT) is an ECO revision, whose layout comes from its ECO stage alone))
 	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/route.log flow/pob_part/route.tcl > /dev/null
 	@cat $(PB)/reports/route_summary.txt
 	cp $(PB)/final.odb $(PB)/final.route.odb   # the routed database before any ECO

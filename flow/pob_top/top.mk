@@ -32,6 +32,7 @@ endif
 $(TB)/floorplan.key: $(TB)/synth.done $(TOP_BASE_DEF) FORCE
 	$(call key,$(PART_STAMP) $(TB)/synth.v $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/floorplan.tcl flow/common/frozen_pins.tcl flow/common/stage.tcl $(PNR_FILES) $(TOP_BASE_DEF),)
 $(TB)/floorplan.done: $(TB)/floorplan.key
+	$(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(error VARIANT=$(VARIANT) is an ECO revision, whose layout comes from its ECO stage alone))
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) POB_BASE_DEF=$(TOP_BASE_DEF) $(PNR) -log $(TB)/logs/floorplan.log flow/pob_top/floorplan.tcl > /dev/null
 	@cat $(TB)/reports/floorplan_summary.txt
 	cp $< $@
@@ -56,6 +57,7 @@ $(TB)/cts.done: $(TB)/cts.key
 $(TB)/route.key: $(TB)/cts.done FORCE
 	$(call key,$(TB)/cts.odb $(PART_VIEWS) $(PB)/final.gds $(TOP_SDC) $(TOP_SETUP) flow/pob_top/route.tcl flow/pob_top/finish.tcl flow/pob_top/constraints.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/finish.tcl flow/common/timing.tcl,)
 $(TB)/route.done: $(TB)/route.key
+	$(if $(filter $(VARIANT),$(ECO_VARIANTS)),$(error VARIANT=$(VARIANT) is an ECO revision, whose layout comes from its ECO stage alone))
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/route.log flow/pob_top/route.tcl > /dev/null
 	@cat $(TB)/reports/route_summary.txt
 	cp $< $@
