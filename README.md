@@ -39,7 +39,8 @@ the locked limits compared and eco1's [frozen] tables on the final's routed
 layouts (`runs/make-signoff-8892e4d.rst`). The base's names were signed off
 by release 1.0 and were not run again. The same insertion misses stand, so
 the design is still not signed off in full. Later commits change documents,
-records, the mutant checks and the run summary's tally only.
+records, the mutant checks, the run summary's tally, and a guard that stops an
+ECO revision's own floorplan and route stages; no stage key changed.
 
 ## Targets and results
 
