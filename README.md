@@ -251,7 +251,7 @@ A clean-clone run of `.ci/run` on commit `bb4a411`, with an empty HOME,
 took 833 s (13 min 53 s) on a machine that was also running a whole sign-off
 of the top, and passed 19 of 19 steps; the top's testbench run took 827 s of
 it. On `eca105b`, before the eco1 lane, it took 639 s on an otherwise idle
-machine.
+machine, and on `be61643`, after release 1.1, 626 s with 19 of 19 passed.
 
 | step | what it runs |
 |---|---|
