@@ -1,13 +1,8 @@
-# The SDC gives every scan port a delay on clk, but the top's last chain
-# shifts on reg_clk alone. Its ports' paths to and from reg_clk would take the
-# crossing's bound of 1,111 ps after a 500 ps port delay, a false miss of
-# 511 ps that no repair mends, so the flow cuts them. The proper fix (that
-# chain's ports on reg_clk) belongs in the SDC.
+# The SDC times every chain's ports, the last chain's scan_in and scan_out
+# on reg_clk, so the flow repairs them as sign-off reads them.
 proc pob_top_flow_constraints {built} {
   pob_flow_constraints $built
   pob_top_parts
-  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
-  set_false_path -from [get_clocks reg_clk] -to [get_ports scan_out*]
 }
 
 # Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67), which the
