@@ -9,7 +9,8 @@ include tools/tools.mk
 
 VARIANT ?= base
 # revisions made by a functional ECO on the final revision's layouts
-ECO_VARIANTS := eco1
+# (flow/eco_cones.mk); none at present
+ECO_VARIANTS :=
 
 PB := build/pob_part/$(VARIANT)
 TB := build/pob_top/$(VARIANT)
@@ -34,12 +35,13 @@ top: top-place top-images
 
 # stage keys
 # a stage's key file is rewritten only when the hash of its inputs and settings
-# moves, so that make's dates follow content
+# moves, so that make's dates follow content. Each make writes its own
+# temporary file, because makes side by side can compute one key at once.
 define key
 	@mkdir -p $(@D)
 	@for f in $(1); do test -f $$f || { echo "missing input: $$f" >&2; exit 1; }; done
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-16 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[key] $@ -> $$(cat $@)"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-16 > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "[key] $@ -> $$(cat $@)"; fi
 endef
 
 include flow/pob_part/part.mk

@@ -35,40 +35,3 @@ eco-patch:
 	cp -r build/rtl/edit build/rtl/diff/b
 	cd build/rtl/diff && { diff -ruN a b > patch || test $$? = 1; }
 	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' build/rtl/diff/patch > eco/cut_through.patch
-
-# eco1: the final revision with the reset fix, for a layout ECO on the
-# final's signed-off databases
-RTL_ECO1 := build/rtl/eco1
-
-.PHONY: rtl-eco1 reset-edit reset-patch
-rtl-eco1: $(RTL_ECO1)/patch.done
-
-build/rtl/eco1.key: FORCE
-	$(call key,eco/cut_through.patch eco/reset.patch $(RTL_SOURCES),)
-
-$(RTL_ECO1)/patch.done: build/rtl/eco1.key
-	rm -rf $(RTL_ECO1)
-	mkdir -p $(RTL_ECO1)
-	cp -r rtl/. $(RTL_ECO1)/
-	patch -d $(RTL_ECO1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/cut_through.patch
-	patch -d $(RTL_ECO1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/reset.patch
-	cp $< $@
-
-ifeq ($(VARIANT),eco1)
-$(PB)/synth.key $(TB)/synth.key: $(RTL_ECO1)/patch.done
-endif
-
-# editing the reset patch, against the final revision
-reset-edit: $(RTL_FINAL)/patch.done
-	test ! -e build/rtl/edit_reset || { echo "build/rtl/edit_reset exists" >&2; exit 1; }
-	cp -r $(RTL_FINAL) build/rtl/edit_reset
-	rm -f build/rtl/edit_reset/patch.done
-
-reset-patch:
-	rm -rf build/rtl/diff_reset
-	mkdir -p build/rtl/diff_reset
-	cp -r $(RTL_FINAL) build/rtl/diff_reset/a
-	cp -r build/rtl/edit_reset build/rtl/diff_reset/b
-	rm -f build/rtl/diff_reset/a/patch.done
-	cd build/rtl/diff_reset && { diff -ruN a b > patch || test $$? = 1; }
-	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' build/rtl/diff_reset/patch > eco/reset.patch

@@ -1,5 +1,5 @@
 SIGNOFF_LOGS     := build/make-signoff
-SIGNOFF_VARIANTS ?= base final eco1
+SIGNOFF_VARIANTS ?= base final
 
 # The final revision starts from the base's layouts and an ECO revision from
 # the final's, so a list without them still builds them, with no sign-off
@@ -45,7 +45,7 @@ endef
 # check is recorded and the steps after it still run
 SIGNOFF_BUILDS := build parasitics eco
 STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-whole top-build top-parasitics \
-             top-eco top-whole top-flat block-figures scan-flush)
+             top-eco top-whole top-flat block-figures scan-flush reset-runs four-state)
 ECO_STEPS_OF = $(addprefix $(1)-,part-build part-whole top-build top-whole top-flat block-figures scan-flush \
                  equivalence reset-runs four-state)
 # a start revision without a sign-off of its own: the layouts and their ECOs
@@ -53,7 +53,7 @@ START_STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco top-build
                    $(if $(filter final,$(1)),top-parasitics top-eco))
 SIGNOFF_STEPS := $(foreach v,$(SIGNOFF_STARTS),$(call START_STEPS_OF,$(v))) \
                  $(foreach v,$(SIGNOFF_LAYOUTS),$(call STEPS_OF,$(v))) \
-                 $(foreach v,$(SIGNOFF_ECOS),$(call ECO_STEPS_OF,$(v))) four-state
+                 $(foreach v,$(SIGNOFF_ECOS),$(call ECO_STEPS_OF,$(v)))
 SIGNOFF_BUILT := $(SIGNOFF_STARTS) $(SIGNOFF_VARIANTS)
 
 # The final revision starts from the base's floorplan and its [frozen]
@@ -99,6 +99,13 @@ signoff-$(1)-block-figures: signoff-$(1)-part-whole signoff-$(1)-top-whole
 
 signoff-$(1)-scan-flush: signoff-$(1)-part-eco signoff-$(1)-top-eco
 	$$(call signoff_step,$(1)-scan-flush,$$($(1)_MAKE) scan-flush,^(FAIL|scan-flush:))
+
+signoff-$(1)-reset-runs:
+	$$(call signoff_step,$(1)-reset-runs,$$(STEP_MAKE) reset-tests reset-faults REV=$(1),^(PASS|FAIL))
+
+# after the reset runs, whose make patches the final's RTL first
+signoff-$(1)-four-state: signoff-$(1)-reset-runs
+	$$(call signoff_step,$(1)-four-state,$$(STEP_MAKE) four-state REV=$(1),(PASS|FAIL|No rule|rror))
 endef
 $(foreach v,base final,$(eval $(call signoff_variant,$(v))))
 
@@ -142,9 +149,6 @@ signoff-$(1)-four-state:
 	$$(call signoff_step,$(1)-four-state,$$(STEP_MAKE) four-state REV=$(1),(PASS|FAIL|No rule|rror))
 endef
 $(foreach v,$(ECO_VARIANTS),$(eval $(call signoff_eco,$(v))))
-
-signoff-four-state:
-	$(call signoff_step,four-state,$(STEP_MAKE) four-state,(PASS|FAIL|No rule|rror))
 
 # The ECO stages edit final.odb in place, so a second pass over an old build
 # would repair a repaired layout. Every level and every sign-off output starts

@@ -59,6 +59,10 @@ after() {
 # rewrites the flow's key files while another one reads them.
 placed() { after part_place make -o build/pob_part/base/place.done "$@"; }
 
+# The same for the final revision's RTL, which steps side by side read as
+# rtl_final left it.
+patched() { after rtl_final "$1" -o build/rtl/final/patch.done "${@:2}"; }
+
 top_verification() {
   step top_verif signoff_partial signoff/pob_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top_verif -j $TOP_JOBS
@@ -90,29 +94,35 @@ partition() {
     --out build/ci/part_verif -j $PART_JOBS
   step model python3 model/run_tests.py
   step rtl_final make rtl-final
+  final_resets &
   step part_final_bench after rtl_final signoff_partial signoff/pob_part.toml -D variant=final --only design,bench \
     --out build/ci/part_final -j $PART_JOBS
   step four_state make four-state
+  step four_state_final patched make four-state REV=final
   step four_state_broken make four-state-broken
   step block_figures bash tests/block_figures_test.sh
+  wait
 }
 
-# The eco1 revision's reset runs (project specification, section Reset), in
-# both simulators, beside the rest. The base and final fail the three fault
-# runs and are left to make reset-faults (tests/misses.txt, reset_faults).
-eco1_resets() {
-  step eco1_reset_faults make reset-faults REV=eco1
-  step eco1_reset_tests make reset-tests REV=eco1
+# reset runs of both revisions (project specification, section Reset), in
+# both simulators, beside the rest
+resets() {
+  step base_reset_faults make reset-faults REV=base
+  step base_reset_tests make reset-tests REV=base
+}
+final_resets() {
+  step final_reset_faults patched make reset-faults REV=final
+  step final_reset_tests patched make reset-tests REV=final
 }
 
 top_verification &
 flow &
-eco1_resets &
+resets &
 partition
 wait
 echo "all steps done at $SECONDS s"
 
-steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures eco1_reset_faults eco1_reset_tests"
+steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures four_state_final base_reset_faults base_reset_tests final_reset_faults final_reset_tests"
 passed=0
 failed=0
 unlisted=0

@@ -1,4 +1,4 @@
-# REV picks the revision: base, final or eco1
+# REV picks the revision: base or final
 REV ?= base
 
 .PHONY: four-state four-state-broken

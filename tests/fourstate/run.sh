@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM is not set: the simulator command that compiles and runs (tools/ make include)}"
 
-# REV picks the RTL: rtl/ for the base, the patched copy for final or eco1
+# REV picks the RTL: rtl/ for the base, the patched copy for the final
 rev=${REV:-base}
 src=rtl
 [ $rev = base ] || src=build/rtl/$rev

@@ -1,4 +1,4 @@
-# REV is base, final or eco1; the later revisions' RTL is patched first
+# REV is base or final; the final's RTL is patched first
 REV ?= base
 
 .PHONY: reset-tests reset-faults
