@@ -82,8 +82,8 @@ if {[llength $macros] != 4} {
 lappend faults macros $macro_faults
 
 # every supply pin of every instance must be on a supply net of its own
-# kind, and both nets must form one grid.
-global_connect
+# kind in the placed database as written, and both nets must form one grid.
+# Nothing is connected here, so a pin that the flow left open is counted.
 set supply_faults 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
