@@ -581,15 +581,18 @@ cluster pins spread), unless a line names an earlier run.
 - ``make top-excerpts`` writes ``doc/reports/pob_top/``: each file headed by
   the command that made it.
 
-14. Functional ECO (revision eco1)
-----------------------------------
+14. Functional ECO
+------------------
 
-Revision eco1 is the final revision with the reset fix (``eco/reset.patch``,
-applied by make after the cut-through patch to a copy in
-``build/rtl/eco1``). It is not laid out again: the change goes into the
-final revision's signed-off databases as a scripted ECO, and the final's
-stages and their inputs stay as they are, so make still rebuilds release
-1.0. The targets are in ``flow/eco_cones.mk``.
+A functional ECO revision takes an RTL change into the final revision's
+signed-off databases as a scripted stage, in place of a new layout. Its
+targets are in ``flow/eco_cones.mk`` for each revision named in
+``ECO_VARIANTS``, which is empty at present. Revision eco1 was made this way
+and signed off on commit ``8892e4d``, which has its rules (``make rtl-eco1``,
+``eco/reset.patch`` after the cut-through patch, ``flow/pob_part/eco1.tcl``
+and ``flow/pob_top/eco1.tcl``). Its reset fix is now part of the RTL of both
+revisions, which are laid out anew. The targets, names and figures below are
+those of eco1 on ``8892e4d``.
 
 ========================================  ==================================================  ====================
 target (``VARIANT=eco1``)                 what it does                                        tool
@@ -616,7 +619,7 @@ target (``VARIANT=eco1``)                 what it does                          
 An ECO revision must not run the floorplan, placement, clock or route stages of
 its own, because they would lay the level out anew over the ECO's
 ``final.def``. Make stops with an error where its floorplan or route stage
-would start (``make VARIANT=eco1 part-floorplan`` shows it), and its
+would start (``make VARIANT=eco1 part-floorplan`` showed it on ``b466db2``), and its
 pictures are the routed layout alone.
 
 14.1 Changed registers
