@@ -320,8 +320,10 @@ Estimates
 These figures rest on estimates rather than on the layout alone.
 
 - ``fakeram_256x128`` has one Liberty view, taken as typical. It stands at
-  every corner with 10% of derate, so every SRAM path in the SS and FF
-  models, and the partition's hold into the SRAMs, rests on it.
+  every corner, derated by 10% in the partition's sign-off and its timing
+  models and by 5% in flat timing, which reads the top's constraints. Every
+  SRAM path in the SS and FF models, and the setup and hold figures of the
+  partition, the top and flat timing, rest on it.
 - Power and static drop take each SRAM as the power of its Liberty view on
   the workload (2.58 mW at TT, of which 2.43 mW internal) with 2.5 mW added,
   as if it were accessed in every cycle (project specification, section Power

@@ -29,9 +29,10 @@ port                   what is seen                                             
                        one cycle. None while ``CTRL.en`` is 0. At most 16          counts), review,
                        general and 16 reserved outstanding. At rest with the       reset_ports
                        store empty, exactly 16 reserved and
-                       ``min(16, 111 - R)`` general are out. 0 from the 6th
-                       edge after ``rst_n`` falls (base and final: from the
-                       7th).
+                       ``min(16, 111 - R)`` general are out, or more general
+                       after a rise of R, until the cluster spends them. 0
+                       from the 6th edge after ``rst_n`` falls (base and
+                       final: from the 7th).
 ``asg_vld/seq/cl``     The distributor holds the three until the transfer.         asg, gap
 ``asg_rdy``            Registered. 0 while the FIFO or any cluster has two or      asg, reset_first,
                        fewer free entries. 0 from the 4th edge after ``rst_n``     reset_ports
@@ -43,11 +44,18 @@ port                   what is seen                                             
                        beat). ``ras_*`` hold while ``ras_vld`` is 1 and            reset edges)
                        ``ras_rdy`` 0. At 230 Gb/s or more while the owning
                        partition holds data; at most 8 cycles from one batch's
-                       EOB beat to the next stored batch's first beat. A reset
-                       clears ``ras_vld`` on the 3rd edge after ``rst_n``
-                       falls whatever ``ras_rdy`` is, so the hold ends there,
-                       and ``ras_vld`` is 0 from the 4th edge (base and final:
-                       from the 6th).
+                       EOB beat to the next stored batch's first beat. In the
+                       base revision that batch counts as stored when its EOB
+                       beat was on ``gc_*`` at least 3 cycles before the old
+                       batch's EOB beat on ``ras_*``. Inside a batch that
+                       leaves while its cluster still writes it (not in the
+                       base revision), ``ras_vld`` is 0 only while the next
+                       beat is not ready to leave, and a beat leaves 7 cycles
+                       after it was on ``gc_*``, or up to 9 after a stall
+                       (``ras_rdy`` at 0). A reset clears ``ras_vld`` on the
+                       3rd edge after ``rst_n`` falls whatever ``ras_rdy`` is,
+                       so the hold ends there, and ``ras_vld`` is 0 from the
+                       4th edge (base and final: from the 6th).
 ``ras_rdy``            May change in any cycle.                                    stalls
 ``reg_req`` and the    Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
 request fields         until ``reg_ack`` rises, and no request starts while        reset_min; the
@@ -74,13 +82,15 @@ Registers
 
 Registers are read and written through the register port. A read returns the
 value at the core cycle of the access, a few ``clk`` cycles after the request
-is taken. Counters are 32 bits and wrap.
+is taken. Counters are 32 bits and wrap. Bits that a row does not name read 0
+and ignore writes.
 
 ==========  ==============  =============================================  ==================
 address     name            what is seen                                   checked by
 ==========  ==============  =============================================  ==================
 0x000       CTRL            bit 0 ``en``, reads as written; reset 0        regs
-0x001       ID              0x0B0B_0001; writes are ignored                regs
+0x001       ID              0x0B0B_0002 (base: 0x0B0B_0001); writes are    regs
+                            ignored
 0x002       ERR_TOP         bit 0 set by a seq gap; write 1 clears         gap, regs
 0x003       ERR_PART        bit 2p drop, bit 2p+1 truncation; write 1      errors, regs
                             clears

@@ -389,7 +389,8 @@ handshake instead (section pob_regs).
 9.2 Register map
 ~~~~~~~~~~~~~~~~
 
-``reg_addr`` is a word address. Unmapped addresses read 0 and ignore writes.
+``reg_addr`` is a word address. Unmapped addresses, and bits that a row does
+not name, read 0 and ignore writes.
 
 ===========  ==============  ====  =========================================
 address      name            kind  contents
@@ -614,8 +615,10 @@ start states (``make reset-tests``), and ``+test=reset_core``,
   output beat to its last, with the batch stored and ``ras_rdy`` high. The
   bench prints the least over the run. Target: at least 230.
 - ``handoff_cycles``: cycles from a batch's EOB beat on ``ras_*`` to the next
-  batch's first beat, with that batch stored and ``ras_rdy`` high. The bench
-  prints the largest. Target: at most 8.
+  batch's first beat, with that batch stored and ``ras_rdy`` high. The next
+  batch counts as stored when its EOB beat was on ``gc_*`` at least 3 cycles
+  before the old batch's EOB beat on ``ras_*``. The bench prints the largest.
+  Target: at most 8.
 - ``stream_total_gbps``: beats over cycles of the whole stream, for
   information (DR-11).
 
@@ -1119,8 +1122,10 @@ one constraint file for both modes.
 it to the eight partition clock pins at matched delay, and a tree of its own
 takes it to the top's registers, which are balanced into the window of the
 partitions' flops. Each partition has its own tree from its clock pin on the
-south edge. ``reg_clk`` has a small tree at the west end. Clock buffers are
-RVT.
+south edge. ``reg_clk`` has a small tree at the west end. The top's clock
+buffers and gates are RVT. Every partition's tree is SLVT, buffers and gates,
+because its RVT tree took 289 to 307 ps at SS against the 200 ps below (first
+full pass, ``runs/part_cts_planned.rst``).
 
 ================================================  =========================
 quantity, at SS                                   budget
@@ -1197,8 +1202,11 @@ setup                             at SS 0.63 V 100 C, with 5% OCV and 30 ps
 hold                              at SS and FF, with 5% OCV and 8 ps of
                                   uncertainty
 port delays                       port budgets document
-threshold voltage                 RVT for flops and clock buffers, LVT and
-                                  SLVT only where repair needs them
+threshold voltage                 RVT for flops and the top's clock tree,
+                                  SLVT for the partition's clock tree,
+                                  for its 200 ps insertion budget (section
+                                  Clocking), LVT and SLVT elsewhere only
+                                  where repair needs them
 SLVT share                        28% of cells at most, at each level and
                                   over the block
 static IR drop                    section Power and IR drop

@@ -54,12 +54,15 @@ top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. The insertion to the latest register was read
 from that run's flat summaries. Cell counts with taps are `make top-cells`,
 and the partitions' clock insertion `make part-classes`, on the same
-layouts and parasitics.
+layouts and parasitics. The setup and hold figures of the partition, the top
+and flat timing are estimates, because `fakeram_256x128` has one Liberty
+view, taken as typical and used at SS and FF (`doc/integration.rst`,
+section Estimates).
 
 | target (block implementation specification) | requirement | base revision | final revision | eco1 revision |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +10.2 ps, flat +17.5 ps | part +22.8 ps, top +11.9 ps, flat +19.8 ps |
-| hold at FF / SS | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
+| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +59.0 ps, top +33.4 ps, flat +59.0 ps | part +55.9 ps, top +10.2 ps, flat +17.5 ps | part +22.8 ps, top +11.9 ps, flat +19.8 ps |
+| hold at FF / SS (estimates) | slack >= 0 | part +6.3 / +23.5 ps, top +15.1 / +41.5 ps, flat +7.4 / +27.6 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps | part +5.0 / +28.3 ps, top +11.5 / +29.5 ps, flat +8.0 / +28.3 ps |
 | skew across the hierarchy, every register | 100 ps | 90.7 ps at SS, 85.3 ps at FF | 80.1 ps at SS, 97.7 ps at FF | 80.0 ps at SS, 97.8 ps at FF |
 | partition clock insertion (project specification, section Clocking) | 200 ps | 178.7 to 198.6 ps at SS | 207.8 to 225.3 ps at SS (missed, `signoff/pending`) | the final's tree, which the ECO keeps (missed, `signoff/pending`) |
 | top insertion to a partition clock pin (same section) | 250 ps at SS | 374.4 ps (missed, `signoff/pending`) | 380.3 ps (missed, `signoff/pending`) | 380.4 ps (missed, `signoff/pending`) |
@@ -126,9 +129,9 @@ Against the final revision:
 
 | figure | final | eco1 |
 |---|---|---|
-| setup at SS, part / top / flat | +55.9 / +10.2 / +17.5 ps | +22.8 / +11.9 / +19.8 ps |
-| hold at FF, part / top / flat | +5.0 / +11.5 / +8.0 ps | +5.0 / +11.5 / +8.0 ps |
-| hold at SS, part / top / flat | +28.3 / +29.5 / +28.3 ps | +28.3 / +29.5 / +28.3 ps |
+| setup at SS, part / top / flat (estimates) | +55.9 / +10.2 / +17.5 ps | +22.8 / +11.9 / +19.8 ps |
+| hold at FF, part / top / flat (estimates) | +5.0 / +11.5 / +8.0 ps | +5.0 / +11.5 / +8.0 ps |
+| hold at SS, part / top / flat (estimates) | +28.3 / +29.5 / +28.3 ps | +28.3 / +29.5 / +28.3 ps |
 | spread at SS / FF (flat) | 80.1 / 97.7 ps | 80.0 / 97.8 ps |
 | insertion to a partition pin / any register at SS | 380.3 / 625.9 ps | 380.4 / 625.8 ps (missed, `signoff/pending`) |
 | IR drop, part / top / sum | 0.349% / 0.837% / 1.185% | 0.349% / 0.837% / 1.186% |
