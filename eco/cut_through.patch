@@ -133,7 +133,7 @@ diff -ruN a/pob_btab/pob_btab.sv b/pob_btab/pob_btab.sv
 diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 --- a/pob_credit/pob_credit.sv
 +++ b/pob_credit/pob_credit.sv
-@@ -9,19 +9,11 @@
+@@ -10,19 +10,11 @@
    // store state
    input  logic [7:0]      free_cnt,
    input  logic [1:0]      pend,
@@ -154,7 +154,7 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
  );
  
    // ports
-@@ -34,9 +26,7 @@
+@@ -35,9 +27,7 @@
  
    // counts
    logic [4:0] out_g, out_r;
@@ -164,7 +164,7 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
  
    // issue
    // the counts are those at the start of the cycle, and a return counts from
-@@ -45,38 +35,26 @@
+@@ -46,38 +36,26 @@
    assign fpg  = $signed({2'b0, free_cnt}) - $signed({8'b0, pend}) - $signed({5'b0, out_g});
    assign fpgr = fpg - $signed({5'b0, out_r});   // avail + 1
  
@@ -193,7 +193,7 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
 -      done_d <= {done_d[0], dh_done};
        out_g <= out_g + {4'd0, iss_g} - {4'd0, dec_g};
        out_r <= out_r + {4'd0, iss_r} - {4'd0, dec_r};
-       crd_q <= {iss_r, iss_g};
+       crd_q <= rst_early ? 2'b00 : {iss_r, iss_g};
 -      if (t_start)    trunc_q <= 1'b1;
 -      else if (h_eob) trunc_q <= 1'b0;
 -      if (h_eob && trunc_q) kept_q <= 1'b1;
@@ -208,7 +208,7 @@ diff -ruN a/pob_credit/pob_credit.sv b/pob_credit/pob_credit.sv
  
    // assertions
    // the assertions wait for chk_q, a 16-bit pattern loaded in reset, because
-@@ -84,20 +62,17 @@
+@@ -85,20 +63,17 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);
@@ -774,7 +774,7 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
      .fin_vld, .fin_oh, .h_eob,
      .w_vld, .w_idx, .w_eob, .w_eop, .w_data, .i0_busy,
      .sts_beat, .sts_drop, .sts_trunc
-@@ -82,42 +87,46 @@
+@@ -82,25 +87,27 @@
      .tw_vld, .tw_idx, .tw_tb, .tw_u0, .tw_u1, .tw_hd, .tw_eob,
      .nf, .alloc, .lk_new, .lk_app, .lk_lnk, .lk_tb, .lk_pos, .lk_bank, .lk_eop,
      .rd_fire, .rd_bank,
@@ -805,8 +805,10 @@ diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
 +    .lc_idx, .lc_next, .lc_ob, .lc_cnt, .lc_eop
    );
  
+   // gc_crd is cleared one edge ahead of the partition's reset, so that it
+@@ -108,18 +115,20 @@
    pob_credit u_credit (
-     .clk, .rst,
+     .clk, .rst, .rst_early(!rst_n),
      .cfg_en, .cfg_rsv, .gc_crd,
 -    .free_cnt, .pend, .i0_busy,
 -    .dec_g, .dec_r, .out_g_nz, .out_r_nz,
@@ -841,7 +843,7 @@ diff -ruN a/pob_regs/pob_regs.sv b/pob_regs/pob_regs.sv
 +  localparam logic [31:0] ID_VAL = 32'h0B0B_0002;   // block id, final revision
  
    // reg_clk side
-   // the request fields stay stable from before the toggle until the
+   // busy is the request level and req_seen the acknowledge level of a
 diff -ruN a/pob_wstage/pob_wstage.sv b/pob_wstage/pob_wstage.sv
 --- a/pob_wstage/pob_wstage.sv
 +++ b/pob_wstage/pob_wstage.sv

@@ -10,31 +10,34 @@ module = "pob_alloc"
 text = ["else if (alloc) nf_vld_q <= 1'b0;"]
 reason = "an allocation that empties the free list: the credit rules keep one block unbacked outside truncation (specification, 5.2), and a truncated batch's EOB beat always finds a slot in its tail block, since truncation starts only after a beat of the batch opened that block and the drain is idle"
 
-# register port crossings, toggle handshake
+# register port crossings, four-phase handshake (project specification,
+# section Register port)
+# The synchroniser stages have no reset, so that each follows the other
+# domain through a reset of its own.
 
-# request toggle, reg_clk to clk (req_s1, req_s2)
+# request level, reg_clk to clk (req_s1, req_s2)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req_tgl"]
-reason = "request toggle of the register port, into clk through two flops"
+from = ["u_regs.busy"]
+reason = "request level of the register port, into clk through two flops"
 
-# acknowledge toggle, clk to reg_clk (ack_s1, ack_s2)
+# acknowledge level, clk to reg_clk (ack_s1, ack_s2)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack_tgl"]
-reason = "acknowledge toggle of the register port, into reg_clk through two flops"
+from = ["u_regs.req_seen"]
+reason = "acknowledge level of the register port, into reg_clk through two flops"
 
-# The request fields stay stable from before the toggle until the
-# acknowledge, and clk reads them only on the access cycle that the
-# synchronised toggle gives.
+# The request fields are loaded when busy rises and stay stable until the
+# acknowledge, and clk reads them only on the access cycle, the rising edge
+# of the synchronised request.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.f_wr", "u_regs.f_addr", "u_regs.f_wdata"]
-reason = "request fields held in reg_clk registers, read in clk only on the access cycle of the synchronised request toggle"
+reason = "request fields held in reg_clk registers, read in clk only on the access cycle at the rising edge of the synchronised request level"
 
 # The read data is held in a clk register from the access on, and reg_clk
-# loads reg_rdata from it only on the synchronised acknowledge toggle.
+# loads reg_rdata from it only when the synchronised acknowledge rises.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rd_hold"]
-reason = "read data held in a clk register, loaded into reg_rdata only on the synchronised acknowledge toggle"
+reason = "read data held in a clk register, loaded into reg_rdata only on the rising edge of the synchronised acknowledge level"

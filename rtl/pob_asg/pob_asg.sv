@@ -3,6 +3,7 @@ module pob_asg
 (
   input  logic                  clk,
   input  logic                  rst,        // core reset, synchronous, high active
+  input  logic                  rst_early,  // the same reset two stations ahead
   input  logic                  scan_en,
   // assignment link
   input  logic                  asg_vld,
@@ -111,13 +112,15 @@ module pob_asg
   end
   assign rdy_nx = ok_f && (&ok_c);
 
+  // rst_early clears asg_rdy before the first reset edge, so that the link
+  // takes nothing on any reset edge
   always_ff @(posedge clk) begin
     if (rst) begin
       fa_n    <= '0;
       asg_rdy <= 1'b0;
     end else begin
       fa_n    <= fa_b + FCW'(acc);
-      asg_rdy <= rdy_nx;
+      asg_rdy <= rdy_nx && !rst_early;
     end
   end
 

@@ -1,6 +1,7 @@
 module pob_credit import pob_pkg::*; (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_early,     // the partition's rst_n low, one edge before rst
   // configuration ports (registered here)
   input  logic            cfg_en,
   input  logic [RSVW-1:0] cfg_rsv,
@@ -65,7 +66,7 @@ module pob_credit import pob_pkg::*; (
       done_d <= {done_d[0], dh_done};
       out_g <= out_g + {4'd0, iss_g} - {4'd0, dec_g};
       out_r <= out_r + {4'd0, iss_r} - {4'd0, dec_r};
-      crd_q <= {iss_r, iss_g};
+      crd_q <= rst_early ? 2'b00 : {iss_r, iss_g};
       if (t_start)    trunc_q <= 1'b1;
       else if (h_eob) trunc_q <= 1'b0;
       if (h_eob && trunc_q) kept_q <= 1'b1;

@@ -8,6 +8,7 @@ module pob_merge
 ) (
   input  logic                      clk,
   input  logic                      rst,       // core reset, synchronous, high active
+  input  logic                      rst_early, // the same reset two stations ahead
   input  logic                      scan_en,
   // drain buses from the partitions' output registers
   input  logic [NPART-1:0]          drn_vld,
@@ -130,7 +131,9 @@ module pob_merge
       ev_stall     <= 1'b0;
       ev_batch_out <= '0;
     end else begin
-      if (take) ras_vld <= !sk_empty || m_vld;
+      // rst_early clears ras_vld before the first reset edge
+      if (rst_early)  ras_vld <= 1'b0;
+      else if (take) ras_vld <= !sk_empty || m_vld;
       ev_beat_out  <= ras_vld && ras_rdy;
       ev_stall     <= ras_vld && !ras_rdy;
       ev_batch_out <= (ras_vld && ras_rdy && ras_sb[SBW-1]) ? (NPART'(1) << ras_cl) : '0;

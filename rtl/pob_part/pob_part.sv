@@ -103,8 +103,10 @@ module pob_part import pob_pkg::*; (
     .lr_idx, .lr_next, .lr_ob, .lr_cnt, .lr_eop
   );
 
+  // gc_crd is cleared one edge ahead of the partition's reset, so that it
+  // reads 0 from the first reset edge
   pob_credit u_credit (
-    .clk, .rst,
+    .clk, .rst, .rst_early(!rst_n),
     .cfg_en, .cfg_rsv, .gc_crd,
     .free_cnt, .pend, .i0_busy,
     .dec_g, .dec_r, .out_g_nz, .out_r_nz,

@@ -28,21 +28,23 @@ module pob_regs
   localparam logic [31:0] ID_VAL = 32'h0B0B_0001;   // block id, base revision
 
   // reg_clk side
-  // the request fields stay stable from before the toggle until the
-  // acknowledge, so the core reads them without a synchronizer
+  // busy is the request level and req_seen the acknowledge level of a
+  // four-phase handshake. The request fields stay stable from before busy
+  // rises until the acknowledge, so the core reads them without a
+  // synchronizer.
   logic        busy;        // a request is out, its acknowledge not back
   logic        start;
-  logic        req_tgl;
-  logic        ack_s1, ack_s2, ack_seen;
+  logic        ack_s1, ack_s2;
   logic        ack_evt;
   logic        f_wr;
   logic [9:0]  f_addr;
   logic [31:0] f_wdata;
-  logic [31:0] rd_hold;     // clk register, read here only after the toggle
-  logic        ack_tgl;     // clk register, synchronised here
+  logic [31:0] rd_hold;     // clk register, read here only after the acknowledge
+  logic        req_seen;    // clk register, synchronised here
 
-  assign start   = reg_req && !busy && !reg_ack;
-  assign ack_evt = ack_s2 ^ ack_seen;
+  // a new request waits until the last acknowledge has fallen
+  assign start   = reg_req && !busy && !reg_ack && !ack_s2;
+  assign ack_evt = busy && ack_s2;
 
   logic f_gclk, r_gclk;
   pob_cg u_cg_f (.clk(reg_clk), .en(start),   .rst(rst_r), .scan_en, .gclk(f_gclk));
@@ -59,20 +61,19 @@ module pob_regs
     else       reg_rdata <= rd_hold;
   end
 
+  // the synchronisers have no reset, so that each keeps following the other
+  // domain through a reset of its own domain alone
+  always_ff @(posedge reg_clk) begin
+    ack_s1 <= req_seen;
+    ack_s2 <= ack_s1;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (rst_r) begin
       busy     <= 1'b0;
-      req_tgl  <= 1'b0;
-      ack_s1   <= 1'b0;
-      ack_s2   <= 1'b0;
-      ack_seen <= 1'b0;
       reg_ack  <= 1'b0;
     end else begin
-      ack_s1   <= ack_tgl;
-      ack_s2   <= ack_s1;
-      ack_seen <= ack_s2;
       if (start) begin
-        req_tgl <= !req_tgl;
         busy    <= 1'b1;
       end else if (ack_evt) begin
         busy    <= 1'b0;
@@ -83,25 +84,23 @@ module pob_regs
   end
 
   // clk side
-  logic req_s1, req_s2, req_seen;
+  // a core reset clears req_seen, so that a request still held is served
+  // again after it
+  logic req_s1, req_s2;
   logic acc;                 // the access happens this cycle
   logic wr;
 
-  assign acc = req_s2 ^ req_seen;
+  assign acc = req_s2 && !req_seen;
   assign wr  = acc && f_wr;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      req_s1   <= 1'b0;
-      req_s2   <= 1'b0;
-      req_seen <= 1'b0;
-      ack_tgl  <= 1'b0;
-    end else begin
-      req_s1   <= req_tgl;
-      req_s2   <= req_s1;
-      req_seen <= req_s2;
-      if (acc) ack_tgl <= !ack_tgl;
-    end
+    req_s1 <= busy;
+    req_s2 <= req_s1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) req_seen <= 1'b0;
+    else     req_seen <= req_s2;
   end
 
   // decode

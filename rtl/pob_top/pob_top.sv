@@ -79,6 +79,11 @@ module pob_top
   pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_rst_top (.clk, .rst(1'b0), .d(rs_c[1]), .q(rst_n_top));
   assign rst = !rst_n_top;
 
+  // the port flops are cleared from the synchroniser's output too, so that
+  // they read 0 from the first reset edge of the logic behind them
+  logic rst_early;
+  assign rst_early = !rs_c[1];
+
   logic [NPART-1:0] part_rst_n;
   for (genvar p = 0; p < NPART; p++) begin : g_rst
     pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_st (.clk, .rst(1'b0), .d(rs_c[1]), .q(part_rst_n[p]));
@@ -107,7 +112,7 @@ module pob_top
   logic [SEQW-1:0]                gnt_seq;
 
   pob_asg u_asg (
-    .clk, .rst, .scan_en,
+    .clk, .rst, .rst_early, .scan_en,
     .asg_vld, .asg_seq, .asg_cl, .asg_rdy,
     .ann_vld, .ann_seq,
     .rd_sel, .cand_seq, .cand_cl, .head_seq,
@@ -135,7 +140,7 @@ module pob_top
   logic [NPART-1:0] ev_batch_out;
 
   pob_merge u_merge (
-    .clk, .rst, .scan_en,
+    .clk, .rst, .rst_early, .scan_en,
     .drn_vld(p_drn_vld), .drn_data(p_drn_data), .drn_sb(p_drn_sb), .drn_stop(p_drn_stop),
     .own_oh, .own_seq(gnt_seq), .mi_eob,
     .ras_vld, .ras_data, .ras_sb, .ras_rdy,
