@@ -35,9 +35,12 @@ scheme = "qualified"
 from = ["u_regs.f_wr", "u_regs.f_addr", "u_regs.f_wdata"]
 reason = "request fields held in reg_clk registers, read in clk only on the access cycle at the rising edge of the synchronised request level"
 
-# The read data is held in a clk register from the access on, and reg_clk
-# loads reg_rdata from it only when the synchronised acknowledge rises.
+# The read data is held in a clk register from the access on. It has no
+# reset and loads only at an access made out of reset, so a core reset
+# leaves it as the access left it while that access's acknowledge is still
+# in the synchroniser, and reg_clk loads reg_rdata from it only when the
+# synchronised acknowledge rises.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rd_hold"]
-reason = "read data held in a clk register, loaded into reg_rdata only on the rising edge of the synchronised acknowledge level"
+reason = "read data held in a clk register without reset, loaded only at an access made out of reset, so stable from the access through a core reset; loaded into reg_rdata only on the rising edge of the synchronised acknowledge level of that access"

@@ -195,10 +195,10 @@ module pob_regs
     endcase
   end
 
+  // rd_hold has no reset and loads only at an access made out of reset,
+  // because reg_clk may still copy it into reg_rdata on an acknowledge that
+  // was in flight when the core reset began
   logic h_gclk;
-  pob_cg u_cg_hold (.clk, .en(acc), .rst, .scan_en, .gclk(h_gclk));
-  always_ff @(posedge h_gclk) begin
-    if (rst) rd_hold <= '0;
-    else     rd_hold <= rd;
-  end
+  pob_cg u_cg_hold (.clk, .en(acc && !rst), .rst(1'b0), .scan_en, .gclk(h_gclk));
+  always_ff @(posedge h_gclk) rd_hold <= rd;
 endmodule
