@@ -3,6 +3,7 @@
   "files": [
     "rtl/pob_pkg.sv",
     "rtl/pob_common/pob_cg.sv",
+    "rtl/pob_common/pob_sync.sv",
     "rtl/pob_store/pob_store.sv",
     "rtl/pob_alloc/pob_alloc.sv",
     "rtl/pob_drain/pob_drain.sv",

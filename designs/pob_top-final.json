@@ -3,6 +3,7 @@
   "files": [
     "build/rtl/final/pob_pkg.sv",
     "build/rtl/final/pob_common/pob_cg.sv",
+    "build/rtl/final/pob_common/pob_sync.sv",
     "build/rtl/final/pob_store/pob_store.sv",
     "build/rtl/final/pob_alloc/pob_alloc.sv",
     "build/rtl/final/pob_drain/pob_drain.sv",

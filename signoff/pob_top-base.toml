@@ -15,13 +15,13 @@ reason = "an allocation that empties the free list: the credit rules keep one bl
 # The synchroniser stages have no reset, so that each follows the other
 # domain through a reset of its own.
 
-# request level, reg_clk to clk (req_s1, req_s2)
+# request level, reg_clk to clk (u_sync_req)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.busy"]
 reason = "request level of the register port, into clk through two flops"
 
-# acknowledge level, clk to reg_clk (ack_s1, ack_s2)
+# acknowledge level, clk to reg_clk (u_sync_ack)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_seen"]

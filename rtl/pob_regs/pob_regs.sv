@@ -34,7 +34,7 @@ module pob_regs
   // synchronizer.
   logic        busy;        // a request is out, its acknowledge not back
   logic        start;
-  logic        ack_s1, ack_s2;
+  logic        ack_s2;
   logic        ack_evt;
   logic        f_wr;
   logic [9:0]  f_addr;
@@ -61,12 +61,7 @@ module pob_regs
     else       reg_rdata <= rd_hold;
   end
 
-  // the synchronisers have no reset, so that each keeps following the other
-  // domain through a reset of its own domain alone
-  always_ff @(posedge reg_clk) begin
-    ack_s1 <= req_seen;
-    ack_s2 <= ack_s1;
-  end
+  pob_sync u_sync_ack (.clk(reg_clk), .d(req_seen), .q(ack_s2));
 
   always_ff @(posedge reg_clk) begin
     if (rst_r) begin
@@ -86,17 +81,14 @@ module pob_regs
   // clk side
   // a core reset clears req_seen, so that a request still held is served
   // again after it
-  logic req_s1, req_s2;
+  logic req_s2;
   logic acc;                 // the access happens this cycle
   logic wr;
 
   assign acc = req_s2 && !req_seen;
   assign wr  = acc && f_wr;
 
-  always_ff @(posedge clk) begin
-    req_s1 <= busy;
-    req_s2 <= req_s1;
-  end
+  pob_sync u_sync_req (.clk, .d(busy), .q(req_s2));
 
   always_ff @(posedge clk) begin
     if (rst) req_seen <= 1'b0;

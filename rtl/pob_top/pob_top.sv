@@ -65,28 +65,28 @@ module pob_top
   localparam int ANN_LAT   = 2 + ANN_DEPTH;
 
   // reset
-  logic [1:0] rs_c, rs_r;
-  always_ff @(posedge clk)     rs_c <= {rs_c[0], rst_n};
-  always_ff @(posedge reg_clk) rs_r <= {rs_r[0], rst_n};
+  logic rs_c, rs_r;               // rst_n synchronised into clk and reg_clk
+  pob_sync u_sync_rst_c (.clk,          .d(rst_n), .q(rs_c));
+  pob_sync u_sync_rst_r (.clk(reg_clk), .d(rst_n), .q(rs_r));
 
   logic rst_r;                    // reg_clk domain reset, high active
-  assign rst_r = !rs_r[1];
+  assign rst_r = !rs_r;
 
   // the top's core logic takes as many stations as the partitions, so that
   // both leave reset on the same edge
   logic rst_n_top;
   logic rst;                      // the top's core reset, high active
-  pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_rst_top (.clk, .rst(1'b0), .d(rs_c[1]), .q(rst_n_top));
+  pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_rst_top (.clk, .rst(1'b0), .d(rs_c), .q(rst_n_top));
   assign rst = !rst_n_top;
 
   // the port flops are cleared from the synchroniser's output too, so that
   // they read 0 from the first reset edge of the logic behind them
   logic rst_early;
-  assign rst_early = !rs_c[1];
+  assign rst_early = !rs_c;
 
   logic [NPART-1:0] part_rst_n;
   for (genvar p = 0; p < NPART; p++) begin : g_rst
-    pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_st (.clk, .rst(1'b0), .d(rs_c[1]), .q(part_rst_n[p]));
+    pob_pipe #(.W(1), .DEPTH(RST_DEPTH)) u_st (.clk, .rst(1'b0), .d(rs_c), .q(part_rst_n[p]));
   end
 
   // partition nets
