@@ -57,7 +57,8 @@
       "+test=reset",
       "+test=review",
       "+test=errors",
-      "+test=oldest"
+      "+test=oldest",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,7 +58,8 @@
       "+test=review +rev=final",
       "+test=errors +rev=final",
       "+test=oldest +rev=final",
-      "+test=ct +rev=final"
+      "+test=ct +rev=final",
+      "+test=reset_read +rev=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -747,16 +747,15 @@ module pob_top_tb;
   logic [1:0] reg_rs = '0;
   int core_rst_n = 1, part_rst_n = 1, reg_rst_n = 1;
   bit rst_ports = 1'b0;            // hold the ports to the reset
-  int rst_grace = 1;               // reset edges let pass at the start of a reset
 
   always @(posedge clk) begin
     core_rst_n = core_rs[3] ? 0 : core_rst_n + 1;
     part_rst_n = core_rs[4] ? 0 : part_rst_n + 1;
-    if (rst_ports && core_rst_n > rst_grace) begin
+    if (rst_ports && core_rst_n > 0) begin
       if (asg_rdy !== 1'b0) fail($sformatf("asg_rdy is %b at reset edge %0d of the core", asg_rdy, core_rst_n));
       if (ras_vld !== 1'b0) fail($sformatf("ras_vld is %b at reset edge %0d of the core", ras_vld, core_rst_n));
     end
-    if (rst_ports && part_rst_n > rst_grace)
+    if (rst_ports && part_rst_n > 0)
       for (int c = 0; c < 8; c++)
         if (gc_crd[c] !== 2'b00)
           fail($sformatf("gc%0d_crd is %b at reset edge %0d of the partition", c, gc_crd[c], part_rst_n));
@@ -1351,8 +1350,8 @@ module pob_top_tb;
       "reset_core": begin
         // the core's reset alone
         // reg_clk is held low while rst_n pulses, so that the register domain
-        // keeps its state. An odd number of accesses goes first, to leave the
-        // request toggle at 1.
+        // keeps its state. An odd number of accesses goes first, so that a
+        // handshake that counts accesses in toggles would be left at 1.
         bit [31:0] v;
         bit after;
         p_cl_idle = 5; p_stick = 30; p_asg_idle = 0; dly_extra = 20; ras_mode = 0;
@@ -1437,7 +1436,6 @@ module pob_top_tb;
         // ports against the reset from its first edge, six resets at different phases
         p_cl_idle = 0; p_stick = 30; p_asg_idle = 0; dly_extra = 16; ras_mode = 0;
         rst_ports = 1'b1;
-        rst_grace = 0;
         for (int i = 0; i < 6; i++) begin
           gen_traffic(40, 24);
           enable();
@@ -1449,6 +1447,50 @@ module pob_top_tb;
         gen_traffic(40, 24);
         enable();
         finish_checks();
+      end
+      "reset_read": begin
+        // rst_n falls while a read of ID or CFG_RSV is in flight, at 40
+        // phases from the request's first reg_clk edge on. An acknowledge
+        // before the reset returns the value at the access, one after it the
+        // value after the reset.
+        int n_before = 0, n_in = 0, n_after = 0;
+        bit [31:0] v, want;
+        rst_ports = 1'b1;
+        for (int k = 0; k < 80; k++) begin
+          automatic int p = k % 8;
+          automatic int val = 40 + k / 2;
+          automatic bit is_id = k % 2 == 0;
+          automatic real delay = 0.25 + 0.5 * (k / 2);
+          automatic int addr = is_id ? A_ID : A_CFG_RSV + p;
+          if (!is_id) wr_rsv(p, val);
+          fork
+            rd(addr, v);
+            begin
+              @(negedge reg_clk);
+              @(posedge reg_clk);
+              #(delay);
+              pin_reset(RST_MIN_NS, 1'b1);
+            end
+          join
+          if (ack_at < rise_at) begin
+            want = is_id ? ct_id() : val;
+            n_before++;
+            if (ack_at > fall_at) n_in++;
+          end else begin
+            want = is_id ? ct_id() : RSV_DEF;
+            n_after++;
+          end
+          if (v !== want)
+            fail($sformatf("read of %h acknowledged %0.2f ns after rst_n fell (%s the reset) returns %h, expected %h",
+                           addr, ack_at - fall_at, ack_at < rise_at ? "before" : "after", v, want));
+          wait_reset_done();
+          expect_reg(A_CFG_RSV + p, RSV_DEF, "CFG_RSV after the reset");
+        end
+        $display("NOTE %0d reads acknowledged before the reset (%0d of them after rst_n fell), %0d after it",
+                 n_before, n_in, n_after);
+        if (n_before < 8 || n_in < 8 || n_after < 8)
+          fail("the resets did not fall on every side of the acknowledge");
+        check_reset_regs(1'b1);
       end
       default: fail({"unknown test ", test});
     endcase

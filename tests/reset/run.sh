@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 group=${1:-pass}
 case $group in
-  pass)   tests="reset_first reset_min" ;;
+  pass)   tests="reset_first reset_min reset_read" ;;
   faults) tests="reset_core reset_reg reset_ports" ;;
   *)      echo "usage: $0 pass|faults"; exit 2 ;;
 esac

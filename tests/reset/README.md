@@ -10,22 +10,21 @@ them on the first three `clk` edges, before the reset reaches the logic
 (`pob_asg`, `pob_hoo`, `pob_merge`, `pob_top`). The simulator's own
 random start shows the same. The bench's checks stay on in every run.
 
-`REV` picks the revision: `base` (the default), `final` or `eco1`. The runs
-read `designs/pob_top-REV.json` and pass `+rev=REV` for the later revisions,
-as their bench lists do, and the make targets first apply the revision's
-patches. Logs go to `build/reset/REV/`.
+`REV` picks the revision: `base` (the default) or `final`. The runs read
+`designs/pob_top-REV.json` and pass `+rev=final` for the final revision, as
+its bench list does, and the make target first applies the cut-through
+patch. Logs go to `build/reset/REV/`.
 
     make reset-tests REV=final
     make reset-faults REV=final
 
-| group | runs | base | final | eco1 |
-|---|---|---|---|---|
-| pass | `reset_first`, `reset_min` | pass | pass | pass |
-| faults | `reset_core`, `reset_reg`, `reset_ports` | fail, listed in `tests/misses.txt` | fail, listed in `tests/misses.txt` (`runs/reset-final.rst`) | pass |
+| group | runs | base | final |
+|---|---|---|---|
+| pass | `reset_first`, `reset_min`, `reset_read` | pass | pass |
+| faults | `reset_core`, `reset_reg`, `reset_ports` | pass | pass |
 
-Failures on the base and final revisions, the same check at the same cycle
-in both:
-
-    reset_core:  BENCH FAIL: general credit to cluster 0 while CTRL.en is 0 (cycle 693)
-    reset_reg:   BENCH FAIL: reg_ack rose with reg_req low (cycle 678)
-    reset_ports: BENCH FAIL: asg_rdy is 1 at reset edge 1 of the core (cycle 437)
+The fault group holds a reset of each domain alone (`reset_core`,
+`reset_reg`) and the ports from the first reset edge (`reset_ports`).
+`reset_read` steps `rst_n`'s fall across a read of `ID` or
+`CFG_RSV[p]`, at 40 phases from the request's first `reg_clk` edge, and
+holds every acknowledge to the value at its access.
