@@ -193,16 +193,17 @@ The partition has none but the case analysis on ``scan_en``. The top has:
 - ``rst_n``: asynchronous at the pin, with no input delay.
   ``set_max_delay -ignore_clock_latency 1111 -from rst_n`` and
   ``set_false_path -hold -from rst_n``. Two flops synchronise it in each
-  domain (``rs_c`` on ``clk``, ``rs_r`` on ``reg_clk``).
+  domain (``u_sync_rst_c`` on ``clk``, ``u_sync_rst_r`` on ``reg_clk``).
 - ``reg_clk`` to ``clk`` and ``clk`` to ``reg_clk``:
   ``set_max_delay -ignore_clock_latency 1111`` each way and
   ``set_false_path -hold`` each way. The register port crosses only by the
-  request and acknowledge toggles (two-flop synchronisers) and by fields held
-  stable until the toggle is seen (project specification, section Protocol). One core cycle bounds
-  the held fields' skew against the toggle.
+  request and acknowledge levels (two-flop synchronisers) and by fields held
+  stable until the request is seen (project specification, section
+  Protocol). One core cycle bounds the held fields' skew against the
+  request.
 
-The bound is one core cycle in both modes. ``signoff/pob_top.toml`` lists the
-crossings: ``rst_n``, ``u_regs.req_tgl`` and ``u_regs.ack_tgl`` as
+The bound is one core cycle in both modes. The top's sign-off files list the
+crossings: ``rst_n``, ``u_regs.busy`` and ``u_regs.req_seen`` as
 synchronisers; ``u_regs.f_wr``, ``u_regs.f_addr``, ``u_regs.f_wdata`` and
 ``u_regs.rd_hold`` as qualified.
 

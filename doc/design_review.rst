@@ -586,12 +586,13 @@ ct_back_to_back then fail on a late first beat, ct_bypass on the first beat
 of the table (cycle 242, expected 229), ct_long and ct_reserve on a truncated
 head, and ct_reset because the head was sent whole before it left.
 
-5. Reset fix (revision eco1)
-----------------------------
+5. Reset fix
+------------
 
-The reset fix of revision eco1 (project specification, section Reset) was
-reviewed from the changed specification alone, by a reviewer who had no part
-in the change. The review worked each domain's reset alone at each phase of a
+The reset fix (project specification, section Reset), first made as revision
+eco1 and now part of the base and final revisions, was reviewed from the
+changed specification alone, by a reviewer who had no part in the change.
+The review worked each domain's reset alone at each phase of a
 register transfer, the first and last reset edge at ``asg_rdy``, ``ras_vld``
 and every ``gcN_crd`` with a transfer offered, a reset in mid cut-through
 stream, ``rst_n`` at the minimum length and one cycle less, and power-up.

@@ -181,30 +181,30 @@ Reset
 ``rst_n`` is low active and asynchronous at the pin. It can be asserted and
 released at any time against either clock.
 
-- Two flops synchronise it into each domain, ``rs_c`` on ``clk`` and ``rs_r``
-  on ``reg_clk``. The core reset then passes two register stations to the
-  top's core logic and to each partition, which retimes it once more, so
-  the top's core leaves reset on the 4th ``clk`` edge after ``rst_n`` rises
-  and the partitions on the 5th (project specification, section Reset).
+- Two flops synchronise it into each domain, ``u_sync_rst_c`` on ``clk`` and
+  ``u_sync_rst_r`` on ``reg_clk``. The core reset then passes two register
+  stations to the top's core logic and to each partition, which retimes it
+  once more, so the top's core leaves reset on the 4th ``clk`` edge after
+  ``rst_n`` rises and the partitions on the 5th (project specification, section Reset).
 - Every flop has a synchronous reset or none (project specification, section
   11), so ``clk`` and ``reg_clk`` must run while ``rst_n`` is low.
 - ``rst_n`` must be low for at least 20 ns (project specification, section
-  Reset). The base and final revisions miss the specification's rules for a
-  reset of one clock domain alone and for the ports at the first reset edge
-  (listed in ``tests/misses.txt``). The eco1 revision meets them.
+  Reset). The base and final revisions meet the specification's rules for a
+  reset of one clock domain alone and for the ports from the first reset
+  edge, as the eco1 revision does.
 - The block's constraints bound ``rst_n`` to its synchronisers at 1,111 ps,
   clock latency left out, with no hold check.
 
-Changes in the eco1 revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Changes of the reset fix
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eco1 revision is the final revision with a reset fix, put into its
-signed-off layouts by a functional ECO. Ports, pins, outline, placement and
-clock tree are the final's. What the chip sees at the ports changes in three
-ways (project specification, section Reset; interface description).
+The base and final revisions carry the reset fix that the eco1 revision put
+into the earlier final revision's signed-off layouts by a functional ECO.
+What the chip sees at the ports changes in three ways (project
+specification, section Reset; interface description).
 
 ==================  ====================================  ====================================
-port                final revision                        eco1
+port                without the fix                       base, final and eco1
 ==================  ====================================  ====================================
 ``asg_rdy``         keeps its value on the core's first   0 from the 4th ``clk`` edge after
                     reset edge (5th after the fall)       the fall; first assignment still

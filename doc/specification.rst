@@ -34,30 +34,33 @@ pob_part   u_part0 to u_part7   pob_ingress, pob_wstage, pob_btab, pob_alloc,
 =========  ===================  ==============================================
 
 Each unit has a folder of its own under ``rtl/``, and the package ``pob_pkg``
-holds the parameters (section Parameters). The clock gate (``pob_cg``) and the
-register station (``pob_pipe``) are shared wrappers. The sections Partition
-units and Top units describe every unit.
+holds the parameters (section Parameters). The clock gate (``pob_cg``), the
+synchroniser (``pob_sync``) and the register station (``pob_pipe``) are shared
+wrappers. The sections Partition units and Top units describe every unit.
 
 There are three revisions, base, final and eco1, and each is a sign-off
 variant (``pob_part-base``, ``pob_top-final`` and so on). The base revision
 is built. The final revision adds cut-through, in which the head batch
-streams while its cluster is still writing it. The eco1 revision is the final
-revision with the reset fix of section Reset, and is laid out by a functional
-ECO on the final revision's signed-off layouts. All three have the same
-ports, outline, pins and SRAM placement, and eco1 keeps the final's ``ID``.
+streams while its cluster is still writing it. Both carry the reset fix of
+section Reset. The eco1 revision is the earlier final revision with that fix,
+laid out by a functional ECO on the earlier final's signed-off layouts, and
+is no longer built. All three have the same ports, outline, pins and SRAM
+placement, and eco1 keeps the final's ``ID``.
 
-The eco1 revision's RTL is a second patch (``eco/reset.patch``), which
-``make rtl-eco1`` applies without fuzz after the cut-through patch to a copy
-in ``build/rtl/eco1``. ``designs/pob_part-eco1.json`` and
-``designs/pob_top-eco1.json`` list that copy and pass ``+rev=eco1``, under
+The eco1 revision's RTL is a second patch (``eco/reset.patch``) against the
+earlier final revision. ``designs/pob_part-eco1.json`` and
+``designs/pob_top-eco1.json`` list its copy and pass ``+rev=eco1``, under
 which the benches apply the final revision's rules. The patch changes these
-registers and no port of either level:
+registers and no port of either level, and the base and final revisions
+carry the same changes:
 
 =============  ===============================================================
 unit           change
 =============  ===============================================================
-pob_asg        ``asg_rdy`` also cleared from ``rs_c[1]`` (input ``rst_early``)
-pob_merge      ``ras_vld`` also cleared from ``rs_c[1]`` (input ``rst_early``)
+pob_asg        ``asg_rdy`` also cleared from the ``clk`` reset synchroniser's
+               output (input ``rst_early``)
+pob_merge      ``ras_vld`` also cleared from the ``clk`` reset synchroniser's
+               output (input ``rst_early``)
 pob_credit     ``crd_q`` also cleared while the partition's ``rst_n`` is low
 pob_regs       four-phase level handshake: ``busy`` and ``req_seen`` cross as
                the request and acknowledge, ``req_tgl``, ``ack_tgl`` and
@@ -379,12 +382,11 @@ Four-phase handshake on ``reg_clk``:
 The host keeps to these steps across a reset too, and once ``reg_ack`` has
 risen it lowers ``reg_req`` before ``rst_n`` falls (section Reset).
 
-Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
-The request fields are held in ``reg_clk`` registers and read in ``clk`` only
-after the toggle arrives (qualified). The read data is held in a ``clk``
-register, and an acknowledge toggle returns the same way. In the eco1
-revision the request and the acknowledge are levels of a four-phase
-handshake instead (section pob_regs).
+Inside, the request and the acknowledge are levels of a four-phase
+handshake, and each crosses through a two-flop synchroniser. The request
+fields are held in ``reg_clk`` registers and read in ``clk`` only after the
+request arrives (qualified). The read data is held in a ``clk`` register
+(section pob_regs).
 
 9.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -435,15 +437,17 @@ space                                                        DISCARDS[p]
   reset or none.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells instantiated through
   ``pob_cg``, one per register bank, with SE on ``scan_en`` and the enable
-  ORed with the domain's synchronised reset (DR-6). At least 85% of flops sit
-  behind a gate.
+  ORed with the domain's synchronised reset (DR-6). The gate of ``rd_hold``,
+  which has no reset, is the exception (section Reset). At least 85% of
+  flops sit behind a gate.
 - Scan ports stand in the RTL, outputs tied low; chains are stitched in layout.
 
 11.1 Reset
 ~~~~~~~~~~
 
 ``rst_n`` is one pin, low active and asynchronous. Two flops synchronise it
-into each domain (``rs_c`` on ``clk``, ``rs_r`` on ``reg_clk``). In ``clk``
+into each domain (``u_sync_rst_c`` on ``clk``, ``u_sync_rst_r`` on
+``reg_clk``, with outputs ``rs_c`` and ``rs_r``). In ``clk``
 the synchronised reset passes two stations to the top's core logic and to
 each partition, which retimes it once more. Counting the rising edges of a
 domain's clock after a change of ``rst_n``, the logic is in reset on these
@@ -463,16 +467,15 @@ bounds in time stay, because only an edge that comes as ``rst_n`` changes can
 be lost, so the kth counted edge still comes at most k periods after the
 change.
 
-This section states the eco1 revision. The base and final revisions keep
-the behaviour noted at the end of each rule, and miss the rule where it says
-so (``tests/misses.txt``, ``reset_faults``).
-
-A reset clears every flop that has a reset and opens every clock gate. In
+A reset clears every flop that has a reset and opens every clock gate but
+the one of ``rd_hold``. In
 ``clk`` it clears the core's registers (``CTRL``, ``CFG_RSV``, counters and
 errors), every partition, and the register port's acknowledge level
-``req_seen`` and read-data register ``rd_hold``. ``rd_hold`` is loaded at
-every access, and the ``reg_clk`` side copies it into ``reg_rdata`` only on
-the acknowledge of that access. In ``reg_clk`` the reset clears the request
+``req_seen``. The read-data register ``rd_hold`` has no reset and is loaded
+only at an access made while the core is out of reset. The ``reg_clk`` side
+copies it into ``reg_rdata`` only on the acknowledge of that access, so an
+acknowledge that is still in the synchroniser when the core reset begins
+returns the value at the access. In ``reg_clk`` the reset clears the request
 level ``busy``, ``reg_ack`` and ``reg_rdata``. The store, the link table and
 the request fields are not cleared and are written before they are read. The
 reset opens the request fields' clock gate, so they load from the port on
@@ -483,7 +486,7 @@ own domain is in reset.
 Ports. While the logic behind a port is in reset, the port accepts nothing:
 ``asg_rdy``, ``ras_vld`` and ``gcN_crd`` are 0 at every reset edge of the
 logic that drives them, and a request on the register port is not taken.
-``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c[1]``, on the 3rd
+``asg_rdy`` and ``ras_vld`` are also cleared from ``rs_c``, on the 3rd
 ``clk`` edge after ``rst_n`` falls, two edges ahead of the top's core reset,
 so they are 0 from the 4th edge. ``ras_vld`` is cleared on that edge whatever
 ``ras_rdy`` is, and a stalled beat is withdrawn without a transfer.
@@ -498,9 +501,7 @@ partition's logic acts on the beat. A beat that reaches a partition on the 5th
 edge after ``rst_n`` falls, or on a later edge up to the 4th after it rises,
 is therefore ignored and not counted, and a beat is taken from the 5th edge
 after ``rst_n`` rises on. ``asg_rdy`` rises so that the first assignment is
-taken on the 6th ``clk`` edge after ``rst_n`` rises. The base and final
-revisions miss the rule at the first reset edge, where ``asg_rdy``,
-``ras_vld`` and ``gcN_crd`` still show the value loaded on the edge before it
+taken on the 6th ``clk`` edge after ``rst_n`` rises
 (``pob_top_tb +test=reset_ports``).
 
 Register access across a reset of both domains. The host holds ``reg_req``
@@ -513,8 +514,10 @@ port leaves reset is taken as a new one on the 3rd ``reg_clk`` edge after
 ``rst_n`` rises. The access takes effect once the core has left reset, and
 ``reg_ack`` rises after the reset. This holds for a request whose ``reg_ack``
 had not risen. It holds as well for one whose ``reg_ack`` had risen but whose
-``reg_req`` was still 1, and that access is made and acknowledged twice. This
-rule holds in every revision.
+``reg_req`` was still 1, and that access is made and acknowledged twice. A
+read whose ``reg_ack`` rises before the reset ends returns the value at its
+access, even when the core's reset has begun, and a read taken again after
+the reset returns the value after it (``pob_top_tb +test=reset_read``).
 
 Reset of one domain alone. Because ``rst_n`` is one pin, a domain is reset
 alone only while the other domain's clock is stopped. The last rising edge of
@@ -563,12 +566,8 @@ reached the core's synchroniser and was not yet made, the core makes an
 access once ``clk`` runs again, with the fields that the port holds at that
 time. Without a new request these are the fields loaded on the port's last
 reset edge, and no ``reg_ack`` follows. A new request taken after the reset
-loads its own fields before ``clk`` runs, and that access serves it. The
-base and final revisions miss both rules: their request and acknowledge
-toggles are reset on one side only, so after an odd number of accesses the
-core repeats the last access (for example the write of ``CTRL.en``) or
-``reg_ack`` rises with ``reg_req`` low (``pob_top_tb +test=reset_core`` and
-``+test=reset_reg``).
+loads its own fields before ``clk`` runs, and that access serves it
+(``pob_top_tb +test=reset_core`` and ``+test=reset_reg``).
 
 Writes held across a reset. A request that the host holds across a reset is
 made after it, and it is made twice when the core had made it before the
@@ -598,12 +597,10 @@ also gives every ``clk`` flop at least 14 reset edges and every ``reg_clk``
 flop at least 2, which covers the two stations to the partitions and the
 partition's own retiming flop. A partition's own ``rst_n`` must be low for
 at least 2 cycles, because its assertions read the state of the last reset
-edge. In the base and final revisions the bound comes from the request
-toggle, which the ``reg_clk`` side must have cleared before the ``clk`` side
-samples it again (20 - 3.3 = 16.7 ns). Testbenches: ``pob_top_tb
-+test=reset_first`` and ``+test=reset_min``, the latter with the reset
-stepped through every ``clk`` cycle of a register write and from random
-start states (``make reset-tests``), and ``+test=reset_core``,
+edge. Testbenches: ``pob_top_tb +test=reset_first``, ``+test=reset_min``,
+the latter with the reset stepped through every ``clk`` cycle of a register
+write and from random start states, and ``+test=reset_read`` (``make
+reset-tests``), and ``+test=reset_core``,
 ``+test=reset_reg`` and ``+test=reset_ports`` (``make reset-faults``), with
 ``REV`` naming the revision.
 
@@ -835,8 +832,11 @@ pob_pipe     u_st_ann, u_st_gnt,          stations in the channels
              g_rst[p].u_st, u_rst_top
 ===========  ===========================  ======================================
 
-The reset synchronisers (``rs_c`` on clk, ``rs_r`` on reg_clk) stand in
-pob_top itself (section Clocks, reset and scan).
+The reset synchronisers (``u_sync_rst_c`` on clk, ``u_sync_rst_r`` on
+reg_clk) stand in pob_top itself (section Clocks, reset and scan). Every
+synchroniser of the block, these two and the register port's ``u_sync_req``
+and ``u_sync_ack``, is an instance of ``pob_sync``, two flops in a row
+without reset.
 
 pob_asg
 ~~~~~~~
@@ -913,22 +913,20 @@ pob_regs
 
 The register port runs on ``reg_clk`` and the registers on ``clk``. The
 reg_clk side takes a request while it is idle, holds ``reg_wr``, ``reg_addr``
-and ``reg_wdata`` in reg_clk registers and toggles a request flag. The flag
-crosses into clk through two flops. In the access cycle the clk side reads the
-held fields, writes the register or loads the read data into a clk register,
-and toggles an acknowledge flag, which returns through two flops. The reg_clk
-side then loads ``reg_rdata`` from the held read data and raises ``reg_ack``.
-The fields stay stable from before the request toggle until the acknowledge,
-so they cross as qualified data. At the nominal clocks ``reg_ack`` rises about
-three reg_clk cycles after the request is taken. Section 9 gives the protocol
-and the map.
+and ``reg_wdata`` in reg_clk registers and raises the request level ``busy``,
+which crosses into clk through ``u_sync_req``. In the access cycle the clk
+side reads the held fields, writes the register or loads the read data into
+``rd_hold``, and raises the acknowledge level ``req_seen``, which returns
+through ``u_sync_ack``. The fields stay stable from before ``busy`` rises
+until the acknowledge, so they cross as qualified data. At the nominal clocks
+``reg_ack`` rises about three reg_clk cycles after the request is taken.
+Section 9 gives the protocol and the map.
 
-In the eco1 revision the crossing is a four-phase handshake of levels. The
-reg_clk side raises ``busy`` with the held fields and keeps it until the
-synchronised acknowledge (``ack_s2``) is 1, then drops it, loads
-``reg_rdata`` and raises ``reg_ack``. The clk side makes the access once, in
-the cycle in which the synchronised request (``req_s2``) is 1 and its
-acknowledge ``req_seen`` still 0, and ``req_seen`` then follows ``req_s2``.
+The reg_clk side keeps ``busy`` until the synchronised acknowledge
+(``ack_s2``) is 1, then drops it, loads ``reg_rdata`` and raises
+``reg_ack``. The clk side makes the access once, in the cycle in which the
+synchronised request (``req_s2``) is 1 and its acknowledge ``req_seen`` still
+0, and ``req_seen`` then follows ``req_s2``.
 The reg_clk side takes a request on an edge at which ``reg_req`` is 1 and
 ``busy``, ``reg_ack`` and ``ack_s2`` are all 0. A new request therefore waits
 until the acknowledge of the last one has fallen in reg_clk, and a host that
