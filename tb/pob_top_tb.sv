@@ -1455,7 +1455,6 @@ module pob_top_tb;
         // value after the reset.
         int n_before = 0, n_in = 0, n_after = 0;
         bit [31:0] v, want;
-        rst_ports = 1'b1;
         for (int k = 0; k < 80; k++) begin
           automatic int p = k % 8;
           automatic int val = 40 + k / 2;

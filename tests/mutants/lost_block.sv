@@ -101,7 +101,7 @@ module lost_block import pob_pkg::*; #(
   );
 
   pob_credit u_credit (
-    .clk, .rst,
+    .clk, .rst, .rst_early(rst),
     .cfg_en, .cfg_rsv, .gc_crd,
     .free_cnt, .pend, .i0_busy,
     .dec_g, .dec_r, .out_g_nz, .out_r_nz,
