@@ -47,8 +47,8 @@ for arg in "${@:-part top}"; do
       part|top)
         run $what $what $src || status=1 ;;
       broken)
-        broken_copy broken_part pob_credit/pob_credit.sv "crd_q   <= '0;" || status=1
-        broken_copy broken_top pob_asg/pob_asg.sv "asg_rdy <= 1'b0;" || status=1
+        broken_copy broken_part pob_drain/pob_drain.sv "p_vld   <= 1'b0;" || status=1
+        broken_copy broken_top pob_regs/pob_regs.sv "reg_ack  <= 1'b0;" || status=1
         for level in part top; do
           if run broken_$level $level $out/broken_$level/rtl > $out/broken_$level.verdict; then
             echo "FAIL broken_$level: the check passed a copy without the reset ($out/broken_$level/change.diff)"

@@ -17,31 +17,32 @@ read word with an unknown bit. The run fails when the simulator exits with an
 error, which includes a failed RTL assertion.
 
     make four-state SIM="..."         # both levels
-    make four-state REV=eco1          # both levels of another revision
+    make four-state REV=final         # both levels of the final revision
     make four-state-broken SIM="..."  # the failing-input demonstration
 
 `SIM` is the simulator's compile-and-run command, which the tools' make
-include defines. `REV` is `base` (the default), `final` or `eco1`, and the
-later revisions run on their patched copy under `build/rtl/`. Results and
-logs go to `build/fourstate/`, and to `build/fourstate/REV/` for the later
-revisions.
+include defines. `REV` is `base` (the default) or `final`, and the final
+runs on its patched copy under `build/rtl/`. Results and logs go to
+`build/fourstate/`, and to `build/fourstate/final/` for the final revision.
 
 ## Failing input
 
 `make four-state-broken` copies `rtl/` into the build folder twice and takes
 one reset assignment out of a control register in each copy. Both copies must
-fail, and the target fails if either passes. The record of its run on the base
-revision:
+fail, and the target fails if either passes. The registers are ones that no
+other term clears in reset, unlike `asg_rdy`, `ras_vld` and `crd_q`, which
+the early clear from the reset synchroniser sets to 0 without their reset
+line. The record of its run on the base revision:
 
 | copy | line removed | result |
 |---|---|---|
-| broken_part | `crd_q <= '0;` in `pob_credit` (the credit pulse register) | FAIL: `gc_crd bit 0` unknown at cycle 4 |
-| broken_top | `asg_rdy <= 1'b0;` in `pob_asg` | FAIL: `asg_rdy` unknown from cycle 19, the rise of `rst_n`, until the core leaves reset |
+| broken_part | `p_vld <= 1'b0;` in `pob_drain` (the read stage ahead of `drn_vld`) | FAIL: `drn_vld bit 0` unknown at cycle 5 |
+| broken_top | `reg_ack <= 1'b0;` in `pob_regs` | FAIL: `reg_ack bit 0` unknown from cycle 21 on |
 
     PASS broken_part: the check failed as it must
-      FOURSTATE unknown: gc_crd bit 0 at cycle 4 (3892)
+      FOURSTATE unknown: drn_vld bit 0 at cycle 5 (5004)
     PASS broken_top: the check failed as it must
-      FOURSTATE unknown: asg_rdy bit 0 at cycle 19 (20572)
+      FOURSTATE unknown: reg_ack bit 0 at cycle 21 (23800)
 
 A reset of one cycle at the partition also fails, on the RTL as it is: the
 partition's assertions arm on the edge after the reset ends and read the
