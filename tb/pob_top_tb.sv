@@ -1483,6 +1483,8 @@ module pob_top_tb;
             fail($sformatf("read of %h acknowledged %0.2f ns after rst_n fell (%s the reset) returns %h, expected %h",
                            addr, ack_at - fall_at, ack_at < rise_at ? "before" : "after", v, want));
           wait_reset_done();
+          if (ack_at < rise_at && reg_rdata !== 0)
+            fail($sformatf("reg_rdata is %h after the reset, which clears it", reg_rdata));
           expect_reg(A_CFG_RSV + p, RSV_DEF, "CFG_RSV after the reset");
         end
         $display("NOTE %0d reads acknowledged before the reset (%0d of them after rst_n fell), %0d after it",
