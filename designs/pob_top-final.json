@@ -3,6 +3,7 @@
   "files": [
     "build/rtl/final/pob_pkg.sv",
     "build/rtl/final/pob_common/pob_cg.sv",
+    "build/rtl/final/pob_common/pob_sync.sv",
     "build/rtl/final/pob_store/pob_store.sv",
     "build/rtl/final/pob_alloc/pob_alloc.sv",
     "build/rtl/final/pob_drain/pob_drain.sv",
@@ -57,7 +58,8 @@
       "+test=review +rev=final",
       "+test=errors +rev=final",
       "+test=oldest +rev=final",
-      "+test=ct +rev=final"
+      "+test=ct +rev=final",
+      "+test=reset_read +rev=final"
     ]
   },
   "spec": "doc/specification.rst",
