@@ -16,7 +16,7 @@ TB := build/pob_top/$(VARIANT)
 
 COMMON := flow/common/env.tcl
 PART_SETUP := flow/pob_part/setup.tcl $(COMMON)
-TOP_SETUP  := flow/pob_top/setup.tcl $(COMMON)
+TOP_SETUP  := flow/pob_top/setup.tcl flow/pob_top/sync.tcl $(COMMON)
 
 # RTL in design.json's order
 PART_RTL ?= $(shell tclsh flow/common/design_files.tcl designs/pob_part-$(VARIANT).json)

@@ -73,28 +73,43 @@ proc pob_plain_name {inst} { return [string map {\\ ""} [$inst getName]] }
 
 # A synchroniser's first stage must feed its second stage alone (sign-off,
 # crossings), so in a chain it stands right before the second and never at a
-# chain's end (project specification, sections 9.1 and Scan chains).
+# chain's end (project specification, sections Clocks, reset and scan and Scan
+# chains). A pair of which this domain holds one stage only stops the stage.
 proc pob_sync_order {order pairs} {
+  set placed 0
   foreach pair $pairs {
     lassign $pair p1 p2
-    set i1 -1; set i2 -1
-    for {set i 0} {$i < [llength $order]} {incr i} {
-      set n [pob_plain_name [lindex $order $i]]
-      if {[string match $p1 $n]} { set i1 $i }
-      if {[string match $p2 $n]} { set i2 $i }
-    }
-    if {$i1 < 0 || $i2 < 0} { continue }
+    set names [lmap f $order {pob_plain_name $f}]
+    set i1 [lsearch -exact $names $p1]
+    set i2 [lsearch -exact $names $p2]
+    if {$i1 < 0 && $i2 < 0} { continue }
+    if {$i1 < 0 || $i2 < 0} { error "restitch: $p1 and $p2 are not in one clock domain" }
     set f2 [lindex $order $i2]
     set order [lreplace $order $i2 $i2]
     if {$i2 < $i1} { incr i1 -1 }
     set order [linsert $order [expr {$i1 + 1}] $f2]
+    incr placed
   }
-  return $order
+  return [list $order $placed]
 }
 
 proc pob_is_sync_first {inst pairs} {
-  foreach pair $pairs { if {[string match [lindex $pair 0] [pob_plain_name $inst]]} { return 1 } }
+  set name [pob_plain_name $inst]
+  foreach pair $pairs { if {[lindex $pair 0] eq $name} { return 1 } }
   return 0
+}
+
+# first stages whose QN does not drive their second stage's SI
+proc pob_sync_unpaired {pairs} {
+  set block [ord::get_db_block]
+  set byname [dict create]
+  foreach inst [$block getInsts] { dict set byname [pob_plain_name $inst] $inst }
+  set bad {}
+  foreach pair $pairs {
+    lassign [lmap n $pair {dict get $byname $n}] first second
+    if {[[$first findITerm QN] getNet] ne [[$second findITerm SI] getNet]} { lappend bad [lindex $pair 0] }
+  }
+  return $bad
 }
 
 # stitch the ordered flops into balanced chains
@@ -170,16 +185,28 @@ proc pob_drop_dead_repeaters {} {
 proc pob_top_restitch {first nports} {
   set chains [pob_top_chains $first $nports]
   set domains [pob_scan_domains]
+
+  # synchroniser wrappers among the scan flops
+  set flops {}
+  dict for {root fl} $domains { lappend flops {*}[lmap f $fl {pob_plain_name $f}] }
+  set sync [pob_sync_pairs $flops $::LVL(sync_wrappers)]
+
   set pairs {}
   set all {}
+  set placed 0
   dict for {root ports} $chains {
     if {![dict exists $domains $root]} { error "restitch: no flops of $root" }
-    set order [pob_sync_order [pob_leaf_order [dict get $domains $root]] $::LVL(sync_pairs)]
-    set l [pob_restitch $ports $order $::LVL(sync_pairs)]
+    lassign [pob_sync_order [pob_leaf_order [dict get $domains $root]] $sync] order n
+    incr placed $n
+    set l [pob_restitch $ports $order $sync]
     lappend pairs restitch_${root} [join $l /]
     lappend all {*}$ports
     if {[tcl::mathfunc::max {*}$l] > 1500} { error "restitch: a chain of $root passes 1,500 flops" }
   }
+  if {$placed != [llength $sync]} { error "restitch: $placed of [llength $sync] synchroniser pairs are on a restitched chain" }
+  set unpaired [pob_sync_unpaired $sync]
+  if {[llength $unpaired]} { error "restitch: not followed by its second stage: [join $unpaired {, }]" }
+  lappend pairs sync_pairs_stitched [llength $sync]
   lappend pairs restitch_dead_repeaters [pob_drop_dead_repeaters]
   pob_scan_report $::DIR/reports/scan_chains.txt $all
   return $pairs

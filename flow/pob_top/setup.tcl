@@ -75,10 +75,13 @@ set ::LVL(cts_max_slew) 60
 set ::LVL(cts_wire_layers) {M6 M7}
 # hold margin, ps
 set ::LVL(hold_margin) 5
-# synchroniser stages (specification, 9.1 and 11)
-# In a scan chain the first stage stands right before the second (restitch.tcl).
-set ::LVL(sync_pairs) {{rs_c?0?* rs_c?1?*} {rs_r?0?* rs_r?1?*}
-  {u_regs.req_s1* u_regs.req_s2*} {u_regs.ack_s1* u_regs.ack_s2*}}
+# synchroniser wrappers (sync.tcl)
+# The reset synchronisers of both domains and the register port's request and
+# acknowledge. A count other than this stops the clock stage and the scan
+# trace, because a wrapper that is not found would lose the rule that its
+# first stage stands right before its second in a chain.
+set ::LVL(sync_wrappers) 4
+source $here_setup/sync.tcl
 # spine and register clusters (flow document, section Top clock)
 set ::LVL(spine_y) 9.0
 set ::LVL(spine_buf) BUFx16f_ASAP7_75t_R

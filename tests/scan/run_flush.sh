@@ -9,8 +9,9 @@ THREADS=4
 PB=build/pob_part/$VARIANT
 TB=build/pob_top/$VARIANT
 MODELS="$B/cells/cells.v $B/cells/icg.v tb/models/fakeram_256x128.sv"
-# synchroniser first stages, which no chain may end on
-TOP_SYNC='rs_c[0] rs_r[0] u_regs.req_s1 u_regs.ack_s1'
+# synchroniser wrappers at the top, as many as the flow expects
+TOP_SYNC=$(echo 'source flow/pob_top/setup.tcl; puts $::LVL(sync_wrappers)' | tclsh) \
+  || { echo "FAIL no synchroniser count from flow/pob_top/setup.tcl"; exit 1; }
 T0=$SECONDS
 status=0
 mkdir -p $B
@@ -137,10 +138,11 @@ fi
 if [ "$levels" = broken ]; then
   # two broken copies of the partition, each traced and flushed: chain 1 cut
   # before its 500th flop; the SI of chain 2's 300th and 900th flops
-  # exchanged. Each must fail both the trace and the flush. Four more copies
+  # exchanged. Each must fail both the trace and the flush. Five more copies
   # are traced only (seconds each): a plain flop in chain 0, a scan flop's SE
-  # tied high, and at the top a top chain's flop clocked from reg_clk, and
-  # u_part0's scan_in[0] and scan_in[1] exchanged.
+  # tied high, and at the top a top chain's flop clocked from reg_clk,
+  # u_part0's scan_in[0] and scan_in[1] exchanged, and the acknowledge
+  # synchroniser's first stage renamed.
   fl_at() { awk -v k=$1 -v n=$2 '$1==k && $2==n {print $3}' $3/chain_flops.txt; }
   a=$(fl_at 1 500 $B/part); s1=$(fl_at 2 300 $B/part); s2=$(fl_at 2 900 $B/part)
   p0=$(fl_at 0 700 $B/part); p3=$(fl_at 3 100 $B/part)
@@ -173,12 +175,14 @@ if [ "$levels" = broken ]; then
     -part_chains $B/part -part_report $PART_REPORT -sync "$TOP_SYNC"
   t0=$(fl_at 32 10 $B/top)
   [ -n "$t0" ] || die "broken: no 10th flop on chain 32 of the top"
-  for kind in clock ports; do
+  for kind in clock ports sync; do
     d=$B/broken_top_$kind; mkdir -p $d
     case $kind in
       clock) tclsh tests/scan/break_netlist.tcl $B/top/netlist.v $d/netlist.v pin "$t0" CLK reg_clk ;;
       ports) tclsh tests/scan/break_netlist.tcl $B/top/netlist.v $d/netlist.v pin u_part0 scan_in \
                "{scan_in[3], scan_in[2], scan_in[0], scan_in[1]}" ;;
+      sync)  grep -q 'u_sync_ack\.sync_first' $B/top/netlist.v \
+               && sed 's/u_sync_ack\.sync_first/u_sync_ack.ack_first/' $B/top/netlist.v > $d/netlist.v ;;
     esac || die "break_netlist $kind"
     trace pob_top $d $d/netlist.v -report $TOP_REPORT -part $B/part/netlist.v \
       -part_chains $B/part -part_report $PART_REPORT -sync "$TOP_SYNC"; tr=$?

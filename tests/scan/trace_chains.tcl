@@ -380,24 +380,31 @@ dict for {c l} $nonscan {
 }
 
 # synchronisers
-# No chain ends on a synchroniser's first stage. A name is the RTL register;
-# the netlist's flop is that name or that name followed by the synthesis "$" suffix.
+# -sync gives the number of synchroniser wrappers that the level holds, found
+# by their registers' names as the flow finds them (flow/pob_top/sync.tcl).
+# Every first stage must be followed on its chain by its second stage.
+source [file join [file dirname [file normalize [info script]]] .. .. flow pob_top sync.tcl]
 set sync_lines {}
-foreach reg [dict get $opt -sync] {
-  set hits [lmap i $::insts($MOD) {expr {($i eq $reg || [string first "$reg\$" $i] == 0) ? $i : [continue]}}]
-  if {![llength $hits]} { fail "synchroniser first stage $reg: no such flop"; continue }
-  foreach i $hits {
-    if {![dict exists $onchain $i]} { fail "synchroniser first stage $i is on no chain"; continue }
-    set k [dict get $onchain $i]
-    foreach c $chains { if {[dict get $c k] == $k} { set t $c } }
-    set pos [lsearch -exact [dict get $t flops] $i]
-    set n [llength [dict get $t flops]]
-    set last [expr {$pos == $n - 1 && ![llength [dict get $t segs]]}]
-    # what its QN drives in the chain
-    if {$pos < $n - 1} { set next [lindex [dict get $t flops] [expr {$pos + 1}]] } else { set next "scan_out\[$k\]" }
-    lappend sync_lines [format "sync %s chain %d position %d of %d next %s" $i $k [expr {$pos + 1}] $n $next]
-    if {$last} { fail "chain $k ends on synchroniser first stage $i" }
+set sync_pairs {}
+if {[dict get $opt -sync] ne ""} {
+  if {[catch {pob_sync_pairs $::insts($MOD) [dict get $opt -sync]} sync_pairs]} {
+    fail $sync_pairs
+    set sync_pairs {}
   }
+}
+foreach pair $sync_pairs {
+  lassign $pair i second
+  if {![dict exists $onchain $i]} { fail "synchroniser first stage $i is on no chain"; continue }
+  set k [dict get $onchain $i]
+  foreach c $chains { if {[dict get $c k] == $k} { set t $c } }
+  set pos [lsearch -exact [dict get $t flops] $i]
+  set n [llength [dict get $t flops]]
+  set last [expr {$pos == $n - 1 && ![llength [dict get $t segs]]}]
+  # what its QN drives in the chain
+  if {$pos < $n - 1} { set next [lindex [dict get $t flops] [expr {$pos + 1}]] } else { set next "scan_out\[$k\]" }
+  lappend sync_lines [format "sync %s chain %d position %d of %d next %s" $i $k [expr {$pos + 1}] $n $next]
+  if {$last} { fail "chain $k ends on synchroniser first stage $i" } \
+  elseif {$next ne $second} { fail "synchroniser first stage $i is followed by $next, not by $second" }
 }
 
 # write
