@@ -76,6 +76,7 @@ flow() {
     --out build/ci/part_early -j $EARLY_JOBS &
   step part_views placed part-placed-views
   wait $synth
+  step top_sync after top_synth make -o build/pob_top/base/synth.done top-sync-wrappers &
   step top_early after top_synth after part_views signoff_partial signoff/pob_top.toml --early build/pob_top/base/synth.v \
     -D part_views=build/pob_part/base/placed_views --out build/ci/top_early -j $EARLY_JOBS
   wait
@@ -112,7 +113,7 @@ partition
 wait
 echo "all steps done at $SECONDS s"
 
-steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_early block_figures eco1_reset_faults eco1_reset_tests"
+steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_sync top_early block_figures eco1_reset_faults eco1_reset_tests"
 passed=0
 failed=0
 unlisted=0

@@ -1,4 +1,4 @@
-.PHONY: part-place-checks part-targets part-eq part-bad-inputs part-placed-views
+.PHONY: part-place-checks part-targets part-eq part-bad-inputs part-placed-views top-sync-wrappers
 
 # constraints, placement, macros and supply, in both modes
 part-place-checks: $(PB)/place.done
@@ -31,3 +31,8 @@ part-placed-views: $(PB)/place.done
 	  POB_CORNER=$$corner POB_VIEWS_DIR=$(PB)/placed_views POB_DIR=$(PB) POB_SDC=$(PART_SDC) \
 	    $(PNR) -log $(PB)/logs/placed_views_$$corner.log tests/ci/placed_views.tcl > /dev/null; \
 	done
+
+# the top's synchroniser wrappers in its synthesised netlist, and the failing
+# cases of that search
+top-sync-wrappers: $(TB)/synth.done
+	NETLIST=$(TB)/synth.v bash tests/ci/sync_wrappers.sh
