@@ -192,8 +192,9 @@ The partition has none but the case analysis on ``scan_en``. The top has:
 
 - ``rst_n``: asynchronous at the pin, with no input delay.
   ``set_max_delay -ignore_clock_latency 1111 -from rst_n`` and
-  ``set_false_path -hold -from rst_n``. Two flops synchronise it in each
-  domain (``rs_c`` on ``clk``, ``rs_r`` on ``reg_clk``).
+  ``set_false_path -hold -from rst_n``. A two-flop synchroniser
+  (``pob_sync``) takes it into each domain (``u_sync_rst_c`` on ``clk``,
+  ``u_sync_rst_r`` on ``reg_clk``).
 - ``reg_clk`` to ``clk`` and ``clk`` to ``reg_clk``:
   ``set_max_delay -ignore_clock_latency 1111`` each way and
   ``set_false_path -hold`` each way. The register port crosses only by the
@@ -264,6 +265,6 @@ in ``build/sdc/``.
 - The checks fail on bad constraints. A partition budget of 800 ps outside
   (281 ps inside) fails sdc at every data port, and the fakeram cells at 5%
   fail the derate. A top without the ``rst_n`` bound fails constrained
-  (``rst_n`` has no input delay, ``rs_c[0]`` and ``rs_r[0]`` are
-  unconstrained), credits at 550 ps fail sdc, and the clock crossing's
+  (``rst_n`` has no input delay, and the first stages of the reset
+  synchronisers are unconstrained), credits at 550 ps fail sdc, and the clock crossing's
   exceptions without comments fail exceptions.

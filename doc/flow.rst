@@ -492,7 +492,12 @@ cluster pins spread), unless a line names an earlier run.
 - The top's chains are stitched again in the order of the tree's leaves
   (``flow/pob_top/restitch.tcl``): by location, 1,837 shift paths missed hold
   at FF; by leaf, 80. Each synchroniser's first stage stands right before
-  its second, never at a chain's end.
+  its second, never at a chain's end. The pairs are the ``sync_first`` and
+  ``sync_last`` registers of every ``pob_sync`` instance
+  (``flow/pob_top/sync.tcl``). The stage stops when it finds other than the
+  four wrappers of ``::LVL(sync_wrappers)``, a first stage without its
+  second, or a pair that the new chains do not join (``sync_pairs_stitched``
+  in ``reports/cts_summary.txt``).
 - Then the constraints again on the built tree (port delays from the mean
   arrival), the flow's cut of the reg_clk chain's scan ports (their SDC
   delays are on clk), setup and hold repair at SS and FF. Hold repair may

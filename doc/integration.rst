@@ -181,8 +181,8 @@ Reset
 ``rst_n`` is low active and asynchronous at the pin. It can be asserted and
 released at any time against either clock.
 
-- Two flops synchronise it into each domain, ``rs_c`` on ``clk`` and ``rs_r``
-  on ``reg_clk``. The core reset then passes two register stations to the
+- A two-flop synchroniser (``pob_sync``) takes it into each domain,
+  ``u_sync_rst_c`` on ``clk`` and ``u_sync_rst_r`` on ``reg_clk``. The core reset then passes two register stations to the
   top's core logic and to each partition, which retimes it once more, so
   the top's core leaves reset on the 4th ``clk`` edge after ``rst_n`` rises
   and the partitions on the 5th (project specification, section Reset).

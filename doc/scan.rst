@@ -44,7 +44,9 @@ Stages, each one file:
   - every flop is a scan flop, every scan flop lies on one chain, and the
     ``SE`` pin of every scan flop, clock gate and partition comes from
     ``scan_en`` through repeaters, not inverted;
-  - no chain ends on a synchroniser's first stage.
+  - at the top, exactly as many synchroniser wrappers are found as the flow
+    expects (``::LVL(sync_wrappers)``, 4), and each first stage is followed
+    on its chain by its own second stage, so no chain ends on one.
 
 - Flush (``tests/scan/scan_flush_tb.sv`` in Verilator, ``--binary
   --timing``): ``scan_en`` at 1, ``clk`` and ``reg_clk`` in phase at the
@@ -120,11 +122,9 @@ chains   ports           length  flow    parity  domain
   (implementation flow, section Sizing, with ceil(1.1 x flops / 1,500)
   chains a domain). The shift time is the longest chain's, 1,357 cycles.
 - Structure: pass. Flush: pass, all 40 chains, no mismatch.
-- An earlier clock stage stitched the reg_clk chain with ``rs_r[0]``, the
-  first stage of the reg_clk reset synchroniser, last (run of 00:46). The
-  restitch now puts each synchroniser's second stage right after its first
-  and moves a cut that would end a chain on a first stage. Chain 39 ends
-  on ``rs_r[1]``.
+- The restitch puts each synchroniser's second stage right after its first
+  and moves a cut that would end a chain on a first stage. Chain 39 ends on
+  the second stage of the reg_clk reset synchroniser.
 
 Storage that is not a scan flop:
 
@@ -136,30 +136,36 @@ cell                        part    top     why
 ``fakeram_256x128``         4       0       SRAM macro; data only, not scanned
 ==========================  ======  ======  ==================================
 
-Synchroniser first stages (rtl/pob_top: ``rs_c``, ``rs_r``; pob_regs: the
-request and acknowledge toggles' first stages). ``pob_part`` has none: its
+Synchroniser first stages are the ``sync_first`` registers of the four
+``pob_sync`` instances, the reset synchronisers in pob_top and the request
+and acknowledge synchronisers in pob_regs. ``pob_part`` has none: its
 ``rst_n`` arrives synchronised (project specification, section Ports of
-pob_part), and its own
-reset flop is a retiming stage.
+pob_part), and its own reset flop is a retiming stage. The table is the
+trace of the base top's clock-stage ``cts.def`` of 2026-12-26 08:54, built
+with the ``pob_sync`` RTL (``run_flush.sh top``, run of 09:04, structure and
+flush passed), in which each first stage is followed by its own
+``sync_last``.
 
-=========================  =====  ===========  ========================  ======
-flop                       chain  position     next on the chain         end?
-=========================  =====  ===========  ========================  ======
-``rs_c[0]``                33     99 of 1205   ``rs_c[1]``               no
-``rs_r[0]``                39     82 of 83     ``rs_r[1]``               no
-``u_regs.req_s1``          32     8 of 1205    ``u_regs.req_s2``         no
-``u_regs.ack_s1``          39     41 of 83     ``u_regs.ack_s2``         no
-=========================  =====  ===========  ========================  ======
+==============================  =====  ===========  ======
+instance                        chain  position     end?
+==============================  =====  ===========  ======
+``u_sync_rst_c``                32     976 of 1205  no
+``u_sync_rst_r``                39     82 of 83     no
+``u_regs.u_sync_req``           32     9 of 1205    no
+``u_regs.u_sync_ack``           39     44 of 83     no
+==============================  =====  ===========  ======
 
 3. The failing inputs
 ---------------------
 
 ``make scan-flush-broken`` (``run_flush.sh broken``) makes broken copies of
-the partition's netlist and two of the top's
+the partition's netlist and three of the top's
 (``tests/scan/break_netlist.tcl``) under ``build/scan/broken_*``. It passes
 only if each copy fails, and a top copy must add faults to those of the intact
 top. Run of 2026-12-24, on the partition's ``final.v`` of 23:43 and the
-top's ``cts.def`` of 00:28: 2 min 56 s, every copy failed.
+top's ``cts.def`` of 00:28: 2 min 56 s, every copy failed. The
+``top_sync`` copy failed in the run of 2026-12-26 09:07 on the base top's
+``cts.def`` of 08:54, built with the ``pob_sync`` RTL (1 min 46 s, every copy failed).
 
 ===============  =============================  ==================================
 copy             change                         what fails
@@ -179,11 +185,13 @@ copy             change                         what fails
                  clocked from ``reg_clk``       (1,204) and ``reg_clk`` (1)
 ``top_ports``    ``u_part0``'s ``scan_in[0]``   trace: ``scan_out[0]`` reaches
                  and ``scan_in[1]`` exchanged   ``scan_in[1]`` and the reverse
+``top_sync``     ``u_regs.u_sync_ack``'s        trace: ``u_regs.u_sync_ack`` has
+                 ``sync_first`` renamed         ``sync_last`` but no
+                                                ``sync_first``
 ===============  =============================  ==================================
 
-The ``cut`` and ``swap`` copies are traced and flushed, and the other four are
-traced only. The top's own netlist shows the synchroniser check failing
-(Chains, above).
+The ``cut`` and ``swap`` copies are traced and flushed, and the other five are
+traced only.
 
 4. What is not checked
 ----------------------
@@ -212,10 +220,15 @@ traced only. The top's own netlist shows the synchroniser check failing
   the top's clk chains are shorter than the partitions' by the port count's
   10% of room. The check therefore holds each level's own chains within 10% in
   each domain, and prints the whole block's spread for information.
-- Synchroniser first stages: ``rs_c[0]``, ``rs_r[0]``, ``u_regs.req_s1`` and
-  ``u_regs.ack_s1`` at the top, and none in the partition. A chain may pass a
-  first stage but may not end on one, because an output port then loads the
-  first stage.
+- Synchroniser first stages: every register that ends in ``sync_first`` of a
+  ``pob_sync`` instance (``u_sync_rst_c``, ``u_sync_rst_r``,
+  ``u_regs.u_sync_req`` and ``u_regs.u_sync_ack`` at the top, none in the
+  partition), with ``sync_last`` of the same instance as its second stage.
+  The clock stage (``flow/pob_top/sync.tcl``, ``restitch.tcl``) and the trace
+  find them by these names and stop when a first stage has no second stage
+  or when the count differs from the four expected, so a rename cannot drop
+  the rule. A first stage must not end a chain, because an output port then
+  loads it.
 - ECO revisions: a functional ECO keeps the final revision's chains and may
   splice registers out of them. ``make scan-flush VARIANT=eco1`` therefore
   takes as the flow's lengths the final revision's traced chains, from that

@@ -34,8 +34,9 @@ pob_part   u_part0 to u_part7   pob_ingress, pob_wstage, pob_btab, pob_alloc,
 =========  ===================  ==============================================
 
 Each unit has a folder of its own under ``rtl/``, and the package ``pob_pkg``
-holds the parameters (section Parameters). The clock gate (``pob_cg``) and the
-register station (``pob_pipe``) are shared wrappers. The sections Partition
+holds the parameters (section Parameters). The clock gate (``pob_cg``), the
+two-flop synchroniser (``pob_sync``) and the register station (``pob_pipe``)
+are shared wrappers. The sections Partition
 units and Top units describe every unit.
 
 There are three revisions, base, final and eco1, and each is a sign-off
@@ -379,10 +380,11 @@ Four-phase handshake on ``reg_clk``:
 The host keeps to these steps across a reset too, and once ``reg_ack`` has
 risen it lowers ``reg_req`` before ``rst_n`` falls (section Reset).
 
-Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser.
-The request fields are held in ``reg_clk`` registers and read in ``clk`` only
-after the toggle arrives (qualified). The read data is held in a ``clk``
-register, and an acknowledge toggle returns the same way. In the eco1
+Inside, a request toggle crosses into ``clk`` through a two-flop synchroniser
+(``u_sync_req``). The request fields are held in ``reg_clk`` registers and
+read in ``clk`` only after the toggle arrives (qualified). The read data is
+held in a ``clk`` register, and an acknowledge toggle returns the same way
+(``u_sync_ack``). In the eco1
 revision the request and the acknowledge are levels of a four-phase
 handshake instead (section pob_regs).
 
@@ -430,8 +432,9 @@ space                                                        DISCARDS[p]
 11. Clocks, reset and scan
 --------------------------
 
-- ``rst_n`` is synchronised into each domain by two flops; the core reset is
-  retimed through stations to each partition. Every flop has a synchronous
+- ``rst_n`` is synchronised into each domain by a two-flop synchroniser
+  (``pob_sync``); the core reset is retimed through stations to each
+  partition. Every flop has a synchronous
   reset or none.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells instantiated through
   ``pob_cg``, one per register bank, with SE on ``scan_en`` and the enable
@@ -833,10 +836,14 @@ pob_pipe     u_st_ann, u_st_gnt,          stations in the channels
              g_st[p].u_cfg,
              g_st[p].u_sts,
              g_rst[p].u_st, u_rst_top
+pob_sync     u_sync_rst_c, u_sync_rst_r,  two-flop synchronisers
+             u_regs.u_sync_req,
+             u_regs.u_sync_ack
 ===========  ===========================  ======================================
 
-The reset synchronisers (``rs_c`` on clk, ``rs_r`` on reg_clk) stand in
-pob_top itself (section Clocks, reset and scan).
+The reset synchronisers (``u_sync_rst_c`` on clk, ``u_sync_rst_r`` on
+reg_clk) stand in pob_top itself, and the handshake's two in pob_regs
+(section Clocks, reset and scan).
 
 pob_asg
 ~~~~~~~
@@ -914,9 +921,9 @@ pob_regs
 The register port runs on ``reg_clk`` and the registers on ``clk``. The
 reg_clk side takes a request while it is idle, holds ``reg_wr``, ``reg_addr``
 and ``reg_wdata`` in reg_clk registers and toggles a request flag. The flag
-crosses into clk through two flops. In the access cycle the clk side reads the
+crosses into clk through ``u_sync_req``. In the access cycle the clk side reads the
 held fields, writes the register or loads the read data into a clk register,
-and toggles an acknowledge flag, which returns through two flops. The reg_clk
+and toggles an acknowledge flag, which returns through ``u_sync_ack``. The reg_clk
 side then loads ``reg_rdata`` from the held read data and raises ``reg_ack``.
 The fields stay stable from before the request toggle until the acknowledge,
 so they cross as qualified data. At the nominal clocks ``reg_ack`` rises about
@@ -1163,7 +1170,9 @@ the chains in layout.
 
 - A chain holds 1,500 flops at most, all of one clock domain.
 - The chains of one level and one domain differ in length by 10% at most.
-- No chain ends on the first stage of a synchroniser.
+- A synchroniser's first stage stands right before its second stage on the
+  chain, so no chain ends on a first stage. The synchronisers are the four
+  ``pob_sync`` instances of pob_top, and the partition has none.
 
 The port counts are fixed from the base revision's flop counts, with 10% of
 room for the final revision.

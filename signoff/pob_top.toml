@@ -47,12 +47,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # crossings (project specification, sections 9.1, 11 and pob_regs)
-# rst_n is asynchronous at the pin, and two flops synchronise it in each
-# domain (rs_c on clk, rs_r on reg_clk).
+# rst_n is asynchronous at the pin, and a synchroniser wrapper (pob_sync)
+# takes it into each domain (u_sync_rst_c on clk, u_sync_rst_r on reg_clk).
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-reason = "outside pin, asynchronous; two flops in each domain, rs_c on clk and rs_r on reg_clk"
+reason = "outside pin, asynchronous; a two-flop pob_sync in each domain, u_sync_rst_c on clk and u_sync_rst_r on reg_clk"
 
 # The register port's crossings follow the revision's handshake, and stand
 # in its own file.
