@@ -27,7 +27,8 @@ proc pob_sync_pairs {names expected} {
   }
 
   if {[llength $paths] != $expected} {
-    error "sync: [llength $paths] synchroniser wrappers found, $expected expected ([join $paths {, }])"
+    set found [expr {[llength $paths] ? [join $paths {, }] : "none"}]
+    error "sync: [llength $paths] synchroniser wrappers found, $expected expected ($found)"
   }
   return $pairs
 }
