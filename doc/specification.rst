@@ -35,8 +35,9 @@ pob_part   u_part0 to u_part7   pob_ingress, pob_wstage, pob_btab, pob_alloc,
 
 Each unit has a folder of its own under ``rtl/``, and the package ``pob_pkg``
 holds the parameters (section Parameters). The clock gate (``pob_cg``), the
-synchroniser (``pob_sync``) and the register station (``pob_pipe``) are shared
-wrappers. The sections Partition units and Top units describe every unit.
+two-flop synchroniser (``pob_sync``) and the register station (``pob_pipe``)
+are shared wrappers. The sections Partition
+units and Top units describe every unit.
 
 There are three revisions, base, final and eco1, and each is a sign-off
 variant (``pob_part-base``, ``pob_top-final`` and so on). The base revision
@@ -383,10 +384,10 @@ The host keeps to these steps across a reset too, and once ``reg_ack`` has
 risen it lowers ``reg_req`` before ``rst_n`` falls (section Reset).
 
 Inside, the request and the acknowledge are levels of a four-phase
-handshake, and each crosses through a two-flop synchroniser. The request
-fields are held in ``reg_clk`` registers and read in ``clk`` only after the
-request arrives (qualified). The read data is held in a ``clk`` register
-(section pob_regs).
+handshake, and each crosses through a two-flop synchroniser (``u_sync_req``
+into ``clk``, ``u_sync_ack`` back). The request fields are held in
+``reg_clk`` registers and read in ``clk`` only after the request arrives
+(qualified). The read data is held in a ``clk`` register (section pob_regs).
 
 9.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -433,8 +434,9 @@ space                                                        DISCARDS[p]
 11. Clocks, reset and scan
 --------------------------
 
-- ``rst_n`` is synchronised into each domain by two flops; the core reset is
-  retimed through stations to each partition. Every flop has a synchronous
+- ``rst_n`` is synchronised into each domain by a two-flop synchroniser
+  (``pob_sync``); the core reset is retimed through stations to each
+  partition. Every flop has a synchronous
   reset or none.
 - Clock gates are ``ICGx1_ASAP7_75t_R`` cells instantiated through
   ``pob_cg``, one per register bank, with SE on ``scan_en`` and the enable
@@ -833,6 +835,9 @@ pob_pipe     u_st_ann, u_st_gnt,          stations in the channels
              g_st[p].u_cfg,
              g_st[p].u_sts,
              g_rst[p].u_st, u_rst_top
+pob_sync     u_sync_rst_c, u_sync_rst_r,  two-flop synchronisers
+             u_regs.u_sync_req,
+             u_regs.u_sync_ack
 ===========  ===========================  ======================================
 
 The reset synchronisers (``u_sync_rst_c`` on clk, ``u_sync_rst_r`` on
@@ -1166,7 +1171,9 @@ the chains in layout.
 
 - A chain holds 1,500 flops at most, all of one clock domain.
 - The chains of one level and one domain differ in length by 10% at most.
-- No chain ends on the first stage of a synchroniser.
+- A synchroniser's first stage stands right before its second stage on the
+  chain, so no chain ends on a first stage. The synchronisers are the four
+  ``pob_sync`` instances of pob_top, and the partition has none.
 
 The port counts are fixed from the base revision's flop counts, with 10% of
 room for the final revision.
