@@ -56,7 +56,8 @@
       "+test=reset",
       "+test=review",
       "+test=errors",
-      "+test=oldest"
+      "+test=oldest",
+      "+test=seq_repeat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,7 @@
       "+test=review +rev=final",
       "+test=errors +rev=final",
       "+test=oldest +rev=final",
+      "+test=seq_repeat +rev=final",
       "+test=ct +rev=final"
     ]
   },

@@ -811,6 +811,16 @@ module pob_top_tb;
     cycles(4);
   endtask
 
+  // two batches of one seq and cluster: both whole, the second after the first
+  function automatic void check_repeat(input int first, input int second);
+    if (b_nout[first] != b_len[first] || b_nout[second] != b_len[second] || b_fout[second] <= b_lout[first])
+      fail($sformatf("seq %0d: %0d of %0d and %0d of %0d beats out, the second batch from cycle %0d, the first until %0d",
+                     b_seq[first], b_nout[first], b_len[first], b_nout[second], b_len[second],
+                     b_fout[second], b_lout[first]));
+    $display("NOTE seq %0d accepted in cycles %0d and %0d, out in cycles %0d..%0d and %0d..%0d", b_seq[first],
+             b_acc[first], b_acc[second], b_fout[first], b_lout[first], b_fout[second], b_lout[second]);
+  endfunction
+
   // runs
   `include "tb/pob_top_ct_cases.svh"
 
@@ -1242,6 +1252,47 @@ module pob_top_tb;
         finish_checks();
         for (int c = 0; c < 8; c++)
           $display("NOTE oldest: cluster %0d, %0d rounds, B in all %0d table entries", c, nrnd[c], NB);
+      end
+      "seq_repeat": begin
+        // one seq assigned twice to one cluster, with a 6-beat and a 1-beat
+        // batch in table entries 0 and 1, then with 5 and 3 beats in entries
+        // NB-1 and 0. The second batch begins after the first one's EOB beat,
+        // so each spends reserved credits as the oldest unfinished batch.
+        // R stays at its reset value of 32.
+        int first, second;
+        p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
+        enable();
+        cycles(20);
+        first = add_batch(7, 4983, 6, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        second = add_batch(7, 4983, 1, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        b_after[second] = first;
+        wait_accepted(2);
+        if (b_acc[second] != b_acc[first] + 1)
+          fail($sformatf("seq 4983 accepted in cycles %0d and %0d, expected back to back", b_acc[first], b_acc[second]));
+        cycles(20);
+        expect_reg(A_ERR_TOP, 1, "ERR_TOP after seq 4983 assigned twice");
+        wait_out();
+        if (b_fsent[first] != b_acc[first] + 16 || b_eobc[first] != b_fsent[first] + 5 || b_fsent[second] != b_eobc[first] + 1)
+          fail($sformatf("seq 4983 sent in cycles %0d..%0d and %0d, accepted in %0d", b_fsent[first], b_eobc[first],
+                         b_fsent[second], b_acc[first]));
+        check_repeat(first, second);
+        wr(A_ERR_TOP, 1);
+        expect_reg(A_ERR_TOP, 0, "ERR_TOP cleared");
+
+        // across the wrap of cluster 7's table
+        next_seq = 4984;
+        for (int i = 2; i < NB - 1; i++) void'(mk(7, 1));
+        first = mk(7, 5);
+        second = add_batch(7, b_seq[first], 3, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        b_after[second] = first;
+        wait_out();
+        check_repeat(first, second);
+
+        // traffic from the re-based seq on, cluster 7 included
+        p_cl_idle = 5; p_stick = 60; dly_extra = 16;
+        gen_traffic(40, 24);
+        want_err_top = 1;
+        finish_checks();
       end
       "ct_stream": t_ct_stream();
       "ct_bypass": t_ct_bypass();
