@@ -35,6 +35,14 @@ module pob_ingress import pob_pkg::*; #(
   output logic                     sts_trunc
 );
 
+  // prefix OR, p[i] = |v[i:0]
+  function automatic logic [NB-1:0] pre_or(input logic [NB-1:0] v);
+    logic [NB-1:0] p;
+    p = v;
+    for (int sh = 1; sh < NB; sh = sh * 2) p = p | (p << sh);
+    return p;
+  endfunction
+
   // I0
   // the beat register loads only while a credit is outstanding, because a
   // beat without one is dropped whatever its sideband says
@@ -68,6 +76,19 @@ module pob_ingress import pob_pkg::*; #(
     for (int i = 0; i < NB; i++) match[i] = tab_open[i] & (tab_seq[i] == seq);
   end
   assign hit  = |match;
+
+  // oldest open entry of the seq
+  // A repeated assignment leaves two entries open for one seq, and the beat
+  // joins the first at or after the oldest unfinished entry in ring order.
+  // ou comes first in that order, so the class needs no part of the search.
+  logic [NB-1:0] m_hi, p_hi, p_all, sel;
+  always_comb begin
+    m_hi  = match & pre_or(ou_oh);
+    p_hi  = pre_or(m_hi);
+    p_all = pre_or(match);
+    if (p_hi[NB-1]) sel = m_hi & ~(p_hi << 1);
+    else            sel = match & ~(p_all << 1);
+  end
   assign is_h = |(match & ou_oh);
   assign ok   = is_h ? out_r_nz : out_g_nz;
   assign acc  = v & hit & ok;
@@ -80,13 +101,13 @@ module pob_ingress import pob_pkg::*; #(
   assign dec_g = (acc & ~is_h) | (v & ~hit & out_g_nz);
 
   assign fin_vld = wr & eob;
-  assign fin_oh  = match;
+  assign fin_oh  = sel;
   assign h_eob   = wr & eob & is_h;
 
-  // entry index of the match
+  // entry index
   always_comb begin
     w_idx = '0;
-    for (int i = 0; i < NB; i++) if (match[i]) w_idx = w_idx | IW'(i);
+    for (int i = 0; i < NB; i++) if (sel[i]) w_idx = w_idx | IW'(i);
   end
   assign w_vld  = wr;
   assign w_eob  = eob;
@@ -112,8 +133,28 @@ module pob_ingress import pob_pkg::*; #(
   logic [15:0] chk_q;
   always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
   wire chk = (chk_q == 16'hA5C3);
-  a_one_match: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
-    v |-> $onehot0(match))
-    else $error("pob_ingress: seq %0d open in two entries", seq);
+
+  // the oldest match by a walk of the ring from ou
+  function automatic logic [NB-1:0] ring_first(input logic [NB-1:0] m, input logic [NB-1:0] start);
+    logic [NB-1:0] f;
+    int s, k;
+    bit found;
+    s = 0;
+    for (int i = NB - 1; i >= 0; i--) if (start[i]) s = i;
+    f = '0;
+    found = 1'b0;
+    for (int j = 0; j < NB; j++) begin
+      k = (s + j) % NB;
+      if (!found && m[k]) begin
+        f[k] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return f;
+  endfunction
+
+  a_oldest_match: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
+    v |-> (sel == ring_first(match, ou_oh)))
+    else $error("pob_ingress: seq %0d joins entry %0d, not the oldest open one", seq, w_idx);
 
 endmodule
