@@ -81,7 +81,8 @@ address     name            what is seen                                   check
 ==========  ==============  =============================================  ==================
 0x000       CTRL            bit 0 ``en``, reads as written; reset 0        regs
 0x001       ID              0x0B0B_0001; writes are ignored                regs
-0x002       ERR_TOP         bit 0 set by a seq gap; write 1 clears         gap, regs
+0x002       ERR_TOP         bit 0 set by a seq gap; write 1 clears         gap, regs,
+                                                                           seq_repeat
 0x003       ERR_PART        bit 2p drop, bit 2p+1 truncation; write 1      errors, regs
                             clears
 0x008+p     CFG_RSV[p]      reads the written word clamped to 8..96;       regs
@@ -117,10 +118,14 @@ A beat and a credit in one cycle           Independent: the credit is counted fr
                                            already out stay valid.
 ``CTRL.en`` cleared under traffic          Credits stop within 64 cycles; credits out stay       regs
                                            valid and the stream completes.
-An assignment that repeats a seq, or       Sets ``ERR_TOP.seq_gap``; the expected seq becomes    gap
-skips one                                  ``asg_seq + 1``; the batch is kept and delivered
+An assignment that repeats a seq, or       Sets ``ERR_TOP.seq_gap``; the expected seq becomes    gap,
+skips one                                  ``asg_seq + 1``; the batch is kept and delivered      seq_repeat
                                            in assignment order. A wrap from 16383 to 0 is no
                                            gap.
+Beats of a seq assigned twice to one       The beats join the older batch until its EOB beat     seq_repeat
+cluster                                    is taken, so the cluster sends the two batches one
+                                           after the other. Each is delivered whole, in
+                                           assignment order.
 A register access during reset             If ``reg_ack`` rises before the reset, the access     reset_first,
                                            happened before it, and a core reset clears what it   reset_min; the
                                            wrote. A request still held when the register port    second

@@ -234,7 +234,12 @@ exist, which covers the credit round trip at one beat a cycle. It falls below
 ~~~~~~~~~~~~~~~~~~~~~
 
 In ingress stage I1 the beat's seq is looked up among the open entries of the
-table (entries announced and not yet complete).
+table (entries announced and not yet complete). The beat joins the oldest open
+entry of its seq, which is the first one at or after the oldest unfinished
+entry in ring order. An assignment that repeats a seq can leave more than one
+entry of it open in a partition, and every beat of that seq goes to the oldest
+until its EOB beat is accepted. A cluster therefore sends the batches of a
+repeated seq one after the other.
 
 1. Not open: the beat is dropped. It counts as a general beat: ``out_g``
    falls by one if it is above 0 (its credit is returned), ``sts_drop``
@@ -662,11 +667,16 @@ while a credit of either class is outstanding, because a beat that comes with
 no credit out is dropped whatever it carries.
 
 In I1, the next cycle, the beat's seq is compared with every open entry of the
-table (a CAM of NB entries). An assertion holds the match to one entry at
-most. The beat is of reserved class when its entry is the oldest unfinished
-batch, and of general class otherwise. Section 5.3 gives the outcome. The
-credit of an accepted beat, and the general credit of a beat whose seq is not
-open, return to pob_credit in I1.
+table (a CAM of NB entries). When a repeated assignment has left several
+entries of the seq open, a priority search from the oldest unfinished entry
+picks the oldest of them, and an assertion compares its choice with a walk of
+the ring from that entry. The entry index, ``fin`` and the credit return
+follow the chosen entry. The beat is of reserved class when its entry is the
+oldest unfinished batch, and of general class otherwise. The class is taken
+from the match at the oldest unfinished entry alone, because that entry comes
+first in the search and is chosen whenever it matches. Section 5.3 gives the
+outcome. The credit of an accepted beat, and the general credit of a beat
+whose seq is not open, return to pob_credit in I1.
 
 An accepted EOB beat sets ``fin`` of its entry. When that entry is the oldest
 unfinished batch, the table moves the pointer on the same edge, so a beat of
