@@ -185,6 +185,8 @@ class Partition:
         return None
 
     def lookup(self, seq):
+        """The oldest open entry of the seq, which a repeated assignment can
+        leave open beside a younger one."""
         for e in self.table:
             if e.seq == seq and not e.eob_in:
                 return e
@@ -285,9 +287,6 @@ class Partition:
         if ann is not None:
             if len(self.table) >= self.nb:
                 raise ModelError("part %d: announcement beyond NB" % self.pid)
-            if self.lookup(ann) is not None:
-                raise ModelError("part %d: seq %d announced twice"
-                                 % (self.pid, ann))
             self.table.append(Entry(ann))
         if gnt is not None:
             self.gnt_seq = gnt

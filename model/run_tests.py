@@ -94,6 +94,16 @@ def _gap_no_rebase():
         (self.exp_seq + 1) % m.SEQ_MOD
 
 
+def _lookup_youngest():
+    # a beat joins the youngest open entry of its seq
+    def lookup(self, seq):
+        for e in reversed(self.table):
+            if e.seq == seq and not e.eob_in:
+                return e
+        return None
+    m.Partition.lookup = lookup
+
+
 def _credit_before_en():
     m.Partition.credit_enabled = lambda self: True
 
@@ -251,6 +261,8 @@ MUTANTS = {
                              "test_case3_4r_not_guaranteed"]),
     "gap_no_rebase": ("expected seq not re-based after a gap",
                       _gap_no_rebase, ["test_seq_gap"]),
+    "lookup_youngest": ("a beat joins the youngest open entry of its seq",
+                        _lookup_youngest, ["test_seq_repeat"]),
     "credit_before_en": ("credits sent with CTRL.en at 0",
                          _credit_before_en,
                          ["test_case5_no_credit_before_enable"]),

@@ -574,6 +574,26 @@ class TestTop(unittest.TestCase):
             flags.append(top.regs.read(0x002))
         self.assertEqual(flags, [0, 0, 1, 0, 0, 0, 1, 0, 0, 0])
 
+    def test_seq_repeat(self):
+        """A seq assigned twice to one cluster sets ERR_TOP.seq_gap. The
+        cluster sends the two batches one after the other, and both come
+        out whole in assignment order, with every credit accounted for."""
+        b = [m.Batch(7, 4983, 6, 11), m.Batch(7, 4983, 1, 12),
+             m.Batch(7, 4984, 3, 13), m.Batch(2, 4985, 4, 14)]
+        s = m.System(b, seed=13, modes="serial",
+                     script=[(300, ("r", 0x002))])
+        w = Watch(s)
+        held = []
+        s.hooks.append(lambda x: held.append((x.clusters[7].crd_g,
+                                              x.clusters[7].crd_r)))
+        self.assertTrue(s.run(20000))
+        self.assertEqual(w.faults, [])
+        self.assertEqual(m.check_stream(b, s.output_batches()), [])
+        self.assertEqual([x[2] for x in s.reads], [1])
+        self.assertLessEqual(max(g for g, _ in held), m.CRD_GEN)
+        self.assertLessEqual(max(r for _, r in held), m.CRD_RSV)
+        self.assertEqual(sum(p.n_drop for p in s.top.parts), 0)
+
     def test_case6_grant_from_fifo(self):
         """Second review, case 6: the grant carries the seq at the FIFO
         head, so after a gap it names the right batch."""
