@@ -78,9 +78,9 @@ module pob_ingress import pob_pkg::*; #(
   assign hit  = |match;
 
   // oldest open entry of the seq
-  // A repeated assignment leaves two entries open for one seq, and the beat
-  // joins the first at or after the oldest unfinished entry in ring order.
-  // ou comes first in that order, so the class needs no part of the search.
+  // a repeated assignment can leave several entries of one seq open, and the
+  // beat joins the first at or after ou in ring order. ou comes first in that
+  // order, so the class is the match at ou alone.
   logic [NB-1:0] m_hi, p_hi, p_all, sel;
   always_comb begin
     m_hi  = match & pre_or(ou_oh);
