@@ -812,13 +812,14 @@ module pob_top_tb;
   endtask
 
   // two batches of one seq and cluster: both whole, the second after the first
-  function automatic void check_repeat(input int first, input int second);
+  function automatic void check_repeat(input int first, input int second, input bit show);
     if (b_nout[first] != b_len[first] || b_nout[second] != b_len[second] || b_fout[second] <= b_lout[first])
       fail($sformatf("seq %0d: %0d of %0d and %0d of %0d beats out, the second batch from cycle %0d, the first until %0d",
                      b_seq[first], b_nout[first], b_len[first], b_nout[second], b_len[second],
                      b_fout[second], b_lout[first]));
-    $display("NOTE seq %0d accepted in cycles %0d and %0d, out in cycles %0d..%0d and %0d..%0d", b_seq[first],
-             b_acc[first], b_acc[second], b_fout[first], b_lout[first], b_fout[second], b_lout[second]);
+    if (show)
+      $display("NOTE seq %0d accepted in cycles %0d and %0d, out in cycles %0d..%0d and %0d..%0d", b_seq[first],
+               b_acc[first], b_acc[second], b_fout[first], b_lout[first], b_fout[second], b_lout[second]);
   endfunction
 
   // runs
@@ -1256,10 +1257,13 @@ module pob_top_tb;
       "seq_repeat": begin
         // one seq assigned twice to one cluster, with a 6-beat and a 1-beat
         // batch in table entries 0 and 1, then with 5 and 3 beats in entries
-        // NB-1 and 0. The second batch begins after the first one's EOB beat,
-        // so each spends reserved credits as the oldest unfinished batch.
-        // R stays at its reset value of 32.
-        int first, second;
+        // NB-1 and 0, then on every cluster in each two neighbouring entries.
+        // The second batch begins after the first one's EOB beat, so each
+        // spends reserved credits as the oldest unfinished batch. R stays at
+        // its reset value of 32.
+        int first, second, len_a, len_b, seed_b;
+        int prev_c [8];
+        int pairs [$];
         p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
         enable();
         cycles(20);
@@ -1275,7 +1279,7 @@ module pob_top_tb;
         if (b_fsent[first] != b_acc[first] + 16 || b_eobc[first] != b_fsent[first] + 5 || b_fsent[second] != b_eobc[first] + 1)
           fail($sformatf("seq 4983 sent in cycles %0d..%0d and %0d, accepted in %0d", b_fsent[first], b_eobc[first],
                          b_fsent[second], b_acc[first]));
-        check_repeat(first, second);
+        check_repeat(first, second, 1'b1);
         wr(A_ERR_TOP, 1);
         expect_reg(A_ERR_TOP, 0, "ERR_TOP cleared");
 
@@ -1286,7 +1290,33 @@ module pob_top_tb;
         second = add_batch(7, b_seq[first], 3, rg(1 << 24), 16, 0, 1'b0, 1'b1);
         b_after[second] = first;
         wait_out();
-        check_repeat(first, second);
+        check_repeat(first, second, 1'b1);
+
+        // every cluster, a pair at each two neighbouring table entries
+        // 24 pairs fill the table once, and the one-beat batch in the middle
+        // shifts the next 24 by one entry. Each batch begins after the EOB
+        // beat of the one before it on its cluster.
+        for (int c = 0; c < 8; c++) prev_c[c] = -1;
+        for (int k = 0; k <= NB; k++)
+          for (int c = 0; c < 8; c++) begin
+            if (k == NB / 2) begin
+              first = mk(c, 1);
+              second = first;
+            end else begin
+              len_a = 1 + rg(3);
+              len_b = 1 + rg(3);
+              seed_b = rg(1 << 24);
+              first = mk(c, len_a);
+              second = add_batch(c, b_seq[first], len_b, seed_b, 16, 0, 1'b0, 1'b1);
+              b_after[second] = first;
+              pairs.push_back(first);
+            end
+            b_after[first] = prev_c[c];
+            prev_c[c] = second;
+          end
+        wait_out();
+        foreach (pairs[i]) check_repeat(pairs[i], pairs[i] + 1, 1'b0);
+        $display("NOTE %0d pairs of one seq out whole and in order, %0d on each cluster", pairs.size(), pairs.size() / 8);
 
         // traffic from the re-based seq on, cluster 7 included
         p_cl_idle = 5; p_stick = 60; dly_extra = 16;
