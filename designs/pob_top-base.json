@@ -58,7 +58,7 @@
       "+test=review",
       "+test=errors",
       "+test=oldest",
-      "+test=reset_read"
+      "+test=seq_repeat"
     ]
   },
   "spec": "doc/specification.rst",

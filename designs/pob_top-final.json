@@ -58,8 +58,8 @@
       "+test=review +rev=final",
       "+test=errors +rev=final",
       "+test=oldest +rev=final",
-      "+test=ct +rev=final",
-      "+test=reset_read +rev=final"
+      "+test=seq_repeat +rev=final",
+      "+test=ct +rev=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -810,8 +810,65 @@ module pob_top_tb;
     cycles(4);
   endtask
 
+  // two batches of one seq and cluster: both whole, the second after the first
+  function automatic void check_repeat(input int first, input int second, input bit show);
+    if (b_nout[first] != b_len[first] || b_nout[second] != b_len[second] || b_fout[second] <= b_lout[first])
+      fail($sformatf("seq %0d: %0d of %0d and %0d of %0d beats out, the second batch from cycle %0d, the first until %0d",
+                     b_seq[first], b_nout[first], b_len[first], b_nout[second], b_len[second],
+                     b_fout[second], b_lout[first]));
+    if (show)
+      $display("NOTE seq %0d accepted in cycles %0d and %0d, out in cycles %0d..%0d and %0d..%0d", b_seq[first],
+               b_acc[first], b_acc[second], b_fout[first], b_lout[first], b_fout[second], b_lout[second]);
+  endfunction
+
   // runs
   `include "tb/pob_top_ct_cases.svh"
+
+  task automatic t_reset_read();
+    // rst_n falls while a read of ID or CFG_RSV is in flight, at 40
+    // phases from the request's first reg_clk edge on. An acknowledge
+    // before the reset returns the value at the access, one after it the
+    // value after the reset.
+    int n_before = 0, n_in = 0, n_after = 0;
+    bit [31:0] v, want;
+    for (int k = 0; k < 80; k++) begin
+      automatic int p = k % 8;
+      automatic int val = 40 + k / 2;
+      automatic bit is_id = k % 2 == 0;
+      automatic real delay = 0.25 + 0.5 * (k / 2);
+      automatic int addr = is_id ? A_ID : A_CFG_RSV + p;
+      if (!is_id) wr_rsv(p, val);
+      fork
+        rd(addr, v);
+        begin
+          @(negedge reg_clk);
+          @(posedge reg_clk);
+          #(delay);
+          pin_reset(RST_MIN_NS, 1'b1);
+        end
+      join
+      if (ack_at < rise_at) begin
+        want = is_id ? ct_id() : val;
+        n_before++;
+        if (ack_at > fall_at) n_in++;
+      end else begin
+        want = is_id ? ct_id() : RSV_DEF;
+        n_after++;
+      end
+      if (v !== want)
+        fail($sformatf("read of %h acknowledged %0.2f ns after rst_n fell (%s the reset) returns %h, expected %h",
+                       addr, ack_at - fall_at, ack_at < rise_at ? "before" : "after", v, want));
+      wait_reset_done();
+      if (ack_at < rise_at && reg_rdata !== 0)
+        fail($sformatf("reg_rdata is %h after the reset, which clears it", reg_rdata));
+      expect_reg(A_CFG_RSV + p, RSV_DEF, "CFG_RSV after the reset");
+    end
+    $display("NOTE %0d reads acknowledged before the reset (%0d of them after rst_n fell), %0d after it",
+             n_before, n_in, n_after);
+    if (n_before < 8 || n_in < 8 || n_after < 8)
+      fail("the resets did not fall on every side of the acknowledge");
+    check_reset_regs(1'b1);
+  endtask
 
   initial begin : sequencer
     int seed;
@@ -1093,6 +1150,8 @@ module pob_top_tb;
         gen_traffic(100, 32);
         enable();
         finish_checks();
+        // reads in flight across a reset, as in reset_read
+        t_reset_read();
       end
       "review": begin
         // second review, cases 5 and 1
@@ -1241,6 +1300,76 @@ module pob_top_tb;
         finish_checks();
         for (int c = 0; c < 8; c++)
           $display("NOTE oldest: cluster %0d, %0d rounds, B in all %0d table entries", c, nrnd[c], NB);
+      end
+      "seq_repeat": begin
+        // one seq assigned twice to one cluster, with a 6-beat and a 1-beat
+        // batch in table entries 0 and 1, then with 5 and 3 beats in entries
+        // NB-1 and 0, then on every cluster in each two neighbouring entries.
+        // The second batch begins after the first one's EOB beat, so each
+        // spends reserved credits as the oldest unfinished batch. R stays at
+        // its reset value of 32.
+        int first, second, len_a, len_b, seed_b;
+        int prev_c [8];
+        int pairs [$];
+        p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
+        enable();
+        cycles(20);
+        first = add_batch(7, 4983, 6, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        second = add_batch(7, 4983, 1, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        b_after[second] = first;
+        wait_accepted(2);
+        if (b_acc[second] != b_acc[first] + 1)
+          fail($sformatf("seq 4983 accepted in cycles %0d and %0d, expected back to back", b_acc[first], b_acc[second]));
+        cycles(20);
+        expect_reg(A_ERR_TOP, 1, "ERR_TOP after seq 4983 assigned twice");
+        wait_out();
+        if (b_fsent[first] != b_acc[first] + 16 || b_eobc[first] != b_fsent[first] + 5 || b_fsent[second] != b_eobc[first] + 1)
+          fail($sformatf("seq 4983 sent in cycles %0d..%0d and %0d, accepted in %0d", b_fsent[first], b_eobc[first],
+                         b_fsent[second], b_acc[first]));
+        check_repeat(first, second, 1'b1);
+        wr(A_ERR_TOP, 1);
+        expect_reg(A_ERR_TOP, 0, "ERR_TOP cleared");
+
+        // across the wrap of cluster 7's table
+        next_seq = 4984;
+        for (int i = 2; i < NB - 1; i++) void'(mk(7, 1));
+        first = mk(7, 5);
+        second = add_batch(7, b_seq[first], 3, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+        b_after[second] = first;
+        wait_out();
+        check_repeat(first, second, 1'b1);
+
+        // every cluster, a pair at each two neighbouring table entries
+        // 24 pairs fill the table once, and the one-beat batch in the middle
+        // shifts the next 24 by one entry. Each batch begins after the EOB
+        // beat of the one before it on its cluster.
+        for (int c = 0; c < 8; c++) prev_c[c] = -1;
+        for (int k = 0; k <= NB; k++)
+          for (int c = 0; c < 8; c++) begin
+            if (k == NB / 2) begin
+              first = mk(c, 1);
+              second = first;
+            end else begin
+              len_a = 1 + rg(3);
+              len_b = 1 + rg(3);
+              seed_b = rg(1 << 24);
+              first = mk(c, len_a);
+              second = add_batch(c, b_seq[first], len_b, seed_b, 16, 0, 1'b0, 1'b1);
+              b_after[second] = first;
+              pairs.push_back(first);
+            end
+            b_after[first] = prev_c[c];
+            prev_c[c] = second;
+          end
+        wait_out();
+        foreach (pairs[i]) check_repeat(pairs[i], pairs[i] + 1, 1'b0);
+        $display("NOTE %0d pairs of one seq out whole and in order, %0d on each cluster", pairs.size(), pairs.size() / 8);
+
+        // traffic from the re-based seq on, cluster 7 included
+        p_cl_idle = 5; p_stick = 60; dly_extra = 16;
+        gen_traffic(40, 24);
+        want_err_top = 1;
+        finish_checks();
       end
       "ct_stream": t_ct_stream();
       "ct_bypass": t_ct_bypass();
@@ -1448,51 +1577,7 @@ module pob_top_tb;
         enable();
         finish_checks();
       end
-      "reset_read": begin
-        // rst_n falls while a read of ID or CFG_RSV is in flight, at 40
-        // phases from the request's first reg_clk edge on. An acknowledge
-        // before the reset returns the value at the access, one after it the
-        // value after the reset.
-        int n_before = 0, n_in = 0, n_after = 0;
-        bit [31:0] v, want;
-        for (int k = 0; k < 80; k++) begin
-          automatic int p = k % 8;
-          automatic int val = 40 + k / 2;
-          automatic bit is_id = k % 2 == 0;
-          automatic real delay = 0.25 + 0.5 * (k / 2);
-          automatic int addr = is_id ? A_ID : A_CFG_RSV + p;
-          if (!is_id) wr_rsv(p, val);
-          fork
-            rd(addr, v);
-            begin
-              @(negedge reg_clk);
-              @(posedge reg_clk);
-              #(delay);
-              pin_reset(RST_MIN_NS, 1'b1);
-            end
-          join
-          if (ack_at < rise_at) begin
-            want = is_id ? ct_id() : val;
-            n_before++;
-            if (ack_at > fall_at) n_in++;
-          end else begin
-            want = is_id ? ct_id() : RSV_DEF;
-            n_after++;
-          end
-          if (v !== want)
-            fail($sformatf("read of %h acknowledged %0.2f ns after rst_n fell (%s the reset) returns %h, expected %h",
-                           addr, ack_at - fall_at, ack_at < rise_at ? "before" : "after", v, want));
-          wait_reset_done();
-          if (ack_at < rise_at && reg_rdata !== 0)
-            fail($sformatf("reg_rdata is %h after the reset, which clears it", reg_rdata));
-          expect_reg(A_CFG_RSV + p, RSV_DEF, "CFG_RSV after the reset");
-        end
-        $display("NOTE %0d reads acknowledged before the reset (%0d of them after rst_n fell), %0d after it",
-                 n_before, n_in, n_after);
-        if (n_before < 8 || n_in < 8 || n_after < 8)
-          fail("the resets did not fall on every side of the acknowledge");
-        check_reset_regs(1'b1);
-      end
+      "reset_read": t_reset_read();
       default: fail({"unknown test ", test});
     endcase
     if (!failed) $display("BENCH PASS");
