@@ -711,3 +711,36 @@ the rise, 10 to 15.6 ns after it, where the rule asks for at least 20 ns.
 Every outcome held in these runs, although the last edge of the stopped clock
 comes closer to the fall than the rule allows, and ``reset_reg`` also runs
 ``clk`` again sooner.
+
+6. Faults seen at the ports of release 1.1
+------------------------------------------
+
+Runs at the ports of pob_top found the faults below in the eco1 revision and
+the base of release 1.1. Each is mended in the RTL of both revisions, which
+are laid out anew, and each has a run of the top testbench that fails on the
+release 1.1 RTL and passes now.
+
+======  ===============================  =============================  ========================================  ========
+id      failing case                     fix                            test or run                               state
+======  ===============================  =============================  ========================================  ========
+PF-1    A read in flight when ``rst_n``  ``rd_hold`` has no reset and   ``pob_top_tb +test=reset_read`` (also     passes
+        falls is acknowledged with 0     loads only at an access made   the last part of ``+test=reset``): 80
+        when ``reg_clk`` takes the       out of reset (section Reset)   reads with the fall stepped through 40
+        acknowledge after the core's                                    phases. On the release 1.1 RTL a read of
+        first reset edge, which                                         ``ID`` acknowledged 9.75 ns after the
+        cleared ``rd_hold``                                             fall returns 0
+PF-2    A seq assigned twice to one      a beat joins the oldest open   ``pob_top_tb +test=seq_repeat``: the      passes
+        cluster while its first batch    entry of its seq (section      failing input, a pair across the table's
+        is open: the lookup ORs two      Arrival of a beat); the        wrap, and 48 pairs on every cluster. On
+        entries, both batches finish     assertion ``a_oldest_match``   the release 1.1 RTL ``a_one_match``
+        on the first EOB, credits of     replaces ``a_one_match``       fires and cluster 7 holds 17 general
+        the wrong class return and the                                  credits
+        output hangs
+PF-3    The base revision keeps the      the reset fix of eco1 in the   ``make reset-tests reset-faults           passes
+        reset faults that eco1 mended    base RTL                       REV=base``, the six reset runs in both
+                                                                        simulators
+PF-4    Synchronisers are plain flops    every synchroniser is a        ``make top-sync-wrappers``: the search    passes
+        found by name patterns, and a    ``pob_sync`` instance, and     on the top's netlist and on four bad
+        pattern that matches nothing     the flow stops unless it       copies of its names, each of which must
+        is skipped                       finds exactly four             stop it
+======  ===============================  =============================  ========================================  ========
