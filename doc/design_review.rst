@@ -153,13 +153,14 @@ Sign-off's mutants check draws mutants of the RTL and runs the benches on
 them. Each survivor gets a better test, or a proof that no input tells it
 from the design. The draws are those of
 ``signoff run signoff/pob_top.toml --only lock,design,bench,coverage,mutants``
-on ``5d86656`` and of the same command for ``pob_part`` on ``025cb8c`` (base
-revision, the check's own seed, ``-j 3``), whose ``mutants/mutants.csv``
-names each mutant. The top's inputs are the same on both commits. On the top
-the benches catch 28 of the 30 mutants drawn over all modules and 19 of the
-20 in control logic, besides three that the check set aside (12 and 93) or
-proved equivalent itself (92) and replaced; on the partition 29 of 30 and 20
-of 20. The survivors are top 3, 22 and 100 and part 16.
+and of the same command for ``pob_part`` (base revision, the check's own
+seed), as CI ran them on ``066c8d6``, whose ``mutants/mutants.csv`` names each
+mutant. On the top the benches catch 28 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic, besides three that the check set
+aside (13 and 93) or proved equivalent itself (92) and replaced; on the
+partition 29 of 30 and 20 of 20. The survivors are top 3, 23 and 100 and
+part 16. The draw before the fixes of section 6 had the same survivors, the
+fmap_q one numbered 22.
 ``tests/mutants/mutate.py`` writes each survivor as a copy of the RTL under
 ``build/mutants/``, the change made in the unit's source, and the checks
 below take it at the partition.
@@ -169,7 +170,7 @@ runs with the invariant checks below, each beside the input on which it must
 fail. It takes over an hour at 4 threads, most of it the build of the top
 bench, so it is not in CI; ``MUTANT_REUSE=1`` keeps the benches already
 built. On ``b682648`` every check ended as expected in 75 minutes, 8 of
-them the proof of part 16 and its failing variant. The proofs of top 22 and
+them the proof of part 16 and its failing variant. The proofs of top 23 and
 100 came later and add about a minute (below). Registers start at 0 in these
 runs, as in sign-off's: the top's own
 assertions in pob_asg and pob_top are armed by ``rst`` alone and fire on a
@@ -189,12 +190,12 @@ top 3       pob_credit of ``u_part0``:            ``pob_part_tb                 
                                                   it in the partition; at the top,   proof
                                                   proof in words and the table
                                                   check
-top 22      pob_alloc of ``u_part7``: the hold    ``make mutant-proofs``: no         claim
+top 23      pob_alloc of ``u_part7``: the hold    ``make mutant-proofs``: no         claim
             value of ``fmap_q[53]`` stuck at 0    allocation finds ``nf`` empty, by  proved, two
                                                   induction at the partition's       rules and
                                                   write path; the spare check and    the ports
                                                   the lost-block check               in words
-top 100     pob_alloc of ``u_part7``:             as top 22                          as top 22
+top 100     pob_alloc of ``u_part7``:             as top 23                          as top 23
             ``ffs_tree.a[101]`` stuck at 0 in
             ``a[2*k] | a[2*k+1]``
 part 16     pob_alloc: ``ob_r[3]`` of block 109   ``make mutant-proofs``, proof of   proved
@@ -203,17 +204,17 @@ part 16     pob_alloc: ``ob_r[3]`` of block 109   ``make mutant-proofs``, proof 
 
 The equivalence checker proves none of the four: each job ends with no
 answer after its 600 s budget (exit code 2, ``tools/logs/eq_mutants.txt``).
-In part 16 and tops 22 and 100 a register differs from the design's in
+In part 16 and tops 23 and 100 a register differs from the design's in
 reachable states without ever showing at the ports, and the checker, which
 pairs the registers of the two designs by name or behaviour, finds no
 relation between them. Top 3 differs at the partition's ports, but only
 once a full table and a full store have been built, hundreds of cycles
 from the reset and beyond its search. The open formal tool
-(SymbiYosys, by k-induction) stands in for part 16. For top 22 and 100 it
+(SymbiYosys, by k-induction) stands in for part 16. For top 23 and 100 it
 proves the step on which their proof rests, and the rest stays in words,
 beside the checks of the invariants that it rests on.
 
-No bench test can kill top 22 or 100, because no input tells them from the
+No bench test can kill top 23 or 100, because no input tells them from the
 design at the partition's ports and sign-off's benches may not look inside
 the design. The miter of part 16 does not carry over to them either. There
 the registers of the two copies agree but for one bit, while these mutants
@@ -256,8 +257,8 @@ each mutant alone instead.
   cannot show there. The
   table check asserts in every top bench run that no table holds more than NB
   - 2 open batches.
-- Top 22 and 100. Both lose one block of ``u_part7`` for good while ``cnt_q``
-  still counts it. In top 22 the hold value of ``fmap_q[53]`` is 0, so block
+- Top 23 and 100. Both lose one block of ``u_part7`` for good while ``cnt_q``
+  still counts it. In top 23 the hold value of ``fmap_q[53]`` is 0, so block
   53 leaves the free list at the first load of the bitmap after reset, before
   the search reaches it; in top 100 block 101 never takes the search. Which
   free block is handed out does not show at the ports, because a block is an
@@ -308,17 +309,17 @@ each mutant alone instead.
   8 to 128 blocks, which the solver proves one node at a time. The same
   harness with the design's allocator proves the spare check
   (``free_cnt >= 2`` at every allocation). The harness must fail, and does,
-  with a copy of the allocator that loses every block from 2 up as top 22
+  with a copy of the allocator that loses every block from 2 up as top 23
   loses block 53: a bounded run from reset finds an allocation with ``nf``
   empty after 11 steps of the free clock. On ``50295cc``,
-  ``bash tests/mutants/run.sh proofs`` took 16 s for top 22, 12 s for
+  ``bash tests/mutants/run.sh proofs`` took 16 s for top 23, 12 s for
   top 100, 14 s for the spare check and 4 s for the failing run, and 9
   minutes with part 16.
 
   No failing run shows either rule at work. Such a run needs the list
   emptied first, which takes 126 allocations from reset. On ``c42e6ea`` the
   same command ran two of them as bounded runs (ABC's bmc3): the edits of
-  both mutants in one allocator, which loses two blocks, and top 22 without
+  both mutants in one allocator, which loses two blocks, and top 23 without
   the tail-block rule. They reached 258 and 260 steps of the free clock,
   about 130 cycles, with no failure and no answer in 36 minutes, and are
   not part of ``make mutant-proofs``.

@@ -4,7 +4,7 @@
 // a random start state does not arm them.
 
 // Every allocation leaves a block free: the kept block is never handed out,
-// so a free list that has lost one block never runs dry (top mutants 22, 100).
+// so a free list that has lost one block never runs dry (top mutants 23, 100).
 module pob_spare_check (
   input logic       clk,
   input logic       rst,
@@ -21,7 +21,7 @@ endmodule
 
 bind pob_alloc pob_spare_check u_spare_check (.clk, .rst, .alloc, .free_cnt(cnt_q));
 
-// Top mutants 22 and 100 lose one block for good while free_cnt still counts
+// Top mutants 23 and 100 lose one block for good while free_cnt still counts
 // it, and refill nf one cycle after a release into an empty list. This copy
 // of their free list keeps counts alone, driven by the design's allocations
 // and releases, and must hold a block in nf at every allocation: a mutant

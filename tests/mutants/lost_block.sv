@@ -1,4 +1,4 @@
-// Lost-block proof of top mutants 22 and 100: the ingress, the write stage,
+// Lost-block proof of top mutants 23 and 100: the ingress, the write stage,
 // the credit manager and the allocator of one partition, the allocator being
 // the mutant's copy (POB_LOST names its lost block, POB_LOST_FROM the first
 // of a run of them) or the design's. The table and the drain are cut out,

@@ -1,7 +1,7 @@
 # Checks of sign-off's surviving mutants (design review, Mutant survivors),
 # for the Makefile at the root to include. Results go to build/mutants/, at 4
 # threads at most. Both take over 2 minutes, so neither is in CI.
-#   make mutant-proofs   the formal proofs of part 16 and of top 22 and 100,
+#   make mutant-proofs   the formal proofs of part 16 and of top 23 and 100,
 #                        the bench case of top 3, and every bench run with the
 #                        invariant checks, each beside the input on which it
 #                        must fail (well over an hour; MUTANT_REUSE=1 keeps the

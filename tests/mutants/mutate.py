@@ -26,7 +26,7 @@ MUTANTS = {
                 "assign t_start = ~trunc_q & h_vld & h_is_dh & dh_granted &",
                 "assign t_start = 1'b1 & h_is_dh & dh_granted &")]),
     # pob_alloc.sv:84, fmap_q[53]: the value of the else-if branch stuck at 0, u_part7
-    "top22": dict(
+    "top23": dict(
         unit="pob_alloc",
         edits=[("rtl/pob_alloc/pob_alloc.sv",
                 "else if (take && ff == BLKW'(b))    fmap_q[b] <= 1'b0;",
@@ -53,7 +53,7 @@ MUTANTS = {
                 "          eop_r[i] <= lk_eop;\n        end\n",
                 "          eop_r[i] <= lk_eop;\n        end else if (b == 109 && i == 0) begin\n"
                 "          ob_r[i]  <= ~ob_r[i];\n        end\n")]),
-    # not drawn: top 22's edit for every block from 2 up, which leaves two
+    # not drawn: top 23's edit for every block from 2 up, which leaves two
     # blocks to hand out; the lost-block proof must fail on it within a few
     # allocations
     "lost126": dict(

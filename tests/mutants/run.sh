@@ -52,7 +52,7 @@ proofs() {
   done
   strip_assertions "$out/part16/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut.sv"
   strip_assertions "$out/part16_bit0/unit/pob_alloc_mut.sv" "$fv/src/pob_alloc_mut_bit0.sv"
-  for name in top22 top100 lost126; do
+  for name in top23 top100 lost126; do
     strip_assertions "$out/$name/unit/pob_alloc_mut.sv" "$fv/src/$name.sv"
   done
   cp tests/mutants/part16.sby tests/mutants/lost_block.sby "$fv/"
@@ -65,12 +65,12 @@ proofs() {
   verdict "part 16, proof of equivalence" PASS "$fv/prove.log"
   verdict "part 16, bit 0 instead of bit 3" FAIL "$fv/bit0.log"
 
-  # top 22 and 100 and the design's spare block must be proved; with all
+  # top 23 and 100 and the design's spare block must be proved; with all
   # blocks lost but two, an allocation must find nf empty
-  for task in top22 top100 spare lost126; do
+  for task in top23 top100 spare lost126; do
     (cd "$fv" && timeout 1800 sby -f lost_block.sby "$task" > "lost_block_$task.log" 2>&1) || true
   done
-  verdict "top 22, lost block" PASS "$fv/lost_block_top22.log"
+  verdict "top 23, lost block" PASS "$fv/lost_block_top23.log"
   verdict "top 100, lost block" PASS "$fv/lost_block_top100.log"
   verdict "design, spare block" PASS "$fv/lost_block_spare.log"
   verdict "126 blocks lost" FAIL "$fv/lost_block_lost126.log"
@@ -135,7 +135,7 @@ eq() {
   local name code files
   : "${EQ_MUT:?EQ_MUT is not set (make mutant-eq)}" "${PART_RTL:?PART_RTL is not set}"
   export POB_THREADS=4
-  for name in part16 top3 top22 top100; do
+  for name in part16 top3 top23 top100; do
     files=$(echo "$PART_RTL" | sed "s#\(^\| \)rtl/#\1$out/$name/part/rtl/#g")
     code=0
     $EQ_MUT -top pob_part -design "$PART_RTL" -mutant "$files" -out "$out/eq/$name" \

@@ -194,7 +194,7 @@ flat timing are in `doc/reports/pob_part` and `doc/reports/pob_top`
 | Insertion to any register | 604.7 ps (base), 625.9 ps (final) and 625.8 ps (eco1) at SS against 450 ps, which follows from the row above (`signoff/pending`) |
 | Insertion in the final and eco1 partition | 225.3 ps to the latest flop against 200 ps (`signoff/pending`) |
 | Reset faults of the base and final RTL | a reset of one clock domain alone repeats a register access or acknowledges with no request, and asg_rdy, ras_vld and gcN_crd keep their value at the first reset edge (`tests/misses.txt`, `reset_faults`; `runs/reset-final.rst`); both RTLs are frozen; the eco1 revision passes every reset run |
-| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 22 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the equivalence checker decides none of the four (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 
 ## Building
 
