@@ -10,8 +10,8 @@ the south band (project specification, sections Levels and names, and
 Floorplan). The chip places ``pob_top`` alone and never sees ``pob_part``,
 whose views are handed off for flat timing of the block.
 
-The base, final and eco1 revisions keep the same ports, outline, pins and
-SRAM placement, so this page holds for all three. Where a figure differs,
+The base and final revisions keep the same ports, outline, pins and SRAM
+placement, so this page holds for both. Where a figure differs,
 each is given. They come from the runs that the README names.
 
 Hand-off views
@@ -192,7 +192,7 @@ released at any time against either clock.
 - ``rst_n`` must be low for at least 20 ns (project specification, section
   Reset). The base and final revisions meet the specification's rules for a
   reset of one clock domain alone and for the ports from the first reset
-  edge, as the eco1 revision does.
+  edge.
 - The block's constraints bound ``rst_n`` to its synchronisers at 1,111 ps,
   clock latency left out, with no hold check.
 
@@ -205,7 +205,7 @@ What the chip sees at the ports changes in three ways (project
 specification, section Reset; interface description).
 
 ==================  ====================================  ====================================
-port                without the fix                       base, final and eco1
+port                without the fix                       with the fix
 ==================  ====================================  ====================================
 ``asg_rdy``         keeps its value on the core's first   0 from the 4th ``clk`` edge after
                     reset edge (5th after the fall)       the fall; first assignment still

@@ -9,7 +9,7 @@ given here fully enough to verify the block from outside, and the project
 specification holds the rules behind it. Cycles are ``clk`` cycles unless ``reg_clk`` is named, and a
 transfer on a valid/ready pair happens at the rising edge at which both are
 1. The last column of each table names the top testbench run that checks
-the row (``pob_top_tb +test=NAME``). The tables state the eco1 revision
+the row (``pob_top_tb +test=NAME``). The tables state the final revision
 (project specification, section Levels and names). The base and final
 revisions differ only where a row says so.
 

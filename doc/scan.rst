@@ -229,8 +229,9 @@ traced only.
   or when the count differs from the four expected, so a rename cannot drop
   the rule. A first stage must not end a chain, because an output port then
   loads it.
-- ECO revisions: a functional ECO keeps the final revision's chains and may
-  splice registers out of them. ``make scan-flush VARIANT=eco1`` therefore
+- ECO revisions (eco1 on ``8892e4d``; none is built now): a functional ECO
+  keeps the final revision's chains and may splice registers out of them.
+  ``make scan-flush VARIANT=eco1`` therefore
   takes as the flow's lengths the final revision's traced chains, from that
   revision's own flush, less the registers that the ECO stage removed
   (``flow/common/eco_chains.tcl``). eco1 removes three registers of the
