@@ -10,13 +10,29 @@ read_db $::DIR/final.odb
 set so $::env(POB_SO)
 foreach {corner file} {ss SS ff FF} { read_spef -corner $corner $so/parasitics/$file.spef }
 
-# reject a SPEF of another layout, which leaves drivers unannotated
-with_output_to_variable text { report_parasitic_annotation }
+# reject a SPEF of another layout, which leaves drivers unannotated. A
+# driver whose net has no load (an adder's unused carry) has no wire, so no
+# extraction annotates it, and it is not counted.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated} $text -> none] || ![regexp {Found (\d+) partially} $text -> part]} {
   error "classes: unreadable parasitic annotation report: $text"
 }
-if {$none + $part > 0} {
-  error "classes: $none drivers without and $part with partial parasitics: $so is not this layout's sign-off"
+set listed 0
+set unloaded 0
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} { error "classes: no pin or port $name, as the annotation report names it" }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {![llength $loads]} { incr unloaded }
+}
+if {$listed != $none + $part} {
+  error "classes: the annotation report lists $listed drivers, its counts give [expr {$none + $part}]"
+}
+if {$none + $part - $unloaded > 0} {
+  error "classes: $none drivers without and $part with partial parasitics ($unloaded of them with no load): $so is not this layout's sign-off"
 }
 
 # functional mode, scan_en at 0
