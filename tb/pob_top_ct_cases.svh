@@ -431,7 +431,8 @@
   endtask
 
   // back-to-back batches of one cluster with a 0-cycle gap, then of two
-  // clusters in turn; R 96 so that a lost block shows at rest
+  // clusters in turn, then pairs whose second batch pauses after its first
+  // beat; R 96 so that a lost block shows at rest
   task automatic t_ct_back_to_back();
     int b, prev;
     ct_clear();
@@ -453,7 +454,26 @@
       prev = b;
     end
     wait_out();
-    $display("NOTE ct_back_to_back: 80 batches, %0d beats by the bypass, %0d later", ct_n_byp, ct_n_late);
+
+    // on each cluster a batch that the drain follows to its EOB beat, and
+    // the next batch's first beat right behind it, so that the drain takes
+    // it in IDLE. Its next beat comes long after its grant, so the drain
+    // sends the first beat alone and must not take it for the EOB beat.
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 3; k++) begin
+        prev = mk(c, 1 + rg(6));
+        b = mk(c, 2 + rg(4));
+        b_after[b] = prev;
+        b_pace[b] = 40;
+        wait_out();
+        if (b_fsent[b] != b_eobc[prev] + 1)
+          fail($sformatf("ct_back_to_back: seq %0d began in cycle %0d, not right after the EOB beat of seq %0d in %0d",
+                         b_seq[b], b_fsent[b], b_seq[prev], b_eobc[prev]));
+        if (ct_final() && ct_lat[prev] != CT_BYP)
+          fail($sformatf("ct_back_to_back: the EOB beat of seq %0d on ras_* %0d cycles after it was sent, not by the bypass",
+                         b_seq[prev], ct_lat[prev]));
+      end
+    $display("NOTE ct_back_to_back: 128 batches, %0d beats by the bypass, %0d later", ct_n_byp, ct_n_late);
     finish_checks();
   endtask
 
