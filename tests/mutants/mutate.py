@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write a copy of rtl/ with one of the surviving mutants of sign-off's draw,
-or with one of the changes on which a check of theirs must fail.
+"""Write a copy of rtl/, or of the final revision's build/rtl/final, with one
+of the surviving mutants of sign-off's draws, or with one of the changes on
+which a check of theirs must fail.
 
 usage: mutate.py NAME OUT, or mutate.py list
 
@@ -72,6 +73,50 @@ MUTANTS = {
         edits=[("rtl/pob_credit/pob_credit.sv",
                 "(trunc_q ? (out_r == 5'd0) : (fpgr >= 10'sd2));",
                 "(trunc_q ? (out_r == 5'd0) : (fpgr >= 10'sd1));")]),
+    # final revision (build/rtl/final, from make rtl-final)
+    # pob_drain.sv:195, 'st_q == IDLE' inverted as the condition of b_cmp alone, u_part1
+    "final102": dict(
+        unit="pob_drain",
+        source="final",
+        edits=[("rtl/pob_drain/pob_drain.sv",
+                "      b_cmp <= dh_cmp | (w1_head & w1_eob);\n",
+                ""),
+               ("rtl/pob_drain/pob_drain.sv",
+                "      if (w1_head && w1_eob) b_cmp <= 1'b1;\n",
+                ""),
+               ("rtl/pob_drain/pob_drain.sv",
+                "  // cursor, copy of its link entry, read address\n",
+                "  always_ff @(posedge ch_gclk) begin\n"
+                "    if (st_q != IDLE) b_cmp <= dh_cmp | (w1_head & w1_eob);\n"
+                "    else if (w1_head && w1_eob) b_cmp <= 1'b1;\n"
+                "  end\n\n"
+                "  // cursor, copy of its link entry, read address\n")]),
+    # pob_drain.sv:246, bit 2 of the value after 'else if (r_w1 || fwd)'
+    # stuck at 0 in the to_w1 branch's multiplexer of a_j, u_part6: the
+    # branches below to_w1 write a_j with bit 2 at 0, the hold branch too
+    "final108": dict(
+        unit="pob_drain",
+        source="final",
+        edits=[("rtl/pob_drain/pob_drain.sv",
+                "      rv      <= 1'b0;\n      a_j     <= a_j + 3'd1;\n",
+                "      rv      <= 1'b0;\n      a_j     <= (a_j + 3'd1) & 3'b011;\n"),
+               ("rtl/pob_drain/pob_drain.sv",
+                "    end else begin                   // hold\n",
+                "    end else begin                   // hold\n      a_j     <= a_j & 3'b011;\n")]),
+    # not drawn: the same with bit 1 instead of bit 2, which shows at the
+    # ports, so the miter of final 108 must fail on it
+    "final108_bit1": dict(
+        unit="pob_drain",
+        source="final",
+        edits=[("rtl/pob_drain/pob_drain.sv",
+                "      a_j     <= {1'b0, w1_pos};\n",
+                "      a_j     <= {1'b0, 1'b0, w1_pos[0]};\n"),
+               ("rtl/pob_drain/pob_drain.sv",
+                "      rv      <= 1'b0;\n      a_j     <= a_j + 3'd1;\n",
+                "      rv      <= 1'b0;\n      a_j     <= (a_j + 3'd1) & 3'b101;\n"),
+               ("rtl/pob_drain/pob_drain.sv",
+                "    end else begin                   // hold\n",
+                "    end else begin                   // hold\n      a_j     <= a_j & 3'b101;\n")]),
     # not drawn: sts_beat inverted, which shows at the port in the first
     # cycle after reset; the equivalence check must find the difference
     "sts_beat": dict(
@@ -103,7 +148,12 @@ def write_copy(name, out):
 
     # partition level: the edit in place
     part = out / "part"
-    shutil.copytree(ROOT / "rtl", part / "rtl")
+    source = ROOT / "rtl"
+    if spec.get("source") == "final":
+        source = ROOT / "build" / "rtl" / "final"
+        if not (source / "patch.done").exists():
+            sys.exit("mutate: build/rtl/final is missing; run make rtl-final first")
+    shutil.copytree(source, part / "rtl", ignore=shutil.ignore_patterns("patch.done"))
     for path, old, new in spec["edits"]:
         target = part / path
         text = replace_once(target.read_text(), old, new, path)

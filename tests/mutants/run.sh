@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Checks of sign-off's surviving mutants (doc/design_review.rst, Mutant
 # survivors). Run from the repository's root; results go to build/mutants/.
-#   run.sh proofs    the formal proofs of part 16 and of the lost block, each
-#                    beside its failing input
+#   run.sh proofs    the formal proofs of part 16, of the lost block and of
+#                    final 108, each beside its failing input (final 108
+#                    needs make rtl-final)
 #   run.sh benches   bench cases on the design and on the mutants they kill
 #   run.sh invariants  every bench run with the invariants of invariants.sv
 #                    bound in, then the faults
@@ -74,6 +75,20 @@ proofs() {
   verdict "top 100, lost block" PASS "$fv/lost_block_top100.log"
   verdict "design, spare block" PASS "$fv/lost_block_spare.log"
   verdict "126 blocks lost" FAIL "$fv/lost_block_lost126.log"
+
+  # final 108 against the final revision's drain must be proved; with bit 1
+  # stuck instead of bit 2, the same miter must fail
+  mkdir -p "$fv/src/final"
+  strip_assertions build/rtl/final/pob_drain/pob_drain.sv "$fv/src/final/pob_drain.sv"
+  strip_assertions "$out/final108/unit/pob_drain_mut.sv" "$fv/src/final108.sv"
+  strip_assertions "$out/final108_bit1/unit/pob_drain_mut.sv" "$fv/src/final108_bit1.sv"
+  cp tests/mutants/drain108_miter.sv "$fv/src/"
+  cp tests/mutants/drain108.sby "$fv/"
+  for task in prove bit1; do
+    (cd "$fv" && timeout 1800 sby -f drain108.sby "$task" > "drain108_$task.log" 2>&1) || true
+  done
+  verdict "final 108, proof of equivalence" PASS "$fv/drain108_prove.log"
+  verdict "final 108, bit 1 instead of bit 2" FAIL "$fv/drain108_bit1.log"
 }
 
 # build_bench LEVEL RTL NAME [OPTIONS]: the level's bench in Verilator, on
