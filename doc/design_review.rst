@@ -377,6 +377,76 @@ check         a count-only copy of the free list that     two blocks lost (``POB
               in every run of both benches
 ============  ==========================================  ===================================
 
+Mutant survivors (final revision's draw)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw is that of ``signoff run signoff/pob_top.toml -D variant=final
+--only lock,design,bench,coverage,mutants`` on ``066c8d6`` (the check's own
+seed, ``-j 3``). It left three survivors. Survivor 96 is the change of top 100
+above, in the final revision. Survivors 102 and 108 lie in pob_drain, and
+``tests/mutants/mutate.py`` writes them as ``final102`` and ``final108`` from
+the final revision's copy of the RTL (``make rtl-final``).
+
+==========  ====================================  =================================  ===========
+survivor    mutation                              answer                             state
+==========  ====================================  =================================  ===========
+final 102   pob_drain of ``u_part1``:             ``pob_top_tb +test=ct``, pairs of  caught
+            ``st_q == IDLE`` inverted as the      batches at the end of
+            condition of ``b_cmp``                ct_back_to_back
+final 108   pob_drain of ``u_part6``: bit 2 of    ``make mutant-proofs``, proof of   proved
+            ``a_j`` stuck at 0 in the branches    the miter by induction, two rules  equivalent
+            below the block that W1 opens         of the write stage assumed
+==========  ====================================  =================================  ===========
+
+- Final 102. In IDLE the mutant keeps ``b_cmp`` of the batch before, which is
+  1 once a batch has drained, and in every other state it loads the table's
+  ``cmp`` of the drain head, merged with W1's EOB beat. The table sets
+  ``cmp`` on the edge on which W1 writes the EOB beat, so the mutant agrees
+  with the design from the second cycle out of IDLE on, as long as the
+  chase's clock gate is open. The gate is closed in ARM while the drain is
+  not granted and W1 writes nothing of the batch, and the stale value then
+  stays. It is read when W1 writes the first beat of the next batch in the
+  IDLE cycle after a batch has ended and the cluster sends nothing more
+  before the grant: on the grant the mutant takes that beat for the last,
+  sends it with EOB set and frees the entry. ct_back_to_back now ends with
+  three pairs on each cluster. The first batch of a pair, of 1 to 6 beats,
+  is granted before its first beat, so the drain follows it to its EOB beat
+  by the bypass. The second, of 2 to 5 beats, sends its first beat in the
+  next cycle and each later beat 40 cycles after the one before. The run
+  fails unless the first batch's EOB beat reaches ``ras_*`` at the bypass
+  latency and the second batch starts right behind it.
+- Final 108. Bit 2 of ``a_j`` is 1 only at position 4, past the last beat
+  of a full block, where ``rv`` is 0. It feeds only the compares of ``a_j``
+  with the count (``at_last`` and the read within a block). Both act only
+  with a read issued, which needs ``rv`` at 1, except in the EOB flag of
+  ``p_sb``, where the count of 3 beside position 4 gives both copies the
+  same result. The mutant holds the low two bits of ``a_j`` as the design
+  does, so no output of the drain differs, and the partition sees the drain
+  through those outputs alone. The
+  miter ``tests/mutants/drain108_miter.sv`` holds the final revision's
+  pob_drain beside the mutant's. Every input, the clock among them, is free
+  in every step, ``scan_en`` is held at 0, and every register starts at 0.
+  Two rules of the write stage are assumed, as the drain's assertions
+  ``a_append_here`` and ``a_first_opens`` state them in every bench run: W1
+  appends to the cursor's block only after its last beat, and the first
+  beat of a batch opens a block. Induction at depth 4 proves that every
+  output agrees, with helper properties that are proved as well: every
+  register agrees but ``a_j``, the mutant's ``a_j`` is the design's with bit
+  2 at 0, position 4 comes with a count of 3 and ``rv`` at 0, an empty
+  cursor stands at 0, and a cursor caught up with W1 stands one past its
+  count in an open block. The same miter with bit 1 stuck instead, its
+  helper properties left out, fails on an output in 5 steps. The two rules
+  and the start from zeros are what the proof leaves open.
+
+The draw's mutated netlist, built with the testbench of ``2128e7a``, fails
+``+test=ct +rev=final`` with 102 on, at seq 208, whose first beat reaches
+``ras_*`` with EOB set (``ras_sb`` 80d0, expected 00d0). The same run passes
+with 108 on and with no mutant. On ``989eb89``,
+``bash tests/mutants/run.sh proofs`` proves final 108 in 4 s, and its bit 1
+copy fails in 3 s. The same draw on ``989eb89`` catches 102 in
+``test=ct,rev=final`` and 18 of the 20 mutants in control logic, where
+``066c8d6`` caught 17. Its survivors are 96 and 108.
+
 4. Cut-through (final revision)
 -------------------------------
 
