@@ -414,7 +414,11 @@ final 108   pob_drain of ``u_part6``: bit 2 of    ``make mutant-proofs``, proof 
   by the bypass. The second, of 2 to 5 beats, sends its first beat in the
   next cycle and each later beat 40 cycles after the one before. The run
   fails unless the first batch's EOB beat reaches ``ras_*`` at the bypass
-  latency and the second batch starts right behind it.
+  latency and the second batch starts right behind it. Each of these two
+  checks was seen to fail once, in a copy of the testbench outside the
+  tree: with the clusters idle in 40% of cycles a second batch started two
+  cycles late, and with ``ras_rdy`` toggling a first batch's EOB beat left
+  13 cycles after it was sent.
 - Final 108. Bit 2 of ``a_j`` is 1 only at position 4, past the last beat
   of a full block, where ``rv`` is 0. It feeds only the compares of ``a_j``
   with the count (``at_last`` and the read within a block). Both act only
