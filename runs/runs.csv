@@ -94,3 +94,9 @@ make-signoff-8892e4d/pob_part-eco1,2026-12-26,8892e4d,pob_part,signoff (whole; m
 make-signoff-8892e4d/pob_top-eco1,2026-12-26,8892e4d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),11.9,0.0,11.5,,0,176366.2,runs/make-signoff-8892e4d.rst
 make-signoff-8892e4d/final-flat,2026-12-26,8892e4d,block,flat (insertion missed),17.5,0.0,8.0,,,,runs/make-signoff-8892e4d.rst
 make-signoff-8892e4d/eco1-flat,2026-12-26,8892e4d,block,flat (insertion missed),19.8,0.0,8.0,,,,runs/make-signoff-8892e4d.rst
+make-signoff-102e26d/pob_part-base,2026-12-26,102e26d,pob_part,signoff (whole; make signoff; SIGNOFF PASS),41.6,0.0,7.0,,0,,runs/make-signoff-102e26d.rst
+make-signoff-102e26d/pob_part-final,2026-12-26,102e26d,pob_part,signoff (whole; make signoff; SIGNOFF PASS),23.7,0.0,8.6,,0,,runs/make-signoff-102e26d.rst
+make-signoff-102e26d/pob_top-base,2026-12-26,102e26d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),37.9,0.0,15.3,,0,,runs/make-signoff-102e26d.rst
+make-signoff-102e26d/pob_top-final,2026-12-26,102e26d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),8.7,0.0,6.6,,0,,runs/make-signoff-102e26d.rst
+make-signoff-102e26d/base-flat,2026-12-26,102e26d,block,flat (insertion missed),56.1,0.0,7.0,,,,runs/make-signoff-102e26d.rst
+make-signoff-102e26d/final-flat,2026-12-26,102e26d,block,flat (insertion and FF spread missed),16.2,0.0,8.6,,,,runs/make-signoff-102e26d.rst
