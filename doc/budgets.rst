@@ -34,11 +34,13 @@ are in ps and fF.
   partition, at most 450 ps to any register. The top's own registers are
   balanced to the partitions' flops, so the mean at the top and the mean inside
   each partition are one arrival, about 450 ps after the root.
-- The partition's tree takes 178.7 to 198.6 ps from its clock pin to its
-  registers at SS (mean 187.2 ps) and 116.5 to 133.5 ps at FF (mean
-  123.9 ps), on sign-off's parasitics (``make part-classes
-  SO=build/signoff/pob_part-base``). Its window of 20 ps at SS and 17 ps at
-  FF leaves the top about 80 ps of the 100 ps over the block.
+- The partition's tree takes 179.9 to 205.0 ps from its clock pin to its
+  registers at SS (mean 193.8 ps) and 117.2 to 137.9 ps at FF (mean
+  127.9 ps) in the base, and 221.6 to 235.5 ps at SS in the final, on
+  sign-off's parasitics (``make part-classes SO=build/signoff/pob_part-base``
+  after ``make signoff`` on ``102e26d``), so both miss the 200 ps
+  (``signoff/pending``). The base's window of 25 ps at SS and 21 ps at FF
+  leaves the top about 75 ps of the 100 ps over the block.
 - Port registers sit within 30 ps of that mean. The partition's share of a
   port below includes that offset.
 - The least delay of every port is 0 at both levels. Each level holds its own

@@ -148,12 +148,12 @@ slash where they differ.
 ==================================  ============  ============  ============  ===========
 quantity                            SS            TT            FF            run
 ==================================  ============  ============  ============  ===========
-``clk`` to the last partition pin   374 / 380                   235 / 239     flat timing
-``clk`` to the partitions' flops    524-567 /                   332-367 /     flat timing
-                                    559-599                     357-391
-``clk`` to every register           514-605 /                   281-367 /     flat timing
-                                    546-626                     293-391
-spread over every register          90.7 / 80.1                 85.3 / 97.7   flat timing
+``clk`` to the last partition pin   348 / 357                   222 / 231     flat timing
+``clk`` to the partitions' flops    504-545 /                   325-358 /     flat timing
+                                    541-585                     349-391
+``clk`` to every register           491-574 /                   270-358 /     flat timing
+                                    531-591                     284-391
+spread over every register          83.7 / 60.2                 87.9 / 107.5  flat timing
 model's ``clk`` tree path           468-646       350-443       264-361       hand-off
 model's ``reg_clk`` tree path       379-456       282-330       225-266       hand-off
 ==================================  ============  ============  ============  ===========
@@ -164,16 +164,18 @@ slew.
 The runs:
 
 - flat timing: ``make top-flat`` on each top's and partition's whole
-  sign-off runs of ``make signoff`` on ``7cf03fa``
-  (runs/make-signoff-7cf03fa.rst)
+  sign-off runs of ``make signoff`` on ``102e26d``
+  (runs/make-signoff-102e26d.rst)
 - hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
-  ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision
+  ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision of release
+  1.0 (``7cf03fa``), not read again on release 1.2's views
 
-The spread meets the 100 ps of the project specification, section Clocking,
-in both revisions. The insertion from ``clk`` to a partition clock pin misses
-its 250 ps budget in both, the insertion to the latest register misses its
-450 ps with it, and the final revision's partition misses its own 200 ps
-from pin to flop (``signoff/pending``).
+The spread meets the 100 ps of the block implementation specification in
+the base and misses it at FF in the final revision (107.5 ps). The insertion
+from ``clk`` to a partition clock pin misses its 250 ps budget in both, the
+insertion to the latest register misses its 450 ps with it, and both
+revisions' partitions miss their own 200 ps from pin to flop
+(``signoff/pending``).
 
 Reset
 -----
