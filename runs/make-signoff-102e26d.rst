@@ -104,5 +104,12 @@ same, so no later stage's key moved and no layout changed, and a make with
 ``THREADS=8`` restored the keys. The README's Building section now says
 that later makes need the run's thread count.
 
+After the run, ``make handoff-all THREADS=8`` in the same clone built 34
+views of each revision from the run's layouts and whole runs without
+rebuilding a stage; the top's abstract check passes in both (2,654 signal
+pin shapes open from the edge). The manifests say "with uncommitted
+changes", which are the pictures and ``runs/signoff.csv`` that the run
+itself rewrote in the clone.
+
 Layouts: partition base ``afb491e6...``, final ``b82a5841...``; top base
 ``c0d7e5d2...``, final ``f8d0f5a5...`` (sha256 of ``final.def``).

@@ -152,6 +152,7 @@ release 1.1's).
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 12 minutes in a clean-clone run beside a release run (section Tests), at the aim |
 | Release 1.2 | `make signoff` on `102e26d`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-102e26d.rst`) |
+| Hand-off views | `make handoff-all THREADS=8` after `make signoff` in the same clone of `102e26d` (`doc/integration.rst`): 34 views for each revision, no stage rebuilt, the top abstract check PASS in both (2,654 signal pin shapes open from the edge) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 
 ### Open
@@ -163,7 +164,6 @@ release 1.1's).
 | Insertion to a partition clock pin | 347.7 ps (base) and 357.0 ps (final) at SS against 250 ps (`signoff/pending`) |
 | Insertion to any register | 574.4 ps (base) and 591.3 ps (final) at SS against 450 ps, which follows from the rows above and below (`signoff/pending`) |
 | Insertion in the partition | 205.0 ps (base) and 235.5 ps (final) to the latest flop against 200 ps (`signoff/pending`); the base met it before release 1.2 |
-| Hand-off views | `make handoff-all` was not run on release 1.2's layouts; the views of earlier releases are superseded |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the final top's 108 is proved equivalent at the drain under two write-stage rules that the drain's assertions check; the equivalence checker decides none of them (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 
 ## Building
