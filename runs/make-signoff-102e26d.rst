@@ -80,8 +80,26 @@ from 215.4 to 229.0 ps. The top's ECO balance planned 109.1 ps at SS and
 spine's root and took 1 to 3 stages off every cluster. Flat timing reads
 60.2 ps at SS, so the plan is far from the flat result at SS, and at FF the
 top's earliest registers come at 283.6 ps where the partitions' flops start
-at 349.3 ps. No fix was tried in this run; the rows stand in
-``signoff/pending``.
+at 349.3 ps. The rows stand in ``signoff/pending``.
+
+One fix was tried after the run, on copies of its build: the balance took
+the partitions' flop window as the views' longest clock tree path less the
+flops' spread on the partition's own tree. Both tops were routed again from
+the clock stage (the same routes as the run's) and put through the ECO on
+the run's parasitics, and whole sign-off runs of both were started. Flat
+timing on their parasitics:
+
+======================  ==============  ==============
+spread at SS / FF, ps   base            final
+======================  ==============  ==============
+release 1.2             83.7 / 87.9     60.2 / 107.5
+with the flop window    110.7 / 79.5    82.6 / 90.7
+======================  ==============  ==============
+
+The base's top registers then reached 614.7 ps at SS against its flops'
+504.0 to 544.9 ps, where the plan had read 77.3 ps, so the rule was not
+kept; the whole runs were stopped in their drc, with every check before it
+passed.
 
 ``make part-classes`` first stopped on both partitions, because one driver
 in each (an adder's unused carry output, ``_23834_/CON`` in the base) has no
