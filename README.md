@@ -150,7 +150,7 @@ release 1.1's).
 | Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
-| CI time | 12 minutes in a clean-clone run beside a release run (section Tests), at the aim |
+| CI time | 10 to 12 minutes in clean-clone runs (section Tests), at the aim |
 | Release 1.2 | `make signoff` on `102e26d`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-102e26d.rst`) |
 | Hand-off views | `make handoff-all THREADS=8` after `make signoff` in the same clone of `102e26d` (`doc/integration.rst`): 34 views for each revision, no stage rebuilt, the top abstract check PASS in both (2,654 signal pin shapes open from the edge) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
@@ -222,7 +222,9 @@ revision's top bench are left to `make signoff`.
 
 A clean-clone run of `.ci/run` on commit `066c8d6`, with an empty HOME, took
 720 s (12 min) on a machine that was also running the release's `make signoff`,
-and passed 23 of 23 steps; the top's testbench run took 652 s of it.
+and passed 23 of 23 steps; the top's testbench run took 652 s of it. On
+`6af997f`, whose tests and scripts later commits leave as they are, it took
+584 s and passed 23 of 23.
 
 | step | what it runs |
 |---|---|
