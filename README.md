@@ -27,8 +27,8 @@ their 200 ps budget (base 205.0 ps, final 235.5 ps). These misses stand in
 `signoff/pending` with their figures, causes and attempts. Later commits
 change tests, documents and the partition classes script only.
 
-The revisions of earlier releases are superseded, and none of them is built
-now:
+What each release's revisions carry is below. Those of releases 1.0 and
+1.1 are superseded and no longer built.
 
 | revision | release, commit | what it carries |
 |---|---|---|
