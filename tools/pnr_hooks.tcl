@@ -1,8 +1,11 @@
 # the layout scripts call these names, so that another router needs only new bodies
 
-# clock tree limits: skew and slew at the register pins, in ps
-proc pnr_cts_limits {skew slew} {
-  return [list -max_skew $skew -max_sink_slew $slew]
+# clock tree limits: skew and slew at the register pins, in ps, and the slew
+# that the leaves aim at (empty: the libraries' own aim)
+proc pnr_cts_limits {skew slew {aim {}}} {
+  set options [list -max_skew $skew -max_sink_slew $slew]
+  if {$aim ne ""} { lappend options -max_slew $aim }
+  return $options
 }
 
 # global placement that times the ports against the tree still to be built
