@@ -29,7 +29,7 @@ file delete -force $::DIR/reports/cts_clock.txt
 set sram_clk [pob_sram_clock_off]
 
 clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
-  {*}[pnr_cts_limits $::LVL(cts_max_skew) $::LVL(cts_max_slew)] -apply_ndr $::LVL(cts_ndr)
+  {*}[pnr_cts_limits $::LVL(cts_max_skew) $::LVL(cts_max_slew) $::LVL(cts_slew_aim)] -apply_ndr $::LVL(cts_ndr)
 set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf)]
 
 # Port budgets now count from the mean arrival at the registers. Wires are

@@ -67,12 +67,18 @@ set ::LVL(port_band) 8.0
 # clock tree
 # Buffers and gates are SLVT throughout, because the tree took 289 to 307 ps
 # at SS with RVT (LVT 258, SLVT 224) against 200 ps inside a partition
-# (project specification, Clocks). The small skew bound keeps the port
-# registers within 30 ps of the mean (DR-7). The slew limit is in ps at SS.
+# (project specification, Clocks). The slew limit is in ps at SS.
+# The skew bound sits above the 32 ps that the tree builder holds back for
+# legalizing and routing. Below that reserve it splits the leaves
+# into more clusters and builds a later tree, with no less spread.
 set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set ::LVL(cts_root) BUFx24_ASAP7_75t_SL
-set ::LVL(cts_max_skew) 10
+set ::LVL(cts_max_skew) 40
 set ::LVL(cts_max_slew) 60
+# The leaves aim at four fifths of the slew limit. Left to the libraries'
+# aim of 37.5 ps they drive fewer gates each, and the final revision's tree
+# takes one more level for 30% of its registers.
+set ::LVL(cts_slew_aim) 48
 set ::LVL(cts_ndr) root_only
 # A gate copy drives at most cts_gate_copy registers. A gate with
 # cts_gate_fanout or more registers becomes ICGx4 and drives them with no
