@@ -257,12 +257,19 @@ and the chains they need (``top_chains_needed``).
 - The four SRAM clock pins come off the clock net before the tree, so that the
   builder puts them on no macro tree of their own. After the tree each hangs,
   through an SLVT ``BUFx8`` of its own beside its pin, on the ungated tree
-  net two levels above the gates nearest to it. At SS they are clocked
-  within 8 ps of the register mean.
+  net two levels above the gates nearest to it. At SS the base revision's
+  SRAMs are clocked 12 to 24 ps before the register mean, and the final
+  revision's 4 to 10 ps after it.
 - The tree: SLVT buffers (``BUFx4`` to ``BUFx24``, root ``BUFx24``), a
-  non-default rule on the root nets, skew bounded to 10 ps so that the
-  builder spends none on data paths, slew at the register clock pins aimed
-  at 48 ps at SS.
+  non-default rule on the root nets, skew bounded to 40 ps, and the leaves
+  aimed at 48 ps of slew at the register clock pins at SS, four fifths of
+  the 60 ps limit. The builder holds back 32 ps of the skew bound for
+  legalizing and routing. Below that (a 10 ps bound) it splits the leaves
+  into more clusters and builds a later tree with no less spread. At 40 ps
+  it tries a few ps of skew on purpose (4 ps in the base revision, 2 ps in
+  the final), finds nothing to gain and builds none. The 60 ps limit alone leaves the leaves at the libraries' aim of
+  37.5 ps, where they drive fewer gates each, and the final revision's tree
+  is then a level deeper for 30% of its registers.
 - Then ``::clock_tree_built`` is 1 and the constraints are read again: the
   port delays count from the mean clock arrival at the registers (signoff's
   helper). Repair: limits (this builds the ``scan_en`` tree, 260 buffers,
@@ -272,10 +279,23 @@ and the chains they need (``top_chains_needed``).
   registers (least, mean, largest), the SRAM clock arrivals, the port
   registers' largest offset from the mean, the clock slew and
   ``report_clock_skew``.
-- Insertion at SS is 187.5 to 206.6 ps, mean 196.1 ps, and 122.1 to
-  137.8 ps at FF (``make part-cts``), against the 200 ps that the project
-  specification (section Clocking) allows inside a partition. With RVT
-  buffers and one gate for each register bank the builder made 8 to 9
+- Insertion at the clock stage (``make part-cts`` on commit a1484a4) is as
+  follows, against the 200 ps at SS that the project specification
+  (section Clocking) allows inside a partition.
+
+  ========  ===========================  ===========================
+  revision  SS min / mean / max (ps)     FF min / mean / max (ps)
+  ========  ===========================  ===========================
+  base      177.5 / 187.6 / 200.6        117.3 / 125.7 / 137.4
+  final     185.3 / 195.9 / 211.2        120.0 / 129.5 / 141.0
+  ========  ===========================  ===========================
+
+  Sign-off's parasitics read 194.7 ps (base) and 205.1 ps (final) at the
+  latest register at SS (``make part-classes`` on the runs of
+  ``signoff run --only slack,electrical,clocks`` after the ECO, out
+  ``build/so/pob_part-base-eco`` and ``build/so/pob_part-final-eco``).
+
+  With RVT buffers and one gate for each register bank the builder made 8 to 9
   levels, 289 to 307 ps: five buffers to the gates, the gate, two buffers
   behind it, about 40 ps a stage at SS. LVT buffers gave 258 ps, SLVT
   224 ps, and copied gates with RVT buffers 327 ps. The trials stand in
