@@ -1136,10 +1136,11 @@ one constraint file for both modes.
 it to the eight partition clock pins at matched delay, and a tree of its own
 takes it to the top's registers, which are balanced into the window of the
 partitions' flops. Each partition has its own tree from its clock pin on the
-south edge. ``reg_clk`` has a small tree at the west end. The top's clock
-buffers and gates are RVT. Every partition's tree is SLVT, buffers and gates,
-because its RVT tree took 289 to 307 ps at SS against the 200 ps below (first
-full pass, ``runs/part_cts_planned.rst``).
+south edge. ``reg_clk`` has a small tree at the west end. Every clock tree
+is SLVT, buffers and gates. A partition's RVT tree took 289 to 307 ps at SS
+against the 200 ps below (first full pass, ``runs/part_cts_planned.rst``),
+and the top's tree follows the partitions' so that both sides of the block
+scale alike from SS to FF.
 
 ================================================  =========================
 quantity, at SS                                   budget
@@ -1218,11 +1219,10 @@ setup                             at SS 0.63 V 100 C, with 5% OCV and 30 ps
 hold                              at SS and FF, with 5% OCV and 8 ps of
                                   uncertainty
 port delays                       port budgets document
-threshold voltage                 RVT for flops and the top's clock tree,
-                                  SLVT for the partition's clock tree,
-                                  for its 200 ps insertion budget (section
-                                  Clocking), LVT and SLVT elsewhere only
-                                  where repair needs them
+threshold voltage                 RVT for flops, SLVT for the clock trees
+                                  of both levels (section Clocking), LVT
+                                  and SLVT elsewhere only where repair
+                                  needs them
 SLVT share                        28% of cells at most, at each level and
                                   over the block
 static IR drop                    section Power and IR drop

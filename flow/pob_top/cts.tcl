@@ -21,6 +21,13 @@ pob_wires $::LVL(sig_layers) $::LVL(clk_layers)
 # four times as slow as they are (closing notes, asap7).
 set_wire_rc -clock -layers $::LVL(cts_wire_layers)
 
+# clock gates in the tree's Vt
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_$::LVL(cts_vt)]
+  }
+}
+
 # register clusters
 set parts [pob_part_clock_off]
 set roots [pob_cluster_roots [pob_clusters $::LVL(clusters)] $::LVL(spine_buf)]

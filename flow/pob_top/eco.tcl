@@ -79,7 +79,7 @@ if {[llength $extra]} {
   foreach {net n} $extra {
     set r [lsearch -inline -index 0 $found $net]
     if {$r eq ""} { error "eco: no cluster with feed net $net" }
-    for {set i 0} {$i < $n} {incr i} { pob_delay_stage [lindex $r 3] $::LVL(dly_buf) }
+    for {set i 0} {$i < $n} {incr i} { pob_feed_stage $net $::LVL(dly_buf) }
     lappend pairs ${net}_stages_added_by_hand $n
   }
   pob_hold_clock_tree 1

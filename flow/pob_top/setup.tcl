@@ -67,8 +67,13 @@ set ::LVL(grt_full_slack) 3
 # latency the partition's view gives as its clock tree path. The skew bound
 # keeps the port registers within 30 ps of the mean (DR-7). Slew is in ps at
 # SS.
-set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set ::LVL(cts_root) BUFx16f_ASAP7_75t_R
+# Buffers, gates and delay stages are SLVT, as in the partitions' trees. An
+# RVT stage is 1.94 times slower at SS than at FF and an SLVT one 1.57 times,
+# so RVT clusters balanced to the partitions' flops at SS came 30 to 50 ps
+# early at FF.
+set ::LVL(cts_vt) SL
+set ::LVL(cts_bufs) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set ::LVL(cts_root) BUFx16f_ASAP7_75t_SL
 set ::LVL(cts_max_skew) 30
 set ::LVL(cts_max_slew) 60
 # spine wires estimated as M6 across and M7 up
@@ -84,7 +89,7 @@ set ::LVL(sync_wrappers) 4
 source $here_setup/sync.tcl
 # spine and register clusters (flow document, section Top clock)
 set ::LVL(spine_y) 9.0
-set ::LVL(spine_buf) BUFx16f_ASAP7_75t_R
+set ::LVL(spine_buf) BUFx16f_ASAP7_75t_SL
 set ::LVL(spine_step) 270.0
 # a cluster feed's trunk, um between repeaters: the feed 270 um from the
 # cluster trunk's driver, on one net with 18 other feeds, read 320.4 ps of
@@ -95,4 +100,4 @@ set ::LVL(spine_layers) M6-M7
 set ::LVL(trunk_ndr) clk_trunk
 set ::LVL(trunk_spacing) {M6:M7 *2}
 set ::LVL(clusters) 20
-set ::LVL(dly_buf) BUFx4_ASAP7_75t_R
+set ::LVL(dly_buf) BUFx4_ASAP7_75t_SL

@@ -254,12 +254,24 @@ proc pob_part_pin_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$vals] / double([llength $vals])}]
 }
 
+# spread of the partition's flops on its own tree, ps
+# The view's shortest clock tree path ends at an SRAM clock pin, about 70 ps
+# ahead of the earliest flop, so the flops' window is the view's longest path
+# less this spread.
+proc pob_part_flop_spread {corner} {
+  set file [file dirname $::env(POB_PART_LEF)]/reports/cts_clock.txt
+  set f [open $file]; set text [read $f]; close $f
+  set found [regexp -all -inline -line "^$corner registers \\d+ insertion .*, spread (\[0-9.\]+) ps;" $text]
+  if {![llength $found]} { error "spine: no $corner register spread in $file" }
+  return [lindex $found end]
+}
+
 # middle of the partitions' flop window, ps
 proc pob_part_window_mid {lib corner} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == pob_part" *] -filter "name == clk"]
   set slew [get_property [lindex $pins 0] slew_max]
   lassign [pob_part_internal $lib $slew] imin imax
-  return [expr {[pob_part_pin_mean $corner] + ($imin + $imax) / 2.0}]
+  return [expr {[pob_part_pin_mean $corner] + $imax - [pob_part_flop_spread $corner] / 2.0}]
 }
 
 # mean arrival of each cluster's registers (ps)
@@ -286,36 +298,26 @@ proc pob_cluster_means {roots corner} {
 # Delay stages ahead of each cluster bring its registers' mean arrival
 # nearest the middle of the partitions' window, judged on the larger of the
 # SS and FF misses. Three rounds after the first stage add or take out
-# stages.
+# stages at the median stage delay.
 proc pob_cluster_balance {roots libs master} {
-  foreach r $roots { lassign $r name - - loads($name); set stages($name) {} }
+  foreach r $roots { set stages([lindex $r 0]) {} }
   set names [lmap r $roots {lindex $r 0}]
   set gaps [pob_cluster_gaps $roots $libs]
   foreach name $names {
-    if {[dict get $gaps ss $name] > 0} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+    if {[dict get $gaps ss $name] > 0} { lappend stages($name) [pob_feed_stage $name $master] }
   }
-  set before $gaps
+  if {![llength [get_cells -quiet clk_dly*]]} { error "spine: every cluster is late, so no stage was put in" }
   set gaps [pob_cluster_gaps $roots $libs]
-  foreach corner {ss ff} {
-    set own {}
-    foreach name $names {
-      if {[llength $stages($name)]} { lappend own [expr {[dict get $before $corner $name] - [dict get $gaps $corner $name]}] }
-    }
-    set typical [lindex [lsort -real $own] [expr {[llength $own] / 2}]]
-    foreach name $names {
-      set d [expr {[llength $stages($name)] ? [dict get $before $corner $name] - [dict get $gaps $corner $name] : $typical}]
-      set step($corner,$name) [expr {$d > 0.25 * $typical ? $d : $typical}]
-    }
-  }
   for {set round 0} {$round < 3} {incr round} {
+    foreach corner {ss ff} { set step($corner) [pob_stage_step $corner] }
     foreach name $names {
       set gs [dict get $gaps ss $name]; set gf [dict get $gaps ff $name]
       set best 0; set bestv 1e30
       for {set n [expr {-[llength $stages($name)]}]} {$n <= 30 - [llength $stages($name)]} {incr n} {
-        set v [expr {max(abs($gs - $n * $step(ss,$name)), abs($gf - $n * $step(ff,$name)))}]
+        set v [expr {max(abs($gs - $n * $step(ss)), abs($gf - $n * $step(ff)))}]
         if {$v < $bestv - 0.5} { set bestv $v; set best $n }
       }
-      for {set i 0} {$i < $best} {incr i} { lappend stages($name) [pob_delay_stage $loads($name) $master] }
+      for {set i 0} {$i < $best} {incr i} { lappend stages($name) [pob_feed_stage $name $master] }
       for {set i 0} {$i < -$best} {incr i} {
         pob_remove_stage [lindex $stages($name) end]
         set stages($name) [lrange $stages($name) 0 end-1]
@@ -324,6 +326,19 @@ proc pob_cluster_balance {roots libs master} {
     set gaps [pob_cluster_gaps $roots $libs]
   }
   return [lmap name $names {list $name [llength $stages($name)] [format %.1f [dict get $gaps ss $name]] [format %.1f [dict get $gaps ff $name]]}]
+}
+
+# median delay of the delay stages, ps
+# A cluster's first stage adds less than that at the end of a long feed,
+# since it loads the feed's wire less than the feed buffer did.
+proc pob_stage_step {corner} {
+  set d {}
+  foreach c [get_cells -quiet clk_dly*] {
+    set name [get_full_name $c]
+    lappend d [expr {[pob_arrival $name/Y $corner] - [pob_arrival $name/A $corner]}]
+  }
+  if {![llength $d]} { error "spine: no delay stage to measure" }
+  return [lindex [lsort -real $d] [expr {[llength $d] / 2}]]
 }
 
 # window middle less each cluster's mean (ps), corner -> name -> gap
@@ -383,13 +398,44 @@ proc pob_remove_stage {name} {
   set ::spine_insts [lsearch -all -inline -not -exact $::spine_insts $name]
 }
 
-# one stage ahead of a cluster's tree roots
-proc pob_delay_stage {loads master} {
-  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
+# one stage ahead of the given loads
+proc pob_delay_stage {loads master {location {}}} {
+  set place [expr {[llength $location] ? [list -location $location] : {}}]
+  set b [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] {*}$place \
     -buffer_name clk_dly -net_name clk_dly_n]
   if {[catch {$b getName} name]} { set name [get_full_name $b] }
   lappend ::spine_insts $name
   return $name
+}
+
+# A cluster's delay stages stand ahead of its feed buffer, which keeps
+# driving the cluster. Each stage then drives one buffer input, and adds the
+# same delay however large the cluster is.
+proc pob_feed_stage {name master} {
+  set block [ord::get_db_block]
+  set feed [$block findInst [string range $name 0 end-2]]
+  if {$feed eq "NULL"} { error "spine: no feed buffer for $name" }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$feed getLocation] x y
+  return [pob_delay_stage [list [$feed getName]/A] $master [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+}
+
+# delay stages ahead of a cluster's feed, the nearest first
+proc pob_feed_chain {name} {
+  set block [ord::get_db_block]
+  set feed [$block findInst [string range $name 0 end-2]]
+  set chain {}
+  set net [[$feed findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver [$it getInst] }
+    }
+    if {$driver eq "" || ![string match clk_dly* [$driver getName]]} { break }
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
 }
 
 # clusters as the clock stage left them
@@ -444,11 +490,12 @@ proc pob_cluster_spans {roots corner} {
 # window of the partitions' flops, ps
 proc pob_part_window {lib corner} {
   set lo 1e9; set hi -1e9
+  set spread [pob_part_flop_spread $corner]
   foreach c [get_cells -filter "ref_name == pob_part" *] {
     set pin [get_pins [get_full_name $c]/clk]
     lassign [pob_part_internal $lib [get_property $pin slew_max]] imin imax
     set a [pob_arrival [get_full_name $pin] $corner]
-    set lo [expr {min($lo, $a + $imin)}]; set hi [expr {max($hi, $a + $imax)}]
+    set lo [expr {min($lo, $a + $imax - $spread)}]; set hi [expr {max($hi, $a + $imax)}]
   }
   return [list $lo $hi]
 }
@@ -462,29 +509,11 @@ proc pob_cluster_rebalance {libs master} {
   set dly [get_cells -quiet clk_dly*]
   if {![llength $roots] || ![llength $dly]} { error "spine: no cluster or delay stage found" }
   foreach corner {ss ff} {
-    set d {}
-    foreach c $dly {
-      set name [get_full_name $c]
-      lappend d [expr {[pob_arrival $name/Y $corner] - [pob_arrival $name/A $corner]}]
-    }
-    set step($corner) [lindex [lsort -real $d] [expr {[llength $d] / 2}]]
+    set step($corner) [pob_stage_step $corner]
     set spans($corner) [pob_cluster_spans $roots $corner]
     lassign [pob_part_window [dict get $libs $corner] $corner] plo($corner) phi($corner)
   }
-  foreach r $roots {
-    lassign $r name - - loads
-    set chain($name) {}
-    set net [[ord::get_db_block] findNet $name]
-    while {1} {
-      set next ""
-      foreach it [$net getITerms] {
-        if {![$it isOutputSignal] && [string match clk_dly* [[$it getInst] getName]]} { set next [$it getInst] }
-      }
-      if {$next eq ""} { break }
-      lappend chain($name) [$next getName]
-      set net [[$next findITerm Y] getNet]
-    }
-  }
+  foreach r $roots { set chain([lindex $r 0]) [pob_feed_chain [lindex $r 0]] }
   set best ""
   for {set p 0} {$p <= 8} {incr p} {
     set pick {}
@@ -518,11 +547,10 @@ proc pob_cluster_rebalance {libs master} {
   for {set i 0} {$i < $p} {incr i} { pob_delay_stage [list spine_root/A] $master }
   set out [list [list spine $p [format %.1f $sss] [format %.1f $sff]]]
   dict for {name n} $pick {
-    set loads [lindex [lsearch -inline -index 0 $roots $name] 3]
-    for {set i 0} {$i < $n} {incr i} { pob_delay_stage $loads $master }
+    for {set i 0} {$i < $n} {incr i} { pob_feed_stage $name $master }
     for {set i 0} {$i < -$n} {incr i} {
-      pob_remove_stage [lindex $chain($name) end]
-      set chain($name) [lrange $chain($name) 0 end-1]
+      pob_remove_stage [lindex $chain($name) 0]
+      set chain($name) [lrange $chain($name) 1 end]
     }
     lappend out [list $name $n]
   }
