@@ -90,7 +90,10 @@ source $here_setup/sync.tcl
 # spine and register clusters (flow document, section Top clock)
 set ::LVL(spine_y) 9.0
 set ::LVL(spine_buf) BUFx16f_ASAP7_75t_SL
-set ::LVL(spine_step) 270.0
+# A repeater halves the root's 259 um runs. Unrepeated, each run took 76 ps
+# of wire at SS and slowed the first level's buffer to 40 ps. The 150 um and
+# shorter runs take none.
+set ::LVL(spine_step) 200.0
 # a cluster feed's trunk, um between repeaters: the feed 270 um from the
 # cluster trunk's driver, on one net with 18 other feeds, read 320.4 ps of
 # slew at SS (sign-off's limit 320); the base's direct feeds stand within
