@@ -62,8 +62,9 @@ if {[pob_env POB_ECO_CLOCK 1]} {
   set ::spine_insts {}
   pob_hold_clock_tree 0
   set balance [pob_cluster_rebalance [dict create ss $P/pob_part_SS.lib ff $P/pob_part_FF.lib] $::LVL(dly_buf)]
-  lassign [lindex $balance 0] - spine_stages spread_ss spread_ff
-  lappend pairs eco_spine_stages $spine_stages eco_planned_spread_ss_ps $spread_ss eco_planned_spread_ff_ps $spread_ff
+  lassign [lindex $balance 0] - spine_stages spread_ss spread_ff latest_ss
+  lappend pairs eco_spine_stages $spine_stages eco_planned_spread_ss_ps $spread_ss eco_planned_spread_ff_ps $spread_ff \
+    eco_planned_latest_ss_ps $latest_ss
   foreach b [lrange $balance 1 end] { lappend pairs [lindex $b 0]_stages_added [lindex $b 1] }
   pob_hold_clock_tree 1
 }

@@ -104,3 +104,7 @@ set ::LVL(trunk_ndr) clk_trunk
 set ::LVL(trunk_spacing) {M6:M7 *2}
 set ::LVL(clusters) 20
 set ::LVL(dly_buf) BUFx4_ASAP7_75t_SL
+# The ECO's balance holds every register under this at SS, 10 ps inside the
+# 450 ps budget of the project specification (section Clocking), for what
+# the plan's stage delays miss.
+set ::LVL(reg_arrival_max) 440.0

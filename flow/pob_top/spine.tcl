@@ -504,7 +504,10 @@ proc pob_part_window {lib corner} {
 # the clock's spread over every register is least at SS and FF together.
 # Stages ahead of the spine's root move all the partitions, and each cluster
 # gains or loses stages at the stage delay that the layout's own stages show.
+# A register later than reg_arrival_max at SS costs four times its excess,
+# so the spread gives way to the insertion budget while it has room.
 proc pob_cluster_rebalance {libs master} {
+  set ceiling $::LVL(reg_arrival_max)
   set roots [pob_cluster_find]
   set dly [get_cells -quiet clk_dly*]
   if {![llength $roots] || ![llength $dly]} { error "spine: no cluster or delay stage found" }
@@ -528,6 +531,8 @@ proc pob_cluster_rebalance {libs master} {
           set span [expr {max($hi + $n * $step($corner), $phi($corner) + $shift) - min($lo + $n * $step($corner), $plo($corner) + $shift)}]
           set v [expr {max($v, $span)}]
         }
+        lassign [dict get $spans(ss) $name] lo hi
+        set v [expr {$v + 4.0 * max(0.0, $hi + $n * $step(ss) - $ceiling)}]
         if {$v < $bv - 0.5 || ($v < $bv + 0.5 && abs($n) < abs($bn))} { set bv $v; set bn $n }
       }
       dict set pick $name $bn
@@ -539,13 +544,14 @@ proc pob_cluster_rebalance {libs master} {
         set lo [expr {min($lo, $clo + $n * $step($corner))}]; set hi [expr {max($hi, $chi + $n * $step($corner))}]
       }
       set spread($corner) [expr {$hi - $lo}]
+      set latest($corner) $hi
     }
-    set v [expr {max($spread(ss), $spread(ff))}]
-    if {$best eq "" || $v < [lindex $best 0] - 0.5} { set best [list $v $p $pick $spread(ss) $spread(ff)] }
+    set v [expr {max($spread(ss), $spread(ff)) + 4.0 * max(0.0, $latest(ss) - $ceiling)}]
+    if {$best eq "" || $v < [lindex $best 0] - 0.5} { set best [list $v $p $pick $spread(ss) $spread(ff) $latest(ss)] }
   }
-  lassign $best - p pick sss sff
+  lassign $best - p pick sss sff late
   for {set i 0} {$i < $p} {incr i} { pob_delay_stage [list spine_root/A] $master }
-  set out [list [list spine $p [format %.1f $sss] [format %.1f $sff]]]
+  set out [list [list spine $p [format %.1f $sss] [format %.1f $sff] [format %.1f $late]]]
   dict for {name n} $pick {
     for {set i 0} {$i < $n} {incr i} { pob_feed_stage $name $master }
     for {set i 0} {$i < -$n} {incr i} {
