@@ -67,11 +67,15 @@ proc pob_net_driver {net} {
 # stays sharp (closing notes, asap7). The SRAM is then clocked a little before
 # the gated registers, which eases its 50 ps of hold at the cost of setup on
 # the pointer chase (project specification, section Clocking).
-proc pob_sram_clock_on {off level buf} {
+# The SRAM buffers of one such net get a driver of their own beside the net's
+# driver and fed from the same net, because on the net itself their load
+# slowed the register branch that shares it.
+proc pob_sram_clock_on {off level buf driver} {
   set cands [pob_tree_nets $level]
   if {![llength $cands]} { error "clock: no tree net of level $level" }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set taken {}
+  set groups [dict create]
   foreach pair $off {
     lassign $pair inst oldnet
     set it [$inst findITerm clk]
@@ -88,10 +92,27 @@ proc pob_sram_clock_on {off level buf} {
     # buffer just outside the macro's pin edge, in the channel
     set ib [$inst getBBox]
     set bx [expr {$px < ([$ib xMin] + [$ib xMax]) / 2 ? [$ib xMin] - 3 * $dbu : [$ib xMax] + 3 * $dbu}]
-    set b [insert_buffer -buffer_cell $buf -load_pins [get_pins [$inst getName]/clk] \
+    insert_buffer -buffer_cell $buf -load_pins [get_pins [$inst getName]/clk] \
       -location [list [expr {double($bx) / $dbu}] [expr {double($py) / $dbu}]] \
-      -buffer_name sram_clkbuf -net_name sram_clk]
+      -buffer_name sram_clkbuf -net_name sram_clk
+    dict lappend groups [$best getName] [[pob_net_driver [$it getNet]] getName]/A
     lappend taken [$inst getName]:[$best getName]
+  }
+
+  # own driver for each tree net's SRAM buffers
+  set block [ord::get_db_block]
+  dict for {name pins} $groups {
+    set net [$block findNet $name]
+    set up [pob_net_driver $net]
+    set feed [[$up findITerm A] getNet]
+    lassign [$up getLocation] x y
+    insert_buffer -buffer_cell $driver -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clkdrv -net_name sram_clkroot
+    set first [$block findInst [lindex [split [lindex $pins 0] /] 0]]
+    set a [[pob_net_driver [[$first findITerm A] getNet]] findITerm A]
+    $a disconnect
+    $a connect $feed
   }
   return $taken
 }
@@ -187,8 +208,9 @@ proc pob_scan_en_tree {} {
   return [list scan_en_buffers $bufs scan_en_se_pins $se scan_en_max_fanout $fo]
 }
 
-# gate copies, one per k-means cluster of at most size registers
-proc pob_clone_gates {size} {
+# gate copies, one per k-means cluster of at most size registers that span
+# at most span um (half the perimeter of their box)
+proc pob_clone_gates {size span} {
   set block [ord::get_db_block]
   set made 0
   foreach inst [$block getInsts] {
@@ -201,13 +223,16 @@ proc pob_clone_gates {size} {
       lassign [[$it getInst] getLocation] x y
       lappend points [list $x $y $it]
     }
+    if {![llength $points]} { continue }
     set k [expr {int(ceil(double([llength $points]) / $size))}]
-    if {$k < 2} { continue }
+    set reach [expr {$span * [$block getDbUnitsPerMicron]}]
     while {1} {
       lassign [pob_kmeans $points $k] centres groups
-      if {[tcl::mathfunc::max {*}[lmap g $groups {llength $g}]] <= $size} { break }
+      if {[tcl::mathfunc::max {*}[lmap g $groups {llength $g}]] <= $size
+          && [tcl::mathfunc::max {*}[lmap g $groups {pob_span $g}]] <= $reach} { break }
       incr k
     }
+    if {$k < 2} { continue }
     for {set i 0} {$i < $k} {incr i} {
       set members [lindex $groups $i]
       if {![llength $members]} { continue }
@@ -231,6 +256,13 @@ proc pob_clone_gates {size} {
   }
   global_connect
   return $made
+}
+
+proc pob_span {points} {
+  if {![llength $points]} { return 0 }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 proc pob_kmeans {points k} {

@@ -17,8 +17,9 @@ set_wire_rc -clock -layer M5
 # The large clock gates (ingress, write-stage and drain registers, up to 276
 # registers across the north band) are copied, one copy per cluster of at
 # most cts_gate_copy registers. A single gate there needed three tree levels,
-# and every other branch was balanced to them.
-set copies [pob_clone_gates $::LVL(cts_gate_copy)]
+# and every other branch was balanced to them. A gate whose registers are
+# spread wide is copied in the same way.
+set copies [pob_clone_gates $::LVL(cts_gate_copy) $::LVL(cts_gate_span)]
 set strong [pob_gate_cells $::LVL(cts_gate_vt) $::LVL(cts_gate_strong) $::LVL(cts_gate_fanout)]
 detailed_placement
 
@@ -30,7 +31,7 @@ set sram_clk [pob_sram_clock_off]
 
 clock_tree_synthesis -buf_list $::LVL(cts_bufs) -root_buf $::LVL(cts_root) \
   {*}[pnr_cts_limits $::LVL(cts_max_skew) $::LVL(cts_max_slew) $::LVL(cts_slew_aim)] -apply_ndr $::LVL(cts_ndr)
-set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf)]
+set sram_nets [pob_sram_clock_on $sram_clk $::LVL(sram_clk_level) $::LVL(sram_clk_buf) $::LVL(sram_clk_driver)]
 
 # Port budgets now count from the mean arrival at the registers. Wires are
 # estimated before the constraints are read, because the port delays'

@@ -80,18 +80,25 @@ set ::LVL(cts_max_slew) 60
 # takes one more level for 30% of its registers.
 set ::LVL(cts_slew_aim) 48
 set ::LVL(cts_ndr) root_only
-# A gate copy drives at most cts_gate_copy registers. A gate with
+# A gate copy drives at most cts_gate_copy registers, spanning at most
+# cts_gate_span um (half the perimeter of their box). A gate with
 # cts_gate_fanout or more registers becomes ICGx4 and drives them with no
-# buffer behind it.
+# buffer behind it. The tree builder puts a BUFx24 behind a gate whose
+# registers span 46 um or more, one stage (about 25 ps at SS) that no other
+# gate has.
 set ::LVL(cts_gate_copy) 24
+set ::LVL(cts_gate_span) 45
 set ::LVL(cts_gate_vt) SL
 set ::LVL(cts_gate_strong) ICGx4
 set ::LVL(cts_gate_fanout) 6
-# Every SRAM clock pin has its own buffer on the ungated tree net of this
-# level nearest the pin (0 drives the gates and ungated registers, 1 is one
-# buffer earlier). Level 2 clocks the SRAMs near the registers' mean at SS.
+# Every SRAM clock pin has its own buffer, and the buffers that pick the same
+# ungated tree net of this level (the one whose driver is nearest the pin; 0
+# drives the gates and ungated registers, 1 is one buffer earlier) share a
+# driver of their own in the place of that net's driver. Level 2 clocks the
+# SRAMs before the registers' mean at SS.
 set ::LVL(sram_clk_level) 2
 set ::LVL(sram_clk_buf) BUFx8_ASAP7_75t_SL
+set ::LVL(sram_clk_driver) BUFx8_ASAP7_75t_SL
 # Hold margin in ps. The flow read 7.9 ps where sign-off read 8.8 on the first
 # routed run, so a small margin is enough, and more pads the port paths that
 # need setup at SS.
