@@ -250,16 +250,31 @@ and the chains they need (``top_chains_needed``).
   gate that drives more than 24 registers is copied, one copy for each
   cluster of at most 24 of its registers (k-means on their places), on the
   same clock, enable and test enable (``pob_clone_gates``,
-  ``flow/common/clock.tcl``): 83 copies, 493 gates. Every gate becomes SLVT,
+  ``flow/common/clock.tcl``). A gate whose registers span more than 45 um
+  (half the perimeter of their box) is copied in the same way, so that no
+  cluster is wider. The builder put a buffer behind every ``ICGx4`` whose
+  registers spanned 46 um or more, and in the final revision the ten
+  registers behind ``u_alloc.g_lt[96].u_cg_bd`` (46 um, a ``BUFx24`` behind
+  the gate) were the latest but one. Its two copies drive five registers
+  each, stay ``ICGx1`` and get a ``BUFx12`` each, but the builder reaches
+  them 15 ps earlier at SS. This gives 99 copies and 509 gates in the base
+  revision, 107 copies and 518 gates in the final. Every gate becomes SLVT,
   and a gate that drives 6 or more registers becomes ``ICGx4``, which drives
   them with no buffer behind it. Sign-off's equivalence check proves clock
   gates as enables and accepts the copies.
 - The four SRAM clock pins come off the clock net before the tree, so that the
-  builder puts them on no macro tree of their own. After the tree each hangs,
-  through an SLVT ``BUFx8`` of its own beside its pin, on the ungated tree
-  net two levels above the gates nearest to it. At SS the base revision's
-  SRAMs are clocked 12 to 24 ps before the register mean, and the final
-  revision's 4 to 10 ps after it.
+  builder puts them on no macro tree of their own. After the tree each gets
+  an SLVT ``BUFx8`` of its own beside its pin, and picks the ungated tree net
+  two levels above the gates whose driver is nearest to it. The SRAM buffers
+  that pick one net share a driver of their own (an SLVT ``BUFx8``), placed
+  beside that net's driver and fed from the same net, so that no register
+  branch carries their load. In the final revision all four picked a
+  ``BUFx4`` net whose only other load was the branch of ``u_drain.p_byp``,
+  which then had 60 ps of slew at the clock stage and was the latest
+  register on sign-off's parasitics (205.1 ps at SS). At SS the base revision's SRAMs are now
+  clocked 8 to 15 ps before the register mean (``u_b1_hi`` 46 ps), and the final revision's 31 to 37 ps before it. The pointer
+  chase keeps its setup margin (140.0 and 161.2 ps on sign-off's
+  parasitics).
 - The tree: SLVT buffers (``BUFx4`` to ``BUFx24``, root ``BUFx24``), a
   non-default rule on the root nets, skew bounded to 40 ps, and the leaves
   aimed at 48 ps of slew at the register clock pins at SS, four fifths of
@@ -279,18 +294,18 @@ and the chains they need (``top_chains_needed``).
   registers (least, mean, largest), the SRAM clock arrivals, the port
   registers' largest offset from the mean, the clock slew and
   ``report_clock_skew``.
-- Insertion at the clock stage (``make part-cts`` on commit a1484a4) is as
+- Insertion at the clock stage (``make part-cts`` on commit f93c582) is as
   follows, against the 200 ps at SS that the project specification
   (section Clocking) allows inside a partition.
 
   ========  ===========================  ===========================
   revision  SS min / mean / max (ps)     FF min / mean / max (ps)
   ========  ===========================  ===========================
-  base      177.5 / 187.6 / 200.6        117.3 / 125.7 / 137.4
-  final     185.3 / 195.9 / 211.2        120.0 / 129.5 / 141.0
+  base      177.7 / 186.4 / 198.3        116.7 / 124.4 / 133.8
+  final     177.9 / 188.5 / 198.6        118.2 / 125.2 / 135.2
   ========  ===========================  ===========================
 
-  Sign-off's parasitics read 194.7 ps (base) and 205.1 ps (final) at the
+  Sign-off's parasitics read 191.5 ps (base) and 194.8 ps (final) at the
   latest register at SS (``make part-classes`` on the runs of
   ``signoff run --only slack,electrical,clocks`` after the ECO, out
   ``build/so/pob_part-base-eco`` and ``build/so/pob_part-final-eco``).
