@@ -62,22 +62,33 @@ foreach corner {ss ff} {
     if {[scan [string range $text $at+10 end] %f:%f early late] != 2} { continue }
     set t [expr {($early + $late) / 2.0}]
     lappend vals $t
-    if {[string match u_part* $inst]} { lappend pvals $t }
+    if {[string match u_part* $inst]} {
+      lappend pvals $t
+      set p [lindex [split $inst /] 0]
+      if {![info exists latest($p)] || $t > $latest($p)} { set latest($p) $t }
+    }
   }
   set mn [tcl::mathfunc::min {*}$vals]; set mx [tcl::mathfunc::max {*}$vals]
   set pin_max 0.0
+  set inside_max 0.0
   foreach p $parts {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $p/clk]]
     set at [string first "(clk ^) r " $text]
-    if {$at >= 0 && [scan [string range $text $at+10 end] %f:%f early late] == 2} {
-      set pin_max [expr {max($pin_max, ($early + $late) / 2.0)}]
+    if {$at < 0 || [scan [string range $text $at+10 end] %f:%f early late] != 2} {
+      puts "ERROR: flat timing: no clock arrival at $p/clk"; exit 1
     }
+    if {![info exists latest($p)]} { puts "ERROR: flat timing: no flop of $p timed"; exit 1 }
+    set pin [expr {($early + $late) / 2.0}]
+    set pin_max [expr {max($pin_max, $pin)}]
+    set inside_max [expr {max($inside_max, $latest($p) - $pin)}]
   }
+  array unset latest
   lappend pairs flat_${corner}_registers [llength $vals] flat_${corner}_arrival_min_ps [format %.1f $mn] \
     flat_${corner}_arrival_max_ps [format %.1f $mx] flat_${corner}_skew_ps [format %.1f [expr {$mx - $mn}]] \
     flat_${corner}_partition_flops_min_ps [format %.1f [tcl::mathfunc::min {*}$pvals]] \
     flat_${corner}_partition_flops_max_ps [format %.1f [tcl::mathfunc::max {*}$pvals]] \
-    flat_${corner}_partition_pin_max_ps [format %.1f $pin_max]
+    flat_${corner}_partition_pin_max_ps [format %.1f $pin_max] \
+    flat_${corner}_partition_insertion_max_ps [format %.1f $inside_max]
   set f [open $out a]; puts $f "-- report_clock_skew -corner $corner"; close $f
   report_clock_skew -corner $corner -digits 1 >> $out
 }
@@ -92,6 +103,7 @@ if {[dict get $fig flat_ss_hold_wns_ps] < 0} { lappend miss "hold at SS" }
 if {[dict get $fig flat_ff_hold_wns_ps] < 0} { lappend miss "hold at FF" }
 foreach corner {ss ff} { if {[dict get $fig flat_${corner}_skew_ps] > 100} { lappend miss "skew at $corner" } }
 if {[dict get $fig flat_ss_partition_pin_max_ps] > 250} { lappend miss "insertion to a partition pin at SS" }
+if {[dict get $fig flat_ss_partition_insertion_max_ps] > 200} { lappend miss "insertion inside a partition at SS" }
 if {[dict get $fig flat_ss_arrival_max_ps] > 450} { lappend miss "insertion to a register at SS" }
 set f [open $::DIR/reports/flat_${mode}_summary.txt a]
 puts $f "verdict [expr {[llength $miss] ? "MISS: [join $miss {, }]" : "MET"}]"
