@@ -508,15 +508,22 @@ cluster pins spread), unless a line names an earlier run.
   centre that is held while the tree builder makes each cluster's tree.
   What the builder puts between the ``clk`` pin and the cluster roots is
   then removed.
-- The spine: BUFx16f root, first and second levels and a tap under each
+- Every buffer, gate and delay stage of the top's tree is SLVT
+  (``cts_vt``), because the partitions' trees are: RVT stages scale 1.94
+  times from FF to SS against SLVT's 1.57, and RVT clusters balanced at SS
+  came 30 to 50 ps early at FF.
+- The spine: BUFx16f root, a repeater halfway along each of the root's
+  259 um runs (``spine_step``), first and second levels and a tap under each
   partition clock pin, on M6 and M7 under the rule ``clk_trunk``
   (``create_ndr`` at twice the spacing, ``assign_ndr`` on each spine net).
   The clusters' trunk: a BUFx16f beside the root and a feed buffer under
   each cluster, which takes the place of the cluster's root, with a
   repeater every 200 um of a feed's trunk (``feed_step``).
-- Delay stages (BUFx4) ahead of each cluster's tree, in three rounds, for
-  the least of the larger SS or FF miss from the middle of the partitions'
-  window. Then every cell and net of the clock tree is held
+- Delay stages (BUFx4) ahead of each cluster's feed buffer, in three rounds
+  at the median stage delay, for the least of the larger SS or FF miss from
+  the middle of the partitions' flop window (the view's longest clock tree
+  path less the flops' spread in the partition's ``reports/cts_clock.txt``).
+  Then every cell and net of the clock tree is held
   (``set_dont_touch``): repair otherwise sized the trees' buffers for data
   paths and moved a cluster by 54 ps.
 - The tree builder, given the partitions as sinks with their views' clock
@@ -577,7 +584,9 @@ cluster pins spread), unless a line names an earlier run.
   layout the clock's delay stages are set again on those parasitics
   (proposed frozen outline, section Top clock): stages ahead of the spine's
   root and, for each cluster, stages added or taken out, for the least of
-  the larger SS or FF spread. ``ECO_CLOCK=0`` leaves them in later rounds,
+  the larger SS or FF spread, where a register planned later than
+  ``reg_arrival_max`` (440 ps) at SS costs four times its excess
+  (``eco_planned_latest_ss_ps`` in ``reports/eco_summary.txt``). ``ECO_CLOCK=0`` leaves them in later rounds,
   and ``ECO_STAGES="FEED_NET N ..."`` adds stages to a named cluster, where
   the paths between two clusters want a skew that the spread does not see.
 - The clk ports are then held to the block's flat mean as well as to the
@@ -609,8 +618,9 @@ cluster pins spread), unless a line names an earlier run.
   final netlists (each sign-off run's ``layout/final.v``) linked flat, each
   level's SPEF read for SS and FF, the partition's at each ``u_partN``; setup
   and hold at SS and FF, one session a mode (func, shift); clock arrival
-  over every register of the block. It exits 1 when a target misses or an
-  input is missing.
+  over every register of the block, at each partition clock pin, and from
+  each pin to its partition's latest flop. It exits 1 when a target misses
+  (project specification, section Clocking) or an input is missing.
 
 13.5 Sign-off
 ~~~~~~~~~~~~~

@@ -132,11 +132,12 @@ that window at SS and FF together.
 Spine
 ~~~~~
 
-The spine is a binary tree of BUFx16f cells 9 um above the south edge: the
-root beside the ``clk`` pin, a first-level buffer midway between the clock
-pins of each half, a second-level buffer midway between the clock pins of
-each pair, and a tap buffer right under each partition clock pin. The runs
-are equal at each level, so the eight pins are matched by construction.
+The spine is a binary tree of SLVT BUFx16f cells 9 um above the south edge:
+the root beside the ``clk`` pin, a first-level buffer midway between the
+clock pins of each half, a second-level buffer midway between the clock
+pins of each pair, and a tap buffer right under each partition clock pin. A
+repeater stands halfway along each of the root's two runs. The runs are
+equal at each level, so the eight pins are matched by construction.
 
 =================================  ===========  ============================
 run                                length (um)  from
@@ -154,9 +155,9 @@ kit's width table on M6 and M7 has 0.032, 0.16 and 0.288 um but no double
 width. A 0.064 um rule was written by the router at 0.032 um throughout,
 without its spacing, and a 0.16 um rule left 12 faults at its jogs and vias
 (try runs of the route stage). The doubled spacing takes most of the
-coupling off the 259 um runs, whose wire sets the spine's delay. Without
-repeaters on the runs, and with a tap under each pin, the pins see 15 ps of
-slew.
+coupling off the 259 um runs. Unrepeated, each of them took 76 ps of wire
+at SS and slowed the first level's buffer to 40 ps. With the repeater and a
+tap under each pin, the pins see 15 to 18 ps of slew.
 
 Register clusters
 ~~~~~~~~~~~~~~~~~
@@ -164,7 +165,7 @@ Register clusters
 The top's registers are split into 20 clusters by place (k-means over the
 clock pins and clock gates on ``clk``, each weighted by the registers
 behind it). The tree builder makes each cluster's tree from a root buffer
-at the cluster's centre (RVT buffers, 30 ps skew bound, 60 ps slew at the
+at the cluster's centre (SLVT buffers, 30 ps skew bound, 60 ps slew at the
 registers). The trees come out 90 to 440 ps deep at SS, as deep as the
 clock gates and their fanout make them. A cluster therefore takes the
 clock from a trunk of its own beside the spine's root: a BUFx16f on the
@@ -173,27 +174,38 @@ place of the cluster's root. Hung on the spine's taps, the clusters came up
 to 150 ps late, and their load moved the pins from 310 to 394 ps (run of
 the clock stage).
 
-Delay stages (BUFx4) stand ahead of each cluster's tree. The clock stage
-chooses their number on estimated wires, so that the larger of the SS and
-FF misses from the middle of the partitions' window (the mean pin arrival
-and the middle of the view's clock tree paths at the pins' slew) is least.
-The ECO chooses again on sign-off's parasitics: a number of stages ahead of
-the spine's root, which moves all eight partitions, and stages added to or
-taken from each cluster, to make the larger of the SS and FF spreads over
-every register least. Routing adds 40 to 110 ps to the clusters' trees in
-the merge at SS, more than the estimates foretell, so only the ECO's
-choice holds.
+Delay stages (SLVT BUFx4) stand ahead of each cluster's feed buffer, which
+keeps driving the cluster, so that each stage drives one buffer input and
+adds the same delay however large the cluster is. A stage in front of the
+cluster's loads drives the whole cluster instead: on release 1.2's base, a
+cluster's first such stage added 56 ps or more at SS where the others added
+32 (RVT). The
+partitions' window runs from the view's longest clock tree path less the
+flops' spread on the partition's own tree to that longest path, after each
+partition clock pin. The view's shortest path ends at an SRAM clock pin,
+about 70 ps ahead of the earliest flop, so it does not bound the window.
 
-The two sides do not scale alike from SS to FF. The partitions' flops come
-through the spine, whose long runs are wire, and the partition's own tree,
-at 0.62 to 0.64 of their SS arrival at FF. The top's clusters are cells on
-short wires, at 0.55. No balance holds both corners, and the ECO's choice
-leaves the top's registers late of the partitions at SS and early at FF by
-about the same amount.
+The clock stage chooses the number of stages on estimated wires, so that
+the larger of the SS and FF misses from the middle of that window is least,
+stepping by the median stage delay. The ECO chooses again on sign-off's
+parasitics: a number of stages ahead of the spine's root, which moves all
+eight partitions, and stages added to or taken from each cluster, to make
+the larger of the SS and FF spreads over every register least. A register
+planned later than 440 ps at SS costs four times its excess, so the spread
+gives way to the 450 ps budget to any register (project specification,
+section Clocking) while it has room. Routing moves the clusters from where
+the estimates put them, so only the ECO's choice holds.
 
-The clock plan leaves the insertion budget of 250 ps (project specification, section Clocking) to a
-partition clock pin at SS: the pins see 309 to 320 ps after the route and
-341 to 352 ps once the ECO's stage ahead of the root stands (try layout on
-the partition of the planned tree). The four cells and the 259 um and
-150 um runs at the layer's width take that long. The spread over the block,
-which the requirements bound, is met.
+The two sides scale alike from SS to FF only if their cells share one Vt.
+An RVT stage is 1.94 times slower at SS than at FF and an SLVT one 1.57
+times, and the partitions' trees are SLVT for their budget. With an RVT top
+tree, clusters balanced to the partitions' flops at SS came 30 to 50 ps
+early at FF. Every buffer, gate and delay stage of the top's tree is
+therefore SLVT. The spine's runs are mostly wire, which scales less, so the
+partitions' flops still come a little later at FF, relative to SS, than
+the top's registers, and the ECO's choice leaves the top's registers a
+little late of the partitions at SS and early at FF.
+
+The README (Targets and results) gives the insertion to the partition
+clock pins, to the partitions' flops and to any register, and the spread
+over the block, as the last ``make signoff`` run measured them.

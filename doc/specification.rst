@@ -1169,10 +1169,10 @@ The port budgets document
 The SRAM clock pins may be clocked early to ease the macros' 50 ps of hold, as
 long as the pointer chase keeps its setup margin.
 
-The layouts of both revisions meet the spread and miss the insertion budgets
-(to the partition clock pins, to any register, and in the final partition).
-The README (Targets and results) gives the figures, and the pending list of
-sign-off the causes and the attempts.
+Flat timing (``make top-flat``) holds the spread at SS and FF and the three
+insertion budgets at SS, each partition's from its own clock pin, and ``make
+signoff`` fails where one is missed. The README (Targets and results) gives
+the figures of the last run.
 
 Scan chains
 -----------
