@@ -46,7 +46,7 @@ $(TB)/place.done: $(TB)/place.key
 
 # clock tree and repair at SS and FF
 $(TB)/cts.key: $(TB)/place.done FORCE
-	$(call key,$(TB)/place.odb $(PART_VIEWS) $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
+	$(call key,$(TB)/place.odb $(PART_VIEWS) $(PB)/reports/cts_clock.txt $(TOP_SDC) $(TOP_SETUP) flow/pob_top/cts.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/timing.tcl flow/common/clock.tcl flow/common/regions.tcl flow/pob_top/report.tcl flow/pob_top/spine.tcl flow/pob_top/constraints.tcl flow/pob_top/restitch.tcl flow/common/scan.tcl,)
 $(TB)/cts.done: $(TB)/cts.key
 	POB_DIR=$(TB) POB_PART=$(PB) POB_SDC=$(TOP_SDC) $(PNR) -log $(TB)/logs/cts.log flow/pob_top/cts.tcl > /dev/null
 	@cat $(TB)/reports/cts_summary.txt
