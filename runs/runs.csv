@@ -100,3 +100,14 @@ make-signoff-102e26d/pob_top-base,2026-12-26,102e26d,pob_top,signoff (whole; mak
 make-signoff-102e26d/pob_top-final,2026-12-26,102e26d,pob_top,signoff (whole; make signoff; SIGNOFF PASS),8.7,0.0,6.6,,0,,runs/make-signoff-102e26d.rst
 make-signoff-102e26d/base-flat,2026-12-26,102e26d,block,flat (insertion missed),56.1,0.0,7.0,,,,runs/make-signoff-102e26d.rst
 make-signoff-102e26d/final-flat,2026-12-26,102e26d,block,flat (insertion and FF spread missed),16.2,0.0,8.6,,,,runs/make-signoff-102e26d.rst
+top-cts-feed-first-step,2026-12-26,uncommitted,pob_top,cts (balance diverged: far clusters 470 to 505 ps late),,,,,,,runs/top-clock-slvt.rst
+top-slvt-base,2026-12-26,38be9e2,block,flat (pin and register insertion missed),74.3,0.0,7.0,,,,runs/top-clock-slvt.rst
+top-slvt-final,2026-12-26,38be9e2,block,flat (pin and register insertion missed),65.3,0.0,8.6,,,,runs/top-clock-slvt.rst
+top-spine-repeater-base,2026-12-26,1b3199c,block,flat (register insertion missed),74.3,0.0,7.0,,,,runs/top-clock-slvt.rst
+top-spine-repeater-final,2026-12-26,1b3199c,block,flat (register insertion missed),65.3,0.0,8.6,,,,runs/top-clock-slvt.rst
+top-ceiling-base,2026-12-26,584a6ea,block,flat (all targets met),93.4,0.0,8.3,,,,runs/top-clock-slvt.rst
+top-ceiling-final,2026-12-26,8731142,block,flat (all targets met),87.6,0.0,7.6,,,,runs/top-clock-slvt.rst
+part-skew40-base,2026-12-26,a1484a4,pob_part,signoff slack/electrical/clocks after ECO (insertion 194.7 ps),47.0,0.0,7.2,,0,,runs/part-clock-insertion.rst
+part-skew40-final,2026-12-26,a1484a4,pob_part,signoff slack/electrical/clocks after ECO (insertion 205.1 ps),33.0,0.0,8.1,,0,,runs/part-clock-insertion.rst
+part-sram-driver-base,2026-12-26,f93c582,pob_part,signoff slack/electrical/clocks after ECO (insertion 191.5 ps),34.7,0.0,7.7,,0,,runs/part-clock-insertion.rst
+part-sram-driver-final,2026-12-26,f93c582,pob_part,signoff slack/electrical/clocks after ECO (insertion 194.8 ps),36.0,0.0,7.6,,0,,runs/part-clock-insertion.rst
