@@ -599,10 +599,10 @@ cluster pins spread), unless a line names an earlier run.
 - Then limits, setup and hold repair, new and resized cells placed with the
   rest locked, the touched nets' wires destroyed and routed again, fill,
   the final files again. The ECO rewrites ``final.odb``.
-- Registers named in ``LEAF_BYPASS`` (the final revision names the two of
-  one leaf) then leave their leaf clock buffer for the net that feeds it,
-  and the emptied buffer goes, with only the touched nets routed again
-  (``flow/pob_top/leaf_bypass.tcl``, runs/top-final-pins-feeds.rst).
+- Registers named in ``LEAF_BYPASS`` then leave their leaf clock buffer for
+  the net that feeds it, and the emptied buffer goes, with only the touched
+  nets routed again (``flow/pob_top/leaf_bypass.tcl``,
+  runs/top-final-pins-feeds.rst). No revision names any on the SLVT tree.
 - On the planned-tree partition three rounds ran: the first on sign-off's
   parasitics of the route (``build/so/pob_top_timing``): 1 stage ahead of
   the root, 11 clusters a stage less, 1 a stage more, 6,213 nets routed

@@ -87,13 +87,12 @@ ECO_CLOCK ?= 1
 ECO_STAGES ?=
 PART_SO ?= build/so/pob_part_full
 .PHONY: top-cts top-route top-eco top-flat
-# Registers that leave their leaf clock buffer after the ECO (leaf_bypass.tcl).
-# In the final revision the head of chain 32, a reset station beside
-# partition 0, had its clock 57.5 ps after the port registers' mean at FF,
-# over sign-off's 55.6 ps (runs/top-final-pins-feeds.rst).
-ifeq ($(VARIANT),final)
-LEAF_BYPASS ?= g_rst[0].u_st.g_reg.st[0]$$_DFF_P_ g_rst[0].u_st.g_reg.st[1]$$_DFF_P_
-endif
+# Registers that leave their leaf clock buffer after the ECO (leaf_bypass.tcl),
+# where one arrives over sign-off's port-skew bound. None does on the SLVT
+# tree: the final's head of chain 32, which release 1.2 moved, stood 22 ps
+# early of the port registers' mean at SS once moved, and its new net broke
+# the 60 ps clock slew at TT (runs/top-clock-slvt.rst).
+LEAF_BYPASS ?=
 
 top-eco: $(TB)/route.done
 	@test -f $(TOP_SO)/parasitics/SS.spef || { echo "top-eco: no sign-off parasitics in $(TOP_SO)"; exit 1; }
