@@ -35,7 +35,7 @@ DR-5    a gap in sequence numbers           pob_top_tb +test=gap; model: seq_gap
 DR-6    a synchronous reset misses flops    pob_part_tb +test=reset; pob_top_tb          passes
         behind closed clock gates           +test=reset; RTL assertion: each gate open
                                             in reset
-DR-7    port paths against clock insertion  SDC: at_mean_arrival on every port; clock    fails
+DR-7    port paths against clock insertion  SDC: at_mean_arrival on every port; clock    passes
                                             stages of both levels; ``make top-flat``:
                                             insertion, skew, port-register offsets
 DR-8    the SRAM pin channel cannot carry   first partition global route and its         passes
@@ -59,11 +59,13 @@ Figures behind the states (runs named; README, State, names the commit):
   head batch comes out as 438 beats ending in its EOB, ``ERR_PART.trunc`` set.
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
   clock tree on sign-off's parasitics of the routed layout (``make
-  part-classes SO=build/signoff/pob_part-base``): insertion at the registers
-  178.7 to 198.6 ps at SS, mean 187.2 ps, and 116.5 to 133.5 ps at FF, mean
-  123.9 ps; the SRAM clock pins at 180.0 to 186.4 ps at SS. The budget of
-  200 ps inside a partition (project specification, section Clocking) is
-  met. The first pass's tree took 288.8 to 306.8 ps (``make part-cts``).
+  part-classes SO=build/signoff/pob_part-base`` after ``make signoff`` on
+  ``e8233e1``): insertion at the registers 170.7 to 191.5 ps at SS, mean
+  180.3 ps, and 113.2 to 134.1 ps at FF, mean 121.3 ps; the SRAM clock pins
+  at 134.4 to 172.4 ps at SS. The final's registers take 173.7 to 194.8 ps.
+  The budget of 200 ps inside a partition (project specification, section
+  Clocking) is met. The first pass's tree took 288.8 to 306.8 ps (``make
+  part-cts``).
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
   pins and the planned clock tree (``build/pob_part/base``): 0 overflowed
   edges in either 10 um SRAM channel (7 elsewhere).
@@ -86,13 +88,13 @@ Figures behind the states (runs named; README, State, names the commit):
   pin and 20 register clusters on a trunk of their own, set again by the
   ECO on sign-off's parasitics (proposed frozen outline, section Top
   clock). Flat (``make top-flat`` on the whole runs of ``make signoff`` on
-  ``7cf03fa``): spread 90.7 ps at SS and 85.3 ps at FF over all 51,859
-  registers (160.7 and 120.0 ps in the first pass), setup +59.0 ps at SS,
-  hold +27.6 ps at SS and +7.4 ps at FF (-58.8, -39.9 and -15.9 ps in the
-  first pass). The insertion misses: 374.4 ps to a partition pin at SS
-  against 250 ps, and 604.7 ps to the latest register against 450 ps; both
-  stand in ``signoff/pending``, so the row fails. Sign-off's port skew at
-  the top is 50.6 ps (base) and 33.8 ps (final).
+  ``e8233e1``), base and final: spread 58.4 and 52.3 ps at SS, 51.7 and
+  55.1 ps at FF, over all 51,858 registers (160.7 and 120.0 ps in the first
+  pass); 238.4 and 240.2 ps to the latest partition clock pin, 186.5 and
+  190.3 ps from a pin to its partition's latest flop, 440.0 and 443.2 ps to
+  the latest register, all at SS and within the budgets of 250, 200 and
+  450 ps; setup +87.3 and +87.6 ps at SS, hold +7.7 and +7.6 ps at FF.
+  Sign-off's port skew at the top is 31.7 ps (base) and 19.9 ps (final).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
 

@@ -111,3 +111,10 @@ part-skew40-base,2026-12-26,a1484a4,pob_part,signoff slack/electrical/clocks aft
 part-skew40-final,2026-12-26,a1484a4,pob_part,signoff slack/electrical/clocks after ECO (insertion 205.1 ps),33.0,0.0,8.1,,0,,runs/part-clock-insertion.rst
 part-sram-driver-base,2026-12-26,f93c582,pob_part,signoff slack/electrical/clocks after ECO (insertion 191.5 ps),34.7,0.0,7.7,,0,,runs/part-clock-insertion.rst
 part-sram-driver-final,2026-12-26,f93c582,pob_part,signoff slack/electrical/clocks after ECO (insertion 194.8 ps),36.0,0.0,7.6,,0,,runs/part-clock-insertion.rst
+make-signoff-2567f38/pob_top-final,2026-12-26,2567f38,pob_top,signoff (whole; make signoff; failed clocks: slew 60.327 ps at TT),92.0,0.0,14.4,,0,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/pob_part-base,2026-12-26,e8233e1,pob_part,signoff (whole; make signoff; SIGNOFF PASS),34.7,0.0,7.7,,0,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/pob_part-final,2026-12-26,e8233e1,pob_part,signoff (whole; make signoff; SIGNOFF PASS),36.0,0.0,7.6,,0,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/pob_top-base,2026-12-26,e8233e1,pob_top,signoff (whole; make signoff; SIGNOFF PASS),88.1,0.0,16.5,,0,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/pob_top-final,2026-12-26,e8233e1,pob_top,signoff (whole; make signoff; SIGNOFF PASS),92.5,0.0,14.4,,0,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/base-flat,2026-12-26,e8233e1,block,flat (all targets met),87.3,0.0,7.7,,,,runs/make-signoff-e8233e1.rst
+make-signoff-e8233e1/final-flat,2026-12-26,e8233e1,block,flat (all targets met),87.6,0.0,7.6,,,,runs/make-signoff-e8233e1.rst

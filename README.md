@@ -15,32 +15,32 @@ the base is its fallback.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Release 1.2: commit `102e26d`.** One `make signoff` run from a clean
-checkout of `102e26d` built both revisions at both levels from synthesis and
+**Release 1.3: commit `e8233e1`.** One `make signoff` run from a clean
+checkout of `e8233e1` built both revisions at both levels from synthesis and
 gave SIGNOFF PASS at all four names, pob_part-base, pob_part-final,
-pob_top-base and pob_top-final, with the locked limits compared
-(`runs/make-signoff-102e26d.rst`). The design is not signed off in full: the
-project's flat timing misses the clock insertion budgets of the project
-specification in both revisions and, in the final revision, the 100 ps
-spread across the hierarchy at FF (107.5 ps), and the partitions' trees miss
-their 200 ps budget (base 205.0 ps, final 235.5 ps). These misses stand in
-`signoff/pending` with their figures, causes and attempts. Later commits
-change tests, documents and the partition classes script only.
+pob_top-base and pob_top-final, with the locked limits compared, and every
+step of the run passed: flat timing meets the spread and the clock
+insertion budgets in both revisions, and the block figures, chain flush,
+reset runs and four-state runs pass (`runs/make-signoff-e8233e1.rst`). The
+design is signed off at every target, and nothing stands pending (`signoff/pending` is removed).
+Release 1.3 changes the clock trees of both levels and keeps release 1.2's
+RTL.
 
-What each release's revisions carry is below. Those of releases 1.0 and
-1.1 are superseded and no longer built.
+What each release's revisions carry is below. Those of releases 1.0 to
+1.2 are superseded and no longer built.
 
 | revision | release, commit | what it carries |
 |---|---|---|
 | base, final | 1.0, `7cf03fa` | the reset faults, read data lost across a reset, the hang on a repeated seq |
 | eco1 (final with the reset fix, by a functional ECO) | 1.1, `8892e4d` | read data lost across a reset, the hang on a repeated seq |
-| base, final | 1.2, `102e26d` | the reset fix and the mends of section Changes in release 1.2 |
+| base, final | 1.2, `102e26d` | the reset fix and the mends of section Changes in release 1.2; misses the clock insertion budgets and, in the final, the spread at FF |
+| base, final | 1.3, `e8233e1` | release 1.2's RTL, laid out with the clock trees of section Changes in release 1.3 |
 
 ## Targets and results
 
-Figures come from the `make signoff` run on `102e26d`, which built both
+Figures come from the `make signoff` run on `e8233e1`, which built both
 revisions at both levels from a clean checkout
-(`doc/reports/make_signoff_1.2.txt`, `runs/make-signoff-102e26d.rst`): part
+(`doc/reports/make_signoff_1.3.txt`, `runs/make-signoff-e8233e1.rst`): part
 and top figures from the whole sign-off runs, flat timing from `make
 top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. Cell counts with taps are `make top-cells`,
@@ -52,30 +52,46 @@ section Estimates).
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +41.6 ps, top +37.9 ps, flat +56.1 ps | part +23.7 ps, top +8.7 ps, flat +16.2 ps |
-| hold at FF / SS (estimates) | slack >= 0 | part +7.0 / +27.0 ps, top +15.3 / +33.6 ps, flat +7.0 / +27.0 ps | part +8.6 / +28.6 ps, top +6.6 / +43.6 ps, flat +8.6 / +28.6 ps |
-| skew across the hierarchy, every register | 100 ps | 83.7 ps at SS, 87.9 ps at FF | 60.2 ps at SS, 107.5 ps at FF (missed, `signoff/pending`) |
-| partition clock insertion (project specification, section Clocking) | 200 ps | 179.9 to 205.0 ps at SS (missed, `signoff/pending`) | 221.6 to 235.5 ps at SS (missed, `signoff/pending`) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 347.7 ps (missed, `signoff/pending`) | 357.0 ps (missed, `signoff/pending`) |
-| insertion to any register (same section) | 450 ps at SS | 574.4 ps (missed, `signoff/pending`) | 591.3 ps (missed, `signoff/pending`) |
-| partition utilization | near 55% | 56.6% routed with taps | 57.8% routed with taps |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.515%, top 0.809%, sum 1.324% | part 0.349%, top 0.836%, sum 1.185% |
-| SLVT share | at most 28% of cells | part 3.35%, top 5.60%, block 3.84% | part 4.03%, top 4.58%, block 4.15% |
+| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +34.7 ps, top +88.1 ps, flat +87.3 ps | part +36.0 ps, top +92.5 ps, flat +87.6 ps |
+| hold at FF / SS (estimates) | slack >= 0 | part +7.7 / +24.0 ps, top +16.5 / +45.4 ps, flat +7.7 / +28.4 ps | part +7.6 / +27.1 ps, top +14.4 / +40.2 ps, flat +7.6 / +27.1 ps |
+| skew across the hierarchy, every register | 100 ps | 58.4 ps at SS, 51.7 ps at FF | 52.3 ps at SS, 55.1 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 170.7 to 191.5 ps at SS (186.5 ps flat) | 173.7 to 194.8 ps at SS (190.3 ps flat) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 238.4 ps | 240.2 ps |
+| insertion to any register (same section) | 450 ps at SS | 440.0 ps | 443.2 ps |
+| partition utilization | near 55% | 56.6% routed with taps | 57.6% routed with taps |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.270%, top 0.805%, sum 1.075% | part 0.356%, top 0.819%, sum 1.175% |
+| SLVT share | at most 28% of cells | part 3.06%, top 8.48%, block 4.12% | part 3.48%, top 7.94%, block 4.32% |
 | outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,927 a partition, 54,394 top, 213,810 in all with the top's taps | 21,329 a partition, 61,176 top, 231,808 in all |
-| power at TT, workload | for information | part 28.3 mW, top 232.6 mW | part 29.2 mW, top 240.4 mW |
+| cells | about 183,000 and 32 SRAMs | 20,008 a partition, 49,106 top, 209,170 in all with the top's taps | 21,175 a partition, 49,833 top, 219,233 in all |
+| power at TT, workload | for information | part 28.1 mW, top 232.0 mW | part 28.6 mW, top 235.7 mW |
 
 The final revision's partition is 1,319 cells (+8.1%) larger at synthesis
-and its clock tree deeper. Its top needs more hold cells than the base's
-(18,872 against 12,615). The top's power is almost all the partitions'.
+and its clock tree a level deeper in places. The top's power is almost all
+the partitions'.
 
-The top's 54,394 placed cells (base) are 10,576 taps, 17,213 cells of logic,
-12,615 hold cells, 10,174 repeaters, 2,650 port buffers and 1,166 clock-tree
-cells; the final top's 61,176 are 10,576 taps, 17,441 logic, 18,872 hold
-cells, 10,785 repeaters, 2,407 port buffers and 1,095 clock-tree cells
-(`make top-cells`).
+The top's 49,106 placed cells (base) are 10,576 taps, 17,265 cells of logic,
+7,610 hold cells, 9,835 repeaters, 2,648 port buffers and 1,172 clock-tree
+cells; the final top's 49,833 are 10,576 taps, 17,390 logic, 8,037 hold cells, 10,078 repeaters, 2,647 port buffers and 1,105 clock-tree cells (`make top-cells`).
+
+## Changes in release 1.3
+
+Release 1.3 lays out both revisions anew with these changes to the clock
+trees (project specification, section Clocking; the proposed frozen
+outline, section Top clock):
+
+| change | reason | record |
+|---|---|---|
+| partition tree: skew bound 40 ps and a leaf slew aim of 48 ps | the 10 ps bound lay below what the tree builder keeps back for legalizing and routing, and the leaves aimed at 37.5 ps, so the tree was deeper than it needed | `runs/part-clock-insertion.rst` |
+| partition: the SRAM clock buffers get a driver of their own, and a gate whose registers span more than 45 um is copied | the final's latest flop shared a BUFx4 with the four SRAM buffers, and the builder puts a BUFx24 behind a wide gate | same |
+| the top's buffers, gates and delay stages are SLVT | RVT stages scale 1.94 times from FF to SS against the partitions' SLVT 1.57, so release 1.2's final top came 30 to 50 ps early at FF | `runs/top-clock-slvt.rst` |
+| delay stages stand ahead of each cluster's feed buffer, and both balances step by the median stage delay | a stage in front of a cluster's loads drives the whole cluster and added far more than the ECO's plan took | same |
+| the balance's window is the partitions' flops | the views' shortest clock tree path ends at an SRAM clock pin, about 70 ps ahead of the earliest flop | same |
+| a repeater on each of the spine's two 259 um root runs | each run took 76 ps of wire at SS | same |
+| the ECO's balance holds every register under 440 ps at SS | the 450 ps budget to any register | same |
+| the final moves no register off its leaf clock buffer | release 1.2's move broke the 60 ps clock slew at TT on the SLVT tree | same |
+| flat timing holds each partition's insertion from its clock pin to 200 ps | the budget was read only by `make part-classes` after a run | same |
 
 ## Changes in release 1.2
 
@@ -118,18 +134,17 @@ on commit `8892e4d` (`make signoff SIGNOFF_VARIANTS="final eco1"`).
 
 ## State
 
-| level | verdict (`make signoff` on `102e26d`) | whole run |
+| level | verdict (`make signoff` on `e8233e1`) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
-| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
-| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all 366 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
+| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml` |
+| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
 
-The run passed 24 of its 26 steps. The two failed steps are flat timing:
-the base's misses only the insertion budgets, the final's the insertion
-budgets and the spread at FF. The reset runs, four-state runs and chain
-flush of both revisions passed. Report excerpts of the whole runs, of flat
-timing and of the base's stages are in `doc/reports/pob_part` and
+The run passed all 26 of its steps: both levels' whole runs, flat timing in
+both modes, block figures, the chain flush, the reset runs and the
+four-state runs of both revisions. Report excerpts of the whole runs, of
+flat timing and of the base's stages are in `doc/reports/pob_part` and
 `doc/reports/pob_top` (`*_final.txt` for the final revision; `*_eco1.txt` are
 release 1.1's).
 
@@ -144,27 +159,23 @@ release 1.1's).
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s (not rerun after release 1.1) |
 | RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,627 cells of the partition at synthesis |
 | Reset | both revisions meet every reset run in both simulators (`make reset-tests reset-faults REV=base` and `REV=final`, in CI and in `make signoff`) |
-| Benches, coverage and mutants | passed in the whole runs of both partitions and both tops; the final top's survivor 102 gets a bench case and 108 a proof on later commits (`doc/design_review.rst`, section Mutant survivors) |
+| Benches, coverage and mutants | passed in the whole runs of both partitions and both tops; the final top's survivor 102 gets a bench case and 108 a proof (`doc/design_review.rst`, section Mutant survivors) |
 | Four-state runs | `make four-state REV=base` and `REV=final` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
 | Synchronisers | every synchroniser is a `pob_sync` instance; the flow stops unless it finds four, and `make top-sync-wrappers` sees it stop on four bad copies |
-| Top clock | clusters balanced on global routes at the clock stage and on sign-off's wires in the ECO (`runs/top_grt_balance.rst`) |
+| Clock spread and insertion | every budget met flat in both revisions (`runs/top-clock-slvt.rst`, `runs/part-clock-insertion.rst`); flat timing misses release 1.2's final partition at 228.1 ps from pin to flop |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 10 to 12 minutes in clean-clone runs (section Tests), at the aim |
-| Release 1.2 | `make signoff` on `102e26d`: SIGNOFF PASS at all four names in one run (`runs/make-signoff-102e26d.rst`) |
-| Hand-off views | `make handoff-all THREADS=8` after `make signoff` in the same clone of `102e26d` (`doc/integration.rst`): 34 views for each revision, no stage rebuilt, the top abstract check PASS in both (2,654 signal pin shapes open from the edge) |
+| Release 1.3 | `make signoff` on `e8233e1`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-e8233e1.rst`) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 
 ### Open
 
 | item | state |
 |---|---|
-| Full sign-off | the flat-timing steps of `make signoff` fail on the rows below, so the design is not signed off in full |
-| Spread across the hierarchy, final revision | 107.5 ps at FF against 100 ps, after the partition's tree grew in release 1.2 (`signoff/pending`); the base meets it |
-| Insertion to a partition clock pin | 347.7 ps (base) and 357.0 ps (final) at SS against 250 ps (`signoff/pending`) |
-| Insertion to any register | 574.4 ps (base) and 591.3 ps (final) at SS against 450 ps, which follows from the rows above and below (`signoff/pending`) |
-| Insertion in the partition | 205.0 ps (base) and 235.5 ps (final) to the latest flop against 200 ps (`signoff/pending`); the base met it before release 1.2 |
+| Hand-off views of release 1.3 | `make handoff-all` was last run on release 1.2 (`102e26d`, 34 views for each revision, the top abstract check PASS); it was not run on `e8233e1` |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the final top's 108 is proved equivalent at the drain under two write-stage rules that the drain's assertions check; the equivalence checker decides none of them (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| Bench figure rule | the bench counts a next batch as stored when its EOB beat (or, in the final, its first beat) entered 10 cycles before the old head's EOB (`LEAD`), where section Figures of the project specification says 3 for the base; with 3 the base's workload reads `handoff_cycles` 7 over 318 handoffs and the final's 5, both within 8 (simulator, `+test=workload`, outside CI) |
 
 ## Building
 
@@ -178,7 +189,7 @@ release 1.1's).
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
 cores for each sign-off run and `THREADS` for the layout. With
-`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 46 min on 15 cores for
+`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 44 min on 15 cores for
 base and final; the two tops' whole runs, side by side, took most of it,
 mostly their drc. `THREADS` enters the stages' keys, so every later make in
 the same build folder (`make handoff-all`, `make part-classes`, `make
@@ -220,11 +231,10 @@ failed. CI builds the partition through placement only. The routed
 partition, the top's layout, the whole sign-off of both levels and the final
 revision's top bench are left to `make signoff`.
 
-A clean-clone run of `.ci/run` on commit `066c8d6`, with an empty HOME, took
-720 s (12 min) on a machine that was also running the release's `make signoff`,
-and passed 23 of 23 steps; the top's testbench run took 652 s of it. On
-`6af997f`, whose tests and scripts later commits leave as they are, it took
-584 s and passed 23 of 23.
+A clean-clone run of `.ci/run` on commit `e8233e1`, with an empty HOME, took
+607 s (10 min) on a machine that was also running the release's `make
+signoff`, and passed 23 of 23 steps; the top's testbench run took 538 s of
+it. Later commits change documents and run records only.
 
 | step | what it runs |
 |---|---|
