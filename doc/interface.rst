@@ -31,14 +31,12 @@ port                   what is seen                                             
                        store empty, exactly 16 reserved and
                        ``min(16, 111 - R)`` general are out, or more general
                        after a rise of R, until the cluster spends them. 0
-                       from the 6th edge after ``rst_n`` falls (base and
-                       final: from the 7th).
+                       from the 6th edge after ``rst_n`` falls.
 ``asg_vld/seq/cl``     The distributor holds the three until the transfer.         asg, gap
 ``asg_rdy``            Registered. 0 while the FIFO or any cluster has two or      asg, reset_first,
                        fewer free entries. 0 from the 4th edge after ``rst_n``     reset_ports
-                       falls (base and final: from the 6th). The first
-                       assignment after a reset is taken on the 6th edge after
-                       ``rst_n`` rises.
+                       falls. The first assignment after a reset is taken on
+                       the 6th edge after ``rst_n`` rises.
 ``ras_vld/data/sb``    Batches in assignment order, each whole and ending in its   every run,
                        EOB beat, or truncated (its first beats, then its EOB       reset_ports (the
                        beat). ``ras_*`` hold while ``ras_vld`` is 1 and            reset edges)
@@ -55,7 +53,7 @@ port                   what is seen                                             
                        (``ras_rdy`` at 0). A reset clears ``ras_vld`` on the
                        3rd edge after ``rst_n`` falls whatever ``ras_rdy`` is,
                        so the hold ends there, and ``ras_vld`` is 0 from the
-                       4th edge (base and final: from the 6th).
+                       4th edge.
 ``ras_rdy``            May change in any cycle.                                    stalls
 ``reg_req`` and the    Four-phase handshake on ``reg_clk``; the fields are held    regs, reset_first,
 request fields         until ``reg_ack`` rises, and no request starts while        reset_min; the
@@ -67,11 +65,9 @@ request fields         until ``reg_ack`` rises, and no request starts while     
                        one, and the access is made again after the reset with
                        a second ``reg_ack``.
 ``reg_ack``            Rises once for each request, falls after ``reg_req``        every run (host
-                       falls. Never rises with ``reg_req`` low (base and final:    monitor), reset_reg
-                       it can after a reset of ``reg_clk``'s domain alone). A
-                       reset of ``reg_clk``'s domain clears it from the 3rd
-                       ``reg_clk`` edge after ``rst_n`` falls, even while
-                       ``reg_req`` is 1.
+                       falls. Never rises with ``reg_req`` low. A reset of         monitor), reset_reg
+                       ``reg_clk``'s domain clears it from the 3rd ``reg_clk``
+                       edge after ``rst_n`` falls, even while ``reg_req`` is 1.
 ``reg_rdata``          Valid and stable while ``reg_ack`` is 1 after a read.       regs
 ``scan_en/in/out``     ``scan_en`` is 0 in functional mode; ``scan_out`` is 0 in   four-state run
                        the RTL.
@@ -161,7 +157,5 @@ A reset of one domain alone                Takes place while the other domain's 
                                            as it was and performs no access by itself. A         the rule)
                                            request that the host holds across it is served
                                            after it. An access acknowledged before a core reset
-                                           is cleared by it. The base and final revisions
-                                           repeat the last access or raise ``reg_ack`` with no
-                                           request (project specification, section Reset).
+                                           is cleared by it.
 =========================================  ====================================================  ==============
