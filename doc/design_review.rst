@@ -821,3 +821,24 @@ PF-4    Synchronisers are plain flops    every synchroniser is a        ``make t
         pattern that matches nothing     the flow stops unless it       copies of its names, each of which must
         is skipped                       finds exactly four             stop it
 ======  ===============================  =============================  ========================================  ========
+
+7. A fault seen at the ports of release 1.3
+-------------------------------------------
+
+A run at the ports of pob_top found the fault below in both revisions of
+release 1.3. It is mended in the RTL of both revisions, which are laid out
+anew, and the case named in its row fails on the release 1.3 RTL of both
+revisions and passes now.
+
+======  ===============================  =============================  ========================================  ========
+id      failing case                     fix                            test or run                               state
+======  ===============================  =============================  ========================================  ========
+PF-5    A one-beat batch, stored and     a batch that is done clears    ``pob_top_tb +test=seq_repeat``, its      passes
+        armed when its grant comes, is   the held grant, also one that  last part (alone: ``+test=grant_once``):
+        done in the grant's cycle, and   came in that cycle (section    on each cluster a one-beat batch of seq
+        the grant stayed held: the       pob_drain); the assertion      s stored before its turn, then s+1 on
+        partition's next batch of that   ``a_one_grant`` holds that no  another cluster, held back by that
+        seq left before its turn on it,  grant comes while one is held  cluster, then s again on the first. On
+        and the output stopped                                          the release 1.3 RTL the merge's
+                                                                        ``a_owner`` fires and the output stops
+======  ===============================  =============================  ========================================  ========

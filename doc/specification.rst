@@ -814,6 +814,12 @@ partition, and the reads already issued still leave.
 IDLE, P1 and P2 take three cycles after a batch's last read, so the next batch
 of the same partition is armed before its grant can arrive.
 
+A grant is held from its input register until the batch that it is for is
+done, and a batch that is done in its grant's cycle leaves none held, so that
+the partition's next batch of the same seq waits for a grant of its own. The
+assertion ``a_one_grant`` holds that no grant arrives while one is held. Both
+revisions hold grants so.
+
 In the final revision ARM starts before the batch is complete, the chase stops
 at the written tail, and the bypass from W1 enters the output register's data
 multiplexer when the store holds none of the batch.

@@ -585,7 +585,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    assign rd_bank = rb_q;
    assign rd_row  = rr_q;
    assign dh_free = done;
-@@ -182,40 +297,54 @@
+@@ -182,42 +297,56 @@
    // grant holder
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -593,8 +593,10 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 -      dhg_q <= 1'b0;
 +      gv_q <= 1'b0;
      end else begin
-       if (gnt)       gv_q <= 1'b1;
-       else if (done) gv_q <= 1'b0;
+       // a batch that is done gives up its grant, also one that came in
+       // the cycle it was done, so that no grant outlives its batch
+       if (done)     gv_q <= 1'b0;
+       else if (gnt) gv_q <= 1'b1;
 -      dhg_q <= gv_q & dh_vld & (gs_q == dh_seq) & ~done;
      end
    end
@@ -655,7 +657,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    // output register
    always_ff @(posedge clk) begin
      if (rst) drn_vld <= 1'b0;
-@@ -224,7 +353,7 @@
+@@ -226,7 +355,7 @@
    logic o_gclk;
    pob_cg u_cg_o (.clk(clk), .en(p_vld), .rst(rst), .scan_en(scan_en), .gclk(o_gclk));
    always_ff @(posedge o_gclk) begin
@@ -664,7 +666,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
      drn_sb   <= p_sb;
    end
  
-@@ -234,11 +363,58 @@
+@@ -236,13 +365,60 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);
@@ -694,6 +696,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
      $fell(rst) |-> (st_q == IDLE))
      else $error("pob_drain: reset did not reach the chase state");
+-  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 +  a_copy_cur: assert property (@(posedge clk) disable iff (!on)
 +    (live && cb) |-> (cur_cnt == lc_cnt && (cur_ob & cmsk) == (lc_ob & cmsk) &&
 +                      (cur_eop & cmsk) == (lc_eop & cmsk) && (!cur_cl || pf == lc_next)))
@@ -723,8 +726,10 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +  a_eob_last: assert property (@(posedge clk) disable iff (!on)
 +    (live && b_cmp) |-> !w1_head)
 +    else $error("pob_drain: a beat written after the batch's EOB beat");
++  a_one_grant: assert property (@(posedge clk) disable iff (!on)
+     gnt |-> !gv_q)
+     else $error("pob_drain: a grant came while an earlier one is still held");
  
- endmodule
 diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
 --- a/pob_part/pob_part.sv
 +++ b/pob_part/pob_part.sv

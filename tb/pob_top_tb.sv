@@ -824,6 +824,47 @@ module pob_top_tb;
   // runs
   `include "tb/pob_top_ct_cases.svh"
 
+  task automatic t_grant_once();
+    // A grant serves one batch (interface description, ras_vld/data/sb,
+    // and Where requests meet, a repeated seq). On each cluster c in
+    // turn: a one-beat batch of seq s, stored while the head before it is
+    // held, so that its drain waits when its grant comes and it is done
+    // in the grant's cycle; then seq s+1 on another cluster, which that
+    // cluster holds back; then seq s again on cluster c, stored long
+    // before seq s+1 is whole. The second batch of s must leave after
+    // s+1, on a grant of its own.
+    int h, a, x, y, d;
+    p_cl_idle = 0; p_stick = 100; p_asg_idle = 0; dly_extra = 0; ras_mode = 0;
+    for (int c = 0; c < 8; c++) begin
+      d = (c + 3) % 8;
+      h = mk(d, 2);
+      b_hold[h] = 1'b1;
+      a = mk(c, 1);
+      wait_accepted(dl.size());
+      cycles(60);
+      if (b_eobc[a] < 0 || b_nout[a] >= 0)
+        fail($sformatf("cluster %0d: seq %0d is not stored and waiting before its turn (sent in cycle %0d, out %0d)",
+                       c, b_seq[a], b_eobc[a], b_nout[a]));
+      b_hold[h] = 1'b0;
+      wait_out();
+      x = mk(d, 2);
+      b_hold[x] = 1'b1;
+      y = add_batch(c, b_seq[a], 3, rg(1 << 24), 16, 0, 1'b0, 1'b1);
+      wait_accepted(dl.size());
+      cycles(80);
+      if (b_eobc[y] < 0)
+        fail($sformatf("cluster %0d: the second batch of seq %0d is not stored before seq %0d is released",
+                       c, b_seq[y], b_seq[x]));
+      b_hold[x] = 1'b0;
+      wait_out();
+      if (b_nout[y] != b_len[y] || b_fout[y] <= b_lout[x])
+        fail($sformatf("cluster %0d: the second batch of seq %0d left in cycle %0d, seq %0d's last beat in cycle %0d",
+                       c, b_seq[y], b_fout[y], b_seq[x], b_lout[x]));
+      $display("NOTE cluster %0d: seq %0d out in cycle %0d, seq %0d in cycles %0d..%0d, seq %0d again in %0d..%0d",
+               c, b_seq[a], b_fout[a], b_seq[x], b_fout[x], b_lout[x], b_seq[y], b_fout[y], b_lout[y]);
+    end
+  endtask
+
   task automatic t_reset_read();
     // rst_n falls while a read of ID or CFG_RSV is in flight, at 40
     // phases from the request's first reg_clk edge on. An acknowledge
@@ -1304,7 +1345,9 @@ module pob_top_tb;
       "seq_repeat": begin
         // one seq assigned twice to one cluster, with a 6-beat and a 1-beat
         // batch in table entries 0 and 1, then with 5 and 3 beats in entries
-        // NB-1 and 0, then on every cluster in each two neighbouring entries.
+        // NB-1 and 0, then on every cluster in each two neighbouring entries,
+        // then on each cluster a one-beat batch stored before its turn and
+        // its seq again behind another cluster's batch (t_grant_once).
         // The second batch begins after the first one's EOB beat, so each
         // spends reserved credits as the oldest unfinished batch. R stays at
         // its reset value of 32.
@@ -1365,9 +1408,21 @@ module pob_top_tb;
         foreach (pairs[i]) check_repeat(pairs[i], pairs[i] + 1, 1'b0);
         $display("NOTE %0d pairs of one seq out whole and in order, %0d on each cluster", pairs.size(), pairs.size() / 8);
 
+        // a batch of seq s stored before its turn, then s again on its cluster
+        t_grant_once();
+
         // traffic from the re-based seq on, cluster 7 included
         p_cl_idle = 5; p_stick = 60; dly_extra = 16;
         gen_traffic(40, 24);
+        want_err_top = 1;
+        finish_checks();
+      end
+      "grant_once": begin
+        // the case of seq_repeat that holds a batch of seq s stored before its
+        // turn, run alone
+        enable();
+        cycles(20);
+        t_grant_once();
         want_err_top = 1;
         finish_checks();
       end

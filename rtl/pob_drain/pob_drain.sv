@@ -185,8 +185,10 @@ module pob_drain import pob_pkg::*; (
       gv_q  <= 1'b0;
       dhg_q <= 1'b0;
     end else begin
-      if (gnt)       gv_q <= 1'b1;
-      else if (done) gv_q <= 1'b0;
+      // a batch that is done gives up its grant, also one that came in
+      // the cycle it was done, so that no grant outlives its batch
+      if (done)     gv_q <= 1'b0;
+      else if (gnt) gv_q <= 1'b1;
       dhg_q <= gv_q & dh_vld & (gs_q == dh_seq) & ~done;
     end
   end
@@ -240,5 +242,8 @@ module pob_drain import pob_pkg::*; (
   a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
     $fell(rst) |-> (st_q == IDLE))
     else $error("pob_drain: reset did not reach the chase state");
+  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
+    gnt |-> !gv_q)
+    else $error("pob_drain: a grant came while an earlier one is still held");
 
 endmodule
