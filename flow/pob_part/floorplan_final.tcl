@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 # mouth of the SRAM row
 # The final revision's logic crowds the band above the SRAM row. At the
 # setup's 12 um and 20% the global route overflowed the east channel's mouth
-# (x 71.8 um, y 84.0 um) by one track, and 16 um at 10% leaves it clear.
+# (x 71.8 um, y 84.0 um) by one track. 16 um at 10%, with the placement's
+# aim at routes (place.tcl), leaves it within capacity.
 set mouth_depth 16.0
 set mouth_density 10
 set dbu [$block getDbUnitsPerMicron]

@@ -34,10 +34,14 @@ $(PB)/floorplan.done: $(PB)/floorplan.key
 	$(if $(PART_FLOORPLAN_FINAL),POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_BASE_DEF=$(PART_BASE_DEF) $(PNR) -log $(PB)/logs/floorplan_final.log $(PART_FLOORPLAN_FINAL) > /dev/null)
 	cp $< $@
 
+# The final revision's placement also aims at routes, at this share of
+# capacity (flow/pob_part/place.tcl).
+PART_PLACE_RC := $(if $(filter final,$(VARIANT)),0.9)
+
 $(PB)/place.key: $(PB)/floorplan.done FORCE
-	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,)
+	$(call key,$(PB)/floorplan.odb $(PB)/reports/channels.box $(PART_SDC) $(PART_SETUP) flow/pob_part/place.tcl flow/common/stage.tcl $(PNR_FILES) flow/common/scan.tcl flow/common/timing.tcl flow/common/regions.tcl,place_rc=$(PART_PLACE_RC))
 $(PB)/place.done: $(PB)/place.key
-	POB_DIR=$(PB) POB_SDC=$(PART_SDC) $(PNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
+	POB_DIR=$(PB) POB_SDC=$(PART_SDC) POB_PLACE_RC=$(PART_PLACE_RC) $(PNR) -log $(PB)/logs/place.log flow/pob_part/place.tcl > /dev/null
 	@cat $(PB)/reports/place_summary.txt
 	cp $< $@
 

@@ -20,7 +20,16 @@ set port_regs [pob_port_regions $::LVL(port_edges) $::LVL(port_band)]
 set f [open $::DIR/reports/channels.box]; set boxes [split [string trim [read $f]] "\n"]; close $f
 set chan_regs [pob_channel_regions $boxes]
 
-global_placement -timing_driven {*}[pnr_place_options] -density $::LVL(density)
+# The final revision's bypass adds to the routes that leave the east channel's
+# mouth eastward over the hi pair's east SRAM, in the gcell row that the
+# macro's top edge cuts. Its placement also aims at routes (POB_PLACE_RC, a
+# share of capacity from part.mk), which holds that mouth within capacity
+# (DR-8); the base places for timing alone.
+set place_opts [pnr_place_options]
+if {[info exists ::env(POB_PLACE_RC)] && $::env(POB_PLACE_RC) ne ""} {
+  lappend place_opts -routability_driven -routability_target_rc_metric $::env(POB_PLACE_RC)
+}
+global_placement -timing_driven {*}$place_opts -density $::LVL(density)
 
 # scan chains by location
 set chains {}
