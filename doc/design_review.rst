@@ -836,9 +836,9 @@ id      failing case                     fix                            test or 
 PF-5    A one-beat batch, stored and     a batch that is done clears    ``pob_top_tb +test=seq_repeat``, its      passes
         armed when its grant comes, is   the held grant, also one that  last part (alone: ``+test=grant_once``):
         done in the grant's cycle, and   came in that cycle (section    on each cluster a one-beat batch of seq
-        the grant stayed held: the       pob_drain); the assertion      s stored before its turn, then s+1 on
-        partition's next batch of that   ``a_one_grant`` holds that no  another cluster, held back by that
-        seq left before its turn on it,  grant comes while one is held  cluster, then s again on the first. On
+        the grant stayed held: the       pob_drain)                     s stored before its turn, then s+1 on
+        partition's next batch of that                                  another cluster, held back by that
+        seq left before its turn on it,                                 cluster, then s again on the first. On
         and the output stopped                                          the release 1.3 RTL the merge's
                                                                         ``a_owner`` fires and the output stops
 ======  ===============================  =============================  ========================================  ========

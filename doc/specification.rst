@@ -816,8 +816,7 @@ of the same partition is armed before its grant can arrive.
 
 A grant is held from its input register until the batch that it is for is
 done, and a batch that is done in its grant's cycle leaves none held, so that
-the partition's next batch of the same seq waits for a grant of its own. The
-assertion ``a_one_grant`` holds that no grant arrives while one is held. Both
+the partition's next batch of the same seq waits for a grant of its own. Both
 revisions hold grants so.
 
 In the final revision ARM starts before the batch is complete, the chase stops

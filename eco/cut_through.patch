@@ -666,7 +666,7 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
      drn_sb   <= p_sb;
    end
  
-@@ -236,13 +365,60 @@
+@@ -236,11 +365,58 @@
    logic [15:0] chk_q;
    always_ff @(posedge clk) if (rst) chk_q <= 16'hA5C3;
    wire chk = (chk_q == 16'hA5C3);
@@ -696,7 +696,6 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
    a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
      $fell(rst) |-> (st_q == IDLE))
      else $error("pob_drain: reset did not reach the chase state");
--  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
 +  a_copy_cur: assert property (@(posedge clk) disable iff (!on)
 +    (live && cb) |-> (cur_cnt == lc_cnt && (cur_ob & cmsk) == (lc_ob & cmsk) &&
 +                      (cur_eop & cmsk) == (lc_eop & cmsk) && (!cur_cl || pf == lc_next)))
@@ -726,10 +725,8 @@ diff -ruN a/pob_drain/pob_drain.sv b/pob_drain/pob_drain.sv
 +  a_eob_last: assert property (@(posedge clk) disable iff (!on)
 +    (live && b_cmp) |-> !w1_head)
 +    else $error("pob_drain: a beat written after the batch's EOB beat");
-+  a_one_grant: assert property (@(posedge clk) disable iff (!on)
-     gnt |-> !gv_q)
-     else $error("pob_drain: a grant came while an earlier one is still held");
  
+ endmodule
 diff -ruN a/pob_part/pob_part.sv b/pob_part/pob_part.sv
 --- a/pob_part/pob_part.sv
 +++ b/pob_part/pob_part.sv

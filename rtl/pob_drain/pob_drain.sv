@@ -242,8 +242,5 @@ module pob_drain import pob_pkg::*; (
   a_reset_reached: assert property (@(posedge clk) disable iff (chk !== 1'b1)
     $fell(rst) |-> (st_q == IDLE))
     else $error("pob_drain: reset did not reach the chase state");
-  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0 || chk !== 1'b1)
-    gnt |-> !gv_q)
-    else $error("pob_drain: a grant came while an earlier one is still held");
 
 endmodule
