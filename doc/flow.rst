@@ -167,7 +167,8 @@ and the chains they need (``top_chains_needed``).
   of the base's floorplan, which make builds first, because the pin placer
   follows the netlist and would move the east and south pins. The band above
   the SRAM row is 16 um deep at 10%, since the final revision's logic
-  overflowed the east channel's mouth by one track at 12 um and 20%. Each
+  overflowed the east channel's mouth by one track at 12 um and 20%; its
+  placement also aims at routes (stage 4). Each
   AO332 that synthesis makes of the bank mux and the bypass select is split
   into an AO33 for the pair, which goes into the channel, and an AO21 outside
   it. Otherwise the 128-bit bypass bus would cross into each channel
@@ -189,7 +190,15 @@ and the chains they need (``top_chains_needed``).
   pair's channel during global placement, so that one wire a bit leaves the
   channel (DR-8).
 - Global placement is timing-driven, with a virtual clock tree, at a density
-  of 0.62. The bands, channel groups and the band above the SRAMs are then
+  of 0.62. The final revision's also aims at routes
+  (``-routability_driven``, target 0.9 of capacity, ``PART_PLACE_RC`` in
+  ``flow/pob_part/part.mk``): the gcell row that the top edge of ``u_b1_hi``
+  cuts has a capacity of 10 at the east channel's mouth, the rows above it
+  carry 15 to 20 eastward routes each over that macro, and the final's
+  bypass adds the write data to them. With timing alone the final's mouth
+  was one track over; at 0.9 it is at its capacity, with the partition's
+  clock insertion estimate unchanged (197.3 ps at SS), while 0.8 raised it
+  to 201.7 ps. The bands, channel groups and the band above the SRAMs are then
   taken away (a DEF blockage that is both soft and partial stops openroad's
   reader, DEFPARS-6543, and sign-off reads the DEF).
 - Every port gets a buffer (``buffer_ports``; sign-off's electrical check asks
