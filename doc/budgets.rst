@@ -34,13 +34,13 @@ are in ps and fF.
   partition, at most 450 ps to any register. The top's own registers are
   balanced to the partitions' flops, so the mean at the top and the mean inside
   each partition are one arrival, about 450 ps after the root.
-- The partition's tree takes 170.7 to 191.5 ps from its clock pin to its
-  registers at SS (mean 180.3 ps) and 113.2 to 134.1 ps at FF (mean
-  121.3 ps) in the base, and 173.7 to 194.8 ps at SS in the final, on
+- The partition's tree takes 170.0 to 187.2 ps from its clock pin to its
+  registers at SS (mean 178.2 ps) and 112.6 to 128.6 ps at FF (mean
+  119.8 ps) in the base, and 173.0 to 190.2 ps at SS in the final, on
   sign-off's parasitics (``make part-classes SO=build/signoff/pob_part-base``
-  after ``make signoff`` on ``e8233e1``), so both meet the
-  200 ps. The base's window of 21 ps at SS and at FF leaves the top about
-  79 ps of the 100 ps over the block.
+  after ``make signoff`` on ``29d2291``), so both meet the
+  200 ps. The base's window of 17 ps at SS and 16 ps at FF leaves the top
+  about 83 ps of the 100 ps over the block.
 - Port registers sit within 30 ps of that mean. The partition's share of a
   port below includes that offset.
 - The least delay of every port is 0 at both levels. Each level holds its own

@@ -60,15 +60,18 @@ Figures behind the states (runs named; README, State, names the commit):
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
   clock tree on sign-off's parasitics of the routed layout (``make
   part-classes SO=build/signoff/pob_part-base`` after ``make signoff`` on
-  ``e8233e1``): insertion at the registers 170.7 to 191.5 ps at SS, mean
-  180.3 ps, and 113.2 to 134.1 ps at FF, mean 121.3 ps; the SRAM clock pins
-  at 134.4 to 172.4 ps at SS. The final's registers take 173.7 to 194.8 ps.
+  ``29d2291``): insertion at the registers 170.0 to 187.2 ps at SS, mean
+  178.2 ps, and 112.6 to 128.6 ps at FF, mean 119.8 ps; the SRAM clock pins
+  at 137.7 to 170.8 ps at SS. The final's registers take 173.0 to 190.2 ps.
   The budget of 200 ps inside a partition (project specification, section
   Clocking) is met. The first pass's tree took 288.8 to 306.8 ps (``make
   part-cts``).
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
   pins and the planned clock tree (``build/pob_part/base``): 0 overflowed
-  edges in either 10 um SRAM channel (7 elsewhere).
+  edges in either 10 um SRAM channel (7 elsewhere). In ``make signoff`` on
+  ``29d2291``: base 0 in either channel (3 elsewhere), final 0 in either
+  channel (17 elsewhere), with its placement aimed at routes and the east
+  channel's mouth at its capacity of 10 tracks (``doc/flow.rst``, stage 4).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock
   gates; S = ceil(1.1 x 5,428 / 1,500) = 4. The top's own flops (8,518, of
   which 83 on reg_clk) give NT = 8 (7 chains on clk, 1 on reg_clk), NC = 40.
@@ -81,20 +84,21 @@ Figures behind the states (runs named; README, State, names the commit):
   the M6 straps every 2.7 um over the partitions (proposed frozen outline,
   section Top power grid), the partition's 0.37% before the planned clock
   tree.
-- DR-7 (runs): partition port registers within 7.6 ps of the mean at SS
-  and 6.3 ps at FF, 19.9 ps of clock skew in sign-off;
-  top port registers within 11.4 ps at SS and 12.5 ps at FF (``make
-  top-cts``). The top's clock is a spine to a tap under each partition
+- DR-7 (runs): partition port registers within 3.6 ps of the mean at SS
+  and 4.6 ps at FF (``make part-classes``), 17.2 ps of clock skew in
+  sign-off; top port registers within 5.9 ps at SS and 17.6 ps at FF
+  before the ECO (``make top-cts``). The top's clock is a spine to a tap under each partition
   pin and 20 register clusters on a trunk of their own, set again by the
   ECO on sign-off's parasitics (proposed frozen outline, section Top
   clock). Flat (``make top-flat`` on the whole runs of ``make signoff`` on
-  ``e8233e1``), base and final: spread 58.4 and 52.3 ps at SS, 51.7 and
-  55.1 ps at FF, over all 51,858 registers (160.7 and 120.0 ps in the first
-  pass); 238.4 and 240.2 ps to the latest partition clock pin, 186.5 and
-  190.3 ps from a pin to its partition's latest flop, 440.0 and 443.2 ps to
-  the latest register, all at SS and within the budgets of 250, 200 and
-  450 ps; setup +87.3 and +87.6 ps at SS, hold +7.7 and +7.6 ps at FF.
-  Sign-off's port skew at the top is 31.7 ps (base) and 19.9 ps (final).
+  ``29d2291``), base and final: spread 52.7 and 60.6 ps at SS, 43.6 and
+  75.5 ps at FF, over all 51,858 and 53,914 registers (160.7 and 120.0 ps in
+  the first pass); 236.1 and 238.2 ps to the latest partition clock pin,
+  182.0 and 185.6 ps from a pin to its partition's latest flop, 436.4 and
+  439.2 ps to the latest register, all at SS and within the budgets of 250,
+  200 and 450 ps; setup +86.2 and +20.7 ps at SS, hold +8.5 and +7.4 ps at
+  FF. Sign-off's port skew at the top is 17.1 ps (base) and 43.1 ps
+  (final).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
 

@@ -148,14 +148,16 @@ slash where they differ.
 ==================================  ============  ============  ============  ===========
 quantity                            SS            TT            FF            run
 ==================================  ============  ============  ============  ===========
-``clk`` to the last partition pin   348 / 357                   222 / 231     flat timing
-``clk`` to the partitions' flops    504-545 /                   325-358 /     flat timing
-                                    541-585                     349-391
-``clk`` to every register           491-574 /                   270-358 /     flat timing
-                                    531-591                     284-391
-spread over every register          83.7 / 60.2                 87.9 / 107.5  flat timing
-model's ``clk`` tree path           468-646       350-443       264-361       hand-off
-model's ``reg_clk`` tree path       379-456       282-330       225-266       hand-off
+``clk`` to the last partition pin   236 / 238                   172 / 173     flat timing
+``clk`` to the partitions' flops    384-418 /                   269-299 /     flat timing
+                                    390-424                     272-302
+``clk`` to every register           384-436 /                   255-299 /     flat timing
+                                    379-439                     244-319
+spread over every register          52.7 / 60.6                 43.6 / 75.5   flat timing
+model's ``clk`` tree path           315-460 /     256-351 /     226-307 /     hand-off
+                                    311-466       254-357       224-321
+model's ``reg_clk`` tree path       182-218 /     145-173 /     125-150 /     hand-off
+                                    248-300       199-247       173-219
 ==================================  ============  ============  ============  ===========
 
 The model's clock tree paths are its least and largest at 0 ps of input
@@ -164,19 +166,20 @@ slew.
 The runs:
 
 - flat timing: ``make top-flat`` on each top's and partition's whole
-  sign-off runs of ``make signoff`` on ``102e26d``
-  (runs/make-signoff-102e26d.rst)
-- hand-off: ``make handoff``, the clock pins of ``pob_top_SS.lib``,
-  ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of the base revision of release
-  1.0 (``7cf03fa``), not read again on release 1.2's views
+  sign-off runs of ``make signoff`` on ``29d2291``
+  (runs/make-signoff-29d2291.rst)
+- hand-off: ``make handoff-all`` after ``make signoff`` on ``29d2291``, in
+  the same build folder: the clock pins of ``pob_top_SS.lib``,
+  ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of both revisions, the least of
+  the minimum and the largest of the maximum clock tree path, rise and fall
 
 In both revisions the spread meets the 100 ps of the block implementation
 specification, and the insertion meets its budgets of 250 ps to a partition
 clock pin, 200 ps from a pin to its partition's flops and 450 ps to any
 register (``make top-flat`` on the whole runs of ``make signoff`` on
-``e8233e1``: 58.4/51.7 ps and 52.3/55.1 ps of spread at SS/FF, 238.4 and
-240.2 ps to a pin, 186.5 and 190.3 ps inside, 440.0 and 443.2 ps to the
-latest register). The table above is release 1.2's.
+``29d2291``: 52.7/43.6 ps and 60.6/75.5 ps of spread at SS/FF, 236.1 and
+238.2 ps to a pin, 182.0 and 185.6 ps inside, 436.4 and 439.2 ps to the
+latest register).
 
 Reset
 -----

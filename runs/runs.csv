@@ -118,3 +118,16 @@ make-signoff-e8233e1/pob_top-base,2026-12-26,e8233e1,pob_top,signoff (whole; mak
 make-signoff-e8233e1/pob_top-final,2026-12-26,e8233e1,pob_top,signoff (whole; make signoff; SIGNOFF PASS),92.5,0.0,14.4,,0,,runs/make-signoff-e8233e1.rst
 make-signoff-e8233e1/base-flat,2026-12-26,e8233e1,block,flat (all targets met),87.3,0.0,7.7,,,,runs/make-signoff-e8233e1.rst
 make-signoff-e8233e1/final-flat,2026-12-26,e8233e1,block,flat (all targets met),87.6,0.0,7.6,,,,runs/make-signoff-e8233e1.rst
+make-signoff-fe0e956/pob_part-final,2026-12-26,a1d56e6,pob_part,groute (make signoff; stopped at DR-8: 1 edge over in the east channel),29.5,0.0,5.8,9,,,runs/make-signoff-29d2291.rst
+part-final-mouth-20um-5pct,2026-12-26,a1d56e6,pob_part,groute (mouth band 20 um at 5%; 205 edges over in the east channel),16.2,0.0,3.1,,,,runs/make-signoff-29d2291.rst
+part-final-place-rc-0.8,2026-12-26,a1d56e6,pob_part,groute (routability-driven at 0.8; channels clear; CTS insertion 201.7 ps),31.0,0.0,5.8,17,,,runs/make-signoff-29d2291.rst
+part-base-place-rc-0.8,2026-12-26,a1d56e6,pob_part,groute (routability-driven at 0.8; channels clear),26.2,0.0,5.6,10,,,runs/make-signoff-29d2291.rst
+part-final-place-rc-0.9,2026-12-26,a1d56e6,pob_part,groute (routability-driven at 0.9; channels clear; CTS insertion 197.3 ps),18.2,0.0,5.7,17,,,runs/make-signoff-29d2291.rst
+make-signoff-a1d56e6/pob_top-base,2026-12-26,101fa34,pob_top,signoff (whole; make signoff; failed gatesim: a_one_grant before reset),79.0,0.0,12.2,,0,,runs/make-signoff-29d2291.rst
+make-signoff-a1d56e6/pob_top-final,2026-12-26,101fa34,pob_top,signoff (whole; make signoff; failed gatesim: a_one_grant before reset),4.7,0.0,16.3,,0,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/pob_part-base,2026-12-26,29d2291,pob_part,signoff (whole; make signoff; SIGNOFF PASS),53.5,0.0,5.5,,0,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/pob_part-final,2026-12-26,29d2291,pob_part,signoff (whole; make signoff; SIGNOFF PASS),35.9,0.0,7.4,,0,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/pob_top-base,2026-12-26,29d2291,pob_top,signoff (whole; make signoff; SIGNOFF PASS),79.0,0.0,12.2,,0,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/pob_top-final,2026-12-26,29d2291,pob_top,signoff (whole; make signoff; SIGNOFF PASS),4.7,0.0,16.3,,0,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/base-flat,2026-12-26,29d2291,block,flat (all targets met),86.2,0.0,8.5,,,,runs/make-signoff-29d2291.rst
+make-signoff-29d2291/final-flat,2026-12-26,29d2291,block,flat (all targets met),20.7,0.0,7.4,,,,runs/make-signoff-29d2291.rst

@@ -15,32 +15,35 @@ the base is its fallback.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Release 1.3: commit `e8233e1`.** One `make signoff` run from a clean
-checkout of `e8233e1` built both revisions at both levels from synthesis and
+**Release 1.4: commit `29d2291`.** One `make signoff` run from a clean
+checkout of `29d2291` built both revisions at both levels from synthesis and
 gave SIGNOFF PASS at all four names, pob_part-base, pob_part-final,
 pob_top-base and pob_top-final, with the locked limits compared, and every
 step of the run passed: flat timing meets the spread and the clock
 insertion budgets in both revisions, and the block figures, chain flush,
-reset runs and four-state runs pass (`runs/make-signoff-e8233e1.rst`). The
-design is signed off at every target, and nothing stands pending (`signoff/pending` is removed).
-Release 1.3 changes the clock trees of both levels and keeps release 1.2's
-RTL.
+reset runs and four-state runs pass (`runs/make-signoff-29d2291.rst`). The
+design is signed off at every target, and nothing stands pending. Release
+1.4 mends a grant that a partition held past its batch (section Changes in
+release 1.4), in the RTL of both revisions, and keeps release 1.3's clock
+trees. `make handoff-all` built the hand-off views of both revisions from
+the same run.
 
 What each release's revisions carry is below. Those of releases 1.0 to
-1.2 are superseded and no longer built.
+1.3 are superseded and no longer built.
 
 | revision | release, commit | what it carries |
 |---|---|---|
 | base, final | 1.0, `7cf03fa` | the reset faults, read data lost across a reset, the hang on a repeated seq |
 | eco1 (final with the reset fix, by a functional ECO) | 1.1, `8892e4d` | read data lost across a reset, the hang on a repeated seq |
 | base, final | 1.2, `102e26d` | the reset fix and the mends of section Changes in release 1.2; misses the clock insertion budgets and, in the final, the spread at FF |
-| base, final | 1.3, `e8233e1` | release 1.2's RTL, laid out with the clock trees of section Changes in release 1.3 |
+| base, final | 1.3, `e8233e1` | release 1.2's RTL, laid out with the clock trees of section Changes in release 1.3; a one-beat batch stored before its turn leaves its partition holding the grant, and the partition's next batch of that seq leaves out of order and stops the output |
+| base, final | 1.4, `29d2291` | the grant mend of section Changes in release 1.4, laid out with release 1.3's clock trees |
 
 ## Targets and results
 
-Figures come from the `make signoff` run on `e8233e1`, which built both
+Figures come from the `make signoff` run on `29d2291`, which built both
 revisions at both levels from a clean checkout
-(`doc/reports/make_signoff_1.3.txt`, `runs/make-signoff-e8233e1.rst`): part
+(`doc/reports/make_signoff_1.4.txt`, `runs/make-signoff-29d2291.rst`): part
 and top figures from the whole sign-off runs, flat timing from `make
 top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. Cell counts with taps are `make top-cells`,
@@ -52,28 +55,54 @@ section Estimates).
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +34.7 ps, top +88.1 ps, flat +87.3 ps | part +36.0 ps, top +92.5 ps, flat +87.6 ps |
-| hold at FF / SS (estimates) | slack >= 0 | part +7.7 / +24.0 ps, top +16.5 / +45.4 ps, flat +7.7 / +28.4 ps | part +7.6 / +27.1 ps, top +14.4 / +40.2 ps, flat +7.6 / +27.1 ps |
-| skew across the hierarchy, every register | 100 ps | 58.4 ps at SS, 51.7 ps at FF | 52.3 ps at SS, 55.1 ps at FF |
-| partition clock insertion (project specification, section Clocking) | 200 ps | 170.7 to 191.5 ps at SS (186.5 ps flat) | 173.7 to 194.8 ps at SS (190.3 ps flat) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 238.4 ps | 240.2 ps |
-| insertion to any register (same section) | 450 ps at SS | 440.0 ps | 443.2 ps |
-| partition utilization | near 55% | 56.6% routed with taps | 57.6% routed with taps |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.270%, top 0.805%, sum 1.075% | part 0.356%, top 0.819%, sum 1.175% |
-| SLVT share | at most 28% of cells | part 3.06%, top 8.48%, block 4.12% | part 3.48%, top 7.94%, block 4.32% |
+| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +53.5 ps, top +79.0 ps, flat +86.2 ps | part +35.9 ps, top +4.7 ps, flat +20.7 ps |
+| hold at FF / SS (estimates) | slack >= 0 | part +5.5 / +29.5 ps, top +12.2 / +42.9 ps, flat +8.5 / +29.5 ps | part +7.4 / +23.2 ps, top +16.3 / +46.7 ps, flat +7.4 / +23.2 ps |
+| skew across the hierarchy, every register | 100 ps | 52.7 ps at SS, 43.6 ps at FF | 60.6 ps at SS, 75.5 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 170.0 to 187.2 ps at SS (182.0 ps flat) | 173.0 to 190.2 ps at SS (185.6 ps flat) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 236.1 ps | 238.2 ps |
+| insertion to any register (same section) | 450 ps at SS | 436.4 ps | 439.2 ps |
+| partition utilization | near 55% | 56.3% routed with taps | 57.7% routed with taps |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.353%, top 0.801%, sum 1.155% | part 0.327%, top 0.823%, sum 1.150% |
+| SLVT share | at most 28% of cells | part 4.05%, top 7.43%, block 4.72% | part 5.03%, top 7.69%, block 5.53% |
 | outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 20,008 a partition, 49,106 top, 209,170 in all with the top's taps | 21,175 a partition, 49,833 top, 219,233 in all |
-| power at TT, workload | for information | part 28.1 mW, top 232.0 mW | part 28.6 mW, top 235.7 mW |
+| cells | about 183,000 and 32 SRAMs | 19,661 a partition, 49,506 top, 206,794 in all with the top's taps | 21,511 a partition, 49,865 top, 221,953 in all |
+| power at TT, workload | for information | part 28.0 mW, top 230.9 mW | part 28.7 mW, top 236.7 mW |
 
-The final revision's partition is 1,319 cells (+8.1%) larger at synthesis
+The final revision's partition is 1,394 cells (+8.6%) larger at synthesis
 and its clock tree a level deeper in places. The top's power is almost all
 the partitions'.
 
-The top's 49,106 placed cells (base) are 10,576 taps, 17,265 cells of logic,
-7,610 hold cells, 9,835 repeaters, 2,648 port buffers and 1,172 clock-tree
-cells; the final top's 49,833 are 10,576 taps, 17,390 logic, 8,037 hold cells, 10,078 repeaters, 2,647 port buffers and 1,105 clock-tree cells (`make top-cells`).
+The final top's setup margin at SS is thin: its worst path runs from a
+partition's `gc_crd` output to the top's `gc6_crd[0]` port through the
+hold cells that hold repair put on that port path (+4.7 ps, whole run;
++20.7 ps flat). The final partition's DR-8 check passes with the east
+channel's mouth at its capacity (10 of 10 tracks in the gcell row that the
+top edge of `u_b1_hi` cuts; `doc/flow.rst`, stage 4).
+
+The top's 49,506 placed cells (base) are 10,576 taps, 17,267 cells of logic,
+7,899 hold cells, 9,950 repeaters, 2,649 port buffers and 1,165 clock-tree
+cells; the final top's 49,865 are 10,576 taps, 17,440 logic, 8,198 hold
+cells, 10,063 repeaters, 2,651 port buffers and 937 clock-tree cells (`make
+top-cells`).
+
+## Changes in release 1.4
+
+Release 1.4 mends a fault that a run at the ports of pob_top found in both
+revisions of release 1.3 (`doc/design_review.rst`, section 7), in the RTL of
+both revisions, and lays both out anew from synthesis with release 1.3's
+flow:
+
+| fault | mend | test of the top bench, failing on release 1.3's RTL |
+|---|---|---|
+| a one-beat batch, stored and armed when its grant comes, is done in the grant's cycle and leaves the grant held; the partition's next batch of that seq (a repeated seq, or the same seq after the wrap) leaves before its turn, and the output stops | a batch that is done clears the held grant, also one that came in that cycle (project specification, section pob_drain) | `+test=seq_repeat`, its last part (alone: `+test=grant_once`) |
+
+With the new netlist the final partition's timing-driven placement left the
+east SRAM channel's mouth one track over capacity, which the DR-8 check
+refuses. The final partition's global placement now also aims at routes, at
+0.9 of capacity (`doc/flow.rst`, stage 4); the base's placement is
+unchanged.
 
 ## Changes in release 1.3
 
@@ -134,7 +163,7 @@ on commit `8892e4d` (`make signoff SIGNOFF_VARIANTS="final eco1"`).
 
 ## State
 
-| level | verdict (`make signoff` on `e8233e1`) | whole run |
+| level | verdict (`make signoff` on `29d2291`) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
@@ -154,10 +183,10 @@ release 1.1's).
 |---|---|
 | Project specification with floorplan, clocking, units, budgets, reset and the final revision | `doc/specification.rst` |
 | Interface: every port and register of pob_top, and the cases where requests meet | `doc/interface.rst` |
-| Review table: design review, second review, mutant survivors, the cut-through change's model findings and its independent review, the reset fix's review, the faults seen at the ports of release 1.1 | `doc/design_review.rst` |
+| Review table: design review, second review, mutant survivors, the cut-through change's model findings and its independent review, the reset fix's review, the faults seen at the ports of releases 1.1 and 1.3 | `doc/design_review.rst` |
 | Transaction model, both revisions | `python3 model/run_tests.py`: 29 passed; every test fails on its deliberately broken model (`--mutants`, 28 of 28) |
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s (not rerun after release 1.1) |
-| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,627 cells of the partition at synthesis |
+| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,656 cells of the partition at synthesis (16,262 in the base; `make signoff` on `29d2291`) |
 | Reset | both revisions meet every reset run in both simulators (`make reset-tests reset-faults REV=base` and `REV=final`, in CI and in `make signoff`) |
 | Benches, coverage and mutants | passed in the whole runs of both partitions and both tops; the final top's survivor 102 gets a bench case and 108 a proof (`doc/design_review.rst`, section Mutant survivors) |
 | Four-state runs | `make four-state REV=base` and `REV=final` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
@@ -166,14 +195,14 @@ release 1.1's).
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 10 to 12 minutes in clean-clone runs (section Tests), at the aim |
-| Release 1.3 | `make signoff` on `e8233e1`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-e8233e1.rst`) |
+| Release 1.4 | `make signoff` on `29d2291`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-29d2291.rst`) |
+| Hand-off views of release 1.4 | `make handoff-all` after the run, in the same build folder: 34 views for each revision in `build/handoff/`, the top abstract check PASS in both; their manifests name `29d2291` with uncommitted changes, which are the report excerpts and pictures that the run and the figure commands wrote into `doc/` (`doc/integration.rst`) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 
 ### Open
 
 | item | state |
 |---|---|
-| Hand-off views of release 1.3 | `make handoff-all` was last run on release 1.2 (`102e26d`, 34 views for each revision, the top abstract check PASS); it was not run on `e8233e1` |
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the final top's 108 is proved equivalent at the drain under two write-stage rules that the drain's assertions check; the equivalence checker decides none of them (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
 | Bench figure rule | the bench counts a next batch as stored when its EOB beat (or, in the final, its first beat) entered 10 cycles before the old head's EOB (`LEAD`), where section Figures of the project specification says 3 for the base; with 3 the base's workload reads `handoff_cycles` 7 over 318 handoffs and the final's 5, both within 8 (simulator, `+test=workload`, outside CI) |
 
