@@ -260,10 +260,9 @@ failed. CI builds the partition through placement only. The routed
 partition, the top's layout, the whole sign-off of both levels and the final
 revision's top bench are left to `make signoff`.
 
-A clean-clone run of `.ci/run` on commit `e8233e1`, with an empty HOME, took
-607 s (10 min) on a machine that was also running the release's `make
-signoff`, and passed 23 of 23 steps; the top's testbench run took 538 s of
-it. Later commits change documents and run records only.
+A clean-clone run of `.ci/run` on commit `72c17ba`, with an empty HOME, took
+550 s (9 min) and passed 23 of 23 steps; the top's testbench run took 513 s
+of it. Later commits change documents only.
 
 | step | what it runs |
 |---|---|
