@@ -38,15 +38,17 @@ if {$unread} { fault "$unread shapes that this check cannot read (polygons, vias
 if {![llength $pins]} { fault "no signal pin" }
 if {![llength $obs]} { fault "no obstruction" }
 
-# obstructions inside the outline
+# obstructions inside the outline, but for the drawn metal that stands past
+# it: the via stacks on the supply rails along the edges, at most $reach um
+set reach 0.05
 set past 0
 foreach o $obs {
   lassign $o layer x0 y0 x1 y1
-  if {$x0 < -$eps || $y0 < -$eps || $x1 > $W + $eps || $y1 > $H + $eps} {
-    if {[incr past] <= 5} { fault "obstruction on $layer past the outline: $x0 $y0 $x1 $y1" }
+  if {$x0 < -$reach - $eps || $y0 < -$reach - $eps || $x1 > $W + $reach + $eps || $y1 > $H + $reach + $eps} {
+    if {[incr past] <= 5} { fault "obstruction on $layer more than $reach um past the outline: $x0 $y0 $x1 $y1" }
   }
 }
-if {$past > 5} { fault "[expr {$past - 5}] more obstructions past the outline" }
+if {$past > 5} { fault "[expr {$past - 5}] more obstructions more than $reach um past the outline" }
 
 # way in to each pin, widened by the spacing
 set blocked 0
@@ -82,4 +84,4 @@ if {[llength $faults]} {
   foreach m $faults { puts "FAIL abstract: $m" }
   exit 1
 }
-puts "PASS abstract: [llength $pins] signal pin shapes open from the edge, [llength $obs] obstruction rectangles inside $W x $H um ($lef)"
+puts "PASS abstract: [llength $pins] signal pin shapes open from the edge, [llength $obs] obstruction rectangles within $reach um of the $W x $H um outline ($lef)"

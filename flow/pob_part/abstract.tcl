@@ -92,6 +92,68 @@ proc pob_edge_metal {depth} {
   return $found
 }
 
+# Metal of the layout that stands past the outline, by layer {x0 y0 x1 y1},
+# dbu: wires, special wires and the shapes of every via, on every layer but
+# those of the supply rails. The rails on the outline's north and south edges
+# are centred on it, and the level above continues them on the same line and
+# nets (M1, M2 and the V1 cuts between them). The grid's via stacks on those
+# rails reach further past it (M3 by 17 nm, M5 by 23 nm), and a router that
+# reads the abstract must space its wires from them.
+proc pob_outside_metal {{rails {M1 V1 M2}}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set W [$die xMax]
+  set H [$die yMax]
+  set found [dict create]
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  foreach net [$block getNets] {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+          lassign [$shape getViaXY] vx vy
+          foreach vb [$via getBoxes] {
+            if {[$vb getTechLayer] eq "NULL"} { continue }
+            lappend boxes [list [[$vb getTechLayer] getName] [expr {[$vb xMin] + $vx}] [expr {[$vb yMin] + $vy}] \
+              [expr {[$vb xMax] + $vx}] [expr {[$vb yMax] + $vy}]]
+          }
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach sw [$net getSWires] {
+      foreach b [$sw getWires] {
+        if {![$b isVia]} {
+          lappend boxes [list [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+          continue
+        }
+        set via [$b getTechVia]
+        if {$via eq "NULL"} { set via [$b getBlockVia] }
+        if {$via eq "NULL"} { error "abstract: a via of [$net getName] has no definition" }
+        lassign [$b getViaXY] vx vy
+        foreach vb [$via getBoxes] {
+          if {[$vb getTechLayer] eq "NULL"} { continue }
+          lappend boxes [list [[$vb getTechLayer] getName] [expr {[$vb xMin] + $vx}] [expr {[$vb yMin] + $vy}] \
+            [expr {[$vb xMax] + $vx}] [expr {[$vb yMax] + $vy}]]
+        }
+      }
+    }
+    foreach b $boxes {
+      lassign $b layer x0 y0 x1 y1
+      if {$layer in $rails} { continue }
+      if {$x0 < 0 || $y0 < 0 || $x1 > $W || $y1 > $H} { dict lappend found $layer [list $x0 $y0 $x1 $y1] }
+    }
+  }
+  foreach layer [dict keys $found] { dict set found $layer [lsort -unique [dict get $found $layer]] }
+  return $found
+}
+
 # pin slots {x0 y0 x1 y1 nets} by layer
 proc pob_pin_slots {pins layer gap W H} {
   set slots {}
@@ -131,7 +193,9 @@ proc pob_pin_slots {pins layer gap W H} {
 # signal pin. The router spaces a wire from a large obstruction as from wide
 # metal (gap, 0.072 um on M4 and M5), so a slot keeps that room beside and
 # behind its pin. Metal inside a slot stays obstructed as drawn, except the
-# pin's own net on the pin's track.
+# pin's own net on the pin's track. Metal past the outline (the via stacks
+# of pob_outside_metal) is obstructed as drawn, so that a router spaces its
+# wires from it.
 proc pob_write_abstract {raw out spacing gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -154,6 +218,7 @@ proc pob_write_abstract {raw out spacing gap} {
 
   set pins [pob_pin_shapes]
   set metal [pob_edge_metal [expr {$g * 4 + 300}]]
+  set outside [pob_outside_metal]
   set nslots 0
   set nrects 0
   set body "  OBS\n"
@@ -174,6 +239,10 @@ proc pob_write_abstract {raw out spacing gap} {
         lappend rects $r
       }
     }
+    if {[dict exists $outside $layer]} {
+      lappend rects {*}[dict get $outside $layer]
+      dict unset outside $layer
+    }
     append body "    LAYER $layer ;\n"
     foreach r $rects {
       lassign $r x0 y0 x1 y1
@@ -181,6 +250,15 @@ proc pob_write_abstract {raw out spacing gap} {
         [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
     }
     incr nrects [llength $rects]
+  }
+  foreach layer [dict keys $outside] {
+    append body "    LAYER $layer ;\n"
+    foreach r [dict get $outside $layer] {
+      lassign $r x0 y0 x1 y1
+      append body [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+    }
+    incr nrects [llength [dict get $outside $layer]]
   }
   append body "  END"
   set o [open $out w]

@@ -39,7 +39,7 @@ MACRO box
      RECT  0 3.96 10.368 4.128 ;
      RECT  0 4.128 10.368 8.64 ;
     LAYER M5 ;
-     RECT  0 -0.023 10.368 8.268 ;
+     RECT  0 -0.2 10.368 8.268 ;
      RECT  0 8.268 4.92 8.64 ;
      RECT  5.088 8.268 10.368 8.64 ;
   END

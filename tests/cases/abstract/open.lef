@@ -40,6 +40,7 @@ MACRO box
      RECT  0 4.128 10.368 8.64 ;
     LAYER M5 ;
      RECT  0 0 10.368 8.268 ;
+     RECT  1.94 -0.023 2.06 0.023 ;
      RECT  0 8.268 4.92 8.64 ;
      RECT  5.088 8.268 10.368 8.64 ;
   END
