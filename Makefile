@@ -51,6 +51,7 @@ include tests/ci/ci.mk
 include tests/fourstate/fourstate.mk
 include tests/reset/reset.mk
 include flow/block.mk
+include flow/gaps.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include model/model.mk

@@ -44,8 +44,8 @@ endef
 # a failed build step stops every step that needs its layout, while a failed
 # check is recorded and the steps after it still run
 SIGNOFF_BUILDS := build parasitics eco
-STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-whole top-build top-parasitics \
-             top-eco top-whole top-flat block-figures scan-flush reset-runs four-state)
+STEPS_OF = $(addprefix $(1)-,part-build part-parasitics part-eco part-gaps part-whole top-build top-parasitics \
+             top-eco top-gaps top-whole top-flat block-figures scan-flush reset-runs four-state)
 ECO_STEPS_OF = $(addprefix $(1)-,part-build part-whole top-build top-whole top-flat block-figures scan-flush \
                  equivalence reset-runs four-state)
 # a start revision without a sign-off of its own: the layouts and their ECOs
@@ -87,6 +87,12 @@ signoff-$(1)-top-parasitics: signoff-$(1)-top-build
 
 signoff-$(1)-top-eco: signoff-$(1)-top-parasitics
 	$$(call signoff_step,$(1)-top-eco,$$($(1)_MAKE) top-eco TOP_SO=$$($(1)_TOP_SO) ECO_CLOCK=$$(SIGNOFF_ECO_CLOCK) && $$($(1)_MAKE) top-images)
+
+signoff-$(1)-part-gaps: signoff-$(1)-part-eco
+	$$(call signoff_step,$(1)-part-gaps,$$($(1)_MAKE) part-gaps,^(verdict|place|count M3 mid_side))
+
+signoff-$(1)-top-gaps: signoff-$(1)-top-eco
+	$$(call signoff_step,$(1)-top-gaps,$$($(1)_MAKE) top-gaps,^(verdict|place|count M3 mid_side))
 
 signoff-$(1)-top-whole: signoff-$(1)-top-eco signoff-$(1)-part-whole $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-top-eco))
 	$$(call signoff_step,$(1)-top-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_top.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )

@@ -102,6 +102,7 @@ partition() {
   step four_state_final patched make four-state REV=final
   step four_state_broken make four-state-broken
   step block_figures bash tests/block_figures_test.sh
+  step gaps_test make gaps-test
   wait
 }
 
@@ -123,7 +124,7 @@ partition
 wait
 echo "all steps done at $SECONDS s"
 
-steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_sync top_early block_figures four_state_final base_reset_faults base_reset_tests final_reset_faults final_reset_tests"
+steps="model part_verif top_verif rtl_final part_final_bench four_state four_state_broken gaps_test part_place part_checks part_targets part_eq part_bad part_early part_views top_synth top_sync top_early block_figures four_state_final base_reset_faults base_reset_tests final_reset_faults final_reset_tests"
 passed=0
 failed=0
 unlisted=0
