@@ -155,3 +155,4 @@ part-excerpts:
 	  grep -A5 '^== final$$' $(PB)/reports/classes_clock.txt; } > doc/reports/pob_part/clock.txt
 	{ echo '$$ make part-dr8'; cat $(PB)/reports/channels.txt; } > doc/reports/pob_part/dr8_channels.txt
 	{ echo '$$ make part-classes SO=build/signoff/pob_part-$(VARIANT)'; cat $(PB)/reports/classes.txt; } > doc/reports/pob_part/classes.txt
+	{ echo '$$ make part-gaps   ($(PB)/reports/gaps.txt)'; cat $(PB)/reports/gaps.txt; } > doc/reports/pob_part/gaps.txt

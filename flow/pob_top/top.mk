@@ -147,6 +147,7 @@ top-excerpts:
 	  { echo "# make top-margins TOP_SO=$(TOP_WHOLE)   ($(TB)/reports/margins_$$m.txt, table)"; \
 	    sed -n '2,10p' $(TB)/reports/margins_$$m.txt; } > $(TOP_DOC)/margins_$$m.txt; done
 	{ echo "# make top-cells   ($(TB)/reports/cell_kinds.txt)"; cat $(TB)/reports/cell_kinds.txt; } > $(TOP_DOC)/cells.txt
+	{ echo "# make top-gaps   ($(TB)/reports/gaps.txt)"; cat $(TB)/reports/gaps.txt; } > $(TOP_DOC)/gaps.txt
 	tclsh flow/common/so_excerpt.tcl $(TOP_WHOLE)/report.json \
 	  "signoff run signoff/pob_top.toml --record   (out: $(TOP_WHOLE))" \
 	  $(TOP_DOC)/signoff.txt $(TOP_DOC)/timing.txt
