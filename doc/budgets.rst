@@ -38,7 +38,7 @@ are in ps and fF.
   registers at SS (mean 178.2 ps) and 112.6 to 128.6 ps at FF (mean
   119.8 ps) in the base, and 173.0 to 190.2 ps at SS in the final, on
   sign-off's parasitics (``make part-classes SO=build/signoff/pob_part-base``
-  after ``make signoff`` on ``29d2291``), so both meet the
+  after ``make signoff`` on ``3144bcf``), so both meet the
   200 ps. The base's window of 17 ps at SS and 16 ps at FF leaves the top
   about 83 ps of the 100 ps over the block.
 - Port registers sit within 30 ps of that mean. The partition's share of a

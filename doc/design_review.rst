@@ -60,7 +60,7 @@ Figures behind the states (runs named; README, State, names the commit):
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
   clock tree on sign-off's parasitics of the routed layout (``make
   part-classes SO=build/signoff/pob_part-base`` after ``make signoff`` on
-  ``29d2291``): insertion at the registers 170.0 to 187.2 ps at SS, mean
+  ``3144bcf``): insertion at the registers 170.0 to 187.2 ps at SS, mean
   178.2 ps, and 112.6 to 128.6 ps at FF, mean 119.8 ps; the SRAM clock pins
   at 137.7 to 170.8 ps at SS. The final's registers take 173.0 to 190.2 ps.
   The budget of 200 ps inside a partition (project specification, section
@@ -69,7 +69,7 @@ Figures behind the states (runs named; README, State, names the commit):
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
   pins and the planned clock tree (``build/pob_part/base``): 0 overflowed
   edges in either 10 um SRAM channel (7 elsewhere). In ``make signoff`` on
-  ``29d2291``: base 0 in either channel (3 elsewhere), final 0 in either
+  ``3144bcf``: base 0 in either channel (3 elsewhere), final 0 in either
   channel (17 elsewhere), with its placement aimed at routes and the east
   channel's mouth at its capacity of 10 tracks (``doc/flow.rst``, stage 4).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock
@@ -91,13 +91,13 @@ Figures behind the states (runs named; README, State, names the commit):
   pin and 20 register clusters on a trunk of their own, set again by the
   ECO on sign-off's parasitics (proposed frozen outline, section Top
   clock). Flat (``make top-flat`` on the whole runs of ``make signoff`` on
-  ``29d2291``), base and final: spread 52.7 and 60.6 ps at SS, 43.6 and
-  75.5 ps at FF, over all 51,858 and 53,914 registers (160.7 and 120.0 ps in
-  the first pass); 236.1 and 238.2 ps to the latest partition clock pin,
-  182.0 and 185.6 ps from a pin to its partition's latest flop, 436.4 and
-  439.2 ps to the latest register, all at SS and within the budgets of 250,
-  200 and 450 ps; setup +86.2 and +20.7 ps at SS, hold +8.5 and +7.4 ps at
-  FF. Sign-off's port skew at the top is 17.1 ps (base) and 43.1 ps
+  ``3144bcf``), base and final: spread 52.0 and 62.8 ps at SS, 50.2 and
+  67.3 ps at FF, over all 51,858 and 53,914 registers (160.7 and 120.0 ps in
+  the first pass); 239.3 and 241.1 ps to the latest partition clock pin,
+  182.2 and 185.4 ps from a pin to its partition's latest flop, 438.8 and
+  440.7 ps to the latest register, all at SS and within the budgets of 250,
+  200 and 450 ps; setup +105.3 and +72.6 ps at SS, hold +8.5 and +7.4 ps at
+  FF. Sign-off's port skew at the top is 23.3 ps (base) and 37.0 ps
   (final).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
@@ -845,4 +845,32 @@ PF-5    A one-beat batch, stored and     a batch that is done clears    ``pob_to
         seq left before its turn on it,                                 cluster, then s again on the first. On
         and the output stopped                                          the release 1.3 RTL the merge's
                                                                         ``a_owner`` fires and the output stops
+======  ===============================  =============================  ========================================  ========
+
+8. A layout fault seen in release 1.4
+-------------------------------------
+
+A check of release 1.4's final top against the kit's rules found the fault
+below. Sign-off's drc passed that layout: the kit's deck drops a spacing
+marker on M1 to M3 that touches an edge of another length class, and it
+reads a die this large in windows (``doc/flow.rst``, section 13.6). The
+fault is mended in the partition's abstract, and both tops are laid out
+anew. The run named in the row fails on release 1.4's final top and passes
+on both tops now.
+
+======  ===============================  =============================  ========================================  ========
+id      failing case                     fix                            test or run                               state
+======  ===============================  =============================  ========================================  ========
+LF-1    In the final top, ``net12566``   the partition's abstract       ``make top-gaps`` (whole die): on         passes
+        ends its M3 wire 14 nm from the  obstructs, as drawn, the       release 1.4's final top it fails with
+        M3 pad of a via stack of         metal that stands past its     this one gap, at (572.481, 140.424) um;
+        ``u_part3`` that stands 17 nm    outline above the supply       on both tops of release 1.5 it finds
+        past the partition's north       rails: the via stacks on the   none. The router's checker on release
+        edge, at (572.481, 140.424) um,  rails of its north and south   1.4's routed final top reports that
+        against the kit's 18 nm          edges (``doc/flow.rst``,       spacing against ``u_part3`` with the
+        (M3.S.1) and 31 nm between two   section 11), so the top's      new abstract, and nothing with the old
+        line ends (M3.S.4-5); the old    router spaces its wires from
+        abstract obstructed the          them
+        partition only up to its
+        outline
 ======  ===============================  =============================  ========================================  ========

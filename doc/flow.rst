@@ -32,6 +32,8 @@ target                   what it does                                 tool
 ``part-abstract-check``  ``flow/common/check_abstract.tcl`` on the    tclsh
                          partition's abstract
 ``part-abstract-test``   the same on ``tests/cases/abstract``         tclsh
+``part-gaps``            ``flow/common/gaps.sh`` on the partition's   klayout
+                         GDS
 ``part-images``          ``flow/common/image.tcl``,                   openroad,
                          ``flow/common/congestion_map.tcl``           tclsh
 ``top-synth``            ``tools/synth.tcl``                          synthesis
@@ -44,6 +46,9 @@ target                   what it does                                 tool
                          levels' sign-off runs
 ``top-images``           ``flow/common/image.tcl``,                   openroad,
                          ``flow/pob_top/congestion_map.tcl``          tclsh
+``top-gaps``             ``flow/common/gaps.sh`` on the top's GDS     klayout
+``gaps-test``            ``tests/gaps/test.sh``: the same on          klayout
+                         generated cases
 ``top-excerpts``         ``doc/reports/pob_top/*.txt``                make
 =======================  ===========================================  ============
 
@@ -400,13 +405,21 @@ and the chains they need (``top_chains_needed``).
   is obstructed as drawn, except the pin's own net on its track
   (``flow/pob_part/abstract.tcl``). The stock abstract covered every pin and
   stood 0.023 um past the north and south edges.
+- The supply rails on the north and south edges are centred on the outline,
+  and the grid's via stacks on them (rail to M5 strap) stand past it on
+  both edges: V2 by 9 nm, M3 by 17 nm, V3, M4 and V4 by 12 nm, M5 by
+  23 nm. The abstract obstructs each of those shapes as drawn, on its own
+  layer, so that the top's router spaces its wires from them. The rails
+  themselves (M1, V1, M2, 9 nm past) are left out, since the top continues
+  them on the same line and nets. A router that does not see those pads
+  can end a wire closer to one than the kit allows
+  (``doc/design_review.rst``, section 8).
 - ``flow/common/check_abstract.tcl`` then reads the abstract alone and fails
-  on an obstruction past the outline, a signal pin off the edges, or an
-  obstruction on a pin's layer within 0.024 um of the pin's way in from the
-  edge. ``make part-abstract-test`` runs it on a good and a bad case
-  (``tests/cases/abstract``). Note that the layout's own supply metal stands
-  up to 0.023 um past the north edge (the rail-to-strap via stacks) and
-  0.009 um past the south edge, and the abstract's supply pins 0.009 um.
+  on an obstruction more than 0.05 um past the outline, a signal pin off the
+  edges, or an obstruction on a pin's layer within 0.024 um of the pin's
+  way in from the edge. ``make part-abstract-test`` runs it on a good and a
+  bad case (``tests/cases/abstract``). The abstract's supply pins stand
+  0.009 um past the edges.
 - Liberty, one corner a session (``pob_part_SS.lib``, ``pob_part_TT.lib``,
   ``pob_part_FF.lib``): with several corners loaded every view takes the slow
   clock-to-output.
@@ -581,7 +594,8 @@ cluster pins spread), unless a line names an earlier run.
   adjusted capacity, none over the full one. The rule ``clk_trunk`` routes
   with 13 um of its wire tapered at pins.
 - The router works on the partition's own abstract and the top's
-  blockages, as sign-off's routing check does.
+  blockages, as sign-off's routing check does. The abstract carries the
+  partition's via stacks past its north and south edges (section 11).
 - The top's chains, traced through the final DEF: seven of 1,205 flops on
   clk and one of 83 on reg_clk, each from its scan_in to its scan_out.
 
@@ -639,6 +653,55 @@ cluster pins spread), unless a line names an earlier run.
   ``build/so/pob_top_full``, one whole run on the machine at a time.
 - ``make top-excerpts`` writes ``doc/reports/pob_top/``: each file headed by
   the command that made it.
+
+13.6 Short-edge gaps
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's spacing rules on M1 to M3 (S.1 to S.5) set the least gap between
+two edges by their lengths: 18 nm where both are longer than 36 nm, 25 nm
+where one is, 27 nm where both are 24 to 36 nm, and 31 nm where both are
+24 nm or shorter. The kit's deck, which sign-off's drc runs, drops every
+marker that touches an edge of another length class, so a gap at a short
+edge passes however small, and sign-off reads a die this large in windows.
+``flow/common/gaps.drc`` measures those gaps on the whole die, each edge at
+its full length in the merged layer, with klayout in tiles of 50 um and the
+flow's threads:
+
+===========  ====================================  ============================
+class        edges (end <= 24 nm, mid 24 to        fails under
+             36 nm, side > 36 nm)
+===========  ====================================  ============================
+under18      any two                               18 nm
+end_end      end against end                       31 nm
+end_mid      end against mid                       25 nm (the technology LEF's
+                                                   end-of-line space; the kit's
+                                                   rules leave this pair out)
+end_side     end against side                      25 nm
+mid_mid      mid against mid                       27 nm
+mid_side     mid against side                      counted under 25 nm, not
+                                                   failed
+===========  ====================================  ============================
+
+Mid against side is counted and not failed: the technology LEF, which the
+router follows, spaces an edge of 25 nm or more by 18 nm, and the power
+grid's via pads (34 nm tall) stand 21 nm from M3 wires on every block of
+this kit. Each such marker on release 1.4's final top is a 34 nm pad side
+21 nm from a wire (10,521 there). Release 1.5 counts 1,030 (base) and
+1,075 (final) in a partition and 10,088 and 10,454 in the tops (``make
+signoff`` on ``3144bcf``).
+
+``make part-gaps`` and ``make top-gaps`` run it on a level's GDS through
+``flow/common/gaps.sh``, which fails on a missing GDS, a crash, a summary
+without its 18 counts or any gap of a failing class, and writes
+``reports/gaps.txt`` (counts, the first 20 places, verdict) and
+``reports/gaps.lyrdb``. ``make signoff`` runs both after each revision's
+ECO. On release 1.4's layouts it found one gap, in the final top: 14 nm
+between the M3 line end of ``net12566`` and the M3 pad of a via stack of
+``u_part3`` past its north edge, at (572.481, 140.424) um. On release
+1.5's layouts it finds none at either level (``make signoff`` on
+``3144bcf``). ``make gaps-test`` generates a good case and seven bad ones
+(``tests/gaps/cases.rb``): the good one passes with its one counted gap,
+each bad one fails with a gap of its class, and a missing GDS fails.
 
 14. Functional ECO
 ------------------

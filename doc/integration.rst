@@ -123,9 +123,15 @@ N    x of ``gcN_*``        order from the west
 
 The abstract obstructs M1 to M7 over the whole outline, except a slot at
 each signal pin that keeps 0.072 um of room beside and behind the pin, so
-that a router reaches every pin from outside. ``check_abstract.tcl`` fails
-the hand-off if any pin shape is covered. The partitions' abstract is built
-the same way, and the top routes on it.
+that a router reaches every pin from outside. It also obstructs, as drawn,
+the metal that stands past the outline above the supply rails: the via
+stacks on the rails of the north and south edges (M3 up to 17 nm, M5 up to
+23 nm past) and the ends of the M7 straps (9 nm). The rails themselves
+(M1, V1, M2) stand 9 nm past the north and south edges and are left to the
+chip's rows, which continue them. ``check_abstract.tcl`` fails the hand-off
+if any pin shape is covered or an obstruction stands more than 0.05 um past
+the outline. The partitions' abstract is built the same way, and the top
+routes on it.
 
 Clocks
 ------
@@ -148,16 +154,16 @@ slash where they differ.
 ==================================  ============  ============  ============  ===========
 quantity                            SS            TT            FF            run
 ==================================  ============  ============  ============  ===========
-``clk`` to the last partition pin   236 / 238                   172 / 173     flat timing
-``clk`` to the partitions' flops    384-418 /                   269-299 /     flat timing
-                                    390-424                     272-302
-``clk`` to every register           384-436 /                   255-299 /     flat timing
-                                    379-439                     244-319
-spread over every register          52.7 / 60.6                 43.6 / 75.5   flat timing
-model's ``clk`` tree path           315-460 /     256-351 /     226-307 /     hand-off
-                                    311-466       254-357       224-321
-model's ``reg_clk`` tree path       182-218 /     145-173 /     125-150 /     hand-off
-                                    248-300       199-247       173-219
+``clk`` to the last partition pin   239 / 241                   175 / 176     flat timing
+``clk`` to the partitions' flops    387-421 /                   271-302 /     flat timing
+                                    396-426                     277-304
+``clk`` to every register           387-439 /                   257-307 /     flat timing
+                                    378-441                     247-314
+spread over every register          52.0 / 62.8                 50.2 / 67.3   flat timing
+model's ``clk`` tree path           314-468 /     256-352 /     225-313 /     hand-off
+                                    313-475       254-373       224-326
+model's ``reg_clk`` tree path       213-248 /     168-200 /     145-177 /     hand-off
+                                    239-277       190-228       164-201
 ==================================  ============  ============  ============  ===========
 
 The model's clock tree paths are its least and largest at 0 ps of input
@@ -166,9 +172,9 @@ slew.
 The runs:
 
 - flat timing: ``make top-flat`` on each top's and partition's whole
-  sign-off runs of ``make signoff`` on ``29d2291``
-  (runs/make-signoff-29d2291.rst)
-- hand-off: ``make handoff-all`` after ``make signoff`` on ``29d2291``, in
+  sign-off runs of ``make signoff`` on ``3144bcf``
+  (runs/make-signoff-3144bcf.rst)
+- hand-off: ``make handoff-all`` after ``make signoff`` on ``3144bcf``, in
   the same build folder: the clock pins of ``pob_top_SS.lib``,
   ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of both revisions, the least of
   the minimum and the largest of the maximum clock tree path, rise and fall
@@ -177,8 +183,8 @@ In both revisions the spread meets the 100 ps of the block implementation
 specification, and the insertion meets its budgets of 250 ps to a partition
 clock pin, 200 ps from a pin to its partition's flops and 450 ps to any
 register (``make top-flat`` on the whole runs of ``make signoff`` on
-``29d2291``: 52.7/43.6 ps and 60.6/75.5 ps of spread at SS/FF, 236.1 and
-238.2 ps to a pin, 182.0 and 185.6 ps inside, 436.4 and 439.2 ps to the
+``3144bcf``: 52.0/50.2 ps and 62.8/67.3 ps of spread at SS/FF, 239.3 and
+241.1 ps to a pin, 182.2 and 185.4 ps inside, 438.8 and 440.7 ps to the
 latest register).
 
 Reset
@@ -337,7 +343,8 @@ These figures rest on estimates rather than on the layout alone.
   and IR drop): 5.08 mW an SRAM, 20.3 mW a partition, where the estimate
   alone would give 10 mW.
 - The LEF files are abstracts written by the flow, with every layer
-  obstructed over the outline apart from the slots at the signal pins.
+  obstructed over the outline apart from the slots at the signal pins, and
+  the metal past the outline (up to 23 nm) obstructed as drawn.
 - The GDS holds no layout of the SRAMs. ``fakeram_256x128`` is an empty cell
   there.
 - ASAP7 has one set of extraction rules. The three SPEF files are the same,

@@ -131,3 +131,11 @@ make-signoff-29d2291/pob_top-base,2026-12-26,29d2291,pob_top,signoff (whole; mak
 make-signoff-29d2291/pob_top-final,2026-12-26,29d2291,pob_top,signoff (whole; make signoff; SIGNOFF PASS),4.7,0.0,16.3,,0,,runs/make-signoff-29d2291.rst
 make-signoff-29d2291/base-flat,2026-12-26,29d2291,block,flat (all targets met),86.2,0.0,8.5,,,,runs/make-signoff-29d2291.rst
 make-signoff-29d2291/final-flat,2026-12-26,29d2291,block,flat (all targets met),20.7,0.0,7.4,,,,runs/make-signoff-29d2291.rst
+gaps-1.4/pob_top-final,2026-12-27,3144bcf,pob_top,short-edge gaps (make top-gaps on release 1.4's final top; failed: one 14 nm M3 gap),,,,,2,,runs/make-signoff-3144bcf.rst
+drc-seed1-1.4/pob_top-final,2026-12-27,c20048f,pob_top,signoff drc (--only drc --seed 1 on release 1.4's final top; passed; 366 of 1830 windows),,,,,0,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/pob_part-base,2026-12-27,3144bcf,pob_part,signoff (whole; make signoff; SIGNOFF PASS),53.5,0.0,5.5,,0,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/pob_part-final,2026-12-27,3144bcf,pob_part,signoff (whole; make signoff; SIGNOFF PASS),35.9,0.0,7.4,,0,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/pob_top-base,2026-12-27,3144bcf,pob_top,signoff (whole; make signoff; SIGNOFF PASS),107.7,0.0,13.1,,0,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/pob_top-final,2026-12-27,3144bcf,pob_top,signoff (whole; make signoff; SIGNOFF PASS),75.3,0.0,14.9,,0,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/base-flat,2026-12-27,3144bcf,block,flat (all targets met),105.3,0.0,8.5,,,,runs/make-signoff-3144bcf.rst
+make-signoff-3144bcf/final-flat,2026-12-27,3144bcf,block,flat (all targets met),72.6,0.0,7.4,,,,runs/make-signoff-3144bcf.rst

@@ -47,19 +47,19 @@ pob_part-final,wire_length_um,221813
 pob_top-base,bench_handoff_cycles,5
 pob_top-base,bench_stream_gbps,230.42
 pob_top-base,bench_stream_total_gbps,182.18
-pob_top-base,cell_area_um2,5866.89
+pob_top-base,cell_area_um2,5807.49
 pob_top-base,core_area_um2,176366
 pob_top-base,die_area_um2,176366
 pob_top-base,excepted_endpoints,572
 pob_top-base,exceptions,8
-pob_top-base,hold_slack_ns,0.012175
+pob_top-base,hold_slack_ns,0.013139
 pob_top-base,max_delays_ns,1.111
 pob_top-base,period_ns,1.111
-pob_top-base,power_mw,230.933
-pob_top-base,setup_slack_ns,0.079014
+pob_top-base,power_mw,230.578
+pob_top-base,setup_slack_ns,0.10771
 pob_top-base,synth_cells,17244
 pob_top-base,timed_endpoints,40218
-pob_top-base,wire_length_um,946113
+pob_top-base,wire_length_um,947430
 pob_top-eco1,bench_handoff_cycles,5
 pob_top-eco1,bench_stream_gbps,230.42
 pob_top-eco1,bench_stream_total_gbps,182.18
@@ -79,16 +79,16 @@ pob_top-eco1,wire_length_um,985887
 pob_top-final,bench_handoff_cycles,5
 pob_top-final,bench_stream_gbps,230.42
 pob_top-final,bench_stream_total_gbps,182.18
-pob_top-final,cell_area_um2,5848.78
+pob_top-final,cell_area_um2,5859.16
 pob_top-final,core_area_um2,176366
 pob_top-final,die_area_um2,176366
 pob_top-final,excepted_endpoints,572
 pob_top-final,exceptions,8
-pob_top-final,hold_slack_ns,0.016286
+pob_top-final,hold_slack_ns,0.01489
 pob_top-final,max_delays_ns,1.111
 pob_top-final,period_ns,1.111
-pob_top-final,power_mw,236.694
-pob_top-final,setup_slack_ns,0.004691
+pob_top-final,power_mw,236.709
+pob_top-final,setup_slack_ns,0.075262
 pob_top-final,synth_cells,17359
 pob_top-final,timed_endpoints,40218
-pob_top-final,wire_length_um,940649
+pob_top-final,wire_length_um,937115

@@ -15,21 +15,24 @@ the base is its fallback.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Release 1.4: commit `29d2291`.** One `make signoff` run from a clean
-checkout of `29d2291` built both revisions at both levels from synthesis and
+**Release 1.5: commit `3144bcf`.** One `make signoff` run from a clean
+checkout of `3144bcf` built both revisions at both levels from synthesis and
 gave SIGNOFF PASS at all four names, pob_part-base, pob_part-final,
 pob_top-base and pob_top-final, with the locked limits compared, and every
 step of the run passed: flat timing meets the spread and the clock
-insertion budgets in both revisions, and the block figures, chain flush,
-reset runs and four-state runs pass (`runs/make-signoff-29d2291.rst`). The
-design is signed off at every target, and nothing stands pending. Release
-1.4 mends a grant that a partition held past its batch (section Changes in
-release 1.4), in the RTL of both revisions, and keeps release 1.3's clock
-trees. `make handoff-all` built the hand-off views of both revisions from
-the same run.
+insertion budgets in both revisions, the short-edge gap check finds no gap
+at either level, and the block figures, chain flush, reset runs and
+four-state runs pass (`runs/make-signoff-3144bcf.rst`). The design is signed
+off at every target. One row stands pending, a `tool:` row: sign-off's drc
+passes gaps at short edges on M1 to M3, and the project's own whole-die
+check stands in (section Open). Release 1.5 mends a layout fault of release
+1.4's final top, an M3 gap of 14 nm at a partition's edge that sign-off did
+not show (section Changes in release 1.5), with release 1.4's RTL and
+partition layouts. `make handoff-all` built the hand-off views of both
+revisions from the same run.
 
 What each release's revisions carry is below. Those of releases 1.0 to
-1.3 are superseded and no longer built.
+1.4 are superseded and no longer built.
 
 | revision | release, commit | what it carries |
 |---|---|---|
@@ -37,13 +40,14 @@ What each release's revisions carry is below. Those of releases 1.0 to
 | eco1 (final with the reset fix, by a functional ECO) | 1.1, `8892e4d` | read data lost across a reset, the hang on a repeated seq |
 | base, final | 1.2, `102e26d` | the reset fix and the mends of section Changes in release 1.2; misses the clock insertion budgets and, in the final, the spread at FF |
 | base, final | 1.3, `e8233e1` | release 1.2's RTL, laid out with the clock trees of section Changes in release 1.3; a one-beat batch stored before its turn leaves its partition holding the grant, and the partition's next batch of that seq leaves out of order and stops the output |
-| base, final | 1.4, `29d2291` | the grant mend of section Changes in release 1.4, laid out with release 1.3's clock trees |
+| base, final | 1.4, `29d2291` | the grant mend of section Changes in release 1.4, laid out with release 1.3's clock trees; the final top has an M3 gap of 14 nm at `u_part3`'s north edge |
+| base, final | 1.5, `3144bcf` | release 1.4's RTL and partition layouts, both tops laid out anew on the partition's abstract with its metal past the outline (section Changes in release 1.5) |
 
 ## Targets and results
 
-Figures come from the `make signoff` run on `29d2291`, which built both
+Figures come from the `make signoff` run on `3144bcf`, which built both
 revisions at both levels from a clean checkout
-(`doc/reports/make_signoff_1.4.txt`, `runs/make-signoff-29d2291.rst`): part
+(`doc/reports/make_signoff_1.5.txt`, `runs/make-signoff-3144bcf.rst`): part
 and top figures from the whole sign-off runs, flat timing from `make
 top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. Cell counts with taps are `make top-cells`,
@@ -55,37 +59,65 @@ section Estimates).
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +53.5 ps, top +79.0 ps, flat +86.2 ps | part +35.9 ps, top +4.7 ps, flat +20.7 ps |
-| hold at FF / SS (estimates) | slack >= 0 | part +5.5 / +29.5 ps, top +12.2 / +42.9 ps, flat +8.5 / +29.5 ps | part +7.4 / +23.2 ps, top +16.3 / +46.7 ps, flat +7.4 / +23.2 ps |
-| skew across the hierarchy, every register | 100 ps | 52.7 ps at SS, 43.6 ps at FF | 60.6 ps at SS, 75.5 ps at FF |
-| partition clock insertion (project specification, section Clocking) | 200 ps | 170.0 to 187.2 ps at SS (182.0 ps flat) | 173.0 to 190.2 ps at SS (185.6 ps flat) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 236.1 ps | 238.2 ps |
-| insertion to any register (same section) | 450 ps at SS | 436.4 ps | 439.2 ps |
+| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +53.5 ps, top +107.7 ps, flat +105.3 ps | part +35.9 ps, top +75.3 ps, flat +72.6 ps |
+| hold at FF / SS (estimates) | slack >= 0 | part +5.5 / +29.5 ps, top +13.1 / +45.5 ps, flat +8.5 / +29.5 ps | part +7.4 / +23.2 ps, top +14.9 / +46.2 ps, flat +7.4 / +23.2 ps |
+| skew across the hierarchy, every register | 100 ps | 52.0 ps at SS, 50.2 ps at FF | 62.8 ps at SS, 67.3 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 170.0 to 187.2 ps at SS (182.2 ps flat) | 173.0 to 190.2 ps at SS (185.4 ps flat) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 239.3 ps | 241.1 ps |
+| insertion to any register (same section) | 450 ps at SS | 438.8 ps | 440.7 ps |
 | partition utilization | near 55% | 56.3% routed with taps | 57.7% routed with taps |
 | static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.353%, top 0.801%, sum 1.155% | part 0.327%, top 0.823%, sum 1.150% |
-| SLVT share | at most 28% of cells | part 4.05%, top 7.43%, block 4.72% | part 5.03%, top 7.69%, block 5.53% |
+| SLVT share | at most 28% of cells | part 4.05%, top 8.00%, block 4.82% | part 5.03%, top 6.93%, block 5.38% |
 | outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,661 a partition, 49,506 top, 206,794 in all with the top's taps | 21,511 a partition, 49,865 top, 221,953 in all |
-| power at TT, workload | for information | part 28.0 mW, top 230.9 mW | part 28.7 mW, top 236.7 mW |
+| cells | about 183,000 and 32 SRAMs | 19,661 a partition, 48,612 top, 205,900 in all with the top's taps | 21,511 a partition, 49,246 top, 221,334 in all |
+| short-edge gaps on M1 to M3, whole die (`doc/flow.rst`, section 13.6) | none (the kit's rules) | none at either level | none at either level |
+| power at TT, workload | for information | part 28.0 mW, top 230.6 mW | part 28.7 mW, top 236.7 mW |
 
 The final revision's partition is 1,394 cells (+8.6%) larger at synthesis
 and its clock tree a level deeper in places. The top's power is almost all
 the partitions'.
 
-The final top's setup margin at SS is thin: its worst path runs from a
-partition's `gc_crd` output to the top's `gc6_crd[0]` port through the
-hold cells that hold repair put on that port path (+4.7 ps, whole run;
-+20.7 ps flat). The final partition's DR-8 check passes with the east
-channel's mouth at its capacity (10 of 10 tracks in the gcell row that the
-top edge of `u_b1_hi` cuts; `doc/flow.rst`, stage 4).
+The final top's worst setup path at SS runs from a reset stage's register
+(`g_rst[7].u_st.g_reg.st[1]`) to the port `scan_out[38]`, under its 500 ps
+functional budget (+75.3 ps, whole run); the base's from `asg_cl[0]` to
+`u_asg.asg_rdy` (+107.7 ps). The final partition's DR-8 check passes with
+the east channel's mouth at its capacity (10 of 10 tracks in the gcell row
+that the top edge of `u_b1_hi` cuts; `doc/flow.rst`, stage 4).
 
-The top's 49,506 placed cells (base) are 10,576 taps, 17,267 cells of logic,
-7,899 hold cells, 9,950 repeaters, 2,649 port buffers and 1,165 clock-tree
-cells; the final top's 49,865 are 10,576 taps, 17,440 logic, 8,198 hold
-cells, 10,063 repeaters, 2,651 port buffers and 937 clock-tree cells (`make
+The top's 48,612 placed cells (base) are 10,576 taps, 17,292 cells of logic,
+6,995 hold cells, 10,206 repeaters, 2,648 port buffers and 895 clock-tree
+cells; the final top's 49,246 are 10,576 taps, 17,428 logic, 8,147 hold
+cells, 9,504 repeaters, 2,647 port buffers and 944 clock-tree cells (`make
 top-cells`).
+
+## Changes in release 1.5
+
+Release 1.5 mends a layout fault of release 1.4's final top that sign-off's
+drc did not show (`doc/design_review.rst`, section 8), and lays both tops
+out anew. The RTL, the partitions' layouts and their sign-off are those of
+release 1.4 (the same `final.def`, sha256 `887b5615...` base and
+`7b569587...` final).
+
+| fault | mend | check, failing on release 1.4's final top |
+|---|---|---|
+| the top's router ended an M3 wire (`net12566`) 14 nm from the M3 pad of a via stack of `u_part3`, 17 nm past the partition's north edge, at (572.481, 140.424) um, against the kit's 18 nm; the partition's abstract obstructed it only up to its outline | the abstract obstructs, as drawn, the metal past the outline above the supply rails: the via stacks on the rails of the north and south edges, M3 up to 17 nm and M5 up to 23 nm past (`doc/flow.rst`, section 11); the abstract check allows 0.05 um | `make top-gaps`, the short-edge gap check over the whole die (`doc/flow.rst`, section 13.6) |
+
+The kit's deck, which sign-off's drc runs, drops every spacing marker on M1
+to M3 that touches an edge of another length class, so a gap at a short
+edge passes however small, and sign-off reads a die this large in windows.
+`flow/common/gaps.drc` measures those gaps on the whole die, and `make
+signoff` runs it on each level's GDS after each revision's ECO (`make
+part-gaps`, `make top-gaps`). `signoff/pending` names the deck's blind spot
+in a `tool:` row, with this check standing in. The top's hand-off abstract,
+written by the same code, now also obstructs its own via stacks and strap
+ends past its outline (`doc/integration.rst`).
+
+With the new routing both tops' hold repair put fewer cells in (6,995 and
+8,147 hold cells, against 7,899 and 8,198), and the final top's setup
+margin at SS is +75.3 ps, where release 1.4's final top had +4.7 ps on a
+port path padded by hold cells.
 
 ## Changes in release 1.4
 
@@ -163,16 +195,16 @@ on commit `8892e4d` (`make signoff SIGNOFF_VARIANTS="final eco1"`).
 
 ## State
 
-| level | verdict (`make signoff` on `29d2291`) | whole run |
+| level | verdict (`make signoff` on `3144bcf`) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
 | pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml` |
 | pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
 
-The run passed all 26 of its steps: both levels' whole runs, flat timing in
-both modes, block figures, the chain flush, the reset runs and the
-four-state runs of both revisions. Report excerpts of the whole runs, of
+The run passed all 30 of its steps: both levels' whole runs and short-edge
+gap checks, flat timing in both modes, block figures, the chain flush, the
+reset runs and the four-state runs of both revisions. Report excerpts of the whole runs, of
 flat timing and of the base's stages are in `doc/reports/pob_part` and
 `doc/reports/pob_top` (`*_final.txt` for the final revision; `*_eco1.txt` are
 release 1.1's).
@@ -186,7 +218,7 @@ release 1.1's).
 | Review table: design review, second review, mutant survivors, the cut-through change's model findings and its independent review, the reset fix's review, the faults seen at the ports of releases 1.1 and 1.3 | `doc/design_review.rst` |
 | Transaction model, both revisions | `python3 model/run_tests.py`: 29 passed; every test fails on its deliberately broken model (`--mutants`, 28 of 28) |
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s (not rerun after release 1.1) |
-| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,656 cells of the partition at synthesis (16,262 in the base; `make signoff` on `29d2291`) |
+| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,656 cells of the partition at synthesis (16,262 in the base; `make signoff` on `3144bcf`) |
 | Reset | both revisions meet every reset run in both simulators (`make reset-tests reset-faults REV=base` and `REV=final`, in CI and in `make signoff`) |
 | Benches, coverage and mutants | passed in the whole runs of both partitions and both tops; the final top's survivor 102 gets a bench case and 108 a proof (`doc/design_review.rst`, section Mutant survivors) |
 | Four-state runs | `make four-state REV=base` and `REV=final` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
@@ -195,8 +227,10 @@ release 1.1's).
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 10 to 12 minutes in clean-clone runs (section Tests), at the aim |
-| Release 1.4 | `make signoff` on `29d2291`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-29d2291.rst`) |
-| Hand-off views of release 1.4 | `make handoff-all` after the run, in the same build folder: 34 views for each revision in `build/handoff/`, the top abstract check PASS in both; their manifests name `29d2291` with uncommitted changes, which are the report excerpts and pictures that the run and the figure commands wrote into `doc/` (`doc/integration.rst`) |
+| Release 1.5 | `make signoff` on `3144bcf`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-3144bcf.rst`) |
+| Layout fault LF-1 (an M3 gap of 14 nm at `u_part3`'s edge in release 1.4's final top) | mended in the partition's abstract; `make top-gaps` fails on release 1.4's final top at that place and passes on both tops of release 1.5 (`doc/design_review.rst`, section 8) |
+| Short-edge gaps on M1 to M3 | `make part-gaps` and `make top-gaps` on the whole die in `make signoff`, none found at any level; `make gaps-test` (CI) fails each bad case (`doc/flow.rst`, section 13.6) |
+| Hand-off views of release 1.5 | `make handoff-all` after the run, in the same build folder: 34 views for each revision in `build/handoff/`, the top abstract check PASS in both; their manifests name `3144bcf` with uncommitted changes, which are the report excerpts and pictures that the run and the figure commands wrote into `doc/` (`doc/integration.rst`) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 
 ### Open
@@ -204,12 +238,15 @@ release 1.1's).
 | item | state |
 |---|---|
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the final top's 108 is proved equivalent at the drain under two write-stage rules that the drain's assertions check; the equivalence checker decides none of them (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
+| Sign-off's drc on M1 to M3 (`tool:` row in `signoff/pending`) | the kit's deck that sign-off's drc runs drops every M1 to M3 spacing marker that touches an edge of another length class, and sign-off reads this die in 366 of its 1,830 windows; `signoff run --only drc --seed 1` passed release 1.4's final top with its 14 nm gap. `make part-gaps` and `make top-gaps` stand in for those gaps on the whole die. Other layers' rules are judged by sign-off in its windows alone |
+| M3 via pads 21 nm from wires | the short-edge gap check counts, and does not fail, a 34 nm edge 21 nm from a longer one (10,088 base and 10,454 final top, 1,030 and 1,075 a partition): each is the side of a power-grid via pad, which the technology LEF that the router follows spaces by 18 nm, while the words of the kit's rule S.2 ask 25 nm |
 | Bench figure rule | the bench counts a next batch as stored when its EOB beat (or, in the final, its first beat) entered 10 cycles before the old head's EOB (`LEAD`), where section Figures of the project specification says 3 for the base; with 3 the base's workload reads `handoff_cycles` 7 over 318 handoffs and the final's 5, both within 8 (simulator, `+test=workload`, outside CI) |
 
 ## Building
 
     make signoff          # every revision and level from empty folders: layouts with their ECOs,
-                          # whole sign-off runs, flat timing, block figures, chain flush, four-state runs
+                          # whole sign-off runs, short-edge gaps, flat timing, block figures, chain flush,
+                          # four-state runs
     make signoff SIGNOFF_VARIANTS=base   # one revision; the layouts it starts from are built too
     make handoff-all      # after make signoff: database, GDS, LEF, Liberty, netlist, SPEF and SDC of
                           # both levels and every revision, into build/handoff/
@@ -218,9 +255,9 @@ release 1.1's).
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
 cores for each sign-off run and `THREADS` for the layout. With
-`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 44 min on 15 cores for
-base and final; the two tops' whole runs, side by side, took most of it,
-mostly their drc. `THREADS` enters the stages' keys, so every later make in
+`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 49 min on 15 cores for
+base and final, beside a CI run and another sign-off run; the two tops'
+whole runs, side by side, took most of it, mostly their drc. `THREADS` enters the stages' keys, so every later make in
 the same build folder (`make handoff-all`, `make part-classes`, `make
 top-cells`) needs the value of the `make signoff` before it, or it
 synthesizes again. Its summary is `build/make-signoff/summary.txt`.
@@ -234,7 +271,7 @@ checker through the commands of `tools/tools.mk`. `tools/README.rst` gives
 each tool's version and the tool that runs each step. These tools, the
 sign-off command `signoff` and the ASAP7 platform in
 `$FLOW_HOME/platforms/asap7` come with the machine, as do openroad (pictures),
-Verilator and Yosys (chain flush). Only `SIGNOFF PASS` is signed off. CI
+Verilator and Yosys (chain flush) and klayout (short-edge gap check). Only `SIGNOFF PASS` is signed off. CI
 installs the rest from Debian's packages: GNU make, Tcl with tcllib, and
 Python 3 with its standard library.
 
@@ -249,8 +286,8 @@ testbench sign-off run starts at once with twelve job slots (`TOP_JOBS`),
 because sign-off builds the top's bench three times (bench, coverage,
 mutants) and each build holds four slots. The partition lane runs the
 partition's testbench sign-off run, the transaction model's tests, the final
-revision's partition bench and reset runs, the four-state runs and the
-block-figures test. The flow lane synthesizes the top beside the partition's
+revision's partition bench and reset runs, the four-state runs, the
+block-figures test and the short-edge gap check's cases. The flow lane synthesizes the top beside the partition's
 placement, then runs the placed partition's checks, the synchroniser search
 and both early runs side by side, one thread each (`THREADS` is pinned). The
 fourth lane runs the base revision's reset runs. A step whose input step
@@ -279,6 +316,7 @@ of it. Later commits change documents only.
 | `part_views` | `make part-placed-views`: Liberty views of the placed partition at SS, TT and FF, with ideal clocks |
 | `top_early` | `signoff run signoff/pob_top.toml --early build/pob_top/base/synth.v -D part_views=build/pob_part/base/placed_views` |
 | `block_figures` | `bash tests/block_figures_test.sh`: the block-figures check on its failing cases |
+| `gaps_test` | `make gaps-test`: the short-edge gap check on generated cases, the good one passing and each bad one failing with its class |
 | `rtl_final` | `make rtl-final`: the final revision's RTL, `eco/cut_through.patch` applied to a copy of `rtl/` |
 | `part_final_bench` | `signoff run signoff/pob_part.toml -D variant=final --only design,bench` |
 | `four_state` | `make four-state`: no control output unknown after reset, both levels |
