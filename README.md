@@ -226,7 +226,7 @@ release 1.1's).
 | Clock spread and insertion | every budget met flat in both revisions (`runs/top-clock-slvt.rst`, `runs/part-clock-insertion.rst`); flat timing misses release 1.2's final partition at 228.1 ps from pin to flop |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
-| CI time | 10 to 12 minutes in clean-clone runs (section Tests), at the aim |
+| CI time | 9 to 12 minutes in clean-clone runs (section Tests), at the aim |
 | Release 1.5 | `make signoff` on `3144bcf`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-3144bcf.rst`) |
 | Layout fault LF-1 (an M3 gap of 14 nm at `u_part3`'s edge in release 1.4's final top) | mended in the partition's abstract; `make top-gaps` fails on release 1.4's final top at that place and passes on both tops of release 1.5 (`doc/design_review.rst`, section 8) |
 | Short-edge gaps on M1 to M3 | `make part-gaps` and `make top-gaps` on the whole die in `make signoff`, none found at any level; `make gaps-test` (CI) fails each bad case (`doc/flow.rst`, section 13.6) |
@@ -297,8 +297,8 @@ failed. CI builds the partition through placement only. The routed
 partition, the top's layout, the whole sign-off of both levels and the final
 revision's top bench are left to `make signoff`.
 
-A clean-clone run of `.ci/run` on commit `72c17ba`, with an empty HOME, took
-550 s (9 min) and passed 23 of 23 steps; the top's testbench run took 513 s
+A clean-clone run of `.ci/run` on commit `97817e9`, with an empty HOME, took
+521 s (9 min) and passed 24 of 24 steps; the top's testbench run took 492 s
 of it. Later commits change documents only.
 
 | step | what it runs |
