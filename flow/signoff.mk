@@ -89,10 +89,10 @@ signoff-$(1)-top-eco: signoff-$(1)-top-parasitics
 	$$(call signoff_step,$(1)-top-eco,$$($(1)_MAKE) top-eco TOP_SO=$$($(1)_TOP_SO) ECO_CLOCK=$$(SIGNOFF_ECO_CLOCK) && $$($(1)_MAKE) top-images)
 
 signoff-$(1)-part-gaps: signoff-$(1)-part-eco
-	$$(call signoff_step,$(1)-part-gaps,$$($(1)_MAKE) part-gaps,^(verdict|place|count M3 mid_side))
+	$$(call signoff_step,$(1)-part-gaps,$$($(1)_MAKE) part-gaps,^(verdict|place|count M[123] [a-z_0-9]+ [1-9]))
 
 signoff-$(1)-top-gaps: signoff-$(1)-top-eco
-	$$(call signoff_step,$(1)-top-gaps,$$($(1)_MAKE) top-gaps,^(verdict|place|count M3 mid_side))
+	$$(call signoff_step,$(1)-top-gaps,$$($(1)_MAKE) top-gaps,^(verdict|place|count M[123] [a-z_0-9]+ [1-9]))
 
 signoff-$(1)-top-whole: signoff-$(1)-top-eco signoff-$(1)-part-whole $(if $(filter-out base,$(1)),$(if $(filter base,$(SIGNOFF_VARIANTS)),signoff-base-top-eco))
 	$$(call signoff_step,$(1)-top-whole,$$(SO_RUN) $$(SO_RECORD) signoff/pob_top.toml -D variant=$(1) | $$(signoff_pass),^SIGNOFF )

@@ -12,6 +12,9 @@ threads=${3:-8}
 here=$(dirname "$0")
 [ -f "$gds" ] || { echo "gaps: FAIL, no GDS at $gds"; exit 1; }
 mkdir -p "$(dirname "$out")"
+# absolute paths: the check resolves a relative report path from the input's folder
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+out=$(cd "$(dirname "$out")" && pwd)/$(basename "$out")
 rm -f "$out.txt" "$out.lyrdb"
 if ! klayout -b -r "$here/gaps.drc" -rd input="$gds" -rd summary="$out.txt" -rd report="$out.lyrdb" \
      -rd threads="$threads" > "$out.log" 2>&1; then

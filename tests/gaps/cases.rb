@@ -1,7 +1,7 @@
 # Generates the cases of the short-edge gap check (flow/common/gaps.drc):
 #   klayout -b -r tests/gaps/cases.rb -rd out=FOLDER
-# good.gds holds legal gaps of every class and one gap of the counted class
-# (mid_side); each bad_CLASS.gds holds one gap that the class must fail.
+# good.gds holds a gap of every class at the least legal width; each
+# bad_*.gds holds one gap that its class must fail.
 # Shapes are on M3 (GDS 30/0), 18 nm wide, in nm below.
 out = $out or raise "cases: no output folder given (-rd out=...)"
 
@@ -20,14 +20,18 @@ def vline(box, x, y0, y1) box.call(x, y0, x + 18, y1) end
 def hline(box, y, x0, x1) box.call(x0, y, x1, y + 18) end
 # a pad with 34 nm sides (mid) and 80 nm top and bottom (side)
 def pad(box, x, y) box.call(x, y, x + 80, y + 34) end
+# a vertical line of width w (end edges w nm) from y0 to y1 at x
+def wline(box, w, x, y0, y1) box.call(x, y0, x + w, y1) end
 
 write("#{out}/good.gds") do |box|
   vline(box, 0, 0, 1000); vline(box, 36, 0, 1000)             # side to side at 18 nm
   vline(box, 2000, 0, 500); vline(box, 2000, 531, 1000)        # end to end at 31 nm
   box.call(4000, 525, 5000, 625); vline(box, 4400, 0, 500)     # end to side at 25 nm
   pad(box, 6000, 0); pad(box, 6107, 0)                         # mid to mid at 27 nm
-  pad(box, 8000, 0); hline(box, 8, 7475, 7975)                 # end to mid at 25 nm
-  pad(box, 10000, 0); vline(box, 10101, -500, 500)             # mid to side at 21 nm, counted
+  pad(box, 8000, 0); hline(box, 8, 7469, 7969)                 # end to mid at 31 nm
+  pad(box, 10000, 0); vline(box, 10105, -500, 500)             # mid to side at 25 nm
+  wline(box, 24, 12000, 0, 500); wline(box, 30, 12000, 527, 1000)  # a 24 nm end 27 nm from a 30 nm one
+  wline(box, 23, 14000, 0, 500); wline(box, 24, 14000, 531, 1000)  # a 23 nm end 31 nm from a 24 nm one
 end
 write("#{out}/bad_under18.gds") do |box|
   vline(box, 0, 0, 1000); vline(box, 34, 0, 1000)             # side to side at 16 nm
@@ -49,4 +53,13 @@ write("#{out}/bad_end_side.gds") do |box|
 end
 write("#{out}/bad_mid_mid.gds") do |box|
   pad(box, 0, 0); pad(box, 104, 0)                            # mid to mid at 24 nm
+end
+write("#{out}/bad_mid_side.gds") do |box|
+  pad(box, 0, 0); vline(box, 101, -500, 500)                  # mid to side at 21 nm
+end
+write("#{out}/bad_end_mid_28.gds") do |box|
+  pad(box, 1000, 0); hline(box, 8, 472, 972)                  # end to mid at 28 nm
+end
+write("#{out}/bad_mid_mid_24.gds") do |box|
+  wline(box, 24, 0, 0, 500); wline(box, 30, 0, 526, 1000)     # a 24 nm end 26 nm from a 30 nm one
 end
