@@ -3,9 +3,63 @@ file mkdir $::DIR/reports $::DIR/logs
 set_thread_count $::POB(threads)
 source [file dirname [file normalize [info script]]]/../../tools/pnr_hooks.tcl
 
-# technology, cells, SRAM and extra LEFs
+# technology, cells, SRAM and extra LEFs, the technology with the router's
+# short-edge rules (pob_tech_lef)
 proc pob_read_lefs {{extra {}}} {
-  foreach lef [concat [pob_lefs] $extra] { read_lef $lef }
+  set lefs [pob_lefs]
+  set lefs [lreplace $lefs 0 0 [pob_tech_lef [lindex $lefs 0]]]
+  foreach lef [concat $lefs $extra] { read_lef $lef }
+}
+
+# Short-edge spacing for the router, from the kit's design rule manual
+# (section 3.12: rules S.2, S.3 and S.5 of M1, which hold for M2 and M3).
+# The technology LEF's end-of-line rule on M3 takes an edge under
+# 25 nm as a line end, 25 nm from any edge and 31 nm from another end; an
+# edge of 25 to 36 nm is held to the plain 18 nm. The manual asks 25 nm from
+# an edge of 36 nm or less to a longer one (S.2), 27 nm between two edges of
+# 24 to 36 nm (S.3) and 31 nm from one of them to an edge under 24 nm (S.5).
+# The power grid's M3 via pads are 90 x 34 nm, and the router laid M3 wires
+# 21 nm from their 34 nm ends.
+#
+# pob_tech_lef writes a run-time copy of the technology LEF, in build/tech,
+# with a second end-of-line rule on M3 for every edge under 37 nm: 25 nm
+# from any edge and 31 nm from another such edge, in the layer's own
+# end-of-line window. Between two edges of 24 to 36 nm this asks 31 nm where
+# the manual asks 27, the one place where it is stricter. M2 keeps the kit's
+# rule, since the same rule there moves every M2 track up by 7 nm at the
+# floorplan; the short-edge gap check (flow/common/gaps.drc) measures M1 to
+# M3 on every layout. A stage's database carries the technology that the
+# floorplan read, so every stage from the floorplan on routes by these
+# rules.
+proc pob_tech_lef {kit} {
+  set f [open $kit]; set text [read $f]; close $f
+  foreach {layer within} {M3 0.0125} {
+    set start [string first "\nLAYER $layer\n" $text]
+    set end [string first "\nEND $layer\n" $text $start]
+    if {$start < 0 || $end < 0} { error "pob_tech_lef: no layer $layer in $kit" }
+    set block [string range $text $start $end]
+    set old "ENDTOEND 0.031\n PARALLELEDGE 0.025 WITHIN 0.02 ; \" ;"
+    set at [string first $old $block]
+    if {[string first " ENDOFLINE 0.025 WITHIN $within $old" $block] < 0
+        || [string first $old $block [expr {$at + 1}]] >= 0} {
+      error "pob_tech_lef: $layer's end-of-line rule in $kit is not the one these rules extend"
+    }
+    set rule "ENDTOEND 0.031\n PARALLELEDGE 0.025 WITHIN 0.02 ;\n SPACING 0.025 ENDOFLINE 0.037 WITHIN $within ENDTOEND 0.031 ; \" ;"
+    set block [string replace $block $at [expr {$at + [string length $old] - 1}] $rule]
+    set text [string replace $text $start $end $block]
+  }
+  set dir [file normalize build/tech]
+  file mkdir $dir
+  set out $dir/[file rootname [file tail $kit]]_short_edge.lef
+  if {[file exists $out]} {
+    set f [open $out]; set have [read $f]; close $f
+    if {$have eq $text} { return $out }
+  }
+  # written aside and renamed, since stages run side by side
+  set tmp $out.[pid]
+  set f [open $tmp w]; puts -nonewline $f $text; close $f
+  file rename -force $tmp $out
+  return $out
 }
 
 # corners ss (SS 0.63 V 100 C) and ff (FF 0.77 V 0 C), extra Liberty by name
