@@ -1085,7 +1085,7 @@ Partition
 The partition is 141.696 x 114.48 um (656 sites by 424 rows, aspect 1.238).
 The outline takes the final revision's estimated cell area (the base logic
 times 1.08) and the four macros at 55% utilization. The base revision lands at
-53.4%.
+53.7% (section Cost of the final revision).
 
 The four SRAMs (16.72 x 84 um each) stand along the south edge at the west end,
 in two pairs by bit half (u_b0_lo with u_b1_lo, u_b0_hi with u_b1_hi).
@@ -1704,31 +1704,33 @@ The RTL holds these invariants by assertions:
 Cost
 ~~~~
 
-Both revisions synthesized by the same flow (``make VARIANT=base part-synth``
-and, after ``make rtl-final``, ``make VARIANT=final part-synth``):
+Both revisions synthesized by the same flow, in the ``make signoff`` run of
+release 1.5 (commit ``3144bcf``; ``make VARIANT=base part-synth`` and, after
+``make rtl-final``, ``make VARIANT=final part-synth``):
 
 =====================  ==========  ==========  ===========
 figure                 base        final       growth
 =====================  ==========  ==========  ===========
-cells                  15,825      17,165      1,340, 8.5%
+cells                  16,262      17,656      1,394, 8.6%
 flops                  5,428       5,685       257
 clock gates            410         411         1
-standard-cell area     2,652.8     2,823.7     170.9 um2,
-                       um2         um2         6.4%
+standard-cell area     2,690.2     2,864.2     174.0 um2,
+                       um2         um2         6.5%
 =====================  ==========  ==========  ===========
 
 The area grows by less than the cell count because the additions are mostly
 small multiplexer and compare cells, besides the 256 flops of ``byp_q``.
 
 Utilization is the standard-cell area after the scan-flop swap plus the four
-macros (5,617.9 um2), over the partition outline (16,221.4 um2). The base
-revision lands at 53.4% (section Floorplan), which is above the near 51% that
-the requirements expect of it. The swap adds 395.7 um2 to the base revision's
-5,428 flops, and in proportion 414.4 um2 to the final revision's 5,685, so the
-final revision stands at (2,823.7 + 414.4 + 5,617.9) / 16,221.4 = 54.6%, under
-the 55% of the requirements. The floorplan allows 8% more cell area than the
-base revision (section Floorplan), and the final revision takes 6.2% after the
-swap.
+macros (5,617.9 um2), over the partition outline (16,221.4 um2). The swap
+adds 395.7 um2 to the base revision's 5,428 flops, and in proportion 414.4
+um2 to the final revision's 5,685. The base revision stands at (2,690.2 +
+395.7 + 5,617.9) / 16,221.4 = 53.7%, which is above the near 51% that the
+requirements expect of it, and the final revision at (2,864.2 + 414.4 +
+5,617.9) / 16,221.4 = 54.8%, under the 55% of the requirements. At 55% the
+outline holds 3,303.9 um2 of cells, 7.1% more than the base revision after
+the swap (section Floorplan sized it for 8% over an earlier synthesis), and
+the final revision takes 6.2% more.
 
 Protocol models
 ~~~~~~~~~~~~~~~

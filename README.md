@@ -199,8 +199,8 @@ on commit `8892e4d` (`make signoff SIGNOFF_VARIANTS="final eco1"`).
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
-| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml` |
-| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc over all windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
+| pob_top-base | **SIGNOFF PASS**, 29 checks with the lock, drc on 366 of the die's 1,830 windows | `signoff run -j 7 --record signoff/pob_top.toml` |
+| pob_top-final | **SIGNOFF PASS**, 30 checks with the lock and frozen, drc on 366 of the die's 1,830 windows | `signoff run -j 7 --record signoff/pob_top.toml -D variant=final` |
 
 The run passed all 30 of its steps: both levels' whole runs and short-edge
 gap checks, flat timing in both modes, block figures, the chain flush, the
