@@ -65,6 +65,41 @@ pob_scan_report $::DIR/reports/scan_chains.txt $all_chains
 set need {}
 foreach r $roots { lappend need "$r:[expr {int(ceil(1.1 * [llength [dict get $domains $r]] / 1500.0))}]" }
 
+# Setup repair removes buffers where a path gains by it, a port's own among
+# them: in one layout of the final revision it took rst_n's, and the port
+# then met the two synchronisers' flops directly, which sign-off's
+# electrical check fails. After the last repair, an input port whose net
+# does not end at a single buffer or inverter gets a buffer, and each such
+# buffer is dont_touch, so that later stages keep it. Clock ports are left
+# to the clock tree. The count goes into the summary.
+proc pob_keep_port_buffers {} {
+  set clocks {}
+  foreach c [all_clocks] { foreach s [get_property $c sources] { lappend clocks [get_full_name $s] } }
+  set added {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clocks} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1} {
+      set ref [get_property [get_cells -of_objects $loads] ref_name]
+      if {[regexp {^(BUF|INV)} $ref]} continue
+    }
+    set buf port_keep_[regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -net $net -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name $buf -net_name ${buf}_net
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $cell] != 1 || ![string match ${buf}* [get_full_name $cell]]} {
+      error "pob_keep_port_buffers: no single new buffer on $name"
+    }
+    set_dont_touch $cell
+    lappend added $name
+  }
+  set ::POB_PORT_BUFFERS_ADDED $added
+  puts "pob_keep_port_buffers: [llength $added] port buffers put back: $added"
+}
+
 # Every switching port gets a buffer (signoff, electrical), the cluster ports
 # too. Each partition's cluster pins stand 0.43 um apart, so the buffer fits
 # in the north gap under its port. buffer_ports leaves out scan_en, which the
@@ -79,11 +114,12 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+pob_keep_port_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
-set pairs [list scan_swapped $swapped top_flops_by_domain [join [lmap r $roots {format %s:%d $r [llength [dict get $domains $r]]}] ,] \
+set pairs [list port_buffers_put_back [llength $::POB_PORT_BUFFERS_ADDED] scan_swapped $swapped top_flops_by_domain [join [lmap r $roots {format %s:%d $r [llength [dict get $domains $r]]}] ,] \
   top_chains $nt top_chain_lengths [join $lengths ,] top_chains_needed [join $need ,] top_chains_within_1500 [expr {!$over_limit}]]
 lappend pairs {*}[pob_vt_share]
 lappend pairs {*}[pob_timing_report place [pob_top_classes]]
