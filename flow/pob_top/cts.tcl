@@ -41,6 +41,7 @@ set pairs [list clusters [llength $roots] builder_root_cells_removed [pob_cut_bu
 # spine and cluster trunk
 pob_spine_build $parts $::LVL(spine_y) $::LVL(spine_buf) $::LVL(spine_step)
 set roots [pob_cluster_feeds $roots $::LVL(spine_buf) $::LVL(spine_y) $::LVL(feed_step)]
+lappend pairs cluster_roots_kept [llength $::pob_roots_kept]
 pnr_net_layers $::LVL(spine_layers) [get_nets $::spine_nets]
 create_ndr -name $::LVL(trunk_ndr) -spacing $::LVL(trunk_spacing)
 foreach net $::spine_nets { assign_ndr -ndr $::LVL(trunk_ndr) -net $net }

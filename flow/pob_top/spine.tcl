@@ -207,6 +207,7 @@ proc pob_cut_builder_root {} {
 
 # cluster trunk from beside the spine's root to a feed under each cluster
 proc pob_cluster_feeds {roots master y_um step_um} {
+  set ::pob_roots_kept {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set y [expr {$y_um * $dbu}]
@@ -219,9 +220,25 @@ proc pob_cluster_feeds {roots master y_um step_um} {
   foreach r $roots {
     lassign $r name x regs
     set net [pob_spine_link $tnet $x0 $x $y ${name}_feed $master [expr {$step_um * $dbu}]]
-    # the feed takes the root's loads, one buffer less
     set root [$block findInst $name]
     set rnet [[$root findITerm Y] getNet]
+    # The builder leaves a cluster of a few registers with no tree, and its
+    # root then drives the registers itself. Such a root stays at the
+    # cluster's centre under the feed: the feed, on the spine, would drive
+    # them over the whole height of the die (a cluster of 16 registers of
+    # the final revision's north centre broke the 60 ps clock slew at TT).
+    set tree 0
+    foreach it [$rnet getITerms] {
+      if {[$it getInst] ne $root && [regexp {^(BUF|INV)} [[[$it getInst] getMaster] getName]]} { set tree 1 }
+    }
+    if {!$tree} {
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $net
+      lappend ::pob_roots_kept $name
+      lappend out [list [$net getName] $x $regs [list $name/A]]
+      continue
+    }
+    # the feed takes the root's loads, one buffer less
     set loads {}
     foreach it [$rnet getITerms] {
       if {[$it getInst] eq $root} { continue }
