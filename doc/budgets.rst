@@ -34,13 +34,13 @@ are in ps and fF.
   partition, at most 450 ps to any register. The top's own registers are
   balanced to the partitions' flops, so the mean at the top and the mean inside
   each partition are one arrival, about 450 ps after the root.
-- The partition's tree takes 170.0 to 187.2 ps from its clock pin to its
-  registers at SS (mean 178.2 ps) and 112.6 to 128.6 ps at FF (mean
-  119.8 ps) in the base, and 173.0 to 190.2 ps at SS in the final, on
+- The partition's tree takes 170.3 to 187.9 ps from its clock pin to its
+  registers at SS (mean 178.8 ps) and 113.0 to 129.2 ps at FF (mean
+  120.3 ps) in the base, and 172.8 to 190.1 ps at SS in the final, on
   sign-off's parasitics (``make part-classes SO=build/signoff/pob_part-base``
-  after ``make signoff`` on ``3144bcf``), so both meet the
-  200 ps. The base's window of 17 ps at SS and 16 ps at FF leaves the top
-  about 83 ps of the 100 ps over the block.
+  after ``make signoff`` on ``66322aa``), so both meet the
+  200 ps. The base's window of 18 ps at SS and 16 ps at FF leaves the top
+  about 82 ps of the 100 ps over the block.
 - Port registers sit within 30 ps of that mean. The partition's share of a
   port below includes that offset.
 - The least delay of every port is 0 at both levels. Each level holds its own

@@ -60,16 +60,16 @@ Figures behind the states (runs named; README, State, names the commit):
 - DR-7: the SDCs take every port delay from ``at_mean_arrival``. Partition
   clock tree on sign-off's parasitics of the routed layout (``make
   part-classes SO=build/signoff/pob_part-base`` after ``make signoff`` on
-  ``3144bcf``): insertion at the registers 170.0 to 187.2 ps at SS, mean
-  178.2 ps, and 112.6 to 128.6 ps at FF, mean 119.8 ps; the SRAM clock pins
-  at 137.7 to 170.8 ps at SS. The final's registers take 173.0 to 190.2 ps.
+  ``66322aa``): insertion at the registers 170.3 to 187.9 ps at SS, mean
+  178.8 ps, and 113.0 to 129.2 ps at FF, mean 120.3 ps; the SRAM clock pins
+  at 138.1 to 171.6 ps at SS. The final's registers take 172.8 to 190.1 ps.
   The budget of 200 ps inside a partition (project specification, section
   Clocking) is met. The first pass's tree took 288.8 to 306.8 ps (``make
   part-cts``).
 - DR-8: ``make part-dr8`` on the NB=48 partition with the spread north
   pins and the planned clock tree (``build/pob_part/base``): 0 overflowed
   edges in either 10 um SRAM channel (7 elsewhere). In ``make signoff`` on
-  ``3144bcf``: base 0 in either channel (3 elsewhere), final 0 in either
+  ``66322aa``: base 0 in either channel (3 elsewhere), final 0 in either
   channel (17 elsewhere), with its placement aimed at routes and the east
   channel's mouth at its capacity of 10 tracks (``doc/flow.rst``, stage 4).
 - DR-9: ``make part-synth`` at NB=48: 15,825 cells, 5,428 flops, 410 clock
@@ -85,19 +85,19 @@ Figures behind the states (runs named; README, State, names the commit):
   section Top power grid), the partition's 0.37% before the planned clock
   tree.
 - DR-7 (runs): partition port registers within 3.6 ps of the mean at SS
-  and 4.6 ps at FF (``make part-classes``), 17.2 ps of clock skew in
-  sign-off; top port registers within 5.9 ps at SS and 17.6 ps at FF
+  and 4.6 ps at FF (``make part-classes``), 17.6 ps of clock skew in
+  sign-off; top port registers within 14.4 ps at SS and 12.3 ps at FF
   before the ECO (``make top-cts``). The top's clock is a spine to a tap under each partition
   pin and 20 register clusters on a trunk of their own, set again by the
   ECO on sign-off's parasitics (proposed frozen outline, section Top
   clock). Flat (``make top-flat`` on the whole runs of ``make signoff`` on
-  ``3144bcf``), base and final: spread 52.0 and 62.8 ps at SS, 50.2 and
-  67.3 ps at FF, over all 51,858 and 53,914 registers (160.7 and 120.0 ps in
-  the first pass); 239.3 and 241.1 ps to the latest partition clock pin,
-  182.2 and 185.4 ps from a pin to its partition's latest flop, 438.8 and
-  440.7 ps to the latest register, all at SS and within the budgets of 250,
-  200 and 450 ps; setup +105.3 and +72.6 ps at SS, hold +8.5 and +7.4 ps at
-  FF. Sign-off's port skew at the top is 23.3 ps (base) and 37.0 ps
+  ``66322aa``), base and final: spread 55.4 and 49.0 ps at SS, 58.6 and
+  66.0 ps at FF, over all 51,858 and 53,914 registers (160.7 and 120.0 ps in
+  the first pass); 236.9 and 237.3 ps to the latest partition clock pin,
+  182.7 and 185.3 ps from a pin to its partition's latest flop, 439.8 and
+  440.9 ps to the latest register, all at SS and within the budgets of 250,
+  200 and 450 ps; setup +47.0 and +84.2 ps at SS, hold +8.5 and +7.3 ps at
+  FF. Sign-off's port skew at the top is 16.4 ps (base) and 26.0 ps
   (final).
 - DR-11: ``pob_top_tb +test=workload``: stream_gbps 230.42, handoff_cycles 5,
   stream_total_gbps 182.18.
@@ -873,4 +873,29 @@ LF-1    In the final top, ``net12566``   the partition's abstract       ``make t
         abstract obstructed the          them
         partition only up to its
         outline
+======  ===============================  =============================  ========================================  ========
+
+9. A layout fault seen in release 1.5
+-------------------------------------
+
+The short-edge gap check, once held to every spacing rule of the kit's
+design rule manual on M1 to M3 (``doc/flow.rst``, section 13.6), failed
+release 1.5's layouts on the case below. Sign-off's drc passed them, for
+the reason given in section 8. The router now follows the manual's rule on
+M3, and both revisions are laid out anew at both levels. The run named in
+the row fails on release 1.5's four layouts and passes on those of release
+1.6.
+
+======  ===============================  =============================  ========================================  ========
+id      failing case                     fix                            test or run                               state
+======  ===============================  =============================  ========================================  ========
+LF-2    M3 wires 21 nm from the 34 nm    every stage reads the          ``make part-gaps`` and ``make top-gaps``  passes
+        ends of the power grid's 90 x    technology LEF with a second   (whole die): on release 1.5 they fail
+        34 nm M3 via pads, against the   M3 end-of-line rule, 25 nm     with 1,030 and 1,075 such gaps in a
+        manual's 25 nm between an edge   from any edge under 37 nm      partition (base, final) and 10,088 and
+        of 36 nm or less and a longer    (``flow/common/stage.tcl``),   10,454 in the tops, each at 21 nm; on
+        one (S.2); the technology LEF    so the router spaces its       release 1.6 they find no gap of any
+        takes only an edge under 25 nm   wires from those pad ends      class at either level
+        as a line end and spaced these
+        by 18 nm
 ======  ===============================  =============================  ========================================  ========

@@ -73,7 +73,8 @@ target                   what it does                                 tool
 -----------
 
 - ``flow/common/env.tcl``: libraries, LEF, barred cells, scan twins, threads.
-- ``flow/common/stage.tcl``: reading the kit, corners, saving a stage.
+- ``flow/common/stage.tcl``: reading the kit (the technology LEF with the
+  router's short-edge rule on M3, section 13.6), corners, saving a stage.
 - ``flow/pob_part/setup.tcl`` and ``flow/pob_top/setup.tcl``: the level's
   floorplan figures, pin plan and layers.
 
@@ -508,7 +509,11 @@ cluster pins spread), unless a line names an earlier run.
   its port, since the partition's cluster pins now stand 0.432 um apart.
   While those pins stood 0.096 um apart, the gcN_* wires kept no cell (hold
   cells on 686 of them had not routed), and sign-off counted 2,220 ports
-  without a buffer.
+  without a buffer. Setup repair may remove a port's buffer where a path
+  gains by it: after the last repair, an input port (clocks aside) whose net
+  does not end at one buffer or inverter gets a BUFx3 back, made
+  ``dont_touch`` so that later stages keep it (``pob_keep_port_buffers``;
+  the summary's ``port_buffers_put_back``).
 - The router's noise cures are off at every stage of the top
   (``pnr_noise_repair_off``): at the global route they put
   13,277 buffers on nets into and over the partitions, which no limit asks
@@ -540,7 +545,11 @@ cluster pins spread), unless a line names an earlier run.
   (``create_ndr`` at twice the spacing, ``assign_ndr`` on each spine net).
   The clusters' trunk: a BUFx16f beside the root and a feed buffer under
   each cluster, which takes the place of the cluster's root, with a
-  repeater every 200 um of a feed's trunk (``feed_step``).
+  repeater every 200 um of a feed's trunk (``feed_step``). Where the
+  builder made no tree below a cluster's root (it leaves a clock of a few
+  registers without one), the root stays at the cluster's centre and the
+  feed drives it, so that the feed never drives registers across the die
+  (``cluster_roots_kept`` in ``reports/cts_summary.txt``).
 - Delay stages (BUFx4) ahead of each cluster's feed buffer, in three rounds
   at the median stage delay, for the least of the larger SS or FF miss from
   the middle of the partitions' flop window (the view's longest clock tree
@@ -657,51 +666,64 @@ cluster pins spread), unless a line names an earlier run.
 13.6 Short-edge gaps
 ~~~~~~~~~~~~~~~~~~~~
 
-The kit's spacing rules on M1 to M3 (S.1 to S.5) set the least gap between
-two edges by their lengths: 18 nm where both are longer than 36 nm, 25 nm
-where one is, 27 nm where both are 24 to 36 nm, and 31 nm where both are
-24 nm or shorter. The kit's deck, which sign-off's drc runs, drops every
-marker that touches an edge of another length class, so a gap at a short
-edge passes however small, and sign-off reads a die this large in windows.
-``flow/common/gaps.drc`` measures those gaps on the whole die, each edge at
-its full length in the merged layer, with klayout in tiles of 50 um and the
-flow's threads:
+The kit's design rule manual (section 3.12, whose rules for M1 hold for M2
+and M3) sets the least gap between two edges of a layer by their lengths:
 
-===========  ====================================  ============================
-class        edges (end <= 24 nm, mid 24 to        fails under
-             36 nm, side > 36 nm)
-===========  ====================================  ============================
-under18      any two                               18 nm
-end_end      end against end                       31 nm
-end_mid      end against mid                       25 nm (the technology LEF's
-                                                   end-of-line space; the kit's
-                                                   rules leave this pair out)
-end_side     end against side                      25 nm
-mid_mid      mid against mid                       27 nm
-mid_side     mid against side                      counted under 25 nm, not
-                                                   failed
-===========  ====================================  ============================
+====  ==============================================  =========
+rule  edges                                           least gap
+====  ==============================================  =========
+S.1   any two                                         18 nm
+S.2   one 36 nm or shorter, the other longer          25 nm
+S.3   both 24 to 36 nm                                27 nm
+S.4   both under 24 nm                                31 nm
+S.5   one 24 to 36 nm, the other under 24 nm          31 nm
+====  ==============================================  =========
 
-Mid against side is counted and not failed: the technology LEF, which the
-router follows, spaces an edge of 25 nm or more by 18 nm, and the power
-grid's via pads (34 nm tall) stand 21 nm from M3 wires on every block of
-this kit. Each such marker on release 1.4's final top is a 34 nm pad side
-21 nm from a wire (10,521 there). Release 1.5 counts 1,030 (base) and
-1,075 (final) in a partition and 10,088 and 10,454 in the tops (``make
-signoff`` on ``3144bcf``).
+The kit's deck, which sign-off's drc runs, drops every marker that touches
+an edge of another length class, so a gap at a short edge passes however
+small, and sign-off reads a die this large in windows.
+
+The router. The technology LEF's end-of-line rule on M3 takes only an edge
+under 25 nm as a line end, and holds an edge of 25 to 36 nm to the plain
+18 nm, such as the 34 nm ends of the power grid's 90 x 34 nm M3 via pads.
+Every stage reads a run-time copy of the technology LEF, written into
+``build/tech`` by ``pob_tech_lef`` (``flow/common/stage.tcl``), whose M3
+has a second end-of-line rule: an edge under 37 nm keeps 25 nm from any
+edge and 31 nm from another such edge. This is S.2, S.4 and S.5, and
+stricter than S.3 (31 nm for 27). The floorplan reads it, and every later
+stage's database carries it. M2 keeps the kit's rule: the same rule there
+moved every M2 track up by 7 nm at the floorplan. M1 is the cells' own
+layer and the router does not use it.
+
+The check. ``flow/common/gaps.drc`` measures these gaps on M1, M2 and M3
+over the whole die, each edge at its full length in the merged layer, with
+klayout in tiles of 50 um and the flow's threads, and fails every gap
+under its rule's figure:
+
+===========  =======================================  =========  ====
+class        edges (end under 24 nm, mid 24 to 36 nm  fails      rule
+             inclusive, side over 36 nm)              under
+===========  =======================================  =========  ====
+under18      any two                                  18 nm      S.1
+end_end      end against end                          31 nm      S.4
+end_mid      end against mid                          31 nm      S.5
+end_side     end against side                         25 nm      S.2
+mid_mid      mid against mid                          27 nm      S.3
+mid_side     mid against side                         25 nm      S.2
+===========  =======================================  =========  ====
 
 ``make part-gaps`` and ``make top-gaps`` run it on a level's GDS through
 ``flow/common/gaps.sh``, which fails on a missing GDS, a crash, a summary
-without its 18 counts or any gap of a failing class, and writes
-``reports/gaps.txt`` (counts, the first 20 places, verdict) and
+without its 18 counts or any gap, and writes ``reports/gaps.txt`` (each
+count with its least gap, up to three places of each class, verdict) and
 ``reports/gaps.lyrdb``. ``make signoff`` runs both after each revision's
-ECO. On release 1.4's layouts it found one gap, in the final top: 14 nm
-between the M3 line end of ``net12566`` and the M3 pad of a via stack of
-``u_part3`` past its north edge, at (572.481, 140.424) um. On release
-1.5's layouts it finds none at either level (``make signoff`` on
-``3144bcf``). ``make gaps-test`` generates a good case and seven bad ones
-(``tests/gaps/cases.rb``): the good one passes with its one counted gap,
-each bad one fails with a gap of its class, and a missing GDS fails.
+ECO. On release 1.6's layouts it finds no gap of any class on M1 to M3
+at either level (``make signoff`` on ``66322aa``). ``make gaps-test`` generates a good case, whose
+gaps all stand at the least legal width of their class, and ten bad ones
+(``tests/gaps/cases.rb``), among them a mid to side gap of 21 nm, an end to
+mid gap of 28 nm and a 24 nm edge 26 nm from a 30 nm one: the good one
+passes with every count 0, each bad one fails with a gap of its class, and
+a missing GDS fails.
 
 14. Functional ECO
 ------------------

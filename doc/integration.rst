@@ -154,16 +154,16 @@ slash where they differ.
 ==================================  ============  ============  ============  ===========
 quantity                            SS            TT            FF            run
 ==================================  ============  ============  ============  ===========
-``clk`` to the last partition pin   239 / 241                   175 / 176     flat timing
-``clk`` to the partitions' flops    387-421 /                   271-302 /     flat timing
-                                    396-426                     277-304
-``clk`` to every register           387-439 /                   257-307 /     flat timing
-                                    378-441                     247-314
-spread over every register          52.0 / 62.8                 50.2 / 67.3   flat timing
-model's ``clk`` tree path           314-468 /     256-352 /     225-313 /     hand-off
-                                    313-475       254-373       224-326
-model's ``reg_clk`` tree path       213-248 /     168-200 /     145-177 /     hand-off
-                                    239-277       190-228       164-201
+``clk`` to the last partition pin   237                         172           flat timing
+``clk`` to the partitions' flops    384-420 /                   269-300 /     flat timing
+                                    392-423                     273-301
+``clk`` to every register           384-440 /                   252-311 /     flat timing
+                                    392-441                     250-316
+spread over every register          55.4 / 49.0                 58.6 / 66.0   flat timing
+model's ``clk`` tree path           314-464 /     256-360 /     225-321 /     hand-off
+                                    309-469       252-368       222-325
+model's ``reg_clk`` tree path       249-296 /     194-231 /     163-195 /     hand-off
+                                    214-246       171-198       147-175
 ==================================  ============  ============  ============  ===========
 
 The model's clock tree paths are its least and largest at 0 ps of input
@@ -172,9 +172,9 @@ slew.
 The runs:
 
 - flat timing: ``make top-flat`` on each top's and partition's whole
-  sign-off runs of ``make signoff`` on ``3144bcf``
-  (runs/make-signoff-3144bcf.rst)
-- hand-off: ``make handoff-all`` after ``make signoff`` on ``3144bcf``, in
+  sign-off runs of ``make signoff`` on ``66322aa``
+  (runs/make-signoff-66322aa.rst)
+- hand-off: ``make handoff-all`` after ``make signoff`` on ``66322aa``, in
   the same build folder: the clock pins of ``pob_top_SS.lib``,
   ``pob_top_TT.lib`` and ``pob_top_FF.lib`` of both revisions, the least of
   the minimum and the largest of the maximum clock tree path, rise and fall
@@ -183,8 +183,8 @@ In both revisions the spread meets the 100 ps of the block implementation
 specification, and the insertion meets its budgets of 250 ps to a partition
 clock pin, 200 ps from a pin to its partition's flops and 450 ps to any
 register (``make top-flat`` on the whole runs of ``make signoff`` on
-``3144bcf``: 52.0/50.2 ps and 62.8/67.3 ps of spread at SS/FF, 239.3 and
-241.1 ps to a pin, 182.2 and 185.4 ps inside, 438.8 and 440.7 ps to the
+``66322aa``: 55.4/58.6 ps and 49.0/66.0 ps of spread at SS/FF, 236.9 and
+237.3 ps to a pin, 182.7 and 185.3 ps inside, 439.8 and 440.9 ps to the
 latest register).
 
 Reset
@@ -345,6 +345,12 @@ These figures rest on estimates rather than on the layout alone.
 - The LEF files are abstracts written by the flow, with every layer
   obstructed over the outline apart from the slots at the signal pins, and
   the metal past the outline (up to 23 nm) obstructed as drawn.
+- The block is routed with an M3 end-of-line rule that the kit's technology
+  LEF lacks and its design rule manual asks (rule S.2): every edge under
+  37 nm keeps 25 nm from any edge (flow document, section 13.6). The M3
+  via pads that the abstract obstructs past the outline have 34 nm ends; a
+  chip router that runs M3 beside the block by the kit's LEF alone can lay
+  a wire 18 nm from them.
 - The GDS holds no layout of the SRAMs. ``fakeram_256x128`` is an empty cell
   there.
 - ASAP7 has one set of extraction rules. The three SPEF files are the same,

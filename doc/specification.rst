@@ -1705,7 +1705,7 @@ Cost
 ~~~~
 
 Both revisions synthesized by the same flow, in the ``make signoff`` run of
-release 1.5 (commit ``3144bcf``; ``make VARIANT=base part-synth`` and, after
+release 1.6 (commit ``66322aa``; ``make VARIANT=base part-synth`` and, after
 ``make rtl-final``, ``make VARIANT=final part-synth``):
 
 =====================  ==========  ==========  ===========

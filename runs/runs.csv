@@ -139,3 +139,22 @@ make-signoff-3144bcf/pob_top-base,2026-12-27,3144bcf,pob_top,signoff (whole; mak
 make-signoff-3144bcf/pob_top-final,2026-12-27,3144bcf,pob_top,signoff (whole; make signoff; SIGNOFF PASS),75.3,0.0,14.9,,0,,runs/make-signoff-3144bcf.rst
 make-signoff-3144bcf/base-flat,2026-12-27,3144bcf,block,flat (all targets met),105.3,0.0,8.5,,,,runs/make-signoff-3144bcf.rst
 make-signoff-3144bcf/final-flat,2026-12-27,3144bcf,block,flat (all targets met),72.6,0.0,7.4,,,,runs/make-signoff-3144bcf.rst
+gaps-1.5/pob_part-base,2026-12-27,3fc6bf5,pob_part,short-edge gaps (the check held to the kit's rules on release 1.5's base partition; failed: 1030 M3 mid_side gaps of 21 nm),,,,,1030,16221.4,runs/make-signoff-66322aa.rst
+gaps-1.5/pob_part-final,2026-12-27,3fc6bf5,pob_part,short-edge gaps (the check held to the kit's rules on release 1.5's final partition; failed: 1075 M3 mid_side gaps of 21 nm),,,,,1075,16221.4,runs/make-signoff-66322aa.rst
+gaps-1.5/pob_top-base,2026-12-27,3fc6bf5,pob_top,short-edge gaps (the check held to the kit's rules on release 1.5's base top; failed: 10088 M3 mid_side gaps of 21 nm),,,,,10088,176366.2,runs/make-signoff-66322aa.rst
+gaps-1.5/pob_top-final,2026-12-27,3fc6bf5,pob_top,short-edge gaps (the check held to the kit's rules on release 1.5's final top; failed: 10454 M3 mid_side gaps of 21 nm),,,,,10454,176366.2,runs/make-signoff-66322aa.rst
+retry-drc/pob_part-base,2026-12-27,3144bcf,pob_part,signoff drc (--only drc; sign-off 1.6d on release 1.5's base partition; passed with its 1030 gaps of 21 nm; 36 of 180 windows),,,,,0,16221.4,runs/make-signoff-66322aa.rst
+route-m3-rule/pob_part-base,2026-12-27,46ccf40,pob_part,route (release 1.5's base partition from its clock-tree DEF with the M3 short-edge rule; gap check 0),53.6,0.0,4.4,,0,16221.4,runs/make-signoff-66322aa.rst
+make-signoff-46ccf40/pob_part-base,2026-12-27,46ccf40,pob_part,signoff (whole; make signoff; SIGNOFF PASS),54.1,0.0,5.9,,0,16221.4,runs/make-signoff-66322aa.rst
+make-signoff-46ccf40/pob_part-final,2026-12-27,46ccf40,pob_part,signoff (whole; make signoff; SIGNOFF PASS),35.5,0.0,7.3,,0,16221.4,runs/make-signoff-66322aa.rst
+make-signoff-46ccf40/pob_top-final-parasitics,2026-12-27,46ccf40,pob_top,signoff (--only slack and electrical before the ECO; failed: port_buffers at rst_n; run stopped),87.9,0.0,8.5,,,176366.2,runs/make-signoff-66322aa.rst
+top-place-keep/pob_top-final,2026-12-27,bf52947,pob_top,route (46ccf40's final top from its floorplan with the port buffer put back),43.1,0.0,16.2,,0,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-bf52947/pob_top-base,2026-12-27,bf52947,pob_top,signoff (whole; make signoff; SIGNOFF PASS),111.2,0.0,14.9,,0,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-bf52947/pob_top-final,2026-12-27,bf52947,pob_top,signoff (whole; make signoff; stopped by the out-of-memory killer at its coverage check),,,,,,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-bf52947/pob_top-final-rerun,2026-12-27,bf52947,pob_top,signoff (whole; by hand in the same build; failed: clock slew at TT 82.5 ps at cluster c10; stopped before drc),,,,,,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/pob_part-base,2026-12-27,66322aa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),54.1,0.0,5.9,,0,16221.4,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/pob_part-final,2026-12-27,66322aa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),35.5,0.0,7.3,,0,16221.4,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/pob_top-base,2026-12-27,66322aa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),56.1,0.0,15.1,,0,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/pob_top-final,2026-12-27,66322aa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),98.0,0.0,13.3,,0,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/base-flat,2026-12-27,66322aa,block,flat (all targets met),47.0,0.0,8.5,,,,runs/make-signoff-66322aa.rst
+make-signoff-66322aa/final-flat,2026-12-27,66322aa,block,flat (all targets met),84.2,0.0,7.3,,,,runs/make-signoff-66322aa.rst

@@ -15,24 +15,25 @@ the base is its fallback.
 The picture is the routed top of the final revision after its ECO
 (`doc/img/pob_top_route.png` is the base revision's).
 
-**Release 1.5: commit `3144bcf`.** One `make signoff` run from a clean
-checkout of `3144bcf` built both revisions at both levels from synthesis and
+**Release 1.6: commit `66322aa`.** One `make signoff` run from a clean
+checkout of `66322aa` built both revisions at both levels from synthesis and
 gave SIGNOFF PASS at all four names, pob_part-base, pob_part-final,
 pob_top-base and pob_top-final, with the locked limits compared, and every
 step of the run passed: flat timing meets the spread and the clock
 insertion budgets in both revisions, the short-edge gap check finds no gap
-at either level, and the block figures, chain flush, reset runs and
-four-state runs pass (`runs/make-signoff-3144bcf.rst`). The design is signed
-off at every target. One row stands pending, a `tool:` row: sign-off's drc
-passes gaps at short edges on M1 to M3, and the project's own whole-die
-check stands in (section Open). Release 1.5 mends a layout fault of release
-1.4's final top, an M3 gap of 14 nm at a partition's edge that sign-off did
-not show (section Changes in release 1.5), with release 1.4's RTL and
-partition layouts. `make handoff-all` built the hand-off views of both
-revisions from the same run.
+under the kit's rules S.1 to S.5 at either level, and the block figures,
+chain flush, reset runs and four-state runs pass
+(`runs/make-signoff-66322aa.rst`). The design is signed off at every
+target. One row stands pending, a `tool:` row: sign-off's drc passes gaps at
+short edges on M1 to M3, and the project's own whole-die check stands in
+(section Open). Release 1.6 mends a layout fault of release 1.5 at both
+levels, M3 wires 21 nm from the power grid's via pads where the kit's rules
+ask 25 nm, which neither sign-off's drc nor release 1.5's gap check failed
+(section Changes in release 1.6), with release 1.5's RTL. `make
+handoff-all` built the hand-off views of both revisions from the same run.
 
 What each release's revisions carry is below. Those of releases 1.0 to
-1.4 are superseded and no longer built.
+1.5 are superseded and no longer built.
 
 | revision | release, commit | what it carries |
 |---|---|---|
@@ -41,13 +42,14 @@ What each release's revisions carry is below. Those of releases 1.0 to
 | base, final | 1.2, `102e26d` | the reset fix and the mends of section Changes in release 1.2; misses the clock insertion budgets and, in the final, the spread at FF |
 | base, final | 1.3, `e8233e1` | release 1.2's RTL, laid out with the clock trees of section Changes in release 1.3; a one-beat batch stored before its turn leaves its partition holding the grant, and the partition's next batch of that seq leaves out of order and stops the output |
 | base, final | 1.4, `29d2291` | the grant mend of section Changes in release 1.4, laid out with release 1.3's clock trees; the final top has an M3 gap of 14 nm at `u_part3`'s north edge |
-| base, final | 1.5, `3144bcf` | release 1.4's RTL and partition layouts, both tops laid out anew on the partition's abstract with its metal past the outline (section Changes in release 1.5) |
+| base, final | 1.5, `3144bcf` | release 1.4's RTL and partition layouts, both tops laid out anew on the partition's abstract with its metal past the outline (section Changes in release 1.5); M3 wires 21 nm from the 34 nm ends of the power grid's via pads at both levels |
+| base, final | 1.6, `66322aa` | release 1.5's RTL, both levels laid out anew with the kit's short-edge spacing on M3 (section Changes in release 1.6) |
 
 ## Targets and results
 
-Figures come from the `make signoff` run on `3144bcf`, which built both
+Figures come from the `make signoff` run on `66322aa`, which built both
 revisions at both levels from a clean checkout
-(`doc/reports/make_signoff_1.5.txt`, `runs/make-signoff-3144bcf.rst`): part
+(`doc/reports/make_signoff_1.6.txt`, `runs/make-signoff-66322aa.rst`): part
 and top figures from the whole sign-off runs, flat timing from `make
 top-flat` and the IR sum and block SLVT share from `make block-figures` on
 their parasitics and reports. Cell counts with taps are `make top-cells`,
@@ -59,38 +61,72 @@ section Estimates).
 
 | target (block implementation specification) | requirement | base revision | final revision |
 |---|---|---|---|
-| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +53.5 ps, top +107.7 ps, flat +105.3 ps | part +35.9 ps, top +75.3 ps, flat +72.6 ps |
-| hold at FF / SS (estimates) | slack >= 0 | part +5.5 / +29.5 ps, top +13.1 / +45.5 ps, flat +8.5 / +29.5 ps | part +7.4 / +23.2 ps, top +14.9 / +46.2 ps, flat +7.4 / +23.2 ps |
-| skew across the hierarchy, every register | 100 ps | 52.0 ps at SS, 50.2 ps at FF | 62.8 ps at SS, 67.3 ps at FF |
-| partition clock insertion (project specification, section Clocking) | 200 ps | 170.0 to 187.2 ps at SS (182.2 ps flat) | 173.0 to 190.2 ps at SS (185.4 ps flat) |
-| top insertion to a partition clock pin (same section) | 250 ps at SS | 239.3 ps | 241.1 ps |
-| insertion to any register (same section) | 450 ps at SS | 438.8 ps | 440.7 ps |
+| core clock, setup at SS with OCV (estimates) | 1.111 ns, slack >= 0 | part +54.1 ps, top +56.1 ps, flat +47.0 ps | part +35.5 ps, top +98.0 ps, flat +84.2 ps |
+| hold at FF / SS (estimates) | slack >= 0 | part +5.9 / +29.5 ps, top +15.1 / +43.1 ps, flat +8.5 / +29.5 ps | part +7.3 / +23.0 ps, top +13.3 / +36.2 ps, flat +7.3 / +22.9 ps |
+| skew across the hierarchy, every register | 100 ps | 55.4 ps at SS, 58.6 ps at FF | 49.0 ps at SS, 66.0 ps at FF |
+| partition clock insertion (project specification, section Clocking) | 200 ps | 170.3 to 187.9 ps at SS (182.7 ps flat) | 172.8 to 190.1 ps at SS (185.3 ps flat) |
+| top insertion to a partition clock pin (same section) | 250 ps at SS | 236.9 ps | 237.3 ps |
+| insertion to any register (same section) | 450 ps at SS | 439.8 ps | 440.9 ps |
 | partition utilization | near 55% | 56.3% routed with taps | 57.7% routed with taps |
-| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.353%, top 0.801%, sum 1.155% | part 0.327%, top 0.823%, sum 1.150% |
-| SLVT share | at most 28% of cells | part 4.05%, top 8.00%, block 4.82% | part 5.03%, top 6.93%, block 5.38% |
+| static IR drop per rail | 2.5% (1.5% partition, 1.0% top, DR-10) | part 0.354%, top 0.801%, sum 1.156% | part 0.330%, top 0.823%, sum 1.152% |
+| SLVT share | at most 28% of cells | part 4.05%, top 7.35%, block 4.71% | part 5.03%, top 7.65%, block 5.51% |
 | outline | part 141.696 x 114.48 um, top 1,218.672 x 144.72 um | held | held ([frozen] 4 of 4 at both levels) |
 | output throughput | 230 Gb/s | 230.42 Gb/s | 230.42 Gb/s |
 | head advance to first beat | at most 8 cycles | 5 | 5 |
-| cells | about 183,000 and 32 SRAMs | 19,661 a partition, 48,612 top, 205,900 in all with the top's taps | 21,511 a partition, 49,246 top, 221,334 in all |
-| short-edge gaps on M1 to M3, whole die (`doc/flow.rst`, section 13.6) | none (the kit's rules) | none at either level | none at either level |
-| power at TT, workload | for information | part 28.0 mW, top 230.6 mW | part 28.7 mW, top 236.7 mW |
+| cells | about 183,000 and 32 SRAMs | 19,663 a partition, 49,973 top, 207,277 in all with the top's taps | 21,505 a partition, 49,055 top, 221,095 in all |
+| short-edge gaps on M1 to M3, whole die (`doc/flow.rst`, section 13.6) | none under the kit's rules S.1 to S.5 | none at either level | none at either level |
+| power at TT, workload | for information | part 28.0 mW, top 230.6 mW | part 28.7 mW, top 236.6 mW |
 
 The final revision's partition is 1,394 cells (+8.6%) larger at synthesis
 and its clock tree a level deeper in places. The top's power is almost all
 the partitions'.
 
-The final top's worst setup path at SS runs from a reset stage's register
-(`g_rst[7].u_st.g_reg.st[1]`) to the port `scan_out[38]`, under its 500 ps
-functional budget (+75.3 ps, whole run); the base's from `asg_cl[0]` to
-`u_asg.asg_rdy` (+107.7 ps). The final partition's DR-8 check passes with
+The base top's worst setup path at SS runs from `u_part0`'s credit output
+to the port `gc0_crd[0]`, under its port budget (+56.1 ps, whole run); the
+final's from the port `ras_rdy` to `u_merge.drn_stop[2]` (+98.0 ps). The final partition's DR-8 check passes with
 the east channel's mouth at its capacity (10 of 10 tracks in the gcell row
 that the top edge of `u_b1_hi` cuts; `doc/flow.rst`, stage 4).
 
-The top's 48,612 placed cells (base) are 10,576 taps, 17,292 cells of logic,
-6,995 hold cells, 10,206 repeaters, 2,648 port buffers and 895 clock-tree
-cells; the final top's 49,246 are 10,576 taps, 17,428 logic, 8,147 hold
-cells, 9,504 repeaters, 2,647 port buffers and 944 clock-tree cells (`make
+The top's 49,973 placed cells (base) are 10,576 taps, 17,254 cells of logic,
+8,501 hold cells, 9,861 repeaters, 2,649 port buffers and 1,132 clock-tree
+cells; the final top's 49,055 are 10,576 taps, 17,287 logic, 7,631 hold
+cells, 9,977 repeaters, 2,647 port buffers and 937 clock-tree cells (`make
 top-cells`).
+
+## Changes in release 1.6
+
+Release 1.6 mends a layout fault of release 1.5 that neither sign-off's drc
+nor release 1.5's short-edge gap check failed (`doc/design_review.rst`,
+section 9), and lays out both revisions anew at both levels from release
+1.5's RTL.
+
+| fault | mend | check, failing on release 1.5's layouts |
+|---|---|---|
+| M3 wires 21 nm from the 34 nm ends of the power grid's 90 x 34 nm M3 via pads, where the kit's rule S.2 asks 25 nm: 1,030 (base) and 1,075 (final) in a partition, 10,088 and 10,454 in the tops; the technology LEF takes only an edge under 25 nm as a line end, and spaced these by 18 nm | every stage reads a run-time copy of the technology LEF whose M3 has a second end-of-line rule, 25 nm from any edge for every edge under 37 nm and 31 nm between two such edges, so the router spaces its wires from the pad ends (`doc/flow.rst`, section 13.6) | `make part-gaps` and `make top-gaps`, held to every class of the kit's rules S.1 to S.5 |
+
+The short-edge gap check of release 1.5 counted that class without failing
+it, held a short edge against a 24 to 36 nm one to 25 nm where rule S.5
+asks 31, and took a 24 nm edge as a line end where the rules take it with
+the 24 to 36 nm edges. It now fails every class under its rule's figure,
+with the rules' bounds, and `make gaps-test` has three bad cases that the
+old check passed: mid to side at 21 nm, end to mid at 28 nm, and a 24 nm
+edge 26 nm from a 30 nm one.
+
+With the partitions laid out anew, the final top's setup repair at
+placement removed `rst_n`'s port buffer, and sign-off's electrical check
+failed the port. The top's placement now gives a buffer back to any input
+port left without one, kept by `dont_touch` (`doc/flow.rst`, section 13.1).
+In the next run the final top's whole sign-off failed the 60 ps clock slew
+at TT (82.5 ps) at the 16 registers of one cluster at the north centre,
+which the tree builder had left without a tree, so that the cluster's feed
+buffer on the spine drove them across the die. Such a cluster now keeps its
+root buffer under the feed (`doc/flow.rst`, section 13.2). Both runs are in
+`runs/make-signoff-66322aa.rst`.
+
+The partitions' figures are close to release 1.5's (setup at SS +54.1 and
++35.5 ps). The base top's setup margin at SS fell from +107.7 to +56.1 ps,
+on the port path from `u_part0` to `gc0_crd[0]`, and the final top's rose
+from +75.3 to +98.0 ps.
 
 ## Changes in release 1.5
 
@@ -195,7 +231,7 @@ on commit `8892e4d` (`make signoff SIGNOFF_VARIANTS="final eco1"`).
 
 ## State
 
-| level | verdict (`make signoff` on `3144bcf`) | whole run |
+| level | verdict (`make signoff` on `66322aa`) | whole run |
 |---|---|---|
 | pob_part-base | **SIGNOFF PASS**, 28 checks with the lock | `signoff run -j 7 --record signoff/pob_part.toml` |
 | pob_part-final | **SIGNOFF PASS**, 29 checks with the lock and frozen | `signoff run -j 7 --record signoff/pob_part.toml -D variant=final` |
@@ -218,7 +254,7 @@ release 1.1's).
 | Review table: design review, second review, mutant survivors, the cut-through change's model findings and its independent review, the reset fix's review, the faults seen at the ports of releases 1.1 and 1.3 | `doc/design_review.rst` |
 | Transaction model, both revisions | `python3 model/run_tests.py`: 29 passed; every test fails on its deliberately broken model (`--mutants`, 28 of 28) |
 | Protocol models, base and cut-through | `make model`: 16 runs as expected, the longest 160 s (not rerun after release 1.1) |
-| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,656 cells of the partition at synthesis (16,262 in the base; `make signoff` on `3144bcf`) |
+| RTL, final revision | `eco/cut_through.patch`, applied by `make rtl-final`; 17,656 cells of the partition at synthesis (16,262 in the base; `make signoff` on `66322aa`) |
 | Reset | both revisions meet every reset run in both simulators (`make reset-tests reset-faults REV=base` and `REV=final`, in CI and in `make signoff`) |
 | Benches, coverage and mutants | passed in the whole runs of both partitions and both tops; the final top's survivor 102 gets a bench case and 108 a proof (`doc/design_review.rst`, section Mutant survivors) |
 | Four-state runs | `make four-state REV=base` and `REV=final` (in `make signoff`); `make four-state-broken` fails on copies without a reset |
@@ -227,10 +263,11 @@ release 1.1's).
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
 | CI time | 9 to 12 minutes in clean-clone runs (section Tests), at the aim |
-| Release 1.5 | `make signoff` on `3144bcf`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-3144bcf.rst`) |
-| Layout fault LF-1 (an M3 gap of 14 nm at `u_part3`'s edge in release 1.4's final top) | mended in the partition's abstract; `make top-gaps` fails on release 1.4's final top at that place and passes on both tops of release 1.5 (`doc/design_review.rst`, section 8) |
-| Short-edge gaps on M1 to M3 | `make part-gaps` and `make top-gaps` on the whole die in `make signoff`, none found at any level; `make gaps-test` (CI) fails each bad case (`doc/flow.rst`, section 13.6) |
-| Hand-off views of release 1.5 | `make handoff-all` after the run, in the same build folder: 34 views for each revision in `build/handoff/`, the top abstract check PASS in both; their manifests name `3144bcf` with uncommitted changes, which are the report excerpts and pictures that the run and the figure commands wrote into `doc/` (`doc/integration.rst`) |
+| Release 1.6 | `make signoff` on `66322aa`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-66322aa.rst`) |
+| Layout fault LF-1 (an M3 gap of 14 nm at `u_part3`'s edge in release 1.4's final top) | mended in the partition's abstract; `make top-gaps` fails on release 1.4's final top at that place and passes on both tops of releases 1.5 and 1.6 (`doc/design_review.rst`, section 8) |
+| Layout fault LF-2 (M3 wires 21 nm from the power grid's 34 nm via pad ends at both levels of release 1.5) | mended in the router's technology rules; `make part-gaps` and `make top-gaps` fail on release 1.5's four layouts with those gaps and pass on release 1.6's (`doc/design_review.rst`, section 9) |
+| Short-edge gaps on M1 to M3 | the router follows the kit's rule S.2 on M3 (a run-time technology LEF); `make part-gaps` and `make top-gaps` hold every class of the kit's rules S.1 to S.5 on the whole die in `make signoff`, none found at any level; `make gaps-test` (CI) fails each of ten bad cases, and passes a good one whose gaps all stand at the least legal width (`doc/flow.rst`, section 13.6) |
+| Hand-off views of release 1.6 | `make handoff-all` after the run, in the same build folder: 34 views for each revision in `build/handoff/`, the top abstract check PASS in both; their manifests name `66322aa` with uncommitted changes, which are the report excerpts and pictures that the run and the figure commands wrote into `doc/` (`doc/integration.rst`) |
 | SRAM power | the locked limits add 2.5 mW to each SRAM's Liberty power on the workload (2.58 mW), so sign-off counts about 5.1 mW an SRAM, 20.3 mW a partition, where the specification's estimate is 2.5 mW; the limit is kept, and the power and IR-drop figures above are conservative by about 10 mW a partition (project specification, section Power and IR drop) |
 
 ### Open
@@ -238,8 +275,7 @@ release 1.1's).
 | item | state |
 |---|---|
 | Mutant survivors | part 16 proved equivalent by the formal tool (`make mutant-proofs`); top 3 caught in the partition by the full-table case, which the partition's sign-off list runs as `+test=review,full_table`, while no top run can show it; for top 23 and 100 the formal tool proves that no allocation finds `nf` empty, in the partition's ingress, write stage, credit manager and the mutant's allocator, under two rules of the table and the drain that stay in words (`make mutant-proofs`); the rules, the data independence of block numbers and so equivalence at the ports rest on words and the invariant checks (spare and lost-block), since no bench test can tell them from the design and a miter would need a map between the copies' block numbers; the final top's 108 is proved equivalent at the drain under two write-stage rules that the drain's assertions check; the equivalence checker decides none of them (`tests/misses.txt`, `mutant_eq`; `doc/design_review.rst`, section Mutant survivors) |
-| Sign-off's drc on M1 to M3 (`tool:` row in `signoff/pending`) | the kit's deck that sign-off's drc runs drops every M1 to M3 spacing marker that touches an edge of another length class, and sign-off reads this die in 366 of its 1,830 windows; `signoff run --only drc --seed 1` passed release 1.4's final top with its 14 nm gap. `make part-gaps` and `make top-gaps` stand in for those gaps on the whole die. Other layers' rules are judged by sign-off in its windows alone |
-| M3 via pads 21 nm from wires | the short-edge gap check counts, and does not fail, a 34 nm edge 21 nm from a longer one (10,088 base and 10,454 final top, 1,030 and 1,075 a partition): each is the side of a power-grid via pad, which the technology LEF that the router follows spaces by 18 nm, while the words of the kit's rule S.2 ask 25 nm |
+| Sign-off's drc on M1 to M3 (`tool:` row in `signoff/pending`) | the kit's deck that sign-off's drc runs drops every M1 to M3 spacing marker that touches an edge of another length class, and sign-off reads this die in 366 of its 1,830 windows; `signoff run --only drc --seed 1` passed release 1.4's final top with its 14 nm gap, and sign-off 1.6d's drc (`--only drc`) passed release 1.5's base partition with about 480 of its 1,030 M3 gaps of 21 nm (rule S.2) inside the 36 windows that it read. `make part-gaps` and `make top-gaps` stand in for those gaps on the whole die. Other layers' rules are judged by sign-off in its windows alone, and the router runs M3 by a rule stricter than the technology LEF's, which a chip router beside the block would need too (`doc/integration.rst`) |
 | Bench figure rule | the bench counts a next batch as stored when its EOB beat (or, in the final, its first beat) entered 10 cycles before the old head's EOB (`LEAD`), where section Figures of the project specification says 3 for the base; with 3 the base's workload reads `handoff_cycles` 7 over 318 handoffs and the final's 5, both within 8 (simulator, `+test=workload`, outside CI) |
 
 ## Building
@@ -255,9 +291,11 @@ release 1.1's).
 
 `make signoff` runs `SIGNOFF_JOBS` steps side by side, with `SIGNOFF_CORES`
 cores for each sign-off run and `THREADS` for the layout. With
-`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 49 min on 15 cores for
-base and final, beside a CI run and another sign-off run; the two tops'
-whole runs, side by side, took most of it, mostly their drc. `THREADS` enters the stages' keys, so every later make in
+`SIGNOFF_JOBS=2 SIGNOFF_CORES=7 THREADS=8` it took 1 h 41 min on 15 cores for
+base and final, alone on the machine; the two tops' whole runs, side by
+side, took most of it, mostly their drc. Each top's whole run holds up to
+16 GB: three at once on 47 GB were stopped by the machine's out-of-memory
+killer. `THREADS` enters the stages' keys, so every later make in
 the same build folder (`make handoff-all`, `make part-classes`, `make
 top-cells`) needs the value of the `make signoff` before it, or it
 synthesizes again. Its summary is `build/make-signoff/summary.txt`.
