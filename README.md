@@ -262,7 +262,7 @@ release 1.1's).
 | Clock spread and insertion | every budget met flat in both revisions (`runs/top-clock-slvt.rst`, `runs/part-clock-insertion.rst`); flat timing misses release 1.2's final partition at 228.1 ps from pin to flop |
 | Partition abstract, top grid, correlation | `runs/part_abstract_open.rst`, `runs/top_ir_straps.rst`, `runs/top_correlation.rst` |
 | Scan chains | `make scan-flush`, both revisions (`doc/scan.rst`) |
-| CI time | 9 to 12 minutes in clean-clone runs (section Tests), at the aim |
+| CI time | 8 to 12 minutes in clean-clone runs (section Tests), at the aim |
 | Release 1.6 | `make signoff` on `66322aa`: SIGNOFF PASS at all four names and every step passed in one run (`runs/make-signoff-66322aa.rst`) |
 | Layout fault LF-1 (an M3 gap of 14 nm at `u_part3`'s edge in release 1.4's final top) | mended in the partition's abstract; `make top-gaps` fails on release 1.4's final top at that place and passes on both tops of releases 1.5 and 1.6 (`doc/design_review.rst`, section 8) |
 | Layout fault LF-2 (M3 wires 21 nm from the power grid's 34 nm via pad ends at both levels of release 1.5) | mended in the router's technology rules; `make part-gaps` and `make top-gaps` fail on release 1.5's four layouts with those gaps and pass on release 1.6's (`doc/design_review.rst`, section 9) |
@@ -335,9 +335,10 @@ failed. CI builds the partition through placement only. The routed
 partition, the top's layout, the whole sign-off of both levels and the final
 revision's top bench are left to `make signoff`.
 
-A clean-clone run of `.ci/run` on commit `97817e9`, with an empty HOME, took
-521 s (9 min) and passed 24 of 24 steps; the top's testbench run took 492 s
-of it. Later commits change documents only.
+A clean-clone run of `.ci/run` on commit `66322aa`, with an empty HOME, took
+493 s (8 min) and passed 24 of 24 steps; the top's testbench run took 467 s
+of it. Later commits change documents, run records and the reason text of
+the pending row only.
 
 | step | what it runs |
 |---|---|
