@@ -92,7 +92,7 @@ Runs on the way
   killed by the machine's out-of-memory killer at its coverage check, with
   three top sign-off runs at once on the machine (the 46ccf40 run's base
   top among them), and ``final-block-figures`` failed for want of its
-  report. The final top's whole run, started again by hand in the same
+  report. The final top's whole run, started again alone in the same
   build folder, failed the clocks check: clock slew at TT 82.5 ps against
   60 ps at the 16 registers of cluster ``c10`` (``u_asg.ann_vld[4:7]``,
   ``u_hoo.gnt_vld``, ``u_hoo.cand_seq_q``, ``u_st_ann`` and two ``g_st``

@@ -151,7 +151,7 @@ make-signoff-46ccf40/pob_top-final-parasitics,2026-12-27,46ccf40,pob_top,signoff
 top-place-keep/pob_top-final,2026-12-27,bf52947,pob_top,route (46ccf40's final top from its floorplan with the port buffer put back),43.1,0.0,16.2,,0,176366.2,runs/make-signoff-66322aa.rst
 make-signoff-bf52947/pob_top-base,2026-12-27,bf52947,pob_top,signoff (whole; make signoff; SIGNOFF PASS),111.2,0.0,14.9,,0,176366.2,runs/make-signoff-66322aa.rst
 make-signoff-bf52947/pob_top-final,2026-12-27,bf52947,pob_top,signoff (whole; make signoff; stopped by the out-of-memory killer at its coverage check),,,,,,176366.2,runs/make-signoff-66322aa.rst
-make-signoff-bf52947/pob_top-final-rerun,2026-12-27,bf52947,pob_top,signoff (whole; by hand in the same build; failed: clock slew at TT 82.5 ps at cluster c10; stopped before drc),,,,,,176366.2,runs/make-signoff-66322aa.rst
+make-signoff-bf52947/pob_top-final-rerun,2026-12-27,bf52947,pob_top,signoff (whole; run again alone in the same build; failed: clock slew at TT 82.5 ps at cluster c10; stopped before drc),,,,,,176366.2,runs/make-signoff-66322aa.rst
 make-signoff-66322aa/pob_part-base,2026-12-27,66322aa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),54.1,0.0,5.9,,0,16221.4,runs/make-signoff-66322aa.rst
 make-signoff-66322aa/pob_part-final,2026-12-27,66322aa,pob_part,signoff (whole; make signoff; SIGNOFF PASS),35.5,0.0,7.3,,0,16221.4,runs/make-signoff-66322aa.rst
 make-signoff-66322aa/pob_top-base,2026-12-27,66322aa,pob_top,signoff (whole; make signoff; SIGNOFF PASS),56.1,0.0,15.1,,0,176366.2,runs/make-signoff-66322aa.rst
